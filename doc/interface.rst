@@ -1,0 +1,238 @@
+Lichinga-SJM interface
+======================
+
+Lichinga-SJM passes sixteen 12-bit samples a cycle from its west edge to its east edge, fits the injected pilot tone in each of the sixteen phases, reports each phase's static skew on the skew port and keeps averaged jitter spectra of the timing residuals. You configure it and read its memories with packets on two 32-bit streams. This page gives what you see at the ports and registers, and is the specification that the testbench is written from.
+
+Ports
+-----
+
+All outputs change on the rising edge of their clock. Every core-domain port is timed against ``clk``, every packet port against ``cfg_clk``.
+
+=====================  =====  ======  ==========  ===========================================================
+Port                   Dir    Width   Clock       Function
+=====================  =====  ======  ==========  ===========================================================
+``clk``                in     1                   core clock, 140 MHz
+``rst_n``              in     1                   core reset, low active, asserted asynchronously
+``sample_in``          in     192     clk         phase p in bits 12p+11:12p, two's complement
+``sample_out``         out    192     clk         ``sample_in`` delayed by exactly 4 cycles
+``skew_value``         out    16      clk         skew of one phase, two's complement
+``skew_phase``         out    4       clk         phase that ``skew_value`` belongs to
+``skew_valid``         out    1       clk         high for the 16 cycles of a round
+``alarm``              out    1       clk         sticky band-power alarm
+``cfg_clk``            in     1                   configuration clock, 50 MHz, asynchronous to ``clk``
+``cfg_rst_n``          in     1                   configuration reset, low active, asserted asynchronously
+``cfg_in_data``        in     32      cfg_clk     request word
+``cfg_in_first``       in     1       cfg_clk     marks the first word (header) of a request packet
+``cfg_in_valid``       in     1       cfg_clk     request word valid
+``cfg_in_ready``       out    1       cfg_clk     request word accepted when valid and ready are high
+``cfg_out_data``       out    32      cfg_clk     response word
+``cfg_out_first``      out    1       cfg_clk     marks the first word (header) of a response packet
+``cfg_out_valid``      out    1       cfg_clk     response word valid
+``cfg_out_ready``      in     1       cfg_clk     response word taken when valid and ready are high
+``scan_en``            in     1                   scan shift enable, 0 in functional mode
+``test_mode``          in     1                   bypasses the reset synchronizers, 0 in functional mode
+``scan_in``            in     16                  scan chain inputs (chain 15 is on ``cfg_clk``)
+``scan_out``           out    16                  scan chain outputs
+=====================  =====  ======  ==========  ===========================================================
+
+``scan_en`` and ``test_mode`` must be 0 in functional operation. The scan chains are inserted after synthesis, so in the RTL ``scan_out`` is 0 and ``scan_in`` is not read.
+
+Time base
+---------
+
+Cycles are counted by the sample in stage 1 of the pass-through. When ``rst_n`` rises between two edges of ``clk``, the core leaves reset at the second rising edge after it, and the sample registered into stage 1 at the third rising edge is sample 0. Sample n is registered one edge after sample n-1, and cycle n is the clock cycle in which sample n is held in stage 1. Sample n lies in quadrant n mod 4, and four samples starting at a multiple of 4 form a frame. The 32-bit sample counter that the timestamp registers use holds n in cycle n and wraps.
+
+Pass-through
+------------
+
+``sample_out`` in cycle n+3 equals ``sample_in`` registered at the edge that starts cycle n, so each sample leaves exactly four rising edges after it was registered, on every phase. The pass-through registers have no reset, so samples flow while either reset is asserted. ``sample_out`` is unknown until four edges after ``sample_in`` is first driven.
+
+Fit lanes
+---------
+
+Each phase p has a lane that keeps four quadrant means m0 to m3. Each mean is a 36-bit two's complement number with 24 fraction bits, reset to 0 by ``rst_n``. For sample n of phase p, with value x and quadrant q = n mod 4, the lane forms
+
+* the difference ``d = (x << 24) - m_q``, 37 bits, where m_q is the value after the update by sample n-4,
+* the update ``m_q = m_q + (d >>> FIT_SHIFT)``, with a truncating arithmetic shift.
+
+FIT_SHIFT is the value of the register in cycle n. Writes to it apply to every lane from the same sample on.
+
+The in-phase and quadrature parts after the update by sample n are ``I_n = (m0 - m2) >>> 18`` and ``Q_n = (m3 - m1) >>> 18``, each 19 bits signed with 6 fraction bits.
+
+Residuals
+~~~~~~~~~
+
+A capture stores one residual for two of the four quadrants of every frame: quadrants 1 and 3 when ``|I| >= |Q|``, otherwise quadrants 0 and 2. For sample n in a stored quadrant, the residual is ``r = d >>> 20`` (d as above, now with 4 fraction bits), negated when the pilot crosses zero falling there, and then saturated to 16 bits. The crossing is falling in quadrant 1 when ``I >= 0``, in quadrant 3 when ``I < 0``, in quadrant 0 when ``Q >= 0`` and in quadrant 2 when ``Q < 0``. The negation is done on the unsaturated value, so -2048 at a falling crossing gives +32767.
+
+The quadrant pair and the four signs are taken once for each capture, from I and Q of sample S-8, where S is the first sample of the capture window, and hold for the whole window.
+
+The two residuals of frame f are packed into one word, the earlier sample in bits 15:0 and the later in bits 31:16.
+
+Capture
+-------
+
+A capture stores 64 frames (256 samples) of every phase, 128 residuals per phase. It starts at a frame boundary, at sample S (S mod 4 = 0), and its window holds samples S to S+255. Frame f of the window holds samples S+4f to S+4f+3.
+
+A capture starts on a capture command or, in continuous mode, after each transform. The start S is the first frame boundary at which the capture is allowed after its request. A capture is not allowed while a transform runs. A capture command that arrives while a transform runs is held, STATUS.CAPTURE_HELD is set, and the capture starts at the first frame boundary after the transform ends. A capture command during a capture, or a second command while one is held, is ignored.
+
+The word of frame f of phase p is read at offset ``p * 64 + f`` of the capture window. All 64 words of every phase are written in every capture, so no residual is dropped.
+
+When the last word of a capture is written, CAPTURE_COUNT is incremented, CAPTURE_TIME holds S, and a transform starts.
+
+Spectrum engine
+---------------
+
+A transform reads the residuals of the last capture and updates the averaged power spectrum of each phase. It starts after the last write of a capture, and never while another transform or the clear pass runs. With x[0] to x[127] the residuals of one phase (x[2f] in bits 15:0 of word f and x[2f+1] in bits 31:16), bin k (0 to 63) is
+
+* ``re = sum of x[n] * C[(k * n) mod 128]`` and ``im = - sum of x[n] * S[(k * n) mod 128]`` over n = 0 to 127,
+* with the 16-bit twiddles ``C[m] = round(16384 * cos(2 pi m / 128))`` and ``S[m] = round(16384 * sin(2 pi m / 128))``, rounded to nearest,
+* each product a 32-bit value, summed in n order into a 40-bit accumulator that saturates after each addition.
+
+Then ``re' = sat16(re >>> POWER_SHIFT)``, ``im' = sat16(im >>> POWER_SHIFT)`` and ``P = re'^2 + im'^2``, an unsigned 32-bit value. The average A of the bin, an unsigned 32-bit value, becomes ``A + ((P - A) >>> AVG_SHIFT)``, with the difference taken as a 33-bit signed number and a truncating shift.
+
+The band power of a phase is the sum of its new averages of bins BAND_LO to BAND_HI, taken as 38 bits. When ``BAND_LO > BAND_HI`` the sum is 0. When the band power of any phase exceeds the 38-bit BAND_THRESHOLD, ``alarm`` and the phase's bit in ALARM_PHASES are set. Both stay set until an alarm clear command. A set and a clear in the same cycle leave the alarm set.
+
+POWER_SHIFT, AVG_SHIFT, BAND_LO, BAND_HI and BAND_THRESHOLD are taken when a transform starts and hold for the whole transform.
+
+The engine has MAC_LANES lanes (1, 2 or 4). One phase takes 64 / MAC_LANES groups of 128 cycles, one bin per lane in each group, and a transform takes 131,072 / MAC_LANES cycles plus at most 64 cycles of fill and drain. TRANSFORM_START holds the cycle of the transform's first read and TRANSFORM_END the cycle of its last averaged bin write, so a transform takes ``TRANSFORM_END - TRANSFORM_START + 1`` cycles. TRANSFORM_COUNT is incremented at its end.
+
+The average of bin k of phase p is read at offset ``p * 64 + k`` of the spectrum window.
+
+Clear pass
+~~~~~~~~~~
+
+The spectrum banks are unknown at power-up. When the core leaves reset, and on an averaging restart command, a clear pass writes 0 to all 1,024 averages in 256 cycles. No transform starts and no spectrum read is served until it ends. A restart command that arrives while a transform runs is held, STATUS.RESTART_HELD is set, and the clear pass starts when the transform ends, before any later transform. Until the clear pass starts, spectrum reads return the old averages. A capture that is allowed meanwhile runs as usual, and its transform starts after the clear pass.
+
+Skew port
+---------
+
+Every SKEW_INTERVAL samples, but never more often than every 512 samples, all sixteen lanes copy their I and Q in the same cycle. A counter of samples since the last copy starts at 0 after reset, and the copy is taken after sample n when the counter has reached ``max(SKEW_INTERVAL, 512) - 1``. With the default interval the copies are taken after samples 511, 1023, 1535 and so on.
+
+For each phase the angle of (I, Q) is found by a vectoring CORDIC. A load step rotates the vector into the first quadrant and presets the angle z, in units of 1/65,536 of a turn:
+
+==================  ====================  ==========
+Signs               x, y                  z
+==================  ====================  ==========
+I >= 0, Q >= 0      I, Q                  0
+I < 0, Q >= 0       Q, -I                 16,384
+I < 0, Q < 0        -I, -Q                32,768
+I >= 0, Q < 0       -Q, I                 -16,384
+==================  ====================  ==========
+
+x and y are 21-bit signed values and z is a 16-bit value that wraps. Sixteen iterations i = 0 to 15 follow. When y < 0, x becomes ``x - (y >>> i)``, y becomes ``y + (x >>> i)`` and z becomes ``z - T[i]``. Otherwise x becomes ``x + (y >>> i)``, y becomes ``y - (x >>> i)`` and z becomes ``z + T[i]``. The angle table T is round(atan(2^-i) * 65,536 / (2 pi)):
+
+8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0.
+
+The final z is the phase a_p of lane p. With n_pilot = PILOT_INDEX, the error is ``e_p = a_p - ((4 * n_pilot + 1) * p * 1024)``, the difference to lane 0 is ``d_p = e_p - e_0``, both wrapped to 16-bit signed values, and the mean is ``mean = (sum of d_p over p = 0 to 15) >>> 4``. The skew of phase p is ``sat16(((d_p - mean) * SKEW_SCALE) >>> 12)``, with SKEW_SCALE an unsigned 16-bit value, so 4096 gives one phase unit per skew unit.
+
+PILOT_INDEX and SKEW_SCALE are taken at the copy and hold for that round. The results of a round leave on 16 consecutive cycles, phase 0 first, with ``skew_valid`` high and ``skew_phase`` equal to the phase. The result of phase 0 of a round whose copy followed sample n is on the port in cycle n + 300. ``skew_value`` and ``skew_phase`` are 0 while ``skew_valid`` is low.
+
+Packets
+-------
+
+Requests arrive on ``cfg_in`` and responses leave on ``cfg_out``. A word moves when valid and ready are both high at a rising edge of ``cfg_clk``. The first word of every packet is a header with ``first`` high. Every other word has ``first`` low.
+
+=========  ========  =====================================================
+Bits       Field     Meaning
+=========  ========  =====================================================
+31:28      opcode    1 write, 2 read, any other value is ignored
+27:16      length    number of data words less one (1 to 4,096 words)
+15:0       address   word address of the first data word
+=========  ========  =====================================================
+
+A write packet carries length+1 data words after its header, written to consecutive addresses. It gets no response. A read packet is the header alone. Its response is a header equal to the request's header, with ``cfg_out_first`` high, followed by length+1 data words read from consecutive addresses. Addresses wrap at 16 bits.
+
+Responses leave in the order of the read requests. While a response is being sent, the next request packet waits, with ``cfg_in_ready`` low once the request FIFO is full. A header with ``first`` high ends a write packet in progress: the words already written stay written, and the new header is decoded. A word with ``first`` low where a header is expected is dropped. A packet with another opcode is dropped up to the next header.
+
+Address map
+-----------
+
+============  ==================  ====  ==========================================================
+Address       Name                Kind  Contents
+============  ==================  ====  ==========================================================
+0x0000        CAPABILITY          RO    bits 2:0: MAC_LANES
+0x0001        CONTROL             RW    bit 0: CONTINUOUS, reset 0
+0x0002        COMMAND             WO    bit 0: capture, bit 1: averaging restart, bit 2: alarm clear; reads 0
+0x0003        STATUS              RO    see below
+0x0004        FIT_SHIFT           RW    bits 3:0, reset 8; a write outside 1 to 12 stores the nearest of them
+0x0005        PILOT_INDEX         RW    bits 3:0, reset 0
+0x0006        SKEW_SCALE          RW    bits 15:0, reset 4096
+0x0007        SKEW_INTERVAL       RW    bits 15:0, reset 512; values below 512 act as 512
+0x0008        POWER_SHIFT         RW    bits 4:0, reset 8
+0x0009        AVG_SHIFT           RW    bits 3:0, reset 3
+0x000A        BAND_LO             RW    bits 5:0, reset 1
+0x000B        BAND_HI             RW    bits 5:0, reset 63
+0x000C        THRESHOLD_LO        RW    bits 31:0 of BAND_THRESHOLD, reset 0xFFFFFFFF
+0x000D        THRESHOLD_HI        RW    bits 5:0: bits 37:32 of BAND_THRESHOLD, reset 0x3F
+0x000E        ALARM_PHASES        RO    bit p: phase p raised the alarm
+0x0010        CAPTURE_TIME        RO    first sample S of the last completed capture
+0x0011        TRANSFORM_START     RO    cycle of the last completed transform's first read
+0x0012        TRANSFORM_END       RO    cycle of the last completed transform's last averaged bin write
+0x0013        SAMPLE_COUNT        RO    the sample counter in the cycle of the read
+0x0014        CAPTURE_COUNT       RO    bits 15:0: completed captures, wraps
+0x0015        TRANSFORM_COUNT     RO    bits 15:0: completed transforms, wraps
+0x1000-13FF   capture window      RO    word f of phase p at offset p * 64 + f
+0x2000-23FF   spectrum window     RO    average of bin k of phase p at offset p * 64 + k
+============  ==================  ====  ==========================================================
+
+Unused bits and other addresses read 0, and writes to them and to read-only registers are ignored. All registers are reset by ``rst_n`` and kept through ``cfg_rst_n``.
+
+===  ===============  ======================================================
+Bit  STATUS field     Set while
+===  ===============  ======================================================
+0    CAPTURE_BUSY     a capture is in its window or writing its last words
+1    CAPTURE_HELD     a capture command waits for a transform to end
+2    TRANSFORM_BUSY   a transform runs
+3    CLEAR_BUSY       the clear pass runs
+4    RESTART_HELD     an averaging restart waits for a transform to end
+5    ALARM            ``alarm`` is high
+===  ===============  ======================================================
+
+Requests that meet
+------------------
+
+============================================  =================================================================
+Case                                          Outcome
+============================================  =================================================================
+capture command during a transform            held (CAPTURE_HELD), starts at the first frame boundary after the transform ends
+capture command during a capture              ignored
+restart command during a transform            held (RESTART_HELD), the clear pass runs when the transform ends
+restart command during a capture              the clear pass runs at once, and the capture's transform waits for it
+capture window read during a capture          waits until the capture's last word is written, then returns the new data
+capture window read during a transform        served in a cycle that the engine leaves free, and returns the captured data
+spectrum window read during the clear pass    waits until the clear pass ends, then returns 0
+spectrum window read during a transform       served in a free cycle; returns the average before or after its update, whichever is in the bank at that cycle
+write to FIT_SHIFT                            applies to all lanes from the same sample on
+write to PILOT_INDEX or SKEW_SCALE            applies from the next round's copy
+write to SKEW_INTERVAL                        compared with the running counter from the next sample, so a smaller value can take the next copy at once
+write to POWER_SHIFT, AVG_SHIFT, band or threshold  applies from the next transform
+CONTINUOUS cleared during a capture           that capture and its transform complete, and no further capture starts
+CONTINUOUS set while idle                     a capture starts at the next allowed frame boundary
+alarm set and alarm clear in one cycle        the alarm stays set
+============================================  =================================================================
+
+In continuous mode a capture starts at the first frame boundary after each transform ends, and a transform follows each capture.
+
+Resets
+------
+
+Each reset asserts asynchronously in its own domain. In the other domain its assertion and its release are both seen through a two-stage synchronizer and act there as a synchronous clear. The pointers of the bridge FIFOs cross through three stages, so a clear always reaches a FIFO half before the other half's cleared pointer does, and no stale word is delivered.
+
+============================================  ===================================================  ===================================================
+What                                          ``rst_n`` low alone                                  ``cfg_rst_n`` low alone
+============================================  ===================================================  ===================================================
+pass-through                                  keeps flowing                                        keeps flowing
+fit means, captures, transforms, skew rounds  reset; ``skew_valid`` and ``alarm`` are 0           kept and running
+registers                                     reset to the values in the address map               kept
+spectrum banks                                cleared by a clear pass after release                kept
+bridge FIFOs, packet decoder, response framer cleared                                              cleared
+packet in progress, waiting read              lost, with no response                               lost, with no response
+``cfg_in_ready``, ``cfg_out_valid``           0 from two ``cfg_clk`` edges after assertion         0 at once
+============================================  ===================================================  ===================================================
+
+``cfg_in_ready`` and ``cfg_out_valid`` stay 0 until both domains are out of reset, and neither stream moves a word while the logic behind it is in reset. A response that is cut short by a reset is never completed. You recognize it by a header that arrives before its last data word, and drop it. After either reset the decoder drops request words until one with ``cfg_in_first`` high, so the rest of a request that was cut short is never decoded as a new packet.
+
+Test
+----
+
+With ``test_mode`` high the reset synchronizers pass the reset pins straight through. With ``scan_en`` high every flip-flop shifts along its chain and every clock gate is open. In scan shift both clocks run at 25 MHz.
