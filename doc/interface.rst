@@ -75,7 +75,7 @@ A capture stores 64 frames (256 samples) of every phase, 128 residuals per phase
 
 A capture starts on a capture command or, in continuous mode, after each transform. The start S is the first frame boundary at which the capture is allowed after its request. A capture is not allowed while a transform runs. A capture command that arrives while a transform runs is held, STATUS.CAPTURE_HELD is set, and the capture starts at the first frame boundary after the transform ends. A capture command during a capture, or a second command while one is held, is ignored.
 
-The word of frame f of phase p is read at offset ``p * 64 + f`` of the capture window. All 64 words of every phase are written in every capture, so no residual is dropped.
+The word of frame f of phase p is read at offset ``p * 64 + f`` of the capture window. Its contents are undefined until the first capture after ``rst_n`` has completed. All 64 words of every phase are written in every capture, so no residual is dropped.
 
 When the last word of a capture is written, CAPTURE_COUNT is incremented, CAPTURE_TIME holds S, and a transform starts.
 
@@ -86,7 +86,7 @@ A transform reads the residuals of the last capture and updates the averaged pow
 
 * ``re = sum of x[n] * C[(k * n) mod 128]`` and ``im = - sum of x[n] * S[(k * n) mod 128]`` over n = 0 to 127,
 * with the 16-bit twiddles ``C[m] = round(16384 * cos(2 pi m / 128))`` and ``S[m] = round(16384 * sin(2 pi m / 128))``, rounded to nearest,
-* each product a 32-bit value, summed in n order into a 40-bit accumulator that saturates after each addition.
+* each product a 32-bit value, summed in n order into a 40-bit accumulator that saturates after each addition. Note that the sum of 128 products never exceeds 2^36 in magnitude, so the saturation never acts on residuals of 16 bits.
 
 Then ``re' = sat16(re >>> POWER_SHIFT)``, ``im' = sat16(im >>> POWER_SHIFT)`` and ``P = re'^2 + im'^2``, an unsigned 32-bit value. The average A of the bin, an unsigned 32-bit value, becomes ``A + ((P - A) >>> AVG_SHIFT)``, with the difference taken as a 33-bit signed number and a truncating shift.
 
@@ -180,7 +180,7 @@ Unused bits and other addresses read 0, and writes to them and to read-only regi
 ===  ===============  ======================================================
 Bit  STATUS field     Set while
 ===  ===============  ======================================================
-0    CAPTURE_BUSY     a capture is in its window or writing its last words
+0    CAPTURE_BUSY     a capture is armed (from 16 cycles before S), in its window, or writing its last words
 1    CAPTURE_HELD     a capture command waits for a transform to end
 2    TRANSFORM_BUSY   a transform runs
 3    CLEAR_BUSY       the clear pass runs
@@ -191,25 +191,26 @@ Bit  STATUS field     Set while
 Requests that meet
 ------------------
 
-============================================  =================================================================
-Case                                          Outcome
-============================================  =================================================================
-capture command during a transform            held (CAPTURE_HELD), starts at the first frame boundary after the transform ends
-capture command during a capture              ignored
-restart command during a transform            held (RESTART_HELD), the clear pass runs when the transform ends
-restart command during a capture              the clear pass runs at once, and the capture's transform waits for it
-capture window read during a capture          waits until the capture's last word is written, then returns the new data
-capture window read during a transform        served in a cycle that the engine leaves free, and returns the captured data
-spectrum window read during the clear pass    waits until the clear pass ends, then returns 0
-spectrum window read during a transform       served in a free cycle; returns the average before or after its update, whichever is in the bank at that cycle
-write to FIT_SHIFT                            applies to all lanes from the same sample on
-write to PILOT_INDEX or SKEW_SCALE            applies from the next round's copy
-write to SKEW_INTERVAL                        compared with the running counter from the next sample, so a smaller value can take the next copy at once
-write to POWER_SHIFT, AVG_SHIFT, band or threshold  applies from the next transform
-CONTINUOUS cleared during a capture           that capture and its transform complete, and no further capture starts
-CONTINUOUS set while idle                     a capture starts at the next allowed frame boundary
-alarm set and alarm clear in one cycle        the alarm stays set
-============================================  =================================================================
+====================================================  =================================================================
+Case                                                  Outcome
+====================================================  =================================================================
+capture command during a transform                    held (CAPTURE_HELD), starts at the first frame boundary after the transform ends
+capture command during a capture                      ignored
+restart command during a transform                    held (RESTART_HELD), the clear pass runs when the transform ends
+restart command during a capture                      the clear pass runs at once, and the capture's transform waits for it
+restart command during a clear pass                   ignored, and the running pass completes
+capture window read during a capture                  waits until the capture's last word is written, then returns the new data
+capture window read during a transform                served in a cycle that the engine leaves free, and returns the captured data
+spectrum window read during the clear pass            waits until the clear pass ends, then returns 0
+spectrum window read during a transform               served in a free cycle; returns the average before or after its update, whichever is in the bank at that cycle
+write to FIT_SHIFT                                    applies to all lanes from the same sample on
+write to PILOT_INDEX or SKEW_SCALE                    applies from the next round's copy
+write to SKEW_INTERVAL                                compared with the running counter from the next sample, so a smaller value can take the next copy at once
+write to POWER_SHIFT, AVG_SHIFT, band or threshold    applies from the next transform
+CONTINUOUS cleared during a capture                   that capture and its transform complete, and no further capture starts
+CONTINUOUS set while idle                             a capture starts at the next allowed frame boundary
+alarm set and alarm clear in one cycle                the alarm stays set
+====================================================  =================================================================
 
 In continuous mode a capture starts at the first frame boundary after each transform ends, and a transform follows each capture.
 
@@ -218,19 +219,19 @@ Resets
 
 Each reset asserts asynchronously in its own domain. In the other domain its assertion and its release are both seen through a two-stage synchronizer and act there as a synchronous clear. The pointers of the bridge FIFOs cross through three stages, so a clear always reaches a FIFO half before the other half's cleared pointer does, and no stale word is delivered.
 
-============================================  ===================================================  ===================================================
-What                                          ``rst_n`` low alone                                  ``cfg_rst_n`` low alone
-============================================  ===================================================  ===================================================
-pass-through                                  keeps flowing                                        keeps flowing
-fit means, captures, transforms, skew rounds  reset; ``skew_valid`` and ``alarm`` are 0           kept and running
-registers                                     reset to the values in the address map               kept
-spectrum banks                                cleared by a clear pass after release                kept
-bridge FIFOs, packet decoder, response framer cleared                                              cleared
-packet in progress, waiting read              lost, with no response                               lost, with no response
-``cfg_in_ready``, ``cfg_out_valid``           0 from two ``cfg_clk`` edges after assertion         0 at once
-============================================  ===================================================  ===================================================
+==============================================  ===================================================  ===================================================
+What                                            ``rst_n`` low alone                                  ``cfg_rst_n`` low alone
+==============================================  ===================================================  ===================================================
+pass-through                                    keeps flowing                                        keeps flowing
+fit means, captures, transforms, skew rounds    reset; ``skew_valid`` and ``alarm`` are 0            kept and running
+registers                                       reset to the values in the address map               kept
+spectrum banks                                  cleared by a clear pass after release                kept
+bridge FIFOs, packet decoder, response framer   cleared                                              cleared
+packet in progress, waiting read                lost, with no response                               lost, with no response
+``cfg_in_ready``, ``cfg_out_valid``             0 from two ``cfg_clk`` edges after assertion         0 at once
+==============================================  ===================================================  ===================================================
 
-``cfg_in_ready`` and ``cfg_out_valid`` stay 0 until both domains are out of reset, and neither stream moves a word while the logic behind it is in reset. A response that is cut short by a reset is never completed. You recognize it by a header that arrives before its last data word, and drop it. After either reset the decoder drops request words until one with ``cfg_in_first`` high, so the rest of a request that was cut short is never decoded as a new packet.
+Each reset must be held low for at least 80 ns (four ``cfg_clk`` cycles) while both clocks run, so that the other domain sees it. Request words that ``cfg_in`` accepts in the two ``cfg_clk`` cycles before it learns of a core reset are dropped with the packet in progress. ``cfg_in_ready`` and ``cfg_out_valid`` stay 0 until both domains are out of reset, and neither stream moves a word while the logic behind it is in reset. A response that is cut short by a reset is never completed. You recognize it by a header that arrives before its last data word, and drop it. After either reset the decoder drops request words until one with ``cfg_in_first`` high, so the rest of a request that was cut short is never decoded as a new packet.
 
 Test
 ----

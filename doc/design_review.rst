@@ -1,0 +1,108 @@
+Lichinga-SJM design review
+==========================
+
+Before design work the plan was tested against concrete cases: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Each row below is a fault that a failing case showed, with the fix that went into the plan and the test or run that covers it. Rows 1 to 13 come from the first review. Rows 14 to 18 come from a second reading of the fixed plan, and each of them changed the specification.
+
+The bench runs named below are those of the top-level testbench (workload, registers, packets, core_reset, cfg_reset, hold, skew and extremes). Sign-off checks are named as the sign-off command names them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A reset of one domain left the bridge inconsistent. With both pointers of a FIFO at 6, ``rst_n`` alone zeroed only the core half, so the core replayed six stale words and the cfg side saw a fill above the depth. ``cfg_rst_n`` between a header and its data left the decoder waiting, the next header was taken as data, and the framing stayed shifted.
+     - high
+     - Each reset is also seen in the other domain. Either reset clears both halves of both FIFOs, the decoder and the response framer, and a waiting read gets no response. Ready and valid stay low until both domains are out of reset.
+     - core_reset and cfg_reset runs, each reset alone in mid-traffic with pointers away from zero, between header and data, and during a waiting read, then an access in the first cycle after release
+   * - 2
+     - The averages started from unknown SRAM contents. From all-ones banks the first transform left every average near 4.29e9, the band sum passed any threshold, and the alarm set with no jitter present.
+     - high
+     - A clear pass writes zero to all 1,024 averages after ``rst_n`` and on an averaging restart, before any transform or spectrum read.
+     - core_reset run (quiet input, no alarm), and sign-off's gatesim check from random and all-ones starts
+   * - 3
+     - A capture command during a transform collided on the single-port banks. At cycle 10,000 of a two-lane transform a capture wrote all four banks for 256 cycles, so either 128 engine reads or the residual writes were lost, and its end started a second transform.
+     - high
+     - A capture command during a transform is held (STATUS.CAPTURE_HELD) until the transform ends. A transform starts only after the last capture write and never while another runs. Control reads use only the cycles the engine leaves free.
+     - hold run, with a capture command and window reads in mid-transform, and the workload figures transform_cycles and dropped_residuals unchanged
+   * - 4
+     - The vectoring CORDIC covers only about 100 degrees. A lane at I = -1000, Q = 10 stopped near 99.9 degrees, 14,500 LSB off, and the error entered the all-phase mean, so every skew value was wrong.
+     - high
+     - A load cycle rotates the vector into the first quadrant by the signs of I and Q and presets the angle. A lane takes 17 cycles, and a copy never falls within a round (interval at least 512).
+     - skew run, with lane phases in all four quadrants and every PILOT_INDEX, against the model
+   * - 5
+     - The clock gates of the means opened in the wrong cycle. With a three-stage update, the new m0 arrived while its gate was closed, the next quadrant-0 edge loaded the m2 update, and I tended to zero.
+     - high
+     - The gate of m_q opens in the write-back cycle, two cycles after quadrant q. The update depth is fixed at three stages.
+     - skew and workload runs against the model, on the RTL and on the netlist with the real gate cells
+   * - 6
+     - Negating after saturation wraps. At a falling crossing x = -2048 with m_q = 0 gave -32768, whose negation is -32768 again, so the largest late error read as the largest early one.
+     - medium
+     - The difference is negated first and then saturated to 16 bits, so the case gives +32767.
+     - extremes run, with full-scale samples at both crossings
+   * - 7
+     - SRAM input hold was not budgeted. A_DIN and A_ADDR need 0.89 ns of hold at the slow corner and 0.33 to 0.37 ns at the fast one, against about 0.3 and 0.14 ns of clock-to-output, on about 320 pins.
+     - medium
+     - The budgets carry a write-side hold row, the channels keep room for about 600 delay cells, and hold is repaired with a 0.1 ns margin. A_BM is tied high.
+     - hold slack at both corners in the placed and routed runs, and sign-off's slack check
+   * - 8
+     - ``MAC_LANES`` = 3 breaks the schedule. Bins 64 and 65 overwrote bins 0 and 1 of the next phase, and 22 groups take 45,056 cycles against 131,072 / 3.
+     - medium
+     - ``MAC_LANES`` is 1, 2 or 4, the values that divide 64, and elaboration refuses 3 with that reason.
+     - elaboration check, seen to fail on 3
+   * - 9
+     - The bench figures as first defined could not meet their bounds. A span of residual cycles is 255, not 256, and the time from start to last bin includes about 11 cycles of fill and drain.
+     - medium
+     - capture_cycles is the capture window of 64 frames (256 cycles). transform_cycles keeps fill and drain, which the 0.47 ms bound covers.
+     - workload run, whose figures sign-off's goals judge
+   * - 10
+     - The outline gave 46.9% utilization, not 46%. The stated regions made a core of 2.42 mm2 for 1.136 mm2 of cells and macros.
+     - medium
+     - The die is derived from the core area at 46%, and derived again and fixed at RTL freeze.
+     - floorplan check script in CI
+   * - 11
+     - The IR-drop budget left nothing to the chip, and a feed along whole TopMetal1 straps showed under 1%, which no chip would deliver.
+     - medium
+     - The 3% per rail stays, because this flat block is the only level that the specification gives the limit to. The analysis feeds the grid only where an assumed chip TopMetal2 grid crosses the TopMetal1 straps, and the integration notes state that pitch and the block's power.
+     - sign-off's ir check with those feed points
+   * - 12
+     - Smaller gaps in the schedules. The plan gave no register stage on the long path from the lane band to the switch, let a copy of I and Q fall within a round, and gave no outcome for an alarm set and clear in one cycle or for a band sum that overflows.
+     - low
+     - Words are written two frames after their frame, which leaves room for one register stage. Copies never fall within a round. A set and a clear in one cycle leave the alarm set. The band sum is 38 bits and cannot wrap.
+     - workload, skew, registers and extremes runs
+   * - 13
+     - Smaller gaps in the physical plan. The SRAM's fast view is characterized at -55 C, not -40 C. VDDARRAY! was left unconnected. Metal5 straps could miss the 38.8 um band of VDD! pins. The fit lanes may reach 18,000 to 20,000 cells rather than 11,500, so the cell estimate may be low.
+     - low
+     - The -55 C view is used, because the kit has no other. VDDARRAY! joins VDD. VDD straps on Metal5 are placed over the band. The first synthesis count sets ``MAC_LANES`` and the outline.
+     - sign-off's corners, grid and lvs checks, and the first synthesis count
+   * - 14
+     - Quadrant means with 12 fraction bits stall. At FIT_SHIFT = 12 the update step is under one LSB whenever the input is within one sample LSB of the mean, so a mean of 100.9 sticks at 100.0 and the phase is off by about 4 mrad (0.6 ps at a 1.015 GHz pilot). The resolution is 2^(FIT_SHIFT-12) sample LSB.
+     - medium
+     - The means are 36 bits with 24 fraction bits and are updated from ``x << 24``. I, Q and the residual are taken from the upper bits. This costs about 1,150 flip-flops.
+     - extremes run with FIT_SHIFT = 12 and a mean of 100.9
+   * - 15
+     - A reset of one domain asynchronously cleared logic that drives live registers of the other. Decoder strobes into the register file fell with ``cfg_rst_n``, and ``rst_n`` dropped ``cfg_in_ready`` asynchronously to ``cfg_clk``.
+     - high
+     - In the other domain the assertion is synchronized too and acts as a synchronous clear. The pointer synchronizers have three stages, one more than the clear's two, so no stale word is read.
+     - core_reset and cfg_reset runs, and sign-off's crossings check
+   * - 16
+     - After a core reset in mid-packet the rest of the packet was decoded as a new header, and the stream could never realign, because the ports carried no packet boundary.
+     - high
+     - ``cfg_in_first`` and ``cfg_out_first`` mark headers, which adds two north-edge pins. After a reset the decoder drops words until a marked one, and you drop a response that a new header cuts short.
+     - core_reset, cfg_reset and packets runs
+   * - 17
+     - The 20-bit CORDIC overflowed. Its gain of 1.647 acts on the vector length, up to 1.414 times either 19-bit input, so 2^18 x 1.414 x 1.647 = 610,000 exceeds 524,287, and I = Q = 262,080 wrapped at iteration 2.
+     - high
+     - x and y are 21 bits.
+     - skew run with a full-scale pilot
+   * - 18
+     - An averaging restart during a transform had no defined outcome.
+     - medium
+     - The restart is held until the transform ends (STATUS.RESTART_HELD), and its clear pass runs before the next transform. Spectrum reads return the old averages until the clear pass starts, and wait while it runs.
+     - hold run
+
+Timing and layout findings are also covered by every placed and routed run and by sign-off's timing, ir and crossings checks. Work that changes the architecture later is reviewed in the same way and adds its rows here.
