@@ -1,0 +1,77 @@
+#!/bin/bash
+# Equivalence of a netlist with the RTL
+# Usage: tools/eqcheck.sh JOB NETLIST [STAGES] [REMOVED_OUTPUTS]
+set -euo pipefail
+
+job=$1
+netlist=$2
+stages=${3:-}
+removed=${4:-}
+
+# Work in the real folder, with the inputs one folder below, since eqcheck refuses links
+work=$(realpath -m "$EQ_DIR")/$job
+rm -rf "$work"
+mkdir -p "$work/in"
+echo "eqcheck: $job, $netlist against the RTL in $work"
+
+# Write the reference, without the outputs that only the netlist drives
+remove_words=()
+for port in $removed; do
+  remove_words+=(--remove-port "$port")
+done
+gatesyn ref --top "$TOP" -G MAC_LANES="$MAC_LANES" --unit-per-file --threads "$THREADS" \
+  --lib "$SLOW_LIB" --lib "$SRAM_SLOW_LIB" "${remove_words[@]}" \
+  --findings "$work/in/ref.findings" -o "$work/in/ref.v" $RTL_FILES
+
+# Copy the netlist, turning removed outputs into plain wires
+python3 - "$netlist" "$work/in/net.v" $removed <<'END'
+import re
+import sys
+
+source, target, ports = sys.argv[1], sys.argv[2], sys.argv[3:]
+text = open(source).read()
+header_end = text.index(";") + 1
+header, body = text[:header_end], text[header_end:]
+for port in ports:
+    header = re.sub(r"\b%s\b\s*,\s*|,\s*\b%s\b(?=\s*\))" % (port, port), "", header)
+    body = re.sub(r"^(\s*)output(\s+\[\d+:\d+\])?\s+%s\s*;" % port, r"\1wire\2 %s;" % port, body, flags=re.M)
+open(target, "w").write(header + body)
+END
+
+# Copy the stages of the same synthesis run as hints
+hints=""
+if [ -n "$stages" ]; then
+  cp -r "$stages" "$work/in/stages"
+  hints="hints: ['in/stages']"
+fi
+
+# Write the job with both clocks, where the glitch rule must be off and sign-off checks the crossings
+cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$TOP'
+verilog_design2_top: '$TOP'
+liberty_files: ['$SLOW_LIB', '$SRAM_SLOW_LIB']
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'cfg_clk']
+control_rule: off
+constants: {scan_en: 0}
+$hints
+threads: $THREADS
+budget_wall_s: 3600
+report_json: report.json
+log_file: eqcheck.log
+EOF
+
+# Prove, and pass only on exit 0
+cd "$work"
+set +e
+eqcheck --config job.yaml > eqcheck.out 2>&1
+status=$?
+set -e
+tail -n 20 eqcheck.out
+echo "eqcheck: $job exit $status"
+exit $status

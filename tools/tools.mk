@@ -1,0 +1,35 @@
+# Tool commands
+
+KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIB := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_MODEL := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+
+# Tools that the build calls
+TOOLS := gatesyn laypnr poppy eqcheck
+
+# Versions, which the stamps include so that a new tool redoes its stages
+TOOL_VERSIONS = $(shell gatesyn --version; laypnr --version; poppy --version; eqcheck --version)
+
+# Lint: $(call lint_rtl,TOP,FILES,CELL_MODELS)
+lint_rtl = gatesyn lint --top $(1) --rules chip $(addprefix --ours ,$(3)) $(2)
+
+# Synthesis: $(call synthesize,OUT_DIR,LOG)
+synthesize = SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_SDC=$(SDC) SYNTH_FILES="$(RTL_FILES)" \
+  MAC_LANES=$(MAC_LANES) KIT_REF=$(KIT_REF) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+  gatesyn tools/synth.tcl 2>&1 | tee $(2)
+
+# Layout: $(call layout,SCRIPT,LOG) with the stage's inputs in the environment
+layout = laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1)
+
+# Netlist of a layout database: $(call export_netlist,DB,NETLIST)
+export_netlist = LAYOUT_DB=$(1) LAYOUT_NETLIST=$(2) $(call layout,tools/export_netlist.tcl,$(2:.v=_export.log))
+
+# Simulation: $(call simulate,FILE_LIST,TOP,PLUSARGS,LOG)
+simulate = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps --threads $(THREADS) --seed 1 $(3) 2>&1 | tee $(4)
+
+# Equivalence: $(call prove_equal,JOB,NETLIST,STAGES,REMOVED_OUTPUTS)
+prove_equal = TOP=$(TOP) MAC_LANES=$(MAC_LANES) RTL_FILES="$(RTL_FILES)" SLOW_LIB=$(SLOW_LIB) \
+  SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) THREADS=$(THREADS) EQ_DIR=$(EQ_DIR) \
+  tools/eqcheck.sh $(1) $(2) $(3) $(4)
