@@ -1,6 +1,6 @@
 // Lichinga-SJM top
 module lichinga_sjm #(
-  parameter int MAC_LANES = 2
+  parameter int MAC_LANES = 1
 ) (
   // core clock and samples
   input  logic         clk,

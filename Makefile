@@ -1,0 +1,144 @@
+# Lichinga-SJM build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+TOP := lichinga_sjm
+THREADS ?= 4
+MAC_LANES ?= 1
+SDC := constraints/lichinga_sjm.sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+PNR_DIR := $(BUILD)/pnr
+EQ_DIR := $(BUILD)/eq
+BENCH_DIR := $(BUILD)/bench
+
+include tools/tools.mk
+
+# Sources from design.json
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+RTL_FILES := $(call design_list,["files"])
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(call design_list,["bench"]["files"])
+CELL_MODELS := tb/models/sg13g2_slgcp_1.v $(SRAM_MODEL) $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: all tool-check ci lint bench synth floorplan place eqcheck eqcheck-place early check-floorplan \
+  cts route final gds views signoff clean FORCE
+all: place
+
+# Content stamps
+# A stamp holds a hash of the stage's input files and settings. It is rewritten only when
+# the hash changes, so a stage is redone when the content of its inputs changes, not their dates.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# Installed tools
+tool-check:
+	@for tool in $(TOOLS); do command -v $$tool > /dev/null || { echo "tool-check: $$tool is not installed"; exit 1; }; done
+	@echo "tool-check: $(TOOLS) found"
+
+# Checks of every landing
+ci: lint
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) eqcheck-place early check-floorplan
+
+# Lint
+lint:
+	@echo "lint: $(words $(RTL_FILES)) files"
+	verilator --lint-only -Wno-LATCH --top-module $(TOP) -DFUNCTIONAL $(RTL_FILES) $(addprefix -v ,$(CELL_MODELS))
+	$(call lint_rtl,$(TOP),$(RTL_FILES),$(CELL_MODELS))
+	@echo "lint: clean"
+
+# Bench, one run for each entry of design.json's plusargs
+$(BENCH_DIR)/files.f: design.json
+	@mkdir -p $(dir $@)
+	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) > $@
+
+bench: $(BENCH_DIR)/files.f
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	  echo "bench: run $$name"; \
+	  if ! $(call simulate,$(BENCH_DIR)/files.f,$(BENCH_TOP),$$plusargs,$(BENCH_DIR)/$$name.log) \
+	     || ! grep -q '^BENCH PASS' $(BENCH_DIR)/$$name.log || grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then \
+	    echo "bench: run $$name failed, see $(BENCH_DIR)/$$name.log"; failed=1; \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	exit $$failed
+
+# Synthesis
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs.stamp: $(RTL_FILES) $(SDC) /opt/signoff/sdc.tcl tools/synth.tcl tools/tools.mk \
+    $(SLOW_LIB) $(SRAM_SLOW_LIB) $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef FORCE
+	$(call stamp,MAC_LANES=$(MAC_LANES) $(TOOL_VERSIONS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
+	@echo "synth: MAC_LANES=$(MAC_LANES), $(THREADS) threads"
+	@rm -f $@
+	$(call synthesize,$(SYNTH_DIR),$(SYNTH_DIR)/synth.log)
+	@test -s $@
+
+synth: $(SYNTH_NETLIST)
+	@cat $(SYNTH_DIR)/units.rpt
+
+# Equivalence of the synthesized netlist with the RTL
+eqcheck: $(SYNTH_NETLIST)
+	$(call prove_equal,synth,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,)
+
+# Layout stages, each a script of flow/ run by the layout tool
+layout_env = PNR_DIR=$(PNR_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC)
+
+$(PNR_DIR)/floorplan.stamp: $(SYNTH_NETLIST) $(SDC) flow/settings.tcl flow/setup.tcl flow/floorplan.tcl \
+    flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.stamp
+	@echo "floorplan: $(SYNTH_NETLIST)"
+	@rm -f $@
+	$(layout_env) $(call layout,flow/floorplan.tcl,$(PNR_DIR)/1_floorplan.log)
+	@test -s $@
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+
+$(PNR_DIR)/place.stamp: $(PNR_DIR)/1_floorplan.odb $(SDC) flow/settings.tcl flow/setup.tcl flow/place.tcl \
+    flow/scan_stitch.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(PNR_DIR)/2_place.odb: $(PNR_DIR)/place.stamp
+	@echo "place: $(PNR_DIR)/1_floorplan.odb"
+	@rm -f $@ $(PNR_DIR)/2_place.def
+	$(layout_env) $(call layout,flow/place.tcl,$(PNR_DIR)/2_place.log)
+	@test -s $@ && test -s $(PNR_DIR)/2_place.def
+
+place: $(PNR_DIR)/2_place.odb
+
+# Equivalence of the placed netlist, with its scan chains, with the RTL
+$(PNR_DIR)/2_place.v: $(PNR_DIR)/2_place.odb
+	$(call export_netlist,$<,$@)
+
+eqcheck-place: $(PNR_DIR)/2_place.v
+	$(call prove_equal,place,$<,$(SYNTH_DIR)/stages,scan_out)
+
+# Constraints and taps of the placed design
+early: $(PNR_DIR)/2_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(PNR_DIR)/2_place.odb
+	PNR_DIR=$(PNR_DIR) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# Stages to come
+cts route final gds views signoff:
+	@echo "$@: not written yet"
+	@exit 1
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQ_DIR) $(BENCH_DIR)
