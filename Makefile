@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 TOP := lichinga_sjm
 THREADS ?= 4
+PYTHON_EXE ?= python3
 MAC_LANES ?= 1
 SDC := constraints/lichinga_sjm.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -109,7 +110,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.stamp
 floorplan: $(PNR_DIR)/1_floorplan.odb
 
 $(PNR_DIR)/place.stamp: $(PNR_DIR)/1_floorplan.odb $(SDC) flow/settings.tcl flow/setup.tcl flow/place.tcl \
-    flow/scan_stitch.tcl FORCE
+    flow/scan_stitch.tcl flow/scan_trace.tcl FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/place.stamp
@@ -135,8 +136,58 @@ early: $(PNR_DIR)/2_place.odb
 check-floorplan: $(PNR_DIR)/2_place.odb
 	PNR_DIR=$(PNR_DIR) openroad -no_splash -exit scripts/check_floorplan.tcl
 
+# Checks fail on a pin on the south edge
+check-floorplan-bad:
+	@mkdir -p $(BUILD)
+	! PNR_DIR=$(PNR_DIR) CHECK_DEF=tests/cases/south_pin.def CHECK_START_DEF=tests/cases/south_pin.def \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_south_pin.log 2>&1
+	grep -q 'FAIL pin sides: sample_out\[0\] on the south edge' $(BUILD)/check_south_pin.log
+	@echo "check-floorplan-bad: the check failed on the south pin, as it must"
+
+# Layout picture
+picture: $(PNR_DIR)/2_place.odb
+	QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR_DIR) openroad -no_splash -exit flow/picture.tcl
+
+# Clock tree and timing repair
+$(PNR_DIR)/cts.stamp: $(PNR_DIR)/2_place.odb $(SDC) flow/settings.tcl flow/setup.tcl flow/cts.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/cts.stamp
+	@echo "cts: $(PNR_DIR)/2_place.odb"
+	@rm -f $@
+	$(layout_env) $(call layout,flow/cts.tcl,$(PNR_DIR)/3_cts.log)
+	@test -s $@
+
+cts: $(PNR_DIR)/3_cts.odb
+
+# Routing
+$(PNR_DIR)/route.stamp: $(PNR_DIR)/3_cts.odb $(SDC) flow/settings.tcl flow/setup.tcl flow/route.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(PNR_DIR)/4_route.odb: $(PNR_DIR)/route.stamp
+	@echo "route: $(PNR_DIR)/3_cts.odb"
+	@rm -f $@
+	$(layout_env) $(call layout,flow/route.tcl,$(PNR_DIR)/4_route.log)
+	@test -s $@
+
+route: $(PNR_DIR)/4_route.odb
+
+# Final database and GDS
+$(PNR_DIR)/6_final.def: $(PNR_DIR)/4_route.odb flow/finish.tcl
+	@echo "final: $(PNR_DIR)/4_route.odb"
+	@rm -f $@
+	$(layout_env) $(call layout,flow/finish.tcl,$(PNR_DIR)/6_final.log)
+	@test -s $@
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def scripts/gds_merge.py
+	@echo "gds: $<"
+	$(PYTHON_EXE) scripts/gds_merge.py $< $@
+
+final: $(PNR_DIR)/6_final.def
+gds: $(PNR_DIR)/6_final.gds
+
 # Stages to come
-cts route final gds views signoff:
+views signoff:
 	@echo "$@: not written yet"
 	@exit 1
 

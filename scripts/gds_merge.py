@@ -19,7 +19,7 @@ def main():
     config = options.lefdef_config
     config.map_file = os.path.join(kit, "libs.tech", "klayout", "tech", "sg13g2.map")
     config.lef_files = [
-        os.path.join(refs, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
+        os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef"),
         os.path.join(refs, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
         os.path.join(refs, "sg13g2_sram", "lef", sram + ".lef"),
     ]

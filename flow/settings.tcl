@@ -1,0 +1,119 @@
+# Layout settings
+
+# Kit
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Take the technology LEF of the flow's platform, whose via rule names the
+# sign-off tools read as well.
+set tech_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_lef $kit_dir/sg13g2_sram/lef/$sram_master.lef
+set liberty_files(slow) [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set liberty_files(fast) [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_dir/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+set site_name CoreSite
+
+# Design and folders
+set top_name lichinga_sjm
+set pnr_dir $::env(PNR_DIR)
+set thread_count 4
+
+# Cells that repairs may not add
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Floorplan
+# The core is the area of the cells, with every flop counted as its scan
+# twin, plus the eight SRAMs, over the starting utilization, and the die
+# adds the margins at the aspect below. The plan's 1.14 mm2 gave a core of
+# 2.47 mm2 and a die of about 1,414 x 1,838 um. The first synthesized
+# netlists hold about 1.06 mm2 of cells with scan flops and 0.40 mm2 of
+# SRAMs, which gives a core of about 3.17 mm2 and a die of about
+# 1,597 x 2,075 um. Set die_size to {width height} at RTL freeze.
+set start_utilization 46.0
+set die_aspect 1.3
+set die_size {}
+set core_margin 20.0
+
+# SRAM field
+set sram_channel 80.0
+set sram_back_gap 20.0
+set sram_column_gap 20.0
+set sram_row_halo 4.0
+set channel_mouth_keepout 40.0
+
+# Unit regions above and beside the SRAM field
+set lane_count 16
+set lane_band_gap 40.0
+set north_strip_height 100.0
+set phase_unit_width 180.0
+set region_fill_target 0.45
+set region_fill_limit 0.70
+# The first match names the region. The SRAM wrappers join none, so that
+# their read registers stay at the macros' pins. A lane is found by its
+# phase, an ingress register by its sample bit, 12 bits a phase.
+set region_patterns {
+  sram_wrapper {\.gen_bank\[\d+\]\.u_(?:capture|spectrum)_bank\.}
+  lane         {^gen_lane\[(\d+)\]\.u_fit_lane\.}
+  ingress      {^u_ingress\.(?:stage[123]|sample_out)\[(\d+)\]}
+  phase        {^u_phase\.}
+  control      {^(?:u_control|u_cfg_bridge)\.}
+  spectrum     {^u_spectrum\.}
+  capture      {^u_capture\.}
+}
+
+# Routing tracks on Metal1 to Metal5
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Pins
+set side_pin_layer Metal3
+set north_pin_layer Metal4
+set north_pin_pitch 4.8
+set skew_pin_pitch 4.2
+
+# Power grid
+set rail_width 0.44
+set core_strap_tm1 {width 4.0 pitch 75.6 offset 10.0}
+set sram_strap_m5 {width 2.0 pitch 15.0 offset 5.0}
+
+# Scan
+set scan_twins {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_clocks {clk 15 cfg_clk 1}
+set scan_strip_rows 4
+set scan_chain_file $pnr_dir/scan_chains.txt
+
+# Placement
+set port_register_ports {sample_in* sample_out* skew_* alarm}
+set port_register_inset 6.0
+set place_density 0.60
+set signal_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Clock tree
+# Sinks are clustered by eight, the fanout limit of the kit's Liberty.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 150
+set cts_max_skew 0.15
+
+# Timing repair
+# Hold into the SRAM inputs needs 0.1 ns of margin at the fast corner.
+set setup_margin 0.05
+set hold_margin 0.1
+set hold_buffer_percent 40
+
+# Routing
+set clock_layers Metal2-Metal5
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64

@@ -1,0 +1,74 @@
+# Design setup
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+# Read both timing corners
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach liberty_file $liberty_files($corner) {
+    read_liberty -corner $corner $liberty_file
+  }
+}
+
+# Read the last stage's layout, or start from the netlist
+if {[info exists stage_input]} {
+  puts "Reading $stage_input"
+  read_db $stage_input
+} else {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $sram_lef
+  puts "Reading $::env(NETLIST)"
+  read_verilog $::env(NETLIST)
+  link_design $top_name
+}
+
+# Read the constraints once the flops are on their scan twins
+# The floorplan stage rebuilds every flop, which would drop each exception
+# that names one, so it runs without constraints. A constraint that matches
+# nothing stops the stage.
+if {[info exists stage_input]} {
+  set sdc_log $pnr_dir/constraints.log
+  sta::redirect_file_begin $sdc_log
+  read_sdc $::env(SDC_FILE)
+  sta::redirect_file_end
+  set sdc_file [open $sdc_log]
+  set sdc_messages [read $sdc_file]
+  close $sdc_file
+  puts -nonewline $sdc_messages
+  set unmatched [regexp -all -line {not found|does nothing|is dropped} $sdc_messages]
+  if {$unmatched > 0} {
+    error "$unmatched constraints match nothing, listed in $sdc_log"
+  }
+}
+set_dont_use $dont_use_cells
+
+# Set wire values of the kit's correlation
+set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
+set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+foreach via_layer {Via1 Via2 Via3 Via4} {
+  set_layer_rc -via $via_layer -resistance 2.0E-03
+}
+set_layer_rc -via TopVia1 -resistance 0.4E-03
+set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
+set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+
+# Stop on a supply pin left open
+proc check_supplies {} {
+  set open_pins 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "Open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open_pins
+      }
+    }
+  }
+  if {$open_pins > 0} {
+    error "$open_pins supply pins are open"
+  }
+  puts "Every supply pin is connected"
+}
