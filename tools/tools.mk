@@ -29,6 +29,9 @@ export_netlist = LAYOUT_DB=$(1) LAYOUT_NETLIST=$(2) $(call layout,tools/export_n
 # Simulation: $(call simulate,FILE_LIST,TOP,PLUSARGS,LOG)
 simulate = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps --threads $(THREADS) --seed 1 $(3) 2>&1 | tee $(4)
 
+# Netlist simulation with the kit's cell models, zero delay: $(call simulate_netlist,FILE_LIST,TOP,PLUSARGS,LOG)
+simulate_netlist = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threads $(THREADS) --seed 1 $(3) 2>&1 | tee $(4)
+
 # Equivalence: $(call prove_equal,JOB,NETLIST,STAGES,REMOVED_OUTPUTS)
 prove_equal = TOP=$(TOP) MAC_LANES=$(MAC_LANES) RTL_FILES="$(RTL_FILES)" SLOW_LIB=$(SLOW_LIB) \
   SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) THREADS=$(THREADS) EQ_DIR=$(EQ_DIR) \
