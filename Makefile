@@ -193,3 +193,72 @@ views signoff:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQ_DIR) $(BENCH_DIR)
+
+# Scan shift through every chain of the placed netlist
+SCAN_DIR := $(BUILD)/scan
+SCAN_NETLIST := $(PNR_DIR)/2_place.v
+SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
+BROKEN_CHAIN := 7
+NETLIST_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(SRAM_MODEL) $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: scan-shift scan-shift-broken
+
+$(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/2_place.odb
+	@test -s $@
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p $(SCAN_DIR)
+	@printf '%s\n' +define+FUNCTIONAL $(NETLIST_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	@echo "scan-shift: $(SCAN_NETLIST), chains of $(SCAN_CHAINS)"
+	$(call simulate_netlist,$(SCAN_DIR)/files.f,scan_shift_tb,+chains=$(SCAN_CHAINS),$(SCAN_DIR)/scan_shift.log)
+	@grep -q '^SCAN PASS' $(SCAN_DIR)/scan_shift.log
+
+# The same check must fail on a chain that lost a flop
+scan-shift-broken: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p $(SCAN_DIR)/broken
+	tclsh tests/scan/break_chain.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(BROKEN_CHAIN) $(SCAN_DIR)/broken/netlist.v
+	@printf '%s\n' +define+FUNCTIONAL $(NETLIST_MODELS) $(SCAN_DIR)/broken/netlist.v tests/scan/scan_shift_tb.sv \
+	  > $(SCAN_DIR)/broken/files.f
+	@if $(call simulate_netlist,$(SCAN_DIR)/broken/files.f,scan_shift_tb,+chains=$(SCAN_CHAINS),$(SCAN_DIR)/broken/scan_shift.log); then \
+	  echo "scan-shift-broken: the check passed on a broken chain"; exit 1; \
+	fi
+	@grep -q '^scan: chain $(BROKEN_CHAIN) on .*FAIL' $(SCAN_DIR)/broken/scan_shift.log
+	@grep -q 'SCAN FAIL: 1 of 16 chains' $(SCAN_DIR)/broken/scan_shift.log
+	@echo "scan-shift-broken: the check failed on chain $(BROKEN_CHAIN) alone, as it must"
+
+# Control outputs known after reset, from unknown inputs
+XCHECK_DIR := $(BUILD)/xcheck
+XCHECK_NETLIST := $(SYNTH_NETLIST)
+XCHECK_PATCH := tests/xcheck/skew_valid_no_reset.patch
+
+.PHONY: xcheck xcheck-netlist xcheck-broken
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(RTL_FILES) tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
+	@echo "xcheck: RTL"
+	$(call simulate,$(XCHECK_DIR)/rtl.f,xcheck_tb,,$(XCHECK_DIR)/rtl.log)
+	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/rtl.log
+
+xcheck-netlist: $(XCHECK_NETLIST)
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' +define+FUNCTIONAL $(NETLIST_MODELS) $(XCHECK_NETLIST) tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/netlist.f
+	@echo "xcheck-netlist: $(XCHECK_NETLIST)"
+	$(call simulate_netlist,$(XCHECK_DIR)/netlist.f,xcheck_tb,,$(XCHECK_DIR)/netlist.log)
+	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/netlist.log
+
+# The same check must fail on a copy of the RTL whose skew_valid has no reset
+xcheck-broken:
+	@rm -rf $(XCHECK_DIR)/broken
+	@mkdir -p $(XCHECK_DIR)/broken
+	cp --parents $(RTL_FILES) $(XCHECK_DIR)/broken/
+	patch -p1 -d $(XCHECK_DIR)/broken < $(XCHECK_PATCH)
+	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(addprefix $(XCHECK_DIR)/broken/,$(RTL_FILES)) tests/xcheck/xcheck_tb.sv \
+	  > $(XCHECK_DIR)/broken/files.f
+	@if $(call simulate,$(XCHECK_DIR)/broken/files.f,xcheck_tb,,$(XCHECK_DIR)/broken/xcheck.log); then \
+	  echo "xcheck-broken: the check passed without the reset of skew_valid"; exit 1; \
+	fi
+	@grep -q '^xcheck: skew_valid FAIL' $(XCHECK_DIR)/broken/xcheck.log
+	@grep -q 'XCHECK FAIL' $(XCHECK_DIR)/broken/xcheck.log
+	@echo "xcheck-broken: the check failed on skew_valid, as it must"
