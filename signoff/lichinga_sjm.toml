@@ -1,5 +1,5 @@
 # Lichinga-SJM sign-off configuration
-include = "signoff/lichinga_sjm.limits.toml"
+include = ["signoff/lichinga_sjm.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
