@@ -40,6 +40,8 @@ if {$sjm_mode eq "func"} {
 if {$sjm_mode eq "shift"} {
   # Hold both high, which opens every clock gate and bypasses the reset synchronizers
   set_case_analysis 1 [get_ports {scan_en test_mode}]
+  # Hold both resets inactive, because a reset in shift would clear the chains
+  set_case_analysis 1 [get_ports {rst_n cfg_rst_n}]
 }
 
 # Drivers and loads
@@ -99,11 +101,11 @@ if {$sjm_mode ne "shift"} {
   set_input_delay {*}$cfg_edge 0.0 $cfg_reset
 }
 
-# Tester budgets in shift, resets included
+# Tester budgets in shift
 if {$sjm_mode eq "shift"} {
-  set core_tester_inputs  [concat $core_inputs $core_scan_in $scan_controls $core_reset]
+  set core_tester_inputs  [concat $core_inputs $core_scan_in $scan_controls]
   set core_tester_outputs [concat $core_outputs $alarm_output $core_scan_out]
-  set cfg_tester_inputs   [concat $cfg_inputs $cfg_scan_in $cfg_reset]
+  set cfg_tester_inputs   [concat $cfg_inputs $cfg_scan_in]
   set cfg_tester_outputs  [concat $cfg_outputs $cfg_scan_out]
 
   set_input_delay  {*}$core_edge -max 10.0 $core_tester_inputs
@@ -118,8 +120,9 @@ if {$sjm_mode eq "shift"} {
 
 # Asynchronous resets
 if {$sjm_mode ne "shift"} {
-  # Bound both resets by one core period, since they assert asynchronously
+  # Bound the assertion of both resets by one core period, since it is asynchronous
   set_max_delay 7.0 -ignore_clock_latency -from [concat $core_reset $cfg_reset]
+
   # Leave their hold to the two-flop synchronizers that release them
   set_false_path -hold -from [concat $core_reset $cfg_reset]
 }
