@@ -144,9 +144,13 @@ check-floorplan-bad:
 	grep -q 'FAIL pin sides: sample_out\[0\] on the south edge' $(BUILD)/check_south_pin.log
 	@echo "check-floorplan-bad: the check failed on the south pin, as it must"
 
-# Layout picture
+# Layout pictures: the placed design, and the small one of the README
 picture: $(PNR_DIR)/2_place.odb
 	QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR_DIR) openroad -no_splash -exit flow/picture.tcl
+
+readme-picture: $(PNR_DIR)/6_final.def
+	QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR_DIR) PICTURE_DEF=$< PICTURE_FILE=doc/images/layout.png \
+	  PICTURE_WIDTH=480 PICTURE_BRIEF=1 openroad -no_splash -exit flow/picture.tcl
 
 # Clock tree and timing repair
 $(PNR_DIR)/cts.stamp: $(PNR_DIR)/2_place.odb $(SDC) flow/settings.tcl flow/setup.tcl flow/cts.tcl FORCE

@@ -27,7 +27,7 @@ detailed_placement
 
 # Repair slew and capacitance, then setup, then hold with its margin
 # Hold into the SRAM inputs needs 0.1 ns of margin to survive extraction.
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

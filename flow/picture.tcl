@@ -16,8 +16,19 @@ read_lef $sram_lef
 read_def $layout_def
 
 # Draw the cells and SRAMs without the supply rails that cover them
-save_image -width 1200 \
+# A brief picture also leaves out signal wires and fill, so that the units
+# and the clock trees stay visible at a small size.
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+set options [list \
   -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  $picture
+  -display_option {Nets/Ground false}]
+if {[info exists ::env(PICTURE_BRIEF)] && $::env(PICTURE_BRIEF)} {
+  lappend options \
+    -display_option {Nets/Signal false} \
+    -display_option {{Instances/Physical/Fill cell} false}
+}
+save_image -width $width {*}$options $picture
 puts "Wrote $picture"

@@ -111,6 +111,24 @@ dict for {clock chain_count} $scan_clocks {
   }
 }
 
+# Put a buffer between each scan port and its chain
+# The ports were buffered before the chains existed, so these get their own.
+proc port_buffer {port input_net output} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::port_buffer_cell]
+  set name "scan_port_buffer_[string map {[ _ ] {}} [$port getName]]"
+  set buffer [odb::dbInst_create $block $master $name]
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input_net
+  if {[$port getIoType] eq "INPUT"} {
+    set output [odb::dbNet_create $block $output]
+  }
+  [$buffer findITerm X] connect $output
+  return $output
+}
+
 # Wire each chain from its scan_in to its scan_out
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set chain_index 0
@@ -122,11 +140,12 @@ foreach chain $chains {
     error "The design has no scan_in\[$chain_index\] or scan_out\[$chain_index\]"
   }
 
-  set link [$in_port getNet]
-  if {$link eq "NULL"} {
-    set link [odb::dbNet_create $block "scan_in_$chain_index"]
-    $in_port connect $link
+  set port_net [$in_port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_$chain_index"]
+    $in_port connect $port_net
   }
+  set link [port_buffer $in_port $port_net "scan_in_buffered_$chain_index"]
   set length 0.0
   set previous {}
   set position 0
@@ -150,7 +169,9 @@ foreach chain $chains {
     $out_port disconnect
     remove_unread $old_net
   }
-  $out_port connect $link
+  set out_net [odb::dbNet_create $block "scan_out_$chain_index"]
+  $out_port connect $out_net
+  port_buffer $out_port $link $out_net
 
   puts [format "Chain %2d on %-7s %5d flops, %6.0f um between flops" \
     $chain_index $clock [llength $order] $length]

@@ -96,6 +96,7 @@ set port_register_ports {sample_in* sample_out* skew_* alarm}
 set port_register_inset 6.0
 set place_density 0.60
 set signal_layers Metal2-Metal5
+set port_buffer_cell sg13g2_buf_4
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Clock tree
@@ -104,7 +105,7 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 150
+set cts_buffer_distance 400
 set cts_max_skew 0.15
 
 # Timing repair
@@ -117,3 +118,8 @@ set hold_buffer_percent 40
 set clock_layers Metal2-Metal5
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
+
+# Electrical repair margins
+# Extraction at sign-off reads some loads 5% above the estimates of the global routes.
+set slew_margin 10
+set cap_margin 10
