@@ -88,6 +88,8 @@ module sjm_spectrum #(
 
   logic [5:0]            drain_valid;
   logic [LANE_BITS-1:0]  drain_lane [6];
+  logic [5:0]            drain_bin [6];
+  logic [5:0]            group_first_bin;
   logic                  group_finished;
   logic [3:0]            out_phase;
   logic [GROUP_BITS-1:0] out_group;
@@ -347,7 +349,13 @@ module sjm_spectrum #(
     end
   end
 
-  assign group_address = {out_phase, bin_of(out_group, '0)[5:2]};
+  // Name each drain stage's bin before its bits are selected
+  assign group_first_bin = bin_of(out_group, '0);
+  for (genvar stage = 0; stage < 6; stage++) begin : gen_drain_bin
+    assign drain_bin[stage] = bin_of(out_group, drain_lane[stage]);
+  end
+
+  assign group_address = {out_phase, group_first_bin[5:2]};
 
   // Pick the lane being drained
   always_comb begin
@@ -388,8 +396,8 @@ module sjm_spectrum #(
       average_old <= '0;
       difference <= '0;
     end else begin
-      average_old <= bank_read_data[bin_of(out_group, drain_lane[3])[1:0]];
-      difference <= signed'({1'b0, power}) - signed'({1'b0, bank_read_data[bin_of(out_group, drain_lane[3])[1:0]]});
+      average_old <= bank_read_data[drain_bin[3][1:0]];
+      difference <= signed'({1'b0, power}) - signed'({1'b0, bank_read_data[drain_bin[3][1:0]]});
     end
   end
 
@@ -397,7 +405,7 @@ module sjm_spectrum #(
 
   // Band power of the phase
   assign phase_first = (out_group == '0) & (drain_lane[5] == '0);
-  assign in_band = (bin_of(out_group, drain_lane[5]) >= band_lo_used) & (bin_of(out_group, drain_lane[5]) <= band_hi_used);
+  assign in_band = (drain_bin[5] >= band_lo_used) & (drain_bin[5] <= band_hi_used);
 
   always_ff @(posedge engine_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -423,8 +431,8 @@ module sjm_spectrum #(
   // Control reads take a cycle that the engine and the clear pass leave free
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      engine_bank_busy[bank] = (drain_valid[0] & (bin_of(out_group, drain_lane[0])[1:0] == 2'(bank)))
-                             | (drain_valid[4] & (bin_of(out_group, drain_lane[4])[1:0] == 2'(bank)));
+      engine_bank_busy[bank] = (drain_valid[0] & (drain_bin[0][1:0] == 2'(bank)))
+                             | (drain_valid[4] & (drain_bin[4][1:0] == 2'(bank)));
     end
   end
 
@@ -473,11 +481,11 @@ module sjm_spectrum #(
           bank_enable[bank] <= 1'b1;
           bank_write[bank] <= 1'b1;
           bank_address[bank] <= clear_count;
-        end else if (drain_valid[4] && bin_of(out_group, drain_lane[4])[1:0] == 2'(bank)) begin
+        end else if (drain_valid[4] && drain_bin[4][1:0] == 2'(bank)) begin
           bank_enable[bank] <= 1'b1;
           bank_write[bank] <= 1'b1;
           bank_address[bank] <= group_address;
-        end else if (drain_valid[0] && bin_of(out_group, drain_lane[0])[1:0] == 2'(bank)) begin
+        end else if (drain_valid[0] && drain_bin[0][1:0] == 2'(bank)) begin
           bank_enable[bank] <= 1'b1;
           bank_write[bank] <= 1'b0;
           bank_address[bank] <= group_address;
