@@ -349,19 +349,22 @@ The minimum input delay is 0, so hold into stage 1 rests on the input buffer and
 Size
 ----
 
-The plan's cell estimate is given by unit below. The counted figures and the ``MAC_LANES`` choice follow from the first synthesis, which is entered here.
+The first synthesis (slow corner, 7.142 ns, registers kept as written) counted the cells below, before scan, clock tree and repair. Buffers are included. ``MAC_LANES`` only changes the spectrum engine.
 
-==============================  ======================  ==========================
-Unit                            Plan estimate (cells)   First synthesis (cells)
-==============================  ======================  ==========================
-pass-through                    900
-fit lanes (16)                  13,000 to 20,500
-capture switch and wrappers     1,000
-phase unit                      3,000
-spectrum engine, 2 MAC lanes    6,000 (2,300 a lane)
-control and bridge              3,000
-SRAM hold delay cells           600
-total                           27,500 to 35,000
-==============================  ======================  ==========================
+==============================  ======================  ================  ================  ================
+Unit                            Plan estimate (cells)   1 MAC lane        2 MAC lanes       4 MAC lanes
+==============================  ======================  ================  ================  ================
+pass-through                    900                     864               864               864
+fit lanes (16)                  13,000 to 20,500        29,632            29,632            29,632
+capture switch                  1,000                   1,076             1,077             1,086
+phase unit                      3,000                   4,034             4,057             4,056
+spectrum engine                 6,000 (2 lanes)         9,601             13,543            21,610
+control and bridge              3,000                   4,315             4,322             4,311
+top and reset synchronizers                             345               335               348
+total                           27,500 to 35,000        49,867            53,830            61,907
+flip-flops                      about 7,000             9,866             10,224            10,949
+==============================  ======================  ================  ================  ================
 
-The fit lanes dominate, and their range includes the wider means. Each MAC lane adds about 2,300 cells and divides the transform time, so ``MAC_LANES`` is chosen from this count and the room left in the center column.
+``MAC_LANES`` is 1, because one lane comes nearest the 31,000-cell estimate. A transform then takes 131,083 cycles, 0.94 ms, against the specification's bound of 131,600 cycles for one lane.
+
+The design is about 19,000 cells (61%) over the estimate even with one lane, and no function was cut to close the gap. Three things account for it. Each fit lane counts 1,852 cells and 374 flip-flops, where the plan allowed 810 to 1,280 cells: the 36-bit means (24 fraction bits, see Arithmetic formats) double the width of the update's subtract, shift and add, the shift by FIT_SHIFT is a 12-way barrel shifter on 37 bits, and each lane holds 64 capture flip-flops behind their own clock gates. The spectrum engine carries the 40-bit accumulators, the squaring and the averaging read-modify-write, which the plan's 2,300 cells a lane did not include. The bridge holds two 8-word FIFOs of 33 bits and their synchronizers, 2,642 cells against the plan's share of 3,000 for control and bridge together. The specification's ceiling of 62,000 cells is kept.
