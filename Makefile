@@ -45,9 +45,11 @@ tool-check:
 	@echo "tool-check: $(TOOLS) found"
 
 # Checks of every landing
+CI_SIGNOFF_CHECKS ?= lock,design,bench
 ci: lint
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) eqcheck-place early check-floorplan
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
+	$(MAKE) eqcheck-place early check-floorplan check-floorplan-bad
+	$(MAKE) scan-shift scan-shift-broken xcheck xcheck-broken
 
 # Lint
 lint:
@@ -190,10 +192,36 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def scripts/gds_merge.py
 final: $(PNR_DIR)/6_final.def
 gds: $(PNR_DIR)/6_final.gds
 
-# Stages to come
-views signoff:
-	@echo "$@: not written yet"
-	@exit 1
+# Hand-off views, each corner's timing view in a session of its own
+VIEW_DIR := $(BUILD)/views
+
+$(VIEW_DIR)/$(TOP)_slow.lib: $(PNR_DIR)/6_final.def flow/views.tcl $(SDC)
+	@mkdir -p $(VIEW_DIR)
+	PNR_DIR=$(PNR_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=slow SJM_VIEW=1 SDC_FILE=$(SDC) \
+	  $(call layout,flow/views.tcl,$(VIEW_DIR)/slow.log)
+
+$(VIEW_DIR)/$(TOP)_fast.lib: $(PNR_DIR)/6_final.def flow/views.tcl $(SDC)
+	@mkdir -p $(VIEW_DIR)
+	PNR_DIR=$(PNR_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=fast SJM_VIEW=1 SDC_FILE=$(SDC) \
+	  $(call layout,flow/views.tcl,$(VIEW_DIR)/fast.log)
+
+$(VIEW_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+views: $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_DIR)/$(TOP)_fast.lib $(VIEW_DIR)/$(TOP).gds
+	@ls -l $(VIEW_DIR)
+
+# Whole sign-off: the layout to GDS, the views, the sign-off command and the project's own checks
+signoff: gds views power-sources
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) check-floorplan scan-shift xcheck xcheck-netlist
+
+# Feed points of the IR-drop analysis, which follow the routed supply straps
+power-sources: $(PNR_DIR)/6_final.def
+	python3 scripts/power_sources.py $< build/power_sources.toml
+	cmp build/power_sources.toml signoff/power_sources.toml || \
+	  { echo "power-sources: signoff/power_sources.toml is out of date; copy build/power_sources.toml over it"; exit 1; }
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQ_DIR) $(BENCH_DIR)

@@ -45,7 +45,10 @@ if {$sjm_mode eq "shift"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Leave the driver out of the macro's timing views, which would count it into every arc
+if {![info exists ::env(SJM_VIEW)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 set_load 0.050 [get_ports {cfg_in_ready cfg_out_data* cfg_out_first cfg_out_valid alarm}]
 
