@@ -29,3 +29,40 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 
 [decks]
 extra_rules = false
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.u_request_fifo.read_gray", "u_cfg_bridge.u_request_fifo.write_gray", "u_cfg_bridge.u_response_fifo.read_gray", "u_cfg_bridge.u_response_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, three stages into the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.stage"]
+modes = ["func"]
+reason = "configuration reset pin, asserted asynchronously and released through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cfg_reset.stage[1]", "u_core_reset.stage[1]"]
+modes = ["func"]
+reason = "each domain's reset is seen in the other through a two-stage synchronizer and acts there as a synchronous clear"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.u_response_fifo.storage"]
+to = ["u_cfg_bridge.port_word"]
+reason = "response FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.u_request_fifo.storage"]
+reason = "request FIFO words, read only behind the synchronized write pointer"
