@@ -138,6 +138,19 @@ early: $(PNR_DIR)/2_place.odb
 check-floorplan: $(PNR_DIR)/2_place.odb
 	PNR_DIR=$(PNR_DIR) openroad -no_splash -exit scripts/check_floorplan.tcl
 
+# Clock insertion delay and skew at the port registers of the routed design
+check-port-clocks: $(PNR_DIR)/6_final.def
+	PNR_DIR=$(PNR_DIR) SDC_FILE=$(SDC) openroad -threads $(THREADS) -no_splash -exit scripts/check_port_clocks.tcl \
+	  | tee $(BUILD)/port_clocks.log
+	grep -q '^PORT CLOCKS PASS' $(BUILD)/port_clocks.log
+
+# The port clock check fails on a skew limit that no tree meets
+check-port-clocks-bad: $(PNR_DIR)/6_final.def
+	PNR_DIR=$(PNR_DIR) SDC_FILE=$(SDC) PORT_SKEW_LIMIT=0.001 openroad -threads $(THREADS) -no_splash -exit \
+	  scripts/check_port_clocks.tcl > $(BUILD)/port_clocks_bad.log 2>&1 || true
+	grep -q '^PORT CLOCKS FAIL' $(BUILD)/port_clocks_bad.log
+	@echo "check-port-clocks-bad: the check failed on a 1 ps limit, as it must"
+
 # Checks fail on a pin on the south edge
 check-floorplan-bad:
 	@mkdir -p $(BUILD)
@@ -214,8 +227,10 @@ views: $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_DIR)/$(TOP)_fast.lib $(VIEW_DIR)/$(TOP
 
 # Whole sign-off: the layout to GDS, the views, the sign-off command and the project's own checks
 signoff: gds views power-sources
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) check-floorplan scan-shift xcheck xcheck-netlist
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) -k check-floorplan check-port-clocks check-port-clocks-bad scan-shift xcheck xcheck-netlist || status=1; \
+	exit $$status
 
 # Feed points of the IR-drop analysis, which follow the routed supply straps
 power-sources: $(PNR_DIR)/6_final.def
