@@ -46,10 +46,17 @@ tool-check:
 
 # Checks of every landing
 CI_SIGNOFF_CHECKS ?= lock,design,bench
-ci: lint
+ci: lint mac-lanes-refused
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
 	$(MAKE) eqcheck-place early check-floorplan check-floorplan-bad
 	$(MAKE) scan-shift scan-shift-broken xcheck xcheck-broken
+
+# Elaboration refuses a number of MAC lanes that does not divide 64
+mac-lanes-refused:
+	@! verilator --lint-only -GMAC_LANES=3 --top-module $(TOP) -DFUNCTIONAL $(RTL_FILES) \
+	  $(addprefix -v ,$(CELL_MODELS)) > $(BUILD)/mac_lanes_3.log 2>&1
+	@grep -q 'MAC_LANES = 3 is not supported' $(BUILD)/mac_lanes_3.log
+	@echo "mac-lanes-refused: elaboration refused MAC_LANES = 3, as it must"
 
 # Lint
 lint:

@@ -23,7 +23,7 @@ The bench runs named below are those of the top-level testbench (workload, regis
      - The averages started from unknown SRAM contents. From all-ones banks the first transform left every average near 4.29e9, the band sum passed any threshold, and the alarm set with no jitter present.
      - high
      - A clear pass writes zero to all 1,024 averages after ``rst_n`` and on an averaging restart, before any transform or spectrum read.
-     - core_reset run (quiet input, no alarm), and sign-off's gatesim check from random and all-ones starts
+     - hold run (quiet input keeps the alarm clear after the clear pass), and sign-off's gatesim check from random and all-ones starts
    * - 3
      - A capture command during a transform collided on the single-port banks. At cycle 10,000 of a two-lane transform a capture wrote all four banks for 256 cycles, so either 128 engine reads or the residual writes were lost, and its end started a second transform.
      - high
@@ -53,7 +53,7 @@ The bench runs named below are those of the top-level testbench (workload, regis
      - ``MAC_LANES`` = 3 breaks the schedule. Bins 64 and 65 overwrote bins 0 and 1 of the next phase, and 22 groups take 45,056 cycles against 131,072 / 3.
      - medium
      - ``MAC_LANES`` is 1, 2 or 4, the values that divide 64, and elaboration refuses 3 with that reason.
-     - elaboration check, seen to fail on 3
+     - ``make mac-lanes-refused`` in CI, which expects elaboration to fail on 3
    * - 9
      - The bench figures as first defined could not meet their bounds. A span of residual cycles is 255, not 256, and the time from start to last bin includes about 11 cycles of fill and drain.
      - medium
