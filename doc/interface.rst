@@ -130,7 +130,7 @@ PILOT_INDEX and SKEW_SCALE are taken at the copy and hold for that round. The re
 Packets
 -------
 
-Requests arrive on ``cfg_in`` and responses leave on ``cfg_out``. A word moves when valid and ready are both high at a rising edge of ``cfg_clk``. The first word of every packet is a header with ``first`` high. Every other word has ``first`` low.
+Requests arrive on ``cfg_in`` and responses leave on ``cfg_out``. A word moves when valid and ready are both high at a rising edge of ``cfg_clk``. While ``cfg_out_valid`` is low, ``cfg_out_data`` and ``cfg_out_first`` are 0. The first word of every packet is a header with ``first`` high. Every other word has ``first`` low.
 
 =========  ========  =====================================================
 Bits       Field     Meaning

@@ -122,8 +122,8 @@ module sjm_cfg_bridge (
     end
   end
 
-  // Drop valid with the clear itself, so that no word moves in the edge after the clear arrives
+  // Drop valid and the word with the clear itself, so that no word moves in the edge after the clear arrives
   assign cfg_out_valid = port_valid & ~cfg_clear;
-  assign {cfg_out_first, cfg_out_data} = port_word;
+  assign {cfg_out_first, cfg_out_data} = cfg_clear ? 33'd0 : port_word;
 
 endmodule

@@ -66,3 +66,8 @@ reason = "response FIFO words, read only behind the synchronized write pointer"
 scheme = "qualified"
 from = ["u_cfg_bridge.u_request_fifo.storage"]
 reason = "request FIFO words, read only behind the synchronized write pointer"
+
+# Registers that synthesis rebuilt from states reachable after reset
+[[retimed]]
+registers = ["u_spectrum.bank_write"]
+reason = "synthesis simplified the spectrum banks' write enables with states that never follow reset (the clear pass and engine writes exclude each other); the equivalence proof from reset holds them equal to the RTL"
