@@ -25,7 +25,7 @@ The Liberty views time every port against ``clk`` or ``cfg_clk`` at the block's 
 Placement and pins
 ------------------
 
-The macro is about 1,461 x 1,899 um. That figure is an estimate until RTL freeze, and the LEF gives the final size. Pins are placed as follows.
+The macro is 1,565.76 x 2,037.42 um, fixed at RTL freeze. Pins are placed as follows.
 
 * West edge, Metal3: ``sample_in`` with phase 0 at the south end, and ``clk`` and ``rst_n`` at half the height.
 * East edge, Metal3: ``sample_out`` at the same heights as ``sample_in``, and the skew port at the north end.
@@ -46,9 +46,8 @@ The block's IR-drop analysis assumes a chip grid of horizontal TopMetal2 straps,
 =========================================  ===================  ==================
 Figure                                     Limit                Measured
 =========================================  ===================  ==================
-power at the typical corner, workload run  none                 to be measured
-static drop on VDD                         3% (36 mV)           to be measured
-static drop on VSS                         3% (36 mV)           to be measured
+power at the typical corner, workload run  none                 81.0 mW (R03)
+static drop, worst rail                    3% (36 mV)           0.047%, 0.57 mV (R03)
 =========================================  ===================  ==================
 
 Clocks and resets
@@ -73,14 +72,14 @@ After a reset of either domain the block drops request words until the next mark
 Sustained-run figures
 ---------------------
 
-The workload run of the testbench gives these figures for the delivered ``MAC_LANES``.
+The workload run of the testbench gives these figures for the delivered ``MAC_LANES``. The run names refer to the run table of the repository. With one MAC lane a transform takes 0.94 ms at 140 MHz.
 
 ==================================================  =======================================  ==================
 Figure                                              Limit                                    Measured
 ==================================================  =======================================  ==================
-pass-through latency, every phase                   4 cycles, the same on all 16             to be measured
-dropped residuals in a full-rate capture            0                                        to be measured
-capture window                                      256 cycles                               to be measured
-transform, from first read to last average          131,600 / MAC_LANES cycles               to be measured
-``MAC_LANES``                                       1, 2 or 4                                to be measured
+pass-through latency, every phase                   4 cycles, the same on all 16             4 on every phase (R03)
+dropped residuals in a full-rate capture            0                                        0 (R03)
+capture window                                      256 cycles                               256 (R03)
+transform, from first read to last average          131,600 / MAC_LANES cycles               131,083 (R03)
+``MAC_LANES``                                       1, 2 or 4                                1
 ==================================================  =======================================  ==================

@@ -27,14 +27,13 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # Floorplan
 # The core is the area of the cells, with every flop counted as its scan
 # twin, plus the eight SRAMs, over the starting utilization, and the die
-# adds the margins at the aspect below. The plan's 1.14 mm2 gave a core of
-# 2.47 mm2 and a die of about 1,414 x 1,838 um. The first synthesized
-# netlists hold about 1.06 mm2 of cells with scan flops and 0.40 mm2 of
-# SRAMs, which gives a core of about 3.17 mm2 and a die of about
-# 1,597 x 2,075 um. Set die_size to {width height} at RTL freeze.
+# adds the margins at the aspect below. At RTL freeze the netlist held
+# 1,004,740 um2 of cells with scan flops and 395,908 um2 of SRAMs, which
+# gave a core of 3,044,888 um2 at 46% and, snapped to sites and rows, the
+# die fixed below.
 set start_utilization 46.0
 set die_aspect 1.3
-set die_size {}
+set die_size {1565.76 2037.42}
 set core_margin 20.0
 
 # SRAM field
