@@ -60,7 +60,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=skew",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=band"
     ]
   },
   "spec": "doc/interface.rst",

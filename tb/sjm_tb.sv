@@ -147,7 +147,7 @@ module sjm_tb;
   initial begin
     realtime limit;
     #1;
-    limit = (test_name == "workload" || test_name == "hold") ? 3.5e6 : 0.4e6;
+    limit = (test_name == "workload" || test_name == "hold") ? 3.5e6 : (test_name == "band") ? 5.0e6 : 0.4e6;
     #(limit);
     fail($sformatf("watchdog expired after %0t", $time));
     finish_bench();
@@ -556,6 +556,7 @@ module sjm_tb;
   int cfg_edges_in_core_reset = 0;
   bit trace_streams = 1'b0;
   int ready_low_while_waiting = 0;
+  int idle_word_faults = 0;
 
   function automatic void receive_word(logic first, logic [31:0] data);
     if (first) begin
@@ -631,6 +632,14 @@ module sjm_tb;
     end
     if (cfg_out_valid === 1'b1 && cfg_out_ready) begin
       receive_word(cfg_out_first, cfg_out_data);
+    end
+
+    // Check the idle response word
+    if (reset_seen && cfg_out_valid !== 1'b1 && (cfg_out_data !== '0 || cfg_out_first !== 1'b0)) begin
+      idle_word_faults++;
+      if (idle_word_faults <= 4) begin
+        fail($sformatf("cfg_out_data %h cfg_out_first %b while cfg_out_valid is %b", cfg_out_data, cfg_out_first, cfg_out_valid));
+      end
     end
 
     // Present the next request word and set the response ready
@@ -1448,13 +1457,23 @@ module sjm_tb;
     pulse_core_reset(30);
     if (!ticket.lost) fail("a waiting read survived reset");
 
-    // Reset while a long response is being sent, at four phases of cfg_clk
-    for (int attempt = 0; attempt < 4; attempt++) begin
+    // A spectrum read in the first cycle after reset waits for the new clear pass
+    send_read(SPECTRUM_WINDOW + 16'd5, 16, ticket);
+    send_read(16'h0000, 22, registers);
+    wait_ticket(registers);
+    if (ticket.lost || ticket.data.size() != 16) fail($sformatf("spectrum read after reset: %0d words", ticket.data.size()));
+    foreach (ticket.data[i]) if (ticket.data[i] !== 0) fail($sformatf("spectrum word %0d after reset: %h", 5 + i, ticket.data[i]));
+    if (registers.lost) fail("register read behind the spectrum read lost");
+    else check_reset_values("behind the spectrum read", registers.data, registers.request_cycle, registers.done_cycle);
+
+    // Reset while a long response is being sent, at four phases of cfg_clk,
+    // from the capture window and then from the spectrum window
+    for (int attempt = 0; attempt < 8; attempt++) begin
       out_ready_mode = 1;
       wait_cycles(300);
-      send_read(CAPTURE_WINDOW, 1024, ticket);
+      send_read((attempt < 4) ? CAPTURE_WINDOW : SPECTRUM_WINDOW, 1024, ticket);
       while (!response_open || open_response.data.size() < 100) @(posedge cfg_clk);
-      #(period_ns * 0.37 + 4.9 * attempt);
+      #(period_ns * 0.37 + 4.9 * (attempt % 4));
       rst_n = 1'b0;
       note("rst_n asserted during a response");
       repeat (3) @(posedge cfg_clk);
@@ -1651,6 +1670,203 @@ module sjm_tb;
     if (rounds_exact != rounds_seen) fail("some skew rounds were not compared");
   endtask
 
+  // Band powers that a transform of all-zero residuals will give
+  function automatic void predict_quiet_bands(logic [3:0] average_shift, logic [5:0] band_lo, logic [5:0] band_hi,
+                                           output band_t bands[PHASES]);
+    power_t updated [BINS];
+    for (int p = 0; p < PHASES; p++) begin
+      for (int k = 0; k < BINS; k++) updated[k] = average_update(model_average[p][k], '0, average_shift);
+      bands[p] = band_power(updated, band_lo, band_hi);
+    end
+  endfunction
+
+  // Pick the band power that has as many phases above it as below
+  function automatic band_t middle_band(band_t bands[PHASES]);
+    band_t sorted[$];
+    foreach (bands[p]) sorted.push_back(bands[p]);
+    sorted.sort();
+    return sorted[PHASES / 2];
+  endfunction
+
+  function automatic bit means_quiet();
+    for (int p = 0; p < PHASES; p++) begin
+      for (int q = 0; q < 4; q++) begin
+        if (raw_residual(fit_difference('0, means[p][q])) != 0) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Write the transform settings and take them into the model
+  task automatic set_transform(int power_shift, int average_shift, int band_lo, int band_hi, band_t threshold);
+    logic [31:0] data[$];
+    logic [31:0] expected[$];
+    data = '{32'(power_shift), 32'(average_shift), 32'(band_lo), 32'(band_hi), threshold[31:0], 32'(threshold[37:32])};
+    expected = data;
+    write_block(POWER_SHIFT, data);
+    read_block(POWER_SHIFT, 6, data);
+    if (!words_equal(data, expected)) fail($sformatf("transform settings read %p, written %p", data, expected));
+    model_power_shift = 5'(power_shift);
+    model_average_shift = 4'(average_shift);
+    model_band_lo = 6'(band_lo);
+    model_band_hi = 6'(band_hi);
+    model_threshold = threshold;
+  endtask
+
+  // Compare a window response word for word with the words at its addresses.
+  // During a transform a spectrum word may still hold its old average.
+  task automatic check_window_read(string label, ReadTicket ticket, bit spectrum, bit either);
+    int offset = int'(ticket.header[15:0] & 16'h03FF);
+    int wrong = 0;
+    if (ticket.lost || ticket.data.size() != ticket.length) begin
+      fail($sformatf("%s: %0d of %0d words", label, ticket.data.size(), ticket.length));
+      return;
+    end
+    foreach (ticket.data[i]) begin
+      int word = (offset + i) % WINDOW_WORDS;
+      bit good;
+      if (spectrum) begin
+        good = ticket.data[i] === model_average[word / BINS][word % BINS]
+            || (either && ticket.data[i] === previous_average[word / BINS][word % BINS]);
+      end else begin
+        good = ticket.data[i] === captured[word];
+      end
+      if (!good) begin
+        wrong++;
+        if (wrong <= 4) fail($sformatf("%s: word %0d (offset %0d) reads %h", label, i, word, ticket.data[i]));
+      end
+    end
+    note($sformatf("%s: %0d words, %0d wrong", label, ticket.length, wrong));
+  endtask
+
+  task automatic run_band();
+    int start;
+    int cycles;
+    int seen_set;
+    band_t bands [PHASES];
+    band_t middle;
+    ReadTicket tickets [4];
+    logic [15:0] capture_offsets [4] = '{16'd5, 16'd1000, 16'd333, 16'd640};
+    int capture_counts [4] = '{300, 24, 190, 64};
+    logic [15:0] spectrum_offsets [4] = '{16'd0, 16'd450, 16'd1020, 16'd128};
+    int spectrum_counts [4] = '{64, 200, 4, 256};
+
+    start_bench();
+    read_capability();
+    for (int p = 0; p < PHASES; p++) phase_offset[p] = small_skew() * 3.0;
+    set_pilot(1500.0, 0.0, 3, 0);
+
+    // Transform at a POWER_SHIFT with bit 2 set, below any threshold
+    set_transform(12, 1, 5, 40, 38'h3F_FFFF_FFFF);
+    wait_cycles(1200);
+    set_register(COMMAND, 1, 0);
+    wait_count(CAPTURE_COUNT, 1, "capture");
+    check_capture("noisy capture", start);
+    model_transform();
+
+    // Mute the input so that the next captures hold only zeros
+    signal_kind = SIGNAL_MUTED;
+
+    // Send capture window reads back to back while the engine runs
+    out_ready_mode = 1;
+    foreach (tickets[i]) send_read(CAPTURE_WINDOW + capture_offsets[i], capture_counts[i], tickets[i]);
+    foreach (tickets[i]) wait_ticket(tickets[i]);
+    foreach (tickets[i]) check_window_read($sformatf("capture read %0d during the transform", i), tickets[i], 1'b0, 1'b0);
+
+    // Hold the response stream during a long capture read, then take it at random
+    out_ready_mode = 2;
+    send_read(CAPTURE_WINDOW + 16'd200, 300, tickets[0]);
+    wait_cycles(400);
+    out_ready_mode = 1;
+    wait_ticket(tickets[0]);
+    out_ready_mode = 0;
+    check_window_read("capture read under back-pressure during the transform", tickets[0], 1'b0, 1'b0);
+    expect_status(TRANSFORM_BUSY, 1'b1, "TRANSFORM_BUSY after the window reads");
+
+    wait_count(TRANSFORM_COUNT, 1, "transform");
+    check_transform_time("first transform", cycles);
+    check_spectrum("averages at POWER_SHIFT 12 and AVG_SHIFT 1", 1'b0);
+    check_alarm_registers("maximum threshold");
+
+    // Hold the response stream during a long spectrum read, then take it at random
+    out_ready_mode = 2;
+    send_read(SPECTRUM_WINDOW + 16'd100, 600, tickets[0]);
+    wait_cycles(400);
+    out_ready_mode = 1;
+    wait_ticket(tickets[0]);
+    out_ready_mode = 0;
+    check_window_read("spectrum read under back-pressure", tickets[0], 1'b1, 1'b0);
+
+    // Hold a capture read in the same way with the engine idle
+    out_ready_mode = 2;
+    send_read(CAPTURE_WINDOW + 16'd700, 300, tickets[0]);
+    wait_cycles(400);
+    out_ready_mode = 1;
+    wait_ticket(tickets[0]);
+    out_ready_mode = 0;
+    check_window_read("capture read under back-pressure", tickets[0], 1'b0, 1'b0);
+
+    // Check that the fits have settled on the muted input
+    if (!means_quiet()) fail("test setup: the fit means have not settled on the muted input");
+
+    // Set the threshold one below the middle band power, which must set that phase
+    predict_quiet_bands(4'd2, 6'd0, 6'd63, bands);
+    middle = middle_band(bands);
+    if (middle == 0) fail("test setup: middle band power is 0");
+    set_transform(9, 2, 0, 63, middle - 1);
+    alarm_rule = 2;
+    set_register(COMMAND, 1, 0);
+    wait_count(CAPTURE_COUNT, 2, "capture");
+    check_capture("quiet capture", start);
+    foreach (captured[i]) if (captured[i] != 0) begin
+      fail("test setup: the quiet capture holds residuals");
+      break;
+    end
+    model_transform();
+    seen_set = $countones(model_alarm_phases);
+    note($sformatf("threshold %0d, one below the middle band power; %0d phases must raise the alarm", middle - 1, seen_set));
+    if (seen_set == 0 || seen_set == PHASES) fail("test setup: the threshold does not split the phases");
+
+    // Send spectrum window reads back to back while the engine runs
+    wait_cycles(131072 / mac_lanes / 3);
+    out_ready_mode = 1;
+    foreach (tickets[i]) send_read(SPECTRUM_WINDOW + spectrum_offsets[i], spectrum_counts[i], tickets[i]);
+    foreach (tickets[i]) wait_ticket(tickets[i]);
+    foreach (tickets[i]) check_window_read($sformatf("spectrum read %0d during the transform", i), tickets[i], 1'b1, 1'b1);
+    out_ready_mode = 0;
+
+    wait_count(TRANSFORM_COUNT, 2, "transform");
+    check_transform_time("second transform", cycles);
+    check_spectrum("averages of the quiet capture at AVG_SHIFT 2", 1'b0);
+    check_alarm_registers("threshold one below a band power");
+    alarm_rule = 1;
+
+    // Clear the alarm
+    alarm_rule = 2;
+    set_register(COMMAND, 4, 0);
+    model_alarm_phases = '0;
+    alarm_rule = 0;
+    check_alarm_registers("alarm clear");
+
+    // Set the threshold equal to the middle band power, which must leave that phase clear
+    predict_quiet_bands(4'd5, 6'd3, 6'd50, bands);
+    middle = middle_band(bands);
+    set_transform(10, 5, 3, 50, middle);
+    alarm_rule = 2;
+    set_register(COMMAND, 1, 0);
+    wait_count(CAPTURE_COUNT, 3, "capture");
+    check_capture("second quiet capture", start);
+    model_transform();
+    seen_set = $countones(model_alarm_phases);
+    note($sformatf("threshold %0d, equal to the middle band power; %0d phases must raise the alarm", middle, seen_set));
+    if (seen_set == 0 || seen_set >= PHASES / 2 + 1) fail("test setup: the threshold does not split the phases");
+    wait_count(TRANSFORM_COUNT, 3, "transform");
+    check_transform_time("third transform", cycles);
+    check_spectrum("averages of the quiet capture at AVG_SHIFT 5", 1'b0);
+    check_alarm_registers("threshold equal to a band power");
+    alarm_rule = 1;
+  endtask
+
   // Start the selected run, then close the bench when it is done
   bit run_started = 1'b0;
   bit run_done = 1'b0;
@@ -1662,7 +1878,7 @@ module sjm_tb;
     reset_skew_tracking();
     clear_spectrum_model();
     for (int p = 0; p < PHASES; p++) quadrants_seen[p] = '0;
-    if (!(test_name inside {"workload", "hold", "registers", "packets", "core_reset", "cfg_reset", "skew", "extremes"})) begin
+    if (!(test_name inside {"workload", "hold", "registers", "packets", "core_reset", "cfg_reset", "skew", "extremes", "band"})) begin
       fail($sformatf("unknown test %s", test_name));
       run_done = 1'b1;
     end
@@ -1738,6 +1954,14 @@ module sjm_tb;
     wait (run_started);
     if (test_name == "extremes") begin
       run_extremes();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "band") begin
+      run_band();
       run_done = 1'b1;
     end
   end
