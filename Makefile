@@ -45,7 +45,7 @@ tool-check:
 	@echo "tool-check: $(TOOLS) found"
 
 # Checks of every landing
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 ci: lint mac-lanes-refused
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
 	$(MAKE) eqcheck-place early check-floorplan check-floorplan-bad
