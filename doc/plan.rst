@@ -235,30 +235,30 @@ Clock gates are sg13g2_slgcp_1 cells behind ``sjm_clock_gate``. They are instant
 Floorplan
 ---------
 
-The outline is derived from the area and is an estimate. It is derived again and fixed at RTL freeze from the synthesized area.
+The outline was derived from the synthesized area and fixed at RTL freeze. The netlist of that freeze holds 1,004,740 um2 of cells, with every flip-flop counted as its scan twin, and the eight macros of 416.64 x 118.78 um add 395,908 um2. At the starting utilization of 46% the core needs (1,004,740 + 395,908) / 0.46 = 3,044,888 um2. With a die 1.3 times as tall as it is wide and 20 um between core and die on every side, ``(W - 40) (1.3 W - 40) = 3,044,888 um2`` gives a width of about 1,566 um. Snapped to whole sites (0.48 um) and rows (3.78 um), the die is 1,565.76 x 2,037.42 um and the core 1,525.44 x 1,992.06 um, of which 46.1% is used at the floorplan.
 
-The cells are estimated at 0.82 mm2. About 8,200 flip-flops at 69 um2, the area of the scan flip-flop sg13g2_sdfrbp_1, give 0.56 mm2, and about 24,000 other cells at an average of 11 um2 give 0.26 mm2. The eight macros of 416.64 x 118.78 um add 0.396 mm2. At the starting utilization of 46% the core needs (0.82 + 0.396) / 0.46 = 2.64 mm2. With a die 1.3 times as tall as it is wide and 20 um between core and die on every side, ``(W - 40) (1.3 W - 40) = 2.64 mm2`` gives a width W of 1,461 um and a height of 1,899 um. The core is then 1,421 x 1,859 um.
-
-Across the die, two columns of macros take 416.64 um each, and 20 um gaps on both sides of the center column leave that column 547.7 um wide. From the south, four rows of two macros take 4 x 118.78 um, two 80 um channels and one 20 um gap, 655.1 um in all. A 40 um gap above the top row separates the macros from the lane band. The north strip takes 100 um, and the lane band takes the remaining 1,064 um, which gives 66.5 um a phase.
+Across the core, two columns of macros take 416.64 um each. With 20 um gaps on the inner side of both columns the center column is 652.2 um wide. From the south, four rows of two macros take 4 x 118.78 um, two channels of 81.6 um and one gap of 21.1 um, 659.3 um in all, where the channels and gap are rounded up to whole rows. A 40 um gap above the top row separates the macros from the lane band. The north strip takes 100 um, and the lane band takes the remaining 1,193 um, which gives 74.5 um a phase.
 
 Coordinates are in um from the lower-left corner of the die.
 
 ======================  ===================  ===================  ==============================================
 Region                  x                    y                    Contents
 ======================  ===================  ===================  ==============================================
-West macro column       20 to 436.6          20 to 675.1          rows 1 to 4, west macros
-East macro column       1,024.4 to 1,441     20 to 675.1          rows 1 to 4, east macros
-Row 1                                        20 to 138.8          spectrum banks 0 and 1, pins facing north
-Channel A                                    138.8 to 218.8       read registers and delay cells of rows 1 and 2
-Row 2                                        218.8 to 337.6       spectrum banks 2 and 3, pins facing south
-Row 3                                        357.6 to 476.3       capture banks 0 and 1, pins facing north
-Channel B                                    476.3 to 556.3       read registers and delay cells of rows 3 and 4
-Row 4                                        556.3 to 675.1       capture banks 2 and 3, pins facing south
-Center column           456.6 to 1,004.4     20 to 715            spectrum engine (south), capture switch (north)
-Lane band               20 to 1,261          715 to 1,779         16 slices of 66.5 um, phase 0 south
-Phase unit              1,261 to 1,441       715 to 1,779         east column of the lane band
-North strip             20 to 1,441          1,779 to 1,879       control, bridge, alarm and scan registers
+West macro column       20.2 to 436.8        22.7 to 682.0        rows 1 to 4, west macros
+East macro column       1,129.0 to 1,545.6   22.7 to 682.0        rows 1 to 4, east macros
+Row 1 (MX)                                   22.7 to 141.5        spectrum banks 0 and 1, pins facing north
+Channel A                                    141.5 to 223.0       read registers and delay cells of rows 1 and 2
+Row 2 (R0)                                   223.0 to 341.8       spectrum banks 2 and 3, pins facing south
+Row 3 (MX)                                   362.9 to 481.7       capture banks 0 and 1, pins facing north
+Channel B                                    481.7 to 563.2       read registers and delay cells of rows 3 and 4
+Row 4 (R0)                                   563.2 to 682.0       capture banks 2 and 3, pins facing south
+Center column           456.8 to 1,109.0     22.7 to 722          spectrum engine (south), capture switch (north)
+Lane band               20.2 to 1,365.6      722 to 1,914.7       16 slices of 74.5 um, phase 0 south
+Phase unit              1,365.6 to 1,545.6   722 to 1,914.7       east column of the lane band
+North strip             20.2 to 1,545.6      1,914.7 to 2,014.7   control, bridge, alarm and scan registers
 ======================  ===================  ===================  ==============================================
+
+The regions above the macros guide the first global placement only and are removed before the timing-driven placement. Kept as fences, they pushed the repair buffers of nets that leave a region into the macro channels, and legalization failed in a region that timing-driven placement had grown. Placed from that seed, the lane band keeps phase 0 at the south, the phase unit in the east column, control in the north strip and the spectrum engine between the macro columns. The registers of the sample, skew and alarm ports are placed in their pins' rows, 6 um inside the core.
 
 The macros keep R0 or MX orientation. Their signal pins all lie on one long edge, which faces the channel, and their upright Metal4 supply pins stay crossed by the Metal5 straps. Cells are kept out of the 20 um gaps beside the macros and out of the last 40 um of each channel where it opens onto the center column, so that the wires into the channel are not crowded by cells.
 
@@ -294,9 +294,9 @@ The 192 sample pins are spread evenly over the lane band, so the 12 pins of a ph
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
-Signals are routed on Metal1 to Metal5. The macros block Metal1 to Metal4, so wires cross them only on Metal5. The power grid uses Metal1 rails along the rows, Metal5 straps, and upright TopMetal1 straps, which are the block's supply pins. Over each macro the Metal5 straps are placed so that VDD straps cross both the 38.8 um band of VDD! pins at the pin edge and the VDDARRAY! pins above it. TopMetal2 stays empty for the chip.
+Signals are routed on Metal1 to Metal5. The macros block Metal1 to Metal4, so wires cross them only on Metal5. The power grid uses Metal1 rails along the rows, upright TopMetal1 straps, which are the block's supply pins, and Metal5 straps over the macros. Over each macro the Metal5 straps stand 15 um apart, so that at least two VDD straps cross the 38.8 um band of VDD! pins at the pin edge in both R0 and MX, and others cross the VDDARRAY! pins above it. The rails reach TopMetal1 through via stacks. Metal5 straps over the standard cells were planned but left out, because Metal5 runs parallel to the rails and its straps blocked those via stacks (the grid generator stopped with PDN-0179 at every offset tried). TopMetal2 stays empty for the chip.
 
-The power is estimated at about 40 mW at the typical corner and is measured on the workload run. The static drop is limited to 3% of the supply per rail, 36 mV at the typical 1.2 V. The analysis feeds the grid only where an assumed chip TopMetal2 grid crosses the TopMetal1 straps. The assumed pitch is given in *Lichinga-SJM integration notes*, section "Power".
+The power was estimated at about 40 mW at the typical corner. Measured on the workload run it is 81.0 mW (R03), of which 49 mW is sequential and 16 mW the clock trees, because the design has 9,866 flip-flops instead of about 7,000. The static drop is limited to 3% of the supply per rail, 36 mV at the typical 1.2 V. The analysis feeds the grid only where an assumed chip TopMetal2 grid crosses the TopMetal1 straps. The assumed pitch is given in *Lichinga-SJM integration notes*, section "Power".
 
 Timing budgets
 --------------
@@ -368,3 +368,8 @@ flip-flops                      about 7,000             9,866             10,224
 ``MAC_LANES`` is 1, because one lane comes nearest the 31,000-cell estimate. A transform then takes 131,083 cycles, 0.94 ms, against the specification's bound of 131,600 cycles for one lane.
 
 The design is about 19,000 cells (61%) over the estimate even with one lane, and no function was cut to close the gap. Three things account for it. Each fit lane counts 1,852 cells and 374 flip-flops, where the plan allowed 810 to 1,280 cells: the 36-bit means (24 fraction bits, see Arithmetic formats) double the width of the update's subtract, shift and add, the shift by FIT_SHIFT is a 12-way barrel shifter on 37 bits, and each lane holds 64 capture flip-flops behind their own clock gates. The spectrum engine carries the 40-bit accumulators, the squaring and the averaging read-modify-write, which the plan's 2,300 cells a lane did not include. The bridge holds two 8-word FIFOs of 33 bits and their synchronizers, 2,642 cells against the plan's share of 3,000 for control and bridge together. The specification's ceiling of 62,000 cells is kept.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9f4384c, the last commit that changed ``rtl/``. From that commit on, the outline above is fixed in the layout settings, coverage and mutants run in CI, and a change of the RTL needs an ECO.

@@ -3,12 +3,13 @@ Runs
 
 Every run that decided something is listed here, failed ones too, with the commit it was made from. Slack figures of the layout stages are the layout tool's own, at the slow corner with estimated parasitics. Sign-off figures come from the sign-off command, with extracted parasitics at every corner, and ``runs/signoff.csv`` holds those of the last whole run.
 
-=====  ========  ==================  ==========  ==========  ==========  ===================  =========  ============  ==============================
-Run    Commit    Stage reached       Setup WNS   Setup TNS   Hold WNS    Overflow             DRC        Area (um2)    Record
-=====  ========  ==================  ==========  ==========  ==========  ===================  =========  ============  ==============================
-R01    33870de   synthesis           -0.10 ns    n/a         n/a         n/a                  n/a        1,256,591     ``r01_first_synthesis.rst``
-R02    f582e62   GDS, sign-off       +0.27 ns    0           -0.065 ns   0 (3 edges tight)    0          1,551,146     ``r02_first_layout.rst``
-R03    a3911c9   GDS, whole sign-off +0.72 ns    0           +0.10 ns    0 (3 edges tight)    0          1,503,753     ``r03_first_whole_signoff.rst``
-=====  ========  ==================  ==========  ==========  ==========  ===================  =========  ============  ==============================
+=====  ========  ====================  ==========  ==========  ==========  ===================  =========  ============  ==============================
+Run    Commit    Stage reached         Setup WNS   Setup TNS   Hold WNS    Overflow             DRC        Area (um2)    Record
+=====  ========  ====================  ==========  ==========  ==========  ===================  =========  ============  ==============================
+R01    33870de   synthesis             -0.10 ns    n/a         n/a         n/a                  n/a        1,256,591     ``r01_first_synthesis.rst``
+R02    f582e62   GDS, sign-off         +0.27 ns    0           -0.065 ns   0 (3 edges tight)    0          1,551,146     ``r02_first_layout.rst``
+R03    a3911c9   GDS, whole sign-off   +0.768 ns   0           +0.067 ns   0 (3 edges tight)    0          1,503,753     ``r03_first_whole_signoff.rst``
+R04    4de0f13   GDS, SIGNOFF PASS     +0.800 ns   0           +0.072 ns   0 (3 edges tight)    0          1,506,941     ``r04_signoff_pass.rst``
+=====  ========  ====================  ==========  ==========  ==========  ===================  =========  ============  ==============================
 
-R01's slack is the synthesis tool's estimate of the layout. R02's hold figure is the sign-off command's, at a scan port that had no buffer. "Tight" edges are gcell edges over their adjusted capacity with free tracks left, which detailed routing cleared. The DRC column counts the router's violations, and the sign-off command's KLayout deck agreed where it ran.
+  R01's slack is the synthesis tool's estimate of the layout. R02's setup figure is the layout tool's and its hold figure the sign-off command's, at a scan port that had no buffer. The slack of R03 and R04 is the sign-off command's, with extracted parasitics at every corner. Area is the layout tool's design area after the clock tree. "Tight" edges are gcell edges over their adjusted capacity with free tracks left, which detailed routing cleared. The DRC column counts the router's violations, and the sign-off command's KLayout deck agreed where it ran.

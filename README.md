@@ -6,26 +6,32 @@ Lichinga-SJM is the sampling-clock skew and jitter monitor of a 16-way time-inte
 
 The picture shows the routed block without its signal wires and fill (`make readme-picture`): the capture banks and spectrum banks in two columns at the south, the spectrum engine and capture switch between them, and the lane band of sixteen phases above.
 
-**Status: not signed off.** The RTL, bench, constraints and the flow to GDS exist at full size. The last whole run of the sign-off command is listed under Results with every check that failed, and each open item stands in `signoff/pending` or `tb/pending`.
+**Status: signed off at commit 4de0f13.** The sign-off command gave SIGNOFF PASS on the full-size design (run R04: 29 checks passed, frozen, rebuilt, levels, faults and record not applicable), and the project's own checks passed on the same layout. The RTL is frozen at commit 9f4384c and the outline at 1,565.76 x 2,037.42 um. Nothing stands in `signoff/pending` or `tb/pending`. This block is one flat level, so flat timing across a hierarchy has nothing to join and no script is written for it.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+All figures come from run R04 (commit 4de0f13) unless named otherwise. The run records are in `runs/`.
+
+| Target | Specification | Measured | Checked by |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.21 ns uncertainty | 7.142 ns, setup slack >= 0 | see Results | |
-| Hold, all corners | >= 0 | see Results | |
-| Pass-through latency, every phase | <= 4 cycles, one value | see Results | |
-| Dropped residuals at full rate | 0 | see Results | |
-| Capture window | <= 256 cycles | see Results | |
-| Transform time x MAC lanes | <= 131,600 cycles | see Results | |
-| Static IR drop per rail | <= 3% | see Results | |
-| Cells (synthesized) | planned 31,000, ceiling 62,000 | 49,867 with one MAC lane | R01, commit 33870de |
-| Utilization at the start | 46% | 46.1% | R02 |
-| DRC, LVS | no violation | see Results | |
+| Setup, core clock 7.142 ns at 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty | slack >= 0 | +0.800 ns (func), +2.596 ns (shift) | sign-off slack |
+| Hold, slow, typical and fast corners, 50 ps uncertainty | slack >= 0 | +0.072 ns at the fast corner | sign-off slack |
+| Port budgets: samples 2.9 / 3.2 ns, skew port 3.2 ns, alarm 3.6 ns, packets 10 ns | met | met, port skew 0.097 ns | sign-off sdc, slack, clocks |
+| Pass-through latency, every phase | <= 4 cycles, one value | 4 on all 16 phases | bench workload |
+| Dropped residuals in a full-rate capture | 0 | 0 | bench workload |
+| Capture window | <= 256 cycles | 256 | bench workload |
+| Transform time x MAC lanes | <= 131,600 cycles | 131,083 (one lane, 0.94 ms) | bench workload, sign-off goals |
+| Static IR drop per rail | <= 3% | 0.097% (1.16 mV), fed from an assumed 100 um chip TopMetal2 grid | sign-off ir |
+| Power at the typical corner, workload | plan estimate 40 mW | 81.8 mW | sign-off power |
+| Cells (synthesized) | estimate 31,000, ceiling 62,000 | 49,867 with one MAC lane | sign-off size, R01 |
+| Utilization at the start | 46% | 46.1% at the floorplan, 49.7% routed | own floorplan check, sign-off placement |
+| Port-register skew per port group | <= 0.143 ns (2% of the period) | 0.137 ns at most (sample_in) | own port clock check |
+| Coverage, lines and branches | >= 90% | 99.6% and 98.5% | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants |
+| DRC, LVS, antennas, router | no violation | none | sign-off drc, lvs, antenna, routing |
+| Scan | 16 chains, 15 on clk, 1 on cfg_clk | 16 chains, 9,866 flip-flops shifted without error | own scan shift simulation |
 
-## Results
-
-See `runs/README.rst` for every run, its figures and the commit it was made from.
+The cell count is 61% over the requirements' estimate, with no function cut or padded. The plan's Size section gives the count by unit and the causes. With one MAC lane a transform takes 0.94 ms, twice the 0.47 ms of the planned two lanes, within the specification's bound of 131,600 cycles for one lane. The power is twice the plan's estimate, mostly in the 9,866 flip-flops and their clock trees. The IR drop rests on the assumed chip grid given in the integration notes.
 
 ## Using the repository
 
@@ -33,7 +39,7 @@ The test command, which CI runs, is
 
     make ci
 
-It lints the RTL, runs the sign-off command's lock, design and bench checks, synthesizes, floorplans and places the design with its scan chains, proves the placed netlist equal to the RTL, runs the sign-off command's early constraint checks on the placed DEF, and runs the project's own checks: floorplan and scan targets, the scan shift simulation and the four-state reset check, each also seen to fail on a bad input.
+It lints the RTL, checks that elaboration refuses three MAC lanes, runs the sign-off command's lock, design, bench, coverage and mutants checks, synthesizes, floorplans and places the design with its scan chains, proves the placed netlist equal to the RTL, runs the sign-off command's early constraint checks on the placed DEF, and runs the project's own checks: floorplan and scan targets, the scan shift simulation and the four-state reset check, each also seen to fail on a bad input.
 
 Other targets:
 
