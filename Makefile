@@ -53,6 +53,7 @@ ci: lint mac-lanes-refused
 
 # Elaboration refuses a number of MAC lanes that does not divide 64
 mac-lanes-refused:
+	@mkdir -p $(BUILD)
 	@! verilator --lint-only -GMAC_LANES=3 --top-module $(TOP) -DFUNCTIONAL $(RTL_FILES) \
 	  $(addprefix -v ,$(CELL_MODELS)) > $(BUILD)/mac_lanes_3.log 2>&1
 	@grep -q 'MAC_LANES = 3 is not supported' $(BUILD)/mac_lanes_3.log
