@@ -6,7 +6,7 @@ Lichinga-SJM is the sampling-clock skew and jitter monitor of a 16-way time-inte
 
 The picture shows the routed block without its signal wires and fill (`make readme-picture`): the capture banks and spectrum banks in two columns at the south, the spectrum engine and capture switch between them, and the lane band of sixteen phases above.
 
-**Status: signed off at commit 4de0f13.** The sign-off command gave SIGNOFF PASS on the full-size design (run R04: 29 checks passed, frozen, rebuilt, levels, faults and record not applicable), and the project's own checks passed on the same layout. The RTL is frozen at commit 9f4384c and the outline at 1,565.76 x 2,037.42 um. Nothing stands in `signoff/pending` or `tb/pending`. This block is one flat level, so flat timing across a hierarchy has nothing to join and no script is written for it.
+**Status: signed off at commit 4de0f13.** The sign-off command gave SIGNOFF PASS on the full-size design (run R04: 29 checks passed, frozen, rebuilt, levels, faults and record not applicable), and the project's own checks passed on the same layout. The RTL is frozen at commit 9f4384c and the outline at 1,565.76 x 2,037.42 um. Nothing stands in `tb/pending`, the project's one list of open items. This block is one flat level, so flat timing across a hierarchy has nothing to join and no script is written for it.
 
 ## Targets and results
 
