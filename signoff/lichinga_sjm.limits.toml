@@ -113,3 +113,10 @@ max = 4
 figure = "latency_spread_cycles"
 value = "bench_latency_max_cycles - bench_latency_min_cycles"
 max = 0
+
+# outline fixed at RTL freeze: 46% starting utilization, 1.3 times as tall as wide
+# (die 1,565.76 x 2,037.42 um)
+[[goal]]
+figure = "die_area_um2"
+min = 3190000
+max = 3190200
