@@ -26,7 +26,7 @@ BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"
 BENCH_FILES := $(call design_list,["bench"]["files"])
 CELL_MODELS := tb/models/sg13g2_slgcp_1.v $(SRAM_MODEL) $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: all tool-check ci lint bench synth floorplan place eqcheck eqcheck-place early check-floorplan \
+.PHONY: all tool-check ci lint bench synth floorplan place equivalence equivalence-place early check-floorplan \
   cts route final gds views signoff clean FORCE
 all: place
 
@@ -48,7 +48,7 @@ tool-check:
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 ci: lint mac-lanes-refused
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
-	$(MAKE) eqcheck-place early check-floorplan check-floorplan-bad
+	$(MAKE) equivalence-place early check-floorplan check-floorplan-bad
 	$(MAKE) scan-shift scan-shift-broken xcheck xcheck-broken
 
 # Elaboration refuses a number of MAC lanes that does not divide 64
@@ -101,7 +101,7 @@ synth: $(SYNTH_NETLIST)
 	@cat $(SYNTH_DIR)/units.rpt
 
 # Equivalence of the synthesized netlist with the RTL
-eqcheck: $(SYNTH_NETLIST)
+equivalence: $(SYNTH_NETLIST)
 	$(call prove_equal,synth,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,)
 
 # Layout stages, each a script of flow/ run by the layout tool
@@ -135,7 +135,7 @@ place: $(PNR_DIR)/2_place.odb
 $(PNR_DIR)/2_place.v: $(PNR_DIR)/2_place.odb
 	$(call export_netlist,$<,$@)
 
-eqcheck-place: $(PNR_DIR)/2_place.v
+equivalence-place: $(PNR_DIR)/2_place.v
 	$(call prove_equal,place,$<,$(SYNTH_DIR)/stages,scan_out)
 
 # Constraints and taps of the placed design

@@ -50,7 +50,7 @@ Other targets:
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command and the project's checks |
 | `make views` | the hand-off views: GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC |
 | `make bench` | every bench run in the simulator |
-| `make eqcheck`, `make eqcheck-place` | equivalence of the synthesized and placed netlists with the RTL |
+| `make equivalence`, `make equivalence-place` | equivalence of the synthesized and placed netlists with the RTL |
 
 `build/` may be a link to a folder elsewhere. Stages are redone when the content of their inputs changes.
 
