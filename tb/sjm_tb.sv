@@ -6,6 +6,7 @@ module sjm_tb;
 
   localparam int RING = 16384;
   localparam int SKEW_DELAY = 300;
+  localparam int TRANSFORMS = 3;
   localparam int UNCONFIRMED = 32'h7FFF_FFFF;
 
   localparam logic [15:0] CAPABILITY = 16'h0000;
@@ -147,7 +148,7 @@ module sjm_tb;
   initial begin
     realtime limit;
     #1;
-    limit = (test_name == "workload" || test_name == "hold") ? 3.5e6 : (test_name == "band") ? 5.0e6 : 0.4e6;
+    limit = (test_name == "workload") ? 4.5e6 : (test_name == "hold") ? 3.5e6 : (test_name == "band") ? 5.0e6 : 0.4e6;
     #(limit);
     fail($sformatf("watchdog expired after %0t", $time));
     finish_bench();
@@ -302,6 +303,9 @@ module sjm_tb;
   int latency_min = 1000;
   int latency_max = -1;
   longint latency_checks = 0;
+  int lane_latency_min [PHASES];
+  int lane_latency_max [PHASES];
+  longint lane_latency_checks [PHASES];
 
   function automatic void check_passthrough();
     for (int p = 0; p < PHASES; p++) begin
@@ -323,9 +327,26 @@ module sjm_tb;
       end
       if (match_count == 1) begin
         latency_checks++;
+        lane_latency_checks[p]++;
         if (match < latency_min) latency_min = match;
         if (match > latency_max) latency_max = match;
+        if (match < lane_latency_min[p]) lane_latency_min[p] = match;
+        if (match > lane_latency_max[p]) lane_latency_max[p] = match;
       end
+    end
+  endfunction
+
+  // Print the latency of every lane, which must be one value on all 16
+  function automatic void report_lane_latency();
+    for (int p = 0; p < PHASES; p++) begin
+      if (lane_latency_checks[p] == 0) begin
+        fail($sformatf("no sample of phase %0d identified at sample_out", p));
+      end else if (lane_latency_min[p] != lane_latency_max[p]) begin
+        fail($sformatf("phase %0d latency varied from %0d to %0d cycles", p, lane_latency_min[p], lane_latency_max[p]));
+      end else if (lane_latency_max[p] != lane_latency_max[0]) begin
+        fail($sformatf("phase %0d latency %0d cycles, phase 0 %0d", p, lane_latency_max[p], lane_latency_max[0]));
+      end
+      $display("FIGURE latency_lane_%0d_cycles %0d", p, lane_latency_max[p]);
     end
   endfunction
 
@@ -1030,10 +1051,20 @@ module sjm_tb;
 
   // Runs
 
+  // Send a capture command at a random point of the running transform, which must hold it
+  task automatic command_during_transform(int transform_cycles, int number);
+    wait_cycles(1000 + int'($urandom % (transform_cycles / 4)));
+    set_register(COMMAND, 1, 0);
+    expect_status(TRANSFORM_BUSY, 1'b1, $sformatf("TRANSFORM_BUSY at capture command %0d", number));
+    expect_status(CAPTURE_HELD, 1'b1, $sformatf("CAPTURE_HELD after capture command %0d", number));
+  endtask
+
   task automatic run_workload();
     int start;
-    int cycles_first;
-    int cycles_second;
+    int cycles [TRANSFORMS];
+    int longest = 0;
+    int commands = 0;
+    int residuals_compared = 0;
     logic [31:0] value;
     int earlier;
 
@@ -1043,46 +1074,65 @@ module sjm_tb;
     set_pilot(1500.0, 0.0, 3, 0);
     wait_cycles(1200);
 
-    // Capture and transform back to back
+    // Run captures and transforms back to back in continuous mode
     earlier = cycle;
     set_register(CONTROL, 1, 1);
-    wait_count(CAPTURE_COUNT, 1, "capture");
-    check_capture("first capture", start);
-    if (start < earlier || start > cycle) fail($sformatf("first capture started at %0d, command near %0d", start, earlier));
-    model_transform();
-    expect_status(TRANSFORM_BUSY, 1'b1, "TRANSFORM_BUSY");
-    wait_count(TRANSFORM_COUNT, 1, "transform");
-    check_transform_time("first transform", cycles_first);
-    read_register(TRANSFORM_START, value);
-    if (int'(value) < start + 255) fail($sformatf("TRANSFORM_START %0d before the capture ended", value));
+    for (int n = 1; n <= TRANSFORMS; n++) begin
+      wait_count(CAPTURE_COUNT, n, "capture");
+      check_capture($sformatf("capture %0d", n), start);
+      residuals_compared += 2 * WINDOW_WORDS;
+      if (n == 1 && (start < earlier || start > cycle)) begin
+        fail($sformatf("first capture started at %0d, CONTINUOUS set near %0d", start, earlier));
+      end
+      if (n > 1 && start != ((transform_last >> 2) + 1) << 2) begin
+        fail($sformatf("capture %0d started at %0d, transform %0d ended at %0d", n, start, n - 1, transform_last));
+      end
+      model_transform();
+      expect_status(TRANSFORM_BUSY, 1'b1, "TRANSFORM_BUSY");
+      if (n > 1) begin
+        expect_status(CAPTURE_HELD, 1'b0, $sformatf("CAPTURE_HELD after capture %0d started", n));
+        check_spectrum($sformatf("averages during transform %0d", n), 1'b1);
+      end
 
-    // The second capture starts at the first frame boundary after the transform
-    wait_count(CAPTURE_COUNT, 2, "capture");
-    check_capture("second capture", start);
-    if (start != ((transform_last >> 2) + 1) << 2) begin
-      fail($sformatf("second capture started at %0d, transform ended at %0d", start, transform_last));
+      // Capture commands arrive during every transform but the last, during
+      // which CONTINUOUS is cleared
+      if (n < TRANSFORMS) begin
+        repeat (2) begin
+          commands++;
+          command_during_transform(131072 / mac_lanes, commands);
+        end
+      end else begin
+        set_register(CONTROL, 0, 0);
+      end
+      wait_count(TRANSFORM_COUNT, n, "transform");
+      check_transform_time($sformatf("transform %0d", n), cycles[n - 1]);
+      read_register(TRANSFORM_START, value);
+      if (int'(value) < start + 255) fail($sformatf("TRANSFORM_START %0d before capture %0d ended", value, n));
+      if (cycles[n - 1] != cycles[0]) fail($sformatf("transforms took %0d and %0d cycles", cycles[0], cycles[n - 1]));
+      if (cycles[n - 1] > longest) longest = cycles[n - 1];
     end
-    model_transform();
-    check_spectrum("averages during the second transform", 1'b1);
-    set_register(CONTROL, 0, 0);
-    wait_count(TRANSFORM_COUNT, 2, "transform");
-    check_transform_time("second transform", cycles_second);
-    if (cycles_second != cycles_first) fail($sformatf("transforms took %0d and %0d cycles", cycles_first, cycles_second));
-    check_spectrum("averages after the second transform", 1'b0);
+    check_spectrum($sformatf("averages after transform %0d", TRANSFORMS), 1'b0);
 
-    // Nothing more starts once CONTINUOUS is cleared
+    // Nothing more starts once CONTINUOUS is cleared, and no command stays held
     wait_cycles(600);
     read_register(CAPTURE_COUNT, value);
-    if (value !== 32'd2) fail($sformatf("CAPTURE_COUNT %0d after CONTINUOUS was cleared", value));
+    if (value !== 32'(TRANSFORMS)) fail($sformatf("CAPTURE_COUNT %0d after CONTINUOUS was cleared", value));
+    read_register(TRANSFORM_COUNT, value);
+    if (value !== 32'(TRANSFORMS)) fail($sformatf("TRANSFORM_COUNT %0d at the end", value));
     read_register(STATUS, value);
     if (value[4:0] !== 5'd0) fail($sformatf("STATUS %h when idle", value));
     check_alarm_registers("workload");
+    if (residuals_compared != TRANSFORMS * 2 * WINDOW_WORDS) fail($sformatf("%0d residuals compared", residuals_compared));
+    if (dropped_residuals != 0) fail($sformatf("%0d residuals dropped", dropped_residuals));
+    note($sformatf("%0d captures and transforms back to back, %0d capture commands held, %0d residuals compared",
+                   TRANSFORMS, commands, residuals_compared));
 
+    report_lane_latency();
     $display("FIGURE latency_min_cycles %0d", latency_min);
     $display("FIGURE latency_max_cycles %0d", latency_max);
     $display("FIGURE dropped_residuals %0d", dropped_residuals);
     $display("FIGURE capture_cycles %0d", capture_span);
-    $display("FIGURE transform_cycles %0d", cycles_first > cycles_second ? cycles_first : cycles_second);
+    $display("FIGURE transform_cycles %0d", longest);
     $display("FIGURE mac_lanes %0d", mac_lanes);
   endtask
 
@@ -1165,6 +1215,38 @@ module sjm_tb;
     check_alarm_registers("alarm clear");
     note($sformatf("largest band power %0d, %0d residuals dropped, transforms of %0d and %0d cycles",
                    largest_band, dropped_residuals, cycles_first, cycles_second));
+
+    // Lose a spectrum read to cfg_rst_n while it waits for a clear pass,
+    // at several distances from the clear pass's end
+    for (int attempt = 0; attempt < 6; attempt++) lost_read_during_clear(attempt);
+    check_spectrum("averages after the restarts", 1'b0);
+  endtask
+
+  // Lose a spectrum read that waits for the clear pass to cfg_rst_n, then read
+  // the capture window at once. The lost read can still complete inside the
+  // block while the capture read runs, and must not replace any of its words.
+  task automatic lost_read_during_clear(int attempt);
+    ReadTicket waiting;
+    ReadTicket ticket;
+    int request_cycle;
+
+    // Restart while idle, then read the spectrum window during the clear pass
+    write_register(COMMAND, 2);
+    clear_spectrum_model();
+    send_read(SPECTRUM_WINDOW + 16'(64 * attempt), 4, waiting);
+    while (request_queue.size() != 0) @(posedge cfg_clk);
+    repeat (6 + attempt) @(posedge cfg_clk);
+
+    // Reset the configuration domain and read the capture window at once
+    assert_cfg_reset();
+    repeat (5) @(posedge cfg_clk);
+    release_cfg_reset();
+    if (!waiting.lost || waiting.done) fail($sformatf("attempt %0d: the spectrum read was answered before cfg_rst_n", attempt));
+    send_read(CAPTURE_WINDOW + 16'(128 * attempt), 128, ticket);
+    request_cycle = cycle;
+    wait_ticket(ticket);
+    check_window_read($sformatf("capture read after a read lost in the clear pass, attempt %0d", attempt), ticket, 1'b0, 1'b0);
+    note($sformatf("attempt %0d: capture read sent in cycle %0d, done in cycle %0d", attempt, request_cycle, ticket.done_cycle));
   endtask
 
   task automatic check_reset_values(string label, logic [31:0] data[$], int request_cycle, int done_cycle);
@@ -1877,7 +1959,12 @@ module sjm_tb;
     note($sformatf("run %s, clk period %0.3f ns", test_name, period_ns));
     reset_skew_tracking();
     clear_spectrum_model();
-    for (int p = 0; p < PHASES; p++) quadrants_seen[p] = '0;
+    for (int p = 0; p < PHASES; p++) begin
+      quadrants_seen[p] = '0;
+      lane_latency_min[p] = 1000;
+      lane_latency_max[p] = -1;
+      lane_latency_checks[p] = 0;
+    end
     if (!(test_name inside {"workload", "hold", "registers", "packets", "core_reset", "cfg_reset", "skew", "extremes", "band"})) begin
       fail($sformatf("unknown test %s", test_name));
       run_done = 1'b1;
