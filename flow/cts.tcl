@@ -4,6 +4,46 @@ set stage_input $::env(PNR_DIR)/2_place.odb
 source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 
+# Give each column of port registers a branch of its own
+# Leaves shared with the logic inside put the west column on branches of
+# 13 and 14 levels, 0.137 ns apart. A buffer at the middle of each column,
+# fed from the clock port, now drives the column alone and the tree builder
+# balances the branch behind it. The buffer is dont_touch, because the
+# builder otherwise copies it onto the leaves of the main tree.
+set clock_net [[$block findBTerm clk] getNet]
+set dbu [$block getDbUnitsPerMicron]
+foreach {column pattern} $port_columns {
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      set flop [port_register $bterm]
+      if {$flop eq ""} {
+        error "No register stands behind port [$bterm getName]"
+      }
+      lappend registers $flop
+    }
+  }
+  set ys [lsort -integer [lmap flop $registers {lindex [$flop getLocation] 1}]]
+  set x [lindex [[lindex $registers 0] getLocation] 0]
+  set inset [expr {round($port_column_inset * $dbu) * ($column eq "west" ? 1 : -1)}]
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_column_buffer] clkbuf_port_$column]
+  set net [odb::dbNet_create $block clknet_port_$column]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm X] connect $net
+  foreach flop $registers {
+    set clock_pin [$flop findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  $buffer setLocation [expr {$x + $inset}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells clkbuf_port_$column]
+  puts "Port column $column: [llength $registers] registers on net clknet_port_$column"
+}
+detailed_placement
+
 # Build both trees within the fanout limit of 8
 # The kit's Liberty limits fanout to 8 on clock nets as well, so sinks are
 # clustered by eight, and the root buffers spaced for the long SRAM rows.

@@ -26,38 +26,6 @@ buffer_ports
 # Put the registers of the sample, skew and alarm ports at their pins
 # Placement draws these registers toward their fan-out, up to 0.9 mm from
 # the edge, while the port budgets assume them at the pins.
-proc port_register {bterm} {
-  set net [$bterm getNet]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    if {[$bterm getIoType] eq "INPUT"} {
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads $iterm
-        }
-      }
-      if {[llength $loads] != 1} {
-        return ""
-      }
-      set pin [lindex $loads 0]
-    } else {
-      set pin [$net getFirstOutput]
-      if {$pin eq "NULL"} {
-        return ""
-      }
-    }
-    set cell [$pin getInst]
-    if {[[$cell getMaster] findMTerm SCD] ne "NULL"} {
-      return $cell
-    }
-    if {![string match "*_buf_*" [[$cell getMaster] getName]]} {
-      return ""
-    }
-    set net [[$cell findITerm [expr {[$bterm getIoType] eq "INPUT" ? "X" : "A"}]] getNet]
-  }
-  return ""
-}
-
 # Snap each register to the row at its pin, one site column further in
 # where a neighbour holds that row, and hold it there until legalization.
 set die [$block getDieArea]

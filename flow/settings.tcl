@@ -93,7 +93,7 @@ set scan_chain_file $pnr_dir/scan_chains.txt
 # Placement
 set port_register_ports {sample_in* sample_out* skew_* alarm}
 set port_register_inset 6.0
-set place_density 0.60
+set place_density 0.68
 set signal_layers Metal2-Metal5
 set port_buffer_cell sg13g2_buf_4
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -106,6 +106,13 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 400
 set cts_max_skew 0.15
+
+# Port register columns
+# Each column of port registers gets a branch of its own, from a buffer at
+# its middle, the given distance inside the column.
+set port_columns {west sample_in* east sample_out*}
+set port_column_buffer sg13g2_buf_16
+set port_column_inset 20.0
 
 # Timing repair
 # Hold into the SRAM inputs needs 0.1 ns of margin at the fast corner.

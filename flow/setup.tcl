@@ -72,3 +72,36 @@ proc check_supplies {} {
   }
   puts "Every supply pin is connected"
 }
+
+# Find the register behind a port, through buffers only
+proc port_register {bterm} {
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        return ""
+      }
+      set pin [lindex $loads 0]
+    } else {
+      set pin [$net getFirstOutput]
+      if {$pin eq "NULL"} {
+        return ""
+      }
+    }
+    set cell [$pin getInst]
+    if {[[$cell getMaster] findMTerm SCD] ne "NULL"} {
+      return $cell
+    }
+    if {![string match "*_buf_*" [[$cell getMaster] getName]]} {
+      return ""
+    }
+    set net [[$cell findITerm [expr {[$bterm getIoType] eq "INPUT" ? "X" : "A"}]] getNet]
+  }
+  return ""
+}
