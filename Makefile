@@ -213,25 +213,84 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def scripts/gds_merge.py
 final: $(PNR_DIR)/6_final.def
 gds: $(PNR_DIR)/6_final.gds
 
-# Hand-off views, each corner's timing view in a session of its own
+# Hand-off views, each timing view in a session of its own
 VIEW_DIR := $(BUILD)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := slow fast
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+VIEW_SPEFS := $(foreach corner,slow typ fast,$(VIEW_DIR)/$(TOP)_$(corner).spef)
+VIEW_INPUTS := $(PNR_DIR)/6_final.def flow/views.tcl flow/settings.tcl
+view_env = PNR_DIR=$(PNR_DIR) VIEW_DIR=$(VIEW_DIR)
 
-$(VIEW_DIR)/$(TOP)_slow.lib: $(PNR_DIR)/6_final.def flow/views.tcl $(SDC)
-	@mkdir -p $(VIEW_DIR)
-	PNR_DIR=$(PNR_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=slow SJM_VIEW=1 SDC_FILE=$(SDC) \
-	  $(call layout,flow/views.tcl,$(VIEW_DIR)/slow.log)
+.PHONY: views top-timing top-timing-bad pin-order check-floorplan-order-bad
 
-$(VIEW_DIR)/$(TOP)_fast.lib: $(PNR_DIR)/6_final.def flow/views.tcl $(SDC)
+# Parasitics of every extraction corner, the abstract and the netlist
+$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_SPEFS) &: $(VIEW_INPUTS)
 	@mkdir -p $(VIEW_DIR)
-	PNR_DIR=$(PNR_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=fast SJM_VIEW=1 SDC_FILE=$(SDC) \
-	  $(call layout,flow/views.tcl,$(VIEW_DIR)/fast.log)
+	@echo "views: parasitics, abstract and netlist of $(PNR_DIR)/6_final.def"
+	$(view_env) VIEW_STEP=layout $(call layout,flow/views.tcl,$(VIEW_DIR)/layout.log)
+	@test -s $(VIEW_DIR)/$(TOP).lef && test -s $(VIEW_DIR)/$(TOP).v
+
+# Liberty of one mode at one corner, named TOP_MODE_CORNER.lib
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_SPEFS) $(VIEW_INPUTS) $(SDC)
+	@echo "views: Liberty of mode $(word 1,$(subst _, ,$*)) at the $(word 2,$(subst _, ,$*)) corner"
+	@rm -f $@
+	$(view_env) VIEW_STEP=timing SJM_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  SJM_VIEW=1 SDC_FILE=$(SDC) $(call layout,flow/views.tcl,$(VIEW_DIR)/$*.log)
+	@test -s $@
+
+# Constraints of one mode, written by its slow-corner session
+$(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_DIR)/$(TOP)_%_slow.lib
+	@test -s $@
 
 $(VIEW_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-views: $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_DIR)/$(TOP)_fast.lib $(VIEW_DIR)/$(TOP).gds
+views: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_SPEFS) $(VIEW_DIR)/$(TOP).gds
 	@ls -l $(VIEW_DIR)
+
+# Functional views timed in an empty top, at both corners in one session
+TOP_TIMING_DIR := $(BUILD)/top_timing
+TOP_TIMING_VIEWS := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_func_slow.lib $(VIEW_DIR)/$(TOP)_func_fast.lib
+top_timing_env = PNR_DIR=$(PNR_DIR) TOP_NETLIST=tests/top/sjm_empty_top.v
+
+top-timing: $(TOP_TIMING_VIEWS) scripts/top_timing.tcl tests/top/sjm_empty_top.v
+	@mkdir -p $(TOP_TIMING_DIR)
+	$(top_timing_env) TOP_VIEW_DIR=$(VIEW_DIR) $(call layout,scripts/top_timing.tcl,$(TOP_TIMING_DIR)/top_timing.log)
+	@grep -q '^TOP TIMING PASS' $(TOP_TIMING_DIR)/top_timing.log
+
+# The same timing must fail on a slow view without the setup arc of sample_in[0]
+top-timing-bad: $(TOP_TIMING_VIEWS) scripts/top_timing.tcl tests/top/sjm_empty_top.v tests/top/drop_arc.py
+	@rm -rf $(TOP_TIMING_DIR)/bad
+	@mkdir -p $(TOP_TIMING_DIR)/bad
+	cp $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_func_fast.lib $(TOP_TIMING_DIR)/bad/
+	python3 tests/top/drop_arc.py $(VIEW_DIR)/$(TOP)_func_slow.lib $(TOP_TIMING_DIR)/bad/$(TOP)_func_slow.lib \
+	  'sample_in[0]' setup_rising
+	@if $(top_timing_env) TOP_VIEW_DIR=$(TOP_TIMING_DIR)/bad \
+	    $(call layout,scripts/top_timing.tcl,$(TOP_TIMING_DIR)/bad/top_timing.log) > /dev/null; then \
+	  echo "top-timing-bad: the timing passed without the setup arc of sample_in[0]"; exit 1; \
+	fi
+	@grep -q '^FAIL slow: sample_in\[0\] has no setup check against clk' $(TOP_TIMING_DIR)/bad/top_timing.log
+	@grep -q '^TOP TIMING FAIL' $(TOP_TIMING_DIR)/bad/top_timing.log
+	@echo "top-timing-bad: the timing failed on the missing arc, as it must"
+
+# Pin order of the final layout, kept in doc/pin_order.csv
+pin-order: $(PNR_DIR)/6_final.def scripts/pin_order.py
+	@mkdir -p $(BUILD)
+	python3 scripts/pin_order.py $< $(BUILD)/pin_order.csv --rst $(BUILD)/pin_order.rst
+	cmp $(BUILD)/pin_order.csv doc/pin_order.csv || \
+	  { echo "pin-order: doc/pin_order.csv is out of date; copy $(BUILD)/pin_order.csv over it"; exit 1; }
+
+# The floorplan check fails on an east edge that starts with phase 1
+check-floorplan-order-bad:
+	@mkdir -p $(BUILD)
+	! PNR_DIR=$(PNR_DIR) CHECK_DEF=tests/cases/east_pin_order.def CHECK_START_DEF=tests/cases/east_pin_order.def \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_east_pin_order.log 2>&1
+	grep -q 'FAIL pin order: .*phase 0 of sample_out is not at the south end of the east edge' $(BUILD)/check_east_pin_order.log
+	grep -q 'FAIL pin order: .*the east edge orders the sample bits unlike the west edge' $(BUILD)/check_east_pin_order.log
+	@echo "check-floorplan-order-bad: the check failed on phase 1 at the south end of the east edge, as it must"
 
 # Whole sign-off: the layout to GDS, the views, the sign-off command and the project's own checks
 signoff: gds views power-sources

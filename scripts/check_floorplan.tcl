@@ -239,26 +239,73 @@ check "pin sides" {
       lappend misses "$name on $layer, planned $side_pin_layer"
     }
   }
-  for {set bit 1} {$bit < 192} {incr bit} {
-    foreach bus {sample_in sample_out} {
-      set this "$bus\[$bit\]"
-      set last "$bus\[[expr {$bit - 1}]\]"
-      if {[dict exists $pin_y $this] && [dict exists $pin_y $last] &&
-          [dict get $pin_y $this] <= [dict get $pin_y $last]} {
-        lappend misses "$this lies south of $last"
-      }
-    }
-    if {[dict exists $pin_y sample_in\[$bit\]] && [dict exists $pin_y sample_out\[$bit\]] &&
-        [dict get $pin_y sample_in\[$bit\]] != [dict get $pin_y sample_out\[$bit\]]} {
-      lappend misses "sample_out\[$bit\] is not level with sample_in\[$bit\]"
-    }
-  }
   if {[dict exists $pin_y skew_valid] && [dict exists $pin_y sample_out\[191\]] &&
       [dict get $pin_y skew_valid] <= [dict get $pin_y sample_out\[191\]]} {
     lappend misses "the skew port lies south of the samples"
   }
   fail_with $misses
-  return "[llength [dict keys $pin_y]] pins, none south, samples in phase order"
+  return "[llength [dict keys $pin_y]] pins, none south"
+}
+
+check "pin order" {
+  set misses {}
+  set die [$block getDieArea]
+  set side_pins [dict create west {} east {}]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [llength [$bterm getBPins]] == 0} continue
+    set shape [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {[$shape xMin] == [$die xMin]} {
+      set side west
+    } elseif {[$shape xMax] == [$die xMax]} {
+      set side east
+    } else {
+      continue
+    }
+    dict lappend side_pins $side [list [$bterm getName] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+  }
+
+  # Phase 0 at the south end, then every bit in ascending order
+  set planned_bits {}
+  for {set bit 0} {$bit < 192} {incr bit} {
+    lappend planned_bits $bit
+  }
+  set bit_order [dict create]
+  set bit_height [dict create]
+  foreach {side bus} {west sample_in east sample_out} {
+    set from_south [lsort -integer -index 1 [dict get $side_pins $side]]
+    set southern [lmap entry [lrange $from_south 0 11] {lindex $entry 0}]
+    set phase_zero [lmap bit [lrange $planned_bits 0 11] {string cat $bus "\[$bit\]"}]
+    if {[lsort $southern] ne [lsort $phase_zero]} {
+      lappend misses "phase 0 of $bus is not at the south end of the $side edge, whose southernmost pins are [join [lrange $southern 0 2] {, }]"
+    }
+    set bits {}
+    foreach entry $from_south {
+      if {[regexp "^$bus\\\[(\\d+)\\\]\$" [lindex $entry 0] match bit]} {
+        lappend bits $bit
+        dict set bit_height $bus $bit [lindex $entry 1]
+      }
+    }
+    dict set bit_order $side $bits
+    if {[llength $bits] != 192} {
+      lappend misses "the $side edge holds [llength $bits] of the 192 $bus pins"
+    } elseif {$bits ne $planned_bits} {
+      set first [lsearch -exact -not [lmap have $bits want $planned_bits {expr {$have == $want}}] 1]
+      lappend misses "$bus\[[lindex $bits $first]\] stands where $bus\[$first\] is planned, counting from the south"
+    }
+  }
+
+  # The same order at the same heights on both edges
+  if {[dict get $bit_order west] ne [dict get $bit_order east]} {
+    lappend misses "the east edge orders the sample bits unlike the west edge"
+  }
+  foreach bit $planned_bits {
+    if {[dict exists $bit_height sample_in $bit] && [dict exists $bit_height sample_out $bit] &&
+        [dict get $bit_height sample_in $bit] != [dict get $bit_height sample_out $bit]} {
+      lappend misses "sample_out\[$bit\] is not level with sample_in\[$bit\]"
+    }
+  }
+  fail_with $misses
+  return "phase 0 at the south end of both edges, 192 bits in order, each sample_out level with its sample_in"
 }
 
 check "scan chains" {
@@ -395,8 +442,8 @@ check "routing layers" {
 }
 
 if {$failures > 0} {
-  puts "Floorplan check: $failures of 6 checks failed"
+  puts "Floorplan check: $failures of 7 checks failed"
   exit 1
 }
-puts "Floorplan check: all 6 checks passed"
+puts "Floorplan check: all 7 checks passed"
 exit 0
