@@ -19,6 +19,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
+# Read the extracted wires back, since the timer ignores them until then
+set spef_file $pnr_dir/port_clocks.spef
+write_spef $spef_file
+read_spef $spef_file
+
 # Find the register behind each port, through buffers and hold delay cells only
 proc port_register {port_name} {
   set bterm [[ord::get_db_block] findBTerm $port_name]
