@@ -199,9 +199,26 @@ $(PNR_DIR)/4_route.odb: $(PNR_DIR)/route.stamp
 
 route: $(PNR_DIR)/4_route.odb
 
+# Engineering change on the routed database
+# The stage repairs only what misses its margins on extracted wires, and
+# passes the routed database on unchanged when nothing does. The margins
+# may come from the environment, so they join the stamp.
+.PHONY: eco
+
+$(PNR_DIR)/eco.stamp: $(PNR_DIR)/4_route.odb $(SDC) /opt/signoff/sdc.tcl flow/settings.tcl flow/setup.tcl flow/eco.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+
+$(PNR_DIR)/5_eco.odb: $(PNR_DIR)/eco.stamp
+	@echo "eco: $(PNR_DIR)/4_route.odb"
+	@rm -f $@ $(PNR_DIR)/5_eco.rpt
+	$(layout_env) $(call layout,flow/eco.tcl,$(PNR_DIR)/5_eco.log)
+	@test -s $@ && test -s $(PNR_DIR)/5_eco.rpt
+
+eco: $(PNR_DIR)/5_eco.odb
+
 # Final database and GDS
-$(PNR_DIR)/6_final.def: $(PNR_DIR)/4_route.odb flow/finish.tcl
-	@echo "final: $(PNR_DIR)/4_route.odb"
+$(PNR_DIR)/6_final.def: $(PNR_DIR)/5_eco.odb flow/finish.tcl
+	@echo "final: $(PNR_DIR)/5_eco.odb"
 	@rm -f $@
 	$(layout_env) $(call layout,flow/finish.tcl,$(PNR_DIR)/6_final.log)
 	@test -s $@

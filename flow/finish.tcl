@@ -1,6 +1,6 @@
 # Final database
 
-set stage_input $::env(PNR_DIR)/4_route.odb
+set stage_input $::env(PNR_DIR)/5_eco.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 # Join fill and repair cells to the supplies

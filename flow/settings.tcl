@@ -129,3 +129,22 @@ set route_iterations 64
 # Extraction at sign-off reads some loads 5% above the estimates of the global routes.
 set slew_margin 10
 set cap_margin 10
+
+# ECO
+# A check misses when its slack on the extracted wires lies below these
+# margins in either mode. The stage times the kit's cell Liberty, which is
+# slower than the flow platform's copy that sign-off reads: on the layout of
+# commit 776d305 it read setup 0.19 ns below sign-off and the fast hold 8 ps
+# above it. The SRAM write-side hold loses up to 0.06 ns from the estimates
+# of global routing to extracted wires, so the stage restores 0.08 ns of hold.
+# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN in the environment override both.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.08
+foreach {variable name} {eco_setup_margin ECO_SETUP_MARGIN eco_hold_margin ECO_HOLD_MARGIN} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    if {![string is double -strict $::env($name)]} {
+      error "$name must be a time in ns, not $::env($name)"
+    }
+    set $variable $::env($name)
+  }
+}
