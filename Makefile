@@ -27,7 +27,7 @@ BENCH_FILES := $(call design_list,["bench"]["files"])
 CELL_MODELS := tb/models/sg13g2_slgcp_1.v $(SRAM_MODEL) $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 .PHONY: all tool-check ci lint bench synth floorplan place equivalence equivalence-place early check-floorplan \
-  cts route final gds views signoff clean FORCE
+  cts route final gds views signoff lane-figures power-by-unit clean FORCE
 all: place
 
 # Content stamps
@@ -48,7 +48,7 @@ tool-check:
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 ci: lint mac-lanes-refused
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
-	$(MAKE) equivalence-place early check-floorplan check-floorplan-bad
+	$(MAKE) equivalence-place early check-floorplan check-floorplan-bad check-floorplan-order-bad
 	$(MAKE) scan-shift scan-shift-broken xcheck xcheck-broken
 
 # Elaboration refuses a number of MAC lanes that does not divide 64
@@ -310,17 +310,34 @@ check-floorplan-order-bad:
 	@echo "check-floorplan-order-bad: the check failed on phase 1 at the south end of the east edge, as it must"
 
 # Whole sign-off: the layout to GDS, the views, the sign-off command and the project's own checks
-signoff: gds views power-sources
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command.
+SIGNOFF_FLAGS ?=
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad check-port-clocks check-port-clocks-bad \
+  scan-shift scan-shift-broken xcheck xcheck-netlist xcheck-broken top-timing top-timing-bad lane-figures power-by-unit
+
+signoff: gds views power-sources pin-order
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
-	$(MAKE) -k check-floorplan check-port-clocks check-port-clocks-bad scan-shift xcheck xcheck-netlist || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
+
+# Latency of every lane and dropped residuals, on the RTL and the final netlist of the sign-off run
+lane-figures:
+	tests/bench/lane_figures_check.sh $(SIGNOFF_OUT)/bench/run.test=workload.log \
+	  $(SIGNOFF_OUT)/gatesim/final/run.test=workload.seed1.log
+	python3 scripts/lane_figures.py $(SIGNOFF_OUT)/bench/run.test=workload.log \
+	  $(SIGNOFF_OUT)/gatesim/final/run.test=workload.seed1.log | tee $(BUILD)/lane_figures.rst
+
+# Power of the sign-off run by unit, with the clock-gated share of flip-flops
+power-by-unit: $(PNR_DIR)/6_final.def
+	python3 scripts/power_by_unit.py $(SIGNOFF_OUT)/power/instances.tsv $< | tee $(BUILD)/power_by_unit.txt
 
 # Feed points of the IR-drop analysis, which follow the routed supply straps
 power-sources: $(PNR_DIR)/6_final.def
-	python3 scripts/power_sources.py $< build/power_sources.toml
-	cmp build/power_sources.toml signoff/power_sources.toml || \
-	  { echo "power-sources: signoff/power_sources.toml is out of date; copy build/power_sources.toml over it"; exit 1; }
+	python3 scripts/power_sources.py $< $(BUILD)/power_sources.toml
+	cmp $(BUILD)/power_sources.toml signoff/power_sources.toml || \
+	  { echo "power-sources: signoff/power_sources.toml is out of date; copy $(BUILD)/power_sources.toml over it"; exit 1; }
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQ_DIR) $(BENCH_DIR)
