@@ -310,15 +310,17 @@ check-floorplan-order-bad:
 	@echo "check-floorplan-order-bad: the check failed on phase 1 at the south end of the east edge, as it must"
 
 # Whole sign-off: the layout to GDS, the views, the sign-off command and the project's own checks
-# SIGNOFF_FLAGS passes --record or --release to the sign-off command.
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command, and SIGNOFF_JOBS
+# its parallel jobs, which leave the layout's own thread count alone.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad check-port-clocks check-port-clocks-bad \
   scan-shift scan-shift-broken xcheck xcheck-netlist xcheck-broken top-timing top-timing-bad lane-figures power-by-unit
 
 signoff: gds views power-sources pin-order
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
