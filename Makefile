@@ -316,7 +316,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad check-port-clocks check-port-clocks-bad \
-  scan-shift scan-shift-broken xcheck xcheck-netlist xcheck-broken top-timing top-timing-bad lane-figures power-by-unit
+  scan-shift scan-shift-final scan-shift-broken xcheck xcheck-netlist xcheck-final xcheck-broken top-timing top-timing-bad \
+  lane-figures power-by-unit
 
 signoff: gds views power-sources pin-order
 	status=0; \
@@ -397,6 +398,23 @@ xcheck-netlist: $(XCHECK_NETLIST)
 	@echo "xcheck-netlist: $(XCHECK_NETLIST)"
 	$(call simulate_netlist,$(XCHECK_DIR)/netlist.f,xcheck_tb,,$(XCHECK_DIR)/netlist.log)
 	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/netlist.log
+
+# Scan shift and the reset check on the final netlist of the views
+# scan_out carries the last flip-flop of each stitched chain, so the reset
+# check reports it there without judging it.
+FINAL_NETLIST := $(VIEW_DIR)/$(TOP).v
+
+.PHONY: scan-shift-final xcheck-final
+
+scan-shift-final: $(FINAL_NETLIST) $(SCAN_CHAINS)
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(BUILD)/scan_final
+
+xcheck-final: $(FINAL_NETLIST)
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' +define+FUNCTIONAL $(NETLIST_MODELS) $(FINAL_NETLIST) tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/final.f
+	@echo "xcheck-final: $(FINAL_NETLIST)"
+	$(call simulate_netlist,$(XCHECK_DIR)/final.f,xcheck_tb,+scan_stitched,$(XCHECK_DIR)/final.log)
+	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/final.log
 
 # The same check must fail on a copy of the RTL whose skew_valid has no reset
 xcheck-broken:

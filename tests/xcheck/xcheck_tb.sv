@@ -72,6 +72,11 @@ module xcheck_tb;
   realtime first_unknown [OUTPUT_COUNT];
   int clk_checks = 0;
   int cfg_checks = 0;
+  logic [15:0] scan_unknown_chains = '0;
+
+  // Report scan_out without judging it on a netlist whose chains are stitched,
+  // where each bit is the last flip-flop of its chain and may have no reset
+  bit scan_stitched = $test$plusargs("scan_stitched");
 
   function automatic void check_output(int index, logic [15:0] value);
     if ($isunknown(value)) begin
@@ -91,7 +96,13 @@ module xcheck_tb;
       check_output(0, 16'(skew_valid));
       check_output(1, 16'(skew_phase));
       check_output(2, 16'(alarm));
-      check_output(6, scan_out);
+      if (scan_stitched) begin
+        for (int chain = 0; chain < 16; chain++) begin
+          if ($isunknown(scan_out[chain])) scan_unknown_chains[chain] = 1'b1;
+        end
+      end else begin
+        check_output(6, scan_out);
+      end
       clk_checks++;
     end
   end
@@ -150,7 +161,10 @@ module xcheck_tb;
 
     failures = 0;
     for (int index = 0; index < OUTPUT_COUNT; index++) begin
-      if (unknown_count[index] == 0) begin
+      if (scan_stitched && index == 6) begin
+        $display("xcheck: scan_out not judged on stitched chains, unknown in %0d of 16 chains (mask %h)",
+          $countones(scan_unknown_chains), scan_unknown_chains);
+      end else if (unknown_count[index] == 0) begin
         $display("xcheck: %s known in every cycle, nonzero in %0d", OUTPUT_NAMES[index], high_count[index]);
       end else begin
         $display("xcheck: %s FAIL, unknown in %0d cycles from %0t", OUTPUT_NAMES[index], unknown_count[index], first_unknown[index]);
@@ -161,7 +175,7 @@ module xcheck_tb;
       $error("XCHECK FAIL: %0d of %0d control outputs unknown after reset", failures, OUTPUT_COUNT);
     end else begin
       $display("XCHECK PASS: %0d control outputs known over %0d core and %0d configuration cycles",
-        OUTPUT_COUNT, clk_checks, cfg_checks);
+        scan_stitched ? OUTPUT_COUNT - 1 : OUTPUT_COUNT, clk_checks, cfg_checks);
     end
     $finish;
   end
