@@ -230,6 +230,8 @@ Each reset asserts asynchronously in its own domain and is released through ``sj
 
 Every flip-flop is a scan flip-flop. Sixteen chains are stitched by location after the first global placement, chains 0 to 14 on ``clk`` and chain 15 on ``cfg_clk``. No chain mixes clocks, so no lock-up latch is needed, and no chain ends on the first stage of a synchronizer. With ``test_mode`` high the reset synchronizers pass the reset pins, and ``scan_en`` drives the test enable of every clock gate. In shift both clocks run at 25 MHz.
 
+The registers of ``sample_in`` and ``sample_out`` stand in one column along each edge, 2 mm long. Each column has a clock branch of its own. A buffer at the middle of the column, 20 um inside it, takes ``clk`` from the port and drives only the column's registers, and the tree builder balances the branch behind it against the rest of the tree. When those registers shared leaves with the logic inside, the west column hung on branches of 13 and 14 levels and its registers were clocked up to 0.059 ns apart (R04's layout, with extracted wires), against the project's limit of 0.143 ns (2% of the period). With a branch per column they are clocked within 0.006 ns on the west edge and 0.008 ns on the east edge (R06).
+
 Clock gates are sg13g2_slgcp_1 cells behind ``sjm_clock_gate``. They are instantiated for the four means of every lane (64 gates, each open in its write-back cycle), the phase unit and the spectrum engine (closed while they are idle), the capture word registers and the register file. Synthesis may infer more.
 
 Floorplan
@@ -237,7 +239,7 @@ Floorplan
 
 The outline was derived from the synthesized area and fixed at RTL freeze. The netlist of that freeze holds 1,004,740 um2 of cells, with every flip-flop counted as its scan twin, and the eight macros of 416.64 x 118.78 um add 395,908 um2. At the starting utilization of 46% the core needs (1,004,740 + 395,908) / 0.46 = 3,044,888 um2. With a die 1.3 times as tall as it is wide and 20 um between core and die on every side, ``(W - 40) (1.3 W - 40) = 3,044,888 um2`` gives a width of about 1,566 um. Snapped to whole sites (0.48 um) and rows (3.78 um), the die is 1,565.76 x 2,037.42 um and the core 1,525.44 x 1,992.06 um, of which 46.1% is used at the floorplan.
 
-Across the core, two columns of macros take 416.64 um each. With 20 um gaps on the inner side of both columns the center column is 652.2 um wide. From the south, four rows of two macros take 4 x 118.78 um, two channels of 81.6 um and one gap of 21.1 um, 659.3 um in all, where the channels and gap are rounded up to whole rows. A 40 um gap above the top row separates the macros from the lane band. The north strip takes 100 um, and the lane band takes the remaining 1,193 um, which gives 74.5 um a phase.
+Across the core, two columns of macros take 416.64 um each. With 20 um gaps on the inner side of both columns the center column is 652.2 um wide. From the south, four rows of two macros take 4 x 118.78 um, two channels of 81.6 um and one gap of 21.1 um, 659.3 um in all, where the channels and gap are rounded up to whole rows. A 40 um gap above the top row separates the macros from the lane band. The north strip was planned at 100 um, but the floorplan grows it until the control logic fills no more than 45% of it, which gives 143.6 um. The lane band takes the remaining 1,145.3 um, or 71.6 um a phase.
 
 Coordinates are in um from the lower-left corner of the die.
 
@@ -252,51 +254,184 @@ Row 2 (R0)                                   223.0 to 341.8       spectrum banks
 Row 3 (MX)                                   362.9 to 481.7       capture banks 0 and 1, pins facing north
 Channel B                                    481.7 to 563.2       read registers and delay cells of rows 3 and 4
 Row 4 (R0)                                   563.2 to 682.0       capture banks 2 and 3, pins facing south
-Center column           456.8 to 1,109.0     22.7 to 722          spectrum engine (south), capture switch (north)
-Lane band               20.2 to 1,365.6      722 to 1,914.7       16 slices of 74.5 um, phase 0 south
-Phase unit              1,365.6 to 1,545.6   722 to 1,914.7       east column of the lane band
-North strip             20.2 to 1,545.6      1,914.7 to 2,014.7   control, bridge, alarm and scan registers
+Center column           456.8 to 1,109.0     22.7 to 725.8        spectrum engine (south), capture switch (north)
+Lane band               20.2 to 1,365.6      725.8 to 1,871.1     16 slices of 71.6 um, phase 0 south
+Phase unit              1,365.6 to 1,545.6   725.8 to 1,871.1     east column of the lane band
+North strip             20.2 to 1,545.6      1,871.1 to 2,014.7   control, bridge, alarm and scan registers
 ======================  ===================  ===================  ==============================================
 
 The regions above the macros guide the first global placement only and are removed before the timing-driven placement. Kept as fences, they pushed the repair buffers of nets that leave a region into the macro channels, and legalization failed in a region that timing-driven placement had grown. Placed from that seed, the lane band keeps phase 0 at the south, the phase unit in the east column, control in the north strip and the spectrum engine between the macro columns. The registers of the sample, skew and alarm ports are placed in their pins' rows, 6 um inside the core.
 
 The macros keep R0 or MX orientation. Their signal pins all lie on one long edge, which faces the channel, and their upright Metal4 supply pins stay crossed by the Metal5 straps. Cells are kept out of the 20 um gaps beside the macros and out of the last 40 um of each channel where it opens onto the center column, so that the wires into the channel are not crowded by cells.
 
-Each lane slice carries its own 12 sample bits from west to east through the four stages, so the 192-bit bus never crosses itself. Stage 1 sits within 40 um of the west pins and stage 4 at the east pins, past the phase unit, and the stages between are about 460 um apart. The fit lane sits in its slice. Its I and Q run east in the slice to the phase unit, and its words run to the middle of the band, where each group of four lanes joins and runs south on Metal2 and Metal4 to the capture switch.
+Each lane slice carries its own 12 sample bits from west to east through the four stages, so the 192-bit bus never crosses itself. Stage 1 sits at the west pins and stage 4 at the east pins. Stages 2 and 3 are tied only to each other and to the fixed ends, so every place on the straight line between the pins costs the placer the same wire, and it leaves them side by side about 1,200 um from the west edge. The hop from stage 1 is therefore about 1.2 mm, which still meets setup like every other path. The fit lane sits in its slice. Its I and Q run east in the slice to the phase unit, and its words run to the middle of the band, where each group of four lanes joins and runs south on Metal2 and Metal4 to the capture switch.
+
+Placement shape
+~~~~~~~~~~~~~~~
+
+The cells gather in the west and middle of the lane band, and a strip of about 300 um along the east edge stays almost empty (see the layout picture in the repository's README). Stage 1 feeds all sixteen lanes from the west pins and the capture switch draws their words south, while only the 192 stage-4 registers, the skew port and the phase unit pull east. The placer packs cells up to its target density while the core is used to 48%, so about a third of the lane band is left over, and it ends up where the pull is weakest.
+
+The sample bus does not pay for that shape. Its wire between registers adds up to 306 mm against 300.5 mm for straight runs from pin to pin, 2% more, and its port registers have a clock branch of their own (section "Clocks, resets and test"). Spreading the cells over the strip did not help either. Lower placement densities lengthened every net and the clock tree, and a higher one shortened them. The figures below come from trial layouts of the same netlist at the routed stage, before the ECO stage, which the record of run R06 lists.
+
+=======================  ==============  ==============  ==============
+Placement density        0.52            0.60            0.68
+=======================  ==============  ==============  ==============
+routed wire              3,608 mm        3,554 mm        3,401 mm
+sample bus               309.4 mm        306.8 mm        306.1 mm
+clock buffers of clk     3,462           3,225           2,829
+clock tree wire          277.9 mm        276.4 mm        254.6 mm
+setup slack, routed      +0.69 ns        +0.74 ns        +0.79 ns
+=======================  ==============  ==============  ==============
+
+The flow places at a density of 0.68. At 0.60 and 0.68 the sign-off timer read setup slacks of +0.746 and +0.828 ns and fast-corner hold slacks of +0.037 and +0.053 ns, before the ECO stage lifted the hold (section "Engineering changes"). Fences for the lane slices were not tried again, because the seed regions already put each slice in its place and the fences failed legalization in the first layouts.
 
 Pins
 ~~~~
 
-Pins on the west and east edges are on Metal3 and those on the north edge on Metal4. The south edge has no signal pins. Bits are placed in ascending order along each group.
+Pins on the west and east edges are on Metal3 and those on the north edge on Metal4. The south edge has no signal pins. The supply pins are the TopMetal1 straps given under "Layers and power grid", and they are not listed here.
+
+The table is generated from the final DEF by ``scripts/pin_order.py``. ``make pin-order`` runs it and fails when ``doc/pin_order.csv``, which lists the edge, layer, position and order of every signal pin, differs from the layout. Positions are pin centers in um from the south end of the west and east edges and from the west end of the north edge. The order counts from 1 at the south or west end, and bits are placed in ascending order along each group.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 16 76
+   :widths: 10 10 44 10 26
 
    * - Edge
      - Order
      - Pins
+     - Layer
+     - Position (um)
    * - West
-     - south to north
-     - ``sample_in`` bits 0 to 191 over the lane band, with ``clk`` and ``rst_n`` between two sample pins at half the die height
+     - 1 to 49
+     - ``sample_in[0]`` to ``sample_in[48]``
+     - Metal3
+     - 728.70 to 1,015.14
+   * - West
+     - 50
+     - ``clk``
+     - Metal3
+     - 1,018.08
+   * - West
+     - 51
+     - ``sample_in[49]``
+     - Metal3
+     - 1,021.02
+   * - West
+     - 52
+     - ``rst_n``
+     - Metal3
+     - 1,023.96
+   * - West
+     - 53 to 194
+     - ``sample_in[50]`` to ``sample_in[191]``
+     - Metal3
+     - 1,026.90 to 1,868.16
    * - East
-     - south to north
-     - ``sample_out`` bits 0 to 191, each at the height of the same ``sample_in`` bit, then above the lane band ``skew_value``, ``skew_phase`` and ``skew_valid``
+     - 1 to 192
+     - ``sample_out[0]`` to ``sample_out[191]``
+     - Metal3
+     - 728.70 to 1,868.16
+   * - East
+     - 193 to 208
+     - ``skew_value[0]`` to ``skew_value[15]``
+     - Metal3
+     - 1,873.20 to 1,936.20
+   * - East
+     - 209 to 212
+     - ``skew_phase[0]`` to ``skew_phase[3]``
+     - Metal3
+     - 1,940.40 to 1,953.00
+   * - East
+     - 213
+     - ``skew_valid``
+     - Metal3
+     - 1,957.20
    * - North
-     - west to east
-     - ``test_mode`` and ``scan_en`` at the west end, followed by ``scan_in`` and ``scan_out`` of chains 0 to 15 in pairs. In the middle ``cfg_clk``, ``cfg_rst_n``, ``cfg_in_first``, ``cfg_in_valid``, ``cfg_in_ready``, ``cfg_in_data``, ``cfg_out_data``, ``cfg_out_first``, ``cfg_out_valid`` and ``cfg_out_ready``, with ``alarm`` just east of them.
+     - 1
+     - ``test_mode``
+     - Metal4
+     - 24.96
+   * - North
+     - 2
+     - ``scan_en``
+     - Metal4
+     - 29.76
+   * - North
+     - 3 to 34
+     - ``scan_in[0]`` to ``scan_in[15]`` and ``scan_out[0]`` to ``scan_out[15]``, in pairs
+     - Metal4
+     - 34.56 to 183.36
+   * - North
+     - 35
+     - ``cfg_clk``
+     - Metal4
+     - 610.08
+   * - North
+     - 36
+     - ``cfg_rst_n``
+     - Metal4
+     - 614.88
+   * - North
+     - 37
+     - ``cfg_in_first``
+     - Metal4
+     - 619.68
+   * - North
+     - 38
+     - ``cfg_in_valid``
+     - Metal4
+     - 624.48
+   * - North
+     - 39
+     - ``cfg_in_ready``
+     - Metal4
+     - 629.28
+   * - North
+     - 40 to 71
+     - ``cfg_in_data[0]`` to ``cfg_in_data[31]``
+     - Metal4
+     - 634.08 to 782.88
+   * - North
+     - 72 to 103
+     - ``cfg_out_data[0]`` to ``cfg_out_data[31]``
+     - Metal4
+     - 787.68 to 936.48
+   * - North
+     - 104
+     - ``cfg_out_first``
+     - Metal4
+     - 941.28
+   * - North
+     - 105
+     - ``cfg_out_valid``
+     - Metal4
+     - 946.08
+   * - North
+     - 106
+     - ``cfg_out_ready``
+     - Metal4
+     - 950.88
+   * - North
+     - 107
+     - ``alarm``
+     - Metal4
+     - 974.88
    * - South
      -
      - none
+     -
+     -
 
-The 192 sample pins are spread evenly over the lane band, so the 12 pins of a phase face that phase's slice. The packet group is centered on the north edge above the control and bridge, and the scan pins need no particular place because chains are stitched after placement and shift at 25 MHz.
+The 192 sample pins are spread over the lane band on the Metal3 tracks, 5.88 or 6.30 um apart, so the 12 pins of each phase face that phase's slice. Phase 0 (``sample_in[0]`` to ``sample_in[11]``) takes 728.70 to 794.22 um, and phase 15 takes 1,802.64 to 1,868.16 um. ``clk`` and ``rst_n`` stand at half the die height with ``sample_in[49]`` between them. The east edge has no pin at those two heights, so every ``sample_out`` bit is level with the ``sample_in`` bit of the same number. The skew port follows the samples at the north end of the east edge, 4.2 um apart. On the north edge the pins stand 4.8 um apart. The scan group is at the west end, and the packet group is centered on the edge above the control and bridge, with ``alarm`` 24 um east of it. The scan pins need no particular place, because the chains are stitched after placement and shift at 25 MHz.
+
+The floorplan check (``make check-floorplan``) fails when phase 0 of either sample bus is not at the south end of its edge, when a bit is out of order or missing, and when the west and east edges differ in order or height.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
 Signals are routed on Metal1 to Metal5. The macros block Metal1 to Metal4, so wires cross them only on Metal5. The power grid uses Metal1 rails along the rows, upright TopMetal1 straps, which are the block's supply pins, and Metal5 straps over the macros. Over each macro the Metal5 straps stand 15 um apart, so that at least two VDD straps cross the 38.8 um band of VDD! pins at the pin edge in both R0 and MX, and others cross the VDDARRAY! pins above it. The rails reach TopMetal1 through via stacks. Metal5 straps over the standard cells were planned but left out, because Metal5 runs parallel to the rails and its straps blocked those via stacks (the grid generator stopped with PDN-0179 at every offset tried). TopMetal2 stays empty for the chip.
 
-The power was estimated at about 40 mW at the typical corner. Measured on the workload run it is 81.0 mW (R03), of which 49 mW is sequential and 16 mW the clock trees, because the design has 9,866 flip-flops instead of about 7,000. The static drop is limited to 3% of the supply per rail, 36 mV at the typical 1.2 V. The analysis feeds the grid only where an assumed chip TopMetal2 grid crosses the TopMetal1 straps. The assumed pitch is given in *Lichinga-SJM integration notes*, section "Power".
+The power was estimated at about 40 mW at the typical corner and is about twice that, as section "Power" explains by unit. The static drop is limited to 3% of the supply per rail, 36 mV at the typical 1.2 V. The analysis feeds the grid only where an assumed chip TopMetal2 grid crosses the TopMetal1 straps. The assumed pitch is given in *Lichinga-SJM integration notes*, section "Power".
 
 Timing budgets
 --------------
@@ -339,7 +474,7 @@ Port budgets count from the mean clock arrival at the registers. The figures are
      - one 21-bit add with a variable shift
    * - long wires
      - a register stage every 500 um
-     - sample stages 460 um apart, one stage in the band on the way to the capture switch, stages between the north strip and the center column, the alarm register at its pin
+     - one stage in the band on the way to the capture switch, stages between the north strip and the center column, the alarm register at its pin. The sample stages are not bound by this rule, and the hop of about 1.2 mm from stage 1 to stage 2 meets setup like every other path (section "Placement shape")
    * - clock crossings
      - ``set_max_delay`` 7.0 ns
      - bridge pointers and reset hand-over only
@@ -368,6 +503,128 @@ flip-flops                      about 7,000             9,866             10,224
 ``MAC_LANES`` is 1, because one lane comes nearest the 31,000-cell estimate. A transform then takes 131,083 cycles, 0.94 ms, against the specification's bound of 131,600 cycles for one lane.
 
 The design is about 19,000 cells (61%) over the estimate even with one lane, and no function was cut to close the gap. Three things account for it. Each fit lane counts 1,852 cells and 374 flip-flops, where the plan allowed 810 to 1,280 cells: the 36-bit means (24 fraction bits, see Arithmetic formats) double the width of the update's subtract, shift and add, the shift by FIT_SHIFT is a 12-way barrel shifter on 37 bits, and each lane holds 64 capture flip-flops behind their own clock gates. The spectrum engine carries the 40-bit accumulators, the squaring and the averaging read-modify-write, which the plan's 2,300 cells a lane did not include. The bridge holds two 8-word FIFOs of 33 bits and their synchronizers, 2,642 cells against the plan's share of 3,000 for control and bridge together. The specification's ceiling of 62,000 cells is kept.
+
+Power
+-----
+
+At the typical corner (1.20 V, 25 C) the block draws 81.1 mW on the testbench's workload run, about twice the estimate of 40 mW that the plan made for about 7,000 flip-flops and 31,000 cells. The figure comes from the sign-off command's power check in run R06 (commit fedc634), with parasitics extracted from the final layout and the activity of the workload run on the final netlist. That run lasts 404,515 cycles of ``clk`` (2.89 ms) and makes three captures and three transforms back to back. Glitches are not counted, because the activity comes from a simulation without cell delays, and the SRAM power rests on the macro's typical Liberty view.
+
+``make power-by-unit`` splits the figure by top-level unit after a sign-off run (``scripts/power_by_unit.py``). It reads the check's table of instance power with the final DEF, and it traces the clock pin of every flip-flop back through the clock buffers to its clock port, noting any clock gate on the way. Each clock buffer is counted with the unit whose flip-flops it drives, and each repair buffer with the unit whose logic it drives. Buffers that serve several units are listed on their own lines. The script fails if its sums differ from the sign-off figures by more than 0.01 mW, and in R06 they agree to 0.001 mW.
+
+===============================  ==========  =========  ========  ==========  =============  ========  =======
+Unit                             Flip-flops  Gated      Clock     Sequential  Combinational  Total     Share
+===============================  ==========  =========  ========  ==========  =============  ========  =======
+fit lanes (16)                   5,984       75.9%      18.86     14.37       11.25          44.48     54.8%
+spectrum engine                  1,072       68.6%      8.16      1.01        2.12           11.29     13.9%
+pass-through                     801         0%         6.27      3.39        1.23           10.89     13.4%
+phase unit                       523         96.9%      2.90      0.23        0.37           3.50      4.3%
+bridge                           646         0%         3.22      0.01        0.01           3.24      4.0%
+control                          423         23.6%      2.25      0.02        0.08           2.36      2.9%
+capture switch                   413         62.0%      1.14      0.09        0.21           1.45      1.8%
+top and reset synchronizers      4           0%         0.02      0.01        0.19           0.22      0.3%
+SRAM macros (8)                                                                              0.30      0.4%
+clock buffers of several units                          2.78                                 2.78      3.4%
+repair buffers of several units                                               0.61           0.61      0.8%
+total                            9,866       62.3%      45.64     19.12       16.07          81.12
+===============================  ==========  =========  ========  ==========  =============  ========  =======
+
+Power is in mW, and the rows are rounded. "Gated" is the share of a unit's flip-flops behind a clock gate. The clock column holds the clock tree with its 148 clock gates and the wires and clock pins that it drives (16.01 mW), and the internal power of the flip-flops at their clock pins (29.63 mW). The sign-off command counts the second part as sequential, so its own groups read 16.0 mW of clock and 48.7 mW of sequential power. That part is an estimate. The flip-flops whose output never toggled in the run draw a median of 21.6 fJ for each clock edge, and every flip-flop is charged that energy for each edge that reaches it. The SRAM row holds the macros' own power only. Their clock buffers and write-side delay cells are counted with the capture switch and the spectrum engine.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The clock takes 45.6 mW, 56% of the total. A flip-flop on a free-running clock draws 6.0 uW at its clock pin (two edges of 21.6 fJ in every 7.142 ns cycle) before any of its data toggles, and the tree adds a little more than half as much again. Of the 9,866 flip-flops, 62.3% sit behind a clock gate, and over the workload run they receive 53.2% of the clock edges of a free-running clock.
+
+These causes make up the gap to the estimate:
+
+* The design has 9,866 flip-flops instead of about 7,000, for the reasons given in section "Size".
+* The fit lanes draw 44.5 mW, 55% of the block. Their means are gated and are clocked only in their write-back quadrant. The difference and update registers (37 and 36 bits a lane) load on every cycle, however, and about half of their bits toggle. Their width follows from the 24 fraction bits of the means (section "Arithmetic formats").
+* The pass-through draws 10.9 mW. Its 768 stage flip-flops must load on every cycle, and the workload's samples toggle half of their bits.
+* The tree of ``clk`` holds 2,831 buffers besides its 148 clock gates, and 10 to 13 of them stand between the pin and each flip-flop.
+* 1,145 flip-flops outside any clock gate take their own output back into their data logic. Most of them are registers with a load enable, which keep their value through a multiplexer, such as the bridge's FIFO words and the time and count registers of control. The rest are counters. Their clock pins take 5.2 mW.
+
+The workload run also keeps the gated units busy. Transforms follow each other in continuous mode, so the gated flip-flops of the spectrum engine are clocked in 98% of the cycles, and those of the phase unit in 63%.
+
+Lower power in a later revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None of the following is implemented. Each would change the RTL or the clock tree and needs the same review and sign-off as any other change.
+
+* Put the load-enable registers among those 1,145 flip-flops behind clock gates, either gates in the RTL or gates that synthesis infers from the enables. This saves part of the 5.2 mW at their clock pins and of the tree above them, less the power of the gates.
+* Gate the 256 SRAM read registers with the read strobe delayed by one cycle. They load on every cycle now.
+* Hold the inputs of the residual logic while no capture runs, since the residual registers draw power through data pins that toggle while their clock is stopped.
+* Build the tree of ``clk`` with fewer levels, for example with larger clusters near its root.
+
+The fit lanes' update stages and the pass-through work on every sample, so clock gating cannot reduce their power. Only narrower arithmetic would, and that would change the formats that the reference model fixes bit for bit.
+
+Engineering changes
+-------------------
+
+Every build runs an ECO stage between routing and the final database (``make eco``, which ``make final`` and ``make gds`` include). The stage extracts the routed wires and times both modes, ``func`` and ``shift``, with setup at the slow corner and hold at the slow and fast corners. It spreads the extracted capacitance by 12% to the maximum RC corner for setup and to the minimum RC corner for hold, as sign-off does. A check misses when its worst slack lies below the ECO margins of the layout settings (0.05 ns for setup and 0.08 ns for hold), and a slew, capacitance or fanout limit misses when any pin breaks it. When nothing misses, the routed database passes on unchanged and the report says "nothing to fix". Otherwise the stage repairs limits, then setup, then hold, legalizes only the new and resized cells while every other cell is locked, refills the rows, reroutes the nets whose pins changed or moved, extracts again and reports slack before and after. It stops with an error on any router or antenna violation left after its route, and on any negative slack or broken limit after the change. Its report is ``5_eco.rpt`` beside the database.
+
+The margins can be raised for a trial from the environment (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``). They enter the stage's stamp, so you must give the same values to every later ``make`` call on that build folder, or the stage is redone with the defaults.
+
+Metal-only changes after tape-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage above adds, resizes and moves cells, so every change it makes needs new base layers. A change after the base layers have been taped out must be made in metal alone, with cells that are already on the die.
+
+The layout holds no such cells today:
+
+* No spare cells are placed.
+* The rows are filled with 127,225 fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``, 1.45 mm2, 48% of the core). They carry the rails, well and substrate ties, and dummy active and poly for density, but no poly crosses active, so no transistor can be wired from them. The kit has no gate-array or metal-programmable cells either, so a filler-based ECO is not possible.
+* The flow leaves decap cells out of the fill, because they break rule M1.b beside routed wires. The three that stand in the layout (``FILLER_ANT_*``) were placed during routing. A decap cell is a MOS capacitor whose gates are formed in poly, so it cannot become logic in metal.
+* The 898 tie cells and 7 antenna diodes are all wired.
+
+A metal-only ECO therefore needs spare cells placed before tape-out. A group of 13 cells covers small logic patches and a few hold or setup fixes:
+
+==========================  =====  ==============
+Cell                        Count  Area (um2)
+==========================  =====  ==============
+``sg13g2_sdfrbpq_1``        1      63.5
+``sg13g2_nand2_1``          2      14.5
+``sg13g2_nor2_1``           2      14.5
+``sg13g2_inv_2``            2      14.5
+``sg13g2_mux2_1``           1      18.1
+``sg13g2_xor2_1``           1      14.5
+``sg13g2_buf_4``            1      14.5
+``sg13g2_dlygate4sd3_1``    1      16.3
+``sg13g2_tielo``            1      7.3
+``sg13g2_tiehi``            1      7.3
+total                       13     185.1
+==========================  =====  ==============
+
+With one group on every 100 x 100 um of the standard-cell area (2.64 mm2 of core outside the SRAMs), 264 groups add 3,436 cells and 48,900 um2, 1.6% of the core, and the routed utilization rises from 49.7% to about 51.3%. The groups would be placed after the first global placement, with their inputs tied and dont_touch set on the logic cells. The spare flip-flops are left free of dont_touch, because that stops the tree builder. If their clock pins join the nearest ``clk`` leaf, they add 264 sinks (2.7% of the 9,866 flip-flops) to the tree and its power, and they must stay off the scan chains until a patch uses them. Spare cells serve no function until a patch uses them, so adding them is a decision for the specification, not for the flow. Note also that spares reach only a few paths. The ECO proof of run R05 raised the fast-corner hold slack from 0.054 to 0.150 ns with 2,718 new buffers, which no spare grid can supply, so a metal-only change cannot restore a margin across the design.
+
+Layers
+~~~~~~
+
+The base layers are those up to and including the contacts (Activ, GatPoly, the implants, NWell and Cont). A metal-only change may redraw Metal1 to Metal5 and Via1 to Via4, where the signal wires and the pin access of the cells lie. The cells' own Metal1 and the rails stay as they are. TopMetal1, which carries the supply straps and the block's supply pins, and the chip's TopMetal2 do not change.
+
+A change that keeps some of these layers as well, for example to redraw only Metal4, Metal5 and their vias, is not supported by the stage today. The router moves neighbouring wires and clock trunks to make room. In the ECO proof it rewired 571 nets on which no cell had changed, 51 of them clock nets, on every layer from Metal2 to Metal5 and mostly on Metal2. To hold layers, the nets that must not move would have to be frozen as special wires before the route, and the sign-off frozen check would have to list those layers.
+
+Functional patch
+~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch. You make it by hand as follows.
+
+1. Write the RTL change as a patch in ``eco/``. The frozen RTL and scripts stay as they are, so that ``make`` rebuilds the taped-out database from them, and ``make`` applies the patch to a copy.
+2. Synthesize the patched copy with the same synthesis script, so that the registers keep their names.
+3. Compare the frozen netlist with the new one in the equivalence checker. The compare points that fail name the registers and outputs whose logic changed.
+4. For each of them, copy the fan-in cone of the new netlist into the database, back to registers and ports that exist in both. Register names match, but gate and net names do not. Map every new gate onto a spare cell of the same function near its load, or build it from NAND, NOR and inverter spares, and reconnect the register's input.
+5. Sweep the gates of the old cone that now drive nothing. In a metal-only change they stay in place with their inputs tied, because removing them would change the base layers.
+6. Prove the patched netlist equal to the new synthesis, which becomes the sign-off netlist of the ECO, and run the bench on it. If a patch uses a spare flip-flop, stitch it into a chain in metal and run the scan shift simulation again.
+
+Reuse of the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~
+
+The patch script runs on the taped-out database, and the ECO stage does the rest. It finds the nets whose pins changed by their signature, drops their wires, reroutes them incrementally, checks the router and antenna reports, extracts, and reports both modes at both corners before and after. Three of its steps add or move cells and must be turned off for a metal-only change. The stage has no setting for that yet.
+
+* The fill is removed and placed again, which renames and moves it, while the sign-off frozen check of base layers counts the fill too.
+* A miss is repaired by repair_design and repair_timing, which add and move cells. In a metal-only change a miss is fixed by hand with a spare buffer or delay cell, and the stage only reports it.
+* The antenna repair adds diodes. Only the router's layer jumpers (``repair_antennas -jumper_only``) keep to metal.
+
+The ECO has its own sign-off configuration with the block's limits and its own targets. Its ``[frozen]`` table names the taped-out database as the start and keeps the base layers, pins and outline, so that sign-off proves that no cell was added, moved or resized.
 
 RTL freeze
 ----------
