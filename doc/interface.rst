@@ -73,7 +73,7 @@ Capture
 
 A capture stores 64 frames (256 samples) of every phase, 128 residuals per phase. It starts at a frame boundary, at sample S (S mod 4 = 0), and its window holds samples S to S+255. Frame f of the window holds samples S+4f to S+4f+3.
 
-A capture starts on a capture command or, in continuous mode, after each transform. The start S is the first frame boundary at which the capture is allowed after its request. A capture is not allowed while a transform runs. A capture command that arrives while a transform runs is held, STATUS.CAPTURE_HELD is set, and the capture starts at the first frame boundary after the transform ends. A capture command during a capture, or a second command while one is held, is ignored.
+A capture starts on a capture command or, in continuous mode, after each transform. The start S is the first frame boundary at which the capture is allowed after its request. A capture is not allowed while a transform runs. A capture command that arrives while a transform runs is held, STATUS.CAPTURE_HELD is set, and the capture starts at the first frame boundary after the transform ends. In continuous mode that is also where the next continuous capture starts, so the held command and the continuous capture are one and the same capture. A capture command during a capture, or a second command while one is held, is ignored.
 
 The word of frame f of phase p is read at offset ``p * 64 + f`` of the capture window. Its contents are undefined until the first capture after ``rst_n`` has completed. All 64 words of every phase are written in every capture, so no residual is dropped.
 
