@@ -2,17 +2,17 @@
 
 Lichinga-SJM is the sampling-clock skew and jitter monitor of a 16-way time-interleaved ADC. It passes sixteen 12-bit samples a cycle from its west edge to its east edge, four cycles later and unchanged, fits the injected pilot tone in each phase, reports each phase's static skew on the skew port, and keeps averaged jitter spectra of the timing residuals with a band-power alarm. It is hardened as one flat macro on IHP SG13G2 at 140 MHz, with eight 256x32 SRAMs, and configured over two 32-bit packet streams on a 50 MHz clock.
 
-**Version 1.0**, tagged `v1.0`.
+**Version 1.0**, tagged `v1.0`. The release run R07 was made from commit d0d144e, and the tagged commit adds only its record.
 
 <img src="doc/images/layout.png" width="320" alt="Routed layout: the lane band above, the SRAM rows below with the spectrum engine between them">
 
 The picture shows the routed block of run R06 without its signal wires and fill (`make readme-picture`): the capture banks and spectrum banks in two columns at the south, the spectrum engine and capture switch between them, the lane band of sixteen phases above, and the port register columns along the west and east edges.
 
-**Status: signed off.** The sign-off command gave SIGNOFF PASS on the full-size design in run R06 (commit fedc634: 30 checks passed, frozen, levels, faults and record not applicable), and the project's own checks passed on the same layout. The RTL is frozen at commit 9f4384c and the outline at 1,565.76 x 2,037.42 um, which the locked limits now hold as a goal. Nothing stands in `tb/pending`, the project's one list of open items. This block is one flat level, so flat timing across a hierarchy has nothing to join and no script is written for it.
+**Status: signed off and released.** The sign-off command gave SIGNOFF PASS on the full-size design in run R06 (commit fedc634: 30 checks passed, frozen, levels, faults and record not applicable), which recorded the figures below, and again at the release bars in run R07 (commit d0d144e), rebuilt from a clean checkout with an empty build folder: 31 checks passed, the record check among them, and the final DEF was byte for byte that of R06. The project's own checks passed on both layouts. The RTL is frozen at commit 9f4384c and the outline at 1,565.76 x 2,037.42 um, which the locked limits now hold as a goal. Nothing stands in `tb/pending`, the project's one list of open items. This block is one flat level, so flat timing across a hierarchy has nothing to join and no script is written for it.
 
 ## Targets and results
 
-All figures come from run R06 (commit fedc634) unless named otherwise. The run records are in `runs/`.
+All figures come from run R06 (commit fedc634), which R07 rebuilt with the same figures, unless named otherwise. The run records are in `runs/`.
 
 | Target | Specification | Measured | Checked by |
 |---|---|---|---|
