@@ -569,12 +569,12 @@ Metal-only changes after tape-out
 
 The ECO stage above adds, resizes and moves cells, so every change it makes needs new base layers. A change after the base layers have been taped out must be made in metal alone, with cells that are already on the die.
 
-The layout holds no such cells today:
+The layout of run R06 holds no such cells:
 
 * No spare cells are placed.
-* The rows are filled with 127,225 fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``, 1.45 mm2, 48% of the core). They carry the rails, well and substrate ties, and dummy active and poly for density, but no poly crosses active, so no transistor can be wired from them. The kit has no gate-array or metal-programmable cells either, so a filler-based ECO is not possible.
-* The flow leaves decap cells out of the fill, because they break rule M1.b beside routed wires. The three that stand in the layout (``FILLER_ANT_*``) were placed during routing. A decap cell is a MOS capacitor whose gates are formed in poly, so it cannot become logic in metal.
-* The 898 tie cells and 7 antenna diodes are all wired.
+* The rows are filled with 123,169 fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``, 1.44 mm2, 47% of the core). They carry the rails, well and substrate ties, and dummy active and poly for density, but no poly crosses active, so no transistor can be wired from them. The kit has no gate-array or metal-programmable cells either, so a filler-based ECO is not possible.
+* The flow leaves decap cells out of the fill, because they break rule M1.b beside routed wires. The one decap cell that stands in the layout (``FILLER_ANT_*``) was placed during routing. A decap cell is a MOS capacitor whose gates are formed in poly, so it cannot become logic in metal.
+* The 898 tie cells and 8 antenna diodes are all wired.
 
 A metal-only ECO therefore needs spare cells placed before tape-out. A group of 13 cells covers small logic patches and a few hold or setup fixes:
 
@@ -594,7 +594,7 @@ Cell                        Count  Area (um2)
 total                       13     185.1
 ==========================  =====  ==============
 
-With one group on every 100 x 100 um of the standard-cell area (2.64 mm2 of core outside the SRAMs), 264 groups add 3,436 cells and 48,900 um2, 1.6% of the core, and the routed utilization rises from 49.7% to about 51.3%. The groups would be placed after the first global placement, with their inputs tied and dont_touch set on the logic cells. The spare flip-flops are left free of dont_touch, because that stops the tree builder. If their clock pins join the nearest ``clk`` leaf, they add 264 sinks (2.7% of the 9,866 flip-flops) to the tree and its power, and they must stay off the scan chains until a patch uses them. Spare cells serve no function until a patch uses them, so adding them is a decision for the specification, not for the flow. Note also that spares reach only a few paths. The ECO proof of run R05 raised the fast-corner hold slack from 0.054 to 0.150 ns with 2,718 new buffers, which no spare grid can supply, so a metal-only change cannot restore a margin across the design.
+With one group on every 100 x 100 um of the standard-cell area (2.64 mm2 of core outside the SRAMs), 264 groups add 3,436 cells and 48,900 um2, 1.6% of the core, and the routed utilization rises from 49.9% (R06) to about 51.5%. The groups would be placed after the first global placement, with their inputs tied and dont_touch set on the logic cells. The spare flip-flops are left free of dont_touch, because that stops the tree builder. If their clock pins join the nearest ``clk`` leaf, they add 264 sinks (2.7% of the 9,866 flip-flops) to the tree and its power, and they must stay off the scan chains until a patch uses them. Spare cells serve no function until a patch uses them, so adding them is a decision for the specification, not for the flow. Note also that spares reach only a few paths. The ECO proof of run R05 raised the fast-corner hold slack from 0.054 to 0.150 ns with 2,718 new buffers, which no spare grid can supply, so a metal-only change cannot restore a margin across the design.
 
 Layers
 ~~~~~~
