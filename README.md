@@ -2,7 +2,7 @@
 
 Lichinga-SJM is the sampling-clock skew and jitter monitor of a 16-way time-interleaved ADC. It passes sixteen 12-bit samples a cycle from its west edge to its east edge, four cycles later and unchanged, fits the injected pilot tone in each phase, reports each phase's static skew on the skew port, and keeps averaged jitter spectra of the timing residuals with a band-power alarm. It is hardened as one flat macro on IHP SG13G2 at 140 MHz, with eight 256x32 SRAMs, and configured over two 32-bit packet streams on a 50 MHz clock.
 
-**Version 1.0**, tagged `v1.0`. The release run R07 was made from commit d0d144e, and the tagged commit adds only its record and corrections of the documents.
+**Version 1.0**, released at commit d8d30ec. The release run R07 was made from commit d0d144e, and the commits after it add only its record and corrections of the documents. The repository holds no release tag, so a release is named by its commit.
 
 <img src="doc/images/layout.png" width="320" alt="Routed layout: the lane band above, the SRAM rows below with the spectrum engine between them">
 
