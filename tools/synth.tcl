@@ -10,7 +10,8 @@ puts "synth: $top with MAC_LANES=$mac_lanes into $out"
 set_thread_count $::env(THREADS)
 
 # Read the slow corner, cells first since they set the units
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The cells' Liberty is the flow platform's copy, which sign-off times.
+read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # Read the LEF, without which the wire load model is taken
