@@ -1,6 +1,8 @@
 #!/bin/bash
 # Equivalence of a netlist with the RTL
 # Usage: tools/eqcheck.sh JOB NETLIST [STAGES] [REMOVED_OUTPUTS]
+# REF_ROOT reads the reference RTL from another tree, such as an earlier release, HELD_INPUTS
+# lists the inputs held at 0, and RESET_INPUTS the active-low resets that start the proof.
 set -euo pipefail
 
 job=$1
@@ -19,9 +21,11 @@ remove_words=()
 for port in $removed; do
   remove_words+=(--remove-port "$port")
 done
-gatesyn ref --top "$TOP" -G MAC_LANES="$MAC_LANES" --unit-per-file --threads "$THREADS" \
+ref_root=${REF_ROOT:-.}
+echo "eqcheck: reference RTL from $ref_root"
+(cd "$ref_root" && gatesyn ref --top "$TOP" -G MAC_LANES="$MAC_LANES" --unit-per-file --threads "$THREADS" \
   --lib "$SLOW_LIB" --lib "$SRAM_SLOW_LIB" "${remove_words[@]}" \
-  --findings "$work/in/ref.findings" -o "$work/in/ref.v" $RTL_FILES
+  --findings "$work/in/ref.findings" -o "$work/in/ref.v" $RTL_FILES)
 
 # Copy the netlist, turning removed outputs into plain wires
 python3 - "$netlist" "$work/in/net.v" $removed <<'END'
@@ -45,6 +49,14 @@ if [ -n "$stages" ]; then
   hints="hints: ['in/stages']"
 fi
 
+# Hold the scan inputs, and start from the resets where they are given
+held=$(printf '%s: 0, ' ${HELD_INPUTS:-scan_en})
+mode="mode: replace"
+if [ -n "${RESET_INPUTS:-}" ]; then
+  resets=$(printf '%s: 0, ' $RESET_INPUTS)
+  mode=$(printf 'mode: reset\nreset: {%s}\nreset_cycles: 4' "${resets%, }")
+fi
+
 # Write the job with both clocks, where the glitch rule must be off and sign-off checks the crossings
 cat > "$work/job.yaml" <<EOF
 input_paths:
@@ -53,15 +65,15 @@ input_paths:
 verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
 liberty_files: ['$SLOW_LIB', '$SRAM_SLOW_LIB']
-mode: replace
+$mode
 golden_x: free
 coarse_cells: true
 clock: ['clk', 'cfg_clk']
 control_rule: off
-constants: {scan_en: 0}
+constants: {${held%, }}
 $hints
 threads: $THREADS
-budget_wall_s: 3600
+budget_wall_s: ${BUDGET_SECONDS:-3600}
 report_json: report.json
 log_file: eqcheck.log
 EOF

@@ -36,3 +36,10 @@ simulate_netlist = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify -
 prove_equal = TOP=$(TOP) MAC_LANES=$(MAC_LANES) RTL_FILES="$(RTL_FILES)" SLOW_LIB=$(SLOW_LIB) \
   SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) THREADS=$(THREADS) EQ_DIR=$(EQ_DIR) \
   tools/eqcheck.sh $(1) $(2) $(3) $(4)
+
+# Equivalence of a netlist with the RTL of an earlier release, from both resets with the test inputs held:
+# $(call prove_equal_release,JOB,NETLIST,STAGES,RELEASE_ROOT,RELEASE_FILES)
+prove_equal_release = TOP=$(TOP) MAC_LANES=$(MAC_LANES) RTL_FILES="$(5)" SLOW_LIB=$(SLOW_LIB) \
+  SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) THREADS=$(THREADS) EQ_DIR=$(EQ_DIR) REF_ROOT=$(4) \
+  HELD_INPUTS="scan_en test_mode" RESET_INPUTS="rst_n cfg_rst_n" BUDGET_SECONDS=$(RELEASE_PROOF_SECONDS) \
+  tools/eqcheck.sh $(1) $(2) $(3)
