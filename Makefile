@@ -104,10 +104,90 @@ synth: $(SYNTH_NETLIST)
 equivalence: $(SYNTH_NETLIST)
 	$(call prove_equal,synth,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,)
 
+# Comparison with release 1.0
+# The release's RTL is taken from git into the build folder at every run, so no copy of it
+# is kept in the repository. Both checks must also fail on a copy of the RTL whose scan_out[0] is 1.
+RELEASE_COMMIT := 9f4384c
+RELEASE_COMPARE := tests/release_compare/release_compare.py
+RELEASE_DIR := $(BUILD)/release_compare
+RELEASE_RTL := $(RELEASE_DIR)/v1.0
+RELEASE_BROKEN := $(RELEASE_DIR)/broken
+RELEASE_RUNS := $(shell python3 $(RELEASE_COMPARE) runs)
+RELEASE_BAD_RUN := test-registers
+RELEASE_JOBS ?= 8
+RELEASE_PROOF_SECONDS ?= 1200
+release_files = $$(python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_RTL)/design.json"))["files"]))')
+
+.PHONY: release-compare release-compare-sim release-compare-sim-bad release-compare-formal release-compare-formal-bad \
+  release-rtl release-broken
+
+release-compare: release-compare-formal release-compare-sim
+
+release-rtl:
+	python3 $(RELEASE_COMPARE) extract $(RELEASE_COMMIT) $(RELEASE_RTL)
+
+release-broken:
+	rm -rf $(RELEASE_BROKEN)
+	python3 $(RELEASE_COMPARE) broken $(RELEASE_BROKEN)
+
+# Proof that the synthesized netlist equals both the current RTL and the release's
+# The proof cannot follow the SRAM read-data registers once their clock waits for
+# the delayed read strobe, since the macros are black boxes whose outputs it does
+# not know. It is therefore made on a copy of the RTL whose read gates stay open,
+# and that one change is shown by the side-by-side bench runs alone.
+RELEASE_FORMAL := $(RELEASE_DIR)/formal
+RELEASE_OPEN_GATE := .enable      (read_strobe | ~rst_n),
+release-compare-formal: release-rtl
+	rm -rf $(RELEASE_FORMAL)
+	python3 $(RELEASE_COMPARE) broken $(RELEASE_FORMAL) \
+	  '$(RELEASE_OPEN_GATE)' '.enable      (1'"'"'b1),' --file rtl/sjm_sram_256x32.sv
+	$(MAKE) --no-print-directory SYNTH_DIR=$(RELEASE_FORMAL)/synth RTL_FILES="$(addprefix $(RELEASE_FORMAL)/,$(RTL_FILES))" \
+	  $(RELEASE_FORMAL)/synth/$(TOP).v
+	$(MAKE) --no-print-directory SYNTH_DIR=$(RELEASE_FORMAL)/synth RTL_FILES="$(addprefix $(RELEASE_FORMAL)/,$(RTL_FILES))" \
+	  EQ_DIR=$(RELEASE_FORMAL)/eq equivalence
+	$(call prove_equal_release,release,$(RELEASE_FORMAL)/synth/$(TOP).v,$(RELEASE_FORMAL)/synth/stages,$(RELEASE_RTL),$(release_files))
+	@echo "release-compare-formal: the current RTL, with the SRAM read gates open, is proved equal to release 1.0 from reset"
+
+# The proof must find the difference of the broken copy, and not merely fail to decide
+release-compare-formal-bad: release-rtl release-broken
+	$(MAKE) --no-print-directory SYNTH_DIR=$(RELEASE_BROKEN)/synth RTL_FILES="$(addprefix $(RELEASE_BROKEN)/,$(RTL_FILES))" \
+	  $(RELEASE_BROKEN)/synth/$(TOP).v
+	status=0; \
+	  $(call prove_equal_release,release-bad,$(RELEASE_BROKEN)/synth/$(TOP).v,$(RELEASE_BROKEN)/synth/stages,$(RELEASE_RTL),$(release_files)) \
+	  > $(RELEASE_DIR)/formal_bad.log || status=$$?; \
+	  cat $(RELEASE_DIR)/formal_bad.log; \
+	  if [ $$status -ne 1 ]; then echo "release-compare-formal-bad: exit $$status, where a difference gives 1"; exit 1; fi
+	@echo "release-compare-formal-bad: the proof found the difference of the broken copy, as it must"
+
+# Bench runs on the wrapper, which runs the current RTL beside the release and compares every output
+$(RELEASE_DIR)/%.log: FORCE
+	@echo "release-compare: run $(notdir $*) in $(dir $@)"
+	@status=0; \
+	  $(call simulate,$(dir $@)files.f,$(BENCH_TOP),$$(python3 $(RELEASE_COMPARE) plusargs $(notdir $*)),$@.out) \
+	  > /dev/null || status=$$?; \
+	  { cat $@.out; echo "simulator exit $$status"; } > $@; rm -f $@.out; \
+	  echo "release-compare: run $(notdir $*) ended, $$(grep -m1 '^RELEASE COMPARE' $@ || echo 'no comparison summary')"
+
+release-compare-sim: release-rtl
+	python3 $(RELEASE_COMPARE) wrapper --release $(RELEASE_RTL) --out $(RELEASE_DIR)/sim $(CELL_MODELS)
+	rm -f $(RELEASE_DIR)/sim/*.log
+	$(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) THREADS=1 $(addprefix $(RELEASE_DIR)/sim/,$(addsuffix .log,$(RELEASE_RUNS)))
+	python3 $(RELEASE_COMPARE) summary $(RELEASE_DIR)/sim $(RELEASE_RUNS) | tee $(RELEASE_DIR)/sim/summary.txt
+
+release-compare-sim-bad: release-rtl release-broken
+	python3 $(RELEASE_COMPARE) wrapper --current $(RELEASE_BROKEN) --current-note "a broken copy of " \
+	  --release $(RELEASE_RTL) --out $(RELEASE_DIR)/sim_bad $(CELL_MODELS)
+	$(MAKE) --no-print-directory $(RELEASE_DIR)/sim_bad/$(RELEASE_BAD_RUN).log
+	@if python3 $(RELEASE_COMPARE) summary $(RELEASE_DIR)/sim_bad $(RELEASE_BAD_RUN); then \
+	  echo "release-compare-sim-bad: the comparison passed on the broken copy"; exit 1; \
+	fi
+	@grep -m3 'release compare: .* scan_out is 0001, release 1.0 gives 0000' $(RELEASE_DIR)/sim_bad/$(RELEASE_BAD_RUN).log
+	@echo "release-compare-sim-bad: the comparison failed on scan_out, as it must"
+
 # Layout stages, each a script of flow/ run by the layout tool
 layout_env = PNR_DIR=$(PNR_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC)
 
-$(PNR_DIR)/floorplan.stamp: $(SYNTH_NETLIST) $(SDC) flow/settings.tcl flow/setup.tcl flow/floorplan.tcl \
+$(PNR_DIR)/floorplan.stamp: $(SYNTH_NETLIST) $(SDC) flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl flow/floorplan.tcl \
     flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
@@ -119,7 +199,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.stamp
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 
-$(PNR_DIR)/place.stamp: $(PNR_DIR)/1_floorplan.odb $(SDC) flow/settings.tcl flow/setup.tcl flow/place.tcl \
+$(PNR_DIR)/place.stamp: $(PNR_DIR)/1_floorplan.odb $(SDC) flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl flow/place.tcl \
     flow/scan_stitch.tcl flow/scan_trace.tcl FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
@@ -176,7 +256,7 @@ readme-picture: $(PNR_DIR)/6_final.def
 	  PICTURE_WIDTH=480 PICTURE_BRIEF=1 openroad -no_splash -exit flow/picture.tcl
 
 # Clock tree and timing repair
-$(PNR_DIR)/cts.stamp: $(PNR_DIR)/2_place.odb $(SDC) flow/settings.tcl flow/setup.tcl flow/cts.tcl FORCE
+$(PNR_DIR)/cts.stamp: $(PNR_DIR)/2_place.odb $(SDC) flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl flow/cts.tcl FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/cts.stamp
@@ -188,7 +268,7 @@ $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/cts.stamp
 cts: $(PNR_DIR)/3_cts.odb
 
 # Routing
-$(PNR_DIR)/route.stamp: $(PNR_DIR)/3_cts.odb $(SDC) flow/settings.tcl flow/setup.tcl flow/route.tcl FORCE
+$(PNR_DIR)/route.stamp: $(PNR_DIR)/3_cts.odb $(SDC) flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl flow/route.tcl FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(PNR_DIR)/4_route.odb: $(PNR_DIR)/route.stamp
@@ -205,7 +285,7 @@ route: $(PNR_DIR)/4_route.odb
 # may come from the environment, so they join the stamp.
 .PHONY: eco
 
-$(PNR_DIR)/eco.stamp: $(PNR_DIR)/4_route.odb $(SDC) /opt/signoff/sdc.tcl flow/settings.tcl flow/setup.tcl flow/eco.tcl FORCE
+$(PNR_DIR)/eco.stamp: $(PNR_DIR)/4_route.odb $(SDC) /opt/signoff/sdc.tcl flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl flow/extract.tcl flow/eco.tcl FORCE
 	$(call stamp,$(TOOL_VERSIONS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/eco.stamp
@@ -237,7 +317,7 @@ VIEW_CORNERS := slow fast
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib))
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
 VIEW_SPEFS := $(foreach corner,slow typ fast,$(VIEW_DIR)/$(TOP)_$(corner).spef)
-VIEW_INPUTS := $(PNR_DIR)/6_final.def flow/views.tcl flow/settings.tcl
+VIEW_INPUTS := $(PNR_DIR)/6_final.def flow/views.tcl flow/extract.tcl flow/settings.tcl
 view_env = PNR_DIR=$(PNR_DIR) VIEW_DIR=$(VIEW_DIR)
 
 .PHONY: views top-timing top-timing-bad pin-order check-floorplan-order-bad
@@ -246,6 +326,8 @@ view_env = PNR_DIR=$(PNR_DIR) VIEW_DIR=$(VIEW_DIR)
 $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_SPEFS) &: $(VIEW_INPUTS)
 	@mkdir -p $(VIEW_DIR)
 	@echo "views: parasitics, abstract and netlist of $(PNR_DIR)/6_final.def"
+	$(view_env) EXTRACT_DEF=$(PNR_DIR)/6_final.def EXTRACT_SPEF=$(VIEW_DIR)/$(TOP)_nominal.spef \
+	  openroad -threads $(THREADS) -no_splash -exit flow/extract.tcl > $(VIEW_DIR)/extract.log 2>&1
 	$(view_env) VIEW_STEP=layout $(call layout,flow/views.tcl,$(VIEW_DIR)/layout.log)
 	@test -s $(VIEW_DIR)/$(TOP).lef && test -s $(VIEW_DIR)/$(TOP).v
 
@@ -317,13 +399,25 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad check-port-clocks check-port-clocks-bad \
   scan-shift scan-shift-final scan-shift-broken xcheck xcheck-netlist xcheck-final xcheck-broken top-timing top-timing-bad \
-  lane-figures power-by-unit
+  lane-figures power-by-unit clock-tree-report stage-cells release-compare release-compare-formal-bad \
+  release-compare-sim-bad
 
 signoff: gds views power-sources pin-order
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
+
+# Clock trees of the final layout: buffers, levels, fanout, insertion delay and wire
+.PHONY: clock-tree-report stage-cells
+clock-tree-report: $(PNR_DIR)/6_final.def scripts/clock_tree_report.tcl
+	PNR_DIR=$(PNR_DIR) SDC_FILE=$(SDC) TREE_DEF=$< TREE_REPORT=$(BUILD)/clock_tree.rpt \
+	  openroad -threads $(THREADS) -no_splash -exit scripts/clock_tree_report.tcl > $(BUILD)/clock_tree.log 2>&1
+	cat $(BUILD)/clock_tree.rpt
+
+# Cells that each layout stage added, by role
+stage-cells: $(PNR_DIR)/6_final.def scripts/stage_cells.py
+	python3 scripts/stage_cells.py $(PNR_DIR) | tee $(BUILD)/stage_cells.txt
 
 # Latency of every lane and dropped residuals, on the RTL and the final netlist of the sign-off run
 lane-figures:
@@ -343,7 +437,7 @@ power-sources: $(PNR_DIR)/6_final.def
 	  { echo "power-sources: signoff/power_sources.toml is out of date; copy $(BUILD)/power_sources.toml over it"; exit 1; }
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQ_DIR) $(BENCH_DIR)
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQ_DIR) $(BENCH_DIR) $(RELEASE_DIR)
 
 # Scan shift through every chain of the placed netlist
 SCAN_DIR := $(BUILD)/scan

@@ -42,11 +42,35 @@ foreach {column pattern} $port_columns {
   set_dont_touch [get_cells clkbuf_port_$column]
   puts "Port column $column: [llength $registers] registers on net clknet_port_$column"
 }
+
+# Move each clock gate to the middle of its registers
+# The placer puts a gate by its enable logic, so the branch behind it
+# started up to a few hundred microns away from its registers and took
+# its own repeaters. At the middle, the gated branch is as short as its
+# registers' spread, and legalization finds the nearest free site.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} {
+    error "Clock gate [$inst getName] drives no register"
+  }
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  incr moved_gates
+}
+puts "Moved $moved_gates clock gates to the middle of their registers"
 detailed_placement
 
 # Build both trees within the fanout limit of 8
 # The kit's Liberty limits fanout to 8 on clock nets as well, so sinks are
-# clustered by eight, and the root buffers spaced for the long SRAM rows.
+# clustered by eight. Clusters may span 120 um, so that leaves are full.
 estimate_parasitics -placement
 clock_tree_synthesis \
   -buf_list $cts_buffers \

@@ -4,7 +4,7 @@ set stage_input $::env(PNR_DIR)/4_route.odb
 source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set flow_dir [file dirname [file normalize [info script]]]
 set spef_file $pnr_dir/5_eco.spef
 set drc_file $pnr_dir/5_eco_drc.rpt
 set report_file $pnr_dir/5_eco.rpt
@@ -22,12 +22,17 @@ set timing_checks {
 }
 
 # Extract the routed wires and hand them to the timer
+# The open extractor of sign-off reads a DEF of the database as it stands.
 # The kit's rules are nominal only. As sign-off does, the capacitance is
 # spread by 12% to the maximum RC corner for the slow scenes and to the
 # minimum RC corner for the fast ones through the SPEF's unit line.
 proc extract_routed {} {
-  extract_parasitics -ext_model_file $::rules
-  write_spef $::spef_file
+  set def_file [file rootname $::spef_file].def
+  write_def $def_file
+  exec env EXTRACT_DEF=$def_file EXTRACT_SPEF=$::spef_file PNR_DIR=$::pnr_dir \
+    openroad -threads $::thread_count -no_splash -exit [file join $::flow_dir extract.tcl] \
+    > [file rootname $::spef_file]_extract.log 2>@1
+  file delete $def_file
   set handle [open $::spef_file]
   set nominal [read $handle]
   close $handle

@@ -1,18 +1,21 @@
 # Layout settings
 
 # Kit
+# The cells are timed with the flow platform's Liberty, which the sign-off
+# command reads, and the SRAM with the kit's, which it reads as well.
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 # Take the technology LEF of the flow's platform, whose via rule names the
 # sign-off tools read as well.
-set tech_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set sram_lef $kit_dir/sg13g2_sram/lef/$sram_master.lef
 set liberty_files(slow) [list \
-  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
 set liberty_files(fast) [list \
-  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit_dir/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
 set site_name CoreSite
 
@@ -99,13 +102,17 @@ set port_buffer_cell sg13g2_buf_4
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Clock tree
-# Sinks are clustered by eight, the fanout limit of the kit's Liberty.
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Sinks are clustered by eight, the fanout limit of the kit's Liberty, over
+# up to 120 um. With 60 um and sg13g2_buf_2 allowed, the tree of clk took
+# 2,984 buffers in 14 levels, 2,319 of them leaves that drove 4.1 sinks on
+# average. Repeaters are spaced 800 um apart on the trunk.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
-set cts_cluster_diameter 60
-set cts_buffer_distance 400
+set cts_cluster_diameter 120
+set cts_buffer_distance 800
 set cts_max_skew 0.15
+set clock_gate_cell sg13g2_slgcp_1
 
 # Port register columns
 # Each column of port registers gets a branch of its own, from a buffer at
@@ -132,14 +139,13 @@ set cap_margin 10
 
 # ECO
 # A check misses when its slack on the extracted wires lies below these
-# margins in either mode. The stage times the kit's cell Liberty, which is
-# slower than the flow platform's copy that sign-off reads: on the layout of
-# commit 776d305 it read setup 0.19 ns below sign-off and the fast hold 8 ps
-# above it. The SRAM write-side hold loses up to 0.06 ns from the estimates
-# of global routing to extracted wires, so the stage restores 0.08 ns of hold.
+# margins in either mode. The stage extracts and times as sign-off does, so
+# its margins only guard against what its own repair and reroute change.
+# Hold is repaired at the clock tree and on the global routes, with the
+# margin of the timing repair above, and the stage takes the residue.
 # ECO_SETUP_MARGIN and ECO_HOLD_MARGIN in the environment override both.
 set eco_setup_margin 0.05
-set eco_hold_margin 0.08
+set eco_hold_margin 0.02
 foreach {variable name} {eco_setup_margin ECO_SETUP_MARGIN eco_hold_margin ECO_HOLD_MARGIN} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     if {![string is double -strict $::env($name)]} {

@@ -45,16 +45,7 @@ if {[info exists stage_input]} {
 set_dont_use $dont_use_cells
 
 # Set wire values of the kit's correlation
-set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-foreach via_layer {Via1 Via2 Via3 Via4} {
-  set_layer_rc -via $via_layer -resistance 2.0E-03
-}
-set_layer_rc -via TopVia1 -resistance 0.4E-03
-set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+source [file join [file dirname [info script]] wire_rc.tcl]
 
 # Stop on a supply pin left open
 proc check_supplies {} {

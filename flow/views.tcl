@@ -31,11 +31,8 @@ proc read_final_layout {} {
 if {$step eq "layout"} {
   read_final_layout
 
-  # Extract the routed wires with the kit's nominal rules
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  # Take the routed wires that flow/extract.tcl extracted, as sign-off does
   set nominal_spef $view_dir/${top_name}_nominal.spef
-  write_spef $nominal_spef
 
   # Write one SPEF a corner
   # The kit's rules are nominal only. Sign-off spreads the capacitance by 12%

@@ -66,6 +66,7 @@ Other targets:
 | `make pin-order` | the pin order file `doc/pin_order.csv`, checked against the final DEF |
 | `make bench` | every bench run in the simulator |
 | `make equivalence`, `make equivalence-place` | equivalence of the synthesized and placed netlists with the RTL |
+| `make release-compare` | the current RTL against release 1.0, by proof and by every bench run side by side (`tests/release_compare/README.rst`) |
 | `make lane-figures`, `make power-by-unit` | the latency of every lane and the power by unit, from the last sign-off run |
 
 `build/` may be a link to a folder elsewhere. Stages are redone when the content of their inputs changes. The layout runs with 4 threads, and results repeat exactly at that count.
