@@ -282,7 +282,8 @@ module lichinga_sjm #(
     .rsp_data          (rsp_data),
     .rsp_valid         (rsp_valid),
     .rsp_ready         (rsp_ready),
-    .core_bridge_clear (core_bridge_clear)
+    .core_bridge_clear (core_bridge_clear),
+    .scan_en           (scan_en)
   );
 
   // Scan chains are stitched after synthesis

@@ -6,6 +6,7 @@ module sjm_async_fifo #(
   // write side
   input  logic             write_clk,
   input  logic             write_rst_n,
+  input  logic             scan_en,
   input  logic             write_clear,
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_data,
@@ -22,7 +23,12 @@ module sjm_async_fifo #(
 
   localparam int DEPTH = 1 << ADDRESS_BITS;
 
-  logic [WIDTH-1:0]      storage [DEPTH];
+  // Keep the storage a packed array. Each word is written from its own gated
+  // clock, and an unpacked array would become a memory with eight write clocks,
+  // which the formal tools cannot map to flip-flops.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
+  /* verilator lint_on MULTIDRIVEN */
   logic [ADDRESS_BITS:0] write_binary;
   logic [ADDRESS_BITS:0] write_binary_next;
   logic [ADDRESS_BITS:0] write_gray;
@@ -35,6 +41,7 @@ module sjm_async_fifo #(
   logic                  empty;
   logic                  write_fire;
   logic                  read_fire;
+  logic [DEPTH-1:0]      word_clk;
 
   // Bring each Gray pointer into the other domain
   sjm_sync #(
@@ -79,9 +86,16 @@ module sjm_async_fifo #(
 
   // Leave the storage without reset, because the other side can still read
   // it in the two edges before this side's reset reaches that side.
-  always_ff @(posedge write_clk) begin
-    if (write_fire) begin
-      storage[write_binary[ADDRESS_BITS-1:0]] <= write_data;
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_word
+    sjm_clock_gate u_word_gate (
+      .clk         (write_clk),
+      .enable      (write_fire && write_binary[ADDRESS_BITS-1:0] == ADDRESS_BITS'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk[i])
+    );
+
+    always_ff @(posedge word_clk[i]) begin
+      storage[i] <= write_data;
     end
   end
 

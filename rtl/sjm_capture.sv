@@ -41,6 +41,7 @@ module sjm_capture (
 
   logic [8:0]        capture_step;
   logic              word_move;
+  logic              schedule_clk;
   logic              word_clk;
   logic [1:0]        select_slot;
   logic [3:0][31:0]  select_word;
@@ -58,11 +59,17 @@ module sjm_capture (
   logic              control_read_delay1;
 
   // Step the capture schedule
-  always_ff @(posedge clk or negedge rst_n) begin
+  sjm_clock_gate u_schedule_gate (
+    .clk         (clk),
+    .enable      (capture_arm | (capture_step != '0) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (schedule_clk)
+  );
+
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_step <= '0;
       capture_busy <= 1'b0;
-      capture_done <= 1'b0;
     end else begin
       if (capture_arm) begin
         capture_step <= 9'd1;
@@ -73,6 +80,14 @@ module sjm_capture (
       end else if (capture_step != '0) begin
         capture_step <= capture_step + 9'd1;
       end
+    end
+  end
+
+  // Flag the last write step
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_done <= 1'b0;
+    end else begin
       capture_done <= capture_step == 9'(WriteLastStep);
       arm_when_idle : assert (!(capture_arm && capture_busy));
       no_read_in_write : assert (!(eng_cap_rd_en && write_active));
@@ -115,7 +130,7 @@ module sjm_capture (
   end
 
   // Count the 256 writes, frame f of slot s at address s*64 + f
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_active <= 1'b0;
       write_index  <= '0;
@@ -145,6 +160,7 @@ module sjm_capture (
     sjm_sram_256x32 u_capture_bank (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .enable     (bank_enable[b]),
       .write      (write_active),
       .address    (bank_address),

@@ -26,7 +26,9 @@ module sjm_cfg_bridge (
   input  logic [32:0] rsp_data,
   input  logic        rsp_valid,
   output logic        rsp_ready,
-  output logic        core_bridge_clear
+  output logic        core_bridge_clear,
+
+  input  logic        scan_en
 );
 
   logic        core_alive;
@@ -69,6 +71,7 @@ module sjm_cfg_bridge (
   ) u_request_fifo (
     .write_clk   (cfg_clk),
     .write_rst_n (cfg_rst_n),
+    .scan_en     (scan_en),
     .write_clear (cfg_clear),
     .write_valid (cfg_in_valid),
     .write_data  ({cfg_in_first, cfg_in_data}),
@@ -88,6 +91,7 @@ module sjm_cfg_bridge (
   ) u_response_fifo (
     .write_clk   (clk),
     .write_rst_n (core_rst_n),
+    .scan_en     (scan_en),
     .write_clear (core_bridge_clear),
     .write_valid (rsp_valid),
     .write_data  (rsp_data),

@@ -79,6 +79,9 @@ module sjm_control #(
   logic        header_taken;
   logic        register_write;
   logic        register_clk;
+  logic        decode_clk;
+  logic        window_clk;
+  logic        record_clk;
   logic        command_write;
   logic        capture_window;
   logic        spectrum_window;
@@ -149,21 +152,15 @@ module sjm_control #(
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state <= HEADER;
-      address <= '0;
-      count <= '0;
     end else if (core_bridge_clear) begin
       state <= HEADER;
     end else if (header_taken) begin
-      address <= word[15:0];
-      count <= word[27:16];
       case (word[31:28])
         4'd1:    state <= WRITE;
         4'd2:    state <= ECHO;
         default: state <= DROP;
       endcase
     end else if (register_write | advance) begin
-      address <= address + 1'b1;
-      count <= count - 1'b1;
       if (count == '0) begin
         state <= HEADER;
       end else if (advance) begin
@@ -173,6 +170,29 @@ module sjm_control #(
       state <= READ;
     end else if (window_issue) begin
       state <= WAIT;
+    end
+  end
+
+  // Step the address and count with the packet
+  sjm_clock_gate u_decode_clock_gate (
+    .clk         (clk),
+    .enable      ((~core_bridge_clear & (header_taken | register_write | advance)) | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      address <= '0;
+      count <= '0;
+    end else if (!core_bridge_clear) begin
+      if (header_taken) begin
+        address <= word[15:0];
+        count <= word[27:16];
+      end else if (register_write | advance) begin
+        address <= address + 1'b1;
+        count <= count - 1'b1;
+      end
     end
   end
 
@@ -197,23 +217,16 @@ module sjm_control #(
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       ctl_cap_rd_req <= 1'b0;
-      ctl_cap_rd_addr <= '0;
       ctl_spec_rd_req <= 1'b0;
-      ctl_spec_rd_addr <= '0;
       read_outstanding <= 1'b0;
       window_full <= 1'b0;
-      window_data <= '0;
     end else begin
       if (core_bridge_clear | (ctl_cap_rd_req & ctl_cap_rd_gnt)) begin
         ctl_cap_rd_req <= 1'b0;
       end else if (window_issue & capture_window & ~core_bridge_clear) begin
         ctl_cap_rd_req <= 1'b1;
-        ctl_cap_rd_addr <= address[9:0];
       end
       ctl_spec_rd_req <= window_issue & spectrum_window & ~core_bridge_clear;
-      if (window_issue & spectrum_window & ~core_bridge_clear) begin
-        ctl_spec_rd_addr <= address[9:0];
-      end
 
       // A read that was granted before a bridge clear still returns its word, which is dropped
       if ((ctl_cap_rd_req & ctl_cap_rd_gnt) | ctl_spec_rd_req) begin
@@ -226,6 +239,29 @@ module sjm_control #(
         window_full <= 1'b0;
       end else if ((ctl_cap_rd_valid | ctl_spec_rd_valid) & (state == WAIT)) begin
         window_full <= 1'b1;
+      end
+    end
+  end
+
+  // Window addresses and read data
+  sjm_clock_gate u_window_clock_gate (
+    .clk         (clk),
+    .enable      ((window_issue & ~core_bridge_clear) | ctl_cap_rd_valid | ctl_spec_rd_valid | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ctl_cap_rd_addr <= '0;
+      ctl_spec_rd_addr <= '0;
+      window_data <= '0;
+    end else begin
+      if (window_issue & capture_window & ~core_bridge_clear & ~(ctl_cap_rd_req & ctl_cap_rd_gnt)) begin
+        ctl_cap_rd_addr <= address[9:0];
+      end
+      if (window_issue & spectrum_window & ~core_bridge_clear) begin
+        ctl_spec_rd_addr <= address[9:0];
       end
       if (ctl_cap_rd_valid) begin
         window_data <= cap_rd_data;
@@ -317,12 +353,10 @@ module sjm_control #(
       capture_armed <= 1'b0;
       capture_waiting <= 1'b0;
       capture_arm <= 1'b0;
-      capture_start <= '0;
     end else begin
       capture_arm <= arm_now;
       if (arm_now) begin
         capture_request <= 1'b0;
-        capture_start <= sample_count_q + 32'd18;
       end else if (command_write & word[0] & ~capture_armed) begin
         capture_request <= 1'b1;
       end
@@ -340,8 +374,16 @@ module sjm_control #(
   end
 
   // Record captures and transforms
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  sjm_clock_gate u_record_clock_gate (
+    .clk         (clk),
+    .enable      (arm_now | capture_done_q | started_q | done_q | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      capture_start <= '0;
       capture_time <= '0;
       capture_count <= '0;
       transform_start_pending <= '0;
@@ -349,6 +391,9 @@ module sjm_control #(
       transform_end_time <= '0;
       transform_count <= '0;
     end else begin
+      if (arm_now) begin
+        capture_start <= sample_count_q + 32'd18;
+      end
       if (capture_done_q) begin
         capture_time <= capture_start;
         capture_count <= capture_count + 1'b1;

@@ -70,6 +70,7 @@ module sjm_fit_lane (
   logic [15:0]        residual_late;
 
   logic               snapshot_clk;
+  logic               flag_clk;
 
   // Count quadrants locally
   // The lane repeats the sample counter's low bits so that the mean select
@@ -178,29 +179,50 @@ module sjm_fit_lane (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flag_load           <= 1'b0;
-      pair_odd            <= 1'b0;
-      in_phase_negative   <= 1'b0;
-      quadrature_negative <= 1'b0;
+      flag_load <= 1'b0;
     end else begin
       flag_load <= pair_load;
-      if (flag_load) begin
-        pair_odd            <= in_phase_magnitude >= quadrature_magnitude;
-        in_phase_negative   <= pair_in_phase[18];
-        quadrature_negative <= pair_quadrature[18];
-      end
     end
   end
 
+  sjm_clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (flag_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_odd            <= 1'b0;
+      in_phase_negative   <= 1'b0;
+      quadrature_negative <= 1'b0;
+    end else if (flag_load) begin
+      pair_odd            <= in_phase_magnitude >= quadrature_magnitude;
+      in_phase_negative   <= pair_in_phase[18];
+      quadrature_negative <= pair_quadrature[18];
+    end
+  end
+
+  // Select the stored quadrants
+  assign stored       = residual_window && (difference_quadrant[0] == pair_odd);
+  assign early_enable = stored && !difference_quadrant[1];
+  assign late_enable  = stored && difference_quadrant[1];
+
   // Residual of the sample in the difference stage
-  assign residual_raw = difference[36:20];
+  // Force the operand and the sign to zero outside the residual window, so that
+  // the negate and saturate logic stays still between captures. The residual
+  // registers are its only readers and load only inside the window. The window
+  // strobe is used rather than stored, which would put the quadrant compare
+  // ahead of the negate's carry chain.
+  assign residual_raw = difference[36:20] & {17{residual_window}};
 
   always_comb begin
     case (difference_quadrant)
-      2'd0:    falling = !quadrature_negative;
-      2'd1:    falling = !in_phase_negative;
-      2'd2:    falling = quadrature_negative;
-      default: falling = in_phase_negative;
+      2'd0:    falling = residual_window && !quadrature_negative;
+      2'd1:    falling = residual_window && !in_phase_negative;
+      2'd2:    falling = residual_window && quadrature_negative;
+      default: falling = residual_window && in_phase_negative;
     endcase
   end
 
@@ -218,10 +240,6 @@ module sjm_fit_lane (
   end
 
   // Keep the residuals of the stored quadrants
-  assign stored       = residual_window && (difference_quadrant[0] == pair_odd);
-  assign early_enable = stored && !difference_quadrant[1];
-  assign late_enable  = stored && difference_quadrant[1];
-
   sjm_clock_gate u_early_gate (
     .clk         (clk),
     .enable      (early_enable),

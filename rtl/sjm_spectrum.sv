@@ -58,6 +58,11 @@ module sjm_spectrum #(
   localparam logic [STEP_BITS-1:0]  ENDING_STEP = LAST_STEP - STEP_BITS'(9 - MAC_LANES);
 
   logic                  engine_clk;
+  logic                  clear_start;
+  logic                  clear_clk;
+  logic                  group_clk;
+  logic                  read_clk;
+  logic                  alarm_clk;
   logic                  capture_ready;
   logic                  start;
   logic                  issuing;
@@ -211,26 +216,43 @@ module sjm_spectrum #(
   end
 
   // Run the clear pass after reset and on restart, holding a restart while a transform runs
+  assign clear_start = (restart & ~transform_busy) | (transform_done & (restart | restart_held));
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       clear_busy <= 1'b1;
-      clear_count <= '0;
       restart_held <= 1'b0;
     end else begin
       if (clear_busy) begin
-        clear_count <= clear_count + 1'b1;
         if (clear_count == 8'd255) begin
           clear_busy <= 1'b0;
         end
-      end else if ((restart & ~transform_busy) | (transform_done & (restart | restart_held))) begin
+      end else if (clear_start) begin
         clear_busy <= 1'b1;
-        clear_count <= '0;
       end
       if (transform_done) begin
         restart_held <= 1'b0;
       end else if (restart & transform_busy) begin
         restart_held <= 1'b1;
       end
+    end
+  end
+
+  // Count the clear pass
+  sjm_clock_gate u_clear_clock_gate (
+    .clk         (clk),
+    .enable      (clear_busy | clear_start | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      clear_count <= '0;
+    end else if (clear_busy) begin
+      clear_count <= clear_count + 1'b1;
+    end else if (clear_start) begin
+      clear_count <= '0;
     end
   end
 
@@ -337,7 +359,14 @@ module sjm_spectrum #(
   end
 
   // Count the drained groups
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  sjm_clock_gate u_group_clock_gate (
+    .clk         (clk),
+    .enable      (start | group_finished | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       out_phase <= '0;
       out_group <= '0;
@@ -421,9 +450,22 @@ module sjm_spectrum #(
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       alarm <= 1'b0;
-      alarm_phases <= '0;
     end else begin
       alarm <= alarm_set | (alarm & ~alarm_clear);
+    end
+  end
+
+  sjm_clock_gate u_alarm_clock_gate (
+    .clk         (clk),
+    .enable      (alarm_set | alarm_clear | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (alarm_clk)
+  );
+
+  always_ff @(posedge alarm_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      alarm_phases <= '0;
+    end else begin
       alarm_phases <= (alarm_phases & {16{~alarm_clear}}) | ({15'd0, alarm_set} << out_phase);
     end
   end
@@ -441,17 +483,14 @@ module sjm_spectrum #(
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_pending <= 1'b0;
-      read_offset <= '0;
       read_stage <= '0;
       for (int i = 0; i < 3; i++) begin
         read_bank[i] <= '0;
       end
-      spec_rd_data <= '0;
       ctl_spec_rd_valid <= 1'b0;
     end else begin
       if (ctl_spec_rd_req) begin
         read_pending <= 1'b1;
-        read_offset <= ctl_spec_rd_addr;
       end else if (read_grant) begin
         read_pending <= 1'b0;
       end
@@ -459,10 +498,29 @@ module sjm_spectrum #(
       read_bank[0] <= read_offset[1:0];
       read_bank[1] <= read_bank[0];
       read_bank[2] <= read_bank[1];
+      ctl_spec_rd_valid <= read_stage[2];
+    end
+  end
+
+  // Take the control read's address and word
+  sjm_clock_gate u_read_clock_gate (
+    .clk         (clk),
+    .enable      (ctl_spec_rd_req | read_stage[2] | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_offset <= '0;
+      spec_rd_data <= '0;
+    end else begin
+      if (ctl_spec_rd_req) begin
+        read_offset <= ctl_spec_rd_addr;
+      end
       if (read_stage[2]) begin
         spec_rd_data <= bank_read_data[read_bank[2]];
       end
-      ctl_spec_rd_valid <= read_stage[2];
     end
   end
 
@@ -507,6 +565,7 @@ module sjm_spectrum #(
     sjm_sram_256x32 u_spectrum_bank (
       .clk        (clk),
       .rst_n      (core_rst_n),
+      .scan_en    (scan_en),
       .enable     (bank_enable[bank]),
       .write      (bank_write[bank]),
       .address    (bank_address[bank]),
