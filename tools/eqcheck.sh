@@ -2,7 +2,8 @@
 # Equivalence of a netlist with the RTL
 # Usage: tools/eqcheck.sh JOB NETLIST [STAGES] [REMOVED_OUTPUTS]
 # REF_ROOT reads the reference RTL from another tree, such as an earlier release, HELD_INPUTS
-# lists the inputs held at 0, and RESET_INPUTS the active-low resets that start the proof.
+# lists the inputs held at 0, and RESET_INPUTS the active-low resets that start the proof, where
+# UNSET_REGISTERS says how registers without a reset start.
 set -euo pipefail
 
 job=$1
@@ -55,6 +56,9 @@ mode="mode: replace"
 if [ -n "${RESET_INPUTS:-}" ]; then
   resets=$(printf '%s: 0, ' $RESET_INPUTS)
   mode=$(printf 'mode: reset\nreset: {%s}\nreset_cycles: 4' "${resets%, }")
+  if [ -n "${UNSET_REGISTERS:-}" ]; then
+    mode=$(printf '%s\nunset_registers: %s' "$mode" "$UNSET_REGISTERS")
+  fi
 fi
 
 # Write the job with both clocks, where the glitch rule must be off and sign-off checks the crossings

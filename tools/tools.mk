@@ -41,5 +41,6 @@ prove_equal = TOP=$(TOP) MAC_LANES=$(MAC_LANES) RTL_FILES="$(RTL_FILES)" SLOW_LI
 # $(call prove_equal_release,JOB,NETLIST,STAGES,RELEASE_ROOT,RELEASE_FILES)
 prove_equal_release = TOP=$(TOP) MAC_LANES=$(MAC_LANES) RTL_FILES="$(5)" SLOW_LIB=$(SLOW_LIB) \
   SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) THREADS=$(THREADS) EQ_DIR=$(EQ_DIR) REF_ROOT=$(4) \
-  HELD_INPUTS="scan_en test_mode" RESET_INPUTS="rst_n cfg_rst_n" BUDGET_SECONDS=$(RELEASE_PROOF_SECONDS) \
+  HELD_INPUTS="scan_en test_mode" RESET_INPUTS="rst_n cfg_rst_n" \
+  UNSET_REGISTERS=chosen_after_reset BUDGET_SECONDS=$(RELEASE_PROOF_SECONDS) \
   tools/eqcheck.sh $(1) $(2) $(3)
