@@ -15,9 +15,11 @@ file delete -force $spef_file [file rootname $spef_file]_slow.spef [file rootnam
 set timing_checks {
   func  slow setup slow
   func  slow hold  slow
+  func  fast setup fast
   func  fast hold  fast
   shift slow setup shift_slow
   shift slow hold  shift_slow
+  shift fast setup shift_fast
   shift fast hold  shift_fast
 }
 

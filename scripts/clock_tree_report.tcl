@@ -137,14 +137,4 @@ foreach clock_port {clk cfg_clk} {
   }
 }
 
-# Wire of the clock nets
-if {$routed} {
-  set length 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-      set length [expr {$length + [[$net getWire] getLength]}]
-    }
-  }
-  say [format "\nRouted clock wire: %.0f um" [expr {double($length) / [$block getDbUnitsPerMicron]}]]
-}
 close $report
