@@ -196,11 +196,10 @@ foreach column {0 1} {
 }
 
 # Outline the unit regions
-# The north strip grows beyond its planned height when the control logic
-# would fill more than its share of it. The center column is split between
-# the spectrum engine and the capture switch by their areas.
-set north_height [expr {max($north_strip_height,
-  [dict get $unit_area control] / ($core_width * $region_fill_target))}]
+# The north strip keeps the height of release 1.0, which the sample pins'
+# pitch follows. The center column is split between the spectrum engine
+# and the capture switch by their areas.
+set north_height $north_strip_height
 set lane_y0 [row_above [expr {$sram_top + $lane_band_gap}]]
 set lane_y1 [nearest_row [expr {$core_y1 - $north_height}]]
 set phase_x0 [expr {$core_x1 - $phase_unit_width}]

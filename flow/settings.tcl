@@ -49,9 +49,11 @@ set channel_mouth_keepout 40.0
 # Unit regions above and beside the SRAM field
 set lane_count 16
 set lane_band_gap 40.0
-set north_strip_height 100.0
+# The north strip's height was sized to the control logic of release 1.0
+# (area over the fill target, 143.64 um) and is now held, so that the lane
+# band and every side pin stay where release 1.0 put them.
+set north_strip_height 143.64
 set phase_unit_width 180.0
-set region_fill_target 0.45
 set region_fill_limit 0.70
 # The first match names the region. The SRAM wrappers join none, so that
 # their read registers stay at the macros' pins. A lane is found by its
