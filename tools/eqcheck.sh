@@ -3,7 +3,8 @@
 # Usage: tools/eqcheck.sh JOB NETLIST [STAGES] [REMOVED_OUTPUTS]
 # REF_ROOT reads the reference RTL from another tree, such as an earlier release, HELD_INPUTS
 # lists the inputs held at 0, and RESET_INPUTS the active-low resets that start the proof, where
-# UNSET_REGISTERS says how registers without a reset start.
+# UNSET_REGISTERS says how registers without a reset start. A unit is proved alone with
+# REF_TOP naming the reference's top, PARAMS its parameters and CLOCKS its clocks.
 set -euo pipefail
 
 job=$1
@@ -24,7 +25,12 @@ for port in $removed; do
 done
 ref_root=${REF_ROOT:-.}
 echo "eqcheck: reference RTL from $ref_root"
-(cd "$ref_root" && gatesyn ref --top "$TOP" -G MAC_LANES="$MAC_LANES" --unit-per-file --threads "$THREADS" \
+ref_top=${REF_TOP:-$TOP}
+parameter_words=()
+for parameter in ${PARAMS-MAC_LANES=$MAC_LANES}; do
+  parameter_words+=(-G "$parameter")
+done
+(cd "$ref_root" && gatesyn ref --top "$ref_top" "${parameter_words[@]}" --unit-per-file --threads "$THREADS" \
   --lib "$SLOW_LIB" --lib "$SRAM_SLOW_LIB" "${remove_words[@]}" \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" $RTL_FILES)
 
@@ -61,18 +67,19 @@ if [ -n "${RESET_INPUTS:-}" ]; then
   fi
 fi
 
-# Write the job with both clocks, where the glitch rule must be off and sign-off checks the crossings
+# Write the job with every clock, where the glitch rule must be off and sign-off checks the crossings
+clocks=$(printf "'%s', " ${CLOCKS:-clk cfg_clk})
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: '$TOP'
+verilog_design1_top: '$ref_top'
 verilog_design2_top: '$TOP'
 liberty_files: ['$SLOW_LIB', '$SRAM_SLOW_LIB']
 $mode
 golden_x: free
 coarse_cells: true
-clock: ['clk', 'cfg_clk']
+clock: [${clocks%, }]
 control_rule: off
 constants: {${held%, }}
 $hints

@@ -2,10 +2,15 @@
 
 set top       $::env(SYNTH_TOP)
 set out       $::env(SYNTH_OUT)
-set mac_lanes $::env(MAC_LANES)
 set kit       $::env(KIT_REF)
 file mkdir $out
-puts "synth: $top with MAC_LANES=$mac_lanes into $out"
+
+# Parameters of the top, MAC_LANES unless a unit is built alone
+set parameters "MAC_LANES=$::env(MAC_LANES)"
+if {[info exists ::env(SYNTH_PARAMS)]} {
+  set parameters $::env(SYNTH_PARAMS)
+}
+puts "synth: $top with parameters {$parameters} into $out"
 
 set_thread_count $::env(THREADS)
 
@@ -29,7 +34,11 @@ set_dont_use -quiet {
 }
 
 # Read the RTL
-read_slang -top $top -G MAC_LANES=$mac_lanes {*}$::env(SYNTH_FILES)
+set parameter_words {}
+foreach parameter $parameters {
+  lappend parameter_words -G $parameter
+}
+read_slang -top $top {*}$parameter_words {*}$::env(SYNTH_FILES)
 
 # Keep registers as written
 # Constant and equal registers stay, so that sign-off can pair every register with the RTL.
@@ -41,8 +50,11 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
 # Read the constraints of the flow, whose inner names join kept levels with a slash
+# A unit built alone for an equivalence proof has none, since they name the top's ports.
 set inner_separator /
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+if {$::env(SYNTH_SDC) ne ""} {
+  read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+}
 
 # Keep every instantiated clock gate, also one that is always enabled
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" u_cell]

@@ -44,3 +44,15 @@ prove_equal_release = TOP=$(TOP) MAC_LANES=$(MAC_LANES) RTL_FILES="$(5)" SLOW_LI
   HELD_INPUTS="scan_en test_mode" RESET_INPUTS="rst_n cfg_rst_n" \
   UNSET_REGISTERS=chosen_after_reset BUDGET_SECONDS=$(RELEASE_PROOF_SECONDS) \
   tools/eqcheck.sh $(1) $(2) $(3)
+
+# Synthesis of one module alone, without constraints: $(call synthesize_unit,MODULE,OUT_DIR,PARAMETERS,FILES,LOG)
+synthesize_unit = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC= SYNTH_PARAMS="$(3)" SYNTH_FILES="$(4)" \
+  MAC_LANES=$(MAC_LANES) KIT_REF=$(KIT_REF) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+  gatesyn tools/synth.tcl > $(5) 2>&1
+
+# Equivalence of one module's netlist with a module of the RTL, with scan_en held, from its resets where
+# they are given: $(call prove_equal_unit,JOB,NETLIST,STAGES,MODULE,REF_TOP,REF_ROOT,REF_FILES,PARAMETERS,CLOCKS,RESETS)
+prove_equal_unit = TOP=$(4) REF_TOP=$(5) REF_ROOT=$(6) RTL_FILES="$(7)" PARAMS="$(8)" CLOCKS="$(9)" \
+  RESET_INPUTS="$(10)" HELD_INPUTS=scan_en UNSET_REGISTERS=chosen_after_reset SLOW_LIB=$(SLOW_LIB) \
+  SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) THREADS=$(THREADS) EQ_DIR=$(EQ_DIR) BUDGET_SECONDS=$(RELEASE_UNIT_SECONDS) \
+  tools/eqcheck.sh $(1) $(2) $(3) > $(EQ_DIR)/$(1).log 2>&1
