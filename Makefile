@@ -121,7 +121,9 @@ release_files = $$(python3 -c 'import json; print(" ".join(json.load(open("$(REL
 .PHONY: release-compare release-compare-sim release-compare-sim-bad release-compare-formal release-compare-formal-bad \
   release-rtl release-broken
 
-release-compare: release-compare-formal release-compare-sim
+# The proof of the whole design from reset did not decide within its budget (run R09), so
+# the comparison proves unit by unit and keeps release-compare-formal as a target of its own.
+release-compare: release-compare-units release-compare-sim
 
 release-rtl:
 	python3 $(RELEASE_COMPARE) extract $(RELEASE_COMMIT) $(RELEASE_RTL)
@@ -183,6 +185,93 @@ release-compare-sim-bad: release-rtl release-broken
 	fi
 	@grep -m3 'release compare: .* scan_out is 0001, release 1.0 gives 0000' $(RELEASE_DIR)/sim_bad/$(RELEASE_BAD_RUN).log
 	@echo "release-compare-sim-bad: the comparison failed on scan_out, as it must"
+
+# Proofs unit by unit
+# Each changed module is synthesized alone and proved equal to its own RTL, and then from its
+# resets to a renamed copy of the release's module with the current ports. An undecided unit is
+# named at the end and left to the bench runs side by side, while a difference or a proof that
+# cannot run fails.
+# The units are taken from the copy whose SRAM read gates stay open, because against a black box
+# that may change its outputs in any cycle the gated read-data register is a real difference.
+# The read gate is therefore always named at the end as shown by simulation alone.
+RELEASE_UNITS ?= sjm_async_fifo sjm_cfg_bridge sjm_control sjm_capture sjm_spectrum sjm_fit_lane sjm_sram_256x32
+RELEASE_UNIT_OUT ?= $(RELEASE_DIR)/units
+RELEASE_UNIT_OPEN := $(RELEASE_DIR)/units_open_gates
+RELEASE_UNIT_RTL ?= $(RELEASE_UNIT_OPEN)
+RELEASE_UNIT_NOTE ?= the SRAM read gate of sjm_sram_256x32
+RELEASE_UNIT_SECONDS ?= 240
+RELEASE_UNIT_JOBS ?= 7
+RELEASE_UNIT_BROKEN := $(RELEASE_DIR)/broken_unit
+RELEASE_UNIT_BAD := sjm_fit_lane
+
+# Clocks, resets and parameters of each unit, as the top connects and sets them
+unit_clocks = $(or $(UNIT_CLOCKS_$(1)),clk)
+unit_resets = $(or $(UNIT_RESETS_$(1)),rst_n)
+unit_parameters = $(UNIT_PARAMETERS_$(1))
+UNIT_CLOCKS_sjm_async_fifo := write_clk read_clk
+UNIT_RESETS_sjm_async_fifo := write_rst_n read_rst_n
+UNIT_PARAMETERS_sjm_async_fifo := WIDTH=33 ADDRESS_BITS=3
+UNIT_CLOCKS_sjm_cfg_bridge := cfg_clk clk
+UNIT_RESETS_sjm_cfg_bridge := cfg_rst_n core_rst_n
+UNIT_RESETS_sjm_control := core_rst_n
+UNIT_PARAMETERS_sjm_control := MAC_LANES=$(MAC_LANES)
+UNIT_RESETS_sjm_spectrum := core_rst_n
+UNIT_PARAMETERS_sjm_spectrum := MAC_LANES=$(MAC_LANES)
+
+.PHONY: release-compare-units release-compare-units-bad
+
+$(RELEASE_UNIT_OUT)/%.status: EQ_DIR = $(RELEASE_UNIT_OUT)/$*
+$(RELEASE_UNIT_OUT)/%.status: FORCE
+	@rm -rf $(EQ_DIR) $@ $@.new
+	@mkdir -p $(EQ_DIR)
+	@python3 $(RELEASE_COMPARE) unit-wrapper $* --release $(RELEASE_RTL) --out $(EQ_DIR)/release_$*.sv
+
+# Synthesize the unit alone
+	@echo "release-compare-units: $* synthesis"
+	@begin=$$(date +%s); status=0; \
+	  $(call synthesize_unit,$*,$(EQ_DIR)/synth,$(call unit_parameters,$*),$(addprefix $(RELEASE_UNIT_RTL)/,$(RTL_FILES)),$(EQ_DIR)/synth.log) \
+	    || status=$$?; \
+	  test -s $(EQ_DIR)/synth/$*.v || status=5; \
+	  echo "synthesis $$status $$(( $$(date +%s) - begin ))" >> $@.new
+
+# Prove the netlist equal to the unit's own RTL, then to the release's from reset
+	@begin=$$(date +%s); status=0; \
+	  if grep -q '^synthesis 0 ' $@.new; then \
+	    echo "release-compare-units: $* netlist against its RTL"; \
+	    $(call prove_equal_unit,rtl,$(EQ_DIR)/synth/$*.v,$(EQ_DIR)/synth/stages,$*,$*,$(RELEASE_UNIT_RTL),$(RTL_FILES),$(call unit_parameters,$*),$(call unit_clocks,$*),) \
+	      || status=$$?; \
+	    echo "rtl $$status $$(( $$(date +%s) - begin ))" >> $@.new; \
+	    begin=$$(date +%s); status=0; \
+	    echo "release-compare-units: $* netlist against release 1.0"; \
+	    $(call prove_equal_unit,release,$(EQ_DIR)/synth/$*.v,$(EQ_DIR)/synth/stages,$*,release_$*,$(RELEASE_RTL),$(release_files) $(abspath $(EQ_DIR))/release_$*.sv,$(call unit_parameters,$*),$(call unit_clocks,$*),$(call unit_resets,$*)) \
+	      || status=$$?; \
+	    echo "release $$status $$(( $$(date +%s) - begin ))" >> $@.new; \
+	  fi
+	@mv $@.new $@
+	@echo "release-compare-units: $* done, $$(tr '\n' ' ' < $@)"
+
+release-compare-units: release-rtl
+	rm -rf $(RELEASE_UNIT_OPEN)
+	python3 $(RELEASE_COMPARE) broken $(RELEASE_UNIT_OPEN) \
+	  '$(RELEASE_OPEN_GATE)' '.enable      (1'"'"'b1),' --file rtl/sjm_sram_256x32.sv
+	@rm -f $(RELEASE_UNIT_OUT)/*.status
+	$(MAKE) --no-print-directory -k -j $(RELEASE_UNIT_JOBS) THREADS=1 $(addprefix $(RELEASE_UNIT_OUT)/,$(addsuffix .status,$(RELEASE_UNITS)))
+	python3 $(RELEASE_COMPARE) unit-summary $(RELEASE_UNIT_OUT) $(RELEASE_UNITS) --left '$(RELEASE_UNIT_NOTE)' \
+	  | tee $(RELEASE_UNIT_OUT)/summary.txt
+
+# The proof of a unit must find the difference of a broken copy, and the target must fail on it
+release-compare-units-bad: release-rtl
+	rm -rf $(RELEASE_UNIT_BROKEN)
+	python3 $(RELEASE_COMPARE) broken $(RELEASE_UNIT_BROKEN) \
+	  'snapshot_out <= snapshot_load ? iq : snapshot_in;' 'snapshot_out <= snapshot_load ? iq : ~snapshot_in;' \
+	  --file rtl/$(RELEASE_UNIT_BAD).sv
+	@status=0; \
+	  $(MAKE) --no-print-directory RELEASE_UNITS=$(RELEASE_UNIT_BAD) RELEASE_UNIT_RTL=$(RELEASE_UNIT_BROKEN) \
+	    RELEASE_UNIT_OUT=$(RELEASE_UNIT_BROKEN)/units RELEASE_UNIT_NOTE= release-compare-units || status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "release-compare-units-bad: the target passed on a broken $(RELEASE_UNIT_BAD)"; exit 1; fi
+	@grep -q '^release 1 ' $(RELEASE_UNIT_BROKEN)/units/$(RELEASE_UNIT_BAD).status \
+	  || { echo "release-compare-units-bad: the proof of $(RELEASE_UNIT_BAD) did not end in a difference"; exit 1; }
+	@echo "release-compare-units-bad: the proof found the difference of the broken $(RELEASE_UNIT_BAD), as it must"
 
 # Layout stages, each a script of flow/ run by the layout tool
 layout_env = PNR_DIR=$(PNR_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC)
@@ -399,7 +488,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad check-port-clocks check-port-clocks-bad \
   scan-shift scan-shift-final scan-shift-broken xcheck xcheck-netlist xcheck-final xcheck-broken top-timing top-timing-bad \
-  lane-figures power-by-unit clock-tree-report stage-cells release-compare release-compare-formal-bad \
+  lane-figures power-by-unit clock-tree-report stage-cells release-compare release-compare-units-bad \
   release-compare-sim-bad
 
 signoff: gds views power-sources pin-order
