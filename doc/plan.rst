@@ -230,9 +230,9 @@ Each reset asserts asynchronously in its own domain and is released through ``sj
 
 Every flip-flop is a scan flip-flop. Sixteen chains are stitched by location after the first global placement, chains 0 to 14 on ``clk`` and chain 15 on ``cfg_clk``. No chain mixes clocks, so no lock-up latch is needed, and no chain ends on the first stage of a synchronizer. With ``test_mode`` high the reset synchronizers pass the reset pins, and ``scan_en`` drives the test enable of every clock gate. In shift both clocks run at 25 MHz.
 
-The registers of ``sample_in`` and ``sample_out`` stand in one column along each edge, 2 mm long. Each column has a clock branch of its own. A buffer at the middle of the column, 20 um inside it, takes ``clk`` from the port and drives only the column's registers, and the tree builder balances the branch behind it against the rest of the tree. When those registers shared leaves with the logic inside, the west column hung on branches of 13 and 14 levels and its registers were clocked up to 0.059 ns apart (R04's layout, with extracted wires), against the project's limit of 0.143 ns (2% of the period). With a branch per column they are clocked within 0.006 ns on the west edge and 0.008 ns on the east edge (R06).
+The registers of ``sample_in`` and ``sample_out`` stand in one column along each edge, 2 mm long. Each column has a clock branch of its own. A buffer at the middle of the column, 20 um inside it, takes ``clk`` from the port and drives only the column's registers, and the tree builder balances the branch behind it against the rest of the tree. When those registers shared leaves with the logic inside, the west column hung on branches of 13 and 14 levels and its registers were clocked up to 0.059 ns apart (R04's layout, with extracted wires), against the project's limit of 0.143 ns (2% of the period). With a branch per column they are clocked within 0.005 ns on the west edge and 0.012 ns on the east edge (R09).
 
-Clock gates are sg13g2_slgcp_1 cells behind ``sjm_clock_gate``. They are instantiated for the four means of every lane (64 gates, each open in its write-back cycle), the phase unit and the spectrum engine (closed while they are idle), the capture word registers and the register file. Synthesis may infer more.
+Clock gates are sg13g2_slgcp_1 cells behind ``sjm_clock_gate``, 196 in all, 188 on ``clk`` and 8 on ``cfg_clk``. They are instantiated for the four means of every lane (64 gates, each open in its write-back cycle), the phase unit and the spectrum engine (closed while they are idle), the capture word registers and the register file, and since release 1.1 for the load-enable registers of the bridge, control, the spectrum engine, the capture switch and the lanes, and for the SRAM read-data registers (section "Power"). Each gate takes ``scan_en`` as its test enable and opens while ``rst_n`` is low. Synthesis infers none.
 
 Floorplan
 ---------
@@ -481,6 +481,65 @@ Port budgets count from the mean clock arrival at the registers. The figures are
 
 The minimum input delay is 0, so hold into stage 1 rests on the input buffer and the wire. The port registers must stay close to the mean clock arrival to keep that hold and the output budgets.
 
+Cell library and correlation
+----------------------------
+
+Synthesis, every layout stage, the ECO stage and the views time the cells with the flow platform's copy of the slow and fast Liberty, the files that the sign-off command times. The SRAM is timed with the kit's Liberty everywhere. Release 1.0 timed the cells with the kit's own Liberty, and its ECO stage then read setup 0.236 ns below sign-off on the same database.
+
+The two files are two revisions of one characterization:
+
+================================  ==============================  ==============================
+Property                          Kit                             Flow platform's copy
+================================  ==============================  ==============================
+revision                          0.1.4 (November 2025)           0.1.3 (June 2025)
+cells, pins, functions, areas     84 cells                        the same
+delay and slew tables             within 0.3% and 0.7%            reference
+setup and hold tables             within 2.8 ps                   reference
+input capacitance range           6 to 25% around the nominal     equal to the nominal
+internal power                    up to 30% apart                 reference
+================================  ==============================  ==============================
+
+The timer takes the top of a pin's capacitance range on late paths and the bottom on early ones, so the kit's revision loads each gate of a late path with 0.3 to 1.9 fF more. On release 1.0's worst ECO path, 33 cells of a fit lane, that came to 0.230 ns. With the range lines taken out, the kit's files time the release 1.0 layout exactly as sign-off does.
+
+Note that the platform's copy is the older revision. The kit's release notes for 0.1.4 say that the cells were characterized again to fix typos in SDF conditions, and that timing and power values can differ because of newer characterization tools. The platform's files show the state before that change (single ``&`` in ``sdf_cond``, no ``sdf_edges``, the old footprints), and the flow platform's own configuration takes them. Nothing found here shows that their timing is wrong. It is, however, more optimistic than the newer revision by about 0.2 ns on the worst setup path, so a move to revision 0.1.4 would cost about that much setup slack, which the layout of release 1.1 has (+0.849 ns). The block is signed off with the library that the sign-off command reads.
+
+The ECO stage and the views extract the routed wires with OpenROAD's extractor (``flow/extract.tcl``), with the kit's rules and the LEF's via resistances, as sign-off does. The layout tool's own extractor read the slow-corner setup of one layout 0.09 ns worse than sign-off. The estimates of placement and global routing price vias at the LEF's 20 ohm a cut (4 ohm on TopVia1), where the platform's setting took a tenth of that.
+
+The ECO stage and sign-off read the same database as follows. The setup rows hold the worst of setup, recovery and output checks, and the hold rows the worst of hold, removal and output hold, since the stage reports one worst slack for each side. Release 1.0's fast-corner setup (t) was not in its ECO report and was timed afterwards with the stage's library and parasitics.
+
+=====  ======  =====  =============  =============  ========  =============  =============  ========
+Mode   Corner  Check  1.0 ECO (ns)   1.0 sign-off   ECO -     1.1 ECO (ns)   1.1 sign-off   ECO -
+                                     (ns)           sign-off                 (ns)           sign-off
+=====  ======  =====  =============  =============  ========  =============  =============  ========
+func   slow    setup  0.633          0.869          -0.236    0.848          0.849          -0.001
+func   slow    hold   0.369          0.391          -0.022    0.284          0.285          -0.001
+func   fast    setup  2.965 (t)      2.969          -0.004    2.802          2.855          -0.053
+func   fast    hold   0.114          0.125          -0.011    0.075          0.075          +0.000
+shift  slow    setup  3.242          3.364          -0.122    3.067          3.067          +0.000
+shift  slow    hold   0.370          0.391          -0.021    0.284          0.285          -0.001
+shift  fast    setup  5.543 (t)      5.602          -0.059    5.479          5.479          +0.000
+shift  fast    hold   0.114          0.125          -0.011    0.075          0.075          +0.000
+=====  ======  =====  =============  =============  ========  =============  =============  ========
+
+Release 1.0's figures are those of run R06, and release 1.1's those of run R09. Every check of release 1.1 agrees within 1 ps but one: the setup of the ``alarm`` output at the fast corner, which the stage reads 0.053 ns below sign-off. The layout tool's timer gives that port path the same 0.045 ns more delay when it reads sign-off's own parasitics, so the difference lies in how the two timers load an output port, not in the wires. It is pessimistic and lies 2.8 ns above the margin.
+
+Hold margin
+~~~~~~~~~~~
+
+The hold uncertainty of 50 ps in the constraints stands at sign-off for jitter and clock skew that the tree's timing does not show, and the flow leaves it alone. The flow's own margin only has to cover what changes between the wires that a repair sees and the extracted wires that sign-off reads. Hold is repaired after the clock tree on placement estimates, and again on the global routes, with 0.1 ns. There each failing endpoint costs a delay cell or a buffer placed next to it. On the layout of run R09 the worst fast-corner hold fell from that 0.1 ns to +0.020 ns on the extracted wires, at the write-side pins of the spectrum banks (``A_DIN``), so the estimates overstate hold there by up to 0.08 ns. Since the ECO stage now reads what sign-off reads (table above), its own margin only has to cover the change that its own reroute makes, and 0.02 ns is used. It repairs the endpoints below that and nothing else. Release 1.0's stage used 0.08 ns, because its extraction and library differed from sign-off's, and it then padded the whole design:
+
+==========================  ===============  ===============  ===============  ===============
+Cells added                 Placement        Clock tree       Global routing   ECO stage
+==========================  ===============  ===============  ===============  ===============
+clock buffers               0 / 0            2,900 / 2,076    0 / 0            0 / 0
+hold buffers                0 / 0            521 / 411        165 / 184        1,132 / 100
+repair buffers              8,719 / 8,684    -1,607 / -787    319 / 255        0 / 0
+antenna diodes              0 / 0            0 / 0            6 / 6            2 / 0
+all cells but fill          58,279 / 57,314  1,581 / 678      490 / 445        1,134 / 100
+==========================  ===============  ===============  ===============  ===============
+
+The figures are ``make stage-cells`` of the final layouts of runs R07 and R09, as "release 1.0 / release 1.1". Repair buffers fall at the clock tree stage because its setup repair removes buffers that synthesis and placement inserted.
+
 Size
 ----
 
@@ -507,60 +566,89 @@ The design is about 19,000 cells (61%) over the estimate even with one lane, and
 Power
 -----
 
-At the typical corner (1.20 V, 25 C) the block draws 81.1 mW on the testbench's workload run, about twice the estimate of 40 mW that the plan made for about 7,000 flip-flops and 31,000 cells. The figure comes from the sign-off command's power check in run R06 (commit fedc634), with parasitics extracted from the final layout and the activity of the workload run on the final netlist. That run lasts 404,515 cycles of ``clk`` (2.89 ms) and makes three captures and three transforms back to back. Glitches are not counted, because the activity comes from a simulation without cell delays, and the SRAM power rests on the macro's typical Liberty view.
+At the typical corner (1.20 V, 25 C) the block draws 71.6 mW on the testbench's workload run, against 81.1 mW in release 1.0 and the plan's early estimate of 40 mW for about 7,000 flip-flops and 31,000 cells. The figure comes from the sign-off command's power check in run R09 (commit d7e5aa8), with parasitics extracted from the final layout and the activity of the workload run on the final netlist. That run lasts 404,515 cycles of ``clk`` (2.89 ms) and makes three captures and three transforms back to back, and it is the same run that measured release 1.0, since the testbench is unchanged. Glitches are not counted, because the activity comes from a simulation without cell delays, and the SRAM power rests on the macro's typical Liberty view.
 
-``make power-by-unit`` splits the figure by top-level unit after a sign-off run (``scripts/power_by_unit.py``). It reads the check's table of instance power with the final DEF, and it traces the clock pin of every flip-flop back through the clock buffers to its clock port, noting any clock gate on the way. Each clock buffer is counted with the unit whose flip-flops it drives, and each repair buffer with the unit whose logic it drives. Buffers that serve several units are listed on their own lines. The script fails if its sums differ from the sign-off figures by more than 0.01 mW, and in R06 they agree to 0.001 mW.
+``make power-by-unit`` splits the figure by top-level unit after a sign-off run (``scripts/power_by_unit.py``). It reads the check's table of instance power with the final DEF, and it traces the clock pin of every flip-flop back through the clock buffers to its clock port, noting any clock gate on the way. Each clock buffer is counted with the unit whose flip-flops it drives, and each repair buffer with the unit whose logic it drives. Buffers that serve several units are listed on their own lines. The script fails if its sums differ from the sign-off figures by more than 0.01 mW.
 
-===============================  ==========  =========  ========  ==========  =============  ========  =======
-Unit                             Flip-flops  Gated      Clock     Sequential  Combinational  Total     Share
-===============================  ==========  =========  ========  ==========  =============  ========  =======
-fit lanes (16)                   5,984       75.9%      18.86     14.37       11.25          44.48     54.8%
-spectrum engine                  1,072       68.6%      8.16      1.01        2.12           11.29     13.9%
-pass-through                     801         0%         6.27      3.39        1.23           10.89     13.4%
-phase unit                       523         96.9%      2.90      0.23        0.37           3.50      4.3%
-bridge                           646         0%         3.22      0.01        0.01           3.24      4.0%
-control                          423         23.6%      2.25      0.02        0.08           2.36      2.9%
-capture switch                   413         62.0%      1.14      0.09        0.21           1.45      1.8%
-top and reset synchronizers      4           0%         0.02      0.01        0.19           0.22      0.3%
-SRAM macros (8)                                                                              0.30      0.4%
-clock buffers of several units                          2.78                                 2.78      3.4%
-repair buffers of several units                                               0.61           0.61      0.8%
-total                            9,866       62.3%      45.64     19.12       16.07          81.12
-===============================  ==========  =========  ========  ==========  =============  ========  =======
+===============================  ===========  ===========  ==========  ==========  ========
+Unit                             Gated, 1.0   Gated, 1.1   1.0 (mW)    1.1 (mW)    Change
+===============================  ===========  ===========  ==========  ==========  ========
+fit lanes (16)                   75.9%        76.7%        44.48       41.24       -3.24
+spectrum engine                  68.6%        87.3%        11.29       9.76        -1.53
+pass-through                     0%           0%           10.89       10.81       -0.08
+phase unit                       96.9%        96.9%        3.50        3.20        -0.30
+bridge                           0%           81.7%        3.24        0.64        -2.60
+control                          23.6%        87.9%        2.36        0.49        -1.87
+capture switch                   62.0%        96.6%        1.45        0.70        -0.75
+top and reset synchronizers      0%           0%           0.22        0.27        +0.05
+SRAM macros (8)                                            0.30        0.30        +0.00
+clock buffers of several units                             2.78        3.57        +0.79
+repair buffers of several units                            0.61        0.63        +0.02
+total                            62.3%        74.3%        81.12       71.62       -9.50
+===============================  ===========  ===========  ==========  ==========  ========
 
-Power is in mW, and the rows are rounded. "Gated" is the share of a unit's flip-flops behind a clock gate. The clock column holds the clock tree with its 148 clock gates and the wires and clock pins that it drives (16.01 mW), and the internal power of the flip-flops at their clock pins (29.63 mW). The sign-off command counts the second part as sequential, so its own groups read 16.0 mW of clock and 48.7 mW of sequential power. That part is an estimate. The flip-flops whose output never toggled in the run draw a median of 21.6 fJ for each clock edge, and every flip-flop is charged that energy for each edge that reaches it. The SRAM row holds the macros' own power only. Their clock buffers and write-side delay cells are counted with the capture switch and the spectrum engine.
+Release 1.0's column is run R06 and release 1.1's run R09. "Gated" is the share of a unit's flip-flops behind a clock gate. In R09 the sign-off groups read 13.5 mW of clock (the tree with its 196 clock gates and the wires and clock pins that they drive; 16.0 mW in R06), 41.9 mW of sequential, 15.9 mW of combinational and 0.3 mW of macro power. The sequential group includes the internal power of the flip-flops at their clock pins, 24.2 mW, which ``make power-by-unit`` estimates from the flip-flops whose output never toggled in the run: they draw 21.6 fJ for each clock edge, and every flip-flop is charged that energy for each edge that reaches it.
 
-Where the power goes
-~~~~~~~~~~~~~~~~~~~~
+How release 1.1 lowers it
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock takes 45.6 mW, 56% of the total. A flip-flop on a free-running clock draws 6.0 uW at its clock pin (two edges of 21.6 fJ in every 7.142 ns cycle) before any of its data toggles, and the tree adds a little more than half as much again. Of the 9,866 flip-flops, 62.3% sit behind a clock gate, and over the workload run they receive 53.2% of the clock edges of a free-running clock.
+Each step was judged on a routed layout with the sign-off power check (run R08) before it was kept:
 
-These causes make up the gap to the estimate:
+==============================================================  ==========  ========
+Step                                                            Power       Change
+==============================================================  ==========  ========
+release 1.0 (R06)                                               81.1 mW
+cells timed with the library that sign-off reads                82.4 mW     +1.2
+shallower clock tree (section "Clock tree")                     80.2 mW     -2.2
+48 clock gates on load-enable registers, gated SRAM read data   73.4 mW     -6.8
+vias priced as the LEF gives them, ECO stage on sign-off's      73.7 mW     +0.3
+extraction
+residual logic quiet outside captures, ``alarm_phases`` gated   71.2 mW     -2.5
+north strip at release 1.0's height (R09)                       71.6 mW     +0.4
+==============================================================  ==========  ========
 
-* The design has 9,866 flip-flops instead of about 7,000, for the reasons given in section "Size".
-* The fit lanes draw 44.5 mW, 55% of the block. Their means are gated and are clocked only in their write-back quadrant. The difference and update registers (37 and 36 bits a lane) load on every cycle, however, and about half of their bits toggle. Their width follows from the 24 fraction bits of the means (section "Arithmetic formats").
-* The pass-through draws 10.9 mW. Its 768 stage flip-flops must load on every cycle, and the workload's samples toggle half of their bits.
-* The tree of ``clk`` holds 2,831 buffers besides its 148 clock gates, and 10 to 13 of them stand between the pin and each flip-flop.
-* 1,145 flip-flops outside any clock gate take their own output back into their data logic. Most of them are registers with a load enable, which keep their value through a multiplexer, such as the bridge's FIFO words and the time and count registers of control. The rest are counters. Their clock pins take 5.2 mW.
+The gates are grouped by enable. A gate draws about 11 fJ on each clock edge (its clock pin, its latch and its share of the tree above it), against 21.6 fJ for each flip-flop that it stops, so a group of N flip-flops that is closed in a share s of the cycles pays when N s exceeds 0.5. Every group was chosen with N s of 2 or more, so that a gate costs at most a quarter of what it saves. The smallest groups are the three flag bits of each lane, closed in all but three cycles of the run. The bridge's port word stays ungated, because its enable is on in every ``cfg_clk`` cycle, and so do registers that load in most cycles, such as the spectrum engine's step and read address (98% while transforms follow each other). The changes to the RTL and their reasons are rows 19 to 21 of the design review.
 
-The workload run also keeps the gated units busy. Transforms follow each other in continuous mode, so the gated flip-flops of the spectrum engine are clocked in 98% of the cycles, and those of the phase unit in 63%.
+Clock tree
+~~~~~~~~~~
 
-Lower power in a later revision
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Each clock gate is moved to the middle of its registers before the tree is built, because the placer leaves a gate by its enable logic, up to a few hundred microns from the registers that it drives. The tree builder then clusters the sinks under each gate by eight, the fanout limit of the kit's Liberty, over a span of up to 120 um. It builds with sg13g2_buf_4 to sg13g2_buf_16 and a repeater every 800 um on the trunk, and each port column keeps its own branch. In release 1.0 the clusters spanned at most 60 um, sg13g2_buf_2 was allowed, and the trunk had a repeater every 400 um. The leaves then drove 4.1 sinks on average, and the worst setup path of that release (an SRAM's ``A_DOUT`` into its read register) showed the result: an sg13g2_buf_2 with 0.18 ns of slew right after the root, and 13 buffers and 2.19 ns between the pin and the SRAM's clock pin.
 
-None of the following is implemented. Each would change the RTL or the clock tree and needs the same review and sign-off as any other change.
+=======================================  =====================  =====================
+Tree of ``clk``                          Release 1.0 (R06)      Release 1.1 (R09)
+=======================================  =====================  =====================
+buffers                                  2,831                  1,997
+clock gates                              148                    188
+cells from the pin to a sink             11 to 13               8 to 9
+insertion delay                          2.006 to 2.184 ns      1.527 to 1.796 ns
+spread of the arrivals                   0.178 ns               0.269 ns
+clock skew (sign-off)                    0.163 ns               0.217 ns
+clock slew, typical (sign-off)           69.6 ps                52.3 ps
+port-register skew, sample_in            0.006 ns               0.005 ns
+port-register skew, sample_out           0.008 ns               0.012 ns
+clock power (sign-off)                   16.0 mW                13.5 mW
+=======================================  =====================  =====================
 
-* Put the load-enable registers among those 1,145 flip-flops behind clock gates, either gates in the RTL or gates that synthesis infers from the enables. This saves part of the 5.2 mW at their clock pins and of the tree above them, less the power of the gates.
-* Gate the 256 SRAM read registers with the read strobe delayed by one cycle. They load on every cycle now.
-* Hold the inputs of the residual logic while no capture runs, since the residual registers draw power through data pins that toggle while their clock is stopped.
-* Build the tree of ``clk`` with fewer levels, for example with larger clusters near its root.
+Buffers, gates and levels come from ``make clock-tree-report`` on the final DEF, which counts the cells between the pin and each sink, clock gates included. Insertion delay and its spread are that report's, at the slow corner on nominal extracted wires, over every register and SRAM clock pin. Skew is the sign-off command's clock check, and the port-register skew the project's own check (``make check-port-clocks``). Clock power is the clock group of the sign-off power check: the tree, the clock gates and the clock wires and pins that they drive.
 
-The fit lanes' update stages and the pass-through work on every sample, so clock gating cannot reduce their power. Only narrower arithmetic would, and that would change the formats that the reference model fixes bit for bit.
+The tree is now three or four levels shallower and about 0.4 ns shorter. Its arrivals spread further, because each of the 188 gates on ``clk`` starts a branch of its own that the tree builder balances against the free ones only coarsely, and the sign-off skew rose by 0.054 ns. Hold pays for that spread, and the hold margin below covers it.
+
+What limits it
+~~~~~~~~~~~~~~
+
+The target of 70 mW is missed by 1.6 mW. What is left is mostly work that the block does on every sample:
+
+* The fit lanes draw 41.2 mW. Their means (2,304 flip-flops) are clocked only in their write-back quadrant and draw 10.0 mW, mostly from the data that they load. The difference and update registers (1,168 flip-flops) load on every cycle and draw 12.2 mW, and the subtract, shift and add between them most of the lanes' 11.2 mW of logic. Their widths follow from the 24 fraction bits of the means (section "Arithmetic formats"), which the reference model fixes bit for bit.
+* The pass-through draws 10.8 mW. Its 768 stage flip-flops load on every cycle, and gating cannot reach them.
+* The spectrum engine draws 9.8 mW, because transforms follow each other in continuous mode, and its gated flip-flops are clocked in 79% of the cycles.
+* The tree of ``clk`` still drives 9,540 sinks, and about 2,540 flip-flops run on a free clock.
+
+The largest measured candidate that remains is ``difference_shift``, 64 flip-flops that copy the static ``fit_shift`` on every cycle and draw 0.44 mW. Gating them by a change of ``fit_shift`` would save about 0.4 mW, which still leaves the block above 70 mW. A looser skew limit for the tree saved 0.2 mW in a trial and was not taken, since it spreads the arrivals that hold pays for.
 
 Engineering changes
 -------------------
 
-Every build runs an ECO stage between routing and the final database (``make eco``, which ``make final`` and ``make gds`` include). The stage extracts the routed wires and times both modes, ``func`` and ``shift``, with setup at the slow corner and hold at the slow and fast corners. It spreads the extracted capacitance by 12% to the maximum RC corner for setup and to the minimum RC corner for hold, as sign-off does. A check misses when its worst slack lies below the ECO margins of the layout settings (0.05 ns for setup and 0.08 ns for hold), and a slew, capacitance or fanout limit misses when any pin breaks it. When nothing misses, the routed database passes on unchanged and the report says "nothing to fix". Otherwise the stage repairs limits, then setup, then hold, legalizes only the new and resized cells while every other cell is locked, refills the rows, reroutes the nets whose pins changed or moved, extracts again and reports slack before and after. It stops with an error on any router or antenna violation left after its route, and on any negative slack or broken limit after the change. Its report is ``5_eco.rpt`` beside the database.
+Every build runs an ECO stage between routing and the final database (``make eco``, which ``make final`` and ``make gds`` include). The stage extracts the routed wires and times both modes, ``func`` and ``shift``, with setup and hold at the slow and fast corners. It extracts with the same open extractor and rules as sign-off and spreads the capacitance by 12% to the maximum RC corner for the slow corner and to the minimum RC corner for the fast one, as sign-off does. A check misses when its worst slack lies below the ECO margins of the layout settings (0.05 ns for setup and 0.02 ns for hold, section "Hold margin"), and a slew, capacitance or fanout limit misses when any pin breaks it. When nothing misses, the routed database passes on unchanged and the report says "nothing to fix". Otherwise the stage repairs limits, then setup, then hold, legalizes only the new and resized cells while every other cell is locked, refills the rows, reroutes the nets whose pins changed or moved, extracts again and reports slack before and after. It stops with an error on any router or antenna violation left after its route, and on any negative slack or broken limit after the change. Its report is ``5_eco.rpt`` beside the database.
 
 The margins can be raised for a trial from the environment (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``). They enter the stage's stamp, so you must give the same values to every later ``make`` call on that build folder, or the stage is redone with the defaults.
 

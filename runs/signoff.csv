@@ -21,18 +21,18 @@ lichinga_sjm,bench_latency_max_cycles,4
 lichinga_sjm,bench_latency_min_cycles,4
 lichinga_sjm,bench_mac_lanes,1
 lichinga_sjm,bench_transform_cycles,131083
-lichinga_sjm,cell_area_um2,1.11919e+06
+lichinga_sjm,cell_area_um2,1.10246e+06
 lichinga_sjm,core_area_um2,3.03877e+06
 lichinga_sjm,die_area_um2,3.19011e+06
-lichinga_sjm,excepted_endpoints,782
+lichinga_sjm,excepted_endpoints,786
 lichinga_sjm,exceptions,15
-lichinga_sjm,hold_slack_ns,0.124774
+lichinga_sjm,hold_slack_ns,0.074698
 lichinga_sjm,latency_spread_cycles,0
 lichinga_sjm,max_delays_ns,7
 lichinga_sjm,period_ns,7.142
-lichinga_sjm,power_mw,81.1178
-lichinga_sjm,setup_slack_ns,0.869013
-lichinga_sjm,synth_cells,49867
-lichinga_sjm,timed_endpoints,45291
+lichinga_sjm,power_mw,71.622
+lichinga_sjm,setup_slack_ns,0.848649
+lichinga_sjm,synth_cells,48980
+lichinga_sjm,timed_endpoints,45427
 lichinga_sjm,transform_lane_cycles,131083
-lichinga_sjm,wire_length_um,3.4094e+06
+lichinga_sjm,wire_length_um,3.39024e+06
