@@ -108,12 +108,12 @@ The bench runs named below are those of the top-level testbench (workload, regis
      - Release 1.0 drew 81.1 mW on the workload run (R06), twice the plan's estimate. The power check, split by unit, charged 5.2 mW to the clock pins of 1,145 flip-flops outside any clock gate that keep their value through a multiplexer: 594 in the bridge (the words of both FIFOs), 269 in control (capture and transform records, read addresses, packet registers), 135 in the spectrum engine, 19 in the capture switch and 80 in the lanes. Their enables are on in 0.003% to 3% of the cycles.
      - medium
      - Release 1.1 puts 1,183 of them behind 47 new gates in the RTL (``sjm_clock_gate``, test enable ``scan_en``), one gate for each enable: eight FIFO words of 33 bits on each side, three control groups of 192, 52 and 28 bits, four in the spectrum engine, one in the capture switch and one for the three flag bits of each lane. A gate draws about 11 fJ on each clock edge against 21.6 fJ for each flip-flop that it stops, so a group pays when its size times the share of cycles it is closed exceeds 0.5, and every group was chosen with a product of 2 or more. The bridge's port word (enable always on) and registers that load in most cycles stay as they were. The FIFO storage became a packed array, because synthesis cannot build an unpacked array written from eight gated clocks.
-     - release comparison of every output with release 1.0 in every bench run; equivalence proof of the RTL with the SRAM read gates open against release 1.0 from reset; scan shift through the 16 chains; the sign-off power check
+     - release comparison of every output with release 1.0 in every bench run; proofs of each changed module against its release 1.0 version from reset, with the SRAM read gates open; scan shift through the 16 chains; the sign-off power check
    * - 20
      - The 256 SRAM read-data registers loaded ``A_DOUT`` on every cycle, although a word arrives only in the cycle after a read. The capture banks are read in 12% of the cycles and the spectrum banks in under 1%.
      - low
      - Each SRAM wrapper registers its read strobe (``enable & ~write``) and gates the 32 read-data registers with it. ``A_DOUT`` holds its word through writes and idle cycles, so the registers keep every value that they had in release 1.0. Before the first read after reset they now hold 0 instead of the macro's unknown output, which no output reads.
-     - release comparison in every bench run; the equivalence proof cannot follow this change, because the SRAMs are black boxes to it
+     - release comparison in every bench run alone; the equivalence proof cannot follow this change, because the SRAMs are black boxes to it
    * - 21
      - The residual registers of the lanes (512 flip-flops) are clocked only in a capture, but the power check charged them 1.45 mW, and their negate and saturate logic another 0.75 mW, because their data pins toggled on every cycle.
      - low

@@ -2,13 +2,13 @@
 
 Lichinga-SJM is the sampling-clock skew and jitter monitor of a 16-way time-interleaved ADC. It passes sixteen 12-bit samples a cycle from its west edge to its east edge, four cycles later and unchanged, fits the injected pilot tone in each phase, reports each phase's static skew on the skew port, and keeps averaged jitter spectra of the timing residuals with a band-power alarm. It is hardened as one flat macro on IHP SG13G2 at 140 MHz, with eight 256x32 SRAMs, and configured over two 32-bit packet streams on a 50 MHz clock.
 
-**Version 1.1**, which lowers the workload power from 81.1 to 71.6 mW with the function, formats, ports, pin positions and outline of version 1.0. Version 1.0 was released at commit d8d30ec, with its release run R07 made from commit d0d144e. The repository holds no release tags, so a release is named by its commit (section "Rebuilding a release").
+**Version 1.1**, released at the commit that adds the record of its release run R11, which was made from commit 17348c1. It lowers the workload power from 81.1 to 71.6 mW with the function, formats, ports, pin positions and outline of version 1.0. Version 1.0 was released at commit d8d30ec, with its release run R07 made from commit d0d144e. The repository holds no release tags, so a release is named by its commit (section "Rebuilding a release").
 
 <img src="doc/images/layout.png" width="320" alt="Routed layout: the lane band above, the SRAM rows below with the spectrum engine between them">
 
 The picture shows the routed block of run R09 without its signal wires and fill (`make readme-picture`): the capture banks and spectrum banks in two columns at the south, the spectrum engine and capture switch between them, the lane band of sixteen phases above, and the port register columns along the west and east edges.
 
-**Status: signed off.** The sign-off command gave SIGNOFF PASS on version 1.1 in run R09 (commit d7e5aa8: 30 checks passed; frozen, levels, faults and record not applicable), which recorded the figures below in `runs/signoff.csv`. The rebuild from a clean checkout at the release bars (`--release`) is the next run, R11, and its record names the commit from which it was made. The outline is 1,565.76 x 2,037.42 um, which the locked limits hold as a goal. `tb/pending` lists one new mutant survivor and one missing test, neither of which fails a check (section "What is open"). This block is one flat level, so flat timing across a hierarchy has nothing to join and no script is written for it.
+**Status: signed off.** The sign-off command gave SIGNOFF PASS on version 1.1 in run R09 (commit d7e5aa8: 30 checks passed; frozen, levels, faults and record not applicable), which recorded the figures below in `runs/signoff.csv`. It gave SIGNOFF PASS again at the release bars in run R11 (commit 17348c1), rebuilt from a clean checkout with an empty build folder: 30 checks passed, the record check among them, and the final DEF was byte for byte that of R09. The project's own checks passed on both layouts. The outline is 1,565.76 x 2,037.42 um, which the locked limits hold as a goal. `tb/pending` lists one new mutant survivor and one missing test, neither of which fails a check (section "What is open"). This block is one flat level, so flat timing across a hierarchy has nothing to join and no script is written for it.
 
 ## Targets and results
 
@@ -87,7 +87,7 @@ Each release is rebuilt from its commit in a fresh clone with an empty `build/` 
     git checkout COMMIT
     make signoff SIGNOFF_FLAGS=--release
 
-Use the commit that run R11's record names for version 1.1, and d8d30ec for version 1.0. The release flag has the sign-off command compare the rebuilt figures with the `runs/signoff.csv` of that commit, so each release is judged against its own record (R09 for version 1.1, R06 for version 1.0). Version 1.0 times its cells with the kit's Liberty and extracts with the layout tool's own extractor, as it did when it was released. Both need the same installed tools, whose versions `tools/README.rst` lists. A whole rebuild takes about 45 minutes at 4 layout threads and 8 sign-off jobs.
+Use commit 17348c1 for version 1.1 (the commits after it add only the record of R11 and corrections of the documents) and d8d30ec for version 1.0. The release flag has the sign-off command compare the rebuilt figures with the `runs/signoff.csv` of that commit, so each release is judged against its own record (R09 for version 1.1, R06 for version 1.0). Version 1.0 times its cells with the kit's Liberty and extracts with the layout tool's own extractor, as it did when it was released. Both need the same installed tools, whose versions `tools/README.rst` lists. A whole rebuild of version 1.1 took 17 minutes at 4 layout threads and 8 sign-off jobs (run R11).
 
 ## What it needs
 
