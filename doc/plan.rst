@@ -521,7 +521,7 @@ shift  fast    setup  5.543 (t)      5.602          -0.059    5.479          5.4
 shift  fast    hold   0.114          0.125          -0.011    0.075          0.075          +0.000
 =====  ======  =====  =============  =============  ========  =============  =============  ========
 
-Release 1.0's figures are those of run R06, and release 1.1's those of run R09. Every check of release 1.1 agrees within 1 ps but one: the setup of the ``alarm`` output at the fast corner, which the stage reads 0.053 ns below sign-off. The layout tool's timer gives that port path the same 0.045 ns more delay when it reads sign-off's own parasitics, so the difference lies in how the two timers load an output port, not in the wires. It is pessimistic and lies 2.8 ns above the margin.
+Release 1.0's figures are those of run R06, and release 1.1's those of run R09. Every check of release 1.1 agrees within 1 ps but one: the setup of the ``alarm`` output at the fast corner, which the stage reads 0.053 ns below sign-off. The data path is timed alike to the picosecond, but the output budget counts from the register that the constraints pick at the mean clock arrival when they are read. The stage loads both corners in one session and picks that register by the slow corner's arrivals, and at the fast corner it is clocked 0.063 ns earlier than the one that sign-off picks in its session of the fast corner alone. The figure is pessimistic and lies 2.8 ns above the margin.
 
 Hold margin
 ~~~~~~~~~~~

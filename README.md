@@ -48,7 +48,7 @@ Nothing fails against the specification. These points are written down for the r
 - Three mutants survive. Survivor 22 is new: it keeps the capture schedule's clock gate open while no capture runs, which changes power only, and no bench run can see it (`tb/pending`, with the gate-activity test that it would need). The lost resets of the MAC lane's `imag_product` and of control's `ctl_spec_rd_req` survive from version 1.0, argued cycle by cycle in run R06's record without a formal proof.
 - Equality with version 1.0: the proof of the whole design from reset did not decide within 20 minutes. The proof unit by unit decides every changed unit with the SRAM read gates held open, and the gated read-data registers are shown by the nine bench runs side by side only, since the SRAMs are black boxes to the proof.
 - The cells are timed with the flow platform's copy of the library (revision 0.1.3), which sign-off reads. The kit's newer revision 0.1.4 reads about 0.2 ns less setup slack on the same layout (plan, section "Cell library and correlation").
-- The ECO stage reads one check, the setup of the `alarm` output at the fast corner, 0.053 ns below sign-off. Every other check agrees within 1 ps.
+- The ECO stage reads one check, the setup of the `alarm` output at the fast corner, 0.053 ns below sign-off, because with both corners in one session the constraints refer the output budget to a register chosen by the slow corner's clock arrivals. Every other check agrees within 1 ps.
 - The ECO stage has no metal-only mode and the layout holds no spare cells (plan, section "Engineering changes").
 - After reset in functional mode, `scan_out` of five chains stays unknown, since they end on flip-flops without a reset.
 
