@@ -717,4 +717,4 @@ The ECO has its own sign-off configuration with the block's limits and its own t
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9f4384c, the last commit that changed ``rtl/``. From that commit on, the outline above is fixed in the layout settings, coverage and mutants run in CI, and a change of the RTL needs an ECO.
+The RTL of release 1.0 was frozen at commit 9f4384c. From that commit on, the outline above is fixed in the layout settings, and coverage and mutants run in CI. Release 1.1 changed the RTL for power alone, at commit 00d0d13 (design review, rows 19 to 21), before any tape-out, so the block was laid out again rather than patched. Its outputs equal those of commit 9f4384c in every cycle of every bench run, and each changed module is proved equal to its release 1.0 version from reset with the SRAM read gates open (``make release-compare``). A later change of the RTL must meet the same comparison, or state which outputs it changes.
