@@ -92,7 +92,9 @@ Then ``re' = sat16(re >>> POWER_SHIFT)``, ``im' = sat16(im >>> POWER_SHIFT)`` an
 
 The band power of a phase is the sum of its new averages of bins BAND_LO to BAND_HI, taken as 38 bits. When ``BAND_LO > BAND_HI`` the sum is 0. When the band power of any phase exceeds the 38-bit BAND_THRESHOLD, ``alarm`` and the phase's bit in ALARM_PHASES are set. Both stay set until an alarm clear command. A set and a clear in the same cycle leave the alarm set.
 
-POWER_SHIFT, AVG_SHIFT, BAND_LO, BAND_HI and BAND_THRESHOLD are taken when a transform starts and hold for the whole transform.
+ALARM_MASK (from release 1.2) holds one bit per phase. While bit p is set, phase p never sets ``alarm`` or its bit in ALARM_PHASES, whatever its band power. Its spectrum, averages and band power are computed as before, and the other phases raise the alarm as usual. Setting a mask bit clears nothing: an ``alarm`` or ALARM_PHASES bit that is already set stays set until an alarm clear command. With ALARM_MASK at its reset value 0 the block behaves as release 1.1 in every cycle.
+
+POWER_SHIFT, AVG_SHIFT, BAND_LO, BAND_HI, BAND_THRESHOLD and ALARM_MASK are taken when a transform starts and hold for the whole transform. A transform takes the values that the registers hold in its first cycle, the first in which STATUS.TRANSFORM_BUSY is high: a write that changes a register at the clock edge that ends that cycle, or later, applies from the next transform, and one that changed it at an earlier edge applies to this transform.
 
 The engine has MAC_LANES lanes (1, 2 or 4). One phase takes 64 / MAC_LANES groups of 128 cycles, one bin per lane in each group, and a transform takes 131,072 / MAC_LANES cycles plus at most 64 cycles of fill and drain. TRANSFORM_START holds the cycle of the transform's first read and TRANSFORM_END the cycle of its last averaged bin write, so a transform takes ``TRANSFORM_END - TRANSFORM_START + 1`` cycles. TRANSFORM_COUNT is incremented at its end.
 
@@ -165,6 +167,7 @@ Address       Name                Kind  Contents
 0x000C        THRESHOLD_LO        RW    bits 31:0 of BAND_THRESHOLD, reset 0xFFFFFFFF
 0x000D        THRESHOLD_HI        RW    bits 5:0: bits 37:32 of BAND_THRESHOLD, reset 0x3F
 0x000E        ALARM_PHASES        RO    bit p: phase p raised the alarm
+0x000F        ALARM_MASK          RW    bit p: phase p never raises the alarm; bits 15:0, reset 0x0000 (release 1.2; reads 0 and ignores writes in 1.0 and 1.1)
 0x0010        CAPTURE_TIME        RO    first sample S of the last completed capture
 0x0011        TRANSFORM_START     RO    cycle of the last completed transform's first read
 0x0012        TRANSFORM_END       RO    cycle of the last completed transform's last averaged bin write
@@ -207,6 +210,13 @@ write to FIT_SHIFT                                    applies to all lanes from 
 write to PILOT_INDEX or SKEW_SCALE                    applies from the next round's copy
 write to SKEW_INTERVAL                                compared with the running counter from the next sample, so a smaller value can take the next copy at once
 write to POWER_SHIFT, AVG_SHIFT, band or threshold    applies from the next transform
+write to ALARM_MASK during a transform                applies from the next transform; the running transform keeps the mask that it took at its start
+write to ALARM_MASK in the cycle a transform starts   applies from the next transform, as a band or threshold write in that cycle does
+write to ALARM_MASK while the alarm is set            clears nothing; ``alarm`` and ALARM_PHASES keep their bits until an alarm clear
+masked and unmasked phases over the threshold         the unmasked phase sets ``alarm`` and its ALARM_PHASES bit; the masked phase sets neither
+  in one transform
+alarm clear in the cycle of a masked phase's compare  the clear acts, as in a cycle with no compare: ``alarm`` and ALARM_PHASES are cleared
+read of ALARM_MASK                                    bits 15:0 return the mask as last written, bits 31:16 read 0
 CONTINUOUS cleared during a capture                   that capture and its transform complete, and no further capture starts
 CONTINUOUS set while idle                             a capture starts at the next allowed frame boundary
 alarm set and alarm clear in one cycle                the alarm stays set

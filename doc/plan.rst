@@ -714,6 +714,30 @@ The patch script runs on the taped-out database, and the ECO stage does the rest
 
 The ECO has its own sign-off configuration with the block's limits and its own targets. Its ``[frozen]`` table names the taped-out database as the start and keeps the base layers, pins and outline, so that sign-off proves that no cell was added, moved or resized.
 
+Release 1.2: the per-phase alarm mask
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds ALARM_MASK at address 0x000F (interface, sections "Spectrum engine" and "Address map") as a functional ECO on the frozen layout of release 1.1. The RTL of ``rtl/``, the constraints, the testbench, the reference model, the layout scripts of ``flow/``, the synthesis script and ``design.json`` stay as released, so that ``make`` rebuilds the release 1.1 database from them and sign-off shows it equal to that of run R09.
+
+The change, as the patched RTL states it:
+
+* ``sjm_control`` holds the 16-bit ALARM_MASK in its register file, reset by ``rst_n`` to 0, written and read at 0x000F. Its flip-flops join the register file's gated clock ``register_clk``.
+* ``sjm_spectrum`` takes the mask into ``alarm_mask_used`` in the cycle in which it takes the band and the threshold (``transform_started``). These 16 flip-flops load once a transform, so they have a clock gate of their own with the test enable (``u_mask_clock_gate``), in place of the engine clock that runs in 79% of the cycles.
+* The alarm's set term gains ``~alarm_mask_used[out_phase]``, so a masked phase sets neither ``alarm`` nor its ALARM_PHASES bit. The band sum, the averages and the clear are untouched.
+* The top connects the mask from control to the spectrum engine. No port is added.
+
+The files of the change are patches in ``eco/`` (RTL, reference model and testbench), which ``make`` applies to copies under ``build/eco/src/``. Everything else is derived from those copies and the frozen database:
+
+1. Synthesis of the patched copy with the same script, so that every register keeps its name (``build/eco/synth/``).
+2. The equivalence checker compares the frozen netlist of release 1.1 with the new one. The points that differ name the registers whose next state changed; the registers without a partner are the new ones.
+3. The patch is the fan-in cone of each changed and each new register in the new netlist, cut where it reaches a register or port, or a net whose logic the frozen netlist already has. A net counts as had when the frozen netlist holds a gate of the same function on the same inputs (buffers taken as wires, drive strengths ignored), so the cut never rests on a guess. The equivalence of the final netlist with the new synthesis proves the whole patch.
+4. The ECO script (``eco/alarm_mask.tcl``) runs on the final database of release 1.1. It finds every object by query, adds the patch's cells in free sites near their loads (taking out only the fill that stands there), moves and removes no cell of release 1.1, clocks each new flip-flop from the tree branch of its clock (through the new clock gate for ``alarm_mask_used``), stitches the new flip-flops into the scan chain that passes nearest, and then hands the database to the ECO stage, which repairs, reroutes the changed nets incrementally and extracts.
+5. The gates of the old cones that no longer drive anything stay in place, since removing them would move nothing but would still change the base layers and the netlist for no gain.
+
+The layout has no spare cells, so every new cell changes the base layers under it. On release 1.1 silicon this change needs new base masks as well as new metal masks; it is a functional ECO on a frozen layout, not a metal-only change.
+
+The ECO has its own sign-off configuration, ``signoff/lichinga_sjm_eco.toml``, with the same locked limits. Its ``[frozen]`` table starts from the final DEF of release 1.1 and keeps its ports, placement, pins, pin order and outline. Its own targets are at most 300 cells added (fill excluded), no cell of release 1.1 moved or removed, and at most 1,000 nets rerouted. Its equivalence check compares the ECO's netlist with the synthesized patched RTL, and its RTL check uses the patched RTL.
+
 RTL freeze
 ----------
 
