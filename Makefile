@@ -613,3 +613,29 @@ xcheck-broken:
 	@grep -q '^xcheck: skew_valid FAIL' $(XCHECK_DIR)/broken/xcheck.log
 	@grep -q 'XCHECK FAIL' $(XCHECK_DIR)/broken/xcheck.log
 	@echo "xcheck-broken: the check failed on skew_valid, as it must"
+
+# Release 1.2: the alarm mask, as a functional ECO on the frozen release 1.1 layout
+# The patches of eco/ apply to copies of the frozen RTL, model and testbench under
+# build/eco/src, which eco/design.json names. Nothing under rtl/, model/ or tb/ changes.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/model.patch eco/tb.patch)
+ECO_DESIGN := eco/design.json
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+eco_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))$(1)))')
+ECO_RTL_FILES := $(call eco_list,["files"])
+
+.PHONY: eco-src
+
+eco-src:
+	@rm -rf $(ECO_SRC).new
+	@mkdir -p $(ECO_SRC).new
+	@cp -r rtl model tb $(ECO_SRC).new/
+	@for patch_file in $(ECO_PATCHES); do \
+	  echo "eco-src: applying $$patch_file"; \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch_file > $(ECO_SRC).new/patch.log 2>&1 \
+	    || { cat $(ECO_SRC).new/patch.log; echo "eco-src: $$patch_file does not apply"; exit 1; }; \
+	done
+	@rm -f $(ECO_SRC).new/patch.log
+	@rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
+	@echo "eco-src: patched copies in $(ECO_SRC)"
