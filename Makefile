@@ -639,3 +639,32 @@ eco-src:
 	@rm -f $(ECO_SRC).new/patch.log
 	@rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
 	@echo "eco-src: patched copies in $(ECO_SRC)"
+
+# Synthesis of the patched copy with the same script, so that registers keep their names
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_PNR := $(ECO_DIR)/pnr
+
+.PHONY: eco-synth eco-layout eco-final
+
+eco-synth: eco-src
+	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(ECO_SYNTH)
+
+# The patch on the final database of release 1.1, routed incrementally
+$(ECO_PNR)/patch.stamp: $(PNR_DIR)/6_final.def $(PNR_DIR)/scan_chains.txt eco/alarm_mask.tcl eco/incremental.tcl \
+    $(SDC) flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(ECO_PNR)/4_route.odb: $(ECO_PNR)/patch.stamp
+	@echo "eco: patching $(PNR_DIR)/6_final.odb"
+	@rm -f $@
+	PNR_DIR=$(ECO_PNR) SDC_FILE=$(SDC) ECO_START=$(PNR_DIR)/6_final.odb ECO_START_CHAINS=$(PNR_DIR)/scan_chains.txt \
+	  $(call layout,eco/alarm_mask.tcl,$(ECO_PNR)/4_patch.log)
+	@test -s $@ && test -s $(ECO_PNR)/scan_chains.txt
+
+eco-layout: $(ECO_PNR)/4_route.odb
+
+# The ECO stage, the final database and the GDS of the patched layout
+eco-final: eco-synth $(ECO_PNR)/4_route.odb
+	$(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) SYNTH_NETLIST=$(ECO_SYNTH) -o $(ECO_PNR)/4_route.odb \
+	  $(ECO_PNR)/6_final.gds

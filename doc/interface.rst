@@ -92,9 +92,9 @@ Then ``re' = sat16(re >>> POWER_SHIFT)``, ``im' = sat16(im >>> POWER_SHIFT)`` an
 
 The band power of a phase is the sum of its new averages of bins BAND_LO to BAND_HI, taken as 38 bits. When ``BAND_LO > BAND_HI`` the sum is 0. When the band power of any phase exceeds the 38-bit BAND_THRESHOLD, ``alarm`` and the phase's bit in ALARM_PHASES are set. Both stay set until an alarm clear command. A set and a clear in the same cycle leave the alarm set.
 
-ALARM_MASK (from release 1.2) holds one bit per phase. While bit p is set, phase p never sets ``alarm`` or its bit in ALARM_PHASES, whatever its band power. Its spectrum, averages and band power are computed as before, and the other phases raise the alarm as usual. Setting a mask bit clears nothing: an ``alarm`` or ALARM_PHASES bit that is already set stays set until an alarm clear command. With ALARM_MASK at its reset value 0 the block behaves as release 1.1 in every cycle.
+ALARM_MASK (from release 1.2) holds one bit per phase. Each transform takes the mask when it starts, as it takes the band and the threshold. While bit p of the mask that the running transform took is set, phase p never sets ``alarm`` or its bit in ALARM_PHASES, whatever its band power. Its spectrum, averages and band power are computed as before, and the other phases raise the alarm as usual. Setting a mask bit clears nothing: an ``alarm`` or ALARM_PHASES bit that is already set stays set until an alarm clear command. While every transform since ``rst_n`` was released has taken a mask of 0, every output but ``scan_out`` behaves as in release 1.1 in every cycle, and so does ``scan_out`` outside scan shift. In scan shift the chains that hold the mask's 32 flip-flops are 16 flip-flops longer (section "Test").
 
-POWER_SHIFT, AVG_SHIFT, BAND_LO, BAND_HI, BAND_THRESHOLD and ALARM_MASK are taken when a transform starts and hold for the whole transform. A transform takes the values that the registers hold in its first cycle, the first in which STATUS.TRANSFORM_BUSY is high: a write that changes a register at the clock edge that ends that cycle, or later, applies from the next transform, and one that changed it at an earlier edge applies to this transform.
+POWER_SHIFT, AVG_SHIFT, BAND_LO, BAND_HI, BAND_THRESHOLD and ALARM_MASK are taken when a transform starts and hold for the whole transform. A transform takes the values that the registers hold in its first cycle, the cycle that TRANSFORM_START records and the first in which STATUS.TRANSFORM_BUSY is high. A write that changes a register at the clock edge that ends that cycle, or later, applies from the next transform, and one that changed it at an earlier edge applies to this transform. The interface gives no fixed latency from a word on ``cfg_in`` to the register write, so a test at the ports that writes close to a transform's start must accept either outcome.
 
 The engine has MAC_LANES lanes (1, 2 or 4). One phase takes 64 / MAC_LANES groups of 128 cycles, one bin per lane in each group, and a transform takes 131,072 / MAC_LANES cycles plus at most 64 cycles of fill and drain. TRANSFORM_START holds the cycle of the transform's first read and TRANSFORM_END the cycle of its last averaged bin write, so a transform takes ``TRANSFORM_END - TRANSFORM_START + 1`` cycles. TRANSFORM_COUNT is incremented at its end.
 
@@ -211,12 +211,14 @@ write to PILOT_INDEX or SKEW_SCALE                    applies from the next roun
 write to SKEW_INTERVAL                                compared with the running counter from the next sample, so a smaller value can take the next copy at once
 write to POWER_SHIFT, AVG_SHIFT, band or threshold    applies from the next transform
 write to ALARM_MASK during a transform                applies from the next transform; the running transform keeps the mask that it took at its start
-write to ALARM_MASK in the cycle a transform starts   applies from the next transform, as a band or threshold write in that cycle does
+write to ALARM_MASK at the edge that ends the         applies from the next transform, as a band or threshold write at that edge does
+  transform's first cycle
 write to ALARM_MASK while the alarm is set            clears nothing; ``alarm`` and ALARM_PHASES keep their bits until an alarm clear
 masked and unmasked phases over the threshold         the unmasked phase sets ``alarm`` and its ALARM_PHASES bit; the masked phase sets neither
   in one transform
 alarm clear in the cycle of a masked phase's compare  the clear acts, as in a cycle with no compare: ``alarm`` and ALARM_PHASES are cleared
-read of ALARM_MASK                                    bits 15:0 return the mask as last written, bits 31:16 read 0
+alarm clear in the cycle of an unmasked phase's set   ``alarm`` stays set, ALARM_PHASES holds only the setting phase's bit, and the earlier bits are cleared
+read of ALARM_MASK                                    bits 15:0 return the value last written since ``rst_n`` was released, else 0; bits 31:16 read 0
 CONTINUOUS cleared during a capture                   that capture and its transform complete, and no further capture starts
 CONTINUOUS set while idle                             a capture starts at the next allowed frame boundary
 alarm set and alarm clear in one cycle                the alarm stays set
@@ -246,4 +248,4 @@ Each reset must be held low for at least 80 ns (four ``cfg_clk`` cycles) while b
 Test
 ----
 
-With ``test_mode`` high the reset synchronizers pass the reset pins straight through. With ``scan_en`` high every flip-flop shifts along its chain and every clock gate is open. In scan shift both clocks run at 25 MHz.
+With ``test_mode`` high the reset synchronizers pass the reset pins straight through. With ``scan_en`` high every flip-flop shifts along its chain and every clock gate is open. In scan shift both clocks run at 25 MHz. Release 1.2 inserts the 16 ALARM_MASK flip-flops into chain 11 and their 16 per-transform copies into chain 9, both on ``clk``, so those chains are 16 flip-flops longer than in release 1.1.

@@ -726,17 +726,24 @@ The change, as the patched RTL states it:
 * The alarm's set term gains ``~alarm_mask_used[out_phase]``, so a masked phase sets neither ``alarm`` nor its ALARM_PHASES bit. The band sum, the averages and the clear are untouched.
 * The top connects the mask from control to the spectrum engine. No port is added.
 
-The files of the change are patches in ``eco/`` (RTL, reference model and testbench), which ``make`` applies to copies under ``build/eco/src/``. Everything else is derived from those copies and the frozen database:
+The files of the change are patches in ``eco/`` (RTL, reference model and testbench), which ``make eco-src`` applies to copies under ``build/eco/src/``. Everything else is derived from those copies and the frozen database:
 
-1. Synthesis of the patched copy with the same script, so that every register keeps its name (``build/eco/synth/``).
-2. The equivalence checker compares the frozen netlist of release 1.1 with the new one. The points that differ name the registers whose next state changed; the registers without a partner are the new ones.
-3. The patch is the fan-in cone of each changed and each new register in the new netlist, cut where it reaches a register or port, or a net whose logic the frozen netlist already has. A net counts as had when the frozen netlist holds a gate of the same function on the same inputs (buffers taken as wires, drive strengths ignored), so the cut never rests on a guess. The equivalence of the final netlist with the new synthesis proves the whole patch.
-4. The ECO script (``eco/alarm_mask.tcl``) runs on the final database of release 1.1. It finds every object by query, adds the patch's cells in free sites near their loads (taking out only the fill that stands there), moves and removes no cell of release 1.1, clocks each new flip-flop from the tree branch of its clock (through the new clock gate for ``alarm_mask_used``), stitches the new flip-flops into the scan chain that passes nearest, and then hands the database to the ECO stage, which repairs, reroutes the changed nets incrementally and extracts.
-5. The gates of the old cones that no longer drive anything stay in place, since removing them would move nothing but would still change the base layers and the netlist for no gain.
+1. Synthesis of the patched copy with the same script (``make eco-synth``), so that every register keeps its name.
+2. The equivalence checker compares the frozen netlist of release 1.1 with the new one (``make eco-diff``). The points that differ are ``alarm``, the 16 bits of ALARM_PHASES and the response words, and the registers without a partner are the 32 new flip-flops and two clock gates.
+3. The patch rectifies the layout at those points instead of copying the new netlist's cones. Synthesis rebuilds a cone whole when one of its inputs changes, so the cones of the changed points hold about 850 gates, and even cut at every net that random simulation finds in the layout they hold 336 new gates besides the 33 new registers. Each changed point is instead written as its old logic, which the layout already has at the register's pin, combined with the new terms:
+
+   * response bit b (0 to 15): the old bit, or ``alarm_mask[b]`` in a read of 0x000F in state READ, where the old bit is 0;
+   * ``alarm``: ``(old & ~m) | (alarm & ~clear)``, where m is the taken mask bit of the phase in its compare;
+   * ALARM_PHASES bit p: ``old & (hold_p | ~alarm_mask_used[p])``, where ``hold_p = bit_p & ~clear``. The old enable of the alarm's clock gate is kept, since it opens in every cycle in which the new one does, and the patched next state holds the bit in the others.
+
+   The request word that the mask loads is rebuilt from the request FIFO's words at its read pointer, since the layout has no single net for it. The equivalence check of the final netlist with the new synthesis proves every rectified point.
+4. The ECO script (``eco/alarm_mask.tcl``) runs on the final database of release 1.1. It finds every object by query and name, takes out the fill, adds the cells at the mean place of what they connect to, and legalizes them in free sites with every cell of release 1.1 locked. It clocks each clock gate from the nearest leaf of the ``clk`` tree with room for a sink, and each group of eight new flip-flops from a new leaf buffer under its gate, because the kit allows a fanout of 8 on clock nets too. Resets and scan enables come from nearby flip-flops' nets of the same root that have room for a load. Each group of 16 flip-flops is spliced into the ``clk`` chain that passes nearest, between two neighbours of the chain list, and the script writes the changed chain list. It then fills the rows again, reroutes the changed nets incrementally, checks the router and antenna reports, and writes ``4_route.odb`` of ``build/eco/pnr/``.
+5. The ECO stage of the flow (``flow/eco.tcl``) then runs on that database as on every layout, and repairs what misses its margins on extracted wires, before the final database and the GDS are written.
+6. The gates of the old cones that no longer drive a register stay in place and unconnected at their outputs, since removing them would change the base layers for no gain.
 
 The layout has no spare cells, so every new cell changes the base layers under it. On release 1.1 silicon this change needs new base masks as well as new metal masks; it is a functional ECO on a frozen layout, not a metal-only change.
 
-The ECO has its own sign-off configuration, ``signoff/lichinga_sjm_eco.toml``, with the same locked limits. Its ``[frozen]`` table starts from the final DEF of release 1.1 and keeps its ports, placement, pins, pin order and outline. Its own targets are at most 300 cells added (fill excluded), no cell of release 1.1 moved or removed, and at most 1,000 nets rerouted. Its equivalence check compares the ECO's netlist with the synthesized patched RTL, and its RTL check uses the patched RTL.
+The ECO has its own sign-off configuration, ``signoff/lichinga_sjm_eco.toml``, with the same locked limits. Its ``[frozen]`` table starts from the final DEF of release 1.1 and keeps its ports, placement, pins, pin order and outline. Its own targets are at most 300 cells added (fill excluded), no cell of release 1.1 moved or removed (fill aside, which is taken out and placed again), and at most 1,000 nets rerouted. Its equivalence check compares the ECO's netlist with the synthesized patched RTL, and its RTL check uses the patched RTL.
 
 RTL freeze
 ----------
