@@ -1,7 +1,7 @@
 #!/bin/bash
 # Equivalence of a netlist with the RTL
 # Usage: tools/eqcheck.sh JOB NETLIST [STAGES] [REMOVED_OUTPUTS]
-# REF_ROOT reads the reference RTL from another tree, such as an earlier release, HELD_INPUTS
+# REF_NETLIST takes a netlist as the reference in place of the RTL, REF_ROOT reads the reference RTL from another tree, such as an earlier release, HELD_INPUTS
 # lists the inputs held at 0, and RESET_INPUTS the active-low resets that start the proof, where
 # UNSET_REGISTERS says how registers without a reset start. A unit is proved alone with
 # REF_TOP naming the reference's top, PARAMS its parameters and CLOCKS its clocks.
@@ -33,6 +33,12 @@ done
 (cd "$ref_root" && gatesyn ref --top "$ref_top" "${parameter_words[@]}" --unit-per-file --threads "$THREADS" \
   --lib "$SLOW_LIB" --lib "$SRAM_SLOW_LIB" "${remove_words[@]}" \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" $RTL_FILES)
+
+# A netlist as the reference, with the macro boxes of the RTL's reference
+if [ -n "${REF_NETLIST:-}" ]; then
+  echo "eqcheck: reference netlist $REF_NETLIST"
+  cp "$REF_NETLIST" "$work/in/ref.v"
+fi
 
 # Copy the netlist, turning removed outputs into plain wires
 python3 - "$netlist" "$work/in/net.v" $removed <<'END'
@@ -96,5 +102,24 @@ eqcheck --config job.yaml > eqcheck.out 2>&1
 status=$?
 set -e
 tail -n 20 eqcheck.out
+
+# List the points that differ and the registers without a partner
+if [ -s report.json ]; then
+  python3 - report.json > points.txt <<'END'
+import json
+import sys
+
+report = json.load(open(sys.argv[1]))
+diagnosis = report.get("diagnosis") or {}
+print(f"verdict {report.get('verdict')}")
+for point in diagnosis.get("failing") or []:
+    print(f"differs {point.get('candidate') or point.get('golden')}")
+for difference in (report.get("comparison") or {}).get("differences") or []:
+    print(f"differs at an output {difference.get('candidate') or difference.get('golden')}")
+for register in diagnosis.get("unmatched") or []:
+    print(f"no partner in the {register.get('design')} {register.get('register')}")
+END
+  echo "eqcheck: points in $work/points.txt"
+fi
 echo "eqcheck: $job exit $status"
 exit $status

@@ -37,6 +37,11 @@ prove_equal = TOP=$(TOP) MAC_LANES=$(MAC_LANES) RTL_FILES="$(RTL_FILES)" SLOW_LI
   SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) THREADS=$(THREADS) EQ_DIR=$(EQ_DIR) \
   tools/eqcheck.sh $(1) $(2) $(3) $(4)
 
+# Comparison of two netlists, which ends in 1 where they differ: $(call compare_netlists,JOB,REFERENCE,NETLIST)
+compare_netlists = TOP=$(TOP) MAC_LANES=$(MAC_LANES) RTL_FILES="$(RTL_FILES)" SLOW_LIB=$(SLOW_LIB) \
+  SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) THREADS=$(THREADS) EQ_DIR=$(EQ_DIR) REF_NETLIST=$(2) \
+  HELD_INPUTS="scan_en test_mode" BUDGET_SECONDS=600 tools/eqcheck.sh $(1) $(3)
+
 # Equivalence of a netlist with the RTL of an earlier release, from both resets with the test inputs held:
 # $(call prove_equal_release,JOB,NETLIST,STAGES,RELEASE_ROOT,RELEASE_FILES)
 prove_equal_release = TOP=$(TOP) MAC_LANES=$(MAC_LANES) RTL_FILES="$(5)" SLOW_LIB=$(SLOW_LIB) \
