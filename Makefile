@@ -644,6 +644,10 @@ eco-src:
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_PNR := $(ECO_DIR)/pnr
+ECO_START_PNR ?= $(PNR_DIR)
+
+# Later stages read the patched database as it stands, so that make never patches it again
+ECO_KEEP := ECO_START_PNR=$(ECO_START_PNR) -o $(ECO_PNR)/patch.stamp -o $(ECO_PNR)/4_route.odb
 
 .PHONY: eco-synth eco-layout eco-final
 
@@ -651,14 +655,14 @@ eco-synth: eco-src
 	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(ECO_SYNTH)
 
 # The patch on the final database of release 1.1, routed incrementally
-$(ECO_PNR)/patch.stamp: $(PNR_DIR)/6_final.def $(PNR_DIR)/scan_chains.txt eco/alarm_mask.tcl eco/incremental.tcl \
+$(ECO_PNR)/patch.stamp: $(ECO_START_PNR)/6_final.def $(ECO_START_PNR)/scan_chains.txt eco/alarm_mask.tcl eco/incremental.tcl \
     $(SDC) flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(ECO_PNR)/4_route.odb: $(ECO_PNR)/patch.stamp
-	@echo "eco: patching $(PNR_DIR)/6_final.odb"
+	@echo "eco: patching $(ECO_START_PNR)/6_final.odb"
 	@rm -f $@
-	PNR_DIR=$(ECO_PNR) SDC_FILE=$(SDC) ECO_START=$(PNR_DIR)/6_final.odb ECO_START_CHAINS=$(PNR_DIR)/scan_chains.txt \
+	PNR_DIR=$(ECO_PNR) SDC_FILE=$(SDC) ECO_START=$(ECO_START_PNR)/6_final.odb ECO_START_CHAINS=$(ECO_START_PNR)/scan_chains.txt \
 	  $(call layout,eco/alarm_mask.tcl,$(ECO_PNR)/4_patch.log)
 	@test -s $@ && test -s $(ECO_PNR)/scan_chains.txt
 
@@ -666,5 +670,101 @@ eco-layout: $(ECO_PNR)/4_route.odb
 
 # The ECO stage, the final database and the GDS of the patched layout
 eco-final: eco-synth $(ECO_PNR)/4_route.odb
-	$(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) SYNTH_NETLIST=$(ECO_SYNTH) -o $(ECO_PNR)/4_route.odb \
-	  $(ECO_PNR)/6_final.gds
+	$(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) SYNTH_NETLIST=$(ECO_SYNTH) $(ECO_KEEP) $(ECO_PNR)/6_final.gds
+
+# Comparison of the frozen netlist with the new synthesis, which names the points that the patch must change
+# The checker must end with a difference (exit 1); agreement or no answer fails the target.
+eco-diff: eco-synth $(SYNTH_NETLIST)
+	@mkdir -p $(ECO_DIR)/diff
+	@status=0; \
+	  $(MAKE) --no-print-directory -s eco-diff-run || status=$$?; \
+	  if [ $$status -ne 0 ] && ! grep -q '^verdict NOT-EQUIVALENT' $(ECO_DIR)/diff/netlists/points.txt; then \
+	    echo "eco-diff: the comparison did not end in a difference"; exit 1; fi
+	@cp $(ECO_DIR)/diff/netlists/points.txt $(ECO_DIR)/diff/points.txt
+	@echo "eco-diff: $$(grep -c '^differs' $(ECO_DIR)/diff/points.txt) points differ, $$(grep -c '^no partner' $(ECO_DIR)/diff/points.txt) registers have no partner"
+	@cat $(ECO_DIR)/diff/points.txt
+
+eco-diff-run: EQ_DIR = $(ECO_DIR)/diff
+eco-diff-run:
+	$(call compare_netlists,netlists,$(abspath $(SYNTH_NETLIST)),$(ECO_SYNTH))
+
+.PHONY: eco-diff eco-diff-run eco-views
+
+# Hand-off views of the patched layout
+ECO_VIEW_DIR := $(ECO_DIR)/views
+eco-views: eco-final
+	$(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) VIEW_DIR=$(ECO_VIEW_DIR) $(ECO_KEEP) views
+
+# Own checks on the patched layout
+# Each runs the release 1.1 check with the ECO's files. The floorplan check reads the final
+# DEF, since the ECO has no placement stage, and the release 1.1 floorplan as its start.
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_eco
+ECO_CHECK_DIR := $(ECO_DIR)/checks
+eco_make = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) VIEW_DIR=$(ECO_VIEW_DIR) SYNTH_NETLIST=$(ECO_SYNTH) \
+  SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) BUILD=$(ECO_CHECK_DIR) \
+  $(ECO_KEEP) -o $(ECO_PNR)/6_final.def -o $(ECO_PNR)/6_final.gds
+ECO_OWN_CHECKS := eco-check-floorplan eco-check-port-clocks eco-scan-shift eco-scan-shift-broken eco-xcheck \
+  eco-top-timing eco-lane-figures eco-power-by-unit eco-clock-tree-report eco-pin-order eco-power-sources \
+  check-frozen-start check-frozen-start-bad
+
+.PHONY: eco-checks $(ECO_OWN_CHECKS)
+
+eco-check-floorplan:
+	@mkdir -p $(ECO_CHECK_DIR)
+	CHECK_DEF=$(ECO_PNR)/6_final.def CHECK_START_DEF=$(PNR_DIR)/1_floorplan.def CHECK_CHAINS=$(ECO_PNR)/scan_chains.txt \
+	  PNR_DIR=$(PNR_DIR) openroad -no_splash -exit scripts/check_floorplan.tcl | tee $(ECO_CHECK_DIR)/floorplan.log
+
+eco-check-port-clocks:
+	$(eco_make) check-port-clocks check-port-clocks-bad
+
+eco-scan-shift:
+	$(eco_make) scan-shift SCAN_NETLIST=$(ECO_VIEW_DIR)/$(TOP).v SCAN_CHAINS=$(ECO_PNR)/scan_chains.txt \
+	  SCAN_DIR=$(ECO_CHECK_DIR)/scan
+
+eco-scan-shift-broken:
+	$(eco_make) scan-shift-broken SCAN_NETLIST=$(ECO_VIEW_DIR)/$(TOP).v SCAN_CHAINS=$(ECO_PNR)/scan_chains.txt \
+	  SCAN_DIR=$(ECO_CHECK_DIR)/scan
+
+eco-xcheck:
+	$(eco_make) xcheck xcheck-netlist xcheck-final FINAL_NETLIST=$(ECO_VIEW_DIR)/$(TOP).v XCHECK_DIR=$(ECO_CHECK_DIR)/xcheck
+
+eco-top-timing:
+	$(eco_make) top-timing top-timing-bad TOP_TIMING_DIR=$(ECO_CHECK_DIR)/top_timing
+
+eco-lane-figures:
+	$(eco_make) lane-figures
+
+eco-power-by-unit:
+	$(eco_make) power-by-unit
+
+eco-clock-tree-report:
+	$(eco_make) clock-tree-report
+
+eco-pin-order:
+	$(eco_make) pin-order
+
+eco-power-sources:
+	$(eco_make) power-sources
+
+eco-checks: $(ECO_OWN_CHECKS)
+
+# The rebuilt release 1.1 layout must be that of run R09, byte for byte
+RELEASE_1_1_DEF_SHA256 := 05c2b4831c61f6dd2efb7e8de7bababdd8c461c50ecc5d21d06aa62839b1cfd0
+
+frozen_start_check = echo "$(RELEASE_1_1_DEF_SHA256)  $(1)" | sha256sum --check --quiet > /dev/null 2>&1 \
+  && echo "check-frozen-start: $(1) is the final DEF of run R09" \
+  || { echo "check-frozen-start: $(1) differs from the final DEF of run R09"; exit 1; }
+
+check-frozen-start: $(PNR_DIR)/6_final.def
+	@$(call frozen_start_check,$<)
+
+# The same check must fail on a DEF with one cell moved by one site
+check-frozen-start-bad: $(PNR_DIR)/6_final.def
+	@mkdir -p $(ECO_CHECK_DIR)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  print(re.sub(r"PLACED \( (\d+) ", lambda m: "PLACED ( %d " % (int(m.group(1)) + 480), text, count=1), end="")' \
+	  $< > $(ECO_CHECK_DIR)/moved_cell.def
+	@if ($(call frozen_start_check,$(ECO_CHECK_DIR)/moved_cell.def)) > $(ECO_CHECK_DIR)/frozen_start_bad.log 2>&1; then \
+	  echo "check-frozen-start-bad: the check passed on a moved cell"; exit 1; fi
+	@grep -q 'differs from the final DEF of run R09' $(ECO_CHECK_DIR)/frozen_start_bad.log
+	@echo "check-frozen-start-bad: the check failed on a moved cell, as it must"

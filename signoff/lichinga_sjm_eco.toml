@@ -32,6 +32,23 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 start = "build/pnr/6_final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
 
+# Targets of the ECO
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
+
 [decks]
 extra_rules = false
 
@@ -77,7 +94,7 @@ reason = "request FIFO words, read only behind the synchronized write pointer"
 registers = ["u_spectrum.bank_write"]
 reason = "synthesis simplified the spectrum banks' write enables with states that never follow reset (the clear pass and engine writes exclude each other); the equivalence proof from reset holds them equal to the RTL"
 
-# Committed hand-off views, which make views rebuilds from the final layout
+# Hand-off views of release 1.2, which make eco-views rebuilds from the final layout of the ECO
 [[rebuilt]]
 committed = "views/lichinga_sjm.lef"
 built = "build/eco/views/lichinga_sjm.lef"
