@@ -647,7 +647,8 @@ ECO_PNR := $(ECO_DIR)/pnr
 ECO_START_PNR ?= $(PNR_DIR)
 
 # Later stages read the patched database as it stands, so that make never patches it again
-ECO_KEEP := ECO_START_PNR=$(ECO_START_PNR) -o $(ECO_PNR)/patch.stamp -o $(ECO_PNR)/4_route.odb
+ECO_KEEP := ECO_START_PNR=$(ECO_START_PNR) -o $(ECO_PNR)/patch.stamp -o $(ECO_PNR)/4_route.odb \
+  -o $(ECO_PNR)/scan_chains.txt -o $(ECO_PNR)/2_place.odb
 
 .PHONY: eco-synth eco-layout eco-final
 

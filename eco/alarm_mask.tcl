@@ -161,9 +161,13 @@ proc mean_place {names} {
   return [list [expr {$x / [llength $names]}] [expr {$y / [llength $names]}]]
 }
 
-# Register names as synthesis gives them
+# Register names as synthesis gives them, with the brackets escaped as the layout keeps them
 proc register {unit name bit kind} {
-  return "$unit.$name\[$bit\]\$_${kind}_"
+  return "$unit.$name\\\[$bit\\\]\$_${kind}_"
+}
+
+proc plain_name {name} {
+  return [string map {\\ ""} $name]
 }
 
 proc q_net {name} {
@@ -195,27 +199,27 @@ set address {}
 for {set bit 0} {$bit < 16} {incr bit} {
   lappend address [q_net [register u_control address $bit DFFE_PP0P]]
 }
-set low_ones [add_net u_control.eco_address_low_ones]
+set low_ones [add_net u_control.eco_net_address_low_ones]
 add_cell u_control.eco_address_low sg13g2_and4_1 $control_place \
   [list A [lindex $address 0] B [lindex $address 1] C [lindex $address 2] D [lindex $address 3] X $low_ones]
 set high_zero {}
 foreach group {0 1 2} {
-  set net [add_net u_control.eco_address_high_zero_$group]
+  set net [add_net u_control.eco_net_address_high_zero_$group]
   set first [expr {4 + 4 * $group}]
   add_cell u_control.eco_address_high_$group sg13g2_nor4_1 $control_place \
     [list A [lindex $address $first] B [lindex $address [expr {$first + 1}]] \
        C [lindex $address [expr {$first + 2}]] D [lindex $address [expr {$first + 3}]] Y $net]
   lappend high_zero $net
 }
-set address_mask [add_net u_control.eco_address_mask]
+set address_mask [add_net u_control.eco_net_address_mask]
 add_cell u_control.eco_address_decode sg13g2_and4_1 $control_place \
   [list A $low_ones B [lindex $high_zero 0] C [lindex $high_zero 1] D [lindex $high_zero 2] X $address_mask]
 
 # The state encoding keeps READ at 4, so a read needs bit 2 high and bits 1 and 0 low
-set state_low [add_net u_control.eco_state_low]
+set state_low [add_net u_control.eco_net_state_low]
 add_cell u_control.eco_state_low sg13g2_nor2_1 $control_place \
   [list A [q_net {u_control.state[0]$_DFFE_PP0P_}] B [q_net {u_control.state[1]$_DFFE_PP0P_}] Y $state_low]
-set read_mask [add_net u_control.eco_read_mask]
+set read_mask [add_net u_control.eco_net_read_mask]
 add_cell u_control.eco_read_decode sg13g2_and3_1 $control_place \
   [list A $state_low B [q_net {u_control.state[2]$_DFFE_PP0P_}] C $address_mask X $read_mask]
 
@@ -224,7 +228,7 @@ add_cell u_control.eco_read_decode sg13g2_and3_1 $control_place \
 # mask's enable is that term with the address decode, with the reset kept.
 set mask_place [mean_place [list u_control.u_register_clock_gate.u_cell {u_control.threshold[0]$_DFFE_PP1P_} {u_control.threshold[15]$_DFFE_PP1P_}]]
 set core_reset_control [nearby_net $mask_place RESET_B $core_reset_reference $max_fanout]
-set address_or_reset [add_net u_control.eco_address_or_reset]
+set address_or_reset [add_net u_control.eco_net_address_or_reset]
 add_cell u_control.eco_address_or_reset sg13g2_nand2b_1 $mask_place \
   [list A_N $address_mask B $core_reset_control Y $address_or_reset]
 set mask_enable [add_net u_control.u_mask_clock_gate.enable]
@@ -242,7 +246,7 @@ set pointer [lmap bit {0 1 2} {q_net [register $fifo read_binary $bit DFFE_PP0P]
 for {set bit 0} {$bit < 16} {incr bit} {
   set halves {}
   foreach half {0 1} {
-    set net [add_net u_control.eco_word_${bit}_$half]
+    set net [add_net u_control.eco_net_word_${bit}_$half]
     set data {}
     foreach entry {0 1 2 3} {
       lappend data [q_net [register $fifo storage [expr {(4 * $half + $entry) * 33 + $bit}] DFF_P]]
@@ -252,7 +256,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
          S0 [lindex $pointer 0] S1 [lindex $pointer 1] X $net]
     lappend halves $net
   }
-  set net [add_net u_control.eco_word_$bit]
+  set net [add_net u_control.eco_net_word_$bit]
   add_cell u_control.eco_word_$bit sg13g2_mux2_1 $mask_place \
     [list A0 [lindex $halves 0] A1 [lindex $halves 1] S [lindex $pointer 2] X $net]
   lappend word $net
@@ -272,7 +276,7 @@ foreach leaf {0 1} {
 set mask_q {}
 for {set bit 0} {$bit < 16} {incr bit} {
   set name [lindex $mask_registers $bit]
-  set net [add_net u_control.alarm_mask\[$bit\]]
+  set net [add_net "u_control.alarm_mask\\\[$bit\\\]"]
   add_cell $name sg13g2_sdfrbpq_1 $mask_place \
     [list D [lindex $word $bit] CLK [lindex $control_leaves [expr {$bit / 8}]] \
        RESET_B [nearby_net $mask_place RESET_B $core_reset_reference $max_fanout] \
@@ -288,7 +292,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
   set old_bit [root_net [pin_net [register u_cfg_bridge.u_response_fifo storage $bit DFF_P] D]]
   set loads [lsearch -all -inline -not [$old_bit getITerms] [driver_of $old_bit]]
   set gate_place [center [[driver_of $old_bit] getInst]]
-  set net [add_net u_cfg_bridge.eco_response_$bit]
+  set net [add_net u_cfg_bridge.eco_net_response_$bit]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net
@@ -317,7 +321,7 @@ set used_registers {}
 set used_q {}
 for {set bit 0} {$bit < 16} {incr bit} {
   set name [register u_spectrum alarm_mask_used $bit DFF_PP0]
-  set net [add_net u_spectrum.alarm_mask_used\[$bit\]]
+  set net [add_net "u_spectrum.alarm_mask_used\\\[$bit\\\]"]
   add_cell $name sg13g2_sdfrbpq_1 $alarm_place \
     [list D [lindex $mask_q $bit] CLK [lindex $spectrum_leaves [expr {$bit / 8}]] \
        RESET_B [nearby_net $alarm_place RESET_B $core_reset_reference $max_fanout] \
@@ -330,7 +334,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
 set out_phase [lmap bit {0 1 2 3} {q_net [register u_spectrum out_phase $bit DFFE_PP0P]}]
 set quarters {}
 foreach quarter {0 1 2 3} {
-  set net [add_net u_spectrum.eco_phase_mask_$quarter]
+  set net [add_net u_spectrum.eco_net_phase_mask_$quarter]
   set first [expr {4 * $quarter}]
   add_cell u_spectrum.eco_phase_mask_$quarter sg13g2_mux4_1 $alarm_place \
     [list A0 [lindex $used_q $first] A1 [lindex $used_q [expr {$first + 1}]] \
@@ -338,11 +342,11 @@ foreach quarter {0 1 2 3} {
        S0 [lindex $out_phase 0] S1 [lindex $out_phase 1] X $net]
   lappend quarters $net
 }
-set phase_mask [add_net u_spectrum.eco_phase_mask]
+set phase_mask [add_net u_spectrum.eco_net_phase_mask]
 add_cell u_spectrum.eco_phase_mask sg13g2_mux4_1 $alarm_place \
   [list A0 [lindex $quarters 0] A1 [lindex $quarters 1] A2 [lindex $quarters 2] A3 [lindex $quarters 3] \
      S0 [lindex $out_phase 2] S1 [lindex $out_phase 3] X $phase_mask]
-set phase_unmasked [add_net u_spectrum.eco_phase_unmasked]
+set phase_unmasked [add_net u_spectrum.eco_net_phase_unmasked]
 add_cell u_spectrum.eco_phase_unmasked sg13g2_inv_1 $alarm_place [list A $phase_mask Y $phase_unmasked]
 
 # Spectrum: mask the alarm's set term
@@ -351,10 +355,10 @@ add_cell u_spectrum.eco_phase_unmasked sg13g2_inv_1 $alarm_place [list A $phase_
 set alarm_clear [q_net {u_control.alarm_clear$_DFF_PP0_}]
 set alarm_name {u_spectrum.alarm$_DFF_PP0_}
 set alarm_old [pin_net $alarm_name D]
-set alarm_hold [add_net u_spectrum.eco_alarm_hold]
+set alarm_hold [add_net u_spectrum.eco_net_alarm_hold]
 add_cell u_spectrum.eco_alarm_hold sg13g2_nor2b_1 $alarm_place \
   [list A $alarm_clear B_N [q_net $alarm_name] Y $alarm_hold]
-set alarm_next [add_net u_spectrum.eco_alarm_next]
+set alarm_next [add_net u_spectrum.eco_net_alarm_next]
 add_cell u_spectrum.eco_alarm_next sg13g2_a21o_1 $alarm_place \
   [list A1 $alarm_old A2 $phase_unmasked B1 $alarm_hold X $alarm_next]
 move_pin $alarm_name D $alarm_next
@@ -365,13 +369,13 @@ move_pin $alarm_name D $alarm_next
 for {set bit 0} {$bit < 16} {incr bit} {
   set name [register u_spectrum alarm_phases $bit DFF_PP0]
   set old_next [pin_net $name D]
-  set hold [add_net u_spectrum.eco_phase_hold_$bit]
+  set hold [add_net u_spectrum.eco_net_phase_hold_$bit]
   add_cell u_spectrum.eco_phase_hold_$bit sg13g2_nor2b_1 $alarm_place \
     [list A $alarm_clear B_N [q_net $name] Y $hold]
-  set keep [add_net u_spectrum.eco_phase_keep_$bit]
+  set keep [add_net u_spectrum.eco_net_phase_keep_$bit]
   add_cell u_spectrum.eco_phase_keep_$bit sg13g2_nand2b_1 $alarm_place \
     [list A_N $hold B [lindex $used_q $bit] Y $keep]
-  set next [add_net u_spectrum.eco_phase_next_$bit]
+  set next [add_net u_spectrum.eco_net_phase_next_$bit]
   add_cell u_spectrum.eco_phase_next_$bit sg13g2_and2_1 [center [instance $name]] \
     [list A $old_next B $keep X $next]
   move_pin $name D $next
@@ -438,7 +442,7 @@ proc splice_chain {group} {
     set link [pin_net $name Q]
   }
   move_pin $next SCD $link
-  dict set ::chain_flops $chain [linsert $flops [expr {$index + 1}] {*}$order]
+  dict set ::chain_flops $chain [linsert $flops [expr {$index + 1}] {*}[lmap name $order {plain_name $name}]]
   puts "Spliced [llength $order] flip-flops into chain $chain after $previous"
   return [list $chain $previous]
 }
@@ -488,7 +492,8 @@ puts $handle "# Scan chains of $top_name in shift order, scan_in end first, afte
 puts $handle "# chain INDEX CLOCK LENGTH SCAN_IN SCAN_OUT, then one flop per line"
 dict for {chain header} $chain_headers {
   set flops [dict get $chain_flops $chain]
-  puts $handle [lreplace $header 3 3 [llength $flops]]
+  regsub {^(chain \S+ \S+) \d+} $header "\\1 [llength $flops]" header
+  puts $handle $header
   puts $handle [join $flops \n]
 }
 close $handle
