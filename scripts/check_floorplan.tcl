@@ -59,12 +59,15 @@ proc fail_with {misses} {
   }
 }
 
-# Follow a net back through buffers and delay cells to what drives it
+# Follow a net back through buffers, delay cells and inverters to what drives it
+# Timing repair after the tree buffers long nets with inverters as well, so an
+# odd count of them names the source as inverted.
 proc source_of {net} {
+  set inverted 0
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [list port [$bterm getName]]
+        return [list [expr {$inverted ? "inverted port" : "port"}] [$bterm getName]]
       }
     }
     set driver [$net getFirstOutput]
@@ -73,7 +76,9 @@ proc source_of {net} {
     }
     set cell [$driver getInst]
     set master [[$cell getMaster] getName]
-    if {![string match "*_buf_*" $master] && ![string match "*_dlygate*" $master]} {
+    if {[string match "*_inv_*" $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match "*_buf_*" $master] && ![string match "*_dlygate*" $master]} {
       return [list pin [$cell getName] [[$driver getMTerm] getName]]
     }
     set net [[$cell findITerm A] getNet]
