@@ -1,9 +1,9 @@
 Lichinga-SJM design review
 ==========================
 
-Before design work the plan was tested against concrete cases: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Each row below is a fault that a failing case showed, with the fix that went into the plan and the test or run that covers it. Rows 1 to 13 come from the first review. Rows 14 to 18 come from a second reading of the fixed plan, and each of them changed the specification. Rows 19 to 21 are the RTL changes of release 1.1, each made for a cause that the sign-off power check of release 1.0 showed.
+Before design work the plan was tested against concrete cases: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Each row below is a fault that a failing case showed, with the fix that went into the plan and the test or run that covers it. Rows 1 to 13 come from the first review. Rows 14 to 18 come from a second reading of the fixed plan, and each of them changed the specification. Rows 19 to 21 are the RTL changes of release 1.1, each made for a cause that the sign-off power check of release 1.0 showed. Rows 22 to 30 come from a reading of the release 1.2 specification and ECO plan (ALARM_MASK), made before the patch by a reader who had no part in them, with the cases named in the plan's section "Release 1.2: the per-phase alarm mask".
 
-The bench runs named below are those of the top-level testbench (workload, registers, packets, core_reset, cfg_reset, hold, skew and extremes). Sign-off checks are named as the sign-off command names them.
+The bench runs named below are those of the top-level testbench (workload, registers, packets, core_reset, cfg_reset, hold, skew and extremes), and for release 1.2 the mask and mask_reset runs of its patched copy. Sign-off checks are named as the sign-off command names them.
 
 .. list-table::
    :header-rows: 1
@@ -119,5 +119,50 @@ The bench runs named below are those of the top-level testbench (workload, regis
      - low
      - The residual operand and the quadrant sign that selects the negation are ANDed with ``residual_window``, so that the logic is quiet outside a capture window (0.19% of the workload's cycles). No flip-flop is added. Spectrum's ``alarm_phases`` (16 bits, enable ``alarm_set | alarm_clear``) gets a gate as well.
      - as row 19
+   * - 22
+     - The plan's first rule for the patch, copying each changed register's cone from the new netlist until it met a gate of the same function on the same inputs, gave 571 gates besides the 33 new registers. Synthesis rebuilds a cone whole when one input changes, so little of the new structure matches the old, and the 300-cell target could not be met.
+     - high
+     - The patch rectifies each changed point over the logic that the layout already has at the register's pin: each response bit ORs in the mask bit in a read of 0x000F, and the next states of ``alarm`` and of each ALARM_PHASES bit drop the set term of a masked phase. The ECO adds 168 cells, and the ECO stage 23 more.
+     - sign-off frozen and goals checks of the ECO configuration (cells added), and its equiv check against the synthesized patched RTL
+   * - 23
+     - The 16 mask flip-flops could not join the leaves of ``register_clk`` (13 leaves held 100 sinks, four places free), and a new clock gate driving 16 flip-flops breaks the kit's fanout limit of 8, which holds on clock nets as well.
+     - high
+     - Each new clock gate stands on the nearest leaf of the ``clk`` tree with room for a sink and drives two new leaf buffers of eight flip-flops each. The mask register gets a gate of its own, enabled by a write to 0x000F.
+     - sign-off electrical and clocks checks of the ECO configuration
+   * - 24
+     - The flow's ECO stage routes only what it changes itself. Handed an unrouted patch with nothing to repair, it copies the database unchanged, and when it repairs it takes out and replaces the fill.
+     - high
+     - The ECO script opens an incremental global route before its first edit, legalizes the new cells with every old cell locked, fills the rows again and routes the changed nets in detail before the ECO stage runs. Fill is not a cell of the start in the frozen placement check.
+     - the ECO script's report (no router or antenna violation), sign-off routing, parasitics and frozen checks
+   * - 25
+     - The plan did not update the scan chain list or say on which clock a new flip-flop may join a chain. The chain nearest the alarm output register is chain 15 on ``cfg_clk``, and a list left at release 1.1 fails the scan shift on the longer chains.
+     - high
+     - Each group of 16 is spliced between two neighbours of the nearest ``clk`` chain (chains 11 and 9, now 651 flip-flops), and the script writes the changed chain list, which the floorplan check and the scan shift read.
+     - scan shift simulation of the ECO's final netlist (16 chains, 9,906 flip-flops) and the floorplan check's chain trace
+   * - 26
+     - The claim that the block behaves as release 1.1 with ALARM_MASK at 0 failed in two cases: a mask written to 1 and back to 0 during a transform still masks that transform, and in scan shift two chains are 16 flip-flops longer.
+     - medium
+     - The interface now says it of every output but ``scan_out`` while every transform since ``rst_n`` was released has taken a mask of 0, and of ``scan_out`` outside scan shift.
+     - comparison with release 1.1 in every run of the locked testbench, with the one expected difference named
+   * - 27
+     - "While bit p is set, phase p never sets the alarm" contradicted the per-transform mask: a bit written during a transform does not act in it.
+     - medium
+     - The interface names the mask that the running transform took.
+     - mask run (a write during a transform applies from the next)
+   * - 28
+     - "A write in the cycle a transform starts" could mean the cycle before or the first cycle of the transform, and the interface gives no latency from a word on ``cfg_in`` to the register write.
+     - medium
+     - The interface ties the transform's first cycle to TRANSFORM_START and the first cycle of TRANSFORM_BUSY, states the outcome by the clock edge that changes the register, and says that a test at the ports near that edge must accept either outcome.
+     - mask run, which finds the write latency by calibration and writes at the edge that ends the first cycle and at the edge before it
+   * - 29
+     - An alarm clear in the cycle of an unmasked phase's set: the new row for a masked compare read as if the clear did not act in a set cycle, so ALARM_PHASES could be read as keeping the earlier bits.
+     - low
+     - A row states that ``alarm`` stays set, ALARM_PHASES holds only the setting phase's bit, and the earlier bits are cleared.
+     - mask run checks that ``alarm`` stays set; the clearing of the earlier bits in that cycle is not checked by a test
+   * - 30
+     - "A read of ALARM_MASK returns the mask as last written" is false after ``rst_n``, which resets it to 0.
+     - low
+     - The row says the value last written since ``rst_n`` was released, else 0.
+     - mask_reset run (the first access after each reset alone)
 
 Timing and layout findings are also covered by every placed and routed run and by sign-off's timing, ir and crossings checks. Work that changes the architecture later is reviewed in the same way and adds its rows here.
