@@ -223,21 +223,11 @@ set read_mask [add_net u_control.eco_net_read_mask]
 add_cell u_control.eco_read_decode sg13g2_and3_1 $control_place \
   [list A $state_low B [q_net {u_control.state[2]$_DFFE_PP0P_}] C $address_mask X $read_mask]
 
-# Control: gate the mask's clock on a write to 0x000F
-# The register file's gate enable is already the write or the reset, so the
-# mask's enable is that term with the address decode, with the reset kept.
+# Control: the mask joins the register file's gated clock
+# The register file's gate opens on every register write, so each mask bit
+# keeps its value through a multiplexer unless the write is to 0x000F.
 set mask_place [mean_place [list u_control.u_register_clock_gate.u_cell {u_control.threshold[0]$_DFFE_PP1P_} {u_control.threshold[15]$_DFFE_PP1P_}]]
-set core_reset_control [nearby_net $mask_place RESET_B $core_reset_reference $max_fanout]
-set address_or_reset [add_net u_control.eco_net_address_or_reset]
-add_cell u_control.eco_address_or_reset sg13g2_nand2b_1 $mask_place \
-  [list A_N $address_mask B $core_reset_control Y $address_or_reset]
-set mask_enable [add_net u_control.u_mask_clock_gate.enable]
-add_cell u_control.u_mask_clock_gate.eco_enable sg13g2_and2_1 $mask_place \
-  [list A [pin_net u_control.u_register_clock_gate.u_cell GATE] B $address_or_reset X $mask_enable]
-set control_clock [nearby_clock_leaf $mask_place clk $max_fanout]
-set control_mask_clock [add_net u_control.mask_clk]
-add_cell u_control.u_mask_clock_gate.u_cell sg13g2_slgcp_1 $mask_place \
-  [list CLK $control_clock GATE $mask_enable SCE $scan_en_net GCLK $control_mask_clock]
+set register_clock [pin_net u_control.u_register_clock_gate.u_cell GCLK]
 
 # Control: the request word, taken from the request FIFO at its read pointer
 set word {}
@@ -262,25 +252,28 @@ for {set bit 0} {$bit < 16} {incr bit} {
   lappend word $net
 }
 
-# Control: the 16 mask flip-flops, on two clock buffers of eight
+# Control: the 16 mask flip-flops, on two new leaf buffers of eight under the register file's gate
 set mask_registers {}
 for {set bit 0} {$bit < 16} {incr bit} {
-  lappend mask_registers [register u_control alarm_mask $bit DFF_PP0]
+  lappend mask_registers [register u_control alarm_mask $bit DFFE_PP0P]
 }
 set control_leaves {}
 foreach leaf {0 1} {
-  set net [add_net u_control.mask_clk_leaf_$leaf]
-  add_cell u_control.mask_clk_buffer_$leaf sg13g2_buf_4 $mask_place [list A $control_mask_clock X $net]
+  set net [add_net u_control.register_clk_mask_leaf_$leaf]
+  add_cell u_control.register_clk_mask_buffer_$leaf sg13g2_buf_4 $mask_place [list A $register_clock X $net]
   lappend control_leaves $net
 }
 set mask_q {}
 for {set bit 0} {$bit < 16} {incr bit} {
   set name [lindex $mask_registers $bit]
   set net [add_net "u_control.alarm_mask\\\[$bit\\\]"]
+  set next [add_net u_control.eco_net_mask_next_$bit]
   add_cell $name sg13g2_sdfrbpq_1 $mask_place \
-    [list D [lindex $word $bit] CLK [lindex $control_leaves [expr {$bit / 8}]] \
+    [list D $next CLK [lindex $control_leaves [expr {$bit / 8}]] \
        RESET_B [nearby_net $mask_place RESET_B $core_reset_reference $max_fanout] \
        SCE [nearby_net $mask_place SCE $scan_en_net $max_fanout] Q $net]
+  add_cell u_control.eco_mask_next_$bit sg13g2_mux2_1 $mask_place \
+    [list A0 $net A1 [lindex $word $bit] S $address_mask X $next]
   lappend mask_q $net
 }
 

@@ -36,39 +36,23 @@ diff -ru a/rtl/sjm_control.sv b/rtl/sjm_control.sv
    output logic        restart,
    output logic        alarm_clear,
  
-@@ -82,6 +83,7 @@
-   logic        decode_clk;
-   logic        window_clk;
-   logic        record_clk;
-+  logic        mask_clk;
-   logic        command_write;
-   logic        capture_window;
-   logic        spectrum_window;
-@@ -310,6 +312,23 @@
+@@ -292,6 +293,7 @@
+       band_lo <= 6'd1;
+       band_hi <= 6'd63;
+       threshold <= {6'h3f, 32'hffffffff};
++      alarm_mask <= 16'h0000;
+     end else if (register_write) begin
+       case (address)
+         16'h0001: continuous <= word[0];
+@@ -305,6 +307,7 @@
+         16'h000B: band_hi <= word[5:0];
+         16'h000C: threshold[31:0] <= word;
+         16'h000D: threshold[37:32] <= word[5:0];
++        16'h000F: alarm_mask <= word[15:0];
+         default:  ;
+       endcase
      end
-   end
- 
-+  // Alarm mask. Its 16 flip-flops are written rarely, so they have a clock
-+  // gate of their own rather than the register file's.
-+  sjm_clock_gate u_mask_clock_gate (
-+    .clk         (clk),
-+    .enable      ((register_write & (address == 16'h000F)) | ~core_rst_n),
-+    .test_enable (scan_en),
-+    .gated_clk   (mask_clk)
-+  );
-+
-+  always_ff @(posedge mask_clk or negedge core_rst_n) begin
-+    if (!core_rst_n) begin
-+      alarm_mask <= '0;
-+    end else begin
-+      alarm_mask <= word[15:0];
-+    end
-+  end
-+
-   // Turn COMMAND bits into pulses
-   always_ff @(posedge clk or negedge core_rst_n) begin
-     if (!core_rst_n) begin
-@@ -427,6 +446,7 @@
+@@ -427,6 +430,7 @@
        16'h000C: register_data = threshold[31:0];
        16'h000D: register_data[5:0] = threshold[37:32];
        16'h000E: register_data[15:0] = alarm_phases;
