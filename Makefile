@@ -48,6 +48,8 @@ tool-check:
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 ci: lint mac-lanes-refused
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
+	$(MAKE) eco-src eco-lint
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_eco
 	$(MAKE) equivalence-place early check-floorplan check-floorplan-bad check-floorplan-order-bad
 	$(MAKE) scan-shift scan-shift-broken xcheck xcheck-broken
 
@@ -486,15 +488,17 @@ check-floorplan-order-bad:
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+# Own checks of the release 1.1 layout, which make signoff ran before release 1.2
 OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad check-port-clocks check-port-clocks-bad \
   scan-shift scan-shift-final scan-shift-broken xcheck xcheck-netlist xcheck-final xcheck-broken top-timing top-timing-bad \
   lane-figures power-by-unit clock-tree-report stage-cells release-compare release-compare-units-bad \
   release-compare-sim-bad
 
-signoff: gds views power-sources pin-order
+signoff: gds views eco-diff eco-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k $(ECO_OWN_CHECKS) $(ECO_COMPARE_CHECKS) || status=1; \
 	exit $$status
 
 # Clock trees of the final layout: buffers, levels, fanout, insertion delay and wire
@@ -625,20 +629,25 @@ ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 eco_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))$(1)))')
 ECO_RTL_FILES := $(call eco_list,["files"])
 
-.PHONY: eco-src
+.PHONY: eco-src eco-lint
 
+# The copies are made in a folder of their own and replace the last ones only when they
+# differ, so that targets that run side by side can all call this one.
 eco-src:
-	@rm -rf $(ECO_SRC).new
-	@mkdir -p $(ECO_SRC).new
-	@cp -r rtl model tb $(ECO_SRC).new/
-	@for patch_file in $(ECO_PATCHES); do \
-	  echo "eco-src: applying $$patch_file"; \
-	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch_file > $(ECO_SRC).new/patch.log 2>&1 \
-	    || { cat $(ECO_SRC).new/patch.log; echo "eco-src: $$patch_file does not apply"; exit 1; }; \
-	done
-	@rm -f $(ECO_SRC).new/patch.log
-	@rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
+	@mkdir -p $(ECO_DIR)
+	@work=$$(mktemp -d $(ECO_DIR)/src.XXXXXX); \
+	  cp -r rtl model tb $$work/; \
+	  for patch_file in $(ECO_PATCHES); do \
+	    patch -p1 --batch --forward --no-backup-if-mismatch -d $$work < $$patch_file > $$work.log 2>&1 \
+	      || { cat $$work.log; rm -rf $$work $$work.log; echo "eco-src: $$patch_file does not apply"; exit 1; }; \
+	  done; \
+	  rm -f $$work.log; \
+	  if diff -r -q $$work $(ECO_SRC) > /dev/null 2>&1; then rm -rf $$work; \
+	  else rm -rf $(ECO_SRC) && mv $$work $(ECO_SRC); echo "eco-src: applied $(ECO_PATCHES)"; fi
 	@echo "eco-src: patched copies in $(ECO_SRC)"
+
+eco-lint:
+	$(MAKE) --no-print-directory lint RTL_FILES="$(ECO_RTL_FILES)"
 
 # Synthesis of the patched copy with the same script, so that registers keep their names
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
@@ -704,7 +713,8 @@ ECO_CHECK_DIR := $(ECO_DIR)/checks
 eco_make = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) VIEW_DIR=$(ECO_VIEW_DIR) SYNTH_NETLIST=$(ECO_SYNTH) \
   SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) BUILD=$(ECO_CHECK_DIR) \
   $(ECO_KEEP) -o $(ECO_PNR)/6_final.def -o $(ECO_PNR)/6_final.gds
-ECO_OWN_CHECKS := eco-check-floorplan eco-check-port-clocks eco-scan-shift eco-scan-shift-broken eco-xcheck \
+ECO_COMPARE_CHECKS := eco-compare eco-compare-sim-bad eco-compare-units-bad
+ECO_OWN_CHECKS := eco-mutants-patch eco-mutants-patch-bad eco-check-floorplan eco-check-port-clocks eco-scan-shift eco-scan-shift-broken eco-xcheck \
   eco-top-timing eco-lane-figures eco-power-by-unit eco-clock-tree-report eco-pin-order eco-power-sources \
   check-frozen-start check-frozen-start-bad
 
@@ -769,3 +779,42 @@ check-frozen-start-bad: $(PNR_DIR)/6_final.def
 	  echo "check-frozen-start-bad: the check passed on a moved cell"; exit 1; fi
 	@grep -q 'differs from the final DEF of run R09' $(ECO_CHECK_DIR)/frozen_start_bad.log
 	@echo "check-frozen-start-bad: the check failed on a moved cell, as it must"
+
+# Where the ECO's cells went, drawn from the DEFs before and after it
+eco-picture: $(ECO_PNR)/6_final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py $(ECO_START_PNR)/6_final.def $< $(ECO_PNR)/4_patch.rpt doc/images/eco_cells.png \
+	  --lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
+.PHONY: eco-picture
+
+# Comparison of release 1.2 with release 1.1
+include tests/eco_compare/eco_compare.mk
+
+# Mutants on the patch's own lines
+# The default draw rarely lands on the few lines that the patch adds, so two
+# more draws of the sign-off mutants check are made, and every mutant on an
+# added line must be caught or proved to change no output, with one caught at least.
+ECO_MUTANT_SEEDS := 2 3
+ECO_MUTANT_TABLES := $(ECO_SIGNOFF_OUT)/mutants/mutants.csv \
+  $(foreach seed,$(ECO_MUTANT_SEEDS),$(BUILD)/signoff/$(TOP)_eco_seed$(seed)/mutants/mutants.csv)
+
+.PHONY: eco-mutants-patch eco-mutants-patch-bad
+
+eco-mutants-patch: eco-src
+	for seed in $(ECO_MUTANT_SEEDS); do \
+	  signoff run $(ECO_SIGNOFF_CONFIG) --only mutants --seed $$seed -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/$(TOP)_eco_seed$$seed || exit 1; \
+	done
+	python3 scripts/patch_mutants.py eco/rtl.patch $(ECO_MUTANT_TABLES) | tee $(ECO_DIR)/patch_mutants.txt
+
+# The same check must fail on a table in which a mutant on an added line survived
+eco-mutants-patch-bad:
+	@mkdir -p $(ECO_DIR)
+	python3 -c 'import csv, sys; rows = list(csv.DictReader(open(sys.argv[1]))); \
+	  writer = csv.DictWriter(sys.stdout, rows[0].keys()); writer.writeheader(); \
+	  [writer.writerow(dict(row, verdict="survived") if "alarm_mask" in row["change"] else row) for row in rows]' \
+	  $(lastword $(ECO_MUTANT_TABLES)) > $(ECO_DIR)/mutants_survived.csv
+	@if python3 scripts/patch_mutants.py eco/rtl.patch $(ECO_DIR)/mutants_survived.csv > $(ECO_DIR)/patch_mutants_bad.txt; then \
+	  echo "eco-mutants-patch-bad: the check passed with a survivor on an added line"; exit 1; fi
+	@grep -q 'FAIL, .* survive' $(ECO_DIR)/patch_mutants_bad.txt
+	@echo "eco-mutants-patch-bad: the check failed on the survivor, as it must"
