@@ -818,3 +818,10 @@ eco-mutants-patch-bad:
 	  echo "eco-mutants-patch-bad: the check passed with a survivor on an added line"; exit 1; fi
 	@grep -q 'FAIL, .* survive' $(ECO_DIR)/patch_mutants_bad.txt
 	@echo "eco-mutants-patch-bad: the check failed on the survivor, as it must"
+
+# Size of the alternative patch that copies the new netlist's cones, which the plan compares
+eco-cones: eco-synth $(VIEW_DIR)/$(TOP).v
+	python3 eco/copied_cones.py $(VIEW_DIR)/$(TOP).v $(ECO_SYNTH) --liberty $(SLOW_LIB) --liberty $(SRAM_SLOW_LIB) \
+	  --hold scan_en --hold test_mode --out $(ECO_DIR)/copied_cones.json | tee $(ECO_DIR)/copied_cones.txt
+
+.PHONY: eco-cones

@@ -721,7 +721,7 @@ Release 1.2 adds ALARM_MASK at address 0x000F (interface, sections "Spectrum eng
 
 The change, as the patched RTL states it:
 
-* ``sjm_control`` holds the 16-bit ALARM_MASK in its register file, reset by ``rst_n`` to 0, written and read at 0x000F. Its flip-flops join the register file's gated clock ``register_clk``.
+* ``sjm_control`` holds the 16-bit ALARM_MASK in its register file, reset by ``rst_n`` to 0, written and read at 0x000F. Its flip-flops join the register file's gated clock ``register_clk``, which opens on every register write, and keep their value through a multiplexer unless the write is to 0x000F.
 * ``sjm_spectrum`` takes the mask into ``alarm_mask_used`` in the cycle in which it takes the band and the threshold (``transform_started``). These 16 flip-flops load once a transform, so they have a clock gate of their own with the test enable (``u_mask_clock_gate``), in place of the engine clock that runs in 79% of the cycles.
 * The alarm's set term gains ``~alarm_mask_used[out_phase]``, so a masked phase sets neither ``alarm`` nor its ALARM_PHASES bit. The band sum, the averages and the clear are untouched.
 * The top connects the mask from control to the spectrum engine. No port is added.
@@ -729,15 +729,15 @@ The change, as the patched RTL states it:
 The files of the change are patches in ``eco/`` (RTL, reference model and testbench), which ``make eco-src`` applies to copies under ``build/eco/src/``. Everything else is derived from those copies and the frozen database:
 
 1. Synthesis of the patched copy with the same script (``make eco-synth``), so that every register keeps its name.
-2. The equivalence checker compares the frozen netlist of release 1.1 with the new one (``make eco-diff``). The points that differ are ``alarm``, the 16 bits of ALARM_PHASES and the response words, and the registers without a partner are the 32 new flip-flops and two clock gates.
-3. The patch rectifies the layout at those points instead of copying the new netlist's cones. Synthesis rebuilds a cone whole when one of its inputs changes, so the cones of the changed points hold about 850 gates, and even cut at every net that random simulation finds in the layout they hold 336 new gates besides the 33 new registers. Each changed point is instead written as its old logic, which the layout already has at the register's pin, combined with the new terms:
+2. The equivalence checker compares the frozen netlist of release 1.1 with the new one (``make eco-diff``). It names the 16 bits of ALARM_PHASES as points that differ and ``cfg_out_data`` as an output that differs, and the registers without a partner are the 32 new flip-flops and the new clock gate. It stops at the first output that differs, so ``alarm`` and the response words, which the RTL change reaches as well, are found by reading the change rather than from its list.
+3. The patch rectifies the layout at those points instead of copying the new netlist's cones. Synthesis rebuilds a cone whole when one of its inputs changes, so little of the new netlist's structure matches the layout's. A copy of the new cones, cut wherever random simulation finds a net of the layout with the same values, would add 336 gates besides the 33 new registers and clock gate (``make eco-cones``, which only counts them), 369 cells before any clock, hold or fanout buffer, against the 300-cell target. Each changed point is instead written as its old logic, which the layout already has at the register's pin, combined with the new terms:
 
    * response bit b (0 to 15): the old bit, or ``alarm_mask[b]`` in a read of 0x000F in state READ, where the old bit is 0;
    * ``alarm``: ``(old & ~m) | (alarm & ~clear)``, where m is the taken mask bit of the phase in its compare;
    * ALARM_PHASES bit p: ``old & (hold_p | ~alarm_mask_used[p])``, where ``hold_p = bit_p & ~clear``. The old enable of the alarm's clock gate is kept, since it opens in every cycle in which the new one does, and the patched next state holds the bit in the others.
 
-   The request word that the mask loads is rebuilt from the request FIFO's words at its read pointer, since the layout has no single net for it. The equivalence check of the final netlist with the new synthesis proves every rectified point.
-4. The ECO script (``eco/alarm_mask.tcl``) runs on the final database of release 1.1. It finds every object by query and name, takes out the fill, adds the cells at the mean place of what they connect to, and legalizes them in free sites with every cell of release 1.1 locked. It clocks each clock gate from the nearest leaf of the ``clk`` tree with room for a sink, and each group of eight new flip-flops from a new leaf buffer under its gate, because the kit allows a fanout of 8 on clock nets too. Resets and scan enables come from nearby flip-flops' nets of the same root that have room for a load. Each group of 16 flip-flops is spliced into the ``clk`` chain that passes nearest, between two neighbours of the chain list, and the script writes the changed chain list. It then fills the rows again, reroutes the changed nets incrementally, checks the router and antenna reports, and writes ``4_route.odb`` of ``build/eco/pnr/``.
+   The request word that the mask loads is rebuilt from the request FIFO's words at its read pointer (two 4-to-1 and one 2-to-1 multiplexer a bit), since the layout has no single net for it. The equivalence check of the final netlist with the new synthesis proves every rectified point.
+4. The ECO script (``eco/alarm_mask.tcl``) runs on the final database of release 1.1. It finds every object by query and name, takes out the fill, adds the cells at the mean place of what they connect to, and legalizes them in free sites with every cell of release 1.1 locked. It clocks the new clock gate of ``alarm_mask_used`` from the nearest leaf of the ``clk`` tree with room for a sink, and each group of eight new flip-flops from a new leaf buffer under its gate (the register file's gate for the mask), because the kit allows a fanout of 8 on clock nets too. Resets and scan enables come from nearby flip-flops' nets of the same root that have room for a load. Each group of 16 flip-flops is spliced into the ``clk`` chain that passes nearest, between two neighbours of the chain list, and the script writes the changed chain list. It then fills the rows again, reroutes the changed nets incrementally, checks the router and antenna reports, and writes ``4_route.odb`` of ``build/eco/pnr/``.
 5. The ECO stage of the flow (``flow/eco.tcl``) then runs on that database as on every layout, and repairs what misses its margins on extracted wires, before the final database and the GDS are written.
 6. The gates of the old cones that no longer drive a register stay in place and unconnected at their outputs, since removing them would change the base layers for no gain.
 
