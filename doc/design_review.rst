@@ -137,7 +137,7 @@ The bench runs named below are those of the top-level testbench (workload, regis
    * - 25
      - The plan did not update the scan chain list or say on which clock a new flip-flop may join a chain. The chain nearest the alarm output register is chain 15 on ``cfg_clk``, and a list left at release 1.1 fails the scan shift on the longer chains.
      - high
-     - Each group of 16 is spliced between two neighbours of the nearest ``clk`` chain (chains 11 and 9, now 651 flip-flops), and the script writes the changed chain list, which the floorplan check and the scan shift read.
+     - Each group of 16 is spliced between two neighbours of the nearest ``clk`` chain (chains 12 and 6, now 652 flip-flops), and the script writes the changed chain list, which the floorplan check and the scan shift read.
      - scan shift simulation of the ECO's final netlist (16 chains, 9,906 flip-flops) and the floorplan check's chain trace
    * - 26
      - The claim that the block behaves as release 1.1 with ALARM_MASK at 0 failed in two cases: a mask written to 1 and back to 0 during a transform still masks that transform, and in scan shift two chains are 16 flip-flops longer.
@@ -158,7 +158,7 @@ The bench runs named below are those of the top-level testbench (workload, regis
      - An alarm clear in the cycle of an unmasked phase's set: the new row for a masked compare read as if the clear did not act in a set cycle, so ALARM_PHASES could be read as keeping the earlier bits.
      - low
      - A row states that ``alarm`` stays set, ALARM_PHASES holds only the setting phase's bit, and the earlier bits are cleared.
-     - mask run checks that ``alarm`` stays set; the clearing of the earlier bits in that cycle is not checked by a test
+     - mask run (a clear in phase 8's set cycle, with phase 6's bit set before it)
    * - 30
      - "A read of ALARM_MASK returns the mask as last written" is false after ``rst_n``, which resets it to 0.
      - low

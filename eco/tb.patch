@@ -146,7 +146,7 @@ diff -ru a/tb/sjm_tb.sv b/tb/sjm_tb.sv
      end
      read_register(SAMPLE_COUNT, earlier);
      wait_cycles(100);
-@@ -1949,6 +1989,530 @@
+@@ -1949,6 +1989,535 @@
      alarm_rule = 1;
    endtask
  
@@ -299,10 +299,10 @@ diff -ru a/tb/sjm_tb.sv b/tb/sjm_tb.sv
 +    end
 +  endtask
 +
-+  task automatic expect_alarm_phases(string label, logic [15:0] expected, logic [15:0] ignored);
++  task automatic expect_alarm_phases(string label, logic [15:0] expected);
 +    logic [31:0] value;
 +    read_register(ALARM_PHASES, value);
-+    if ((value & ~{16'd0, ignored}) !== {16'd0, expected & ~ignored}) begin
++    if (value !== {16'd0, expected}) begin
 +      fail($sformatf("%s: ALARM_PHASES %h, expected %h", label, value, expected));
 +    end
 +    read_register(STATUS, value);
@@ -455,26 +455,31 @@ diff -ru a/tb/sjm_tb.sv b/tb/sjm_tb.sv
 +
 +    // Place an alarm clear in the cycle of odd phases' compares, where the alarm
 +    // must fall and stay low. Phase 8 raises the alarm in the cycle of its own
-+    // clear, with the alarm still set by phase 6, so the alarm must stay set.
++    // clear, with the alarm still set by phase 6, so the alarm must stay set and
++    // ALARM_PHASES must lose bit 6 and keep bit 8 alone.
 +    foreach (shots[i]) begin
 +      int phase = shots[i];
 +      int target = zero_rise + phase * phase_cycles;
 +      int next = target + phase_cycles;
 +      string label = $sformatf("clear in the cycle of phase %0d's compare", phase);
++
++      // Check the earlier bit that the clear in phase 8's set must empty
++      if (phase == 8) expect_alarm_phases("phase 6 raised the alarm before phase 8's clear", 16'h0040);
++
 +      write_at(COMMAND, 4, target - clear_delay);
 +      if (phase == 8) begin
 +        check_alarm_edges(label, window, target + 1, "", "");
-+        expect_alarm_phases(label, 16'h0100, 16'h0040);
++        expect_alarm_phases(label, 16'h0100);
 +
 +        // Setting bit 8 of the mask clears neither alarm nor ALARM_PHASES, and
 +        // the running transform keeps its mask for phases 9 to 15
 +        set_mask(second_mask);
-+        expect_alarm_phases("mask bit 8 set while phase 8 raised the alarm", 16'h0100, 16'h0040);
++        expect_alarm_phases("mask bit 8 set while phase 8 raised the alarm", 16'h0100);
 +        window = target + 2;
 +        continue;
 +      end
 +      while (cycle <= target + 1) @(negedge clk);
-+      expect_alarm_phases(label, '0, '0);
++      expect_alarm_phases(label, '0);
 +      check_alarm_edges(label, window, next, cycle_list(next, -1), cycle_list(target, -1));
 +      window = next + 1;
 +    end
@@ -491,7 +496,7 @@ diff -ru a/tb/sjm_tb.sv b/tb/sjm_tb.sv
 +    note($sformatf("transform starts %0d cycles after its capture; alarm rises %0d cycles after a phase's groups",
 +                   start_delay, compare_delay));
 +    check_alarm_edges("end of transform 1", window, cycle, "", "");
-+    expect_alarm_phases("after transform 1", 16'h4000, '0);
++    expect_alarm_phases("after transform 1", 16'h4000);
 +    clear_alarm();
 +    fall = alarm_falls[$];
 +    read_register(ALARM_MASK, value);
@@ -526,7 +531,7 @@ diff -ru a/tb/sjm_tb.sv b/tb/sjm_tb.sv
 +    if (second_start != next_transform_start(first_start)) fail("transform 2 did not start in the cycle expected");
 +    rise = alarm_cycle(second_start, lowest_bit(model_raised));
 +    check_alarm_edges("transform 2", fall + 1, cycle, cycle_list(rise, -1), "");
-+    expect_alarm_phases("after transform 2", model_raised, '0);
++    expect_alarm_phases("after transform 2", model_raised);
 +    clear_alarm();
 +    fall = alarm_falls[$];
 +
@@ -537,7 +542,7 @@ diff -ru a/tb/sjm_tb.sv b/tb/sjm_tb.sv
 +    if (model_raised[1:0] != 2'b10) fail($sformatf("test setup: transform 3 raises %h", model_raised));
 +    rise = alarm_cycle(third_start, 1);
 +    check_alarm_edges("transform 3 up to phase 1", fall + 1, rise, cycle_list(rise, -1), "");
-+    expect_alarm_phases("transform 3 after phase 1", 16'h0002, '0);
++    expect_alarm_phases("transform 3 after phase 1", 16'h0002);
 +    check_spectrum("averages during transform 3", 1'b1);
 +    set_register(CONTROL, 0, 0);
 +  endtask
@@ -631,7 +636,7 @@ diff -ru a/tb/sjm_tb.sv b/tb/sjm_tb.sv
 +      note($sformatf("alarm rose in cycle %0d, in the compare of phase %0d", rise, (rise - start - 256) / phase_cycles - 1));
 +      if ((rise - start - 256) / phase_cycles - 1 != 1) fail("the first alarm did not come from phase 1");
 +    end
-+    expect_alarm_phases("after phase 1", 16'h0002, '0);
++    expect_alarm_phases("after phase 1", 16'h0002);
 +
 +    // rst_n alone during the transform and a long response; the first requests
 +    // after it read the reset values, then write and read the mask
@@ -677,7 +682,7 @@ diff -ru a/tb/sjm_tb.sv b/tb/sjm_tb.sv
    // Start the selected run, then close the bench when it is done
    bit run_started = 1'b0;
    bit run_done = 1'b0;
-@@ -1965,7 +2529,8 @@
+@@ -1965,7 +2534,8 @@
        lane_latency_max[p] = -1;
        lane_latency_checks[p] = 0;
      end
@@ -687,7 +692,7 @@ diff -ru a/tb/sjm_tb.sv b/tb/sjm_tb.sv
        fail($sformatf("unknown test %s", test_name));
        run_done = 1'b1;
      end
-@@ -2052,5 +2617,21 @@
+@@ -2052,5 +2622,21 @@
        run_done = 1'b1;
      end
    end
