@@ -248,4 +248,4 @@ Each reset must be held low for at least 80 ns (four ``cfg_clk`` cycles) while b
 Test
 ----
 
-With ``test_mode`` high the reset synchronizers pass the reset pins straight through. With ``scan_en`` high every flip-flop shifts along its chain and every clock gate is open. In scan shift both clocks run at 25 MHz. Release 1.2 inserts the 16 ALARM_MASK flip-flops into chain 11 and their 16 per-transform copies into chain 9, both on ``clk``, so those chains are 16 flip-flops longer than in release 1.1.
+With ``test_mode`` high the reset synchronizers pass the reset pins straight through. With ``scan_en`` high every flip-flop shifts along its chain and every clock gate is open. In scan shift both clocks run at 25 MHz. Release 1.2 inserts the 16 ALARM_MASK flip-flops into chain 12 and their 16 per-transform copies into chain 6, both on ``clk``, so those chains are 16 flip-flops longer than in release 1.1.

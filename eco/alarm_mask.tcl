@@ -150,6 +150,50 @@ proc nearby_clock_leaf {place clock_name max_loads} {
   return $best
 }
 
+# The net that drives leaf buffers of a gated clock's tree, nearest to a
+# place and with room for more, so that a new leaf buffer on it stands as
+# deep in the tree as the leaves beside it
+proc leaf_parent_net {root place room} {
+  set best ""
+  set best_distance 1e12
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set buffers {}
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers [$iterm getInst]
+      } else {
+        incr sinks
+      }
+    }
+    set leaf_level [expr {[llength $buffers] > 0 && $sinks == 0}]
+    foreach buffer $buffers {
+      set output [[$buffer findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal] && [string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} {
+          set leaf_level 0
+        }
+      }
+      lappend nets $output
+    }
+    if {$leaf_level && [signal_loads $net] + $room <= $::max_fanout} {
+      set gap [distance $place [center [[driver_of $net] getInst]]]
+      if {$gap < $best_distance} {
+        set best $net
+        set best_distance $gap
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no net above the leaves of [$root getName] has room for $room buffers"
+  }
+  return $best
+}
+
 proc mean_place {names} {
   set x 0
   set y 0
@@ -227,7 +271,7 @@ add_cell u_control.eco_read_decode sg13g2_and3_1 $control_place \
 # The register file's gate opens on every register write, so each mask bit
 # keeps its value through a multiplexer unless the write is to 0x000F.
 set mask_place [mean_place [list u_control.u_register_clock_gate.u_cell {u_control.threshold[0]$_DFFE_PP1P_} {u_control.threshold[15]$_DFFE_PP1P_}]]
-set register_clock [pin_net u_control.u_register_clock_gate.u_cell GCLK]
+set register_clock [leaf_parent_net [pin_net u_control.u_register_clock_gate.u_cell GCLK] $mask_place 2]
 
 # Control: the request word, taken from the request FIFO at its read pointer
 set word {}
@@ -252,7 +296,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
   lappend word $net
 }
 
-# Control: the 16 mask flip-flops, on two new leaf buffers of eight under the register file's gate
+# Control: the 16 mask flip-flops, on two new leaf buffers of eight beside the leaves of the register file's gate
 set mask_registers {}
 for {set bit 0} {$bit < 16} {incr bit} {
   lappend mask_registers [register u_control alarm_mask $bit DFFE_PP0P]
@@ -449,9 +493,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Move each new cell towards the cells it connects to before legalizing
+# Move each new gate towards the cells it connects to before legalizing
+# The flip-flops, clock gate and leaf buffers stay at their unit's place, so
+# that each leaf buffer's eight flip-flops stand together.
+set anchored [lmap name [concat $mask_registers $used_registers] {instance $name}]
+foreach inst $added_cells {
+  if {[[$inst getMaster] findMTerm GCLK] ne "NULL" || [string match "*clk*buffer*" [$inst getName]]} {
+    lappend anchored $inst
+  }
+}
 for {set round 0} {$round < 3} {incr round} {
   foreach inst $added_cells {
+    if {[lsearch -exact $anchored $inst] >= 0} continue
     lassign [center $inst] x y
     set count 1
     foreach iterm [$inst getITerms] {
