@@ -344,7 +344,11 @@ set core_reset_spectrum [nearby_net $alarm_place RESET_B $core_reset_reference $
 set used_enable [add_net u_spectrum.u_mask_clock_gate.enable]
 add_cell u_spectrum.u_mask_clock_gate.eco_enable sg13g2_nand2b_1 $alarm_place \
   [list A_N [q_net {u_spectrum.transform_started$_DFF_PP0_}] B $core_reset_spectrum Y $used_enable]
-set spectrum_clock [nearby_clock_leaf $alarm_place clk $max_fanout]
+# Hang the gate beside the alarm's own gate, whose branch the tree builder balanced
+set spectrum_clock [pin_net u_spectrum.u_alarm_clock_gate.u_cell CLK]
+if {[signal_loads $spectrum_clock] >= $max_fanout} {
+  set spectrum_clock [nearby_clock_leaf $alarm_place clk $max_fanout]
+}
 set used_clock [add_net u_spectrum.mask_clk]
 add_cell u_spectrum.u_mask_clock_gate.u_cell sg13g2_slgcp_1 $alarm_place \
   [list CLK $spectrum_clock GATE $used_enable SCE $scan_en_net GCLK $used_clock]
