@@ -737,9 +737,11 @@ The files of the change are patches in ``eco/`` (RTL, reference model and testbe
    * ALARM_PHASES bit p: ``old & (hold_p | ~alarm_mask_used[p])``, where ``hold_p = bit_p & ~clear``. The old enable of the alarm's clock gate is kept, since it opens in every cycle in which the new one does, and the patched next state holds the bit in the others.
 
    The request word that the mask loads is rebuilt from the request FIFO's words at its read pointer (two 4-to-1 and one 2-to-1 multiplexer a bit), since the layout has no single net for it. The equivalence check of the final netlist with the new synthesis proves every rectified point.
-4. The ECO script (``eco/alarm_mask.tcl``) runs on the final database of release 1.1. It finds every object by query and name, takes out the fill, adds the cells at the mean place of what they connect to, and legalizes them in free sites with every cell of release 1.1 locked. It clocks the new clock gate of ``alarm_mask_used`` from the nearest leaf of the ``clk`` tree with room for a sink, and each group of eight new flip-flops from a new leaf buffer under its gate (the register file's gate for the mask), because the kit allows a fanout of 8 on clock nets too. Resets and scan enables come from nearby flip-flops' nets of the same root that have room for a load. Each group of 16 flip-flops is spliced into the ``clk`` chain that passes nearest, between two neighbours of the chain list, and the script writes the changed chain list. It then fills the rows again, reroutes the changed nets incrementally, checks the router and antenna reports, and writes ``4_route.odb`` of ``build/eco/pnr/``.
+4. The ECO script (``eco/alarm_mask.tcl``) runs on the final database of release 1.1. It finds every object by query and name, takes out the fill, adds the cells at the mean place of what they connect to, and legalizes them in free sites with every cell of release 1.1 locked. It hangs the new clock gate of ``alarm_mask_used`` on the ``clk`` net that clocks the alarm's own gate, whose branch the tree builder balanced, and each group of eight new flip-flops on a new leaf buffer, because the kit allows a fanout of 8 on clock nets too. The mask's two leaf buffers stand on a net of the register file's tree that drives its other leaf buffers, so that they are as deep in the tree as the leaves beside them. Run R12 showed why: hung on the gate's output, they clocked the mask 0.5 ns early, and the ECO stage padded the paths from it with 16 hold cells. Resets and scan enables come from nearby flip-flops' nets of the same root that have room for a load. Each group of 16 flip-flops is spliced into the ``clk`` chain that passes nearest, between two neighbours of the chain list, and the script writes the changed chain list. It then fills the rows again, reroutes the changed nets incrementally, checks the router and antenna reports, and writes ``4_route.odb`` of ``build/eco/pnr/``.
 5. The ECO stage of the flow (``flow/eco.tcl``) then runs on that database as on every layout, and repairs what misses its margins on extracted wires, before the final database and the GDS are written.
 6. The gates of the old cones that no longer drive a register stay in place and unconnected at their outputs, since removing them would change the base layers for no gain.
+
+In run R13 the patch added 181 cells (89 in control, 76 in the spectrum engine, 16 in the bridge) and the ECO stage 20 buffers for slew, fanout and one setup miss on the long new nets, 201 in all, with 526 nets rerouted. No cell of release 1.1 moved, was removed or was resized. Setup, hold and clock skew equal R09's but for the worst shift path, which lost 19 ps to the coupling of new wires beside it, and the power rose by 0.04 mW.
 
 The layout has no spare cells, so every new cell changes the base layers under it. On release 1.1 silicon this change needs new base masks as well as new metal masks; it is a functional ECO on a frozen layout, not a metal-only change.
 
@@ -748,4 +750,4 @@ The ECO has its own sign-off configuration, ``signoff/lichinga_sjm_eco.toml``, w
 RTL freeze
 ----------
 
-The RTL of release 1.0 was frozen at commit 9f4384c. From that commit on, the outline above is fixed in the layout settings, and coverage and mutants run in CI. Release 1.1 changed the RTL for power alone, at commit 00d0d13 (design review, rows 19 to 21), before any tape-out, so the block was laid out again rather than patched. Its outputs equal those of commit 9f4384c in every cycle of every bench run, and each changed module is proved equal to its release 1.0 version from reset with the SRAM read gates open (``make release-compare``). A later change of the RTL must meet the same comparison, or state which outputs it changes.
+The RTL of release 1.0 was frozen at commit 9f4384c. From that commit on, the outline above is fixed in the layout settings, and coverage and mutants run in CI. Release 1.1 changed the RTL for power alone, at commit 00d0d13 (design review, rows 19 to 21), before any tape-out, so the block was laid out again rather than patched. Its outputs equal those of commit 9f4384c in every cycle of every bench run, and each changed module is proved equal to its release 1.0 version from reset with the SRAM read gates open (``make release-compare``). A later change of the RTL must meet the same comparison, or state which outputs it changes. Release 1.2 is such a change: ``rtl/`` stays equal to release 1.1, and the patched copy of ``eco/`` is compared with it in every bench run and unit by unit, with the reads of 0x000F named as its one difference (section "Release 1.2: the per-phase alarm mask").
