@@ -699,7 +699,7 @@ No tool computes a functional patch. You make it by hand as follows.
 1. Write the RTL change as a patch in ``eco/``. The frozen RTL and scripts stay as they are, so that ``make`` rebuilds the taped-out database from them, and ``make`` applies the patch to a copy.
 2. Synthesize the patched copy with the same synthesis script, so that the registers keep their names.
 3. Compare the frozen netlist with the new one in the equivalence checker. The compare points that fail name the registers and outputs whose logic changed.
-4. For each of them, copy the fan-in cone of the new netlist into the database, back to registers and ports that exist in both. Register names match, but gate and net names do not. Map every new gate onto a spare cell of the same function near its load, or build it from NAND, NOR and inverter spares, and reconnect the register's input.
+4. For each of them, copy the fan-in cone of the new netlist into the database, back to registers and ports that exist in both. Register names match, but gate and net names do not. Map every new gate onto a spare cell of the same function near its load, or build it from NAND, NOR and inverter spares, and reconnect the register's input. Where the copied cones grow too large, because synthesis rebuilt them whole, rectify each changed point instead: keep the old logic at the register's pin and combine it with the new terms in a few gates, as release 1.2 does.
 5. Sweep the gates of the old cone that now drive nothing. In a metal-only change they stay in place with their inputs tied, because removing them would change the base layers.
 6. Prove the patched netlist equal to the new synthesis, which becomes the sign-off netlist of the ECO, and run the bench on it. If a patch uses a spare flip-flop, stitch it into a chain in metal and run the scan shift simulation again.
 

@@ -2,13 +2,13 @@
 
 Lichinga-SJM is the sampling-clock skew and jitter monitor of a 16-way time-interleaved ADC. It passes sixteen 12-bit samples a cycle from its west edge to its east edge, four cycles later and unchanged, fits the injected pilot tone in each phase, reports each phase's static skew on the skew port, and keeps averaged jitter spectra of the timing residuals with a band-power alarm that a per-phase mask can hold off. It is hardened as one flat macro on IHP SG13G2 at 140 MHz, with eight 256x32 SRAMs, and configured over two 32-bit packet streams on a 50 MHz clock.
 
-**Version 1.2** adds ALARM_MASK at address 0x000F: while bit p is set, phase p never raises the alarm. It was made as a functional ECO on the frozen layout of version 1.1, so the RTL, constraints, testbench and layout scripts of version 1.1 stay as they were, and the change is a set of patches in `eco/` and the ECO script `eco/alarm_mask.tcl`. The ECO added 201 cells to the final database of version 1.1 and moved, removed or resized none of its cells, and the outline, ports and all 514 signal pins are those of version 1.1. The layout has no spare cells, so on silicon of version 1.1 this change needs new base masks as well as metal masks. Version 1.1 was released at commit 4b656b0, with its release run R11 made from commit 17348c1, and version 1.0 at commit d8d30ec, with R07 made from commit d0d144e. The repository holds no release tags, so a release is named by its commit (section "Rebuilding a release").
+**Version 1.2**, released at the commit that adds the record of its release run R14, which was made from commit 21a7cb9, adds ALARM_MASK at address 0x000F: while bit p is set, phase p never raises the alarm. It was made as a functional ECO on the frozen layout of version 1.1, so the RTL, constraints, testbench and layout scripts of version 1.1 stay as they were, and the change is a set of patches in `eco/` and the ECO script `eco/alarm_mask.tcl`. The ECO added 201 cells to the final database of version 1.1 and moved, removed or resized none of its cells, and the outline, ports and all 514 signal pins are those of version 1.1. The layout has no spare cells, so on silicon of version 1.1 this change needs new base masks as well as metal masks. Version 1.1 was released at commit 4b656b0, with its release run R11 made from commit 17348c1, and version 1.0 at commit d8d30ec, with R07 made from commit d0d144e. The repository holds no release tags, so a release is named by its commit (section "Rebuilding a release").
 
 <img src="doc/images/layout.png" width="320" alt="Routed layout of version 1.1: the lane band above, the SRAM rows below with the spectrum engine between them"> <img src="doc/images/eco_cells.png" width="246" alt="The cells that the ECO of version 1.2 added, in red for the patch and blue for the ECO stage">
 
 The left picture shows the routed block of run R09 (version 1.1) without its signal wires and fill (`make readme-picture`): the capture banks and spectrum banks in two columns at the south, the spectrum engine and capture switch between them, the lane band of sixteen phases above, and the port register columns along the west and east edges. The right one marks the cells that the ECO of version 1.2 added (`make eco-picture`, run R13): the mask register beside the register file in control, its per-transform copy beside the spectrum engine's alarm logic, and the request-word multiplexers beside the request FIFO. `doc/images/eco_cells_crop.png` shows them larger.
 
-**Status: signed off.** Run R13 (commit 0b98359, `make signoff SIGNOFF_FLAGS=--record`) gave SIGNOFF PASS for both sign-off configurations: `signoff/lichinga_sjm.toml` on the rebuilt layout of version 1.1 (30 checks passed), and `signoff/lichinga_sjm_eco.toml` on the ECO layout of version 1.2 (31 checks passed, the frozen check among them). It wrote the figures below to `runs/signoff.csv`. Every own check passed on the ECO layout, and the rebuilt layout of version 1.1 was byte for byte that of R09. The outline is 1,565.76 x 2,037.42 um, which the locked limits hold as a goal. `tb/pending` lists one mutant survivor and one missing test, neither of which fails a check (section "What is open"). This block is one flat level, so flat timing across a hierarchy has nothing to join and no script is written for it.
+**Status: signed off.** Run R13 (commit 0b98359, `make signoff SIGNOFF_FLAGS=--record`) gave SIGNOFF PASS for both sign-off configurations: `signoff/lichinga_sjm.toml` on the rebuilt layout of version 1.1 (30 checks passed), and `signoff/lichinga_sjm_eco.toml` on the ECO layout of version 1.2 (31 checks passed, the frozen check among them). It wrote the figures below to `runs/signoff.csv`. Every own check passed on the ECO layout, and the rebuilt layout of version 1.1 was byte for byte that of R09. Run R14 (commit 21a7cb9) rebuilt both from a clean checkout with an empty build folder and gave SIGNOFF PASS for both configurations at the release bars, each with its record check (39 of 39 figures within 2% of R13's), and the final DEF of version 1.2 was byte for byte that of R13. The outline is 1,565.76 x 2,037.42 um, which the locked limits hold as a goal. `tb/pending` lists one mutant survivor and one missing test, neither of which fails a check (section "What is open"). This block is one flat level, so flat timing across a hierarchy has nothing to join and no script is written for it.
 
 ## Targets and results
 
@@ -99,7 +99,7 @@ Each release is rebuilt from its commit in a fresh clone with an empty `build/` 
     git checkout COMMIT
     make signoff SIGNOFF_FLAGS=--release
 
-Use commit 0b98359 for version 1.2 until its release run is recorded, 17348c1 for version 1.1 and d8d30ec for version 1.0. At version 1.2's commit, `make signoff` rebuilds version 1.1 from its frozen files, checks it against R09's layout, applies the ECO and signs off both. The release flag has the sign-off command compare the rebuilt figures with the `runs/signoff.csv` of that commit, so each release is judged against its own record (R13 for version 1.2, R09 for version 1.1, R06 for version 1.0). Version 1.0 times its cells with the kit's Liberty and extracts with the layout tool's own extractor, as it did when it was released. All need the same installed tools, whose versions `tools/README.rst` lists. A rebuild of version 1.1 alone took 17 minutes at 4 layout threads and 8 sign-off jobs (run R11).
+Use commit 21a7cb9 for version 1.2 (the commits after it add only the record of R14 and corrections of the documents), 17348c1 for version 1.1 and d8d30ec for version 1.0. At version 1.2's commit, `make signoff` rebuilds version 1.1 from its frozen files, checks it against R09's layout, applies the ECO and signs off both. The release flag has the sign-off command compare the rebuilt figures with the `runs/signoff.csv` of that commit, so each release is judged against its own record (R13 for version 1.2, R09 for version 1.1, R06 for version 1.0). Version 1.0 times its cells with the kit's Liberty and extracts with the layout tool's own extractor, as it did when it was released. All need the same installed tools, whose versions `tools/README.rst` lists. At 4 layout threads and 8 sign-off jobs, a whole rebuild of version 1.2 took 46 minutes (run R14), and one of version 1.1 alone 17 minutes (run R11).
 
 ## What it needs
 
