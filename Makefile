@@ -714,7 +714,7 @@ eco_make = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) VIEW_DIR=$(ECO_VIEW_D
   SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) BUILD=$(ECO_CHECK_DIR) \
   $(ECO_KEEP) -o $(ECO_PNR)/6_final.def -o $(ECO_PNR)/6_final.gds
 ECO_COMPARE_CHECKS := eco-compare eco-compare-sim-bad eco-compare-units-bad
-ECO_OWN_CHECKS := eco-mutants-patch eco-mutants-patch-bad eco-check-floorplan eco-check-port-clocks eco-scan-shift eco-scan-shift-broken eco-xcheck \
+ECO_OWN_CHECKS := eco-mutants-patch eco-mutants-patch-bad eco-check-floorplan eco-check-floorplan-inverted-bad eco-check-port-clocks eco-scan-shift eco-scan-shift-broken eco-xcheck \
   eco-top-timing eco-lane-figures eco-power-by-unit eco-clock-tree-report eco-pin-order eco-power-sources \
   check-frozen-start check-frozen-start-bad
 
@@ -724,6 +724,17 @@ eco-check-floorplan:
 	@mkdir -p $(ECO_CHECK_DIR)
 	CHECK_DEF=$(ECO_PNR)/6_final.def CHECK_START_DEF=$(PNR_DIR)/1_floorplan.def CHECK_CHAINS=$(ECO_PNR)/scan_chains.txt \
 	  PNR_DIR=$(PNR_DIR) openroad -no_splash -exit scripts/check_floorplan.tcl | tee $(ECO_CHECK_DIR)/floorplan.log
+
+# The floorplan check must fail when one buffer of the scan enable tree inverts
+eco-check-floorplan-inverted-bad:
+	@mkdir -p $(ECO_CHECK_DIR)
+	python3 tests/cases/invert_scan_enable.py $(ECO_PNR)/6_final.def $(ECO_CHECK_DIR)/inverted_scan_enable.def \
+	  'u_control.fit_shift\[2\]$$_DFFE_PP0P_'
+	! CHECK_DEF=$(ECO_CHECK_DIR)/inverted_scan_enable.def CHECK_START_DEF=$(PNR_DIR)/1_floorplan.def \
+	  CHECK_CHAINS=$(ECO_PNR)/scan_chains.txt PNR_DIR=$(PNR_DIR) openroad -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(ECO_CHECK_DIR)/floorplan_inverted.log 2>&1
+	grep -q 'FAIL scan chains: .* is not enabled by scan_en' $(ECO_CHECK_DIR)/floorplan_inverted.log
+	@echo "eco-check-floorplan-inverted-bad: the check failed on an inverted scan enable, as it must"
 
 eco-check-port-clocks:
 	$(eco_make) check-port-clocks check-port-clocks-bad

@@ -99,7 +99,7 @@ Each release is rebuilt from its commit in a fresh clone with an empty `build/` 
     git checkout COMMIT
     make signoff SIGNOFF_FLAGS=--release
 
-Use commit 21a7cb9 for version 1.2 (the commits after it add only the record of R14 and corrections of the documents), 17348c1 for version 1.1 and d8d30ec for version 1.0. At version 1.2's commit, `make signoff` rebuilds version 1.1 from its frozen files, checks it against R09's layout, applies the ECO and signs off both. The release flag has the sign-off command compare the rebuilt figures with the `runs/signoff.csv` of that commit, so each release is judged against its own record (R13 for version 1.2, R09 for version 1.1, R06 for version 1.0). Version 1.0 times its cells with the kit's Liberty and extracts with the layout tool's own extractor, as it did when it was released. All need the same installed tools, whose versions `tools/README.rst` lists. At 4 layout threads and 8 sign-off jobs, a whole rebuild of version 1.2 took 46 minutes (run R14), and one of version 1.1 alone 17 minutes (run R11).
+Use commit 21a7cb9 for version 1.2 (the commits after it add the record of R14, corrections of the documents, and a failure case for the floorplan check's trace of the scan enable through inverters, run on R14's layout), 17348c1 for version 1.1 and d8d30ec for version 1.0. At version 1.2's commit, `make signoff` rebuilds version 1.1 from its frozen files, checks it against R09's layout, applies the ECO and signs off both. The release flag has the sign-off command compare the rebuilt figures with the `runs/signoff.csv` of that commit, so each release is judged against its own record (R13 for version 1.2, R09 for version 1.1, R06 for version 1.0). Version 1.0 times its cells with the kit's Liberty and extracts with the layout tool's own extractor, as it did when it was released. All need the same installed tools, whose versions `tools/README.rst` lists. At 4 layout threads and 8 sign-off jobs, a whole rebuild of version 1.2 took 46 minutes (run R14), and one of version 1.1 alone 17 minutes (run R11).
 
 ## What it needs
 
