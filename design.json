@@ -61,7 +61,9 @@
       "+test=cfg_reset",
       "+test=skew",
       "+test=extremes",
-      "+test=band"
+      "+test=band",
+      "+test=mask",
+      "+test=mask_reset"
     ]
   },
   "spec": "doc/interface.rst",
