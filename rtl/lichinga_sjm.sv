@@ -54,6 +54,7 @@ module lichinga_sjm #(
   logic [5:0]         band_lo;
   logic [5:0]         band_hi;
   logic [37:0]        threshold;
+  logic [15:0]        alarm_mask;
 
   logic               pair_load;
   logic               residual_window;
@@ -196,6 +197,7 @@ module lichinga_sjm #(
     .band_lo           (band_lo),
     .band_hi           (band_hi),
     .threshold         (threshold),
+    .alarm_mask        (alarm_mask),
     .eng_cap_rd_en     (eng_cap_rd_en),
     .eng_cap_rd_addr   (eng_cap_rd_addr),
     .cap_rd_data       (cap_rd_data),
@@ -236,6 +238,7 @@ module lichinga_sjm #(
     .band_lo           (band_lo),
     .band_hi           (band_hi),
     .threshold         (threshold),
+    .alarm_mask        (alarm_mask),
     .restart           (restart),
     .alarm_clear       (alarm_clear),
     .sample_count      (sample_count),

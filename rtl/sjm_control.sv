@@ -27,6 +27,7 @@ module sjm_control #(
   output logic [5:0]  band_lo,
   output logic [5:0]  band_hi,
   output logic [37:0] threshold,
+  output logic [15:0] alarm_mask,
   output logic        restart,
   output logic        alarm_clear,
 
@@ -292,6 +293,7 @@ module sjm_control #(
       band_lo <= 6'd1;
       band_hi <= 6'd63;
       threshold <= {6'h3f, 32'hffffffff};
+      alarm_mask <= 16'h0000;
     end else if (register_write) begin
       case (address)
         16'h0001: continuous <= word[0];
@@ -305,6 +307,7 @@ module sjm_control #(
         16'h000B: band_hi <= word[5:0];
         16'h000C: threshold[31:0] <= word;
         16'h000D: threshold[37:32] <= word[5:0];
+        16'h000F: alarm_mask <= word[15:0];
         default:  ;
       endcase
     end
@@ -427,6 +430,7 @@ module sjm_control #(
       16'h000C: register_data = threshold[31:0];
       16'h000D: register_data[5:0] = threshold[37:32];
       16'h000E: register_data[15:0] = alarm_phases;
+      16'h000F: register_data[15:0] = alarm_mask;
       16'h0010: register_data = capture_time;
       16'h0011: register_data = transform_start_time;
       16'h0012: register_data = transform_end_time;

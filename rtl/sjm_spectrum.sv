@@ -17,6 +17,7 @@ module sjm_spectrum #(
   input  logic [5:0]  band_lo,
   input  logic [5:0]  band_hi,
   input  logic [37:0] threshold,
+  input  logic [15:0] alarm_mask,
 
   // capture bank read port
   output logic        eng_cap_rd_en,
@@ -90,6 +91,8 @@ module sjm_spectrum #(
   logic [5:0]            band_lo_used;
   logic [5:0]            band_hi_used;
   logic [37:0]           threshold_used;
+  logic                  mask_clk;
+  logic [15:0]           alarm_mask_used;
 
   logic [5:0]            drain_valid;
   logic [LANE_BITS-1:0]  drain_lane [6];
@@ -311,6 +314,23 @@ module sjm_spectrum #(
     end
   end
 
+  // Take the alarm mask for this transform. Its 16 flip-flops load once a
+  // transform, so they have a clock gate of their own.
+  sjm_clock_gate u_mask_clock_gate (
+    .clk         (clk),
+    .enable      (transform_started | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      alarm_mask_used <= '0;
+    end else begin
+      alarm_mask_used <= alarm_mask;
+    end
+  end
+
   // MAC lanes
   for (genvar lane = 0; lane < MAC_LANES; lane++) begin : gen_lane
     sjm_mac_lane #(
@@ -444,8 +464,8 @@ module sjm_spectrum #(
     end
   end
 
-  // Sticky alarm, a set wins over a clear in the same cycle
-  assign alarm_set = group_finished & (out_group == LAST_GROUP) & (band_sum > threshold_used);
+  // Sticky alarm, a set wins over a clear in the same cycle, and a masked phase never sets it
+  assign alarm_set = group_finished & (out_group == LAST_GROUP) & (band_sum > threshold_used) & ~alarm_mask_used[out_phase];
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
