@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Picture of the cells that an ECO added to a layout
+"""Picture of the spare-cell groups of a layout
 
 Draws the die, the SRAMs and every standard cell of the final DEF, with the
-cells that the patch added in red and those that the ECO stage added after it
-in blue, and writes a PNG of the whole block and one cropped to the new cells.
+spare cells (named spare_*) in orange, and, where a second DEF of a metal-only
+change is given, the spares that the change connected in red. Writes a PNG of
+the whole block and one cropped to a window around the connected spares, or
+to the north-west corner where none is given.
 """
 
 import argparse
@@ -46,7 +48,23 @@ def macro_sizes(lef_paths, units):
     return sizes
 
 
-def draw(cells, added, repaired, window, width, path, marker, sizes):
+SPARE = re.compile(r"^spare_")
+
+
+def connected_spares(path):
+    """Spare cells that a net of the DEF joins to a cell that is no spare"""
+    text = open(path).read()
+    section = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    used = set()
+    for net in section.split(";"):
+        pins = re.findall(r"\( (\S+) \S+ \)", net)
+        spares = {pin for pin in pins if SPARE.match(pin)}
+        if spares and len(spares) < len([pin for pin in pins if pin != "PIN"]):
+            used |= spares
+    return used
+
+
+def draw(cells, spares, used, window, width, path, marker, sizes):
     x0, y0, x1, y1 = window
     scale = width / (x1 - x0)
     height = int((y1 - y0) * scale) + 1
@@ -68,44 +86,47 @@ def draw(cells, added, repaired, window, width, path, marker, sizes):
             for row in range(int(macro_height * scale)):
                 for column in range(int(macro_width * scale)):
                     paint(x + column * step, y + row * step, (40, 90, 40), 0)
-        elif not FILL.match(master) and name not in added and name not in repaired:
+        elif not FILL.match(master) and name not in spares:
             paint(x, y, (110, 110, 110), 0)
-    for name in repaired:
-        paint(*cells[name][1:], (60, 120, 255), marker)
-    for name in added:
-        paint(*cells[name][1:], (255, 40, 40), marker)
+    for name in spares - used:
+        paint(*cells[name][1:], (255, 160, 0), marker)
+    for name in used:
+        paint(*cells[name][1:], (255, 30, 30), marker + 1)
     write_png(path, pixels, width, height)
-    print(f"eco_picture: wrote {path}, {width} x {height} pixels")
+    print(f"spare_picture: wrote {path}, {width} x {height} pixels")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("start", help="DEF of the layout before the ECO")
-    parser.add_argument("final", help="DEF of the layout after the ECO")
-    parser.add_argument("report", help="report of the patch, which lists the cells it added")
+    parser.add_argument("final", help="final DEF of the layout")
     parser.add_argument("out", help="PNG of the whole block; the crop is written beside it")
+    parser.add_argument("--changed", help="DEF of a metal-only change of the same layout")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the macros, for their outlines")
     arguments = parser.parse_args()
 
     units, die, cells = read_components(arguments.final)
-    _, _, start_cells = read_components(arguments.start)
-    listed = re.findall(r"^\s+(\S+)\s+\S+\s+[0-9.]+\s+[0-9.]+$",
-                        open(arguments.report).read().split("Added cells and their places")[-1], re.M)
-    added = {name for name in cells if name.replace("\\", "") in {entry.replace("\\", "") for entry in listed}}
-    if len(added) != len(listed):
-        raise SystemExit(f"eco_picture: {len(listed)} cells in the report, {len(added)} found in {arguments.final}")
-    repaired = {name for name, (master, _, _) in cells.items()
-                if name not in start_cells and name not in added and not FILL.match(master)}
-    print(f"eco_picture: {len(added)} cells of the patch, {len(repaired)} of the ECO stage")
+    spares = {name for name in cells if SPARE.match(name)}
+    if not spares:
+        raise SystemExit(f"spare_picture: {arguments.final} holds no spare cell")
+    used = set()
+    if arguments.changed:
+        used = connected_spares(arguments.changed) & spares
+        if not used:
+            raise SystemExit(f"spare_picture: {arguments.changed} connects no spare cell")
+    groups = {re.match(r"(spare_c\d+_r\d+)_", name).group(1) for name in spares}
+    print(f"spare_picture: {len(spares)} spare cells in {len(groups)} groups, {len(used)} connected")
 
     sizes = macro_sizes(arguments.lef, units)
-    draw(cells, added, repaired, die, 900, arguments.out, 3, sizes)
-    margin = 30 * units
-    xs = [cells[name][1] for name in added | repaired]
-    ys = [cells[name][2] for name in added | repaired]
-    window = (min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin)
-    draw(cells, added, repaired, window, 900, arguments.out.replace(".png", "_crop.png"), 2, sizes)
-    print(f"eco_picture: crop {window[0] / units:.0f} to {window[2] / units:.0f} um in x, "
+    draw(cells, spares, used, die, 900, arguments.out, 1, sizes)
+    margin = 60 * units
+    if used:
+        xs = [cells[name][1] for name in used]
+        ys = [cells[name][2] for name in used]
+        window = (min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin)
+    else:
+        window = (die[0], die[3] - 400 * units, die[0] + 400 * units, die[3])
+    draw(cells, spares, used, window, 900, arguments.out.replace(".png", "_crop.png"), 2, sizes)
+    print(f"spare_picture: crop {window[0] / units:.0f} to {window[2] / units:.0f} um in x, "
           f"{window[1] / units:.0f} to {window[3] / units:.0f} um in y")
 
 
