@@ -42,14 +42,6 @@ compare_netlists = TOP=$(TOP) MAC_LANES=$(MAC_LANES) RTL_FILES="$(RTL_FILES)" SL
   SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) THREADS=$(THREADS) EQ_DIR=$(EQ_DIR) REF_NETLIST=$(2) \
   HELD_INPUTS="scan_en test_mode" BUDGET_SECONDS=600 tools/eqcheck.sh $(1) $(3)
 
-# Equivalence of a netlist with the RTL of an earlier release, from both resets with the test inputs held:
-# $(call prove_equal_release,JOB,NETLIST,STAGES,RELEASE_ROOT,RELEASE_FILES)
-prove_equal_release = TOP=$(TOP) MAC_LANES=$(MAC_LANES) RTL_FILES="$(5)" SLOW_LIB=$(SLOW_LIB) \
-  SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) THREADS=$(THREADS) EQ_DIR=$(EQ_DIR) REF_ROOT=$(4) \
-  HELD_INPUTS="scan_en test_mode" RESET_INPUTS="rst_n cfg_rst_n" \
-  UNSET_REGISTERS=chosen_after_reset BUDGET_SECONDS=$(RELEASE_PROOF_SECONDS) \
-  tools/eqcheck.sh $(1) $(2) $(3)
-
 # Synthesis of one module alone, without constraints: $(call synthesize_unit,MODULE,OUT_DIR,PARAMETERS,FILES,LOG)
 synthesize_unit = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC= SYNTH_PARAMS="$(3)" SYNTH_FILES="$(4)" \
   MAC_LANES=$(MAC_LANES) KIT_REF=$(KIT_REF) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
