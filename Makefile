@@ -48,7 +48,9 @@ tool-check:
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 ci: lint mac-lanes-refused
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
-	$(MAKE) equivalence-place early check-floorplan check-floorplan-bad check-floorplan-order-bad
+	$(MAKE) equivalence-place early check-floorplan check-floorplan-bad check-floorplan-order-bad \
+	  check-floorplan-spare-bad
+	$(MAKE) check-spares check-spares-bad SPARE_DEF=$(PNR_DIR)/2_place.def
 	$(MAKE) scan-shift scan-shift-broken xcheck xcheck-broken
 
 # Elaboration refuses a number of MAC lanes that does not divide 64
@@ -123,7 +125,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.stamp
 floorplan: $(PNR_DIR)/1_floorplan.odb
 
 $(PNR_DIR)/place.stamp: $(PNR_DIR)/1_floorplan.odb $(SDC) flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl flow/place.tcl \
-    flow/scan_stitch.tcl flow/scan_trace.tcl FORCE
+    flow/scan_stitch.tcl flow/scan_trace.tcl flow/spare_cells.tcl FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/place.stamp
@@ -325,7 +327,8 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad chec
   check-floorplan-inverted-bad check-port-clocks check-port-clocks-bad \
   scan-shift scan-shift-final scan-shift-broken xcheck xcheck-netlist xcheck-final xcheck-broken top-timing top-timing-bad \
   pin-order power-sources lane-figures power-by-unit clock-tree-report stage-cells \
-  release-compare release-compare-sim-bad release-compare-units-bad
+  release-compare release-compare-sim-bad release-compare-units-bad check-spares check-spares-bad \
+  check-floorplan-spare-bad utilization
 
 signoff: gds views
 	status=0; \
@@ -483,3 +486,6 @@ extra-drc: gds
 spare-picture: $(PNR_DIR)/6_final.def scripts/spare_picture.py
 	python3 scripts/spare_picture.py $< doc/images/spares.png --changed $(METAL_PNR)/6_final.def \
 	  --lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
+# Spare cells of the final layout
+include tests/spares/spares.mk

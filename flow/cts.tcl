@@ -48,9 +48,11 @@ foreach {column pattern} $port_columns {
 # started up to a few hundred microns away from its registers and took
 # its own repeaters. At the middle, the gated branch is as short as its
 # registers' spread, and legalization finds the nearest free site.
+# Spare gates drive nothing and stay in their groups.
 set moved_gates 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  if {[regexp $spare_name_pattern [$inst getName]]} continue
   set xs {}
   set ys {}
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {

@@ -88,6 +88,9 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 
 source $flow_dir/scan_stitch.tcl
 
+# Place the spare groups once the chains are stitched, so that no spare joins one
+source $flow_dir/spare_cells.tcl
+
 # Stop on an endpoint that no constraint reaches
 set report $pnr_dir/2_place_unconstrained.rpt
 check_setup -unconstrained_endpoints -verbose > $report

@@ -103,6 +103,45 @@ set signal_layers Metal2-Metal5
 set port_buffer_cell sg13g2_buf_4
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# Spare cells
+# One group stands at every point of a grid over the standard-cell area, so
+# that a change after tape-out can be made in the metal layers alone. The
+# pitch is 209 sites by 26 rows (100.32 x 98.28 um), and the first point lies
+# half a pitch in from the core's lower-left corner.
+set spare_pitch_sites 209
+set spare_pitch_rows 26
+set spare_cells {
+  flop  sg13g2_sdfrbpq_1     1
+  cgate sg13g2_slgcp_1       1
+  nand2 sg13g2_nand2_1       2
+  nor2  sg13g2_nor2_1        2
+  aoi21 sg13g2_a21oi_1       1
+  mux2  sg13g2_mux2_1        2
+  inv   sg13g2_inv_2         1
+  buf   sg13g2_buf_4         1
+  dly   sg13g2_dlygate4sd3_1 1
+  xor2  sg13g2_xor2_1        1
+  tielo sg13g2_tielo         4
+  tiehi sg13g2_tiehi         1
+}
+# Cells of a group from west to east, lower row first
+set spare_rows {
+  {tiehi_0 flop_0 tielo_0 cgate_0 nand2_0 nand2_1}
+  {nor2_0 nor2_1 tielo_1 aoi21_0 mux2_0 tielo_2 inv_0 buf_0 mux2_1 tielo_3 dly_0 xor2_0}
+}
+# Every input is tied low except these, and a tie cell drives at most the
+# kit's fanout limit of 8.
+set spare_high_pins {RESET_B}
+set spare_tie_fanout 8
+# A group whose point lies on an SRAM, its halo or a blockage moves to the
+# nearest free place within half a pitch, in steps of this many sites; one
+# that meets a fixed cell then moves along its rows by up to this many um.
+set spare_move_step 8
+set spare_shift_limit 40.0
+# Spare cells and tie nets are named spare_cCC_rRR_KIND_N and spare_cCC_rRR_lo_N
+# or _hi_N by grid column and row, which later scripts match.
+set spare_name_pattern {^spare_c\d+_r\d+_}
+
 # Clock tree
 # Sinks are clustered by eight, the fanout limit of the kit's Liberty, over
 # up to 120 um. With 60 um and sg13g2_buf_2 allowed, the tree of clk took

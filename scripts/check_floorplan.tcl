@@ -383,10 +383,17 @@ check "scan chains" {
     }
   }
 
+  # Count spare flops apart, since they join no chain until a patch uses them
+  set spare_flops 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm CLK] eq "NULL" || [$master findMTerm Q] eq "NULL"} continue
-    if {[$master findMTerm SCD] eq "NULL"} {
+    if {[regexp $spare_name_pattern [$inst getName]]} {
+      incr spare_flops
+      if {[dict exists $on_chain [$inst getName]]} {
+        lappend misses "spare [$inst getName] is on a chain"
+      }
+    } elseif {[$master findMTerm SCD] eq "NULL"} {
       lappend misses "[$inst getName] is no scan flop"
     } elseif {![dict exists $on_chain [$inst getName]]} {
       lappend misses "[$inst getName] is on no chain"
@@ -395,7 +402,7 @@ check "scan chains" {
     }
   }
   fail_with $misses
-  return "[llength $chains] chains ($scan_clocks), [dict size $on_chain] flops, each once"
+  return "[llength $chains] chains ($scan_clocks), [dict size $on_chain] flops, each once, and $spare_flops spare flops off the chains"
 }
 
 check "routing layers" {

@@ -16,6 +16,8 @@ SRAM_ROW = "SRAM macros"
 CLOCK_ROW = "clock tree"
 REPAIR_ROW = "repair buffers"
 PHYSICAL_ROW = "fill and antenna"
+SPARE_ROW = "spare cells"
+SPARE_NAME = re.compile(r"^spare_c\d+_r\d+_")
 COLUMNS = ["clock_tree", "clock_pins", "sequential", "combinational", "macro"]
 
 
@@ -277,9 +279,12 @@ def trace_clocks(components, nets, cells):
         memo[net] = result
         return result
 
+    # Spare flops have their clock pins tied, off the trees
     sinks = {}
     for instance, master in components.items():
         kind = cells[master]["kind"]
+        if SPARE_NAME.match(instance):
+            continue
         clock_pin = "CLK" if kind == "flop" else "A_CLK" if kind == "macro" else None
         if clock_pin is None:
             continue
@@ -400,7 +405,9 @@ def report(args, run_dir, lefs):
     for instance, master in components.items():
         kind = cells[master]["kind"]
         name_unit = unit_of_name(instance)
-        if kind == "physical":
+        if SPARE_NAME.match(instance):
+            row_of[instance] = SPARE_ROW
+        elif kind == "physical":
             row_of[instance] = PHYSICAL_ROW
         elif kind == "macro":
             row_of[instance] = SRAM_ROW
@@ -481,6 +488,9 @@ def report(args, run_dir, lefs):
         elif instance in clock_cells or kind == "clock_gate":
             row["clock_tree"] += total
             signoff_groups["clock"] += total
+        elif kind == "flop" and instance not in sinks:
+            row["sequential"] += total
+            signoff_groups["sequential"] += total
         elif kind == "flop":
             root, gates, chain = sinks[instance]
             clock_rate = rates[f"{instance}.CLK"]
@@ -501,8 +511,9 @@ def report(args, run_dir, lefs):
 
     # Print the table
     order = [name for name in UNIT_ORDER if name in rows]
-    order += sorted(name for name in rows if name not in UNIT_ORDER + [SRAM_ROW, CLOCK_ROW, REPAIR_ROW, PHYSICAL_ROW])
-    order += [name for name in (SRAM_ROW, CLOCK_ROW, REPAIR_ROW, PHYSICAL_ROW) if name in rows]
+    tail_rows = [SRAM_ROW, CLOCK_ROW, REPAIR_ROW, SPARE_ROW, PHYSICAL_ROW]
+    order += sorted(name for name in rows if name not in UNIT_ORDER + tail_rows)
+    order += [name for name in tail_rows if name in rows]
     title = (f"{'Unit':<16}{'Flops':>6}{'Gated':>8}{'Clocked':>9}{'Enable':>8}{'Tree':>7}{'Pins':>7}"
              f"{'Seq':>7}{'Comb':>7}{'Macro':>7}{'Total':>8}{'Share':>7}")
     print()
@@ -573,7 +584,8 @@ def report(args, run_dir, lefs):
         difference = signoff_groups[group] - figures[key]
         worst = max(worst, abs(difference))
         print(f"{group:<16}{figures[key]:>13.3f}{signoff_groups[group]:>15.3f}{difference:>+12.4f}")
-    gates = sum(1 for master in components.values() if cells[master]["kind"] == "clock_gate")
+    gates = sum(1 for instance, master in components.items()
+                if cells[master]["kind"] == "clock_gate" and not SPARE_NAME.match(instance))
     shared = sum(1 for instance in clock_cells if row_of[instance] == CLOCK_ROW)
     repair = int(rows[REPAIR_ROW]["cells"]) if REPAIR_ROW in rows else 0
     print()

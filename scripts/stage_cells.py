@@ -15,6 +15,7 @@ STAGES = [
 # Roles by the name that each step gives its cells, first match wins
 ROLES = [
     ("fill", re.compile(r"^FILLER")),
+    ("spare cells", re.compile(r"^spare_c\d+_r\d+_")),
     ("clock buffers", re.compile(r"^clkbuf_")),
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("port buffers", re.compile(r"^(input|output|scan_port_buffer_\w+)\d+$")),
