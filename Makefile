@@ -51,6 +51,7 @@ ci: lint mac-lanes-refused
 	$(MAKE) equivalence-place early check-floorplan check-floorplan-bad check-floorplan-order-bad \
 	  check-floorplan-spare-bad
 	$(MAKE) check-spares check-spares-bad SPARE_DEF=$(PNR_DIR)/2_place.def
+	$(MAKE) gate-activity gate-activity-bad
 	$(MAKE) scan-shift scan-shift-broken xcheck xcheck-broken
 
 # Elaboration refuses a number of MAC lanes that does not divide 64
@@ -328,7 +329,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad chec
   scan-shift scan-shift-final scan-shift-broken xcheck xcheck-netlist xcheck-final xcheck-broken top-timing top-timing-bad \
   pin-order power-sources lane-figures power-by-unit clock-tree-report stage-cells \
   release-compare release-compare-sim-bad release-compare-units-bad check-spares check-spares-bad \
-  check-floorplan-spare-bad utilization
+  check-floorplan-spare-bad utilization gate-activity gate-activity-bad
 
 signoff: gds views
 	status=0; \
@@ -489,3 +490,6 @@ spare-picture: $(PNR_DIR)/6_final.def scripts/spare_picture.py
 
 # Spare cells of the final layout
 include tests/spares/spares.mk
+
+# Clock gates closed while their registers hold
+include tests/gate_activity/gate_activity.mk

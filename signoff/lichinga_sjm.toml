@@ -27,6 +27,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
 
+# The clock-gate activity bench, which binds a probe into every clock gate cell
+[[extra_bench]]
+top = "sjm_gate_activity_tb"
+files = ["tests/gate_activity/sjm_gate_activity_tb.sv"]
+plusargs = ["+run=gate_activity"]
+
 [decks]
 extra_rules = false
 
