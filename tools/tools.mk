@@ -53,3 +53,7 @@ prove_equal_unit = TOP=$(4) REF_TOP=$(5) REF_ROOT=$(6) RTL_FILES="$(7)" PARAMS="
   RESET_INPUTS="$(10)" HELD_INPUTS=scan_en UNSET_REGISTERS=chosen_after_reset SLOW_LIB=$(SLOW_LIB) \
   SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) THREADS=$(THREADS) EQ_DIR=$(EQ_DIR) BUDGET_SECONDS=$(RELEASE_UNIT_SECONDS) \
   tools/eqcheck.sh $(1) $(2) $(3) > $(EQ_DIR)/$(1).log 2>&1
+
+# Detailed-route options of a metal-only change
+# The router's own antenna cure may add diodes and decap fill, so it is held to metal bridges.
+metal_route_options := -bridge_antennas
