@@ -208,11 +208,16 @@ route: $(PNR_DIR)/4_route.odb
 # Engineering change on the routed database
 # The stage repairs only what misses its margins on extracted wires, and
 # passes the routed database on unchanged when nothing does. The margins
-# may come from the environment, so they join the stamp.
+# and the metal-only setting (ECO_METAL_ONLY=1) may come from the environment,
+# so they join the stamp, as do the router's options of a metal-only reroute.
+ECO_METAL_ONLY ?=
+export METAL_ROUTE_OPTIONS := $(metal_route_options)
 .PHONY: eco
 
-$(PNR_DIR)/eco.stamp: $(PNR_DIR)/4_route.odb $(SDC) /opt/signoff/sdc.tcl flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl flow/extract.tcl flow/eco.tcl FORCE
-	$(call stamp,$(TOOL_VERSIONS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+$(PNR_DIR)/eco.stamp: $(PNR_DIR)/4_route.odb $(SDC) /opt/signoff/sdc.tcl flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl flow/extract.tcl \
+    flow/eco.tcl flow/incremental.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_METAL_ONLY=$(ECO_METAL_ONLY) METAL_ROUTE_OPTIONS=$(METAL_ROUTE_OPTIONS))
 
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/eco.stamp
 	@echo "eco: $(PNR_DIR)/4_route.odb"
@@ -493,3 +498,6 @@ include tests/spares/spares.mk
 
 # Clock gates closed while their registers hold
 include tests/gate_activity/gate_activity.mk
+
+# Metal-only trial on the release 1.3 layout
+include tests/metal_trial/metal_trial.mk

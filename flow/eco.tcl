@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir incremental.tcl]
 set spef_file $pnr_dir/5_eco.spef
 set drc_file $pnr_dir/5_eco_drc.rpt
 set report_file $pnr_dir/5_eco.rpt
@@ -21,32 +22,6 @@ set timing_checks {
   shift slow hold  shift_slow
   shift fast setup shift_fast
   shift fast hold  shift_fast
-}
-
-# Extract the routed wires and hand them to the timer
-# The open extractor of sign-off reads a DEF of the database as it stands.
-# The kit's rules are nominal only. As sign-off does, the capacitance is
-# spread by 12% to the maximum RC corner for the slow scenes and to the
-# minimum RC corner for the fast ones through the SPEF's unit line.
-proc extract_routed {} {
-  set def_file [file rootname $::spef_file].def
-  write_def $def_file
-  exec env EXTRACT_DEF=$def_file EXTRACT_SPEF=$::spef_file PNR_DIR=$::pnr_dir \
-    openroad -threads $::thread_count -no_splash -exit [file join $::flow_dir extract.tcl] \
-    > [file rootname $::spef_file]_extract.log 2>@1
-  file delete $def_file
-  set handle [open $::spef_file]
-  set nominal [read $handle]
-  close $handle
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set corner_file [file rootname $::spef_file]_$corner.spef
-    set handle [open $corner_file w]
-    puts -nonewline $handle [regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF"]
-    close $handle
-    foreach scene [list $corner shift_$corner] {
-      read_spef -corner $scene $corner_file
-    }
-  }
 }
 
 # Collect worst and total negative slack of each check, and limit violations
@@ -87,58 +62,47 @@ proc limit_misses {figures} {
   return $misses
 }
 
-# Record master and place of every instance
-proc placement_snapshot {block} {
-  set cells {}
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+# Tabulate slack before and after
+proc slack_table {before after} {
+  set lines [list [format "%-6s %-6s %-6s %12s %12s %12s %12s" \
+    Mode Corner Check "Before (ns)" "After (ns)" "TNS before" "TNS after"]]
+  foreach {mode corner check scene} $::timing_checks {
+    lassign [dict get $before "$mode $corner $check"] slack_before tns_before
+    lassign [dict get $after "$mode $corner $check"] slack_after tns_after
+    lappend lines [format "%-6s %-6s %-6s %12.3f %12.3f %12.3f %12.3f" \
+      $mode $corner $check $slack_before $slack_after $tns_before $tns_after]
   }
-  return $cells
+  lappend lines ""
+  foreach limit {slew capacitance fanout} {
+    lappend lines [format "%s violations: %d before, %d after" \
+      [string totitle $limit] [dict get $before $limit] [dict get $after $limit]]
+  }
+  return $lines
 }
 
-# Record the pins of every signal net with the master and place of their cells
-proc net_signatures {block} {
-  set signatures {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set pins [lmap bterm [$net getBTerms] { $bterm getName }]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-        [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+# Name the endpoints below the margins and the pins over a limit
+proc miss_details {setup_margin hold_margin limits_file} {
+  set lines {}
+  foreach {mode corner check scene} $::timing_checks {
+    set margin [expr {$check eq "setup" ? $setup_margin : $hold_margin}]
+    set paths [find_timing_paths -path_delay [expr {$check eq "setup" ? "max" : "min"}] -scenes $scene \
+      -slack_max $margin -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
+    foreach path [lrange $paths 0 19] {
+      lappend lines [format "  %-6s %-6s %-6s %8.3f ns  %s" $mode $corner $check \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
     }
-    dict set signatures [$net getName] [lsort $pins]
   }
-  return $signatures
-}
-
-# Count the violations of a router report, which is empty when clean
-proc router_violations {path} {
-  if {![file exists $path]} {
-    error "the router wrote no report to $path"
+  sta::redirect_file_begin $limits_file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  sta::redirect_file_end
+  set channel [open $limits_file]
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] ne ""} {
+      lappend lines "  $line"
+    }
   }
-  set channel [open $path]
-  set text [read $channel]
   close $channel
-  set count [regexp -all -line {^\s*violation type} $text]
-  if {$count == 0 && [string trim $text] ne ""} {
-    error "no violation could be read from the non-empty router report $path"
-  }
-  return $count
-}
-
-# Drop the wires of the nets whose signature changed, and name them
-proc drop_changed_wires {block nets_before} {
-  set dropped {}
-  dict for {name pins} [net_signatures $block] {
-    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
-    lappend dropped $name
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  return $dropped
+  return $lines
 }
 
 # Write the report with its verdict, and stop on any failure
@@ -167,7 +131,7 @@ set_mode shift
 define_scene shift_slow -mode shift -liberty $liberty_files(slow)
 define_scene shift_fast -mode shift -liberty $liberty_files(fast)
 puts "Extracting the routed wires"
-extract_routed
+extract_routed $spef_file
 foreach mode {func shift} {
   set ::env(SJM_MODE) $mode
   set_mode $mode
@@ -181,8 +145,15 @@ set limit_misses [limit_misses $before]
 set report [list "ECO report of $stage_input, generated by flow/eco.tcl" \
   [format "Margins: setup %.3f ns, hold %.3f ns, on extracted wires" $eco_setup_margin $eco_hold_margin] ""]
 
+# Check the antennas that a metal-only patch may have left
+set antenna_input 0
+if {$eco_metal_only} {
+  lappend report "Metal only: no cell is added, moved, resized or removed, fill included." ""
+  set antenna_input [check_antennas]
+}
+
 # Pass the database on unchanged when nothing misses
-if {[llength $timing_misses] == 0 && [llength $limit_misses] == 0} {
+if {[llength $timing_misses] == 0 && [llength $limit_misses] == 0 && $antenna_input == 0} {
   lappend report "Nothing to fix: every check meets its margin and no limit is broken." ""
   lappend report [format "%-6s %-6s %-6s %12s %12s" Mode Corner Check "Slack (ns)" "TNS (ns)"]
   foreach {mode corner check scene} $timing_checks {
@@ -191,10 +162,72 @@ if {[llength $timing_misses] == 0 && [llength $limit_misses] == 0} {
   }
   lappend report "" [format "Limit violations: slew %d, capacitance %d, fanout %d" \
     [dict get $before slew] [dict get $before capacitance] [dict get $before fanout]] ""
+  if {$eco_metal_only} {
+    lappend report "Antenna violations: 0 nets" ""
+  }
   finish_report $report {}
   file copy -force $stage_input $pnr_dir/5_eco.odb
   file mtime $pnr_dir/5_eco.odb [clock seconds]
   puts "Wrote $pnr_dir/5_eco.odb, a copy of $stage_input"
+  exit
+}
+
+# Stop a metal-only change on any miss, which no repair may mend
+# Repair would add or resize cells, so each miss is listed for a change by
+# hand with spare cells, and the database is not passed on.
+if {$eco_metal_only && [llength [concat $timing_misses $limit_misses]] > 0} {
+  lappend report "Misses, not repaired: [join [concat $timing_misses $limit_misses] {, }]" "" \
+    "Endpoints below the margins (20 worst of each check) and pins over a limit:" \
+    {*}[miss_details $eco_setup_margin $eco_hold_margin $pnr_dir/5_eco_limits.rpt] "" \
+    "Antenna violations: $antenna_input nets" ""
+  finish_report $report [concat $timing_misses $limit_misses]
+}
+
+# Mend the antennas of a metal-only change with layer jumpers
+if {$eco_metal_only} {
+  puts "ECO antennas: $antenna_input nets"
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set cells_before [placement_snapshot $block]
+  set nets_before [net_signatures $block]
+  global_route -start_incremental
+  set routed [route_in_metal $block $nets_before $drc_file $pnr_dir/congestion_eco.rpt]
+  set changes [cell_changes $cells_before [placement_snapshot $block]]
+  lappend report "Antenna violations before the change: $antenna_input nets" ""
+  foreach kind {added resized moved removed} {
+    lappend report "Cells $kind: [llength [dict get $changes $kind]]"
+  }
+  lappend report "Nets rerouted: [llength [dict get $routed rerouted]]" \
+    "Nets given layer jumpers: [dict get $routed jumpered]" \
+    "Router violations: [dict get $routed router_violations]" \
+    "Antenna violations: [dict get $routed antenna_nets] nets" ""
+
+  # Stop on a changed cell or on a router or antenna violation
+  set failures {}
+  foreach kind {added resized moved removed} {
+    if {[llength [dict get $changes $kind]] > 0} {
+      lappend failures "[llength [dict get $changes $kind]] cells $kind, such as [lindex [dict get $changes $kind] 0]"
+    }
+  }
+  if {[dict get $routed router_violations] > 0} {
+    lappend failures "[dict get $routed router_violations] router violations in $drc_file"
+  }
+  if {[dict get $routed antenna_nets] > 0} {
+    lappend failures "[dict get $routed antenna_nets] nets over the antenna ratio"
+  }
+  if {[llength $failures] > 0} {
+    finish_report $report $failures
+  }
+
+  # Time the mended design, which must still meet every margin
+  puts "Extracting the changed wires"
+  extract_routed $spef_file
+  set after [timing_figures]
+  lappend report {*}[slack_table $before $after] ""
+  finish_report $report [concat [timing_misses $after $eco_setup_margin $eco_hold_margin] [limit_misses $after]]
+  write_db $pnr_dir/5_eco.odb
   exit
 }
 puts "ECO misses: [join [concat $timing_misses $limit_misses] {, }]"
@@ -325,23 +358,11 @@ if {[llength $failures] > 0} {
 # The constraints stay as read, so the port budgets keep the reference
 # registers that they chose before the change.
 puts "Extracting the changed wires"
-extract_routed
+extract_routed $spef_file
 set after [timing_figures]
 
 # Report slack before and after
-lappend report [format "%-6s %-6s %-6s %12s %12s %12s %12s" \
-  Mode Corner Check "Before (ns)" "After (ns)" "TNS before" "TNS after"]
-foreach {mode corner check scene} $timing_checks {
-  lassign [dict get $before "$mode $corner $check"] slack_before tns_before
-  lassign [dict get $after "$mode $corner $check"] slack_after tns_after
-  lappend report [format "%-6s %-6s %-6s %12.3f %12.3f %12.3f %12.3f" \
-    $mode $corner $check $slack_before $slack_after $tns_before $tns_after]
-}
-lappend report ""
-foreach limit {slew capacitance fanout} {
-  lappend report [format "%s violations: %d before, %d after" \
-    [string totitle $limit] [dict get $before $limit] [dict get $after $limit]]
-}
+lappend report {*}[slack_table $before $after]
 set below_margin [timing_misses $after $eco_setup_margin $eco_hold_margin]
 if {[llength $below_margin] > 0} {
   lappend report "Below the ECO margin, with no violation: [join $below_margin {, }]"

@@ -195,3 +195,14 @@ foreach {variable name} {eco_setup_margin ECO_SETUP_MARGIN eco_hold_margin ECO_H
     set $variable $::env($name)
   }
 }
+
+# A metal-only change keeps every cell where it is, fill included, so the
+# stage then reports its misses and stops instead of repairing them, and
+# mends antennas with layer jumpers alone. ECO_METAL_ONLY=1 turns it on.
+set eco_metal_only 0
+if {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY) ne ""} {
+  if {$::env(ECO_METAL_ONLY) ni {0 1}} {
+    error "ECO_METAL_ONLY must be 0 or 1, not $::env(ECO_METAL_ONLY)"
+  }
+  set eco_metal_only $::env(ECO_METAL_ONLY)
+}
