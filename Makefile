@@ -210,14 +210,17 @@ route: $(PNR_DIR)/4_route.odb
 # passes the routed database on unchanged when nothing does. The margins
 # and the metal-only setting (ECO_METAL_ONLY=1) may come from the environment,
 # so they join the stamp, as do the router's options of a metal-only reroute.
+# A metal-only stage compares the layout with the taped-out start, ECO_FROZEN_START.
 ECO_METAL_ONLY ?=
+ECO_FROZEN_START ?=
+export ECO_FROZEN_START
 export METAL_ROUTE_OPTIONS := $(metal_route_options)
 .PHONY: eco
 
 $(PNR_DIR)/eco.stamp: $(PNR_DIR)/4_route.odb $(SDC) /opt/signoff/sdc.tcl flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl flow/extract.tcl \
-    flow/eco.tcl flow/incremental.tcl FORCE
+    flow/eco.tcl flow/incremental.tcl scripts/compare_layouts.py $(ECO_FROZEN_START) FORCE
 	$(call stamp,$(TOOL_VERSIONS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_METAL_ONLY=$(ECO_METAL_ONLY) METAL_ROUTE_OPTIONS=$(METAL_ROUTE_OPTIONS))
+	  ECO_METAL_ONLY=$(ECO_METAL_ONLY) ECO_FROZEN_START=$(ECO_FROZEN_START) METAL_ROUTE_OPTIONS=$(METAL_ROUTE_OPTIONS))
 
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/eco.stamp
 	@echo "eco: $(PNR_DIR)/4_route.odb"

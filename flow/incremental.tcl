@@ -108,11 +108,31 @@ proc extract_routed {spef_file} {
 # no cell is added, moved or resized. METAL_ROUTE_OPTIONS, set by the build,
 # holds the detailed router's options that keep its own antenna cure to metal.
 proc route_in_metal {block nets_before drc_file congestion_file} {
+  return [finish_metal_route [drop_changed_wires $block $nets_before] $drc_file $congestion_file]
+}
+
+# Route the named nets again in metal alone, after the same opening
+proc route_nets_in_metal {block names drc_file congestion_file} {
+  set rerouted {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "net $name, which differs from the start, is not in the database"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend rerouted $name
+  }
+  return [finish_metal_route $rerouted $drc_file $congestion_file]
+}
+
+proc finish_metal_route {rerouted drc_file congestion_file} {
   set route_options {}
   if {[info exists ::env(METAL_ROUTE_OPTIONS)]} {
     set route_options $::env(METAL_ROUTE_OPTIONS)
   }
-  set rerouted [drop_changed_wires $block $nets_before]
   puts "Rerouting [llength $rerouted] nets in metal"
   global_route -end_incremental -congestion_report_file $congestion_file
   detailed_route -output_drc $drc_file -droute_end_iter $::route_iterations -verbose 1 {*}$route_options
@@ -128,4 +148,23 @@ proc route_in_metal {block nets_before drc_file congestion_file} {
     set antenna_nets [check_antennas]
   }
   return [dict create rerouted $rerouted jumpered $jumpered router_violations $drc_count antenna_nets $antenna_nets]
+}
+
+# Compare the database with the taped-out start's DEF
+# Stops when a cell was added, moved, resized or removed, fill included, and
+# returns the nets whose connections differ from the start's.
+set compare_script [file join [file dirname [file dirname [file normalize [info script]]]] scripts compare_layouts.py]
+proc compare_with_start {start_def stem} {
+  write_def $stem.def
+  set status [catch {exec python3 $::compare_script $start_def $stem.def --nets $stem.nets} output]
+  file delete $stem.def
+  puts $output
+  if {$status} {
+    error "the layout differs from $start_def: [lindex [split $output \n] end]"
+  }
+  set handle [open $stem.nets]
+  set names [split [string trim [read $handle]] \n]
+  close $handle
+  file delete $stem.nets
+  return [lsearch -all -inline -not -exact $names {}]
 }

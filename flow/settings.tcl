@@ -106,8 +106,8 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # Spare cells
 # One group stands at every point of a grid over the standard-cell area, so
 # that a change after tape-out can be made in the metal layers alone. The
-# pitch is 209 sites by 26 rows (100.32 x 98.28 um), and the first point lies
-# half a pitch in from the core's lower-left corner.
+# pitch is 209 sites by 26 rows (100.32 x 98.28 um), and the grid is centred
+# on the core.
 set spare_pitch_sites 209
 set spare_pitch_rows 26
 set spare_cells {

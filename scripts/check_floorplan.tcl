@@ -383,12 +383,23 @@ check "scan chains" {
     }
   }
 
-  # Count spare flops apart, since they join no chain until a patch uses them
+  # Count idle spare flops apart, since they join no chain until a patch uses them
+  # A spare is idle while its clock pin hangs on a tie net of its own group. A
+  # patch that clocks one makes it a functional flop, which full scan must cover.
   set spare_flops 0
+  set used_spares 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm CLK] eq "NULL" || [$master findMTerm Q] eq "NULL"} continue
-    if {[regexp $spare_name_pattern [$inst getName]]} {
+    set idle 0
+    if {[regexp "($spare_name_pattern)" [$inst getName] match group]} {
+      set clock_net [[$inst findITerm CLK] getNet]
+      set idle [expr {$clock_net ne "NULL" && [string match "${group}lo_*" [$clock_net getName]]}]
+      if {!$idle} {
+        incr used_spares
+      }
+    }
+    if {$idle} {
       incr spare_flops
       if {[dict exists $on_chain [$inst getName]]} {
         lappend misses "spare [$inst getName] is on a chain"
@@ -402,7 +413,7 @@ check "scan chains" {
     }
   }
   fail_with $misses
-  return "[llength $chains] chains ($scan_clocks), [dict size $on_chain] flops, each once, and $spare_flops spare flops off the chains"
+  return "[llength $chains] chains ($scan_clocks), [dict size $on_chain] flops, each once ($used_spares of them spares that a patch clocks), and $spare_flops idle spare flops off the chains"
 }
 
 check "routing layers" {

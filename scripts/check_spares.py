@@ -297,8 +297,11 @@ def check(args):
     # there is none.
     pitch_x = pitch_sites * site_width
     pitch_y = pitch_rows * row_height
-    origin_x = core[0] + pitch_x / 2
-    origin_y = core[1] + pitch_y / 2
+    # The grid is centred on the core, in whole sites and rows
+    columns = (core[2] - core[0]) // pitch_x
+    grid_rows = (core[3] - core[1]) // pitch_y
+    origin_x = core[0] + (core[2] - core[0] - (columns - 1) * pitch_x) // 2 // site_width * site_width
+    origin_y = core[1] + (core[3] - core[1] - (grid_rows - 1) * pitch_y) // 2 // row_height * row_height
     move_step = int(settings["spare_move_step"])
     half_rows, half_sites = pitch_rows // 2, pitch_sites // 2
     steps = [(abs(dx) * site_width + abs(dy) * row_height, dx, dy)
@@ -403,17 +406,33 @@ def check(args):
         misses.append(f"spare_c{key[0]:02d}_r{key[1]:02d} stands at a point that the grid drops")
     report("groups", misses, f"{len(expected)} complete groups, each within {args.tolerance} um of its place on the grid")
 
-    # Ties: every input on a tie net of its own group, with the right level
+    # Spares that a patch uses: any pin on a net that is no tie net of the group
+    # Their ties and outputs are the patch's, and they count for no reach.
     pin_net = {}
     for net, pins in nets.items():
         for instance, pin in pins:
             pin_net[(instance.replace("\\", ""), pin)] = net
-    misses = []
+    used = set()
     for key, members in groups.items():
         group = f"spare_c{key[0]:02d}_r{key[1]:02d}"
         for (kind, index), name in members.items():
             master = components[name]["master"]
             if master not in cells or kind.startswith("tie"):
+                continue
+            for pin in cells[master]["inputs"] + cells[master]["outputs"]:
+                net = pin_net.get((name, pin))
+                match = TIE_NET.match(net or "")
+                if net is not None and (not match or match.group(1) != group):
+                    used.add(name)
+    print(f"  {len(used)} spares used by a patch" + (": " + ", ".join(sorted(used)) if used else ""))
+
+    # Ties: every input of an unused spare on a tie net of its own group, with the right level
+    misses = []
+    for key, members in groups.items():
+        group = f"spare_c{key[0]:02d}_r{key[1]:02d}"
+        for (kind, index), name in members.items():
+            master = components[name]["master"]
+            if master not in cells or kind.startswith("tie") or name in used:
                 continue
             for pin in cells[master]["inputs"]:
                 net = pin_net.get((name, pin))
@@ -440,13 +459,13 @@ def check(args):
         if len(pins) - 1 > tie_fanout:
             misses.append(f"{net} drives {len(pins) - 1} inputs, over {tie_fanout}")
     tie_nets = sum(1 for net in nets if TIE_NET.match(net))
-    report("ties", misses, f"every spare input on a tie net of its own group, {tie_nets} tie nets")
+    report("ties", misses, f"every input of an unused spare on a tie net of its own group, {tie_nets} tie nets")
 
-    # Outputs: open, but for the tie cells
+    # Outputs: open, but for the tie cells and the spares that a patch uses
     misses = []
     for name in spare_cells:
         master = components[name]["master"]
-        if master not in cells:
+        if master not in cells or name in used:
             continue
         for pin in cells[master]["outputs"]:
             net = pin_net.get((name, pin))
@@ -455,13 +474,15 @@ def check(args):
                 misses.append(f"{name}/{pin} drives {net}")
             elif net is None and tie:
                 misses.append(f"{name}/{pin} drives no tie net")
-    report("outputs", misses, "every spare output open, every tie cell on its tie net")
+    report("outputs", misses, "every output of an unused spare open, every tie cell on its tie net")
 
     # Reach of each kind from the standard cells
     # The distance is Manhattan, between cell centers, so that it reads as wire.
     spare_centers = defaultdict(list)
     for key, members in groups.items():
         for (kind, _), name in members.items():
+            if name in used:
+                continue
             box = box_of(components[name])
             spare_centers[kind].append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
     cell_centers = []
@@ -474,7 +495,7 @@ def check(args):
         box = box_of(component)
         cell_centers.append((name, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
     print(f"Reach of each kind: the largest Manhattan distance from any of {len(cell_centers)} standard cells "
-          f"(fill and spares aside) to the nearest spare of the kind")
+          f"(fill and spares aside) to the nearest unused spare of the kind")
     print(f"  {'Kind':<7}{'Master':<22}{'Spares':>7}{'Reach (um)':>12}  Farthest cell")
     bucket = pitch_x
     for kind, (master, _) in mix.items():

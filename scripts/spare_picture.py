@@ -4,8 +4,8 @@
 Draws the die, the SRAMs and every standard cell of the final DEF, with the
 spare cells (named spare_*) in orange, and, where a second DEF of a metal-only
 change is given, the spares that the change connected in red. Writes a PNG of
-the whole block and one cropped to a window around the connected spares, or
-to the north-west corner where none is given.
+the whole block and one of 400 um square around the first connected spare, or
+of the north-west corner where none is given.
 """
 
 import argparse
@@ -56,10 +56,10 @@ def connected_spares(path):
     text = open(path).read()
     section = text[text.index("\nNETS "):text.index("\nEND NETS")]
     used = set()
-    for net in section.split(";"):
-        pins = re.findall(r"\( (\S+) \S+ \)", net)
+    for net in re.split(r";\s*\n", section):
+        pins = re.findall(r"\( (\S+) \S+ \)", re.split(r"\s\+\s", net, maxsplit=1)[0])
         spares = {pin for pin in pins if SPARE.match(pin)}
-        if spares and len(spares) < len([pin for pin in pins if pin != "PIN"]):
+        if spares and spares != {pin for pin in pins if pin != "PIN"}:
             used |= spares
     return used
 
@@ -118,13 +118,13 @@ def main():
 
     sizes = macro_sizes(arguments.lef, units)
     draw(cells, spares, used, die, 900, arguments.out, 1, sizes)
-    margin = 60 * units
+    # The crop is 400 um square, around the first connected spare by name
+    half = 200 * units
     if used:
-        xs = [cells[name][1] for name in used]
-        ys = [cells[name][2] for name in used]
-        window = (min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin)
+        x, y = cells[sorted(used)[0]][1:]
+        window = (x - half, y - half, x + half, y + half)
     else:
-        window = (die[0], die[3] - 400 * units, die[0] + 400 * units, die[3])
+        window = (die[0], die[3] - 2 * half, die[0] + 2 * half, die[3])
     draw(cells, spares, used, window, 900, arguments.out.replace(".png", "_crop.png"), 2, sizes)
     print(f"spare_picture: crop {window[0] / units:.0f} to {window[2] / units:.0f} um in x, "
           f"{window[1] / units:.0f} to {window[3] / units:.0f} um in y")

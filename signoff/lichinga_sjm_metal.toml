@@ -55,6 +55,12 @@ max = 0
 figure = "trial_nets_rerouted"
 value = "nets_rerouted"
 
+# The clock-gate activity bench, which binds a probe into every clock gate cell
+[[extra_bench]]
+top = "sjm_gate_activity_tb"
+files = ["tests/gate_activity/sjm_gate_activity_tb.sv"]
+plusargs = ["+run=gate_activity"]
+
 [decks]
 extra_rules = false
 

@@ -18,7 +18,7 @@ SPARE_OPENED := spare_c08_r10_mux2_0/S
 SPARE_DEF ?= $(PNR_DIR)/6_final.def
 UTILIZATION_DEF ?= $(PNR_DIR)/6_final.def
 
-.PHONY: check-spares check-spares-bad check-floorplan-spare-bad utilization
+.PHONY: check-spares check-spares-bad check-floorplan-spare-bad check-floorplan-clocked-spare-bad utilization
 
 check-spares: $(SPARE_DEF) scripts/check_spares.py flow/settings.tcl
 	@mkdir -p $(SPARE_DIR)
@@ -50,3 +50,16 @@ check-floorplan-spare-bad: $(PNR_DIR)/2_place.odb
 	  > $(SPARE_DIR)/floorplan_spare_bad.log 2>&1
 	grep -q 'FAIL scan chains: .*spare $(SPARE_ON_CHAIN) is on a chain' $(SPARE_DIR)/floorplan_spare_bad.log
 	@echo "check-floorplan-spare-bad: the check failed on a spare flop in chain 0, as it must"
+
+# The floorplan check must fail on a spare flop that a patch clocks but leaves off the chains
+SPARE_CLOCKED := spare_c07_r10_flop_0
+SPARE_CLOCK_NET := clknet_leaf_388_clk
+
+check-floorplan-clocked-spare-bad: $(PNR_DIR)/6_final.def tests/spares/clock_spare.py
+	@mkdir -p $(SPARE_DIR)
+	python3 tests/spares/clock_spare.py $< $(SPARE_DIR)/clocked_spare.def $(SPARE_CLOCKED) $(SPARE_CLOCK_NET)
+	! CHECK_DEF=$(SPARE_DIR)/clocked_spare.def CHECK_START_DEF=$(PNR_DIR)/1_floorplan.def PNR_DIR=$(PNR_DIR) \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(SPARE_DIR)/floorplan_clocked_spare_bad.log 2>&1
+	grep -q 'FAIL scan chains: .*$(SPARE_CLOCKED) is on no chain' $(SPARE_DIR)/floorplan_clocked_spare_bad.log
+	@echo "check-floorplan-clocked-spare-bad: the check failed on a clocked spare flop off the chains, as it must"
+	@rm -f $(SPARE_DIR)/clocked_spare.def
