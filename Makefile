@@ -337,7 +337,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad chec
   scan-shift scan-shift-final scan-shift-broken xcheck xcheck-netlist xcheck-final xcheck-broken top-timing top-timing-bad \
   pin-order power-sources lane-figures power-by-unit clock-tree-report stage-cells \
   release-compare release-compare-sim-bad release-compare-units-bad check-spares check-spares-bad \
-  check-floorplan-spare-bad utilization gate-activity gate-activity-bad
+  check-floorplan-spare-bad check-floorplan-clocked-spare-bad utilization gate-activity gate-activity-bad
 
 signoff: gds views
 	status=0; \

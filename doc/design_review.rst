@@ -1,9 +1,9 @@
 Lichinga-SJM design review
 ==========================
 
-Before design work the plan was tested against concrete cases: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Each row below is a fault that a failing case showed, with the fix that went into the plan and the test or run that covers it. Rows 1 to 13 come from the first review. Rows 14 to 18 come from a second reading of the fixed plan, and each of them changed the specification. Rows 19 to 21 are the RTL changes of release 1.1, each made for a cause that the sign-off power check of release 1.0 showed. Rows 22 to 30 come from a reading of the release 1.2 specification and ECO plan (ALARM_MASK), made before the patch by a reader who had no part in them, with the cases named in the plan's section "Release 1.2: the per-phase alarm mask".
+Before design work the plan was tested against concrete cases: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Each row below is a fault that a failing case showed, with the fix that went into the plan and the test or run that covers it. Rows 1 to 13 come from the first review. Rows 14 to 18 come from a second reading of the fixed plan, and each of them changed the specification. Rows 19 to 21 are the RTL changes of release 1.1, each made for a cause that the sign-off power check of release 1.0 showed. Rows 22 to 30 come from a reading of the release 1.2 specification and ECO plan (ALARM_MASK), made before the patch by a reader who had no part in them, with the cases named in the plan's section "Release 1.2: the per-phase alarm mask". Rows 31 to 39 come from a reading of the release 1.3 plan (spare-cell groups and the metal-only setting of the ECO stage) against the requirements, made after the first layout with spares and the first metal-only trial, by a reader who had no part in them.
 
-The bench runs named below are those of the top-level testbench (workload, registers, packets, core_reset, cfg_reset, hold, skew and extremes), and for release 1.2 the mask and mask_reset runs of its patched copy. Sign-off checks are named as the sign-off command names them.
+The bench runs named below are those of the top-level testbench (workload, registers, packets, core_reset, cfg_reset, hold, skew and extremes), and from release 1.2 on the mask and mask_reset runs. Sign-off checks are named as the sign-off command names them.
 
 .. list-table::
    :header-rows: 1
@@ -164,5 +164,50 @@ The bench runs named below are those of the top-level testbench (workload, regis
      - low
      - The row says the value last written since ``rst_n`` was released, else 0.
      - mask_reset run (the first access after each reset alone)
+   * - 31
+     - The metal-only ECO stage judged a patch only against its own input. A patch that changed connections and left the routing to the stage, as the plan's section on reusing the stage describes, passed with ``net9814_far`` unrouted and the old wire on ``net9814``, and a fill cell replaced by a buffer passed as "no cell added".
+     - high
+     - The stage compares the layout with the taped-out start (``ECO_FROZEN_START``), stops on any cell added, moved, resized or removed, fill included, before and after its route, and routes again every net whose connections differ from the start.
+     - ``make metal-eco-added-bad`` (a buffer in place of a fill cell stops the stage), the trial (six changed nets found and rerouted by the stage), sign-off frozen of the trial
+   * - 32
+     - A spare flip-flop that a patch clocks and stitches, as the plan's functional patch procedure says, failed the floorplan check ("spare is on a chain"), while one clocked and left off every chain passed.
+     - high
+     - A spare counts as idle only while its clock pin hangs on its group's tie net. A clocked spare is a functional flip-flop and must stand on exactly one chain.
+     - ``make check-floorplan-clocked-spare-bad`` and ``make check-floorplan-spare-bad``
+   * - 33
+     - The spare check failed on the trial's correct metal-only layout (the used buffer's input on a signal net, its output connected), and counted used spares in the reach.
+     - medium
+     - A spare with a pin on a net that is no tie net of its group is named as used and left out of the tie, output and reach checks.
+     - ``make metal-check-spares`` on the trial's layout, ``make check-spares-bad``
+   * - 34
+     - The plan said the group's mix follows the release 1.2 patch, yet that patch (181 cells, 69 multiplexers, 32 flip-flops) would take about 337 spare cells and at least 72 groups, while 2 to 5 groups lie within the reach of its anchors. The plan also miscounted its multiplexers as 24.
+     - high
+     - The plan counts the patch's cells by kind and states what the grid can supply near a point, and that a change of release 1.2's size needs new base masks and the normal setting of the ECO stage.
+     - the plan's section "What the grid can supply", the reach figures of ``make check-spares``
+   * - 35
+     - The procedure took a spare flip-flop's ``RESET_B`` from a reset net in every case, which would clear a pass-through register, which has no reset by the specification, while ``rst_n`` is low.
+     - medium
+     - ``RESET_B`` comes from a reset net only where the register has a reset, and stays on the group's ``tiehi`` otherwise.
+     - review of the procedure; no patch with a spare flip-flop has been made
+   * - 36
+     - The metal-only stage stopped, with no database, on slack between 0 and its margins (0.02 ns hold), which sign-off passes, so a change that signs off could not reach sign-off.
+     - medium
+     - In the metal-only setting the stage stops only on negative slack or a broken limit, unless margins are given, and notes the slack below the normal margins. The plan says what to do where no spare can mend a miss.
+     - ``make metal-eco-bad`` (a margin given), the trial's report
+   * - 37
+     - The requirements hold that every cell serves the function, and the plan of release 1.3 added 4,968 cells that serve none without saying so.
+     - medium
+     - The plan states the departure and why, and the README lists it among what is open.
+     - the plan's section "Spare-cell groups", the README
+   * - 38
+     - The grid started half a pitch from the west and south edges, so its last column lay 71 um from the east edge and its last row 76 um from the north edge, and the farthest cells from the flip-flop and tie spares stood in the lane band at the east edge. Eight groups said to move into the channels stood above the top SRAM row.
+     - low
+     - The grid is centred on the core, and the plan gives where the moved groups stand.
+     - ``make check-spares`` (the reach fell from 136 to 126 um)
+   * - 39
+     - The new plan text cited a document by its file name and joined facts with semicolons.
+     - low
+     - The text cites the comparison's notes by title and gives one fact a sentence.
+     - reading of the plan
 
 Timing and layout findings are also covered by every placed and routed run and by sign-off's timing, ir and crossings checks. Work that changes the architecture later is reviewed in the same way and adds its rows here.

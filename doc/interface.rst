@@ -248,4 +248,9 @@ Each reset must be held low for at least 80 ns (four ``cfg_clk`` cycles) while b
 Test
 ----
 
-With ``test_mode`` high the reset synchronizers pass the reset pins straight through. With ``scan_en`` high every flip-flop shifts along its chain and every clock gate is open. In scan shift both clocks run at 25 MHz. Release 1.2 inserts the 16 ALARM_MASK flip-flops into chain 12 and their 16 per-transform copies into chain 6, both on ``clk``, so those chains are 16 flip-flops longer than in release 1.1.
+With ``test_mode`` high the reset synchronizers pass the reset pins straight through. With ``scan_en`` high every flip-flop shifts along its chain and every clock gate is open. In scan shift both clocks run at 25 MHz. Release 1.2 inserted the 16 ALARM_MASK flip-flops into chain 12 and their 16 per-transform copies into chain 6, both on ``clk``, so those chains were 16 flip-flops longer than in release 1.1. From release 1.3 the chains are stitched anew from the layout: the 15 chains on ``clk`` hold 637 or 638 flip-flops and chain 15 on ``cfg_clk`` 342, 9,906 in all. The chain that holds a given flip-flop, and its place in it, follow the layout of each release.
+
+Spare cells
+-----------
+
+From release 1.3 the layout holds 276 groups of spare cells (4,968 cells, among them 276 spare flip-flops and 276 spare clock gates) for changes made after tape-out in the metal layers alone. They serve no function: their inputs are tied, their outputs are open and their clock pins are tied low. No port, register or scan chain reaches them, and nothing seen at the ports depends on them.

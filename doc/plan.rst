@@ -657,32 +657,13 @@ Metal-only changes after tape-out
 
 The ECO stage above adds, resizes and moves cells, so every change it makes needs new base layers. A change after the base layers have been taped out must be made in metal alone, with cells that are already on the die.
 
-The layout of run R06 holds no such cells:
+Release 1.3 places spare-cell groups on a grid over the standard-cell area for such changes (section "Release 1.3: the next base spin"). Nothing else on the die can become logic in metal:
 
-* No spare cells are placed.
-* The rows are filled with 123,169 fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``, 1.44 mm2, 47% of the core). They carry the rails, well and substrate ties, and dummy active and poly for density, but no poly crosses active, so no transistor can be wired from them. The kit has no gate-array or metal-programmable cells either, so a filler-based ECO is not possible.
-* The flow leaves decap cells out of the fill, because they break rule M1.b beside routed wires. The one decap cell that stands in the layout (``FILLER_ANT_*``) was placed during routing. A decap cell is a MOS capacitor whose gates are formed in poly, so it cannot become logic in metal.
-* The 898 tie cells and 8 antenna diodes are all wired.
+* The rows are filled with fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``, 1.38 mm2 in release 1.3). They carry the rails, well and substrate ties, and dummy active and poly for density, but no poly crosses active, so no transistor can be wired from them. The kit has no gate-array or metal-programmable cells either.
+* The flow leaves decap cells out of the fill, because they break rule M1.b beside routed wires. A decap cell is a MOS capacitor whose gates are formed in poly, so it cannot become logic in metal.
+* The tie cells of the logic and the antenna diodes are all wired.
 
-A metal-only ECO therefore needs spare cells placed before tape-out. A group of 13 cells covers small logic patches and a few hold or setup fixes:
-
-==========================  =====  ==============
-Cell                        Count  Area (um2)
-==========================  =====  ==============
-``sg13g2_sdfrbpq_1``        1      63.5
-``sg13g2_nand2_1``          2      14.5
-``sg13g2_nor2_1``           2      14.5
-``sg13g2_inv_2``            2      14.5
-``sg13g2_mux2_1``           1      18.1
-``sg13g2_xor2_1``           1      14.5
-``sg13g2_buf_4``            1      14.5
-``sg13g2_dlygate4sd3_1``    1      16.3
-``sg13g2_tielo``            1      7.3
-``sg13g2_tiehi``            1      7.3
-total                       13     185.1
-==========================  =====  ==============
-
-With one group on every 100 x 100 um of the standard-cell area (2.64 mm2 of core outside the SRAMs), 264 groups add 3,436 cells and 48,900 um2, 1.6% of the core, and the routed utilization rises from 49.9% (R06) to about 51.5%. The groups would be placed after the first global placement, with their inputs tied and dont_touch set on the logic cells. The spare flip-flops are left free of dont_touch, because that stops the tree builder. If their clock pins join the nearest ``clk`` leaf, they add 264 sinks (2.7% of the 9,866 flip-flops) to the tree and its power, and they must stay off the scan chains until a patch uses them. Spare cells serve no function until a patch uses them, so adding them is a decision for the specification, not for the flow. Note also that spares reach only a few paths. The ECO proof of run R05 raised the fast-corner hold slack from 0.054 to 0.150 ns with 2,718 new buffers, which no spare grid can supply, so a metal-only change cannot restore a margin across the design.
+A metal-only change therefore has only the spare groups. It can reach a point of the logic within the reach of each kind of spare (section "Release 1.3: the next base spin"), and it can make as many gates of a kind as the groups within that reach hold. Spares reach only a few paths: the ECO proof of run R05 raised the fast-corner hold slack from 0.054 to 0.150 ns with 2,718 new buffers, which no spare grid can supply, so a metal-only change cannot restore a margin across the design.
 
 Layers
 ~~~~~~
@@ -699,25 +680,22 @@ No tool computes a functional patch. You make it by hand as follows.
 1. Write the RTL change as a patch in ``eco/``. The frozen RTL and scripts stay as they are, so that ``make`` rebuilds the taped-out database from them, and ``make`` applies the patch to a copy.
 2. Synthesize the patched copy with the same synthesis script, so that the registers keep their names.
 3. Compare the frozen netlist with the new one in the equivalence checker. The compare points that fail name the registers and outputs whose logic changed.
-4. For each of them, copy the fan-in cone of the new netlist into the database, back to registers and ports that exist in both. Register names match, but gate and net names do not. Map every new gate onto a spare cell of the same function near its load, or build it from NAND, NOR and inverter spares, and reconnect the register's input. Where the copied cones grow too large, because synthesis rebuilt them whole, rectify each changed point instead: keep the old logic at the register's pin and combine it with the new terms in a few gates, as release 1.2 does.
+4. For each of them, copy the fan-in cone of the new netlist into the database, back to registers and ports that exist in both. Register names match, but gate and net names do not. Where the copied cones grow too large, because synthesis rebuilt them whole, rectify each changed point instead: keep the old logic at the register's pin and combine it with the new terms in a few gates, as release 1.2 does. In a metal-only change, map every new gate onto a spare of the same kind near its load, or build it from spares: an AND or OR from a NAND or NOR and the inverter, a 4-to-1 multiplexer from three 2-to-1, a wide AND from NAND and NOR in two levels. Take the spare's input off its tie net and onto the new net, and connect its output. The tie cell keeps its other loads.
+   A spare flip-flop takes its clock from a leaf net of the tree near it that drives fewer than eight sinks, and its ``D``. Its ``RESET_B`` comes from a reset net of the same clock where the register has a reset, and stays on the group's ``tiehi`` where it has none, as the pass-through registers do. Its ``SCD`` and ``SCE`` join a chain between two neighbours, and the chain list is written again. A spare clock gate takes its ``CLK`` from the net that feeds a leaf buffer near it, its ``SCE`` from ``scan_en`` and its ``GATE`` from the enable, and its ``GCLK`` drives the flip-flops that it gates. A patch that needs more flip-flops, clock gates or gates of a kind than the groups within reach hold cannot be made in metal.
 5. Sweep the gates of the old cone that now drive nothing. In a metal-only change they stay in place with their inputs tied, because removing them would change the base layers.
-6. Prove the patched netlist equal to the new synthesis, which becomes the sign-off netlist of the ECO, and run the bench on it. If a patch uses a spare flip-flop, stitch it into a chain in metal and run the scan shift simulation again.
+6. Prove the patched netlist equal to the new synthesis, which becomes the sign-off netlist of the ECO, and run the bench on it. If a patch uses a spare flip-flop, run the scan shift simulation again with the new chain list, and time its clock pin: a new sink moves the leaf's arrival.
 
 Reuse of the ECO stage
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The patch script runs on the taped-out database, and the ECO stage does the rest. It finds the nets whose pins changed by their signature, drops their wires, reroutes them incrementally, checks the router and antenna reports, extracts, and reports both modes at both corners before and after. Three of its steps add or move cells and must be turned off for a metal-only change. The stage has no setting for that yet.
+The patch script runs on the taped-out database, and the ECO stage does the rest. It finds the nets whose pins changed by their signature, drops their wires, reroutes them incrementally, checks the router and antenna reports, extracts, and reports both modes at both corners before and after. In its normal setting three of its steps add or move cells: the fill is taken out and placed again, misses are repaired by repair_design and repair_timing, and antennas get diodes. Its metal-only setting (section "Release 1.3: the next base spin") turns all three off.
 
-* The fill is removed and placed again, which renames and moves it, while the sign-off frozen check of base layers counts the fill too.
-* A miss is repaired by repair_design and repair_timing, which add and move cells. In a metal-only change a miss is fixed by hand with a spare buffer or delay cell, and the stage only reports it.
-* The antenna repair adds diodes. Only the router's layer jumpers (``repair_antennas -jumper_only``) keep to metal.
-
-The ECO has its own sign-off configuration with the block's limits and its own targets. Its ``[frozen]`` table names the taped-out database as the start and keeps the base layers, pins and outline, so that sign-off proves that no cell was added, moved or resized.
+The ECO has its own sign-off configuration with the block's limits and its own targets. For a metal-only change its ``[frozen]`` table names the taped-out database as the start and keeps the base layers, pins and outline, so that sign-off proves that no cell was added, moved, removed or resized, fill included.
 
 Release 1.2: the per-phase alarm mask
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 adds ALARM_MASK at address 0x000F (interface, sections "Spectrum engine" and "Address map") as a functional ECO on the frozen layout of release 1.1. The RTL of ``rtl/``, the constraints, the testbench, the reference model, the layout scripts of ``flow/``, the synthesis script and ``design.json`` stay as released, so that ``make`` rebuilds the release 1.1 database from them and sign-off shows it equal to that of run R09.
+Release 1.2 (commit 21a7cb9) adds ALARM_MASK at address 0x000F (interface, sections "Spectrum engine" and "Address map") as a functional ECO on the frozen layout of release 1.1. This section describes the files of that commit. Release 1.3 moved the change into the RTL and took them out of the repository (section "Release 1.3: the next base spin"). The RTL of ``rtl/``, the constraints, the testbench, the reference model, the layout scripts of ``flow/``, the synthesis script and ``design.json`` stay as released, so that ``make`` rebuilds the release 1.1 database from them and sign-off shows it equal to that of run R09.
 
 The change, as the patched RTL states it:
 
@@ -747,7 +725,128 @@ The layout has no spare cells, so every new cell changes the base layers under i
 
 The ECO has its own sign-off configuration, ``signoff/lichinga_sjm_eco.toml``, with the same locked limits. Its ``[frozen]`` table starts from the final DEF of release 1.1 and keeps its ports, placement, pins, pin order and outline. Its own targets are at most 300 cells added (fill excluded), no cell of release 1.1 moved or removed (fill aside, which is taken out and placed again), and at most 1,000 nets rerouted. Its equivalence check compares the ECO's netlist with the synthesized patched RTL, and its RTL check uses the patched RTL.
 
+Release 1.3: the next base spin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 has the function of release 1.2 and is laid out again from the RTL, with spare-cell groups for changes after tape-out and a metal-only setting of the ECO stage, tried once on its final database.
+
+The RTL
+^^^^^^^
+
+``rtl/`` holds ALARM_MASK in the words of release 1.2's patch, unchanged: the mask in control's register file on ``register_clk``, the per-transform copy ``alarm_mask_used`` behind its own clock gate ``u_mask_clock_gate`` in the spectrum engine, and the masked phase kept from setting the alarm (section "Release 1.2: the per-phase alarm mask"). No ECO constrains it now, and a cleaner form was weighed and not taken:
+
+* The copy already has its own clock gate, which release 1.2 gave it.
+* A clock gate of its own for the mask register in control would save the multiplexer that holds its 16 flip-flops, which load only on a write of 0x000F, for about 16 gates. Release 1.2 tried it, and the unit proof of control against its earlier version did not decide with the extra latch. The register file's clock opens only on register writes, so the saving in power is nil.
+
+Kept as it is, the RTL is the text that release 1.2 signed off. ``make release-compare`` runs all 11 runs of the locked testbench on release 1.3 beside release 1.2 (commit 21a7cb9 with its patch applied), with no difference in any output in any cycle. It also proves the top, ``sjm_spectrum`` and ``sjm_control`` equal to their release 1.2 versions from reset, and all three proofs decide (*Comparison with release 1.2*).
+
+Spare-cell groups
+^^^^^^^^^^^^^^^^^
+
+Each group holds 18 cells. Its kinds follow those of the release 1.2 patch, whose 181 cells were 32 scan flip-flops, one clock gate with a test enable, 69 multiplexers (37 of 4 to 1 and 32 of 2 to 1, 48 of them to rebuild the request word), 36 and-or terms of the rectified points (``a21o``, ``and2`` to ``and4``), 38 inverting gates (``nand2b``, ``nor2b``, ``nor2``, ``nor4``), an inverter and 4 buffers.
+
+===========  ==========================  =====  ==========  =================================================
+Kind         Cell                        Count  Area (um2)  For
+===========  ==========================  =====  ==========  =================================================
+``flop``     ``sg13g2_sdfrbpq_1``        1      63.5        a register, as the patch's, and the scan twin, so that a chain can take it in metal
+``cgate``    ``sg13g2_slgcp_1``          1      30.8        a clock gate with test enable, as the patch's copy needed
+``nand2``    ``sg13g2_nand2_1``          2      14.5        any logic, with the inverter and ``nor2``
+``nor2``     ``sg13g2_nor2_1``           2      14.5        any logic
+``aoi21``    ``sg13g2_a21oi_1``          1      9.1         a rectified point, ``old & a | b``, in one cell
+``mux2``     ``sg13g2_mux2_1``           2      36.3        a select, or half of a 4-to-1 with a neighbour's
+``inv``      ``sg13g2_inv_2``            1      7.3         polarity
+``buf``      ``sg13g2_buf_4``            1      14.5        slew, fanout, a long net split in two
+``dly``      ``sg13g2_dlygate4sd3_1``    1      16.3        a short hold path
+``xor2``     ``sg13g2_xor2_1``           1      14.5        a compare or parity bit, four NAND gates otherwise
+``tielo``    ``sg13g2_tielo``            4      29.0        the group's 29 inputs held low, at most 8 each
+``tiehi``    ``sg13g2_tiehi``            1      7.3         the flip-flop's ``RESET_B``
+total                                    18     257.6
+===========  ==========================  =====  ==========  =================================================
+
+Against the 13-cell group that this plan gave before release 1.3, the second ``mux2`` and the ``aoi21`` stand for the patch's multiplexers and and-or terms, the clock gate for its copy register, and the tie cells grew to four so that no tie cell drives more than the kit's fanout limit of 8. One of the two inverters went.
+
+The groups stand on a grid of 209 sites by 26 rows (100.32 x 98.28 um), 15 columns by 20 rows, centred on the core. Each group is a block of two rows, 35.52 um wide, centred on its point. A point whose block would stand on an SRAM or its halo, on a placement blockage (the channel mouths and the gap behind SRAM rows 2 and 3), or off the rows moves to the nearest clear place within half a pitch, in steps of 8 sites and whole rows. One that then meets a fixed cell, such as a port register, moves along its rows by up to 40 um. Of the 300 points, 250 keep their place. Of the other 50, 16 move into the gaps between the SRAM rows, 8 to just above the top SRAM row, 2 off a halo by 4 um, and 24 inside the SRAMs are dropped. The grid thus covers the port-register columns, the control corner and the gaps between the SRAM rows, and no group stands in a keep-out.
+
+The layout places them in ``flow/spare_cells.tcl``, run from the placement stage after the first global placement and the scan stitch, before the design repair and legalization. Each cell is named ``spare_cCC_rRR_KIND_N`` by its grid column and row, and each tie net ``spare_cCC_rRR_lo_N`` or ``spare_cCC_rRR_hi_0``. Every input of a spare is tied through a tie cell of its own group, every output but a tie cell's is left open, the cells are FIRM so that no legalization moves them, and cells and tie nets are ``dont_touch``, so that no repair resizes, removes or buffers them. The tree builder does not stop on the ``dont_touch`` flip-flops, because their clock pins hang on a tie net and never on a clock net. The stage writes the list of groups to ``spares.txt`` beside the database.
+
+The spare flip-flops:
+
+* Clock: ``CLK`` is tied low. They are no sinks of the tree, so they add no clock power and no skew, and the tree of ``clk`` keeps its sinks.
+* Reset: ``RESET_B`` is tied high, ``D``, ``SCD`` and ``SCE`` low. With no clock edge their state is never known, and nothing reads ``Q``.
+* Scan: they are placed after the chains are stitched and stay off them. Full scan covers every functional flip-flop. The floorplan check counts the 9,906 flip-flops on the 16 chains and the 276 idle spare flip-flops apart, and fails if an idle spare stands on a chain (``make check-floorplan-spare-bad``). A spare counts as idle while its clock pin hangs on its group's tie net. One that a patch clocks is a functional flip-flop, and the check fails unless it stands on exactly one chain (``make check-floorplan-clocked-spare-bad``).
+
+The requirements hold that every cell serves the function. Spare cells do not, until a patch uses them: they are a deliberate exception of release 1.3, kept for changes after tape-out, and the README lists it among what is open. Each check of the block sees them so:
+
+* The equivalence checks compare outputs and the registers that drive them. A spare drives nothing, so it has no compare point.
+* LVS extracts them from the GDS and finds them in the DEF's netlist with their open outputs and tie nets. The electrical checks see tie nets of at most 8 loads within a group 36 um wide.
+* Power: their inputs never move and their clocks are tied, so they draw leakage alone.
+* Fill and density: the spares take 71,110 um2 of the rows that fill cells held before, 2.7% of the core outside the SRAMs.
+* The scan shift simulation reads the chain list, and the four-state reset check reads the ports, so neither meets a spare.
+
+``make check-spares`` checks the final DEF. It recomputes the grid and each point's place from the settings and the DEF's rows, SRAMs, halos and blockages. It fails where a group is missing, incomplete or further than 41 um from its place, where a tie net drives more than 8 inputs, and, for a spare that no patch uses, where an input is open or on a net that is not a tie net of its own group or where an output is connected. A spare that a patch uses has a pin on a net that is no tie net of its group. The check names it and leaves it out of the ties, the outputs and the reach. The reach of each kind is the largest distance from any standard cell, fill and spares aside, to the nearest unused spare of that kind, measured between cell centres along x and y. ``make check-spares-bad`` shows the check failing on a copy of the DEF with one cell of a group deleted and one input taken off its tie.
+
+In the final layout of run R15 (section "Cost against release 1.2"), the 276 groups hold 4,968 cells and 71,110 um2, 2.3% of the core. The farthest standard cell from a spare of each kind lies 100 um (``tielo``) to 126 um (``tiehi``) away, and 104 to 124 um for the logic kinds. The farthest cells stand along the west, east and north edges of the core, outside the outer grid points.
+
+What the grid can supply
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Within a reach of about 125 um, a point of the logic has 2 to 5 groups, so a patch there can use 2 to 5 flip-flops and clock gates, 4 to 10 each of ``nand2``, ``nor2`` and ``mux2``, and 2 to 5 of every other kind. That serves a fix of a few gates, a missed hold or slew, or a register or two. It does not serve a change of the size of release 1.2. Built from spares, that patch would take about 337 cells, 143 of them ``mux2`` (the 4-to-1 multiplexers from three each), so at least 72 groups for the multiplexers and 32 for the flip-flops. Near its anchors (the request FIFO, control's register file, the alarm logic) only 2 to 5 groups lie within the reach, and the 32nd nearest group lies about 0.5 mm from the request FIFO. A change of that size therefore needs new base masks, as release 1.2 did, and a functional ECO with the normal setting of the ECO stage.
+
+The metal-only setting of the ECO stage
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``ECO_METAL_ONLY=1`` sets the ECO stage (``flow/eco.tcl``) to judge the layout against the taped-out start, ``ECO_FROZEN_START`` (the final DEF of release 1.3), and to keep every cell where it is, fill included:
+
+* It compares every cell's master, place and orientation with the start (``scripts/compare_layouts.py``), and stops if one was added, moved, resized or removed. The comparison runs again before the database is written.
+* It takes no fill out and places none.
+* It routes again every net whose connections differ from the start's, whether or not the patch script routed it, with the detailed router held to metal bridges for antennas, since its own cure may add diode and decap cells. An antenna left after that route, or on the input, is mended with layer jumpers alone (``repair_antennas -jumper_only``) and routed again. A router violation or an antenna that jumpers do not mend stops the stage.
+* It repairs nothing. It stops, without writing a database, on a negative slack or a broken slew, capacitance or fanout limit, where sign-off would fail too, and lists the 20 worst endpoints of each such check. Slack that meets sign-off's bar but lies below the normal margins is noted in the report. Margins given in the environment (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``) become the bar instead.
+
+It extracts and times both modes at both corners as in its normal setting, and writes the same report. The normal setting is unchanged and gives the same layout as before. ``make metal-eco`` shows the metal-only setting passing an unchanged start on byte for byte. ``make metal-eco-bad`` shows it stopping, with no database written, on a hold margin raised to 1 ns, and ``make metal-eco-added-bad`` on a buffer put in the place of a fill cell.
+
+A miss that no spare within reach can mend, such as a hold miss with no delay cell near its endpoint, a patch larger than the groups around it, or an antenna that jumpers do not cure (the groups hold no diode), cannot be fixed in metal. It takes a functional ECO with the normal setting, which adds cells, and so new base masks.
+
+The trial
+^^^^^^^^^
+
+``make metal-trial`` makes a change that keeps the function, of the kind made after silicon, on the final database of release 1.3 (``flow/metal_trial.tcl``), in ``build/metal/pnr/``:
+
+* A long net gets a spare buffer on its far half. The script takes the signal net with the longest wire whose far loads have a spare ``buf`` near their centre, clock and scan-enable nets aside: ``net8598``, 1,353 um with 6 loads in control. ``spare_c08_r16_buf_0``, 45.1 um from the centre of the three far loads, now drives them.
+* A short hold path gets a spare delay cell. The script takes the endpoint of least hold slack at the fast corner, with ample setup slack, that has a spare ``dly`` within 40 um: the write data bit from ``u_capture.write_data[104]`` into ``A_DIN[8]`` of capture bank 3, whose hold slack was 0.097 ns. ``spare_c11_r05_dly_0``, 32.1 um away, now stands in front of the pin, and the slack is 0.356 ns.
+
+Each spare input that the change uses comes off its tie net, and the tie cell stays with its other loads. The script reroutes the six changed nets, the two tie nets among them, and hands the database to the ECO stage in its metal-only setting. The stage finds the same six nets changed against the start, routes them again, and finds nothing to fix. No cell was added, moved, removed or resized, and the router left no violation and no antenna. ``make metal-check-spares`` runs the spare check on the trial's layout, which names the two spares that the change uses.
+
+The trial has its own sign-off configuration, ``signoff/lichinga_sjm_metal.toml``, with the locked limits. Its ``[frozen]`` table starts from the final DEF of release 1.3 and keeps ports, base layers, pins, pin order and outline, and its targets are no cell added, moved, removed or resized, with the nets rerouted recorded as a figure. Its synthesized netlist is that of release 1.3, because the change keeps the function, and the equivalence check proves the trial's netlist equal to it.
+
+Run R15 signed the trial off with ``make metal-trial-signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS, 30 checks passed. The frozen check found no change of ports, base layers, pins, pin order or outline against the final DEF of release 1.3, and the goals no cell added, moved, removed or resized, fill included, with 6 nets rerouted. The trial's worst slack equals that of release 1.3 within 1 ps (setup +0.637 ns, hold +0.079 ns), and its wire grew by 0.14 mm. Every check of the command served this change, so no row of ``signoff/pending`` stands for it.
+
+Cost against release 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run R15 signed off the layout of release 1.3, and run R13 that of release 1.2, the ECO on release 1.1's layout. Both carry the same function and the same synthesized netlist (49,150 cells), so the differences come from the spares and from laying the netlist out again.
+
+==========================================  =============  =============  ===================================================
+Figure                                      R13 (1.2)      R15 (1.3)      Cause
+==========================================  =============  =============  ===================================================
+cells, fill aside                           58,730         65,151         4,968 spares, and 1,453 more repair and logic cells
+cells without the spares                    58,730         60,183         a new placement: 918 more repair buffers, 182 fewer hold buffers, 204 fewer clock buffers
+routed utilization                          41.90%         44.64%         spares 2.69%, the rest 41.95%
+power, typical corner, workload             71.66 mW       70.63 mW       clock -0.22, sequential -0.14, combinational -0.66 mW
+leakage                                     0.015 mW       0.016 mW       the spares
+setup, functional, slow corner              +0.849 ns      +0.637 ns      see below
+setup, shift, slow corner                   +3.048 ns      +2.952 ns      another placement of the worst shift path
+hold, fast corner                           +0.075 ns      +0.079 ns      now the input cfg_in_data into the request FIFO
+clock skew, sign-off                        0.217 ns       0.222 ns       the tree built again
+port-register skew, sample_in / sample_out  0.005 / 0.012  0.008 / 0.012  the columns' own branches, as before
+port skew, sign-off                         0.085 ns       0.065 ns
+wire length                                 3,455 mm       3,465 mm       28 mm of it on the tie nets
+==========================================  =============  =============  ===================================================
+
+The spares cost area and leakage alone. Their clock pins are tied, so the tree of ``clk`` keeps its 9,572 sinks. The power fell by 1.0 mW against release 1.2, which carried the 181 cells of its patch on long nets and the 100 buffers that the ECO stage of release 1.1 had added. Release 1.3 needed fewer hold and clock buffers. The routed utilization is the area of the standard cells without fill over the core outside the SRAMs (``make utilization``).
+
+The functional setup slack fell by 0.21 ns. In R13 the worst path ran through a fit lane, and the spectrum engine's paths stood above the 20 worst at 0.88 ns or more. In R15 the worst path runs from the engine's ``sample[2]`` into the real accumulator of its MAC lane (``real_low[24]``). Both registers sit behind the engine's clock gate, on two leaves of its branch, and the launching leaf arrives 0.134 ns after the capturing one. The rest is the path's longer wire in the new placement. The spares' fixed blocks, 276 of them, change where the placer puts the cells around them, and the tree builder balances a gated branch only coarsely. A first layout of the same netlist without spares gave +0.688 ns, and one with a grid that started half a pitch from the south-west corner +0.651 ns, so the loss follows from placing the netlist again rather than from any one spare. The slack stays above the 0.05 ns margin of the flow, and no repair was needed after routing.
+
 RTL freeze
 ----------
 
-The RTL of release 1.0 was frozen at commit 9f4384c. From that commit on, the outline above is fixed in the layout settings, and coverage and mutants run in CI. Release 1.1 changed the RTL for power alone, at commit 00d0d13 (design review, rows 19 to 21), before any tape-out, so the block was laid out again rather than patched. Its outputs equal those of commit 9f4384c in every cycle of every bench run, and each changed module is proved equal to its release 1.0 version from reset with the SRAM read gates open (``make release-compare``). A later change of the RTL must meet the same comparison, or state which outputs it changes. Release 1.2 is such a change: ``rtl/`` stays equal to release 1.1, and the patched copy of ``eco/`` is compared with it in every bench run and unit by unit, with the reads of 0x000F named as its one difference (section "Release 1.2: the per-phase alarm mask").
+The RTL of release 1.0 was frozen at commit 9f4384c. From that commit on, the outline above is fixed in the layout settings, and coverage and mutants run in CI. Release 1.1 changed the RTL for power alone, at commit 00d0d13 (design review, rows 19 to 21), before any tape-out, so the block was laid out again rather than patched. Its outputs equal those of commit 9f4384c in every cycle of every bench run, and each changed module was proved equal to its release 1.0 version from reset with the SRAM read gates open (``make release-compare`` at that release). A later change of the RTL must meet the same comparison, or state which outputs it changes. Release 1.2 was such a change: ``rtl/`` stayed equal to release 1.1, and the patched copy of ``eco/`` was compared with it in every bench run and unit by unit, with the reads of 0x000F named as its one difference (section "Release 1.2: the per-phase alarm mask"). Release 1.3 takes that patched RTL into ``rtl/``, and ``make release-compare`` now compares it with release 1.2 (section "Release 1.3: the next base spin").
