@@ -53,11 +53,10 @@ check-floorplan-spare-bad: $(PNR_DIR)/2_place.odb
 
 # The floorplan check must fail on a spare flop that a patch clocks but leaves off the chains
 SPARE_CLOCKED := spare_c07_r10_flop_0
-SPARE_CLOCK_NET := clknet_leaf_388_clk
 
-check-floorplan-clocked-spare-bad: $(PNR_DIR)/6_final.def tests/spares/clock_spare.py
+check-floorplan-clocked-spare-bad: $(PNR_DIR)/6_final.def $(PNR_DIR)/scan_chains.txt tests/spares/clock_spare.py
 	@mkdir -p $(SPARE_DIR)
-	python3 tests/spares/clock_spare.py $< $(SPARE_DIR)/clocked_spare.def $(SPARE_CLOCKED) $(SPARE_CLOCK_NET)
+	python3 tests/spares/clock_spare.py $< $(SPARE_DIR)/clocked_spare.def $(SPARE_CLOCKED) $(PNR_DIR)/scan_chains.txt
 	! CHECK_DEF=$(SPARE_DIR)/clocked_spare.def CHECK_START_DEF=$(PNR_DIR)/1_floorplan.def PNR_DIR=$(PNR_DIR) \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(SPARE_DIR)/floorplan_clocked_spare_bad.log 2>&1
 	grep -q 'FAIL scan chains: .*$(SPARE_CLOCKED) is on no chain' $(SPARE_DIR)/floorplan_clocked_spare_bad.log
