@@ -7,7 +7,7 @@ Made from commit ef404d6 in the working build folder, in three parts, one sign-o
 * ``make metal-trial-signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``: the metal-only trial on the final database, the sign-off command on ``signoff/lichinga_sjm_metal.toml``, and the own checks of the metal-only stage and of the spares on the trial's layout;
 * ``make extra-drc THREADS=4 SIGNOFF_JOBS=4``: the kit's extra DRC rules on the final GDS, run beside the second part.
 
-The layout stages had been run on the same inputs just before, so the first part found their stamps unchanged and started from the final database. Run R16 rebuilds everything from an empty folder.
+The layout stages had been run on the same inputs just before, so the first part found their stamps unchanged and started from the final database. Runs R16 and R17 rebuild everything from an empty folder.
 
 .. code-block:: text
 
@@ -81,7 +81,7 @@ The columns are kind, cell, count, reach in um (the largest distance along x and
 Own checks
 ----------
 
-Every own check passed on the final layout, and each failure case failed as it must: floorplan, pin order and keep-outs on the placed and the final DEF (with the south pin, the east pin order, the inverted scan enable and the spare on a chain), port-register skew (0.008, 0.012, 0.005 and 0 ns, fails on a 1 ps limit), scan shift of all 16 chains on the placed and final netlists (and a broken chain), the four-state reset check on RTL, synthesized and final netlists (and a missing reset), the views in an empty top (and a missing arc), pin order, feed points of the IR analysis, lane figures (4 cycles on all 16 lanes, RTL and final netlist), power by unit, clock tree report, stage cells, the comparison with release 1.2 (11 of 11 runs equal, 3 of 3 unit proofs, 36 s, and its two failure cases), the spare check (and a missing cell with an open tie), and the clock-gate activity bench (and the schedule gate held open). The check of a clocked spare off the chains (``make check-floorplan-clocked-spare-bad``) joined the list after this run and was run alone on the same layout, where it failed as it must.
+Every own check passed on the final layout, and each failure case failed as it must: floorplan, pin order and keep-outs on the placed and the final DEF (with the south pin, the east pin order, the inverted scan enable and the spare on a chain), port-register skew (0.008, 0.012, 0.005 and 0 ns, fails on a 1 ps limit), scan shift of all 16 chains on the placed and final netlists (and a broken chain), the four-state reset check on RTL, synthesized and final netlists (and a missing reset), the views in an empty top (and a missing arc), pin order, feed points of the IR analysis, lane figures (4 cycles on all 16 lanes, RTL and final netlist), power by unit, clock tree report, stage cells, the comparison with release 1.2 (11 of 11 runs equal, 3 of 3 unit proofs, 36 s, and its two failure cases), the spare check (and a missing cell with an open tie), and the clock-gate activity bench (and the schedule gate held open). The failure case of a clocked spare off the chains (``make check-floorplan-clocked-spare-bad``) joined the list after this run. Its first version named a clock leaf of the layout with the earlier grid, which this layout does not have, and stopped before the check ran (run R16). The version of commit 1a21d89 takes the clock net from the chain list, and on this layout the floorplan check failed on it as it must.
 
 The metal-only trial
 --------------------

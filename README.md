@@ -2,13 +2,13 @@
 
 Lichinga-SJM is the sampling-clock skew and jitter monitor of a 16-way time-interleaved ADC. It passes sixteen 12-bit samples a cycle from its west edge to its east edge, four cycles later and unchanged, fits the injected pilot tone in each phase, reports each phase's static skew on the skew port, and keeps averaged jitter spectra of the timing residuals with a band-power alarm that a per-phase mask can hold off. It is hardened as one flat macro on IHP SG13G2 at 140 MHz, with eight 256x32 SRAMs, and configured over two 32-bit packet streams on a 50 MHz clock.
 
-**Version 1.3** is the next base spin after version 1.2. It has the function of version 1.2, with ALARM_MASK (address 0x000F) now in the RTL, and is laid out again from the RTL with 276 groups of spare cells on a 100 um grid, so that a later change can be made in the metal layers alone. Its ECO stage has a metal-only setting, tried once on its final database with a change that keeps the function. The outline and all 514 signal pins are those of version 1.2, and the pin order file is unchanged. Version 1.2 was released at commit f524978, which adds the record of its release run R14, made from commit 21a7cb9, version 1.1 at commit 4b656b0 (R11 from 17348c1) and version 1.0 at commit d8d30ec (R07 from d0d144e). The repository holds no release tags, so a release is named by its commit (section "Rebuilding a release").
+**Version 1.3**, released at the commit that adds the record of its release run R17, which was made from commit 1a21d89, is the next base spin after version 1.2. It has the function of version 1.2, with ALARM_MASK (address 0x000F) now in the RTL, and is laid out again from the RTL with 276 groups of spare cells on a 100 um grid, so that a later change can be made in the metal layers alone. Its ECO stage has a metal-only setting, tried once on its final database with a change that keeps the function. The outline and all 514 signal pins are those of version 1.2, and the pin order file is unchanged. Version 1.2 was released at commit f524978, which adds the record of its release run R14, made from commit 21a7cb9, version 1.1 at commit 4b656b0 (R11 from 17348c1) and version 1.0 at commit d8d30ec (R07 from d0d144e). The repository holds no release tags, so a release is named by its commit (section "Rebuilding a release").
 
 <img src="doc/images/layout.png" width="320" alt="Routed layout of version 1.3: the lane band above, the SRAM rows below with the spectrum engine between them, and the spare groups as short white bars"> <img src="doc/images/spares.png" width="246" alt="The spare groups of version 1.3 in orange, with the two spares that the metal-only trial connects in red">
 
 The left picture shows the routed block of run R15 (`make readme-picture`): the capture banks and spectrum banks in two columns at the south, the spectrum engine and capture switch between them, the lane band of sixteen phases above, the port register columns along the west and east edges, and the spare groups as short bars on their grid. The right one marks every spare cell in orange and the two that the metal-only trial connects in red (`make spare-picture`); `doc/images/spares_crop.png` shows 400 um around the first of them.
 
-**Status: signed off.** Run R15 (commit ef404d6, `make signoff SIGNOFF_FLAGS=--record`) gave SIGNOFF PASS for `signoff/lichinga_sjm.toml` on the layout of version 1.3 (30 checks passed) and wrote its figures to `runs/signoff.csv`, and every own check passed on the same layout. Run R15's second part (`make metal-trial-signoff SIGNOFF_FLAGS=--record`) gave SIGNOFF PASS for the metal-only trial's configuration `signoff/lichinga_sjm_metal.toml`, whose frozen check found no cell added, moved, removed or resized, fill included. The kit's extra DRC rules found nothing on the layout of version 1.3 (run R15, `make extra-drc`). `tb/pending` lists one mutant survivor, which does not fail a check (section "What is open"). This block is one flat level, so flat timing across a hierarchy has nothing to join and no script is written for it.
+**Status: signed off.** Run R15 (commit ef404d6, `make signoff SIGNOFF_FLAGS=--record`) gave SIGNOFF PASS for `signoff/lichinga_sjm.toml` on the layout of version 1.3 (30 checks passed) and wrote its figures to `runs/signoff.csv`, and every own check passed on the same layout. Run R15's second part (`make metal-trial-signoff SIGNOFF_FLAGS=--record`) gave SIGNOFF PASS for the metal-only trial's configuration `signoff/lichinga_sjm_metal.toml`, whose frozen check found no cell added, moved, removed or resized, fill included. The kit's extra DRC rules found nothing on the layout of version 1.3 (run R15, `make extra-drc`). Run R17 (commit 1a21d89) rebuilt both from a clean checkout with an empty build folder and gave SIGNOFF PASS for both configurations at the release bars, each with its record check (39 of 39 and 40 of 40 figures within 2% of R15's), every own check passing, and both final DEFs byte for byte those of R15. The first release run, R16, stopped in one failure case of an own check that named a clock net of an earlier layout, fixed in commit 1a21d89. `tb/pending` lists one mutant survivor, which does not fail a check (section "What is open"). This block is one flat level, so flat timing across a hierarchy has nothing to join and no script is written for it.
 
 ## Targets and results
 
@@ -93,7 +93,7 @@ Each release is rebuilt from its commit in a fresh clone with an empty `build/` 
     git checkout COMMIT
     make signoff SIGNOFF_FLAGS=--release
 
-For version 1.3 also run `make metal-trial-signoff SIGNOFF_FLAGS=--release` and `make extra-drc`. Use the commit that adds the record of run R15 for version 1.3, since the release flag compares with the figures that R15 recorded, 21a7cb9 for version 1.2, 17348c1 for version 1.1 and d8d30ec for version 1.0. At version 1.2's commit, `make signoff` rebuilds version 1.1 from its frozen files, checks it against R09's layout, applies the ECO and signs off both. The release flag has the sign-off command compare the rebuilt figures with the `runs/signoff.csv` of that commit, so each release is judged against its own record (R15 for version 1.3, R13 for version 1.2, R09 for version 1.1, R06 for version 1.0). Version 1.0 times its cells with the kit's Liberty and extracts with the layout tool's own extractor, as it did when it was released. All need the same installed tools, whose versions `tools/README.rst` lists. At 4 layout threads and 8 sign-off jobs, the whole sign-off of version 1.3 with its own checks took 23 minutes (run R15), and that of version 1.2 46 minutes (run R14).
+For version 1.3 also run `make metal-trial-signoff SIGNOFF_FLAGS=--release` and `make extra-drc`. Use commit 1a21d89 for version 1.3 (the commit after it adds the record of R17), 21a7cb9 for version 1.2, 17348c1 for version 1.1 and d8d30ec for version 1.0. At version 1.2's commit, `make signoff` rebuilds version 1.1 from its frozen files, checks it against R09's layout, applies the ECO and signs off both. The release flag has the sign-off command compare the rebuilt figures with the `runs/signoff.csv` of that commit, so each release is judged against its own record (R15 for version 1.3, R13 for version 1.2, R09 for version 1.1, R06 for version 1.0). Version 1.0 times its cells with the kit's Liberty and extracts with the layout tool's own extractor, as it did when it was released. All need the same installed tools, whose versions `tools/README.rst` lists. At 4 layout threads and 8 sign-off jobs, a whole rebuild of version 1.3 with its own checks took 21 minutes and its metal-only trial 16 more (run R17), and one of version 1.2 46 minutes (run R14).
 
 ## What it needs
 
