@@ -1,4 +1,4 @@
-# Incremental ECO helpers
+# Incremental ECO procedures
 
 set extract_script [file join [file dirname [file normalize [info script]]] extract.tcl]
 
