@@ -504,3 +504,6 @@ include tests/gate_activity/gate_activity.mk
 
 # Metal-only trial on the release 1.3 layout
 include tests/metal_trial/metal_trial.mk
+
+# Release 1.4: the masked-over status bit as a metal-only ECO
+include eco/eco.mk

@@ -1,0 +1,89 @@
+{
+  "top": "lichinga_sjm",
+  "files": [
+    "build/eco/src/rtl/sjm_sync.sv",
+    "build/eco/src/rtl/sjm_reset_sync.sv",
+    "build/eco/src/rtl/sjm_clock_gate.sv",
+    "build/eco/src/rtl/sjm_sram_256x32.sv",
+    "build/eco/src/rtl/sjm_ingress.sv",
+    "build/eco/src/rtl/sjm_fit_lane.sv",
+    "build/eco/src/rtl/sjm_capture.sv",
+    "build/eco/src/rtl/sjm_cordic.sv",
+    "build/eco/src/rtl/sjm_phase.sv",
+    "build/eco/src/rtl/sjm_mac_lane.sv",
+    "build/eco/src/rtl/sjm_spectrum.sv",
+    "build/eco/src/rtl/sjm_async_fifo.sv",
+    "build/eco/src/rtl/sjm_cfg_bridge.sv",
+    "build/eco/src/rtl/sjm_control.sv",
+    "build/eco/src/rtl/lichinga_sjm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sjm_tb",
+    "files": [
+      "build/eco/src/model/sjm_model_pkg.sv",
+      "build/eco/src/tb/sjm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=hold",
+      "+test=registers",
+      "+test=packets",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=skew",
+      "+test=extremes",
+      "+test=band",
+      "+test=mask",
+      "+test=mask_reset"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco/src/model/sjm_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/lichinga_sjm.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_dropped_residuals",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
