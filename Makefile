@@ -281,7 +281,13 @@ $(VIEW_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-views: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_SPEFS) $(VIEW_DIR)/$(TOP).gds
+# Scan chains in shift order, for the tester's patterns
+$(VIEW_DIR)/$(TOP)_scan_chains.txt: $(PNR_DIR)/scan_chains.txt
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+views: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_SPEFS) $(VIEW_DIR)/$(TOP).gds \
+    $(VIEW_DIR)/$(TOP)_scan_chains.txt
 	@ls -l $(VIEW_DIR)
 
 # Functional views timed in an empty top, at both corners in one session
@@ -336,13 +342,15 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad chec
   check-floorplan-inverted-bad check-port-clocks check-port-clocks-bad \
   scan-shift scan-shift-final scan-shift-broken xcheck xcheck-netlist xcheck-final xcheck-broken top-timing top-timing-bad \
   pin-order power-sources lane-figures power-by-unit clock-tree-report stage-cells \
-  release-compare release-compare-sim-bad release-compare-units-bad check-spares check-spares-bad \
+  check-spares check-spares-bad \
   check-floorplan-spare-bad check-floorplan-clocked-spare-bad utilization gate-activity gate-activity-bad
 
-signoff: gds views
+# Release 1.3 is rebuilt and signed off, then release 1.4's ECO is made on it and signed off.
+signoff: gds views eco-final eco-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(METAL_STAGE_CHECKS) || status=1; \
 	exit $$status
 
 # The floorplan check on the final DEF, with the chains and the floorplan as its start
@@ -490,10 +498,10 @@ extra-drc: gds
 	grep -q '^extra_rules = true$$' $(EXTRA_DRC_CONFIG)
 	signoff run $(EXTRA_DRC_CONFIG) --only drc -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/extra_drc
 
-# Picture of the spare groups, with the spares that the metal-only trial connects
+# Picture of the spare groups, with the spares that release 1.4's patch connects
 .PHONY: spare-picture
 spare-picture: $(PNR_DIR)/6_final.def scripts/spare_picture.py
-	python3 scripts/spare_picture.py $< doc/images/spares.png --changed $(METAL_PNR)/6_final.def \
+	python3 scripts/spare_picture.py $< doc/images/spares.png --changed $(ECO_PNR)/6_final.def \
 	  --lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
 # Spare cells of the final layout
@@ -502,8 +510,8 @@ include tests/spares/spares.mk
 # Clock gates closed while their registers hold
 include tests/gate_activity/gate_activity.mk
 
-# Metal-only trial on the release 1.3 layout
-include tests/metal_trial/metal_trial.mk
+# The metal-only setting of the ECO stage, on the release 1.3 layout
+include tests/metal_stage/metal_stage.mk
 
 # Release 1.4: the masked-over status bit as a metal-only ECO
 include eco/eco.mk

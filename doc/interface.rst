@@ -189,7 +189,12 @@ Bit  STATUS field     Set while
 3    CLEAR_BUSY       the clear pass runs
 4    RESTART_HELD     an averaging restart waits for a transform to end
 5    ALARM            ``alarm`` is high
+6    MASKED_OVER      a masked phase was over the threshold (release 1.4; reads 0 in 1.0 to 1.3), see below
 ===  ===============  ======================================================
+
+MASKED_OVER (from release 1.4) tells that a phase's band power crossed the threshold while ALARM_MASK kept it from raising the alarm. It is set at the end of the cycle of a transform's compare that would have set ``alarm`` and that phase's ALARM_PHASES bit had the phase not been masked: the compare of a phase's band power with BAND_THRESHOLD, over the threshold, with the phase's bit set in the mask that the transform took at its start. A phase that is not masked never sets it. It stays set until an alarm clear command (COMMAND bit 2) or ``rst_n``, and is kept through ``cfg_rst_n``, as ``alarm`` is. An alarm clear in the cycle of a setting compare leaves it set. It drives nothing but the read data of STATUS bit 6: not ``alarm``, not ALARM_PHASES and no port. While ALARM_MASK is 0 it stays 0, and every output behaves as in release 1.3 in every cycle; with a mask set, only the read data of STATUS bit 6 can differ from release 1.3.
+
+A STATUS read returns the flag as it stands in the cycle in which the read takes the register, whereas bit 5 is a copy of ``alarm`` registered one cycle later. A read taken in the cycle of the setting compare returns bit 6 as 0, one taken in any later cycle returns 1. Since the interface gives no fixed latency from a request to the cycle in which the read takes the register, a test at the ports that reads STATUS close to a compare must accept either value.
 
 Requests that meet
 ------------------
@@ -222,6 +227,16 @@ read of ALARM_MASK                                    bits 15:0 return the value
 CONTINUOUS cleared during a capture                   that capture and its transform complete, and no further capture starts
 CONTINUOUS set while idle                             a capture starts at the next allowed frame boundary
 alarm set and alarm clear in one cycle                the alarm stays set
+masked phase over the threshold, and alarm clear in   MASKED_OVER stays set, as the alarm does in a set and clear
+  the cycle of its compare                              of one cycle; ``alarm`` and ALARM_PHASES are cleared
+write to ALARM_MASK during a transform, then a        MASKED_OVER follows the mask that the transform took at its
+  compare over the threshold                            start: a phase masked only by the new write sets ``alarm``, a
+                                                        phase unmasked only by it sets MASKED_OVER
+masked and unmasked phases over the threshold in      the unmasked phase sets ``alarm`` and its ALARM_PHASES bit, the
+  one transform                                         masked one sets MASKED_OVER; an alarm clear clears all three
+STATUS read in the cycle of a masked compare          bit 6 reads 0 in that cycle and 1 from the next (section "Address
+                                                        map"); bit 5 is not changed by it
+``cfg_rst_n`` while MASKED_OVER is set                MASKED_OVER stays set
 ====================================================  =================================================================
 
 In continuous mode a capture starts at the first frame boundary after each transform ends, and a transform follows each capture.
@@ -248,9 +263,9 @@ Each reset must be held low for at least 80 ns (four ``cfg_clk`` cycles) while b
 Test
 ----
 
-With ``test_mode`` high the reset synchronizers pass the reset pins straight through. With ``scan_en`` high every flip-flop shifts along its chain and every clock gate is open. In scan shift both clocks run at 25 MHz. Release 1.2 inserted the 16 ALARM_MASK flip-flops into chain 12 and their 16 per-transform copies into chain 6, both on ``clk``, so those chains were 16 flip-flops longer than in release 1.1. From release 1.3 the chains are stitched anew from the layout: the 15 chains on ``clk`` hold 637 or 638 flip-flops and chain 15 on ``cfg_clk`` 342, 9,906 in all. The chain that holds a given flip-flop, and its place in it, follow the layout of each release.
+With ``test_mode`` high the reset synchronizers pass the reset pins straight through. With ``scan_en`` high every flip-flop shifts along its chain and every clock gate is open. In scan shift both clocks run at 25 MHz. Release 1.2 inserted the 16 ALARM_MASK flip-flops into chain 12 and their 16 per-transform copies into chain 6, both on ``clk``, so those chains were 16 flip-flops longer than in release 1.1. From release 1.3 the chains are stitched anew from the layout: the 15 chains on ``clk`` hold 637 or 638 flip-flops and chain 15 on ``cfg_clk`` 342, 9,906 in all. The chain that holds a given flip-flop, and its place in it, follow the layout of each release. Release 1.4 puts the MASKED_OVER flip-flop into chain 5 on ``clk``, which grows from 637 to 638 flip-flops, 9,907 in all; the chain list of each release is among its views.
 
 Spare cells
 -----------
 
-From release 1.3 the layout holds 276 groups of spare cells (4,968 cells, among them 276 spare flip-flops and 276 spare clock gates) for changes made after tape-out in the metal layers alone. They serve no function: their inputs are tied, their outputs are open and their clock pins are tied low. No port, register or scan chain reaches them, and nothing seen at the ports depends on them.
+From release 1.3 the layout holds 276 groups of spare cells (4,968 cells, among them 276 spare flip-flops and 276 spare clock gates) for changes made after tape-out in the metal layers alone. They serve no function: their inputs are tied, their outputs are open and their clock pins are tied low. No port, register or scan chain reaches them, and nothing seen at the ports depends on them. Release 1.4 makes MASKED_OVER from 10 of them, in three groups (a flip-flop, a buffer, two ``nand2``, a ``nor2``, an ``a21oi``, an inverter and three ``mux2``), wired in metal alone; the other 4,958 stay unused.

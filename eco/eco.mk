@@ -35,3 +35,139 @@ ECO_SYNTH := $(ECO_SYNTH_DIR)/$(TOP).v
 
 eco-synth: eco-src
 	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(ECO_SYNTH)
+
+# The patch on the frozen release 1.3 database, made from its spare cells
+# eco/masked_over.tcl connects the spares and routes the changed nets in metal;
+# the ECO stage in its metal-only setting then judges the result against the
+# release 1.3 final DEF, and the final database, GDS and netlist follow.
+ECO_PNR := $(ECO_DIR)/pnr
+ECO_START := $(PNR_DIR)/6_final
+ECO_START_CHAINS := $(PNR_DIR)/scan_chains.txt
+
+.PHONY: eco-layout eco-final
+
+# Leave these rules out of the later stages' call on the ECO's folder, whose route rule names the same database
+ifneq ($(PNR_DIR),$(ECO_PNR))
+$(ECO_PNR)/patch.stamp: $(ECO_START).def $(ECO_START_CHAINS) eco/masked_over.tcl flow/incremental.tcl flow/extract.tcl \
+    $(SDC) flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl FORCE
+	$(call stamp,$(TOOL_VERSIONS) METAL_ROUTE_OPTIONS=$(METAL_ROUTE_OPTIONS))
+
+$(ECO_PNR)/4_route.odb $(ECO_PNR)/scan_chains.txt &: $(ECO_PNR)/patch.stamp
+	@echo "eco-layout: patching $(ECO_START).odb from its spare cells"
+	@rm -f $@ $(ECO_PNR)/scan_chains.txt
+	PNR_DIR=$(ECO_PNR) SDC_FILE=$(SDC) ECO_START=$(ECO_START).odb ECO_START_CHAINS=$(ECO_START_CHAINS) \
+	  $(call layout,eco/masked_over.tcl,$(ECO_PNR)/4_patch.log)
+	@test -s $@ && test -s $(ECO_PNR)/scan_chains.txt
+endif
+
+eco-layout: $(ECO_PNR)/4_route.odb
+
+# Later stages read the patched database and its chain list as they stand, and
+# never place again in the ECO's folder
+ECO_KEEP := -o $(ECO_PNR)/patch.stamp -o $(ECO_PNR)/4_route.odb -o $(ECO_PNR)/scan_chains.txt -o $(ECO_PNR)/2_place.odb
+eco_stage = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) ECO_METAL_ONLY=1 ECO_FROZEN_START=$(ECO_START).def $(ECO_KEEP)
+
+eco-final: $(ECO_PNR)/4_route.odb
+	$(eco_stage) $(ECO_PNR)/6_final.gds $(ECO_PNR)/6_final.v
+	@tail -1 $(ECO_PNR)/5_eco.rpt
+
+$(ECO_PNR)/6_final.v: $(ECO_PNR)/6_final.def
+	$(call export_netlist,$(ECO_PNR)/6_final.odb,$@)
+
+# Hand-off views of the patched layout, with its scan chain list
+ECO_VIEW_DIR := $(ECO_DIR)/views
+ECO_FINAL_KEEP := -o $(ECO_PNR)/5_eco.odb -o $(ECO_PNR)/6_final.def -o $(ECO_PNR)/6_final.gds
+
+.PHONY: eco-views
+eco-views: eco-final
+	$(eco_stage) $(ECO_FINAL_KEEP) VIEW_DIR=$(ECO_VIEW_DIR) views
+
+# Own checks on the patched layout
+# Each runs the release 1.3 check with the ECO's files. The floorplan check reads the final
+# DEF, since the ECO has no placement stage, and the release 1.3 floorplan as its start.
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_eco
+ECO_CHECK_DIR := $(ECO_DIR)/checks
+eco_make = $(eco_stage) $(ECO_FINAL_KEEP) VIEW_DIR=$(ECO_VIEW_DIR) SYNTH_NETLIST=$(ECO_SYNTH) \
+  SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) BUILD=$(ECO_CHECK_DIR)
+ECO_OWN_CHECKS := eco-check-floorplan eco-check-port-clocks eco-scan-shift eco-scan-shift-broken eco-xcheck \
+  eco-top-timing eco-lane-figures eco-power-by-unit eco-clock-tree-report eco-pin-order eco-power-sources \
+  eco-check-spares eco-utilization check-frozen-start check-frozen-start-bad
+
+.PHONY: eco-checks $(ECO_OWN_CHECKS)
+
+eco-check-floorplan: eco-final
+	@mkdir -p $(ECO_CHECK_DIR)
+	CHECK_DEF=$(ECO_PNR)/6_final.def CHECK_START_DEF=$(PNR_DIR)/1_floorplan.def CHECK_CHAINS=$(ECO_PNR)/scan_chains.txt \
+	  PNR_DIR=$(PNR_DIR) openroad -no_splash -exit scripts/check_floorplan.tcl | tee $(ECO_CHECK_DIR)/floorplan.log
+
+eco-check-port-clocks:
+	$(eco_make) check-port-clocks check-port-clocks-bad
+
+eco-scan-shift:
+	$(eco_make) scan-shift SCAN_NETLIST=$(ECO_VIEW_DIR)/$(TOP).v SCAN_CHAINS=$(ECO_PNR)/scan_chains.txt \
+	  SCAN_DIR=$(ECO_CHECK_DIR)/scan
+
+eco-scan-shift-broken:
+	$(eco_make) scan-shift-broken SCAN_NETLIST=$(ECO_VIEW_DIR)/$(TOP).v SCAN_CHAINS=$(ECO_PNR)/scan_chains.txt \
+	  SCAN_DIR=$(ECO_CHECK_DIR)/scan
+
+eco-xcheck:
+	$(eco_make) xcheck xcheck-netlist xcheck-final FINAL_NETLIST=$(ECO_VIEW_DIR)/$(TOP).v XCHECK_DIR=$(ECO_CHECK_DIR)/xcheck
+
+eco-top-timing:
+	$(eco_make) top-timing top-timing-bad TOP_TIMING_DIR=$(ECO_CHECK_DIR)/top_timing
+
+eco-lane-figures:
+	$(eco_make) lane-figures
+
+eco-power-by-unit:
+	$(eco_make) power-by-unit
+
+eco-clock-tree-report:
+	$(eco_make) clock-tree-report
+
+eco-pin-order:
+	$(eco_make) pin-order
+
+eco-power-sources:
+	$(eco_make) power-sources
+
+eco-utilization:
+	$(eco_make) utilization UTILIZATION_DEF=$(ECO_PNR)/6_final.def
+
+# The spare check on the patched layout names the spares that the patch uses
+ECO_USED_SPARES := 10
+eco-check-spares:
+	$(eco_make) check-spares SPARE_DEF=$(ECO_PNR)/6_final.def SPARE_DIR=$(ECO_CHECK_DIR)/spares
+	grep -q '^  $(ECO_USED_SPARES) spares used by a patch: ' $(ECO_CHECK_DIR)/spares/check_spares.log
+
+eco-checks: $(ECO_OWN_CHECKS)
+
+# The rebuilt release 1.3 layout must be that of run R15, byte for byte
+RELEASE_1_3_DEF_SHA256 := c8906ba55055fedc73f0b8eb019ae76cfe988bd16db01a74e987795dc05f5503
+
+frozen_start_check = echo "$(RELEASE_1_3_DEF_SHA256)  $(1)" | sha256sum --check --quiet > /dev/null 2>&1 \
+  && echo "check-frozen-start: $(1) is the final DEF of run R15" \
+  || { echo "check-frozen-start: $(1) differs from the final DEF of run R15"; exit 1; }
+
+.PHONY: check-frozen-start check-frozen-start-bad
+check-frozen-start: $(PNR_DIR)/6_final.def
+	@$(call frozen_start_check,$<)
+
+# The same check must fail on a DEF with one cell moved by one site
+check-frozen-start-bad: $(PNR_DIR)/6_final.def
+	@mkdir -p $(ECO_CHECK_DIR)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  print(re.sub(r"PLACED \( (\d+) ", lambda m: "PLACED ( %d " % (int(m.group(1)) + 480), text, count=1), end="")' \
+	  $< > $(ECO_CHECK_DIR)/moved_cell.def
+	@if ($(call frozen_start_check,$(ECO_CHECK_DIR)/moved_cell.def)) > $(ECO_CHECK_DIR)/frozen_start_bad.log 2>&1; then \
+	  echo "check-frozen-start-bad: the check passed on a moved cell"; exit 1; fi
+	@grep -q 'differs from the final DEF of run R15' $(ECO_CHECK_DIR)/frozen_start_bad.log
+	@rm -f $(ECO_CHECK_DIR)/moved_cell.def
+	@echo "check-frozen-start-bad: the check failed on a moved cell, as it must"
+
+# Picture of the layout with the spares that the patch uses and its new nets
+.PHONY: eco-picture
+eco-picture: eco-final scripts/spare_picture.py
+	python3 scripts/spare_picture.py $(PNR_DIR)/6_final.def doc/images/masked_over.png --changed $(ECO_PNR)/6_final.def \
+	  --lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef

@@ -1,45 +1,11 @@
-# Metal-only trial on the release 1.3 layout
-
-# The trial: a spare buffer on a long net and a spare delay cell on a hold path
+# The ECO stage in its metal-only setting, judged on the release 1.3 layout
+# Release 1.4's ECO runs this stage on its patch; these cases check the stage itself:
+# it passes an unchanged start on as it is, and stops on a timing miss and on an added cell.
 METAL_DIR := $(BUILD)/metal
-METAL_PNR := $(METAL_DIR)/pnr
-METAL_SIGNOFF_CONFIG := signoff/$(TOP)_metal.toml
 METAL_START := $(PNR_DIR)/6_final
 
-.PHONY: metal-trial metal-trial-signoff metal-eco metal-eco-bad metal-eco-added-bad metal-check-spares
-
-# Leave the trial's rules out of the later stages' call on its folder, whose route rule names the same database
-ifneq ($(PNR_DIR),$(METAL_PNR))
-$(METAL_PNR)/trial.stamp: $(METAL_START).def flow/metal_trial.tcl flow/incremental.tcl flow/extract.tcl \
-    $(SDC) flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl FORCE
-	$(call stamp,$(TOOL_VERSIONS) METAL_ROUTE_OPTIONS=$(METAL_ROUTE_OPTIONS))
-
-$(METAL_PNR)/4_route.odb: $(METAL_PNR)/trial.stamp
-	@echo "metal-trial: changing $(METAL_START).odb in metal"
-	@rm -f $@
-	PNR_DIR=$(METAL_PNR) SDC_FILE=$(SDC) TRIAL_START=$(METAL_START).odb \
-	  $(call layout,flow/metal_trial.tcl,$(METAL_PNR)/4_trial.log)
-	@test -s $@
-endif
-
-# Then the ECO stage in metal-only mode, the final database, the GDS and the netlist
-metal-trial: $(METAL_PNR)/4_route.odb
-	$(MAKE) --no-print-directory PNR_DIR=$(METAL_PNR) ECO_METAL_ONLY=1 ECO_FROZEN_START=$(METAL_START).def -o $(METAL_PNR)/4_route.odb \
-	  $(METAL_PNR)/6_final.gds $(METAL_PNR)/6_final.v
-	@grep -A12 '^Slack, worst' $(METAL_PNR)/4_trial.rpt
-	@tail -1 $(METAL_PNR)/5_eco.rpt
-
-$(METAL_PNR)/6_final.v: $(METAL_PNR)/6_final.def
-	$(call export_netlist,$(METAL_PNR)/6_final.odb,$@)
-
-# Sign-off of the trial, then the own checks of the metal-only stage and of the spares
-METAL_OWN_CHECKS := metal-eco metal-eco-bad metal-eco-added-bad metal-check-spares
-
-metal-trial-signoff: metal-trial
-	status=0; \
-	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/metal || status=1; \
-	$(MAKE) -k $(METAL_OWN_CHECKS) || status=1; \
-	exit $$status
+.PHONY: metal-eco metal-eco-bad metal-eco-added-bad
+METAL_STAGE_CHECKS := metal-eco metal-eco-bad metal-eco-added-bad
 
 # The metal-only stage must pass the unchanged start on as it is
 METAL_CHECK_DIR := $(METAL_DIR)/check
@@ -70,10 +36,10 @@ metal-eco-bad: $(METAL_START).def
 
 # It must stop on a cell that the start does not have, even where the patch left the rest alone
 METAL_ADDED_DIR := $(METAL_DIR)/added
-metal-eco-added-bad: $(METAL_START).def tests/metal_trial/add_cell.tcl
+metal-eco-added-bad: $(METAL_START).def tests/metal_stage/add_cell.tcl
 	@rm -rf $(METAL_ADDED_DIR) && mkdir -p $(METAL_ADDED_DIR)
 	BAD_INPUT=$(METAL_START).odb BAD_OUTPUT=$(METAL_ADDED_DIR)/4_route.odb \
-	  $(call layout,tests/metal_trial/add_cell.tcl,$(METAL_ADDED_DIR)/add_cell.log) > /dev/null
+	  $(call layout,tests/metal_stage/add_cell.tcl,$(METAL_ADDED_DIR)/add_cell.log) > /dev/null
 	@if $(MAKE) --no-print-directory PNR_DIR=$(METAL_ADDED_DIR) ECO_METAL_ONLY=1 ECO_FROZEN_START=$(METAL_START).def \
 	    -o $(METAL_ADDED_DIR)/4_route.odb $(METAL_ADDED_DIR)/5_eco.odb > $(METAL_ADDED_DIR)/make.log 2>&1; then \
 	  echo "metal-eco-added-bad: the metal-only stage passed an added buffer"; exit 1; fi
@@ -81,8 +47,3 @@ metal-eco-added-bad: $(METAL_START).def tests/metal_trial/add_cell.tcl
 	grep -q 'compare_layouts: cells removed: 1' $(METAL_ADDED_DIR)/make.log
 	test ! -e $(METAL_ADDED_DIR)/5_eco.odb
 	@echo "metal-eco-added-bad: the metal-only stage stopped on the added buffer, as it must"
-
-# The spare check on the trial's layout, which tells the spares that the change uses from the rest
-metal-check-spares: $(METAL_PNR)/6_final.def
-	$(MAKE) --no-print-directory check-spares SPARE_DEF=$< SPARE_DIR=$(METAL_DIR)/spares
-	grep -q '^  2 spares used by a patch: spare_c[0-9_r]*_buf_0, spare_c[0-9_r]*_dly_0$$' $(METAL_DIR)/spares/check_spares.log
