@@ -809,7 +809,7 @@ A miss that no spare within reach can mend, such as a hold miss with no delay ce
 The trial
 ^^^^^^^^^
 
-``make metal-trial`` makes a change that keeps the function, of the kind made after silicon, on the final database of release 1.3 (``flow/metal_trial.tcl``), in ``build/metal/pnr/``:
+The trial belonged to release 1.3 and left the repository with release 1.4, whose change (section "Release 1.4: the masked-over status bit in metal") runs the same stage on a real patch and is signed off in its own configuration. It is rebuilt from commit 1a21d89 with ``make metal-trial-signoff``. The stage's own failure cases (``make metal-eco``, ``metal-eco-bad``, ``metal-eco-added-bad``) stay, in ``tests/metal_stage/``. In release 1.3, ``make metal-trial`` made a change that keeps the function, of the kind made after silicon, on the final database of release 1.3 (``flow/metal_trial.tcl``), in ``build/metal/pnr/``:
 
 * A long net gets a spare buffer on its far half. The script takes the signal net with the longest wire whose far loads have a spare ``buf`` near their centre, clock and scan-enable nets aside: ``net8598``, 1,353 um with 6 loads in control. ``spare_c08_r16_buf_0``, 45.1 um from the centre of the three far loads, now drives them.
 * A short hold path gets a spare delay cell. The script takes the endpoint of least hold slack at the fast corner, with ample setup slack, that has a spare ``dly`` within 40 um: the write data bit from ``u_capture.write_data[104]`` into ``A_DIN[8]`` of capture bank 3, whose hold slack was 0.097 ns. ``spare_c11_r05_dly_0``, 32.1 um away, now stands in front of the pin, and the slack is 0.356 ns.
@@ -845,6 +845,54 @@ wire length                                 3,455 mm       3,465 mm       28 mm 
 The spares cost area and leakage alone. Their clock pins are tied, so the tree of ``clk`` keeps its 9,572 sinks. The power fell by 1.0 mW against release 1.2, which carried the 181 cells of its patch on long nets and the 100 buffers that the ECO stage of release 1.1 had added. Release 1.3 needed fewer hold and clock buffers. The routed utilization is the area of the standard cells without fill over the core outside the SRAMs (``make utilization``).
 
 The functional setup slack fell by 0.21 ns. In R13 the worst path ran through a fit lane, and the spectrum engine's paths stood above the 20 worst at 0.88 ns or more. In R15 the worst path runs from the engine's ``sample[2]`` into the real accumulator of its MAC lane (``real_low[24]``). Both registers sit behind the engine's clock gate, on two leaves of its branch, and the launching leaf arrives 0.134 ns after the capturing one. The rest is the path's longer wire in the new placement. The spares' fixed blocks, 276 of them, change where the placer puts the cells around them, and the tree builder balances a gated branch only coarsely. A first layout of the same netlist without spares gave +0.688 ns, and one with a grid that started half a pitch from the south-west corner +0.651 ns, so the loss follows from placing the netlist again rather than from any one spare. The slack stays above the 0.05 ns margin of the flow, and no repair was needed after routing.
+
+Release 1.4: the masked-over status bit in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds STATUS bit 6, MASKED_OVER (interface, sections "Address map" and "Requests that meet"), as a change after tape-out: it is made on the frozen database of release 1.3 from spare cells, in the metal layers alone. No cell is added, moved, resized or removed, fill included, and the base layers do not change.
+
+The change as logic
+^^^^^^^^^^^^^^^^^^^
+
+``rtl/``, the testbench, the reference model, the constraints and the limits stay as release 1.3 signed them off, so that ``make`` rebuilds the release 1.3 database from them. The change is ``eco/rtl.patch``, which ``make eco-src`` applies to copies under ``build/eco/src/`` beside the patches of the model and the testbench:
+
+* ``sjm_spectrum`` gains the flag. Its set term is the alarm's set term with the mask bit taken straight instead of inverted, ``masked_set = group_finished & (out_group == LAST_GROUP) & (band_sum > threshold_used) & alarm_mask_used[out_phase]``, and its next state is ``masked_set | (masked_over & ~alarm_clear)``. It is clocked by ``clk`` and reset by the core reset, as ``alarm`` is, so ``rst_n`` clears it and ``cfg_rst_n`` does not.
+* ``sjm_control`` reads it as bit 6 of STATUS, beside ``alarm_out``. It is read directly, not through a copy register as bit 5 is: that would cost a second spare flip-flop, and the interface states the cycle in which the read sees the flag.
+* The top connects the flag from the engine to control. No port is added.
+
+Mapping onto the layout
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The release 1.3 netlist has no net for the compare without the mask. Synthesis folded the mask multiplexer into the alarm's set gate: ``alarm_set = nor2(nand4(m_low, m_high, finished_last, compare_high), compare_low_n)``, where ``m_low`` and ``m_high`` together are ``~alarm_mask_used[out_phase]``, ``finished_last`` is the last group of a phase, and ``compare_high`` and ``compare_low_n`` split ``band_sum > threshold_used`` at its top bit. So the patch forms ``over = finished_last & compare_high & ~compare_low_n``, the alarm's set term without the mask, and ``masked_set = over & ~alarm_set``, which equals ``over & alarm_mask_used[out_phase]``. That takes three gates instead of a second 16-to-1 multiplexer of the mask, which the groups could not supply within reach.
+
+The response word's bit 6, which every word of the response FIFO takes, is one net in the layout, the output of a ``nand4`` that sums the address decode's terms for bit 6 of every register, the header's address bit and the window data. STATUS had no bit 6, so the patch ORs in ``masked_over`` where the decode of address 0x0003 (the net that STATUS bit 5's gate takes beside ``alarm_out``) and the response word's register select (the inverse of the net that bit 5's last gate takes) are both high. Where either is low the word is as in release 1.3.
+
+``eco/masked_over.tcl`` finds every object by name (registers, whose names the release 1.3 netlist keeps) or by query from them, and checks each against the structure above before it changes anything: the ``a21o`` of the alarm's next state and its inputs, the ``nor2`` and ``nand4`` of its set term and which of their inputs come from ``group_finished``, ``band_sum[37]`` and ``threshold_used[37]``, and the mask copy, the bit 6 gate that all eight response words' bit 6 take, the ``a22oi`` that pairs ``alarm_out`` with the decode of 0x0003, and the ``o21ai`` of bit 5. It takes the nearest group with the needed kinds unused for each part of the patch:
+
+=====================================================  ======  =========================  ====================  ===============
+Gate of the patch                                      Kind    Spare cell                 Place (um)            Farthest load
+=====================================================  ======  =========================  ====================  ===============
+``over_part_n = ~(finished_last & compare_high)``      nand2   ``spare_c10_r05_nand2_0``  (1095.8, 572.7)       32.6 um
+``over = ~(over_part_n | compare_low_n)``              nor2    ``spare_c10_r05_nor2_0``   (1067.0, 576.5)       9.6 um
+``masked_set = alarm_set ? 0 : over``                  mux2    ``spare_c10_r05_mux2_0``   (1076.6, 576.5)       396.7 um
+``next_n = ~(masked_over & clear_n | masked_set)``     aoi21   ``spare_c10_r09_aoi21_0``  (1073.0, 969.6)       8.9 um
+``next = ~next_n``                                     inv     ``spare_c10_r09_inv_0``    (1081.9, 969.6)       9.3 um
+the flag register ``masked_over``                      flop    ``spare_c10_r09_flop_0``   (1076.4, 965.8)       12.2 um
+``masked_over_far``, the driver of the long wire       buf     ``spare_c10_r09_buf_0``    (1084.8, 969.6)       892.7 um
+``status_n = ~(address_is_status & register_select)``  nand2   ``spare_c10_r18_nand2_0``  (1095.8, 1850.3)      23.0 um
+``status_bit = status_n ? 0 : masked_over_far``        mux2    ``spare_c10_r18_mux2_0``   (1076.6, 1854.1)      12.5 um
+``read_bit6' = status_bit ? 1 : read_bit6``            mux2    ``spare_c10_r18_mux2_1``   (1089.1, 1854.1)      83.0 um
+=====================================================  ======  =========================  ====================  ===============
+
+The set logic stands beside the compare (group c10_r05), the flag and its next-state gates beside the alarm register and the inverted alarm clear that it already has (group c10_r09), and the read logic beside the response word's bit 6 gate (group c10_r18). Two nets cross the engine: ``masked_set`` runs 397 um from the compare to the flag, and ``masked_over_far`` 893 um from the flag to the read logic. The flag's own output drives only its next-state gate, the scan chain's next flip-flop and the spare ``buf_4``, which drives the long wire, so that the flag's loop and its scan hop do not see the wire. Every load of the old bit 6 net (a buffer of six response words and two more words) moves to the new ``mux2``. A ``mux2`` input that takes a constant stays on its group's tie net, low for ``status_bit`` and moved to the group's ``tiehi`` for ``read_bit6'``. Every other input of a used spare is needed by its gate. The nets of the release 1.3 logic that the patch reads take one load each, and each stays within the kit's fanout of 8.
+
+The flag register:
+
+* Clock: the leaf ``clknet_leaf_334_clk`` of the ``clk`` tree, which also clocks ``alarm`` and drove 4 sinks, 59 um from the flag. The script takes the nearest leaf that no clock gate feeds and that drives fewer than 8 sinks. The alarm's own gated clock opens only on an alarm set or clear, so it would miss the masked compares, and a spare clock gate would need its enable (``masked_set | alarm_clear`` and the reset) from three more gates and would save only the flag's own clock pin, about 3 uW at 140 MHz (21.6 fJ an edge). The leaf's fifth sink adds its pin and a short wire to the leaf's load. The figures of run R18 (section "Cost against release 1.3") show what it does to the skew.
+* Reset: ``RESET_B`` moves from its group's ``tiehi`` to ``net6531``, a net of the core reset tree (after the test-mode multiplexer that follows the core reset synchronizer), 84 um away, with room for a load. The ``tiehi`` then drives nothing, and the script removes its net and leaves its output open, as an unused spare's is. The cell stays.
+* Scan: the flag joins chain 5, one of the shortest chains of ``clk`` (637 flip-flops), between ``gen_lane[4].u_fit_lane.residual_late[5]`` and ``gen_lane[4].u_fit_lane.residual_early[5]``, the link that it lengthens least (the flag lies inside their box, so no detour). ``SCD`` takes the previous flip-flop's shift net, the next flip-flop's ``SCD`` takes the flag's output, and ``SCE`` a net of the scan-enable tree 89 um away. No synchronizer stage shifts into it or out of it. Chain 5 grows to 638, as long as the longest chains, and the script writes the new chain list beside the database. Full scan still covers every functional flip-flop, the flag included.
+
+The script then reroutes the 33 changed nets in metal, times the patch's endpoints on extracted wires at both corners in both modes (the flag's ``D`` and ``SCD``, the next flip-flop's ``SCD``, and the eight response words' bit 6), checks the slew, capacitance and fanout limits, and stops if a cell was added, moved, resized or removed, if the router left a violation or an antenna, or if an endpoint misses. A hold or slew miss would be mended with a spare ``dly`` or ``buf`` within reach; none was needed. The ECO stage in its metal-only setting then judges the database against the final DEF of release 1.3, routes the 33 nets again and times the whole block (section "The metal-only setting of the ECO stage").
 
 RTL freeze
 ----------
