@@ -53,6 +53,8 @@ ci: lint mac-lanes-refused
 	$(MAKE) check-spares check-spares-bad SPARE_DEF=$(PNR_DIR)/2_place.def
 	$(MAKE) gate-activity gate-activity-bad
 	$(MAKE) scan-shift scan-shift-broken xcheck xcheck-broken
+	$(MAKE) eco-lint
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_eco
 
 # Elaboration refuses a number of MAC lanes that does not divide 64
 mac-lanes-refused:
@@ -284,7 +286,7 @@ $(VIEW_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.gds
 # Scan chains in shift order, for the tester's patterns
 $(VIEW_DIR)/$(TOP)_scan_chains.txt: $(PNR_DIR)/scan_chains.txt
 	@mkdir -p $(VIEW_DIR)
-	cp $< $@
+	{ echo "# Generated file: the chain list of the layout, written by the scan stitch of the placement stage or by the ECO's patch script, copied by make views"; cat $<; } > $@
 
 views: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_SPEFS) $(VIEW_DIR)/$(TOP).gds \
     $(VIEW_DIR)/$(TOP)_scan_chains.txt
@@ -501,8 +503,7 @@ extra-drc: gds
 # Picture of the spare groups, with the spares that release 1.4's patch connects
 .PHONY: spare-picture
 spare-picture: $(PNR_DIR)/6_final.def scripts/spare_picture.py
-	python3 scripts/spare_picture.py $< doc/images/spares.png --changed $(ECO_PNR)/6_final.def \
-	  --lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+	python3 scripts/spare_picture.py $< doc/images/spares.png --changed $(ECO_PNR)/6_final.def $(SPARE_LEFS)
 
 # Spare cells of the final layout
 include tests/spares/spares.mk

@@ -91,7 +91,7 @@ eco_make = $(eco_stage) $(ECO_FINAL_KEEP) VIEW_DIR=$(ECO_VIEW_DIR) SYNTH_NETLIST
   SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) BUILD=$(ECO_CHECK_DIR)
 ECO_OWN_CHECKS := eco-check-floorplan eco-check-port-clocks eco-scan-shift eco-scan-shift-broken eco-xcheck \
   eco-top-timing eco-lane-figures eco-power-by-unit eco-clock-tree-report eco-pin-order eco-power-sources \
-  eco-check-spares eco-utilization check-frozen-start check-frozen-start-bad
+  eco-check-spares eco-utilization check-frozen-start check-frozen-start-bad eco-picture-bad
 
 .PHONY: eco-checks $(ECO_OWN_CHECKS)
 
@@ -167,7 +167,21 @@ check-frozen-start-bad: $(PNR_DIR)/6_final.def
 	@echo "check-frozen-start-bad: the check failed on a moved cell, as it must"
 
 # Picture of the layout with the spares that the patch uses and its new nets
-.PHONY: eco-picture
+.PHONY: eco-picture eco-picture-bad
 eco-picture: eco-final scripts/spare_picture.py
 	python3 scripts/spare_picture.py $(PNR_DIR)/6_final.def doc/images/masked_over.png --changed $(ECO_PNR)/6_final.def \
-	  --lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+	  $(SPARE_LEFS)
+
+# The picture must refuse a second DEF that connects no spare and changes no net
+ECO_PICTURE_DIR := $(ECO_DIR)/picture
+
+eco-picture-bad: $(PNR_DIR)/6_final.def scripts/spare_picture.py
+	@mkdir -p $(ECO_PICTURE_DIR)
+	@rm -f $(ECO_PICTURE_DIR)/unchanged.png $(ECO_PICTURE_DIR)/unchanged_crop.png
+	@if python3 scripts/spare_picture.py $< $(ECO_PICTURE_DIR)/unchanged.png --changed $< \
+	    > $(ECO_PICTURE_DIR)/unchanged.log 2>&1; then \
+	  cat $(ECO_PICTURE_DIR)/unchanged.log; echo "eco-picture-bad: a picture was drawn for an unchanged layout"; exit 1; fi
+	@grep -q 'connects no spare cell and changes no net' $(ECO_PICTURE_DIR)/unchanged.log \
+	  || { cat $(ECO_PICTURE_DIR)/unchanged.log; echo "eco-picture-bad: the script stopped for another reason"; exit 1; }
+	@test ! -e $(ECO_PICTURE_DIR)/unchanged.png
+	@echo "eco-picture-bad: the script refused the unchanged layout, as it must"

@@ -60,6 +60,23 @@ top = "sjm_gate_activity_tb"
 files = ["tests/gate_activity/sjm_gate_activity_tb.sv"]
 plusargs = ["+run=gate_activity"]
 
+# Hand-off views of release 1.4, which make eco-views rebuilds from the patched layout
+[[rebuilt]]
+committed = "views/lichinga_sjm.lef"
+built = "build/eco/views/lichinga_sjm.lef"
+
+[[rebuilt]]
+committed = "views/lichinga_sjm_func_slow.lib"
+built = "build/eco/views/lichinga_sjm_func_slow.lib"
+
+[[rebuilt]]
+committed = "views/lichinga_sjm_func_fast.lib"
+built = "build/eco/views/lichinga_sjm_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/lichinga_sjm_scan_chains.txt"
+built = "build/eco/views/lichinga_sjm_scan_chains.txt"
+
 [decks]
 extra_rules = false
 
