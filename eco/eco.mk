@@ -80,7 +80,7 @@ ECO_FINAL_KEEP := -o $(ECO_PNR)/5_eco.odb -o $(ECO_PNR)/6_final.def -o $(ECO_PNR
 
 .PHONY: eco-views
 eco-views: eco-final
-	$(eco_stage) $(ECO_FINAL_KEEP) VIEW_DIR=$(ECO_VIEW_DIR) views
+	$(eco_stage) VIEW_DIR=$(ECO_VIEW_DIR) views
 
 # Own checks on the patched layout
 # Each runs the release 1.3 check with the ECO's files. The floorplan check reads the final
@@ -91,7 +91,8 @@ eco_make = $(eco_stage) $(ECO_FINAL_KEEP) VIEW_DIR=$(ECO_VIEW_DIR) SYNTH_NETLIST
   SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) BUILD=$(ECO_CHECK_DIR)
 ECO_OWN_CHECKS := eco-check-floorplan eco-check-port-clocks eco-scan-shift eco-scan-shift-broken eco-xcheck \
   eco-top-timing eco-lane-figures eco-power-by-unit eco-clock-tree-report eco-pin-order eco-power-sources \
-  eco-check-spares eco-utilization check-frozen-start check-frozen-start-bad eco-picture-bad
+  eco-check-spares eco-utilization check-frozen-start check-frozen-start-bad eco-picture-bad \
+  gds-layers gds-layers-bad gds-layers-dates
 
 .PHONY: eco-checks $(ECO_OWN_CHECKS)
 
@@ -185,3 +186,6 @@ eco-picture-bad: $(PNR_DIR)/6_final.def scripts/spare_picture.py
 	  || { cat $(ECO_PICTURE_DIR)/unchanged.log; echo "eco-picture-bad: the script stopped for another reason"; exit 1; }
 	@test ! -e $(ECO_PICTURE_DIR)/unchanged.png
 	@echo "eco-picture-bad: the script refused the unchanged layout, as it must"
+
+# Masks that the change costs: the release 1.3 and 1.4 GDS compared layer by layer
+include tests/gds_layers/gds_layers.mk
