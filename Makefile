@@ -109,7 +109,7 @@ synth: $(SYNTH_NETLIST)
 equivalence: $(SYNTH_NETLIST)
 	$(call prove_equal,synth,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,)
 
-# Comparison with release 1.2
+# Comparison of release 1.4 with release 1.3
 include tests/release_compare/release_compare.mk
 
 # Layout stages, each a script of flow/ run by the layout tool

@@ -92,7 +92,7 @@ eco_make = $(eco_stage) $(ECO_FINAL_KEEP) VIEW_DIR=$(ECO_VIEW_DIR) SYNTH_NETLIST
 ECO_OWN_CHECKS := eco-check-floorplan eco-check-port-clocks eco-scan-shift eco-scan-shift-broken eco-xcheck \
   eco-top-timing eco-lane-figures eco-power-by-unit eco-clock-tree-report eco-pin-order eco-power-sources \
   eco-check-spares eco-utilization check-frozen-start check-frozen-start-bad eco-picture-bad \
-  gds-layers gds-layers-bad gds-layers-dates
+  gds-layers gds-layers-bad gds-layers-dates release-compare release-compare-sim-bad release-compare-units-bad
 
 .PHONY: eco-checks $(ECO_OWN_CHECKS)
 

@@ -78,7 +78,7 @@ Other targets:
 | `make pin-order` | the pin order file `doc/pin_order.csv`, checked against the final DEF |
 | `make bench`, `make gate-activity` | every run of the locked testbench on the RTL, and the clock-gate activity bench |
 | `make equivalence`, `make equivalence-place` | equivalence of the synthesized and placed netlists with the RTL |
-| `make release-compare` | the RTL against release 1.2 (`tests/release_compare/README.rst`); needs the repository's history back to commit 21a7cb9 |
+| `make release-compare` | release 1.4, the patched copy that `make eco-src` writes, against release 1.3 in `rtl/` (`tests/release_compare/README.rst`) |
 | `make clock-tree-report`, `make stage-cells` | the clock trees of the final layout, and the cells that each layout stage added |
 | `make lane-figures`, `make power-by-unit` | the latency of every lane and the power by unit, from the last sign-off run |
 | `make readme-picture`, `make spare-picture` | the two pictures above |
@@ -109,4 +109,4 @@ For version 1.3 also run `make metal-trial-signoff SIGNOFF_FLAGS=--release` and 
 - `doc/design_review.rst`: the review table.
 - `doc/integration.rst`: the integration guide: views, pins, power, clocks, port budgets, scan and the sustained-run figures.
 - `runs/README.rst`: the run table and records.
-- `tests/release_compare/README.rst`: the comparison with release 1.2; `tests/gate_activity/README.rst`: the clock-gate activity bench.
+- `tests/release_compare/README.rst`: the comparison of release 1.4 with release 1.3; `tests/gate_activity/README.rst`: the clock-gate activity bench.
