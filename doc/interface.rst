@@ -192,9 +192,9 @@ Bit  STATUS field     Set while
 6    MASKED_OVER      a masked phase was over the threshold (release 1.4; reads 0 in 1.0 to 1.3), see below
 ===  ===============  ======================================================
 
-MASKED_OVER (from release 1.4) tells that a phase's band power crossed the threshold while ALARM_MASK kept it from raising the alarm. It is set at the end of the cycle of a transform's compare that would have set ``alarm`` and that phase's ALARM_PHASES bit had the phase not been masked: the compare of a phase's band power with BAND_THRESHOLD, over the threshold, with the phase's bit set in the mask that the transform took at its start. A phase that is not masked never sets it. It stays set until an alarm clear command (COMMAND bit 2) or ``rst_n``, and is kept through ``cfg_rst_n``, as ``alarm`` is. An alarm clear in the cycle of a setting compare leaves it set. It drives nothing but the read data of STATUS bit 6: not ``alarm``, not ALARM_PHASES and no port. While ALARM_MASK is 0 it stays 0, and every output behaves as in release 1.3 in every cycle; with a mask set, only the read data of STATUS bit 6 can differ from release 1.3.
+MASKED_OVER (from release 1.4) tells that a phase's band power crossed the threshold while ALARM_MASK kept it from raising the alarm. It is set at the end of the cycle of a transform's compare that would have set ``alarm`` and that phase's ALARM_PHASES bit had the phase not been masked: the compare of a phase's band power with BAND_THRESHOLD, over the threshold, with the phase's bit set in the mask that the transform took at its start. A phase that is not masked never sets it. It stays set until an alarm clear command (COMMAND bit 2) or ``rst_n``, and is kept through ``cfg_rst_n``, as ``alarm`` is. An alarm clear in the cycle of a setting compare leaves it set. It drives nothing but the read data of STATUS bit 6: not ``alarm``, not ALARM_PHASES and no port. While every transform since ``rst_n`` was released has taken a mask of 0, the flag stays 0, and every output but ``scan_out`` behaves as in release 1.3 in every cycle, as ``scan_out`` does outside scan shift; in scan shift chain 5 holds the flag as one more flip-flop (section "Test"). A flag set under a mask stays set after ALARM_MASK is written back to 0, and reads 1, until an alarm clear. Once a transform has taken a mask, only the read data of STATUS bit 6 can differ from release 1.3.
 
-A STATUS read returns the flag as it stands in the cycle in which the read takes the register, whereas bit 5 is a copy of ``alarm`` registered one cycle later. A read taken in the cycle of the setting compare returns bit 6 as 0, one taken in any later cycle returns 1. Since the interface gives no fixed latency from a request to the cycle in which the read takes the register, a test at the ports that reads STATUS close to a compare must accept either value.
+A STATUS read returns the flag as it stands in the cycle in which the read takes the register, whereas bit 5 is a copy of ``alarm`` registered one cycle later. A read taken in the cycle of the setting compare returns bit 6 as it stood before that compare, 0 unless an earlier compare set it and no alarm clear followed; one taken in any later cycle returns 1. Since the interface gives no fixed latency from a request to the cycle in which the read takes the register, a test at the ports that reads STATUS close to a compare must accept either value.
 
 Requests that meet
 ------------------
@@ -219,9 +219,10 @@ write to ALARM_MASK during a transform                applies from the next tran
 write to ALARM_MASK at the edge that ends the         applies from the next transform, as a band or threshold write at that edge does
   transform's first cycle
 write to ALARM_MASK while the alarm is set            clears nothing; ``alarm`` and ALARM_PHASES keep their bits until an alarm clear
-masked and unmasked phases over the threshold         the unmasked phase sets ``alarm`` and its ALARM_PHASES bit; the masked phase sets neither
-  in one transform
-alarm clear in the cycle of a masked phase's compare  the clear acts, as in a cycle with no compare: ``alarm`` and ALARM_PHASES are cleared
+masked and unmasked phases over the threshold         the unmasked phase sets ``alarm`` and its ALARM_PHASES bit; the masked phase sets neither,
+  in one transform                                    and sets MASKED_OVER (release 1.4); an alarm clear clears all three
+alarm clear in the cycle of a masked phase's compare  the clear acts on ``alarm`` and ALARM_PHASES, as in a cycle with no compare, and both are
+                                                      cleared; a phase over the threshold sets MASKED_OVER, which that clear leaves set
 alarm clear in the cycle of an unmasked phase's set   ``alarm`` stays set, ALARM_PHASES holds only the setting phase's bit, and the earlier bits are cleared
 read of ALARM_MASK                                    bits 15:0 return the value last written since ``rst_n`` was released, else 0; bits 31:16 read 0
 CONTINUOUS cleared during a capture                   that capture and its transform complete, and no further capture starts
@@ -232,10 +233,9 @@ masked phase over the threshold, and alarm clear in   MASKED_OVER stays set, as 
 write to ALARM_MASK during a transform, then a        MASKED_OVER follows the mask that the transform took at its
   compare over the threshold                            start: a phase masked only by the new write sets ``alarm``, a
                                                         phase unmasked only by it sets MASKED_OVER
-masked and unmasked phases over the threshold in      the unmasked phase sets ``alarm`` and its ALARM_PHASES bit, the
-  one transform                                         masked one sets MASKED_OVER; an alarm clear clears all three
-STATUS read in the cycle of a masked compare          bit 6 reads 0 in that cycle and 1 from the next (section "Address
-                                                        map"); bit 5 is not changed by it
+STATUS read in the cycle of a setting masked compare  bit 6 reads as before the compare in that cycle, 0 unless an earlier
+                                                        compare set it, and 1 from the next (section "Address map"); bit 5
+                                                        is not changed by it
 ``cfg_rst_n`` while MASKED_OVER is set                MASKED_OVER stays set
 ====================================================  =================================================================
 

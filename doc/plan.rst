@@ -799,7 +799,7 @@ The metal-only setting of the ECO stage
 
 * It compares every cell's master, place and orientation with the start (``scripts/compare_layouts.py``), and stops if one was added, moved, resized or removed. The comparison runs again before the database is written.
 * It takes no fill out and places none.
-* It routes again every net whose connections differ from the start's, whether or not the patch script routed it, with the detailed router held to metal bridges for antennas, since its own cure may add diode and decap cells. An antenna left after that route, or on the input, is mended with layer jumpers alone (``repair_antennas -jumper_only``) and routed again. A router violation or an antenna that jumpers do not mend stops the stage.
+* It routes again every net whose connections differ from the start's, whether or not the patch script routed it, with the detailed router held to metal bridges for antennas, since its own cure may add diode and decap cells. An antenna left after that route, or on the input, is mended with layer jumpers alone (``repair_antennas -jumper_only``), with no ratio margin so that only the violating nets take jumpers, and routed again. Every net whose wire the jumpers and that route changed counts as rerouted. Release 1.3 used a margin of 30%, which on the final layout of release 1.3 put jumpers on 118 nets that met the rule, one clock net among them, and did not count them; release 1.4 changed that. A router violation or an antenna that jumpers do not mend stops the stage.
 * It repairs nothing. It stops, without writing a database, on a negative slack or a broken slew, capacitance or fanout limit, where sign-off would fail too, and lists the 20 worst endpoints of each such check. Slack that meets sign-off's bar but lies below the normal margins is noted in the report. Margins given in the environment (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``) become the bar instead.
 
 It extracts and times both modes at both corners as in its normal setting, and writes the same report. The normal setting is unchanged and gives the same layout as before. ``make metal-eco`` shows the metal-only setting passing an unchanged start on byte for byte. ``make metal-eco-bad`` shows it stopping, with no database written, on a hold margin raised to 1 ns, and ``make metal-eco-added-bad`` on a buffer put in the place of a fill cell.
@@ -867,7 +867,7 @@ The release 1.3 netlist has no net for the compare without the mask. Synthesis f
 
 The response word's bit 6, which every word of the response FIFO takes, is one net in the layout, the output of a ``nand4`` that sums the address decode's terms for bit 6 of every register, the header's address bit and the window data. STATUS had no bit 6, so the patch ORs in ``masked_over`` where the decode of address 0x0003 (the net that STATUS bit 5's gate takes beside ``alarm_out``) and the response word's register select (the inverse of the net that bit 5's last gate takes) are both high. Where either is low the word is as in release 1.3.
 
-``eco/masked_over.tcl`` finds every object by name (registers, whose names the release 1.3 netlist keeps) or by query from them, and checks each against the structure above before it changes anything: the ``a21o`` of the alarm's next state and its inputs, the ``nor2`` and ``nand4`` of its set term and which of their inputs come from ``group_finished``, ``band_sum[37]`` and ``threshold_used[37]``, and the mask copy, the bit 6 gate that all eight response words' bit 6 take, the ``a22oi`` that pairs ``alarm_out`` with the decode of 0x0003, and the ``o21ai`` of bit 5. It takes the nearest group with the needed kinds unused for each part of the patch:
+``eco/masked_over.tcl`` finds every object by name (registers, whose names the release 1.3 netlist keeps) or by query from them, and checks each against the structure above before it changes anything: the ``a21o`` of the alarm's next state and its inputs, the ``nor2`` and ``nand4`` of its set term and which of their inputs come from ``group_finished``, ``band_sum[37]`` and ``threshold_used[37]``, and the mask copy, the bit 6 gate that all eight response words' bit 6 take, the ``a22oi`` that pairs ``alarm_out`` with the decode of 0x0003, and the ``o21ai`` of bit 5. For each part of the patch it takes the nearest group in which the named cells (for the read logic ``nand2_0``, ``mux2_0`` and ``mux2_1``) are unused and that no other part took, within 150 um of the part's anchors:
 
 =====================================================  ======  =========================  ====================  ===============
 Gate of the patch                                      Kind    Spare cell                 Place (um)            Farthest load
@@ -889,10 +889,10 @@ The set logic stands beside the compare (group c10_r05), the flag and its next-s
 The flag register:
 
 * Clock: the leaf ``clknet_leaf_334_clk`` of the ``clk`` tree, which also clocks ``alarm`` and drove 4 sinks, 59 um from the flag. The script takes the nearest leaf that no clock gate feeds and that drives fewer than 8 sinks. The alarm's own gated clock opens only on an alarm set or clear, so it would miss the masked compares, and a spare clock gate would need its enable (``masked_set | alarm_clear`` and the reset) from three more gates and would save only the flag's own clock pin, about 3 uW at 140 MHz (21.6 fJ an edge). The leaf's fifth sink adds its pin and a short wire to the leaf's load. The figures of run R18 (section "Cost against release 1.3") show what it does to the skew.
-* Reset: ``RESET_B`` moves from its group's ``tiehi`` to ``net6531``, a net of the core reset tree (after the test-mode multiplexer that follows the core reset synchronizer), 84 um away, with room for a load. The ``tiehi`` then drives nothing, and the script removes its net and leaves its output open, as an unused spare's is. The cell stays.
+* Reset: ``RESET_B`` moves from its group's ``tiehi`` to ``net6531``, a net of the core reset tree (after the test-mode multiplexer that follows the core reset synchronizer), 84 um away, with room for a load. The ``tiehi`` then has no load. Its net stays, with the tie cell's output alone, so that the cell keeps a connection: a tie cell whose output is left open drops out of the written netlist, and sign-off's frozen check counted it as a removed cell in the first sign-off of the patch. The spare check accepts a tie net without loads, and no unused spare's input moves to it, since the settings tie every input but ``RESET_B`` low.
 * Scan: the flag joins chain 5, one of the shortest chains of ``clk`` (637 flip-flops), between ``gen_lane[4].u_fit_lane.residual_late[5]`` and ``gen_lane[4].u_fit_lane.residual_early[5]``, the link that it lengthens least (the flag lies inside their box, so no detour). ``SCD`` takes the previous flip-flop's shift net, the next flip-flop's ``SCD`` takes the flag's output, and ``SCE`` a net of the scan-enable tree 89 um away. No synchronizer stage shifts into it or out of it. Chain 5 grows to 638, as long as the longest chains, and the script writes the new chain list beside the database. Full scan still covers every functional flip-flop, the flag included.
 
-The script then reroutes the 33 changed nets in metal, times the patch's endpoints on extracted wires at both corners in both modes (the flag's ``D`` and ``SCD``, the next flip-flop's ``SCD``, and the eight response words' bit 6), checks the slew, capacitance and fanout limits, and stops if a cell was added, moved, resized or removed, if the router left a violation or an antenna, or if an endpoint misses. A hold or slew miss would be mended with a spare ``dly`` or ``buf`` within reach; none was needed. The ECO stage in its metal-only setting then judges the database against the final DEF of release 1.3, routes the 33 nets again and times the whole block (section "The metal-only setting of the ECO stage").
+The script then reroutes the changed nets in metal and times the patch's endpoints on extracted wires in both modes, setup at the slow corner and hold at the fast one, where each binds (the flag's ``D`` and ``SCD``, the next flip-flop's ``SCD``, and the eight response words' bit 6; sign-off times every pairing of mode and corner). An endpoint whose hold slack lies below the patch's hold margin (0 ns, ``ECO_PATCH_HOLD_MARGIN``) gets the nearest unused spare ``dly`` within 60 um in front of its pin, in one round, and the changed nets are routed and extracted again. The script stops, and writes no database, if a cell was added, moved, resized or removed, if the router left a violation or an antenna, if an endpoint misses setup or hold after that round, or if a slew, capacitance or fanout limit is broken anywhere. It mends no setup or limit miss itself: the long wire already has its spare ``buf_4``, and a further buffer would be placed by hand in the script. ``make eco-patch-hold`` raises the margin to 0.2 ns, so that the scan hop after the flag (0.131 ns) must take a spare delay cell, and the patch must pass; ``make eco-patch-hold-bad`` raises it to 2 ns, where no spare within reach can mend the misses, and the patch must stop. The ECO stage in its metal-only setting then judges the database against the final DEF of release 1.3, routes the 33 nets again and times the whole block (section "The metal-only setting of the ECO stage").
 
 RTL freeze
 ----------

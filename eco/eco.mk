@@ -50,7 +50,7 @@ ECO_START_CHAINS := $(PNR_DIR)/scan_chains.txt
 ifneq ($(PNR_DIR),$(ECO_PNR))
 $(ECO_PNR)/patch.stamp: $(ECO_START).def $(ECO_START_CHAINS) eco/masked_over.tcl flow/incremental.tcl flow/extract.tcl \
     $(SDC) flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl FORCE
-	$(call stamp,$(TOOL_VERSIONS) METAL_ROUTE_OPTIONS=$(METAL_ROUTE_OPTIONS))
+	$(call stamp,$(TOOL_VERSIONS) METAL_ROUTE_OPTIONS=$(METAL_ROUTE_OPTIONS) ECO_PATCH_HOLD_MARGIN=$(ECO_PATCH_HOLD_MARGIN))
 
 $(ECO_PNR)/4_route.odb $(ECO_PNR)/scan_chains.txt &: $(ECO_PNR)/patch.stamp
 	@echo "eco-layout: patching $(ECO_START).odb from its spare cells"
@@ -61,6 +61,34 @@ $(ECO_PNR)/4_route.odb $(ECO_PNR)/scan_chains.txt &: $(ECO_PNR)/patch.stamp
 endif
 
 eco-layout: $(ECO_PNR)/4_route.odb
+
+# The patch script's hold repair with spare delay cells. With the hold margin of its
+# endpoints raised to 0.2 ns, the scan hop after the flag (0.131 ns) must be mended by a
+# spare delay cell and the patch must pass; raised to 2 ns, no spare within reach can
+# mend the misses, and the patch must stop and write no database.
+ECO_PATCH_HOLD_MARGIN ?=
+export ECO_PATCH_HOLD_MARGIN
+ECO_HOLD_DIR := $(ECO_DIR)/hold
+patch_run = PNR_DIR=$(1) SDC_FILE=$(SDC) ECO_START=$(ECO_START).odb ECO_START_CHAINS=$(ECO_START_CHAINS) \
+  ECO_PATCH_HOLD_MARGIN=$(2) $(call layout,eco/masked_over.tcl,$(1)/4_patch.log)
+
+.PHONY: eco-patch-hold eco-patch-hold-bad
+eco-patch-hold: $(ECO_START).def
+	@rm -rf $(ECO_HOLD_DIR)/repair && mkdir -p $(ECO_HOLD_DIR)/repair
+	$(call patch_run,$(ECO_HOLD_DIR)/repair,0.2) > $(ECO_HOLD_DIR)/repair/make.log 2>&1 \
+	  || { tail -20 $(ECO_HOLD_DIR)/repair/4_patch.rpt; echo "eco-patch-hold: the patch failed with a hold margin of 0.2 ns"; exit 1; }
+	grep '^Hold repairs with spare delay cells: spare_c[0-9_r]*_dly_0 before ' $(ECO_HOLD_DIR)/repair/4_patch.rpt
+	grep -q '^PATCH PASS' $(ECO_HOLD_DIR)/repair/4_patch.rpt
+	test -s $(ECO_HOLD_DIR)/repair/4_route.odb
+	@echo "eco-patch-hold: a spare delay cell mended the hold miss below 0.2 ns, as it must"
+
+eco-patch-hold-bad: $(ECO_START).def
+	@rm -rf $(ECO_HOLD_DIR)/bad && mkdir -p $(ECO_HOLD_DIR)/bad
+	@if $(call patch_run,$(ECO_HOLD_DIR)/bad,2.0) > $(ECO_HOLD_DIR)/bad/make.log 2>&1; then \
+	  echo "eco-patch-hold-bad: the patch passed a hold margin of 2 ns"; exit 1; fi
+	grep -q '^PATCH FAIL: .*misses hold' $(ECO_HOLD_DIR)/bad/4_patch.rpt
+	test ! -e $(ECO_HOLD_DIR)/bad/4_route.odb
+	@echo "eco-patch-hold-bad: the patch stopped on hold misses that no spare mends, as it must"
 
 # Later stages read the patched database and its chain list as they stand, and
 # never place again in the ECO's folder
@@ -92,7 +120,8 @@ eco_make = $(eco_stage) $(ECO_FINAL_KEEP) VIEW_DIR=$(ECO_VIEW_DIR) SYNTH_NETLIST
 ECO_OWN_CHECKS := eco-check-floorplan eco-check-port-clocks eco-scan-shift eco-scan-shift-broken eco-xcheck \
   eco-top-timing eco-lane-figures eco-power-by-unit eco-clock-tree-report eco-pin-order eco-power-sources \
   eco-check-spares eco-utilization check-frozen-start check-frozen-start-bad eco-picture-bad \
-  gds-layers gds-layers-bad gds-layers-dates release-compare release-compare-sim-bad release-compare-units-bad
+  gds-layers gds-layers-bad gds-layers-dates release-compare release-compare-sim-bad release-compare-units-bad \
+  eco-patch-hold eco-patch-hold-bad eco-xcheck-flag-bad
 
 .PHONY: eco-checks $(ECO_OWN_CHECKS)
 
@@ -189,3 +218,20 @@ eco-picture-bad: $(PNR_DIR)/6_final.def scripts/spare_picture.py
 
 # Masks that the change costs: the release 1.3 and 1.4 GDS compared layer by layer
 include tests/gds_layers/gds_layers.mk
+
+# The four-state reset check must fail on the patched netlist with the flag's reset taken off
+ECO_FLAG := spare_c10_r09_flop_0
+ECO_XCHECK_BAD_DIR := $(ECO_CHECK_DIR)/xcheck_flag_bad
+.PHONY: eco-xcheck-flag-bad
+eco-xcheck-flag-bad:
+	@rm -rf $(ECO_XCHECK_BAD_DIR) && mkdir -p $(ECO_XCHECK_BAD_DIR)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  new, count = re.subn(r"(sg13g2_sdfrbpq_1 $(ECO_FLAG) \([^;]*?\.RESET_B\()[^)]*\)", r"\g<1>1'"'"'b1)", text); \
+	  sys.exit("eco-xcheck-flag-bad: no RESET_B on $(ECO_FLAG)") if count != 1 else open(sys.argv[2], "w").write(new)' \
+	  $(ECO_VIEW_DIR)/$(TOP).v $(ECO_XCHECK_BAD_DIR)/netlist.v
+	@printf '%s\n' +define+FUNCTIONAL $(NETLIST_MODELS) $(ECO_XCHECK_BAD_DIR)/netlist.v tests/xcheck/xcheck_tb.sv > $(ECO_XCHECK_BAD_DIR)/files.f
+	@if $(call simulate_netlist,$(ECO_XCHECK_BAD_DIR)/files.f,xcheck_tb,+scan_stitched,$(ECO_XCHECK_BAD_DIR)/xcheck.log); then \
+	  echo "eco-xcheck-flag-bad: the check passed without the flag's reset"; exit 1; fi
+	@grep -q '^xcheck: register 0x0003 reads ' $(ECO_XCHECK_BAD_DIR)/xcheck.log
+	@grep -q 'register reads FAIL' $(ECO_XCHECK_BAD_DIR)/xcheck.log
+	@echo "eco-xcheck-flag-bad: the check failed on STATUS with the flag's reset taken off, as it must"

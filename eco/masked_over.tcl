@@ -49,7 +49,7 @@ file delete -force $report_file $drc_file $pnr_dir/4_route.odb $chain_output
 set spare_reach 150.0
 set delay_reach 60.0
 # Hold margin of the patch's own endpoints, at the fast corner of both modes
-set patch_hold_margin 0.0
+set patch_hold_margin [expr {[info exists ::env(ECO_PATCH_HOLD_MARGIN)] && $::env(ECO_PATCH_HOLD_MARGIN) ne "" ? $::env(ECO_PATCH_HOLD_MARGIN) : 0.0}]
 # Kit fanout limit, which binds every net that the patch adds a load to
 set fanout_limit 8
 
@@ -638,42 +638,27 @@ foreach iterm $read_bit6_loads {
 }
 connect_input $read_mux A0 $read_bit6_net
 
-# ---------------------------------------------------------------- ties left without a load
-
-# A tie net that lost its last load is removed, and its tie cell's output left open as an
-# unused spare's is. Its cell stays where it is.
-set ties_opened {}
-foreach group [list $set_group $flag_group $read_group] {
-  foreach net [$block getNets] {
-    if {![string match "${group}_lo_*" [$net getName]] && ![string match "${group}_hi_*" [$net getName]]} continue
-    if {[llength [loads_of $net]] > 0} continue
-    set tie [driver_of $net]
-    lappend ties_opened "[[$tie getInst] getName] ([$net getName])"
-    release [$tie getInst]
-    $tie disconnect
-    set released [lsearch -all -inline -not -exact $released $net]
-    odb::dbNet_destroy $net
-  }
-}
-
 # ---------------------------------------------------------------- route and judge
 
-set routed [route_in_metal $block $nets_before $drc_file $pnr_dir/congestion_patch.rpt]
-set changes [cell_changes $cells_before [placement_snapshot $block]]
-set failures {}
-foreach kind {added resized moved removed} {
-  if {[llength [dict get $changes $kind]] > 0} {
-    lappend failures "[llength [dict get $changes $kind]] cells $kind, such as [lindex [dict get $changes $kind] 0]"
+# A tie net whose last load the patch took keeps its tie cell: the net stays with
+# the tie output alone, so the cell keeps its connection and no check counts it as
+# removed. Its other cells and nets are unchanged.
+proc merge_routes {first second} {
+  set rerouted [dict get $first rerouted]
+  foreach name [dict get $second rerouted] {
+    if {$name ni $rerouted} {
+      lappend rerouted $name
+    }
   }
-}
-if {[dict get $routed router_violations] > 0} {
-  lappend failures "[dict get $routed router_violations] router violations in $drc_file"
-}
-if {[dict get $routed antenna_nets] > 0} {
-  lappend failures "[dict get $routed antenna_nets] nets over the antenna ratio"
+  return [dict create rerouted $rerouted \
+    jumpered [expr {[dict get $first jumpered] + [dict get $second jumpered]}] \
+    router_violations [dict get $second router_violations] antenna_nets [dict get $second antenna_nets]]
 }
 
-# Time the patch's own paths on extracted wires, both modes
+set routed [route_in_metal $block $nets_before $drc_file $pnr_dir/congestion_patch.rpt]
+
+# Time the patch's own paths on extracted wires in both modes: setup at the slow
+# corner and hold at the fast one, where each binds (sign-off times every pairing)
 set_mode func
 set_mode shift
 define_scene shift_slow -mode shift -liberty $liberty_files(slow)
@@ -716,6 +701,66 @@ foreach iterm $read_bit6_loads {
     }
   }
 }
+
+# Mend a hold miss with the nearest unused spare delay cell within reach of the
+# endpoint, put in front of the endpoint's pin, in one round. A miss that no spare
+# within reach can mend is left for the judgement below, which stops the patch.
+set hold_repairs {}
+set hold_unmended {}
+set taken_delays {}
+foreach endpoint $endpoints {
+  set hold [pin_slack $endpoint hold]
+  if {$hold eq {} || $hold >= $patch_hold_margin} continue
+  set iterm [sta::sta_to_db_pin [get_pins $endpoint]]
+  set place [center [$iterm getInst]]
+  set best {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_c\d+_r\d+_dly_\d+$} [$inst getName]] || [$inst getName] in $taken_delays || ![spare_unused $inst]} continue
+    set gap [distance $place [center $inst]]
+    if {$gap <= $delay_reach && ($best eq {} || $gap < [lindex $best 1])} {
+      set best [list $inst $gap]
+    }
+  }
+  if {$best eq {}} {
+    lappend hold_unmended "$endpoint ([ns $hold] ns): no unused spare delay cell within $delay_reach um"
+    continue
+  }
+  lappend taken_delays [[lindex $best 0] getName]
+  lappend hold_repairs [list $endpoint $iterm [lindex $best 0] [lindex $best 1] $hold]
+}
+if {[llength $hold_repairs] > 0} {
+  set nets_before_repair [net_signatures $block]
+  global_route -start_incremental
+  foreach repair $hold_repairs {
+    lassign $repair endpoint iterm delay gap hold
+    set net [$iterm getNet]
+    use_spare [regsub {_dly_0$} [$delay getName] {}] dly_0 "hold of $endpoint ([ns $hold] ns), [um $gap] um away"
+    release [$iterm getInst]
+    release $net
+    $iterm disconnect
+    connect_input $delay A $net
+    $iterm connect [drive_new_net $delay X [$net getName]_hold]
+    lappend taken_groups [regsub {_dly_0$} [$delay getName] {}]
+  }
+  set routed [merge_routes $routed [route_in_metal $block $nets_before_repair $drc_file $pnr_dir/congestion_patch.rpt]]
+  puts "masked_over: extracting the wires after [llength $hold_repairs] hold repairs"
+  extract_routed $spef_file
+}
+
+set changes [cell_changes $cells_before [placement_snapshot $block]]
+set failures {}
+foreach kind {added resized moved removed} {
+  if {[llength [dict get $changes $kind]] > 0} {
+    lappend failures "[llength [dict get $changes $kind]] cells $kind, such as [lindex [dict get $changes $kind] 0]"
+  }
+}
+if {[dict get $routed router_violations] > 0} {
+  lappend failures "[dict get $routed router_violations] router violations in $drc_file"
+}
+if {[dict get $routed antenna_nets] > 0} {
+  lappend failures "[dict get $routed antenna_nets] nets over the antenna ratio"
+}
+
 set endpoint_lines {}
 foreach endpoint $endpoints {
   set setup [pin_slack $endpoint setup]
@@ -726,7 +771,17 @@ foreach endpoint $endpoints {
   } elseif {$setup < 0} {
     lappend failures "$endpoint misses setup by [ns $setup] ns"
   } elseif {$hold < $patch_hold_margin} {
-    lappend failures "$endpoint misses hold by [ns $hold] ns"
+    lappend failures "$endpoint misses hold: slack [ns $hold] ns below the margin of [format %.3f $patch_hold_margin] ns"
+  }
+}
+
+# Tie nets that lost their last load, which keep their tie cell
+set ties_unloaded {}
+foreach group $taken_groups {
+  foreach net [$block getNets] {
+    if {[regexp "^${group}_(lo|hi)_\\d+\$" [$net getName]] && [llength [loads_of $net]] == 0} {
+      lappend ties_unloaded [$net getName]
+    }
   }
 }
 
@@ -792,7 +847,10 @@ lappend report "" "Nets of the release 1.3 logic that the patch reads:" \
   "  reset      [$reset_net getName], of the core reset tree, [um $reset_gap] um" \
   "  scan       chain $chain_index, between [lindex [lindex [lindex $chains $chain_index] 1] [expr {$chain_position - 1}]] and [string map {\\[ [ \\] ]} [$chain_next getName]], [um $chain_detour] um of detour; enable [$scan_enable_net getName], [um $scan_enable_gap] um" \
   "" "New nets: [join $new_nets {, }]" \
-  "Tie cells left without a load, output opened: [expr {[llength $ties_opened] ? [join $ties_opened {, }] : {none}}]" \
+  "Tie nets left without a load, kept on their tie cell: [expr {[llength $ties_unloaded] ? [join $ties_unloaded {, }] : {none}}]" \
+  "Hold margin of the patch's endpoints: [format %.3f $patch_hold_margin] ns" \
+  "Hold repairs with spare delay cells: [expr {[llength $hold_repairs] ? [join [lmap r $hold_repairs { format {%s before %s} [[lindex $r 2] getName] [lindex $r 0] }] {, }] : {none}}]" \
+  "Hold misses that no spare within reach mends: [expr {[llength $hold_unmended] ? [join $hold_unmended {, }] : {none}}]" \
   "" [format "  %-58s %10s %10s" "Endpoint (worst of both modes)" "Setup (ns)" "Hold (ns)"] {*}$endpoint_lines \
   "" "Setup at the slow corner, hold at the fast corner, on extracted wires." "" \
   "Cells added, resized, moved, removed (fill included): [join [lmap kind {added resized moved removed} { llength [dict get $changes $kind] }] {, }]" \

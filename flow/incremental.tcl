@@ -128,6 +128,18 @@ proc route_nets_in_metal {block names drc_file congestion_file} {
   return [finish_metal_route $rerouted $drc_file $congestion_file]
 }
 
+# Length and entry count of every signal net's wire, which a jumper changes
+proc wire_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    dict set signatures [$net getName] "[$wire getLength] [$wire count]"
+  }
+  return $signatures
+}
+
 proc finish_metal_route {rerouted drc_file congestion_file} {
   set route_options {}
   if {[info exists ::env(METAL_ROUTE_OPTIONS)]} {
@@ -140,12 +152,22 @@ proc finish_metal_route {rerouted drc_file congestion_file} {
   set antenna_nets [check_antennas]
   set jumpered 0
   if {$drc_count == 0 && $antenna_nets > 0} {
+    # Jumpers go on the violating nets alone, with no margin, since a margin
+    # would rewire nets that meet the rule. Every net whose wire the repair and
+    # its route changed counts as rerouted.
     puts "Mending antennas on $antenna_nets nets with layer jumpers"
     set jumpered $antenna_nets
-    repair_antennas -jumper_only -ratio_margin 30
+    set wires_before [wire_signatures [ord::get_db_block]]
+    repair_antennas -jumper_only -ratio_margin 0
     detailed_route -output_drc $drc_file -droute_end_iter $::route_iterations -verbose 1 {*}$route_options
     set drc_count [router_violations $drc_file]
     set antenna_nets [check_antennas]
+    set wires_after [wire_signatures [ord::get_db_block]]
+    dict for {name signature} $wires_after {
+      if {(![dict exists $wires_before $name] || [dict get $wires_before $name] ne $signature) && $name ni $rerouted} {
+        lappend rerouted $name
+      }
+    }
   }
   return [dict create rerouted $rerouted jumpered $jumpered router_violations $drc_count antenna_nets $antenna_nets]
 }

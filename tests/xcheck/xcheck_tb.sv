@@ -66,6 +66,10 @@ module xcheck_tb;
     "skew_valid", "skew_phase", "alarm", "cfg_in_ready", "cfg_out_valid", "cfg_out_first", "scan_out"
   };
 
+  // Registers of the address map, read once after the checks above
+  localparam int REGISTER_COUNT = 22;
+  int read_failures = 0;
+
   bit checking = 1'b0;
   int unknown_count [OUTPUT_COUNT];
   int high_count [OUTPUT_COUNT];
@@ -159,7 +163,51 @@ module xcheck_tb;
     repeat (CHECK_CYCLES) @(posedge clk);
     checking = 1'b0;
 
-    failures = 0;
+    // Read every register of the address map once (0x0000 to 0x0015): each data
+    // word must be known, so that a register without its reset, which no port
+    // above shows, is seen through the read data
+    begin
+      int words;
+      int unknown_words;
+      int waited;
+      words = 0;
+      unknown_words = 0;
+      waited = 0;
+      @(negedge cfg_clk);
+      cfg_in_data = {4'd2, 12'(REGISTER_COUNT - 1), 16'h0000};
+      cfg_in_first = 1'b1;
+      cfg_in_valid = 1'b1;
+      while (!cfg_in_ready) @(negedge cfg_clk);
+      @(negedge cfg_clk);
+      cfg_in_valid = 1'b0;
+      cfg_in_first = 1'b0;
+      cfg_in_data = '0;
+      while (words < REGISTER_COUNT + 1 && waited < 2000) begin
+        if (cfg_out_valid === 1'b1) begin
+          if (words == 0 && cfg_out_first !== 1'b1) begin
+            $display("xcheck: the read's first word is no header");
+            unknown_words++;
+          end else if (words > 0 && $isunknown(cfg_out_data)) begin
+            $display("xcheck: register 0x%04h reads %b", words - 1, cfg_out_data);
+            unknown_words++;
+          end
+          words++;
+        end
+        waited++;
+        @(negedge cfg_clk);
+      end
+      if (words < REGISTER_COUNT + 1) begin
+        $display("xcheck: register reads FAIL, %0d of %0d words arrived", words, REGISTER_COUNT + 1);
+        read_failures = 1;
+      end else if (unknown_words > 0) begin
+        $display("xcheck: register reads FAIL, %0d of %0d words unknown", unknown_words, REGISTER_COUNT);
+        read_failures = 1;
+      end else begin
+        $display("xcheck: register reads known, %0d registers", REGISTER_COUNT);
+      end
+    end
+
+    failures = read_failures;
     for (int index = 0; index < OUTPUT_COUNT; index++) begin
       if (scan_stitched && index == 6) begin
         $display("xcheck: scan_out not judged on stitched chains, unknown in %0d of 16 chains (mask %h)",
@@ -172,10 +220,10 @@ module xcheck_tb;
       end
     end
     if (failures != 0) begin
-      $error("XCHECK FAIL: %0d of %0d control outputs unknown after reset", failures, OUTPUT_COUNT);
+      $error("XCHECK FAIL: %0d of %0d checks failed: control outputs unknown after reset, or register reads", failures, OUTPUT_COUNT + 1);
     end else begin
-      $display("XCHECK PASS: %0d control outputs known over %0d core and %0d configuration cycles",
-        scan_stitched ? OUTPUT_COUNT - 1 : OUTPUT_COUNT, clk_checks, cfg_checks);
+      $display("XCHECK PASS: %0d control outputs known over %0d core and %0d configuration cycles, and %0d registers read known",
+        scan_stitched ? OUTPUT_COUNT - 1 : OUTPUT_COUNT, clk_checks, cfg_checks, REGISTER_COUNT);
     end
     $finish;
   end
