@@ -55,6 +55,7 @@ ci: lint mac-lanes-refused
 	$(MAKE) scan-shift scan-shift-broken xcheck xcheck-broken
 	$(MAKE) eco-lint
 	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_eco
+	$(MAKE) masked-over masked-over-bad
 
 # Elaboration refuses a number of MAC lanes that does not divide 64
 mac-lanes-refused:
@@ -500,10 +501,10 @@ extra-drc: gds
 	grep -q '^extra_rules = true$$' $(EXTRA_DRC_CONFIG)
 	signoff run $(EXTRA_DRC_CONFIG) --only drc -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/extra_drc
 
-# Picture of the spare groups, with the spares that release 1.4's patch connects
+# Picture of the spare groups of release 1.3; make eco-picture draws those that release 1.4's patch connects
 .PHONY: spare-picture
 spare-picture: $(PNR_DIR)/6_final.def scripts/spare_picture.py
-	python3 scripts/spare_picture.py $< doc/images/spares.png --changed $(ECO_PNR)/6_final.def $(SPARE_LEFS)
+	python3 scripts/spare_picture.py $< doc/images/spares.png $(SPARE_LEFS)
 
 # Spare cells of the final layout
 include tests/spares/spares.mk

@@ -210,4 +210,40 @@ The bench runs named below are those of the top-level testbench (workload, regis
      - The text cites the comparison's notes by title and gives one fact a sentence.
      - reading of the plan
 
+   * - 40
+     - Release 1.4: the patch left the flag group's ``tiehi`` with no load and opened its output. The written netlist dropped the cell, sign-off's frozen check counted it as removed (``cells_removed`` 1 against a goal of 0, verdict FAIL in the first sign-off of the patch), and the spare check failed on the open tie output. Moving the tie net onto an unused spare's input instead broke the rule that every spare input but ``RESET_B`` is tied low.
+     - high
+     - A tie net that loses its last load stays on its tie cell with no load, so the cell keeps its connection; the report lists it.
+     - sign-off frozen and goals of ``signoff/lichinga_sjm_eco.toml`` (run R18), ``make eco-check-spares``
+   * - 41
+     - The metal-only route mended antennas with layer jumpers at a ratio margin of 30%. On the release 1.4 layout, which has no antenna violation, that repair put jumpers on 118 nets that met the rule, one clock net among them, and none of them counted as rerouted, so one antenna on a long new net would have rewired about 118 unrelated nets past the ECO's limit of 150 without showing it.
+     - medium
+     - Jumpers go on the violating nets alone (margin 0, which changed no net in the same trial), and every net whose wire the repair and its route change counts as rerouted.
+     - a router run of the repair on the release 1.4 layout (0 nets changed at margin 0); no failure case makes an antenna that needs jumpers, so the branch itself runs only where one occurs
+   * - 42
+     - The interface said that with ALARM_MASK at 0 the flag stays 0 and every output equals release 1.3's. A transform that took mask 0x0008 before a mid-transform write of 0 still sets the flag; a flag set under a mask reads 1 after the mask is written back to 0; and in scan shift chain 5 is one flip-flop longer, so ``scan_out[5]`` differs whatever the mask.
+     - medium
+     - The statement is bound to transforms that took a mask of 0 since ``rst_n``, names ``scan_out`` in scan shift, and states that a flag set under a mask stays set until an alarm clear.
+     - ``make release-compare`` (bit 6 allowed only after a masked set), the masked_over bench run
+   * - 43
+     - The interface's STATUS text said a read in the cycle of the setting compare returns bit 6 as 0, which fails when an earlier compare set the flag; the row for an alarm clear in a masked phase's compare said the clear acts as in a cycle with no compare, which would clear the flag; and one case stood in two rows with different outcomes.
+     - low
+     - The read returns the flag as it stood before the compare; the clear row says that the flag is set and stays set; the two rows are one.
+     - the masked_over bench run (set and clear in one cycle, reads around the set)
+   * - 44
+     - The bench of release 1.4 never tested bit 6: the locked bench checks it only in STATUS's reset value, so an RTL whose flag never sets, or whose clear wins over a set, passed bench, gatesim and mutants.
+     - high
+     - ``eco/model.patch`` gives bit 6 in the model, so every STATUS check covers it, and ``eco/tb.patch`` adds the masked_over run, each of its checks seen failing on a broken copy of the patched RTL.
+     - the masked_over bench run, its failure cases in ``tests/masked_over/``
+   * - 45
+     - The four-state reset check watched seven outputs and sent no packet, so it passed on the patched netlist with the flag's ``RESET_B`` tied high, where the flag reads unknown.
+     - medium
+     - The check reads all 22 registers after reset and fails on a data word with an unknown bit.
+     - ``make eco-xcheck``, ``make eco-xcheck-flag-bad`` (STATUS reads unknown with the flag's reset taken off)
+   * - 46
+     - The plan cited a run and a section that did not exist yet, said the patch script times both corners in both modes (it times setup at the slow corner and hold at the fast one), said a hold or slew miss would be mended with a spare, which the script did not do, and said it takes the nearest group with the needed kinds free, where it needs named cells free.
+     - low
+     - The script mends hold misses with the nearest unused spare delay cell within 60 um and stops on what it cannot mend; the plan states what it times, what it mends and how it picks groups, and the run and section exist.
+     - ``make eco-patch-hold``, ``make eco-patch-hold-bad``, the plan's section "Release 1.4: the masked-over status bit in metal"
+
 Timing and layout findings are also covered by every placed and routed run and by sign-off's timing, ir and crossings checks. Work that changes the architecture later is reviewed in the same way and adds its rows here.

@@ -121,7 +121,7 @@ ECO_OWN_CHECKS := eco-check-floorplan eco-check-port-clocks eco-scan-shift eco-s
   eco-top-timing eco-lane-figures eco-power-by-unit eco-clock-tree-report eco-pin-order eco-power-sources \
   eco-check-spares eco-utilization check-frozen-start check-frozen-start-bad eco-picture-bad \
   gds-layers gds-layers-bad gds-layers-dates release-compare release-compare-sim-bad release-compare-units-bad \
-  eco-patch-hold eco-patch-hold-bad eco-xcheck-flag-bad
+  eco-patch-hold eco-patch-hold-bad eco-xcheck-flag-bad masked-over masked-over-bad eco-mutants-patch eco-mutants-patch-bad
 
 .PHONY: eco-checks $(ECO_OWN_CHECKS)
 
@@ -235,3 +235,6 @@ eco-xcheck-flag-bad:
 	@grep -q '^xcheck: register 0x0003 reads ' $(ECO_XCHECK_BAD_DIR)/xcheck.log
 	@grep -q 'register reads FAIL' $(ECO_XCHECK_BAD_DIR)/xcheck.log
 	@echo "eco-xcheck-flag-bad: the check failed on STATUS with the flag's reset taken off, as it must"
+
+# The masked_over run on the patched RTL, its failure cases, and the mutants on the patch's lines
+include tests/masked_over/masked_over.mk

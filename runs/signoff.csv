@@ -36,41 +36,40 @@ lichinga_sjm,synth_cells,49150
 lichinga_sjm,timed_endpoints,45589
 lichinga_sjm,transform_lane_cycles,131083
 lichinga_sjm,wire_length_um,3.46467e+06
-lichinga_sjm_metal,bench_capture_cycles,256
-lichinga_sjm_metal,bench_dropped_residuals,0
-lichinga_sjm_metal,bench_latency_lane_0_cycles,4
-lichinga_sjm_metal,bench_latency_lane_10_cycles,4
-lichinga_sjm_metal,bench_latency_lane_11_cycles,4
-lichinga_sjm_metal,bench_latency_lane_12_cycles,4
-lichinga_sjm_metal,bench_latency_lane_13_cycles,4
-lichinga_sjm_metal,bench_latency_lane_14_cycles,4
-lichinga_sjm_metal,bench_latency_lane_15_cycles,4
-lichinga_sjm_metal,bench_latency_lane_1_cycles,4
-lichinga_sjm_metal,bench_latency_lane_2_cycles,4
-lichinga_sjm_metal,bench_latency_lane_3_cycles,4
-lichinga_sjm_metal,bench_latency_lane_4_cycles,4
-lichinga_sjm_metal,bench_latency_lane_5_cycles,4
-lichinga_sjm_metal,bench_latency_lane_6_cycles,4
-lichinga_sjm_metal,bench_latency_lane_7_cycles,4
-lichinga_sjm_metal,bench_latency_lane_8_cycles,4
-lichinga_sjm_metal,bench_latency_lane_9_cycles,4
-lichinga_sjm_metal,bench_latency_max_cycles,4
-lichinga_sjm_metal,bench_latency_min_cycles,4
-lichinga_sjm_metal,bench_mac_lanes,1
-lichinga_sjm_metal,bench_transform_cycles,131083
-lichinga_sjm_metal,cell_area_um2,1.1798e+06
-lichinga_sjm_metal,core_area_um2,3.03877e+06
-lichinga_sjm_metal,die_area_um2,3.19011e+06
-lichinga_sjm_metal,excepted_endpoints,850
-lichinga_sjm_metal,exceptions,15
-lichinga_sjm_metal,hold_slack_ns,0.078602
-lichinga_sjm_metal,latency_spread_cycles,0
-lichinga_sjm_metal,max_delays_ns,7
-lichinga_sjm_metal,period_ns,7.142
-lichinga_sjm_metal,power_mw,70.6289
-lichinga_sjm_metal,setup_slack_ns,0.636586
-lichinga_sjm_metal,synth_cells,49150
-lichinga_sjm_metal,timed_endpoints,45589
-lichinga_sjm_metal,transform_lane_cycles,131083
-lichinga_sjm_metal,trial_nets_rerouted,6
-lichinga_sjm_metal,wire_length_um,3.46481e+06
+lichinga_sjm_eco,bench_capture_cycles,256
+lichinga_sjm_eco,bench_dropped_residuals,0
+lichinga_sjm_eco,bench_latency_lane_0_cycles,4
+lichinga_sjm_eco,bench_latency_lane_10_cycles,4
+lichinga_sjm_eco,bench_latency_lane_11_cycles,4
+lichinga_sjm_eco,bench_latency_lane_12_cycles,4
+lichinga_sjm_eco,bench_latency_lane_13_cycles,4
+lichinga_sjm_eco,bench_latency_lane_14_cycles,4
+lichinga_sjm_eco,bench_latency_lane_15_cycles,4
+lichinga_sjm_eco,bench_latency_lane_1_cycles,4
+lichinga_sjm_eco,bench_latency_lane_2_cycles,4
+lichinga_sjm_eco,bench_latency_lane_3_cycles,4
+lichinga_sjm_eco,bench_latency_lane_4_cycles,4
+lichinga_sjm_eco,bench_latency_lane_5_cycles,4
+lichinga_sjm_eco,bench_latency_lane_6_cycles,4
+lichinga_sjm_eco,bench_latency_lane_7_cycles,4
+lichinga_sjm_eco,bench_latency_lane_8_cycles,4
+lichinga_sjm_eco,bench_latency_lane_9_cycles,4
+lichinga_sjm_eco,bench_latency_max_cycles,4
+lichinga_sjm_eco,bench_latency_min_cycles,4
+lichinga_sjm_eco,bench_mac_lanes,1
+lichinga_sjm_eco,bench_transform_cycles,131083
+lichinga_sjm_eco,cell_area_um2,1.1798e+06
+lichinga_sjm_eco,core_area_um2,3.03877e+06
+lichinga_sjm_eco,die_area_um2,3.19011e+06
+lichinga_sjm_eco,excepted_endpoints,850
+lichinga_sjm_eco,exceptions,15
+lichinga_sjm_eco,hold_slack_ns,0.078602
+lichinga_sjm_eco,latency_spread_cycles,0
+lichinga_sjm_eco,max_delays_ns,7
+lichinga_sjm_eco,period_ns,7.142
+lichinga_sjm_eco,power_mw,70.6364
+lichinga_sjm_eco,setup_slack_ns,0.636606
+lichinga_sjm_eco,synth_cells,49101
+lichinga_sjm_eco,timed_endpoints,45594
+lichinga_sjm_eco,transform_lane_cycles,131083
+lichinga_sjm_eco,wire_length_um,3.46671e+06
