@@ -238,3 +238,12 @@ eco-xcheck-flag-bad:
 
 # The masked_over run on the patched RTL, its failure cases, and the mutants on the patch's lines
 include tests/masked_over/masked_over.mk
+
+# The kit's extra DRC rules on the patched GDS, as make extra-drc runs them on release 1.3's
+ECO_EXTRA_DRC_CONFIG := $(BUILD)/signoff/extra_drc_eco.toml
+.PHONY: eco-extra-drc
+eco-extra-drc: eco-final
+	@mkdir -p $(dir $(ECO_EXTRA_DRC_CONFIG))
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(ECO_SIGNOFF_CONFIG) > $(ECO_EXTRA_DRC_CONFIG)
+	grep -q '^extra_rules = true$$' $(ECO_EXTRA_DRC_CONFIG)
+	signoff run $(ECO_EXTRA_DRC_CONFIG) --only drc -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/extra_drc_eco
