@@ -738,7 +738,7 @@ The RTL
 * The copy already has its own clock gate, which release 1.2 gave it.
 * A clock gate of its own for the mask register in control would save the multiplexer that holds its 16 flip-flops, which load only on a write of 0x000F, for about 16 gates. Release 1.2 tried it, and the unit proof of control against its earlier version did not decide with the extra latch. The register file's clock opens only on register writes, so the saving in power is nil.
 
-Kept as it is, the RTL is the text that release 1.2 signed off. ``make release-compare`` runs all 11 runs of the locked testbench on release 1.3 beside release 1.2 (commit 21a7cb9 with its patch applied), with no difference in any output in any cycle. It also proves the top, ``sjm_spectrum`` and ``sjm_control`` equal to their release 1.2 versions from reset, and all three proofs decide (*Comparison with release 1.2*).
+Kept as it is, the RTL is the text that release 1.2 signed off. At release 1.3, ``make release-compare`` ran all 11 runs of the locked testbench on release 1.3 beside release 1.2 (commit 21a7cb9 with its patch applied), with no difference in any output in any cycle. It also proved the top, ``sjm_spectrum`` and ``sjm_control`` equal to their release 1.2 versions from reset, and all three proofs decided (*Comparison with release 1.2*, rebuilt from commit 1a21d89).
 
 Spare-cell groups
 ^^^^^^^^^^^^^^^^^
@@ -854,7 +854,7 @@ Release 1.4 adds STATUS bit 6, MASKED_OVER (interface, sections "Address map" an
 The change as logic
 ^^^^^^^^^^^^^^^^^^^
 
-``rtl/``, the testbench, the reference model, the constraints and the limits stay as release 1.3 signed them off, so that ``make`` rebuilds the release 1.3 database from them. The change is ``eco/rtl.patch``, which ``make eco-src`` applies to copies under ``build/eco/src/`` beside the patches of the model and the testbench:
+``rtl/``, the testbench, the reference model, the constraints and the limits stay as release 1.3 signed them off, so that ``make`` rebuilds the release 1.3 database from them. The change is ``eco/rtl.patch``, which ``make eco-src`` applies to copies under ``build/eco/src/`` beside the patches of the model (which gives bit 6) and the testbench (which checks bit 6 in every STATUS read and adds the run ``masked_over``):
 
 * ``sjm_spectrum`` gains the flag. Its set term is the alarm's set term with the mask bit taken straight instead of inverted, ``masked_set = group_finished & (out_group == LAST_GROUP) & (band_sum > threshold_used) & alarm_mask_used[out_phase]``, and its next state is ``masked_set | (masked_over & ~alarm_clear)``. It is clocked by ``clk`` and reset by the core reset, as ``alarm`` is, so ``rst_n`` clears it and ``cfg_rst_n`` does not.
 * ``sjm_control`` reads it as bit 6 of STATUS, beside ``alarm_out``. It is read directly, not through a copy register as bit 5 is: that would cost a second spare flip-flop, and the interface states the cycle in which the read sees the flag.
@@ -888,13 +888,38 @@ The set logic stands beside the compare (group c10_r05), the flag and its next-s
 
 The flag register:
 
-* Clock: the leaf ``clknet_leaf_334_clk`` of the ``clk`` tree, which also clocks ``alarm`` and drove 4 sinks, 59 um from the flag. The script takes the nearest leaf that no clock gate feeds and that drives fewer than 8 sinks. The alarm's own gated clock opens only on an alarm set or clear, so it would miss the masked compares, and a spare clock gate would need its enable (``masked_set | alarm_clear`` and the reset) from three more gates and would save only the flag's own clock pin, about 3 uW at 140 MHz (21.6 fJ an edge). The leaf's fifth sink adds its pin and a short wire to the leaf's load. The figures of run R18 (section "Cost against release 1.3") show what it does to the skew.
+* Clock: the leaf ``clknet_leaf_334_clk`` of the ``clk`` tree, which also clocks ``alarm`` and drove 4 sinks, 59 um from the flag. The script takes the nearest leaf that no clock gate feeds and that drives fewer than 8 sinks. The alarm's own gated clock opens only on an alarm set or clear, so it would miss the masked compares, and a spare clock gate would need its enable (``masked_set | alarm_clear`` and the reset) from three more gates and would save only the flag's own clock pin, about 3 uW at 140 MHz (21.6 fJ an edge). The leaf's fifth sink adds its pin and a short wire to the leaf's load. Run R18 shows what it does to the skew (section "Cost against release 1.3"): nothing at the reported precision, and 0.04 ps on the mean latency.
 * Reset: ``RESET_B`` moves from its group's ``tiehi`` to ``net6531``, a net of the core reset tree (after the test-mode multiplexer that follows the core reset synchronizer), 84 um away, with room for a load. The ``tiehi`` then has no load. Its net stays, with the tie cell's output alone, so that the cell keeps a connection: a tie cell whose output is left open drops out of the written netlist, and sign-off's frozen check counted it as a removed cell in the first sign-off of the patch. The spare check accepts a tie net without loads, and no unused spare's input moves to it, since the settings tie every input but ``RESET_B`` low.
 * Scan: the flag joins chain 5, one of the shortest chains of ``clk`` (637 flip-flops), between ``gen_lane[4].u_fit_lane.residual_late[5]`` and ``gen_lane[4].u_fit_lane.residual_early[5]``, the link that it lengthens least (the flag lies inside their box, so no detour). ``SCD`` takes the previous flip-flop's shift net, the next flip-flop's ``SCD`` takes the flag's output, and ``SCE`` a net of the scan-enable tree 89 um away. No synchronizer stage shifts into it or out of it. Chain 5 grows to 638, as long as the longest chains, and the script writes the new chain list beside the database. Full scan still covers every functional flip-flop, the flag included.
 
-The script then reroutes the changed nets in metal and times the patch's endpoints on extracted wires in both modes, setup at the slow corner and hold at the fast one, where each binds (the flag's ``D`` and ``SCD``, the next flip-flop's ``SCD``, and the eight response words' bit 6; sign-off times every pairing of mode and corner). An endpoint whose hold slack lies below the patch's hold margin (0 ns, ``ECO_PATCH_HOLD_MARGIN``) gets the nearest unused spare ``dly`` within 60 um in front of its pin, in one round, and the changed nets are routed and extracted again. The script stops, and writes no database, if a cell was added, moved, resized or removed, if the router left a violation or an antenna, if an endpoint misses setup or hold after that round, or if a slew, capacitance or fanout limit is broken anywhere. It mends no setup or limit miss itself: the long wire already has its spare ``buf_4``, and a further buffer would be placed by hand in the script. ``make eco-patch-hold`` raises the margin to 0.2 ns, so that the scan hop after the flag (0.131 ns) must take a spare delay cell, and the patch must pass; ``make eco-patch-hold-bad`` raises it to 2 ns, where no spare within reach can mend the misses, and the patch must stop. The ECO stage in its metal-only setting then judges the database against the final DEF of release 1.3, routes the 33 nets again and times the whole block (section "The metal-only setting of the ECO stage").
+The script then reroutes the 34 changed nets in metal (the tie net that lost its load among them) and times the patch's endpoints on extracted wires in both modes, setup at the slow corner and hold at the fast one, where each binds (the flag's ``D`` and ``SCD``, the next flip-flop's ``SCD``, and the eight response words' bit 6; sign-off times every pairing of mode and corner). An endpoint whose hold slack lies below the patch's hold margin (0 ns, ``ECO_PATCH_HOLD_MARGIN``) gets the nearest unused spare ``dly`` within 60 um in front of its pin, in one round, and the changed nets are routed and extracted again. The script stops, and writes no database, if a cell was added, moved, resized or removed, if the router left a violation or an antenna, if an endpoint misses setup or hold after that round, or if a slew, capacitance or fanout limit is broken anywhere. It mends no setup or limit miss itself: the long wire already has its spare ``buf_4``, and a further buffer would be placed by hand in the script. ``make eco-patch-hold`` raises the margin to 0.2 ns, so that the scan hop after the flag (0.131 ns) must take a spare delay cell, and the patch must pass; ``make eco-patch-hold-bad`` raises it to 2 ns, where no spare within reach can mend the misses, and the patch must stop. The ECO stage in its metal-only setting then judges the database against the final DEF of release 1.3, routes the 34 nets again and times the whole block (section "The metal-only setting of the ECO stage").
+
+Cost against release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run R18 (commit ec07d7a, ``make signoff SIGNOFF_FLAGS=--record``) rebuilt release 1.3, whose final DEF is byte for byte R15's, and made the patch on it. Both configurations gave SIGNOFF PASS. The ECO's frozen check found no change of ports, base layers, pins, pin order or outline against the final DEF of release 1.3, and its goals no cell added, moved, removed or resized, fill included, with 34 nets rerouted against a limit of 150.
+
+==========================================  ===================  ===================  ===============================================
+Figure                                      R18, release 1.3     R18, release 1.4     Cause
+==========================================  ===================  ===================  ===============================================
+setup, functional, slow corner              +0.637 ns            +0.637 ns            the worst path does not meet the patch
+setup, shift, slow corner                   +2.952 ns            +2.952 ns
+hold, fast corner                           +0.079 ns            +0.079 ns
+clock skew, sign-off                        0.222 ns             0.222 ns
+clock latency, slow corner                  1.45078 ns           1.45082 ns           the leaf's fifth sink
+port skew, sign-off                         0.06466 ns           0.06468 ns
+power, typical corner, workload             70.629 mW            70.636 mW            clock +0.002, sequential +0.006 mW
+wire length                                 3,464.7 mm           3,466.7 mm           2.0 mm on the 34 nets, most of it on Metal4
+vias                                        480,981              481,036
+registers                                   9,906                9,907                the flag
+synthesized cells (sign-off netlist)        49,150               49,101               the patched RTL synthesized again, not placed
+==========================================  ===================  ===================  ===============================================
+
+The patch's own endpoints keep at least +0.881 ns of setup slack (the flag's ``D``, after the 397 um ``masked_set``) and +0.131 ns of hold slack (the scan hop after the flag) in both modes. The patch costs 7 uW, 2 mm of wire and 55 vias. It leaves the block's worst slack and skew where they were. The 49 fewer cells of the patched synthesis are the equivalence proof's reference alone; the layout keeps every cell of release 1.3.
+
+The masks that the change costs follow from a layer-by-layer comparison of the two GDS files (``make gds-layers``, ``scripts/gds_layers.py``). Metal2 to Metal5 and Via1 to Via4 differ, eight masks. Metal1 holds 9 more shapes, the landing pads of new vias, all inside existing Metal1, so its mask does not change. Every base layer, TopVia1 and TopMetal1 is equal. ``make gds-layers-bad`` shows the comparison failing on one added gate-poly shape.
 
 RTL freeze
 ----------
 
-The RTL of release 1.0 was frozen at commit 9f4384c. From that commit on, the outline above is fixed in the layout settings, and coverage and mutants run in CI. Release 1.1 changed the RTL for power alone, at commit 00d0d13 (design review, rows 19 to 21), before any tape-out, so the block was laid out again rather than patched. Its outputs equal those of commit 9f4384c in every cycle of every bench run, and each changed module was proved equal to its release 1.0 version from reset with the SRAM read gates open (``make release-compare`` at that release). A later change of the RTL must meet the same comparison, or state which outputs it changes. Release 1.2 was such a change: ``rtl/`` stayed equal to release 1.1, and the patched copy of ``eco/`` was compared with it in every bench run and unit by unit, with the reads of 0x000F named as its one difference (section "Release 1.2: the per-phase alarm mask"). Release 1.3 takes that patched RTL into ``rtl/``, and ``make release-compare`` now compares it with release 1.2 (section "Release 1.3: the next base spin").
+The RTL of release 1.0 was frozen at commit 9f4384c. From that commit on, the outline above is fixed in the layout settings, and coverage and mutants run in CI. Release 1.1 changed the RTL for power alone, at commit 00d0d13 (design review, rows 19 to 21), before any tape-out, so the block was laid out again rather than patched. Its outputs equal those of commit 9f4384c in every cycle of every bench run, and each changed module was proved equal to its release 1.0 version from reset with the SRAM read gates open (``make release-compare`` at that release). A later change of the RTL must meet the same comparison, or state which outputs it changes. Release 1.2 was such a change: ``rtl/`` stayed equal to release 1.1, and the patched copy of ``eco/`` was compared with it in every bench run and unit by unit, with the reads of 0x000F named as its one difference (section "Release 1.2: the per-phase alarm mask"). Release 1.3 took that patched RTL into ``rtl/`` and was compared with release 1.2 (section "Release 1.3: the next base spin"). Release 1.4 keeps ``rtl/`` as release 1.3 and patches a copy, and ``make release-compare`` now runs the 11 locked bench runs of that copy beside release 1.3, with bit 6 of STATUS data words after a masked set as the one difference named (9 words in the mask run, 1 in mask_reset, none in the others, run R18), and proves the top, ``sjm_spectrum`` and ``sjm_control`` equal to release 1.3 from reset with the flag cut, together with a trace showing that the flag reaches no output but the response's bit 6 (*Comparison with release 1.3*).
