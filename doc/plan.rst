@@ -816,7 +816,7 @@ The trial belonged to release 1.3 and left the repository with release 1.4, whos
 
 Each spare input that the change uses comes off its tie net, and the tie cell stays with its other loads. The script reroutes the six changed nets, the two tie nets among them, and hands the database to the ECO stage in its metal-only setting. The stage finds the same six nets changed against the start, routes them again, and finds nothing to fix. No cell was added, moved, removed or resized, and the router left no violation and no antenna. ``make metal-check-spares`` runs the spare check on the trial's layout, which names the two spares that the change uses.
 
-The trial has its own sign-off configuration, ``signoff/lichinga_sjm_metal.toml``, with the locked limits. Its ``[frozen]`` table starts from the final DEF of release 1.3 and keeps ports, base layers, pins, pin order and outline, and its targets are no cell added, moved, removed or resized, with the nets rerouted recorded as a figure. Its synthesized netlist is that of release 1.3, because the change keeps the function, and the equivalence check proves the trial's netlist equal to it.
+The trial had its own sign-off configuration, ``signoff/lichinga_sjm_metal.toml``, with the locked limits. Its ``[frozen]`` table starts from the final DEF of release 1.3 and keeps ports, base layers, pins, pin order and outline, and its targets are no cell added, moved, removed or resized, with the nets rerouted recorded as a figure. Its synthesized netlist is that of release 1.3, because the change keeps the function, and the equivalence check proves the trial's netlist equal to it.
 
 Run R15 signed the trial off with ``make metal-trial-signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS, 30 checks passed. The frozen check found no change of ports, base layers, pins, pin order or outline against the final DEF of release 1.3, and the goals no cell added, moved, removed or resized, fill included, with 6 nets rerouted. The trial's worst slack equals that of release 1.3 within 1 ps (setup +0.637 ns, hold +0.079 ns), and its wire grew by 0.14 mm. Every check of the command served this change, so no row of ``signoff/pending`` stands for it.
 
