@@ -349,7 +349,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad chec
   check-floorplan-spare-bad check-floorplan-clocked-spare-bad utilization gate-activity gate-activity-bad
 
 # Release 1.3 is rebuilt and signed off, then release 1.4's ECO is made on it and signed off.
-signoff: gds views eco-final eco-views
+signoff: gds views eco-synth eco-final eco-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
