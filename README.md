@@ -2,13 +2,13 @@
 
 Lichinga-SJM is the sampling-clock skew and jitter monitor of a 16-way time-interleaved ADC. It passes sixteen 12-bit samples a cycle from its west edge to its east edge, four cycles later and unchanged, fits the injected pilot tone in each phase, reports each phase's static skew on the skew port, and keeps averaged jitter spectra of the timing residuals with a band-power alarm that a per-phase mask can hold off. It is hardened as one flat macro on IHP SG13G2 at 140 MHz, with eight 256x32 SRAMs, and configured over two 32-bit packet streams on a 50 MHz clock.
 
-**Version 1.4**, released at the commit that adds the record of its release run R19, which was made from commit 85acd63, is a change after tape-out of version 1.3: STATUS bit 6, MASKED_OVER, set when a phase that ALARM_MASK keeps from raising the alarm has its band power over the threshold. It is made on the frozen database of version 1.3 from ten of its spare cells, in the metal layers alone: no cell is added, moved, resized or removed, fill included, and every base layer is unchanged, so a chip of version 1.3 takes it with new masks for Metal2 to Metal5 and Via1 to Via4. The RTL, testbench and model of version 1.3 stay locked in `rtl/`, `tb/` and `model/`; version 1.4's changes are patches in `eco/` that make applies to copies. Version 1.3, the base spin with 276 groups of spare cells, was released at commit e61927b (release run R17 from 1a21d89), version 1.2 at commit f524978 (R14 from 21a7cb9), version 1.1 at commit 4b656b0 (R11 from 17348c1) and version 1.0 at commit d8d30ec (R07 from d0d144e). The repository holds no release tags, so a release is named by its commit (section "Rebuilding a release").
+**Version 1.4**, released at the commit that adds the record of its release run R20, which was made from commit 62eaf46, is a change after tape-out of version 1.3: STATUS bit 6, MASKED_OVER, set when a phase that ALARM_MASK keeps from raising the alarm has its band power over the threshold. It is made on the frozen database of version 1.3 from ten of its spare cells, in the metal layers alone: no cell is added, moved, resized or removed, fill included, and every base layer is unchanged, so a chip of version 1.3 takes it with new masks for Metal2 to Metal5 and Via1 to Via4. The RTL, testbench and model of version 1.3 stay locked in `rtl/`, `tb/` and `model/`; version 1.4's changes are patches in `eco/` that make applies to copies. Version 1.3, the base spin with 276 groups of spare cells, was released at commit e61927b (release run R17 from 1a21d89), version 1.2 at commit f524978 (R14 from 21a7cb9), version 1.1 at commit 4b656b0 (R11 from 17348c1) and version 1.0 at commit d8d30ec (R07 from d0d144e). The repository holds no release tags, so a release is named by its commit (section "Rebuilding a release").
 
 <img src="doc/images/layout.png" width="320" alt="Routed layout of version 1.3, which version 1.4 keeps cell for cell: the lane band above, the SRAM rows below with the spectrum engine between them, and the spare groups as short white bars"> <img src="doc/images/masked_over.png" width="246" alt="Version 1.4's change: the ten spare cells that it uses in red, in three groups of one column, and its rerouted nets by layer, with the spare groups in orange">
 
 The left picture shows the routed block of run R15 (`make readme-picture`), which version 1.4 keeps cell for cell: the capture banks and spectrum banks in two columns at the south, the spectrum engine and capture switch between them, the lane band of sixteen phases above, the port register columns along the west and east edges, and the spare groups as short bars on their grid. The right one (`make eco-picture`, run R18) marks the spare groups in orange, the ten spares that version 1.4 connects in red, and the 34 nets that it reroutes by layer; `doc/images/masked_over_crop.png` frames its three groups (the set logic beside the compare, the flag beside the alarm register, the read logic beside the response FIFO), and `doc/images/spares.png` shows the grid of version 1.3 alone.
 
-**Status: signed off.** Run R18 (commit ec07d7a, `make signoff SIGNOFF_FLAGS=--record`) rebuilt version 1.3, whose final DEF is byte for byte that of R15, and gave SIGNOFF PASS for `signoff/lichinga_sjm.toml` on it (30 checks passed); it then made version 1.4's patch on that database and gave SIGNOFF PASS for `signoff/lichinga_sjm_eco.toml` (31 checks passed), whose frozen check found no change of ports, base layers, pins, pin order or outline and whose goals no cell added, moved, removed or resized, with 34 nets rerouted (limit 150). Every own check passed on both layouts, and both runs wrote their figures to `runs/signoff.csv`. Run R19 rebuilt both from a clean checkout of 85acd63 with an empty build folder at the release bars (section "Rebuilding a release"; its result is in `runs/r19_release_1_4.rst`). `tb/pending` lists one mutant survivor, which does not fail a check (section "What is open"). This block is one flat level, so flat timing across a hierarchy has nothing to join and no script is written for it.
+**Status: signed off.** Run R18 (commit ec07d7a, `make signoff SIGNOFF_FLAGS=--record`) rebuilt version 1.3, whose final DEF is byte for byte that of R15, and gave SIGNOFF PASS for `signoff/lichinga_sjm.toml` on it (30 checks passed); it then made version 1.4's patch on that database and gave SIGNOFF PASS for `signoff/lichinga_sjm_eco.toml` (31 checks passed), whose frozen check found no change of ports, base layers, pins, pin order or outline and whose goals no cell added, moved, removed or resized, with 34 nets rerouted (limit 150). Every own check passed on both layouts, and both runs wrote their figures to `runs/signoff.csv`. The first release run, R19 (commit 85acd63), signed off release 1.3 but stopped at release 1.4's sign-off, because `make signoff` did not synthesize the patched copy in a clean build folder; commit 62eaf46 fixed that, and run R20 rebuilds both from a clean checkout of it with an empty build folder at the release bars (`runs/r20_release_1_4.rst`). `tb/pending` lists one mutant survivor, which does not fail a check (section "What is open"). This block is one flat level, so flat timing across a hierarchy has nothing to join and no script is written for it.
 
 ## Targets and results
 
@@ -102,7 +102,7 @@ Each release is rebuilt from its commit in a fresh clone with an empty `build/` 
     git checkout COMMIT
     make signoff SIGNOFF_FLAGS=--release
 
-For version 1.4 use commit 85acd63 (the commits after it add the record of R19 and documents); `make signoff` there rebuilds version 1.3 from its locked files, checks its final DEF against R15's, makes version 1.4's patch on it and signs off both, and `make eco-extra-drc` adds the kit's extra DRC rules on version 1.4's GDS. Use commit 1a21d89 for version 1.3 alone, and also run `make metal-trial-signoff SIGNOFF_FLAGS=--release` and `make extra-drc` there; 21a7cb9 for version 1.2, 17348c1 for version 1.1 and d8d30ec for version 1.0. At version 1.2's commit, `make signoff` rebuilds version 1.1 from its frozen files, checks it against R09's layout, applies the ECO and signs off both. The release flag has the sign-off command compare the rebuilt figures with the `runs/signoff.csv` of that commit, so each release is judged against its own record (R18 for version 1.4, R15 for version 1.3, R13 for version 1.2, R09 for version 1.1, R06 for version 1.0). Version 1.0 times its cells with the kit's Liberty and extracts with the layout tool's own extractor, as it did when it was released. All need the same installed tools, whose versions `tools/README.rst` lists. At 4 layout threads and 8 sign-off jobs, the recorded run of version 1.4 with its own checks took 47 minutes (run R18), a rebuild of version 1.3 alone 21 minutes and its trial 16 more (run R17), and one of version 1.2 46 minutes (run R14).
+For version 1.4 use commit 62eaf46 (the commits after it add the records of R19 and R20 and documents); `make signoff` there rebuilds version 1.3 from its locked files, checks its final DEF against R15's, makes version 1.4's patch on it and signs off both, and `make eco-extra-drc` adds the kit's extra DRC rules on version 1.4's GDS. Use commit 1a21d89 for version 1.3 alone, and also run `make metal-trial-signoff SIGNOFF_FLAGS=--release` and `make extra-drc` there; 21a7cb9 for version 1.2, 17348c1 for version 1.1 and d8d30ec for version 1.0. At version 1.2's commit, `make signoff` rebuilds version 1.1 from its frozen files, checks it against R09's layout, applies the ECO and signs off both. The release flag has the sign-off command compare the rebuilt figures with the `runs/signoff.csv` of that commit, so each release is judged against its own record (R18 for version 1.4, R15 for version 1.3, R13 for version 1.2, R09 for version 1.1, R06 for version 1.0). Version 1.0 times its cells with the kit's Liberty and extracts with the layout tool's own extractor, as it did when it was released. All need the same installed tools, whose versions `tools/README.rst` lists. At 4 layout threads and 8 sign-off jobs, the recorded run of version 1.4 with its own checks took 47 minutes (run R18), a rebuild of version 1.3 alone 21 minutes and its trial 16 more (run R17), and one of version 1.2 46 minutes (run R14).
 
 ## What it needs
 
