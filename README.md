@@ -55,6 +55,7 @@ Nothing fails against the specification. These points are written down for the r
 - Version 1.4 used a spare flip-flop, clocked at a leaf of the core tree; no patch has yet used a spare clock gate, whose procedure (plan, section "Functional patch") is checked only by the floorplan check's cases. The patch script mends hold misses with spare delay cells but no setup or slew miss, which would need a spare buffer placed by hand in the script (plan, section "Release 1.4: the masked-over status bit in metal").
 - The flag's tie cell `spare_c10_r09_tiehi_0` drives a net with no load, since the flag's `RESET_B` left it; an open tie output drops the cell from the written netlist, which sign-off counts as a removed cell.
 - The antenna jumpers of the metal-only route are exercised only where an antenna occurs; no failure case makes one.
+- Of 31 other draws of the mutants check on version 1.4's patched copy, tried to find draws that land on the patch's lines, draws 6, 18 and 25 fall below the bar of 26 of 30 (25 of 30; draw 6 also 15 of 20 in control) on survivors in the RTL of version 1.3, such as the lost resets of `update_valid` and `difference_valid`; the default draw, which sign-off uses, passes with 28 of 30.
 - MASKED_OVER is read directly, so after a set it can read 1 one cycle before bit 5 (ALARM), a registered copy, would for an unmasked phase (interface, section "Address map").
 - The cells are timed with the flow platform's copy of the library (revision 0.1.3), which sign-off reads. The kit's newer revision 0.1.4 reads about 0.2 ns less setup slack on the same layout (plan, section "Cell library and correlation").
 - After reset in functional mode, `scan_out` of some chains stays unknown, since they end on flip-flops without a reset.
