@@ -103,6 +103,6 @@ The second part: the masked_over run passed on the patched RTL and failed on eac
 What was run and what was not
 -----------------------------
 
-* The kit's extra DRC rules on release 1.4's GDS: see the end of this record.
+* The kit's extra DRC rules on release 1.4's GDS (``make eco-extra-drc``, third part): ``PASS  drc  3 of 3 items passed, 1565 s``, no marker.
 * The first sign-off of the patch, before this run, failed its goals with one cell removed: the flag group's tie cell, whose output the patch had left open. The patch now keeps the tie net (design review, row 40).
 * No simulation of the SRAMs or of the final netlist with delays was run, as in earlier releases.

@@ -8,7 +8,7 @@ Lichinga-SJM is the sampling-clock skew and jitter monitor of a 16-way time-inte
 
 The left picture shows the routed block of run R15 (`make readme-picture`), which version 1.4 keeps cell for cell: the capture banks and spectrum banks in two columns at the south, the spectrum engine and capture switch between them, the lane band of sixteen phases above, the port register columns along the west and east edges, and the spare groups as short bars on their grid. The right one (`make eco-picture`, run R18) marks the spare groups in orange, the ten spares that version 1.4 connects in red, and the 34 nets that it reroutes by layer; `doc/images/masked_over_crop.png` frames its three groups (the set logic beside the compare, the flag beside the alarm register, the read logic beside the response FIFO), and `doc/images/spares.png` shows the grid of version 1.3 alone.
 
-**Status: signed off.** Run R18 (commit ec07d7a, `make signoff SIGNOFF_FLAGS=--record`) rebuilt version 1.3, whose final DEF is byte for byte that of R15, and gave SIGNOFF PASS for `signoff/lichinga_sjm.toml` on it (30 checks passed); it then made version 1.4's patch on that database and gave SIGNOFF PASS for `signoff/lichinga_sjm_eco.toml` (31 checks passed), whose frozen check found no change of ports, base layers, pins, pin order or outline and whose goals no cell added, moved, removed or resized, with 34 nets rerouted (limit 150). Every own check passed on both layouts, and both runs wrote their figures to `runs/signoff.csv`. The first release run, R19 (commit 85acd63), signed off release 1.3 but stopped at release 1.4's sign-off, because `make signoff` did not synthesize the patched copy in a clean build folder; commit 62eaf46 fixed that, and run R20 rebuilds both from a clean checkout of it with an empty build folder at the release bars (`runs/r20_release_1_4.rst`). `tb/pending` lists one mutant survivor, which does not fail a check (section "What is open"). This block is one flat level, so flat timing across a hierarchy has nothing to join and no script is written for it.
+**Status: signed off.** Run R18 (commit ec07d7a, `make signoff SIGNOFF_FLAGS=--record`) rebuilt version 1.3, whose final DEF is byte for byte that of R15, and gave SIGNOFF PASS for `signoff/lichinga_sjm.toml` on it (30 checks passed); it then made version 1.4's patch on that database and gave SIGNOFF PASS for `signoff/lichinga_sjm_eco.toml` (31 checks passed), whose frozen check found no change of ports, base layers, pins, pin order or outline and whose goals no cell added, moved, removed or resized, with 34 nets rerouted (limit 150). Every own check passed on both layouts, and both runs wrote their figures to `runs/signoff.csv`. The first release run, R19 (commit 85acd63), signed off release 1.3 but stopped at release 1.4's sign-off, because `make signoff` did not synthesize the patched copy in a clean build folder; commit 62eaf46 fixed that. Run R20 rebuilt both from a clean checkout of 62eaf46 with an empty build folder and gave SIGNOFF PASS for both configurations at the release bars, each with its record check (39 of 39 figures within 2% of R18's), and both final DEFs byte for byte those of R18; its own checks were still running when this was written (`runs/r20_release_1_4.rst`). The kit's extra DRC rules found no marker on version 1.4's GDS (R18). `tb/pending` lists one mutant survivor, which does not fail a check (section "What is open"). This block is one flat level, so flat timing across a hierarchy has nothing to join and no script is written for it.
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ The figures of version 1.4 come from run R18 (commit ec07d7a), those of version 
 | Clock skew, sign-off | none | 0.222 ns | 0.222 ns | 0.217 ns | 0.217 ns | 0.163 ns | sign-off clocks |
 | Coverage, lines and branches | >= 90% | 99.7% and 97.0% with the patched bench | 99.6% and 97.0% | 99.6% and 97.0% | 99.6% and 97.0% | 99.6% and 98.5% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; 27 of 30 at a release; the 2 drawn on the patch's lines caught | 28 of 30, 20 of 20 with the clock-gate activity bench; 27 of 30 at a release | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
-| DRC, LVS, antennas, router | no violation | none; the kit's extra rules: see run R18 | none; the kit's extra rules also found none | none | none | none | sign-off drc, lvs, antenna, routing, `make extra-drc` |
+| DRC, LVS, antennas, router | no violation | none; the kit's extra rules also found none (R18) | none; the kit's extra rules also found none | none | none | none | sign-off drc, lvs, antenna, routing, `make extra-drc` |
 | Hand-off views | LEF and functional Liberty equal to a rebuild | equal, the chain list among them | equal | equal | equal | equal | sign-off rebuilt, `make top-timing` |
 | Scan | 16 chains, 15 on clk, 1 on cfg_clk | 16 chains, 9,907 flip-flops, the flag on chain 5 | 16 chains, 9,906 flip-flops shifted without error; 276 idle spare flip-flops off the chains | 9,906 | 9,874 | 9,866 | own scan shift simulation, floorplan check |
 | Outputs equal to the version before | every output, every cycle, or the change named | every locked bench run beside 1.3: only STATUS bit 6 after a masked set differs (10 words); 3 of 3 unit proofs with the flag cut | equal to 1.2: every run, 3 of 3 proofs (R15) | | | | `make release-compare` |
