@@ -63,7 +63,8 @@
       "+test=extremes",
       "+test=band",
       "+test=mask",
-      "+test=mask_reset"
+      "+test=mask_reset",
+      "+test=masked_over"
     ]
   },
   "spec": "doc/interface.rst",

@@ -88,6 +88,7 @@ module lichinga_sjm #(
   logic               transform_done;
   logic               engine_alarm;
   logic [15:0]        alarm_phases;
+  logic               masked_over;
 
   logic [32:0]        req_data;
   logic               req_valid;
@@ -212,7 +213,8 @@ module lichinga_sjm #(
     .transform_ending  (transform_ending),
     .transform_done    (transform_done),
     .alarm             (engine_alarm),
-    .alarm_phases      (alarm_phases)
+    .alarm_phases      (alarm_phases),
+    .masked_over       (masked_over)
   );
 
   // Packet decoder and registers
@@ -262,6 +264,7 @@ module lichinga_sjm #(
     .transform_done    (transform_done),
     .alarm             (engine_alarm),
     .alarm_phases      (alarm_phases),
+    .masked_over       (masked_over),
     .alarm_out         (alarm)
   );
 

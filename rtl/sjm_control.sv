@@ -59,6 +59,7 @@ module sjm_control #(
   input  logic        transform_done,
   input  logic        alarm,
   input  logic [15:0] alarm_phases,
+  input  logic        masked_over,
   output logic        alarm_out
 );
 
@@ -418,7 +419,7 @@ module sjm_control #(
     case (address)
       16'h0000: register_data[2:0] = 3'(MAC_LANES);
       16'h0001: register_data[0] = continuous;
-      16'h0003: register_data[5:0] = {alarm_out, restart_held, clear_busy, transform_busy, capture_request & capture_waiting, capture_busy_q};
+      16'h0003: register_data[6:0] = {masked_over, alarm_out, restart_held, clear_busy, transform_busy, capture_request & capture_waiting, capture_busy_q};
       16'h0004: register_data[3:0] = fit_shift;
       16'h0005: register_data[3:0] = pilot_index;
       16'h0006: register_data[15:0] = skew_scale;

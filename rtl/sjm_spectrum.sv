@@ -38,7 +38,8 @@ module sjm_spectrum #(
   output logic        transform_ending,
   output logic        transform_done,
   output logic        alarm,
-  output logic [15:0] alarm_phases
+  output logic [15:0] alarm_phases,
+  output logic        masked_over
 );
 
   // Refuse lane counts that do not split the 64 bins into whole groups
@@ -119,6 +120,7 @@ module sjm_spectrum #(
   logic                  in_band;
   logic [37:0]           band_sum;
   logic                  alarm_set;
+  logic                  masked_set;
 
   logic                  read_pending;
   logic [9:0]            read_offset;
@@ -472,6 +474,18 @@ module sjm_spectrum #(
       alarm <= 1'b0;
     end else begin
       alarm <= alarm_set | (alarm & ~alarm_clear);
+    end
+  end
+
+  // Sticky masked-over flag: a masked phase over the threshold in the compare
+  // that would have set the alarm; a set wins over a clear in the same cycle
+  assign masked_set = group_finished & (out_group == LAST_GROUP) & (band_sum > threshold_used) & alarm_mask_used[out_phase];
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      masked_over <= 1'b0;
+    end else begin
+      masked_over <= masked_set | (masked_over & ~alarm_clear);
     end
   end
 
