@@ -46,6 +46,8 @@ tool-check:
 
 # Checks of every landing
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+# The 160 MHz grade's configuration runs the bench at its clock of 6.25 ns
+CI_GRADE_CHECKS ?= lock,design,bench
 ci: lint mac-lanes-refused
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
 	$(MAKE) equivalence-place early check-floorplan check-floorplan-bad check-floorplan-order-bad \
@@ -53,9 +55,9 @@ ci: lint mac-lanes-refused
 	$(MAKE) check-spares check-spares-bad SPARE_DEF=$(PNR_DIR)/2_place.def
 	$(MAKE) gate-activity gate-activity-bad
 	$(MAKE) scan-shift scan-shift-broken xcheck xcheck-broken
-	$(MAKE) eco-lint
-	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci_eco
 	$(MAKE) masked-over masked-over-bad
+	$(MAKE) grade-config-check grade-config-check-bad
+	signoff run $(GRADE_CONFIG) --only $(CI_GRADE_CHECKS) --out $(BUILD)/signoff/ci_160
 
 # Elaboration refuses a number of MAC lanes that does not divide 64
 mac-lanes-refused:
@@ -287,7 +289,7 @@ $(VIEW_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.gds
 # Scan chains in shift order, for the tester's patterns
 $(VIEW_DIR)/$(TOP)_scan_chains.txt: $(PNR_DIR)/scan_chains.txt
 	@mkdir -p $(VIEW_DIR)
-	{ echo "# Generated file: the chain list of the layout, written by the scan stitch of the placement stage or by the ECO's patch script, copied by make views"; cat $<; } > $@
+	{ echo "# Generated file: the chain list of the layout, written by the scan stitch of the placement stage, copied by make views"; cat $<; } > $@
 
 views: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_SPEFS) $(VIEW_DIR)/$(TOP).gds \
     $(VIEW_DIR)/$(TOP)_scan_chains.txt
@@ -348,12 +350,16 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad chec
   check-spares check-spares-bad \
   check-floorplan-spare-bad check-floorplan-clocked-spare-bad utilization gate-activity gate-activity-bad
 
-# Release 1.3 is rebuilt and signed off, then release 1.4's ECO is made on it and signed off.
-signoff: gds views eco-synth eco-final eco-views
+# Checks of the RTL and bench beside the layout: the masked-over flag's failure cases, the
+# comparison with release 1.4, the 160 MHz grade's files and the flag's reset on the final netlist
+RELEASE_CHECKS := masked-over masked-over-bad release-compare release-compare-sim-bad release-compare-units-bad \
+  grade-config-check grade-config-check-bad xcheck-flag-bad gated-clock-skew
+
+# The layout is built and signed off, then the own checks run one after the other
+signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(METAL_STAGE_CHECKS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(RELEASE_CHECKS) $(METAL_STAGE_CHECKS) || status=1; \
 	exit $$status
 
 # The floorplan check on the final DEF, with the chains and the floorplan as its start
@@ -373,6 +379,15 @@ check-floorplan-inverted-bad: $(PNR_DIR)/6_final.def
 	@echo "check-floorplan-inverted-bad: the check failed on an inverted scan enable, as it must"
 
 .PHONY: check-floorplan-final check-floorplan-inverted-bad power-sources
+
+# Skew of the branch behind each clock gate of the final layout, at the slow corner
+GATED_SKEW_REPORT := $(BUILD)/gated_clock_skew.txt
+.PHONY: gated-clock-skew
+gated-clock-skew: $(PNR_DIR)/6_final.def scripts/gated_clock_skew.tcl
+	PNR_DIR=$(PNR_DIR) SDC_FILE=$(SDC) SKEW_DEF=$< SKEW_REPORT=$(GATED_SKEW_REPORT) GATES=all \
+	  openroad -threads $(THREADS) -no_splash -exit scripts/gated_clock_skew.tcl > $(BUILD)/gated_clock_skew.log 2>&1
+	@grep -q '^u_spectrum.u_engine_clock_gate.u_cell ' $(GATED_SKEW_REPORT)
+	@sort -k6 -g -r $(GATED_SKEW_REPORT) | head -5
 
 # Clock trees of the final layout: buffers, levels, fanout, insertion delay and wire
 .PHONY: clock-tree-report stage-cells
@@ -491,6 +506,24 @@ xcheck-broken:
 	@grep -q 'XCHECK FAIL' $(XCHECK_DIR)/broken/xcheck.log
 	@echo "xcheck-broken: the check failed on skew_valid, as it must"
 
+# The four-state reset check must fail on the final netlist with the reset of the
+# masked-over flag (STATUS bit 6) taken off
+XCHECK_FLAG_BAD_DIR := $(XCHECK_DIR)/flag_bad
+.PHONY: xcheck-flag-bad
+xcheck-flag-bad: $(FINAL_NETLIST)
+	@rm -rf $(XCHECK_FLAG_BAD_DIR) && mkdir -p $(XCHECK_FLAG_BAD_DIR)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  new, count = re.subn(r"(sg13g2_sdfrbpq_\w+ \\u_spectrum\.masked_over\S* \([^;]*?\.RESET_B\()[^)]*\)", r"\g<1>1'"'"'b1)", text); \
+	  sys.exit("xcheck-flag-bad: no RESET_B on the masked-over flag") if count != 1 else open(sys.argv[2], "w").write(new)' \
+	  $(FINAL_NETLIST) $(XCHECK_FLAG_BAD_DIR)/netlist.v
+	@printf '%s\n' +define+FUNCTIONAL $(NETLIST_MODELS) $(XCHECK_FLAG_BAD_DIR)/netlist.v tests/xcheck/xcheck_tb.sv \
+	  > $(XCHECK_FLAG_BAD_DIR)/files.f
+	@if $(call simulate_netlist,$(XCHECK_FLAG_BAD_DIR)/files.f,xcheck_tb,+scan_stitched,$(XCHECK_FLAG_BAD_DIR)/xcheck.log); then \
+	  echo "xcheck-flag-bad: the check passed without the flag's reset"; exit 1; fi
+	@grep -q '^xcheck: register 0x0003 reads ' $(XCHECK_FLAG_BAD_DIR)/xcheck.log
+	@grep -q 'register reads FAIL' $(XCHECK_FLAG_BAD_DIR)/xcheck.log
+	@echo "xcheck-flag-bad: the check failed on STATUS with the flag's reset taken off, as it must"
+
 # The kit's extra DRC rules, which the sign-off command leaves out of a block of this size
 # A copy of the sign-off configuration asks for them, and only the DRC check runs.
 EXTRA_DRC_CONFIG := $(BUILD)/signoff/extra_drc.toml
@@ -501,7 +534,7 @@ extra-drc: gds
 	grep -q '^extra_rules = true$$' $(EXTRA_DRC_CONFIG)
 	signoff run $(EXTRA_DRC_CONFIG) --only drc -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/extra_drc
 
-# Picture of the spare groups of release 1.3; make eco-picture draws those that release 1.4's patch connects
+# Picture of the spare groups of the final layout
 .PHONY: spare-picture
 spare-picture: $(PNR_DIR)/6_final.def scripts/spare_picture.py
 	python3 scripts/spare_picture.py $< doc/images/spares.png $(SPARE_LEFS)
@@ -515,5 +548,8 @@ include tests/gate_activity/gate_activity.mk
 # The metal-only setting of the ECO stage, on the release 1.3 layout
 include tests/metal_stage/metal_stage.mk
 
-# Release 1.4: the masked-over status bit as a metal-only ECO
-include eco/eco.mk
+# The masked_over run of the bench and its failure cases
+include tests/masked_over/masked_over.mk
+
+# The 160 MHz grade's files and timing
+include tests/grade/grade.mk

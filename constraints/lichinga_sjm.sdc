@@ -9,12 +9,34 @@ if {$sjm_mode ni {flow func shift}} {
   error "SJM_MODE must be flow, func or shift, not $sjm_mode"
 }
 
+# Select the speed grade: 140 (the specification's 140 MHz) or 160 (the 160 MHz grade)
+# The grade sets the core period in the functional mode and the bound on every
+# crossing and asynchronous input, which is just under one core period; shift
+# mode, the packet clock and the port budgets are the same in both grades.
+set sjm_grade 140
+if {[info exists ::env(SJM_GRADE)] && $::env(SJM_GRADE) ne ""} {
+  set sjm_grade $::env(SJM_GRADE)
+}
+switch -exact -- $sjm_grade {
+  140 {
+    set functional_core_period 7.142
+    set crossing_bound 7.0
+  }
+  160 {
+    set functional_core_period 6.25
+    set crossing_bound 6.0
+  }
+  default {
+    error "SJM_GRADE must be 140 or 160, not $sjm_grade"
+  }
+}
+
 # Clocks
 if {$sjm_mode eq "shift"} {
   set core_period 40.0
   set cfg_period  40.0
 } else {
-  set core_period 7.142
+  set core_period $functional_core_period
   set cfg_period  20.0
 }
 create_clock -name clk -period $core_period [get_ports clk]
@@ -124,7 +146,7 @@ if {$sjm_mode eq "shift"} {
 # Asynchronous resets
 if {$sjm_mode ne "shift"} {
   # Bound the assertion of both resets by one core period, since it is asynchronous
-  set_max_delay 7.0 -ignore_clock_latency -from [concat $core_reset $cfg_reset]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [concat $core_reset $cfg_reset]
 
   # Leave their hold to the two-flop synchronizers that release them
   set_false_path -hold -from [concat $core_reset $cfg_reset]
@@ -171,21 +193,21 @@ set request_words  [bridge_cells u_request_fifo.storage*]
 set response_words [bridge_cells u_response_fifo.storage*]
 
 # Bound the pointers and the reset from cfg_clk by one core period
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to $into_core
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks cfg_clk] -to $into_core
 # Leave their hold to the synchronizers, which absorb any arrival time
 set_false_path -hold -from [get_clocks cfg_clk] -to $into_core
 
 # Bound the pointers and the reset from clk by one core period
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to $into_cfg
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $into_cfg
 # Leave their hold to the synchronizers, which absorb any arrival time
 set_false_path -hold -from [get_clocks clk] -to $into_cfg
 
 # Bound the request words, read by clk only after their write pointer has crossed
-set_max_delay 7.0 -ignore_clock_latency -from $request_words -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $request_words -to [get_clocks clk]
 # Leave their hold unchecked, since each word stays still until it is read
 set_false_path -hold -from $request_words -to [get_clocks clk]
 
 # Bound the response words, read by cfg_clk only after their write pointer has crossed
-set_max_delay 7.0 -ignore_clock_latency -from $response_words -to [get_clocks cfg_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $response_words -to [get_clocks cfg_clk]
 # Leave their hold unchecked, since each word stays still until it is read
 set_false_path -hold -from $response_words -to [get_clocks cfg_clk]

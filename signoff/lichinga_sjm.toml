@@ -78,19 +78,19 @@ reason = "request FIFO words, read only behind the synchronized write pointer"
 registers = ["u_spectrum.bank_write"]
 reason = "synthesis simplified the spectrum banks' write enables with states that never follow reset (the clear pass and engine writes exclude each other); the equivalence proof from reset holds them equal to the RTL"
 
-# Hand-off views of release 1.3, which make views rebuilds from its final layout; release 1.4's are in views/
+# Hand-off views, which make views rebuilds from the final layout
 [[rebuilt]]
-committed = "views/release_1_3/lichinga_sjm.lef"
+committed = "views/lichinga_sjm.lef"
 built = "build/views/lichinga_sjm.lef"
 
 [[rebuilt]]
-committed = "views/release_1_3/lichinga_sjm_func_slow.lib"
+committed = "views/lichinga_sjm_func_slow.lib"
 built = "build/views/lichinga_sjm_func_slow.lib"
 
 [[rebuilt]]
-committed = "views/release_1_3/lichinga_sjm_func_fast.lib"
+committed = "views/lichinga_sjm_func_fast.lib"
 built = "build/views/lichinga_sjm_func_fast.lib"
 
 [[rebuilt]]
-committed = "views/release_1_3/lichinga_sjm_scan_chains.txt"
+committed = "views/lichinga_sjm_scan_chains.txt"
 built = "build/views/lichinga_sjm_scan_chains.txt"

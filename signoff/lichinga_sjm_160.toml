@@ -1,23 +1,28 @@
-# Lichinga-SJM sign-off configuration of release 1.4, the masked-over status bit made in metal alone on the frozen release 1.3 layout
-include = ["signoff/lichinga_sjm.limits.toml", "signoff/power_sources.toml"]
-design = "eco/design.json"
+# Lichinga-SJM sign-off configuration of the 160 MHz grade
+# It reads the same layout and netlists as signoff/lichinga_sjm.toml, against the
+# 160 MHz grade's limits and a design file whose clk is 6.25 ns, and sets the
+# constraints' grade to 160 in both modes. Everything else repeats the 140 MHz
+# configuration, which make grade-config-check compares entry by entry. The hand-off
+# views are rebuilt by the 140 MHz configuration alone. The grade is measured and
+# planned here; it is not signed off.
+include = ["signoff/lichinga_sjm_160.limits.toml", "signoff/power_sources.toml"]
+design = "design_160.json"
 patience = 3
 
-# The patched RTL, synthesized with the same script, is the netlist that the equivalence proof compares with
 [files]
-synth = "build/eco/synth/lichinga_sjm.v"
-def = "build/eco/pnr/6_final.def"
-gds = "build/eco/pnr/6_final.gds"
+synth = "build/synth/lichinga_sjm.v"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/lichinga_sjm.sdc"]
-vars = { SJM_MODE = "func" }
+vars = { SJM_MODE = "func", SJM_GRADE = "160" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/lichinga_sjm.sdc"]
-vars = { SJM_MODE = "shift" }
+vars = { SJM_MODE = "shift", SJM_GRADE = "160" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -28,54 +33,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
 
-# The ECO keeps every cell of the release 1.3 layout, fill included, and changes metal alone
-[frozen]
-start = "build/pnr/6_final.def"
-keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
-
-# Targets of the ECO
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 150
-
 # The clock-gate activity bench, which binds a probe into every clock gate cell
 [[extra_bench]]
 top = "sjm_gate_activity_tb"
 files = ["tests/gate_activity/sjm_gate_activity_tb.sv"]
 plusargs = ["+run=gate_activity"]
-
-# Hand-off views of release 1.4, which make eco-views rebuilds from the patched layout
-[[rebuilt]]
-committed = "views/lichinga_sjm.lef"
-built = "build/eco/views/lichinga_sjm.lef"
-
-[[rebuilt]]
-committed = "views/lichinga_sjm_func_slow.lib"
-built = "build/eco/views/lichinga_sjm_func_slow.lib"
-
-[[rebuilt]]
-committed = "views/lichinga_sjm_func_fast.lib"
-built = "build/eco/views/lichinga_sjm_func_fast.lib"
-
-[[rebuilt]]
-committed = "views/lichinga_sjm_scan_chains.txt"
-built = "build/eco/views/lichinga_sjm_scan_chains.txt"
 
 [decks]
 extra_rules = false
