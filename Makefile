@@ -112,7 +112,7 @@ synth: $(SYNTH_NETLIST)
 equivalence: $(SYNTH_NETLIST)
 	$(call prove_equal,synth,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,)
 
-# Comparison of release 1.4 with release 1.3
+# Comparison of release 1.5 with release 1.4
 include tests/release_compare/release_compare.mk
 
 # Layout stages, each a script of flow/ run by the layout tool
