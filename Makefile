@@ -55,7 +55,7 @@ ci: lint mac-lanes-refused
 	$(MAKE) check-spares check-spares-bad SPARE_DEF=$(PNR_DIR)/2_place.def
 	$(MAKE) gate-activity gate-activity-bad
 	$(MAKE) scan-shift scan-shift-broken xcheck xcheck-broken
-	$(MAKE) masked-over masked-over-bad
+	$(MAKE) masked-over masked-over-bad bench-periods bench-hold-bad
 	$(MAKE) grade-config-check grade-config-check-bad
 	signoff run $(GRADE_CONFIG) --only $(CI_GRADE_CHECKS) --out $(BUILD)/signoff/ci_160
 
@@ -91,6 +91,77 @@ bench: $(BENCH_DIR)/files.f
 	  fi; \
 	done < $(BENCH_DIR)/runs.txt; \
 	exit $$failed
+
+# Bench at the core clock of both speed grades and one faster
+# Every run of design.json runs at each period, given as the sign-off command gives it, so that
+# a check that holds at one ratio of the two clocks alone shows up before a speed grade changes it.
+BENCH_PERIODS := 7.142 6.25 5.714
+BENCH_PERIODS_DIR := $(BUILD)/bench_periods
+
+.PHONY: bench-periods
+bench-periods: $(BENCH_DIR)/files.f
+	@mkdir -p $(BENCH_PERIODS_DIR)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(BENCH_PERIODS_DIR)/runs.txt
+	@summary=$(BENCH_PERIODS_DIR)/summary.txt; \
+	failed=0; \
+	begin=$$(date +%s); \
+	{ printf '%-22s' run; for period in $(BENCH_PERIODS); do printf ' %9s' "$$period ns"; done; echo; } > $$summary; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	  row=$$(printf '%-22s' "$$name"); \
+	  for period in $(BENCH_PERIODS); do \
+	    mkdir -p $(BENCH_PERIODS_DIR)/$$period; \
+	    log=$(BENCH_PERIODS_DIR)/$$period/$$name.log; \
+	    if $(call simulate,$(BENCH_DIR)/files.f,$(BENCH_TOP),$$plusargs +period_ns=$$period,$$log) > /dev/null \
+	       && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	      result=PASS; \
+	    else \
+	      result=FAIL; failed=1; \
+	    fi; \
+	    echo "bench-periods: run $$name at $$period ns: $$result"; \
+	    if [ $$result = FAIL ]; then grep -m 4 'MISMATCH' $$log | sed 's/^/  /' || true; echo "  see $$log"; fi; \
+	    row="$$row $$(printf '%9s' $$result)"; \
+	  done; \
+	  echo "$$row" >> $$summary; \
+	done < $(BENCH_PERIODS_DIR)/runs.txt; \
+	echo "bench-periods: $$(( $$(date +%s) - begin )) s, table in $$summary"; \
+	cat $$summary; \
+	exit $$failed
+
+# The hold run must fail on a broken copy of the RTL at every period
+# In clear_skips_words the clear pass after a restart leaves two averages, one read after its
+# update and one before it. In transform_time_late every average is written one group before
+# the cycle that TRANSFORM_END gives for it.
+BENCH_HOLD_BAD_DIR := $(BUILD)/bench_hold_bad
+
+# Run the hold run on a broken copy at every period and require each message:
+# $(call hold_broken,FAULT,MESSAGES)
+define hold_broken
+	@rm -rf $(BENCH_HOLD_BAD_DIR)/$(1)
+	@mkdir -p $(BENCH_HOLD_BAD_DIR)/$(1)
+	cp --parents $(RTL_FILES) $(BENCH_HOLD_BAD_DIR)/$(1)/
+	patch -p1 --batch -d $(BENCH_HOLD_BAD_DIR)/$(1) < tests/bench/$(1).patch
+	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(addprefix $(BENCH_HOLD_BAD_DIR)/$(1)/,$(RTL_FILES)) $(BENCH_FILES) \
+	  > $(BENCH_HOLD_BAD_DIR)/$(1)/files.f
+	@for period in $(BENCH_PERIODS); do \
+	  log=$(BENCH_HOLD_BAD_DIR)/$(1)/hold_$$period.log; \
+	  if $(call simulate,$(BENCH_HOLD_BAD_DIR)/$(1)/files.f,$(BENCH_TOP),+test=hold +period_ns=$$period,$$log) > /dev/null; then \
+	    echo "$@: the hold run passed with $(1) at $$period ns"; exit 1; \
+	  fi; \
+	  grep -q '^BENCH FAIL' $$log || { echo "$@: no BENCH FAIL at $$period ns, see $$log"; exit 1; }; \
+	  for message in $(2); do \
+	    grep -m 1 "MISMATCH averages after the clear pass: $$message" $$log \
+	      || { echo "$@: no mismatch '$$message' at $$period ns, see $$log"; exit 1; }; \
+	  done; \
+	  echo "$@: the hold run failed with $(1) at $$period ns, as it must"; \
+	done
+endef
+
+.PHONY: bench-hold-bad
+bench-hold-bad:
+	$(call hold_broken,clear_skips_words,'phase 0 bin 0: .*read after its update' 'phase 2 bin 21: .*read before its update')
+	$(call hold_broken,transform_time_late,'phase 0 bin [0-9]*: .*read before its update')
 
 # Synthesis
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -351,8 +422,8 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad chec
   check-floorplan-spare-bad check-floorplan-clocked-spare-bad utilization gate-activity gate-activity-bad
 
 # Checks of the RTL and bench beside the layout: the masked-over flag's failure cases, the
-# comparison with release 1.4, the 160 MHz grade's files and the flag's reset on the final netlist
-RELEASE_CHECKS := masked-over masked-over-bad release-compare release-compare-sim-bad release-compare-units-bad \
+# bench at three clock ratios and the hold run's failure cases, the comparison with release 1.4, the 160 MHz grade's files and the flag's reset on the final netlist
+RELEASE_CHECKS := masked-over masked-over-bad bench-periods bench-hold-bad release-compare release-compare-sim-bad release-compare-units-bad \
   grade-config-check grade-config-check-bad xcheck-flag-bad gated-clock-skew
 
 # The layout is built and signed off, then the own checks run one after the other

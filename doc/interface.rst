@@ -211,6 +211,10 @@ capture window read during a capture                  waits until the capture's 
 capture window read during a transform                served in a cycle that the engine leaves free, and returns the captured data
 spectrum window read during the clear pass            waits until the clear pass ends, then returns 0
 spectrum window read during a transform               served in a free cycle; returns the average before or after its update, whichever is in the bank at that cycle
+spectrum window read that meets the first updates     each word returns 0 if it is read before its bin's new average is written, and
+  after a clear pass (a held capture's transform      the new average if it is read after. Group g of the transform (MAC_LANES bins,
+  starting as the clear pass ends)                    numbered from 0 over all phases in window order) is written in the MAC_LANES
+                                                      cycles that end in cycle ``TRANSFORM_END - 128 * (1024 / MAC_LANES - 1 - g)``
 write to FIT_SHIFT                                    applies to all lanes from the same sample on
 write to PILOT_INDEX or SKEW_SCALE                    applies from the next round's copy
 write to SKEW_INTERVAL                                compared with the running counter from the next sample, so a smaller value can take the next copy at once

@@ -584,6 +584,7 @@ module sjm_tb;
     int request_cycle;
     int done_cycle;
     logic [31:0] data[$];
+    int data_cycles[$];
   endclass
 
   class RequestWord;
@@ -624,12 +625,14 @@ module sjm_tb;
       open_response = outstanding.pop_front();
       response_open = 1'b1;
       open_response.data.delete();
+      open_response.data_cycles.delete();
     end else begin
       if (!response_open) begin
         fail($sformatf("response word %h without a header", data));
         return;
       end
       open_response.data.push_back(data);
+      open_response.data_cycles.push_back(cycle);
       if (open_response.data.size() == open_response.length) begin
         open_response.done = 1'b1;
         open_response.done_cycle = cycle;
@@ -903,6 +906,7 @@ module sjm_tb;
   int capture_span = 256;
   int spectrum_new_seen = 0;
   int mac_lanes = 2;
+  int transform_first = 0;
   int transform_last = 0;
   int saturated_falling = 0;
   int saturated_other = 0;
@@ -1062,6 +1066,140 @@ module sjm_tb;
     note($sformatf("%s: %0d of 1024 averages wrong, %0d still before their update", label, wrong, old_seen));
   endtask
 
+  // Spectrum read that meets the first updates after a clear pass
+  // The held capture's transform starts as the clear pass ends and writes a
+  // group of MAC_LANES bins every 128 cycles in window order, so the words that
+  // a read then sees updated depend on the clock ratio. The read is sent just
+  // after a group's write, predicted from the last transform, and judged when
+  // the transform has ended, from the write cycles that its TRANSFORM_END gives.
+  // A word whose group was written before its request must hold the model's new
+  // average, and one whose group was written after its response word arrived
+  // must hold the cleared 0. A word between the two cannot be judged and fails.
+  // The first packet starts far enough ahead of the engine for its first word
+  // to arrive before that group is written, and stays ahead. The groups already
+  // written follow in a second packet, and any groups skipped between in a third.
+  ReadTicket after_clear_reads[$];
+  int after_clear_offsets[$];
+  int after_clear_predicted = 0;
+
+  task automatic read_spectrum_after_clear(int first_capture_start);
+    int groups = WINDOW_WORDS / mac_lanes;
+    int group_write = transform_last - transform_first - 128 * (groups - 1);
+    int held_start = ((transform_last >> 2) + 1) << 2;
+    int ratio = int'($ceil(CFG_PERIOD / period_ns));
+    int send_cycle;
+    int written;
+    int skipped = 0;
+    ReadTicket ticket;
+
+    // Predict the held capture's transform from the last one, which waited for its capture alone
+    after_clear_predicted = held_start + transform_first - first_capture_start;
+
+    // Send a few cycles after the next group write
+    written = 1;
+    send_cycle = after_clear_predicted + group_write + 8;
+    while (send_cycle <= cycle) begin
+      written++;
+      send_cycle += 128;
+    end
+
+    // Skip groups while the first response word could arrive after their write,
+    // allowing 2 cycles of cfg_clk for the request and 16 for the word
+    while (128 * (skipped + 1) - mac_lanes - 8 <= 18 * ratio + 16) skipped++;
+    if ((written + skipped) * mac_lanes >= WINDOW_WORDS) begin
+      fail("test setup: the transform after the clear pass ends before the spectrum read");
+      return;
+    end
+    note($sformatf("spectrum read after the clear pass in cycle %0d, after group %0d of a transform predicted from cycle %0d",
+                   send_cycle, written - 1, after_clear_predicted));
+    after_clear_reads.delete();
+    after_clear_offsets.delete();
+    while (cycle < send_cycle) @(posedge clk);
+
+    // Read ahead of the engine, then the groups already written
+    send_read(SPECTRUM_WINDOW + 16'((written + skipped) * mac_lanes), WINDOW_WORDS - (written + skipped) * mac_lanes, ticket);
+    after_clear_reads.push_back(ticket);
+    after_clear_offsets.push_back((written + skipped) * mac_lanes);
+    send_read(SPECTRUM_WINDOW, written * mac_lanes, ticket);
+    after_clear_reads.push_back(ticket);
+    after_clear_offsets.push_back(0);
+    foreach (after_clear_reads[i]) wait_ticket(after_clear_reads[i]);
+
+    // Read the skipped groups after their writes
+    if (skipped > 0) begin
+      while (cycle <= send_cycle + 128 * skipped) @(posedge clk);
+      send_read(SPECTRUM_WINDOW + 16'(written * mac_lanes), skipped * mac_lanes, ticket);
+      after_clear_reads.push_back(ticket);
+      after_clear_offsets.push_back(written * mac_lanes);
+      wait_ticket(ticket);
+    end
+    foreach (after_clear_reads[i]) begin
+      if (after_clear_reads[i].lost) fail("spectrum read after the clear pass lost");
+    end
+  endtask
+
+  // Judge that read against the transform that has since ended
+  task automatic judge_spectrum_after_clear(string label);
+    int groups = WINDOW_WORDS / mac_lanes;
+    int wrong = 0;
+    int judged = 0;
+    int after_update = 0;
+    int before_update = 0;
+    int after_slack = 1 << 30;
+    int before_slack = 1 << 30;
+    foreach (after_clear_reads[i]) begin
+      ReadTicket ticket = after_clear_reads[i];
+      for (int index = 0; index < ticket.length; index++) begin
+        int offset = after_clear_offsets[i] + index;
+        int phase = offset / BINS;
+        int bin = offset % BINS;
+        int last_write = transform_last - 128 * (groups - 1 - offset / mac_lanes);
+        int first_write = last_write - (mac_lanes - 1);
+        logic [31:0] seen;
+        power_t expected;
+        string state;
+        judged++;
+        if (index >= ticket.data.size()) begin
+          wrong++;
+          fail($sformatf("%s: phase %0d bin %0d not returned", label, phase, bin));
+          continue;
+        end
+        seen = ticket.data[index];
+
+        // Take the model's value for the state of the bin when it was read
+        if (last_write < ticket.request_cycle) begin
+          expected = model_average[phase][bin];
+          state = "read after its update";
+          after_update++;
+          if (ticket.request_cycle - last_write < after_slack) after_slack = ticket.request_cycle - last_write;
+        end else if (first_write >= ticket.data_cycles[index]) begin
+          expected = previous_average[phase][bin];
+          state = "read before its update";
+          before_update++;
+          if (first_write - ticket.data_cycles[index] < before_slack) before_slack = first_write - ticket.data_cycles[index];
+        end else begin
+          wrong++;
+          fail($sformatf("%s: test setup: phase %0d bin %0d read between cycles %0d and %0d, written in cycle %0d",
+                         label, phase, bin, ticket.request_cycle, ticket.data_cycles[index], last_write));
+          continue;
+        end
+        if (seen !== expected) begin
+          wrong++;
+          if (wrong <= 8) begin
+            fail($sformatf("%s: phase %0d bin %0d: seen %0d, model %0d (%s)", label, phase, bin, seen, expected, state));
+          end
+        end
+      end
+    end
+    if (wrong > 8) fail($sformatf("%s: %0d averages wrong in all", label, wrong));
+    if (judged != WINDOW_WORDS) fail($sformatf("%s: %0d averages read", label, judged));
+    if (after_update == 0 || before_update == 0) fail($sformatf("%s: test setup: the read did not meet the updates", label));
+    note($sformatf("%s: %0d of 1024 averages wrong, %0d read after their update and %0d before it", label, wrong,
+                   after_update, before_update));
+    note($sformatf("%s: transform from cycle %0d (predicted %0d), writes at least %0d cycles before a request and %0d after a response word",
+                   label, transform_first, after_clear_predicted, after_slack, before_slack));
+  endtask
+
   task automatic check_transform_time(string label, output int cycles);
     logic [31:0] start;
     logic [31:0] last;
@@ -1072,6 +1210,7 @@ module sjm_tb;
       fail($sformatf("%s: transform took %0d cycles, expected %0d plus at most 64", label, cycles, 131072 / mac_lanes));
     end
     note($sformatf("%s: transform from cycle %0d to %0d, %0d cycles", label, start, last, cycles));
+    transform_first = int'(start);
     transform_last = int'(last);
   endtask
 
@@ -1197,6 +1336,7 @@ module sjm_tb;
 
   task automatic run_hold();
     int start;
+    int first_capture_start;
     int cycles_first;
     int cycles_second;
     logic [31:0] value;
@@ -1215,6 +1355,7 @@ module sjm_tb;
     set_register(COMMAND, 1, 0);
     wait_count(CAPTURE_COUNT, 1, "capture");
     check_capture("first capture", start);
+    first_capture_start = start;
     model_transform();
     if (model_alarm_phases != 0) fail("test setup: the quiet input would raise the alarm");
 
@@ -1246,9 +1387,10 @@ module sjm_tb;
     check_alarm_registers("quiet input");
     alarm_rule = 2;
 
-    // The clear pass and the held capture follow the transform
+    // The clear pass and the held capture follow the transform, whose first
+    // updates the spectrum read meets
     clear_spectrum_model();
-    check_spectrum("averages after the clear pass", 1'b0);
+    read_spectrum_after_clear(first_capture_start);
     model_threshold = 38'd1000;
     wait_count(CAPTURE_COUNT, 2, "capture");
     check_capture("held capture", start);
@@ -1260,6 +1402,7 @@ module sjm_tb;
     wait_count(TRANSFORM_COUNT, 2, "transform");
     check_transform_time("second transform", cycles_second);
     if (cycles_second != cycles_first) fail($sformatf("transforms took %0d and %0d cycles", cycles_first, cycles_second));
+    judge_spectrum_after_clear("averages after the clear pass");
     check_spectrum("averages after the restart", 1'b0);
     alarm_rule = 1;
     check_alarm_registers("low threshold");
