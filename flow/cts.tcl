@@ -79,6 +79,7 @@ clock_tree_synthesis \
   -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
+  -sink_clustering_buffer $cts_leaf_buffer \
   -distance_between_buffers $cts_buffer_distance \
   -max_skew $cts_max_skew
 

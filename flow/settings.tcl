@@ -147,12 +147,21 @@ set spare_name_pattern {^spare_c\d+_r\d+_}
 # up to 120 um. With 60 um and sg13g2_buf_2 allowed, the tree of clk took
 # 2,984 buffers in 14 levels, 2,319 of them leaves that drove 4.1 sinks on
 # average. Repeaters are spaced 800 um apart on the trunk.
+# Every leaf is an sg13g2_buf_4. Left to size the leaves by their loads, the
+# builder mixed sg13g2_buf_4 and sg13g2_buf_8 leaves of eight sinks in one
+# gated branch, whose own delays lie 0.066 ns apart, and that spread the
+# registers of the spectrum engine's branch over 0.054 ns (release 1.3) to
+# 0.089 ns. With one leaf cell the branch spread 0.031 ns. The skew bound stays
+# at 0.15 ns: a bound of 0.05 ns balanced the whole tree of clk better (0.108
+# against 0.156 ns), but left the builder no skew to spend on the fit lanes'
+# paths, and the worst setup slack fell from +0.62 to +0.45 ns.
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 120
 set cts_buffer_distance 800
 set cts_max_skew 0.15
+set cts_leaf_buffer sg13g2_buf_4
 set clock_gate_cell sg13g2_slgcp_1
 
 # Port register columns
