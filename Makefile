@@ -584,7 +584,7 @@ XCHECK_FLAG_BAD_DIR := $(XCHECK_DIR)/flag_bad
 xcheck-flag-bad: $(FINAL_NETLIST)
 	@rm -rf $(XCHECK_FLAG_BAD_DIR) && mkdir -p $(XCHECK_FLAG_BAD_DIR)
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  new, count = re.subn(r"(sg13g2_sdfrbpq_\w+ \\u_spectrum\.masked_over\S* \([^;]*?\.RESET_B\()[^)]*\)", r"\g<1>1'"'"'b1)", text); \
+	  new, count = re.subn(r"(sg13g2_sdfrbpq_\w+ \\u_spectrum\.masked_over\S*\s+\([^;]*?\.RESET_B\()[^)]*\)", r"\g<1>1'"'"'b1)", text); \
 	  sys.exit("xcheck-flag-bad: no RESET_B on the masked-over flag") if count != 1 else open(sys.argv[2], "w").write(new)' \
 	  $(FINAL_NETLIST) $(XCHECK_FLAG_BAD_DIR)/netlist.v
 	@printf '%s\n' +define+FUNCTIONAL $(NETLIST_MODELS) $(XCHECK_FLAG_BAD_DIR)/netlist.v tests/xcheck/xcheck_tb.sv \
