@@ -424,7 +424,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad chec
 # Checks of the RTL and bench beside the layout: the masked-over flag's failure cases, the
 # bench at three clock ratios and the hold run's failure cases, the comparison with release 1.4, the 160 MHz grade's files and the flag's reset on the final netlist
 RELEASE_CHECKS := masked-over masked-over-bad bench-periods bench-hold-bad release-compare release-compare-sim-bad release-compare-units-bad \
-  grade-config-check grade-config-check-bad xcheck-flag-bad gated-clock-skew
+  grade-config-check grade-config-check-bad grade-classes-bad xcheck-flag-bad gated-clock-skew
 
 # The layout is built and signed off, then the own checks run one after the other
 signoff: gds views

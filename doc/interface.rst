@@ -192,7 +192,7 @@ Bit  STATUS field     Set while
 6    MASKED_OVER      a masked phase was over the threshold (release 1.4; reads 0 in 1.0 to 1.3), see below
 ===  ===============  ======================================================
 
-MASKED_OVER (from release 1.4) tells that a phase's band power crossed the threshold while ALARM_MASK kept it from raising the alarm. It is set at the end of the cycle of a transform's compare that would have set ``alarm`` and that phase's ALARM_PHASES bit had the phase not been masked: the compare of a phase's band power with BAND_THRESHOLD, over the threshold, with the phase's bit set in the mask that the transform took at its start. A phase that is not masked never sets it. It stays set until an alarm clear command (COMMAND bit 2) or ``rst_n``, and is kept through ``cfg_rst_n``, as ``alarm`` is. An alarm clear in the cycle of a setting compare leaves it set. It drives nothing but the read data of STATUS bit 6: not ``alarm``, not ALARM_PHASES and no port. While every transform since ``rst_n`` was released has taken a mask of 0, the flag stays 0, and every output but ``scan_out`` behaves as in release 1.3 in every cycle, as ``scan_out`` does outside scan shift; in scan shift chain 5 holds the flag as one more flip-flop (section "Test"). A flag set under a mask stays set after ALARM_MASK is written back to 0, and reads 1, until an alarm clear. Once a transform has taken a mask, only the read data of STATUS bit 6 can differ from release 1.3.
+MASKED_OVER (from release 1.4) tells that a phase's band power crossed the threshold while ALARM_MASK kept it from raising the alarm. It is set at the end of the cycle of a transform's compare that would have set ``alarm`` and that phase's ALARM_PHASES bit had the phase not been masked: the compare of a phase's band power with BAND_THRESHOLD, over the threshold, with the phase's bit set in the mask that the transform took at its start. A phase that is not masked never sets it. It stays set until an alarm clear command (COMMAND bit 2) or ``rst_n``, and is kept through ``cfg_rst_n``, as ``alarm`` is. An alarm clear in the cycle of a setting compare leaves it set. It drives nothing but the read data of STATUS bit 6: not ``alarm``, not ALARM_PHASES and no port. While every transform since ``rst_n`` was released has taken a mask of 0, the flag stays 0, and every output but ``scan_out`` behaves as in release 1.3 in every cycle, as ``scan_out`` does outside scan shift; in scan shift the flag is one more flip-flop of a chain (section "Test"). A flag set under a mask stays set after ALARM_MASK is written back to 0, and reads 1, until an alarm clear. Once a transform has taken a mask, only the read data of STATUS bit 6 can differ from release 1.3. From release 1.5 the flag is a register of the RTL; its behaviour at the ports is that of release 1.4 in every cycle.
 
 A STATUS read returns the flag as it stands in the cycle in which the read takes the register, whereas bit 5 is a copy of ``alarm`` registered one cycle later. A read taken in the cycle of the setting compare returns bit 6 as it stood before that compare, 0 unless an earlier compare set it and no alarm clear followed; one taken in any later cycle returns 1. Since the interface gives no fixed latency from a request to the cycle in which the read takes the register, a test at the ports that reads STATUS close to a compare must accept either value.
 
@@ -267,9 +267,9 @@ Each reset must be held low for at least 80 ns (four ``cfg_clk`` cycles) while b
 Test
 ----
 
-With ``test_mode`` high the reset synchronizers pass the reset pins straight through. With ``scan_en`` high every flip-flop shifts along its chain and every clock gate is open. In scan shift both clocks run at 25 MHz. Release 1.2 inserted the 16 ALARM_MASK flip-flops into chain 12 and their 16 per-transform copies into chain 6, both on ``clk``, so those chains were 16 flip-flops longer than in release 1.1. From release 1.3 the chains are stitched anew from the layout: the 15 chains on ``clk`` hold 637 or 638 flip-flops and chain 15 on ``cfg_clk`` 342, 9,906 in all. The chain that holds a given flip-flop, and its place in it, follow the layout of each release. Release 1.4 puts the MASKED_OVER flip-flop into chain 5 on ``clk``, which grows from 637 to 638 flip-flops, 9,907 in all; the chain list of each release is among its views.
+With ``test_mode`` high the reset synchronizers pass the reset pins straight through. With ``scan_en`` high every flip-flop shifts along its chain and every clock gate is open. In scan shift both clocks run at 25 MHz. Release 1.2 inserted the 16 ALARM_MASK flip-flops into chain 12 and their 16 per-transform copies into chain 6, both on ``clk``, so those chains were 16 flip-flops longer than in release 1.1. From release 1.3 the chains are stitched anew from the layout: the 15 chains on ``clk`` hold 637 or 638 flip-flops and chain 15 on ``cfg_clk`` 342, 9,906 in all. The chain that holds a given flip-flop, and its place in it, follow the layout of each release. Release 1.4 puts the MASKED_OVER flip-flop into chain 5 on ``clk``, which grows from 637 to 638 flip-flops, 9,907 in all. Release 1.5 stitches the chains anew from its layout, with the flag on chain 6: the 15 chains on ``clk`` hold 637 or 638 flip-flops and chain 15 on ``cfg_clk`` 342, 9,907 in all. The chain list of each release is among its views.
 
 Spare cells
 -----------
 
-From release 1.3 the layout holds 276 groups of spare cells (4,968 cells, among them 276 spare flip-flops and 276 spare clock gates) for changes made after tape-out in the metal layers alone. They serve no function: their inputs are tied, their outputs are open and their clock pins are tied low. No port, register or scan chain reaches them, and nothing seen at the ports depends on them. Release 1.4 makes MASKED_OVER from 10 of them, in three groups (a flip-flop, a buffer, two ``nand2``, a ``nor2``, an ``a21oi``, an inverter and three ``mux2``), wired in metal alone; the other 4,958 stay unused.
+From release 1.3 the layout holds 276 groups of spare cells (4,968 cells, among them 276 spare flip-flops and 276 spare clock gates) for changes made after tape-out in the metal layers alone. They serve no function: their inputs are tied, their outputs are open and their clock pins are tied low. No port, register or scan chain reaches them, and nothing seen at the ports depends on them. Release 1.4 made MASKED_OVER from 10 of them, in three groups, wired in metal alone. Release 1.5 makes it in the RTL and places the 276 groups anew on the same grid, all unused.

@@ -476,7 +476,7 @@ Port budgets count from the mean clock arrival at the registers. The figures are
      - a register stage every 500 um
      - one stage in the band on the way to the capture switch, stages between the north strip and the center column, the alarm register at its pin. The sample stages are not bound by this rule, and the hop of about 1.2 mm from stage 1 to stage 2 meets setup like every other path (section "Placement shape")
    * - clock crossings
-     - ``set_max_delay`` 7.0 ns
+     - ``set_max_delay`` 7.0 ns (6.0 ns in the 160 MHz grade)
      - bridge pointers and reset hand-over only
 
 The minimum input delay is 0, so hold into stage 1 rests on the input buffer and the wire. The port registers must stay close to the mean clock arrival to keep that hold and the output budgets.
@@ -612,7 +612,7 @@ The gates are grouped by enable. A gate draws about 11 fJ on each clock edge (it
 Clock tree
 ~~~~~~~~~~
 
-Each clock gate is moved to the middle of its registers before the tree is built, because the placer leaves a gate by its enable logic, up to a few hundred microns from the registers that it drives. The tree builder then clusters the sinks under each gate by eight, the fanout limit of the kit's Liberty, over a span of up to 120 um. It builds with sg13g2_buf_4 to sg13g2_buf_16 and a repeater every 800 um on the trunk, and each port column keeps its own branch. In release 1.0 the clusters spanned at most 60 um, sg13g2_buf_2 was allowed, and the trunk had a repeater every 400 um. The leaves then drove 4.1 sinks on average, and the worst setup path of that release (an SRAM's ``A_DOUT`` into its read register) showed the result: an sg13g2_buf_2 with 0.18 ns of slew right after the root, and 13 buffers and 2.19 ns between the pin and the SRAM's clock pin.
+Each clock gate is moved to the middle of its registers before the tree is built, because the placer leaves a gate by its enable logic, up to a few hundred microns from the registers that it drives. The tree builder then clusters the sinks under each gate by eight, the fanout limit of the kit's Liberty, over a span of up to 120 um. It builds with sg13g2_buf_4 to sg13g2_buf_16 and a repeater every 800 um on the trunk, and each port column keeps its own branch. From release 1.5 every leaf is an sg13g2_buf_4, so that the leaves of a branch do not differ by their cell (section "Release 1.5: the next base spin"). In release 1.0 the clusters spanned at most 60 um, sg13g2_buf_2 was allowed, and the trunk had a repeater every 400 um. The leaves then drove 4.1 sinks on average, and the worst setup path of that release (an SRAM's ``A_DOUT`` into its read register) showed the result: an sg13g2_buf_2 with 0.18 ns of slew right after the root, and 13 buffers and 2.19 ns between the pin and the SRAM's clock pin.
 
 =======================================  =====================  =====================
 Tree of ``clk``                          Release 1.0 (R06)      Release 1.1 (R09)
@@ -919,7 +919,196 @@ The patch's own endpoints keep at least +0.881 ns of setup slack (the flag's ``D
 
 The masks that the change costs follow from a layer-by-layer comparison of the two GDS files (``make gds-layers``, ``scripts/gds_layers.py``). Metal2 to Metal5 and Via1 to Via4 differ, eight masks. Metal1 holds 9 more shapes, the landing pads of new vias, all inside existing Metal1, so its mask does not change. Every base layer, TopVia1 and TopMetal1 is equal. ``make gds-layers-bad`` shows the comparison failing on one added gate-poly shape.
 
+Release 1.5: the next base spin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is laid out and signed off again from the RTL at 140 MHz, on the locked outline with the pin order unchanged. It takes release 1.4's change into the RTL, makes the testbench hold at any ratio of the two clocks that the interface allows, and balances the spectrum engine's gated clock branch. It changes no RTL for speed; the 160 MHz grade is measured on its layout and planned (section "Speed grade: 160 MHz").
+
+The RTL
+^^^^^^^
+
+``rtl/`` takes release 1.4's RTL patch, and ``tb/`` and ``model/`` take its patched copies, so the model equals the locked one. ``make release-compare`` finds every RTL file of release 1.5 equal, byte for byte, to release 1.4's patched copy rebuilt from commit 62eaf46, so no unit changed and no proof was needed, and every run of the bench gives equal outputs in every cycle on both (*Comparison with release 1.4*).
+
+STATUS bit 6, MASKED_OVER, is now an ordinary register of ``sjm_spectrum``, ``masked_over``, set by ``group_finished & (out_group == LAST_GROUP) & (band_sum > threshold_used) & alarm_mask_used[out_phase]`` and cleared by ``alarm_clear``, with the set winning, and reset by the core reset. Its clock is ``clk``, free-running:
+
+* The alarm's gated clock opens only on an alarm set, an alarm clear and the reset, so it would miss the masked compares. Taking the flag behind it would add the masked set to the alarm gate's enable, clock the alarm register at every masked set too, and change the alarm's unit against release 1.4.
+* A clock gate of its own, with the enable ``masked_set | alarm_clear | ~core_rst_n``, is itself clocked on every edge. Its clock pin costs about what the one flip-flop's clock pin costs, about 3 uW at 140 MHz (21.6 fJ an edge), so it saves nothing and adds a cell and a gated branch to balance.
+* Free-running, the flag costs its clock pin, about 3 uW, as in release 1.4, where the spare flip-flop was clocked from a leaf of the same tree.
+
+In the layout the flag is one of 9,907 registers, placed by the flow beside the engine's compare, on scan chain 6, and in the four-state reset check (``make xcheck-flag-bad`` shows that check failing on the final netlist with the flag's reset taken off).
+
+Release 1.4's ``eco/`` folder leaves main, as release 1.2's did in release 1.3: its patches are now the RTL, and its patch script, its configuration, the GDS layer comparison and its own checks belong to the metal-only change on release 1.3's database, which commit 62eaf46 rebuilds (README, section "Rebuilding a release"). The metal-only setting of the ECO stage, ``flow/incremental.tcl`` and the stage's failure cases stay, since a later change after tape-out of this release takes them again. The masked_over run's failure cases now break copies of ``rtl/``.
+
+The testbench at any clock ratio
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The hold run failed at 6.25 ns and 5.714 ns. Its check of the averages after the clear pass read the spectrum window some packet round trips after the clear pass, while the interface lets the held capture's transform start as the clear pass ends. At 6.25 ns the transform wrote phase 0's bins 0 and 1 (one group every 128 cycles, the first 138 cycles after its start) before the read reached them, and the check expected 0. At 7.142 ns it passed by 59 cycles of chance. The check now predicts the held transform's start from the first transform, reads the words ahead of the engine's front group, and compares every word exactly: with 0 where the word was read before its group was written, and with the model's new average where it was read after; a word in between fails as a fault of the test's timing. The interface states what such a read sees (section "Requests that meet"). ``make bench-periods`` runs every bench run at 7.142, 6.25 and 5.714 ns, and ``make bench-hold-bad`` shows the check failing on two broken copies of the RTL at each period; both run in CI, and the sign-off configuration of the 160 MHz grade runs the bench at 6.25 ns on every landing.
+
+The spectrum engine's gated clock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In run R15 (release 1.3) the worst functional path ran from the engine's ``sample[2]`` into the MAC lane's ``real_low[24]``, and its launching leaf arrived 0.134 ns after its capturing one in the timer's report. That figure is the two arrivals at different derates: the launch with the 5% late derate (1.488 ns), the capture with the 5% early derate (1.354 ns). Without derate the launching leaf arrived 0.008 ns before the capturing one. The clock reconvergence pessimism took back 0.096 ns, the derate on the part of the tree that both share (up to the branch's first buffer after the engine's gate), so the path paid 0.038 ns for its clock: the derate on the three levels that it does not share. The branch itself, 735 registers under 95 leaves, spread over 0.054 ns without derate (``make gated-clock-skew``, ``scripts/gated_clock_skew.tcl``, run on R18's layout, which is R15's).
+
+The cause of that spread was the leaf cells. The tree builder sized each leaf by its load, and the branch mixed sg13g2_buf_4 and sg13g2_buf_8 leaves of eight sinks each, whose own delays differ by about 0.066 ns (0.187 against 0.121 ns at the slow corner); the earliest sinks of the branch sat under sg13g2_buf_8 leaves, the latest under sg13g2_buf_4. The tree builder now takes sg13g2_buf_4 for every leaf (``cts_leaf_buffer`` in the layout settings). A tighter skew bound for the builder, 0.05 ns against 0.15 ns, was tried on the same placement: it balanced the tree of ``clk`` better (0.108 against 0.156 ns) but left the builder no skew to spend on the fit lanes' paths, and the worst setup slack fell from +0.62 to +0.45 ns, so the bound stays at 0.15 ns.
+
+===========================================================  ======================  ======================
+Figure, slow corner, extracted wires                         R18 (release 1.4)       R21 (release 1.5)
+===========================================================  ======================  ======================
+engine's branch: spread of arrivals, no derate               0.054 ns                0.031 ns
+engine's branch: the same with the late derate               0.056 ns                0.033 ns
+engine's branch: leaves                                      95                      115
+tree of ``clk`` outside the gates: spread, no derate         0.212 ns                0.156 ns
+clock skew (sign-off)                                        0.222 ns                0.184 ns
+worst path of the spectrum MAC lane class                    +0.637 ns               +0.782 ns
+===========================================================  ======================  ======================
+
+The worst MAC lane path of R21 runs from ``minus_sine[2]`` to ``imag_low[23]``; the engine's ``sample`` registers now reach the MAC lane with at least +0.790 ns (R18: +0.637 ns). The worst path of each class at 140 MHz:
+
+=====================================  =====================  =====================  ==============================================================================
+Class                                  R18 (release 1.4)      R21 (release 1.5)      Worst path of R21
+=====================================  =====================  =====================  ==============================================================================
+SRAM read                              +0.790 ns              +0.646 ns              ``u_capture.gen_bank[0].u_capture_bank.u_macro/A_DOUT[3]`` to ``read_data[3]``
+SRAM write                             +1.746 ns              +1.885 ns              ``u_spectrum.eng_cap_rd_en`` to ``u_capture.gen_bank[2]``'s ``A_MEN``
+clock-gate enables                     +1.176 ns              +1.139 ns              ``u_spectrum.threshold_used[0]`` to the alarm's clock gate
+spectrum MAC lane                      +0.637 ns              +0.782 ns              ``minus_sine[2]`` to ``imag_low[23]``
+spectrum engine and banks              +0.704 ns              +0.837 ns              ``u_spectrum.out_group[0]`` to ``band_sum[34]``
+CORDIC                                 +0.707 ns              +0.841 ns              ``u_phase.cordic_cycle[1]`` to ``u_cordic.x[20]``
+phase and skew                         +0.713 ns              +0.817 ns              ``u_phase.centered[2]`` to ``product_high[25]``
+fit lanes                              +0.640 ns              +0.624 ns              ``gen_lane[1]``'s ``quadrant[0]`` to ``difference[36]``
+capture switch                         +1.761 ns              +1.681 ns              ``u_capture.capture_step[1]`` to ``select_word[117]``
+ingress and port registers             +0.825 ns              +0.891 ns              ``u_ingress.sample_count[0]`` to ``sample_count[31]``
+control and bridge                     +0.840 ns              +1.069 ns              ``u_control.sample_count_q[1]`` to ``capture_start[31]``
+crossings and asynchronous inputs      +2.952 ns              +2.380 ns              request word ``storage[263]`` to ``u_control.threshold[29]``, bound 7.0 ns
+resets (recovery and removal)          +2.190 ns              +2.629 ns              the core reset to ``u_control.address[4]``
+=====================================  =====================  =====================  ==============================================================================
+
+Setup at the slow corner in the functional mode, from the sign-off timing check's endpoint slacks sorted by ``scripts/path_classes.py``.
+
+Cost against release 1.4
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run R21 (commit RECORD_COMMIT, ``make signoff SIGNOFF_FLAGS=--record``) laid release 1.5 out from the RTL and gave SIGNOFF PASS for ``signoff/lichinga_sjm.toml``.
+
+==========================================  ===================  ===================  ===============================================
+Figure                                      R18, release 1.4     R21, release 1.5     Cause
+==========================================  ===================  ===================  ===============================================
+setup, functional, slow corner              +0.637 ns            +0.624 ns            the fit lanes' update, placed again
+setup, shift, slow corner                   +2.952 ns            +2.380 ns            a request word's crossing, placed farther
+hold, fast corner                           +0.079 ns            +0.024 ns            a spectrum bank's ``A_DIN[11]`` from ``write_data[11]``
+clock skew, sign-off                        0.222 ns             0.184 ns             one leaf cell
+port skew, sign-off                         0.065 ns             0.099 ns
+port-register skew, worst group             0.012 ns             0.015 ns (skew)      limit 0.143 ns
+clock latency, slow corner                  1.451 ns             1.820 ns             a deeper tree, below
+power, typical corner, workload             70.636 mW            71.155 mW            clock +0.48 mW
+IR drop                                     0.091%               0.057%
+placed cells                                65,151               64,353               fewer repair buffers
+synthesized cells                           49,101               49,101
+utilization, routed, with spares            44.64%               44.44%
+utilization, routed, without spares         41.95%               41.75%
+wire length                                 3,466.7 mm           3,379.6 mm
+vias                                        481,036              480,766
+registers                                   9,907                9,907
+coverage, lines and branches                99.65%, 97.02%       COVERAGE_15
+mutants, all and control                    28 of 30, 20 of 20   MUTANTS_15
+==========================================  ===================  ===================  ===============================================
+
+The tree of ``clk`` has 2,153 buffers in up to 12 levels, against 1,791 in 9 in release 1.3, and its latency is 0.37 ns longer. A layout of the same netlist with leaves sized by load (before the one leaf cell) gave 2,017 buffers in 10 levels and 1.72 to 1.87 ns of latency at the tree stage, so the deeper tree comes with placing release 1.5 again; the leaf cell adds 136 buffers. The clock's power rose by 0.48 mW with it, and the block draws 71.2 mW, 1.2 mW over the 70 mW aimed at. Leaves of sg13g2_buf_8 alone were tried on the same placement: +0.672 ns of setup, but 74.95 mW, and were not taken. Hold at the fast corner fell to +0.024 ns, on the write data of the spectrum banks' SRAMs, which the tree stage repaired to its margin of 0.1 ns on estimated wires; on extracted wires it keeps +0.024 ns, above the ECO stage's margin of 0.02 ns, so the ECO stage left it.
+
+Speed grade: 160 MHz
+--------------------
+
+The next job closes the same block at 160 MHz, the core clock of a 2.56 GS/s converter: ``clk`` at 6.25 ns in the functional mode, every crossing and asynchronous input bounded at 6.0 ns, on the same outline and pins, with every other figure of the 160 MHz grade's limits as at 140 MHz. This release measures that grade on its own final layout and plans it; it changes no RTL for speed, and the grade is not signed off.
+
+How the grade is measured
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints take the grade as ``SJM_GRADE`` (140 or 160), which sets the functional core period and the crossing bound and nothing else. ``signoff/lichinga_sjm_160.toml`` sets it to 160 in both modes, names the grade's limits and ``design_160.json`` (``clk`` at 6.25 ns), and reads the same netlists and layout as ``signoff/lichinga_sjm.toml``; ``make grade-config-check`` holds the two configurations and design files equal but for the grade. ``make grade-timing`` runs the grade's timing checks on the final layout with ``--only timing`` and an output folder of its own, sorts every endpoint of that run into a path class (``scripts/path_classes.py``), and runs the port-register clock check at 2% of 6.25 ns, 0.125 ns. CI runs the grade's lock, design and bench checks, so the testbench runs at 6.25 ns on every landing, and ``make bench-periods`` runs every bench run at 7.142, 6.25 and 5.714 ns.
+
+What release 1.5's layout gives at 6.25 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R22 (the grade's timing checks on the final layout of run R21, section "Release 1.5: the next base spin") gives, in the functional mode at the slow corner (1.08 V, 125 C, 5% OCV, 0.21 ns setup uncertainty): WNS -0.268 ns, TNS -13.36 ns, 208 of 20,321 endpoints missing setup. Hold holds at both corners (+0.130 ns slow, +0.024 ns fast); it does not depend on the period. The shift mode, at 40 ns, meets setup by +1.380 ns, on a request word's crossing at its 6.0 ns bound. By class (setup at the slow corner, hold at the slow and the fast corner):
+
+=====================================  =========  ==========  ========  =======  ===============  ===============
+Class                                  Endpoints  Setup WNS   TNS (ns)  Missing  Hold, slow (ns)  Hold, fast (ns)
+=====================================  =========  ==========  ========  =======  ===============  ===============
+SRAM read                              256        -0.246      -1.64     13       +4.705           +1.686
+SRAM write                             344        +0.993      0         0        +0.131           +0.024
+clock-gate enables                     197        +0.247      0         0        +0.675           +0.234
+MAC lane, partial products             196        -0.110      -0.57     9        +0.478           +0.162
+MAC lane, product join                 128        -0.032      -0.06     2        +0.477           +0.163
+MAC lane, accumulate                   319        +0.074      0         0        +0.489           +0.166
+MAC lane, other                        78         +0.317      0         0        +0.476           +0.165
+spectrum engine and banks              1,333      -0.055      -0.32     12       +0.403           +0.126
+CORDIC                                 116        -0.051      -0.08     2        +0.441           +0.136
+phase and skew                         927        -0.075      -0.24     4        +0.326           +0.103
+fit lanes, difference                  1,184      -0.268      -3.88     34       +0.324           +0.110
+fit lanes, mean update                 4,608      -0.120      -2.94     65       +0.326           +0.096
+fit lanes, I/Q                         2,431      -0.153      -3.62     66       +0.339           +0.102
+fit lanes, other                       3,728      +0.304      0         0        +0.332           +0.108
+capture switch                         705        +0.789      0         0        +0.333           +0.106
+ingress and port registers             2,153      -0.001      -0.00     1        +0.311           +0.091
+control and bridge                     1,817      +0.177      0         0        +0.396           +0.127
+crossings and asynchronous inputs      240        +1.380      0         0        +0.364           +0.125
+resets (recovery and removal)          4,422      +1.737      0         0        +0.966           +0.353
+=====================================  =========  ==========  ========  =======  ===============  ===============
+
+The worst path of each failing class:
+
+* SRAM read: ``u_capture.gen_bank[0].u_capture_bank.u_macro/A_DOUT[3]`` to its ``read_data[3]`` register. The SRAM's clock pin sees the edge at 1.790 ns (late), its access takes 5.419 ns with the 5% late derate (5.161 ns before OCV; the macro's slow-corner tables give 5.126 to 5.435 ns rising and 5.016 to 5.300 ns falling over their slews and loads), two inverters that drive 57 fF each carry the bit 0.587 ns to the register, whose gated clock arrives at 1.765 ns (early) and whose setup time is 0.381 ns at a slew of 0.23 ns. The macro leaves 6.25 - 5.419 - 0.21 = 0.621 ns for the clock difference, the wire and the register's setup, and the register spends 0.025 + 0.587 + 0.381 - 0.126 (reconvergence pessimism taken back) = 0.867 ns of it: -0.246 ns. Capture bank 0 holds 10 of the 13 failing bits, capture bank 1 one more.
+* MAC lane: ``minus_sine[2]`` to ``imag_low[23]``, the first multiply stage (a partial product, ``sample`` times eight bits of the sine), 9 endpoints; the product join (``real_product``, ``imag_product``) misses on 2. The accumulate passes (+0.074 ns).
+* spectrum engine and banks: ``out_group[0]`` to ``band_sum[34]``, the band sum's 38-bit add behind the group select.
+* phase and skew: ``centered[2]`` to ``product_high[25]``, the skew product.
+* CORDIC: ``cordic_cycle[1]`` to ``u_cordic.x[20]``, one iteration's variable shift and 21-bit add behind the iteration count.
+* fit lanes, difference: ``gen_lane[1].u_fit_lane.quadrant[0]`` to ``difference[36]``, the quadrant's mean select and the 37-bit subtract of the difference stage (34 endpoints).
+* fit lanes, mean update: ``gen_lane[13].u_fit_lane.update_quadrant[0]`` to ``gen_mean[3].value[35]``, the select of the mean to update and the 36-bit add of the sum stage (65 endpoints).
+* fit lanes, I/Q: ``gen_lane[13].u_fit_lane.gen_mean[2].value[2]`` to ``snapshot_out[36]``, the subtract of opposite quadrants' means (63 ``snapshot_out`` and 3 ``pair_iq`` endpoints).
+* ingress: ``sample_count[0]`` to ``sample_count[31]``, the 32-bit sample counter's carry, by 1 ps.
+
+The port budgets are fixed in ns and count from the mean clock arrival, so each port path loses the whole 0.892 ns of the shorter period and still holds: ``sample_in`` +1.910 ns setup (+2.802 ns at 7.142 ns) and +0.241 ns hold at the fast corner, ``sample_out`` +1.777 / +0.110 ns, the skew port +2.126 / +0.150 ns, ``alarm`` +1.760 / +0.184 ns (+2.652 ns at 7.142 ns, the worst port); the packet streams run on ``cfg_clk`` at 20 ns in both grades and keep +5.575 / +0.092 ns. The resets' recovery keeps +2.407 ns (``rst_n``) and +4.655 ns (``cfg_rst_n``) at the 6.0 ns bound. The port-register skew of R21 (0.007, 0.005, 0.015 and 0 ns by group) is under 2% of 6.25 ns, 0.125 ns, and the sign-off port skew (0.099 ns) too. The crossings keep +1.380 ns at their 6.0 ns bound, the request words into ``u_control.threshold`` the worst; the Gray pointers' bits arrive within about 0.24 ns of each other. The clock-gate enables keep +0.247 ns (``threshold_used`` into the alarm's gate); the gate cell checks its enable at the rising edge alone, so no half-cycle path exists.
+
+Budgets at 6.25 ns
+~~~~~~~~~~~~~~~~~~
+
+=========================================  ==================================================  ==================================================
+Path                                       At 7.142 ns (R21)                                   At 6.25 ns
+=========================================  ==================================================  ==================================================
+SRAM clock to ``A_DOUT`` to read register  5.42 ns access with OCV, +0.646 ns left              0.621 ns for clock difference, wire and setup; aim: register within 20 um of its pin, 0.15 ns wire and slew, 0.33 ns setup, and the SRAM clock up to 0.3 ns early
+register to ``A_DIN``, ``A_ADDR``          setup +1.885 ns, hold +0.024 ns fast                setup +0.993 ns, less the SRAM clock's advance; hold +0.024 ns, plus the advance
+fit update, difference and sum stages      +0.624 ns                                           0.27 ns (difference) and 0.12 ns (sum) faster
+fit lanes' I/Q subtract                    +0.74 ns                                            0.15 ns faster
+MAC partial products and join              +0.78 ns                                            0.11 ns faster
+band sum, skew product, CORDIC iteration   +0.82 to +0.84 ns                                   0.06 to 0.08 ns faster
+ports                                      fixed in ns, +2.652 ns at least                     the same budgets, +1.760 ns at least
+port-register skew                         0.143 ns (2% of 7.142 ns); R21 0.015 ns at most     0.125 ns (2% of 6.25 ns)
+crossings                                  ``set_max_delay`` 7.0 ns, +2.380 ns                 ``set_max_delay`` 6.0 ns, +1.380 ns
+clock-gate enables                         +1.139 ns                                           +0.247 ns
+=========================================  ==================================================  ==================================================
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+Each fix keeps every port's cycle behaviour in functional operation and the pass-through latency of 4 cycles; none touches the pass-through, whose stages are not in a failing class. A fix that adds flip-flops lengthens the scan chains (below).
+
+* Synthesis at the grade: the synthesis constraints take ``SJM_GRADE=160``, so that synthesis maps the logic for 6.25 ns. A trial synthesis of release 1.5 at 6.25 ns (same script) gave 50,130 cells against 49,109 (+1,021, +2.1%) and 1,263,559 um2 against 1,253,346 um2 (+0.8%): +683 cells in the spectrum engine and MAC lane, +272 in the fit lanes, +45 in the phase unit. Its own estimate of the worst slack improved by 0.92 ns relative to the period, so the MAC lane, the band sum, the skew product, the CORDIC and the ingress counter (0.001 to 0.11 ns short) are expected to close by it and by placement. Power: about +0.4 mW at 160 MHz for the added logic, from R21's combinational power per logic cell (15.3 mW over 47,013 cells at 140 MHz). If the MAC lane's partial products still miss, the fix is in the RTL of that stage (the partial products and the join share the multiply's two stages), to be derived and measured in the job; the accumulate, with +0.074 ns, is not the stage to change.
+* SRAM read, placement: the 32 ``read_data`` registers of each capture bank and spectrum bank stand within 20 um of their ``A_DOUT`` pins, in a region along the SRAM's pin edge in placed coordinates (``odb::dbRegion_create`` and a group a bank): the top edge of the mirrored banks of rows 1 and 3, the bottom edge of the others (section "Memories"). Where a bank's edge meets a placement blockage (the channel strip at y 341.8 to 362.88 um under capture banks 0 and 1) or a channel mouth's keep-out (three bits of each bank), the region takes the nearest free rows. About 0.45 ns of the 0.587 ns of wire and inverters and about 0.05 ns of setup time come back (the register's setup stays about 0.33 ns at the slew that a 20 um load gives), for an expected +0.25 ns on the worst bit, with no cell added.
+* SRAM read, useful skew: the SRAMs' clock pins take the edge up to 0.3 ns earlier than their registers, from a net of the tree one or two levels nearer the root (the tree builder then balances the rest). An earlier SRAM clock lengthens no read path and gives the write side's hold at the fast corner, +0.024 ns on ``u_spectrum.write_data[11]`` into a spectrum bank's ``A_DIN[11]``, the same amount more; it costs the write side's setup (+0.993 ns at 6.25 ns) and the hold from ``A_DOUT`` into the read registers (+1.686 ns fast), both by the advance. The read registers' own clocks do not move later: the spectrum banks' read registers feed the averaging subtract (``u_spectrum.difference[31]``) with only +0.148 ns, and spectrum bank 2's read already stands at +0.049 ns.
+* Fit lanes: synthesis at the grade first. If the difference stage still misses, the RTL selects the mean one cycle early: the quadrant of sample n is known a cycle ahead, and m_q was last written at the end of cycle n-2 (section "Fit update"), so a register of the selected mean, loaded in cycle n-1, feeds the difference stage, which then holds only the 37-bit subtract. The update keeps its three stages and the cycle in which each mean's gate opens, and needs no reset of its own, since it loads every cycle from means that reset to 0. It adds 36 flip-flops a lane, 576 in all, loaded on every cycle like the lanes' difference register (10.75 uW a flip-flop at 140 MHz in R21), about 7.1 mW at 160 MHz. It does not reach the sum stage (65 endpoints) or the I/Q subtract (66 endpoints): those rest on synthesis at the grade and on placement, and an RTL change for them, if one is needed, is derived and measured in the job.
+* Clock tree: the leaves stay one cell, and the skew bound stays 0.15 ns. The tree's latency rose to 1.82 ns in release 1.5 (section "Release 1.5: the next base spin"); a shorter tree costs less power at 160 MHz but moves little slack, since launch and capture move together.
+
+What the locked testbench must see unchanged
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench is locked for that job, so the 160 MHz RTL must pass every run of it, at 6.25 ns as at 7.142 ns, with: the pass-through latency of 4 cycles on every lane; the skew port's values and the cycle of each update; the alarm's cycle; every register read and its response words; the capture window (256 cycles) and the dropped residuals (0); the transform cycles (131,083 with one MAC lane, at most 131,600); the hold run's averages after the clear pass as the interface states them (section "Requests that meet"). The model is locked as it stands.
+
+The testbench runs no scan. A retimed register is a scan flip-flop of ``clk`` and joins the chains through the stitch of the placement stage, so the chains grow: with the early mean select's 576 flip-flops, 10,483 in all and about 676 or 677 on each chain of ``clk``, so each chain's ``scan_out`` in shift comes about 38 shifts later and the interface's section "Test" and the views' chain list change with it; ``make scan-shift`` shifts every chain of the new netlist. A retimed register takes the core reset, or loads on every cycle from registers that have one, and ``make xcheck-final`` shows it known after reset.
+
+Power at 160 MHz
+~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock: R21's 71.155 mW at 140 MHz (leakage 0.016 mW) gives about 81.3 mW at 160 MHz with the same workload per cycle, before any fix, and 81.7 mW with synthesis at the grade or about 88.8 mW with the early mean select as well. The requirements set no power figure; against the 70 mW that the project has aimed at since release 1.1, the grade is 11 to 19 mW over, and the power figure of the 160 MHz job is to be measured by the grade's power check on a workload run at 6.25 ns. The static drop of R21, 0.686 mV (0.057%) at 71.2 mW, scales to 0.8 to 0.9 mV, far within the 3% limit (36 mV), which the grade's limits keep.
+
 RTL freeze
 ----------
 
-The RTL of release 1.0 was frozen at commit 9f4384c. From that commit on, the outline above is fixed in the layout settings, and coverage and mutants run in CI. Release 1.1 changed the RTL for power alone, at commit 00d0d13 (design review, rows 19 to 21), before any tape-out, so the block was laid out again rather than patched. Its outputs equal those of commit 9f4384c in every cycle of every bench run, and each changed module was proved equal to its release 1.0 version from reset with the SRAM read gates open (``make release-compare`` at that release). A later change of the RTL must meet the same comparison, or state which outputs it changes. Release 1.2 was such a change: ``rtl/`` stayed equal to release 1.1, and the patched copy of ``eco/`` was compared with it in every bench run and unit by unit, with the reads of 0x000F named as its one difference (section "Release 1.2: the per-phase alarm mask"). Release 1.3 took that patched RTL into ``rtl/`` and was compared with release 1.2 (section "Release 1.3: the next base spin"). Release 1.4 keeps ``rtl/`` as release 1.3 and patches a copy, and ``make release-compare`` now runs the 11 locked bench runs of that copy beside release 1.3, with bit 6 of STATUS data words after a masked set as the one difference named (9 words in the mask run, 1 in mask_reset, none in the others, run R18), and proves the top, ``sjm_spectrum`` and ``sjm_control`` equal to release 1.3 from reset with the flag cut, together with a trace showing that the flag reaches no output but the response's bit 6 (*Comparison with release 1.3*).
+The RTL of release 1.0 was frozen at commit 9f4384c. From that commit on, the outline above is fixed in the layout settings, and coverage and mutants run in CI. Release 1.1 changed the RTL for power alone, at commit 00d0d13 (design review, rows 19 to 21), before any tape-out, so the block was laid out again rather than patched. Its outputs equal those of commit 9f4384c in every cycle of every bench run, and each changed module was proved equal to its release 1.0 version from reset with the SRAM read gates open (``make release-compare`` at that release). A later change of the RTL must meet the same comparison, or state which outputs it changes. Release 1.2 was such a change: ``rtl/`` stayed equal to release 1.1, and the patched copy of ``eco/`` was compared with it in every bench run and unit by unit, with the reads of 0x000F named as its one difference (section "Release 1.2: the per-phase alarm mask"). Release 1.3 took that patched RTL into ``rtl/`` and was compared with release 1.2 (section "Release 1.3: the next base spin"). Release 1.4 keeps ``rtl/`` as release 1.3 and patches a copy, and ``make release-compare`` now runs the 11 locked bench runs of that copy beside release 1.3, with bit 6 of STATUS data words after a masked set as the one difference named (9 words in the mask run, 1 in mask_reset, none in the others, run R18), and proves the top, ``sjm_spectrum`` and ``sjm_control`` equal to release 1.3 from reset with the flag cut, together with a trace showing that the flag reaches no output but the response's bit 6 (*Comparison with release 1.3*). Release 1.5 takes release 1.4's patched RTL into ``rtl/`` and is compared with release 1.4's patched copy from commit 62eaf46: every RTL file is equal byte for byte, so no proof was needed, and every run of the bench, 12 at its commit, gives equal outputs in every cycle (section "Release 1.5: the next base spin").

@@ -27,9 +27,9 @@ PORT_GROUPS = [
     ("sample_out", re.compile(r"^sample_out\[")),
     ("skew port", re.compile(r"^skew_")),
     ("alarm", re.compile(r"^alarm$")),
+    ("resets", re.compile(r"^(rst_n|cfg_rst_n)$")),
     ("packet streams", re.compile(r"^cfg_")),
     ("scan and test", re.compile(r"^(scan_|test_mode)")),
-    ("resets", re.compile(r"^(rst_n|cfg_rst_n)$")),
 ]
 
 
@@ -51,6 +51,8 @@ def classify(end, start, check):
         return "resets (recovery and removal)"
     if SYNC_STAGE.search(end) or (FIFO_WORD.search(start) and not FIFO_WORD.search(end)):
         return "crossings and asynchronous inputs"
+    if end.endswith("/GATE"):
+        return "clock-gate enables"
     if "u_macro/" in start:
         return "SRAM read"
     if "u_macro/" in end:
@@ -59,7 +61,13 @@ def classify(end, start, check):
         return "ingress and port registers"
     unit = end.split("/")[0]
     if unit.startswith("u_spectrum.gen_lane["):
-        return "spectrum MAC lane"
+        if re.search(r"\.(real|imag)_(low|high)\[", unit):
+            return "spectrum MAC lane: partial products"
+        if re.search(r"\.(real|imag)_product\[", unit):
+            return "spectrum MAC lane: product join"
+        if re.search(r"\.(real|imag)_(accumulator|sum)\[", unit):
+            return "spectrum MAC lane: accumulate"
+        return "spectrum MAC lane: other"
     if unit.startswith("u_spectrum."):
         return "spectrum engine and banks"
     if unit.startswith("u_phase.u_cordic."):
@@ -67,7 +75,13 @@ def classify(end, start, check):
     if unit.startswith("u_phase."):
         return "phase and skew"
     if unit.startswith("gen_lane["):
-        return "fit lanes"
+        if ".difference[" in unit:
+            return "fit lanes: difference"
+        if re.search(r"\.gen_mean\[\d+\]\.value\[", unit):
+            return "fit lanes: mean update"
+        if ".snapshot_out[" in unit or ".pair_iq[" in unit:
+            return "fit lanes: I/Q"
+        return "fit lanes: other"
     if unit.startswith("u_capture."):
         return "capture switch"
     if unit.startswith("u_ingress."):
@@ -77,8 +91,10 @@ def classify(end, start, check):
     return "other"
 
 
-CLASS_ORDER = ["SRAM read", "SRAM write", "spectrum MAC lane", "spectrum engine and banks", "CORDIC",
-               "phase and skew", "fit lanes", "capture switch", "ingress and port registers",
+CLASS_ORDER = ["SRAM read", "SRAM write", "clock-gate enables", "spectrum MAC lane: partial products",
+               "spectrum MAC lane: product join", "spectrum MAC lane: accumulate", "spectrum MAC lane: other",
+               "spectrum engine and banks", "CORDIC", "phase and skew", "fit lanes: difference",
+               "fit lanes: mean update", "fit lanes: I/Q", "fit lanes: other", "capture switch", "ingress and port registers",
                "control and bridge", "crossings and asynchronous inputs", "resets (recovery and removal)", "other"]
 
 
@@ -166,7 +182,7 @@ def main():
                 ports[group]["hold_fast"] = lower(ports[group]["hold_fast"], slack)
 
     def number(value):
-        return "" if value is None else f"{value:+.3f}"
+        return "not timed" if value is None else f"{value:+.3f}"
 
     total_fail = sum(entry["fail"] for entry in stats.values())
     total_tns = sum(entry["tns"] for entry in stats.values())

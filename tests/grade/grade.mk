@@ -18,7 +18,27 @@ grade-config-check-bad: scripts/grade_check.py
 	@echo "grade-config-check-bad: the check failed on the dropped crossing, as it must"
 
 # Timing of the 160 MHz grade on the final layout of the 140 MHz sign-off, with its own folder
+# The grade is measured, not signed off, so its verdict does not stop the target; the
+# classes are then written from the run's endpoint slacks, and the port-register clock
+# check runs at 2% of 6.25 ns.
 GRADE_TIMING_OUT := $(BUILD)/signoff/$(TOP)_160_timing
-grade-timing:
-	signoff run $(GRADE_CONFIG) --only timing -j $(SIGNOFF_JOBS) --out $(GRADE_TIMING_OUT) || true
+.PHONY: grade-classes-bad
+grade-timing: $(PNR_DIR)/6_final.def scripts/path_classes.py
+	@mkdir -p $(GRADE_DIR)
+	signoff run $(GRADE_CONFIG) --only timing -j $(SIGNOFF_JOBS) --out $(GRADE_TIMING_OUT) > $(GRADE_DIR)/timing.log 2>&1 || true
+	@tail -3 $(GRADE_DIR)/timing.log
+	@grep -q '^SIGNOFF ' $(GRADE_DIR)/timing.log || { echo "grade-timing: the sign-off command gave no verdict"; exit 1; }
 	python3 scripts/path_classes.py $(GRADE_TIMING_OUT) --period 6.25 --out $(GRADE_DIR)/path_classes.rst
+	PNR_DIR=$(PNR_DIR) SDC_FILE=$(SDC) SJM_GRADE=160 PORT_SKEW_LIMIT=0.125 openroad -threads $(THREADS) -no_splash -exit \
+	  scripts/check_port_clocks.tcl | tee $(GRADE_DIR)/port_clocks.log
+	grep -q '^PORT CLOCKS PASS' $(GRADE_DIR)/port_clocks.log
+
+# The class report must stop on a slack row that it cannot read
+grade-classes-bad: scripts/path_classes.py
+	@rm -rf $(GRADE_DIR)/bad && mkdir -p $(GRADE_DIR)/bad/timing/func/slow_1p08V_125C $(GRADE_DIR)/bad/timing/func/fast_1p32V_m40C
+	printf 'slack\tmax\tsetup\t0\t0.5\ta/D\tb/Q\nslack\tmax\tsetup\t0\tnan?\tc/D\td/Q\n' \
+	  > $(GRADE_DIR)/bad/timing/func/slow_1p08V_125C/sta.tsv
+	printf 'slack\tmin\thold\t0\t0.1\ta/D\tb/Q\n' > $(GRADE_DIR)/bad/timing/func/fast_1p32V_m40C/sta.tsv
+	! python3 scripts/path_classes.py $(GRADE_DIR)/bad > $(GRADE_DIR)/bad/classes.log 2>&1
+	grep -q "slack 'nan?' is not a number" $(GRADE_DIR)/bad/classes.log
+	@echo "grade-classes-bad: the class report stopped on the unreadable slack, as it must"
