@@ -849,7 +849,7 @@ The functional setup slack fell by 0.21 ns. In R13 the worst path ran through a 
 Release 1.4: the masked-over status bit in metal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 adds STATUS bit 6, MASKED_OVER (interface, sections "Address map" and "Requests that meet"), as a change after tape-out: it is made on the frozen database of release 1.3 from spare cells, in the metal layers alone. No cell is added, moved, resized or removed, fill included, and the base layers do not change.
+The files that this section names (``eco/``, ``scripts/gds_layers.py`` and their make targets) are those of commit 62eaf46, which rebuilds release 1.4; release 1.5 took the change into the RTL (section "Release 1.5: the next base spin"). Release 1.4 adds STATUS bit 6, MASKED_OVER (interface, sections "Address map" and "Requests that meet"), as a change after tape-out: it is made on the frozen database of release 1.3 from spare cells, in the metal layers alone. No cell is added, moved, resized or removed, fill included, and the base layers do not change.
 
 The change as logic
 ^^^^^^^^^^^^^^^^^^^
