@@ -21,55 +21,18 @@ lichinga_sjm,bench_latency_max_cycles,4
 lichinga_sjm,bench_latency_min_cycles,4
 lichinga_sjm,bench_mac_lanes,1
 lichinga_sjm,bench_transform_cycles,131083
-lichinga_sjm,cell_area_um2,1.1798e+06
+lichinga_sjm,cell_area_um2,1.17461e+06
 lichinga_sjm,core_area_um2,3.03877e+06
 lichinga_sjm,die_area_um2,3.19011e+06
 lichinga_sjm,excepted_endpoints,850
 lichinga_sjm,exceptions,15
-lichinga_sjm,hold_slack_ns,0.078602
+lichinga_sjm,hold_slack_ns,0.024467
 lichinga_sjm,latency_spread_cycles,0
 lichinga_sjm,max_delays_ns,7
 lichinga_sjm,period_ns,7.142
-lichinga_sjm,power_mw,70.629
-lichinga_sjm,setup_slack_ns,0.636606
-lichinga_sjm,synth_cells,49150
-lichinga_sjm,timed_endpoints,45589
+lichinga_sjm,power_mw,71.1549
+lichinga_sjm,setup_slack_ns,0.62363
+lichinga_sjm,synth_cells,49101
+lichinga_sjm,timed_endpoints,45594
 lichinga_sjm,transform_lane_cycles,131083
-lichinga_sjm,wire_length_um,3.46467e+06
-lichinga_sjm_eco,bench_capture_cycles,256
-lichinga_sjm_eco,bench_dropped_residuals,0
-lichinga_sjm_eco,bench_latency_lane_0_cycles,4
-lichinga_sjm_eco,bench_latency_lane_10_cycles,4
-lichinga_sjm_eco,bench_latency_lane_11_cycles,4
-lichinga_sjm_eco,bench_latency_lane_12_cycles,4
-lichinga_sjm_eco,bench_latency_lane_13_cycles,4
-lichinga_sjm_eco,bench_latency_lane_14_cycles,4
-lichinga_sjm_eco,bench_latency_lane_15_cycles,4
-lichinga_sjm_eco,bench_latency_lane_1_cycles,4
-lichinga_sjm_eco,bench_latency_lane_2_cycles,4
-lichinga_sjm_eco,bench_latency_lane_3_cycles,4
-lichinga_sjm_eco,bench_latency_lane_4_cycles,4
-lichinga_sjm_eco,bench_latency_lane_5_cycles,4
-lichinga_sjm_eco,bench_latency_lane_6_cycles,4
-lichinga_sjm_eco,bench_latency_lane_7_cycles,4
-lichinga_sjm_eco,bench_latency_lane_8_cycles,4
-lichinga_sjm_eco,bench_latency_lane_9_cycles,4
-lichinga_sjm_eco,bench_latency_max_cycles,4
-lichinga_sjm_eco,bench_latency_min_cycles,4
-lichinga_sjm_eco,bench_mac_lanes,1
-lichinga_sjm_eco,bench_transform_cycles,131083
-lichinga_sjm_eco,cell_area_um2,1.1798e+06
-lichinga_sjm_eco,core_area_um2,3.03877e+06
-lichinga_sjm_eco,die_area_um2,3.19011e+06
-lichinga_sjm_eco,excepted_endpoints,850
-lichinga_sjm_eco,exceptions,15
-lichinga_sjm_eco,hold_slack_ns,0.078602
-lichinga_sjm_eco,latency_spread_cycles,0
-lichinga_sjm_eco,max_delays_ns,7
-lichinga_sjm_eco,period_ns,7.142
-lichinga_sjm_eco,power_mw,70.6364
-lichinga_sjm_eco,setup_slack_ns,0.636606
-lichinga_sjm_eco,synth_cells,49101
-lichinga_sjm_eco,timed_endpoints,45594
-lichinga_sjm_eco,transform_lane_cycles,131083
-lichinga_sjm_eco,wire_length_um,3.46671e+06
+lichinga_sjm,wire_length_um,3.37963e+06
