@@ -55,11 +55,11 @@
     "plusargs": [
       "+test=workload",
       "+test=hold",
-      "+test=registers",
-      "+test=packets",
+      "+test=registers +then=decode",
+      "+test=packets +then=capture_order",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=skew",
+      "+test=skew +then=fit_ties",
       "+test=extremes",
       "+test=band",
       "+test=mask",

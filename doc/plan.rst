@@ -987,7 +987,7 @@ Setup at the slow corner in the functional mode, from the sign-off timing check'
 Cost against release 1.4
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-Run R21 (commit RECORD_COMMIT, ``make signoff SIGNOFF_FLAGS=--record``) laid release 1.5 out from the RTL and gave SIGNOFF PASS for ``signoff/lichinga_sjm.toml``.
+Run R21 (commit 698b437, ``make signoff SIGNOFF_FLAGS=--record``) laid release 1.5 out from the RTL and gave SIGNOFF PASS for ``signoff/lichinga_sjm.toml``.
 
 ==========================================  ===================  ===================  ===============================================
 Figure                                      R18, release 1.4     R21, release 1.5     Cause
@@ -1012,7 +1012,7 @@ coverage, lines and branches                99.65%, 97.02%       COVERAGE_15
 mutants, all and control                    28 of 30, 20 of 20   MUTANTS_15
 ==========================================  ===================  ===================  ===============================================
 
-The tree of ``clk`` has 2,153 buffers in up to 12 levels, against 1,791 in 9 in release 1.3, and its latency is 0.37 ns longer. A layout of the same netlist with leaves sized by load (before the one leaf cell) gave 2,017 buffers in 10 levels and 1.72 to 1.87 ns of latency at the tree stage, so the deeper tree comes with placing release 1.5 again; the leaf cell adds 136 buffers. The clock's power rose by 0.48 mW with it, and the block draws 71.2 mW, 1.2 mW over the 70 mW aimed at. Leaves of sg13g2_buf_8 alone were tried on the same placement: +0.672 ns of setup, but 74.95 mW, and were not taken. Hold at the fast corner fell to +0.024 ns, on the write data of the spectrum banks' SRAMs, which the tree stage repaired to its margin of 0.1 ns on estimated wires; on extracted wires it keeps +0.024 ns, above the ECO stage's margin of 0.02 ns, so the ECO stage left it.
+At the tree stage the tree of ``clk`` has 2,153 buffers in up to 12 levels, against 1,791 in 9 in release 1.3, and its latency at sign-off is 0.37 ns longer. A layout of the same netlist with leaves sized by load (before the one leaf cell) gave 2,017 buffers in 10 levels and 1.72 to 1.87 ns of latency at the tree stage, so the deeper tree comes with placing release 1.5 again; the leaf cell adds 136 buffers. The clock's power rose by 0.48 mW with it, and the block draws 71.2 mW, 1.2 mW over the 70 mW aimed at. Leaves of sg13g2_buf_8 alone were tried on the same placement: +0.672 ns of setup, but 74.95 mW, and were not taken. Hold at the fast corner fell to +0.024 ns, on the write data of the spectrum banks' SRAMs, which the tree stage repaired to its margin of 0.1 ns on estimated wires; on extracted wires it keeps +0.024 ns, above the ECO stage's margin of 0.02 ns, so the ECO stage left it.
 
 Speed grade: 160 MHz
 --------------------

@@ -165,7 +165,7 @@ module sjm_tb;
     limit = (test_name == "workload") ? 4.5e6 : (test_name == "hold") ? 3.5e6 : (test_name == "band") ? 5.0e6
           : (test_name == "mask") ? 3.0e6 : (test_name == "mask_reset") ? 0.6e6
           : (test_name == "masked_over") ? 2.5e6 : 0.4e6;
-    #(limit);
+    #(limit + follow_up_allowance());
     fail($sformatf("watchdog expired after %0t", $time));
     finish_bench();
   end
@@ -212,6 +212,7 @@ module sjm_tb;
   localparam int SIGNAL_MUTED = 0;
   localparam int SIGNAL_PILOT = 1;
   localparam int SIGNAL_SQUARE = 2;
+  localparam int SIGNAL_PATTERN = 3;
 
   int signal_kind = SIGNAL_MUTED;
   int pilot_tone = 0;
@@ -267,6 +268,8 @@ module sjm_tb;
         x = clip12(int'($floor(value + 0.5)) + noise());
       end else if (signal_kind == SIGNAL_SQUARE) begin
         x = square_sample(p, quadrant);
+      end else if (signal_kind == SIGNAL_PATTERN) begin
+        x = pattern_sample(p, number);
       end
       word[12 * p +: 12] = 12'(x);
     end
@@ -3098,6 +3101,411 @@ module sjm_tb;
     else check_reset_values("after rst_n", registers.data, registers.request_cycle, registers.done_cycle);
   endtask
 
+  // Follow-up runs
+  // The sign-off command takes at most twelve runs, so these runs follow a
+  // listed run in the same simulation, named by +then=NAME. Each one starts
+  // from both resets and leaves test_mode low when it is done.
+
+  string follow_up = "";
+  bit follow_up_started = 1'b0;
+  bit follow_up_done = 1'b0;
+
+  function automatic real follow_up_allowance();
+    string name = "";
+    void'($value$plusargs("then=%s", name));
+    if (name == "decode") return 0.4e6;
+    if (name == "fit_ties") return 0.5e6;
+    if (name == "capture_order") return 1.8e6;
+    return 0.0;
+  endfunction
+
+  initial begin
+    void'($value$plusargs("then=%s", follow_up));
+    wait (run_done);
+    if (follow_up.len() == 0) begin
+      follow_up_done = 1'b1;
+    end else if (!(follow_up inside {"decode", "fit_ties", "capture_order"})) begin
+      fail($sformatf("unknown follow-up run %s", follow_up));
+      follow_up_done = 1'b1;
+    end else begin
+      note($sformatf("follow-up run %s after run %s", follow_up, test_name));
+      follow_up_started = 1'b1;
+    end
+  end
+
+  // Settings that a listed run may have left in the model
+  task automatic start_follow_up();
+    start_bench();
+    skew_checks_on = 1'b1;
+    alarm_rule = 0;
+    signal_kind = SIGNAL_MUTED;
+    cut_allowed = 1'b0;
+    request_gaps = 1'b0;
+    model_power_shift = 5'd8;
+    model_average_shift = 4'd3;
+    model_band_lo = 6'd1;
+    model_band_hi = 6'd63;
+    model_threshold = 38'h3F_FFFF_FFFF;
+    model_alarm_mask = '0;
+    model_alarm_phases = '0;
+    clear_spectrum_model();
+    read_capability();
+  endtask
+
+  // Hold rst_n low for 100 ns and more, above the 80 ns that the other domain needs to see it
+  task automatic pulse_core_reset_long(int extra_cycles);
+    pulse_core_reset(int'($ceil(100.0 / period_ns)) + extra_cycles);
+  endtask
+
+  // Wait for a response for at most a number of cfg_clk cycles
+  task automatic wait_ticket_within(ReadTicket ticket, int edges, string label);
+    int waited = 0;
+    while (!ticket.done && !ticket.lost && waited < edges) begin
+      @(posedge cfg_clk);
+      waited++;
+    end
+    if (!ticket.done) fail($sformatf("%s: no response to %h within %0d cfg_clk cycles", label, ticket.header, edges));
+  endtask
+
+  // Address decode
+
+  function automatic bit mapped_address(logic [15:0] address);
+    return address <= TRANSFORM_COUNT || address[15:10] == 6'b000100 || address[15:10] == 6'b001000;
+  endfunction
+
+  task automatic read_aliases(logic [15:0] aliases[$], string label);
+    ReadTicket tickets[$];
+    ReadTicket ticket;
+    int wrong = 0;
+    foreach (aliases[i]) begin
+      send_read(aliases[i], 1, ticket);
+      tickets.push_back(ticket);
+    end
+    foreach (tickets[i]) wait_ticket(tickets[i]);
+    foreach (tickets[i]) begin
+      if (tickets[i].data.size() != 1 || tickets[i].data[0] !== 0) begin
+        wrong++;
+        if (wrong <= 8) fail($sformatf("unmapped address %h next to a mapped one reads %p %s", aliases[i], tickets[i].data, label));
+      end
+    end
+    note($sformatf("%0d unmapped addresses one bit from a register or window read %s, %0d not 0", aliases.size(), label, wrong));
+  endtask
+
+  task automatic run_decode();
+    bit listed [logic [15:0]];
+    logic [15:0] bases[$];
+    logic [15:0] aliases[$];
+    logic [31:0] registers_before[$];
+    logic [31:0] data[$];
+    logic [31:0] value;
+    int request_cycle;
+    int done_cycle;
+    int start;
+    ReadTicket tickets[$];
+    ReadTicket ticket;
+    RequestWord word;
+
+    start_follow_up();
+    skew_checks_on = 1'b0;
+
+    // Fill the capture window and the first averages, so that a read that
+    // reaches a window by mistake returns words that are not 0
+    set_pilot(1500.0, 0.0, 3, 0);
+    wait_cycles(600);
+    set_register(COMMAND, 1, 0);
+    wait_count(CAPTURE_COUNT, 1, "capture");
+    check_capture("capture before the address checks", start);
+    wait_cycles(600);
+
+    // List every unmapped address one bit away from a register or a window's ends
+    for (int r = 0; r <= TRANSFORM_COUNT; r++) bases.push_back(16'(r));
+    bases.push_back(CAPTURE_WINDOW);
+    bases.push_back(CAPTURE_WINDOW + 16'h03FF);
+    bases.push_back(SPECTRUM_WINDOW);
+    bases.push_back(SPECTRUM_WINDOW + 16'h03FF);
+    foreach (bases[i]) begin
+      for (int b = 0; b < 16; b++) begin
+        logic [15:0] neighbour = bases[i] ^ (16'd1 << b);
+        if (!mapped_address(neighbour) && !listed.exists(neighbour)) begin
+          listed[neighbour] = 1'b1;
+          aliases.push_back(neighbour);
+        end
+      end
+    end
+
+    // Read each of them, which must return 0, first with the registers at their
+    // reset values, then with every field but CONTINUOUS written to ones
+    read_aliases(aliases, "at reset values");
+    data = '{32'hF, 32'hFFFF, 32'hFFFF, 32'h1F, 32'hF, 32'h3F, 32'h3F, 32'hFFFF_FFFF, 32'h3F};
+    write_block(PILOT_INDEX, data);
+    set_register(ALARM_MASK, 32'hFFFF, 32'hFFFF);
+    set_register(FIT_SHIFT, 32'hC, 32'hC);
+    read_aliases(aliases, "with the fields at ones");
+
+    // Write ones to each of them, which must change no register
+    read_all_registers(registers_before, request_cycle, done_cycle);
+    foreach (aliases[i]) begin
+      push_word(1'b1, {4'h1, 12'd0, aliases[i]}, null, word);
+      push_word(1'b0, 32'hFFFF_FFFF, null, word);
+    end
+    wait_moved(word);
+    read_all_registers(data, request_cycle, done_cycle);
+    for (int r = 0; r <= TRANSFORM_COUNT; r++) begin
+      if (r == SAMPLE_COUNT) continue;
+      if (data[r] !== registers_before[r]) fail($sformatf("register %h changed from %h to %h by writes to unmapped addresses", r, registers_before[r], data[r]));
+    end
+    note("writes to unmapped addresses next to mapped ones checked");
+
+    // Step block reads across each carry of the address counter, except the two into a window
+    tickets.delete();
+    for (int k = 5; k < 16; k++) begin
+      if (k == 12 || k == 13) continue;
+      send_read(16'((1 << k) - 2), 4, ticket);
+      tickets.push_back(ticket);
+    end
+    send_read(16'h8000, 22, ticket);
+    tickets.push_back(ticket);
+    foreach (tickets[i]) wait_ticket(tickets[i]);
+    foreach (tickets[i]) begin
+      foreach (tickets[i].data[j]) begin
+        if (tickets[i].data[j] !== 0) begin
+          fail($sformatf("block read at %h: word %0d (address %h) reads %h", tickets[i].header[15:0], j,
+                         16'(tickets[i].header[15:0] + 16'(j)), tickets[i].data[j]));
+          break;
+        end
+      end
+    end
+    note("block reads across address carries checked");
+
+    // Test mode passes both reset pins straight through, so with cfg_rst_n
+    // high packets move, and cfg_rst_n resets the configuration side at once
+    test_mode = 1'b1;
+    note("test_mode raised");
+    repeat (4) @(posedge cfg_clk);
+    send_read(SKEW_SCALE, 1, ticket);
+    wait_ticket_within(ticket, 200, "register read in test mode");
+    if (ticket.done && ticket.data[0] !== registers_before[SKEW_SCALE]) fail($sformatf("SKEW_SCALE %h in test mode", ticket.data[0]));
+    write_register(SKEW_SCALE, 32'd777);
+    assert_cfg_reset();
+    send_read(SKEW_SCALE, 1, ticket);
+    repeat (5) @(posedge cfg_clk);
+    release_cfg_reset();
+    wait_ticket_within(ticket, 200, "register read in the first cycle after cfg_rst_n in test mode");
+    if (ticket.done && ticket.data[0] !== 32'd777) fail($sformatf("SKEW_SCALE %h after cfg_rst_n in test mode", ticket.data[0]));
+    test_mode = 1'b0;
+    note("test_mode lowered");
+    repeat (4) @(posedge cfg_clk);
+    read_register(SKEW_SCALE, value);
+    if (value !== 32'd777) fail($sformatf("SKEW_SCALE %h after test mode", value));
+  endtask
+
+  // Fit lanes at exact ties
+  // With FIT_SHIFT 1 a constant input x moves its mean to (x << 24) - 1 from
+  // below and to x << 24 from above, so the lanes' I and Q sit just under or
+  // on a multiple of 2^18. In the tie patterns quadrants 0 and 3 hold A, and
+  // quadrants 1 and 2 take B1 and B2 in turn, so that m3 follows m0 and m1
+  // follows m2 and I equals Q after every quadrant-0 sample. The values were
+  // chosen so that I keeps its sign and the parity of its magnitude.
+
+  localparam int PATTERN_EDGES = 0;
+  localparam int PATTERN_TIES = 1;
+
+  int pattern_kind = PATTERN_EDGES;
+  int tie_set = 0;
+
+  // Levels of quadrants 0 to 3 for lanes p mod 4, giving I and Q of 63 and 0, 128 and 63, 191 and 63, 63 and -128.
+  // These small vectors keep the CORDIC's angle sensitive to a step of I or Q, which the
+  // skew rounds then show.
+  int edge_levels [4][4] = '{'{1, 3, 0, 3}, '{3, 0, 1, 1}, '{2, 0, -1, 1}, '{1, 2, 0, 0}};
+
+  // A, B1 and B2 of each lane: set 0 with I > 0 and odd, set 1 with I > 0 and even on even lanes, I < 0 and even on odd ones
+  int tie_levels [2][PHASES][3] = '{
+    '{'{11, -104, -347}, '{9, 7, -188}, '{7, -400, -82}, '{13, 7, -188}, '{9, -67, -400}, '{11, -141, 24},
+      '{36, -400, 77}, '{9, -400, 77}, '{24, -363, 24}, '{10, -104, -347}, '{30, 44, -241}, '{35, 7, -347},
+      '{14, 155, -400}, '{29, 118, -347}, '{21, -400, -241}, '{6, 118, -347}},
+    '{'{-29, -400, -241}, '{26, 266, 77}, '{-9, -400, 77}, '{-22, 303, -135}, '{-22, 118, -347}, '{28, 7, 289},
+      '{-13, 118, -347}, '{-24, 155, 395}, '{-22, 44, -400}, '{-15, 44, 395}, '{-6, -67, -241}, '{4, -178, 395},
+      '{-13, -67, -241}, '{-11, -30, 342}, '{-13, -215, -29}, '{27, 266, 77}}};
+
+  function automatic int pattern_sample(int phase, longint number);
+    int quadrant = int'(number % 4);
+    int frame = int'(number / 4);
+    if (pattern_kind == PATTERN_EDGES) return edge_levels[phase % 4][quadrant];
+    if (quadrant == 0 || quadrant == 3) return tie_levels[tie_set][phase][0];
+    return tie_levels[tie_set][phase][(frame % 2 == 0) ? 1 : 2];
+  endfunction
+
+  // Start the pattern from zero means at FIT_SHIFT 1, with the model exact
+  task automatic start_pattern(int kind, int set);
+    signal_kind = SIGNAL_MUTED;
+    pulse_core_reset_long(0);
+    wait (core_live);
+    set_fit_shift(1);
+    pattern_kind = kind;
+    tie_set = set;
+    signal_kind = SIGNAL_PATTERN;
+  endtask
+
+  task automatic run_fit_ties();
+    int start;
+    int seen;
+
+    start_follow_up();
+
+    // Skew rounds of lanes whose I and Q sit at the edge of a step
+    start_pattern(PATTERN_EDGES, 0);
+    seen = rounds_seen;
+    while (rounds_seen < seen + 3) @(posedge clk);
+    if (rounds_exact != rounds_seen) fail("some skew rounds were not compared");
+    note($sformatf("%0d skew rounds of the edge pattern compared", rounds_seen - seen));
+
+    // Captures at ties of |I| and |Q|, which take quadrants 1 and 3
+    for (int set = 0; set < 2; set++) begin
+      start_pattern(PATTERN_TIES, set);
+      wait_cycles(400);
+      set_register(COMMAND, 1, 0);
+      wait_count(CAPTURE_COUNT, 1, "capture");
+      check_capture($sformatf("capture of tie set %0d", set), start);
+      for (int p = 0; p < PHASES; p++) begin
+        part_t in_phase = history_in_phase(start - 8, p);
+        part_t quadrature = history_quadrature(start - 8, p);
+        logic [19:0] size = magnitude(in_phase);
+        bit positive = (set == 0) || (p % 2 == 0);
+        bit odd = (set == 0);
+        if (in_phase !== quadrature || (in_phase > 0) != positive || size[0] != odd) begin
+          fail($sformatf("test setup: tie set %0d phase %0d has I %0d and Q %0d", set, p, in_phase, quadrature));
+        end
+      end
+    end
+    if (rounds_exact != rounds_seen) fail("some skew rounds were not compared");
+  endtask
+
+  // Requests that meet a capture
+
+  // A capture window read sent right behind a capture command waits for the
+  // capture and returns its words. The command's data word moves at one of
+  // eight points of a core cycle in each of four frame phases, and the read
+  // header moves on the next cfg_clk edge, so that in some attempt the read
+  // reaches the decoder in the cycle in which the capture is armed.
+  task automatic read_after_command(int attempt);
+    logic [31:0] value;
+    logic [15:0] offset = 16'(64 * (attempt % 16) + attempt);
+    int target;
+    int edges;
+    real move_time;
+    real delay;
+    RequestWord word;
+    RequestWord data_word;
+    ReadTicket ticket;
+
+    pulse_core_reset_long(0);
+    wait (core_live);
+    wait_cycles(300);
+    take_reference();
+    target = cycle + 60 + attempt % 4;
+    move_time = cycle_start(target) + period_ns * (real'(attempt / 4) + 0.5) / 8.0;
+
+    // Present the command two edges ahead of the one at which its data word moves
+    while (request_queue.size() != 0 || cfg_in_valid) @(posedge cfg_clk);
+    @(posedge cfg_clk);
+    #1;
+    edges = int'($floor((move_time - cfg_rise_time) / CFG_PERIOD));
+    delay = move_time - cfg_rise_time - CFG_PERIOD * real'(edges);
+    repeat (edges - 3) @(posedge cfg_clk);
+    #1;
+    push_word(1'b1, {4'h1, 12'd0, COMMAND}, null, word);
+    push_word(1'b0, 32'd1, null, data_word);
+    send_read(CAPTURE_WINDOW + offset, 4, ticket);
+    repeat (2) @(posedge cfg_clk);
+    #1;
+    cfg_delay_ns = delay;
+    wait_moved(data_word);
+    if (data_word.moved_time < move_time - 0.002 || data_word.moved_time > move_time + 0.002) begin
+      fail($sformatf("test setup: command moved at %0.3f ns, planned %0.3f ns", data_word.moved_time, move_time));
+    end
+    wait_ticket(ticket);
+    read_register(CAPTURE_TIME, value);
+    model_capture(int'(value));
+    check_window_read($sformatf("capture read behind a capture command, attempt %0d", attempt), ticket, 1'b0, 1'b0);
+  endtask
+
+  task automatic run_capture_order();
+    int start;
+    int cycles;
+    int restart_sent;
+    int restart_moved;
+    int polls = 0;
+    int clear_seen = 0;
+    logic [31:0] status;
+    logic [31:0] value;
+
+    start_follow_up();
+    for (int p = 0; p < PHASES; p++) phase_offset[p] = small_skew() * 3.0;
+    set_pilot(1500.0, 0.0, 3, 0);
+    for (int attempt = 0; attempt < 32; attempt++) read_after_command(attempt);
+
+    // A restart during a capture runs the clear pass at once, and the
+    // capture's transform waits for the pass to end
+    pulse_core_reset_long(0);
+    wait (core_live);
+    wait_cycles(600);
+    set_register(COMMAND, 1, 0);
+    wait_cycles(100);
+    restart_sent = cycle;
+    write_register(COMMAND, 2);
+    restart_moved = cycle;
+    clear_spectrum_model();
+    do begin
+      read_register(STATUS, status);
+      polls++;
+      if (status[CLEAR_BUSY]) clear_seen++;
+      if (status[CLEAR_BUSY] && status[TRANSFORM_BUSY]) fail($sformatf("STATUS %h: a transform runs during the clear pass", status));
+    end while (!(status[TRANSFORM_BUSY] && !status[CLEAR_BUSY]) && polls < 200);
+    if (clear_seen == 0) fail("test setup: the clear pass was not seen");
+    check_capture("capture across a restart", start);
+    if (restart_sent < start + 8 || restart_moved > start + 200) begin
+      fail($sformatf("test setup: restart sent in cycle %0d, moved in %0d, capture from sample %0d", restart_sent,
+                     restart_moved, start));
+    end
+    model_transform();
+
+    // Settings written during the transform apply from the next one
+    set_transform(12, 1, 0, 63, '0);
+    wait_count(TRANSFORM_COUNT, 1, "transform");
+    check_transform_time("transform after the clear pass", cycles);
+    read_register(TRANSFORM_START, value);
+    if (int'(value) < restart_sent + 256) fail($sformatf("TRANSFORM_START %0d, restart sent in cycle %0d", value, restart_sent));
+    check_spectrum("averages of the transform after a restart, with settings written during it", 1'b0);
+    check_alarm_registers("settings written during the transform");
+    note($sformatf("restart in cycles %0d to %0d of a capture from %0d, clear pass seen in %0d of %0d STATUS reads",
+                   restart_sent, restart_moved, start, clear_seen, polls));
+  endtask
+
+  // A process for each follow-up run, as for the listed runs
+  initial begin
+    wait (follow_up_started);
+    if (follow_up == "decode") begin
+      run_decode();
+      follow_up_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (follow_up_started);
+    if (follow_up == "fit_ties") begin
+      run_fit_ties();
+      follow_up_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (follow_up_started);
+    if (follow_up == "capture_order") begin
+      run_capture_order();
+      follow_up_done = 1'b1;
+    end
+  end
+
   // Start the selected run, then close the bench when it is done
   bit run_started = 1'b0;
   bit run_done = 1'b0;
@@ -3122,6 +3530,7 @@ module sjm_tb;
     end
     run_started = 1'b1;
     wait (run_done);
+    wait (follow_up_done);
     wait_cycles(20);
 
     // Read STATUS once more, so that every run checks MASKED_OVER

@@ -1,0 +1,121 @@
+# Survivors of the sign-off command's mutant draws
+# Each broken copy is the RTL with one patch of tests/mutants/ applied. A copy that
+# the ports show must fail its named run with its message. The lost resets that no
+# port shows are proved against the RTL instead, inside a unit that holds the core
+# reset synchronizer, and the proof must find the lost reset that the ports show.
+# The other survivors that no port shows are proved in the same way.
+MUTANT_DIR := $(BUILD)/mutants
+MUTANT_SECONDS ?= 120
+MUTANT_PROOF_SECONDS ?= 400
+
+.PHONY: mutant-resets mutant-proofs
+
+# Copy the RTL and apply a patch: $(call mutant_copy,COPY)
+define mutant_copy
+	@rm -rf $(MUTANT_DIR)/$(1)
+	@mkdir -p $(MUTANT_DIR)/$(1)
+	@cp --parents $(RTL_FILES) $(MUTANT_DIR)/$(1)/
+	patch -p1 --batch --quiet -d $(MUTANT_DIR)/$(1) < tests/mutants/$(1).patch
+endef
+
+# Run a copy with one entry of plusargs and require it to fail with a message:
+# $(call mutant_broken,COPY,PLUSARGS,MESSAGE)
+define mutant_broken
+	$(call mutant_copy,$(1))
+	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(addprefix $(MUTANT_DIR)/$(1)/,$(RTL_FILES)) $(BENCH_FILES) \
+	  > $(MUTANT_DIR)/$(1)/files.f
+	@echo "mutant-resets: $(1), run $(2)"
+	@begin=$$(date +%s); status=0; \
+	  timeout $(MUTANT_SECONDS) bash -o pipefail -c \
+	    '$(call simulate,$(MUTANT_DIR)/$(1)/files.f,$(BENCH_TOP),$(2),$(MUTANT_DIR)/$(1)/run.log) > /dev/null' || status=$$?; \
+	  echo "simulator exit $$status after $$(( $$(date +%s) - begin )) s" | tee -a $(MUTANT_DIR)/$(1)/run.log
+	@if grep -q '^BENCH PASS' $(MUTANT_DIR)/$(1)/run.log; then \
+	  echo "mutant-resets: run $(2) passed on $(1)"; exit 1; fi
+	@grep -q '^simulator exit 1 ' $(MUTANT_DIR)/$(1)/run.log
+	@grep -q '^BENCH FAIL' $(MUTANT_DIR)/$(1)/run.log
+	@grep -m 1 'MISMATCH .*$(3)' $(MUTANT_DIR)/$(1)/run.log
+	@echo "mutant-resets: run $(2) failed on $(1), as it must"
+endef
+
+# Copies that a run catches, with the run and the first words of its message
+MUTANT_CAUGHT := alias_0026 address_carry_15 capture_window_bit_11 test_mode_cfg_reset start_in_clear \
+  read_before_arm avg_shift_live tie_magnitude mean_bit_6 capture_count_no_reset
+MUTANT_RUN_alias_0026 := +test=registers +then=decode
+MUTANT_MESSAGE_alias_0026 := unmapped address 0026 next to a mapped one reads
+MUTANT_RUN_address_carry_15 := +test=registers +then=decode
+MUTANT_MESSAGE_address_carry_15 := block read at 7ffe: word 2 (address 8000) reads 00000001
+MUTANT_RUN_capture_window_bit_11 := +test=registers +then=decode
+MUTANT_MESSAGE_capture_window_bit_11 := unmapped address 1800 next to a mapped one reads
+MUTANT_RUN_test_mode_cfg_reset := +test=registers +then=decode
+MUTANT_MESSAGE_test_mode_cfg_reset := register read in test mode: no response
+MUTANT_RUN_start_in_clear := +test=packets +then=capture_order
+MUTANT_MESSAGE_start_in_clear := a transform runs during the clear pass
+MUTANT_RUN_read_before_arm := +test=packets +then=capture_order
+MUTANT_MESSAGE_read_before_arm := capture read behind a capture command, attempt [0-9]*: word
+MUTANT_RUN_avg_shift_live := +test=packets +then=capture_order
+MUTANT_MESSAGE_avg_shift_live := averages of the transform after a restart, with settings written during it: phase
+MUTANT_RUN_tie_magnitude := +test=skew +then=fit_ties
+MUTANT_MESSAGE_tie_magnitude := capture of tie set 0: phase
+MUTANT_RUN_mean_bit_6 := +test=skew +then=fit_ties
+MUTANT_MESSAGE_mean_bit_6 := skew round after sample
+MUTANT_RUN_capture_count_no_reset := +test=core_reset
+MUTANT_MESSAGE_capture_count_no_reset := capture before reset: phase 0 frame 0 half 0: seen
+
+.PHONY: $(addprefix mutant-,$(MUTANT_CAUGHT))
+$(addprefix mutant-,$(MUTANT_CAUGHT)): mutant-%:
+	$(call mutant_broken,$*,$(MUTANT_RUN_$*),$(MUTANT_MESSAGE_$*))
+
+mutant-resets: $(addprefix mutant-,$(MUTANT_CAUGHT))
+	@echo "mutant-resets: every copy that the ports show failed its run"
+
+# Copies that no port shows, each with the unit that proves it
+# The lost resets are proved in a unit that holds the core reset synchronizer and
+# the modules that read the register, with scan_en and test_mode held at 0 and every
+# other input free. The last copy, whose count the ports show, must be found not equal.
+MUTANT_PROVED := imag_product_no_reset spec_read_no_reset real_accumulator_no_reset imag_accumulator_no_reset \
+  read_bank_no_reset update_valid_no_reset difference_valid_no_reset grant_in_capture saturation_value \
+  result_lane_step cordic_lane_idle
+MUTANT_UNIT_update_valid_no_reset := sjm_lane_reset_unit
+MUTANT_UNIT_difference_valid_no_reset := sjm_lane_reset_unit
+MUTANT_UNIT_result_lane_step := sjm_phase
+MUTANT_UNIT_cordic_lane_idle := sjm_phase
+mutant_unit = $(or $(MUTANT_UNIT_$(1)),sjm_engine_reset_unit)
+mutant_unit_parameters = $(if $(filter sjm_engine_reset_unit,$(call mutant_unit,$(1))),MAC_LANES=$(MAC_LANES))
+mutant_unit_held = $(if $(filter sjm_phase,$(call mutant_unit,$(1))),,test_mode)
+
+$(MUTANT_DIR)/%/proof.status: EQ_DIR = $(MUTANT_DIR)/$*/eq
+$(MUTANT_DIR)/%/proof.status: RELEASE_UNIT_SECONDS = $(MUTANT_PROOF_SECONDS)
+$(MUTANT_DIR)/%/proof.status: UNIT = $(call mutant_unit,$*)
+$(MUTANT_DIR)/%/proof.status: UNIT_FILES = $(RTL_FILES) $(wildcard tests/mutants/$(call mutant_unit,$*).sv)
+$(MUTANT_DIR)/%/proof.status: FORCE
+	$(call mutant_copy,$*)
+	@mkdir -p $(EQ_DIR)
+	@echo "mutant-proofs: $* in $(UNIT), synthesis"
+	@begin=$$(date +%s); status=0; \
+	  $(call synthesize_unit,$(UNIT),$(MUTANT_DIR)/$*/synth,$(call mutant_unit_parameters,$*),$(addprefix $(MUTANT_DIR)/$*/,$(RTL_FILES)) $(filter tests/%,$(UNIT_FILES)),$(MUTANT_DIR)/$*/synth.log) \
+	    || status=$$?; \
+	  test -s $(MUTANT_DIR)/$*/synth/$(UNIT).v || status=5; \
+	  echo "synthesis $$status $$(( $$(date +%s) - begin ))" > $@.new
+	@begin=$$(date +%s); status=0; \
+	  if grep -q '^synthesis 0 ' $@.new; then \
+	    echo "mutant-proofs: $* against the RTL from reset, budget $(MUTANT_PROOF_SECONDS) s"; \
+	    $(call prove_equal_unit,proof,$(MUTANT_DIR)/$*/synth/$(UNIT).v,$(MUTANT_DIR)/$*/synth/stages,$(UNIT),$(UNIT),.,$(UNIT_FILES),$(call mutant_unit_parameters,$*),clk,rst_n,$(call mutant_unit_held,$*)) \
+	      || status=$$?; \
+	    echo "proof $$status $$(( $$(date +%s) - begin ))" >> $@.new; \
+	  fi
+	@mv $@.new $@
+	@echo "mutant-proofs: $*: $$(tr '\n' ' ' < $@)"
+
+# Proofs one after another, then the verdicts: 0 proved, 1 not equal, 2 undecided
+mutant-proofs:
+	@status=0; \
+	  for copy in $(MUTANT_PROVED) capture_count_no_reset; do \
+	    $(MAKE) --no-print-directory $(MUTANT_DIR)/$$copy/proof.status || status=1; \
+	  done; \
+	  for copy in $(MUTANT_PROVED); do \
+	    grep -q '^proof 0 ' $(MUTANT_DIR)/$$copy/proof.status \
+	      || { echo "mutant-proofs: $$copy not proved: $$(tr '\n' ' ' < $(MUTANT_DIR)/$$copy/proof.status)"; status=1; }; \
+	  done; \
+	  grep -q '^proof 1 ' $(MUTANT_DIR)/capture_count_no_reset/proof.status \
+	    || { echo "mutant-proofs: the proof did not find the lost reset of capture_count"; status=1; }; \
+	  exit $$status

@@ -12,7 +12,7 @@ The picture shows the routed block of run R21 (`make readme-picture`): the captu
 
 ## Targets and results
 
-The figures of version 1.5 come from run R21 (commit RECORD_COMMIT), those of version 1.4 from run R18 (commit ec07d7a), those of version 1.3 from run R15 (commit ef404d6), which R18 repeats, those of version 1.2 from run R13 (commit 0b98359), those of version 1.1 from run R09 (commit d7e5aa8) and those of version 1.0 from run R06 (commit fedc634). The run records are in `runs/`.
+The figures of version 1.5 come from run R21 (commit 698b437), those of version 1.4 from run R18 (commit ec07d7a), those of version 1.3 from run R15 (commit ef404d6), which R18 repeats, those of version 1.2 from run R13 (commit 0b98359), those of version 1.1 from run R09 (commit d7e5aa8) and those of version 1.0 from run R06 (commit fedc634). The run records are in `runs/`.
 
 | Target | Specification | Version 1.5 | Version 1.4 | Version 1.3 | Version 1.2 | Version 1.1 | Version 1.0 | Checked by |
 |---|---|---|---|---|---|---|---|---|
@@ -35,7 +35,7 @@ The figures of version 1.5 come from run R21 (commit RECORD_COMMIT), those of ve
 | Clock skew, sign-off | none | 0.184 ns | 0.222 ns | 0.222 ns | 0.217 ns | 0.217 ns | 0.163 ns | sign-off clocks |
 | Coverage, lines and branches | >= 90% | COVERAGE_15 | 99.7% and 97.0% with the patched bench | 99.6% and 97.0% | 99.6% and 97.0% | 99.6% and 97.0% | 99.6% and 98.5% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | MUTANTS_15 | 28 of 30, 20 of 20; 27 of 30 at a release; the 2 drawn on the patch's lines caught | 28 of 30, 20 of 20 with the clock-gate activity bench; 27 of 30 at a release | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
-| DRC, LVS, antennas, router | no violation | none; the kit's extra rules EXTRA_DRC_15 | none; the kit's extra rules also found none (R18) | none; the kit's extra rules also found none | none | none | none | sign-off drc, lvs, antenna, routing, `make extra-drc` |
+| DRC, LVS, antennas, router | no violation | none; the kit's extra rules also found none (R21) | none; the kit's extra rules also found none (R18) | none; the kit's extra rules also found none | none | none | none | sign-off drc, lvs, antenna, routing, `make extra-drc` |
 | Hand-off views | LEF and functional Liberty equal to a rebuild | equal, the chain list among them | equal, the chain list among them | equal | equal | equal | equal | sign-off rebuilt, `make top-timing` |
 | Scan | 16 chains, 15 on clk, 1 on cfg_clk | 16 chains, 9,907 flip-flops, the flag on chain 6 | 16 chains, 9,907 flip-flops, the flag on chain 5 | 16 chains, 9,906 flip-flops shifted without error; 276 idle spare flip-flops off the chains | 9,906 | 9,874 | 9,866 | own scan shift simulation, floorplan check |
 | Outputs equal to the version before | every output, every cycle, or the change named | equal to 1.4 in all BENCH_RUNS_15 bench runs; every RTL file equal to 1.4's, so no proof needed | every locked bench run beside 1.3: only STATUS bit 6 after a masked set differs (10 words); 3 of 3 unit proofs with the flag cut | equal to 1.2: every run, 3 of 3 proofs (R15) | | | | `make release-compare` |
