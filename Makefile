@@ -458,7 +458,7 @@ gated-clock-skew: $(PNR_DIR)/6_final.def scripts/gated_clock_skew.tcl
 	PNR_DIR=$(PNR_DIR) SDC_FILE=$(SDC) SKEW_DEF=$< SKEW_REPORT=$(GATED_SKEW_REPORT) GATES=all \
 	  openroad -threads $(THREADS) -no_splash -exit scripts/gated_clock_skew.tcl > $(BUILD)/gated_clock_skew.log 2>&1
 	@grep -q '^u_spectrum.u_engine_clock_gate.u_cell ' $(GATED_SKEW_REPORT)
-	@sort -k6 -g -r $(GATED_SKEW_REPORT) | head -5
+	@sort -k6 -g -r $(GATED_SKEW_REPORT) | sed -n 1,5p
 
 # Clock trees of the final layout: buffers, levels, fanout, insertion delay and wire
 .PHONY: clock-tree-report stage-cells
