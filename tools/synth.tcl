@@ -57,12 +57,14 @@ if {$::env(SYNTH_SDC) ne ""} {
 }
 
 # Keep every instantiated clock gate, also one that is always enabled
+# The whole design must hold some; a unit built alone may hold none.
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" u_cell]
 puts "synth: keeping [llength $clock_gates] clock gates"
-if {![llength $clock_gates]} {
+if {[llength $clock_gates]} {
+  set_dont_touch $clock_gates
+} elseif {$::env(SYNTH_SDC) ne ""} {
   error "no instantiated clock gate was found"
 }
-set_dont_touch $clock_gates
 
 # Synthesize
 synthesize -stages $out/stages
