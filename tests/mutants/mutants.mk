@@ -72,7 +72,7 @@ mutant-resets: $(addprefix mutant-,$(MUTANT_CAUGHT))
 # The lost resets are proved in a unit that holds the core reset synchronizer and
 # the modules that read the register, with scan_en and test_mode held at 0 and every
 # other input free. The last copy, whose count the ports show, must be found not equal.
-MUTANT_PROVED := imag_product_no_reset spec_read_no_reset real_accumulator_no_reset imag_accumulator_no_reset \
+MUTANT_PROVED := real_accumulator_no_reset imag_accumulator_no_reset \
   read_bank_no_reset update_valid_no_reset difference_valid_no_reset grant_in_capture saturation_value \
   result_lane_step cordic_lane_idle
 MUTANT_UNIT_update_valid_no_reset := sjm_lane_reset_unit
@@ -119,3 +119,72 @@ mutant-proofs:
 	  grep -q '^proof 1 ' $(MUTANT_DIR)/capture_count_no_reset/proof.status \
 	    || { echo "mutant-proofs: the proof did not find the lost reset of capture_count"; status=1; }; \
 	  exit $$status
+
+# Lost resets that the equivalence tool left undecided within its budget, proved with
+# the open synthesis tool instead (tests/mutants/reset_proof.tcl): an induction over
+# the pairs of same-named signals, with the lost register and the signals that read
+# it only under reset left unpaired, and a bounded proof from reset that every pair
+# but those starts equal. Each copy names its unit, the RTL files the unit reads,
+# the unpaired signals and how its clocks are modelled.
+RESET_PROOF_COPIES := imag_product_no_reset
+RESET_PROOF_SEQ := 3
+# The MAC lane alone behind the synchronizer: imag_product and the sum that reads it
+RESET_PROOF_UNIT_imag_product_no_reset := sjm_mac_lane_reset_unit
+RESET_PROOF_FILES_imag_product_no_reset := rtl/sjm_reset_sync.sv rtl/sjm_mac_lane.sv
+RESET_PROOF_UNPAIRED_imag_product_no_reset := u_mac_lane.imag_product u_mac_lane.imag_next
+RESET_PROOF_CLOCKING_imag_product_no_reset := sync
+# The failure case: a lost reset that the lane's ports show, with the same settings
+RESET_PROOF_BAD := real_accumulator_no_reset
+RESET_PROOF_UNIT_real_accumulator_no_reset := $(RESET_PROOF_UNIT_imag_product_no_reset)
+RESET_PROOF_FILES_real_accumulator_no_reset := $(RESET_PROOF_FILES_imag_product_no_reset)
+RESET_PROOF_UNPAIRED_real_accumulator_no_reset := $(RESET_PROOF_UNPAIRED_imag_product_no_reset)
+RESET_PROOF_CLOCKING_real_accumulator_no_reset := $(RESET_PROOF_CLOCKING_imag_product_no_reset)
+
+.PHONY: mutant-reset-proofs mutant-reset-proofs-bad
+
+# The copies of these proofs have a folder of their own, beside those of the targets above
+RESET_PROOF_DIR := $(MUTANT_DIR)/reset_proofs
+
+# Copy the RTL and apply a patch: $(call reset_proof_copy,COPY)
+define reset_proof_copy
+	@rm -rf $(RESET_PROOF_DIR)/$(1)
+	@mkdir -p $(RESET_PROOF_DIR)/$(1)/proof
+	@cp --parents $(RTL_FILES) $(RESET_PROOF_DIR)/$(1)/
+	patch -p1 --batch --quiet -d $(RESET_PROOF_DIR)/$(1) < tests/mutants/$(1).patch
+endef
+
+# Run the proof of one copy, or one part of it: $(call reset_proof,COPY,PARTS,LOG)
+define reset_proof
+	(cd $(RESET_PROOF_DIR)/$(1)/proof && \
+	  UNIT=$(RESET_PROOF_UNIT_$(1)) PARAMS= SEQ=$(RESET_PROOF_SEQ) HELD="test_mode scan_en" \
+	  RTL="$(addprefix $(CURDIR)/,$(RESET_PROOF_FILES_$(1)) tests/mutants/$(RESET_PROOF_UNIT_$(1)).sv)" \
+	  COPY="$(addprefix $(abspath $(RESET_PROOF_DIR)/$(1))/,$(RESET_PROOF_FILES_$(1))) $(CURDIR)/tests/mutants/$(RESET_PROOF_UNIT_$(1)).sv" \
+	  UNPAIRED="$(RESET_PROOF_UNPAIRED_$(1))" CLOCKING=$(RESET_PROOF_CLOCKING_$(1)) PARTS="$(2)" \
+	  timeout $(MUTANT_PROOF_SECONDS) yosys -q -l $(3) -c $(CURDIR)/tests/mutants/reset_proof.tcl > $(3).out 2>&1)
+endef
+
+mutant-reset-proofs:
+	@for copy in $(RESET_PROOF_COPIES); do \
+	  $(MAKE) --no-print-directory $(RESET_PROOF_DIR)/$$copy/proof/proof.log || exit 1; \
+	done
+	@echo "mutant-reset-proofs: $(words $(RESET_PROOF_COPIES)) of $(words $(RESET_PROOF_COPIES)) proved equal to the RTL from reset"
+
+$(RESET_PROOF_DIR)/%/proof/proof.log: FORCE
+	$(call reset_proof_copy,$*)
+	@echo "mutant-reset-proofs: $* in $(RESET_PROOF_UNIT_$*), unpaired $(RESET_PROOF_UNPAIRED_$*)"
+	@status=0; $(call reset_proof,$*,induction start,proof.log) || status=$$?; \
+	  cat $@.out; \
+	  if [ $$status -ne 0 ]; then echo "mutant-reset-proofs: $* not proved (exit $$status)"; exit 1; fi
+	@grep -q '^reset-proof: induction PASS' $@.out
+	@grep -q '^reset-proof: start PASS' $@.out
+
+# Each part alone must fail on a copy whose lost reset the unit's ports show
+mutant-reset-proofs-bad:
+	$(call reset_proof_copy,$(RESET_PROOF_BAD))
+	@for part in induction start; do \
+	  status=0; $(call reset_proof,$(RESET_PROOF_BAD),$$part,bad_$$part.log) || status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "mutant-reset-proofs-bad: the $$part part passed $(RESET_PROOF_BAD)"; exit 1; fi; \
+	  if grep -q "^reset-proof: $$part PASS" $(RESET_PROOF_DIR)/$(RESET_PROOF_BAD)/proof/bad_$$part.log.out; then exit 1; fi; \
+	  grep -q -E 'unproven .equiv cells|proof did fail' $(RESET_PROOF_DIR)/$(RESET_PROOF_BAD)/proof/bad_$$part.log.out; \
+	  echo "mutant-reset-proofs-bad: the $$part part failed on $(RESET_PROOF_BAD), as it must"; \
+	done

@@ -1,0 +1,106 @@
+# Proof from reset of a broken copy with a lost reset against the RTL, for the open
+# synthesis tool's Tcl mode (yosys -c), in two parts:
+#  1. induction: every pair of same-named signals of the two designs stays equal
+#     once it has been equal for SEQ cycles, with the lost register and the signals
+#     that read it named in UNPAIRED left out of the pairs;
+#  2. start: from a reset held in the first cycle, every shared signal but those
+#     of UNPAIRED is equal in the first SEQ cycles, for any power-up state.
+# Together they show that the broken copy and the RTL agree at every output after
+# a reset. Environment: UNIT, PARAMS (NAME=VALUE ...), RTL (the RTL's files), COPY
+# (the broken copy's files), UNPAIRED (signal names), CLOCKING (sync: one clock
+# and asynchronous resets taken at the next edge; logic: every clock, gated ones
+# included, as logic of a fast global clock), SEQ, HELD (inputs held at 0), and
+# PARTS, the parts to run (both by default).
+
+set unit $::env(UNIT)
+set seq $::env(SEQ)
+set parameters {}
+foreach assignment $::env(PARAMS) {
+  lappend parameters -G $assignment
+}
+
+proc read_design {name files} {
+  global unit parameters
+  yosys design -reset
+  yosys read_slang --top $unit {*}$parameters {*}$files
+  yosys hierarchy -top $unit
+  yosys proc
+  yosys flatten
+  # The kit's tables become logic: a ROM's contents would be state, free in an induction
+  yosys memory_map
+  yosys opt_clean
+  yosys rename $unit $name
+  yosys design -stash $name
+}
+
+read_design gold $::env(RTL)
+read_design gate $::env(COPY)
+
+set unpaired_file unpaired.txt
+set handle [open $unpaired_file w]
+foreach name $::env(UNPAIRED) {
+  puts $handle $name
+}
+close $handle
+
+proc load_pair {} {
+  yosys design -reset
+  yosys design -copy-from gold -as gold gold
+  yosys design -copy-from gate -as gate gate
+  foreach input $::env(HELD) {
+    foreach module {gold gate} {
+      yosys delete -port $module/$input
+      yosys connect -set $input 1'b0 $module
+    }
+  }
+}
+
+proc clocking {} {
+  if {$::env(CLOCKING) eq "sync"} {
+    yosys async2sync
+  } else {
+    yosys clk2fflogic
+  }
+}
+
+set parts {induction start}
+if {[info exists ::env(PARTS)]} {
+  set parts $::env(PARTS)
+}
+
+# 1. Induction over the pairs
+if {"induction" in $parts} {
+  load_pair
+  if {$::env(CLOCKING) eq "sync"} {
+    yosys async2sync
+  }
+  yosys equiv_make -blacklist $unpaired_file gold gate equiv
+  yosys hierarchy -top equiv
+  if {$::env(CLOCKING) ne "sync"} {
+    yosys clk2fflogic
+  }
+  yosys opt_clean
+  yosys equiv_struct
+  yosys equiv_simple -seq $seq
+  yosys equiv_induct -seq $seq
+  yosys equiv_status -assert
+  puts "reset-proof: induction PASS, pairs stay equal once equal for $seq cycles"
+}
+
+# 2. The start: every shared signal but the unpaired ones, for SEQ cycles from reset
+if {"start" in $parts} {
+  load_pair
+  yosys expose -shared gold gate
+  # The unpaired signals leave the ports again, so that the miter does not compare them
+  foreach module {gold gate} {
+    foreach name $::env(UNPAIRED) {
+      yosys delete -port $module/$name
+    }
+  }
+  clocking
+  yosys miter -equiv -flatten -make_outputs gold gate miter
+  yosys hierarchy -top miter
+  yosys opt -fast
+  yosys sat -verify -seq $seq -set-at 1 in_rst_n 0 -prove trigger 0 -show-ports miter
+  puts "reset-proof: start PASS, every pair equal in the first $seq cycles from reset"
+}
