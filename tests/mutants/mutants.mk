@@ -125,20 +125,38 @@ mutant-proofs:
 # the pairs of same-named signals, with the lost register and the signals that read
 # it only under reset left unpaired, and a bounded proof from reset that every pair
 # but those starts equal. Each copy names its unit, the RTL files the unit reads,
-# the unpaired signals and how its clocks are modelled.
-RESET_PROOF_COPIES := imag_product_no_reset
-RESET_PROOF_SEQ := 3
-# The MAC lane alone behind the synchronizer: imag_product and the sum that reads it
+# the models read from the checkout by both sides, the unpaired signals, how its
+# clocks are modelled, the cycles of both parts and the inputs held low in the reset
+# cycle of the start part.
+RESET_PROOF_COPIES := imag_product_no_reset spec_read_no_reset
+# The MAC lane alone behind the synchronizer: imag_product and the sum that reads it.
+# The lane's clock is the engine's gated clock, which runs while the core reset is low.
 RESET_PROOF_UNIT_imag_product_no_reset := sjm_mac_lane_reset_unit
 RESET_PROOF_FILES_imag_product_no_reset := rtl/sjm_reset_sync.sv rtl/sjm_mac_lane.sv
 RESET_PROOF_UNPAIRED_imag_product_no_reset := u_mac_lane.imag_product u_mac_lane.imag_next
 RESET_PROOF_CLOCKING_imag_product_no_reset := sync
-# The failure case: a lost reset that the lane's ports show, with the same settings
-RESET_PROOF_BAD := real_accumulator_no_reset
-RESET_PROOF_UNIT_real_accumulator_no_reset := $(RESET_PROOF_UNIT_imag_product_no_reset)
-RESET_PROOF_FILES_real_accumulator_no_reset := $(RESET_PROOF_FILES_imag_product_no_reset)
-RESET_PROOF_UNPAIRED_real_accumulator_no_reset := $(RESET_PROOF_UNPAIRED_imag_product_no_reset)
-RESET_PROOF_CLOCKING_real_accumulator_no_reset := $(RESET_PROOF_CLOCKING_imag_product_no_reset)
+RESET_PROOF_SEQ_imag_product_no_reset := 3
+# Control alone behind the synchronizer, with its clock gates modelled as logic of a
+# global clock. Its spectrum read request leaves the unit masked by the core reset,
+# as its readers see it (tests/mutants/sjm_control_reset_unit.sv). The start part holds
+# the clock low in the reset cycle: while the clock stays high from power-up, no edge
+# reaches any register, clock gates' latches are closed and every register but the
+# masked request is held by the reset, so such a start differs from the one proved
+# only in the latches' power-up values, which the first low phase overwrites with
+# enables that the core reset holds at 1.
+RESET_PROOF_UNIT_spec_read_no_reset := sjm_control_reset_unit
+RESET_PROOF_PARAMS_spec_read_no_reset := MAC_LANES=$(MAC_LANES)
+RESET_PROOF_MODELS_spec_read_no_reset := tb/models/sg13g2_slgcp_1.v
+RESET_PROOF_FILES_spec_read_no_reset := rtl/sjm_clock_gate.sv rtl/sjm_reset_sync.sv rtl/sjm_control.sv
+RESET_PROOF_UNPAIRED_spec_read_no_reset := u_control.ctl_spec_rd_req spec_read_request
+RESET_PROOF_CLOCKING_spec_read_no_reset := logic
+RESET_PROOF_SEQ_spec_read_no_reset := 6
+RESET_PROOF_START_LOW_spec_read_no_reset := clk
+# The failure cases: lost resets that the units' ports show, with the same settings
+RESET_PROOF_BAD := real_accumulator_no_reset read_outstanding_no_reset
+RESET_PROOF_LIKE_real_accumulator_no_reset := imag_product_no_reset
+RESET_PROOF_LIKE_read_outstanding_no_reset := spec_read_no_reset
+reset_proof_setting = $(RESET_PROOF_$(2)_$(or $(RESET_PROOF_LIKE_$(1)),$(1)))
 
 .PHONY: mutant-reset-proofs mutant-reset-proofs-bad
 
@@ -156,10 +174,15 @@ endef
 # Run the proof of one copy, or one part of it: $(call reset_proof,COPY,PARTS,LOG)
 define reset_proof
 	(cd $(RESET_PROOF_DIR)/$(1)/proof && \
-	  UNIT=$(RESET_PROOF_UNIT_$(1)) PARAMS= SEQ=$(RESET_PROOF_SEQ) HELD="test_mode scan_en" \
-	  RTL="$(addprefix $(CURDIR)/,$(RESET_PROOF_FILES_$(1)) tests/mutants/$(RESET_PROOF_UNIT_$(1)).sv)" \
-	  COPY="$(addprefix $(abspath $(RESET_PROOF_DIR)/$(1))/,$(RESET_PROOF_FILES_$(1))) $(CURDIR)/tests/mutants/$(RESET_PROOF_UNIT_$(1)).sv" \
-	  UNPAIRED="$(RESET_PROOF_UNPAIRED_$(1))" CLOCKING=$(RESET_PROOF_CLOCKING_$(1)) PARTS="$(2)" \
+	  UNIT=$(call reset_proof_setting,$(1),UNIT) PARAMS="$(call reset_proof_setting,$(1),PARAMS)" \
+	  SEQ=$(call reset_proof_setting,$(1),SEQ) HELD="test_mode scan_en" \
+	  START_LOW="$(call reset_proof_setting,$(1),START_LOW)" \
+	  RTL="$(addprefix $(CURDIR)/,$(call reset_proof_setting,$(1),MODELS) $(call reset_proof_setting,$(1),FILES) \
+	    tests/mutants/$(call reset_proof_setting,$(1),UNIT).sv)" \
+	  COPY="$(addprefix $(CURDIR)/,$(call reset_proof_setting,$(1),MODELS)) \
+	    $(addprefix $(abspath $(RESET_PROOF_DIR)/$(1))/,$(call reset_proof_setting,$(1),FILES)) \
+	    $(CURDIR)/tests/mutants/$(call reset_proof_setting,$(1),UNIT).sv" \
+	  UNPAIRED="$(call reset_proof_setting,$(1),UNPAIRED)" CLOCKING=$(call reset_proof_setting,$(1),CLOCKING) PARTS="$(2)" \
 	  timeout $(MUTANT_PROOF_SECONDS) yosys -q -l $(3) -c $(CURDIR)/tests/mutants/reset_proof.tcl > $(3).out 2>&1)
 endef
 
@@ -171,20 +194,23 @@ mutant-reset-proofs:
 
 $(RESET_PROOF_DIR)/%/proof/proof.log: FORCE
 	$(call reset_proof_copy,$*)
-	@echo "mutant-reset-proofs: $* in $(RESET_PROOF_UNIT_$*), unpaired $(RESET_PROOF_UNPAIRED_$*)"
+	@echo "mutant-reset-proofs: $* in $(call reset_proof_setting,$*,UNIT), unpaired $(call reset_proof_setting,$*,UNPAIRED)"
 	@status=0; $(call reset_proof,$*,induction start,proof.log) || status=$$?; \
 	  cat $@.out; \
 	  if [ $$status -ne 0 ]; then echo "mutant-reset-proofs: $* not proved (exit $$status)"; exit 1; fi
 	@grep -q '^reset-proof: induction PASS' $@.out
 	@grep -q '^reset-proof: start PASS' $@.out
 
-# Each part alone must fail on a copy whose lost reset the unit's ports show
-mutant-reset-proofs-bad:
-	$(call reset_proof_copy,$(RESET_PROOF_BAD))
+# Each part alone must fail on each copy whose lost reset the unit's ports show
+mutant-reset-proofs-bad: $(addprefix mutant-reset-proof-bad-,$(RESET_PROOF_BAD))
+
+.PHONY: $(addprefix mutant-reset-proof-bad-,$(RESET_PROOF_BAD))
+$(addprefix mutant-reset-proof-bad-,$(RESET_PROOF_BAD)): mutant-reset-proof-bad-%:
+	$(call reset_proof_copy,$*)
 	@for part in induction start; do \
-	  status=0; $(call reset_proof,$(RESET_PROOF_BAD),$$part,bad_$$part.log) || status=$$?; \
-	  if [ $$status -eq 0 ]; then echo "mutant-reset-proofs-bad: the $$part part passed $(RESET_PROOF_BAD)"; exit 1; fi; \
-	  if grep -q "^reset-proof: $$part PASS" $(RESET_PROOF_DIR)/$(RESET_PROOF_BAD)/proof/bad_$$part.log.out; then exit 1; fi; \
-	  grep -q -E 'unproven .equiv cells|proof did fail' $(RESET_PROOF_DIR)/$(RESET_PROOF_BAD)/proof/bad_$$part.log.out; \
-	  echo "mutant-reset-proofs-bad: the $$part part failed on $(RESET_PROOF_BAD), as it must"; \
+	  status=0; $(call reset_proof,$*,$$part,bad_$$part.log) || status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "mutant-reset-proofs-bad: the $$part part passed $*"; exit 1; fi; \
+	  if grep -q "^reset-proof: $$part PASS" $(RESET_PROOF_DIR)/$*/proof/bad_$$part.log.out; then exit 1; fi; \
+	  grep -q -E 'unproven .equiv cells|proof did fail' $(RESET_PROOF_DIR)/$*/proof/bad_$$part.log.out; \
+	  echo "mutant-reset-proofs-bad: the $$part part failed on $*, as it must"; \
 	done

@@ -1,16 +1,18 @@
 # Proof from reset of a broken copy with a lost reset against the RTL, for the open
 # synthesis tool's Tcl mode (yosys -c), in two parts:
 #  1. induction: every pair of same-named signals of the two designs stays equal
-#     once it has been equal for SEQ cycles, with the lost register and the signals
+#     once it has been equal for SEQ steps, with the lost register and the signals
 #     that read it named in UNPAIRED left out of the pairs;
-#  2. start: from a reset held in the first cycle, every shared signal but those
-#     of UNPAIRED is equal in the first SEQ cycles, for any power-up state.
+#  2. start: from a reset held in the first step, every shared signal but those of
+#     UNPAIRED is equal in the first SEQ steps, for any power-up state.
 # Together they show that the broken copy and the RTL agree at every output after
-# a reset. Environment: UNIT, PARAMS (NAME=VALUE ...), RTL (the RTL's files), COPY
-# (the broken copy's files), UNPAIRED (signal names), CLOCKING (sync: one clock
-# and asynchronous resets taken at the next edge; logic: every clock, gated ones
-# included, as logic of a fast global clock), SEQ, HELD (inputs held at 0), and
-# PARTS, the parts to run (both by default).
+# a reset. A step is a clock cycle where CLOCKING is sync (one clock, and
+# asynchronous resets taken at the next edge), and a step of a fast global clock
+# where it is logic (every clock, gated ones included, as logic of that clock).
+# Environment: UNIT, PARAMS (NAME=VALUE ...), RTL (the RTL's files), COPY (the
+# broken copy's files), UNPAIRED (signal names), CLOCKING, SEQ, HELD (inputs held
+# at 0), PARTS (the parts to run, both by default) and START_LOW (inputs also held
+# at 0 in the reset step of the start part: clk for a design with clock-gate latches).
 
 set unit $::env(UNIT)
 set seq $::env(SEQ)
@@ -84,7 +86,7 @@ if {"induction" in $parts} {
   yosys equiv_simple -seq $seq
   yosys equiv_induct -seq $seq
   yosys equiv_status -assert
-  puts "reset-proof: induction PASS, pairs stay equal once equal for $seq cycles"
+  puts "reset-proof: induction PASS, pairs stay equal once equal for $seq steps"
 }
 
 # 2. The start: every shared signal but the unpaired ones, for SEQ cycles from reset
@@ -101,6 +103,12 @@ if {"start" in $parts} {
   yosys miter -equiv -flatten -make_outputs gold gate miter
   yosys hierarchy -top miter
   yosys opt -fast
-  yosys sat -verify -seq $seq -set-at 1 in_rst_n 0 -prove trigger 0 -show-ports miter
-  puts "reset-proof: start PASS, every pair equal in the first $seq cycles from reset"
+  set start_values [list -set-at 1 in_rst_n 0]
+  if {[info exists ::env(START_LOW)]} {
+    foreach input $::env(START_LOW) {
+      lappend start_values -set-at 1 in_$input 0
+    }
+  }
+  yosys sat -verify -seq $seq {*}$start_values -prove trigger 0 -show-ports miter
+  puts "reset-proof: start PASS, every pair equal in the first $seq steps from reset"
 }
