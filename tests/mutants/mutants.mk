@@ -73,9 +73,8 @@ mutant-resets: $(addprefix mutant-,$(MUTANT_CAUGHT))
 # the modules that read the register, with scan_en and test_mode held at 0 and every
 # other input free. The last copy, whose count the ports show, must be found not equal.
 MUTANT_PROVED := real_accumulator_no_reset imag_accumulator_no_reset \
-  read_bank_no_reset update_valid_no_reset difference_valid_no_reset grant_in_capture saturation_value \
+  read_bank_no_reset difference_valid_no_reset grant_in_capture saturation_value \
   result_lane_step cordic_lane_idle
-MUTANT_UNIT_update_valid_no_reset := sjm_lane_reset_unit
 MUTANT_UNIT_difference_valid_no_reset := sjm_lane_reset_unit
 MUTANT_UNIT_result_lane_step := sjm_phase
 MUTANT_UNIT_cordic_lane_idle := sjm_phase
@@ -126,9 +125,9 @@ mutant-proofs:
 # it only under reset left unpaired, and a bounded proof from reset that every pair
 # but those starts equal. Each copy names its unit, the RTL files the unit reads,
 # the models read from the checkout by both sides, the unpaired signals, how its
-# clocks are modelled, the cycles of both parts and the inputs held low in the reset
-# cycle of the start part.
-RESET_PROOF_COPIES := imag_product_no_reset spec_read_no_reset
+# clocks are modelled, the steps of both parts and the inputs held low in the reset
+# step of the start part.
+RESET_PROOF_COPIES := imag_product_no_reset spec_read_no_reset update_valid_no_reset
 # The MAC lane alone behind the synchronizer: imag_product and the sum that reads it.
 # The lane's clock is the engine's gated clock, which runs while the core reset is low.
 RESET_PROOF_UNIT_imag_product_no_reset := sjm_mac_lane_reset_unit
@@ -152,10 +151,21 @@ RESET_PROOF_UNPAIRED_spec_read_no_reset := u_control.ctl_spec_rd_req spec_read_r
 RESET_PROOF_CLOCKING_spec_read_no_reset := logic
 RESET_PROOF_SEQ_spec_read_no_reset := 6
 RESET_PROOF_START_LOW_spec_read_no_reset := clk
+# A fit lane behind the synchronizer: update_valid and the enables of the four mean
+# registers' clock gates, which read it. Each register behind a gate takes the gate's
+# enable, which is exact for a latch gate whose enable comes from registers on the
+# same clock; update_valid itself is on the free-running clock.
+RESET_PROOF_UNIT_update_valid_no_reset := sjm_lane_reset_unit
+RESET_PROOF_FILES_update_valid_no_reset := rtl/sjm_clock_gate.sv rtl/sjm_reset_sync.sv rtl/sjm_fit_lane.sv
+RESET_PROOF_UNPAIRED_update_valid_no_reset := u_fit_lane.update_valid \
+  $(foreach q,0 1 2 3,u_fit_lane.gen_mean[$(q)].u_mean_gate.enable)
+RESET_PROOF_CLOCKING_update_valid_no_reset := enables
+RESET_PROOF_SEQ_update_valid_no_reset := 3
 # The failure cases: lost resets that the units' ports show, with the same settings
-RESET_PROOF_BAD := real_accumulator_no_reset read_outstanding_no_reset
+RESET_PROOF_BAD := real_accumulator_no_reset read_outstanding_no_reset quadrant_no_reset
 RESET_PROOF_LIKE_real_accumulator_no_reset := imag_product_no_reset
 RESET_PROOF_LIKE_read_outstanding_no_reset := spec_read_no_reset
+RESET_PROOF_LIKE_quadrant_no_reset := update_valid_no_reset
 reset_proof_setting = $(RESET_PROOF_$(2)_$(or $(RESET_PROOF_LIKE_$(1)),$(1)))
 
 .PHONY: mutant-reset-proofs mutant-reset-proofs-bad

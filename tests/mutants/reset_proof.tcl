@@ -4,11 +4,16 @@
 #     once it has been equal for SEQ steps, with the lost register and the signals
 #     that read it named in UNPAIRED left out of the pairs;
 #  2. start: from a reset held in the first step, every shared signal but those of
-#     UNPAIRED is equal in the first SEQ steps, for any power-up state.
+#     UNPAIRED is equal in the first SEQ steps, for any power-up state. Registers
+#     start unknown, and a signal that is unknown in the RTL (such as a register
+#     without a reset in both designs, which powers up alike in both) is not judged;
+#     every other one must be known and equal in the broken copy.
 # Together they show that the broken copy and the RTL agree at every output after
 # a reset. A step is a clock cycle where CLOCKING is sync (one clock, and
-# asynchronous resets taken at the next edge), and a step of a fast global clock
-# where it is logic (every clock, gated ones included, as logic of that clock).
+# asynchronous resets taken at the next edge) or enables (the same, with every
+# register behind a clock gate given the gate's enable, tests/mutants/gates_to_enables.py),
+# and a step of a fast global clock where it is logic (every clock, gated ones
+# included, as logic of that clock).
 # Environment: UNIT, PARAMS (NAME=VALUE ...), RTL (the RTL's files), COPY (the
 # broken copy's files), UNPAIRED (signal names), CLOCKING, SEQ, HELD (inputs held
 # at 0), PARTS (the parts to run, both by default) and START_LOW (inputs also held
@@ -21,9 +26,20 @@ foreach assignment $::env(PARAMS) {
   lappend parameters -G $assignment
 }
 
+# With enables, the kit's clock gate cell is read as a box with its pins alone
+set gate_box gate_box.v
+set handle [open $gate_box w]
+puts $handle "(* blackbox *)"
+puts $handle "module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);"
+puts $handle "endmodule"
+close $handle
+
 proc read_design {name files} {
-  global unit parameters
+  global unit parameters gate_box
   yosys design -reset
+  if {$::env(CLOCKING) eq "enables"} {
+    yosys read_verilog -lib $gate_box
+  }
   yosys read_slang --top $unit {*}$parameters {*}$files
   yosys hierarchy -top $unit
   yosys proc
@@ -31,6 +47,14 @@ proc read_design {name files} {
   # The kit's tables become logic: a ROM's contents would be state, free in an induction
   yosys memory_map
   yosys opt_clean
+  if {$::env(CLOCKING) eq "enables"} {
+    # Each register behind a clock gate takes the gate's enable instead
+    yosys write_rtlil $name.gated.il
+    exec python3 [file dirname [info script]]/gates_to_enables.py $name.gated.il $name.enables.il $unit >@ stdout
+    yosys design -reset
+    yosys read_rtlil $name.enables.il
+    yosys hierarchy -top $unit
+  }
   yosys rename $unit $name
   yosys design -stash $name
 }
@@ -58,7 +82,7 @@ proc load_pair {} {
 }
 
 proc clocking {} {
-  if {$::env(CLOCKING) eq "sync"} {
+  if {$::env(CLOCKING) ne "logic"} {
     yosys async2sync
   } else {
     yosys clk2fflogic
@@ -73,12 +97,12 @@ if {[info exists ::env(PARTS)]} {
 # 1. Induction over the pairs
 if {"induction" in $parts} {
   load_pair
-  if {$::env(CLOCKING) eq "sync"} {
+  if {$::env(CLOCKING) ne "logic"} {
     yosys async2sync
   }
   yosys equiv_make -blacklist $unpaired_file gold gate equiv
   yosys hierarchy -top equiv
-  if {$::env(CLOCKING) ne "sync"} {
+  if {$::env(CLOCKING) eq "logic"} {
     yosys clk2fflogic
   }
   yosys opt_clean
@@ -100,7 +124,7 @@ if {"start" in $parts} {
     }
   }
   clocking
-  yosys miter -equiv -flatten -make_outputs gold gate miter
+  yosys miter -equiv -flatten -make_outputs -ignore_gold_x gold gate miter
   yosys hierarchy -top miter
   yosys opt -fast
   set start_values [list -set-at 1 in_rst_n 0]
@@ -109,6 +133,6 @@ if {"start" in $parts} {
       lappend start_values -set-at 1 in_$input 0
     }
   }
-  yosys sat -verify -seq $seq {*}$start_values -prove trigger 0 -show-ports miter
+  yosys sat -verify -enable_undef -set-init-undef -set-def-inputs -seq $seq {*}$start_values -prove trigger 0 -show-ports miter
   puts "reset-proof: start PASS, every pair equal in the first $seq steps from reset"
 }
