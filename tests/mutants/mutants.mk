@@ -72,8 +72,7 @@ mutant-resets: $(addprefix mutant-,$(MUTANT_CAUGHT))
 # The lost resets are proved in a unit that holds the core reset synchronizer and
 # the modules that read the register, with scan_en and test_mode held at 0 and every
 # other input free. The last copy, whose count the ports show, must be found not equal.
-MUTANT_PROVED := real_accumulator_no_reset imag_accumulator_no_reset \
-  read_bank_no_reset difference_valid_no_reset grant_in_capture saturation_value \
+MUTANT_PROVED := read_bank_no_reset difference_valid_no_reset grant_in_capture saturation_value \
   result_lane_step cordic_lane_idle
 MUTANT_UNIT_difference_valid_no_reset := sjm_lane_reset_unit
 MUTANT_UNIT_result_lane_step := sjm_phase
@@ -127,7 +126,8 @@ mutant-proofs:
 # the models read from the checkout by both sides, the unpaired signals, how its
 # clocks are modelled, the steps of both parts and the inputs held low in the reset
 # step of the start part.
-RESET_PROOF_COPIES := imag_product_no_reset spec_read_no_reset update_valid_no_reset
+RESET_PROOF_COPIES := imag_product_no_reset spec_read_no_reset update_valid_no_reset \
+  real_accumulator_no_reset imag_accumulator_no_reset
 # The MAC lane alone behind the synchronizer: imag_product and the sum that reads it.
 # The lane's clock is the engine's gated clock, which runs while the core reset is low.
 RESET_PROOF_UNIT_imag_product_no_reset := sjm_mac_lane_reset_unit
@@ -161,9 +161,41 @@ RESET_PROOF_UNPAIRED_update_valid_no_reset := u_fit_lane.update_valid \
   $(foreach q,0 1 2 3,u_fit_lane.gen_mean[$(q)].u_mean_gate.enable)
 RESET_PROOF_CLOCKING_update_valid_no_reset := enables
 RESET_PROOF_SEQ_update_valid_no_reset := 3
+# The spectrum engine behind the synchronizer, for the MAC lane's accumulators. Its unit
+# (sjm_spectrum_invariant_unit.sv) adds an observer that marks the first bin start after
+# the core reset and gives each accumulator out only from then on, and two assertions
+# that hold the step pipeline to a bin start before any bin end. The assertions are
+# proved from reset in the RTL and in the copy alone (invariant_proof.tcl) and then
+# taken as assumptions of the induction. Each SRAM is a model that returns on a read
+# any word of a unit input shared by both designs (sram_256x32_proof_model.sv), which
+# covers every content of arrays that the paired inputs keep alike.
+RESET_PROOF_UNIT_real_accumulator_no_reset := sjm_spectrum_invariant_unit
+RESET_PROOF_UNITFILES_real_accumulator_no_reset := tests/mutants/sjm_spectrum_reset_unit.sv \
+  tests/mutants/sjm_spectrum_invariant_unit.sv
+RESET_PROOF_PARAMS_real_accumulator_no_reset := MAC_LANES=$(MAC_LANES)
+RESET_PROOF_MODELS_real_accumulator_no_reset := tb/models/sg13g2_slgcp_1.v tests/mutants/sram_256x32_proof_model.sv
+RESET_PROOF_FILES_real_accumulator_no_reset := rtl/sjm_clock_gate.sv rtl/sjm_reset_sync.sv rtl/sjm_sram_256x32.sv \
+  rtl/sjm_mac_lane.sv rtl/sjm_spectrum.sv
+RESET_PROOF_UNPAIRED_real_accumulator_no_reset := u_unit.u_spectrum.gen_lane[0].u_mac_lane.real_accumulator \
+  u_unit.u_spectrum.gen_lane[0].u_mac_lane.real_next
+RESET_PROOF_CLOCKING_real_accumulator_no_reset := logic
+RESET_PROOF_SEQ_real_accumulator_no_reset := 6
+RESET_PROOF_START_LOW_real_accumulator_no_reset := clk
+RESET_PROOF_ASSUMES_real_accumulator_no_reset := 1
+RESET_PROOF_SHARED_real_accumulator_no_reset := \
+  $(foreach bank,0 1 2 3,u_unit.u_spectrum.gen_bank[$(bank)].u_spectrum_bank.u_macro.read_register)
+RESET_PROOF_INVARIANT_SEQ := 12
+# The imaginary accumulator as the real one
+$(foreach setting,UNIT UNITFILES PARAMS MODELS FILES CLOCKING SEQ START_LOW ASSUMES SHARED,\
+  $(eval RESET_PROOF_$(setting)_imag_accumulator_no_reset = $$(RESET_PROOF_$(setting)_real_accumulator_no_reset)))
+RESET_PROOF_UNPAIRED_imag_accumulator_no_reset := u_unit.u_spectrum.gen_lane[0].u_mac_lane.imag_accumulator \
+  u_unit.u_spectrum.gen_lane[0].u_mac_lane.imag_next
 # The failure cases: lost resets that the units' ports show, with the same settings
-RESET_PROOF_BAD := real_accumulator_no_reset read_outstanding_no_reset quadrant_no_reset
-RESET_PROOF_LIKE_real_accumulator_no_reset := imag_product_no_reset
+# (a case takes the settings of the copy that it is like, and the patch that it names or its own)
+RESET_PROOF_BAD := real_accumulator_in_lane read_outstanding_no_reset quadrant_no_reset spec_rd_valid_no_reset
+RESET_PROOF_PATCH_real_accumulator_in_lane := real_accumulator_no_reset
+RESET_PROOF_LIKE_real_accumulator_in_lane := imag_product_no_reset
+RESET_PROOF_LIKE_spec_rd_valid_no_reset := real_accumulator_no_reset
 RESET_PROOF_LIKE_read_outstanding_no_reset := spec_read_no_reset
 RESET_PROOF_LIKE_quadrant_no_reset := update_valid_no_reset
 reset_proof_setting = $(RESET_PROOF_$(2)_$(or $(RESET_PROOF_LIKE_$(1)),$(1)))
@@ -173,12 +205,25 @@ reset_proof_setting = $(RESET_PROOF_$(2)_$(or $(RESET_PROOF_LIKE_$(1)),$(1)))
 # The copies of these proofs have a folder of their own, beside those of the targets above
 RESET_PROOF_DIR := $(MUTANT_DIR)/reset_proofs
 
-# Copy the RTL and apply a patch: $(call reset_proof_copy,COPY)
+# Copy the RTL and apply a patch: $(call reset_proof_copy,CASE)
 define reset_proof_copy
 	@rm -rf $(RESET_PROOF_DIR)/$(1)
 	@mkdir -p $(RESET_PROOF_DIR)/$(1)/proof
 	@cp --parents $(RTL_FILES) $(RESET_PROOF_DIR)/$(1)/
-	patch -p1 --batch --quiet -d $(RESET_PROOF_DIR)/$(1) < tests/mutants/$(1).patch
+	patch -p1 --batch --quiet -d $(RESET_PROOF_DIR)/$(1) < tests/mutants/$(or $(RESET_PROOF_PATCH_$(1)),$(1)).patch
+endef
+
+# The unit's files of a case
+reset_proof_unit_files = $(or $(call reset_proof_setting,$(1),UNITFILES),tests/mutants/$(call reset_proof_setting,$(1),UNIT).sv)
+
+# Prove the unit's own assertions from reset in one design: $(call invariant_proof,CASE,NAME,RTL_ROOT)
+define invariant_proof
+	(mkdir -p $(RESET_PROOF_DIR)/$(1)/invariants_$(2) && cd $(RESET_PROOF_DIR)/$(1)/invariants_$(2) && \
+	  UNIT=$(call reset_proof_setting,$(1),UNIT) PARAMS="$(call reset_proof_setting,$(1),PARAMS)" \
+	  SEQ=$(RESET_PROOF_INVARIANT_SEQ) HELD="test_mode scan_en" START_LOW="$(call reset_proof_setting,$(1),START_LOW)" \
+	  FILES="$(addprefix $(CURDIR)/,$(call reset_proof_setting,$(1),MODELS)) \
+	    $(addprefix $(3)/,$(call reset_proof_setting,$(1),FILES)) $(addprefix $(CURDIR)/,$(call reset_proof_unit_files,$(1)))" \
+	  timeout $(RESET_PROOF_SECONDS) yosys -q -l proof.log -c $(CURDIR)/tests/mutants/invariant_proof.tcl > proof.log.out 2>&1)
 endef
 
 # Run the proof of one copy, or one part of it: $(call reset_proof,COPY,PARTS,LOG)
@@ -186,24 +231,38 @@ define reset_proof
 	(cd $(RESET_PROOF_DIR)/$(1)/proof && \
 	  UNIT=$(call reset_proof_setting,$(1),UNIT) PARAMS="$(call reset_proof_setting,$(1),PARAMS)" \
 	  SEQ=$(call reset_proof_setting,$(1),SEQ) HELD="test_mode scan_en" \
-	  START_LOW="$(call reset_proof_setting,$(1),START_LOW)" \
+	  START_LOW="$(call reset_proof_setting,$(1),START_LOW)" ASSUMES=$(call reset_proof_setting,$(1),ASSUMES) \
+	  SHARED="$(call reset_proof_setting,$(1),SHARED)" \
 	  RTL="$(addprefix $(CURDIR)/,$(call reset_proof_setting,$(1),MODELS) $(call reset_proof_setting,$(1),FILES) \
-	    tests/mutants/$(call reset_proof_setting,$(1),UNIT).sv)" \
+	    $(call reset_proof_unit_files,$(1)))" \
 	  COPY="$(addprefix $(CURDIR)/,$(call reset_proof_setting,$(1),MODELS)) \
 	    $(addprefix $(abspath $(RESET_PROOF_DIR)/$(1))/,$(call reset_proof_setting,$(1),FILES)) \
-	    $(CURDIR)/tests/mutants/$(call reset_proof_setting,$(1),UNIT).sv" \
+	    $(addprefix $(CURDIR)/,$(call reset_proof_unit_files,$(1)))" \
 	  UNPAIRED="$(call reset_proof_setting,$(1),UNPAIRED)" CLOCKING=$(call reset_proof_setting,$(1),CLOCKING) PARTS="$(2)" \
-	  timeout $(MUTANT_PROOF_SECONDS) yosys -q -l $(3) -c $(CURDIR)/tests/mutants/reset_proof.tcl > $(3).out 2>&1)
+	  timeout $(RESET_PROOF_SECONDS) yosys -q -l $(3) -c $(CURDIR)/tests/mutants/reset_proof.tcl > $(3).out 2>&1)
 endef
 
+# The proofs run side by side, each on one core, within a time budget each
+RESET_PROOF_JOBS ?= 4
+RESET_PROOF_SECONDS ?= 900
+
 mutant-reset-proofs:
-	@for copy in $(RESET_PROOF_COPIES); do \
-	  $(MAKE) --no-print-directory $(RESET_PROOF_DIR)/$$copy/proof/proof.log || exit 1; \
-	done
+	@$(MAKE) --no-print-directory -j $(RESET_PROOF_JOBS) --output-sync=target \
+	  $(foreach copy,$(RESET_PROOF_COPIES),$(RESET_PROOF_DIR)/$(copy)/proof/proof.log)
 	@echo "mutant-reset-proofs: $(words $(RESET_PROOF_COPIES)) of $(words $(RESET_PROOF_COPIES)) proved equal to the RTL from reset"
 
 $(RESET_PROOF_DIR)/%/proof/proof.log: FORCE
 	$(call reset_proof_copy,$*)
+	@if [ "$(call reset_proof_setting,$*,ASSUMES)" = 1 ]; then \
+	  for design in rtl copy; do \
+	    root=$(CURDIR); [ $$design = copy ] && root=$(abspath $(RESET_PROOF_DIR)/$*); \
+	    status=0; $(call invariant_proof,$*,$$design,$$root) || status=$$?; \
+	    out=$(RESET_PROOF_DIR)/$*/invariants_$$design/proof.log.out; \
+	    if [ $$status -ne 0 ] || ! grep -q '^invariant-proof: PASS' $$out; then \
+	      tail -5 $$out; echo "mutant-reset-proofs: the assertions of $* do not hold from reset in the $$design (exit $$status)"; exit 1; fi; \
+	    grep '^invariant-proof: PASS' $$out | sed "s/^/$$design: /"; \
+	  done; \
+	fi
 	@echo "mutant-reset-proofs: $* in $(call reset_proof_setting,$*,UNIT), unpaired $(call reset_proof_setting,$*,UNPAIRED)"
 	@status=0; $(call reset_proof,$*,induction start,proof.log) || status=$$?; \
 	  cat $@.out; \
@@ -212,7 +271,9 @@ $(RESET_PROOF_DIR)/%/proof/proof.log: FORCE
 	@grep -q '^reset-proof: start PASS' $@.out
 
 # Each part alone must fail on each copy whose lost reset the unit's ports show
-mutant-reset-proofs-bad: $(addprefix mutant-reset-proof-bad-,$(RESET_PROOF_BAD))
+mutant-reset-proofs-bad:
+	@$(MAKE) --no-print-directory -j $(RESET_PROOF_JOBS) --output-sync=target \
+	  $(addprefix mutant-reset-proof-bad-,$(RESET_PROOF_BAD))
 
 .PHONY: $(addprefix mutant-reset-proof-bad-,$(RESET_PROOF_BAD))
 $(addprefix mutant-reset-proof-bad-,$(RESET_PROOF_BAD)): mutant-reset-proof-bad-%:
@@ -224,3 +285,18 @@ $(addprefix mutant-reset-proof-bad-,$(RESET_PROOF_BAD)): mutant-reset-proof-bad-
 	  grep -q -E 'unproven .equiv cells|proof did fail' $(RESET_PROOF_DIR)/$*/proof/bad_$$part.log.out; \
 	  echo "mutant-reset-proofs-bad: the $$part part failed on $*, as it must"; \
 	done
+
+# The proof of a unit's assertions must fail on a copy that breaks them
+RESET_PROOF_INVARIANT_BAD := end_before_start
+RESET_PROOF_LIKE_end_before_start := real_accumulator_no_reset
+
+.PHONY: mutant-invariant-proof-bad
+mutant-invariant-proof-bad:
+	$(call reset_proof_copy,$(RESET_PROOF_INVARIANT_BAD))
+	@status=0; $(call invariant_proof,$(RESET_PROOF_INVARIANT_BAD),copy,$(abspath $(RESET_PROOF_DIR)/$(RESET_PROOF_INVARIANT_BAD))) \
+	  || status=$$?; \
+	  out=$(RESET_PROOF_DIR)/$(RESET_PROOF_INVARIANT_BAD)/invariants_copy/proof.log.out; \
+	  if [ $$status -eq 0 ] || grep -q '^invariant-proof: PASS' $$out; then \
+	    echo "mutant-invariant-proof-bad: the assertions held on $(RESET_PROOF_INVARIANT_BAD)"; exit 1; fi; \
+	  grep -q 'proof did fail' $$out; \
+	  echo "mutant-invariant-proof-bad: the assertions failed on $(RESET_PROOF_INVARIANT_BAD), as they must"

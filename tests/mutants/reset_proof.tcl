@@ -17,7 +17,11 @@
 # Environment: UNIT, PARAMS (NAME=VALUE ...), RTL (the RTL's files), COPY (the
 # broken copy's files), UNPAIRED (signal names), CLOCKING, SEQ, HELD (inputs held
 # at 0), PARTS (the parts to run, both by default) and START_LOW (inputs also held
-# at 0 in the reset step of the start part: clk for a design with clock-gate latches).
+# at 0 in the reset step of the start part: clk for a design with clock-gate latches),
+# ASSUMES (1: the unit's own assertions are taken as assumptions of the induction;
+# each of them must first be proved from reset in each design alone, by
+# tests/mutants/invariant_proof.tcl) and SHARED (state without a reset that starts
+# alike in both designs in the start part, such as a memory model's read register).
 
 set unit $::env(UNIT)
 set seq $::env(SEQ)
@@ -34,6 +38,10 @@ puts $handle "module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input S
 puts $handle "endmodule"
 close $handle
 
+proc assumes {} {
+  return [expr {[info exists ::env(ASSUMES)] && $::env(ASSUMES) eq "1"}]
+}
+
 proc read_design {name files} {
   global unit parameters gate_box
   yosys design -reset
@@ -43,6 +51,10 @@ proc read_design {name files} {
   yosys read_slang --top $unit {*}$parameters {*}$files
   yosys hierarchy -top $unit
   yosys proc
+  if {[assumes]} {
+    yosys chformal -lower
+    yosys chformal -assert2assume
+  }
   yosys flatten
   # The kit's tables become logic: a ROM's contents would be state, free in an induction
   yosys memory_map
@@ -107,8 +119,12 @@ if {"induction" in $parts} {
   }
   yosys opt_clean
   yosys equiv_struct
-  yosys equiv_simple -seq $seq
-  yosys equiv_induct -seq $seq
+  set assume_words {}
+  if {[assumes]} {
+    set assume_words -set-assumes
+  }
+  yosys equiv_simple {*}$assume_words -seq $seq
+  yosys equiv_induct {*}$assume_words -seq $seq
   yosys equiv_status -assert
   puts "reset-proof: induction PASS, pairs stay equal once equal for $seq steps"
 }
@@ -131,6 +147,11 @@ if {"start" in $parts} {
   if {[info exists ::env(START_LOW)]} {
     foreach input $::env(START_LOW) {
       lappend start_values -set-at 1 in_$input 0
+    }
+  }
+  if {[info exists ::env(SHARED)]} {
+    foreach name $::env(SHARED) {
+      lappend start_values -set-at 1 gold_$name gate_$name
     }
   }
   yosys sat -verify -enable_undef -set-init-undef -set-def-inputs -seq $seq {*}$start_values -prove trigger 0 -show-ports miter
