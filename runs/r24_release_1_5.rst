@@ -1,7 +1,7 @@
 R24: release 1.5
 ================
 
-Made from commit eaeb49c in a fresh clone with an empty build folder: ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release``. It synthesized release 1.5 from the RTL, laid it out with scan, the spare groups, the clock trees, routing and the ECO stage, wrote the GDS and views, ran the sign-off command on ``signoff/lichinga_sjm.toml`` at the release bars, and then every own check (``OWN_CHECKS``, ``RELEASE_CHECKS`` and the metal-only stage's cases). It started at 21:38:01 UTC and its own checks ended at 22:02:40 UTC on 2026-12-23: 25 minutes in all. ``make extra-drc`` then ran the kit's extra DRC rules on the same GDS in the same clone.
+Made from commit eaeb49c in a fresh clone with an empty build folder: ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release``. It synthesized release 1.5 from the RTL, laid it out with scan, the spare groups, the clock trees, routing and the ECO stage, wrote the GDS and views, ran the sign-off command on ``signoff/lichinga_sjm.toml`` at the release bars, and then every own check (``OWN_CHECKS``, ``RELEASE_CHECKS`` and the metal-only stage's cases). It started at 21:38:01 UTC and its own checks ended at 22:02:40 UTC on 2026-12-23: 25 minutes in all. ``make extra-drc`` then ran the kit's extra DRC rules on the same GDS in the same clone, from 22:09 to 22:36 UTC, and found no marker.
 
 .. code-block:: text
 
@@ -21,8 +21,9 @@ Made from commit eaeb49c in a fresh clone with an empty build folder: ``make sig
    TOP TIMING PASS: both functional models and the abstract read, every path met at slow and fast
    bench-periods: every one of the 12 runs PASS at 7.142, 6.25 and 5.714 ns
    mutant-resets: every copy that the ports show failed its run
+   make extra-drc:  PASS  drc  3 of 3 items passed, 1584 s   (deck: ran 862 KLayout rules, 0 markers)
 
-The final DEF is byte for byte that of R23 (SHA-256 8d9153a0f869ac84465c7cadef3c6a34b64bf3300bd3a5e8f1f9fdd52de29368), and every figure that the record check compares is within 2% of R21's row in ``runs/signoff.csv``; the timing, power and size figures equal R21's to the last digit printed (setup +0.62363 ns, hold +0.024467 ns, power 71.155 mW, 49,101 synthesized cells, wire 3,379.6 mm). The lock check is not applicable in a clone that has no locked copy beside it; it passes in the working tree and in CI. The own checks' failure cases, 61 of them, failed as they must.
+The final DEF is byte for byte that of R23 (SHA-256 8d9153a0f869ac84465c7cadef3c6a34b64bf3300bd3a5e8f1f9fdd52de29368; the final GDS has SHA-256 14a07bd119eb9c8f5b05c8cd7dafc10ce75857f1ad29ff8c8b2d423447a3011e), and every figure that the record check compares is within 2% of R21's row in ``runs/signoff.csv``; the timing, power and size figures equal R21's to the last digit printed (setup +0.62363 ns, hold +0.024467 ns, power 71.155 mW, 49,101 synthesized cells, wire 3,379.6 mm). The lock check is not applicable in a clone that has no locked copy beside it; it passes in the working tree and in CI. The own checks' failure cases, 61 of them, failed as they must.
 
 The figures of the bench that this run adds to R21's, since commit f5c4409 added tests for the survivors of the mutant draws:
 
