@@ -1008,9 +1008,11 @@ utilization, routed, without spares         41.95%               41.75%
 wire length                                 3,466.7 mm           3,379.6 mm
 vias                                        481,036              480,766
 registers                                   9,907                9,907
-coverage, lines and branches                99.65%, 97.02%       COVERAGE_15
-mutants, all and control                    28 of 30, 20 of 20   MUTANTS_15
+coverage, lines and branches                99.65%, 97.02%       99.65%, 97.02%
+mutants, all and control                    28 of 30, 20 of 20   28 of 30, 20 of 20
 ==========================================  ===================  ===================  ===============================================
+
+R21's coverage and mutants are those of the bench at its commit; release 1.4's mutant figure counts the clock-gate activity bench, and at the release bar, which counts the design's own bench alone, both give 27 of 30. The bench's tests for the survivors of the mutant draws, added after R21, give 99.65% and 97.29%, and 28 of 30 and 20 of 20 at the release bar, in the release run R26, and run R25 records the proofs from reset of the survivors that no port shows.
 
 At the tree stage the tree of ``clk`` has 2,153 buffers in up to 12 levels, against 1,791 in 9 in release 1.3, and its latency at sign-off is 0.37 ns longer. A layout of the same netlist with leaves sized by load (before the one leaf cell) gave 2,017 buffers in 10 levels and 1.72 to 1.87 ns of latency at the tree stage, so the deeper tree comes with placing release 1.5 again; the leaf cell adds 136 buffers. The clock's power rose by 0.48 mW with it, and the block draws 71.2 mW, 1.2 mW over the 70 mW aimed at. Leaves of sg13g2_buf_8 alone were tried on the same placement: +0.672 ns of setup, but 74.95 mW, and were not taken. Hold at the fast corner fell to +0.024 ns, on the write data of the spectrum banks' SRAMs, which the tree stage repaired to its margin of 0.1 ns on estimated wires; on extracted wires it keeps +0.024 ns, above the ECO stage's margin of 0.02 ns, so the ECO stage left it.
 

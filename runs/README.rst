@@ -3,9 +3,9 @@ Runs
 
 Every run that decided something is listed here, failed ones too, with the commit it was made from. Slack figures of the layout stages are the layout tool's own, at the slow corner with estimated parasitics. Sign-off figures come from the sign-off command, with extracted parasitics at every corner, and ``runs/signoff.csv`` holds those of the last whole run.
 
-=====  ========  ====================  ==========  ==========  ==========  ===================  =========  ============  ==============================
+=====  ========  ====================  ==========  ==========  ==========  ===================  =========  ============  ====================================
 Run    Commit    Stage reached         Setup WNS   Setup TNS   Hold WNS    Overflow             DRC        Area (um2)    Record
-=====  ========  ====================  ==========  ==========  ==========  ===================  =========  ============  ==============================
+=====  ========  ====================  ==========  ==========  ==========  ===================  =========  ============  ====================================
 R01    33870de   synthesis             -0.10 ns    n/a         n/a         n/a                  n/a        1,256,591     ``r01_first_synthesis.rst``
 R02    f582e62   GDS, sign-off         +0.27 ns    0           -0.065 ns   0 (3 edges tight)    0          1,551,146     ``r02_first_layout.rst``
 R03    a3911c9   GDS, whole sign-off   +0.768 ns   0           +0.067 ns   0 (3 edges tight)    0          1,503,753     ``r03_first_whole_signoff.rst``
@@ -28,6 +28,10 @@ R19    85acd63   release, stopped      +0.637 ns   0           +0.079 ns   0 (1 
 R20    62eaf46   release, clean tree   +0.637 ns   0           +0.079 ns   0 (1 edge tight)     0          1,575,703     ``r20_release_1_4.rst``
 R21    698b437   GDS, SIGNOFF PASS     +0.624 ns   0           +0.024 ns   0 (3 edges tight)    0          1,570,516     ``r21_release_1_5_record.rst``
 R22    698b437   160 MHz timing        -0.268 ns   -13.36 ns   +0.024 ns   n/a (R21's layout)   n/a        1,570,516     ``r22_grade_160.rst``
-=====  ========  ====================  ==========  ==========  ==========  ===================  =========  ============  ==============================
+R23    876058e   release, stopped      +0.624 ns   0           +0.024 ns   0 (3 edges tight)    0          1,570,516     ``r23_release_1_5_first.rst``
+R24    eaeb49c   release, clean tree   +0.624 ns   0           +0.024 ns   0 (3 edges tight)    0          1,570,516     ``r24_release_1_5.rst``
+R25    17a2c59   mutants, proofs       n/a         n/a         n/a         n/a                  n/a        n/a           ``r25_mutant_draws_and_proofs.rst``
+R26    17a2c59   release, clean tree   +0.624 ns   0           +0.024 ns   0 (3 edges tight)    0          1,570,516     ``r26_release_1_5.rst``
+=====  ========  ====================  ==========  ==========  ==========  ===================  =========  ============  ====================================
 
-  R01's slack is the synthesis tool's estimate of the layout. R02's setup figure is the layout tool's and its hold figure the sign-off command's, at a scan port that had no buffer. The slack of R03 to R20 is the sign-off command's (R08: its last trial), with extracted parasitics at every corner. Area is the layout tool's design area after the clock tree, for R05 after the ECO, and from R06 on the sign-off command's cell area with the SRAMs. The DRC column of R10 counts the markers of the kit's extra rules. R12 to R14 are runs of the ECO configuration on the patched release 1.1 layout, whose global route is incremental, so no overflow figure applies; R12's layout was superseded for its clock skew. R15 is release 1.3, laid out again with spare cells, and its record also holds the metal-only trial and the kit's extra DRC rules on its layout. R16, the first release run of 1.3, stopped in one failure case of an own check and in a race of two targets in one build folder, and R17 repeated it. R18 is release 1.4, the metal-only ECO on the rebuilt release 1.3 layout, recorded with release 1.3 beside it; its row gives release 1.4, whose area and overflow are release 1.3's, since no cell moved and the route is incremental. R19, the first release run of 1.4, stopped at the ECO's sign-off, whose patched sources a clean build folder lacked; its row gives release 1.3. R20 repeated it from commit 62eaf46. R21 is release 1.5, laid out again from the RTL with MASKED_OVER in it; its DRC column is also the kit's extra rules (0 markers). R22 times R21's layout at the 160 MHz grade (``clk`` 6.25 ns, crossings 6.0 ns) with the sign-off command's timing checks alone; its slack is that grade's, which is not signed off. "Tight" edges are gcell edges over their adjusted capacity with free tracks left, which detailed routing cleared. The DRC column counts the router's violations, and the sign-off command's KLayout deck agreed where it ran.
+  R01's slack is the synthesis tool's estimate of the layout. R02's setup figure is the layout tool's and its hold figure the sign-off command's, at a scan port that had no buffer. The slack of R03 to R20 is the sign-off command's (R08: its last trial), with extracted parasitics at every corner. Area is the layout tool's design area after the clock tree, for R05 after the ECO, and from R06 on the sign-off command's cell area with the SRAMs. The DRC column of R10 counts the markers of the kit's extra rules. R12 to R14 are runs of the ECO configuration on the patched release 1.1 layout, whose global route is incremental, so no overflow figure applies; R12's layout was superseded for its clock skew. R15 is release 1.3, laid out again with spare cells, and its record also holds the metal-only trial and the kit's extra DRC rules on its layout. R16, the first release run of 1.3, stopped in one failure case of an own check and in a race of two targets in one build folder, and R17 repeated it. R18 is release 1.4, the metal-only ECO on the rebuilt release 1.3 layout, recorded with release 1.3 beside it; its row gives release 1.4, whose area and overflow are release 1.3's, since no cell moved and the route is incremental. R19, the first release run of 1.4, stopped at the ECO's sign-off, whose patched sources a clean build folder lacked; its row gives release 1.3. R20 repeated it from commit 62eaf46. R21 is release 1.5, laid out again from the RTL with MASKED_OVER in it; its DRC column is also the kit's extra rules (0 markers). R22 times R21's layout at the 160 MHz grade (``clk`` 6.25 ns, crossings 6.0 ns) with the sign-off command's timing checks alone; its slack is that grade's, which is not signed off. R23, the first release run of 1.5, stopped in the printing step of one own check (a broken pipe under ``pipefail``), with the layout and sign-off of R21; R24 repeated it from commit eaeb49c, and its DRC column is also the kit's extra rules on its GDS (0 markers). R25 is no layout: it holds draws 6, 18 and 25 of the mutants check and the proofs from reset of the survivors that no port shows. R26 repeated the release run from commit 17a2c59, with those proofs among its own checks. "Tight" edges are gcell edges over their adjusted capacity with free tracks left, which detailed routing cleared. The DRC column counts the router's violations, and the sign-off command's KLayout deck agreed where it ran.

@@ -2,13 +2,13 @@
 
 Lichinga-SJM is the sampling-clock skew and jitter monitor of a 16-way time-interleaved ADC. It passes sixteen 12-bit samples a cycle from its west edge to its east edge, four cycles later and unchanged, fits the injected pilot tone in each phase, reports each phase's static skew on the skew port, and keeps averaged jitter spectra of the timing residuals with a band-power alarm that a per-phase mask can hold off. It is hardened as one flat macro on IHP SG13G2 at 140 MHz, with eight 256x32 SRAMs, and configured over two 32-bit packet streams on a 50 MHz clock.
 
-**Version 1.5**, released at the commit that adds the record of its release run RELEASE_RUN, which was made from commit REBUILD_COMMIT, is a base spin: it takes version 1.4's change, STATUS bit 6 (MASKED_OVER), into the RTL as an ordinary register, lays the block out again from the RTL at 140 MHz on the same outline and pins with the spare groups placed again, makes the testbench hold at any ratio of the two clocks that the interface allows, and balances the spectrum engine's gated clock branch. It also measures the 160 MHz grade (`clk` at 6.25 ns, the core clock of a 2.56 GS/s converter) on its own layout and plans it; that grade is not signed off (section "What is open"). Version 1.4, the metal-only change on version 1.3, was released at commit 176e7cd (release run R20 from 62eaf46), version 1.3 at commit e61927b (R17 from 1a21d89), version 1.2 at commit f524978 (R14 from 21a7cb9), version 1.1 at commit 4b656b0 (R11 from 17348c1) and version 1.0 at commit d8d30ec (R07 from d0d144e). The repository holds no release tags, so a release is named by its commit (section "Rebuilding a release").
+**Version 1.5**, released at the commit that adds the record of its release run R26, which was made from commit 17a2c59, is a base spin: it takes version 1.4's change, STATUS bit 6 (MASKED_OVER), into the RTL as an ordinary register, lays the block out again from the RTL at 140 MHz on the same outline and pins with the spare groups placed again, makes the testbench hold at any ratio of the two clocks that the interface allows, and balances the spectrum engine's gated clock branch. It also measures the 160 MHz grade (`clk` at 6.25 ns, the core clock of a 2.56 GS/s converter) on its own layout and plans it; that grade is not signed off (section "What is open"). Version 1.4, the metal-only change on version 1.3, was released at commit 176e7cd (release run R20 from 62eaf46), version 1.3 at commit e61927b (R17 from 1a21d89), version 1.2 at commit f524978 (R14 from 21a7cb9), version 1.1 at commit 4b656b0 (R11 from 17348c1) and version 1.0 at commit d8d30ec (R07 from d0d144e). The repository holds no release tags, so a release is named by its commit (section "Rebuilding a release").
 
 <img src="doc/images/layout.png" width="320" alt="Routed layout of version 1.5: the lane band above, the SRAM rows below with the spectrum engine between them, and the spare groups as short white bars">
 
 The picture shows the routed block of run R21 (`make readme-picture`): the capture banks and spectrum banks in two columns at the south, the spectrum engine and capture switch between them, the lane band of sixteen phases above, the port register columns along the west and east edges, and the spare groups as short bars on their grid. `doc/images/spares.png` (`make spare-picture`) shows the grid alone.
 
-**Status: signed off.** STATUS_TEXT
+**Status: signed off.** Run R21 (commit 698b437, `make signoff SIGNOFF_FLAGS=--record`) laid version 1.5 out from the RTL and gave SIGNOFF PASS for `signoff/lichinga_sjm.toml` (30 checks passed), with every own check, and wrote its figures to `runs/signoff.csv`; the kit's extra DRC rules found no marker on its GDS. The release run R26 rebuilt it from a clean checkout of commit 17a2c59 with an empty build folder (`make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`) and gave SIGNOFF PASS at the release bars, with its record check (39 of 39 figures within 2% of R21's) and the final DEF byte for byte that of R23 and R24; every own check passed, and they ended at 00:14:18 UTC on 2026-12-24, before this commit (`runs/r26_release_1_5.rst`). The first release run, R23, stopped on a broken pipe in the printing of one own check; R24 (commit eaeb49c) passed everything, and `make extra-drc` on its GDS, which R26 repeats record for record but for the dates in its headers, found no marker; R26 repeats R24 with the proofs of the mutant survivors that came after it. The 160 MHz grade is measured and planned, not signed off (section "What is open"). `tb/pending` lists one mutant, which does not fail a check. This block is one flat level, so flat timing across a hierarchy has nothing to join and no script is written for it.
 
 ## Targets and results
 
@@ -33,12 +33,12 @@ The figures of version 1.5 come from run R21 (commit 698b437), those of version 
 | Pins and outline | those of version 1.2 | those of 1.4, pin order unchanged | those of 1.3, pin order unchanged | all 514 signal pins in place, pin order file unchanged | | | | `make pin-order`, sign-off rebuilt |
 | Port-register skew per port group | <= 0.143 ns (2% of the period) | 0.015 ns at most (skew port) | 0.012 ns | 0.012 ns at most (sample_out) | 0.012 ns | 0.012 ns | 0.008 ns | own port clock check |
 | Clock skew, sign-off | none | 0.184 ns | 0.222 ns | 0.222 ns | 0.217 ns | 0.217 ns | 0.163 ns | sign-off clocks |
-| Coverage, lines and branches | >= 90% | COVERAGE_15 | 99.7% and 97.0% with the patched bench | 99.6% and 97.0% | 99.6% and 97.0% | 99.6% and 97.0% | 99.6% and 98.5% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | MUTANTS_15 | 28 of 30, 20 of 20; 27 of 30 at a release; the 2 drawn on the patch's lines caught | 28 of 30, 20 of 20 with the clock-gate activity bench; 27 of 30 at a release | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
-| DRC, LVS, antennas, router | no violation | none; the kit's extra rules also found none (R21) | none; the kit's extra rules also found none (R18) | none; the kit's extra rules also found none | none | none | none | sign-off drc, lvs, antenna, routing, `make extra-drc` |
+| Coverage, lines and branches | >= 90% | 99.65% and 97.29% (R26) | 99.7% and 97.0% with the patched bench | 99.6% and 97.0% | 99.6% and 97.0% | 99.6% and 97.0% | 99.6% and 98.5% | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 at the release bar (R26); draws 6, 18 and 25: 27 of 30 each (R25); the 2 survivors of the default draw proved equal from reset | 28 of 30, 20 of 20; 27 of 30 at a release; the 2 drawn on the patch's lines caught | 28 of 30, 20 of 20 with the clock-gate activity bench; 27 of 30 at a release | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
+| DRC, LVS, antennas, router | no violation | none; the kit's extra rules also found none (R21, and R24 on the release GDS) | none; the kit's extra rules also found none (R18) | none; the kit's extra rules also found none | none | none | none | sign-off drc, lvs, antenna, routing, `make extra-drc` |
 | Hand-off views | LEF and functional Liberty equal to a rebuild | equal, the chain list among them | equal, the chain list among them | equal | equal | equal | equal | sign-off rebuilt, `make top-timing` |
 | Scan | 16 chains, 15 on clk, 1 on cfg_clk | 16 chains, 9,907 flip-flops, the flag on chain 6 | 16 chains, 9,907 flip-flops, the flag on chain 5 | 16 chains, 9,906 flip-flops shifted without error; 276 idle spare flip-flops off the chains | 9,906 | 9,874 | 9,866 | own scan shift simulation, floorplan check |
-| Outputs equal to the version before | every output, every cycle, or the change named | equal to 1.4 in all BENCH_RUNS_15 bench runs; every RTL file equal to 1.4's, so no proof needed | every locked bench run beside 1.3: only STATUS bit 6 after a masked set differs (10 words); 3 of 3 unit proofs with the flag cut | equal to 1.2: every run, 3 of 3 proofs (R15) | | | | `make release-compare` |
+| Outputs equal to the version before | every output, every cycle, or the change named | equal to 1.4 in all 12 bench runs; every RTL file equal to 1.4's, so no proof needed | every locked bench run beside 1.3: only STATUS bit 6 after a masked set differs (10 words); 3 of 3 unit proofs with the flag cut | equal to 1.2: every run, 3 of 3 proofs (R15) | | | | `make release-compare` |
 | Bench at other clock ratios | every run passes | every run at 7.142, 6.25 and 5.714 ns | the hold run failed at 6.25 and 5.714 ns | | | | | `make bench-periods`, `make bench-hold-bad` |
 | 160 MHz grade, measured (`clk` 6.25 ns, crossings 6.0 ns) | slack >= 0 (not signed off) | WNS -0.268 ns, TNS -13.36 ns, 208 of 20,321 endpoints, run R22; hold +0.024 ns; ports met | | | | | | `make grade-timing`, plan section "Speed grade: 160 MHz" |
 
@@ -56,7 +56,7 @@ Nothing fails against the specification at 140 MHz. These points are written dow
 - The spare cells serve no function until a patch uses them, while the requirements ask that every cell serve the function. They are kept on purpose, for changes after tape-out, and are counted apart by every check that counts cells or flip-flops. No patch has yet used a spare clock gate, whose procedure (plan, section "Functional patch") is checked only by the floorplan check's cases.
 - The grid supplies 2 to 5 groups near any point of the logic. A change of the size of version 1.2's patch (about 337 spare cells) cannot be made from it in metal and needs new base masks (plan, section "What the grid can supply").
 - The antenna jumpers of the metal-only route are exercised only where an antenna occurs; no failure case makes one.
-MUTANT_OPEN
+- Mutants. The default draw, which sign-off uses, catches 28 of 30 and 20 of 20 at the release bar (R26). Its two survivors, the lost resets of the MAC lane's `imag_product` and of control's `ctl_spec_rd_req`, reach no port, and `make mutant-reset-proofs` proves each copy equal to the RTL from reset with the open synthesis tool, as it proves the lost resets of `update_valid` (draw 6) and of the MAC lane's accumulators (draw 18); the equivalence tool had left all five undecided within its budget (run R25). The proofs hold `test_mode` and `scan_en` at 0, take registers without a reset in both designs as powering up alike, and for the accumulators take the SRAMs of both designs as starting with the same contents (`tests/mutants/README.rst`). Draws 6, 18 and 25 catch 27 of 30 each, and 18 of 20 in control by the design's own bench (R25). Open among their survivors: `capture_time[24]` stuck at 0 (draw 18), which a port shows only after 2^24 cycles of `clk`, beyond the bench's time budget; and four logic mutants of draw 25, in the phase unit's result lane and CORDIC, the capture grant and the MAC lane's saturation value, whose proofs the equivalence tool left undecided within 400 s and which no bench run catches. `make mutant-proofs` fails while those four are undecided. The row `survivor:mutant-22` of `tb/pending` stays as it is: that mutant, the schedule gate's enable held open, is caught only by the clock-gate activity bench, and in R24's draw the sign-off command set it aside by its own rule and drew another.
 - The hold run's check predicts the held transform's start from the first transform's capture-to-transform latency, which the interface does not state; a wrong prediction fails the run, it cannot pass a wrong value. Three other checks of the bench (the averages during the first transform, after the held restart, and during each transform of the workload) still accept the average before or after its update.
 - MASKED_OVER is read directly, so after a set it can read 1 one cycle before bit 5 (ALARM), a registered copy, would for an unmasked phase (interface, section "Address map").
 - The cells are timed with the flow platform's copy of the library (revision 0.1.3), which sign-off reads. The kit's newer revision 0.1.4 reads about 0.2 ns less setup slack on the same layout (plan, section "Cell library and correlation").
@@ -68,7 +68,7 @@ The test command, which CI runs, is
 
     make ci
 
-It lints the RTL, checks that elaboration refuses three MAC lanes, runs the sign-off command's lock, design, bench, coverage and mutants checks, synthesizes, floorplans and places the design with its scan chains and spare groups, proves the placed netlist equal to the RTL, runs the sign-off command's early constraint checks on the placed DEF, and runs the project's own checks: floorplan, pin order, scan targets and spares, the scan shift simulation, the four-state reset check and the clock-gate activity bench, each also seen to fail on a bad input. It also runs the masked_over run with its six failure cases, every bench run at 7.142, 6.25 and 5.714 ns and the hold run's failure cases, checks that the 160 MHz grade's design file and configuration repeat the 140 MHz ones but for the grade, and runs the sign-off command's lock, design and bench checks on `signoff/lichinga_sjm_160.toml`, so the bench runs at 6.25 ns on every landing.
+It lints the RTL, checks that elaboration refuses three MAC lanes, runs the sign-off command's lock, design, bench, coverage and mutants checks, synthesizes, floorplans and places the design with its scan chains and spare groups, proves the placed netlist equal to the RTL, runs the sign-off command's early constraint checks on the placed DEF, and runs the project's own checks: floorplan, pin order, scan targets and spares, the scan shift simulation, the four-state reset check and the clock-gate activity bench, each also seen to fail on a bad input. It also runs the masked_over run with its six failure cases, every bench run at 7.142, 6.25 and 5.714 ns and the hold run's failure cases, the broken copies of the mutant survivors that a bench run must catch, the proofs from reset of the survivors that no port shows with their failure cases (`tests/mutants/README.rst`), checks that the 160 MHz grade's design file and configuration repeat the 140 MHz ones but for the grade, and runs the sign-off command's lock, design and bench checks on `signoff/lichinga_sjm_160.toml`, so the bench runs at 6.25 ns on every landing.
 
 Other targets:
 
@@ -93,7 +93,7 @@ Other targets:
 | `make clock-tree-report`, `make gated-clock-skew`, `make stage-cells` | the clock trees of the final layout, the spread of each gated branch, and the cells that each layout stage added |
 | `make lane-figures`, `make power-by-unit` | the latency of every lane and the power by unit, from the last sign-off run |
 | `make readme-picture`, `make spare-picture` | the pictures above |
-MUTANT_TARGET
+| `make mutant-resets`, `make mutant-proofs`, `make mutant-reset-proofs` | the broken copies of the mutant draws' survivors: each one that a port shows must fail its bench run; the equivalence tool's proofs from reset of those that no port shows; and the open synthesis tool's proofs from reset of the two that the equivalence tool left undecided, with their failure cases (`make mutant-reset-proofs-bad`); `tests/mutants/README.rst` |
 
 `build/` may be a link to a folder elsewhere. Stages are redone when the content of their inputs changes. The layout runs with 4 threads, and results repeat exactly at that count.
 
@@ -105,13 +105,13 @@ Each release is rebuilt from its commit in a fresh clone with an empty `build/` 
     git checkout COMMIT
     make signoff SIGNOFF_FLAGS=--release
 
-For version 1.5 use commit REBUILD_COMMIT, and run `make extra-drc` and `make grade-timing` after it for the kit's extra DRC rules and the 160 MHz grade's measurement. For version 1.4 use commit 62eaf46; `make signoff` there rebuilds version 1.3 from its locked files, checks its final DEF against R15's, makes version 1.4's patch on it and signs off both, and `make eco-extra-drc` adds the kit's extra DRC rules on version 1.4's GDS. Use commit 1a21d89 for version 1.3 alone, and also run `make metal-trial-signoff SIGNOFF_FLAGS=--release` and `make extra-drc` there; 21a7cb9 for version 1.2, 17348c1 for version 1.1 and d8d30ec for version 1.0. At version 1.2's commit, `make signoff` rebuilds version 1.1 from its frozen files, checks it against R09's layout, applies the ECO and signs off both. The release flag has the sign-off command compare the rebuilt figures with the `runs/signoff.csv` of that commit, so each release is judged against its own record (R21 for version 1.5, R18 for version 1.4, R15 for version 1.3, R13 for version 1.2, R09 for version 1.1, R06 for version 1.0). Version 1.5's `make release-compare` needs the clone's history, since it takes version 1.4 from commit 62eaf46. Version 1.0 times its cells with the kit's Liberty and extracts with the layout tool's own extractor, as it did when it was released. All need the same installed tools, whose versions `tools/README.rst` lists. At 4 layout threads and 8 sign-off jobs, REBUILD_TIMES
+For version 1.5 use commit 17a2c59, and run `make extra-drc` and `make grade-timing` after it for the kit's extra DRC rules and the 160 MHz grade's measurement. For version 1.4 use commit 62eaf46; `make signoff` there rebuilds version 1.3 from its locked files, checks its final DEF against R15's, makes version 1.4's patch on it and signs off both, and `make eco-extra-drc` adds the kit's extra DRC rules on version 1.4's GDS. Use commit 1a21d89 for version 1.3 alone, and also run `make metal-trial-signoff SIGNOFF_FLAGS=--release` and `make extra-drc` there; 21a7cb9 for version 1.2, 17348c1 for version 1.1 and d8d30ec for version 1.0. At version 1.2's commit, `make signoff` rebuilds version 1.1 from its frozen files, checks it against R09's layout, applies the ECO and signs off both. The release flag has the sign-off command compare the rebuilt figures with the `runs/signoff.csv` of that commit, so each release is judged against its own record (R21 for version 1.5, R18 for version 1.4, R15 for version 1.3, R13 for version 1.2, R09 for version 1.1, R06 for version 1.0). Version 1.5's `make release-compare` needs the clone's history, since it takes version 1.4 from commit 62eaf46. Version 1.0 times its cells with the kit's Liberty and extracts with the layout tool's own extractor, as it did when it was released. All need the same installed tools, whose versions `tools/README.rst` lists. At 4 layout threads and 8 sign-off jobs, the release run of version 1.5 with its own checks took 41 minutes (run R26) and `make extra-drc` 26 more (R24), the recorded run of version 1.4 47 minutes (run R18), a rebuild of version 1.3 alone 21 minutes and its trial 16 more (run R17), and one of version 1.2 46 minutes (run R14).
 
 ## What it needs
 
 - The sign-off command `signoff`, which is the project's sign-off: only its verdict SIGNOFF PASS counts as signed off.
 - The synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step. All commands and options of those tools are kept in `tools/`.
-- OpenROAD, KLayout with its Python module (`PYTHON_EXE`), Verilator and Python 3.
+- OpenROAD, KLayout with its Python module (`PYTHON_EXE`), Verilator, Yosys (for the mutant proofs of `tests/mutants/`) and Python 3.
 - The IHP SG13G2 PDK at `PDK_ROOT` and the OpenROAD flow's IHP platform at `FLOW_HOME` (its technology LEF, which the sign-off command reads too).
 
 ## Documents
