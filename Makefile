@@ -10,6 +10,9 @@ PYTHON_EXE ?= python3
 MAC_LANES ?= 1
 SDC := constraints/lichinga_sjm.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+# Speed grade of the layout (140 or 160): synthesis and every layout stage take the grade's
+# constraints. Release 2.0 is laid out at 160 and signed off at both grades.
+SJM_GRADE ?= 160
 
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
@@ -169,12 +172,12 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/inputs.stamp: $(RTL_FILES) $(SDC) /opt/signoff/sdc.tcl tools/synth.tcl tools/tools.mk \
     $(SLOW_LIB) $(SRAM_SLOW_LIB) $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef FORCE
-	$(call stamp,MAC_LANES=$(MAC_LANES) $(TOOL_VERSIONS))
+	$(call stamp,MAC_LANES=$(MAC_LANES) SJM_GRADE=$(SJM_GRADE) $(TOOL_VERSIONS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
-	@echo "synth: MAC_LANES=$(MAC_LANES), $(THREADS) threads"
+	@echo "synth: MAC_LANES=$(MAC_LANES), grade $(SJM_GRADE), $(THREADS) threads"
 	@rm -f $@
-	$(call synthesize,$(SYNTH_DIR),$(SYNTH_DIR)/synth.log)
+	SJM_GRADE=$(SJM_GRADE) $(call synthesize,$(SYNTH_DIR),$(SYNTH_DIR)/synth.log)
 	@test -s $@
 
 synth: $(SYNTH_NETLIST)
@@ -188,11 +191,11 @@ equivalence: $(SYNTH_NETLIST)
 include tests/release_compare/release_compare.mk
 
 # Layout stages, each a script of flow/ run by the layout tool
-layout_env = PNR_DIR=$(PNR_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC)
+layout_env = PNR_DIR=$(PNR_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC) SJM_GRADE=$(SJM_GRADE)
 
 $(PNR_DIR)/floorplan.stamp: $(SYNTH_NETLIST) $(SDC) flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl flow/floorplan.tcl \
     flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl FORCE
-	$(call stamp,$(TOOL_VERSIONS))
+	$(call stamp,SJM_GRADE=$(SJM_GRADE) $(TOOL_VERSIONS))
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.stamp
 	@echo "floorplan: $(SYNTH_NETLIST)"
@@ -204,7 +207,7 @@ floorplan: $(PNR_DIR)/1_floorplan.odb
 
 $(PNR_DIR)/place.stamp: $(PNR_DIR)/1_floorplan.odb $(SDC) flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl flow/place.tcl \
     flow/scan_stitch.tcl flow/scan_trace.tcl flow/spare_cells.tcl FORCE
-	$(call stamp,$(TOOL_VERSIONS))
+	$(call stamp,SJM_GRADE=$(SJM_GRADE) $(TOOL_VERSIONS))
 
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/place.stamp
 	@echo "place: $(PNR_DIR)/1_floorplan.odb"
@@ -260,7 +263,7 @@ readme-picture: $(PNR_DIR)/6_final.def
 
 # Clock tree and timing repair
 $(PNR_DIR)/cts.stamp: $(PNR_DIR)/2_place.odb $(SDC) flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl flow/cts.tcl FORCE
-	$(call stamp,$(TOOL_VERSIONS))
+	$(call stamp,SJM_GRADE=$(SJM_GRADE) $(TOOL_VERSIONS))
 
 $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/cts.stamp
 	@echo "cts: $(PNR_DIR)/2_place.odb"
@@ -272,7 +275,7 @@ cts: $(PNR_DIR)/3_cts.odb
 
 # Routing
 $(PNR_DIR)/route.stamp: $(PNR_DIR)/3_cts.odb $(SDC) flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl flow/route.tcl FORCE
-	$(call stamp,$(TOOL_VERSIONS))
+	$(call stamp,SJM_GRADE=$(SJM_GRADE) $(TOOL_VERSIONS))
 
 $(PNR_DIR)/4_route.odb: $(PNR_DIR)/route.stamp
 	@echo "route: $(PNR_DIR)/3_cts.odb"
@@ -296,7 +299,7 @@ export METAL_ROUTE_OPTIONS := $(metal_route_options)
 
 $(PNR_DIR)/eco.stamp: $(PNR_DIR)/4_route.odb $(SDC) /opt/signoff/sdc.tcl flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl flow/extract.tcl \
     flow/eco.tcl flow/incremental.tcl scripts/compare_layouts.py $(ECO_FROZEN_START) FORCE
-	$(call stamp,$(TOOL_VERSIONS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(call stamp,SJM_GRADE=$(SJM_GRADE) $(TOOL_VERSIONS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_METAL_ONLY=$(ECO_METAL_ONLY) ECO_FROZEN_START=$(ECO_FROZEN_START) METAL_ROUTE_OPTIONS=$(METAL_ROUTE_OPTIONS))
 
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/eco.stamp

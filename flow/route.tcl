@@ -24,6 +24,11 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $pnr_dir/congestion_repair.rpt
 
+# Save the globally routed database, which judges a change before detailed routing
+report_worst_slack -max
+report_tns
+write_db $pnr_dir/4_groute.odb
+
 # Protect long nets from antenna charge
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
