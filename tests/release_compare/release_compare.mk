@@ -1,73 +1,105 @@
-# Comparison of release 1.5 with release 1.4
-# Release 1.4 is the RTL of commit 62eaf46 with that commit's three patches of eco/ applied. It is
-# taken from git into the build folder at every run, so the working tree keeps no copy. Release 1.5
-# is rtl/, and the testbench is this checkout's, with every run that design.json lists.
-RELEASE_VERSION := 1.5
-BASE_VERSION := 1.4
-RELEASE_BASE_COMMIT := 62eaf46
-RELEASE_BASE_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+# Comparison of release 2.0 with release 1.5
+# Release 1.5 is the RTL, model and testbench of commit 453923a, taken from git into the build
+# folder at every run, so the working tree keeps no copy. Release 2.0 is rtl/, and the testbench
+# is this checkout's, with every run that design.json lists at every period of BENCH_PERIODS.
+RELEASE_VERSION := 2.0
+BASE_VERSION := 1.5
+RELEASE_BASE_COMMIT := 453923a
 RELEASE_COMPARE := tests/release_compare/release_compare.py
 RELEASE_DIR := $(BUILD)/release_compare
 RELEASE_BASE := $(RELEASE_DIR)/base
 RELEASE_RUNS = $(shell python3 $(RELEASE_COMPARE) runs)
+RELEASE_PERIODS = $(BENCH_PERIODS)
 RELEASE_JOBS ?= 4
 
-# Release 1.4's own list names its files under the folder of its patched copy
-release_sides = --base $(RELEASE_BASE) --base-design eco/design.json --base-folder build/eco/src \
-  --version $(RELEASE_VERSION) --base-version $(BASE_VERSION)
+release_sides = --base $(RELEASE_BASE) --base-design design.json --version $(RELEASE_VERSION) \
+  --base-version $(BASE_VERSION)
 release_base_files = $(shell python3 $(RELEASE_COMPARE) files $(release_sides))
 
 .PHONY: release-base release-compare release-compare-sim release-compare-units release-compare-sim-bad \
   release-compare-units-bad release-broken
 
-# Take release 1.4 from git and patch it
+# Take release 1.5 from git
 release-base:
 	@command -v git > /dev/null || { echo "release-base: git is not installed, so release $(BASE_VERSION) cannot be taken"; exit 1; }
 	@git rev-parse --verify '$(RELEASE_BASE_COMMIT)^{commit}' > /dev/null \
 	  || { echo "release-base: commit $(RELEASE_BASE_COMMIT) of release $(BASE_VERSION) is not in this repository"; exit 1; }
 	rm -rf $(RELEASE_BASE)
 	mkdir -p $(RELEASE_BASE)
-	git archive $(RELEASE_BASE_COMMIT) rtl model tb eco/design.json $(RELEASE_BASE_PATCHES) | tar -x -C $(RELEASE_BASE)
-	for patch_file in $(RELEASE_BASE_PATCHES); do \
-	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(RELEASE_BASE) < $(RELEASE_BASE)/$$patch_file \
-	    || { echo "release-base: $$patch_file of $(RELEASE_BASE_COMMIT) does not apply"; exit 1; }; \
-	done
-	@echo "release-base: release $(BASE_VERSION) from commit $(RELEASE_BASE_COMMIT), patched, in $(RELEASE_BASE)"
+	git archive $(RELEASE_BASE_COMMIT) rtl model tb design.json | tar -x -C $(RELEASE_BASE)
+	@echo "release-base: release $(BASE_VERSION) from commit $(RELEASE_BASE_COMMIT) in $(RELEASE_BASE)"
+
+# Bench runs, one for each run of design.json at each period
+RELEASE_SIM_LOGS = $(or $(foreach period,$(RELEASE_PERIODS),$(addprefix $(RELEASE_DIR)/sim/$(period)/,$(addsuffix .log,$(RELEASE_RUNS)))),\
+  $(error release-compare: design.json lists no bench run, or no period is given))
 
 # Units proved, those whose text differs as the comparison of texts lists them in changed.txt
+# With at most seven units to prove, two proofs a unit and four jobs, a budget of 300 s a proof
+# keeps the whole comparison within about 20 minutes.
 RELEASE_UNIT_OUT := $(RELEASE_DIR)/units
-RELEASE_UNIT_SECONDS ?= 900
-RELEASE_SIM_LOGS = $(or $(addprefix $(RELEASE_DIR)/sim/,$(addsuffix .log,$(RELEASE_RUNS))),\
-  $(error release-compare: design.json lists no bench run))
+RELEASE_UNIT_SECONDS ?= 300
 # A sub-make given no status file would build the default goal, so callers skip it then.
 listed_status = $$(sed 's|.*|$(1)/&.status|' $(1)/changed.txt)
 
 # Clocks, resets and parameters of each unit, as the top connects and sets them
-# A unit that differs and has other clocks or resets needs its entries here, or its proof fails to run.
-unit_clocks = $(or $(UNIT_CLOCKS_$(1)),clk)
-unit_resets = $(or $(UNIT_RESETS_$(1)),rst_n)
+# A unit that differs and has no entry here fails to run, since a guessed clock, reset or
+# parameter could prove a circuit that the top does not build.
+RELEASE_PROOF_UNITS := lichinga_sjm sjm_fit_lane sjm_capture sjm_phase sjm_spectrum sjm_control sjm_cfg_bridge
+unit_clocks = $(UNIT_CLOCKS_$(1))
+unit_resets = $(UNIT_RESETS_$(1))
 unit_parameters = $(UNIT_PARAMETERS_$(1))
+
 UNIT_CLOCKS_lichinga_sjm := clk cfg_clk
 UNIT_RESETS_lichinga_sjm := rst_n cfg_rst_n
 UNIT_PARAMETERS_lichinga_sjm := MAC_LANES=$(MAC_LANES)
-UNIT_RESETS_sjm_control := core_rst_n
-UNIT_PARAMETERS_sjm_control := MAC_LANES=$(MAC_LANES)
+
+UNIT_CLOCKS_sjm_fit_lane := clk
+UNIT_RESETS_sjm_fit_lane := rst_n
+
+UNIT_CLOCKS_sjm_capture := clk
+UNIT_RESETS_sjm_capture := rst_n
+
+UNIT_CLOCKS_sjm_phase := clk
+UNIT_RESETS_sjm_phase := rst_n
+
+UNIT_CLOCKS_sjm_spectrum := clk
 UNIT_RESETS_sjm_spectrum := core_rst_n
 UNIT_PARAMETERS_sjm_spectrum := MAC_LANES=$(MAC_LANES)
 
-# Compare the texts of the RTL under a folder with release 1.4: $(call release_texts,ROOT,OUT_DIR)
-release_texts = python3 $(RELEASE_COMPARE) changed $(release_sides) --new $(1) --out $(2)/changed.txt
+UNIT_CLOCKS_sjm_control := clk
+UNIT_RESETS_sjm_control := core_rst_n
+UNIT_PARAMETERS_sjm_control := MAC_LANES=$(MAC_LANES)
+
+UNIT_CLOCKS_sjm_cfg_bridge := cfg_clk clk
+UNIT_RESETS_sjm_cfg_bridge := cfg_rst_n core_rst_n
+
+# Modules proved inside the unit that holds them
+# The CORDIC has no reset of its own. The ingress and the MAC lane have no scan_en, which the
+# proof holds at 0, and the equivalence tool refuses a held input that the unit lacks. The
+# wrappers serve several units, so a change in them is proved in the whole design.
+release_enclosing := --inside sjm_cordic=sjm_phase --inside sjm_mac_lane=sjm_spectrum \
+  --inside sjm_ingress=lichinga_sjm --inside sjm_sync=sjm_cfg_bridge --inside sjm_async_fifo=sjm_cfg_bridge \
+  --inside sjm_reset_sync=lichinga_sjm --inside sjm_clock_gate=lichinga_sjm --inside sjm_sram_256x32=lichinga_sjm
+
+# Compare the texts of the RTL under a folder with release 1.5: $(call release_texts,ROOT,OUT_DIR)
+release_texts = python3 $(RELEASE_COMPARE) changed $(release_sides) $(release_enclosing) --new $(1) \
+  --out $(2)/changed.txt
 
 define release_sim_wrapper
 	python3 $(RELEASE_COMPARE) wrapper $(release_sides) --out $(RELEASE_DIR)/sim $(CELL_MODELS)
 endef
 
+# Summary of the units, with the bench runs of the same target where it made them: $(call release_unit_summary,BENCH)
 release_unit_summary = python3 $(RELEASE_COMPARE) unit-summary $(RELEASE_UNIT_OUT) \
-  --version $(RELEASE_VERSION) --base-version $(BASE_VERSION) | tee $(RELEASE_UNIT_OUT)/summary.txt
-release_sim_summary = python3 $(RELEASE_COMPARE) summary $(RELEASE_DIR)/sim $(RELEASE_RUNS) \
-  --version $(RELEASE_VERSION) --base-version $(BASE_VERSION) | tee $(RELEASE_DIR)/sim/summary.txt
+  --version $(RELEASE_VERSION) --base-version $(BASE_VERSION) $(1) | tee $(RELEASE_UNIT_OUT)/summary.txt
+release_bench = --bench $(RELEASE_DIR)/sim --runs $(RELEASE_RUNS) --periods $(RELEASE_PERIODS)
+release_sim_summary = python3 $(RELEASE_COMPARE) summary $(RELEASE_DIR)/sim --runs $(RELEASE_RUNS) \
+  --periods $(RELEASE_PERIODS) --version $(RELEASE_VERSION) --base-version $(BASE_VERSION) \
+  | tee $(RELEASE_DIR)/sim/summary.txt
 
 # Proofs and bench runs share one pool of jobs, one thread each
+# The bench runs are judged first, since the summary of the units names them for any proof
+# that did not decide.
 release-compare: release-base
 	@rm -rf $(RELEASE_UNIT_OUT) $(RELEASE_DIR)/sim
 	$(call release_texts,.,$(RELEASE_UNIT_OUT))
@@ -75,8 +107,8 @@ release-compare: release-base
 	@begin=$$(date +%s); status=0; \
 	  $(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) THREADS=1 $(call listed_status,$(RELEASE_UNIT_OUT)) \
 	    $(RELEASE_SIM_LOGS) || status=1; \
-	  $(release_unit_summary) || status=1; \
 	  $(release_sim_summary) || status=1; \
+	  $(call release_unit_summary,$(release_bench)) || status=1; \
 	  echo "release-compare: $$(( $$(date +%s) - begin )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	  exit $$status
 
@@ -96,23 +128,29 @@ release-compare-units: release-base
 	  if [ -n "$$statuses" ]; then \
 	    $(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) THREADS=1 $$statuses || status=1; \
 	  fi; \
-	  $(release_unit_summary) || status=1; \
+	  $(call release_unit_summary,) || status=1; \
 	  echo "release-compare-units: $$(( $$(date +%s) - begin )) s"; \
 	  exit $$status
 
-# Bench runs on the wrapper, which runs release 1.5 beside release 1.4 and compares every output
+# Bench runs on the wrapper, which runs release 2.0 beside release 1.5 and compares every output
+# A log lies at FOLDER/PERIOD/RUN.log, and the wrapper's file list at FOLDER/files.f.
+release_log_period = $(notdir $(patsubst %/,%,$(dir $(1))))
+release_log_list = $(dir $(patsubst %/,%,$(dir $(1))))files.f
+
 $(RELEASE_DIR)/%.log: FORCE
-	@echo "release-compare: run $(notdir $*) in $(dir $@)"
-	@status=0; begin=$$(date +%s); \
-	  $(call simulate,$(dir $@)files.f,$(BENCH_TOP),$$(python3 $(RELEASE_COMPARE) plusargs $(notdir $*)),$@.out) \
+	@mkdir -p $(dir $@)
+	@echo "release-compare: run $(notdir $*) at $(call release_log_period,$@) ns in $(dir $@)"
+	@plusargs=$$(python3 $(RELEASE_COMPARE) plusargs $(notdir $*)); \
+	  status=0; begin=$$(date +%s); \
+	  $(call simulate,$(call release_log_list,$@),$(BENCH_TOP),$$plusargs +period_ns=$(call release_log_period,$@),$@.out) \
 	  > /dev/null || status=$$?; \
 	  { cat $@.out; echo "simulator exit $$status"; echo "simulator seconds $$(( $$(date +%s) - begin ))"; } > $@; \
 	  rm -f $@.out; \
-	  echo "release-compare: run $(notdir $*) ended, $$(grep -m1 '^RELEASE COMPARE [PF]' $@ || echo 'no comparison summary')"
+	  echo "release-compare: run $(notdir $*) at $(call release_log_period,$@) ns ended, $$(grep -m1 '^RELEASE COMPARE [PF]' $@ || echo 'no comparison summary')"
 
 # Proof of one unit
-# The unit of release 1.5 is synthesized alone and proved equal to its own RTL. Its netlist is
-# then proved from its resets equal to a renamed copy of release 1.4's module. A status file
+# The unit of release 2.0 is synthesized alone and proved equal to its own RTL. Its netlist is
+# then proved from its resets equal to a renamed copy of release 1.5's module. A status file
 # under a broken copy's folder takes that copy's RTL.
 unit_root = $(if $(filter broken_%,$(firstword $(subst /, ,$(1)))),$(RELEASE_DIR)/$(firstword $(subst /, ,$(1))),.)
 
@@ -122,15 +160,25 @@ $(RELEASE_DIR)/%.status: UNIT_RTL = $(call unit_root,$*)
 $(RELEASE_DIR)/%.status: FORCE
 	@rm -rf $(EQ_DIR) $@ $@.new
 	@mkdir -p $(EQ_DIR)
-	@python3 $(RELEASE_COMPARE) unit-wrapper $(UNIT) $(release_sides) --new $(UNIT_RTL) --out $(EQ_DIR)/base_$(UNIT).sv
+
+# Refuse a unit without clocks, resets and parameters
+	@if [ -z "$(filter $(UNIT),$(RELEASE_PROOF_UNITS))" ]; then \
+	  echo "release-compare-units: $(UNIT) has no clocks, resets and parameters in release_compare.mk, so it is not proved"; \
+	  echo "entries 1 0" >> $@.new; \
+	fi
+	@if [ ! -s $@.new ]; then \
+	  python3 $(RELEASE_COMPARE) unit-wrapper $(UNIT) $(release_sides) --new $(UNIT_RTL) --out $(EQ_DIR)/base_$(UNIT).sv; \
+	fi
 
 # Synthesize the unit alone
-	@echo "release-compare-units: $(UNIT) synthesis from $(UNIT_RTL)"
-	@begin=$$(date +%s); status=0; \
+	@if [ ! -s $@.new ]; then \
+	  echo "release-compare-units: $(UNIT) synthesis from $(UNIT_RTL)"; \
+	  begin=$$(date +%s); status=0; \
 	  $(call synthesize_unit,$(UNIT),$(EQ_DIR)/synth,$(call unit_parameters,$(UNIT)),$(addprefix $(UNIT_RTL)/,$(RTL_FILES)),$(EQ_DIR)/synth.log) \
 	    || status=$$?; \
 	  test -s $(EQ_DIR)/synth/$(UNIT).v || status=5; \
-	  echo "synthesis $$status $$(( $$(date +%s) - begin ))" >> $@.new
+	  echo "synthesis $$status $$(( $$(date +%s) - begin ))" >> $@.new; \
+	fi
 
 # Prove the netlist equal to its own RTL
 	@begin=$$(date +%s); status=0; \
@@ -141,7 +189,7 @@ $(RELEASE_DIR)/%.status: FORCE
 	    echo "rtl $$status $$(( $$(date +%s) - begin ))" >> $@.new; \
 	  fi
 
-# Prove the netlist equal to release 1.4's module from reset
+# Prove the netlist equal to release 1.5's module from reset
 	@begin=$$(date +%s); status=0; \
 	  if grep -q '^synthesis 0 ' $@.new; then \
 	    echo "release-compare-units: $(UNIT) netlist against release $(BASE_VERSION) from reset"; \
@@ -152,12 +200,13 @@ $(RELEASE_DIR)/%.status: FORCE
 	@mv $@.new $@
 	@echo "release-compare-units: $(UNIT) done, $$(tr '\n' ' ' < $@)"
 
-# Broken copies of release 1.5
+# Broken copies of release 2.0
 # Each copy is rtl/ with the edits of its EDITS, every find text found exactly once in its file.
-# The bench runs side by side must find the first eight, and the proofs the first six. The
-# proofs cannot see the next two, whose difference shows only after a whole transform, deeper
-# than the proof of the engine reaches. The last copy changes a comment alone, so the comparison
-# of texts must name its unit and the proof must then pass.
+# The edits stay out of the fit lane, which release 2.0 may still change. The bench runs side by
+# side must find the first eight, and the proofs the first six. The proofs cannot see the next
+# two, whose difference shows only after a whole transform, deeper than the proof of the engine
+# reaches. The last copy changes a comment alone, so the comparison of texts must name its unit
+# and the proof must then pass.
 RELEASE_BROKEN_COPIES := top control alarm_late spectrum status_bit register unmasked masked_alarm
 RELEASE_PROOF_COPIES := top control alarm_late spectrum status_bit register
 RELEASE_TEXT_COPIES := comment
@@ -165,13 +214,13 @@ RELEASE_TEXT_COPIES := comment
 # The top drives scan_out[0] high, which the testbench never looks at
 RELEASE_BROKEN_top_UNIT := lichinga_sjm
 RELEASE_BROKEN_top_EDITS := --edit rtl/lichinga_sjm.sv "assign scan_out = '0;" "assign scan_out = 16'h0001;"
-RELEASE_BROKEN_top_RUN := test-registers
+RELEASE_BROKEN_top_RUN := test-registers,then-decode
 RELEASE_BROKEN_top_EXPECT := scan_out is
 
 # STATUS bit 6 reads the complement of the flag
 RELEASE_BROKEN_control_UNIT := sjm_control
 RELEASE_BROKEN_control_EDITS := --edit rtl/sjm_control.sv "{masked_over, alarm_out," "{~masked_over, alarm_out,"
-RELEASE_BROKEN_control_RUN := test-registers
+RELEASE_BROKEN_control_RUN := test-registers,then-decode
 RELEASE_BROKEN_control_EXPECT := bits 00000040 differ, in the data word at address 0003
 
 # The alarm output and STATUS bit 5 rise and fall one cycle late, through one more register
@@ -186,7 +235,7 @@ RELEASE_BROKEN_alarm_late_EXPECT := alarm is
 # The alarm's mask term is joined with an OR, so the alarm rises after reset whatever the band power
 RELEASE_BROKEN_spectrum_UNIT := sjm_spectrum
 RELEASE_BROKEN_spectrum_EDITS := --edit rtl/sjm_spectrum.sv "& ~alarm_mask_used[out_phase];" "| ~alarm_mask_used[out_phase];"
-RELEASE_BROKEN_spectrum_RUN := test-registers
+RELEASE_BROKEN_spectrum_RUN := test-registers,then-decode
 RELEASE_BROKEN_spectrum_EXPECT := alarm is
 
 # STATUS bit 5 reads the flag as well as the alarm
@@ -233,17 +282,24 @@ endef
 release-broken: release-base
 	$(foreach copy,$(RELEASE_BROKEN_COPIES) $(RELEASE_TEXT_COPIES),$(call broken_copy,$(copy)))
 
-# The comparison must fail on each broken copy and name the difference
+# The comparison must fail on each broken copy at every period and name the difference
+define sim_bad_period
+	@grep -m2 -F '$(RELEASE_BROKEN_$(1)_EXPECT)' $(RELEASE_DIR)/sim_bad_$(1)/$(2)/$(RELEASE_BROKEN_$(1)_RUN).log \
+	  || { echo "release-compare-sim-bad: no mismatch '$(RELEASE_BROKEN_$(1)_EXPECT)' for the broken copy $(1) at $(2) ns"; exit 1; }
+	@grep -m1 '^RELEASE COMPARE FAIL' $(RELEASE_DIR)/sim_bad_$(1)/$(2)/$(RELEASE_BROKEN_$(1)_RUN).log \
+	  || { echo "release-compare-sim-bad: no failing comparison for the broken copy $(1) at $(2) ns"; exit 1; }
+
+endef
+
 define sim_bad_check
-	@if python3 $(RELEASE_COMPARE) summary $(RELEASE_DIR)/sim_bad_$(1) $(RELEASE_BROKEN_$(1)_RUN) \
-	    --version $(RELEASE_VERSION) --base-version $(BASE_VERSION) > $(RELEASE_DIR)/sim_bad_$(1)/summary.txt; then \
+	@if python3 $(RELEASE_COMPARE) summary $(RELEASE_DIR)/sim_bad_$(1) --runs $(RELEASE_BROKEN_$(1)_RUN) \
+	    --periods $(RELEASE_PERIODS) --version $(RELEASE_VERSION) --base-version $(BASE_VERSION) \
+	    > $(RELEASE_DIR)/sim_bad_$(1)/summary.txt; then \
 	  cat $(RELEASE_DIR)/sim_bad_$(1)/summary.txt; \
 	  echo "release-compare-sim-bad: the comparison passed on the broken copy $(1)"; exit 1; \
 	fi
-	@grep -m2 -F '$(RELEASE_BROKEN_$(1)_EXPECT)' $(RELEASE_DIR)/sim_bad_$(1)/$(RELEASE_BROKEN_$(1)_RUN).log \
-	  || { echo "release-compare-sim-bad: no mismatch '$(RELEASE_BROKEN_$(1)_EXPECT)' for the broken copy $(1)"; exit 1; }
-	@grep -m1 '^RELEASE COMPARE FAIL' $(RELEASE_DIR)/sim_bad_$(1)/$(RELEASE_BROKEN_$(1)_RUN).log
-	@echo "release-compare-sim-bad: the comparison failed on the broken copy $(1) in run $(RELEASE_BROKEN_$(1)_RUN), as it must"
+	$(foreach period,$(RELEASE_PERIODS),$(call sim_bad_period,$(1),$(period)))
+	@echo "release-compare-sim-bad: the comparison failed on the broken copy $(1) in run $(RELEASE_BROKEN_$(1)_RUN) at $(RELEASE_PERIODS) ns, as it must"
 
 endef
 
@@ -254,24 +310,29 @@ define sim_bad_wrapper
 endef
 
 release-compare-sim-bad: release-broken
+	rm -rf $(foreach copy,$(RELEASE_BROKEN_COPIES),$(RELEASE_DIR)/sim_bad_$(copy))
 	$(foreach copy,$(RELEASE_BROKEN_COPIES),$(call sim_bad_wrapper,$(copy)))
 	$(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) THREADS=1 \
-	  $(foreach copy,$(RELEASE_BROKEN_COPIES),$(RELEASE_DIR)/sim_bad_$(copy)/$(RELEASE_BROKEN_$(copy)_RUN).log)
+	  $(foreach copy,$(RELEASE_BROKEN_COPIES),$(foreach period,$(RELEASE_PERIODS),$(RELEASE_DIR)/sim_bad_$(copy)/$(period)/$(RELEASE_BROKEN_$(copy)_RUN).log))
 	$(foreach copy,$(RELEASE_BROKEN_COPIES),$(call sim_bad_check,$(copy)))
 
-# The comparison of texts must name the changed unit of each copy, and that unit alone
+# The comparison of texts must name the changed unit of each copy besides the units in which
+# release 2.0 itself differs, and no other
+RELEASE_OWN_UNITS := $(RELEASE_DIR)/release_units
+
 define units_bad_texts
 	$(call release_texts,$(call broken_root,$(1)),$(call broken_units,$(1)))
-	@test "$$(cat $(call broken_units,$(1))/changed.txt)" = "$(RELEASE_BROKEN_$(1)_UNIT)" \
-	  || { echo "release-compare-units-bad: the comparison of texts did not name $(RELEASE_BROKEN_$(1)_UNIT) alone in the broken copy $(1)"; exit 1; }
-	@echo "release-compare-units-bad: the comparison of texts named $(RELEASE_BROKEN_$(1)_UNIT) in the broken copy $(1), as it must"
+	@test "$$(sort -u $(call broken_units,$(1))/changed.txt)" = "$$({ cat $(RELEASE_OWN_UNITS)/changed.txt; echo $(RELEASE_BROKEN_$(1)_UNIT); } | sort -u)" \
+	  || { echo "release-compare-units-bad: the comparison of texts did not name $(RELEASE_BROKEN_$(1)_UNIT) in the broken copy $(1), or named another unit than release $(RELEASE_VERSION) changes"; exit 1; }
+	@own=$$(xargs < $(RELEASE_OWN_UNITS)/changed.txt); \
+	  echo "release-compare-units-bad: the comparison of texts named $(RELEASE_BROKEN_$(1)_UNIT) in the broken copy $(1), as it must, besides release $(RELEASE_VERSION)'s own units ($${own:-none})"
 
 endef
 
 # The proof of each broken unit must end in a difference, not merely fail to decide
 define units_bad_check
-	@if python3 $(RELEASE_COMPARE) unit-summary $(call broken_units,$(1)) --version $(RELEASE_VERSION) \
-	    --base-version $(BASE_VERSION) > $(call broken_units,$(1))/summary.txt; then \
+	@if python3 $(RELEASE_COMPARE) unit-summary $(call broken_units,$(1)) --only $(RELEASE_BROKEN_$(1)_UNIT) \
+	    --version $(RELEASE_VERSION) --base-version $(BASE_VERSION) > $(call broken_units,$(1))/summary.txt; then \
 	  cat $(call broken_units,$(1))/summary.txt; \
 	  echo "release-compare-units-bad: the proof passed on the broken copy $(1)"; exit 1; \
 	fi
@@ -284,16 +345,18 @@ endef
 
 # A unit whose comment alone changed must be proved equal
 define units_text_check
-	@python3 $(RELEASE_COMPARE) unit-summary $(call broken_units,$(1)) --version $(RELEASE_VERSION) \
-	  --base-version $(BASE_VERSION) | tee $(call broken_units,$(1))/summary.txt \
+	@python3 $(RELEASE_COMPARE) unit-summary $(call broken_units,$(1)) --only $(RELEASE_BROKEN_$(1)_UNIT) \
+	  --version $(RELEASE_VERSION) --base-version $(BASE_VERSION) | tee $(call broken_units,$(1))/summary.txt \
 	  || { echo "release-compare-units-bad: the proof failed on the copy $(1), whose comment alone changed"; exit 1; }
 	@echo "release-compare-units-bad: $(RELEASE_BROKEN_$(1)_UNIT) of the copy $(1) is proved equal to release $(BASE_VERSION), as it must"
 
 endef
 
+# Only the unit that each copy breaks is proved; the units of release 2.0 are proved by release-compare.
 release-compare-units-bad: release-broken
+	$(call release_texts,.,$(RELEASE_OWN_UNITS))
 	$(foreach copy,$(RELEASE_PROOF_COPIES) $(RELEASE_TEXT_COPIES),$(call units_bad_texts,$(copy)))
 	$(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) THREADS=1 \
-	  $(foreach copy,$(RELEASE_PROOF_COPIES) $(RELEASE_TEXT_COPIES),$(call listed_status,$(call broken_units,$(copy))))
+	  $(foreach copy,$(RELEASE_PROOF_COPIES) $(RELEASE_TEXT_COPIES),$(call broken_units,$(copy))/$(RELEASE_BROKEN_$(copy)_UNIT).status)
 	$(foreach copy,$(RELEASE_PROOF_COPIES),$(call units_bad_check,$(copy)))
 	$(foreach copy,$(RELEASE_TEXT_COPIES),$(call units_text_check,$(copy)))

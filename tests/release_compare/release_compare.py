@@ -8,7 +8,7 @@ import re
 import sys
 
 GENERATOR = "tests/release_compare/release_compare.py"
-PORT_LINE = re.compile(r"^\s*(input|output)\s+logic\s*((?:\[[^\]]+\])*)\s*(\w+)\s*,?\s*(//.*)?$")
+PORT_LINE = re.compile(r"^\s*(input|output)\s+logic\s*((?:signed\b\s*)?(?:\[[^\]]+\])*)\s*(\w+)\s*,?\s*(//.*)?$")
 PARAMETER_LINE = re.compile(r"^\s*parameter\s+(\w+\s+)?(\w+)\s*=\s*([^,]+?)\s*,?\s*$")
 MODULE_LINE = re.compile(r"^\s*module\s+(\w+)", re.M)
 SUMMARY_LINE = re.compile(r"^RELEASE COMPARE (PASS|FAIL): clk cycles (\d+), cfg_clk cycles (\d+), mismatches (\d+)$", re.M)
@@ -19,6 +19,10 @@ SECONDS_LINE = re.compile(r"^simulator seconds (\d+)$", re.M)
 # STATUS and its MASKED_OVER bit, whose reads each run counts
 STATUS_ADDRESS = 0x0003
 MASKED_OVER_BIT = 6
+
+
+def word_list(words):
+    return words[0] if len(words) == 1 else ", ".join(words[:-1]) + " and " + words[-1]
 
 
 def load_design(path):
@@ -33,23 +37,13 @@ def prefix_of(version):
     return "v" + version.replace(".", "") + "_"
 
 
-def design_files(path, folder=""):
-    # Name a design's RTL files relative to the folder of its copy
+def design_files(path):
     design = load_design(path)
-    folder = pathlib.PurePosixPath(folder) if folder else None
-    names = []
-    for name in design["files"] + design.get("inc", []):
-        path_name = pathlib.PurePosixPath(name)
-        if folder is not None:
-            if folder not in path_name.parents:
-                sys.exit(f"release-compare: {name} of {path} is not under {folder}")
-            path_name = path_name.relative_to(folder)
-        names.append(str(path_name))
-    return design["top"], names
+    return design["top"], design["files"] + design.get("inc", [])
 
 
 def base_design(arguments):
-    return design_files(pathlib.Path(arguments.base) / arguments.base_design, arguments.base_folder)
+    return design_files(pathlib.Path(arguments.base) / arguments.base_design)
 
 
 def files(arguments):
@@ -59,6 +53,7 @@ def files(arguments):
 def changed(arguments):
     # Compare the two releases' RTL file by file, and list every module of a file whose text differs
     version, base_version = arguments.version, arguments.base_version
+    inside = dict(entry.split("=", 1) for entry in arguments.inside)
     top, names = design_files("design.json")
     base_top, base_names = base_design(arguments)
     out = pathlib.Path(arguments.out)
@@ -97,11 +92,20 @@ def changed(arguments):
         state = "same" if base_file.exists() and base_file.read_text() == pathlib.Path(name).read_text() else "differs"
         print(f"  {name:28s} {'testbench':18s} {state}, not judged")
 
+    # Prove a module that cannot be proved alone inside the unit that holds it
+    units = []
+    for module in differing:
+        unit = inside.get(module, module)
+        if unit != module:
+            print(f"release-compare: {module} is proved inside {unit}")
+        if unit not in units:
+            units.append(unit)
+
     out.parent.mkdir(parents=True, exist_ok=True)
-    out.write_text("".join(f"{module}\n" for module in differing))
-    if differing:
+    out.write_text("".join(f"{unit}\n" for unit in units))
+    if units:
         print(f"release-compare: units of release {version} that differ from release {base_version} and will be "
-              f"proved: {' '.join(differing)}")
+              f"proved: {' '.join(units)}")
     else:
         print(f"release-compare: no unit differs from release {base_version}")
 
@@ -144,6 +148,7 @@ def rename_copy(root, names, prefix, out, source_note):
 
 
 def port_bits(width, name):
+    width = re.sub(r"^signed\b\s*", "", width)
     if not width:
         return 1
     bounds = re.fullmatch(r"\[\s*(\d+)\s*:\s*(\d+)\s*\]", width)
@@ -168,7 +173,7 @@ def wrapper_text(top, parameters, ports, version, base_version):
     lines += [f"  logic {width + ' ' if width else ''}base_{name};" for width, name in outputs]
     lines.append("")
 
-    # Release 1.5 drives the ports, so the testbench judges it as well
+    # The new release drives the ports, so the testbench judges it as well
     parameter_map = ", ".join(f".{name}({name})" for _, name, _ in parameters)
     for prefix, instance, side in ((new_prefix, "u_new", ""), (base_prefix, "u_base", "base_")):
         lines.append(f"  {prefix}{top} #({parameter_map}) {instance} (")
@@ -354,7 +359,7 @@ def broken(arguments):
 
 
 def unit_wrapper(arguments):
-    # Copy release 1.4's module renamed, with any input that release 1.5 added left open
+    # Copy the base release's module renamed, with any input that the new release added left open
     unit = arguments.unit
     base_version = arguments.base_version
     _, new_ports = top_interface(pathlib.Path(arguments.new) / f"rtl/{unit}.sv", unit)
@@ -374,7 +379,7 @@ def unit_wrapper(arguments):
         elif base_by_name[name] != (direction, width.replace(" ", "")):
             sys.exit(f"release-compare: port {name} of {unit} changed its direction or width")
 
-    # Keep every inner name, so that registers and macros pair with release 1.5's by name
+    # Keep every inner name, so that registers and macros pair with the new release's by name
     text = base_file.read_text()
     header = re.search(r"^\s*module\s+%s\b" % unit, text, re.M)
     first_port = next(match for match in re.finditer(r"^.*$", text[header.end():], re.M) if PORT_LINE.match(match.group(0)))
@@ -394,14 +399,18 @@ def unit_summary(arguments):
     # Judge every unit that differs from its steps: a difference, an undecided proof or a step that did not run fails
     version, base_version = arguments.version, arguments.base_version
     listed = pathlib.Path(arguments.dir) / "changed.txt"
-    if not listed.exists():
+    if arguments.only:
+        units = arguments.only
+    elif not listed.exists():
         print(f"RELEASE UNITS FAIL: {listed} is missing, so the texts of the releases were not compared")
         sys.exit(1)
-    units = listed.read_text().split()
+    else:
+        units = listed.read_text().split()
     if not units:
         print("RELEASE UNITS PASS: no unit differs; no proof was needed")
         return
     verdicts = {"proved": [], "not equal": [], "undecided": [], "failed to run": []}
+    notes = []
     proofs = ("rtl", "base")
     line = "%-14s %-13s %-15s %-18s %-13s"
     print(line % ("unit", "synthesis", "vs its RTL", f"vs {base_version}", "verdict"))
@@ -414,8 +423,13 @@ def unit_summary(arguments):
                 if len(fields) != 3 or not all(field.isdigit() for field in fields[1:]):
                     sys.exit(f"release-compare: cannot read the line '{entry}' of {status_file}")
                 steps[fields[0]] = (int(fields[1]), int(fields[2]))
+        else:
+            notes.append(f"{unit}: no status file, so its proof did not run to the end")
         statuses = {step: steps.get(step, (None, 0))[0] for step in ("synthesis",) + proofs}
-        if any(statuses[step] == 1 for step in proofs):
+        if steps.get("entries", (0, 0))[0] != 0:
+            verdict = "failed to run"
+            notes.append(f"{unit}: no clocks, resets and parameters are given for it, so it was not proved")
+        elif any(statuses[step] == 1 for step in proofs):
             verdict = "not equal"
         elif statuses["synthesis"] != 0 or any(statuses[step] not in (0, 2) for step in proofs):
             verdict = "failed to run"
@@ -429,6 +443,22 @@ def unit_summary(arguments):
             status, seconds = steps.get(step, (None, 0))
             cells.append("-" if status is None else f"exit {status}, {seconds} s")
         print(line % (unit, *cells, verdict))
+    for note in notes:
+        print(note)
+
+    # Name the bench runs that stand for a proof that did not decide
+    undecided = verdicts["undecided"]
+    if undecided:
+        print(f"Undecided within the proof's budget: {word_list(undecided)}.", end=" ")
+        if arguments.bench and arguments.runs and arguments.periods:
+            rows = bench_results(arguments.bench, arguments.runs, arguments.periods)
+            passed = sum(row[-1] for row in rows)
+            print(f"Only the bench runs side by side stand for {'it' if len(undecided) == 1 else 'them'}: "
+                  f"{passed} of {len(rows)} pass, {len(arguments.runs)} runs at {word_list(arguments.periods)} ns "
+                  f"({arguments.bench}/summary.txt).")
+        else:
+            print("No bench run side by side was made with this proof.")
+
     failed = verdicts["not equal"] + verdicts["failed to run"] + verdicts["undecided"]
     proved = len(verdicts["proved"])
     if failed:
@@ -452,35 +482,43 @@ def plusargs(arguments):
     sys.exit(f"release-compare: no bench run named {arguments.name}")
 
 
+def bench_results(folder, runs, periods):
+    # Read every run's log at every period; a missing or unread log is a failed run
+    rows = []
+    for name in runs:
+        for period in periods:
+            log = pathlib.Path(folder) / period / f"{name}.log"
+            text = log.read_text(errors="replace") if log.exists() else ""
+            compared = SUMMARY_LINE.findall(text)
+            status_words = STATUS_LINE.findall(text)
+            result = RESULT_LINE.findall(text)
+            seconds = SECONDS_LINE.findall(text)
+            bench = "PASS" if re.search(r"^BENCH PASS$", text, re.M) and "BENCH FAIL" not in text else "FAIL"
+            if not compared or not status_words or not result:
+                rows.append((name, period, bench, seconds[-1] if seconds else "-", "-", "-", "-", "-",
+                             "FAIL (no summary)", False))
+                continue
+            verdict, core_cycles, cfg_cycles, mismatches = compared[-1]
+            words, words_set = status_words[-1]
+            good = (verdict == "PASS" and bench == "PASS" and result[-1] == "0" and int(mismatches) == 0
+                    and int(core_cycles) > 0 and int(cfg_cycles) > 0)
+            rows.append((name, period, bench, seconds[-1] if seconds else "-", core_cycles, cfg_cycles, mismatches,
+                         f"{words} ({words_set})", "pass" if good else "FAIL", good))
+    return rows
+
+
 def summary(arguments):
-    # Judge every run from its log, and fail on one that is missing or unread
-    rows, failed = [], 0
-    for name in arguments.runs:
-        log = pathlib.Path(arguments.dir) / f"{name}.log"
-        text = log.read_text(errors="replace") if log.exists() else ""
-        compared = SUMMARY_LINE.findall(text)
-        status_words = STATUS_LINE.findall(text)
-        result = RESULT_LINE.findall(text)
-        seconds = SECONDS_LINE.findall(text)
-        bench = "PASS" if re.search(r"^BENCH PASS$", text, re.M) and "BENCH FAIL" not in text else "FAIL"
-        if not compared or not status_words or not result:
-            rows.append((name, bench, seconds[-1] if seconds else "-", "-", "-", "-", "-", "FAIL (no summary)"))
-            failed += 1
-            continue
-        verdict, core_cycles, cfg_cycles, mismatches = compared[-1]
-        words, words_set = status_words[-1]
-        good = (verdict == "PASS" and bench == "PASS" and result[-1] == "0" and int(mismatches) == 0
-                and int(core_cycles) > 0 and int(cfg_cycles) > 0)
-        failed += not good
-        rows.append((name, bench, seconds[-1] if seconds else "-", core_cycles, cfg_cycles, mismatches,
-                     f"{words} ({words_set})", "pass" if good else "FAIL"))
-    line = "%-18s %-6s %8s %11s %14s %11s %16s  %s"
-    print(line % ("run", "bench", "seconds", "clk cycles", "cfg_clk cycles", "mismatches", "STATUS (bit 6)",
+    # Judge every run at every period, and fail on one that is missing or unread
+    rows = bench_results(arguments.dir, arguments.runs, arguments.periods)
+    failed = sum(not row[-1] for row in rows)
+    line = "%-32s %7s %-6s %8s %11s %14s %11s %16s  %s"
+    print(line % ("run", "period", "bench", "seconds", "clk cycles", "cfg_clk cycles", "mismatches", "STATUS (bit 6)",
                   "result"))
     for row in rows:
-        print(line % row)
+        print(line % row[:-1])
     print(f"RELEASE COMPARE {'FAIL' if failed else 'PASS'}: {len(rows) - failed} of {len(rows)} runs of release "
-          f"{arguments.version} equal to release {arguments.base_version} at every output in every cycle")
+          f"{arguments.version} ({len(arguments.runs)} runs at {word_list(arguments.periods)} ns) equal to release "
+          f"{arguments.base_version} at every output in every cycle")
     sys.exit(1 if failed else 0)
 
 
@@ -493,13 +531,13 @@ if __name__ == "__main__":
     sides.add_argument("--new", default=".")
     sides.add_argument("--base", required=True)
     sides.add_argument("--base-design", required=True)
-    sides.add_argument("--base-folder", default="")
     sides.add_argument("--version", required=True)
     sides.add_argument("--base-version", required=True)
 
     command = commands.add_parser("files", parents=[sides])
     command.set_defaults(action=files)
     command = commands.add_parser("changed", parents=[sides])
+    command.add_argument("--inside", action="append", default=[], metavar="MODULE=UNIT")
     command.add_argument("--out", required=True)
     command.set_defaults(action=changed)
     command = commands.add_parser("wrapper", parents=[sides])
@@ -518,6 +556,10 @@ if __name__ == "__main__":
     command.set_defaults(action=broken)
     command = commands.add_parser("unit-summary")
     command.add_argument("dir")
+    command.add_argument("--only", nargs="+", default=[])
+    command.add_argument("--bench", default="")
+    command.add_argument("--runs", nargs="+", default=[])
+    command.add_argument("--periods", nargs="+", default=[])
     command.add_argument("--version", required=True)
     command.add_argument("--base-version", required=True)
     command.set_defaults(action=unit_summary)
@@ -528,7 +570,8 @@ if __name__ == "__main__":
     command.set_defaults(action=plusargs)
     command = commands.add_parser("summary")
     command.add_argument("dir")
-    command.add_argument("runs", nargs="+")
+    command.add_argument("--runs", nargs="+", required=True)
+    command.add_argument("--periods", nargs="+", required=True)
     command.add_argument("--version", required=True)
     command.add_argument("--base-version", required=True)
     command.set_defaults(action=summary)
