@@ -83,11 +83,63 @@ clock_tree_synthesis \
   -distance_between_buffers $cts_buffer_distance \
   -max_skew $cts_max_skew
 
+# Advance each SRAM's clock: feed its leaf from the net the given levels up
+# The walk stops below a clock gate or the root, so that an SRAM never leaves
+# its gated branch, and below a net that drives the fanout limit of 8 already;
+# a buffer left without a load is removed with its net.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set tree_cells [lsort -unique [concat $cts_buffers $cts_root_buffer $cts_leaf_buffer]]
+set advanced_srams 0
+foreach inst [$block getInsts] {
+  if {![string match $sram_master_pattern [[$inst getMaster] getName]]} continue
+  set leaf [clock_driver [[$inst findITerm A_CLK] getNet]]
+  if {$leaf eq "" || [[$leaf getMaster] getName] ni $tree_cells} {
+    error "The clock pin of [$inst getName] has no leaf buffer of the tree"
+  }
+  set leaf_input [$leaf findITerm A]
+  set levels 0
+  while {$levels < $sram_clock_advance_levels} {
+    set net [$leaf_input getNet]
+    set parent [clock_driver $net]
+    if {$parent eq "" || [[$parent getMaster] getName] ni $tree_cells} break
+    set upper_net [[$parent findITerm A] getNet]
+    if {[llength [$upper_net getITerms]] > $cts_cluster_size} {
+      puts "SRAM clock [$inst getName]: [$upper_net getName] drives $cts_cluster_size loads already"
+      break
+    }
+    $leaf_input disconnect
+    $leaf_input connect $upper_net
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $parent
+      odb::dbNet_destroy $net
+    }
+    incr levels
+  }
+  if {$levels == 0} {
+    error "The clock of [$inst getName] could not move up a level"
+  }
+  puts "SRAM clock [$inst getName]: leaf [$leaf getName] now on [[$leaf_input getNet] getName], $levels levels up"
+  incr advanced_srams
+}
+puts "Advanced the clocks of $advanced_srams SRAMs"
+
 # Read the constraints again, so that port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_clock_skew
+foreach inst [$block getInsts] {
+  if {[string match $sram_master_pattern [[$inst getMaster] getName]]} {
+    puts "SRAM clock arrival [$inst getName]: [format %.3f [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]] ns"
+  }
+}
 
 # Legalize the tree's cells
 detailed_placement

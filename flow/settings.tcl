@@ -164,6 +164,18 @@ set cts_max_skew 0.15
 set cts_leaf_buffer sg13g2_buf_4
 set clock_gate_cell sg13g2_slgcp_1
 
+# SRAM clocks advanced as useful skew
+# At 6.25 ns an SRAM's access leaves little of the cycle to the wire and setup
+# of its read registers. After the tree is built, the leaf buffer that drives
+# each SRAM's clock pin is fed from the net this many levels nearer the root,
+# so that the SRAM sees the edge earlier while its own leaf keeps the slew at
+# the pin. Two levels advance the edge by about 0.2 to 0.3 ns at the slow
+# corner: the read paths gain that much, the write paths' hold at the fast
+# corner too, and the write paths' setup, with over 1 ns in hand, pays it. The
+# read registers keep their own leaves. 0 turns the advance off.
+set sram_clock_advance_levels 2
+set sram_master_pattern RM_IHPSG13_1P_*
+
 # Port register columns
 # Each column of port registers gets a branch of its own, from a buffer at
 # its middle, the given distance inside the column.
