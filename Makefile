@@ -233,8 +233,10 @@ check-floorplan: $(PNR_DIR)/2_place.odb
 	PNR_DIR=$(PNR_DIR) openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # Clock insertion delay and skew at the port registers of the routed design
+# The limit is 2% of the shorter period of the two grades, 6.25 ns.
+PORT_SKEW_LIMIT := 0.125
 check-port-clocks: $(PNR_DIR)/6_final.def
-	PNR_DIR=$(PNR_DIR) SDC_FILE=$(SDC) openroad -threads $(THREADS) -no_splash -exit scripts/check_port_clocks.tcl \
+	PNR_DIR=$(PNR_DIR) SDC_FILE=$(SDC) SJM_GRADE=160 PORT_SKEW_LIMIT=$(PORT_SKEW_LIMIT) openroad -threads $(THREADS) -no_splash -exit scripts/check_port_clocks.tcl \
 	  | tee $(BUILD)/port_clocks.log
 	grep -q '^PORT CLOCKS PASS' $(BUILD)/port_clocks.log
 
@@ -349,8 +351,18 @@ $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_SPEFS) &: $(VIEW_INPUTS)
 $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_SPEFS) $(VIEW_INPUTS) $(SDC)
 	@echo "views: Liberty of mode $(word 1,$(subst _, ,$*)) at the $(word 2,$(subst _, ,$*)) corner"
 	@rm -f $@
-	$(view_env) VIEW_STEP=timing SJM_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	$(view_env) VIEW_STEP=timing SJM_MODE=$(word 1,$(subst _, ,$*)) SJM_GRADE=140 VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 	  SJM_VIEW=1 SDC_FILE=$(SDC) $(call layout,flow/views.tcl,$(VIEW_DIR)/$*.log)
+	@test -s $@
+
+# Functional constraints of the 160 MHz grade
+# The timing models do not depend on the period, so the grade adds its constraints alone.
+VIEW_GRADE_SDC := $(VIEW_DIR)/$(TOP)_func_160.sdc
+$(VIEW_GRADE_SDC): $(VIEW_SPEFS) $(VIEW_INPUTS) $(SDC)
+	@echo "views: constraints of the 160 MHz grade"
+	@rm -f $@
+	$(view_env) VIEW_STEP=grade_sdc SJM_MODE=func SJM_GRADE=160 VIEW_CORNER=slow \
+	  SJM_VIEW=1 SDC_FILE=$(SDC) $(call layout,flow/views.tcl,$(VIEW_DIR)/func_160_sdc.log)
 	@test -s $@
 
 # Constraints of one mode, written by its slow-corner session
@@ -366,7 +378,7 @@ $(VIEW_DIR)/$(TOP)_scan_chains.txt: $(PNR_DIR)/scan_chains.txt
 	@mkdir -p $(VIEW_DIR)
 	{ echo "# Generated file: the chain list of the layout, written by the scan stitch of the placement stage, copied by make views"; cat $<; } > $@
 
-views: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_SPEFS) $(VIEW_DIR)/$(TOP).gds \
+views: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_GRADE_SDC) $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_SPEFS) $(VIEW_DIR)/$(TOP).gds \
     $(VIEW_DIR)/$(TOP)_scan_chains.txt
 	@ls -l $(VIEW_DIR)
 
@@ -421,12 +433,12 @@ SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad check-floorplan-final \
   check-floorplan-inverted-bad check-port-clocks check-port-clocks-bad \
   scan-shift scan-shift-final scan-shift-broken xcheck xcheck-netlist xcheck-final xcheck-broken top-timing top-timing-bad \
-  pin-order power-sources lane-figures power-by-unit clock-tree-report stage-cells \
+  pin-order power-sources lane-figures power-by-unit clock-tree-report sram-paths stage-cells \
   check-spares check-spares-bad \
   check-floorplan-spare-bad check-floorplan-clocked-spare-bad utilization gate-activity gate-activity-bad
 
 # Checks of the RTL and bench beside the layout: the masked-over flag's failure cases, the
-# bench at three clock ratios and the hold run's failure cases, the comparison with release 1.4, the 160 MHz grade's files and the flag's reset on the final netlist
+# bench at three clock ratios and the hold run's failure cases, the mutant survivors' cases and proofs, the comparison with release 1.5, the 160 MHz grade's files and the flag's reset on the final netlist
 RELEASE_CHECKS := masked-over masked-over-bad bench-periods bench-hold-bad mutant-resets mutant-reset-proofs mutant-reset-proofs-bad mutant-invariant-proof-bad release-compare release-compare-sim-bad release-compare-units-bad \
   grade-config-check grade-config-check-bad grade-classes-bad xcheck-flag-bad gated-clock-skew
 
@@ -434,6 +446,7 @@ RELEASE_CHECKS := masked-over masked-over-bad bench-periods bench-hold-bad mutan
 signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) $(RELEASE_CHECKS) $(METAL_STAGE_CHECKS) || status=1; \
 	exit $$status
 
@@ -463,6 +476,20 @@ gated-clock-skew: $(PNR_DIR)/6_final.def scripts/gated_clock_skew.tcl
 	  openroad -threads $(THREADS) -no_splash -exit scripts/gated_clock_skew.tcl > $(BUILD)/gated_clock_skew.log 2>&1
 	@grep -q '^u_spectrum.u_engine_clock_gate.u_cell ' $(GATED_SKEW_REPORT)
 	@sort -k6 -g -r $(GATED_SKEW_REPORT) | sed -n 1,5p
+
+# SRAM paths of the final layout at the 160 MHz grade, in both modes: the clock arrival at
+# each SRAM and its read registers, the worst read and write slack at both corners, and the
+# worst read path and write hold path in full
+SRAM_PATHS_DIR := $(BUILD)/sram_paths
+.PHONY: sram-paths
+sram-paths: $(PNR_DIR)/6_final.def scripts/sram_paths.tcl
+	@mkdir -p $(SRAM_PATHS_DIR)
+	for mode in func shift; do \
+	  PNR_DIR=$(PNR_DIR) SDC_FILE=$(SDC) SRAM_DEF=$< SRAM_REPORT=$(SRAM_PATHS_DIR)/$$mode.txt SJM_MODE=$$mode SJM_GRADE=160 \
+	    openroad -threads $(THREADS) -no_splash -exit scripts/sram_paths.tcl > $(SRAM_PATHS_DIR)/$$mode.log 2>&1 \
+	    || { tail -5 $(SRAM_PATHS_DIR)/$$mode.log; exit 1; }; \
+	  sed -n '3,22p' $(SRAM_PATHS_DIR)/$$mode.txt; \
+	done
 
 # Clock trees of the final layout: buffers, levels, fanout, insertion delay and wire
 .PHONY: clock-tree-report stage-cells

@@ -42,3 +42,22 @@ grade-classes-bad: scripts/path_classes.py
 	! python3 scripts/path_classes.py $(GRADE_DIR)/bad > $(GRADE_DIR)/bad/classes.log 2>&1
 	grep -q "slack 'nan?' is not a number" $(GRADE_DIR)/bad/classes.log
 	@echo "grade-classes-bad: the class report stopped on the unreadable slack, as it must"
+
+# Class report of a layout stage at the grade, which judges a change before detailed routing
+# GRADE_STAGE is place, cts or groute (the globally routed database that the route stage
+# saves, with its guides); the stage's database must exist, and no stage is run for it.
+# The wires are estimated, so the figures read higher than sign-off's on extracted wires.
+GRADE_STAGE ?= groute
+grade_stage_db_place := 2_place.odb
+grade_stage_db_cts := 3_cts.odb
+grade_stage_db_groute := 4_groute.odb
+.PHONY: grade-stage-classes
+grade-stage-classes: scripts/stage_slacks.tcl scripts/path_classes.py
+	@test -n "$(grade_stage_db_$(GRADE_STAGE))" || { echo "grade-stage-classes: GRADE_STAGE must be place, cts or groute"; exit 1; }
+	@test -s $(PNR_DIR)/$(grade_stage_db_$(GRADE_STAGE)) || { echo "grade-stage-classes: $(PNR_DIR)/$(grade_stage_db_$(GRADE_STAGE)) is missing"; exit 1; }
+	@rm -rf $(GRADE_DIR)/stage_$(GRADE_STAGE) && mkdir -p $(GRADE_DIR)/stage_$(GRADE_STAGE)
+	SJM_MODE=func SJM_GRADE=160 PNR_DIR=$(PNR_DIR) SDC_FILE=$(SDC) STAGE_DB=$(PNR_DIR)/$(grade_stage_db_$(GRADE_STAGE)) \
+	  STAGE_PROPAGATED=$(if $(filter place,$(GRADE_STAGE)),0,1) STAGE_GUIDES=$(if $(filter groute,$(GRADE_STAGE)),$(PNR_DIR)/route.guide) \
+	  STAGE_OUT=$(GRADE_DIR)/stage_$(GRADE_STAGE) $(call layout,scripts/stage_slacks.tcl,$(GRADE_DIR)/stage_$(GRADE_STAGE)/slacks.log) > /dev/null
+	python3 scripts/path_classes.py $(GRADE_DIR)/stage_$(GRADE_STAGE) --period 6.25 \
+	  --out $(GRADE_DIR)/stage_$(GRADE_STAGE)/path_classes.rst | sed -n 1,3p
