@@ -73,6 +73,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Write the functional constraints of the 160 MHz grade, whose timing models
+# are those of the 140 MHz grade
+if {$step eq "grade_sdc"} {
+  write_sdc $view_dir/${top_name}_${mode}_$::env(SJM_GRADE).sdc
+  label_view $view_dir/${top_name}_${mode}_$::env(SJM_GRADE).sdc # ""
+  exit
+}
+
 # Write the timing model of this mode and corner
 set library_name ${top_name}_${mode}_$corner
 write_timing_model -library_name $library_name $view_dir/$library_name.lib

@@ -11,12 +11,12 @@ gds = "build/pnr/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/lichinga_sjm.sdc"]
-vars = { SJM_MODE = "func" }
+vars = { SJM_MODE = "func", SJM_GRADE = "140" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/lichinga_sjm.sdc"]
-vars = { SJM_MODE = "shift" }
+vars = { SJM_MODE = "shift", SJM_GRADE = "140" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -1,10 +1,10 @@
 # Lichinga-SJM sign-off configuration of the 160 MHz grade
-# It reads the same layout and netlists as signoff/lichinga_sjm.toml, against the
+# It reads the same netlists, layout and GDS as signoff/lichinga_sjm.toml, against the
 # 160 MHz grade's limits and a design file whose clk is 6.25 ns, and sets the
 # constraints' grade to 160 in both modes. Everything else repeats the 140 MHz
 # configuration, which make grade-config-check compares entry by entry. The hand-off
-# views are rebuilt by the 140 MHz configuration alone. The grade is measured and
-# planned here; it is not signed off.
+# views, those of both grades, are rebuilt by the 140 MHz configuration. Release 2.0
+# is signed off by both configurations; make signoff runs them one after the other.
 include = ["signoff/lichinga_sjm_160.limits.toml", "signoff/power_sources.toml"]
 design = "design_160.json"
 patience = 3
