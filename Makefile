@@ -59,7 +59,7 @@ ci: lint mac-lanes-refused
 	$(MAKE) gate-activity gate-activity-bad
 	$(MAKE) scan-shift scan-shift-broken xcheck xcheck-broken
 	$(MAKE) masked-over masked-over-bad bench-periods bench-hold-bad mutant-resets \
-	  mutant-reset-proofs mutant-reset-proofs-bad mutant-invariant-proof-bad
+	  mutant-reset-proofs mutant-reset-proofs-bad mutant-invariant-proof-bad unit-benches
 	$(MAKE) grade-config-check grade-config-check-bad
 	signoff run $(GRADE_CONFIG) --only $(CI_GRADE_CHECKS) --out $(BUILD)/signoff/ci_160
 
@@ -439,7 +439,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad chec
 
 # Checks of the RTL and bench beside the layout: the masked-over flag's failure cases, the
 # bench at three clock ratios and the hold run's failure cases, the mutant survivors' cases and proofs, the comparison with release 1.5, the 160 MHz grade's files and the flag's reset on the final netlist
-RELEASE_CHECKS := masked-over masked-over-bad bench-periods bench-hold-bad mutant-resets mutant-reset-proofs mutant-reset-proofs-bad mutant-invariant-proof-bad release-compare release-compare-sim-bad release-compare-units-bad \
+RELEASE_CHECKS := masked-over masked-over-bad bench-periods bench-hold-bad mutant-resets mutant-reset-proofs mutant-reset-proofs-bad mutant-invariant-proof-bad unit-benches release-compare release-compare-sim-bad release-compare-units-bad \
   grade-config-check grade-config-check-bad grade-classes-bad xcheck-flag-bad gated-clock-skew
 
 # The layout is built and signed off, then the own checks run one after the other
@@ -658,3 +658,6 @@ include tests/grade/grade.mk
 
 # Tests of the mutant survivors: broken copies that the bench must fail, and proofs where no port shows them
 include tests/mutants/mutants.mk
+
+# Unit benches and proofs of the survivors that the locked bench cannot reach
+include tests/units/units.mk

@@ -72,14 +72,12 @@ mutant-resets: $(addprefix mutant-,$(MUTANT_CAUGHT))
 # The lost resets are proved in a unit that holds the core reset synchronizer and
 # the modules that read the register, with scan_en and test_mode held at 0 and every
 # other input free. The last copy, whose count the ports show, must be found not equal.
-MUTANT_PROVED := read_bank_no_reset difference_valid_no_reset grant_in_capture saturation_value \
-  result_lane_step cordic_lane_idle
+# The four logic survivors of draw 25 that this proof left undecided are handled by
+# the unit benches and proofs of tests/units/ instead.
+MUTANT_PROVED := read_bank_no_reset difference_valid_no_reset
 MUTANT_UNIT_difference_valid_no_reset := sjm_lane_reset_unit
-MUTANT_UNIT_result_lane_step := sjm_phase
-MUTANT_UNIT_cordic_lane_idle := sjm_phase
 mutant_unit = $(or $(MUTANT_UNIT_$(1)),sjm_engine_reset_unit)
 mutant_unit_parameters = $(if $(filter sjm_engine_reset_unit,$(call mutant_unit,$(1))),MAC_LANES=$(MAC_LANES))
-mutant_unit_held = $(if $(filter sjm_phase,$(call mutant_unit,$(1))),,test_mode)
 
 $(MUTANT_DIR)/%/proof.status: EQ_DIR = $(MUTANT_DIR)/$*/eq
 $(MUTANT_DIR)/%/proof.status: RELEASE_UNIT_SECONDS = $(MUTANT_PROOF_SECONDS)
@@ -97,7 +95,7 @@ $(MUTANT_DIR)/%/proof.status: FORCE
 	@begin=$$(date +%s); status=0; \
 	  if grep -q '^synthesis 0 ' $@.new; then \
 	    echo "mutant-proofs: $* against the RTL from reset, budget $(MUTANT_PROOF_SECONDS) s"; \
-	    $(call prove_equal_unit,proof,$(MUTANT_DIR)/$*/synth/$(UNIT).v,$(MUTANT_DIR)/$*/synth/stages,$(UNIT),$(UNIT),.,$(UNIT_FILES),$(call mutant_unit_parameters,$*),clk,rst_n,$(call mutant_unit_held,$*)) \
+	    $(call prove_equal_unit,proof,$(MUTANT_DIR)/$*/synth/$(UNIT).v,$(MUTANT_DIR)/$*/synth/stages,$(UNIT),$(UNIT),.,$(UNIT_FILES),$(call mutant_unit_parameters,$*),clk,rst_n,test_mode) \
 	      || status=$$?; \
 	    echo "proof $$status $$(( $$(date +%s) - begin ))" >> $@.new; \
 	  fi
@@ -205,12 +203,14 @@ reset_proof_setting = $(RESET_PROOF_$(2)_$(or $(RESET_PROOF_LIKE_$(1)),$(1)))
 # The copies of these proofs have a folder of their own, beside those of the targets above
 RESET_PROOF_DIR := $(MUTANT_DIR)/reset_proofs
 
-# Copy the RTL and apply a patch: $(call reset_proof_copy,CASE)
+# Copy the RTL and apply a patch of this folder, or of the folder that RESET_PROOF_PATCH_DIR_CASE
+# names: $(call reset_proof_copy,CASE)
 define reset_proof_copy
 	@rm -rf $(RESET_PROOF_DIR)/$(1)
 	@mkdir -p $(RESET_PROOF_DIR)/$(1)/proof
 	@cp --parents $(RTL_FILES) $(RESET_PROOF_DIR)/$(1)/
-	patch -p1 --batch --quiet -d $(RESET_PROOF_DIR)/$(1) < tests/mutants/$(or $(RESET_PROOF_PATCH_$(1)),$(1)).patch
+	patch -p1 --batch --quiet -d $(RESET_PROOF_DIR)/$(1) \
+	  < $(or $(RESET_PROOF_PATCH_DIR_$(1)),tests/mutants)/$(or $(RESET_PROOF_PATCH_$(1)),$(1)).patch
 endef
 
 # The unit's files of a case
@@ -221,6 +221,7 @@ define invariant_proof
 	(mkdir -p $(RESET_PROOF_DIR)/$(1)/invariants_$(2) && cd $(RESET_PROOF_DIR)/$(1)/invariants_$(2) && \
 	  UNIT=$(call reset_proof_setting,$(1),UNIT) PARAMS="$(call reset_proof_setting,$(1),PARAMS)" \
 	  SEQ=$(RESET_PROOF_INVARIANT_SEQ) HELD="test_mode scan_en" START_LOW="$(call reset_proof_setting,$(1),START_LOW)" \
+	  CLOCKING=$(call reset_proof_setting,$(1),CLOCKING) \
 	  FILES="$(addprefix $(CURDIR)/,$(call reset_proof_setting,$(1),MODELS)) \
 	    $(addprefix $(3)/,$(call reset_proof_setting,$(1),FILES)) $(addprefix $(CURDIR)/,$(call reset_proof_unit_files,$(1)))" \
 	  timeout $(RESET_PROOF_SECONDS) yosys -q -l proof.log -c $(CURDIR)/tests/mutants/invariant_proof.tcl > proof.log.out 2>&1)

@@ -56,7 +56,7 @@ Nothing fails against the specification at 140 MHz. These points are written dow
 - The spare cells serve no function until a patch uses them, while the requirements ask that every cell serve the function. They are kept on purpose, for changes after tape-out, and are counted apart by every check that counts cells or flip-flops. No patch has yet used a spare clock gate, whose procedure (plan, section "Functional patch") is checked only by the floorplan check's cases.
 - The grid supplies 2 to 5 groups near any point of the logic. A change of the size of version 1.2's patch (about 337 spare cells) cannot be made from it in metal and needs new base masks (plan, section "What the grid can supply").
 - The antenna jumpers of the metal-only route are exercised only where an antenna occurs; no failure case makes one.
-- Mutants. The default draw, which sign-off uses, catches 28 of 30 and 20 of 20 at the release bar (R26). Its two survivors, the lost resets of the MAC lane's `imag_product` and of control's `ctl_spec_rd_req`, reach no port, and `make mutant-reset-proofs` proves each copy equal to the RTL from reset with the open synthesis tool, as it proves the lost resets of `update_valid` (draw 6) and of the MAC lane's accumulators (draw 18); the equivalence tool had left all five undecided within its budget (run R25). The proofs hold `test_mode` and `scan_en` at 0, take registers without a reset in both designs as powering up alike, and for the accumulators take the SRAMs of both designs as starting with the same contents (`tests/mutants/README.rst`). Draws 6, 18 and 25 catch 27 of 30 each, and 18 of 20 in control by the design's own bench (R25). Open among their survivors: `capture_time[24]` stuck at 0 (draw 18), which a port shows only after 2^24 cycles of `clk`, beyond the bench's time budget; and four logic mutants of draw 25, in the phase unit's result lane and CORDIC, the capture grant and the MAC lane's saturation value, whose proofs the equivalence tool left undecided within 400 s and which no bench run catches. `make mutant-proofs` fails while those four are undecided. The row `survivor:mutant-22` of `tb/pending` stays as it is: that mutant, the schedule gate's enable held open, is caught only by the clock-gate activity bench, and in R24's draw the sign-off command set it aside by its own rule and drew another.
+- Mutants. The default draw, which sign-off uses, catches 28 of 30 and 20 of 20 at the release bar (R26). Its two survivors, the lost resets of the MAC lane's `imag_product` and of control's `ctl_spec_rd_req`, reach no port, and `make mutant-reset-proofs` proves each copy equal to the RTL from reset with the open synthesis tool, as it proves the lost resets of `update_valid` (draw 6) and of the MAC lane's accumulators (draw 18); the equivalence tool had left all five undecided within its budget (run R25). The proofs hold `test_mode` and `scan_en` at 0, take registers without a reset in both designs as powering up alike, and for the accumulators take the SRAMs of both designs as starting with the same contents (`tests/mutants/README.rst`). Draws 6, 18 and 25 catch 27 of 30 each, and 18 of 20 in control by the design's own bench (R25). Their five survivors that no run of the block's bench catches are handled by the unit benches and proofs of `tests/units/` (`make unit-benches`): `capture_time[24]` stuck at 0 (draw 18), which a port shows only after 2^24 cycles of `clk`, fails a bench of control and its neighbours that runs past sample 2^24 in 2 s; the capture grant and the MAC lane's saturation value (draw 25) fail benches of the capture switch and the MAC lane that drive them beyond what the block does; and the phase unit's result lane and CORDIC lane mutants (draw 25) are proved equal to the RTL from reset with the open synthesis tool. The sign-off command still counts all five as survivors of those draws, and the grant and saturation mutants are not proved unreachable from the ports (`tests/mutants/README.rst`). The row `survivor:mutant-22` of `tb/pending` stays as it is: that mutant, the schedule gate's enable held open, is caught only by the clock-gate activity bench, and in R24's draw the sign-off command set it aside by its own rule and drew another.
 - The hold run's check predicts the held transform's start from the first transform's capture-to-transform latency, which the interface does not state; a wrong prediction fails the run, it cannot pass a wrong value. Three other checks of the bench (the averages during the first transform, after the held restart, and during each transform of the workload) still accept the average before or after its update.
 - MASKED_OVER is read directly, so after a set it can read 1 one cycle before bit 5 (ALARM), a registered copy, would for an unmasked phase (interface, section "Address map").
 - The cells are timed with the flow platform's copy of the library (revision 0.1.3), which sign-off reads. The kit's newer revision 0.1.4 reads about 0.2 ns less setup slack on the same layout (plan, section "Cell library and correlation").
@@ -68,7 +68,7 @@ The test command, which CI runs, is
 
     make ci
 
-It lints the RTL, checks that elaboration refuses three MAC lanes, runs the sign-off command's lock, design, bench, coverage and mutants checks, synthesizes, floorplans and places the design with its scan chains and spare groups, proves the placed netlist equal to the RTL, runs the sign-off command's early constraint checks on the placed DEF, and runs the project's own checks: floorplan, pin order, scan targets and spares, the scan shift simulation, the four-state reset check and the clock-gate activity bench, each also seen to fail on a bad input. It also runs the masked_over run with its six failure cases, every bench run at 7.142, 6.25 and 5.714 ns and the hold run's failure cases, the broken copies of the mutant survivors that a bench run must catch, the proofs from reset of the survivors that no port shows with their failure cases (`tests/mutants/README.rst`), checks that the 160 MHz grade's design file and configuration repeat the 140 MHz ones but for the grade, and runs the sign-off command's lock, design and bench checks on `signoff/lichinga_sjm_160.toml`, so the bench runs at 6.25 ns on every landing.
+It lints the RTL, checks that elaboration refuses three MAC lanes, runs the sign-off command's lock, design, bench, coverage and mutants checks, synthesizes, floorplans and places the design with its scan chains and spare groups, proves the placed netlist equal to the RTL, runs the sign-off command's early constraint checks on the placed DEF, and runs the project's own checks: floorplan, pin order, scan targets and spares, the scan shift simulation, the four-state reset check and the clock-gate activity bench, each also seen to fail on a bad input. It also runs the masked_over run with its six failure cases, every bench run at 7.142, 6.25 and 5.714 ns and the hold run's failure cases, the broken copies of the mutant survivors that a bench run must catch, the proofs from reset of the survivors that no port shows with their failure cases (`tests/mutants/README.rst`), the unit benches and the phase unit's proofs with their failure cases (`tests/units/README.rst`), checks that the 160 MHz grade's design file and configuration repeat the 140 MHz ones but for the grade, and runs the sign-off command's lock, design and bench checks on `signoff/lichinga_sjm_160.toml`, so the bench runs at 6.25 ns on every landing.
 
 Other targets:
 
@@ -94,6 +94,7 @@ Other targets:
 | `make lane-figures`, `make power-by-unit` | the latency of every lane and the power by unit, from the last sign-off run |
 | `make readme-picture`, `make spare-picture` | the pictures above |
 | `make mutant-resets`, `make mutant-proofs`, `make mutant-reset-proofs` | the broken copies of the mutant draws' survivors: each one that a port shows must fail its bench run; the equivalence tool's proofs from reset of those that no port shows; and the open synthesis tool's proofs from reset of the two that the equivalence tool left undecided, with their failure cases (`make mutant-reset-proofs-bad`); `tests/mutants/README.rst` |
+| `make unit-benches` | the MAC lane, capture switch and timestamp benches on the RTL and on their broken copies, and the phase unit's proofs from reset with their failure cases (`tests/units/README.rst`) |
 
 `build/` may be a link to a folder elsewhere. Stages are redone when the content of their inputs changes. The layout runs with 4 threads, and results repeat exactly at that count.
 
@@ -121,4 +122,4 @@ For version 1.5 use commit 17a2c59, and run `make extra-drc` and `make grade-tim
 - `doc/design_review.rst`: the review table.
 - `doc/integration.rst`: the integration guide: views, pins, power, clocks, port budgets, scan and the sustained-run figures.
 - `runs/README.rst`: the run table and records.
-- `tests/release_compare/README.rst`: the comparison of release 1.5 with release 1.4; `tests/gate_activity/README.rst`: the clock-gate activity bench.
+- `tests/release_compare/README.rst`: the comparison of release 1.5 with release 1.4; `tests/gate_activity/README.rst`: the clock-gate activity bench; `tests/units/README.rst`: the unit benches and the phase unit's proofs.
