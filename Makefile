@@ -30,6 +30,7 @@ BENCH_FILES := $(call design_list,["bench"]["files"])
 CELL_MODELS := tb/models/sg13g2_slgcp_1.v $(SRAM_MODEL) $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 .PHONY: all tool-check ci lint bench synth floorplan place equivalence equivalence-place early check-floorplan \
+  check-floorplan-read-edge-bad sram-read-paths \
   cts route final gds views signoff lane-figures power-by-unit clean FORCE
 all: place
 
@@ -54,7 +55,7 @@ CI_GRADE_CHECKS ?= lock,design,bench
 ci: lint mac-lanes-refused
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
 	$(MAKE) equivalence-place early check-floorplan check-floorplan-bad check-floorplan-order-bad \
-	  check-floorplan-spare-bad
+	  check-floorplan-spare-bad check-floorplan-read-edge-bad
 	$(MAKE) check-spares check-spares-bad SPARE_DEF=$(PNR_DIR)/2_place.def
 	$(MAKE) gate-activity gate-activity-bad
 	$(MAKE) scan-shift scan-shift-broken xcheck xcheck-broken
@@ -194,7 +195,7 @@ include tests/release_compare/release_compare.mk
 layout_env = PNR_DIR=$(PNR_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC) SJM_GRADE=$(SJM_GRADE)
 
 $(PNR_DIR)/floorplan.stamp: $(SYNTH_NETLIST) $(SDC) flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl flow/floorplan.tcl \
-    flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl FORCE
+    flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl flow/sram_reads.tcl FORCE
 	$(call stamp,SJM_GRADE=$(SJM_GRADE) $(TOOL_VERSIONS))
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.stamp
@@ -206,7 +207,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.stamp
 floorplan: $(PNR_DIR)/1_floorplan.odb
 
 $(PNR_DIR)/place.stamp: $(PNR_DIR)/1_floorplan.odb $(SDC) flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl flow/place.tcl \
-    flow/scan_stitch.tcl flow/scan_trace.tcl flow/spare_cells.tcl FORCE
+    flow/scan_stitch.tcl flow/scan_trace.tcl flow/spare_cells.tcl flow/sram_reads.tcl FORCE
 	$(call stamp,SJM_GRADE=$(SJM_GRADE) $(TOOL_VERSIONS))
 
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/place.stamp
@@ -223,6 +224,11 @@ $(PNR_DIR)/2_place.v: $(PNR_DIR)/2_place.odb
 
 equivalence-place: $(PNR_DIR)/2_place.v
 	$(call prove_equal,place,$<,$(SYNTH_DIR)/stages,scan_out)
+
+# Setup slack of the SRAM read paths and the distance of each read register from its pin, placed
+sram-read-paths: $(PNR_DIR)/2_place.odb scripts/sram_read_paths.tcl flow/sram_reads.tcl
+	$(layout_env) READ_PATHS_REPORT=$(PNR_DIR)/2_place_sram_reads.rpt \
+	  $(call layout,scripts/sram_read_paths.tcl,$(PNR_DIR)/2_place_sram_reads.log)
 
 # Constraints and taps of the placed design
 early: $(PNR_DIR)/2_place.odb
@@ -254,6 +260,18 @@ check-floorplan-bad:
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_south_pin.log 2>&1
 	grep -q 'FAIL pin sides: sample_out\[0\] on the south edge' $(BUILD)/check_south_pin.log
 	@echo "check-floorplan-bad: the check failed on the south pin, as it must"
+
+# The floorplan check fails on a read register of a mirrored bank below the bank's bottom edge
+READ_EDGE_MACRO := u_capture.gen_bank\[0\].u_capture_bank.u_macro
+check-floorplan-read-edge-bad: $(PNR_DIR)/2_place.odb tests/cases/move_read_register.py
+	@mkdir -p $(BUILD)
+	python3 tests/cases/move_read_register.py $(PNR_DIR)/2_place.def $(BUILD)/read_register_moved.def '$(READ_EDGE_MACRO)' 3
+	! CHECK_DEF=$(BUILD)/read_register_moved.def PNR_DIR=$(PNR_DIR) openroad -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(BUILD)/floorplan_read_edge.log 2>&1
+	grep -q 'FAIL SRAM read registers: .*read_data\[3\][^ ]* stands below the top edge of u_capture\.gen_bank\[0\]\.u_capture_bank\.u_macro' \
+	  $(BUILD)/floorplan_read_edge.log
+	@echo "check-floorplan-read-edge-bad: the check failed on a read register below its mirrored bank, as it must"
+	@rm -f $(BUILD)/read_register_moved.def
 
 # Layout pictures: the placed design, and the small one of the README
 picture: $(PNR_DIR)/2_place.odb
@@ -430,7 +448,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 # Own checks of the final layout
-OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad check-floorplan-final \
+OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad check-floorplan-read-edge-bad check-floorplan-final \
   check-floorplan-inverted-bad check-port-clocks check-port-clocks-bad \
   scan-shift scan-shift-final scan-shift-broken xcheck xcheck-netlist xcheck-final xcheck-broken top-timing top-timing-bad \
   pin-order power-sources lane-figures power-by-unit clock-tree-report sram-paths stage-cells \

@@ -238,6 +238,121 @@ dict for {region_name box} $region_boxes {
   }
 }
 
+# Fence each bank's read registers into the free rows along its pin edge
+# At 6.25 ns the SRAM's access leaves 0.62 ns for clock difference, wire
+# and setup, and in release 1.5's layout a read bit crossed a few hundred
+# um and two inverters to its register. A row level that a blockage covers
+# is passed over, and a keep-out is cut out of a row, so the region takes
+# the nearest free rows. No cell outside the group may stand in a region.
+source $flow_dir/sram_reads.tcl
+set hard_blockages {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend hard_blockages [$blockage getBBox]
+  }
+}
+set site_width_dbu [$site getWidth]
+foreach name $placed_srams {
+  set macro [$block findInst $name]
+  set box [$macro getBBox]
+  set registers [read_registers $macro]
+  if {[llength $registers] != 32 || [llength [lsort -unique -index 0 $registers]] != 32} {
+    error "$name drives [llength $registers] read registers, expected one on each of its 32 A_DOUT pins"
+  }
+  set edges [lsort -unique [lmap entry $registers {pin_edge $macro [lindex $entry 1]}]]
+  if {[llength $edges] != 1} {
+    error "$name has A_DOUT pins on its [join $edges { and }] edges"
+  }
+  set edge [lindex $edges 0]
+
+  # Span the pins, with half a register beyond the outer ones
+  set cells [lmap entry $registers {lindex $entry 2}]
+  set pin_xs [lmap entry $registers {lindex [pin_center [lindex $entry 1]] 0}]
+  set half_width [expr {[[[lindex $cells 0] getMaster] getWidth] / 2}]
+  set span_x0 [expr {[tcl::mathfunc::min {*}$pin_xs] - $half_width}]
+  set span_x1 [expr {[tcl::mathfunc::max {*}$pin_xs] + $half_width}]
+
+  # Gather the row levels beyond the pin edge, nearest first
+  set levels [dict create]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {$edge eq "top" ? [$row_box yMin] < [$box yMax] : [$row_box yMax] > [$box yMin]} continue
+    dict lappend levels [$row_box yMin] [list [$row_box xMin] [$row_box xMax] [$row_box yMax]]
+  }
+  set order [lsort -integer [expr {$edge eq "top" ? "-increasing" : "-decreasing"}] [dict keys $levels]]
+
+  # Take the free part of the span on the nearest levels, in whole sites
+  set boxes {}
+  set taken 0
+  foreach y0 $order {
+    set free {}
+    foreach segment [dict get $levels $y0] {
+      lassign $segment row_x0 row_x1 y1
+      lappend free [list $row_x0 [expr {max($span_x0, $row_x0)}] [expr {min($span_x1, $row_x1)}]]
+    }
+    foreach blocked $hard_blockages {
+      if {[$blocked yMin] >= $y1 || [$blocked yMax] <= $y0} continue
+      set remaining {}
+      foreach interval $free {
+        lassign $interval row_x0 x0 x1
+        if {[$blocked xMin] > $x0} {
+          lappend remaining [list $row_x0 $x0 [expr {min($x1, [$blocked xMin])}]]
+        }
+        if {[$blocked xMax] < $x1} {
+          lappend remaining [list $row_x0 [expr {max($x0, [$blocked xMax])}] $x1]
+        }
+      }
+      set free $remaining
+    }
+    set level_boxes {}
+    foreach interval $free {
+      lassign $interval row_x0 x0 x1
+      set x0 [expr {$row_x0 + int(ceil(double($x0 - $row_x0) / $site_width_dbu)) * $site_width_dbu}]
+      set x1 [expr {$row_x0 + int(floor(double($x1 - $row_x0) / $site_width_dbu)) * $site_width_dbu}]
+      if {$x0 < $x1} {
+        lappend level_boxes [list $x0 $y0 $x1 $y1]
+      }
+    }
+    if {[llength $level_boxes] == 0} continue
+    lappend boxes {*}$level_boxes
+    if {[incr taken] == $read_register_rows} break
+  }
+
+  # Bind the registers to a region of those boxes
+  regexp {gen_bank\\?\[(\d+)\\?\]\.u_(capture|spectrum)_bank} $name match bank role
+  set region_name read_${role}_$bank
+  set free_width 0
+  foreach region_box $boxes {
+    incr free_width [expr {[lindex $region_box 2] - [lindex $region_box 0]}]
+  }
+  set register_width 0
+  foreach cell $cells {
+    incr register_width [[$cell getMaster] getWidth]
+  }
+  set fill [expr {double($register_width) / $free_width}]
+  puts [format "Region %-16s %s edge, %d rows from y %.2f um, %.1f%% filled" $region_name $edge $taken \
+    [microns [lindex $boxes 0 1]] [expr {100.0 * $fill}]]
+  if {$taken < $read_register_rows || $fill > $region_fill_limit} {
+    error "Region $region_name is too small for the read registers of $name"
+  }
+  set region [odb::dbRegion_create $block $region_name]
+  foreach region_box $boxes {
+    odb::dbBox_create $region {*}$region_box
+  }
+  set group [odb::dbGroup_create $region $region_name]
+  foreach cell $cells {
+    $group addInst $cell
+  }
+
+  # Keep repairs off the read nets
+  # The timing-driven placement had put a pair of inverters on a read net
+  # while its register stood away from the pin, and they stayed after the
+  # register was moved to the pin.
+  foreach entry $registers {
+    [[lindex $entry 1] getNet] setDoNotTouch 1
+  }
+}
+
 source $flow_dir/pdn.tcl
 
 # Write the stage

@@ -11,12 +11,13 @@ set_routing_layers -signal $signal_layers
 puts "Placing within the unit regions"
 global_placement -routability_driven -density $place_density
 
-# Drop the regions, which serve only as a seed
+# Drop the unit regions, which serve only as a seed
 # Cells outside a region may not stand in one, so the repair and clock
 # buffers of its nets would pile up in the channels. With the regions in
 # place, timing-driven placement grew the cells of one region by 41% and
-# legalization failed.
+# legalization failed. The SRAM read regions stay for every later stage.
 foreach region [$block getRegions] {
+  if {[string match read_* [$region getName]]} continue
   odb::dbRegion_destroy $region
 }
 
@@ -86,6 +87,80 @@ puts "Moved [llength $port_registers] port registers to their pins"
 puts "Placing from the seed without regions"
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
+# Put each SRAM read register at its A_DOUT pin
+# Inside its region the placer had left read registers up to 150 um from
+# their pins. Starting at the end of the region that a keep-out cuts, each
+# register takes the free place, in either orientation, whose D pin lies
+# nearest its A_DOUT pin, with a site spare for an upsize, and is held
+# there until legalization. This follows the timing-driven placement,
+# which stops on a region whose cells are all fixed.
+source $flow_dir/sram_reads.tcl
+set row_orients [dict create]
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+set read_flops {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set registers [read_registers $macro]
+  set region [[[lindex $registers 0 2] getGroup] getRegion]
+  set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+  set taken_spans [lmap box $boxes {list}]
+  set pin_xs [lmap entry $registers {lindex [pin_center [lindex $entry 1]] 0}]
+  set box_xs [concat {*}[lmap box $boxes {list [lindex $box 0] [lindex $box 2]}]]
+  set high_end_cut [expr {[tcl::mathfunc::max {*}$pin_xs] > [tcl::mathfunc::max {*}$box_xs]}]
+  set order [lsort -integer -indices [expr {$high_end_cut ? "-decreasing" : "-increasing"}] $pin_xs]
+
+  foreach position $order {
+    lassign [lindex $registers $position] bit pin flop data_pin
+    lassign [pin_center $pin] pin_x pin_y
+    set width [[$flop getMaster] getWidth]
+    set height [[$flop getMaster] getHeight]
+    set span [expr {$width + $site_width}]
+    set data_shape [[$data_pin getMTerm] getBBox]
+    set data_x [expr {([$data_shape xMin] + [$data_shape xMax]) / 2}]
+    set data_y [expr {([$data_shape yMin] + [$data_shape yMax]) / 2}]
+
+    # Try every gap of every row of the region in both orientations
+    set best ""
+    for {set index 0} {$index < [llength $boxes]} {incr index} {
+      lassign [lindex $boxes $index] x0 y0 x1 y1
+      set gaps {}
+      set gap_start $x0
+      foreach taken [lsort -integer -index 0 [lindex $taken_spans $index]] {
+        lappend gaps [list $gap_start [lindex $taken 0]]
+        set gap_start [lindex $taken 1]
+      }
+      lappend gaps [list $gap_start $x1]
+      set orients [expr {[dict get $row_orients $y0] eq "R0" ? {R0 MY} : {MX R180}}]
+      foreach gap $gaps {
+        lassign $gap gap_start gap_end
+        foreach orient $orients {
+          set offset_x [expr {$orient in {R0 MX} ? $data_x : $width - $data_x}]
+          set offset_y [expr {$orient in {R0 MY} ? $data_y : $height - $data_y}]
+          set x [expr {min(max($pin_x - $offset_x, $gap_start), $gap_end - $span)}]
+          set x [expr {$x0 + round(double($x - $x0) / $site_width) * $site_width}]
+          if {$x < $gap_start || $x + $span > $gap_end} continue
+          set distance [expr {hypot($x + $offset_x - $pin_x, $y0 + $offset_y - $pin_y)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $index $x $y0 $orient]
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "No room for [$flop getName] in region [$region getName]"
+    }
+    lassign $best distance index x y orient
+    lset taken_spans $index [linsert [lindex $taken_spans $index] end [list $x [expr {$x + $span}]]]
+    $flop setOrient $orient
+    $flop setLocation $x $y
+    $flop setPlacementStatus FIRM
+    lappend read_flops $flop
+  }
+}
+puts "Moved [llength $read_flops] SRAM read registers to their A_DOUT pins"
+
 source $flow_dir/scan_stitch.tcl
 
 # Place the spare groups once the chains are stitched, so that no spare joins one
@@ -105,11 +180,11 @@ if {[regexp {There are (\d+) unconstrained endpoints} $report_text match count]}
 estimate_parasitics -placement
 repair_design
 
-# Legalize, then free the port registers for later stages
+# Legalize, then free the port and read registers for later stages
 detailed_placement
 improve_placement
 check_placement -verbose
-foreach flop $port_registers {
+foreach flop [concat $port_registers $read_flops] {
   $flop setPlacementStatus PLACED
 }
 global_connect

@@ -46,6 +46,14 @@ set sram_column_gap 20.0
 set sram_row_halo 4.0
 set channel_mouth_keepout 40.0
 
+# SRAM read registers
+# The 32 read registers of each bank are fenced into the three free rows
+# nearest its A_DOUT pins and placed within 20 um of their pins, or of the
+# nearest free place where a keep-out covers the pin. Two rows were 72%
+# full, and registers near a channel mouth then stood up to 140 um away.
+set read_register_rows 3
+set read_register_reach 20.0
+
 # Unit regions above and beside the SRAM field
 set lane_count 16
 set lane_band_gap 40.0

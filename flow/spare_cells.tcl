@@ -104,6 +104,13 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend blockage_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+# Count the regions of the SRAM read registers as blockages, since the
+# legalizer keeps every cell outside a region's group out of its boxes
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend blockage_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set row_spans [dict create]
 set row_orients [dict create]
 foreach row [$block getRows] {

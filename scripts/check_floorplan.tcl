@@ -3,6 +3,7 @@
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
 source $flow_dir/scan_trace.tcl
+source $flow_dir/sram_reads.tcl
 
 proc input_file {variable fallback} {
   if {[info exists ::env($variable)]} {
@@ -201,6 +202,78 @@ check "keep-outs" {
   }
   fail_with $misses
   return "[llength $blockages] placement blockages, channel mouths covered, no cell in a keep-out"
+}
+
+check "SRAM read registers" {
+  set misses {}
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend blockages [$blockage getBBox]
+    }
+  }
+  set reach [expr {round($read_register_reach * $dbu)}]
+  set registers 0
+  set beside_keepouts 0
+  set farthest 0.0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro_name [string map {\\ {}} [$inst getName]]
+    set box [$inst getBBox]
+    set bank_registers [read_registers $inst]
+    if {[llength [lsort -unique -index 0 $bank_registers]] != 32 || [llength $bank_registers] != 32} {
+      lappend misses "$macro_name drives [llength $bank_registers] read registers, not one on each of its 32 A_DOUT pins"
+    }
+    foreach entry $bank_registers {
+      lassign $entry bit pin flop data_pin
+      incr registers
+      set flop_name [string map {\\ {}} [$flop getName]]
+      set flop_box [$flop getBBox]
+
+      # Stand beyond the edge that holds the pins
+      set edge [pin_edge $inst $pin]
+      if {$edge eq "top" && [$flop_box yMin] < [$box yMax]} {
+        lappend misses "$flop_name stands below the top edge of $macro_name, which holds its A_DOUT pins"
+        continue
+      }
+      if {$edge eq "bottom" && [$flop_box yMax] > [$box yMin]} {
+        lappend misses "$flop_name stands above the bottom edge of $macro_name, which holds its A_DOUT pins"
+        continue
+      }
+
+      # Reach the pin, or the nearest free place beyond a blockage in front of it
+      # No register can stand in front of a pin that a blockage covers, such
+      # as the outer three bits of each bank at a channel mouth, so its reach
+      # grows by the shorter way out of the blockage, along the edge or across.
+      lassign [pin_center $pin] pin_x pin_y
+      set strip_y0 [expr {$edge eq "top" ? [$box yMax] : [$box yMin] - $reach}]
+      set strip_y1 [expr {$strip_y0 + $reach}]
+      set detour 0
+      foreach blockage $blockages {
+        if {$pin_x <= [$blockage xMin] || $pin_x >= [$blockage xMax] ||
+            [$blockage yMax] <= $strip_y0 || [$blockage yMin] >= $strip_y1} continue
+        set across [expr {$edge eq "top" ? [$blockage yMax] - [$box yMax] : [$box yMin] - [$blockage yMin]}]
+        set detour [expr {max($detour, min($pin_x - [$blockage xMin], [$blockage xMax] - $pin_x, $across))}]
+      }
+      lassign [pin_center $data_pin] data_x data_y
+      set distance [expr {hypot($data_x - $pin_x, $data_y - $pin_y) / $dbu}]
+      set limit [expr {double($reach + $detour) / $dbu}]
+      if {$distance > $limit} {
+        lappend misses [format "%s stands %.1f um from %s/A_DOUT\[%d\], more than %.1f um" \
+          $flop_name $distance $macro_name $bit $limit]
+      }
+      if {$detour > 0} {
+        incr beside_keepouts
+      }
+      set farthest [expr {max($farthest, $distance)}]
+    }
+  }
+  if {$registers != 256} {
+    lappend misses "found $registers read registers behind the SRAMs, planned 256"
+  }
+  fail_with $misses
+  format "%d read registers beyond the pin edge of their SRAM, each within %.0f um of its A_DOUT pin, or of the nearest free place for the %d whose pin a keep-out covers, %.1f um at most" \
+    $registers $read_register_reach $beside_keepouts $farthest
 }
 
 check "pin sides" {
@@ -465,8 +538,8 @@ check "routing layers" {
 }
 
 if {$failures > 0} {
-  puts "Floorplan check: $failures of 7 checks failed"
+  puts "Floorplan check: $failures of 8 checks failed"
   exit 1
 }
-puts "Floorplan check: all 7 checks passed"
+puts "Floorplan check: all 8 checks passed"
 exit 0

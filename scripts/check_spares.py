@@ -152,7 +152,7 @@ def read_def(path):
                     units = int(words[3])
                 elif words[0] == "ROW":
                     rows.append((int(words[3]), int(words[4]), int(words[7]), int(words[11])))
-                elif words[0] in ("COMPONENTS", "BLOCKAGES", "NETS"):
+                elif words[0] in ("COMPONENTS", "BLOCKAGES", "REGIONS", "NETS"):
                     section = words[0]
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -176,6 +176,15 @@ def read_def(path):
                     if len(numbers) != 4:
                         raise CheckError(f"{path}:{number}: unread placement blockage")
                     blockages.append(tuple(numbers))
+            elif section == "REGIONS":
+                # A region keeps out every cell outside its group, unless it is a guide
+                if words[0] != "-" or not line.rstrip().endswith(";"):
+                    raise CheckError(f"{path}:{number}: unread region line")
+                if "GUIDE" not in words:
+                    points = [int(word) for pair in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line) for word in pair]
+                    if not points or len(points) % 4:
+                        raise CheckError(f"{path}:{number}: unread region line")
+                    blockages.extend(tuple(points[start:start + 4]) for start in range(0, len(points), 4))
             elif section == "NETS":
                 # Only the connections ahead of a net's first property are kept
                 text = line
@@ -258,7 +267,7 @@ def check(args):
     units, rows, components, blockages, nets = read_def(args.def_file)
     site_width = round(sites[settings["site_name"]][0] * units)
     row_height = round(sites[settings["site_name"]][1] * units)
-    print(f"  {len(components)} components, {len(nets)} nets, {len(rows)} rows, {len(blockages)} placement blockages")
+    print(f"  {len(components)} components, {len(nets)} nets, {len(rows)} rows, {len(blockages)} placement blockages and region boxes")
 
     def size_of(master, orient="N"):
         width, height = cells[master]["size"]
