@@ -83,6 +83,59 @@ clock_tree_synthesis \
   -distance_between_buffers $cts_buffer_distance \
   -max_skew $cts_max_skew
 
+# Give each level of the named gated branches one cell, the largest that the
+# builder chose at that level
+foreach gate_name $cts_uniform_gates {
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    error "No clock gate $gate_name"
+  }
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  set level 0
+  while {[llength $nets]} {
+    incr level
+    set buffers {}
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ni $cts_buffers} continue
+        set output [[$inst findITerm X] getNet]
+        set drives_buffer 0
+        foreach load [$output getITerms] {
+          if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] in $cts_buffers} {
+            set drives_buffer 1
+          }
+        }
+        if {$drives_buffer} {
+          lappend buffers $inst
+          lappend next $output
+        }
+      }
+    }
+    set largest ""
+    foreach cell $cts_buffers {
+      foreach inst $buffers {
+        if {[[$inst getMaster] getName] eq $cell} {
+          set largest $cell
+        }
+      }
+    }
+    set swapped 0
+    foreach inst $buffers {
+      if {[[$inst getMaster] getName] ne $largest} {
+        $inst swapMaster [[ord::get_db] findMaster $largest]
+        incr swapped
+      }
+    }
+    if {[llength $buffers]} {
+      puts "Branch of $gate_name, level $level: [llength $buffers] buffers, all $largest ($swapped swapped)"
+    }
+    set nets $next
+  }
+}
+
 # Advance each SRAM's clock: feed its leaf from the net the given levels up
 # The walk stops below a clock gate or the root, so that an SRAM never leaves
 # its gated branch, and below a net that drives the fanout limit of 8 already;
@@ -97,8 +150,13 @@ proc clock_driver {net} {
 }
 set tree_cells [lsort -unique [concat $cts_buffers $cts_root_buffer $cts_leaf_buffer]]
 set advanced_srams 0
+set srams {}
 foreach inst [$block getInsts] {
-  if {![string match $sram_master_pattern [[$inst getMaster] getName]]} continue
+  if {[string match $sram_master_pattern [[$inst getMaster] getName]]} {
+    lappend srams $inst
+  }
+}
+foreach inst $srams {
   set leaf [clock_driver [[$inst findITerm A_CLK] getNet]]
   if {$leaf eq "" || [[$leaf getMaster] getName] ni $tree_cells} {
     error "The clock pin of [$inst getName] has no leaf buffer of the tree"

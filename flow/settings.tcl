@@ -184,6 +184,13 @@ set clock_gate_cell sg13g2_slgcp_1
 set sram_clock_advance_levels 2
 set sram_master_pattern RM_IHPSG13_1P_*
 
+# Gated branches whose every level is built of one cell, the largest that the
+# builder chose there. On the placement at 6.25 ns the builder gave the spectrum
+# engine's branch one sg13g2_buf_8 beside three sg13g2_buf_16 at its second
+# level, and the branch spread 0.057 ns without derate, its 21 leaves behind the
+# smaller cell the latest; with the one cell swapped it spreads 0.033 ns.
+set cts_uniform_gates {u_spectrum.u_engine_clock_gate.u_cell}
+
 # Port register columns
 # Each column of port registers gets a branch of its own, from a buffer at
 # its middle, the given distance inside the column.
