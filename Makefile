@@ -528,8 +528,10 @@ lane-figures:
 	  $(SIGNOFF_OUT)/gatesim/final/run.test=workload.seed1.log | tee $(BUILD)/lane_figures.rst
 
 # Power of the sign-off run by unit, with the clock-gated share of flip-flops
+# Power by unit of both grades' sign-off runs, each with the workload at its own clock
 power-by-unit: $(PNR_DIR)/6_final.def
 	python3 scripts/power_by_unit.py $(SIGNOFF_OUT)/power/instances.tsv $< | tee $(BUILD)/power_by_unit.txt
+	python3 scripts/power_by_unit.py $(BUILD)/signoff/$(TOP)_160/power/instances.tsv $< | tee $(BUILD)/power_by_unit_160.txt
 
 # Feed points of the IR-drop analysis, which follow the routed supply straps
 power-sources: $(PNR_DIR)/6_final.def
