@@ -94,3 +94,11 @@ built = "build/views/lichinga_sjm_func_fast.lib"
 [[rebuilt]]
 committed = "views/lichinga_sjm_scan_chains.txt"
 built = "build/views/lichinga_sjm_scan_chains.txt"
+
+[[rebuilt]]
+committed = "views/lichinga_sjm_func.sdc"
+built = "build/views/lichinga_sjm_func.sdc"
+
+[[rebuilt]]
+committed = "views/lichinga_sjm_func_160.sdc"
+built = "build/views/lichinga_sjm_func_160.sdc"
