@@ -6,7 +6,7 @@
 UNIT_DIR := $(BUILD)/units
 UNIT_SECONDS ?= 60
 
-UNIT_BENCHES := mac_lane capture timestamps
+UNIT_BENCHES := mac_lane capture timestamps spectrum_read
 
 # The MAC lane alone, with two lanes on one residual stream
 UNIT_TOP_mac_lane := sjm_mac_lane_tb
@@ -26,6 +26,12 @@ UNIT_RTL_timestamps := rtl/sjm_reset_sync.sv rtl/sjm_clock_gate.sv rtl/sjm_sram_
   rtl/sjm_capture.sv rtl/sjm_mac_lane.sv rtl/sjm_spectrum.sv rtl/sjm_control.sv
 UNIT_BAD_timestamps := capture_time_bit_24
 UNIT_MESSAGE_timestamps := timestamps: FAIL CAPTURE_TIME reads .*: bit 24 differs
+
+# The spectrum engine with its banks, read by control while transforms run
+UNIT_TOP_spectrum_read := sjm_spectrum_read_tb
+UNIT_RTL_spectrum_read := rtl/sjm_clock_gate.sv rtl/sjm_sram_256x32.sv rtl/sjm_mac_lane.sv rtl/sjm_spectrum.sv
+UNIT_BAD_spectrum_read := read_grant_busy
+UNIT_MESSAGE_spectrum_read := spectrum-read: FAIL control read of offset [0-9]* granted while the engine
 
 .PHONY: unit-benches unit-phase-proofs unit-phase-proofs-bad \
   $(addprefix unit-bench-,$(UNIT_BENCHES)) $(addsuffix -bad,$(addprefix unit-bench-,$(UNIT_BENCHES)))
