@@ -1,7 +1,7 @@
 Lichinga-SJM design review
 ==========================
 
-Before design work the plan was tested against concrete cases: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Each row below is a fault that a failing case showed, with the fix that went into the plan and the test or run that covers it. Rows 1 to 13 come from the first review. Rows 14 to 18 come from a second reading of the fixed plan, and each of them changed the specification. Rows 19 to 21 are the RTL changes of release 1.1, each made for a cause that the sign-off power check of release 1.0 showed. Rows 22 to 30 come from a reading of the release 1.2 specification and ECO plan (ALARM_MASK), made before the patch by a reader who had no part in them, with the cases named in the plan's section "Release 1.2: the per-phase alarm mask". Rows 31 to 39 come from a reading of the release 1.3 plan (spare-cell groups and the metal-only setting of the ECO stage) against the requirements, made after the first layout with spares and the first metal-only trial, by a reader who had no part in them. Rows 40 to 46 come from a reading of the release 1.4 change (MASKED_OVER in metal) and its patch script by a reader who had no part in them. Rows 47 to 58 come from a reading of the plan's section "Speed grade: 160 MHz" against the requirements, with the 160 MHz timing run R22 and the sign-off run R21 at hand, by a reader who had no part in them; the section was fixed before it was committed, and each row names the test or run of the 160 MHz job that covers it.
+Before design work the plan was tested against concrete cases: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Each row below is a fault that a failing case showed, with the fix that went into the plan and the test or run that covers it. Rows 1 to 13 come from the first review. Rows 14 to 18 come from a second reading of the fixed plan, and each of them changed the specification. Rows 19 to 21 are the RTL changes of release 1.1, each made for a cause that the sign-off power check of release 1.0 showed. Rows 22 to 30 come from a reading of the release 1.2 specification and ECO plan (ALARM_MASK), made before the patch by a reader who had no part in them, with the cases named in the plan's section "Release 1.2: the per-phase alarm mask". Rows 31 to 39 come from a reading of the release 1.3 plan (spare-cell groups and the metal-only setting of the ECO stage) against the requirements, made after the first layout with spares and the first metal-only trial, by a reader who had no part in them. Rows 40 to 46 come from a reading of the release 1.4 change (MASKED_OVER in metal) and its patch script by a reader who had no part in them. Rows 47 to 58 come from a reading of the plan's section "Speed grade: 160 MHz" against the requirements, with the 160 MHz timing run R22 and the sign-off run R21 at hand, by a reader who had no part in them; the section was fixed before it was committed, and each row names the test or run of the 160 MHz job that covers it, followed by its result in release 2.0 (runs R27 to R34).
 
 The bench runs named below are those of the top-level testbench (workload, registers, packets, core_reset, cfg_reset, hold, skew and extremes), and from release 1.2 on the mask and mask_reset runs. Sign-off checks are named as the sign-off command names them.
 
@@ -249,61 +249,61 @@ The bench runs named below are those of the top-level testbench (workload, regis
      - The 160 MHz plan's fallback for the fit lanes, selecting the mean one cycle early, reaches only the difference stage: of the 165 failing fit-lane endpoints of R22, 34 are ``difference`` bits (-0.268 ns), 65 are mean registers of the sum stage (-0.120 ns, ``update_quadrant[0]`` to ``gen_mean[3].value[35]``) and 66 are the I/Q subtract (-0.153 ns, ``snapshot_out[36]``). The plan also put the shift in the failing stage, which is the next one.
      - high
      - The class report splits the fit lanes into difference, mean update and I/Q; the plan gives each its own budget, names the early select for the difference stage alone, and leaves the other two to synthesis at the grade and placement, with any RTL change to be derived and measured in the job.
-     - ``make grade-timing`` (fit-lane sub-classes at or above 0) on the 160 MHz layout; ``make bench-periods``, ``make xcheck-final`` on its RTL
+     - ``make grade-timing`` (fit-lane sub-classes at or above 0) on the 160 MHz layout; ``make bench-periods``, ``make xcheck-final`` on its RTL. Result, release 2.0: synthesis and layout at the grade met every fit-lane sub-class in the first layout (R27: difference +0.214, mean update +0.372, I/Q +0.171 ns), so the early mean select was not made; in R34 difference +0.458, mean update +0.483, I/Q +0.486 ns; ``make bench-periods`` passed every run at the three periods and ``make xcheck-final`` passed on the final netlist (R34).
    * - 48
      - The MAC lane's failing endpoints at 6.25 ns are the first multiply stage (9, ``minus_sine[2]`` to ``imag_low[23]``) and the product join (2); the accumulate passes (+0.074 ns, +0.131 and +0.288 ns on the accumulators), so the planned split of the accumulate's carry fixed none of them.
      - high
      - The MAC lane is split into partial products, product join and accumulate; the plan's fallback now targets the multiply's stages, and the carry split is gone.
-     - ``make grade-timing`` (MAC sub-classes) on the 160 MHz layout
+     - ``make grade-timing`` (MAC sub-classes) on the 160 MHz layout. Result, release 2.0 (R34, ``make grade-timing``): partial products +0.390, product join +0.643, accumulate +0.783, other +0.660 ns; no RTL change of the MAC lane.
    * - 49
      - The read registers' region "along the SRAM's bottom edge" is on the side without pins for the four mirrored banks: under capture bank 0, which holds 10 of the 13 failing read bits, it lies in the placement blockage at y 341.8 to 362.88 um, and under spectrum banks 0 and 1 outside the core.
      - high
      - The region follows the pin edge in placed coordinates (the top edge of the mirrored banks of rows 1 and 3) and takes the nearest free rows where a blockage or a channel mouth's keep-out meets it.
-     - a floorplan check that each ``read_data`` register stands within 20 um of its ``A_DOUT`` pin, with a failure case on a mirrored bank; ``make grade-timing`` (SRAM read at or above +0.05 ns)
+     - a floorplan check that each ``read_data`` register stands within 20 um of its ``A_DOUT`` pin, with a failure case on a mirrored bank; ``make grade-timing`` (SRAM read at or above +0.05 ns). Result, release 2.0: the floorplan check's part "SRAM read registers" passes on the placed and the final DEF of R34 (240 of 256 within 20 um, the 16 behind a channel mouth's keep-out within 34 um of their pin at the nearest free place), ``make check-floorplan-read-edge-bad`` fails on a mirrored bank's register moved below the bank, as it must; SRAM read +0.403 ns in R34.
    * - 50
      - The plan said an earlier SRAM clock would make the write side's hold at the fast corner negative. It makes it larger: at ``A_DIN[11]`` of spectrum bank 0 the required time falls with the clock (slack +0.0245 ns plus the advance); an earlier clock costs the write side's setup (+0.993 ns) and the hold from ``A_DOUT`` into the read registers (+1.686 ns).
      - medium
      - The plan now takes the SRAM clocks up to 0.3 ns early as the useful skew, with its costs stated, and keeps the read registers' clocks where they are.
-     - a trial on the 160 MHz layout with the SRAM clock pins advanced, timed at both corners in both modes (SRAM write setup and hold, SRAM read)
+     - a trial on the 160 MHz layout with the SRAM clock pins advanced, timed at both corners in both modes (SRAM write setup and hold, SRAM read). Result, release 2.0: the SRAM clocks advanced two levels (one where a net is at the fanout limit), timed at both corners in both modes by ``make sram-paths`` in R28 and R34: the SRAMs' clocks lead their read registers by 0.22 to 0.50 ns (0.13 to 0.19 ns without the advance, R27); the write side keeps +1.797 ns of setup and +0.114 / +0.034 ns of hold at the slow and fast corner in the functional mode, the same hold and +35.5 ns of setup in shift; the read side +0.419 ns of setup and +1.561 ns of hold at the fast corner (own extraction of ``make sram-paths``; sign-off: read +0.403 ns, hold +0.038 ns). The write hold rose from +0.032 ns (R27) with the advance.
    * - 51
      - The plan let the read registers clock up to 0.15 ns later because their paths out keep +1.733 ns; that holds for the capture banks only. Spectrum bank 0 and 2's read registers feed ``u_spectrum.difference[31]`` with +0.17 and +0.148 ns, spectrum bank 2's read already stands at +0.049 ns, and 0.15 ns of skew takes its path out to -0.002 ns.
      - high
      - The read registers' clocks do not move; the SRAM clocks move earlier instead (row above).
-     - ``make grade-timing`` after the change, with the paths out of each bank's read registers at or above 0
+     - ``make grade-timing`` after the change, with the paths out of each bank's read registers at or above 0. Result, release 2.0 (R34): every endpoint meets setup at 6.25 ns (+0.390 ns worst), so every path out of the read registers does too; where a read register is the start of an endpoint's worst path the slack is +1.575 ns or more, and the spectrum engine and banks class keeps +0.414 ns. The read registers keep their own leaves.
    * - 52
      - The early mean select was costed at 2.8 mW from the lanes' average of 4.1 uW a flip-flop, but the new register loads on every cycle, like the lanes' difference register, which draws 10.75 uW a flip-flop in R21: about 7.1 mW at 160 MHz, and about 88.8 mW for the block.
      - medium
      - The plan gives 7.1 mW and 88.8 mW with the early select, and names synthesis at the grade first.
-     - the grade's sign-off power check on the 160 MHz layout with the workload at 6.25 ns, ``make power-by-unit``
+     - the grade's sign-off power check on the 160 MHz layout with the workload at 6.25 ns, ``make power-by-unit``. Result, release 2.0 (R34): no register was added; the grade's power check gives 80.1 mW at 160 MHz with the workload at 6.25 ns and 70.2 mW at 140 MHz (``make power-by-unit`` gives both by unit).
    * - 53
      - The 160 MHz section compared power only with the IR-drop limit, while it claimed every other figure held; against the project's 70 mW aim the grade is 11.3 mW over before any fix.
      - medium
      - The plan states the grade's power against the 70 mW aim (81.3 to 88.8 mW) and that the requirements set no power figure; the IR drop stays far within 3%.
-     - the grade's sign-off power and ir checks in the 160 MHz job
+     - the grade's sign-off power and ir checks in the 160 MHz job. Result, release 2.0 (R34): 80.1 mW at 160 MHz, 10.1 mW over the 70 mW aim, which the requirements do not set for that grade; static drop 0.076% (0.91 mV) at 160 MHz, 0.066% at 140 MHz.
    * - 54
      - The section quoted the shift mode's setup at 6.25 ns as +2.380 ns, the 140 MHz figure; R22 gives +1.380 ns, since the grade also sets the crossing bound in shift.
      - low
      - Corrected from the run's figures.
-     - ``make grade-timing``
+     - ``make grade-timing``. Result, release 2.0 (R34): shift-mode setup +2.098 ns at the grade, on the 6.0 ns crossing bound; +3.098 ns at 140 MHz.
    * - 55
      - The packet streams' setup at 6.25 ns was quoted as +4.655 ns, which is ``cfg_rst_n``'s recovery: the class report matched ``cfg_`` before the resets. The streams keep +5.575 ns.
      - low
      - The report matches the resets first; the plan quotes both figures.
-     - ``make grade-timing``, ``make grade-classes-bad``
+     - ``make grade-timing``, ``make grade-classes-bad``. Result, release 2.0 (R34): packet streams +5.495 ns, ``cfg_rst_n``'s recovery within the resets' +3.475 ns at 6.25 ns; ``make grade-classes-bad`` stops on an unreadable slack, as it must.
    * - 56
      - The budget table gave the ports +1.76 ns at 7.142 ns and called them unchanged at 6.25 ns; at 7.142 ns the worst port keeps +2.652 ns, and each port path loses the whole 0.892 ns.
      - low
      - Corrected: fixed budgets, +2.652 ns at 7.142 ns and +1.760 ns at 6.25 ns.
-     - ``make grade-timing`` beside the 140 MHz sign-off
+     - ``make grade-timing`` beside the 140 MHz sign-off. Result, release 2.0 (R34): worst port setup at 6.25 ns +1.688 ns (``alarm``), +2.580 ns at 7.142 ns; ``sample_in`` +1.950 ns, ``sample_out`` +1.738 ns, skew port +2.039 ns.
    * - 57
      - The SRAM read's worked case said the register spends 0.97 ns (it is 0.867 ns), aimed at 0.30 ns of setup, which the flip-flop cannot reach at this clock slew (0.309 ns at the smallest data slew, about 0.33 ns in practice), and gave the macro's access as 5.13 to 5.30 ns (its slow tables span 5.126 to 5.435 ns rising).
      - low
      - Corrected; the expected gain of the placement fix is taken with 0.33 ns of setup.
-     - ``make grade-timing`` (the worst SRAM read path's setup term)
+     - ``make grade-timing`` (the worst SRAM read path's setup term). Result, release 2.0 (R34): the worst read path's setup term is 0.323 ns at its register (spectrum bank 2's ``read_data[31]``, at a data slew of 0.054 ns); the path keeps +0.403 ns.
    * - 58
      - A retimed register changes the scan chains that the interface states: the early select's 576 flip-flops make 10,483 and about 676 or 677 a chain of ``clk``, so ``scan_out`` in shift comes about 38 shifts later, which the claim "every port's cycle behaviour" did not except.
      - medium
      - The plan limits the claim to functional operation and states the chains' growth, the interface's Test section and the chain list that change with it.
-     - ``make scan-shift`` and ``make scan-shift-final`` on the 160 MHz netlist; the views' chain list against the interface
+     - ``make scan-shift`` and ``make scan-shift-final`` on the 160 MHz netlist; the views' chain list against the interface. Result, release 2.0: no register was added, so the chains keep 9,907 flip-flops (637 or 638 on each chain of ``clk``, 342 on chain 15), stitched anew; ``make scan-shift`` and ``make scan-shift-final`` shifted every chain of the new netlist (R34), and the interface's section "Test" and the views' chain list give the new chains.
 
 Timing and layout findings are also covered by every placed and routed run and by sign-off's timing, ir and crossings checks. Work that changes the architecture later is reviewed in the same way and adds its rows here.

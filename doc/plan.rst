@@ -1019,98 +1019,146 @@ At the tree stage the tree of ``clk`` has 2,153 buffers in up to 12 levels, agai
 Speed grade: 160 MHz
 --------------------
 
-The next job closes the same block at 160 MHz, the core clock of a 2.56 GS/s converter: ``clk`` at 6.25 ns in the functional mode, every crossing and asynchronous input bounded at 6.0 ns, on the same outline and pins, with every other figure of the 160 MHz grade's limits as at 140 MHz. This release measures that grade on its own final layout and plans it; it changes no RTL for speed, and the grade is not signed off.
+Release 2.0 closes the block at 160 MHz, the core clock of a 2.56 GS/s converter: ``clk`` at 6.25 ns in the functional mode, every crossing and asynchronous input bounded at 6.0 ns, on the same outline and pins, with every other figure of the 160 MHz grade's limits as at 140 MHz. One netlist, one layout and one GDS are signed off by ``signoff/lichinga_sjm_160.toml`` and by ``signoff/lichinga_sjm.toml`` (``clk`` at 7.142 ns). Release 1.5 had measured the grade on its own layout (run R22) and planned the fixes below; this section records what release 2.0 did with each of them, with the runs (``runs/r27_grade_160_layouts.rst`` and the sign-off runs of release 2.0).
 
 How the grade is measured
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The constraints take the grade as ``SJM_GRADE`` (140 or 160), which sets the functional core period and the crossing bound and nothing else. ``signoff/lichinga_sjm_160.toml`` sets it to 160 in both modes, names the grade's limits and ``design_160.json`` (``clk`` at 6.25 ns), and reads the same netlists and layout as ``signoff/lichinga_sjm.toml``; ``make grade-config-check`` holds the two configurations and design files equal but for the grade. ``make grade-timing`` runs the grade's timing checks on the final layout with ``--only timing`` and an output folder of its own, sorts every endpoint of that run into a path class (``scripts/path_classes.py``), and runs the port-register clock check at 2% of 6.25 ns, 0.125 ns. CI runs the grade's lock, design and bench checks, so the testbench runs at 6.25 ns on every landing, and ``make bench-periods`` runs every bench run at 7.142, 6.25 and 5.714 ns.
+The constraints take the grade as ``SJM_GRADE`` (140 or 160), which sets the functional core period and the crossing bound and nothing else. The flow synthesizes and lays the block out at ``SJM_GRADE=160`` (the Makefile's default; every stage's content stamp names the grade). ``signoff/lichinga_sjm_160.toml`` sets the grade to 160 in both modes, names the grade's limits and ``design_160.json`` (``clk`` at 6.25 ns), and reads the same netlists, layout and GDS as ``signoff/lichinga_sjm.toml``, which sets it to 140; ``make grade-config-check`` holds the two configurations and design files equal but for the grade, and ``make signoff`` runs both. ``make grade-timing`` runs the grade's timing checks on the final layout with ``--only timing`` and an output folder of its own, sorts every endpoint into a path class (``scripts/path_classes.py``), and runs the port-register clock check at 2% of 6.25 ns, 0.125 ns, which the own checks of ``make signoff`` also hold. ``make grade-stage-classes`` writes the same class report from the placed, clock-tree or globally routed database on the layout tool's estimated wires, so that a change is judged before detailed routing. CI runs the grade's lock, design and bench checks, so the testbench runs at 6.25 ns on every landing, and ``make bench-periods`` runs every bench run at 7.142, 6.25 and 5.714 ns.
 
-What release 1.5's layout gives at 6.25 ns
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Synthesis and layout at the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run R22 (the grade's timing checks on the final layout of run R21, section "Release 1.5: the next base spin") gives, in the functional mode at the slow corner (1.08 V, 125 C, 5% OCV, 0.21 ns setup uncertainty): WNS -0.268 ns, TNS -13.36 ns, 208 of 20,321 endpoints missing setup. Hold holds at both corners (+0.130 ns slow, +0.024 ns fast); it does not depend on the period. The shift mode, at 40 ns, meets setup by +1.380 ns, on a request word's crossing at its 6.0 ns bound. By class (setup at the slow corner, hold at the slow and the fast corner):
+The plan put synthesis at the grade first and an RTL change only for the classes that still missed after it. Synthesis at 6.25 ns gave 50,130 cells against 49,101 at 7.142 ns (+2.1%), as the trial of release 1.5 had. The layout stages, which repair timing at the period of the constraints, then met every class at placement, at global route and at sign-off in the first layout (run R27): setup +0.171 ns and hold +0.025 ns at 6.25 ns, where release 1.5's layout, repaired at 7.142 ns, had missed by 0.268 ns. Release 2.0 therefore changes no RTL, and none of the planned RTL fixes was made:
 
-=====================================  =========  ==========  ========  =======  ===============  ===============
-Class                                  Endpoints  Setup WNS   TNS (ns)  Missing  Hold, slow (ns)  Hold, fast (ns)
-=====================================  =========  ==========  ========  =======  ===============  ===============
-SRAM read                              256        -0.246      -1.64     13       +4.705           +1.686
-SRAM write                             344        +0.993      0         0        +0.131           +0.024
-clock-gate enables                     197        +0.247      0         0        +0.675           +0.234
-MAC lane, partial products             196        -0.110      -0.57     9        +0.478           +0.162
-MAC lane, product join                 128        -0.032      -0.06     2        +0.477           +0.163
-MAC lane, accumulate                   319        +0.074      0         0        +0.489           +0.166
-MAC lane, other                        78         +0.317      0         0        +0.476           +0.165
-spectrum engine and banks              1,333      -0.055      -0.32     12       +0.403           +0.126
-CORDIC                                 116        -0.051      -0.08     2        +0.441           +0.136
-phase and skew                         927        -0.075      -0.24     4        +0.326           +0.103
-fit lanes, difference                  1,184      -0.268      -3.88     34       +0.324           +0.110
-fit lanes, mean update                 4,608      -0.120      -2.94     65       +0.326           +0.096
-fit lanes, I/Q                         2,431      -0.153      -3.62     66       +0.339           +0.102
-fit lanes, other                       3,728      +0.304      0         0        +0.332           +0.108
-capture switch                         705        +0.789      0         0        +0.333           +0.106
-ingress and port registers             2,153      -0.001      -0.00     1        +0.311           +0.091
-control and bridge                     1,817      +0.177      0         0        +0.396           +0.127
-crossings and asynchronous inputs      240        +1.380      0         0        +0.364           +0.125
-resets (recovery and removal)          4,422      +1.737      0         0        +0.966           +0.353
-=====================================  =========  ==========  ========  =======  ===============  ===============
+* The fit lanes' early mean select (576 flip-flops, about 7.1 mW at 160 MHz, design review row 52) was not needed: the difference stage passes with +0.458 ns in release 2.0.
+* The MAC lane's multiply stages, the band sum, the skew product, the CORDIC iteration and the ingress counter pass by +0.39 to +1.23 ns.
+* No class missed after the first layout, so no further attempt was needed, and the 160 MHz grade is signed off rather than left open with its best figures.
 
-The worst path of each failing class:
+Why the same RTL closes: run R32 timed R22's failing paths again on release 1.5's layout and on R27's. The paths are cell delay: 5.66 to 5.80 ns in R21 against 5.09 to 5.26 ns in R27 on the same start and end points, with wire delay under 0.6% of each path in both; the repair at 6.25 ns sized and restructured them, and R21's tree added 0.05 to 0.15 ns of clock. A tree stage at 160 MHz on release 1.5's own netlist and placement already gives +0.046 ns by the ECO stage's extraction (R32).
 
-* SRAM read: ``u_capture.gen_bank[0].u_capture_bank.u_macro/A_DOUT[3]`` to its ``read_data[3]`` register. The SRAM's clock pin sees the edge at 1.790 ns (late), its access takes 5.419 ns with the 5% late derate (5.161 ns before OCV; the macro's slow-corner tables give 5.126 to 5.435 ns rising and 5.016 to 5.300 ns falling over their slews and loads), two inverters that drive 57 fF each carry the bit 0.587 ns to the register, whose gated clock arrives at 1.765 ns (early) and whose setup time is 0.381 ns at a slew of 0.23 ns. The macro leaves 6.25 - 5.419 - 0.21 = 0.621 ns for the clock difference, the wire and the register's setup, and the register spends 0.025 + 0.587 + 0.381 - 0.126 (reconvergence pessimism taken back) = 0.867 ns of it: -0.246 ns. Capture bank 0 holds 10 of the 13 failing bits, capture bank 1 one more.
-* MAC lane: ``minus_sine[2]`` to ``imag_low[23]``, the first multiply stage (a partial product, ``sample`` times eight bits of the sine), 9 endpoints; the product join (``real_product``, ``imag_product``) misses on 2. The accumulate passes (+0.074 ns).
-* spectrum engine and banks: ``out_group[0]`` to ``band_sum[34]``, the band sum's 38-bit add behind the group select.
-* phase and skew: ``centered[2]`` to ``product_high[25]``, the skew product.
-* CORDIC: ``cordic_cycle[1]`` to ``u_cordic.x[20]``, one iteration's variable shift and 21-bit add behind the iteration count.
-* fit lanes, difference: ``gen_lane[1].u_fit_lane.quadrant[0]`` to ``difference[36]``, the quadrant's mean select and the 37-bit subtract of the difference stage (34 endpoints).
-* fit lanes, mean update: ``gen_lane[13].u_fit_lane.update_quadrant[0]`` to ``gen_mean[3].value[35]``, the select of the mean to update and the 36-bit add of the sum stage (65 endpoints).
-* fit lanes, I/Q: ``gen_lane[13].u_fit_lane.gen_mean[2].value[2]`` to ``snapshot_out[36]``, the subtract of opposite quadrants' means (63 ``snapshot_out`` and 3 ``pair_iq`` endpoints).
-* ingress: ``sample_count[0]`` to ``sample_count[31]``, the 32-bit sample counter's carry, by 1 ps.
+The layout of release 2.0 adds three changes to the flow of release 1.5, each judged by the grade's class report (R28 to R31 and R33): the SRAM read registers in regions at their pins, the SRAM clocks advanced, and one cell a level in the spectrum engine's gated branch. Its figures by class, at 6.25 ns, against R22 (functional mode; setup at the slow corner, hold at the slow and the fast corner; run R34):
 
-The port budgets are fixed in ns and count from the mean clock arrival, so each port path loses the whole 0.892 ns of the shorter period and still holds: ``sample_in`` +1.910 ns setup (+2.802 ns at 7.142 ns) and +0.241 ns hold at the fast corner, ``sample_out`` +1.777 / +0.110 ns, the skew port +2.126 / +0.150 ns, ``alarm`` +1.760 / +0.184 ns (+2.652 ns at 7.142 ns, the worst port); the packet streams run on ``cfg_clk`` at 20 ns in both grades and keep +5.575 / +0.092 ns. The resets' recovery keeps +2.407 ns (``rst_n``) and +4.655 ns (``cfg_rst_n``) at the 6.0 ns bound. The port-register skew of R21 (0.007, 0.005, 0.015 and 0 ns by group) is under 2% of 6.25 ns, 0.125 ns, and the sign-off port skew (0.099 ns) too. The crossings keep +1.380 ns at their 6.0 ns bound, the request words into ``u_control.threshold`` the worst; the Gray pointers' bits arrive within about 0.24 ns of each other. The clock-gate enables keep +0.247 ns (``threshold_used`` into the alarm's gate); the gate cell checks its enable at the rising edge alone, so no half-cycle path exists.
+=====================================  ===================  ==========  ===============
+Class                                  R22 setup (missing)  R34 setup   R34 hold slow / fast
+=====================================  ===================  ==========  ===============
+SRAM read                              -0.246 (13)          +0.403      +4.397 / +1.555
+SRAM write                             +0.993               +1.487      +0.136 / +0.038
+clock-gate enables                     +0.247               +1.009      +0.745 / +0.267
+MAC lane, partial products             -0.110 (9)           +0.390      +0.470 / +0.158
+MAC lane, product join                 -0.032 (2)           +0.643      +0.458 / +0.153
+MAC lane, accumulate                   +0.074               +0.783      +0.432 / +0.128
+MAC lane, other                        +0.317               +0.660      +0.498 / +0.173
+spectrum engine and banks              -0.055 (12)          +0.414      +0.392 / +0.112
+CORDIC                                 -0.051 (2)           +0.504      +0.399 / +0.114
+phase and skew                         -0.075 (4)           +0.436      +0.327 / +0.091
+fit lanes, difference                  -0.268 (34)          +0.458      +0.379 / +0.125
+fit lanes, mean update                 -0.120 (65)          +0.483      +0.361 / +0.108
+fit lanes, I/Q                         -0.153 (66)          +0.486      +0.371 / +0.118
+fit lanes, other                       +0.304               +1.022      +0.358 / +0.110
+capture switch                         +0.789               +1.400      +0.374 / +0.126
+ingress and port registers             -0.001 (1)           +1.232      +0.296 / +0.078
+control and bridge                     +0.177               +0.745      +0.374 / +0.111
+crossings and asynchronous inputs      +1.380               +2.098      +0.444 / +0.154
+resets (recovery and removal)          +1.737               +2.296      +0.873 / +0.321
+=====================================  ===================  ==========  ===============
 
-Budgets at 6.25 ns
-~~~~~~~~~~~~~~~~~~
+The worst path of each class is in the run's class report (``runs/R34_path_classes_160.rst``, generated by ``scripts/path_classes.py``). The worst functional path is in the MAC lane's first multiply stage (``u_spectrum.sample[8]`` to ``real_high[22]``, +0.390 ns); hold is worst on the SRAM write side (+0.038 ns at the fast corner, above release 1.5's +0.024 ns). The shift mode keeps +2.098 ns at its 6.0 ns crossing bound. At 140 MHz the same layout gives setup +1.282 ns and hold +0.038 ns (release 1.5: +0.624 ns and +0.024 ns).
 
-=========================================  ==================================================  ==================================================
-Path                                       At 7.142 ns (R21)                                   At 6.25 ns
-=========================================  ==================================================  ==================================================
-SRAM clock to ``A_DOUT`` to read register  5.42 ns access with OCV, +0.646 ns left              0.621 ns for clock difference, wire and setup; aim: register within 20 um of its pin, 0.15 ns wire and slew, 0.33 ns setup, and the SRAM clock up to 0.3 ns early
-register to ``A_DIN``, ``A_ADDR``          setup +1.885 ns, hold +0.024 ns fast                setup +0.993 ns, less the SRAM clock's advance; hold +0.024 ns, plus the advance
-fit update, difference and sum stages      +0.624 ns                                           0.27 ns (difference) and 0.12 ns (sum) faster
-fit lanes' I/Q subtract                    +0.74 ns                                            0.15 ns faster
-MAC partial products and join              +0.78 ns                                            0.11 ns faster
-band sum, skew product, CORDIC iteration   +0.82 to +0.84 ns                                   0.06 to 0.08 ns faster
-ports                                      fixed in ns, +2.652 ns at least                     the same budgets, +1.760 ns at least
-port-register skew                         0.143 ns (2% of 7.142 ns); R21 0.015 ns at most     0.125 ns (2% of 6.25 ns)
-crossings                                  ``set_max_delay`` 7.0 ns, +2.380 ns                 ``set_max_delay`` 6.0 ns, +1.380 ns
-clock-gate enables                         +1.139 ns                                           +0.247 ns
-=========================================  ==================================================  ==================================================
+SRAM read
+~~~~~~~~~
 
-Fixes by class
-~~~~~~~~~~~~~~
+Each bank's 32 read registers are put in a region along the SRAM's pin edge, three free rows deep, whose edge ``flow/sram_reads.tcl`` takes from the placed pin shapes and checks against the macro's orientation (the top edge of the mirrored banks of rows 1 and 3, the bottom edge of the others); rows under a placement blockage are skipped and a channel mouth's keep-out is cut out. After the timing-driven placement each register goes to the nearest free place to its pin. 240 of the 256 registers stand within 20 um of their ``A_DOUT`` pin; the 16 of the outer bits whose pins a channel mouth's keep-out covers stand at the nearest legal place, 23 to 34 um away. The floorplan check (``make check-floorplan``, on the placed and the final DEF) fails a register on the wrong edge of its bank or beyond 20 um (beyond the way out of the keep-out for a covered pin), and ``make check-floorplan-read-edge-bad`` shows it failing on a mirrored bank's register moved below the bank. On R27's flow the read registers already stood within 38 um of their pins with no inverter on the net, so the regions moved little slack (R33: read class +0.310 to +0.341 ns); they hold the registers there by construction.
 
-Each fix keeps every port's cycle behaviour in functional operation and the pass-through latency of 4 cycles; none touches the pass-through, whose stages are not in a failing class. A fix that adds flip-flops lengthens the scan chains (below).
+After the tree is built, the leaf buffer of each SRAM's clock pin is fed from the net two levels nearer the root (``sram_clock_advance_levels``), stopping below a clock gate, the root or a net that drives the fanout limit of 8 already; the SRAM keeps its own leaf, so the slew at its clock pin stays that of a leaf. The read registers keep their own leaves. The worst read path's terms at 6.25 ns, slow corner (R27 without the advance, R34 with it; ``make sram-paths``):
 
-* Synthesis at the grade: the synthesis constraints take ``SJM_GRADE=160``, so that synthesis maps the logic for 6.25 ns. A trial synthesis of release 1.5 at 6.25 ns (same script) gave 50,130 cells against 49,109 (+1,021, +2.1%) and 1,263,559 um2 against 1,253,346 um2 (+0.8%): +683 cells in the spectrum engine and MAC lane, +272 in the fit lanes, +45 in the phase unit. Its own estimate of the worst slack improved by 0.92 ns relative to the period, so the MAC lane, the band sum, the skew product, the CORDIC and the ingress counter (0.001 to 0.11 ns short) are expected to close by it and by placement. Power: about +0.4 mW at 160 MHz for the added logic, from R21's combinational power per logic cell (15.3 mW over 47,013 cells at 140 MHz). If the MAC lane's partial products still miss, the fix is in the RTL of that stage (the partial products and the join share the multiply's two stages), to be derived and measured in the job; the accumulate, with +0.074 ns, is not the stage to change.
-* SRAM read, placement: the 32 ``read_data`` registers of each capture bank and spectrum bank stand within 20 um of their ``A_DOUT`` pins, in a region along the SRAM's pin edge in placed coordinates (``odb::dbRegion_create`` and a group a bank): the top edge of the mirrored banks of rows 1 and 3, the bottom edge of the others (section "Memories"). Where a bank's edge meets a placement blockage (the channel strip at y 341.8 to 362.88 um under capture banks 0 and 1) or a channel mouth's keep-out (three bits of each bank), the region takes the nearest free rows. About 0.45 ns of the 0.587 ns of wire and inverters and about 0.05 ns of setup time come back (the register's setup stays about 0.33 ns at the slew that a 20 um load gives), for an expected +0.25 ns on the worst bit, with no cell added.
-* SRAM read, useful skew: the SRAMs' clock pins take the edge up to 0.3 ns earlier than their registers, from a net of the tree one or two levels nearer the root (the tree builder then balances the rest). An earlier SRAM clock lengthens no read path and gives the write side's hold at the fast corner, +0.024 ns on ``u_spectrum.write_data[11]`` into a spectrum bank's ``A_DIN[11]``, the same amount more; it costs the write side's setup (+0.993 ns at 6.25 ns) and the hold from ``A_DOUT`` into the read registers (+1.686 ns fast), both by the advance. The read registers' own clocks do not move later: the spectrum banks' read registers feed the averaging subtract (``u_spectrum.difference[31]``) with only +0.148 ns, and spectrum bank 2's read already stands at +0.049 ns.
-* Fit lanes: synthesis at the grade first. If the difference stage still misses, the RTL selects the mean one cycle early: the quadrant of sample n is known a cycle ahead, and m_q was last written at the end of cycle n-2 (section "Fit update"), so a register of the selected mean, loaded in cycle n-1, feeds the difference stage, which then holds only the 37-bit subtract. The update keeps its three stages and the cycle in which each mean's gate opens, and needs no reset of its own, since it loads every cycle from means that reset to 0. It adds 36 flip-flops a lane, 576 in all, loaded on every cycle like the lanes' difference register (10.75 uW a flip-flop at 140 MHz in R21), about 7.1 mW at 160 MHz. It does not reach the sum stage (65 endpoints) or the I/Q subtract (66 endpoints): those rest on synthesis at the grade and on placement, and an RTL change for them, if one is needed, is derived and measured in the job.
-* Clock tree: the leaves stay one cell, and the skew bound stays 0.15 ns. The tree's latency rose to 1.82 ns in release 1.5 (section "Release 1.5: the next base spin"); a shorter tree costs less power at 160 MHz but moves little slack, since launch and capture move together.
+============================================  =====================  =====================
+Term                                          R27, no advance        R34, advanced
+============================================  =====================  =====================
+worst read path                               capture bank 2,        spectrum bank 2,
+                                              ``A_DOUT[30]``         ``A_DOUT[31]``
+SRAM clock pin arrival                        1.441 ns               1.366 ns
+access with the 5% late derate                5.430 ns               5.432 ns
+wire from ``A_DOUT`` to the register          0.000 ns               0.000 ns
+register clock arrival (less 6.25 ns)         1.420 ns               1.437 ns
+reconvergence credit                          0.048 ns               0.063 ns
+setup time, uncertainty                       0.323 ns, 0.210 ns     0.323 ns, 0.210 ns
+slack (own extraction; sign-off)              +0.314 ns; +0.310 ns   +0.419 ns; +0.403 ns
+SRAMs' clock before their read registers      0.127 to 0.189 ns      0.217 to 0.498 ns
+============================================  =====================  =====================
 
-What the locked testbench must see unchanged
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Spectrum banks 1 to 3 moved one level rather than two, since the net two levels up drove the fanout limit already; their clocks lead by 0.22 to 0.27 ns, the others' by 0.46 to 0.50 ns.
 
-The testbench is locked for that job, so the 160 MHz RTL must pass every run of it, at 6.25 ns as at 7.142 ns, with: the pass-through latency of 4 cycles on every lane; the skew port's values and the cycle of each update; the alarm's cycle; every register read and its response words; the capture window (256 cycles) and the dropped residuals (0); the transform cycles (131,083 with one MAC lane, at most 131,600); the hold run's averages after the clear pass as the interface states them (section "Requests that meet"). The model is locked as it stands.
+The write side after the advance, at both corners in both modes (R34, ``make sram-paths``):
 
-The testbench runs no scan. A retimed register is a scan flip-flop of ``clk`` and joins the chains through the stitch of the placement stage, so the chains grow: with the early mean select's 576 flip-flops, 10,483 in all and about 676 or 677 on each chain of ``clk``, so each chain's ``scan_out`` in shift comes about 38 shifts later and the interface's section "Test" and the views' chain list change with it; ``make scan-shift`` shifts every chain of the new netlist. A retimed register takes the core reset, or loads on every cycle from registers that have one, and ``make xcheck-final`` shows it known after reset.
+=====================  ================  ================  ================  ================
+Side, check            func, slow        func, fast        shift, slow       shift, fast
+=====================  ================  ================  ================  ================
+read setup             +0.419 ns         +3.932 ns         +34.169 ns        +37.682 ns
+read hold              +4.407 ns         +1.561 ns         +4.407 ns         +1.561 ns
+write setup            +1.797 ns         +4.321 ns         +35.547 ns        +38.071 ns
+write hold             +0.114 ns         +0.034 ns         +0.114 ns         +0.034 ns
+=====================  ================  ================  ================  ================
+
+The write side's worst hold is ``u_capture.write_data[116]`` into capture bank 3's ``A_DIN[20]``, +0.034 ns at the fast corner by this report's extraction and +0.038 ns by sign-off's (release 1.5: +0.024 ns, before the advance); its worst setup, +1.797 ns, is capture bank 3's ``A_MEN``. Without the advance (R27) the write side kept +1.601 ns of setup and +0.032 ns of hold at the fast corner.
+
+Clock tree
+~~~~~~~~~~
+
+Release 1.5's tree of ``clk`` came out 2,153 buffers deep in up to 12 levels with 1.82 ns latency. Run R32 rebuilt it and ran the tree stage again with one setting changed at a time (``runs/r27_grade_160_layouts.rst``). The 12 levels came from the one leaf cell on release 1.5's placement with the timing-driven builder: the free-running sinks of the fit lanes and the ingress sat at levels 10 to 12 behind chains of fanout-2 buffers, about 50 ps at the latest sink; leaves sized by load gave 9 to 10 levels. The extra latency did not come from the leaf cell: every tree on that placement lands at 1.72 to 1.92 ns whatever the leaf setting, with the upper tree reaching the clock gates about one to two levels later than on release 1.3's placement, which gives 1.43 to 1.67 ns with either leaf setting. The placement of the netlist synthesized at 6.25 ns gives the short tree with either grade's constraints, so release 2.0 keeps the one leaf cell and the skew bound of 0.15 ns. Its tree (``make clock-tree-report``, slow corner, extracted wires):
+
+==============================================  ==========================  ==========================
+Figure                                          Release 1.5 (R21)           Release 2.0 (R34)
+==============================================  ==========================  ==========================
+buffers of ``clk``                              2,153                       1,987
+levels                                          9 to 12                     7 to 8
+insertion delay at the registers                1.655 to 1.937 ns           1.518 to 1.685 ns
+insertion delay at the SRAMs                    with the registers          1.076 to 1.366 ns
+clock latency (sign-off)                        1.820 ns                    1.576 ns
+clock skew (sign-off)                           0.184 ns                    0.158 ns
+spectrum engine's gated branch, no derate       0.031 ns                    0.050 ns
+==============================================  ==========================  ==========================
+
+The engine's branch first spread 0.057 ns on the new placement, though every leaf is one cell: 21 of its 104 leaves lay behind an ``sg13g2_buf_8`` at the branch's second level where the others had an ``sg13g2_buf_16``. Allowing only ``sg13g2_buf_8`` between root and leaves balanced it (0.028 ns) but cost 182 buffers and 0.120 ns of setup (R30); giving each level of the engine's branch one cell, the largest that the builder chose there (``cts_uniform_gates``), swaps one to three buffers and keeps the branch within 0.05 ns (R31, R34).
+
+Lane band
+~~~~~~~~~
+
+R22's failing fit-lane and phase-unit paths were read for their wire and their surroundings (R32): wire delay is 0.02 to 0.03 ns of each path, and R27 meets with the same or a higher local density around the same cells (0.66 to 0.76 of the area in a 50 um window). The north-east quarter of the lane band is 0.497 full against 0.476 for the rest in release 1.5, and 0.506 against 0.474 in R27. Neither wire nor density was part of the miss, so the band was not spread. The pictures of release 1.5 (``doc/images/layout_1_5.png``) and release 2.0 (``doc/images/layout.png``) show the same band, release 2.0's mass about 50 to 100 um further east.
 
 Power at 160 MHz
 ~~~~~~~~~~~~~~~~
 
-Dynamic power scales with the clock: R21's 71.155 mW at 140 MHz (leakage 0.016 mW) gives about 81.3 mW at 160 MHz with the same workload per cycle, before any fix, and 81.7 mW with synthesis at the grade or about 88.8 mW with the early mean select as well. The requirements set no power figure; against the 70 mW that the project has aimed at since release 1.1, the grade is 11 to 19 mW over, and the power figure of the 160 MHz job is to be measured by the grade's power check on a workload run at 6.25 ns. The static drop of R21, 0.686 mV (0.057%) at 71.2 mW, scales to 0.8 to 0.9 mV, far within the 3% limit (36 mV), which the grade's limits keep.
+The grade's power check runs the workload on the final netlist at 6.25 ns: 80.1 mW at the typical corner (clock network 14.8 mW, sequential 47.5 mW, combinational 17.5 mW, SRAMs 0.33 mW, leakage 0.016 mW). The 140 MHz configuration runs the same workload at 7.142 ns on the same layout: 70.2 mW (clock network 13.0 mW), against 71.155 mW in release 1.5. The run's energy is the same at both grades (203 uJ), so the power follows the clock, and release 2.0 adds no logic for the grade beyond the 1,021 cells of synthesis at 6.25 ns; the plan had estimated 81.7 mW for synthesis at the grade and 88.8 mW with the early mean select, which was not needed. By unit (``make power-by-unit``, run R34, mW):
+
+===============================  ==========  ==========
+Unit                             140 MHz     160 MHz
+===============================  ==========  ==========
+fit lanes                        40.17       45.90
+ingress and port registers       11.13       12.72
+spectrum engine and MAC lane     10.02       11.41
+phase unit                       3.14        3.58
+capture switch                   0.62        0.71
+configuration bridge             0.65        0.69
+control                          0.44        0.51
+top and reset synchronizers      0.20        0.24
+SRAMs                            0.29        0.33
+total                            70.20       80.13
+===============================  ==========  ==========
+
+The requirements set no power figure; against the 70 mW that the project has aimed at since release 1.1, the 140 MHz grade is 0.2 mW over and the 160 MHz grade 10.1 mW over. The static drop at 160 MHz is 0.91 mV (0.076%), far within the 3% limit (36 mV), which the grade's limits keep; at 140 MHz it is 0.80 mV (0.066%).
+
+The scan chains
+~~~~~~~~~~~~~~~
+
+Release 2.0 adds no register, so the chains hold 9,907 flip-flops as in release 1.5; they are stitched anew from the new placement: chains 0, 3, 6, 9 and 12 on ``clk`` hold 637 flip-flops, the other ten 638, and chain 15 on ``cfg_clk`` 342, with the MASKED_OVER flag on chain 10. ``make scan-shift`` and ``make scan-shift-final`` shift every chain of the placed and the final netlist (R34), and the interface's section "Test" and the views' chain list give the new chains.
+
+What the locked testbench sees unchanged
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 2.0 equals release 1.5's file by file, and ``make release-compare`` runs every run of the locked bench at 7.142, 6.25 and 5.714 ns on both side by side, 36 runs with no output differing in any cycle; no unit differs, so no proof was needed. The pass-through latency stays 4 cycles on every lane, the capture 256 cycles and a transform 131,083 cycles, in the bench and on the final netlist of each grade.
 
 RTL freeze
 ----------
 
-The RTL of release 1.0 was frozen at commit 9f4384c. From that commit on, the outline above is fixed in the layout settings, and coverage and mutants run in CI. Release 1.1 changed the RTL for power alone, at commit 00d0d13 (design review, rows 19 to 21), before any tape-out, so the block was laid out again rather than patched. Its outputs equal those of commit 9f4384c in every cycle of every bench run, and each changed module was proved equal to its release 1.0 version from reset with the SRAM read gates open (``make release-compare`` at that release). A later change of the RTL must meet the same comparison, or state which outputs it changes. Release 1.2 was such a change: ``rtl/`` stayed equal to release 1.1, and the patched copy of ``eco/`` was compared with it in every bench run and unit by unit, with the reads of 0x000F named as its one difference (section "Release 1.2: the per-phase alarm mask"). Release 1.3 took that patched RTL into ``rtl/`` and was compared with release 1.2 (section "Release 1.3: the next base spin"). Release 1.4 keeps ``rtl/`` as release 1.3 and patches a copy, and ``make release-compare`` now runs the 11 locked bench runs of that copy beside release 1.3, with bit 6 of STATUS data words after a masked set as the one difference named (9 words in the mask run, 1 in mask_reset, none in the others, run R18), and proves the top, ``sjm_spectrum`` and ``sjm_control`` equal to release 1.3 from reset with the flag cut, together with a trace showing that the flag reaches no output but the response's bit 6 (*Comparison with release 1.3*). Release 1.5 takes release 1.4's patched RTL into ``rtl/`` and is compared with release 1.4's patched copy from commit 62eaf46: every RTL file is equal byte for byte, so no proof was needed, and every run of the bench, 12 at its commit, gives equal outputs in every cycle (section "Release 1.5: the next base spin").
+The RTL of release 1.0 was frozen at commit 9f4384c. From that commit on, the outline above is fixed in the layout settings, and coverage and mutants run in CI. Release 1.1 changed the RTL for power alone, at commit 00d0d13 (design review, rows 19 to 21), before any tape-out, so the block was laid out again rather than patched. Its outputs equal those of commit 9f4384c in every cycle of every bench run, and each changed module was proved equal to its release 1.0 version from reset with the SRAM read gates open (``make release-compare`` at that release). A later change of the RTL must meet the same comparison, or state which outputs it changes. Release 1.2 was such a change: ``rtl/`` stayed equal to release 1.1, and the patched copy of ``eco/`` was compared with it in every bench run and unit by unit, with the reads of 0x000F named as its one difference (section "Release 1.2: the per-phase alarm mask"). Release 1.3 took that patched RTL into ``rtl/`` and was compared with release 1.2 (section "Release 1.3: the next base spin"). Release 1.4 keeps ``rtl/`` as release 1.3 and patches a copy, and ``make release-compare`` now runs the 11 locked bench runs of that copy beside release 1.3, with bit 6 of STATUS data words after a masked set as the one difference named (9 words in the mask run, 1 in mask_reset, none in the others, run R18), and proves the top, ``sjm_spectrum`` and ``sjm_control`` equal to release 1.3 from reset with the flag cut, together with a trace showing that the flag reaches no output but the response's bit 6 (*Comparison with release 1.3*). Release 1.5 takes release 1.4's patched RTL into ``rtl/`` and is compared with release 1.4's patched copy from commit 62eaf46: every RTL file is equal byte for byte, so no proof was needed, and every run of the bench, 12 at its commit, gives equal outputs in every cycle (section "Release 1.5: the next base spin"). Release 2.0 keeps release 1.5's RTL file for file, and ``make release-compare`` runs every run of the locked bench at 7.142, 6.25 and 5.714 ns on both side by side, 36 runs with equal outputs in every cycle (section "Speed grade: 160 MHz").

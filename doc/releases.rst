@@ -1,0 +1,248 @@
+Lichinga-SJM releases 1.0 to 1.5
+=================================
+
+The targets table of the README up to release 1.5, with a column for each release. The figures of
+version 1.5 come from run R21 (commit 698b437), those of version 1.4 from run R18 (commit ec07d7a),
+those of version 1.3 from run R15 (commit ef404d6), which R18 repeats, those of version 1.2 from run
+R13 (commit 0b98359), those of version 1.1 from run R09 (commit d7e5aa8) and those of version 1.0
+from run R06 (commit fedc634). Each release is rebuilt from its commit as the README's section
+"Rebuilding a release" says, and its run records are in ``runs/``. An empty cell means that the
+release did not report the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Version 1.5
+     - Version 1.4
+     - Version 1.3
+     - Version 1.2
+     - Version 1.1
+     - Version 1.0
+     - Checked by
+   * - Setup, core clock 7.142 ns at 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty
+     - slack >= 0
+     - +0.624 ns (func), +2.380 ns (shift)
+     - +0.637 ns, +2.952 ns; the patch's own paths +0.881 ns
+     - +0.637 ns (func), +2.952 ns (shift)
+     - +0.849 ns, +3.048 ns
+     - +0.849 ns, +3.067 ns
+     - +0.869 ns, +3.364 ns
+     - sign-off slack
+   * - Hold, slow, typical and fast corners, 50 ps uncertainty
+     - slack >= 0
+     - +0.024 ns at the fast corner
+     - +0.079 ns; the patch's own paths +0.131 ns
+     - +0.079 ns at the fast corner
+     - +0.075 ns
+     - +0.075 ns
+     - +0.125 ns
+     - sign-off slack
+   * - Port budgets: samples 2.9 / 3.2 ns, skew port 3.2 ns, alarm 3.6 ns, packets 10 ns
+     - met
+     - met, port skew 0.099 ns
+     - met, 0.065 ns
+     - met, port skew 0.065 ns
+     - met, 0.085 ns
+     - met, 0.082 ns
+     - met, 0.074 ns
+     - sign-off sdc, slack, clocks
+   * - Pass-through latency, every phase
+     - <= 4 cycles, one value
+     - 4 on all 16 lanes, RTL and final netlist
+     - the same
+     - 4 on all 16 lanes, RTL and final netlist
+     - the same
+     - the same
+     - the same
+     - bench and gatesim workload, ``make lane-figures``
+   * - Dropped residuals, three back-to-back captures
+     - 0
+     - 0, RTL and final netlist
+     - 0
+     - 0, RTL and final netlist
+     - 0
+     - 0
+     - 0
+     - bench and gatesim workload, sign-off goals
+   * - Capture window
+     - <= 256 cycles
+     - 256
+     - 256
+     - 256
+     - 256
+     - 256
+     - 256
+     - bench workload, sign-off goals
+   * - Transform time x MAC lanes
+     - <= 131,600 cycles
+     - 131,083 (one lane)
+     - the same
+     - 131,083 (one lane, 0.94 ms)
+     - the same
+     - the same
+     - the same
+     - bench workload, sign-off goals
+   * - Die area, fixed at RTL freeze
+     - 3,190,000 to 3,190,200 um2
+     - the same
+     - the same
+     - 3,190,111 um2 (1,565.76 x 2,037.42 um)
+     - the same
+     - the same
+     - the same
+     - sign-off goals
+   * - Static IR drop per rail
+     - <= 3%
+     - 0.057% (0.69 mV)
+     - 0.091%
+     - 0.091% (1.09 mV), fed from an assumed 100 um chip TopMetal2 grid
+     - 0.075%
+     - 0.075%
+     - 0.075%
+     - sign-off ir
+   * - Power at the typical corner, workload
+     - 70 mW from version 1.1
+     - 71.2 mW (+0.52 mW), missed by 1.2 mW
+     - 70.6 mW (+0.007 mW)
+     - 70.6 mW, missed by 0.6 mW
+     - 71.7 mW
+     - 71.6 mW
+     - 81.1 mW
+     - sign-off power, ``make power-by-unit``
+   * - Cells (synthesized)
+     - estimate 31,000, ceiling 62,000
+     - 49,101 with one MAC lane
+     - 49,101 for the proof; the layout keeps every cell of 1.3
+     - 49,150 with one MAC lane
+     - 49,150
+     - 48,980
+     - 49,867
+     - sign-off size
+   * - Spare cells
+     - groups on about 100 x 100 um
+     - 276 groups, 4,968 cells, placed again on the same grid, none used
+     - 10 used in 3 groups, 4,958 unused
+     - 276 groups, 4,968 cells, 71,110 um2 (2.3% of the core); every cell within 126 um of a spare of each kind
+     - none
+     - none
+     - none
+     - ``make check-spares``
+   * - Metal-only change: cells added, moved, removed, resized, fill included
+     - 0; at most 150 nets rerouted
+     - none: a base spin
+     - 0, 0, 0, 0; 34 nets rerouted
+     - trial: 0, 0, 0, 0; 6 nets
+     -
+     -
+     -
+     - sign-off frozen and goals of ``signoff/lichinga_sjm_eco.toml`` (version 1.3: of the trial's configuration)
+   * - Masks that the change costs
+     - metal and via layers only
+     - a full mask set
+     - Metal2 to Metal5 and Via1 to Via4; base layers, Metal1 and TopMetal1 equal
+     -
+     -
+     -
+     -
+     - ``make gds-layers``
+   * - Pins and outline
+     - those of version 1.2
+     - those of 1.4, pin order unchanged
+     - those of 1.3, pin order unchanged
+     - all 514 signal pins in place, pin order file unchanged
+     -
+     -
+     -
+     - ``make pin-order``, sign-off rebuilt
+   * - Port-register skew per port group
+     - <= 0.143 ns (2% of the period)
+     - 0.015 ns at most (skew port)
+     - 0.012 ns
+     - 0.012 ns at most (sample_out)
+     - 0.012 ns
+     - 0.012 ns
+     - 0.008 ns
+     - own port clock check
+   * - Clock skew, sign-off
+     - none
+     - 0.184 ns
+     - 0.222 ns
+     - 0.222 ns
+     - 0.217 ns
+     - 0.217 ns
+     - 0.163 ns
+     - sign-off clocks
+   * - Coverage, lines and branches
+     - >= 90%
+     - 99.65% and 97.29% (R26)
+     - 99.7% and 97.0% with the patched bench
+     - 99.6% and 97.0%
+     - 99.6% and 97.0%
+     - 99.6% and 97.0%
+     - 99.6% and 98.5%
+     - sign-off coverage
+   * - Mutants caught
+     - 26 of 30, 14 of 20 in control
+     - 28 of 30, 20 of 20 at the release bar (R26); draws 6, 18 and 25: 27 of 30 each (R25); the 2 survivors of the default draw proved equal from reset
+     - 28 of 30, 20 of 20; 27 of 30 at a release; the 2 drawn on the patch's lines caught
+     - 28 of 30, 20 of 20 with the clock-gate activity bench; 27 of 30 at a release
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+     - sign-off mutants
+   * - DRC, LVS, antennas, router
+     - no violation
+     - none; the kit's extra rules also found none (R21, and R24 on the release GDS)
+     - none; the kit's extra rules also found none (R18)
+     - none; the kit's extra rules also found none
+     - none
+     - none
+     - none
+     - sign-off drc, lvs, antenna, routing, ``make extra-drc``
+   * - Hand-off views
+     - LEF and functional Liberty equal to a rebuild
+     - equal, the chain list among them
+     - equal, the chain list among them
+     - equal
+     - equal
+     - equal
+     - equal
+     - sign-off rebuilt, ``make top-timing``
+   * - Scan
+     - 16 chains, 15 on clk, 1 on cfg_clk
+     - 16 chains, 9,907 flip-flops, the flag on chain 6
+     - 16 chains, 9,907 flip-flops, the flag on chain 5
+     - 16 chains, 9,906 flip-flops shifted without error; 276 idle spare flip-flops off the chains
+     - 9,906
+     - 9,874
+     - 9,866
+     - own scan shift simulation, floorplan check
+   * - Outputs equal to the version before
+     - every output, every cycle, or the change named
+     - equal to 1.4 in all 12 bench runs; every RTL file equal to 1.4's, so no proof needed
+     - every locked bench run beside 1.3: only STATUS bit 6 after a masked set differs (10 words); 3 of 3 unit proofs with the flag cut
+     - equal to 1.2: every run, 3 of 3 proofs (R15)
+     -
+     -
+     -
+     - ``make release-compare``
+   * - Bench at other clock ratios
+     - every run passes
+     - every run at 7.142, 6.25 and 5.714 ns
+     - the hold run failed at 6.25 and 5.714 ns
+     -
+     -
+     -
+     -
+     - ``make bench-periods``, ``make bench-hold-bad``
+   * - 160 MHz grade, measured (``clk`` 6.25 ns, crossings 6.0 ns)
+     - slack >= 0 (not signed off)
+     - WNS -0.268 ns, TNS -13.36 ns, 208 of 20,321 endpoints, run R22; hold +0.024 ns; ports met
+     -
+     -
+     -
+     -
+     -
+     - ``make grade-timing``, plan section "Speed grade: 160 MHz"
