@@ -1119,6 +1119,8 @@ clock skew (sign-off)                           0.184 ns                    0.15
 spectrum engine's gated branch, no derate       0.031 ns                    0.050 ns
 ==============================================  ==========================  ==========================
 
+The latency, 1.576 ns by sign-off's mean arrival, is 0.25 ns shorter than release 1.5's but 0.125 ns longer than release 1.4's 1.451 ns. Three things hold it there, each with its figure from R32 and R28: the one leaf cell is slower than leaves sized by load (on release 1.3's placement the tree stage gives 1.426 to 1.572 ns with sized leaves and 1.459 to 1.672 ns with one leaf cell); the SRAM clock advance hangs eight leaves on nets near the root, which moved the latest register from 1.653 to 1.716 ns in R28 and the read registers of four banks about 0.1 ns later; and leaves sized by load on release 2.0's placement do not give the short tree back (1.718 to 1.871 ns, R32). Sized leaves would also mix leaf cells in the gated branches again, which spread the engine's branch over 0.054 ns in release 1.3. With the shorter tree the power at 140 MHz fell by 0.96 mW against release 1.5 (clock network 12.98 mW), and setup keeps +0.390 ns at 6.25 ns, so the latency was left at 1.576 ns.
+
 The engine's branch first spread 0.057 ns on the new placement, though every leaf is one cell: 21 of its 104 leaves lay behind an ``sg13g2_buf_8`` at the branch's second level where the others had an ``sg13g2_buf_16``. Allowing only ``sg13g2_buf_8`` between root and leaves balanced it (0.028 ns) but cost 182 buffers and 0.120 ns of setup (R30); giving each level of the engine's branch one cell, the largest that the builder chose there (``cts_uniform_gates``), swaps one to three buffers and keeps the branch within 0.05 ns (R31, R34).
 
 Lane band
