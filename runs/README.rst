@@ -32,6 +32,30 @@ R23    876058e   release, stopped      +0.624 ns   0           +0.024 ns   0 (3 
 R24    eaeb49c   release, clean tree   +0.624 ns   0           +0.024 ns   0 (3 edges tight)    0          1,570,516     ``r24_release_1_5.rst``
 R25    17a2c59   mutants, proofs       n/a         n/a         n/a         n/a                  n/a        n/a           ``r25_mutant_draws_and_proofs.rst``
 R26    17a2c59   release, clean tree   +0.624 ns   0           +0.024 ns   0 (3 edges tight)    0          1,570,516     ``r26_release_1_5.rst``
+R27    f42a795   160 MHz layout        +0.171 ns   0           +0.025 ns   0 (4 edges tight)    n/a        n/a           ``r27_grade_160_layouts.rst``
+R28    0b8ab77   160 MHz layout        +0.402 ns   0           +0.064 ns   0 (3 edges tight)    n/a        n/a           ``r27_grade_160_layouts.rst``
+R29    0b8ab77   ECO stage, stopped    +0.249 ns   0           +0.021 ns   n/a                  n/a        n/a           ``r27_grade_160_layouts.rst``
+R30    9736788   160 MHz layout        +0.282 ns   0           +0.064 ns   n/a                  n/a        n/a           ``r27_grade_160_layouts.rst``
+R31    9736788   160 MHz layout        +0.382 ns   0           +0.049 ns   n/a                  n/a        n/a           ``r27_grade_160_layouts.rst``
+R32    453923a   1.5's tree and paths  -0.268 ns   -13.36 ns   +0.024 ns   n/a                  n/a        1,570,516     ``r27_grade_160_layouts.rst``
+R33    f42a795   160 MHz layout        +0.229 ns   0           +0.061 ns   n/a                  n/a        n/a           ``r27_grade_160_layouts.rst``
+R34    c14ff35   GDS, SIGNOFF PASS     +0.390 ns   0           +0.038 ns   0 (3 edges tight)    0          1,570,736     ``r34_release_2_0_record.rst``
+R35    ae31a85   release, clean tree   +0.390 ns   0           +0.038 ns   0 (3 edges tight)    0          1,570,736     ``r35_release_2_0.rst``
 =====  ========  ====================  ==========  ==========  ==========  ===================  =========  ============  ====================================
 
-  R01's slack is the synthesis tool's estimate of the layout. R02's setup figure is the layout tool's and its hold figure the sign-off command's, at a scan port that had no buffer. The slack of R03 to R20 is the sign-off command's (R08: its last trial), with extracted parasitics at every corner. Area is the layout tool's design area after the clock tree, for R05 after the ECO, and from R06 on the sign-off command's cell area with the SRAMs. The DRC column of R10 counts the markers of the kit's extra rules. R12 to R14 are runs of the ECO configuration on the patched release 1.1 layout, whose global route is incremental, so no overflow figure applies; R12's layout was superseded for its clock skew. R15 is release 1.3, laid out again with spare cells, and its record also holds the metal-only trial and the kit's extra DRC rules on its layout. R16, the first release run of 1.3, stopped in one failure case of an own check and in a race of two targets in one build folder, and R17 repeated it. R18 is release 1.4, the metal-only ECO on the rebuilt release 1.3 layout, recorded with release 1.3 beside it; its row gives release 1.4, whose area and overflow are release 1.3's, since no cell moved and the route is incremental. R19, the first release run of 1.4, stopped at the ECO's sign-off, whose patched sources a clean build folder lacked; its row gives release 1.3. R20 repeated it from commit 62eaf46. R21 is release 1.5, laid out again from the RTL with MASKED_OVER in it; its DRC column is also the kit's extra rules (0 markers). R22 times R21's layout at the 160 MHz grade (``clk`` 6.25 ns, crossings 6.0 ns) with the sign-off command's timing checks alone; its slack is that grade's, which is not signed off. R23, the first release run of 1.5, stopped in the printing step of one own check (a broken pipe under ``pipefail``), with the layout and sign-off of R21; R24 repeated it from commit eaeb49c, and its DRC column is also the kit's extra rules on its GDS (0 markers). R25 is no layout: it holds draws 6, 18 and 25 of the mutants check and the proofs from reset of the survivors that no port shows. R26 repeated the release run from commit 17a2c59, with those proofs among its own checks. "Tight" edges are gcell edges over their adjusted capacity with free tracks left, which detailed routing cleared. The DRC column counts the router's violations, and the sign-off command's KLayout deck agreed where it ran.
+  R01's slack is the synthesis tool's estimate of the layout. R02's setup figure is the layout tool's and its hold figure the sign-off command's, at a scan port that had no buffer. The slack of R03 to R20 is the sign-off command's (R08: its last trial), with extracted parasitics at every corner. Area is the layout tool's design area after the clock tree, for R05 after the ECO, and from R06 on the sign-off command's cell area with the SRAMs. The DRC column of R10 counts the markers of the kit's extra rules. R12 to R14 are runs of the ECO configuration on the patched release 1.1 layout, whose global route is incremental, so no overflow figure applies; R12's layout was superseded for its clock skew. R15 is release 1.3, laid out again with spare cells, and its record also holds the metal-only trial and the kit's extra DRC rules on its layout. R16, the first release run of 1.3, stopped in one failure case of an own check and in a race of two targets in one build folder, and R17 repeated it. R18 is release 1.4, the metal-only ECO on the rebuilt release 1.3 layout, recorded with release 1.3 beside it; its row gives release 1.4, whose area and overflow are release 1.3's, since no cell moved and the route is incremental. R19, the first release run of 1.4, stopped at the ECO's sign-off, whose patched sources a clean build folder lacked; its row gives release 1.3. R20 repeated it from commit 62eaf46. R21 is release 1.5, laid out again from the RTL with MASKED_OVER in it; its DRC column is also the kit's extra rules (0 markers). R22 times R21's layout at the 160 MHz grade (``clk`` 6.25 ns, crossings 6.0 ns) with the sign-off command's timing checks alone; its slack is that grade's, which is not signed off. R23, the first release run of 1.5, stopped in the printing step of one own check (a broken pipe under ``pipefail``), with the layout and sign-off of R21; R24 repeated it from commit eaeb49c, and its DRC column is also the kit's extra rules on its GDS (0 markers). R25 is no layout: it holds draws 6, 18 and 25 of the mutants check and the proofs from reset of the survivors that no port shows. R26 repeated the release run from commit 17a2c59, with those proofs among its own checks. R27 to R33 lay release 1.5's RTL out at the 160 MHz grade and judge each change of the flow; their slack is the 160 MHz grade's (``clk`` 6.25 ns), from the sign-off command's timing checks alone, except R29, whose figures are the ECO stage's own before it stopped, and R32, which rebuilt release 1.5 and gives R22's figures again. R30 and R31 are trials of the tree stage on R28's flow, R33 a trial of the read-register regions on R27's. R34 is release 2.0, signed off at both grades on one layout; its row gives the 160 MHz grade's setup (+1.282 ns at 140 MHz), and its DRC column is also the kit's extra rules on its GDS. R35 rebuilt it from a clean checkout of commit ae31a85 at the release bars of both grades. "Tight" edges are gcell edges over their adjusted capacity with free tracks left, which detailed routing cleared. The DRC column counts the router's violations, and the sign-off command's KLayout deck agreed where it ran.
+
+CI at each landing
+------------------
+
+The time of CI's ``.ci/run`` on a fresh clone of the landed work, as the landing's CI reported it, and the project's own runs of it on the way to a landing:
+
+==========================================  ==========================================================================
+Run of CI                                   Time
+==========================================  ==========================================================================
+landing of release 1.2                      389 s
+landing of release 1.3                      284 s
+landing of release 1.4                      442 s
+landing of release 1.5                      1,186 s (20 minutes; the proofs from reset of the mutant survivors about 11)
+own run on c14ff35 (release 2.0)            27 minutes 44 seconds, beside the record run R34 on the same cores
+==========================================  ==========================================================================
