@@ -58,4 +58,6 @@ landing of release 1.3                      284 s
 landing of release 1.4                      442 s
 landing of release 1.5                      1,186 s (20 minutes; the proofs from reset of the mutant survivors about 11)
 own run on c14ff35 (release 2.0)            27 minutes 44 seconds, beside the record run R34 on the same cores
+own run on 31e7425 (release 2.0)            25 minutes 58 seconds alone on the machine: about 6 minutes over release 1.5's
+                                            landing, of which the unit benches take about 2; the rest was not broken down
 ==========================================  ==========================================================================
