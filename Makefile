@@ -9,14 +9,29 @@ THREADS ?= 4
 PYTHON_EXE ?= python3
 MAC_LANES ?= 1
 SDC := constraints/lichinga_sjm.sdc
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+# Outline of the layout: standard, release 2.0's die and the default, or compact, the
+# derivative die of release 2.1. Each outline has its own build folder for the layout
+# and all that is made from it, its own sign-off configurations, pin order and views;
+# synthesis and the checks of the RTL are shared. The layout scripts read SJM_OUTLINE.
+OUTLINE_GIVEN := $(filter command line environment override,$(origin OUTLINE))
+OUTLINE ?= standard
+ifeq ($(OUTLINE),standard)
+OUTLINE_SUFFIX :=
+else ifeq ($(OUTLINE),compact)
+OUTLINE_SUFFIX := _compact
+else
+$(error OUTLINE must be standard or compact, not $(OUTLINE))
+endif
+export SJM_OUTLINE := $(OUTLINE)
+SIGNOFF_CONFIG := signoff/$(TOP)$(OUTLINE_SUFFIX).toml
 # Speed grade of the layout (140 or 160): synthesis and every layout stage take the grade's
 # constraints. Release 2.0 is laid out at 160 and signed off at both grades.
 SJM_GRADE ?= 160
 
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
-PNR_DIR := $(BUILD)/pnr
+LAYOUT_BUILD := $(BUILD)$(if $(OUTLINE_SUFFIX),/$(OUTLINE))
+PNR_DIR := $(LAYOUT_BUILD)/pnr
 EQ_DIR := $(BUILD)/eq
 BENCH_DIR := $(BUILD)/bench
 
@@ -37,10 +52,12 @@ all: place
 # Content stamps
 # A stamp holds a hash of the stage's input files and settings. It is rewritten only when
 # the hash changes, so a stage is redone when the content of its inputs changes, not their dates.
+# The new hash is written under a name of the shell's own, so that two builds that share
+# a stage, such as the two outlines' layouts and their common synthesis, never race on it.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: $@ changed"; fi
 endef
 
 # Installed tools
@@ -196,7 +213,7 @@ layout_env = PNR_DIR=$(PNR_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC) SJM_GRA
 
 $(PNR_DIR)/floorplan.stamp: $(SYNTH_NETLIST) $(SDC) flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl flow/floorplan.tcl \
     flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl flow/sram_reads.tcl FORCE
-	$(call stamp,SJM_GRADE=$(SJM_GRADE) $(TOOL_VERSIONS))
+	$(call stamp,SJM_GRADE=$(SJM_GRADE) OUTLINE=$(OUTLINE) $(TOOL_VERSIONS))
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.stamp
 	@echo "floorplan: $(SYNTH_NETLIST)"
@@ -208,7 +225,7 @@ floorplan: $(PNR_DIR)/1_floorplan.odb
 
 $(PNR_DIR)/place.stamp: $(PNR_DIR)/1_floorplan.odb $(SDC) flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl flow/place.tcl \
     flow/scan_stitch.tcl flow/scan_trace.tcl flow/spare_cells.tcl flow/sram_reads.tcl FORCE
-	$(call stamp,SJM_GRADE=$(SJM_GRADE) $(TOOL_VERSIONS))
+	$(call stamp,SJM_GRADE=$(SJM_GRADE) OUTLINE=$(OUTLINE) $(TOOL_VERSIONS))
 
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/place.stamp
 	@echo "place: $(PNR_DIR)/1_floorplan.odb"
@@ -243,35 +260,49 @@ check-floorplan: $(PNR_DIR)/2_place.odb
 PORT_SKEW_LIMIT := 0.125
 check-port-clocks: $(PNR_DIR)/6_final.def
 	PNR_DIR=$(PNR_DIR) SDC_FILE=$(SDC) SJM_GRADE=160 PORT_SKEW_LIMIT=$(PORT_SKEW_LIMIT) openroad -threads $(THREADS) -no_splash -exit scripts/check_port_clocks.tcl \
-	  | tee $(BUILD)/port_clocks.log
-	grep -q '^PORT CLOCKS PASS' $(BUILD)/port_clocks.log
+	  | tee $(LAYOUT_BUILD)/port_clocks.log
+	grep -q '^PORT CLOCKS PASS' $(LAYOUT_BUILD)/port_clocks.log
 
 # The port clock check fails on a skew limit that no tree meets
 check-port-clocks-bad: $(PNR_DIR)/6_final.def
 	PNR_DIR=$(PNR_DIR) SDC_FILE=$(SDC) PORT_SKEW_LIMIT=0.001 openroad -threads $(THREADS) -no_splash -exit \
-	  scripts/check_port_clocks.tcl > $(BUILD)/port_clocks_bad.log 2>&1 || true
-	grep -q '^PORT CLOCKS FAIL' $(BUILD)/port_clocks_bad.log
+	  scripts/check_port_clocks.tcl > $(LAYOUT_BUILD)/port_clocks_bad.log 2>&1 || true
+	grep -q '^PORT CLOCKS FAIL' $(LAYOUT_BUILD)/port_clocks_bad.log
 	@echo "check-port-clocks-bad: the check failed on a 1 ps limit, as it must"
 
 # Checks fail on a pin on the south edge
 check-floorplan-bad:
-	@mkdir -p $(BUILD)
+	@mkdir -p $(LAYOUT_BUILD)
 	! PNR_DIR=$(PNR_DIR) CHECK_DEF=tests/cases/south_pin.def CHECK_START_DEF=tests/cases/south_pin.def \
-	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_south_pin.log 2>&1
-	grep -q 'FAIL pin sides: sample_out\[0\] on the south edge' $(BUILD)/check_south_pin.log
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT_BUILD)/check_south_pin.log 2>&1
+	grep -q 'FAIL pin sides: sample_out\[0\] on the south edge' $(LAYOUT_BUILD)/check_south_pin.log
 	@echo "check-floorplan-bad: the check failed on the south pin, as it must"
 
 # The floorplan check fails on a read register of a mirrored bank below the bank's bottom edge
 READ_EDGE_MACRO := u_capture.gen_bank\[0\].u_capture_bank.u_macro
 check-floorplan-read-edge-bad: $(PNR_DIR)/2_place.odb tests/cases/move_read_register.py
-	@mkdir -p $(BUILD)
-	python3 tests/cases/move_read_register.py $(PNR_DIR)/2_place.def $(BUILD)/read_register_moved.def '$(READ_EDGE_MACRO)' 3
-	! CHECK_DEF=$(BUILD)/read_register_moved.def PNR_DIR=$(PNR_DIR) openroad -no_splash -exit scripts/check_floorplan.tcl \
-	  > $(BUILD)/floorplan_read_edge.log 2>&1
+	@mkdir -p $(LAYOUT_BUILD)
+	python3 tests/cases/move_read_register.py $(PNR_DIR)/2_place.def $(LAYOUT_BUILD)/read_register_moved.def '$(READ_EDGE_MACRO)' 3
+	! CHECK_DEF=$(LAYOUT_BUILD)/read_register_moved.def PNR_DIR=$(PNR_DIR) openroad -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(LAYOUT_BUILD)/floorplan_read_edge.log 2>&1
 	grep -q 'FAIL SRAM read registers: .*read_data\[3\][^ ]* stands below the top edge of u_capture\.gen_bank\[0\]\.u_capture_bank\.u_macro' \
-	  $(BUILD)/floorplan_read_edge.log
+	  $(LAYOUT_BUILD)/floorplan_read_edge.log
 	@echo "check-floorplan-read-edge-bad: the check failed on a read register below its mirrored bank, as it must"
-	@rm -f $(BUILD)/read_register_moved.def
+	@rm -f $(LAYOUT_BUILD)/read_register_moved.def
+
+# The floorplan check fails on a compact layout whose channel mouths' keep-outs span the
+# channel again and cover A_DOUT pins, as the standard outline's do
+.PHONY: check-floorplan-keepout-pins-bad
+check-floorplan-keepout-pins-bad: $(PNR_DIR)/2_place.odb tests/cases/cover_read_pins.py
+	@test "$(OUTLINE)" = compact || { echo "$@: only the compact outline keeps its keep-outs off the A_DOUT pins"; exit 1; }
+	@mkdir -p $(LAYOUT_BUILD)
+	python3 tests/cases/cover_read_pins.py $(PNR_DIR)/2_place.def $(LAYOUT_BUILD)/keepout_pins.def 40 20
+	! CHECK_DEF=$(LAYOUT_BUILD)/keepout_pins.def PNR_DIR=$(PNR_DIR) openroad -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(LAYOUT_BUILD)/floorplan_keepout_pins.log 2>&1
+	grep -q 'FAIL SRAM read registers: .*a keep-out covers u_\(capture\|spectrum\)[^ ]*/A_DOUT\[[0-9]*\], which the compact outline keeps clear' \
+	  $(LAYOUT_BUILD)/floorplan_keepout_pins.log
+	@echo "$@: the check failed on keep-outs over the A_DOUT pins, as it must"
+	@rm -f $(LAYOUT_BUILD)/keepout_pins.def
 
 # Layout pictures: the placed design, and the small one of the README
 picture: $(PNR_DIR)/2_place.odb
@@ -283,7 +314,7 @@ readme-picture: $(PNR_DIR)/6_final.def
 
 # Clock tree and timing repair
 $(PNR_DIR)/cts.stamp: $(PNR_DIR)/2_place.odb $(SDC) flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl flow/cts.tcl FORCE
-	$(call stamp,SJM_GRADE=$(SJM_GRADE) $(TOOL_VERSIONS))
+	$(call stamp,SJM_GRADE=$(SJM_GRADE) OUTLINE=$(OUTLINE) $(TOOL_VERSIONS))
 
 $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/cts.stamp
 	@echo "cts: $(PNR_DIR)/2_place.odb"
@@ -295,7 +326,7 @@ cts: $(PNR_DIR)/3_cts.odb
 
 # Routing
 $(PNR_DIR)/route.stamp: $(PNR_DIR)/3_cts.odb $(SDC) flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl flow/route.tcl FORCE
-	$(call stamp,SJM_GRADE=$(SJM_GRADE) $(TOOL_VERSIONS))
+	$(call stamp,SJM_GRADE=$(SJM_GRADE) OUTLINE=$(OUTLINE) $(TOOL_VERSIONS))
 
 $(PNR_DIR)/4_route.odb: $(PNR_DIR)/route.stamp
 	@echo "route: $(PNR_DIR)/3_cts.odb"
@@ -319,7 +350,7 @@ export METAL_ROUTE_OPTIONS := $(metal_route_options)
 
 $(PNR_DIR)/eco.stamp: $(PNR_DIR)/4_route.odb $(SDC) /opt/signoff/sdc.tcl flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl flow/extract.tcl \
     flow/eco.tcl flow/incremental.tcl scripts/compare_layouts.py $(ECO_FROZEN_START) FORCE
-	$(call stamp,SJM_GRADE=$(SJM_GRADE) $(TOOL_VERSIONS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(call stamp,SJM_GRADE=$(SJM_GRADE) OUTLINE=$(OUTLINE) $(TOOL_VERSIONS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_METAL_ONLY=$(ECO_METAL_ONLY) ECO_FROZEN_START=$(ECO_FROZEN_START) METAL_ROUTE_OPTIONS=$(METAL_ROUTE_OPTIONS))
 
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/eco.stamp
@@ -345,7 +376,7 @@ final: $(PNR_DIR)/6_final.def
 gds: $(PNR_DIR)/6_final.gds
 
 # Hand-off views, each timing view in a session of its own
-VIEW_DIR := $(BUILD)/views
+VIEW_DIR := $(LAYOUT_BUILD)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := slow fast
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib))
@@ -401,7 +432,7 @@ views: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_GRADE_SDC) $(VIEW_DIR)/$(TOP).lef $(VIEW
 	@ls -l $(VIEW_DIR)
 
 # Functional views timed in an empty top, at both corners in one session
-TOP_TIMING_DIR := $(BUILD)/top_timing
+TOP_TIMING_DIR := $(LAYOUT_BUILD)/top_timing
 TOP_TIMING_VIEWS := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_func_slow.lib $(VIEW_DIR)/$(TOP)_func_fast.lib
 top_timing_env = PNR_DIR=$(PNR_DIR) TOP_NETLIST=tests/top/sjm_empty_top.v
 
@@ -425,20 +456,22 @@ top-timing-bad: $(TOP_TIMING_VIEWS) scripts/top_timing.tcl tests/top/sjm_empty_t
 	@grep -q '^TOP TIMING FAIL' $(TOP_TIMING_DIR)/bad/top_timing.log
 	@echo "top-timing-bad: the timing failed on the missing arc, as it must"
 
-# Pin order of the final layout, kept in doc/pin_order.csv
+# Pin order of the final layout, kept in doc/pin_order.csv for the standard outline and
+# doc/pin_order_compact.csv for the compact one
+PIN_ORDER := doc/pin_order$(OUTLINE_SUFFIX).csv
 pin-order: $(PNR_DIR)/6_final.def scripts/pin_order.py
-	@mkdir -p $(BUILD)
-	python3 scripts/pin_order.py $< $(BUILD)/pin_order.csv --rst $(BUILD)/pin_order.rst
-	cmp $(BUILD)/pin_order.csv doc/pin_order.csv || \
-	  { echo "pin-order: doc/pin_order.csv is out of date; copy $(BUILD)/pin_order.csv over it"; exit 1; }
+	@mkdir -p $(LAYOUT_BUILD)
+	python3 scripts/pin_order.py $< $(LAYOUT_BUILD)/pin_order.csv --rst $(LAYOUT_BUILD)/pin_order.rst
+	cmp $(LAYOUT_BUILD)/pin_order.csv $(PIN_ORDER) || \
+	  { echo "pin-order: $(PIN_ORDER) is out of date; copy $(LAYOUT_BUILD)/pin_order.csv over it"; exit 1; }
 
 # The floorplan check fails on an east edge that starts with phase 1
 check-floorplan-order-bad:
-	@mkdir -p $(BUILD)
+	@mkdir -p $(LAYOUT_BUILD)
 	! PNR_DIR=$(PNR_DIR) CHECK_DEF=tests/cases/east_pin_order.def CHECK_START_DEF=tests/cases/east_pin_order.def \
-	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_east_pin_order.log 2>&1
-	grep -q 'FAIL pin order: .*phase 0 of sample_out is not at the south end of the east edge' $(BUILD)/check_east_pin_order.log
-	grep -q 'FAIL pin order: .*the east edge orders the sample bits unlike the west edge' $(BUILD)/check_east_pin_order.log
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT_BUILD)/check_east_pin_order.log 2>&1
+	grep -q 'FAIL pin order: .*phase 0 of sample_out is not at the south end of the east edge' $(LAYOUT_BUILD)/check_east_pin_order.log
+	grep -q 'FAIL pin order: .*the east edge orders the sample bits unlike the west edge' $(LAYOUT_BUILD)/check_east_pin_order.log
 	@echo "check-floorplan-order-bad: the check failed on phase 1 at the south end of the east edge, as it must"
 
 # Whole sign-off: the layout to GDS, the views, the sign-off command and the project's own checks
@@ -446,14 +479,15 @@ check-floorplan-order-bad:
 # its parallel jobs, which leave the layout's own thread count alone.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)$(OUTLINE_SUFFIX)
 # Own checks of the final layout
 OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad check-floorplan-read-edge-bad check-floorplan-final \
   check-floorplan-inverted-bad check-port-clocks check-port-clocks-bad \
   scan-shift scan-shift-final scan-shift-broken xcheck xcheck-netlist xcheck-final xcheck-broken top-timing top-timing-bad \
   pin-order power-sources lane-figures power-by-unit clock-tree-report sram-paths stage-cells \
   check-spares check-spares-bad \
-  check-floorplan-spare-bad check-floorplan-clocked-spare-bad utilization gate-activity gate-activity-bad
+  check-floorplan-spare-bad check-floorplan-clocked-spare-bad utilization gate-activity gate-activity-bad extra-drc \
+  $(if $(filter compact,$(OUTLINE)),check-floorplan-keepout-pins-bad)
 
 # Checks of the RTL and bench beside the layout: the masked-over flag's failure cases, the
 # bench at three clock ratios and the hold run's failure cases, the mutant survivors' cases and proofs, the comparison with release 1.5, the 160 MHz grade's files and the flag's reset on the final netlist
@@ -461,44 +495,79 @@ RELEASE_CHECKS := masked-over masked-over-bad bench-periods bench-hold-bad mutan
   grade-config-check grade-config-check-bad grade-classes-bad xcheck-flag-bad gated-clock-skew
 
 # The layout is built and signed off, then the own checks run one after the other
+# Without OUTLINE, both outlines are laid out side by side and signed off, one sign-off
+# run at a time: the standard outline's two configurations, then the compact outline's
+# while the standard outline's own checks run, then the compact outline's own checks
+# beside the checks of the RTL and bench. With OUTLINE, that outline's two
+# configurations and own checks run alone. Each part's log and end time go to
+# $(BUILD)/signoff_parts.
+SIGNOFF_PARTS := $(BUILD)/signoff_parts
+ifeq ($(OUTLINE_GIVEN),)
+signoff: $(SYNTH_NETLIST)
+	@mkdir -p $(SIGNOFF_PARTS)
+	status=0; \
+	part() { name=$$1; shift; echo "signoff: $$name started $$(date -u +%T)"; \
+	  if "$$@" > $(SIGNOFF_PARTS)/$$name.log 2>&1; then result=passed; else result=failed; fi; \
+	  echo "signoff: $$name $$result $$(date -u +%T)" | tee -a $(SIGNOFF_PARTS)/times.txt; test $$result = passed; }; \
+	part layout_standard $(MAKE) gds views OUTLINE=standard & standard=$$!; \
+	part layout_compact $(MAKE) gds views OUTLINE=compact & compact=$$!; \
+	wait $$standard || status=1; wait $$compact || status=1; \
+	part runs_standard $(MAKE) signoff-runs OUTLINE=standard || status=1; \
+	part own_standard $(MAKE) -k $(OWN_CHECKS) $(METAL_STAGE_CHECKS) OUTLINE=standard & own=$$!; \
+	part runs_compact $(MAKE) signoff-runs OUTLINE=compact || status=1; \
+	wait $$own || status=1; \
+	part own_compact $(MAKE) -k $(OWN_CHECKS) $(METAL_STAGE_CHECKS) OUTLINE=compact & own=$$!; \
+	part release_checks $(MAKE) -k $(RELEASE_CHECKS) || status=1; \
+	wait $$own || status=1; \
+	tail -n 12 $(SIGNOFF_PARTS)/times.txt; \
+	exit $$status
+else
 signoff: gds views
+	status=0; \
+	$(MAKE) signoff-runs || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(METAL_STAGE_CHECKS) || status=1; \
+	exit $$status
+endif
+
+# The outline's two sign-off configurations, one after the other
+.PHONY: signoff-runs
+signoff-runs: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) $(RELEASE_CHECKS) $(METAL_STAGE_CHECKS) || status=1; \
 	exit $$status
 
 # The floorplan check on the final DEF, with the chains and the floorplan as its start
 check-floorplan-final: $(PNR_DIR)/6_final.def
 	CHECK_DEF=$< CHECK_START_DEF=$(PNR_DIR)/1_floorplan.def PNR_DIR=$(PNR_DIR) \
-	  openroad -no_splash -exit scripts/check_floorplan.tcl | tee $(BUILD)/floorplan_final.log
+	  openroad -no_splash -exit scripts/check_floorplan.tcl | tee $(LAYOUT_BUILD)/floorplan_final.log
 
 # The floorplan check must fail when one buffer of the scan enable tree inverts
 check-floorplan-inverted-bad: $(PNR_DIR)/6_final.def
-	@mkdir -p $(BUILD)
-	python3 tests/cases/invert_scan_enable.py $< $(BUILD)/inverted_scan_enable.def \
+	@mkdir -p $(LAYOUT_BUILD)
+	python3 tests/cases/invert_scan_enable.py $< $(LAYOUT_BUILD)/inverted_scan_enable.def \
 	  'u_control.fit_shift\[2\]$$_DFFE_PP0P_'
-	! CHECK_DEF=$(BUILD)/inverted_scan_enable.def CHECK_START_DEF=$(PNR_DIR)/1_floorplan.def \
+	! CHECK_DEF=$(LAYOUT_BUILD)/inverted_scan_enable.def CHECK_START_DEF=$(PNR_DIR)/1_floorplan.def \
 	  PNR_DIR=$(PNR_DIR) openroad -no_splash -exit scripts/check_floorplan.tcl \
-	  > $(BUILD)/floorplan_inverted.log 2>&1
-	grep -q 'FAIL scan chains: .* is not enabled by scan_en' $(BUILD)/floorplan_inverted.log
+	  > $(LAYOUT_BUILD)/floorplan_inverted.log 2>&1
+	grep -q 'FAIL scan chains: .* is not enabled by scan_en' $(LAYOUT_BUILD)/floorplan_inverted.log
 	@echo "check-floorplan-inverted-bad: the check failed on an inverted scan enable, as it must"
 
 .PHONY: check-floorplan-final check-floorplan-inverted-bad power-sources
 
 # Skew of the branch behind each clock gate of the final layout, at the slow corner
-GATED_SKEW_REPORT := $(BUILD)/gated_clock_skew.txt
+GATED_SKEW_REPORT := $(LAYOUT_BUILD)/gated_clock_skew.txt
 .PHONY: gated-clock-skew
 gated-clock-skew: $(PNR_DIR)/6_final.def scripts/gated_clock_skew.tcl
 	PNR_DIR=$(PNR_DIR) SDC_FILE=$(SDC) SKEW_DEF=$< SKEW_REPORT=$(GATED_SKEW_REPORT) GATES=all \
-	  openroad -threads $(THREADS) -no_splash -exit scripts/gated_clock_skew.tcl > $(BUILD)/gated_clock_skew.log 2>&1
+	  openroad -threads $(THREADS) -no_splash -exit scripts/gated_clock_skew.tcl > $(LAYOUT_BUILD)/gated_clock_skew.log 2>&1
 	@grep -q '^u_spectrum.u_engine_clock_gate.u_cell ' $(GATED_SKEW_REPORT)
 	@sort -k6 -g -r $(GATED_SKEW_REPORT) | sed -n 1,5p
 
 # SRAM paths of the final layout at the 160 MHz grade, in both modes: the clock arrival at
 # each SRAM and its read registers, the worst read and write slack at both corners, and the
 # worst read path and write hold path in full
-SRAM_PATHS_DIR := $(BUILD)/sram_paths
+SRAM_PATHS_DIR := $(LAYOUT_BUILD)/sram_paths
 .PHONY: sram-paths
 sram-paths: $(PNR_DIR)/6_final.def scripts/sram_paths.tcl
 	@mkdir -p $(SRAM_PATHS_DIR)
@@ -512,38 +581,39 @@ sram-paths: $(PNR_DIR)/6_final.def scripts/sram_paths.tcl
 # Clock trees of the final layout: buffers, levels, fanout, insertion delay and wire
 .PHONY: clock-tree-report stage-cells
 clock-tree-report: $(PNR_DIR)/6_final.def scripts/clock_tree_report.tcl
-	PNR_DIR=$(PNR_DIR) SDC_FILE=$(SDC) TREE_DEF=$< TREE_REPORT=$(BUILD)/clock_tree.rpt \
-	  openroad -threads $(THREADS) -no_splash -exit scripts/clock_tree_report.tcl > $(BUILD)/clock_tree.log 2>&1
-	cat $(BUILD)/clock_tree.rpt
+	PNR_DIR=$(PNR_DIR) SDC_FILE=$(SDC) TREE_DEF=$< TREE_REPORT=$(LAYOUT_BUILD)/clock_tree.rpt \
+	  openroad -threads $(THREADS) -no_splash -exit scripts/clock_tree_report.tcl > $(LAYOUT_BUILD)/clock_tree.log 2>&1
+	cat $(LAYOUT_BUILD)/clock_tree.rpt
 
 # Cells that each layout stage added, by role
 stage-cells: $(PNR_DIR)/6_final.def scripts/stage_cells.py
-	python3 scripts/stage_cells.py $(PNR_DIR) | tee $(BUILD)/stage_cells.txt
+	python3 scripts/stage_cells.py $(PNR_DIR) | tee $(LAYOUT_BUILD)/stage_cells.txt
 
 # Latency of every lane and dropped residuals, on the RTL and the final netlist of the sign-off run
 lane-figures:
 	tests/bench/lane_figures_check.sh $(SIGNOFF_OUT)/bench/run.test=workload.log \
 	  $(SIGNOFF_OUT)/gatesim/final/run.test=workload.seed1.log
 	python3 scripts/lane_figures.py $(SIGNOFF_OUT)/bench/run.test=workload.log \
-	  $(SIGNOFF_OUT)/gatesim/final/run.test=workload.seed1.log | tee $(BUILD)/lane_figures.rst
+	  $(SIGNOFF_OUT)/gatesim/final/run.test=workload.seed1.log | tee $(LAYOUT_BUILD)/lane_figures.rst
 
 # Power of the sign-off run by unit, with the clock-gated share of flip-flops
 # Power by unit of both grades' sign-off runs, each with the workload at its own clock
 power-by-unit: $(PNR_DIR)/6_final.def
-	python3 scripts/power_by_unit.py $(SIGNOFF_OUT)/power/instances.tsv $< | tee $(BUILD)/power_by_unit.txt
-	python3 scripts/power_by_unit.py $(BUILD)/signoff/$(TOP)_160/power/instances.tsv $< | tee $(BUILD)/power_by_unit_160.txt
+	python3 scripts/power_by_unit.py $(SIGNOFF_OUT)/power/instances.tsv $< | tee $(LAYOUT_BUILD)/power_by_unit.txt
+	python3 scripts/power_by_unit.py $(SIGNOFF_OUT)_160/power/instances.tsv $< | tee $(LAYOUT_BUILD)/power_by_unit_160.txt
 
-# Feed points of the IR-drop analysis, which follow the routed supply straps
+# Feed points of the IR-drop analysis, which follow the routed supply straps, one file an outline
+POWER_SOURCES := signoff/power_sources$(OUTLINE_SUFFIX).toml
 power-sources: $(PNR_DIR)/6_final.def
-	python3 scripts/power_sources.py $< $(BUILD)/power_sources.toml
-	cmp $(BUILD)/power_sources.toml signoff/power_sources.toml || \
-	  { echo "power-sources: signoff/power_sources.toml is out of date; copy $(BUILD)/power_sources.toml over it"; exit 1; }
+	python3 scripts/power_sources.py $< $(LAYOUT_BUILD)/power_sources.toml
+	cmp $(LAYOUT_BUILD)/power_sources.toml $(POWER_SOURCES) || \
+	  { echo "power-sources: $(POWER_SOURCES) is out of date; copy $(LAYOUT_BUILD)/power_sources.toml over it"; exit 1; }
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQ_DIR) $(BENCH_DIR) $(RELEASE_DIR)
 
 # Scan shift through every chain of the placed netlist
-SCAN_DIR := $(BUILD)/scan
+SCAN_DIR := $(LAYOUT_BUILD)/scan
 SCAN_NETLIST := $(PNR_DIR)/2_place.v
 SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
 BROKEN_CHAIN := 7
@@ -576,7 +646,7 @@ scan-shift-broken: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@echo "scan-shift-broken: the check failed on chain $(BROKEN_CHAIN) alone, as it must"
 
 # Control outputs known after reset, from unknown inputs
-XCHECK_DIR := $(BUILD)/xcheck
+XCHECK_DIR := $(LAYOUT_BUILD)/xcheck
 XCHECK_NETLIST := $(SYNTH_NETLIST)
 XCHECK_PATCH := tests/xcheck/skew_valid_no_reset.patch
 
@@ -604,7 +674,7 @@ FINAL_NETLIST := $(VIEW_DIR)/$(TOP).v
 .PHONY: scan-shift-final xcheck-final
 
 scan-shift-final: $(FINAL_NETLIST) $(SCAN_CHAINS)
-	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(BUILD)/scan_final
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(LAYOUT_BUILD)/scan_final
 
 xcheck-final: $(FINAL_NETLIST)
 	@mkdir -p $(XCHECK_DIR)
@@ -647,14 +717,29 @@ xcheck-flag-bad: $(FINAL_NETLIST)
 	@echo "xcheck-flag-bad: the check failed on STATUS with the flag's reset taken off, as it must"
 
 # The kit's extra DRC rules, which the sign-off command leaves out of a block of this size
-# A copy of the sign-off configuration asks for them, and only the DRC check runs.
-EXTRA_DRC_CONFIG := $(BUILD)/signoff/extra_drc.toml
+# A copy of the outline's sign-off configuration asks for them, and only the DRC check
+# runs. Its stamp holds the hash of the GDS and the configuration with the verdict, so
+# the rules run again only when either changes, and a failed run leaves no stamp.
+EXTRA_DRC_CONFIG := $(LAYOUT_BUILD)/signoff/extra_drc.toml
+EXTRA_DRC_OUT := $(BUILD)/signoff/extra_drc$(OUTLINE_SUFFIX)
+EXTRA_DRC_STAMP := $(LAYOUT_BUILD)/signoff/extra_drc.stamp
 .PHONY: extra-drc
-extra-drc: gds
+extra-drc: $(EXTRA_DRC_STAMP)
+	@cat $<
+
+$(EXTRA_DRC_STAMP): $(PNR_DIR)/6_final.gds $(SIGNOFF_CONFIG) FORCE
 	@mkdir -p $(dir $(EXTRA_DRC_CONFIG))
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(EXTRA_DRC_CONFIG)
 	grep -q '^extra_rules = true$$' $(EXTRA_DRC_CONFIG)
-	signoff run $(EXTRA_DRC_CONFIG) --only drc -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/extra_drc
+	@hash=$$(cat $(PNR_DIR)/6_final.gds $(EXTRA_DRC_CONFIG) | sha256sum | cut -d' ' -f1); \
+	if [ -s $@ ] && grep -q "^inputs $$hash$$" $@; then echo "extra-drc: $(PNR_DIR)/6_final.gds unchanged since the last run"; exit 0; fi; \
+	rm -f $@; \
+	signoff run $(EXTRA_DRC_CONFIG) --only drc -j $(SIGNOFF_JOBS) --out $(EXTRA_DRC_OUT) | tee $(EXTRA_DRC_OUT).log; \
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); check = report["checks"]["drc"]; \
+	  print("extra-drc: status %s, %s markers, %.0f s" % (check["status"], check["figures"]["drc_violations"], check["seconds"])); \
+	  sys.exit(0 if check["status"] == "pass" and check["figures"]["drc_violations"] == 0 else 1)' \
+	  $(EXTRA_DRC_OUT)/report.json > $(EXTRA_DRC_OUT).verdict || { cat $(EXTRA_DRC_OUT).verdict; echo "extra-drc: the DRC check with the extra rules did not pass"; exit 1; }; \
+	{ echo "inputs $$hash"; echo "gds $(PNR_DIR)/6_final.gds"; cat $(EXTRA_DRC_OUT).verdict; date -u +'ended %F %T UTC'; } > $@
 
 # Picture of the spare groups of the final layout
 .PHONY: spare-picture

@@ -182,13 +182,49 @@ proc hard_blockage {x0 y0 x1 y1} {
 }
 set west_mouth [expr {$column_x(0) + $sram_width}]
 set east_mouth $column_x(1)
+
+# Find the free row levels of a channel at a point, from the rows left after the cut
+proc channel_levels {x channel_y0 channel_y1} {
+  set levels {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set y0 [microns [$box yMin]]
+    set y1 [microns [$box yMax]]
+    if {$y0 < $channel_y0 || $y1 > $channel_y1} continue
+    if {[microns [$box xMin]] > $x || [microns [$box xMax]] < $x} continue
+    lappend levels [list $y0 $y1]
+  }
+  return [lsort -real -index 0 -unique $levels]
+}
+
 foreach {lower upper} {1 2 3 4} {
   set channel_y0 [expr {$row_y($lower) + $sram_height}]
   set channel_y1 $row_y($upper)
-  hard_blockage [expr {$west_mouth - $channel_mouth_keepout}] $channel_y0 \
-    [expr {$west_mouth + $sram_column_gap}] $channel_y1
-  hard_blockage [expr {$east_mouth - $sram_column_gap}] $channel_y0 \
-    [expr {$east_mouth + $channel_mouth_keepout}] $channel_y1
+  set keepout_y0 $channel_y0
+  set keepout_y1 $channel_y1
+  # Leave the read-register rows along both banks free of the keep-out
+  if {$keepout_clears_read_rows} {
+    set levels [channel_levels [expr {$west_mouth - 1.0}] $channel_y0 $channel_y1]
+    if {[llength $levels] < 2 * $read_register_rows + 1} {
+      error "The channel above SRAM row $lower has [llength $levels] free rows, too few to leave $read_register_rows along each bank"
+    }
+    set keepout_y0 [lindex $levels [expr {$read_register_rows - 1}] 1]
+    set keepout_y1 [lindex $levels end-[expr {$read_register_rows - 1}] 0]
+    puts [format "Channel above SRAM row %d: keep-out from y %.2f to %.2f um, %d read-register rows free along each bank" \
+      $lower $keepout_y0 $keepout_y1 $read_register_rows]
+  }
+  if {$keepout_clears_read_rows} {
+    # Keep the gaps beside the macro columns whole, as beside the macros
+    hard_blockage [expr {$west_mouth - $channel_mouth_keepout}] $keepout_y0 $west_mouth $keepout_y1
+    hard_blockage $west_mouth $channel_y0 [expr {$west_mouth + $sram_column_gap}] $channel_y1
+    hard_blockage [expr {$east_mouth - $sram_column_gap}] $channel_y0 $east_mouth $channel_y1
+    hard_blockage $east_mouth $keepout_y0 [expr {$east_mouth + $channel_mouth_keepout}] $keepout_y1
+  } else {
+    hard_blockage [expr {$west_mouth - $channel_mouth_keepout}] $keepout_y0 \
+      [expr {$west_mouth + $sram_column_gap}] $keepout_y1
+    hard_blockage [expr {$east_mouth - $sram_column_gap}] $keepout_y0 \
+      [expr {$east_mouth + $channel_mouth_keepout}] $keepout_y1
+  }
 }
 foreach column {0 1} {
   hard_blockage $column_x($column) [expr {$row_y(2) + $sram_height}] \

@@ -36,8 +36,26 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # die fixed below.
 set start_utilization 46.0
 set die_aspect 1.3
-set die_size {1565.76 2037.42}
 set core_margin 20.0
+
+# Outlines
+# The standard outline is release 2.0's, fixed at RTL freeze as above. The
+# compact outline is a derivative die of 2,959 sites by 489 rows for the
+# next die of the product family. Only the die differs: the regions, pins,
+# grid, SRAM places, read-register regions, spare grid and keep-outs are
+# derived from it below and in the stages. SJM_OUTLINE names the outline.
+set outline_dies {
+  standard {1565.76 2037.42}
+  compact  {1420.32 1848.42}
+}
+set outline standard
+if {[info exists ::env(SJM_OUTLINE)] && $::env(SJM_OUTLINE) ne ""} {
+  set outline $::env(SJM_OUTLINE)
+}
+if {![dict exists $outline_dies $outline]} {
+  error "SJM_OUTLINE must be one of [join [dict keys $outline_dies] {, }], not $outline"
+}
+set die_size [dict get $outline_dies $outline]
 
 # SRAM field
 set sram_channel 80.0
@@ -45,6 +63,11 @@ set sram_back_gap 20.0
 set sram_column_gap 20.0
 set sram_row_halo 4.0
 set channel_mouth_keepout 40.0
+# In the standard outline a channel mouth's keep-out spans the channel and
+# covers the outer three A_DOUT pins of each bank, whose read registers then
+# stand 23 to 34 um away. In the compact outline it leaves the read-register
+# rows along both banks free, so every read register stands at its pin.
+set keepout_clears_read_rows [expr {$outline eq "compact"}]
 
 # SRAM read registers
 # The 32 read registers of each bank are fenced into the three free rows

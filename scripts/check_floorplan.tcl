@@ -173,10 +173,19 @@ check "keep-outs" {
         set mouth_x0 [$below xMin]
         set mouth_x1 [expr {[$below xMin] + $keepout}]
       }
+      # Cover the channel's full height, or where the outline leaves the read-register
+      # rows along both banks free, at least its middle half
+      set cover_y0 [$below yMax]
+      set cover_y1 [$above yMin]
+      if {$keepout_clears_read_rows} {
+        set quarter [expr {($cover_y1 - $cover_y0) / 4}]
+        set cover_y0 [expr {$cover_y0 + $quarter}]
+        set cover_y1 [expr {$cover_y1 - $quarter}]
+      }
       set covered 0
       foreach box $blockages {
         if {[$box xMin] <= $mouth_x0 && [$box xMax] >= $mouth_x1 &&
-            [$box yMin] <= [$below yMax] && [$box yMax] >= [$above yMin]} {
+            [$box yMin] <= $cover_y0 && [$box yMax] >= $cover_y1} {
           set covered 1
         }
       }
@@ -264,6 +273,9 @@ check "SRAM read registers" {
       }
       if {$detour > 0} {
         incr beside_keepouts
+        if {$keepout_clears_read_rows} {
+          lappend misses [format "a keep-out covers %s/A_DOUT\[%d\], which the %s outline keeps clear" $macro_name $bit $outline]
+        }
       }
       set farthest [expr {max($farthest, $distance)}]
     }

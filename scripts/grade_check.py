@@ -8,7 +8,15 @@ file, the grade variable SJM_GRADE of each mode, and the hand-off views ([[rebui
 which the 140 MHz configuration alone rebuilds. Any other difference fails, so the
 two grades cannot drift apart unseen.
 
+With --outline it checks instead that a configuration of the compact outline repeats
+the standard outline's configuration of the same grade but for what the outline
+changes: its locked limits and supply feed points (the included files' names take the
+outline's name), the final DEF and GDS of the outline's build folder, and the hand-off
+views that it rebuilds, committed under views/OUTLINE and built in the outline's build
+folder. The synthesized netlist and everything else must be equal.
+
 usage: grade_check.py BASE_DESIGN GRADE_DESIGN BASE_CONFIG GRADE_CONFIG PERIOD_NS GRADE
+       grade_check.py --outline BASE_CONFIG OUTLINE_CONFIG OUTLINE
 """
 import copy
 import json
@@ -21,7 +29,46 @@ def fail(message):
     return 1
 
 
+def outline_name(name, outline):
+    """Name an included file of the outline: lichinga_sjm_160.limits.toml -> lichinga_sjm_OUTLINE_160.limits.toml"""
+    folder, _, file = name.rpartition("/")
+    stem, dot, suffix = file.partition(".")
+    parts = stem.split("_")
+    grade = [parts.pop()] if parts[-1].isdigit() else []
+    return f"{folder}/" * bool(folder) + "_".join(parts + [outline] + grade) + dot + suffix
+
+
+def check_outline(base_config, outline_config, outline):
+    """Compare a configuration of an outline with the standard outline's of its grade"""
+    with open(base_config, "rb") as handle:
+        base = tomllib.load(handle)
+    with open(outline_config, "rb") as handle:
+        other = tomllib.load(handle)
+    expected = copy.deepcopy(base)
+    expected["include"] = [outline_name(name, outline) for name in base.get("include", [])]
+    files = expected.get("files", {})
+    for key in ("def", "gds"):
+        if key in files:
+            files[key] = files[key].replace("build/pnr/", f"build/{outline}/pnr/", 1)
+    for entry in expected.get("rebuilt", []):
+        entry["committed"] = entry["committed"].replace("views/", f"views/{outline}/", 1)
+        entry["built"] = entry["built"].replace("build/views/", f"build/{outline}/views/", 1)
+    if expected == other:
+        print(f"OUTLINE CHECK PASS: {outline_config} repeats {base_config} but for the {outline} outline")
+        return 0
+    keys = sorted(k for k in set(expected) | set(other) if expected.get(k) != other.get(k))
+    for key in keys:
+        if isinstance(expected.get(key), dict) and isinstance(other.get(key), dict):
+            inner = sorted(k for k in set(expected[key]) | set(other[key]) if expected[key].get(k) != other[key].get(k))
+            print(f"grade-check: {key}: {', '.join(inner)} differ")
+    print(f"grade-check: FAIL {outline_config} differs from {base_config} beyond the outline in: {', '.join(keys)}")
+    print("OUTLINE CHECK FAIL")
+    return 1
+
+
 def main():
+    if sys.argv[1] == "--outline":
+        return check_outline(*sys.argv[2:5])
     base_design, grade_design, base_config, grade_config, period, grade = sys.argv[1:7]
     period = float(period)
     failures = 0

@@ -1,11 +1,15 @@
 # The 160 MHz grade: its design file and sign-off configuration against the 140 MHz ones
-GRADE_CONFIG := signoff/$(TOP)_160.toml
+GRADE_CONFIG := signoff/$(TOP)$(OUTLINE_SUFFIX)_160.toml
 GRADE_DESIGN := design_160.json
-GRADE_DIR := $(BUILD)/grade
+GRADE_DIR := $(LAYOUT_BUILD)/grade
 .PHONY: grade-config-check grade-config-check-bad grade-timing
 
+# The four configurations, two outlines at two grades, repeat each other but for grade and outline
 grade-config-check: scripts/grade_check.py
-	python3 scripts/grade_check.py design.json $(GRADE_DESIGN) $(SIGNOFF_CONFIG) $(GRADE_CONFIG) 6.25 160
+	python3 scripts/grade_check.py design.json $(GRADE_DESIGN) signoff/$(TOP).toml signoff/$(TOP)_160.toml 6.25 160
+	python3 scripts/grade_check.py design.json $(GRADE_DESIGN) signoff/$(TOP)_compact.toml signoff/$(TOP)_compact_160.toml 6.25 160
+	python3 scripts/grade_check.py --outline signoff/$(TOP).toml signoff/$(TOP)_compact.toml compact
+	python3 scripts/grade_check.py --outline signoff/$(TOP)_160.toml signoff/$(TOP)_compact_160.toml compact
 
 # The check must fail on a copy of the grade's configuration that lost one crossing
 grade-config-check-bad: scripts/grade_check.py
@@ -16,12 +20,19 @@ grade-config-check-bad: scripts/grade_check.py
 	  > $(GRADE_DIR)/dropped_crossing.log
 	grep -q 'differs from $(SIGNOFF_CONFIG) beyond the grade in: crossing' $(GRADE_DIR)/dropped_crossing.log
 	@echo "grade-config-check-bad: the check failed on the dropped crossing, as it must"
+	python3 -c 'import sys; t = open(sys.argv[1]).read(); old = "synth = \"build/synth/"; \
+	  assert old in t; open(sys.argv[2], "w").write(t.replace(old, "synth = \"build/compact/synth/"))' \
+	  signoff/$(TOP)_compact_160.toml $(GRADE_DIR)/outline_synth.toml
+	! python3 scripts/grade_check.py --outline signoff/$(TOP)_160.toml $(GRADE_DIR)/outline_synth.toml compact \
+	  > $(GRADE_DIR)/outline_synth.log
+	grep -q '^grade-check: files: synth differ' $(GRADE_DIR)/outline_synth.log
+	@echo "grade-config-check-bad: the outline check failed on a compact configuration with a netlist of its own, as it must"
 
 # Timing of the 160 MHz grade on the final layout of the 140 MHz sign-off, with its own folder
 # The grade is measured, not signed off, so its verdict does not stop the target; the
 # classes are then written from the run's endpoint slacks, and the port-register clock
 # check runs at 2% of 6.25 ns.
-GRADE_TIMING_OUT := $(BUILD)/signoff/$(TOP)_160_timing
+GRADE_TIMING_OUT := $(BUILD)/signoff/$(TOP)$(OUTLINE_SUFFIX)_160_timing
 .PHONY: grade-classes-bad
 grade-timing: $(PNR_DIR)/6_final.def scripts/path_classes.py
 	@mkdir -p $(GRADE_DIR)

@@ -1,7 +1,7 @@
 # The ECO stage in its metal-only setting, judged on the release 1.3 layout
 # Release 1.4's ECO runs this stage on its patch; these cases check the stage itself:
 # it passes an unchanged start on as it is, and stops on a timing miss and on an added cell.
-METAL_DIR := $(BUILD)/metal
+METAL_DIR := $(LAYOUT_BUILD)/metal
 METAL_START := $(PNR_DIR)/6_final
 
 .PHONY: metal-eco metal-eco-bad metal-eco-added-bad

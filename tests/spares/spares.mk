@@ -1,6 +1,6 @@
 # Spare cell groups
 
-SPARE_DIR := $(BUILD)/spares
+SPARE_DIR := $(LAYOUT_BUILD)/spares
 SPARE_LEFS := --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   --lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 # A group's center lies within half a site of its place on the grid, unless the group
