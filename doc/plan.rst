@@ -1160,6 +1160,73 @@ What the locked testbench sees unchanged
 
 The RTL of release 2.0 equals release 1.5's file by file, and ``make release-compare`` runs every run of the locked bench at 7.142, 6.25 and 5.714 ns on both side by side, 36 runs with no output differing in any cycle; no unit differs, so no proof was needed. The pass-through latency stays 4 cycles on every lane, the capture 256 cycles and a transform 131,083 cycles, in the bench and on the final netlist of each grade.
 
+Compact outline
+---------------
+
+Release 2.1 adds a derivative of the block for the next die of the product family, which holds its two instances in less area. It keeps the RTL, the netlist, the pins and their order, the layers, both speed grades and the limits of release 2.0, and changes only the die: 1,420.32 x 1,848.42 um, 2,959 sites by 489 rows, 1.301 times as tall as wide, 2,625,348 um2 or 82.3% of the standard outline's 3,190,079 um2. The make variable ``OUTLINE`` picks the outline (``standard``, release 2.0's and the default, or ``compact``), and the layout settings hold the two dies and nothing else of the outline: every region, pin, strap, SRAM place, read-register region, spare point and keep-out below is derived from the die by the floorplan and placement scripts, as for release 2.0. Each outline has its own build folder, database, GDS, views, pin order file (``doc/pin_order_compact.csv``) and supply feed points, and sign-off configurations of their own (``signoff/lichinga_sjm_compact.toml`` and ``signoff/lichinga_sjm_compact_160.toml``).
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+With the margins of release 2.0, 42 sites (20.16 um) west and east and 6 rows (22.68 um) south and north, the core is 1,380.00 x 1,803.06 um, 2,488,178 um2. Release 2.0's netlist holds 1,011,711 um2 of cells with every flip-flop counted as its scan twin, and the eight macros 395,908 um2, so the floorplan starts at (1,011,711 + 395,908) / 2,488,178 = 56.6% (release 2.0: 46.3%). The spare groups, 257.6 um2 each, add about 2% (the figure with the placed count is in the run record), which gives the about 60% that the outline was chosen for.
+
+Regions
+~~~~~~~
+
+The macro field keeps its height, since it is four macro rows, two channels and a gap stacked from the south, and narrows only in its center column. The north strip keeps its 143.64 um, and the lane band takes what is left.
+
+======================  ===================  ===================  ==============================================
+Region                  x                    y                    Contents
+======================  ===================  ===================  ==============================================
+West macro column       20.2 to 436.8        22.7 to 682.0        rows 1 to 4, west macros
+East macro column       983.5 to 1,400.2     22.7 to 682.0        rows 1 to 4, east macros
+Channel A                                    141.5 to 223.0       read registers of rows 1 and 2
+Channel B                                    481.7 to 563.2       read registers of rows 3 and 4
+Center column           456.8 to 963.5       22.7 to 725.8        spectrum engine (to 627.5), capture switch
+Lane band               20.2 to 1,220.2      725.8 to 1,682.1     16 slices of 56.7 to 60.5 um, phase 0 south
+Phase unit              1,220.2 to 1,400.2   725.8 to 1,682.1     east column of the lane band
+North strip             20.2 to 1,400.2      1,682.1 to 1,825.7   control, bridge, alarm and scan registers
+======================  ===================  ===================  ==============================================
+
+The center column is 506.7 um wide between the gaps beside the macro columns (standard: 652.2 um), and the lane band 956.3 um tall, 59.8 um a phase on average (standard: 1,145.3 um, 71.6 um); slices snap to whole rows, so 13 slices take 16 rows and three 15. Each region's cells fill it at the floorplan as follows; the regions seed the first global placement only, as in release 2.0, and the placer then spreads the cells at its target density of 0.68, which the flow keeps.
+
+=======================  ==================  ==================
+Region                   Standard            Compact
+=======================  ==================  ==================
+lane slice               42.9 to 45.3%       57.2 to 61.0%
+phase unit               32.3%               38.7%
+center column, engine    37.1%               47.8%
+center column, switch    37.0%               47.6%
+north strip              40.8%               45.1%
+=======================  ==================  ==================
+
+The lane band holds 16 x 1,941 cells of the fit lanes and the ingress stages, and every flip-flop, repair buffer and clock buffer that the layout adds there comes on top of those figures; at 61% the band is the densest part of the block, and its global-route usage is judged before detailed routing.
+
+Keep-outs and read registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cells stay out of the 20 um gaps beside the macro columns, over the full height of each channel, as in release 2.0. The keep-out of the last 40 um of each channel where it opens onto the center column leaves the three rows along each bank free: in release 2.0 it spans the channel and covers the three ``A_DOUT`` pins of each bank that lie within 40 um of the mouth (bits 29 to 31 of the west banks, 0 to 2 of the east), and 16 read registers stand 23 to 34 um from their pins. In the compact outline the floorplan finds the free row levels of each channel at the mouth from the rows left after the macros' halos are cut, and blocks only the rows between the third level above the lower bank and the third below the upper one (channel A: 158.8 to 204.1 um, channel B: 499.0 to 544.3 um), 12 of the 18 free row levels of each channel. Each bank's read-register region then spans all 32 pins, and every read register must stand within 20 um of its pin; the floorplan check holds the compact outline to that with no allowance for a covered pin, and fails a keep-out that covers an ``A_DOUT`` pin.
+
+Pins
+~~~~
+
+The pins keep their edges, layers, groups and order. The 192 sample pins of each side edge spread over the lane band at 4.98 um (standard: 5.96 um), from 728.3 to 1,679.6 um; ``clk`` and ``rst_n`` stand between two sample pins at the middle of the west edge (924.8 um); the skew port starts half its 4.2 um pitch above the lane band at the north end of the east edge; the scan ports start at the west end of the north edge at 4.8 um from the core's corner, and the packet streams are centered on the north edge with ``alarm`` beside them (``cfg_clk`` at 537.6 um, ``alarm`` at 901.9 um). ``make pin-order OUTLINE=compact`` compares the final layout with ``doc/pin_order_compact.csv``.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps its rule: Metal1 rails, TopMetal1 straps 4 um wide at a 75.6 um pitch from 10 um inside the core, and Metal5 straps at 15 um over the macros. Over the narrower core the TopMetal1 straps are 18 for VDD (67.96 to 1,353.16 um) and 19 for VSS (30.16 to 1,390.96 um), against 20 and 21, and they are the supply pins. The power is about that of release 2.0, since the netlist is, and the wires are shorter; with the same strap pitch and the chip's TopMetal2 grid assumed at 100 um, the static drop is expected near release 2.0's 0.08% at 160 MHz, within the 3% limit.
+
+Spare groups
+~~~~~~~~~~~~
+
+The spare grid keeps its pitch of 209 sites by 26 rows (100.32 x 98.28 um) and is centred on the core: 13 columns by 18 rows, 234 points, against 15 by 20. Points on the macros move into the channels or above the macro field, or are dropped, by the rule of section "Release 1.3: the next base spin". The reach of a spare to any point of the standard-cell area stays within half the grid's diagonal, about 70 um, plus the moves.
+
+Timing and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Distances across the block shrink by 9 to 22%: the die is 145 um narrower, so the sample bus runs 145 um less from pin to pin, the lane band is 189 um lower, so its words run south about 95 um less on average to the capture switch, and the clock tree spans a smaller area with the same sinks, so its latency is expected at or below release 2.0's 1.576 ns. Setup is judged at 6.25 ns at global route with the class report (``make grade-stage-classes OUTLINE=compact``). Hold at the fast corner is the thinner side: the SRAM write hold is +0.038 ns in release 2.0, and shorter data wires lower it. The ECO stage repairs hold on the routed database with the same margins in both outlines. The SRAMs' clocks keep their advance of two tree levels, and the read registers, each at its pin, gain the wire that the 16 registers beside the keep-outs had.
+
 RTL freeze
 ----------
 
