@@ -308,9 +308,20 @@ check-floorplan-keepout-pins-bad: $(PNR_DIR)/2_place.odb tests/cases/cover_read_
 picture: $(PNR_DIR)/2_place.odb
 	QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR_DIR) openroad -no_splash -exit flow/picture.tcl
 
-readme-picture: $(PNR_DIR)/6_final.def
-	QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR_DIR) PICTURE_DEF=$< PICTURE_FILE=doc/images/layout.png \
-	  PICTURE_WIDTH=480 PICTURE_BRIEF=1 openroad -no_splash -exit flow/picture.tcl
+# The README's picture holds both outlines' final layouts side by side, at one scale
+README_PICTURE_SCALE := 3.4
+readme-picture: flow/picture.tcl scripts/side_by_side.py
+	$(MAKE) final OUTLINE=standard
+	$(MAKE) final OUTLINE=compact
+	@mkdir -p $(BUILD)/pictures
+	for outline in standard compact; do \
+	  folder=$(BUILD)$$( [ $$outline = standard ] || echo /$$outline )/pnr; \
+	  QT_QPA_PLATFORM=offscreen SJM_OUTLINE=$$outline PNR_DIR=$$folder PICTURE_DEF=$$folder/6_final.def \
+	    PICTURE_FILE=$(BUILD)/pictures/$$outline.png PICTURE_RESOLUTION=$(README_PICTURE_SCALE) PICTURE_BRIEF=1 \
+	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/pictures/$$outline.log 2>&1 \
+	    || { tail -5 $(BUILD)/pictures/$$outline.log; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/side_by_side.py doc/images/layout.png $(BUILD)/pictures/standard.png $(BUILD)/pictures/compact.png
 
 # Clock tree and timing repair
 $(PNR_DIR)/cts.stamp: $(PNR_DIR)/2_place.odb $(SDC) flow/settings.tcl flow/setup.tcl flow/wire_rc.tcl flow/cts.tcl FORCE

@@ -30,5 +30,16 @@ if {[info exists ::env(PICTURE_BRIEF)] && $::env(PICTURE_BRIEF)} {
     -display_option {Nets/Signal false} \
     -display_option {{Instances/Physical/Fill cell} false}
 }
-save_image -width $width {*}$options $picture
+# Draw at a fixed scale when asked, so that pictures of two outlines compare
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set die [ord::get_db_block]
+  set area [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set margin 20.0
+  lappend options -resolution $::env(PICTURE_RESOLUTION) -area [list [expr {-$margin}] [expr {-$margin}] \
+    [expr {[$area xMax] / double($dbu) + $margin}] [expr {[$area yMax] / double($dbu) + $margin}]]
+  save_image {*}$options $picture
+} else {
+  save_image -width $width {*}$options $picture
+}
 puts "Wrote $picture"
