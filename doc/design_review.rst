@@ -1,7 +1,7 @@
 Lichinga-SJM design review
 ==========================
 
-Before design work the plan was tested against concrete cases: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Each row below is a fault that a failing case showed, with the fix that went into the plan and the test or run that covers it. Rows 1 to 13 come from the first review. Rows 14 to 18 come from a second reading of the fixed plan, and each of them changed the specification. Rows 19 to 21 are the RTL changes of release 1.1, each made for a cause that the sign-off power check of release 1.0 showed. Rows 22 to 30 come from a reading of the release 1.2 specification and ECO plan (ALARM_MASK), made before the patch by a reader who had no part in them, with the cases named in the plan's section "Release 1.2: the per-phase alarm mask". Rows 31 to 39 come from a reading of the release 1.3 plan (spare-cell groups and the metal-only setting of the ECO stage) against the requirements, made after the first layout with spares and the first metal-only trial, by a reader who had no part in them. Rows 40 to 46 come from a reading of the release 1.4 change (MASKED_OVER in metal) and its patch script by a reader who had no part in them. Rows 47 to 58 come from a reading of the plan's section "Speed grade: 160 MHz" against the requirements, with the 160 MHz timing run R22 and the sign-off run R21 at hand, by a reader who had no part in them; the section was fixed before it was committed, and each row names the test or run of the 160 MHz job that covers it, followed by its result in release 2.0 (runs R27 to R34).
+Before design work the plan was tested against concrete cases: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Each row below is a fault that a failing case showed, with the fix that went into the plan and the test or run that covers it. Rows 1 to 13 come from the first review. Rows 14 to 18 come from a second reading of the fixed plan, and each of them changed the specification. Rows 19 to 21 are the RTL changes of release 1.1, each made for a cause that the sign-off power check of release 1.0 showed. Rows 22 to 30 come from a reading of the release 1.2 specification and ECO plan (ALARM_MASK), made before the patch by a reader who had no part in them, with the cases named in the plan's section "Release 1.2: the per-phase alarm mask". Rows 31 to 39 come from a reading of the release 1.3 plan (spare-cell groups and the metal-only setting of the ECO stage) against the requirements, made after the first layout with spares and the first metal-only trial, by a reader who had no part in them. Rows 40 to 46 come from a reading of the release 1.4 change (MASKED_OVER in metal) and its patch script by a reader who had no part in them. Rows 47 to 58 come from a reading of the plan's section "Speed grade: 160 MHz" against the requirements, with the 160 MHz timing run R22 and the sign-off run R21 at hand, by a reader who had no part in them; the section was fixed before it was committed, and each row names the test or run of the 160 MHz job that covers it, followed by its result in release 2.0 (runs R27 to R34). Rows 59 to 70 come from a reading of the plan's section "Compact outline" against the requirements, before the compact outline's first layout, by a reader who had no part in it and had the requirements and the plan alone; the section was fixed before the first layout, and each row names the test or run of release 2.1 that covers it.
 
 The bench runs named below are those of the top-level testbench (workload, registers, packets, core_reset, cfg_reset, hold, skew and extremes), and from release 1.2 on the mask and mask_reset runs. Sign-off checks are named as the sign-off command names them.
 
@@ -305,5 +305,65 @@ The bench runs named below are those of the top-level testbench (workload, regis
      - medium
      - The plan limits the claim to functional operation and states the chains' growth, the interface's Test section and the chain list that change with it.
      - ``make scan-shift`` and ``make scan-shift-final`` on the 160 MHz netlist; the views' chain list against the interface. Result, release 2.0: no register was added, so the chains keep 9,907 flip-flops (637 or 638 on each chain of ``clk``, 342 on chain 15), stitched anew; ``make scan-shift`` and ``make scan-shift-final`` shifted every chain of the new netlist (R34), and the interface's section "Test" and the views' chain list give the new chains.
+   * - 59
+     - The compact die cannot meet the requirements' starting utilization of 46%: the netlist's cells and macros, 1,407,619 um2, need a core of 3,060,041 um2 at 46%, more than the compact core of 2,488,223 um2 (56.6%) and more than the standard core (46.3%).
+     - high
+     - None in the layout: the compact outline is set by its own locked limits, which carry its die area. The plan states the departure from the requirements' target, and the README lists it as open.
+     - the compact configurations' die-area goal in sign-off; the README's open list
+   * - 60
+     - The section said the pins keep their order, but its rule put ``clk`` and ``rst_n`` at the middle of the west edge: at 924.8 um they would follow ``sample_in[39]`` and ``sample_in[40]``, where release 2.0 has them after ``sample_in[48]`` and ``sample_in[49]``.
+     - high
+     - The pin script places ``clk`` and ``rst_n`` after ``sample_in[48]`` and ``sample_in[49]`` in every outline (969.8 and 974.8 um in the compact one); the standard outline's pins are unchanged.
+     - ``make pin-order OUTLINE=compact`` against ``doc/pin_order_compact.csv``, compared with ``doc/pin_order.csv`` in order; the standard outline's final DEF equal to R34's
+   * - 61
+     - The spares' reach was given as half the grid's straight diagonal, 70 um; along x and y a point inside the grid lies up to 99 um from a group, and with 13 columns the outer points stand 88 um from the west and east core edges, so a core corner lies about 154 um from its nearest group (standard: 123 um).
+     - medium
+     - Stated along x and y, with the edge figures; the placed reach is recorded.
+     - ``make check-spares OUTLINE=compact`` (reach of each kind) in the compact outline's record
+   * - 62
+     - With the keep-out narrowed, a spare point in the mouth column (x about 409 um) could move into the freed rows along a capture bank, leaving one row for three read registers whose pins lie within 30 um of the mouth.
+     - medium
+     - None needed in the flow: the spare placement already counts the read-register regions as blockages. The plan says so and gives the distance measure, a straight line from pin to the register's ``D`` pin.
+     - ``make check-floorplan OUTLINE=compact`` (every read register within 20 um) and ``make check-spares OUTLINE=compact`` on the placed and final layouts
+   * - 63
+     - The north strip keeps 143.64 um, where the control logic fills 45.1%, against the plan's rule of at most 45% that sized it in release 1.0.
+     - low
+     - The strip's height is held in both outlines, as it has been since release 1.1; the plan no longer applies release 1.0's rule and gives the fill against the flow's region limit of 70%.
+     - the compact floorplan's region report (control 45.1%)
+   * - 64
+     - The section said the settings hold the dies and nothing else, but the channel mouths' keep-out rule and the floorplan check differ between the outlines.
+     - low
+     - The plan names the one switch and why the standard outline keeps its rule (its layout must stay release 2.0's byte for byte).
+     - the standard outline's final DEF against R34's in the record and release runs
+   * - 65
+     - The section counted 16 covered pins; the keep-out covers 24 (three a bank), of which 16 registers stood beyond 20 um. It also promised read slack from moving them, but release 2.0's worst read path already shows no measurable wire.
+     - low
+     - Corrected; no read slack is claimed.
+     - ``make check-floorplan OUTLINE=compact``; the read class in the compact outline's class report
+   * - 66
+     - The section said the SRAM clocks keep two levels of advance; spectrum banks 1 to 3 have one, since the net two levels up already drives the fanout limit.
+     - low
+     - Stated as up to two levels; the record gives the levels reached.
+     - ``make sram-paths OUTLINE=compact`` and the tree stage's log of the compact layout
+   * - 67
+     - The section expected the clock latency at or below 1.576 ns from the smaller area, which release 1.5's tree (1.45 to 1.82 ns on one outline, by placement alone) does not support.
+     - low
+     - No prediction; the latency is judged at the tree stage and recorded.
+     - ``make clock-tree-report OUTLINE=compact`` in the compact outline's record
+   * - 68
+     - The section said every distance shrinks by 9 to 22%; the macro field and its SRAM paths keep their lengths.
+     - low
+     - Corrected to up to 22% above the macro field, none in it.
+     - the compact outline's class report at 6.25 ns (SRAM read and write classes)
+   * - 69
+     - Two areas were wrong: the standard die is 3,190,111 um2 and the compact core 2,488,223 um2.
+     - low
+     - Corrected; the ratios stand.
+     - the compact configurations' die-area goal in sign-off
+   * - 70
+     - The IR drop was judged against the whole 3%, which the requirements share between the block and the chip's grid.
+     - low
+     - The plan gives the block's figure against the shared limit and leaves the rest to the chip.
+     - the compact configurations' ir check at 160 MHz
 
 Timing and layout findings are also covered by every placed and routed run and by sign-off's timing, ir and crossings checks. Work that changes the architecture later is reviewed in the same way and adds its rows here.

@@ -1163,17 +1163,19 @@ The RTL of release 2.0 equals release 1.5's file by file, and ``make release-com
 Compact outline
 ---------------
 
-Release 2.1 adds a derivative of the block for the next die of the product family, which holds its two instances in less area. It keeps the RTL, the netlist, the pins and their order, the layers, both speed grades and the limits of release 2.0, and changes only the die: 1,420.32 x 1,848.42 um, 2,959 sites by 489 rows, 1.301 times as tall as wide, 2,625,348 um2 or 82.3% of the standard outline's 3,190,079 um2. The make variable ``OUTLINE`` picks the outline (``standard``, release 2.0's and the default, or ``compact``), and the layout settings hold the two dies and nothing else of the outline: every region, pin, strap, SRAM place, read-register region, spare point and keep-out below is derived from the die by the floorplan and placement scripts, as for release 2.0. Each outline has its own build folder, database, GDS, views, pin order file (``doc/pin_order_compact.csv``) and supply feed points, and sign-off configurations of their own (``signoff/lichinga_sjm_compact.toml`` and ``signoff/lichinga_sjm_compact_160.toml``).
+Release 2.1 adds a derivative of the block for the next die of the product family, which holds its two instances in less area. It keeps the RTL, the netlist, the pins and their order, the layers, both speed grades and the limits of release 2.0, and changes only the die: 1,420.32 x 1,848.42 um, 2,959 sites by 489 rows, 1.301 times as tall as wide, 2,625,348 um2 or 82.3% of the standard outline's 3,190,111 um2. The make variable ``OUTLINE`` picks the outline (``standard``, release 2.0's and the default, or ``compact``). The layout settings hold the two dies and one switch, the channel mouths' keep-out rule below, which the compact outline changes and the standard outline keeps so that it rebuilds release 2.0's layout byte for byte. Every region, pin, strap, SRAM place, read-register region, spare point and keep-out is derived from the die by the floorplan and placement scripts, as for release 2.0. Each outline has its own build folder, database, GDS, views, pin order file (``doc/pin_order_compact.csv``) and supply feed points, and sign-off configurations of their own (``signoff/lichinga_sjm_compact.toml`` and ``signoff/lichinga_sjm_compact_160.toml``).
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
-With the margins of release 2.0, 42 sites (20.16 um) west and east and 6 rows (22.68 um) south and north, the core is 1,380.00 x 1,803.06 um, 2,488,178 um2. Release 2.0's netlist holds 1,011,711 um2 of cells with every flip-flop counted as its scan twin, and the eight macros 395,908 um2, so the floorplan starts at (1,011,711 + 395,908) / 2,488,178 = 56.6% (release 2.0: 46.3%). The spare groups, 257.6 um2 each, add about 2% (the figure with the placed count is in the run record), which gives the about 60% that the outline was chosen for.
+With the margins of release 2.0, 42 sites (20.16 um) west and east and 6 rows (22.68 um) south and north, the core is 1,380.00 x 1,803.06 um, 2,488,223 um2. Release 2.0's netlist holds 1,011,711 um2 of cells with every flip-flop counted as its scan twin, and the eight macros 395,908 um2, so the floorplan starts at (1,011,711 + 395,908) / 2,488,223 = 56.6% (release 2.0: 46.3%). The spare groups, 257.6 um2 each, add about 2% (the figure with the placed count is in the run record), which gives the about 60% that the outline was chosen for.
+
+Note that this departs from the requirements' starting utilization of 46% (section "Targets"), which the standard outline meets and no smaller die can: at 46% the core needs 3,060,041 um2. The compact outline's die is set by its own locked limits, which carry its die area, and the README lists the departure as open.
 
 Regions
 ~~~~~~~
 
-The macro field keeps its height, since it is four macro rows, two channels and a gap stacked from the south, and narrows only in its center column. The north strip keeps its 143.64 um, and the lane band takes what is left.
+The macro field keeps its height, since it is four macro rows, two channels and a gap stacked from the south, and narrows only in its center column. The north strip keeps its 143.64 um, which the settings have held since release 1.1, and the lane band takes what is left. The control logic fills 45.1% of the narrower strip; release 1.0's rule of at most 45%, which first sized the strip, is not applied again, and the strip stays within the flow's region fill limit of 70%.
 
 ======================  ===================  ===================  ==============================================
 Region                  x                    y                    Contents
@@ -1205,27 +1207,27 @@ The lane band holds 16 x 1,941 cells of the fit lanes and the ingress stages, an
 Keep-outs and read registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Cells stay out of the 20 um gaps beside the macro columns, over the full height of each channel, as in release 2.0. The keep-out of the last 40 um of each channel where it opens onto the center column leaves the three rows along each bank free: in release 2.0 it spans the channel and covers the three ``A_DOUT`` pins of each bank that lie within 40 um of the mouth (bits 29 to 31 of the west banks, 0 to 2 of the east), and 16 read registers stand 23 to 34 um from their pins. In the compact outline the floorplan finds the free row levels of each channel at the mouth from the rows left after the macros' halos are cut, and blocks only the rows between the third level above the lower bank and the third below the upper one (channel A: 158.8 to 204.1 um, channel B: 499.0 to 544.3 um), 12 of the 18 free row levels of each channel. Each bank's read-register region then spans all 32 pins, and every read register must stand within 20 um of its pin; the floorplan check holds the compact outline to that with no allowance for a covered pin, and fails a keep-out that covers an ``A_DOUT`` pin.
+Cells stay out of the 20 um gaps beside the macro columns, over the full height of each channel, as in release 2.0. The keep-out of the last 40 um of each channel where it opens onto the center column leaves the three rows along each bank free: in release 2.0 it spans the channel and covers the three ``A_DOUT`` pins of each bank that lie within 40 um of the mouth (bits 29 to 31 of the west banks, 0 to 2 of the east), 24 pins in all, and 16 of their read registers stand 23 to 34 um from their pins. In the compact outline the floorplan finds the free row levels of each channel at the mouth from the rows left after the macros' halos are cut, and blocks only the rows between the third level above the lower bank and the third below the upper one (channel A: 158.8 to 204.1 um, channel B: 499.0 to 544.3 um), 12 of the 18 free row levels of each channel. Each bank's read-register region then spans all 32 pins, and every read register must stand within 20 um of its pin, measured in a straight line from the pin's center to the center of the register's ``D`` pin. The floorplan check holds the compact outline to that with no allowance for a covered pin, and fails a keep-out that covers an ``A_DOUT`` pin. The spare groups treat the read-register regions as blockages (section "Release 1.3: the next base spin"), so no group takes the freed rows.
 
 Pins
 ~~~~
 
-The pins keep their edges, layers, groups and order. The 192 sample pins of each side edge spread over the lane band at 4.98 um (standard: 5.96 um), from 728.3 to 1,679.6 um; ``clk`` and ``rst_n`` stand between two sample pins at the middle of the west edge (924.8 um); the skew port starts half its 4.2 um pitch above the lane band at the north end of the east edge; the scan ports start at the west end of the north edge at 4.8 um from the core's corner, and the packet streams are centered on the north edge with ``alarm`` beside them (``cfg_clk`` at 537.6 um, ``alarm`` at 901.9 um). ``make pin-order OUTLINE=compact`` compares the final layout with ``doc/pin_order_compact.csv``.
+The pins keep their edges, layers, groups and order. The 192 sample pins of each side edge spread over the lane band at 4.98 um (standard: 5.96 um), from 728.3 to 1,679.6 um; ``clk`` and ``rst_n`` keep their places in the order, after ``sample_in[48]`` and ``sample_in[49]``, which puts them 45 um above the middle of the shorter west edge (969.8 and 974.8 um); the skew port starts half its 4.2 um pitch above the lane band at the north end of the east edge; the scan ports start at the west end of the north edge at 4.8 um from the core's corner, and the packet streams are centered on the north edge with ``alarm`` beside them (``cfg_clk`` at 537.6 um, ``alarm`` at 901.9 um). ``make pin-order OUTLINE=compact`` compares the final layout with ``doc/pin_order_compact.csv``.
 
 Power grid
 ~~~~~~~~~~
 
-The grid keeps its rule: Metal1 rails, TopMetal1 straps 4 um wide at a 75.6 um pitch from 10 um inside the core, and Metal5 straps at 15 um over the macros. Over the narrower core the TopMetal1 straps are 18 for VDD (67.96 to 1,353.16 um) and 19 for VSS (30.16 to 1,390.96 um), against 20 and 21, and they are the supply pins. The power is about that of release 2.0, since the netlist is, and the wires are shorter; with the same strap pitch and the chip's TopMetal2 grid assumed at 100 um, the static drop is expected near release 2.0's 0.08% at 160 MHz, within the 3% limit.
+The grid keeps its rule: Metal1 rails, TopMetal1 straps 4 um wide at a 75.6 um pitch from 10 um inside the core, and Metal5 straps at 15 um over the macros. Over the narrower core the TopMetal1 straps are 18 for VDD (67.96 to 1,353.16 um) and 19 for VSS (30.16 to 1,390.96 um), against 20 and 21, and they are the supply pins. The power is about that of release 2.0, since the netlist is, and the wires are shorter. With the same strap pitch and the chip's TopMetal2 grid assumed at 100 um, the current per strap rises by a fifth to a third, and the static drop is expected at about 0.1% at 160 MHz (release 2.0: 0.076%). The 3% limit is shared with the chip's grid, whose drop adds to the block's, so the block's figure is given against it and the rest is left to the chip.
 
 Spare groups
 ~~~~~~~~~~~~
 
-The spare grid keeps its pitch of 209 sites by 26 rows (100.32 x 98.28 um) and is centred on the core: 13 columns by 18 rows, 234 points, against 15 by 20. Points on the macros move into the channels or above the macro field, or are dropped, by the rule of section "Release 1.3: the next base spin". The reach of a spare to any point of the standard-cell area stays within half the grid's diagonal, about 70 um, plus the moves.
+The spare grid keeps its pitch of 209 sites by 26 rows (100.32 x 98.28 um) and is centred on the core: 13 columns by 18 rows, 234 points, against 15 by 20. Points on the macros move into the channels or above the macro field, or are dropped, by the rule of section "Release 1.3: the next base spin". Measured along x and y, a point of the standard-cell area inside the grid lies within 99 um of a group, as in release 2.0; with 13 columns the outer points stand 88 um from the west and east core edges (standard: 60 um), so a cell in a core corner can lie about 154 um from its nearest group (standard: 123 um). The placed reach is given in the run record.
 
 Timing and the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Distances across the block shrink by 9 to 22%: the die is 145 um narrower, so the sample bus runs 145 um less from pin to pin, the lane band is 189 um lower, so its words run south about 95 um less on average to the capture switch, and the clock tree spans a smaller area with the same sinks, so its latency is expected at or below release 2.0's 1.576 ns. Setup is judged at 6.25 ns at global route with the class report (``make grade-stage-classes OUTLINE=compact``). Hold at the fast corner is the thinner side: the SRAM write hold is +0.038 ns in release 2.0, and shorter data wires lower it. The ECO stage repairs hold on the routed database with the same margins in both outlines. The SRAMs' clocks keep their advance of two tree levels, and the read registers, each at its pin, gain the wire that the 16 registers beside the keep-outs had.
+Distances above the macro field shrink by up to 22%, while the macro field and its SRAM paths keep theirs: the die is 145 um narrower, so the sample bus runs 145 um less from pin to pin, and the lane band is 189 um lower, so its words run south about 95 um less on average to the capture switch. The clock tree's latency is not predicted from the area, since release 1.5's placement alone moved it from 1.45 to 1.82 ns on one outline; it is judged at the tree stage. Setup is judged at 6.25 ns at global route with the class report (``make grade-stage-classes OUTLINE=compact``). Hold at the fast corner is the thinner side: the SRAM write hold is +0.038 ns in release 2.0, and shorter data wires lower it. The ECO stage repairs hold on the routed database with the same margins in both outlines. The SRAMs' clocks keep their advance of up to two tree levels, one where the net two levels up already drives the fanout limit, and the layout's record gives the levels reached. The read registers beside the mouths stand at their pins; in release 2.0 the worst read path already showed no measurable wire, so no slack is expected from that.
 
 RTL freeze
 ----------

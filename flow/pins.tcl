@@ -23,9 +23,11 @@ for {set bit 0} {$bit < 192} {incr bit} {
   put_pin "sample_out\[$bit\]" $side_pin_layer $die_width $y
 }
 
-# Core clock and reset between two sample pins at the middle of the west edge
-set middle_slot [expr {int(floor(($die_height / 2.0 - $lane_y0) / $sample_pitch - 0.5))}]
-foreach name {clk rst_n} slot [list [expr {$middle_slot + 1}] [expr {$middle_slot + 2}]] {
+# Core clock and reset after sample_in[48] and sample_in[49] on the west edge
+# Release 2.0 put them there, at the middle of its edge, and every outline keeps
+# that order; on a shorter edge they stand above the middle.
+set clock_after_bit 48
+foreach name {clk rst_n} slot [list [expr {$clock_after_bit + 1}] [expr {$clock_after_bit + 2}]] {
   put_pin $name $side_pin_layer 0 [on_grid [expr {$lane_y0 + $slot * $sample_pitch}] $track_pitch_y]
 }
 
