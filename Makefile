@@ -475,6 +475,24 @@ pin-order: $(PNR_DIR)/6_final.def scripts/pin_order.py
 	python3 scripts/pin_order.py $< $(LAYOUT_BUILD)/pin_order.csv --rst $(LAYOUT_BUILD)/pin_order.rst
 	cmp $(LAYOUT_BUILD)/pin_order.csv $(PIN_ORDER) || \
 	  { echo "pin-order: $(PIN_ORDER) is out of date; copy $(LAYOUT_BUILD)/pin_order.csv over it"; exit 1; }
+	$(if $(OUTLINE_SUFFIX),$(call same_pin_order,doc/pin_order.csv,$(PIN_ORDER)))
+
+# Compare two outlines' pin orders, every column but the position: $(call same_pin_order,STANDARD,OTHER)
+same_pin_order = python3 -c 'import csv, sys; \
+	  rows = [[row[:3] + row[4:] for row in csv.reader(open(name)) if row and not row[0].startswith("\#")] for name in sys.argv[1:3]]; \
+	  diff = [a[0] for a, b in zip(*rows) if a != b] + (["the pin count"] if len(rows[0]) != len(rows[1]) else []); \
+	  print("pin-order: %s keeps the pins, edges, layers and order of %s" % (sys.argv[2], sys.argv[1]) if not diff else \
+	    "pin-order: FAIL %s differs from %s beyond the positions at %s" % (sys.argv[2], sys.argv[1], ", ".join(diff[:5]))); \
+	  sys.exit(1 if diff else 0)' $(1) $(2)
+
+# The order comparison fails on a compact pin order with clk and rst_n after sample_in[39] and [40]
+.PHONY: pin-order-bad
+pin-order-bad: tests/cases/move_clock_pins.py
+	@mkdir -p $(BUILD)
+	python3 tests/cases/move_clock_pins.py doc/pin_order.csv $(BUILD)/pin_order_clock_moved.csv 39
+	! $(call same_pin_order,doc/pin_order.csv,$(BUILD)/pin_order_clock_moved.csv) > $(BUILD)/pin_order_bad.log
+	grep -q 'FAIL .* beyond the positions at sample_in\[40\]' $(BUILD)/pin_order_bad.log
+	@echo "pin-order-bad: the order comparison failed on clk and rst_n moved, as it must"
 
 # The floorplan check fails on an east edge that starts with phase 1
 check-floorplan-order-bad:
@@ -498,7 +516,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad chec
   pin-order power-sources lane-figures power-by-unit clock-tree-report sram-paths stage-cells \
   check-spares check-spares-bad \
   check-floorplan-spare-bad check-floorplan-clocked-spare-bad utilization gate-activity gate-activity-bad extra-drc \
-  $(if $(filter compact,$(OUTLINE)),check-floorplan-keepout-pins-bad)
+  $(if $(filter compact,$(OUTLINE)),check-floorplan-keepout-pins-bad pin-order-bad)
 
 # Checks of the RTL and bench beside the layout: the masked-over flag's failure cases, the
 # bench at three clock ratios and the hold run's failure cases, the mutant survivors' cases and proofs, the comparison with release 1.5, the 160 MHz grade's files and the flag's reset on the final netlist

@@ -57,6 +57,12 @@ if {![dict exists $outline_dies $outline]} {
 }
 set die_size [dict get $outline_dies $outline]
 
+# The compact die starts at 56.6% at the floorplan, by the same count, and at
+# 58.8% with its 212 spare groups, which the placement adds.
+if {$outline eq "compact"} {
+  set start_utilization 56.6
+}
+
 # SRAM field
 set sram_channel 80.0
 set sram_back_gap 20.0

@@ -222,6 +222,9 @@ check "SRAM read registers" {
     }
   }
   set reach [expr {round($read_register_reach * $dbu)}]
+  # Where the keep-outs clear the read-register rows, a blockage in them covers the pin
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set read_rows_depth [expr {round($sram_row_halo * $dbu) + $read_register_rows * $row_height}]
   set registers 0
   set beside_keepouts 0
   set farthest 0.0
@@ -255,8 +258,9 @@ check "SRAM read registers" {
       # as the outer three bits of each bank at a channel mouth, so its reach
       # grows by the shorter way out of the blockage, along the edge or across.
       lassign [pin_center $pin] pin_x pin_y
-      set strip_y0 [expr {$edge eq "top" ? [$box yMax] : [$box yMin] - $reach}]
-      set strip_y1 [expr {$strip_y0 + $reach}]
+      set depth [expr {$keepout_clears_read_rows ? $read_rows_depth : $reach}]
+      set strip_y0 [expr {$edge eq "top" ? [$box yMax] : [$box yMin] - $depth}]
+      set strip_y1 [expr {$strip_y0 + $depth}]
       set detour 0
       foreach blockage $blockages {
         if {$pin_x <= [$blockage xMin] || $pin_x >= [$blockage xMax] ||
