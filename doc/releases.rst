@@ -1,7 +1,139 @@
-Lichinga-SJM releases 1.0 to 1.5
-=================================
+Lichinga-SJM releases 1.0 to 2.0
+================================
 
-The targets table of the README up to release 1.5, with a column for each release. The figures of
+Release 2.0
+-----------
+
+Release 2.0 signs off release 1.5's RTL at 140 and 160 MHz on one layout of the standard outline. Its figures come from run R34 (commit c14ff35), and the release run R35 rebuilt them from commit ae31a85. Release 2.1 keeps this layout as it is, byte for byte, as its standard outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Version 2.0 at 140 MHz
+     - Version 2.0 at 160 MHz
+     - Checked by
+   * - Setup at 1.08 V, 125 C, 5% OCV, 0.21 ns uncertainty; ``clk`` 7.142 or 6.25 ns
+     - slack >= 0
+     - +1.282 ns (func), +3.098 ns (shift)
+     - +0.390 ns (func), +2.098 ns (shift)
+     - sign-off slack
+   * - Hold, slow, typical and fast corners, 50 ps uncertainty
+     - slack >= 0
+     - +0.038 ns at the fast corner
+     - the same
+     - sign-off slack
+   * - Port budgets: samples 2.9 / 3.2 ns, skew port 3.2 ns, alarm 3.6 ns, packets 10 ns
+     - met
+     - met, port skew 0.072 ns
+     - met
+     - sign-off sdc, slack, clocks
+   * - Port-register skew per port group
+     - <= 2% of the period: 0.143 / 0.125 ns
+     - 0.013 ns at most (skew port), held at 0.125 ns
+     - the same
+     - own port clock check (at 0.125 ns)
+   * - Pass-through latency, every phase
+     - <= 4 cycles, one value
+     - 4 on all 16 lanes, RTL and final netlist
+     - the same, bench at 6.25 ns
+     - bench and gatesim workload
+   * - Dropped residuals, three back-to-back captures
+     - 0
+     - 0, RTL and final netlist
+     - 0
+     - bench and gatesim workload, sign-off goals
+   * - Capture window
+     - <= 256 cycles
+     - 256
+     - 256
+     - bench workload, sign-off goals
+   * - Transform time x MAC lanes
+     - <= 131,600 cycles
+     - 131,083 (one lane)
+     - 131,083 (0.82 ms)
+     - bench workload, sign-off goals
+   * - Die area, fixed at RTL freeze
+     - 3,190,000 to 3,190,200 um2
+     - 3,190,111 um2
+     - the same
+     - sign-off goals
+   * - Static IR drop per rail
+     - <= 3%
+     - 0.066% (0.80 mV)
+     - 0.076% (0.91 mV)
+     - sign-off ir
+   * - Power at the typical corner, workload
+     - 70 mW aimed at from version 1.1
+     - 70.2 mW, missed by 0.2 mW
+     - 80.1 mW
+     - sign-off power, ``make power-by-unit``
+   * - Cells (synthesized)
+     - estimate 31,000, ceiling 62,000
+     - 50,122, synthesized at 6.25 ns
+     - the same netlist
+     - sign-off size
+   * - Spare cells
+     - groups on about 100 x 100 um
+     - 276 groups, 4,968 cells, placed again on the same grid, none used
+     - the same
+     - ``make check-spares``
+   * - Pins and outline
+     - those of version 1.5
+     - all 514 pins in place, pin order unchanged
+     - the same
+     - ``make pin-order``, sign-off rebuilt
+   * - Clock tree of ``clk``
+     - none
+     - 1,987 buffers in 8 levels, latency 1.576 ns, skew 0.158 ns; the engine's gated branch 0.050 ns
+     - the same
+     - sign-off clocks, ``make clock-tree-report``, ``make gated-clock-skew``
+   * - SRAM reads
+     - registers within 20 um of ``A_DOUT``
+     - 240 of 256 within 20 um, 16 behind a keep-out within 34 um; SRAM clocks 0.2 to 0.5 ns early
+     - read setup +0.403 ns
+     - floorplan check, ``make sram-paths``
+   * - Coverage, lines and branches
+     - >= 90%
+     - 99.65% and 97.29%
+     - the same at 6.25 ns
+     - sign-off coverage
+   * - Mutants caught
+     - 26 of 30, 14 of 20 in control
+     - 28 of 30 (27 at the release bar), 20 of 20
+     - 28 of 30 (27), 19 of 20
+     - sign-off mutants, ``make unit-benches``
+   * - DRC, LVS, antennas, router
+     - no violation
+     - none; the kit's extra rules (862) found none on R34's GDS
+     - the same GDS
+     - sign-off drc, lvs, antenna, routing, ``make extra-drc``
+   * - Hand-off views
+     - LEF, functional Liberty and SDC equal to a rebuild
+     - equal, with the chain list and both grades' SDCs
+     - the 160 MHz SDC among them
+     - sign-off rebuilt, ``make top-timing``
+   * - Scan
+     - 16 chains, 15 on clk, 1 on cfg_clk
+     - 16 chains, 9,907 flip-flops, the flag on chain 10
+     - the same
+     - own scan shift simulation, floorplan check
+   * - Outputs equal to the version before
+     - every output, every cycle
+     - RTL equal to 1.5's; 36 of 36 bench runs at three periods side by side with no difference
+     - the same
+     - ``make release-compare``
+   * - Bench at other clock ratios
+     - every run passes
+     - every run at 7.142, 6.25 and 5.714 ns
+     -  
+     - ``make bench-periods``, ``make bench-hold-bad``
+
+Releases 1.0 to 1.5
+-------------------
+
+The targets of releases 1.0 to 1.5, with a column for each release. The figures of
 version 1.5 come from run R21 (commit 698b437), those of version 1.4 from run R18 (commit ec07d7a),
 those of version 1.3 from run R15 (commit ef404d6), which R18 repeats, those of version 1.2 from run
 R13 (commit 0b98359), those of version 1.1 from run R09 (commit d7e5aa8) and those of version 1.0

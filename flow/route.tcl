@@ -7,13 +7,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # Route globally with less room on the crowded lower layers
+# The usage of each layer is printed for the run records.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 100 \
   -congestion_report_file $pnr_dir/congestion.rpt \
-  -guide_file $pnr_dir/route.guide
+  -guide_file $pnr_dir/route.guide -verbose
 
 # Repair timing on the global routes
 estimate_parasitics -global_routing
@@ -22,7 +23,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $pnr_dir/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $pnr_dir/congestion_repair.rpt -verbose
 
 # Save the globally routed database, which judges a change before detailed routing
 report_worst_slack -max
