@@ -318,7 +318,7 @@ The bench runs named below are those of the top-level testbench (workload, regis
    * - 61
      - The spares' reach was given as half the grid's straight diagonal, 70 um; along x and y a point inside the grid lies up to 99 um from a group, and with 13 columns the outer points stand 88 um from the west and east core edges, so a core corner lies about 154 um from its nearest group (standard: 123 um).
      - medium
-     - Stated along x and y, with the edge figures; the placed reach is recorded.
+     - The grid takes as many points a row as pitches span the core, to the nearest whole: 14 columns on the compact core (15 on the standard one, as before), so the outer points stand 38 um inside the edges. The placed reach is recorded.
      - ``make check-spares OUTLINE=compact`` (reach of each kind) in the compact outline's record
    * - 62
      - With the keep-out narrowed, a spare point in the mouth column (x about 409 um) could move into the freed rows along a capture bank, leaving one row for three read registers whose pins lie within 30 um of the mouth.

@@ -1222,7 +1222,7 @@ The grid keeps its rule: Metal1 rails, TopMetal1 straps 4 um wide at a 75.6 um p
 Spare groups
 ~~~~~~~~~~~~
 
-The spare grid keeps its pitch of 209 sites by 26 rows (100.32 x 98.28 um) and is centred on the core: 13 columns by 18 rows, 234 points, against 15 by 20. Points on the macros move into the channels or above the macro field, or are dropped, by the rule of section "Release 1.3: the next base spin". Measured along x and y, a point of the standard-cell area inside the grid lies within 99 um of a group, as in release 2.0; with 13 columns the outer points stand 88 um from the west and east core edges (standard: 60 um), so a cell in a core corner can lie about 154 um from its nearest group (standard: 123 um). The placed reach is given in the run record.
+The spare grid keeps its pitch of 209 sites by 26 rows (100.32 x 98.28 um) and is centred on the core, with as many points a row and a column as pitches span the core, to the nearest whole: 15 by 20 on the standard core (15.2 and 20.3 pitches, as in release 2.0) and 14 by 18 on the compact one (13.8 and 18.3). The outer points then stand 60 um (standard) and 38 um (compact) inside the west and east core edges; with the whole pitches that fit, 13 columns, they would stand 88 um in, and a cell in a core corner would lie about 154 um from its nearest group along x and y, against 123 um in release 2.0. Points on the macros move into the channels or above the macro field, or are dropped, by the rule of section "Release 1.3: the next base spin". Of the 252 points, 24 are dropped on the macros and 228 groups are placed (4,104 cells, 58,743 um2), which brings the starting utilization with spares to (1,011,711 + 58,743 + 395,908) / 2,488,223 = 58.9%.
 
 Timing and the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~

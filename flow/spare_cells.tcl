@@ -181,8 +181,11 @@ set move_steps [lsort -integer -index 0 $move_steps]
 set pitch_x [expr {$spare_pitch_sites * $site_width}]
 set pitch_y [expr {$spare_pitch_rows * $row_height}]
 # The grid is centred on the core, in whole sites and rows
-set columns [expr {[$core dx] / $pitch_x}]
-set grid_rows [expr {[$core dy] / $pitch_y}]
+# Its points a row and a column are the pitches that the core spans, to the
+# nearest whole, so that the outer points stand a quarter to three quarters
+# of a pitch inside the core's edges on every outline.
+set columns [expr {round(double([$core dx]) / $pitch_x)}]
+set grid_rows [expr {round(double([$core dy]) / $pitch_y)}]
 set origin_x [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch_x) / 2 / $site_width * $site_width}]
 set origin_y [expr {[$core yMin] + ([$core dy] - ($grid_rows - 1) * $pitch_y) / 2 / $row_height * $row_height}]
 set shift_sites [expr {int($spare_shift_limit * $dbu / $site_width)}]

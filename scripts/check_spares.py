@@ -307,8 +307,8 @@ def check(args):
     pitch_x = pitch_sites * site_width
     pitch_y = pitch_rows * row_height
     # The grid is centred on the core, in whole sites and rows
-    columns = (core[2] - core[0]) // pitch_x
-    grid_rows = (core[3] - core[1]) // pitch_y
+    columns = round((core[2] - core[0]) / pitch_x)
+    grid_rows = round((core[3] - core[1]) / pitch_y)
     origin_x = core[0] + (core[2] - core[0] - (columns - 1) * pitch_x) // 2 // site_width * site_width
     origin_y = core[1] + (core[3] - core[1] - (grid_rows - 1) * pitch_y) // 2 // row_height * row_height
     move_step = int(settings["spare_move_step"])
