@@ -37,7 +37,7 @@ check-spares-bad: $(SPARE_DEF) scripts/check_spares.py tests/spares/break_spares
 
 # Standard-cell area over the core outside the SRAMs, with and without the spares
 utilization: $(UTILIZATION_DEF) scripts/utilization.py
-	python3 scripts/utilization.py $< $(SPARE_LEFS) --regions $(PNR_DIR)/1_floorplan.def
+	python3 scripts/utilization.py $< $(SPARE_LEFS) --regions $(PNR_DIR)/1_floorplan.def | tee $(LAYOUT_BUILD)/utilization.txt
 
 # The floorplan check must fail on a chain that takes in a spare flop
 SPARE_ON_CHAIN := spare_c07_r10_flop_0
