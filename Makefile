@@ -65,22 +65,6 @@ tool-check:
 	@for tool in $(TOOLS); do command -v $$tool > /dev/null || { echo "tool-check: $$tool is not installed"; exit 1; }; done
 	@echo "tool-check: $(TOOLS) found"
 
-# Checks of every landing
-CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
-# The 160 MHz grade's configuration runs the bench at its clock of 6.25 ns
-CI_GRADE_CHECKS ?= lock,design,bench
-ci: lint mac-lanes-refused
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
-	$(MAKE) equivalence-place early check-floorplan check-floorplan-bad check-floorplan-order-bad \
-	  check-floorplan-spare-bad check-floorplan-read-edge-bad
-	$(MAKE) check-spares check-spares-bad SPARE_DEF=$(PNR_DIR)/2_place.def
-	$(MAKE) gate-activity gate-activity-bad
-	$(MAKE) scan-shift scan-shift-broken xcheck xcheck-broken
-	$(MAKE) masked-over masked-over-bad bench-periods bench-hold-bad mutant-resets \
-	  mutant-reset-proofs mutant-reset-proofs-bad mutant-invariant-proof-bad unit-benches
-	$(MAKE) grade-config-check grade-config-check-bad
-	signoff run $(GRADE_CONFIG) --only $(CI_GRADE_CHECKS) --out $(BUILD)/signoff/ci_160
-
 # Elaboration refuses a number of MAC lanes that does not divide 64
 mac-lanes-refused:
 	@mkdir -p $(BUILD)
@@ -795,3 +779,6 @@ include tests/mutants/mutants.mk
 
 # Unit benches and proofs of the survivors that the locked bench cannot reach
 include tests/units/units.mk
+
+# Checks of every landing, side by side
+include tests/ci/ci.mk
