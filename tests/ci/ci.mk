@@ -2,12 +2,12 @@
 
 # Run the independent steps side by side
 # Every step is a make or sign-off run of its own, at a pinned thread or core count,
-# with its own log in $(CI_DIR). The layout steps wait for the one synthesis run and
-# the checks of the layout for its placement, so no two runs build the same file.
-# Five steps run at once: the sign-off run on five cores, the two proof steps on two
-# each, the 160 MHz grade's bench and then the unit benches on two, and the short
-# steps one after another on the fifth slot, at four threads for synthesis, placement
-# and equivalence and two for the rest, so CI takes at most 15 cores.
+# with its own log in $(CI_DIR). The layout steps wait for the one synthesis run, and
+# the checks of each outline for that outline's placement, so no two runs build the
+# same file. Five steps run at once: the sign-off run on five cores, the two proof
+# steps on two each, the 160 MHz grade's bench and then the unit benches on two, and
+# the short steps one after another on the fifth slot, at four threads for synthesis,
+# placement and equivalence and two for the rest, so CI takes at most 15 cores.
 CI_DIR := $(BUILD)/ci
 CI_TIMES := $(BUILD)/ci_times.txt
 CI_JOBS ?= 5
@@ -24,8 +24,8 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_GRADE_CHECKS ?= lock,design,bench
 
 # Steps, the longest first, since make starts them in this order
-CI_STEPS := signoff signoff-160 reset-proofs reset-proofs-bad unit-benches synthesis place \
-  equivalence floorplan spares scan-xcheck bench-periods masked-over \
+CI_STEPS := signoff signoff-160 reset-proofs reset-proofs-bad unit-benches synthesis place place-compact \
+  equivalence floorplan floorplan-compact spares spares-compact scan-xcheck bench-periods masked-over \
   mutant-resets gate-activity grade-config lint
 
 ci_make = $(MAKE) --no-print-directory -k -j 1
@@ -36,10 +36,14 @@ CI_STEP_reset-proofs-bad := $(ci_make) mutant-reset-proofs-bad mutant-invariant-
 CI_STEP_unit-benches := $(ci_make) unit-benches THREADS=$(CI_THREADS) RESET_PROOF_JOBS=$(CI_PROOF_JOBS)
 CI_STEP_synthesis := $(ci_make) $(SYNTH_NETLIST) THREADS=$(CI_LAYOUT_THREADS)
 CI_STEP_place := $(ci_make) place $(PNR_DIR)/2_place.v OUTLINE=standard THREADS=$(CI_LAYOUT_THREADS)
+CI_STEP_place-compact := $(ci_make) place OUTLINE=compact THREADS=$(CI_LAYOUT_THREADS)
 CI_STEP_equivalence := $(ci_make) equivalence-place OUTLINE=standard THREADS=$(CI_LAYOUT_THREADS)
 CI_STEP_floorplan := $(ci_make) ci-early check-floorplan check-floorplan-bad check-floorplan-order-bad \
   check-floorplan-spare-bad check-floorplan-read-edge-bad OUTLINE=standard
+CI_STEP_floorplan-compact := $(ci_make) ci-early check-floorplan check-floorplan-keepout-pins-bad \
+  check-floorplan-spare-bad OUTLINE=compact
 CI_STEP_spares := $(ci_make) check-spares check-spares-bad SPARE_DEF=$(PNR_DIR)/2_place.def OUTLINE=standard
+CI_STEP_spares-compact := $(ci_make) check-spares check-spares-bad SPARE_DEF=$(BUILD)/compact/pnr/2_place.def OUTLINE=compact
 CI_STEP_scan-xcheck := $(ci_make) scan-shift scan-shift-broken xcheck xcheck-broken OUTLINE=standard THREADS=$(CI_THREADS)
 CI_STEP_bench-periods := $(ci_make) bench-periods bench-hold-bad THREADS=$(CI_THREADS)
 CI_STEP_masked-over := $(ci_make) masked-over masked-over-bad THREADS=$(CI_THREADS)
@@ -51,8 +55,9 @@ CI_STEP_lint := $(ci_make) lint mac-lanes-refused
 # Order of the steps
 # The unit benches take the grade's two cores after its bench, to keep CI within 15.
 ci-unit-benches: ci-signoff-160
-ci-place: ci-synthesis
+ci-place ci-place-compact: ci-synthesis
 ci-equivalence ci-floorplan ci-spares ci-scan-xcheck: ci-place
+ci-floorplan-compact ci-spares-compact: ci-place-compact
 
 .PHONY: ci ci-early $(addprefix ci-,$(CI_STEPS))
 
