@@ -2,15 +2,15 @@
 
 # Run the independent steps side by side
 # Every step is a make or sign-off run of its own, at a pinned thread or core count,
-# with its own log in $(CI_DIR). The layout steps wait for the one synthesis run, and
-# the checks of each outline for that outline's placement, so no two runs build the
-# same file. Five steps run at once: the sign-off run on five cores, the two proof
-# steps on two each, the 160 MHz grade's bench and then the unit benches on two, and
-# the short steps one after another on the fifth slot, at four threads for synthesis,
-# placement and equivalence and two for the rest, so CI takes at most 15 cores.
+# with its own log in $(CI_DIR). The steps run in five lanes at once, each lane a
+# make of its own that takes its steps one after another. The sign-off run takes
+# five cores, each proof lane two, the lane of the 160 MHz grade's bench and the
+# short checks of the RTL two, and the layout lane four for synthesis, placement and
+# equivalence and two for the rest, so CI takes at most 15 cores. The layout lane
+# synthesizes once and places each outline before the checks that read it, so no
+# two runs build the same file.
 CI_DIR := $(BUILD)/ci
 CI_TIMES := $(BUILD)/ci_times.txt
-CI_JOBS ?= 5
 CI_THREADS ?= 2
 CI_LAYOUT_THREADS ?= 4
 CI_SIGNOFF_JOBS ?= 5
@@ -23,10 +23,14 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 # The 160 MHz grade's configuration runs the bench at its clock of 6.25 ns
 CI_GRADE_CHECKS ?= lock,design,bench
 
-# Steps, the longest first, since make starts them in this order
-CI_STEPS := signoff signoff-160 reset-proofs reset-proofs-bad unit-benches synthesis place place-compact \
-  equivalence floorplan floorplan-compact spares spares-compact scan-xcheck bench-periods masked-over \
-  mutant-resets gate-activity grade-config lint
+# Lanes, each a list of steps in order
+CI_LANES := 1 2 3 4 5
+CI_LANE_1 := signoff
+CI_LANE_2 := signoff-160 unit-benches bench-periods masked-over mutant-resets gate-activity grade-config lint
+CI_LANE_3 := reset-proofs
+CI_LANE_4 := reset-proofs-bad
+CI_LANE_5 := synthesis place place-compact equivalence floorplan floorplan-compact spares spares-compact scan-xcheck
+CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
 ci_make = $(MAKE) --no-print-directory -k -j 1
 CI_STEP_signoff := signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
@@ -52,23 +56,26 @@ CI_STEP_gate-activity := $(ci_make) gate-activity gate-activity-bad THREADS=$(CI
 CI_STEP_grade-config := $(ci_make) grade-config-check grade-config-check-bad OUTLINE=standard
 CI_STEP_lint := $(ci_make) lint mac-lanes-refused
 
-# Order of the steps
-# The unit benches take the grade's two cores after its bench, to keep CI within 15.
-ci-unit-benches: ci-signoff-160
+# Steps that read the layout of an earlier step in their lane
+# A lane goes on after a failed step, but not to the steps that need its result.
 ci-place ci-place-compact: ci-synthesis
 ci-equivalence ci-floorplan ci-spares ci-scan-xcheck: ci-place
 ci-floorplan-compact ci-spares-compact: ci-place-compact
+$(foreach lane,$(CI_LANES),$(eval ci-lane-$(lane): $(addprefix ci-,$(CI_LANE_$(lane)))))
 
-.PHONY: ci ci-early $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci ci-early $(addprefix ci-,$(CI_STEPS)) $(addprefix ci-lane-,$(CI_LANES))
 
-# Build the bench's file list, run the steps, then write the table of their times
+# Build the bench's file list, run the lanes, then write the table of the steps' times
 ci:
 	@test -z "$(OUTLINE_GIVEN)" || { echo "ci: CI runs both outlines, so OUTLINE must not be given"; exit 1; }
 	@rm -rf $(CI_DIR) $(CI_TIMES) && mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory -j 1 $(BENCH_DIR)/files.f
-	@begin=$$(date +%s); status=0; \
-	  echo "ci: $(words $(CI_STEPS)) steps, at most $(CI_JOBS) at once, logs in $(CI_DIR)"; \
-	  $(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-,$(CI_STEPS)) || status=$$?; \
+	@begin=$$(date +%s); status=0; lanes=""; \
+	  echo "ci: $(words $(CI_STEPS)) steps in $(words $(CI_LANES)) lanes, logs in $(CI_DIR)"; \
+	  for lane in $(CI_LANES); do \
+	    $(MAKE) --no-print-directory -k -j 1 ci-lane-$$lane & lanes="$$lanes $$!"; \
+	  done; \
+	  for lane in $$lanes; do wait $$lane || status=1; done; \
 	  end=$$(date +%s); \
 	  { printf '%-18s %-8s  %-8s  %7s  %s\n' step start end seconds result; \
 	    { for step in $(CI_STEPS); do \
