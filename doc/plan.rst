@@ -1229,6 +1229,44 @@ Timing and the clock tree
 
 Distances above the macro field shrink by up to 22%, while the macro field and its SRAM paths keep theirs: the die is 145 um narrower, so the sample bus runs 145 um less from pin to pin, and the lane band is 189 um lower, so its words run south about 95 um less on average to the capture switch. The clock tree's latency is not predicted from the area, since release 1.5's placement alone moved it from 1.45 to 1.82 ns on one outline; it is judged at the tree stage. Setup is judged at 6.25 ns at global route with the class report (``make grade-stage-classes OUTLINE=compact``). Hold at the fast corner is the thinner side: the SRAM write hold is +0.038 ns in release 2.0, and shorter data wires lower it. The ECO stage repairs hold on the routed database with the same margins in both outlines. The SRAMs' clocks keep their advance of up to two tree levels, one where the net two levels up already drives the fanout limit, and the layout's record gives the levels reached. The read registers beside the mouths stand at their pins; in release 2.0 the worst read path already showed no measurable wire, so no slack is expected from that.
 
+Open items
+----------
+
+Nothing fails against the locked limits at either grade on either outline. These points stay open, and the README lists each in a line with this section.
+
+Compact outline's starting utilization
+  The compact outline starts at 56.6% at the floorplan and 58.9% with its spares, against the requirements' 46%, which no die smaller than the standard one can meet (section "Compact outline"). Its locked limits set its die.
+
+Clock latency
+  The standard outline's tree of ``clk`` has a latency of 1.576 ns at sign-off, down from 1.820 ns in release 1.5 but above release 1.4's 1.451 ns. The one leaf cell, kept so that no gated branch mixes leaf cells, costs about 0.05 to 0.1 ns of it on the same placement, and the SRAM clock advance loads nets near the root (section "Speed grade: 160 MHz", "Clock tree"). The compact outline's figure is in its run record.
+
+Power
+  The workload draws 70.2 mW at 140 MHz on the standard outline, 0.2 mW over the 70 mW aimed at since release 1.1, and 80.1 mW at 160 MHz, where the requirements set no figure. The compact outline's figures are in its run record and the integration notes.
+
+Hold at the fast corner
+  The standard outline keeps +0.038 ns on the SRAM write side, which sign-off passes and the ECO stage's margin of 0.02 ns leaves alone (section "Hold margin").
+
+Read registers behind the keep-outs
+  In the standard outline 16 SRAM read registers, whose ``A_DOUT`` pins a channel mouth's keep-out covers, stand 23 to 34 um from their pins, beyond the plan's 20 um, and the floorplan check holds them to the nearest free place. The compact outline's keep-outs leave those rows free, and all 256 stand within 20 um (section "Compact outline").
+
+Spare cells
+  The spare groups serve no function until a patch uses them, while the requirements ask that every cell serve the function. They are kept for changes after tape-out and counted apart by every check that counts cells or flip-flops. The grid supplies 2 to 5 groups near any point, so a change of the size of release 1.2's patch cannot be made in metal (section "What the grid can supply"). No patch has used a spare clock gate, whose procedure is checked only by the floorplan check's cases, and no failure case makes an antenna that the metal-only route's jumpers would mend (section "Release 1.3: the next base spin").
+
+Mutant survivors
+  The default draw catches 28 of 30 in every configuration (27 of 30 at the release bar, which leaves out the clock-gate activity bench). In control it catches 20 of 20 at 140 MHz and 19 of 20 at 160 MHz: with the bench at 6.25 ns no run catches control mutant 104, a spectrum-bank read granted while the engine uses the bank, which the core_reset run catches at 7.142 ns and the unit bench of the spectrum engine's reads catches at any period. The compact configurations' draws leave the same survivors as the standard ones. The two survivors of the default draw, the lost resets of the MAC lane's ``imag_product`` and of control's ``ctl_spec_rd_req``, reach no port and are proved equal to the RTL from reset (``make mutant-reset-proofs``). The capture grant and MAC saturation mutants of other draws are caught only by unit benches that drive the units beyond what the block does, and are not proved unreachable. The schedule gate's enable held open (row ``survivor:mutant-22`` of ``tb/pending``) is caught only by the clock-gate activity bench, which the release bar leaves out (``tests/mutants/README.rst``, ``tests/units/README.rst``).
+
+Bench checks
+  The hold run predicts the held transform's start from the first transform's capture-to-transform latency, which the interface does not state; a wrong prediction fails the run. Three other checks of the bench (the averages during the first transform, after the held restart, and during each transform of the workload) still accept the average before or after its update.
+
+MASKED_OVER timing
+  STATUS bit 6 is read directly, so after a set it can read 1 one cycle before bit 5, a registered copy, would for an unmasked phase (*Lichinga-SJM interface*, section "Address map").
+
+Cell library revision
+  The cells are timed with the flow platform's copy of the library (revision 0.1.3), which sign-off reads. The kit's revision 0.1.4 reads about 0.2 ns less setup slack on the same layout (section "Cell library and correlation").
+
+``scan_out`` after reset
+  In functional mode ``scan_out`` of the chains that end on flip-flops without a reset stays unknown after reset in simulation.
+
 RTL freeze
 ----------
 

@@ -73,3 +73,77 @@ lichinga_sjm_160,synth_cells,50122
 lichinga_sjm_160,timed_endpoints,45594
 lichinga_sjm_160,transform_lane_cycles,131083
 lichinga_sjm_160,wire_length_um,3.30755e+06
+lichinga_sjm_compact,bench_capture_cycles,256
+lichinga_sjm_compact,bench_dropped_residuals,0
+lichinga_sjm_compact,bench_latency_lane_0_cycles,4
+lichinga_sjm_compact,bench_latency_lane_10_cycles,4
+lichinga_sjm_compact,bench_latency_lane_11_cycles,4
+lichinga_sjm_compact,bench_latency_lane_12_cycles,4
+lichinga_sjm_compact,bench_latency_lane_13_cycles,4
+lichinga_sjm_compact,bench_latency_lane_14_cycles,4
+lichinga_sjm_compact,bench_latency_lane_15_cycles,4
+lichinga_sjm_compact,bench_latency_lane_1_cycles,4
+lichinga_sjm_compact,bench_latency_lane_2_cycles,4
+lichinga_sjm_compact,bench_latency_lane_3_cycles,4
+lichinga_sjm_compact,bench_latency_lane_4_cycles,4
+lichinga_sjm_compact,bench_latency_lane_5_cycles,4
+lichinga_sjm_compact,bench_latency_lane_6_cycles,4
+lichinga_sjm_compact,bench_latency_lane_7_cycles,4
+lichinga_sjm_compact,bench_latency_lane_8_cycles,4
+lichinga_sjm_compact,bench_latency_lane_9_cycles,4
+lichinga_sjm_compact,bench_latency_max_cycles,4
+lichinga_sjm_compact,bench_latency_min_cycles,4
+lichinga_sjm_compact,bench_mac_lanes,1
+lichinga_sjm_compact,bench_transform_cycles,131083
+lichinga_sjm_compact,cell_area_um2,1.16007e+06
+lichinga_sjm_compact,core_area_um2,2.48822e+06
+lichinga_sjm_compact,die_area_um2,2.62535e+06
+lichinga_sjm_compact,excepted_endpoints,850
+lichinga_sjm_compact,exceptions,15
+lichinga_sjm_compact,hold_slack_ns,0.055261
+lichinga_sjm_compact,latency_spread_cycles,0
+lichinga_sjm_compact,max_delays_ns,7
+lichinga_sjm_compact,period_ns,7.142
+lichinga_sjm_compact,power_mw,70.7294
+lichinga_sjm_compact,setup_slack_ns,1.24036
+lichinga_sjm_compact,synth_cells,50122
+lichinga_sjm_compact,timed_endpoints,45594
+lichinga_sjm_compact,transform_lane_cycles,131083
+lichinga_sjm_compact,wire_length_um,3.27321e+06
+lichinga_sjm_compact_160,bench_capture_cycles,256
+lichinga_sjm_compact_160,bench_dropped_residuals,0
+lichinga_sjm_compact_160,bench_latency_lane_0_cycles,4
+lichinga_sjm_compact_160,bench_latency_lane_10_cycles,4
+lichinga_sjm_compact_160,bench_latency_lane_11_cycles,4
+lichinga_sjm_compact_160,bench_latency_lane_12_cycles,4
+lichinga_sjm_compact_160,bench_latency_lane_13_cycles,4
+lichinga_sjm_compact_160,bench_latency_lane_14_cycles,4
+lichinga_sjm_compact_160,bench_latency_lane_15_cycles,4
+lichinga_sjm_compact_160,bench_latency_lane_1_cycles,4
+lichinga_sjm_compact_160,bench_latency_lane_2_cycles,4
+lichinga_sjm_compact_160,bench_latency_lane_3_cycles,4
+lichinga_sjm_compact_160,bench_latency_lane_4_cycles,4
+lichinga_sjm_compact_160,bench_latency_lane_5_cycles,4
+lichinga_sjm_compact_160,bench_latency_lane_6_cycles,4
+lichinga_sjm_compact_160,bench_latency_lane_7_cycles,4
+lichinga_sjm_compact_160,bench_latency_lane_8_cycles,4
+lichinga_sjm_compact_160,bench_latency_lane_9_cycles,4
+lichinga_sjm_compact_160,bench_latency_max_cycles,4
+lichinga_sjm_compact_160,bench_latency_min_cycles,4
+lichinga_sjm_compact_160,bench_mac_lanes,1
+lichinga_sjm_compact_160,bench_transform_cycles,131083
+lichinga_sjm_compact_160,cell_area_um2,1.16007e+06
+lichinga_sjm_compact_160,core_area_um2,2.48822e+06
+lichinga_sjm_compact_160,die_area_um2,2.62535e+06
+lichinga_sjm_compact_160,excepted_endpoints,850
+lichinga_sjm_compact_160,exceptions,15
+lichinga_sjm_compact_160,hold_slack_ns,0.055261
+lichinga_sjm_compact_160,latency_spread_cycles,0
+lichinga_sjm_compact_160,max_delays_ns,6
+lichinga_sjm_compact_160,period_ns,6.25
+lichinga_sjm_compact_160,power_mw,80.7456
+lichinga_sjm_compact_160,setup_slack_ns,0.34836
+lichinga_sjm_compact_160,synth_cells,50122
+lichinga_sjm_compact_160,timed_endpoints,45594
+lichinga_sjm_compact_160,transform_lane_cycles,131083
+lichinga_sjm_compact_160,wire_length_um,3.27321e+06
