@@ -749,8 +749,9 @@ $(EXTRA_DRC_STAMP): $(PNR_DIR)/6_final.gds $(SIGNOFF_CONFIG) FORCE
 	rm -f $@; \
 	signoff run $(EXTRA_DRC_CONFIG) --only drc -j $(SIGNOFF_JOBS) --out $(EXTRA_DRC_OUT) | tee $(EXTRA_DRC_OUT).log; \
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); check = report["checks"]["drc"]; \
-	  print("extra-drc: status %s, %s markers, %.0f s" % (check["status"], check["figures"]["drc_violations"], check["seconds"])); \
-	  sys.exit(0 if check["status"] == "pass" and check["figures"]["drc_violations"] == 0 else 1)' \
+	  markers = check["figures"]["drc_violations"]["value"]; \
+	  print("extra-drc: status %s, %s markers, %.0f s" % (check["status"], markers, check["seconds"])); \
+	  sys.exit(0 if check["status"] == "pass" and markers == 0 else 1)' \
 	  $(EXTRA_DRC_OUT)/report.json > $(EXTRA_DRC_OUT).verdict || { cat $(EXTRA_DRC_OUT).verdict; echo "extra-drc: the DRC check with the extra rules did not pass"; exit 1; }; \
 	{ echo "inputs $$hash"; echo "gds $(PNR_DIR)/6_final.gds"; cat $(EXTRA_DRC_OUT).verdict; date -u +'ended %F %T UTC'; } > $@
 
