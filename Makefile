@@ -500,12 +500,13 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad chec
   pin-order power-sources lane-figures power-by-unit clock-tree-report sram-paths stage-cells \
   check-spares check-spares-bad \
   check-floorplan-spare-bad check-floorplan-clocked-spare-bad utilization gate-activity gate-activity-bad extra-drc \
+  xcheck-flag-bad gated-clock-skew gated-clock-skew-bad \
   $(if $(filter compact,$(OUTLINE)),check-floorplan-keepout-pins-bad pin-order-bad)
 
 # Checks of the RTL and bench beside the layout: the masked-over flag's failure cases, the
-# bench at three clock ratios and the hold run's failure cases, the mutant survivors' cases and proofs, the comparison with release 1.5, the 160 MHz grade's files and the flag's reset on the final netlist
+# bench at three clock ratios and the hold run's failure cases, the mutant survivors' cases and proofs, the comparison with release 1.5 and the 160 MHz grade's files
 RELEASE_CHECKS := masked-over masked-over-bad bench-periods bench-hold-bad mutant-resets mutant-reset-proofs mutant-reset-proofs-bad mutant-invariant-proof-bad unit-benches release-compare release-compare-sim-bad release-compare-units-bad \
-  grade-config-check grade-config-check-bad grade-classes-bad xcheck-flag-bad gated-clock-skew
+  grade-config-check grade-config-check-bad grade-classes-bad
 
 # The layout is built and signed off, then the own checks run one after the other
 # Without OUTLINE, both outlines are laid out side by side and signed off, one sign-off
@@ -576,6 +577,22 @@ gated-clock-skew: $(PNR_DIR)/6_final.def scripts/gated_clock_skew.tcl
 	  openroad -threads $(THREADS) -no_splash -exit scripts/gated_clock_skew.tcl > $(LAYOUT_BUILD)/gated_clock_skew.log 2>&1
 	@grep -q '^u_spectrum.u_engine_clock_gate.u_cell ' $(GATED_SKEW_REPORT)
 	@sort -k6 -g -r $(GATED_SKEW_REPORT) | sed -n 1,5p
+	$(call engine_branch_within,$(ENGINE_SKEW_LIMIT))
+
+# The spectrum engine's gated branch must spread no more than the bound, without derate
+ENGINE_SKEW_LIMIT := 0.05
+engine_branch_within = awk -v limit=$(1) '$$1 == "u_spectrum.u_engine_clock_gate.u_cell" { found = 1; \
+	  verdict = ($$7 + 0 <= limit + 0) ? "within" : "FAIL over"; \
+	  print "gated-clock-skew: the spectrum engine'"'"'s branch spreads " $$7 " ns without derate, " verdict " " limit " ns"; \
+	  exit (verdict == "within" ? 0 : 1) } END { if (!found) { print "gated-clock-skew: FAIL no row of the engine'"'"'s gate"; exit 1 } }' \
+	  $(GATED_SKEW_REPORT)
+
+# The bound must fail the same report at 1 ps
+.PHONY: gated-clock-skew-bad
+gated-clock-skew-bad: gated-clock-skew
+	! $(call engine_branch_within,0.001) > $(LAYOUT_BUILD)/gated_clock_skew_bad.log
+	grep -q 'FAIL over 0.001 ns' $(LAYOUT_BUILD)/gated_clock_skew_bad.log
+	@echo "gated-clock-skew-bad: the bound failed the branch at 1 ps, as it must"
 
 # SRAM paths of the final layout at the 160 MHz grade, in both modes: the clock arrival at
 # each SRAM and its read registers, the worst read and write slack at both corners, and the
