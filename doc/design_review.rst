@@ -309,61 +309,61 @@ The bench runs named below are those of the top-level testbench (workload, regis
      - The compact die cannot meet the requirements' starting utilization of 46%: the netlist's cells and macros, 1,407,619 um2, need a core of 3,060,041 um2 at 46%, more than the compact core of 2,488,223 um2 (56.6%) and more than the standard core (46.3%).
      - high
      - None in the layout: the compact outline is set by its own locked limits, which carry its die area. The plan states the departure from the requirements' target, and the README lists it as open.
-     - the compact configurations' die-area goal in sign-off; the README's open list
+     - the compact configurations' die-area goal in sign-off; the README's open list. Result, release 2.1 (R37): both compact configurations pass their die-area goal (2,625,348 um2); the departure stays open in the README.
    * - 60
      - The section said the pins keep their order, but its rule put ``clk`` and ``rst_n`` at the middle of the west edge: at 924.8 um they would follow ``sample_in[39]`` and ``sample_in[40]``, where release 2.0 has them after ``sample_in[48]`` and ``sample_in[49]``.
      - high
      - The pin script places ``clk`` and ``rst_n`` after ``sample_in[48]`` and ``sample_in[49]`` in every outline (969.8 and 974.8 um in the compact one); the standard outline's pins are unchanged.
-     - ``make pin-order OUTLINE=compact`` against ``doc/pin_order_compact.csv``, compared with ``doc/pin_order.csv`` in order; the standard outline's final DEF equal to R34's
+     - ``make pin-order OUTLINE=compact`` against ``doc/pin_order_compact.csv``, compared with ``doc/pin_order.csv`` in order; the standard outline's final DEF equal to R34's. Result, release 2.1: ``make pin-order OUTLINE=compact`` keeps every pin, edge, layer and order of the standard outline (``clk`` at 969.78 um, order 50); ``make pin-order-bad`` fails on the clock pins moved; the standard DEF stays R34's.
    * - 61
      - The spares' reach was given as half the grid's straight diagonal, 70 um; along x and y a point inside the grid lies up to 99 um from a group, and with 13 columns the outer points stand 88 um from the west and east core edges, so a core corner lies about 154 um from its nearest group (standard: 123 um).
      - medium
      - The grid takes as many points a row as pitches span the core, to the nearest whole: 14 columns on the compact core (15 on the standard one, as before), so the outer points stand 38 um inside the edges. The placed reach is recorded.
-     - ``make check-spares OUTLINE=compact`` (reach of each kind) in the compact outline's record
+     - ``make check-spares OUTLINE=compact`` (reach of each kind) in the compact outline's record. Result, release 2.1 (R36, R37): 14 columns, 228 groups, reach 103.1 to 118.0 um (13 columns gave 127.9 to 153.3 um).
    * - 62
      - With the keep-out narrowed, a spare point in the mouth column (x about 409 um) could move into the freed rows along a capture bank, leaving one row for three read registers whose pins lie within 30 um of the mouth.
      - medium
      - None needed in the flow: the spare placement already counts the read-register regions as blockages. The plan says so and gives the distance measure, a straight line from pin to the register's ``D`` pin.
-     - ``make check-floorplan OUTLINE=compact`` (every read register within 20 um) and ``make check-spares OUTLINE=compact`` on the placed and final layouts
+     - ``make check-floorplan OUTLINE=compact`` (every read register within 20 um) and ``make check-spares OUTLINE=compact`` on the placed and final layouts. Result, release 2.1 (R37): 256 read registers within 17.4 um of their pins; no spare group in a read-register region.
    * - 63
      - The north strip keeps 143.64 um, where the control logic fills 45.1%, against the plan's rule of at most 45% that sized it in release 1.0.
      - low
      - The strip's height is held in both outlines, as it has been since release 1.1; the plan no longer applies release 1.0's rule and gives the fill against the flow's region limit of 70%.
-     - the compact floorplan's region report (control 45.1%)
+     - the compact floorplan's region report (control 45.1%). Result, release 2.1 (R36): control fills 45.1% of the compact strip at the floorplan.
    * - 64
      - The section said the settings hold the dies and nothing else, but the channel mouths' keep-out rule and the floorplan check differ between the outlines.
      - low
      - The plan names the one switch and why the standard outline keeps its rule (its layout must stay release 2.0's byte for byte).
-     - the standard outline's final DEF against R34's in the record and release runs
+     - the standard outline's final DEF against R34's in the record and release runs. Result, release 2.1: the standard outline's final DEF equals R34's after every flow change (R36, R37) and in the release run.
    * - 65
      - The section counted 16 covered pins; the keep-out covers 24 (three a bank), of which 16 registers stood beyond 20 um. It also promised read slack from moving them, but release 2.0's worst read path already shows no measurable wire.
      - low
      - Corrected; no read slack is claimed.
-     - ``make check-floorplan OUTLINE=compact``; the read class in the compact outline's class report
+     - ``make check-floorplan OUTLINE=compact``; the read class in the compact outline's class report. Result, release 2.1 (R37): read class +0.348 ns at 6.25 ns, the worst class of the compact outline (standard +0.403 ns).
    * - 66
      - The section said the SRAM clocks keep two levels of advance; spectrum banks 1 to 3 have one, since the net two levels up already drives the fanout limit.
      - low
      - Stated as up to two levels; the record gives the levels reached.
-     - ``make sram-paths OUTLINE=compact`` and the tree stage's log of the compact layout
+     - ``make sram-paths OUTLINE=compact`` and the tree stage's log of the compact layout. Result, release 2.1 (R37): two levels for six SRAMs, one for spectrum banks 2 and 3, which lead their read registers by 0.17 to 0.21 ns.
    * - 67
      - The section expected the clock latency at or below 1.576 ns from the smaller area, which release 1.5's tree (1.45 to 1.82 ns on one outline, by placement alone) does not support.
      - low
      - No prediction; the latency is judged at the tree stage and recorded.
-     - ``make clock-tree-report OUTLINE=compact`` in the compact outline's record
+     - ``make clock-tree-report OUTLINE=compact`` in the compact outline's record. Result, release 2.1 (R37): 1.559 ns (standard 1.576 ns), 2,025 buffers in 8 levels.
    * - 68
      - The section said every distance shrinks by 9 to 22%; the macro field and its SRAM paths keep their lengths.
      - low
      - Corrected to up to 22% above the macro field, none in it.
-     - the compact outline's class report at 6.25 ns (SRAM read and write classes)
+     - the compact outline's class report at 6.25 ns (SRAM read and write classes). Result, release 2.1 (R37): SRAM write +1.413 ns and read +0.348 ns at 6.25 ns, against +1.487 and +0.403 ns on the standard outline.
    * - 69
      - Two areas were wrong: the standard die is 3,190,111 um2 and the compact core 2,488,223 um2.
      - low
      - Corrected; the ratios stand.
-     - the compact configurations' die-area goal in sign-off
+     - the compact configurations' die-area goal in sign-off. Result, release 2.1 (R37): die 2,625,348 um2, core 2,488,223 um2 in the sign-off report.
    * - 70
      - The IR drop was judged against the whole 3%, which the requirements share between the block and the chip's grid.
      - low
      - The plan gives the block's figure against the shared limit and leaves the rest to the chip.
-     - the compact configurations' ir check at 160 MHz
+     - the compact configurations' ir check at 160 MHz. Result, release 2.1 (R37): 0.103% (1.24 mV) at 160 MHz, 0.091% at 140 MHz.
 
 Timing and layout findings are also covered by every placed and routed run and by sign-off's timing, ir and crossings checks. Work that changes the architecture later is reviewed in the same way and adds its rows here.

@@ -3,12 +3,66 @@ Lichinga-SJM integration notes
 
 Lichinga-SJM is delivered as a hard macro for the dual-channel digitizer. Your die carries two instances, one for each converter core. Each instance sits between the sub-converter registers of its core on the west and the skew corrector on the east, takes that core's 192-bit sample bus and returns it four cycles later, and is configured over its own packet streams. Its ports and registers are specified in *Lichinga-SJM interface*, and its floorplan and budgets in *Lichinga-SJM plan*.
 
-These notes describe release 2.0, which signs off one layout at two speed grades: ``clk`` at 140 MHz (7.142 ns), the specification's clock, and at 160 MHz (6.25 ns), the core clock of a 2.56 GS/s converter, where every crossing and asynchronous input is bounded at 6.0 ns instead of 7.0 ns. Its function is that of release 1.5 and 1.4: that of release 1.3 (the per-phase alarm mask included) with STATUS bit 6, MASKED_OVER, which tells that a phase masked by ALARM_MASK had its band power over the threshold (*Lichinga-SJM interface*, section "Address map"); its RTL is release 1.5's, unchanged. It is laid out again from the RTL at the 160 MHz grade, places the 276 spare groups again, all unused, and needs a full mask set. The macro's outline, pins and port budgets are those of releases 1.1 to 1.5. The figures come from run R34 (commit c14ff35), the sign-off run of release 2.0 at both grades, unless another run is named; the release run R35 rebuilt the same final layout from a clean checkout. Their records are kept with the repository's run records (*Lichinga-SJM plan*, section "Speed grade: 160 MHz").
+These notes describe release 2.1, which delivers the macro of release 2.0 on two outlines. The standard outline is release 2.0's die of 1,565.76 x 2,037.42 um with its layout unchanged, byte for byte. The compact outline is a die of 1,420.32 x 1,848.42 um, 82.3% of the area, for a die that holds the two instances in less room. Both carry the same RTL, netlist, pins and pin order, layers and port budgets, and both are signed off at two speed grades: ``clk`` at 140 MHz (7.142 ns), the specification's clock, and at 160 MHz (6.25 ns), the core clock of a 2.56 GS/s converter, where every crossing and asynchronous input is bounded at 6.0 ns instead of 7.0 ns. The function is that of release 1.5 (the per-phase alarm mask and STATUS bit 6, MASKED_OVER, *Lichinga-SJM interface*, section "Address map"). Each outline needs a full mask set. Standard-outline figures come from run R34 (commit c14ff35), compact-outline figures from run R37 (commit 388897f), unless another run is named; their records are kept with the repository's run records (*Lichinga-SJM plan*, sections "Speed grade: 160 MHz" and "Compact outline").
+
+Outlines
+--------
+
+Choose the outline that your floorplan has room for. The two differ in their abstract, timing views, pin positions, supply straps and scan chains, so take every view from the folder of the outline that you place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Standard outline
+     - Compact outline
+   * - die, class BLOCK
+     - 1,565.76 x 2,037.42 um (3,190,111 um2)
+     - 1,420.32 x 1,848.42 um (2,625,348 um2)
+   * - committed views (LEF, functional Liberty at the slow and fast corners, SDC of each grade, chain list)
+     - ``views/``
+     - ``views/compact/``
+   * - all views, built by ``make views``
+     - ``build/views/``
+     - ``build/compact/views/`` (``make views OUTLINE=compact``)
+   * - pin order
+     - ``doc/pin_order.csv``
+     - ``doc/pin_order_compact.csv``, the same order at other positions
+   * - sample pins, west and east edges
+     - 728.7 to 1,868.2 um, about 5.96 um apart
+     - 728.3 to 1,679.6 um, about 4.98 um apart
+   * - ``clk`` and ``rst_n``, west edge
+     - 1,018.1 and 1,024.0 um
+     - 969.8 and 974.8 um
+   * - supply straps, TopMetal1, 4 um wide, 75.6 um apart
+     - 20 VDD (67.96 to 1,504.36 um), 21 VSS (30.16 to 1,542.16 um)
+     - 18 VDD (67.96 to 1,353.16 um), 19 VSS (30.16 to 1,390.96 um)
+   * - power at 140 / 160 MHz, one instance
+     - 70.2 / 80.1 mW
+     - 70.7 / 80.7 mW
+   * - static drop at 160 MHz, worst rail
+     - 0.076% (0.91 mV)
+     - 0.103% (1.24 mV)
+   * - worst setup, func, at 140 / 160 MHz
+     - +1.282 / +0.390 ns
+     - +1.240 / +0.348 ns
+   * - worst hold, fast corner
+     - +0.038 ns
+     - +0.055 ns
+   * - scan chains on ``clk`` / ``cfg_clk``
+     - 637 or 638 / 342, MASKED_OVER on chain 10
+     - 637 or 638 / 342, MASKED_OVER on chain 6
+   * - spare groups
+     - 276 (4,968 cells)
+     - 228 (4,104 cells)
+
+Each outline's functional SDC serves one grade: ``lichinga_sjm_func.sdc`` the 140 MHz grade and ``lichinga_sjm_func_160.sdc`` the 160 MHz grade, in the outline's own views folder. The Liberty views and the shift SDC serve both grades, since the views' arcs do not depend on the period. The rest of these notes holds for both outlines; where a figure is given for one, the table above gives the other.
 
 Views
 -----
 
-``make views`` writes every view of the layout into ``build/views/``. The timing views are written one mode and one corner at a time, each in a session that has loaded only that corner's libraries, so that the fast view carries no slow delay. All views start from the final DEF, and the Liberty views are timed on the parasitics of their own corner.
+``make views`` writes every view of the layout into ``build/views/``, and ``make views OUTLINE=compact`` those of the compact outline into ``build/compact/views/``. The timing views are written one mode and one corner at a time, each in a session that has loaded only that corner's libraries, so that the fast view carries no slow delay. All views start from the final DEF, and the Liberty views are timed on the parasitics of their own corner.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +101,7 @@ Views
 
 Each file can also be built alone, for example ``make build/views/lichinga_sjm_func_fast.lib``. The whole set takes about 30 seconds on four threads once the layout is built.
 
-The LEF, the two functional Liberty views, the functional constraints of both grades and the chain list are also kept in ``views/``, generated by ``make views`` from the released layout. The 140 MHz sign-off configuration rebuilds them and compares each with its committed copy. The LEF and the constraints must be equal, and a Liberty figure may differ by 1% or 0.5 ps.
+The LEF, the two functional Liberty views, the functional constraints of both grades and the chain list are also kept in ``views/`` and ``views/compact/``, generated by ``make views`` from each outline's released layout. Each outline's 140 MHz sign-off configuration rebuilds them and compares each with its committed copy. The netlist and the SPEF (13 MB and 67 MB a corner) are built, not committed. The LEF and the constraints must be equal, and a Liberty figure may differ by 1% or 0.5 ps.
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -98,14 +152,14 @@ Note that OpenROAD's timer (26Q2) takes the slow view's clock tree delay off the
 Placement and pins
 ------------------
 
-The macro is 1,565.76 x 2,037.42 um, fixed at RTL freeze. Its signal pins are placed as follows.
+The standard macro is 1,565.76 x 2,037.42 um, fixed at RTL freeze, and the compact one 1,420.32 x 1,848.42 um. The signal pins of both are placed as follows.
 
-* West edge, Metal3: ``sample_in`` with phase 0 at the south end, and ``clk`` and ``rst_n`` at half the height, with ``sample_in[49]`` between them.
+* West edge, Metal3: ``sample_in`` with phase 0 at the south end, and ``clk`` and ``rst_n`` after ``sample_in[48]``, with ``sample_in[49]`` between them (at half the height of the standard macro).
 * East edge, Metal3: ``sample_out``, each bit at the height of the same ``sample_in`` bit, and the skew port at the north end.
 * North edge, Metal4: the scan pins at the west end, and the packet streams, ``cfg_clk``, ``cfg_rst_n`` and ``alarm`` in the middle.
 * South edge: no signal pins.
 
-``doc/pin_order.csv`` gives the edge, layer, position and order of every signal pin, and *Lichinga-SJM plan*, section "Pins", gives the same order as a table. The file is generated from the final DEF by ``scripts/pin_order.py``, and ``make pin-order`` fails when it differs from the layout. Its first line is a comment that says so, so skip lines that begin with ``#`` when you read it.
+``doc/pin_order.csv`` (``doc/pin_order_compact.csv`` for the compact outline) gives the edge, layer, position and order of every signal pin, and *Lichinga-SJM plan*, section "Pins", gives the same order as a table. The file is generated from the final DEF by ``scripts/pin_order.py``, and ``make pin-order`` fails when it differs from the layout. Its first line is a comment that says so, so skip lines that begin with ``#`` when you read it.
 
 Place the macro so that its west pins face the sub-converter registers and its east pins the corrector, which the port budgets assume. Any orientation that keeps the TopMetal1 straps upright (R0, MX, MY or R180) is allowed, and the edges then move with it. A rotation by 90 degrees is not, because it would lay the straps parallel to your TopMetal2.
 
@@ -244,4 +298,4 @@ What was not checked
 * Sign-off, the flow and the views time the cells with the flow platform's copy of the cell library (revision 0.1.3). The kit's revision 0.1.4 reads about 0.2 ns less setup slack on the worst paths (section "Liberty views").
 * A chip that carries release 1.1 or 1.2 has no spare cells. Release 1.3 is a new base spin, and a chip takes it with a full mask set. Release 1.4 keeps every base layer of release 1.3 and changes Metal2 to Metal5 and Via1 to Via4 (run R18's layer comparison). Release 1.5 is a new base spin again, with a full mask set.
 * The spare groups allow a small change in metal alone (section "Spare cells"). Release 1.4 was such a change, signed off on the database; none has been made on silicon.
-* The 160 MHz grade is not signed off: on release 1.5's layout it misses setup by 0.268 ns at 6.25 ns (run R22), and it would draw about 81 to 89 mW an instance.
+* The compact outline starts at 58.9% utilization with its spares, against the requirements' 46%, which only the standard outline meets (*Lichinga-SJM plan*, section "Compact outline").

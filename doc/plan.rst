@@ -1229,6 +1229,11 @@ Timing and the clock tree
 
 Distances above the macro field shrink by up to 22%, while the macro field and its SRAM paths keep theirs: the die is 145 um narrower, so the sample bus runs 145 um less from pin to pin, and the lane band is 189 um lower, so its words run south about 95 um less on average to the capture switch. The clock tree's latency is not predicted from the area, since release 1.5's placement alone moved it from 1.45 to 1.82 ns on one outline; it is judged at the tree stage. Setup is judged at 6.25 ns at global route with the class report (``make grade-stage-classes OUTLINE=compact``). Hold at the fast corner is the thinner side: the SRAM write hold is +0.038 ns in release 2.0, and shorter data wires lower it. The ECO stage repairs hold on the routed database with the same margins in both outlines. The SRAMs' clocks keep their advance of up to two tree levels, one where the net two levels up already drives the fanout limit, and the layout's record gives the levels reached. The read registers beside the mouths stand at their pins; in release 2.0 the worst read path already showed no measurable wire, so no slack is expected from that.
 
+Result
+~~~~~~
+
+The compact outline was laid out twice (run R36) and recorded in run R37: SIGNOFF PASS at both grades. Setup at 6.25 ns is +0.348 ns, 0.042 ns below the standard outline, on an SRAM read of spectrum bank 3, whose clock advance stopped at one level; hold at the fast corner is +0.055 ns (standard +0.038 ns). The standard cells fill 55.4% of the core outside the SRAMs, the lane band 60.8% and the center column 58.9%; the global routes use 24 to 34% of each layer and detailed routing ends clean. The tree of ``clk`` has 2,025 buffers in 8 levels and 1.559 ns of latency, and the engine's gated branch spreads 0.041 ns. The workload draws 70.7 mW at 140 MHz and 80.7 mW at 160 MHz, 0.5 and 0.6 mW more than on the standard outline, and the static drop is 0.103% at 160 MHz. Every read register stands within 17.4 um of its pin. The figures of both outlines, side by side by class and by unit, are in R37's record.
+
 Open items
 ----------
 

@@ -378,3 +378,8 @@ release did not report the figure.
      -
      -
      - ``make grade-timing``, plan section "Speed grade: 160 MHz"
+
+Rebuilding a release
+--------------------
+
+Each release is rebuilt from its commit in a fresh clone with an empty ``build/`` folder, with ``make signoff SIGNOFF_FLAGS=--release`` (README, section "Rebuilding a release"). For version 2.1 the README gives the commit. For version 2.0 use commit ae31a85; ``make signoff`` signs off both grades on one layout, and ``make extra-drc`` adds the kit's extra DRC rules. For version 1.5 use commit 17a2c59, and run ``make extra-drc`` and ``make grade-timing`` after it for the kit's extra DRC rules and the 160 MHz grade's measurement. For version 1.4 use commit 62eaf46; ``make signoff`` there rebuilds version 1.3 from its locked files, checks its final DEF against R15's, makes version 1.4's patch on it and signs off both, and ``make eco-extra-drc`` adds the kit's extra DRC rules on version 1.4's GDS. Use commit 1a21d89 for version 1.3 alone, and also run ``make metal-trial-signoff SIGNOFF_FLAGS=--release`` and ``make extra-drc`` there; 21a7cb9 for version 1.2, 17348c1 for version 1.1 and d8d30ec for version 1.0. At version 1.2's commit, ``make signoff`` rebuilds version 1.1 from its frozen files, checks it against R09's layout, applies the ECO and signs off both. The release flag has the sign-off command compare the rebuilt figures with the ``runs/signoff.csv`` of that commit, so each release is judged against its own record (R34 for version 2.0, both grades; R21 for version 1.5, R18 for version 1.4, R15 for version 1.3, R13 for version 1.2, R09 for version 1.1, R06 for version 1.0). Versions 1.5 and 2.0 need the clone's history for ``make release-compare``, which takes the version before from git. Version 1.0 times its cells with the kit's Liberty and extracts with the layout tool's own extractor, as it did when it was released. All need the same installed tools, whose versions ``tools/README.rst`` lists. At 4 layout threads and 8 sign-off jobs, the release run of version 2.0 with its own checks took 71 minutes (run R35) and ``make extra-drc`` 38 more (R34, beside other runs), the release run of version 1.5 41 minutes (run R26), the recorded run of version 1.4 47 minutes (run R18), a rebuild of version 1.3 alone 21 minutes and its trial 16 more (run R17), and one of version 1.2 46 minutes (run R14).

@@ -149,7 +149,7 @@ def main():
                 put("wire length, vias", index, f"{values['wire_length_um'] / 1000:,.0f} mm, {int(values['vias']):,}")
                 put("die area", index, f"{values['die_area_um2']:,.0f} um2")
                 for name, (setup, slow, fast) in classes(folder).items():
-                    put(f"class {name}: setup; hold slow / fast", index, f"{setup}; {slow} / {fast} ns")
+                    put(f"class {name}", index, f"{setup}; {slow} / {fast} ns")
             for offset, name in ((2, "power_by_unit.txt"), (1, "power_by_unit_160.txt")):
                 text = read(os.path.join(build, name))
                 units = re.findall(r"^(\S+(?: macros)?) +(?:\d+ +[\d.]+% +[\d.]+% +\d+ +)?(?:[\d.]+ +){5}([\d.]+) +[\d.]+%$", text, re.M)
