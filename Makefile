@@ -527,10 +527,10 @@ signoff: $(SYNTH_NETLIST)
 	part layout_compact $(MAKE) gds views OUTLINE=compact & compact=$$!; \
 	wait $$standard || status=1; wait $$compact || status=1; \
 	part runs_standard $(MAKE) signoff-runs OUTLINE=standard || status=1; \
-	part own_standard $(MAKE) -k $(OWN_CHECKS) $(METAL_STAGE_CHECKS) OUTLINE=standard & own=$$!; \
+	part own_standard $(MAKE) own-checks OUTLINE=standard & own=$$!; \
 	part runs_compact $(MAKE) signoff-runs OUTLINE=compact || status=1; \
 	wait $$own || status=1; \
-	part own_compact $(MAKE) -k $(OWN_CHECKS) $(METAL_STAGE_CHECKS) OUTLINE=compact & own=$$!; \
+	part own_compact $(MAKE) own-checks OUTLINE=compact & own=$$!; \
 	part release_checks $(MAKE) -k $(RELEASE_CHECKS) || status=1; \
 	wait $$own || status=1; \
 	tail -n 12 $(SIGNOFF_PARTS)/times.txt; \
@@ -539,9 +539,15 @@ else
 signoff: gds views
 	status=0; \
 	$(MAKE) signoff-runs || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) $(METAL_STAGE_CHECKS) || status=1; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status
 endif
+
+# The outline's own checks, listed by the make of that outline
+# The list holds checks of one outline alone, so a make of the other outline must not expand it.
+.PHONY: own-checks
+own-checks:
+	$(MAKE) -k $(OWN_CHECKS) $(METAL_STAGE_CHECKS)
 
 # The outline's two sign-off configurations, one after the other
 .PHONY: signoff-runs
