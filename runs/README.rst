@@ -68,6 +68,7 @@ landing of release 2.0 (801d9d3)            1,516 s (25 minutes 16 seconds)
 own run on 99acbbe (release 2.1)            581 s (9 minutes 41 seconds), steps side by side in five lanes, beside the record
                                             run R37 on the same cores
 own run on 630cfd5 (release 2.1)            416 s (6 minutes 56 seconds), beside the last part of the release run R39
+own run on 22d502b (release 2.1)            8 minutes 12 seconds for ``.ci/run`` (491 s in ``make ci``), alone on the machine
 ==========================================  ==========================================================================
 
 CI runs its steps in five lanes at pinned thread counts (``tests/ci/ci.mk``) and leaves the time of each step in ``build/ci_times.txt``. Those of the own run on 630cfd5, which holds every file of the landing that CI reads:
