@@ -1,7 +1,7 @@
 Lichinga-SJM design review
 ==========================
 
-Before design work the plan was tested against concrete cases: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Each row below is a fault that a failing case showed, with the fix that went into the plan and the test or run that covers it. Rows 1 to 13 come from the first review. Rows 14 to 18 come from a second reading of the fixed plan, and each of them changed the specification. Rows 19 to 21 are the RTL changes of release 1.1, each made for a cause that the sign-off power check of release 1.0 showed. Rows 22 to 30 come from a reading of the release 1.2 specification and ECO plan (ALARM_MASK), made before the patch by a reader who had no part in them, with the cases named in the plan's section "Release 1.2: the per-phase alarm mask". Rows 31 to 39 come from a reading of the release 1.3 plan (spare-cell groups and the metal-only setting of the ECO stage) against the requirements, made after the first layout with spares and the first metal-only trial, by a reader who had no part in them. Rows 40 to 46 come from a reading of the release 1.4 change (MASKED_OVER in metal) and its patch script by a reader who had no part in them. Rows 47 to 58 come from a reading of the plan's section "Speed grade: 160 MHz" against the requirements, with the 160 MHz timing run R22 and the sign-off run R21 at hand, by a reader who had no part in them; the section was fixed before it was committed, and each row names the test or run of the 160 MHz job that covers it, followed by its result in release 2.0 (runs R27 to R34). Rows 59 to 70 come from a reading of the plan's section "Compact outline" against the requirements, before the compact outline's first layout, by a reader who had no part in it and had the requirements and the plan alone; the section was fixed before the first layout, and each row names the test or run of release 2.1 that covers it.
+Before design work the plan was tested against concrete cases: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Each row below is a fault that a failing case showed, with the fix that went into the plan and the test or run that covers it. Rows 1 to 13 come from the first review. Rows 14 to 18 come from a second reading of the fixed plan, and each of them changed the specification. Rows 19 to 21 are the RTL changes of release 1.1, each made for a cause that the sign-off power check of release 1.0 showed. Rows 22 to 30 come from a reading of the release 1.2 specification and ECO plan (ALARM_MASK), made before the patch by a reader who had no part in them, with the cases named in the plan's section "Release 1.2: the per-phase alarm mask". Rows 31 to 39 come from a reading of the release 1.3 plan (spare-cell groups and the metal-only setting of the ECO stage) against the requirements, made after the first layout with spares and the first metal-only trial, by a reader who had no part in them. Rows 40 to 46 come from a reading of the release 1.4 change (MASKED_OVER in metal) and its patch script by a reader who had no part in them. Rows 47 to 58 come from a reading of the plan's section "Speed grade: 160 MHz" against the requirements, with the 160 MHz timing run R22 and the sign-off run R21 at hand, by a reader who had no part in them; the section was fixed before it was committed, and each row names the test or run of the 160 MHz job that covers it, followed by its result in release 2.0 (runs R27 to R34). Rows 59 to 70 come from a reading of the plan's section "Compact outline" against the requirements, before the compact outline's first layout, by a reader who had no part in it and had the requirements and the plan alone; the section was fixed before the first layout, and each row names the test or run of release 2.1 that covers it. Rows 71 to 82 come from a reading of the interface's section "Memory self-test", its rows of "Requests that meet" and the plan's section "Memory self-test" against the requirements, before any RTL of release 3.0, by a reader who had no part in them; both were fixed before the RTL, and each row names the test or run of release 3.0 that covers it.
 
 The bench runs named below are those of the top-level testbench (workload, registers, packets, core_reset, cfg_reset, hold, skew and extremes), and from release 1.2 on the mask and mask_reset runs. Sign-off checks are named as the sign-off command names them.
 
@@ -365,5 +365,66 @@ The bench runs named below are those of the top-level testbench (workload, regis
      - low
      - The plan gives the block's figure against the shared limit and leaves the rest to the chip.
      - the compact configurations' ir check at 160 MHz. Result, release 2.1 (R37): 0.103% (1.24 mV) at 160 MHz, 0.091% at 140 MHz.
+
+   * - 71
+     - The first draft let a start through while the block was not idle. A capture command is armed two cycles before STATUS bit 0 rises, and a written capture waits for its transform with the engine's start pending, so a start in those cycles met a capture write or a transform's first reads.
+     - high
+     - Control decides idle on its own state: no capture command waiting, no capture armed, running or waiting for its transform, no transform or clear pass, no restart written in the previous cycle or held, CONTINUOUS 0. The interface lists the conditions. A transform starts only from a written capture, which the rule excludes.
+     - self_test_meet run: a start in each cycle from a capture command's write to its transform's end is refused, and the bench asserts that no bank access, transform or clear pass starts while the test runs
+   * - 72
+     - A register stage of about 21 flip-flops at each macro (the first draft's port stage) does not fit the read-register regions: at 47.9% and 43.5% filled they would reach 94% and 85% against the fill limit of 0.70.
+     - high
+     - No register stage at the macros: the sequencer's registered bus drives the ``A_BIST_*`` pins, and only one fail flip-flop, its gate and the compare stand at each macro, placed outside the regions.
+     - the floorplan stage's region report of both outlines, which fails over the fill limit
+   * - 73
+     - Hold into the ``A_BIST_*`` pins at the fast corner was taken as safe from the advance, but the write data pins needed a delay cell for +0.034 ns in release 2.1.
+     - medium
+     - The plan budgets up to two delay cells a driven pin, about 120 in all, at the 0.1 ns hold margin.
+     - hold at the fast corner in sign-off's timing check of all four configurations, and the cell count of the layouts
+   * - 74
+     - The plan held captures and restarts during the test while the interface ignored them, and a restart held until the end would run a clear pass over a bank the test had just failed.
+     - medium
+     - Both documents ignore capture and restart commands during the test. After a failed spectrum bank the interface tells the user to send a restart.
+     - self_test_meet run: a capture and a restart command during the test change nothing, and a capture after it runs as usual
+   * - 75
+     - With CONTINUOUS set during the test, a capture window read that waited for the end still waited for the capture that then starts, and returned new capture data, not the test's 0.
+     - low
+     - A row of "Requests that meet" gives that outcome.
+     - self_test_meet run, a capture window read with CONTINUOUS set during the test
+   * - 76
+     - The guard cycles around a change of ``A_BIST_EN`` had no check: the macro model switches its inputs at once, so a schedule with no guard passes every bench run.
+     - medium
+     - An assertion at every macro fails on any operation at the edge before or after a change of ``A_BIST_EN``; ``A_BIST_EN`` is also timed by the macro's setup and hold checks.
+     - self_test run with the assertion on, and ``make bench-self-test-guard-bad``, which must see it fail on a copy of the RTL with the lead cycles removed
+   * - 77
+     - "A block whose test is never started behaves as release 2.1" was false: a COMMAND word of 0x9 with CONTINUOUS set sets REFUSED, and the chains are longer in scan shift.
+     - low
+     - Restated for a block that is sent no COMMAND word with bit 3 set, with ``scan_out`` outside scan shift; the chain lengths follow the layout.
+     - ``make release-compare``
+   * - 78
+     - The test's clock gates were opened by the start and the run alone, so in simulation the reset values of the gated registers did not load when the reset had no falling edge.
+     - low
+     - Every gate of the test also opens in reset, as the others do.
+     - the four-state check of the bench and sign-off's gatesim check
+   * - 79
+     - The power of the test was taken from the datasheet's typical 37.7 uW/MHz; the March mix of writes and reads averages 29.7 pJ an operation, and the sign-off IR check sees the workload alone.
+     - low
+     - The plan gives 33.3 and 38.1 mW for the macros and about 96 and 109 mW for the block, and ``make self-test-power`` gives the power and static drop of the layouts with the test's activity.
+     - ``make self-test-power`` on both outlines, in the release's run record
+   * - 80
+     - The test bus crosses about 770 um in one cycle, against the register stage every 500 um of section "Timing budgets".
+     - low
+     - The exception is stated with its reason and its estimated margin.
+     - the self-test path class in the timing report of each layout
+   * - 81
+     - The fault coverage rested on neighbouring cells and pins: the datasheet's mirrored bit order puts bits 11 and 12 or 15 and 16 of a word side by side, and ``A_BIST_DIN[i]`` and ``A_BIST_DIN[i+1]`` are 11.2 um apart.
+     - low
+     - The claims are restated without a premise on neighbours, and coupling between two bits of equal parity in one word is listed as not detected.
+     - the self_test_faults runs, one per claimed class
+   * - 82
+     - After a refused start, a read of DONE returned the stale pass of an earlier test.
+     - medium
+     - A refused start keeps DONE and the fail bits, and the interface tells the reader to read REFUSED before trusting DONE; a read in a later packet than the start sees RUNNING or REFUSED.
+     - self_test_meet run, a start refused after a passing test
 
 Timing and layout findings are also covered by every placed and routed run and by sign-off's timing, ir and crossings checks. Work that changes the architecture later is reviewed in the same way and adds its rows here.

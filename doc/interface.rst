@@ -105,6 +105,39 @@ Clear pass
 
 The spectrum banks are unknown at power-up. When the core leaves reset, and on an averaging restart command, a clear pass writes 0 to all 1,024 averages in 256 cycles. No transform starts and no spectrum read is served until it ends. A restart command that arrives while a transform runs is held, STATUS.RESTART_HELD is set, and the clear pass starts when the transform ends, before any later transform. Until the clear pass starts, spectrum reads return the old averages. A capture that is allowed meanwhile runs as usual, and its transform starts after the clear pass.
 
+Memory self-test
+----------------
+
+From release 3.0 the block tests its eight SRAM macros, the four capture banks and the four spectrum banks, through the macros' own test ports at the core clock. You start the test with COMMAND bit 3 and read its result in the SELF_TEST register (address 0x0016). No port is added. A block that is sent no COMMAND word with bit 3 set behaves at every port and in every register read as release 2.1 did, and so does ``scan_out`` outside scan shift. In scan shift the chains are longer (section "Test").
+
+Macro m of SELF_TEST's fail bits is capture bank m for m = 0 to 3, the bank that holds phases 4m to 4m+3 of the capture window, and spectrum bank m-4 for m = 4 to 7, the bank that holds the averages of the bins k with k mod 4 = m-4.
+
+Start. A COMMAND write with bit 3 set starts the test only if the block is idle in the cycle in which the write takes the register. The block is idle when all of these hold in that cycle:
+
+* CONTINUOUS is 0, and bits 0 and 1 of the same word are 0;
+* no capture command waits to be armed, and no capture is armed, runs, waits for its transform or is being transformed; a capture command counts from the cycle after its write takes COMMAND, while STATUS bit 0 rises only some cycles later, when the capture starts;
+* no transform or clear pass runs, no averaging restart is held, and no averaging restart written in the previous cycle waits to act.
+
+Otherwise the start is refused: SELF_TEST.REFUSED is set, DONE and the fail bits keep the result of the last test, and nothing else changes. An alarm clear (bit 2) in the same word acts as usual in both cases. After a core reset the clear pass must end (STATUS bit 3 low) before a start is taken. A SELF_TEST read sent in a later packet than the start's write sees the outcome of that write: RUNNING or REFUSED is 1 (or DONE, if the test has already ended). Read REFUSED before you trust DONE: after a refused start DONE may still describe an earlier test.
+
+Run. The test writes and reads every word of every macro with a March C- algorithm, ten operations on each word, first with the data background 0x55555555 and then with 0x00000000, the eight macros in step. It takes 5,127 cycles of ``clk`` from the cycle in which the write takes COMMAND to the first cycle in which SELF_TEST.DONE reads 1: 36.62 us at 140 MHz and 32.04 us at 160 MHz. The interface gives no fixed latency from a word on ``cfg_in`` to the cycle in which the write takes the register, so poll SELF_TEST until DONE is 1 rather than wait a fixed time. From the cycle after the start is taken until the test ends, STATUS bit 7 and SELF_TEST.RUNNING are 1, no capture, transform or clear pass starts, capture and restart commands are ignored, and window reads wait (section "Requests that meet"). The pass-through, the fit lanes, the skew rounds and ``alarm`` go on as usual, since they use no macro.
+
+Result. When the test ends, RUNNING falls and DONE rises in the same cycle, and bit 8+m of SELF_TEST is 1 if macro m returned a word that differs from the one expected, in any bit of any read. A macro passes when DONE is 1 and its fail bit is 0. The fail bits and DONE read 0 while the test runs. They keep their values through refused starts until the next start that is taken, or ``rst_n``.
+
+Banks after the test. The test's last element only reads, and every word of a macro that passed holds 0 at the end. The capture window then reads 0 until the next capture is written, and every average of the spectrum window is 0, as after a clear pass, so the next transform averages from 0. CAPTURE_TIME, CAPTURE_COUNT, TRANSFORM_START, TRANSFORM_END, TRANSFORM_COUNT, ALARM_PHASES and MASKED_OVER are not changed by the test. A macro that failed may hold any value in any word. After a test in which a spectrum bank failed, send an averaging restart, which clears the averages, before you rely on a transform.
+
+=====  ===========  ======================================================================
+Bit    SELF_TEST    Meaning
+=====  ===========  ======================================================================
+0      RUNNING      from the cycle after a start is taken until the test ends, the same as STATUS bit 7
+1      DONE         a test has ended since ``rst_n`` was released or the last start was taken
+2      REFUSED      the last COMMAND write with bit 3 set was refused; cleared when a start is taken
+3      PASS         DONE is 1 and bits 15:8 are 0
+15:8   FAIL         bit 8+m: macro m failed the last test that ended; 0 while DONE is 0
+=====  ===========  ======================================================================
+
+Other bits read 0. All of SELF_TEST is 0 after ``rst_n`` and is kept through ``cfg_rst_n``.
+
 Skew port
 ---------
 
@@ -154,7 +187,7 @@ Address       Name                Kind  Contents
 ============  ==================  ====  ==========================================================
 0x0000        CAPABILITY          RO    bits 2:0: MAC_LANES
 0x0001        CONTROL             RW    bit 0: CONTINUOUS, reset 0
-0x0002        COMMAND             WO    bit 0: capture, bit 1: averaging restart, bit 2: alarm clear; reads 0
+0x0002        COMMAND             WO    bit 0: capture, bit 1: averaging restart, bit 2: alarm clear, bit 3: memory self-test start (release 3.0); reads 0
 0x0003        STATUS              RO    see below
 0x0004        FIT_SHIFT           RW    bits 3:0, reset 8; a write outside 1 to 12 stores the nearest of them
 0x0005        PILOT_INDEX         RW    bits 3:0, reset 0
@@ -174,6 +207,7 @@ Address       Name                Kind  Contents
 0x0013        SAMPLE_COUNT        RO    the sample counter in the cycle of the read
 0x0014        CAPTURE_COUNT       RO    bits 15:0: completed captures, wraps
 0x0015        TRANSFORM_COUNT     RO    bits 15:0: completed transforms, wraps
+0x0016        SELF_TEST           RO    memory self-test state and result (release 3.0; reads 0 in 1.0 to 2.1), section "Memory self-test"
 0x1000-13FF   capture window      RO    word f of phase p at offset p * 64 + f
 0x2000-23FF   spectrum window     RO    average of bin k of phase p at offset p * 64 + k
 ============  ==================  ====  ==========================================================
@@ -190,6 +224,7 @@ Bit  STATUS field     Set while
 4    RESTART_HELD     an averaging restart waits for a transform to end
 5    ALARM            ``alarm`` is high
 6    MASKED_OVER      a masked phase was over the threshold (release 1.4; reads 0 in 1.0 to 1.3), see below
+7    SELF_TEST_BUSY   the memory self-test runs (release 3.0; reads 0 in 1.0 to 2.1)
 ===  ===============  ======================================================
 
 MASKED_OVER (from release 1.4) tells that a phase's band power crossed the threshold while ALARM_MASK kept it from raising the alarm. It is set at the end of the cycle of a transform's compare that would have set ``alarm`` and that phase's ALARM_PHASES bit had the phase not been masked: the compare of a phase's band power with BAND_THRESHOLD, over the threshold, with the phase's bit set in the mask that the transform took at its start. A phase that is not masked never sets it. It stays set until an alarm clear command (COMMAND bit 2) or ``rst_n``, and is kept through ``cfg_rst_n``, as ``alarm`` is. An alarm clear in the cycle of a setting compare leaves it set. It drives nothing but the read data of STATUS bit 6: not ``alarm``, not ALARM_PHASES and no port. While every transform since ``rst_n`` was released has taken a mask of 0, the flag stays 0, and every output but ``scan_out`` behaves as in release 1.3 in every cycle, as ``scan_out`` does outside scan shift; in scan shift the flag is one more flip-flop of a chain (section "Test"). A flag set under a mask stays set after ALARM_MASK is written back to 0, and reads 1, until an alarm clear. Once a transform has taken a mask, only the read data of STATUS bit 6 can differ from release 1.3. From release 1.5 the flag is a register of the RTL; its behaviour at the ports is that of release 1.4 in every cycle.
@@ -241,6 +276,38 @@ STATUS read in the cycle of a setting masked compare  bit 6 reads as before the 
                                                         compare set it, and 1 from the next (section "Address map"); bit 5
                                                         is not changed by it
 ``cfg_rst_n`` while MASKED_OVER is set                MASKED_OVER stays set
+self-test start while the block is not idle (a        refused: SELF_TEST.REFUSED is set, DONE and the fail bits keep the last
+  capture command, capture, transform or clear pass   test's result, and nothing else changes; the capture, transform, clear
+  waits or runs, CONTINUOUS is 1, or a restart        pass or restart goes on as if no start was written (section "Memory
+  waits; section "Memory self-test")                  self-test")
+self-test start in one word with a capture or         the capture or restart acts as usual, and the start is refused (REFUSED)
+  restart command (COMMAND bits 0 or 1)
+self-test start in one word with an alarm clear       the clear acts as usual, and the start is taken if the block is idle
+second self-test start during the self-test           refused (REFUSED); the running test goes on and its result is kept
+capture command during the self-test                  ignored, not held; no capture starts and CAPTURE_COUNT is unchanged
+averaging restart during the self-test                ignored; no clear pass runs, and STATUS.RESTART_HELD stays 0. A bank that
+                                                      passed holds 0 in every average after the test
+alarm clear during the self-test                      acts as usual on ``alarm``, ALARM_PHASES and MASKED_OVER
+CONTINUOUS set during the self-test                   the first capture starts at the first frame boundary at which a capture is
+                                                      allowed after the test ends
+capture window read during the self-test              waits until the test ends and is then served as in an idle block: it returns
+                                                      the word that the test left (0 in a macro that passed), unless CONTINUOUS is
+                                                      1, in which case it waits on for the capture that starts after the test and
+                                                      returns that capture's word
+spectrum window read during the self-test             waits until the test ends, then returns the word that the test left (0 in a
+                                                      macro that passed)
+register write during the self-test                   acts as usual; a band, threshold or mask write applies from the next transform
+register read during the self-test                    served as usual; SELF_TEST reads RUNNING 1, DONE 0 and the fail bits 0
+``rst_n`` low during the self-test                    the test stops at once and SELF_TEST reads 0; the macros' test port is released
+                                                      with the reset, so words being written may keep any value. The capture window
+                                                      is undefined until the next capture, and the clear pass after the release
+                                                      writes 0 to every average, as after any core reset
+``cfg_rst_n`` low during the self-test                the test runs on and ends as usual; SELF_TEST is kept, and a read in
+                                                      progress is lost with no response, as after any configuration reset
+command, register write or window read taken in       acts as in an idle block: a capture starts at the next allowed frame
+  the first cycle after the self-test ends            boundary, a window read is served, a start is taken and begins a new test
+SELF_TEST read in the cycle in which the test         returns RUNNING 1 and DONE 0 if the read takes the register in the test's
+  ends                                                last cycle, RUNNING 0 and DONE 1 from the next cycle
 ====================================================  =================================================================
 
 In continuous mode a capture starts at the first frame boundary after each transform ends, and a transform follows each capture.
@@ -257,6 +324,7 @@ pass-through                                    keeps flowing                   
 fit means, captures, transforms, skew rounds    reset; ``skew_valid`` and ``alarm`` are 0            kept and running
 registers                                       reset to the values in the address map               kept
 spectrum banks                                  cleared by a clear pass after release                kept
+memory self-test and SELF_TEST                  stopped; SELF_TEST reads 0                           kept and running
 bridge FIFOs, packet decoder, response framer   cleared                                              cleared
 packet in progress, waiting read                lost, with no response                               lost, with no response
 ``cfg_in_ready``, ``cfg_out_valid``             0 from two ``cfg_clk`` edges after assertion         0 at once

@@ -1234,6 +1234,87 @@ Result
 
 The compact outline was laid out twice (run R36) and recorded in run R37: SIGNOFF PASS at both grades. Setup at 6.25 ns is +0.348 ns, 0.042 ns below the standard outline, on an SRAM read of spectrum bank 3, whose clock advance stopped at one level; hold at the fast corner is +0.055 ns (standard +0.038 ns). The standard cells fill 55.4% of the core outside the SRAMs, the lane band 60.8% and the center column 58.9%; the global routes use 24 to 34% of each layer and detailed routing ends clean. The tree of ``clk`` has 2,025 buffers in 8 levels and 1.559 ns of latency, and the engine's gated branch spreads 0.041 ns. The workload draws 70.7 mW at 140 MHz and 80.7 mW at 160 MHz, 0.5 and 0.6 mW more than on the standard outline, and the static drop is 0.103% at 160 MHz. Every read register stands within 17.4 um of its pin. The figures of both outlines, side by side by class and by unit, are in R37's record.
 
+Memory self-test
+----------------
+
+Release 3.0 adds a self-test of the eight SRAM macros through their own test ports (``A_BIST_*``), started and read over the packet streams (interface, section "Memory self-test"). It is a base spin: both outlines are laid out again from the RTL.
+
+Units and nets
+~~~~~~~~~~~~~~
+
+``sjm_self_test`` is one unit at the top. It holds the March sequencer (background, element, address and the operation within the element), the registered test bus, the RUNNING and DONE flags and a copy of the eight fail bits, 47 flip-flops behind one clock gate that opens from the start until the end and in reset. Control takes the start (COMMAND bit 3) when the block is idle, ignores capture and restart commands and holds window reads while the test runs, and reads SELF_TEST. Control decides idle on its own state and the engine's, not on STATUS: a capture command counts from the cycle after its write, an armed capture until its transform ends, and a restart from the cycle after its write. A transform starts only from a written capture, which the idle rule excludes, so no transform or clear pass can start during the test.
+
+The sequencer drives one test bus of 17 registered nets to the eight SRAM wrappers: enable, write, read, 8 address bits, two data bits (the value of the even and of the odd data bits), the check strobe and the two expected bits of a read two cycles earlier, and a clear pulse. There is no register stage at the macros. In each wrapper:
+
+* ``A_BIST_EN``, ``A_BIST_WEN``, ``A_BIST_REN`` and ``A_BIST_ADDR`` take the bus nets directly, ``A_BIST_MEN`` is the OR of write and read, and ``A_BIST_DIN[i]`` takes the even or the odd data bit, so the 32 data pins hang on two nets;
+* ``A_BIST_BM`` is tied high, as ``A_BM`` is, so every test write writes all 32 bits;
+* ``A_BIST_CLK`` is on the same net as ``A_CLK``: the tree stage moves it to the leaf net of ``A_CLK`` before it advances the SRAM clocks (section "Clock tree"), so the advance moves both pins and the macro's read data leave at the same time in both modes;
+* the read registers at ``A_DOUT`` take the test's read words too: their gate enable gains the bus read net, the only change on a functional path;
+* the compare sits at the macro: 32 XORs of the read registers against the expected bits and an OR tree set a sticky fail flip-flop, behind a clock gate of its own that opens on the check strobe, the clear pulse and in reset. Eight fail nets return to the sequencer, which copies them into SELF_TEST at the end.
+
+The read registers keep their regions along the pin edges. The compare, the fail flip-flop and its gate are placed freely beside them, and the sequencer is placed freely, at the centre of gravity of its pins between the two macro columns.
+
+The bus crosses up to about 770 um on the standard outline and 700 um on the compact one in one cycle, beyond the register stage every 500 um of section "Timing budgets". The exception is taken because the bus is registered at the sequencer and captured at the macro pins with no logic between, so the cycle holds the wire, its buffers and the macro's setup with about 3 ns to spare at 6.25 ns (estimate: clock-to-output 0.4 ns, 770 um of buffered wire 1.2 ns, the SRAM clock advance of up to 0.5 ns and setup 0.2 ns). The layouts give the figure as the self-test path class. A second stage would add 17 flip-flops at each macro beside the read-register regions, for no timing need.
+
+Algorithm and fault classes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test runs March C- twice, first with the data background D = 0x55555555 and then with D = 0x00000000, where "0" is D and "1" its complement:
+
+``up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)``
+
+That is 10 operations a word, 2,560 a background and 5,120 in all, one operation a cycle in every macro at once. The last element only reads, so a macro that passes holds 0 in every word at the end, the state that a clear pass leaves in the spectrum banks. The datasheet's write and read energies (33.4 and 26.0 pJ) average 29.7 pJ an operation.
+
+March C- detects, in every cell and between every two words in both address orders, with no premise on which cells are neighbours:
+
+* stuck-at-0 and stuck-at-1 faults, and stuck bits of the read path up to the read registers;
+* up and down transition faults;
+* address decoder faults: an address that reaches no word, a word that no address reaches, an address that reaches several words, and two addresses decoded to one word;
+* inversion, idempotent and state coupling faults between cells of different words (unlinked).
+
+The background 0x55555555 and its complement write opposite values to the even and odd bits of a word, so a bridge or state coupling between an even and an odd bit of one word is detected for both polarities. Two bits of one word of equal parity are never written opposite values by the test, so coupling between them is not detected. The macro's datasheet gives a column mux of 2 and a mirrored bit order, in which bits 11 and 12 or 15 and 16 of a word can be adjacent: such pairs have opposite parity and are covered, but the datasheet does not give the mapping completely enough to claim every physically adjacent pair of a word. The test does not detect data retention faults (it has no pause), read-disturb faults that need two reads in a row, pattern-sensitive faults of a neighbourhood, or linked coupling faults. It does not exercise the macro's functional port (``A_ADDR``, ``A_DIN``, ``A_BM``, ``A_MEN``, ``A_WEN``, ``A_REN``) or the macro's input multiplexer on that side: those pins are used by every capture, transform and clear pass.
+
+Sequence and guard cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The datasheet allows no read or write in the cycle before and the cycle after ``A_BIST_EN`` changes. Cycle n below is the cycle after clock edge n, and an operation on the bus in cycle n is made by the macro at edge n+1.
+
+* Cycle t: a COMMAND write with bit 3 takes the register while the block is idle. No bank access runs or is in flight.
+* Edge t+1: control registers the start. From cycle t+1 window reads are held and capture and restart commands are ignored, so no functional access reaches a macro from edge t+1 on.
+* Edge t+2: the sequencer raises ``A_BIST_EN``, clears the fail flip-flops and DONE. Edges t+2 and t+3 see the old and the new enable with no operation.
+* Edge t+4: the first operation is on the bus, made at edge t+5. Edge t+4 carries none.
+* Cycle L = t+5,123: the last operation (a read) is on the bus, made at edge L+1; the read register takes it at edge L+2 and the fail flip-flop at edge L+3.
+* Edge L+3: ``A_BIST_EN`` falls. Edges L+2, L+3 and L+4 carry no operation.
+* Edge L+4: the sequencer copies the fail bits, drops RUNNING and raises DONE. The earliest functional access is issued in cycle L+4 and made at edge L+5.
+
+The test takes 5,127 cycles from the cycle in which the start is taken to the first with DONE at 1: 36.62 us at 140 MHz and 32.04 us at 160 MHz. The bench checks the guard at every macro: an assertion fails on any operation at the edge before or the edge after a change of ``A_BIST_EN``, and it is seen to fail on a copy of the RTL with the lead cycles removed. ``A_BIST_EN`` has setup and hold checks against ``A_BIST_CLK`` in the macro's timing models, so its path is timed like the other bus nets, with no exception.
+
+``rst_n`` clears every register of the test asynchronously, so ``A_BIST_EN`` can fall in any cycle, next to an operation: the words being written in that cycle may keep any value. The interface states it: the capture window is undefined until the next capture after a core reset, and the clear pass after the release writes every average.
+
+Clocking and timing
+~~~~~~~~~~~~~~~~~~~
+
+The sequencer and the fail flip-flops run on ``clk`` behind clock gates, as every other unit does; the gates open while a test runs and in reset, so an idle test costs leakage and the gates' clock pins alone. A test read has the same advanced launch as a functional read and the same one-cycle path from ``A_DOUT`` (5.19 ns at the slow corner) into the read registers, which closes by the advance of 0.22 to 0.50 ns; a test read at 6.25 ns therefore has the slack of the SRAM read class. The test adds register-to-register paths: the bus into the ``A_BIST_*`` pins, captured by the advanced clock so that setup loses the advance and hold gains it; the check strobe and expected bits into the fail flip-flops; the compare from the read registers (32 XORs and an OR tree along the 416 um pin edge); and the fail nets into the sequencer. None of them has a multicycle or false-path exception.
+
+Hold at the fast corner into the ``A_BIST_*`` pins is the sequencer's clock-to-output and wire against the advanced clock plus the pin's hold. Where a bus net takes a short branch to a macro whose clock is advanced least, hold repair may add delay cells: the budget is up to two a driven pin, about 15 a macro and 120 in all, at the flow's 0.1 ns hold margin, as on the write data pins (section "Timing budgets").
+
+Scan and reset
+~~~~~~~~~~~~~~
+
+Every flip-flop of the test has an asynchronous reset from the core reset and is swapped for a scan flip-flop and stitched by location like every other one, so the chains grow by the test's flip-flops (interface, section "Test"). In scan shift the gates are open and the test's registers shift at random, so ``A_BIST_EN`` and the test's enables toggle and the macros may write at random, as their functional enables already do in shift; the macros' contents are not kept through scan, and the guard rule does not hold in shift. After ``rst_n`` every register of the test is 0, so ``A_BIST_EN`` is 0 and the four-state check sees every test output known.
+
+Cost
+~~~~
+
+Estimate before synthesis: 65 flip-flops (47 in the sequencer, 2 in control, one fail flip-flop at each macro), nine clock gates and about 500 logic cells, under 1% of the standard cells' area; the layouts' figures are in the run record. Idle, the test draws the leakage of its cells, the clock pins of its gates and the switching of the XOR trees on functional reads, under 0.1 mW. While it runs, all eight macros make one operation a cycle: 29.7 pJ an operation is 33.3 mW at 140 MHz and 38.1 mW at 160 MHz for the macros alone, and the block draws about 96 and 109 mW, since the lanes and the pass-through go on while the engine and captures stop. The sign-off power and IR checks use the workload's activity, with the test idle; ``make self-test-power`` gives the power and the static drop of the routed layout with the test's activity, and the run record gives its figures.
+
+Checks
+~~~~~~
+
+* The block's bench runs a test on fault-free macros at 7.142 and 6.25 ns, checks that every macro passes, the test time and the banks' contents after it, and then a capture, a transform and window reads against the model; and one fault run a fault class a macro (stuck-at-0 and stuck-at-1 bit, up and down transition, two addresses decoded to one word), each failing that macro alone. The faults are put into the macro's simulation model from the bench, by its hierarchical path.
+* ``make release-compare`` runs release 2.1's bench on release 2.1 and on this RTL side by side with the test never started, and proves each changed unit equal to release 2.1 from reset with the test held idle.
+* Timing reports the test's paths as a class of their own; the layouts are judged at global route at the macro edges before detailed routing.
+
 Open items
 ----------
 
