@@ -15,6 +15,7 @@
     "rtl/sjm_async_fifo.sv",
     "rtl/sjm_cfg_bridge.sv",
     "rtl/sjm_control.sv",
+    "rtl/sjm_self_test.sv",
     "rtl/lichinga_sjm.sv"
   ],
   "inc": [],

@@ -98,6 +98,20 @@ module lichinga_sjm #(
   logic               rsp_ready;
   logic               core_bridge_clear;
 
+  logic               self_test_start;
+  logic               self_test_busy;
+  logic               self_test_done;
+  logic [7:0]         self_test_fail;
+  logic               bist_enable;
+  logic               bist_write;
+  logic               bist_read;
+  logic [7:0]         bist_address;
+  logic [1:0]         bist_data;
+  logic               bist_check;
+  logic [1:0]         bist_expect;
+  logic               bist_clear;
+  logic [7:0]         bist_fail;
+
   // Reset synchronizers
   sjm_reset_sync u_core_reset (
     .clk       (clk),
@@ -163,7 +177,16 @@ module lichinga_sjm #(
     .ctl_cap_rd_addr  (ctl_cap_rd_addr),
     .ctl_cap_rd_gnt   (ctl_cap_rd_gnt),
     .ctl_cap_rd_valid (ctl_cap_rd_valid),
-    .cap_rd_data      (cap_rd_data)
+    .cap_rd_data      (cap_rd_data),
+    .bist_enable      (bist_enable),
+    .bist_write       (bist_write),
+    .bist_read        (bist_read),
+    .bist_address      (bist_address),
+    .bist_data        (bist_data),
+    .bist_check       (bist_check),
+    .bist_expect      (bist_expect),
+    .bist_clear       (bist_clear),
+    .bist_fail        (bist_fail[3:0])
   );
 
   // Phase unit and skew port
@@ -214,7 +237,16 @@ module lichinga_sjm #(
     .transform_done    (transform_done),
     .alarm             (engine_alarm),
     .alarm_phases      (alarm_phases),
-    .masked_over       (masked_over)
+    .masked_over       (masked_over),
+    .bist_enable       (bist_enable),
+    .bist_write        (bist_write),
+    .bist_read         (bist_read),
+    .bist_address      (bist_address),
+    .bist_data         (bist_data),
+    .bist_check        (bist_check),
+    .bist_expect       (bist_expect),
+    .bist_clear        (bist_clear),
+    .bist_fail         (bist_fail[7:4])
   );
 
   // Packet decoder and registers
@@ -265,7 +297,31 @@ module lichinga_sjm #(
     .alarm             (engine_alarm),
     .alarm_phases      (alarm_phases),
     .masked_over       (masked_over),
-    .alarm_out         (alarm)
+    .alarm_out         (alarm),
+    .self_test_start   (self_test_start),
+    .self_test_busy    (self_test_busy),
+    .self_test_done    (self_test_done),
+    .self_test_fail    (self_test_fail)
+  );
+
+  // Memory self-test sequencer
+  sjm_self_test u_self_test (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .start        (self_test_start),
+    .bist_enable  (bist_enable),
+    .bist_write   (bist_write),
+    .bist_read    (bist_read),
+    .bist_address (bist_address),
+    .bist_data    (bist_data),
+    .bist_check   (bist_check),
+    .bist_expect  (bist_expect),
+    .bist_clear   (bist_clear),
+    .bist_fail    (bist_fail),
+    .busy         (self_test_busy),
+    .done         (self_test_done),
+    .fail         (self_test_fail)
   );
 
   // Clock-domain bridge

@@ -23,7 +23,18 @@ module sjm_capture (
   output logic              ctl_cap_rd_gnt,
   output logic              ctl_cap_rd_valid,
 
-  output logic [31:0]       cap_rd_data
+  output logic [31:0]       cap_rd_data,
+
+  // memory self-test bus
+  input  logic              bist_enable,
+  input  logic              bist_write,
+  input  logic              bist_read,
+  input  logic [7:0]        bist_address,
+  input  logic [1:0]        bist_data,
+  input  logic              bist_check,
+  input  logic [1:0]        bist_expect,
+  input  logic              bist_clear,
+  output logic [3:0]        bist_fail
 );
 
   // Steps are counted from the arm cycle, 16 cycles before sample S. The
@@ -158,14 +169,23 @@ module sjm_capture (
     assign bank_enable[b] = write_active || (read_request && read_address[9:8] == 2'(b));
 
     sjm_sram_256x32 u_capture_bank (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .enable     (bank_enable[b]),
-      .write      (write_active),
-      .address    (bank_address),
-      .write_data (write_data[b]),
-      .read_data  (bank_read_data[b])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .enable       (bank_enable[b]),
+      .write        (write_active),
+      .address      (bank_address),
+      .write_data   (write_data[b]),
+      .read_data    (bank_read_data[b]),
+      .bist_enable  (bist_enable),
+      .bist_write   (bist_write),
+      .bist_read    (bist_read),
+      .bist_address (bist_address),
+      .bist_data    (bist_data),
+      .bist_check   (bist_check),
+      .bist_expect  (bist_expect),
+      .bist_clear   (bist_clear),
+      .bist_fail    (bist_fail[b])
     );
   end
 

@@ -60,7 +60,13 @@ module sjm_control #(
   input  logic        alarm,
   input  logic [15:0] alarm_phases,
   input  logic        masked_over,
-  output logic        alarm_out
+  output logic        alarm_out,
+
+  // memory self-test
+  output logic        self_test_start,
+  input  logic        self_test_busy,
+  input  logic        self_test_done,
+  input  logic [7:0]  self_test_fail
 );
 
   typedef enum logic [2:0] {
@@ -115,6 +121,11 @@ module sjm_control #(
   logic [31:0] transform_start_time;
   logic [31:0] transform_end_time;
   logic [15:0] transform_count;
+  logic        self_test_hold;
+  logic        self_test_idle;
+  logic        self_test_accept;
+  logic        self_test_refused;
+  logic        self_test_ended;
 
   // Clamp a FIT_SHIFT write into 1 to 12
   function automatic logic [3:0] clamp_fit_shift(input logic [3:0] value);
@@ -137,6 +148,9 @@ module sjm_control #(
   assign register_write = word_taken & ~word_first & (state == WRITE);
   assign command_write = register_write & (address == 16'h0002);
 
+  // Hold the banks from the cycle after a self-test start until the test ends
+  assign self_test_hold = self_test_start | self_test_busy;
+
   // Hold capture window reads from a capture command until the capture is
   // written. The capture unit blocks them only from the arm on, which can
   // come a few cycles after the command.
@@ -146,7 +160,7 @@ module sjm_control #(
   assign capture_window = address[15:10] == 6'b000100;
   assign spectrum_window = address[15:10] == 6'b001000;
   assign register_read = (state == READ) & ~capture_window & ~spectrum_window & rsp_ready;
-  assign window_issue = (state == READ) & ((capture_window & ~capture_block) | spectrum_window) & rsp_ready & ~read_outstanding & ~ctl_cap_rd_req;
+  assign window_issue = (state == READ) & ((capture_window & ~capture_block) | spectrum_window) & rsp_ready & ~read_outstanding & ~ctl_cap_rd_req & ~self_test_hold;
   assign window_push = (state == WAIT) & window_full & rsp_ready;
   assign advance = register_read | window_push;
 
@@ -320,7 +334,7 @@ module sjm_control #(
       restart <= 1'b0;
       alarm_clear <= 1'b0;
     end else begin
-      restart <= command_write & word[1];
+      restart <= command_write & word[1] & ~self_test_hold;
       alarm_clear <= command_write & word[2];
     end
   end
@@ -348,7 +362,7 @@ module sjm_control #(
 
   // Arm for the next frame boundary. sample_count_q lags by one cycle and
   // capture_arm rises a cycle later, so S is sample_count_q + 18.
-  assign arm_now = (capture_request | continuous) & ~capture_armed & ~capture_waiting & (sample_count_q[1:0] == 2'd2);
+  assign arm_now = (capture_request | continuous) & ~capture_armed & ~capture_waiting & ~self_test_hold & (sample_count_q[1:0] == 2'd2);
 
   // Request, arm and wait for captures
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -361,7 +375,7 @@ module sjm_control #(
       capture_arm <= arm_now;
       if (arm_now) begin
         capture_request <= 1'b0;
-      end else if (command_write & word[0] & ~capture_armed) begin
+      end else if (command_write & word[0] & ~capture_armed & ~self_test_hold) begin
         capture_request <= 1'b1;
       end
       if (arm_now) begin
@@ -376,6 +390,27 @@ module sjm_control #(
       end
     end
   end
+
+  // Start the self-test only when no capture, transform or clear pass runs or waits
+  assign self_test_idle = ~continuous & ~capture_request & ~capture_armed & ~capture_waiting & ~transform_busy & ~clear_busy & ~restart_held & ~restart & ~self_test_hold;
+  assign self_test_accept = command_write & word[3] & ~word[0] & ~word[1] & self_test_idle;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      self_test_start <= 1'b0;
+      self_test_refused <= 1'b0;
+    end else begin
+      self_test_start <= self_test_accept;
+      if (self_test_accept) begin
+        self_test_refused <= 1'b0;
+      end else if (command_write & word[3]) begin
+        self_test_refused <= 1'b1;
+      end
+    end
+  end
+
+  // A result reads only once its test has ended
+  assign self_test_ended = self_test_done & ~self_test_hold;
 
   // Record captures and transforms
   sjm_clock_gate u_record_clock_gate (
@@ -419,7 +454,7 @@ module sjm_control #(
     case (address)
       16'h0000: register_data[2:0] = 3'(MAC_LANES);
       16'h0001: register_data[0] = continuous;
-      16'h0003: register_data[6:0] = {masked_over, alarm_out, restart_held, clear_busy, transform_busy, capture_request & capture_waiting, capture_busy_q};
+      16'h0003: register_data[7:0] = {self_test_hold, masked_over, alarm_out, restart_held, clear_busy, transform_busy, capture_request & capture_waiting, capture_busy_q};
       16'h0004: register_data[3:0] = fit_shift;
       16'h0005: register_data[3:0] = pilot_index;
       16'h0006: register_data[15:0] = skew_scale;
@@ -438,6 +473,7 @@ module sjm_control #(
       16'h0013: register_data = sample_count_q;
       16'h0014: register_data[15:0] = capture_count;
       16'h0015: register_data[15:0] = transform_count;
+      16'h0016: register_data[15:0] = {self_test_fail & {8{self_test_ended}}, 4'd0, self_test_ended & (self_test_fail == '0), self_test_refused, self_test_ended, self_test_hold};
       default:  register_data = '0;
     endcase
   end

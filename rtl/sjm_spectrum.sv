@@ -39,7 +39,18 @@ module sjm_spectrum #(
   output logic        transform_done,
   output logic        alarm,
   output logic [15:0] alarm_phases,
-  output logic        masked_over
+  output logic        masked_over,
+
+  // memory self-test bus
+  input  logic        bist_enable,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [7:0]  bist_address,
+  input  logic [1:0]  bist_data,
+  input  logic        bist_check,
+  input  logic [1:0]  bist_expect,
+  input  logic        bist_clear,
+  output logic [3:0]  bist_fail
 );
 
   // Refuse lane counts that do not split the 64 bins into whole groups
@@ -340,7 +351,7 @@ module sjm_spectrum #(
       .LANE       (lane),
       .GROUP_BITS (GROUP_BITS)
     ) u_mac_lane (
-      .clk         (engine_clk),
+      .clk          (engine_clk),
       .core_rst_n  (core_rst_n),
       .group       (step1_group),
       .index_clear (step1_first),
@@ -597,14 +608,23 @@ module sjm_spectrum #(
   // Spectrum banks, bin k of phase p in bank k mod 4 at p * 16 + k / 4
   for (genvar bank = 0; bank < 4; bank++) begin : gen_bank
     sjm_sram_256x32 u_spectrum_bank (
-      .clk        (clk),
-      .rst_n      (core_rst_n),
-      .scan_en    (scan_en),
-      .enable     (bank_enable[bank]),
-      .write      (bank_write[bank]),
-      .address    (bank_address[bank]),
-      .write_data (write_data),
-      .read_data  (bank_read_data[bank])
+      .clk          (clk),
+      .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
+      .enable       (bank_enable[bank]),
+      .write        (bank_write[bank]),
+      .address      (bank_address[bank]),
+      .write_data   (write_data),
+      .read_data    (bank_read_data[bank]),
+      .bist_enable  (bist_enable),
+      .bist_write   (bist_write),
+      .bist_read    (bist_read),
+      .bist_address (bist_address),
+      .bist_data    (bist_data),
+      .bist_check   (bist_check),
+      .bist_expect  (bist_expect),
+      .bist_clear   (bist_clear),
+      .bist_fail    (bist_fail[bank])
     );
   end
 
