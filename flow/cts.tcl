@@ -156,6 +156,36 @@ foreach inst [$block getInsts] {
     lappend srams $inst
   }
 }
+# Put each SRAM's test clock pin on the net of its functional clock pin
+# The macro takes its clock from A_BIST_CLK while a self-test runs, so both
+# pins must see the same arrival and move together with the advance. A tree
+# branch left without a load is removed up to the first buffer that keeps one.
+foreach inst $srams {
+  set clock_net [[$inst findITerm A_CLK] getNet]
+  set test_pin [$inst findITerm A_BIST_CLK]
+  set test_net [$test_pin getNet]
+  if {$test_net eq "NULL"} {
+    error "The test clock pin of [$inst getName] is not connected"
+  }
+  if {$test_net eq $clock_net} {
+    puts "SRAM test clock [$inst getName]: on [$clock_net getName] with A_CLK already"
+    continue
+  }
+  $test_pin disconnect
+  $test_pin connect $clock_net
+  set removed 0
+  while {[llength [$test_net getITerms]] == 1} {
+    set driver [clock_driver $test_net]
+    if {$driver eq "" || [[$driver getMaster] getName] ni $tree_cells} break
+    set upper_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $test_net
+    incr removed
+    set test_net $upper_net
+  }
+  puts "SRAM test clock [$inst getName]: on [$clock_net getName], $removed tree buffers removed"
+}
+
 foreach inst $srams {
   set leaf [clock_driver [[$inst findITerm A_CLK] getNet]]
   if {$leaf eq "" || [[$leaf getMaster] getName] ni $tree_cells} {

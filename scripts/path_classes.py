@@ -44,6 +44,10 @@ def port_group(name):
     return None
 
 
+def is_self_test(name):
+    return name.startswith("u_self_test") or "/A_BIST_" in name or ".bist_fail" in name or ".u_fail_gate" in name
+
+
 def classify(end, start, check):
     if check in ("recovery", "removal"):
         if is_port(start):
@@ -51,6 +55,8 @@ def classify(end, start, check):
         return "resets (recovery and removal)"
     if SYNC_STAGE.search(end) or (FIFO_WORD.search(start) and not FIFO_WORD.search(end)):
         return "crossings and asynchronous inputs"
+    if is_self_test(end) or is_self_test(start):
+        return "memory self-test"
     if end.endswith("/GATE"):
         return "clock-gate enables"
     if "u_macro/" in start:
@@ -91,7 +97,7 @@ def classify(end, start, check):
     return "other"
 
 
-CLASS_ORDER = ["SRAM read", "SRAM write", "clock-gate enables", "spectrum MAC lane: partial products",
+CLASS_ORDER = ["SRAM read", "SRAM write", "memory self-test", "clock-gate enables", "spectrum MAC lane: partial products",
                "spectrum MAC lane: product join", "spectrum MAC lane: accumulate", "spectrum MAC lane: other",
                "spectrum engine and banks", "CORDIC", "phase and skew", "fit lanes: difference",
                "fit lanes: mean update", "fit lanes: I/Q", "fit lanes: other", "capture switch", "ingress and port registers",
