@@ -1,7 +1,7 @@
 Lichinga-SJM design review
 ==========================
 
-Before design work the plan was tested against concrete cases: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Each row below is a fault that a failing case showed, with the fix that went into the plan and the test or run that covers it. Rows 1 to 13 come from the first review. Rows 14 to 18 come from a second reading of the fixed plan, and each of them changed the specification. Rows 19 to 21 are the RTL changes of release 1.1, each made for a cause that the sign-off power check of release 1.0 showed. Rows 22 to 30 come from a reading of the release 1.2 specification and ECO plan (ALARM_MASK), made before the patch by a reader who had no part in them, with the cases named in the plan's section "Release 1.2: the per-phase alarm mask". Rows 31 to 39 come from a reading of the release 1.3 plan (spare-cell groups and the metal-only setting of the ECO stage) against the requirements, made after the first layout with spares and the first metal-only trial, by a reader who had no part in them. Rows 40 to 46 come from a reading of the release 1.4 change (MASKED_OVER in metal) and its patch script by a reader who had no part in them. Rows 47 to 58 come from a reading of the plan's section "Speed grade: 160 MHz" against the requirements, with the 160 MHz timing run R22 and the sign-off run R21 at hand, by a reader who had no part in them; the section was fixed before it was committed, and each row names the test or run of the 160 MHz job that covers it, followed by its result in release 2.0 (runs R27 to R34). Rows 59 to 70 come from a reading of the plan's section "Compact outline" against the requirements, before the compact outline's first layout, by a reader who had no part in it and had the requirements and the plan alone; the section was fixed before the first layout, and each row names the test or run of release 2.1 that covers it.
+Before design work the plan was tested against concrete cases: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the hazards of the design itself. Each row below is a fault that a failing case showed, with the fix that went into the plan and the test or run that covers it. Rows 1 to 13 come from the first review. Rows 14 to 18 come from a second reading of the fixed plan, and each of them changed the specification. Rows 19 to 21 are the RTL changes of release 1.1, each made for a cause that the sign-off power check of release 1.0 showed. Rows 22 to 30 come from a reading of the release 1.2 specification and ECO plan (ALARM_MASK), made before the patch by a reader who had no part in them, with the cases named in *Lichinga-SJM releases*, section "Release 1.2: the per-phase alarm mask". Rows 31 to 39 come from a reading of the release 1.3 plan (spare-cell groups and the metal-only setting of the ECO stage) against the requirements, made after the first layout with spares and the first metal-only trial, by a reader who had no part in them. Rows 40 to 46 come from a reading of the release 1.4 change (MASKED_OVER in metal) and its patch script by a reader who had no part in them. Rows 47 to 58 come from a reading of the plan's section "Speed grade: 160 MHz" against the requirements, with the 160 MHz timing run R22 and the sign-off run R21 at hand, by a reader who had no part in them; the section was fixed before it was committed, and each row names the test or run of the 160 MHz job that covers it, followed by its result in release 2.0 (runs R27 to R34). Rows 59 to 70 come from a reading of the plan's section "Compact outline" against the requirements, before the compact outline's first layout, by a reader who had no part in it and had the requirements and the plan alone; the section was fixed before the first layout, and each row names the test or run of release 2.1 that covers it.
 
 The bench runs named below are those of the top-level testbench (workload, registers, packets, core_reset, cfg_reset, hold, skew and extremes), and from release 1.2 on the mask and mask_reset runs. Sign-off checks are named as the sign-off command names them.
 
@@ -244,7 +244,7 @@ The bench runs named below are those of the top-level testbench (workload, regis
      - The plan cited a run and a section that did not exist yet, said the patch script times both corners in both modes (it times setup at the slow corner and hold at the fast one), said a hold or slew miss would be mended with a spare, which the script did not do, and said it takes the nearest group with the needed kinds free, where it needs named cells free.
      - low
      - The script mends hold misses with the nearest unused spare delay cell within 60 um and stops on what it cannot mend; the plan states what it times, what it mends and how it picks groups, and the run and section exist.
-     - ``make eco-patch-hold``, ``make eco-patch-hold-bad``, the plan's section "Release 1.4: the masked-over status bit in metal"
+     - ``make eco-patch-hold``, ``make eco-patch-hold-bad``, *Lichinga-SJM releases*, section "Release 1.4: the masked-over status bit in metal"
    * - 47
      - The 160 MHz plan's fallback for the fit lanes, selecting the mean one cycle early, reaches only the difference stage: of the 165 failing fit-lane endpoints of R22, 34 are ``difference`` bits (-0.268 ns), 65 are mean registers of the sum stage (-0.120 ns, ``update_quadrant[0]`` to ``gen_mean[3].value[35]``) and 66 are the I/Q subtract (-0.153 ns, ``snapshot_out[36]``). The plan also put the shift in the failing stage, which is the next one.
      - high

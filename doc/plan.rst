@@ -612,7 +612,7 @@ The gates are grouped by enable. A gate draws about 11 fJ on each clock edge (it
 Clock tree
 ~~~~~~~~~~
 
-Each clock gate is moved to the middle of its registers before the tree is built, because the placer leaves a gate by its enable logic, up to a few hundred microns from the registers that it drives. The tree builder then clusters the sinks under each gate by eight, the fanout limit of the kit's Liberty, over a span of up to 120 um. It builds with sg13g2_buf_4 to sg13g2_buf_16 and a repeater every 800 um on the trunk, and each port column keeps its own branch. From release 1.5 every leaf is an sg13g2_buf_4, so that the leaves of a branch do not differ by their cell (section "Release 1.5: the next base spin"). In release 1.0 the clusters spanned at most 60 um, sg13g2_buf_2 was allowed, and the trunk had a repeater every 400 um. The leaves then drove 4.1 sinks on average, and the worst setup path of that release (an SRAM's ``A_DOUT`` into its read register) showed the result: an sg13g2_buf_2 with 0.18 ns of slew right after the root, and 13 buffers and 2.19 ns between the pin and the SRAM's clock pin.
+Each clock gate is moved to the middle of its registers before the tree is built, because the placer leaves a gate by its enable logic, up to a few hundred microns from the registers that it drives. The tree builder then clusters the sinks under each gate by eight, the fanout limit of the kit's Liberty, over a span of up to 120 um. It builds with sg13g2_buf_4 to sg13g2_buf_16 and a repeater every 800 um on the trunk, and each port column keeps its own branch. From release 1.5 every leaf is an sg13g2_buf_4, so that the leaves of a branch do not differ by their cell (*Lichinga-SJM releases*, section "Release 1.5: the next base spin"). In release 1.0 the clusters spanned at most 60 um, sg13g2_buf_2 was allowed, and the trunk had a repeater every 400 um. The leaves then drove 4.1 sinks on average, and the worst setup path of that release (an SRAM's ``A_DOUT`` into its read register) showed the result: an sg13g2_buf_2 with 0.18 ns of slew right after the root, and 13 buffers and 2.19 ns between the pin and the SRAM's clock pin.
 
 =======================================  =====================  =====================
 Tree of ``clk``                          Release 1.0 (R06)      Release 1.1 (R09)
@@ -657,13 +657,13 @@ Metal-only changes after tape-out
 
 The ECO stage above adds, resizes and moves cells, so every change it makes needs new base layers. A change after the base layers have been taped out must be made in metal alone, with cells that are already on the die.
 
-Release 1.3 places spare-cell groups on a grid over the standard-cell area for such changes (section "Release 1.3: the next base spin"). Nothing else on the die can become logic in metal:
+Release 1.3 places spare-cell groups on a grid over the standard-cell area for such changes (section "Spare-cell groups"). Nothing else on the die can become logic in metal:
 
 * The rows are filled with fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``, 1.38 mm2 in release 1.3). They carry the rails, well and substrate ties, and dummy active and poly for density, but no poly crosses active, so no transistor can be wired from them. The kit has no gate-array or metal-programmable cells either.
 * The flow leaves decap cells out of the fill, because they break rule M1.b beside routed wires. A decap cell is a MOS capacitor whose gates are formed in poly, so it cannot become logic in metal.
 * The tie cells of the logic and the antenna diodes are all wired.
 
-A metal-only change therefore has only the spare groups. It can reach a point of the logic within the reach of each kind of spare (section "Release 1.3: the next base spin"), and it can make as many gates of a kind as the groups within that reach hold. Spares reach only a few paths: the ECO proof of run R05 raised the fast-corner hold slack from 0.054 to 0.150 ns with 2,718 new buffers, which no spare grid can supply, so a metal-only change cannot restore a margin across the design.
+A metal-only change therefore has only the spare groups. It can reach a point of the logic within the reach of each kind of spare (section "Spare-cell groups"), and it can make as many gates of a kind as the groups within that reach hold. Spares reach only a few paths: the ECO proof of run R05 raised the fast-corner hold slack from 0.054 to 0.150 ns with 2,718 new buffers, which no spare grid can supply, so a metal-only change cannot restore a margin across the design.
 
 Layers
 ~~~~~~
@@ -672,76 +672,9 @@ The base layers are those up to and including the contacts (Activ, GatPoly, the 
 
 A change that keeps some of these layers as well, for example to redraw only Metal4, Metal5 and their vias, is not supported by the stage today. The router moves neighbouring wires and clock trunks to make room. In the ECO proof it rewired 571 nets on which no cell had changed, 51 of them clock nets, on every layer from Metal2 to Metal5 and mostly on Metal2. To hold layers, the nets that must not move would have to be frozen as special wires before the route, and the sign-off frozen check would have to list those layers.
 
-Functional patch
-~~~~~~~~~~~~~~~~
-
-No tool computes a functional patch. You make it by hand as follows.
-
-1. Write the RTL change as a patch in ``eco/``. The frozen RTL and scripts stay as they are, so that ``make`` rebuilds the taped-out database from them, and ``make`` applies the patch to a copy.
-2. Synthesize the patched copy with the same synthesis script, so that the registers keep their names.
-3. Compare the frozen netlist with the new one in the equivalence checker. The compare points that fail name the registers and outputs whose logic changed.
-4. For each of them, copy the fan-in cone of the new netlist into the database, back to registers and ports that exist in both. Register names match, but gate and net names do not. Where the copied cones grow too large, because synthesis rebuilt them whole, rectify each changed point instead: keep the old logic at the register's pin and combine it with the new terms in a few gates, as release 1.2 does. In a metal-only change, map every new gate onto a spare of the same kind near its load, or build it from spares: an AND or OR from a NAND or NOR and the inverter, a 4-to-1 multiplexer from three 2-to-1, a wide AND from NAND and NOR in two levels. Take the spare's input off its tie net and onto the new net, and connect its output. The tie cell keeps its other loads.
-   A spare flip-flop takes its clock from a leaf net of the tree near it that drives fewer than eight sinks, and its ``D``. Its ``RESET_B`` comes from a reset net of the same clock where the register has a reset, and stays on the group's ``tiehi`` where it has none, as the pass-through registers do. Its ``SCD`` and ``SCE`` join a chain between two neighbours, and the chain list is written again. A spare clock gate takes its ``CLK`` from the net that feeds a leaf buffer near it, its ``SCE`` from ``scan_en`` and its ``GATE`` from the enable, and its ``GCLK`` drives the flip-flops that it gates. A patch that needs more flip-flops, clock gates or gates of a kind than the groups within reach hold cannot be made in metal.
-5. Sweep the gates of the old cone that now drive nothing. In a metal-only change they stay in place with their inputs tied, because removing them would change the base layers.
-6. Prove the patched netlist equal to the new synthesis, which becomes the sign-off netlist of the ECO, and run the bench on it. If a patch uses a spare flip-flop, run the scan shift simulation again with the new chain list, and time its clock pin: a new sink moves the leaf's arrival.
-
-Reuse of the ECO stage
-~~~~~~~~~~~~~~~~~~~~~~
-
-The patch script runs on the taped-out database, and the ECO stage does the rest. It finds the nets whose pins changed by their signature, drops their wires, reroutes them incrementally, checks the router and antenna reports, extracts, and reports both modes at both corners before and after. In its normal setting three of its steps add or move cells: the fill is taken out and placed again, misses are repaired by repair_design and repair_timing, and antennas get diodes. Its metal-only setting (section "Release 1.3: the next base spin") turns all three off.
-
-The ECO has its own sign-off configuration with the block's limits and its own targets. For a metal-only change its ``[frozen]`` table names the taped-out database as the start and keeps the base layers, pins and outline, so that sign-off proves that no cell was added, moved, removed or resized, fill included.
-
-Release 1.2: the per-phase alarm mask
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 (commit 21a7cb9) adds ALARM_MASK at address 0x000F (interface, sections "Spectrum engine" and "Address map") as a functional ECO on the frozen layout of release 1.1. This section describes the files of that commit. Release 1.3 moved the change into the RTL and took them out of the repository (section "Release 1.3: the next base spin"). The RTL of ``rtl/``, the constraints, the testbench, the reference model, the layout scripts of ``flow/``, the synthesis script and ``design.json`` stay as released, so that ``make`` rebuilds the release 1.1 database from them and sign-off shows it equal to that of run R09.
-
-The change, as the patched RTL states it:
-
-* ``sjm_control`` holds the 16-bit ALARM_MASK in its register file, reset by ``rst_n`` to 0, written and read at 0x000F. Its flip-flops join the register file's gated clock ``register_clk``, which opens on every register write, and keep their value through a multiplexer unless the write is to 0x000F.
-* ``sjm_spectrum`` takes the mask into ``alarm_mask_used`` in the cycle in which it takes the band and the threshold (``transform_started``). These 16 flip-flops load once a transform, so they have a clock gate of their own with the test enable (``u_mask_clock_gate``), in place of the engine clock that runs in 79% of the cycles.
-* The alarm's set term gains ``~alarm_mask_used[out_phase]``, so a masked phase sets neither ``alarm`` nor its ALARM_PHASES bit. The band sum, the averages and the clear are untouched.
-* The top connects the mask from control to the spectrum engine. No port is added.
-
-The files of the change are patches in ``eco/`` (RTL, reference model and testbench), which ``make eco-src`` applies to copies under ``build/eco/src/``. Everything else is derived from those copies and the frozen database:
-
-1. Synthesis of the patched copy with the same script (``make eco-synth``), so that every register keeps its name.
-2. The equivalence checker compares the frozen netlist of release 1.1 with the new one (``make eco-diff``). It names the 16 bits of ALARM_PHASES as points that differ and ``cfg_out_data`` as an output that differs, and the registers without a partner are the 32 new flip-flops and the new clock gate. It stops at the first output that differs, so ``alarm`` and the response words, which the RTL change reaches as well, are found by reading the change rather than from its list.
-3. The patch rectifies the layout at those points instead of copying the new netlist's cones. Synthesis rebuilds a cone whole when one of its inputs changes, so little of the new netlist's structure matches the layout's. A copy of the new cones, cut wherever random simulation finds a net of the layout with the same values, would add 336 gates besides the 33 new registers and clock gate (``make eco-cones``, which only counts them), 369 cells before any clock, hold or fanout buffer, against the 300-cell target. Each changed point is instead written as its old logic, which the layout already has at the register's pin, combined with the new terms:
-
-   * response bit b (0 to 15): the old bit, or ``alarm_mask[b]`` in a read of 0x000F in state READ, where the old bit is 0;
-   * ``alarm``: ``(old & ~m) | (alarm & ~clear)``, where m is the taken mask bit of the phase in its compare;
-   * ALARM_PHASES bit p: ``old & (hold_p | ~alarm_mask_used[p])``, where ``hold_p = bit_p & ~clear``. The old enable of the alarm's clock gate is kept, since it opens in every cycle in which the new one does, and the patched next state holds the bit in the others.
-
-   The request word that the mask loads is rebuilt from the request FIFO's words at its read pointer (two 4-to-1 and one 2-to-1 multiplexer a bit), since the layout has no single net for it. The equivalence check of the final netlist with the new synthesis proves every rectified point.
-4. The ECO script (``eco/alarm_mask.tcl``) runs on the final database of release 1.1. It finds every object by query and name, takes out the fill, adds the cells at the mean place of what they connect to, and legalizes them in free sites with every cell of release 1.1 locked. It hangs the new clock gate of ``alarm_mask_used`` on the ``clk`` net that clocks the alarm's own gate, whose branch the tree builder balanced, and each group of eight new flip-flops on a new leaf buffer, because the kit allows a fanout of 8 on clock nets too. The mask's two leaf buffers stand on a net of the register file's tree that drives its other leaf buffers, so that they are as deep in the tree as the leaves beside them. Run R12 showed why: hung on the gate's output, they clocked the mask 0.5 ns early, and the ECO stage padded the paths from it with 16 hold cells. Resets and scan enables come from nearby flip-flops' nets of the same root that have room for a load. Each group of 16 flip-flops is spliced into the ``clk`` chain that passes nearest, between two neighbours of the chain list, and the script writes the changed chain list. It then fills the rows again, reroutes the changed nets incrementally, checks the router and antenna reports, and writes ``4_route.odb`` of ``build/eco/pnr/``.
-5. The ECO stage of the flow (``flow/eco.tcl``) then runs on that database as on every layout, and repairs what misses its margins on extracted wires, before the final database and the GDS are written.
-6. The gates of the old cones that no longer drive a register stay in place and unconnected at their outputs, since removing them would change the base layers for no gain.
-
-In run R13 the patch added 181 cells (89 in control, 76 in the spectrum engine, 16 in the bridge) and the ECO stage 20 buffers for slew, fanout and one setup miss on the long new nets, 201 in all, with 526 nets rerouted. No cell of release 1.1 moved, was removed or was resized. Setup, hold and clock skew equal R09's but for the worst shift path, which lost 19 ps to the coupling of new wires beside it, and the power rose by 0.04 mW.
-
-The layout has no spare cells, so every new cell changes the base layers under it. On release 1.1 silicon this change needs new base masks as well as new metal masks; it is a functional ECO on a frozen layout, not a metal-only change.
-
-The ECO has its own sign-off configuration, ``signoff/lichinga_sjm_eco.toml``, with the same locked limits. Its ``[frozen]`` table starts from the final DEF of release 1.1 and keeps its ports, placement, pins, pin order and outline. Its own targets are at most 300 cells added (fill excluded), no cell of release 1.1 moved or removed (fill aside, which is taken out and placed again), and at most 1,000 nets rerouted. Its equivalence check compares the ECO's netlist with the synthesized patched RTL, and its RTL check uses the patched RTL.
-
-Release 1.3: the next base spin
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.3 has the function of release 1.2 and is laid out again from the RTL, with spare-cell groups for changes after tape-out and a metal-only setting of the ECO stage, tried once on its final database.
-
-The RTL
-^^^^^^^
-
-``rtl/`` holds ALARM_MASK in the words of release 1.2's patch, unchanged: the mask in control's register file on ``register_clk``, the per-transform copy ``alarm_mask_used`` behind its own clock gate ``u_mask_clock_gate`` in the spectrum engine, and the masked phase kept from setting the alarm (section "Release 1.2: the per-phase alarm mask"). No ECO constrains it now, and a cleaner form was weighed and not taken:
-
-* The copy already has its own clock gate, which release 1.2 gave it.
-* A clock gate of its own for the mask register in control would save the multiplexer that holds its 16 flip-flops, which load only on a write of 0x000F, for about 16 gates. Release 1.2 tried it, and the unit proof of control against its earlier version did not decide with the extra latch. The register file's clock opens only on register writes, so the saving in power is nil.
-
-Kept as it is, the RTL is the text that release 1.2 signed off. At release 1.3, ``make release-compare`` ran all 11 runs of the locked testbench on release 1.3 beside release 1.2 (commit 21a7cb9 with its patch applied), with no difference in any output in any cycle. It also proved the top, ``sjm_spectrum`` and ``sjm_control`` equal to their release 1.2 versions from reset, and all three proofs decided (*Comparison with release 1.2*, rebuilt from commit 1a21d89).
 
 Spare-cell groups
-^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~
 
 Each group holds 18 cells. Its kinds follow those of the release 1.2 patch, whose 181 cells were 32 scan flip-flops, one clock gate with a test enable, 69 multiplexers (37 of 4 to 1 and 32 of 2 to 1, 48 of them to rebuild the request word), 36 and-or terms of the rectified points (``a21o``, ``and2`` to ``and4``), 38 inverting gates (``nand2b``, ``nor2b``, ``nor2``, ``nor4``), an inverter and 4 buffers.
 
@@ -785,15 +718,15 @@ The requirements hold that every cell serves the function. Spare cells do not, u
 
 ``make check-spares`` checks the final DEF. It recomputes the grid and each point's place from the settings and the DEF's rows, SRAMs, halos and blockages. It fails where a group is missing, incomplete or further than 41 um from its place, where a tie net drives more than 8 inputs, and, for a spare that no patch uses, where an input is open or on a net that is not a tie net of its own group or where an output is connected. A spare that a patch uses has a pin on a net that is no tie net of its group. The check names it and leaves it out of the ties, the outputs and the reach. The reach of each kind is the largest distance from any standard cell, fill and spares aside, to the nearest unused spare of that kind, measured between cell centres along x and y. ``make check-spares-bad`` shows the check failing on a copy of the DEF with one cell of a group deleted and one input taken off its tie.
 
-In the final layout of run R15 (section "Cost against release 1.2"), the 276 groups hold 4,968 cells and 71,110 um2, 2.3% of the core. The farthest standard cell from a spare of each kind lies 100 um (``tielo``) to 126 um (``tiehi``) away, and 104 to 124 um for the logic kinds. The farthest cells stand along the west, east and north edges of the core, outside the outer grid points.
+In the final layout of run R15 (*Lichinga-SJM releases*, section "Cost against release 1.2"), the 276 groups hold 4,968 cells and 71,110 um2, 2.3% of the core. The farthest standard cell from a spare of each kind lies 100 um (``tielo``) to 126 um (``tiehi``) away, and 104 to 124 um for the logic kinds. The farthest cells stand along the west, east and north edges of the core, outside the outer grid points.
 
 What the grid can supply
-^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Within a reach of about 125 um, a point of the logic has 2 to 5 groups, so a patch there can use 2 to 5 flip-flops and clock gates, 4 to 10 each of ``nand2``, ``nor2`` and ``mux2``, and 2 to 5 of every other kind. That serves a fix of a few gates, a missed hold or slew, or a register or two. It does not serve a change of the size of release 1.2. Built from spares, that patch would take about 337 cells, 143 of them ``mux2`` (the 4-to-1 multiplexers from three each), so at least 72 groups for the multiplexers and 32 for the flip-flops. Near its anchors (the request FIFO, control's register file, the alarm logic) only 2 to 5 groups lie within the reach, and the 32nd nearest group lies about 0.5 mm from the request FIFO. A change of that size therefore needs new base masks, as release 1.2 did, and a functional ECO with the normal setting of the ECO stage.
 
 The metal-only setting of the ECO stage
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``ECO_METAL_ONLY=1`` sets the ECO stage (``flow/eco.tcl``) to judge the layout against the taped-out start, ``ECO_FROZEN_START`` (the final DEF of release 1.3), and to keep every cell where it is, fill included:
 
@@ -806,215 +739,25 @@ It extracts and times both modes at both corners as in its normal setting, and w
 
 A miss that no spare within reach can mend, such as a hold miss with no delay cell near its endpoint, a patch larger than the groups around it, or an antenna that jumpers do not cure (the groups hold no diode), cannot be fixed in metal. It takes a functional ECO with the normal setting, which adds cells, and so new base masks.
 
-The trial
-^^^^^^^^^
+Functional patch
+~~~~~~~~~~~~~~~~
 
-The trial belonged to release 1.3 and left the repository with release 1.4, whose change (section "Release 1.4: the masked-over status bit in metal") runs the same stage on a real patch and is signed off in its own configuration. It is rebuilt from commit 1a21d89 with ``make metal-trial-signoff``. The stage's own failure cases (``make metal-eco``, ``metal-eco-bad``, ``metal-eco-added-bad``) stay, in ``tests/metal_stage/``. In release 1.3, ``make metal-trial`` made a change that keeps the function, of the kind made after silicon, on the final database of release 1.3 (``flow/metal_trial.tcl``), in ``build/metal/pnr/``:
+No tool computes a functional patch. You make it by hand as follows.
 
-* A long net gets a spare buffer on its far half. The script takes the signal net with the longest wire whose far loads have a spare ``buf`` near their centre, clock and scan-enable nets aside: ``net8598``, 1,353 um with 6 loads in control. ``spare_c08_r16_buf_0``, 45.1 um from the centre of the three far loads, now drives them.
-* A short hold path gets a spare delay cell. The script takes the endpoint of least hold slack at the fast corner, with ample setup slack, that has a spare ``dly`` within 40 um: the write data bit from ``u_capture.write_data[104]`` into ``A_DIN[8]`` of capture bank 3, whose hold slack was 0.097 ns. ``spare_c11_r05_dly_0``, 32.1 um away, now stands in front of the pin, and the slack is 0.356 ns.
+1. Write the RTL change as a patch in ``eco/``. The frozen RTL and scripts stay as they are, so that ``make`` rebuilds the taped-out database from them, and ``make`` applies the patch to a copy.
+2. Synthesize the patched copy with the same synthesis script, so that the registers keep their names.
+3. Compare the frozen netlist with the new one in the equivalence checker. The compare points that fail name the registers and outputs whose logic changed.
+4. For each of them, copy the fan-in cone of the new netlist into the database, back to registers and ports that exist in both. Register names match, but gate and net names do not. Where the copied cones grow too large, because synthesis rebuilt them whole, rectify each changed point instead: keep the old logic at the register's pin and combine it with the new terms in a few gates, as release 1.2 does. In a metal-only change, map every new gate onto a spare of the same kind near its load, or build it from spares: an AND or OR from a NAND or NOR and the inverter, a 4-to-1 multiplexer from three 2-to-1, a wide AND from NAND and NOR in two levels. Take the spare's input off its tie net and onto the new net, and connect its output. The tie cell keeps its other loads.
+   A spare flip-flop takes its clock from a leaf net of the tree near it that drives fewer than eight sinks, and its ``D``. Its ``RESET_B`` comes from a reset net of the same clock where the register has a reset, and stays on the group's ``tiehi`` where it has none, as the pass-through registers do. Its ``SCD`` and ``SCE`` join a chain between two neighbours, and the chain list is written again. A spare clock gate takes its ``CLK`` from the net that feeds a leaf buffer near it, its ``SCE`` from ``scan_en`` and its ``GATE`` from the enable, and its ``GCLK`` drives the flip-flops that it gates. A patch that needs more flip-flops, clock gates or gates of a kind than the groups within reach hold cannot be made in metal.
+5. Sweep the gates of the old cone that now drive nothing. In a metal-only change they stay in place with their inputs tied, because removing them would change the base layers.
+6. Prove the patched netlist equal to the new synthesis, which becomes the sign-off netlist of the ECO, and run the bench on it. If a patch uses a spare flip-flop, run the scan shift simulation again with the new chain list, and time its clock pin: a new sink moves the leaf's arrival.
 
-Each spare input that the change uses comes off its tie net, and the tie cell stays with its other loads. The script reroutes the six changed nets, the two tie nets among them, and hands the database to the ECO stage in its metal-only setting. The stage finds the same six nets changed against the start, routes them again, and finds nothing to fix. No cell was added, moved, removed or resized, and the router left no violation and no antenna. ``make metal-check-spares`` runs the spare check on the trial's layout, which names the two spares that the change uses.
+Reuse of the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~
 
-The trial had its own sign-off configuration, ``signoff/lichinga_sjm_metal.toml``, with the locked limits. Its ``[frozen]`` table starts from the final DEF of release 1.3 and keeps ports, base layers, pins, pin order and outline, and its targets are no cell added, moved, removed or resized, with the nets rerouted recorded as a figure. Its synthesized netlist is that of release 1.3, because the change keeps the function, and the equivalence check proves the trial's netlist equal to it.
+The patch script runs on the taped-out database, and the ECO stage does the rest. It finds the nets whose pins changed by their signature, drops their wires, reroutes them incrementally, checks the router and antenna reports, extracts, and reports both modes at both corners before and after. In its normal setting three of its steps add or move cells: the fill is taken out and placed again, misses are repaired by repair_design and repair_timing, and antennas get diodes. Its metal-only setting (section "The metal-only setting of the ECO stage") turns all three off.
 
-Run R15 signed the trial off with ``make metal-trial-signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS, 30 checks passed. The frozen check found no change of ports, base layers, pins, pin order or outline against the final DEF of release 1.3, and the goals no cell added, moved, removed or resized, fill included, with 6 nets rerouted. The trial's worst slack equals that of release 1.3 within 1 ps (setup +0.637 ns, hold +0.079 ns), and its wire grew by 0.14 mm. Every check of the command served this change, so no row of ``signoff/pending`` stands for it.
-
-Cost against release 1.2
-^^^^^^^^^^^^^^^^^^^^^^^^
-
-Run R15 signed off the layout of release 1.3, and run R13 that of release 1.2, the ECO on release 1.1's layout. Both carry the same function and the same synthesized netlist (49,150 cells), so the differences come from the spares and from laying the netlist out again.
-
-==========================================  =============  =============  ===================================================
-Figure                                      R13 (1.2)      R15 (1.3)      Cause
-==========================================  =============  =============  ===================================================
-cells, fill aside                           58,730         65,151         4,968 spares, and 1,453 more repair and logic cells
-cells without the spares                    58,730         60,183         a new placement: 918 more repair buffers, 182 fewer hold buffers, 204 fewer clock buffers
-routed utilization                          41.90%         44.64%         spares 2.69%, the rest 41.95%
-power, typical corner, workload             71.66 mW       70.63 mW       clock -0.22, sequential -0.14, combinational -0.66 mW
-leakage                                     0.015 mW       0.016 mW       the spares
-setup, functional, slow corner              +0.849 ns      +0.637 ns      see below
-setup, shift, slow corner                   +3.048 ns      +2.952 ns      another placement of the worst shift path
-hold, fast corner                           +0.075 ns      +0.079 ns      now the input cfg_in_data into the request FIFO
-clock skew, sign-off                        0.217 ns       0.222 ns       the tree built again
-port-register skew, sample_in / sample_out  0.005 / 0.012  0.008 / 0.012  the columns' own branches, as before
-port skew, sign-off                         0.085 ns       0.065 ns
-wire length                                 3,455 mm       3,465 mm       28 mm of it on the tie nets
-==========================================  =============  =============  ===================================================
-
-The spares cost area and leakage alone. Their clock pins are tied, so the tree of ``clk`` keeps its 9,572 sinks. The power fell by 1.0 mW against release 1.2, which carried the 181 cells of its patch on long nets and the 100 buffers that the ECO stage of release 1.1 had added. Release 1.3 needed fewer hold and clock buffers. The routed utilization is the area of the standard cells without fill over the core outside the SRAMs (``make utilization``).
-
-The functional setup slack fell by 0.21 ns. In R13 the worst path ran through a fit lane, and the spectrum engine's paths stood above the 20 worst at 0.88 ns or more. In R15 the worst path runs from the engine's ``sample[2]`` into the real accumulator of its MAC lane (``real_low[24]``). Both registers sit behind the engine's clock gate, on two leaves of its branch, and the launching leaf arrives 0.134 ns after the capturing one. The rest is the path's longer wire in the new placement. The spares' fixed blocks, 276 of them, change where the placer puts the cells around them, and the tree builder balances a gated branch only coarsely. A first layout of the same netlist without spares gave +0.688 ns, and one with a grid that started half a pitch from the south-west corner +0.651 ns, so the loss follows from placing the netlist again rather than from any one spare. The slack stays above the 0.05 ns margin of the flow, and no repair was needed after routing.
-
-Release 1.4: the masked-over status bit in metal
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The files that this section names (``eco/``, ``scripts/gds_layers.py`` and their make targets) are those of commit 62eaf46, which rebuilds release 1.4; release 1.5 took the change into the RTL (section "Release 1.5: the next base spin"). Release 1.4 adds STATUS bit 6, MASKED_OVER (interface, sections "Address map" and "Requests that meet"), as a change after tape-out: it is made on the frozen database of release 1.3 from spare cells, in the metal layers alone. No cell is added, moved, resized or removed, fill included, and the base layers do not change.
-
-The change as logic
-^^^^^^^^^^^^^^^^^^^
-
-``rtl/``, the testbench, the reference model, the constraints and the limits stay as release 1.3 signed them off, so that ``make`` rebuilds the release 1.3 database from them. The change is ``eco/rtl.patch``, which ``make eco-src`` applies to copies under ``build/eco/src/`` beside the patches of the model (which gives bit 6) and the testbench (which checks bit 6 in every STATUS read and adds the run ``masked_over``):
-
-* ``sjm_spectrum`` gains the flag. Its set term is the alarm's set term with the mask bit taken straight instead of inverted, ``masked_set = group_finished & (out_group == LAST_GROUP) & (band_sum > threshold_used) & alarm_mask_used[out_phase]``, and its next state is ``masked_set | (masked_over & ~alarm_clear)``. It is clocked by ``clk`` and reset by the core reset, as ``alarm`` is, so ``rst_n`` clears it and ``cfg_rst_n`` does not.
-* ``sjm_control`` reads it as bit 6 of STATUS, beside ``alarm_out``. It is read directly, not through a copy register as bit 5 is: that would cost a second spare flip-flop, and the interface states the cycle in which the read sees the flag.
-* The top connects the flag from the engine to control. No port is added.
-
-Mapping onto the layout
-^^^^^^^^^^^^^^^^^^^^^^^
-
-The release 1.3 netlist has no net for the compare without the mask. Synthesis folded the mask multiplexer into the alarm's set gate: ``alarm_set = nor2(nand4(m_low, m_high, finished_last, compare_high), compare_low_n)``, where ``m_low`` and ``m_high`` together are ``~alarm_mask_used[out_phase]``, ``finished_last`` is the last group of a phase, and ``compare_high`` and ``compare_low_n`` split ``band_sum > threshold_used`` at its top bit. So the patch forms ``over = finished_last & compare_high & ~compare_low_n``, the alarm's set term without the mask, and ``masked_set = over & ~alarm_set``, which equals ``over & alarm_mask_used[out_phase]``. That takes three gates instead of a second 16-to-1 multiplexer of the mask, which the groups could not supply within reach.
-
-The response word's bit 6, which every word of the response FIFO takes, is one net in the layout, the output of a ``nand4`` that sums the address decode's terms for bit 6 of every register, the header's address bit and the window data. STATUS had no bit 6, so the patch ORs in ``masked_over`` where the decode of address 0x0003 (the net that STATUS bit 5's gate takes beside ``alarm_out``) and the response word's register select (the inverse of the net that bit 5's last gate takes) are both high. Where either is low the word is as in release 1.3.
-
-``eco/masked_over.tcl`` finds every object by name (registers, whose names the release 1.3 netlist keeps) or by query from them, and checks each against the structure above before it changes anything: the ``a21o`` of the alarm's next state and its inputs, the ``nor2`` and ``nand4`` of its set term and which of their inputs come from ``group_finished``, ``band_sum[37]`` and ``threshold_used[37]``, and the mask copy, the bit 6 gate that all eight response words' bit 6 take, the ``a22oi`` that pairs ``alarm_out`` with the decode of 0x0003, and the ``o21ai`` of bit 5. For each part of the patch it takes the nearest group in which the named cells (for the read logic ``nand2_0``, ``mux2_0`` and ``mux2_1``) are unused and that no other part took, within 150 um of the part's anchors:
-
-=====================================================  ======  =========================  ====================  ===============
-Gate of the patch                                      Kind    Spare cell                 Place (um)            Farthest load
-=====================================================  ======  =========================  ====================  ===============
-``over_part_n = ~(finished_last & compare_high)``      nand2   ``spare_c10_r05_nand2_0``  (1095.8, 572.7)       32.6 um
-``over = ~(over_part_n | compare_low_n)``              nor2    ``spare_c10_r05_nor2_0``   (1067.0, 576.5)       9.6 um
-``masked_set = alarm_set ? 0 : over``                  mux2    ``spare_c10_r05_mux2_0``   (1076.6, 576.5)       396.7 um
-``next_n = ~(masked_over & clear_n | masked_set)``     aoi21   ``spare_c10_r09_aoi21_0``  (1073.0, 969.6)       8.9 um
-``next = ~next_n``                                     inv     ``spare_c10_r09_inv_0``    (1081.9, 969.6)       9.3 um
-the flag register ``masked_over``                      flop    ``spare_c10_r09_flop_0``   (1076.4, 965.8)       12.2 um
-``masked_over_far``, the driver of the long wire       buf     ``spare_c10_r09_buf_0``    (1084.8, 969.6)       892.7 um
-``status_n = ~(address_is_status & register_select)``  nand2   ``spare_c10_r18_nand2_0``  (1095.8, 1850.3)      23.0 um
-``status_bit = status_n ? 0 : masked_over_far``        mux2    ``spare_c10_r18_mux2_0``   (1076.6, 1854.1)      12.5 um
-``read_bit6' = status_bit ? 1 : read_bit6``            mux2    ``spare_c10_r18_mux2_1``   (1089.1, 1854.1)      83.0 um
-=====================================================  ======  =========================  ====================  ===============
-
-The set logic stands beside the compare (group c10_r05), the flag and its next-state gates beside the alarm register and the inverted alarm clear that it already has (group c10_r09), and the read logic beside the response word's bit 6 gate (group c10_r18). Two nets cross the engine: ``masked_set`` runs 397 um from the compare to the flag, and ``masked_over_far`` 893 um from the flag to the read logic. The flag's own output drives only its next-state gate, the scan chain's next flip-flop and the spare ``buf_4``, which drives the long wire, so that the flag's loop and its scan hop do not see the wire. Every load of the old bit 6 net (a buffer of six response words and two more words) moves to the new ``mux2``. A ``mux2`` input that takes a constant stays on its group's tie net, low for ``status_bit`` and moved to the group's ``tiehi`` for ``read_bit6'``. Every other input of a used spare is needed by its gate. The nets of the release 1.3 logic that the patch reads take one load each, and each stays within the kit's fanout of 8.
-
-The flag register:
-
-* Clock: the leaf ``clknet_leaf_334_clk`` of the ``clk`` tree, which also clocks ``alarm`` and drove 4 sinks, 59 um from the flag. The script takes the nearest leaf that no clock gate feeds and that drives fewer than 8 sinks. The alarm's own gated clock opens only on an alarm set or clear, so it would miss the masked compares, and a spare clock gate would need its enable (``masked_set | alarm_clear`` and the reset) from three more gates and would save only the flag's own clock pin, about 3 uW at 140 MHz (21.6 fJ an edge). The leaf's fifth sink adds its pin and a short wire to the leaf's load. Run R18 shows what it does to the skew (section "Cost against release 1.3"): nothing at the reported precision, and 0.04 ps on the mean latency.
-* Reset: ``RESET_B`` moves from its group's ``tiehi`` to ``net6531``, a net of the core reset tree (after the test-mode multiplexer that follows the core reset synchronizer), 84 um away, with room for a load. The ``tiehi`` then has no load. Its net stays, with the tie cell's output alone, so that the cell keeps a connection: a tie cell whose output is left open drops out of the written netlist, and sign-off's frozen check counted it as a removed cell in the first sign-off of the patch. The spare check accepts a tie net without loads, and no unused spare's input moves to it, since the settings tie every input but ``RESET_B`` low.
-* Scan: the flag joins chain 5, one of the shortest chains of ``clk`` (637 flip-flops), between ``gen_lane[4].u_fit_lane.residual_late[5]`` and ``gen_lane[4].u_fit_lane.residual_early[5]``, the link that it lengthens least (the flag lies inside their box, so no detour). ``SCD`` takes the previous flip-flop's shift net, the next flip-flop's ``SCD`` takes the flag's output, and ``SCE`` a net of the scan-enable tree 89 um away. No synchronizer stage shifts into it or out of it. Chain 5 grows to 638, as long as the longest chains, and the script writes the new chain list beside the database. Full scan still covers every functional flip-flop, the flag included.
-
-The script then reroutes the 34 changed nets in metal (the tie net that lost its load among them) and times the patch's endpoints on extracted wires in both modes, setup at the slow corner and hold at the fast one, where each binds (the flag's ``D`` and ``SCD``, the next flip-flop's ``SCD``, and the eight response words' bit 6; sign-off times every pairing of mode and corner). An endpoint whose hold slack lies below the patch's hold margin (0 ns, ``ECO_PATCH_HOLD_MARGIN``) gets the nearest unused spare ``dly`` within 60 um in front of its pin, in one round, and the changed nets are routed and extracted again. The script stops, and writes no database, if a cell was added, moved, resized or removed, if the router left a violation or an antenna, if an endpoint misses setup or hold after that round, or if a slew, capacitance or fanout limit is broken anywhere. It mends no setup or limit miss itself: the long wire already has its spare ``buf_4``, and a further buffer would be placed by hand in the script. ``make eco-patch-hold`` raises the margin to 0.2 ns, so that the scan hop after the flag (0.131 ns) must take a spare delay cell, and the patch must pass; ``make eco-patch-hold-bad`` raises it to 2 ns, where no spare within reach can mend the misses, and the patch must stop. The ECO stage in its metal-only setting then judges the database against the final DEF of release 1.3, routes the 34 nets again and times the whole block (section "The metal-only setting of the ECO stage").
-
-Cost against release 1.3
-^^^^^^^^^^^^^^^^^^^^^^^^
-
-Run R18 (commit ec07d7a, ``make signoff SIGNOFF_FLAGS=--record``) rebuilt release 1.3, whose final DEF is byte for byte R15's, and made the patch on it. Both configurations gave SIGNOFF PASS. The ECO's frozen check found no change of ports, base layers, pins, pin order or outline against the final DEF of release 1.3, and its goals no cell added, moved, removed or resized, fill included, with 34 nets rerouted against a limit of 150.
-
-==========================================  ===================  ===================  ===============================================
-Figure                                      R18, release 1.3     R18, release 1.4     Cause
-==========================================  ===================  ===================  ===============================================
-setup, functional, slow corner              +0.637 ns            +0.637 ns            the worst path does not meet the patch
-setup, shift, slow corner                   +2.952 ns            +2.952 ns
-hold, fast corner                           +0.079 ns            +0.079 ns
-clock skew, sign-off                        0.222 ns             0.222 ns
-clock latency, slow corner                  1.45078 ns           1.45082 ns           the leaf's fifth sink
-port skew, sign-off                         0.06466 ns           0.06468 ns
-power, typical corner, workload             70.629 mW            70.636 mW            clock +0.002, sequential +0.006 mW
-wire length                                 3,464.7 mm           3,466.7 mm           2.0 mm on the 34 nets, most of it on Metal4
-vias                                        480,981              481,036
-registers                                   9,906                9,907                the flag
-synthesized cells (sign-off netlist)        49,150               49,101               the patched RTL synthesized again, not placed
-==========================================  ===================  ===================  ===============================================
-
-The patch's own endpoints keep at least +0.881 ns of setup slack (the flag's ``D``, after the 397 um ``masked_set``) and +0.131 ns of hold slack (the scan hop after the flag) in both modes. The patch costs 7 uW, 2 mm of wire and 55 vias. It leaves the block's worst slack and skew where they were. The 49 fewer cells of the patched synthesis are the equivalence proof's reference alone; the layout keeps every cell of release 1.3.
-
-The masks that the change costs follow from a layer-by-layer comparison of the two GDS files (``make gds-layers``, ``scripts/gds_layers.py``). Metal2 to Metal5 and Via1 to Via4 differ, eight masks. Metal1 holds 9 more shapes, the landing pads of new vias, all inside existing Metal1, so its mask does not change. Every base layer, TopVia1 and TopMetal1 is equal. ``make gds-layers-bad`` shows the comparison failing on one added gate-poly shape.
-
-Release 1.5: the next base spin
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.5 is laid out and signed off again from the RTL at 140 MHz, on the locked outline with the pin order unchanged. It takes release 1.4's change into the RTL, makes the testbench hold at any ratio of the two clocks that the interface allows, and balances the spectrum engine's gated clock branch. It changes no RTL for speed; the 160 MHz grade is measured on its layout and planned (section "Speed grade: 160 MHz").
-
-The RTL
-^^^^^^^
-
-``rtl/`` takes release 1.4's RTL patch, and ``tb/`` and ``model/`` take its patched copies, so the model equals the locked one. ``make release-compare`` finds every RTL file of release 1.5 equal, byte for byte, to release 1.4's patched copy rebuilt from commit 62eaf46, so no unit changed and no proof was needed, and every run of the bench gives equal outputs in every cycle on both (*Comparison with release 1.4*).
-
-STATUS bit 6, MASKED_OVER, is now an ordinary register of ``sjm_spectrum``, ``masked_over``, set by ``group_finished & (out_group == LAST_GROUP) & (band_sum > threshold_used) & alarm_mask_used[out_phase]`` and cleared by ``alarm_clear``, with the set winning, and reset by the core reset. Its clock is ``clk``, free-running:
-
-* The alarm's gated clock opens only on an alarm set, an alarm clear and the reset, so it would miss the masked compares. Taking the flag behind it would add the masked set to the alarm gate's enable, clock the alarm register at every masked set too, and change the alarm's unit against release 1.4.
-* A clock gate of its own, with the enable ``masked_set | alarm_clear | ~core_rst_n``, is itself clocked on every edge. Its clock pin costs about what the one flip-flop's clock pin costs, about 3 uW at 140 MHz (21.6 fJ an edge), so it saves nothing and adds a cell and a gated branch to balance.
-* Free-running, the flag costs its clock pin, about 3 uW, as in release 1.4, where the spare flip-flop was clocked from a leaf of the same tree.
-
-In the layout the flag is one of 9,907 registers, placed by the flow beside the engine's compare, on scan chain 6, and in the four-state reset check (``make xcheck-flag-bad`` shows that check failing on the final netlist with the flag's reset taken off).
-
-Release 1.4's ``eco/`` folder leaves main, as release 1.2's did in release 1.3: its patches are now the RTL, and its patch script, its configuration, the GDS layer comparison and its own checks belong to the metal-only change on release 1.3's database, which commit 62eaf46 rebuilds (README, section "Rebuilding a release"). The metal-only setting of the ECO stage, ``flow/incremental.tcl`` and the stage's failure cases stay, since a later change after tape-out of this release takes them again. The masked_over run's failure cases now break copies of ``rtl/``.
-
-The testbench at any clock ratio
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The hold run failed at 6.25 ns and 5.714 ns. Its check of the averages after the clear pass read the spectrum window some packet round trips after the clear pass, while the interface lets the held capture's transform start as the clear pass ends. At 6.25 ns the transform wrote phase 0's bins 0 and 1 (one group every 128 cycles, the first 138 cycles after its start) before the read reached them, and the check expected 0. At 7.142 ns it passed by 59 cycles of chance. The check now predicts the held transform's start from the first transform, reads the words ahead of the engine's front group, and compares every word exactly: with 0 where the word was read before its group was written, and with the model's new average where it was read after; a word in between fails as a fault of the test's timing. The interface states what such a read sees (section "Requests that meet"). ``make bench-periods`` runs every bench run at 7.142, 6.25 and 5.714 ns, and ``make bench-hold-bad`` shows the check failing on two broken copies of the RTL at each period; both run in CI, and the sign-off configuration of the 160 MHz grade runs the bench at 6.25 ns on every landing.
-
-The spectrum engine's gated clock
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-In run R15 (release 1.3) the worst functional path ran from the engine's ``sample[2]`` into the MAC lane's ``real_low[24]``, and its launching leaf arrived 0.134 ns after its capturing one in the timer's report. That figure is the two arrivals at different derates: the launch with the 5% late derate (1.488 ns), the capture with the 5% early derate (1.354 ns). Without derate the launching leaf arrived 0.008 ns before the capturing one. The clock reconvergence pessimism took back 0.096 ns, the derate on the part of the tree that both share (up to the branch's first buffer after the engine's gate), so the path paid 0.038 ns for its clock: the derate on the three levels that it does not share. The branch itself, 735 registers under 95 leaves, spread over 0.054 ns without derate (``make gated-clock-skew``, ``scripts/gated_clock_skew.tcl``, run on R18's layout, which is R15's).
-
-The cause of that spread was the leaf cells. The tree builder sized each leaf by its load, and the branch mixed sg13g2_buf_4 and sg13g2_buf_8 leaves of eight sinks each, whose own delays differ by about 0.066 ns (0.187 against 0.121 ns at the slow corner); the earliest sinks of the branch sat under sg13g2_buf_8 leaves, the latest under sg13g2_buf_4. The tree builder now takes sg13g2_buf_4 for every leaf (``cts_leaf_buffer`` in the layout settings). A tighter skew bound for the builder, 0.05 ns against 0.15 ns, was tried on the same placement: it balanced the tree of ``clk`` better (0.108 against 0.156 ns) but left the builder no skew to spend on the fit lanes' paths, and the worst setup slack fell from +0.62 to +0.45 ns, so the bound stays at 0.15 ns.
-
-===========================================================  ======================  ======================
-Figure, slow corner, extracted wires                         R18 (release 1.4)       R21 (release 1.5)
-===========================================================  ======================  ======================
-engine's branch: spread of arrivals, no derate               0.054 ns                0.031 ns
-engine's branch: the same with the late derate               0.056 ns                0.033 ns
-engine's branch: leaves                                      95                      115
-tree of ``clk`` outside the gates: spread, no derate         0.212 ns                0.156 ns
-clock skew (sign-off)                                        0.222 ns                0.184 ns
-worst path of the spectrum MAC lane class                    +0.637 ns               +0.782 ns
-===========================================================  ======================  ======================
-
-The worst MAC lane path of R21 runs from ``minus_sine[2]`` to ``imag_low[23]``; the engine's ``sample`` registers now reach the MAC lane with at least +0.790 ns (R18: +0.637 ns). The worst path of each class at 140 MHz:
-
-=====================================  =====================  =====================  ==============================================================================
-Class                                  R18 (release 1.4)      R21 (release 1.5)      Worst path of R21
-=====================================  =====================  =====================  ==============================================================================
-SRAM read                              +0.790 ns              +0.646 ns              ``u_capture.gen_bank[0].u_capture_bank.u_macro/A_DOUT[3]`` to ``read_data[3]``
-SRAM write                             +1.746 ns              +1.885 ns              ``u_spectrum.eng_cap_rd_en`` to ``u_capture.gen_bank[2]``'s ``A_MEN``
-clock-gate enables                     +1.176 ns              +1.139 ns              ``u_spectrum.threshold_used[0]`` to the alarm's clock gate
-spectrum MAC lane                      +0.637 ns              +0.782 ns              ``minus_sine[2]`` to ``imag_low[23]``
-spectrum engine and banks              +0.704 ns              +0.837 ns              ``u_spectrum.out_group[0]`` to ``band_sum[34]``
-CORDIC                                 +0.707 ns              +0.841 ns              ``u_phase.cordic_cycle[1]`` to ``u_cordic.x[20]``
-phase and skew                         +0.713 ns              +0.817 ns              ``u_phase.centered[2]`` to ``product_high[25]``
-fit lanes                              +0.640 ns              +0.624 ns              ``gen_lane[1]``'s ``quadrant[0]`` to ``difference[36]``
-capture switch                         +1.761 ns              +1.681 ns              ``u_capture.capture_step[1]`` to ``select_word[117]``
-ingress and port registers             +0.825 ns              +0.891 ns              ``u_ingress.sample_count[0]`` to ``sample_count[31]``
-control and bridge                     +0.840 ns              +1.069 ns              ``u_control.sample_count_q[1]`` to ``capture_start[31]``
-crossings and asynchronous inputs      +2.952 ns              +2.380 ns              request word ``storage[263]`` to ``u_control.threshold[29]``, bound 7.0 ns
-resets (recovery and removal)          +2.190 ns              +2.629 ns              the core reset to ``u_control.address[4]``
-=====================================  =====================  =====================  ==============================================================================
-
-Setup at the slow corner in the functional mode, from the sign-off timing check's endpoint slacks sorted by ``scripts/path_classes.py``.
-
-Cost against release 1.4
-^^^^^^^^^^^^^^^^^^^^^^^^
-
-Run R21 (commit 698b437, ``make signoff SIGNOFF_FLAGS=--record``) laid release 1.5 out from the RTL and gave SIGNOFF PASS for ``signoff/lichinga_sjm.toml``.
-
-==========================================  ===================  ===================  ===============================================
-Figure                                      R18, release 1.4     R21, release 1.5     Cause
-==========================================  ===================  ===================  ===============================================
-setup, functional, slow corner              +0.637 ns            +0.624 ns            the fit lanes' update, placed again
-setup, shift, slow corner                   +2.952 ns            +2.380 ns            a request word's crossing, placed farther
-hold, fast corner                           +0.079 ns            +0.024 ns            a spectrum bank's ``A_DIN[11]`` from ``write_data[11]``
-clock skew, sign-off                        0.222 ns             0.184 ns             one leaf cell
-port skew, sign-off                         0.065 ns             0.099 ns
-port-register skew, worst group             0.012 ns             0.015 ns (skew)      limit 0.143 ns
-clock latency, slow corner                  1.451 ns             1.820 ns             a deeper tree, below
-power, typical corner, workload             70.636 mW            71.155 mW            clock +0.48 mW
-IR drop                                     0.091%               0.057%
-placed cells                                65,151               64,353               fewer repair buffers
-synthesized cells                           49,101               49,101
-utilization, routed, with spares            44.64%               44.44%
-utilization, routed, without spares         41.95%               41.75%
-wire length                                 3,466.7 mm           3,379.6 mm
-vias                                        481,036              480,766
-registers                                   9,907                9,907
-coverage, lines and branches                99.65%, 97.02%       99.65%, 97.02%
-mutants, all and control                    28 of 30, 20 of 20   28 of 30, 20 of 20
-==========================================  ===================  ===================  ===============================================
-
-R21's coverage and mutants are those of the bench at its commit; release 1.4's mutant figure counts the clock-gate activity bench, and at the release bar, which counts the design's own bench alone, both give 27 of 30. The bench's tests for the survivors of the mutant draws, added after R21, give 99.65% and 97.29%, and 28 of 30 and 20 of 20 at the release bar, in the release run R26, and run R25 records the proofs from reset of the survivors that no port shows.
-
-At the tree stage the tree of ``clk`` has 2,153 buffers in up to 12 levels, against 1,791 in 9 in release 1.3, and its latency at sign-off is 0.37 ns longer. A layout of the same netlist with leaves sized by load (before the one leaf cell) gave 2,017 buffers in 10 levels and 1.72 to 1.87 ns of latency at the tree stage, so the deeper tree comes with placing release 1.5 again; the leaf cell adds 136 buffers. The clock's power rose by 0.48 mW with it, and the block draws 71.2 mW, 1.2 mW over the 70 mW aimed at. Leaves of sg13g2_buf_8 alone were tried on the same placement: +0.672 ns of setup, but 74.95 mW, and were not taken. Hold at the fast corner fell to +0.024 ns, on the write data of the spectrum banks' SRAMs, which the tree stage repaired to its margin of 0.1 ns on estimated wires; on extracted wires it keeps +0.024 ns, above the ECO stage's margin of 0.02 ns, so the ECO stage left it.
+The ECO has its own sign-off configuration with the block's limits and its own targets. For a metal-only change its ``[frozen]`` table names the taped-out database as the start and keeps the base layers, pins and outline, so that sign-off proves that no cell was added, moved, removed or resized, fill included.
 
 Speed grade: 160 MHz
 --------------------
@@ -1207,7 +950,7 @@ The lane band holds 16 x 1,941 cells of the fit lanes and the ingress stages, an
 Keep-outs and read registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Cells stay out of the 20 um gaps beside the macro columns, over the full height of each channel, as in release 2.0. The keep-out of the last 40 um of each channel where it opens onto the center column leaves the three rows along each bank free: in release 2.0 it spans the channel and covers the three ``A_DOUT`` pins of each bank that lie within 40 um of the mouth (bits 29 to 31 of the west banks, 0 to 2 of the east), 24 pins in all, and 16 of their read registers stand 23 to 34 um from their pins. In the compact outline the floorplan finds the free row levels of each channel at the mouth from the rows left after the macros' halos are cut, and blocks only the rows between the third level above the lower bank and the third below the upper one (channel A: 158.8 to 204.1 um, channel B: 499.0 to 544.3 um), 12 of the 18 free row levels of each channel. Each bank's read-register region then spans all 32 pins, and every read register must stand within 20 um of its pin, measured in a straight line from the pin's center to the center of the register's ``D`` pin. The floorplan check holds the compact outline to that with no allowance for a covered pin, and fails a keep-out that covers an ``A_DOUT`` pin. The spare groups treat the read-register regions as blockages (section "Release 1.3: the next base spin"), so no group takes the freed rows.
+Cells stay out of the 20 um gaps beside the macro columns, over the full height of each channel, as in release 2.0. The keep-out of the last 40 um of each channel where it opens onto the center column leaves the three rows along each bank free: in release 2.0 it spans the channel and covers the three ``A_DOUT`` pins of each bank that lie within 40 um of the mouth (bits 29 to 31 of the west banks, 0 to 2 of the east), 24 pins in all, and 16 of their read registers stand 23 to 34 um from their pins. In the compact outline the floorplan finds the free row levels of each channel at the mouth from the rows left after the macros' halos are cut, and blocks only the rows between the third level above the lower bank and the third below the upper one (channel A: 158.8 to 204.1 um, channel B: 499.0 to 544.3 um), 12 of the 18 free row levels of each channel. Each bank's read-register region then spans all 32 pins, and every read register must stand within 20 um of its pin, measured in a straight line from the pin's center to the center of the register's ``D`` pin. The floorplan check holds the compact outline to that with no allowance for a covered pin, and fails a keep-out that covers an ``A_DOUT`` pin. The spare groups treat the read-register regions as blockages (section "Spare-cell groups"), so no group takes the freed rows.
 
 Pins
 ~~~~
@@ -1222,7 +965,7 @@ The grid keeps its rule: Metal1 rails, TopMetal1 straps 4 um wide at a 75.6 um p
 Spare groups
 ~~~~~~~~~~~~
 
-The spare grid keeps its pitch of 209 sites by 26 rows (100.32 x 98.28 um) and is centred on the core, with as many points a row and a column as pitches span the core, to the nearest whole: 15 by 20 on the standard core (15.2 and 20.3 pitches, as in release 2.0) and 14 by 18 on the compact one (13.8 and 18.3). The outer points then stand 60 um (standard) and 38 um (compact) inside the west and east core edges; with the whole pitches that fit, 13 columns, they would stand 88 um in, and a cell in a core corner would lie about 154 um from its nearest group along x and y, against 123 um in release 2.0. Points on the macros move into the channels or above the macro field, or are dropped, by the rule of section "Release 1.3: the next base spin". Of the 252 points, 24 are dropped on the macros and 228 groups are placed (4,104 cells, 58,743 um2), which brings the starting utilization with spares to (1,011,711 + 58,743 + 395,908) / 2,488,223 = 58.9%.
+The spare grid keeps its pitch of 209 sites by 26 rows (100.32 x 98.28 um) and is centred on the core, with as many points a row and a column as pitches span the core, to the nearest whole: 15 by 20 on the standard core (15.2 and 20.3 pitches, as in release 2.0) and 14 by 18 on the compact one (13.8 and 18.3). The outer points then stand 60 um (standard) and 38 um (compact) inside the west and east core edges; with the whole pitches that fit, 13 columns, they would stand 88 um in, and a cell in a core corner would lie about 154 um from its nearest group along x and y, against 123 um in release 2.0. Points on the macros move into the channels or above the macro field, or are dropped, by the rule of section "Spare-cell groups". Of the 252 points, 24 are dropped on the macros and 228 groups are placed (4,104 cells, 58,743 um2), which brings the starting utilization with spares to (1,011,711 + 58,743 + 395,908) / 2,488,223 = 58.9%.
 
 Timing and the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1255,7 +998,7 @@ Read registers behind the keep-outs
   In the standard outline 16 SRAM read registers, whose ``A_DOUT`` pins a channel mouth's keep-out covers, stand 23 to 34 um from their pins, beyond the plan's 20 um, and the floorplan check holds them to the nearest free place. The compact outline's keep-outs leave those rows free, and all 256 stand within 20 um (section "Compact outline").
 
 Spare cells
-  The spare groups serve no function until a patch uses them, while the requirements ask that every cell serve the function. They are kept for changes after tape-out and counted apart by every check that counts cells or flip-flops. The grid supplies 2 to 5 groups near any point, so a change of the size of release 1.2's patch cannot be made in metal (section "What the grid can supply"). No patch has used a spare clock gate, whose procedure is checked only by the floorplan check's cases, and no failure case makes an antenna that the metal-only route's jumpers would mend (section "Release 1.3: the next base spin").
+  The spare groups serve no function until a patch uses them, while the requirements ask that every cell serve the function. They are kept for changes after tape-out and counted apart by every check that counts cells or flip-flops. The grid supplies 2 to 5 groups near any point, so a change of the size of release 1.2's patch cannot be made in metal (section "What the grid can supply"). No patch has used a spare clock gate, whose procedure is checked only by the floorplan check's cases, and no failure case makes an antenna that the metal-only route's jumpers would mend (section "The metal-only setting of the ECO stage").
 
 Mutant survivors
   The default draw catches 28 of 30 in every configuration (27 of 30 at the release bar, which leaves out the clock-gate activity bench). In control it catches 20 of 20 at 140 MHz and 19 of 20 at 160 MHz: with the bench at 6.25 ns no run catches control mutant 104, a spectrum-bank read granted while the engine uses the bank, which the core_reset run catches at 7.142 ns and the unit bench of the spectrum engine's reads catches at any period. The compact configurations' draws leave the same survivors as the standard ones. The two survivors of the default draw, the lost resets of the MAC lane's ``imag_product`` and of control's ``ctl_spec_rd_req``, reach no port and are proved equal to the RTL from reset (``make mutant-reset-proofs``). The capture grant and MAC saturation mutants of other draws are caught only by unit benches that drive the units beyond what the block does, and are not proved unreachable. The schedule gate's enable held open (row ``survivor:mutant-22`` of ``tb/pending``) is caught only by the clock-gate activity bench, which the release bar leaves out (``tests/mutants/README.rst``, ``tests/units/README.rst``).
@@ -1275,4 +1018,4 @@ Cell library revision
 RTL freeze
 ----------
 
-The RTL of release 1.0 was frozen at commit 9f4384c. From that commit on, the outline above is fixed in the layout settings, and coverage and mutants run in CI. Release 1.1 changed the RTL for power alone, at commit 00d0d13 (design review, rows 19 to 21), before any tape-out, so the block was laid out again rather than patched. Its outputs equal those of commit 9f4384c in every cycle of every bench run, and each changed module was proved equal to its release 1.0 version from reset with the SRAM read gates open (``make release-compare`` at that release). A later change of the RTL must meet the same comparison, or state which outputs it changes. Release 1.2 was such a change: ``rtl/`` stayed equal to release 1.1, and the patched copy of ``eco/`` was compared with it in every bench run and unit by unit, with the reads of 0x000F named as its one difference (section "Release 1.2: the per-phase alarm mask"). Release 1.3 took that patched RTL into ``rtl/`` and was compared with release 1.2 (section "Release 1.3: the next base spin"). Release 1.4 keeps ``rtl/`` as release 1.3 and patches a copy, and ``make release-compare`` now runs the 11 locked bench runs of that copy beside release 1.3, with bit 6 of STATUS data words after a masked set as the one difference named (9 words in the mask run, 1 in mask_reset, none in the others, run R18), and proves the top, ``sjm_spectrum`` and ``sjm_control`` equal to release 1.3 from reset with the flag cut, together with a trace showing that the flag reaches no output but the response's bit 6 (*Comparison with release 1.3*). Release 1.5 takes release 1.4's patched RTL into ``rtl/`` and is compared with release 1.4's patched copy from commit 62eaf46: every RTL file is equal byte for byte, so no proof was needed, and every run of the bench, 12 at its commit, gives equal outputs in every cycle (section "Release 1.5: the next base spin"). Release 2.0 keeps release 1.5's RTL file for file, and ``make release-compare`` runs every run of the locked bench at 7.142, 6.25 and 5.714 ns on both side by side, 36 runs with equal outputs in every cycle (section "Speed grade: 160 MHz").
+The RTL of release 1.0 was frozen at commit 9f4384c. From that commit on, the outline above is fixed in the layout settings, and coverage and mutants run in CI. Release 1.1 changed the RTL for power alone, at commit 00d0d13 (design review, rows 19 to 21), before any tape-out, so the block was laid out again rather than patched. Its outputs equal those of commit 9f4384c in every cycle of every bench run, and each changed module was proved equal to its release 1.0 version from reset with the SRAM read gates open (``make release-compare`` at that release). A later change of the RTL must meet the same comparison, or state which outputs it changes. Release 1.2 was such a change: ``rtl/`` stayed equal to release 1.1, and the patched copy of ``eco/`` was compared with it in every bench run and unit by unit, with the reads of 0x000F named as its one difference (*Lichinga-SJM releases*, section "Release 1.2: the per-phase alarm mask"). Release 1.3 took that patched RTL into ``rtl/`` and was compared with release 1.2 (*Lichinga-SJM releases*, section "Release 1.3: the next base spin"). Release 1.4 keeps ``rtl/`` as release 1.3 and patches a copy, and ``make release-compare`` now runs the 11 locked bench runs of that copy beside release 1.3, with bit 6 of STATUS data words after a masked set as the one difference named (9 words in the mask run, 1 in mask_reset, none in the others, run R18), and proves the top, ``sjm_spectrum`` and ``sjm_control`` equal to release 1.3 from reset with the flag cut, together with a trace showing that the flag reaches no output but the response's bit 6 (*Comparison with release 1.3*). Release 1.5 takes release 1.4's patched RTL into ``rtl/`` and is compared with release 1.4's patched copy from commit 62eaf46: every RTL file is equal byte for byte, so no proof was needed, and every run of the bench, 12 at its commit, gives equal outputs in every cycle (*Lichinga-SJM releases*, section "Release 1.5: the next base spin"). Release 2.0 keeps release 1.5's RTL file for file, and ``make release-compare`` runs every run of the locked bench at 7.142, 6.25 and 5.714 ns on both side by side, 36 runs with equal outputs in every cycle (section "Speed grade: 160 MHz").

@@ -1,5 +1,7 @@
-Lichinga-SJM releases 1.0 to 2.0
-================================
+Lichinga-SJM releases
+=====================
+
+Lichinga-SJM was first released as release 1.0, whose RTL was frozen at commit 9f4384c, and release 2.1 delivers the macro on two outlines. Releases 1.1, 1.3, 1.5, 2.0 and 2.1 were laid out again from the RTL. Releases 1.2 and 1.4 were changes on a frozen layout, the first a functional ECO and the second a metal-only change. The block as it stands is described in *Lichinga-SJM plan*. Every figure below names the run that made it, and the record of each run gives the commit it was made from.
 
 Release 2.0
 -----------
@@ -130,8 +132,265 @@ Release 2.0 signs off release 1.5's RTL at 140 and 160 MHz on one layout of the 
      -  
      - ``make bench-periods``, ``make bench-hold-bad``
 
-Releases 1.0 to 1.5
--------------------
+Release 1.5: the next base spin
+-------------------------------
+
+Release 1.5 is laid out and signed off again from the RTL at 140 MHz, on the locked outline with the pin order unchanged. It takes release 1.4's change into the RTL, makes the testbench hold at any ratio of the two clocks that the interface allows, and balances the spectrum engine's gated clock branch. It changes no RTL for speed; the 160 MHz grade is measured on its layout and planned (plan, section "Speed grade: 160 MHz").
+
+The RTL of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rtl/`` takes release 1.4's RTL patch, and ``tb/`` and ``model/`` take its patched copies, so the model equals the locked one. ``make release-compare`` finds every RTL file of release 1.5 equal, byte for byte, to release 1.4's patched copy rebuilt from commit 62eaf46, so no unit changed and no proof was needed, and every run of the bench gives equal outputs in every cycle on both (*Comparison with release 1.4*).
+
+STATUS bit 6, MASKED_OVER, is now an ordinary register of ``sjm_spectrum``, ``masked_over``, set by ``group_finished & (out_group == LAST_GROUP) & (band_sum > threshold_used) & alarm_mask_used[out_phase]`` and cleared by ``alarm_clear``, with the set winning, and reset by the core reset. Its clock is ``clk``, free-running:
+
+* The alarm's gated clock opens only on an alarm set, an alarm clear and the reset, so it would miss the masked compares. Taking the flag behind it would add the masked set to the alarm gate's enable, clock the alarm register at every masked set too, and change the alarm's unit against release 1.4.
+* A clock gate of its own, with the enable ``masked_set | alarm_clear | ~core_rst_n``, is itself clocked on every edge. Its clock pin costs about what the one flip-flop's clock pin costs, about 3 uW at 140 MHz (21.6 fJ an edge), so it saves nothing and adds a cell and a gated branch to balance.
+* Free-running, the flag costs its clock pin, about 3 uW, as in release 1.4, where the spare flip-flop was clocked from a leaf of the same tree.
+
+In the layout the flag is one of 9,907 registers, placed by the flow beside the engine's compare, on scan chain 6, and in the four-state reset check (``make xcheck-flag-bad`` shows that check failing on the final netlist with the flag's reset taken off).
+
+Release 1.4's ``eco/`` folder leaves main, as release 1.2's did in release 1.3: its patches are now the RTL, and its patch script, its configuration, the GDS layer comparison and its own checks belong to the metal-only change on release 1.3's database, which commit 62eaf46 rebuilds (README, section "Rebuilding a release"). The metal-only setting of the ECO stage, ``flow/incremental.tcl`` and the stage's failure cases stay, since a later change after tape-out of this release takes them again. The masked_over run's failure cases now break copies of ``rtl/``.
+
+The testbench at any clock ratio
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold run failed at 6.25 ns and 5.714 ns. Its check of the averages after the clear pass read the spectrum window some packet round trips after the clear pass, while the interface lets the held capture's transform start as the clear pass ends. At 6.25 ns the transform wrote phase 0's bins 0 and 1 (one group every 128 cycles, the first 138 cycles after its start) before the read reached them, and the check expected 0. At 7.142 ns it passed by 59 cycles of chance. The check now predicts the held transform's start from the first transform, reads the words ahead of the engine's front group, and compares every word exactly: with 0 where the word was read before its group was written, and with the model's new average where it was read after; a word in between fails as a fault of the test's timing. The interface states what such a read sees (interface, section "Requests that meet"). ``make bench-periods`` runs every bench run at 7.142, 6.25 and 5.714 ns, and ``make bench-hold-bad`` shows the check failing on two broken copies of the RTL at each period; both run in CI, and the sign-off configuration of the 160 MHz grade runs the bench at 6.25 ns on every landing.
+
+The spectrum engine's gated clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In run R15 (release 1.3) the worst functional path ran from the engine's ``sample[2]`` into the MAC lane's ``real_low[24]``, and its launching leaf arrived 0.134 ns after its capturing one in the timer's report. That figure is the two arrivals at different derates: the launch with the 5% late derate (1.488 ns), the capture with the 5% early derate (1.354 ns). Without derate the launching leaf arrived 0.008 ns before the capturing one. The clock reconvergence pessimism took back 0.096 ns, the derate on the part of the tree that both share (up to the branch's first buffer after the engine's gate), so the path paid 0.038 ns for its clock: the derate on the three levels that it does not share. The branch itself, 735 registers under 95 leaves, spread over 0.054 ns without derate (``make gated-clock-skew``, ``scripts/gated_clock_skew.tcl``, run on R18's layout, which is R15's).
+
+The cause of that spread was the leaf cells. The tree builder sized each leaf by its load, and the branch mixed sg13g2_buf_4 and sg13g2_buf_8 leaves of eight sinks each, whose own delays differ by about 0.066 ns (0.187 against 0.121 ns at the slow corner); the earliest sinks of the branch sat under sg13g2_buf_8 leaves, the latest under sg13g2_buf_4. The tree builder now takes sg13g2_buf_4 for every leaf (``cts_leaf_buffer`` in the layout settings). A tighter skew bound for the builder, 0.05 ns against 0.15 ns, was tried on the same placement: it balanced the tree of ``clk`` better (0.108 against 0.156 ns) but left the builder no skew to spend on the fit lanes' paths, and the worst setup slack fell from +0.62 to +0.45 ns, so the bound stays at 0.15 ns.
+
+===========================================================  ======================  ======================
+Figure, slow corner, extracted wires                         R18 (release 1.4)       R21 (release 1.5)
+===========================================================  ======================  ======================
+engine's branch: spread of arrivals, no derate               0.054 ns                0.031 ns
+engine's branch: the same with the late derate               0.056 ns                0.033 ns
+engine's branch: leaves                                      95                      115
+tree of ``clk`` outside the gates: spread, no derate         0.212 ns                0.156 ns
+clock skew (sign-off)                                        0.222 ns                0.184 ns
+worst path of the spectrum MAC lane class                    +0.637 ns               +0.782 ns
+===========================================================  ======================  ======================
+
+The worst MAC lane path of R21 runs from ``minus_sine[2]`` to ``imag_low[23]``; the engine's ``sample`` registers now reach the MAC lane with at least +0.790 ns (R18: +0.637 ns). The worst path of each class at 140 MHz:
+
+=====================================  =====================  =====================  ==============================================================================
+Class                                  R18 (release 1.4)      R21 (release 1.5)      Worst path of R21
+=====================================  =====================  =====================  ==============================================================================
+SRAM read                              +0.790 ns              +0.646 ns              ``u_capture.gen_bank[0].u_capture_bank.u_macro/A_DOUT[3]`` to ``read_data[3]``
+SRAM write                             +1.746 ns              +1.885 ns              ``u_spectrum.eng_cap_rd_en`` to ``u_capture.gen_bank[2]``'s ``A_MEN``
+clock-gate enables                     +1.176 ns              +1.139 ns              ``u_spectrum.threshold_used[0]`` to the alarm's clock gate
+spectrum MAC lane                      +0.637 ns              +0.782 ns              ``minus_sine[2]`` to ``imag_low[23]``
+spectrum engine and banks              +0.704 ns              +0.837 ns              ``u_spectrum.out_group[0]`` to ``band_sum[34]``
+CORDIC                                 +0.707 ns              +0.841 ns              ``u_phase.cordic_cycle[1]`` to ``u_cordic.x[20]``
+phase and skew                         +0.713 ns              +0.817 ns              ``u_phase.centered[2]`` to ``product_high[25]``
+fit lanes                              +0.640 ns              +0.624 ns              ``gen_lane[1]``'s ``quadrant[0]`` to ``difference[36]``
+capture switch                         +1.761 ns              +1.681 ns              ``u_capture.capture_step[1]`` to ``select_word[117]``
+ingress and port registers             +0.825 ns              +0.891 ns              ``u_ingress.sample_count[0]`` to ``sample_count[31]``
+control and bridge                     +0.840 ns              +1.069 ns              ``u_control.sample_count_q[1]`` to ``capture_start[31]``
+crossings and asynchronous inputs      +2.952 ns              +2.380 ns              request word ``storage[263]`` to ``u_control.threshold[29]``, bound 7.0 ns
+resets (recovery and removal)          +2.190 ns              +2.629 ns              the core reset to ``u_control.address[4]``
+=====================================  =====================  =====================  ==============================================================================
+
+Setup at the slow corner in the functional mode, from the sign-off timing check's endpoint slacks sorted by ``scripts/path_classes.py``.
+
+Cost against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R21 (commit 698b437, ``make signoff SIGNOFF_FLAGS=--record``) laid release 1.5 out from the RTL and gave SIGNOFF PASS for ``signoff/lichinga_sjm.toml``.
+
+==========================================  ===================  ===================  ===============================================
+Figure                                      R18, release 1.4     R21, release 1.5     Cause
+==========================================  ===================  ===================  ===============================================
+setup, functional, slow corner              +0.637 ns            +0.624 ns            the fit lanes' update, placed again
+setup, shift, slow corner                   +2.952 ns            +2.380 ns            a request word's crossing, placed farther
+hold, fast corner                           +0.079 ns            +0.024 ns            a spectrum bank's ``A_DIN[11]`` from ``write_data[11]``
+clock skew, sign-off                        0.222 ns             0.184 ns             one leaf cell
+port skew, sign-off                         0.065 ns             0.099 ns
+port-register skew, worst group             0.012 ns             0.015 ns (skew)      limit 0.143 ns
+clock latency, slow corner                  1.451 ns             1.820 ns             a deeper tree, below
+power, typical corner, workload             70.636 mW            71.155 mW            clock +0.48 mW
+IR drop                                     0.091%               0.057%
+placed cells                                65,151               64,353               fewer repair buffers
+synthesized cells                           49,101               49,101
+utilization, routed, with spares            44.64%               44.44%
+utilization, routed, without spares         41.95%               41.75%
+wire length                                 3,466.7 mm           3,379.6 mm
+vias                                        481,036              480,766
+registers                                   9,907                9,907
+coverage, lines and branches                99.65%, 97.02%       99.65%, 97.02%
+mutants, all and control                    28 of 30, 20 of 20   28 of 30, 20 of 20
+==========================================  ===================  ===================  ===============================================
+
+R21's coverage and mutants are those of the bench at its commit; release 1.4's mutant figure counts the clock-gate activity bench, and at the release bar, which counts the design's own bench alone, both give 27 of 30. The bench's tests for the survivors of the mutant draws, added after R21, give 99.65% and 97.29%, and 28 of 30 and 20 of 20 at the release bar, in the release run R26, and run R25 records the proofs from reset of the survivors that no port shows.
+
+At the tree stage the tree of ``clk`` has 2,153 buffers in up to 12 levels, against 1,791 in 9 in release 1.3, and its latency at sign-off is 0.37 ns longer. A layout of the same netlist with leaves sized by load (before the one leaf cell) gave 2,017 buffers in 10 levels and 1.72 to 1.87 ns of latency at the tree stage, so the deeper tree comes with placing release 1.5 again; the leaf cell adds 136 buffers. The clock's power rose by 0.48 mW with it, and the block draws 71.2 mW, 1.2 mW over the 70 mW aimed at. Leaves of sg13g2_buf_8 alone were tried on the same placement: +0.672 ns of setup, but 74.95 mW, and were not taken. Hold at the fast corner fell to +0.024 ns, on the write data of the spectrum banks' SRAMs, which the tree stage repaired to its margin of 0.1 ns on estimated wires; on extracted wires it keeps +0.024 ns, above the ECO stage's margin of 0.02 ns, so the ECO stage left it.
+
+Release 1.4: the masked-over status bit in metal
+------------------------------------------------
+
+The files that this section names (``eco/``, ``scripts/gds_layers.py`` and their make targets) are those of commit 62eaf46, which rebuilds release 1.4; release 1.5 took the change into the RTL (section "Release 1.5: the next base spin"). Release 1.4 adds STATUS bit 6, MASKED_OVER (interface, sections "Address map" and "Requests that meet"), as a change after tape-out: it is made on the frozen database of release 1.3 from spare cells, in the metal layers alone. No cell is added, moved, resized or removed, fill included, and the base layers do not change.
+
+The change as logic
+~~~~~~~~~~~~~~~~~~~
+
+``rtl/``, the testbench, the reference model, the constraints and the limits stay as release 1.3 signed them off, so that ``make`` rebuilds the release 1.3 database from them. The change is ``eco/rtl.patch``, which ``make eco-src`` applies to copies under ``build/eco/src/`` beside the patches of the model (which gives bit 6) and the testbench (which checks bit 6 in every STATUS read and adds the run ``masked_over``):
+
+* ``sjm_spectrum`` gains the flag. Its set term is the alarm's set term with the mask bit taken straight instead of inverted, ``masked_set = group_finished & (out_group == LAST_GROUP) & (band_sum > threshold_used) & alarm_mask_used[out_phase]``, and its next state is ``masked_set | (masked_over & ~alarm_clear)``. It is clocked by ``clk`` and reset by the core reset, as ``alarm`` is, so ``rst_n`` clears it and ``cfg_rst_n`` does not.
+* ``sjm_control`` reads it as bit 6 of STATUS, beside ``alarm_out``. It is read directly, not through a copy register as bit 5 is: that would cost a second spare flip-flop, and the interface states the cycle in which the read sees the flag.
+* The top connects the flag from the engine to control. No port is added.
+
+Mapping onto the layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.3 netlist has no net for the compare without the mask. Synthesis folded the mask multiplexer into the alarm's set gate: ``alarm_set = nor2(nand4(m_low, m_high, finished_last, compare_high), compare_low_n)``, where ``m_low`` and ``m_high`` together are ``~alarm_mask_used[out_phase]``, ``finished_last`` is the last group of a phase, and ``compare_high`` and ``compare_low_n`` split ``band_sum > threshold_used`` at its top bit. So the patch forms ``over = finished_last & compare_high & ~compare_low_n``, the alarm's set term without the mask, and ``masked_set = over & ~alarm_set``, which equals ``over & alarm_mask_used[out_phase]``. That takes three gates instead of a second 16-to-1 multiplexer of the mask, which the groups could not supply within reach.
+
+The response word's bit 6, which every word of the response FIFO takes, is one net in the layout, the output of a ``nand4`` that sums the address decode's terms for bit 6 of every register, the header's address bit and the window data. STATUS had no bit 6, so the patch ORs in ``masked_over`` where the decode of address 0x0003 (the net that STATUS bit 5's gate takes beside ``alarm_out``) and the response word's register select (the inverse of the net that bit 5's last gate takes) are both high. Where either is low the word is as in release 1.3.
+
+``eco/masked_over.tcl`` finds every object by name (registers, whose names the release 1.3 netlist keeps) or by query from them, and checks each against the structure above before it changes anything: the ``a21o`` of the alarm's next state and its inputs, the ``nor2`` and ``nand4`` of its set term and which of their inputs come from ``group_finished``, ``band_sum[37]`` and ``threshold_used[37]``, and the mask copy, the bit 6 gate that all eight response words' bit 6 take, the ``a22oi`` that pairs ``alarm_out`` with the decode of 0x0003, and the ``o21ai`` of bit 5. For each part of the patch it takes the nearest group in which the named cells (for the read logic ``nand2_0``, ``mux2_0`` and ``mux2_1``) are unused and that no other part took, within 150 um of the part's anchors:
+
+=====================================================  ======  =========================  ====================  ===============
+Gate of the patch                                      Kind    Spare cell                 Place (um)            Farthest load
+=====================================================  ======  =========================  ====================  ===============
+``over_part_n = ~(finished_last & compare_high)``      nand2   ``spare_c10_r05_nand2_0``  (1095.8, 572.7)       32.6 um
+``over = ~(over_part_n | compare_low_n)``              nor2    ``spare_c10_r05_nor2_0``   (1067.0, 576.5)       9.6 um
+``masked_set = alarm_set ? 0 : over``                  mux2    ``spare_c10_r05_mux2_0``   (1076.6, 576.5)       396.7 um
+``next_n = ~(masked_over & clear_n | masked_set)``     aoi21   ``spare_c10_r09_aoi21_0``  (1073.0, 969.6)       8.9 um
+``next = ~next_n``                                     inv     ``spare_c10_r09_inv_0``    (1081.9, 969.6)       9.3 um
+the flag register ``masked_over``                      flop    ``spare_c10_r09_flop_0``   (1076.4, 965.8)       12.2 um
+``masked_over_far``, the driver of the long wire       buf     ``spare_c10_r09_buf_0``    (1084.8, 969.6)       892.7 um
+``status_n = ~(address_is_status & register_select)``  nand2   ``spare_c10_r18_nand2_0``  (1095.8, 1850.3)      23.0 um
+``status_bit = status_n ? 0 : masked_over_far``        mux2    ``spare_c10_r18_mux2_0``   (1076.6, 1854.1)      12.5 um
+``read_bit6' = status_bit ? 1 : read_bit6``            mux2    ``spare_c10_r18_mux2_1``   (1089.1, 1854.1)      83.0 um
+=====================================================  ======  =========================  ====================  ===============
+
+The set logic stands beside the compare (group c10_r05), the flag and its next-state gates beside the alarm register and the inverted alarm clear that it already has (group c10_r09), and the read logic beside the response word's bit 6 gate (group c10_r18). Two nets cross the engine: ``masked_set`` runs 397 um from the compare to the flag, and ``masked_over_far`` 893 um from the flag to the read logic. The flag's own output drives only its next-state gate, the scan chain's next flip-flop and the spare ``buf_4``, which drives the long wire, so that the flag's loop and its scan hop do not see the wire. Every load of the old bit 6 net (a buffer of six response words and two more words) moves to the new ``mux2``. A ``mux2`` input that takes a constant stays on its group's tie net, low for ``status_bit`` and moved to the group's ``tiehi`` for ``read_bit6'``. Every other input of a used spare is needed by its gate. The nets of the release 1.3 logic that the patch reads take one load each, and each stays within the kit's fanout of 8.
+
+The flag register:
+
+* Clock: the leaf ``clknet_leaf_334_clk`` of the ``clk`` tree, which also clocks ``alarm`` and drove 4 sinks, 59 um from the flag. The script takes the nearest leaf that no clock gate feeds and that drives fewer than 8 sinks. The alarm's own gated clock opens only on an alarm set or clear, so it would miss the masked compares, and a spare clock gate would need its enable (``masked_set | alarm_clear`` and the reset) from three more gates and would save only the flag's own clock pin, about 3 uW at 140 MHz (21.6 fJ an edge). The leaf's fifth sink adds its pin and a short wire to the leaf's load. Run R18 shows what it does to the skew (section "Cost against release 1.3"): nothing at the reported precision, and 0.04 ps on the mean latency.
+* Reset: ``RESET_B`` moves from its group's ``tiehi`` to ``net6531``, a net of the core reset tree (after the test-mode multiplexer that follows the core reset synchronizer), 84 um away, with room for a load. The ``tiehi`` then has no load. Its net stays, with the tie cell's output alone, so that the cell keeps a connection: a tie cell whose output is left open drops out of the written netlist, and sign-off's frozen check counted it as a removed cell in the first sign-off of the patch. The spare check accepts a tie net without loads, and no unused spare's input moves to it, since the settings tie every input but ``RESET_B`` low.
+* Scan: the flag joins chain 5, one of the shortest chains of ``clk`` (637 flip-flops), between ``gen_lane[4].u_fit_lane.residual_late[5]`` and ``gen_lane[4].u_fit_lane.residual_early[5]``, the link that it lengthens least (the flag lies inside their box, so no detour). ``SCD`` takes the previous flip-flop's shift net, the next flip-flop's ``SCD`` takes the flag's output, and ``SCE`` a net of the scan-enable tree 89 um away. No synchronizer stage shifts into it or out of it. Chain 5 grows to 638, as long as the longest chains, and the script writes the new chain list beside the database. Full scan still covers every functional flip-flop, the flag included.
+
+The script then reroutes the 34 changed nets in metal (the tie net that lost its load among them) and times the patch's endpoints on extracted wires in both modes, setup at the slow corner and hold at the fast one, where each binds (the flag's ``D`` and ``SCD``, the next flip-flop's ``SCD``, and the eight response words' bit 6; sign-off times every pairing of mode and corner). An endpoint whose hold slack lies below the patch's hold margin (0 ns, ``ECO_PATCH_HOLD_MARGIN``) gets the nearest unused spare ``dly`` within 60 um in front of its pin, in one round, and the changed nets are routed and extracted again. The script stops, and writes no database, if a cell was added, moved, resized or removed, if the router left a violation or an antenna, if an endpoint misses setup or hold after that round, or if a slew, capacitance or fanout limit is broken anywhere. It mends no setup or limit miss itself: the long wire already has its spare ``buf_4``, and a further buffer would be placed by hand in the script. ``make eco-patch-hold`` raises the margin to 0.2 ns, so that the scan hop after the flag (0.131 ns) must take a spare delay cell, and the patch must pass; ``make eco-patch-hold-bad`` raises it to 2 ns, where no spare within reach can mend the misses, and the patch must stop. The ECO stage in its metal-only setting then judges the database against the final DEF of release 1.3, routes the 34 nets again and times the whole block (plan, section "The metal-only setting of the ECO stage").
+
+Cost against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R18 (commit ec07d7a, ``make signoff SIGNOFF_FLAGS=--record``) rebuilt release 1.3, whose final DEF is byte for byte R15's, and made the patch on it. Both configurations gave SIGNOFF PASS. The ECO's frozen check found no change of ports, base layers, pins, pin order or outline against the final DEF of release 1.3, and its goals no cell added, moved, removed or resized, fill included, with 34 nets rerouted against a limit of 150.
+
+==========================================  ===================  ===================  ===============================================
+Figure                                      R18, release 1.3     R18, release 1.4     Cause
+==========================================  ===================  ===================  ===============================================
+setup, functional, slow corner              +0.637 ns            +0.637 ns            the worst path does not meet the patch
+setup, shift, slow corner                   +2.952 ns            +2.952 ns
+hold, fast corner                           +0.079 ns            +0.079 ns
+clock skew, sign-off                        0.222 ns             0.222 ns
+clock latency, slow corner                  1.45078 ns           1.45082 ns           the leaf's fifth sink
+port skew, sign-off                         0.06466 ns           0.06468 ns
+power, typical corner, workload             70.629 mW            70.636 mW            clock +0.002, sequential +0.006 mW
+wire length                                 3,464.7 mm           3,466.7 mm           2.0 mm on the 34 nets, most of it on Metal4
+vias                                        480,981              481,036
+registers                                   9,906                9,907                the flag
+synthesized cells (sign-off netlist)        49,150               49,101               the patched RTL synthesized again, not placed
+==========================================  ===================  ===================  ===============================================
+
+The patch's own endpoints keep at least +0.881 ns of setup slack (the flag's ``D``, after the 397 um ``masked_set``) and +0.131 ns of hold slack (the scan hop after the flag) in both modes. The patch costs 7 uW, 2 mm of wire and 55 vias. It leaves the block's worst slack and skew where they were. The 49 fewer cells of the patched synthesis are the equivalence proof's reference alone; the layout keeps every cell of release 1.3.
+
+The masks that the change costs follow from a layer-by-layer comparison of the two GDS files (``make gds-layers``, ``scripts/gds_layers.py``). Metal2 to Metal5 and Via1 to Via4 differ, eight masks. Metal1 holds 9 more shapes, the landing pads of new vias, all inside existing Metal1, so its mask does not change. Every base layer, TopVia1 and TopMetal1 is equal. ``make gds-layers-bad`` shows the comparison failing on one added gate-poly shape.
+
+Release 1.3: the next base spin
+-------------------------------
+
+Release 1.3 has the function of release 1.2 and is laid out again from the RTL, with spare-cell groups for changes after tape-out and a metal-only setting of the ECO stage, tried once on its final database.
+
+The RTL of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rtl/`` holds ALARM_MASK in the words of release 1.2's patch, unchanged: the mask in control's register file on ``register_clk``, the per-transform copy ``alarm_mask_used`` behind its own clock gate ``u_mask_clock_gate`` in the spectrum engine, and the masked phase kept from setting the alarm (section "Release 1.2: the per-phase alarm mask"). No ECO constrains it now, and a cleaner form was weighed and not taken:
+
+* The copy already has its own clock gate, which release 1.2 gave it.
+* A clock gate of its own for the mask register in control would save the multiplexer that holds its 16 flip-flops, which load only on a write of 0x000F, for about 16 gates. Release 1.2 tried it, and the unit proof of control against its earlier version did not decide with the extra latch. The register file's clock opens only on register writes, so the saving in power is nil.
+
+Kept as it is, the RTL is the text that release 1.2 signed off. At release 1.3, ``make release-compare`` ran all 11 runs of the locked testbench on release 1.3 beside release 1.2 (commit 21a7cb9 with its patch applied), with no difference in any output in any cycle. It also proved the top, ``sjm_spectrum`` and ``sjm_control`` equal to their release 1.2 versions from reset, and all three proofs decided (*Comparison with release 1.2*, rebuilt from commit 1a21d89).
+The trial
+~~~~~~~~~
+
+The trial belonged to release 1.3 and left the repository with release 1.4, whose change (section "Release 1.4: the masked-over status bit in metal") runs the same stage on a real patch and is signed off in its own configuration. It is rebuilt from commit 1a21d89 with ``make metal-trial-signoff``. The stage's own failure cases (``make metal-eco``, ``metal-eco-bad``, ``metal-eco-added-bad``) stay, in ``tests/metal_stage/``. In release 1.3, ``make metal-trial`` made a change that keeps the function, of the kind made after silicon, on the final database of release 1.3 (``flow/metal_trial.tcl``), in ``build/metal/pnr/``:
+
+* A long net gets a spare buffer on its far half. The script takes the signal net with the longest wire whose far loads have a spare ``buf`` near their centre, clock and scan-enable nets aside: ``net8598``, 1,353 um with 6 loads in control. ``spare_c08_r16_buf_0``, 45.1 um from the centre of the three far loads, now drives them.
+* A short hold path gets a spare delay cell. The script takes the endpoint of least hold slack at the fast corner, with ample setup slack, that has a spare ``dly`` within 40 um: the write data bit from ``u_capture.write_data[104]`` into ``A_DIN[8]`` of capture bank 3, whose hold slack was 0.097 ns. ``spare_c11_r05_dly_0``, 32.1 um away, now stands in front of the pin, and the slack is 0.356 ns.
+
+Each spare input that the change uses comes off its tie net, and the tie cell stays with its other loads. The script reroutes the six changed nets, the two tie nets among them, and hands the database to the ECO stage in its metal-only setting. The stage finds the same six nets changed against the start, routes them again, and finds nothing to fix. No cell was added, moved, removed or resized, and the router left no violation and no antenna. ``make metal-check-spares`` runs the spare check on the trial's layout, which names the two spares that the change uses.
+
+The trial had its own sign-off configuration, ``signoff/lichinga_sjm_metal.toml``, with the locked limits. Its ``[frozen]`` table starts from the final DEF of release 1.3 and keeps ports, base layers, pins, pin order and outline, and its targets are no cell added, moved, removed or resized, with the nets rerouted recorded as a figure. Its synthesized netlist is that of release 1.3, because the change keeps the function, and the equivalence check proves the trial's netlist equal to it.
+
+Run R15 signed the trial off with ``make metal-trial-signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS, 30 checks passed. The frozen check found no change of ports, base layers, pins, pin order or outline against the final DEF of release 1.3, and the goals no cell added, moved, removed or resized, fill included, with 6 nets rerouted. The trial's worst slack equals that of release 1.3 within 1 ps (setup +0.637 ns, hold +0.079 ns), and its wire grew by 0.14 mm. Every check of the command served this change, so no row of ``signoff/pending`` stands for it.
+
+Cost against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R15 signed off the layout of release 1.3, and run R13 that of release 1.2, the ECO on release 1.1's layout. Both carry the same function and the same synthesized netlist (49,150 cells), so the differences come from the spares and from laying the netlist out again.
+
+==========================================  =============  =============  ===================================================
+Figure                                      R13 (1.2)      R15 (1.3)      Cause
+==========================================  =============  =============  ===================================================
+cells, fill aside                           58,730         65,151         4,968 spares, and 1,453 more repair and logic cells
+cells without the spares                    58,730         60,183         a new placement: 918 more repair buffers, 182 fewer hold buffers, 204 fewer clock buffers
+routed utilization                          41.90%         44.64%         spares 2.69%, the rest 41.95%
+power, typical corner, workload             71.66 mW       70.63 mW       clock -0.22, sequential -0.14, combinational -0.66 mW
+leakage                                     0.015 mW       0.016 mW       the spares
+setup, functional, slow corner              +0.849 ns      +0.637 ns      see below
+setup, shift, slow corner                   +3.048 ns      +2.952 ns      another placement of the worst shift path
+hold, fast corner                           +0.075 ns      +0.079 ns      now the input cfg_in_data into the request FIFO
+clock skew, sign-off                        0.217 ns       0.222 ns       the tree built again
+port-register skew, sample_in / sample_out  0.005 / 0.012  0.008 / 0.012  the columns' own branches, as before
+port skew, sign-off                         0.085 ns       0.065 ns
+wire length                                 3,455 mm       3,465 mm       28 mm of it on the tie nets
+==========================================  =============  =============  ===================================================
+
+The spares cost area and leakage alone. Their clock pins are tied, so the tree of ``clk`` keeps its 9,572 sinks. The power fell by 1.0 mW against release 1.2, which carried the 181 cells of its patch on long nets and the 100 buffers that the ECO stage of release 1.1 had added. Release 1.3 needed fewer hold and clock buffers. The routed utilization is the area of the standard cells without fill over the core outside the SRAMs (``make utilization``).
+
+The functional setup slack fell by 0.21 ns. In R13 the worst path ran through a fit lane, and the spectrum engine's paths stood above the 20 worst at 0.88 ns or more. In R15 the worst path runs from the engine's ``sample[2]`` into the real accumulator of its MAC lane (``real_low[24]``). Both registers sit behind the engine's clock gate, on two leaves of its branch, and the launching leaf arrives 0.134 ns after the capturing one. The rest is the path's longer wire in the new placement. The spares' fixed blocks, 276 of them, change where the placer puts the cells around them, and the tree builder balances a gated branch only coarsely. A first layout of the same netlist without spares gave +0.688 ns, and one with a grid that started half a pitch from the south-west corner +0.651 ns, so the loss follows from placing the netlist again rather than from any one spare. The slack stays above the 0.05 ns margin of the flow, and no repair was needed after routing.
+
+Release 1.2: the per-phase alarm mask
+-------------------------------------
+
+Release 1.2 (commit 21a7cb9) adds ALARM_MASK at address 0x000F (interface, sections "Spectrum engine" and "Address map") as a functional ECO on the frozen layout of release 1.1. This section describes the files of that commit. Release 1.3 moved the change into the RTL and took them out of the repository (section "Release 1.3: the next base spin"). The RTL of ``rtl/``, the constraints, the testbench, the reference model, the layout scripts of ``flow/``, the synthesis script and ``design.json`` stay as released, so that ``make`` rebuilds the release 1.1 database from them and sign-off shows it equal to that of run R09.
+
+The change, as the patched RTL states it:
+
+* ``sjm_control`` holds the 16-bit ALARM_MASK in its register file, reset by ``rst_n`` to 0, written and read at 0x000F. Its flip-flops join the register file's gated clock ``register_clk``, which opens on every register write, and keep their value through a multiplexer unless the write is to 0x000F.
+* ``sjm_spectrum`` takes the mask into ``alarm_mask_used`` in the cycle in which it takes the band and the threshold (``transform_started``). These 16 flip-flops load once a transform, so they have a clock gate of their own with the test enable (``u_mask_clock_gate``), in place of the engine clock that runs in 79% of the cycles.
+* The alarm's set term gains ``~alarm_mask_used[out_phase]``, so a masked phase sets neither ``alarm`` nor its ALARM_PHASES bit. The band sum, the averages and the clear are untouched.
+* The top connects the mask from control to the spectrum engine. No port is added.
+
+The files of the change are patches in ``eco/`` (RTL, reference model and testbench), which ``make eco-src`` applies to copies under ``build/eco/src/``. Everything else is derived from those copies and the frozen database:
+
+1. Synthesis of the patched copy with the same script (``make eco-synth``), so that every register keeps its name.
+2. The equivalence checker compares the frozen netlist of release 1.1 with the new one (``make eco-diff``). It names the 16 bits of ALARM_PHASES as points that differ and ``cfg_out_data`` as an output that differs, and the registers without a partner are the 32 new flip-flops and the new clock gate. It stops at the first output that differs, so ``alarm`` and the response words, which the RTL change reaches as well, are found by reading the change rather than from its list.
+3. The patch rectifies the layout at those points instead of copying the new netlist's cones. Synthesis rebuilds a cone whole when one of its inputs changes, so little of the new netlist's structure matches the layout's. A copy of the new cones, cut wherever random simulation finds a net of the layout with the same values, would add 336 gates besides the 33 new registers and clock gate (``make eco-cones``, which only counts them), 369 cells before any clock, hold or fanout buffer, against the 300-cell target. Each changed point is instead written as its old logic, which the layout already has at the register's pin, combined with the new terms:
+
+   * response bit b (0 to 15): the old bit, or ``alarm_mask[b]`` in a read of 0x000F in state READ, where the old bit is 0;
+   * ``alarm``: ``(old & ~m) | (alarm & ~clear)``, where m is the taken mask bit of the phase in its compare;
+   * ALARM_PHASES bit p: ``old & (hold_p | ~alarm_mask_used[p])``, where ``hold_p = bit_p & ~clear``. The old enable of the alarm's clock gate is kept, since it opens in every cycle in which the new one does, and the patched next state holds the bit in the others.
+
+   The request word that the mask loads is rebuilt from the request FIFO's words at its read pointer (two 4-to-1 and one 2-to-1 multiplexer a bit), since the layout has no single net for it. The equivalence check of the final netlist with the new synthesis proves every rectified point.
+4. The ECO script (``eco/alarm_mask.tcl``) runs on the final database of release 1.1. It finds every object by query and name, takes out the fill, adds the cells at the mean place of what they connect to, and legalizes them in free sites with every cell of release 1.1 locked. It hangs the new clock gate of ``alarm_mask_used`` on the ``clk`` net that clocks the alarm's own gate, whose branch the tree builder balanced, and each group of eight new flip-flops on a new leaf buffer, because the kit allows a fanout of 8 on clock nets too. The mask's two leaf buffers stand on a net of the register file's tree that drives its other leaf buffers, so that they are as deep in the tree as the leaves beside them. Run R12 showed why: hung on the gate's output, they clocked the mask 0.5 ns early, and the ECO stage padded the paths from it with 16 hold cells. Resets and scan enables come from nearby flip-flops' nets of the same root that have room for a load. Each group of 16 flip-flops is spliced into the ``clk`` chain that passes nearest, between two neighbours of the chain list, and the script writes the changed chain list. It then fills the rows again, reroutes the changed nets incrementally, checks the router and antenna reports, and writes ``4_route.odb`` of ``build/eco/pnr/``.
+5. The ECO stage of the flow (``flow/eco.tcl``) then runs on that database as on every layout, and repairs what misses its margins on extracted wires, before the final database and the GDS are written.
+6. The gates of the old cones that no longer drive a register stay in place and unconnected at their outputs, since removing them would change the base layers for no gain.
+
+In run R13 the patch added 181 cells (89 in control, 76 in the spectrum engine, 16 in the bridge) and the ECO stage 20 buffers for slew, fanout and one setup miss on the long new nets, 201 in all, with 526 nets rerouted. No cell of release 1.1 moved, was removed or was resized. Setup, hold and clock skew equal R09's but for the worst shift path, which lost 19 ps to the coupling of new wires beside it, and the power rose by 0.04 mW.
+
+The layout has no spare cells, so every new cell changes the base layers under it. On release 1.1 silicon this change needs new base masks as well as new metal masks; it is a functional ECO on a frozen layout, not a metal-only change.
+
+The ECO has its own sign-off configuration, ``signoff/lichinga_sjm_eco.toml``, with the same locked limits. Its ``[frozen]`` table starts from the final DEF of release 1.1 and keeps its ports, placement, pins, pin order and outline. Its own targets are at most 300 cells added (fill excluded), no cell of release 1.1 moved or removed (fill aside, which is taken out and placed again), and at most 1,000 nets rerouted. Its equivalence check compares the ECO's netlist with the synthesized patched RTL, and its RTL check uses the patched RTL.
+
+Targets of releases 1.0 to 1.5
+------------------------------
 
 The targets of releases 1.0 to 1.5, with a column for each release. The figures of
 version 1.5 come from run R21 (commit 698b437), those of version 1.4 from run R18 (commit ec07d7a),

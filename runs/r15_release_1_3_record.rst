@@ -48,7 +48,7 @@ coverage, lines and branches                99.65%, 97.0%        99.65%, 97.0%
 mutants, all and control                    27 of 30, 20 of 20   28 of 30, 20 of 20
 ==========================================  ===================  ===================
 
-The routed utilization is the area of the standard cells without fill over the core outside the SRAMs (``make utilization``), with R13's taken from its final DEF by the same script. The mutants check counts the clock-gate activity bench, an extra bench of the configuration, which catches mutant 22. At a release the command leaves it out, and the locked testbench alone catches 27 of 30 (the run's note: "all: 90.0% by the design's own bench alone, which is what binds at a release"). The plan's section "Cost against release 1.2" explains each difference at its cause. In short, the spares cost area and 0.001 mW of leakage, and the rest follows from laying the same netlist out again. The worst functional setup path moved from a fit lane to the spectrum engine's MAC lane (``u_spectrum.sample[2]`` to ``real_low[24]``), on two leaves of the engine's gated branch that arrive 0.134 ns apart.
+The routed utilization is the area of the standard cells without fill over the core outside the SRAMs (``make utilization``), with R13's taken from its final DEF by the same script. The mutants check counts the clock-gate activity bench, an extra bench of the configuration, which catches mutant 22. At a release the command leaves it out, and the locked testbench alone catches 27 of 30 (the run's note: "all: 90.0% by the design's own bench alone, which is what binds at a release"). *Lichinga-SJM releases*, section "Cost against release 1.2", explains each difference at its cause. In short, the spares cost area and 0.001 mW of leakage, and the rest follows from laying the same netlist out again. The worst functional setup path moved from a fit lane to the spectrum engine's MAC lane (``u_spectrum.sample[2]`` to ``real_low[24]``), on two leaves of the engine's gated branch that arrive 0.134 ns apart.
 
 Spare groups
 ------------
