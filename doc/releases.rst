@@ -3,10 +3,32 @@ Lichinga-SJM releases
 
 Lichinga-SJM was first released as release 1.0, whose RTL was frozen at commit 9f4384c, and release 2.1 delivers the macro on two outlines. Releases 1.1, 1.3, 1.5, 2.0 and 2.1 were laid out again from the RTL. Releases 1.2 and 1.4 were changes on a frozen layout, the first a functional ECO and the second a metal-only change. The block as it stands is described in *Lichinga-SJM plan*. Every figure below names the run that made it, and the record of each run gives the commit it was made from.
 
-Release 2.0
------------
+Release 2.1: the compact outline
+--------------------------------
+
+Release 2.1 delivers the macro of release 2.0 on two outlines. The standard outline is release 2.0's die of 1,565.76 x 2,037.42 um with its layout unchanged, byte for byte. The compact outline is a die of 1,420.32 x 1,848.42 um, 82.3% of the area, for the next die of the product family, which holds its two instances in less area. Both keep release 2.0's RTL, netlist, pins and pin order, layers, speed grades and limits, and the compact outline is described in *Lichinga-SJM plan*, section "Compact outline".
+
+The compact outline was laid out twice (run R36) and recorded in run R37 (commit 388897f, ``make signoff OUTLINE=compact SIGNOFF_FLAGS=--record``), which gave SIGNOFF PASS for ``signoff/lichinga_sjm_compact.toml`` (30 checks) and ``signoff/lichinga_sjm_compact_160.toml`` (29). Setup at 6.25 ns is +0.348 ns, 0.042 ns below the standard outline, on an SRAM read of spectrum bank 3, whose clock advance stopped at one level. Hold at the fast corner is +0.055 ns (standard: +0.038 ns). The workload draws 70.7 mW at 140 MHz and 80.7 mW at 160 MHz, 0.5 and 0.6 mW more than on the standard outline, and every read register stands within 17.4 um of its pin. R37's record gives the figures of both outlines side by side, by path class and by unit.
+
+The release run R39 rebuilt both outlines from a clean checkout of commit a8f5491 with an empty build folder (``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release``), in 109 minutes. It gave SIGNOFF PASS at the release bars for all four configurations, each record check 39 of 39, with both final DEFs byte for byte those of R34 and R37, and every own check of both outlines passed, with the kit's extra DRC rules on both GDS (0 markers). Two failure cases of the compact outline that it left out ran after it in the same clone and failed as they must. Commit d5ba2d2, which has each outline's make list its own checks and changes nothing else, is the one to rebuild release 2.1 from. The first release run, R38, stopped during its layouts after five minutes, because two checks of the compact outline ran for the standard outline alone (fixed in a8f5491).
+
+What the plan expected
+~~~~~~~~~~~~~~~~~~~~~~
+
+The compact outline was planned before its first layout, and a reading of that plan against the requirements gave rows 59 to 70 of the design review. The points below were expectations or choices of that plan, and the plan now gives the figures that the layout reached.
+
+* The north strip keeps the 143.64 um that the settings have held since release 1.1. The control logic fills 45.1% of the narrower strip, and release 1.0's rule of at most 45%, which first sized the strip, is not applied again.
+* The spare grid is centred on the core with as many points a row and a column as pitches span the core, to the nearest whole. With the whole pitches that fit, 13 columns, the outer points would stand 88 um inside the west and east core edges, and a cell in a core corner would lie about 154 um from its nearest group along x and y, against 123 um in release 2.0.
+* With the same strap pitch and the chip's TopMetal2 grid assumed at 100 um, the current per strap rises by a fifth to a third over the narrower core, and the static drop was expected at about 0.1% at 160 MHz (release 2.0: 0.076%). R37 measured 0.103%.
+
+Distances above the macro field shrink by up to 22%, while the macro field and its SRAM paths keep theirs: the die is 145 um narrower, so the sample bus runs 145 um less from pin to pin, and the lane band is 189 um lower, so its words run south about 95 um less on average to the capture switch. The clock tree's latency is not predicted from the area, since release 1.5's placement alone moved it from 1.45 to 1.82 ns on one outline; it is judged at the tree stage. Setup is judged at 6.25 ns at global route with the class report (``make grade-stage-classes OUTLINE=compact``). Hold at the fast corner is the thinner side: the SRAM write hold is +0.038 ns in release 2.0, and shorter data wires lower it. The ECO stage repairs hold on the routed database with the same margins in both outlines. The SRAMs' clocks keep their advance of up to two tree levels, one where the net two levels up already drives the fanout limit, and the layout's record gives the levels reached. The read registers beside the mouths stand at their pins; in release 2.0 the worst read path already showed no measurable wire, so no slack is expected from that.
+
+Release 2.0: the 160 MHz grade
+------------------------------
 
 Release 2.0 signs off release 1.5's RTL at 140 and 160 MHz on one layout of the standard outline. Its figures come from run R34 (commit c14ff35), and the release run R35 rebuilt them from commit ae31a85. Release 2.1 keeps this layout as it is, byte for byte, as its standard outline.
+
+Release 2.0 closes the block at 160 MHz, the core clock of a 2.56 GS/s converter: ``clk`` at 6.25 ns in the functional mode, every crossing and asynchronous input bounded at 6.0 ns, on the same outline and pins, with every other figure of the 160 MHz grade's limits as at 140 MHz. One netlist, one layout and one GDS are signed off by ``signoff/lichinga_sjm_160.toml`` and by ``signoff/lichinga_sjm.toml`` (``clk`` at 7.142 ns). Release 1.5 had measured the grade on its own layout (run R22) and planned the fixes below. This section records what release 2.0 did with each of them, with the layout runs R27 to R33 and the sign-off runs R34 and R35.
 
 .. list-table::
    :header-rows: 1
@@ -132,10 +154,145 @@ Release 2.0 signs off release 1.5's RTL at 140 and 160 MHz on one layout of the 
      -  
      - ``make bench-periods``, ``make bench-hold-bad``
 
+Synthesis and layout at the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan put synthesis at the grade first and an RTL change only for the classes that still missed after it. Synthesis at 6.25 ns gave 50,130 cells against 49,101 at 7.142 ns (+2.1%), as the trial of release 1.5 had. The layout stages, which repair timing at the period of the constraints, then met every class at placement, at global route and at sign-off in the first layout (run R27): setup +0.171 ns and hold +0.025 ns at 6.25 ns, where release 1.5's layout, repaired at 7.142 ns, had missed by 0.268 ns. Release 2.0 therefore changes no RTL, and none of the planned RTL fixes was made:
+
+* The fit lanes' early mean select (576 flip-flops, about 7.1 mW at 160 MHz, design review row 52) was not needed: the difference stage passes with +0.458 ns in release 2.0.
+* The MAC lane's multiply stages, the band sum, the skew product, the CORDIC iteration and the ingress counter pass by +0.39 to +1.23 ns.
+* No class missed after the first layout, so no further attempt was needed, and the 160 MHz grade is signed off rather than left open with its best figures.
+
+Why the same RTL closes: run R32 timed R22's failing paths again on release 1.5's layout and on R27's. The paths are cell delay: 5.66 to 5.80 ns in R21 against 5.09 to 5.26 ns in R27 on the same start and end points, with wire delay under 0.6% of each path in both; the repair at 6.25 ns sized and restructured them, and R21's tree added 0.05 to 0.15 ns of clock. A tree stage at 160 MHz on release 1.5's own netlist and placement already gives +0.046 ns by the ECO stage's extraction (R32).
+
+The layout of release 2.0 adds three changes to the flow of release 1.5, each judged by the grade's class report (R28 to R31 and R33): the SRAM read registers in regions at their pins, the SRAM clocks advanced, and one cell a level in the spectrum engine's gated branch. Its figures by class, at 6.25 ns, against R22 (functional mode; setup at the slow corner, hold at the slow and the fast corner; run R34):
+
+=====================================  ===================  ==========  ===============
+Class                                  R22 setup (missing)  R34 setup   R34 hold slow / fast
+=====================================  ===================  ==========  ===============
+SRAM read                              -0.246 (13)          +0.403      +4.397 / +1.555
+SRAM write                             +0.993               +1.487      +0.136 / +0.038
+clock-gate enables                     +0.247               +1.009      +0.745 / +0.267
+MAC lane, partial products             -0.110 (9)           +0.390      +0.470 / +0.158
+MAC lane, product join                 -0.032 (2)           +0.643      +0.458 / +0.153
+MAC lane, accumulate                   +0.074               +0.783      +0.432 / +0.128
+MAC lane, other                        +0.317               +0.660      +0.498 / +0.173
+spectrum engine and banks              -0.055 (12)          +0.414      +0.392 / +0.112
+CORDIC                                 -0.051 (2)           +0.504      +0.399 / +0.114
+phase and skew                         -0.075 (4)           +0.436      +0.327 / +0.091
+fit lanes, difference                  -0.268 (34)          +0.458      +0.379 / +0.125
+fit lanes, mean update                 -0.120 (65)          +0.483      +0.361 / +0.108
+fit lanes, I/Q                         -0.153 (66)          +0.486      +0.371 / +0.118
+fit lanes, other                       +0.304               +1.022      +0.358 / +0.110
+capture switch                         +0.789               +1.400      +0.374 / +0.126
+ingress and port registers             -0.001 (1)           +1.232      +0.296 / +0.078
+control and bridge                     +0.177               +0.745      +0.374 / +0.111
+crossings and asynchronous inputs      +1.380               +2.098      +0.444 / +0.154
+resets (recovery and removal)          +1.737               +2.296      +0.873 / +0.321
+=====================================  ===================  ==========  ===============
+
+The worst path of each class is in R34's class report of the 160 MHz grade, which ``scripts/path_classes.py`` generates. The worst functional path is in the MAC lane's first multiply stage (``u_spectrum.sample[8]`` to ``real_high[22]``, +0.390 ns); hold is worst on the SRAM write side (+0.038 ns at the fast corner, above release 1.5's +0.024 ns). The shift mode keeps +2.098 ns at its 6.0 ns crossing bound. At 140 MHz the same layout gives setup +1.282 ns and hold +0.038 ns (release 1.5: +0.624 ns and +0.024 ns).
+
+SRAM read at the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank's 32 read registers are put in a region along the SRAM's pin edge, three free rows deep, whose edge ``flow/sram_reads.tcl`` takes from the placed pin shapes and checks against the macro's orientation (the top edge of the mirrored banks of rows 1 and 3, the bottom edge of the others); rows under a placement blockage are skipped and a channel mouth's keep-out is cut out. After the timing-driven placement each register goes to the nearest free place to its pin. 240 of the 256 registers stand within 20 um of their ``A_DOUT`` pin; the 16 of the outer bits whose pins a channel mouth's keep-out covers stand at the nearest legal place, 23 to 34 um away. The floorplan check (``make check-floorplan``, on the placed and the final DEF) fails a register on the wrong edge of its bank or beyond 20 um (beyond the way out of the keep-out for a covered pin), and ``make check-floorplan-read-edge-bad`` shows it failing on a mirrored bank's register moved below the bank. On R27's flow the read registers already stood within 38 um of their pins with no inverter on the net, so the regions moved little slack (R33: read class +0.310 to +0.341 ns); they hold the registers there by construction.
+
+After the tree is built, the leaf buffer of each SRAM's clock pin is fed from the net two levels nearer the root (``sram_clock_advance_levels``), stopping below a clock gate, the root or a net that drives the fanout limit of 8 already; the SRAM keeps its own leaf, so the slew at its clock pin stays that of a leaf. The read registers keep their own leaves. The worst read path's terms at 6.25 ns, slow corner (R27 without the advance, R34 with it; ``make sram-paths``):
+
+============================================  =====================  =====================
+Term                                          R27, no advance        R34, advanced
+============================================  =====================  =====================
+worst read path                               capture bank 2,        spectrum bank 2,
+                                              ``A_DOUT[30]``         ``A_DOUT[31]``
+SRAM clock pin arrival                        1.441 ns               1.366 ns
+access with the 5% late derate                5.430 ns               5.432 ns
+wire from ``A_DOUT`` to the register          0.000 ns               0.000 ns
+register clock arrival (less 6.25 ns)         1.420 ns               1.437 ns
+reconvergence credit                          0.048 ns               0.063 ns
+setup time, uncertainty                       0.323 ns, 0.210 ns     0.323 ns, 0.210 ns
+slack (own extraction; sign-off)              +0.314 ns; +0.310 ns   +0.419 ns; +0.403 ns
+SRAMs' clock before their read registers      0.127 to 0.189 ns      0.217 to 0.498 ns
+============================================  =====================  =====================
+
+Spectrum banks 1 to 3 moved one level rather than two, since the net two levels up drove the fanout limit already; their clocks lead by 0.22 to 0.27 ns, the others' by 0.46 to 0.50 ns.
+
+The write side after the advance, at both corners in both modes (R34, ``make sram-paths``):
+
+=====================  ================  ================  ================  ================
+Side, check            func, slow        func, fast        shift, slow       shift, fast
+=====================  ================  ================  ================  ================
+read setup             +0.419 ns         +3.932 ns         +34.169 ns        +37.682 ns
+read hold              +4.407 ns         +1.561 ns         +4.407 ns         +1.561 ns
+write setup            +1.797 ns         +4.321 ns         +35.547 ns        +38.071 ns
+write hold             +0.114 ns         +0.034 ns         +0.114 ns         +0.034 ns
+=====================  ================  ================  ================  ================
+
+The write side's worst hold is ``u_capture.write_data[116]`` into capture bank 3's ``A_DIN[20]``, +0.034 ns at the fast corner by this report's extraction and +0.038 ns by sign-off's (release 1.5: +0.024 ns, before the advance); its worst setup, +1.797 ns, is capture bank 3's ``A_MEN``. Without the advance (R27) the write side kept +1.601 ns of setup and +0.032 ns of hold at the fast corner.
+
+The clock tree of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's tree of ``clk`` came out 2,153 buffers deep in up to 12 levels with 1.82 ns latency. Run R32 rebuilt it and ran the tree stage again with one setting changed at a time (record of runs R27 to R33). The 12 levels came from the one leaf cell on release 1.5's placement with the timing-driven builder: the free-running sinks of the fit lanes and the ingress sat at levels 10 to 12 behind chains of fanout-2 buffers, about 50 ps at the latest sink; leaves sized by load gave 9 to 10 levels. The extra latency did not come from the leaf cell: every tree on that placement lands at 1.72 to 1.92 ns whatever the leaf setting, with the upper tree reaching the clock gates about one to two levels later than on release 1.3's placement, which gives 1.43 to 1.67 ns with either leaf setting. The placement of the netlist synthesized at 6.25 ns gives the short tree with either grade's constraints, so release 2.0 keeps the one leaf cell and the skew bound of 0.15 ns. Its tree (``make clock-tree-report``, slow corner, extracted wires):
+
+==============================================  ==========================  ==========================
+Figure                                          Release 1.5 (R21)           Release 2.0 (R34)
+==============================================  ==========================  ==========================
+buffers of ``clk``                              2,153                       1,987
+levels                                          9 to 12                     7 to 8
+insertion delay at the registers                1.655 to 1.937 ns           1.518 to 1.685 ns
+insertion delay at the SRAMs                    with the registers          1.076 to 1.366 ns
+clock latency (sign-off)                        1.820 ns                    1.576 ns
+clock skew (sign-off)                           0.184 ns                    0.158 ns
+spectrum engine's gated branch, no derate       0.031 ns                    0.050 ns
+==============================================  ==========================  ==========================
+
+The latency, 1.576 ns by sign-off's mean arrival, is 0.25 ns shorter than release 1.5's but 0.125 ns longer than release 1.4's 1.451 ns. Three things hold it there, each with its figure from R32 and R28: the one leaf cell is slower than leaves sized by load (on release 1.3's placement the tree stage gives 1.426 to 1.572 ns with sized leaves and 1.459 to 1.672 ns with one leaf cell); the SRAM clock advance hangs eight leaves on nets near the root, which moved the latest register from 1.653 to 1.716 ns in R28 and the read registers of four banks about 0.1 ns later; and leaves sized by load on release 2.0's placement do not give the short tree back (1.718 to 1.871 ns, R32). Sized leaves would also mix leaf cells in the gated branches again, which spread the engine's branch over 0.054 ns in release 1.3. With the shorter tree the power at 140 MHz fell by 0.96 mW against release 1.5 (clock network 12.98 mW), and setup keeps +0.390 ns at 6.25 ns, so the latency was left at 1.576 ns.
+
+The engine's branch first spread 0.057 ns on the new placement, though every leaf is one cell: 21 of its 104 leaves lay behind an ``sg13g2_buf_8`` at the branch's second level where the others had an ``sg13g2_buf_16``. Allowing only ``sg13g2_buf_8`` between root and leaves balanced it (0.028 ns) but cost 182 buffers and 0.120 ns of setup (R30); giving each level of the engine's branch one cell, the largest that the builder chose there (``cts_uniform_gates``), swaps one to three buffers and keeps the branch within 0.05 ns (R31, R34).
+
+The lane band at the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R22's failing fit-lane and phase-unit paths were read for their wire and their surroundings (R32): wire delay is 0.02 to 0.03 ns of each path, and R27 meets with the same or a higher local density around the same cells (0.66 to 0.76 of the area in a 50 um window). The north-east quarter of the lane band is 0.497 full against 0.476 for the rest in release 1.5, and 0.506 against 0.474 in R27. Neither wire nor density was part of the miss, so the band was not spread. The pictures of release 1.5 (``doc/images/layout_1_5.png``) and release 2.0 (``doc/images/layout.png``) show the same band, release 2.0's mass about 50 to 100 um further east.
+
+Power at 160 MHz
+~~~~~~~~~~~~~~~~
+
+The grade's power check runs the workload on the final netlist at 6.25 ns: 80.1 mW at the typical corner (clock network 14.8 mW, sequential 47.5 mW, combinational 17.5 mW, SRAMs 0.33 mW, leakage 0.016 mW). The 140 MHz configuration runs the same workload at 7.142 ns on the same layout: 70.2 mW (clock network 13.0 mW), against 71.155 mW in release 1.5. The run's energy is the same at both grades (203 uJ), so the power follows the clock, and release 2.0 adds no logic for the grade beyond the 1,021 cells of synthesis at 6.25 ns; the plan had estimated 81.7 mW for synthesis at the grade and 88.8 mW with the early mean select, which was not needed. By unit (``make power-by-unit``, run R34, mW):
+
+===============================  ==========  ==========
+Unit                             140 MHz     160 MHz
+===============================  ==========  ==========
+fit lanes                        40.17       45.90
+ingress and port registers       11.13       12.72
+spectrum engine and MAC lane     10.02       11.41
+phase unit                       3.14        3.58
+capture switch                   0.62        0.71
+configuration bridge             0.65        0.69
+control                          0.44        0.51
+top and reset synchronizers      0.20        0.24
+SRAMs                            0.29        0.33
+total                            70.20       80.13
+===============================  ==========  ==========
+
+The requirements set no power figure; against the 70 mW that the project has aimed at since release 1.1, the 140 MHz grade is 0.2 mW over and the 160 MHz grade 10.1 mW over. The static drop at 160 MHz is 0.91 mV (0.076%), far within the 3% limit (36 mV), which the grade's limits keep; at 140 MHz it is 0.80 mV (0.066%).
+
+The scan chains of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 adds no register, so the chains hold 9,907 flip-flops as in release 1.5; they are stitched anew from the new placement: chains 0, 3, 6, 9 and 12 on ``clk`` hold 637 flip-flops, the other ten 638, and chain 15 on ``cfg_clk`` 342, with the MASKED_OVER flag on chain 10. ``make scan-shift`` and ``make scan-shift-final`` shift every chain of the placed and the final netlist (R34), and the interface's section "Test" and the views' chain list give the new chains.
+
+What the locked testbench sees unchanged
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 2.0 equals release 1.5's file by file, and ``make release-compare`` runs every run of the locked bench at 7.142, 6.25 and 5.714 ns on both side by side, 36 runs with no output differing in any cycle; no unit differs, so no proof was needed. The pass-through latency stays 4 cycles on every lane, the capture 256 cycles and a transform 131,083 cycles, in the bench and on the final netlist of each grade.
+
+
 Release 1.5: the next base spin
 -------------------------------
 
-Release 1.5 is laid out and signed off again from the RTL at 140 MHz, on the locked outline with the pin order unchanged. It takes release 1.4's change into the RTL, makes the testbench hold at any ratio of the two clocks that the interface allows, and balances the spectrum engine's gated clock branch. It changes no RTL for speed; the 160 MHz grade is measured on its layout and planned (plan, section "Speed grade: 160 MHz").
+Release 1.5 is laid out and signed off again from the RTL at 140 MHz, on the locked outline with the pin order unchanged. It takes release 1.4's change into the RTL, makes the testbench hold at any ratio of the two clocks that the interface allows, and balances the spectrum engine's gated clock branch. It changes no RTL for speed; the 160 MHz grade is measured on its layout and planned (section "Release 2.0: the 160 MHz grade").
 
 The RTL of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -636,7 +793,7 @@ release did not report the figure.
      -
      -
      -
-     - ``make grade-timing``, plan section "Speed grade: 160 MHz"
+     - ``make grade-timing``, section "Release 2.0: the 160 MHz grade"
 
 Rebuilding a release
 --------------------
