@@ -297,7 +297,7 @@ Release 1.5 is laid out and signed off again from the RTL at 140 MHz, on the loc
 The RTL of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``rtl/`` takes release 1.4's RTL patch, and ``tb/`` and ``model/`` take its patched copies, so the model equals the locked one. ``make release-compare`` finds every RTL file of release 1.5 equal, byte for byte, to release 1.4's patched copy rebuilt from commit 62eaf46, so no unit changed and no proof was needed, and every run of the bench gives equal outputs in every cycle on both (*Comparison with release 1.4*).
+``rtl/`` takes release 1.4's RTL patch, and ``tb/`` and ``model/`` take its patched copies, so the model equals the locked one. ``make release-compare`` finds every RTL file of release 1.5 equal, byte for byte, to release 1.4's patched copy rebuilt from commit 62eaf46, so no unit changed and no proof was needed, and every run of the bench, 12 at its commit, gives equal outputs in every cycle on both (*Comparison with release 1.4*).
 
 STATUS bit 6, MASKED_OVER, is now an ordinary register of ``sjm_spectrum``, ``masked_over``, set by ``group_finished & (out_group == LAST_GROUP) & (band_sum > threshold_used) & alarm_mask_used[out_phase]`` and cleared by ``alarm_clear``, with the set winning, and reset by the core reset. Its clock is ``clk``, free-running:
 
@@ -459,6 +459,11 @@ The patch's own endpoints keep at least +0.881 ns of setup slack (the flag's ``D
 
 The masks that the change costs follow from a layer-by-layer comparison of the two GDS files (``make gds-layers``, ``scripts/gds_layers.py``). Metal2 to Metal5 and Via1 to Via4 differ, eight masks. Metal1 holds 9 more shapes, the landing pads of new vias, all inside existing Metal1, so its mask does not change. Every base layer, TopVia1 and TopMetal1 is equal. ``make gds-layers-bad`` shows the comparison failing on one added gate-poly shape.
 
+Comparison with release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 keeps ``rtl/`` as release 1.3 and patches a copy. ``make release-compare`` runs the 11 locked bench runs of that copy beside release 1.3, with bit 6 of STATUS data words after a masked set as the one difference named (9 words in the mask run, 1 in mask_reset, none in the others, run R18). It proves the top, ``sjm_spectrum`` and ``sjm_control`` equal to release 1.3 from reset with the flag cut, together with a trace showing that the flag reaches no output but the response's bit 6 (*Comparison with release 1.3*).
+
 Release 1.3: the next base spin
 -------------------------------
 
@@ -545,6 +550,163 @@ In run R13 the patch added 181 cells (89 in control, 76 in the spectrum engine, 
 The layout has no spare cells, so every new cell changes the base layers under it. On release 1.1 silicon this change needs new base masks as well as new metal masks; it is a functional ECO on a frozen layout, not a metal-only change.
 
 The ECO has its own sign-off configuration, ``signoff/lichinga_sjm_eco.toml``, with the same locked limits. Its ``[frozen]`` table starts from the final DEF of release 1.1 and keeps its ports, placement, pins, pin order and outline. Its own targets are at most 300 cells added (fill excluded), no cell of release 1.1 moved or removed (fill aside, which is taken out and placed again), and at most 1,000 nets rerouted. Its equivalence check compares the ECO's netlist with the synthesized patched RTL, and its RTL check uses the patched RTL.
+
+Release 1.2 was the first change of the RTL after the freeze that changes outputs. ``rtl/`` stayed equal to release 1.1, and the patched copy of ``eco/`` was compared with it in every bench run and unit by unit, with the reads of 0x000F named as its one difference.
+
+Release 1.1: lower power
+------------------------
+
+Release 1.1 changed the RTL for power alone, at commit 00d0d13 (design review, rows 19 to 21), before any tape-out, so the block was laid out again rather than patched. Its outputs equal those of commit 9f4384c in every cycle of every bench run, and each changed module was proved equal to its release 1.0 version from reset with the SRAM read gates open (``make release-compare`` at that release). Its figures come from run R09 (commit d7e5aa8), after the power trials of run R08, and the release run R11 rebuilt them from a clean tree. Run R10 ran the kit's extra DRC rules on its GDS.
+
+Power of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+At the typical corner (1.20 V, 25 C) the block draws 71.6 mW on the testbench's workload run, against 81.1 mW in release 1.0 and the plan's early estimate of 40 mW for about 7,000 flip-flops and 31,000 cells. The figure comes from the sign-off command's power check in run R09 (commit d7e5aa8), with parasitics extracted from the final layout and the activity of the workload run on the final netlist. That run lasts 404,515 cycles of ``clk`` (2.89 ms) and makes three captures and three transforms back to back, and it is the same run that measured release 1.0, since the testbench is unchanged. Glitches are not counted, because the activity comes from a simulation without cell delays, and the SRAM power rests on the macro's typical Liberty view.
+
+===============================  ===========  ===========  ==========  ==========  ========
+Unit                             Gated, 1.0   Gated, 1.1   1.0 (mW)    1.1 (mW)    Change
+===============================  ===========  ===========  ==========  ==========  ========
+fit lanes (16)                   75.9%        76.7%        44.48       41.24       -3.24
+spectrum engine                  68.6%        87.3%        11.29       9.76        -1.53
+pass-through                     0%           0%           10.89       10.81       -0.08
+phase unit                       96.9%        96.9%        3.50        3.20        -0.30
+bridge                           0%           81.7%        3.24        0.64        -2.60
+control                          23.6%        87.9%        2.36        0.49        -1.87
+capture switch                   62.0%        96.6%        1.45        0.70        -0.75
+top and reset synchronizers      0%           0%           0.22        0.27        +0.05
+SRAM macros (8)                                            0.30        0.30        +0.00
+clock buffers of several units                             2.78        3.57        +0.79
+repair buffers of several units                            0.61        0.63        +0.02
+total                            62.3%        74.3%        81.12       71.62       -9.50
+===============================  ===========  ===========  ==========  ==========  ========
+
+Release 1.0's column is run R06 and release 1.1's run R09. "Gated" is the share of a unit's flip-flops behind a clock gate. In R09 the sign-off groups read 13.5 mW of clock (the tree with its 196 clock gates and the wires and clock pins that they drive; 16.0 mW in R06), 41.9 mW of sequential, 15.9 mW of combinational and 0.3 mW of macro power. The sequential group includes the internal power of the flip-flops at their clock pins, 24.2 mW, which ``make power-by-unit`` estimates from the flip-flops whose output never toggled in the run: they draw 21.6 fJ for each clock edge, and every flip-flop is charged that energy for each edge that reaches it.
+
+How release 1.1 lowers the power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each step was judged on a routed layout with the sign-off power check (run R08) before it was kept:
+
+=====================================================================  ========  ========
+Step                                                                   Power     Change
+=====================================================================  ========  ========
+release 1.0 (R06)                                                      81.1 mW
+cells timed with the library that sign-off reads                       82.4 mW   +1.2
+shallower clock tree (section "The clock tree of release 1.1")         80.2 mW   -2.2
+48 clock gates on load-enable registers, gated SRAM read data          73.4 mW   -6.8
+vias priced as the LEF gives them, ECO stage on sign-off's extraction  73.7 mW   +0.3
+residual logic quiet outside captures, ``alarm_phases`` gated          71.2 mW   -2.5
+north strip at release 1.0's height (R09)                              71.6 mW   +0.4
+=====================================================================  ========  ========
+
+The gates are grouped by enable. A gate draws about 11 fJ on each clock edge (its clock pin, its latch and its share of the tree above it), against 21.6 fJ for each flip-flop that it stops, so a group of N flip-flops that is closed in a share s of the cycles pays when N s exceeds 0.5. Every group was chosen with N s of 2 or more, so that a gate costs at most a quarter of what it saves. The smallest groups are the three flag bits of each lane, closed in all but three cycles of the run. The bridge's port word stays ungated, because its enable is on in every ``cfg_clk`` cycle, and so do registers that load in most cycles, such as the spectrum engine's step and read address (98% while transforms follow each other). The changes to the RTL and their reasons are rows 19 to 21 of the design review.
+
+Cell library and correlation in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 timed the cells with the kit's own Liberty, and its ECO stage then read setup 0.236 ns below sign-off on the same database. Release 1.1 times them, in synthesis, every layout stage, the ECO stage and the views, with the flow platform's copy, which the sign-off command reads (*Lichinga-SJM plan*, section "Cell library and correlation").
+
+The timer takes the top of a pin's capacitance range on late paths and the bottom on early ones, so the kit's revision loads each gate of a late path with 0.3 to 1.9 fF more. On release 1.0's worst ECO path, 33 cells of a fit lane, that came to 0.230 ns. With the range lines taken out, the kit's files time the release 1.0 layout exactly as sign-off does.
+
+Note that the platform's copy is the older revision. The kit's release notes for 0.1.4 say that the cells were characterized again to fix typos in SDF conditions, and that timing and power values can differ because of newer characterization tools. The platform's files show the state before that change (single ``&`` in ``sdf_cond``, no ``sdf_edges``, the old footprints), and the flow platform's own configuration takes them. Nothing found here shows that their timing is wrong. It is, however, more optimistic than the newer revision by about 0.2 ns on the worst setup path, so a move to revision 0.1.4 would cost about that much setup slack, which the layout of release 1.1 has (+0.849 ns). The block is signed off with the library that the sign-off command reads.
+
+The ECO stage and sign-off read the same database as follows. The setup rows hold the worst of setup, recovery and output checks, and the hold rows the worst of hold, removal and output hold, since the stage reports one worst slack for each side. Release 1.0's fast-corner setup (t) was not in its ECO report and was timed afterwards with the stage's library and parasitics.
+
+=====  ======  =====  =============  =============  ========  =============  =============  ========
+Mode   Corner  Check  1.0 ECO (ns)   1.0 sign-off   ECO -     1.1 ECO (ns)   1.1 sign-off   ECO -
+                                     (ns)           sign-off                 (ns)           sign-off
+=====  ======  =====  =============  =============  ========  =============  =============  ========
+func   slow    setup  0.633          0.869          -0.236    0.848          0.849          -0.001
+func   slow    hold   0.369          0.391          -0.022    0.284          0.285          -0.001
+func   fast    setup  2.965 (t)      2.969          -0.004    2.802          2.855          -0.053
+func   fast    hold   0.114          0.125          -0.011    0.075          0.075          +0.000
+shift  slow    setup  3.242          3.364          -0.122    3.067          3.067          +0.000
+shift  slow    hold   0.370          0.391          -0.021    0.284          0.285          -0.001
+shift  fast    setup  5.543 (t)      5.602          -0.059    5.479          5.479          +0.000
+shift  fast    hold   0.114          0.125          -0.011    0.075          0.075          +0.000
+=====  ======  =====  =============  =============  ========  =============  =============  ========
+
+Release 1.0's figures are those of run R06, and release 1.1's those of run R09. Every check of release 1.1 agrees within 1 ps but one: the setup of the ``alarm`` output at the fast corner, which the stage reads 0.053 ns below sign-off. The data path is timed alike to the picosecond, but the output budget counts from the register that the constraints pick at the mean clock arrival when they are read. The stage loads both corners in one session and picks that register by the slow corner's arrivals, and at the fast corner it is clocked 0.063 ns earlier than the one that sign-off picks in its session of the fast corner alone. The figure is pessimistic and lies 2.8 ns above the margin.
+
+Hold margin in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold uncertainty of 50 ps in the constraints stands at sign-off for jitter and clock skew that the tree's timing does not show, and the flow leaves it alone. The flow's own margin only has to cover what changes between the wires that a repair sees and the extracted wires that sign-off reads. Hold is repaired after the clock tree on placement estimates, and again on the global routes, with 0.1 ns. There each failing endpoint costs a delay cell or a buffer placed next to it. On the layout of run R09 the worst fast-corner hold fell from that 0.1 ns to +0.020 ns on the extracted wires, at the write-side pins of the spectrum banks (``A_DIN``), so the estimates overstate hold there by up to 0.08 ns. Since the ECO stage now reads what sign-off reads (table above), its own margin only has to cover the change that its own reroute makes, and 0.02 ns is used. It repairs the endpoints below that and nothing else. Release 1.0's stage used 0.08 ns, because its extraction and library differed from sign-off's, and it then padded the whole design:
+
+==========================  ===============  ===============  ===============  ===============
+Cells added                 Placement        Clock tree       Global routing   ECO stage
+==========================  ===============  ===============  ===============  ===============
+clock buffers               0 / 0            2,900 / 2,076    0 / 0            0 / 0
+hold buffers                0 / 0            521 / 411        165 / 184        1,132 / 100
+repair buffers              8,719 / 8,684    -1,607 / -787    319 / 255        0 / 0
+antenna diodes              0 / 0            0 / 0            6 / 6            2 / 0
+all cells but fill          58,279 / 57,314  1,581 / 678      490 / 445        1,134 / 100
+==========================  ===============  ===============  ===============  ===============
+
+The figures are ``make stage-cells`` of the final layouts of runs R07 and R09, as "release 1.0 / release 1.1". Repair buffers fall at the clock tree stage because its setup repair removes buffers that synthesis and placement inserted.
+
+The clock tree of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock gate is moved to the middle of its registers before the tree is built, because the placer leaves a gate by its enable logic, up to a few hundred microns from the registers that it drives. The tree builder then clusters the sinks under each gate by eight, the fanout limit of the kit's Liberty, over a span of up to 120 um. It builds with sg13g2_buf_4 to sg13g2_buf_16 and a repeater every 800 um on the trunk, and each port column keeps its own branch. From release 1.5 every leaf is an sg13g2_buf_4, so that the leaves of a branch do not differ by their cell (section "Release 1.5: the next base spin"). In release 1.0 the clusters spanned at most 60 um, sg13g2_buf_2 was allowed, and the trunk had a repeater every 400 um. The leaves then drove 4.1 sinks on average, and the worst setup path of that release (an SRAM's ``A_DOUT`` into its read register) showed the result: an sg13g2_buf_2 with 0.18 ns of slew right after the root, and 13 buffers and 2.19 ns between the pin and the SRAM's clock pin.
+
+=======================================  =====================  =====================
+Tree of ``clk``                          Release 1.0 (R06)      Release 1.1 (R09)
+=======================================  =====================  =====================
+buffers                                  2,831                  1,997
+clock gates                              148                    188
+cells from the pin to a sink             11 to 13               8 to 9
+insertion delay                          2.006 to 2.184 ns      1.527 to 1.796 ns
+spread of the arrivals                   0.178 ns               0.269 ns
+clock skew (sign-off)                    0.163 ns               0.217 ns
+clock slew, typical (sign-off)           69.6 ps                52.3 ps
+port-register skew, sample_in            0.006 ns               0.005 ns
+port-register skew, sample_out           0.008 ns               0.012 ns
+clock power (sign-off)                   16.0 mW                13.5 mW
+=======================================  =====================  =====================
+
+Buffers, gates and levels come from ``make clock-tree-report`` on the final DEF, which counts the cells between the pin and each sink, clock gates included. Insertion delay and its spread are that report's, at the slow corner on nominal extracted wires, over every register and SRAM clock pin. Skew is the sign-off command's clock check, and the port-register skew the project's own check (``make check-port-clocks``). Clock power is the clock group of the sign-off power check: the tree, the clock gates and the clock wires and pins that they drive.
+
+The tree is now three or four levels shallower and about 0.4 ns shorter. Its arrivals spread further, because each of the 188 gates on ``clk`` starts a branch of its own that the tree builder balances against the free ones only coarsely, and the sign-off skew rose by 0.054 ns. Hold pays for that spread, and the hold margin below covers it.
+
+What limited the power in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The target of 70 mW is missed by 1.6 mW. What is left is mostly work that the block does on every sample:
+
+* The fit lanes draw 41.2 mW. Their means (2,304 flip-flops) are clocked only in their write-back quadrant and draw 10.0 mW, mostly from the data that they load. The difference and update registers (1,168 flip-flops) load on every cycle and draw 12.2 mW, and the subtract, shift and add between them most of the lanes' 11.2 mW of logic. Their widths follow from the 24 fraction bits of the means (*Lichinga-SJM plan*, section "Arithmetic formats"), which the reference model fixes bit for bit.
+* The pass-through draws 10.8 mW. Its 768 stage flip-flops load on every cycle, and gating cannot reach them.
+* The spectrum engine draws 9.8 mW, because transforms follow each other in continuous mode, and its gated flip-flops are clocked in 79% of the cycles.
+* The tree of ``clk`` still drives 9,540 sinks, and about 2,540 flip-flops run on a free clock.
+
+The largest measured candidate that remains is ``difference_shift``, 64 flip-flops that copy the static ``fit_shift`` on every cycle and draw 0.44 mW. Gating them by a change of ``fit_shift`` would save about 0.4 mW, which still leaves the block above 70 mW. A looser skew limit for the tree saved 0.2 mW in a trial and was not taken, since it spreads the arrivals that hold pays for.
+
+Release 1.0: the first sign-off
+-------------------------------
+
+Release 1.0 is the first sign-off of the block, from the RTL frozen at commit 9f4384c. From that commit on, the outline is fixed in the layout settings, and coverage and mutants run in CI. Its figures come from run R06 (commit fedc634), after the ECO proof of run R05, and the release run R07 rebuilt them from a clean tree. It timed its cells with the kit's Liberty and extracted with the layout tool's own extractor (section "Cell library and correlation in release 1.1").
+
+Port-register clock branches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers of ``sample_in`` and ``sample_out`` stand in one column along each edge, and each column has a clock branch of its own. When those registers shared leaves with the logic inside, the west column hung on branches of 13 and 14 levels and its registers were clocked up to 0.059 ns apart (R04's layout, with extracted wires), against the project's limit of 0.143 ns (2% of the period). With a branch per column they are clocked within 0.006 ns on the west edge and 0.008 ns on the east edge in release 1.0 (R06), and within 0.005 and 0.012 ns in release 1.1 (R09).
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The cells gather in the west and middle of the lane band, and a strip of about 300 um along the east edge stays almost empty (*Lichinga-SJM plan*, section "Placement shape"). Spreading the cells over the strip did not help either. Lower placement densities lengthened every net and the clock tree, and a higher one shortened them. The figures below come from trial layouts of the same netlist at the routed stage, before the ECO stage, which the record of run R06 lists.
+
+=======================  ==============  ==============  ==============
+Placement density        0.52            0.60            0.68
+=======================  ==============  ==============  ==============
+routed wire              3,608 mm        3,554 mm        3,401 mm
+sample bus               309.4 mm        306.8 mm        306.1 mm
+clock buffers of clk     3,462           3,225           2,829
+clock tree wire          277.9 mm        276.4 mm        254.6 mm
+setup slack, routed      +0.69 ns        +0.74 ns        +0.79 ns
+=======================  ==============  ==============  ==============
+
+The flow places at a density of 0.68. At 0.60 and 0.68 the sign-off timer read setup slacks of +0.746 and +0.828 ns and fast-corner hold slacks of +0.037 and +0.053 ns, before the ECO stage lifted the hold (*Lichinga-SJM plan*, section "Engineering changes"). Fences for the lane slices were not tried again, because the seed regions already put each slice in its place and the fences failed legalization in the first layouts.
 
 Targets of releases 1.0 to 1.5
 ------------------------------
