@@ -12,16 +12,120 @@ The compact outline was laid out twice (run R36) and recorded in run R37 (commit
 
 The release run R39 rebuilt both outlines from a clean checkout of commit a8f5491 with an empty build folder (``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release``), in 109 minutes. It gave SIGNOFF PASS at the release bars for all four configurations, each record check 39 of 39, with both final DEFs byte for byte those of R34 and R37, and every own check of both outlines passed, with the kit's extra DRC rules on both GDS (0 markers). Two failure cases of the compact outline that it left out ran after it in the same clone and failed as they must. Commit d5ba2d2, which has each outline's make list its own checks and changes nothing else, is the one to rebuild release 2.1 from. The first release run, R38, stopped during its layouts after five minutes, because two checks of the compact outline ran for the standard outline alone (fixed in a8f5491).
 
-What the plan expected
-~~~~~~~~~~~~~~~~~~~~~~
+The compact outline as planned
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The compact outline was planned before its first layout, and a reading of that plan against the requirements gave rows 59 to 70 of the design review. The points below were expectations or choices of that plan, and the plan now gives the figures that the layout reached.
+The compact outline was planned before its first layout, and a reading of that plan against the requirements gave rows 59 to 70 of the design review. Its plan read as follows, with the results of R36 and R37 added at the end. *Lichinga-SJM plan*, section "Compact outline", describes the outline as it stands.
 
-* The north strip keeps the 143.64 um that the settings have held since release 1.1. The control logic fills 45.1% of the narrower strip, and release 1.0's rule of at most 45%, which first sized the strip, is not applied again.
-* The spare grid is centred on the core with as many points a row and a column as pitches span the core, to the nearest whole. With the whole pitches that fit, 13 columns, the outer points would stand 88 um inside the west and east core edges, and a cell in a core corner would lie about 154 um from its nearest group along x and y, against 123 um in release 2.0.
-* With the same strap pitch and the chip's TopMetal2 grid assumed at 100 um, the current per strap rises by a fifth to a third over the narrower core, and the static drop was expected at about 0.1% at 160 MHz (release 2.0: 0.076%). R37 measured 0.103%.
+Release 2.1 adds a derivative of the block for the next die of the product family, which holds its two instances in less area. It keeps the RTL, the netlist, the pins and their order, the layers, both speed grades and the limits of release 2.0, and changes only the die: 1,420.32 x 1,848.42 um, 2,959 sites by 489 rows, 1.301 times as tall as wide, 2,625,348 um2 or 82.3% of the standard outline's 3,190,111 um2. The make variable ``OUTLINE`` picks the outline (``standard``, release 2.0's and the default, or ``compact``). The layout settings hold the two dies and one switch, the channel mouths' keep-out rule below, which the compact outline changes and the standard outline keeps so that it rebuilds release 2.0's layout byte for byte. Every region, pin, strap, SRAM place, read-register region, spare point and keep-out is derived from the die by the floorplan and placement scripts, as for release 2.0. Each outline has its own build folder, database, GDS, views, pin order file (``doc/pin_order_compact.csv``) and supply feed points, and sign-off configurations of their own (``signoff/lichinga_sjm_compact.toml`` and ``signoff/lichinga_sjm_compact_160.toml``).
+
+Area and utilization
+^^^^^^^^^^^^^^^^^^^^
+
+With the margins of release 2.0, 42 sites (20.16 um) west and east and 6 rows (22.68 um) south and north, the core is 1,380.00 x 1,803.06 um, 2,488,223 um2. Release 2.0's netlist holds 1,011,711 um2 of cells with every flip-flop counted as its scan twin, and the eight macros 395,908 um2, so the floorplan starts at (1,011,711 + 395,908) / 2,488,223 = 56.6% (release 2.0: 46.3%). The spare groups, 257.6 um2 each, add about 2% (the figure with the placed count is in the run record), which gives the about 60% that the outline was chosen for.
+
+Note that this departs from the requirements' starting utilization of 46% (section "Targets"), which the standard outline meets and no smaller die can: at 46% the core needs 3,060,041 um2. The compact outline's die is set by its own locked limits, which carry its die area, and the README lists the departure as open.
+
+Regions
+^^^^^^^
+
+The macro field keeps its height, since it is four macro rows, two channels and a gap stacked from the south, and narrows only in its center column. The north strip keeps its 143.64 um, which the settings have held since release 1.1, and the lane band takes what is left. The control logic fills 45.1% of the narrower strip; release 1.0's rule of at most 45%, which first sized the strip, is not applied again, and the strip stays within the flow's region fill limit of 70%.
+
+======================  ===================  ===================  ==============================================
+Region                  x                    y                    Contents
+======================  ===================  ===================  ==============================================
+West macro column       20.2 to 436.8        22.7 to 682.0        rows 1 to 4, west macros
+East macro column       983.5 to 1,400.2     22.7 to 682.0        rows 1 to 4, east macros
+Channel A                                    141.5 to 223.0       read registers of rows 1 and 2
+Channel B                                    481.7 to 563.2       read registers of rows 3 and 4
+Center column           456.8 to 963.5       22.7 to 725.8        spectrum engine (to 627.5), capture switch
+Lane band               20.2 to 1,220.2      725.8 to 1,682.1     16 slices of 56.7 to 60.5 um, phase 0 south
+Phase unit              1,220.2 to 1,400.2   725.8 to 1,682.1     east column of the lane band
+North strip             20.2 to 1,400.2      1,682.1 to 1,825.7   control, bridge, alarm and scan registers
+======================  ===================  ===================  ==============================================
+
+The center column is 506.7 um wide between the gaps beside the macro columns (standard: 652.2 um), and the lane band 956.3 um tall, 59.8 um a phase on average (standard: 1,145.3 um, 71.6 um); slices snap to whole rows, so 13 slices take 16 rows and three 15. Each region's cells fill it at the floorplan as follows; the regions seed the first global placement only, as in release 2.0, and the placer then spreads the cells at its target density of 0.68, which the flow keeps.
+
+=======================  ==================  ==================
+Region                   Standard            Compact
+=======================  ==================  ==================
+lane slice               42.9 to 45.3%       57.2 to 61.0%
+phase unit               32.3%               38.7%
+center column, engine    37.1%               47.8%
+center column, switch    37.0%               47.6%
+north strip              40.8%               45.1%
+=======================  ==================  ==================
+
+The lane band holds 16 x 1,941 cells of the fit lanes and the ingress stages, and every flip-flop, repair buffer and clock buffer that the layout adds there comes on top of those figures; at 61% the band is the densest part of the block, and its global-route usage is judged before detailed routing.
+
+Keep-outs and read registers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Cells stay out of the 20 um gaps beside the macro columns, over the full height of each channel, as in release 2.0. The keep-out of the last 40 um of each channel where it opens onto the center column leaves the three rows along each bank free: in release 2.0 it spans the channel and covers the three ``A_DOUT`` pins of each bank that lie within 40 um of the mouth (bits 29 to 31 of the west banks, 0 to 2 of the east), 24 pins in all, and 16 of their read registers stand 23 to 34 um from their pins. In the compact outline the floorplan finds the free row levels of each channel at the mouth from the rows left after the macros' halos are cut, and blocks only the rows between the third level above the lower bank and the third below the upper one (channel A: 158.8 to 204.1 um, channel B: 499.0 to 544.3 um), 12 of the 18 free row levels of each channel. Each bank's read-register region then spans all 32 pins, and every read register must stand within 20 um of its pin, measured in a straight line from the pin's center to the center of the register's ``D`` pin. The floorplan check holds the compact outline to that with no allowance for a covered pin, and fails a keep-out that covers an ``A_DOUT`` pin. The spare groups treat the read-register regions as blockages (section "Release 1.3: the next base spin"), so no group takes the freed rows.
+
+Pins
+^^^^
+
+The pins keep their edges, layers, groups and order. The 192 sample pins of each side edge spread over the lane band at 4.98 um (standard: 5.96 um), from 728.3 to 1,679.6 um; ``clk`` and ``rst_n`` keep their places in the order, after ``sample_in[48]`` and ``sample_in[49]``, which puts them 45 um above the middle of the shorter west edge (969.8 and 974.8 um); the skew port starts half its 4.2 um pitch above the lane band at the north end of the east edge; the scan ports start at the west end of the north edge at 4.8 um from the core's corner, and the packet streams are centered on the north edge with ``alarm`` beside them (``cfg_clk`` at 537.6 um, ``alarm`` at 901.9 um). ``make pin-order OUTLINE=compact`` compares the final layout with ``doc/pin_order_compact.csv``.
+
+Power grid
+^^^^^^^^^^
+
+The grid keeps its rule: Metal1 rails, TopMetal1 straps 4 um wide at a 75.6 um pitch from 10 um inside the core, and Metal5 straps at 15 um over the macros. Over the narrower core the TopMetal1 straps are 18 for VDD (67.96 to 1,353.16 um) and 19 for VSS (30.16 to 1,390.96 um), against 20 and 21, and they are the supply pins. The power is about that of release 2.0, since the netlist is, and the wires are shorter. With the same strap pitch and the chip's TopMetal2 grid assumed at 100 um, the current per strap rises by a fifth to a third, and the static drop is expected at about 0.1% at 160 MHz (release 2.0: 0.076%). The 3% limit is shared with the chip's grid, whose drop adds to the block's, so the block's figure is given against it and the rest is left to the chip.
+
+Spare groups
+^^^^^^^^^^^^
+
+The spare grid keeps its pitch of 209 sites by 26 rows (100.32 x 98.28 um) and is centred on the core, with as many points a row and a column as pitches span the core, to the nearest whole: 15 by 20 on the standard core (15.2 and 20.3 pitches, as in release 2.0) and 14 by 18 on the compact one (13.8 and 18.3). The outer points then stand 60 um (standard) and 38 um (compact) inside the west and east core edges; with the whole pitches that fit, 13 columns, they would stand 88 um in, and a cell in a core corner would lie about 154 um from its nearest group along x and y, against 123 um in release 2.0. Points on the macros move into the channels or above the macro field, or are dropped, by the rule of section "Release 1.3: the next base spin". Of the 252 points, 24 are dropped on the macros and 228 groups are placed (4,104 cells, 58,743 um2), which brings the starting utilization with spares to (1,011,711 + 58,743 + 395,908) / 2,488,223 = 58.9%.
+
+Timing and the clock tree
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Distances above the macro field shrink by up to 22%, while the macro field and its SRAM paths keep theirs: the die is 145 um narrower, so the sample bus runs 145 um less from pin to pin, and the lane band is 189 um lower, so its words run south about 95 um less on average to the capture switch. The clock tree's latency is not predicted from the area, since release 1.5's placement alone moved it from 1.45 to 1.82 ns on one outline; it is judged at the tree stage. Setup is judged at 6.25 ns at global route with the class report (``make grade-stage-classes OUTLINE=compact``). Hold at the fast corner is the thinner side: the SRAM write hold is +0.038 ns in release 2.0, and shorter data wires lower it. The ECO stage repairs hold on the routed database with the same margins in both outlines. The SRAMs' clocks keep their advance of up to two tree levels, one where the net two levels up already drives the fanout limit, and the layout's record gives the levels reached. The read registers beside the mouths stand at their pins; in release 2.0 the worst read path already showed no measurable wire, so no slack is expected from that.
+
+Result
+^^^^^^
+
+The compact outline was laid out twice (run R36) and recorded in run R37: SIGNOFF PASS at both grades. Setup at 6.25 ns is +0.348 ns, 0.042 ns below the standard outline, on an SRAM read of spectrum bank 3, whose clock advance stopped at one level; hold at the fast corner is +0.055 ns (standard +0.038 ns). The standard cells fill 55.4% of the core outside the SRAMs, the lane band 60.8% and the center column 58.9%; the global routes use 24 to 34% of each layer and detailed routing ends clean. The tree of ``clk`` has 2,025 buffers in 8 levels and 1.559 ns of latency, and the engine's gated branch spreads 0.041 ns. The workload draws 70.7 mW at 140 MHz and 80.7 mW at 160 MHz, 0.5 and 0.6 mW more than on the standard outline, and the static drop is 0.103% at 160 MHz. Every read register stands within 17.4 um of its pin. The figures of both outlines, side by side by class and by unit, are in R37's record.
+
+
+Open items at release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At release 2.1 these points stayed open, and the README listed each in a line. Nothing failed against the locked limits at either grade on either outline.
+
+Compact outline's starting utilization
+  The compact outline starts at 56.6% at the floorplan and 58.9% with its spares, against the requirements' 46%, which no die smaller than the standard one can meet (*Lichinga-SJM plan*, section "Compact outline"). Its locked limits set its die.
+
+Clock latency
+  The standard outline's tree of ``clk`` has a latency of 1.576 ns at sign-off, down from 1.820 ns in release 1.5 but above release 1.4's 1.451 ns. The one leaf cell, kept so that no gated branch mixes leaf cells, costs about 0.05 to 0.1 ns of it on the same placement, and the SRAM clock advance loads nets near the root (section "The clock tree of release 2.0"). The compact outline's figure is in its run record.
+
+Power
+  The workload draws 70.2 mW at 140 MHz on the standard outline, 0.2 mW over the 70 mW aimed at since release 1.1, and 80.1 mW at 160 MHz, where the requirements set no figure. The compact outline's figures are in its run record and the integration notes.
+
+Hold at the fast corner
+  The standard outline keeps +0.038 ns on the SRAM write side, which sign-off passes and the ECO stage's margin of 0.02 ns leaves alone (*Lichinga-SJM plan*, section "Hold margin").
+
+Read registers behind the keep-outs
+  In the standard outline 16 SRAM read registers, whose ``A_DOUT`` pins a channel mouth's keep-out covers, stand 23 to 34 um from their pins, beyond the plan's 20 um, and the floorplan check holds them to the nearest free place. The compact outline's keep-outs leave those rows free, and all 256 stand within 20 um (*Lichinga-SJM plan*, section "Compact outline").
+
+Spare cells
+  The spare groups serve no function until a patch uses them, while the requirements ask that every cell serve the function. They are kept for changes after tape-out and counted apart by every check that counts cells or flip-flops. The grid supplies 2 to 5 groups near any point, so a change of the size of release 1.2's patch cannot be made in metal (*Lichinga-SJM plan*, section "What the grid can supply"). No patch has used a spare clock gate, whose procedure is checked only by the floorplan check's cases, and no failure case makes an antenna that the metal-only route's jumpers would mend (section "Release 1.3: the next base spin").
+
+Mutant survivors
+  The default draw catches 28 of 30 in every configuration (27 of 30 at the release bar, which leaves out the clock-gate activity bench). In control it catches 20 of 20 at 140 MHz and 19 of 20 at 160 MHz: with the bench at 6.25 ns no run catches control mutant 104, a spectrum-bank read granted while the engine uses the bank, which the core_reset run catches at 7.142 ns and the unit bench of the spectrum engine's reads catches at any period. The compact configurations' draws leave the same survivors as the standard ones. The two survivors of the default draw, the lost resets of the MAC lane's ``imag_product`` and of control's ``ctl_spec_rd_req``, reach no port and are proved equal to the RTL from reset (``make mutant-reset-proofs``). The capture grant and MAC saturation mutants of other draws are caught only by unit benches that drive the units beyond what the block does, and are not proved unreachable. The schedule gate's enable held open (row ``survivor:mutant-22`` of ``tb/pending``) is caught only by the clock-gate activity bench, which the release bar leaves out (``tests/mutants/README.rst``, ``tests/units/README.rst``).
+
+Bench checks
+  The hold run predicts the held transform's start from the first transform's capture-to-transform latency, which the interface does not state; a wrong prediction fails the run. Three other checks of the bench (the averages during the first transform, after the held restart, and during each transform of the workload) still accept the average before or after its update.
+
+MASKED_OVER timing
+  STATUS bit 6 is read directly, so after a set it can read 1 one cycle before bit 5, a registered copy, would for an unmasked phase (*Lichinga-SJM interface*, section "Address map").
+
+Cell library revision
+  The cells are timed with the flow platform's copy of the library (revision 0.1.3), which sign-off reads. The kit's revision 0.1.4 reads about 0.2 ns less setup slack on the same layout (*Lichinga-SJM plan*, section "Cell library and correlation").
+
+``scan_out`` after reset
+  In functional mode ``scan_out`` of the chains that end on flip-flops without a reset stays unknown after reset in simulation.
 
 Release 2.0: the 160 MHz grade
 ------------------------------
@@ -153,6 +257,12 @@ Release 2.0 closes the block at 160 MHz, the core clock of a 2.56 GS/s converter
      - every run at 7.142, 6.25 and 5.714 ns
      -  
      - ``make bench-periods``, ``make bench-hold-bad``
+
+How the grade is measured
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints take the grade as ``SJM_GRADE`` (140 or 160), which sets the functional core period and the crossing bound and nothing else. The flow synthesizes and lays the block out at ``SJM_GRADE=160`` (the Makefile's default; every stage's content stamp names the grade). ``signoff/lichinga_sjm_160.toml`` sets the grade to 160 in both modes, names the grade's limits and ``design_160.json`` (``clk`` at 6.25 ns), and reads the same netlists, layout and GDS as ``signoff/lichinga_sjm.toml``, which sets it to 140; ``make grade-config-check`` holds the two configurations and design files equal but for the grade, and ``make signoff`` runs both. ``make grade-timing`` runs the grade's timing checks on the final layout with ``--only timing`` and an output folder of its own, sorts every endpoint into a path class (``scripts/path_classes.py``), and runs the port-register clock check at 2% of 6.25 ns, 0.125 ns, which the own checks of ``make signoff`` also hold. ``make grade-stage-classes`` writes the same class report from the placed, clock-tree or globally routed database on the layout tool's estimated wires, so that a change is judged before detailed routing. CI runs the grade's lock, design and bench checks, so the testbench runs at 6.25 ns on every landing, and ``make bench-periods`` runs every bench run at 7.142, 6.25 and 5.714 ns.
+
 
 Synthesis and layout at the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -478,6 +588,74 @@ The RTL of release 1.3
 * A clock gate of its own for the mask register in control would save the multiplexer that holds its 16 flip-flops, which load only on a write of 0x000F, for about 16 gates. Release 1.2 tried it, and the unit proof of control against its earlier version did not decide with the extra latch. The register file's clock opens only on register writes, so the saving in power is nil.
 
 Kept as it is, the RTL is the text that release 1.2 signed off. At release 1.3, ``make release-compare`` ran all 11 runs of the locked testbench on release 1.3 beside release 1.2 (commit 21a7cb9 with its patch applied), with no difference in any output in any cycle. It also proved the top, ``sjm_spectrum`` and ``sjm_control`` equal to their release 1.2 versions from reset, and all three proofs decided (*Comparison with release 1.2*, rebuilt from commit 1a21d89).
+
+Spare-cell groups of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each group holds 18 cells. Its kinds follow those of the release 1.2 patch, whose 181 cells were 32 scan flip-flops, one clock gate with a test enable, 69 multiplexers (37 of 4 to 1 and 32 of 2 to 1, 48 of them to rebuild the request word), 36 and-or terms of the rectified points (``a21o``, ``and2`` to ``and4``), 38 inverting gates (``nand2b``, ``nor2b``, ``nor2``, ``nor4``), an inverter and 4 buffers.
+
+===========  ==========================  =====  ==========  =================================================
+Kind         Cell                        Count  Area (um2)  For
+===========  ==========================  =====  ==========  =================================================
+``flop``     ``sg13g2_sdfrbpq_1``        1      63.5        a register, as the patch's, and the scan twin, so that a chain can take it in metal
+``cgate``    ``sg13g2_slgcp_1``          1      30.8        a clock gate with test enable, as the patch's copy needed
+``nand2``    ``sg13g2_nand2_1``          2      14.5        any logic, with the inverter and ``nor2``
+``nor2``     ``sg13g2_nor2_1``           2      14.5        any logic
+``aoi21``    ``sg13g2_a21oi_1``          1      9.1         a rectified point, ``old & a | b``, in one cell
+``mux2``     ``sg13g2_mux2_1``           2      36.3        a select, or half of a 4-to-1 with a neighbour's
+``inv``      ``sg13g2_inv_2``            1      7.3         polarity
+``buf``      ``sg13g2_buf_4``            1      14.5        slew, fanout, a long net split in two
+``dly``      ``sg13g2_dlygate4sd3_1``    1      16.3        a short hold path
+``xor2``     ``sg13g2_xor2_1``           1      14.5        a compare or parity bit, four NAND gates otherwise
+``tielo``    ``sg13g2_tielo``            4      29.0        the group's 29 inputs held low, at most 8 each
+``tiehi``    ``sg13g2_tiehi``            1      7.3         the flip-flop's ``RESET_B``
+total                                    18     257.6
+===========  ==========================  =====  ==========  =================================================
+
+Against the 13-cell group that this plan gave before release 1.3, the second ``mux2`` and the ``aoi21`` stand for the patch's multiplexers and and-or terms, the clock gate for its copy register, and the tie cells grew to four so that no tie cell drives more than the kit's fanout limit of 8. One of the two inverters went.
+
+The groups stand on a grid of 209 sites by 26 rows (100.32 x 98.28 um), 15 columns by 20 rows, centred on the core. Each group is a block of two rows, 35.52 um wide, centred on its point. A point whose block would stand on an SRAM or its halo, on a placement blockage (the channel mouths and the gap behind SRAM rows 2 and 3), or off the rows moves to the nearest clear place within half a pitch, in steps of 8 sites and whole rows. One that then meets a fixed cell, such as a port register, moves along its rows by up to 40 um. Of the 300 points, 250 keep their place. Of the other 50, 16 move into the gaps between the SRAM rows, 8 to just above the top SRAM row, 2 off a halo by 4 um, and 24 inside the SRAMs are dropped. The grid thus covers the port-register columns, the control corner and the gaps between the SRAM rows, and no group stands in a keep-out.
+
+The layout places them in ``flow/spare_cells.tcl``, run from the placement stage after the first global placement and the scan stitch, before the design repair and legalization. Each cell is named ``spare_cCC_rRR_KIND_N`` by its grid column and row, and each tie net ``spare_cCC_rRR_lo_N`` or ``spare_cCC_rRR_hi_0``. Every input of a spare is tied through a tie cell of its own group, every output but a tie cell's is left open, the cells are FIRM so that no legalization moves them, and cells and tie nets are ``dont_touch``, so that no repair resizes, removes or buffers them. The tree builder does not stop on the ``dont_touch`` flip-flops, because their clock pins hang on a tie net and never on a clock net. The stage writes the list of groups to ``spares.txt`` beside the database.
+
+The spare flip-flops:
+
+* Clock: ``CLK`` is tied low. They are no sinks of the tree, so they add no clock power and no skew, and the tree of ``clk`` keeps its sinks.
+* Reset: ``RESET_B`` is tied high, ``D``, ``SCD`` and ``SCE`` low. With no clock edge their state is never known, and nothing reads ``Q``.
+* Scan: they are placed after the chains are stitched and stay off them. Full scan covers every functional flip-flop. The floorplan check counts the 9,906 flip-flops on the 16 chains and the 276 idle spare flip-flops apart, and fails if an idle spare stands on a chain (``make check-floorplan-spare-bad``). A spare counts as idle while its clock pin hangs on its group's tie net. One that a patch clocks is a functional flip-flop, and the check fails unless it stands on exactly one chain (``make check-floorplan-clocked-spare-bad``).
+
+The requirements hold that every cell serves the function. Spare cells do not, until a patch uses them: they are a deliberate exception of release 1.3, kept for changes after tape-out, and the README lists it among what is open. Each check of the block sees them so:
+
+* The equivalence checks compare outputs and the registers that drive them. A spare drives nothing, so it has no compare point.
+* LVS extracts them from the GDS and finds them in the DEF's netlist with their open outputs and tie nets. The electrical checks see tie nets of at most 8 loads within a group 36 um wide.
+* Power: their inputs never move and their clocks are tied, so they draw leakage alone.
+* Fill and density: the spares take 71,110 um2 of the rows that fill cells held before, 2.7% of the core outside the SRAMs.
+* The scan shift simulation reads the chain list, and the four-state reset check reads the ports, so neither meets a spare.
+
+``make check-spares`` checks the final DEF. It recomputes the grid and each point's place from the settings and the DEF's rows, SRAMs, halos and blockages. It fails where a group is missing, incomplete or further than 41 um from its place, where a tie net drives more than 8 inputs, and, for a spare that no patch uses, where an input is open or on a net that is not a tie net of its own group or where an output is connected. A spare that a patch uses has a pin on a net that is no tie net of its group. The check names it and leaves it out of the ties, the outputs and the reach. The reach of each kind is the largest distance from any standard cell, fill and spares aside, to the nearest unused spare of that kind, measured between cell centres along x and y. ``make check-spares-bad`` shows the check failing on a copy of the DEF with one cell of a group deleted and one input taken off its tie.
+
+In the final layout of run R15 (section "Cost against release 1.2"), the 276 groups hold 4,968 cells and 71,110 um2, 2.3% of the core. The farthest standard cell from a spare of each kind lies 100 um (``tielo``) to 126 um (``tiehi``) away, and 104 to 124 um for the logic kinds. The farthest cells stand along the west, east and north edges of the core, outside the outer grid points.
+
+What the grid could supply in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Within a reach of about 125 um, a point of the logic has 2 to 5 groups, so a patch there can use 2 to 5 flip-flops and clock gates, 4 to 10 each of ``nand2``, ``nor2`` and ``mux2``, and 2 to 5 of every other kind. That serves a fix of a few gates, a missed hold or slew, or a register or two. It does not serve a change of the size of release 1.2. Built from spares, that patch would take about 337 cells, 143 of them ``mux2`` (the 4-to-1 multiplexers from three each), so at least 72 groups for the multiplexers and 32 for the flip-flops. Near its anchors (the request FIFO, control's register file, the alarm logic) only 2 to 5 groups lie within the reach, and the 32nd nearest group lies about 0.5 mm from the request FIFO. A change of that size therefore needs new base masks, as release 1.2 did, and a functional ECO with the normal setting of the ECO stage.
+
+The metal-only setting of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ECO_METAL_ONLY=1`` sets the ECO stage (``flow/eco.tcl``) to judge the layout against the taped-out start, ``ECO_FROZEN_START`` (the final DEF of release 1.3), and to keep every cell where it is, fill included:
+
+* It compares every cell's master, place and orientation with the start (``scripts/compare_layouts.py``), and stops if one was added, moved, resized or removed. The comparison runs again before the database is written.
+* It takes no fill out and places none.
+* It routes again every net whose connections differ from the start's, whether or not the patch script routed it, with the detailed router held to metal bridges for antennas, since its own cure may add diode and decap cells. An antenna left after that route, or on the input, is mended with layer jumpers alone (``repair_antennas -jumper_only``), with no ratio margin so that only the violating nets take jumpers, and routed again. Every net whose wire the jumpers and that route changed counts as rerouted. Release 1.3 used a margin of 30%, which on the final layout of release 1.3 put jumpers on 118 nets that met the rule, one clock net among them, and did not count them; release 1.4 changed that. A router violation or an antenna that jumpers do not mend stops the stage.
+* It repairs nothing. It stops, without writing a database, on a negative slack or a broken slew, capacitance or fanout limit, where sign-off would fail too, and lists the 20 worst endpoints of each such check. Slack that meets sign-off's bar but lies below the normal margins is noted in the report. Margins given in the environment (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``) become the bar instead.
+
+It extracts and times both modes at both corners as in its normal setting, and writes the same report. The normal setting is unchanged and gives the same layout as before. ``make metal-eco`` shows the metal-only setting passing an unchanged start on byte for byte. ``make metal-eco-bad`` shows it stopping, with no database written, on a hold margin raised to 1 ns, and ``make metal-eco-added-bad`` on a buffer put in the place of a fill cell.
+
+A miss that no spare within reach can mend, such as a hold miss with no delay cell near its endpoint, a patch larger than the groups around it, or an antenna that jumpers do not cure (the groups hold no diode), cannot be fixed in metal. It takes a functional ECO with the normal setting, which adds cells, and so new base masks.
+
+
 The trial
 ~~~~~~~~~
 
@@ -563,6 +741,8 @@ Power of release 1.1
 
 At the typical corner (1.20 V, 25 C) the block draws 71.6 mW on the testbench's workload run, against 81.1 mW in release 1.0 and the plan's early estimate of 40 mW for about 7,000 flip-flops and 31,000 cells. The figure comes from the sign-off command's power check in run R09 (commit d7e5aa8), with parasitics extracted from the final layout and the activity of the workload run on the final netlist. That run lasts 404,515 cycles of ``clk`` (2.89 ms) and makes three captures and three transforms back to back, and it is the same run that measured release 1.0, since the testbench is unchanged. Glitches are not counted, because the activity comes from a simulation without cell delays, and the SRAM power rests on the macro's typical Liberty view.
 
+``make power-by-unit`` splits the figure by top-level unit after a sign-off run (``scripts/power_by_unit.py``). It reads the check's table of instance power with the final DEF, and it traces the clock pin of every flip-flop back through the clock buffers to its clock port, noting any clock gate on the way. Each clock buffer is counted with the unit whose flip-flops it drives, and each repair buffer with the unit whose logic it drives. Buffers that serve several units are listed on their own lines. The script fails if its sums differ from the sign-off figures by more than 0.01 mW.
+
 ===============================  ===========  ===========  ==========  ==========  ========
 Unit                             Gated, 1.0   Gated, 1.1   1.0 (mW)    1.1 (mW)    Change
 ===============================  ===========  ===========  ==========  ==========  ========
@@ -609,6 +789,8 @@ Release 1.0 timed the cells with the kit's own Liberty, and its ECO stage then r
 The timer takes the top of a pin's capacitance range on late paths and the bottom on early ones, so the kit's revision loads each gate of a late path with 0.3 to 1.9 fF more. On release 1.0's worst ECO path, 33 cells of a fit lane, that came to 0.230 ns. With the range lines taken out, the kit's files time the release 1.0 layout exactly as sign-off does.
 
 Note that the platform's copy is the older revision. The kit's release notes for 0.1.4 say that the cells were characterized again to fix typos in SDF conditions, and that timing and power values can differ because of newer characterization tools. The platform's files show the state before that change (single ``&`` in ``sdf_cond``, no ``sdf_edges``, the old footprints), and the flow platform's own configuration takes them. Nothing found here shows that their timing is wrong. It is, however, more optimistic than the newer revision by about 0.2 ns on the worst setup path, so a move to revision 0.1.4 would cost about that much setup slack, which the layout of release 1.1 has (+0.849 ns). The block is signed off with the library that the sign-off command reads.
+
+The ECO stage and the views extract the routed wires with OpenROAD's extractor (``flow/extract.tcl``), with the kit's rules and the LEF's via resistances, as sign-off does. The layout tool's own extractor read the slow-corner setup of one layout 0.09 ns worse than sign-off. The estimates of placement and global routing price vias at the LEF's 20 ohm a cut (4 ohm on TopVia1), where the platform's setting took a tenth of that.
 
 The ECO stage and sign-off read the same database as follows. The setup rows hold the worst of setup, recovery and output checks, and the hold rows the worst of hold, removal and output hold, since the stage reports one worst slack for each side. Release 1.0's fast-corner setup (t) was not in its ECO report and was timed afterwards with the stage's library and parasitics.
 
@@ -686,6 +868,29 @@ Release 1.0: the first sign-off
 
 Release 1.0 is the first sign-off of the block, from the RTL frozen at commit 9f4384c. From that commit on, the outline is fixed in the layout settings, and coverage and mutants run in CI. Its figures come from run R06 (commit fedc634), after the ECO proof of run R05, and the release run R07 rebuilt them from a clean tree. It timed its cells with the kit's Liberty and extracted with the layout tool's own extractor (section "Cell library and correlation in release 1.1").
 
+Size of the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis (slow corner, 7.142 ns, registers kept as written) counted the cells below, before scan, clock tree and repair. Buffers are included. ``MAC_LANES`` only changes the spectrum engine.
+
+==============================  ======================  ================  ================  ================
+Unit                            Plan estimate (cells)   1 MAC lane        2 MAC lanes       4 MAC lanes
+==============================  ======================  ================  ================  ================
+pass-through                    900                     864               864               864
+fit lanes (16)                  13,000 to 20,500        29,632            29,632            29,632
+capture switch                  1,000                   1,076             1,077             1,086
+phase unit                      3,000                   4,034             4,057             4,056
+spectrum engine                 6,000 (2 lanes)         9,601             13,543            21,610
+control and bridge              3,000                   4,315             4,322             4,311
+top and reset synchronizers                             345               335               348
+total                           27,500 to 35,000        49,867            53,830            61,907
+flip-flops                      about 7,000             9,866             10,224            10,949
+==============================  ======================  ================  ================  ================
+
+``MAC_LANES`` is 1, because one lane comes nearest the 31,000-cell estimate. A transform then takes 131,083 cycles, 0.94 ms, against the specification's bound of 131,600 cycles for one lane.
+
+The design is about 19,000 cells (61%) over the estimate even with one lane, and no function was cut to close the gap. Three things account for it. Each fit lane counts 1,852 cells and 374 flip-flops, where the plan allowed 810 to 1,280 cells: the 36-bit means (24 fraction bits, *Lichinga-SJM plan*, section "Arithmetic formats") double the width of the update's subtract, shift and add, the shift by FIT_SHIFT is a 12-way barrel shifter on 37 bits, and each lane holds 64 capture flip-flops behind their own clock gates. The spectrum engine carries the 40-bit accumulators, the squaring and the averaging read-modify-write, which the plan's 2,300 cells a lane did not include. The bridge holds two 8-word FIFOs of 33 bits and their synchronizers, 2,642 cells against the plan's share of 3,000 for control and bridge together. The specification's ceiling of 62,000 cells is kept.
+
 Port-register clock branches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -694,7 +899,9 @@ The registers of ``sample_in`` and ``sample_out`` stand in one column along each
 Placement density
 ~~~~~~~~~~~~~~~~~
 
-The cells gather in the west and middle of the lane band, and a strip of about 300 um along the east edge stays almost empty (*Lichinga-SJM plan*, section "Placement shape"). Spreading the cells over the strip did not help either. Lower placement densities lengthened every net and the clock tree, and a higher one shortened them. The figures below come from trial layouts of the same netlist at the routed stage, before the ECO stage, which the record of run R06 lists.
+The cells gather in the west and middle of the lane band, and a strip of about 300 um along the east edge stays almost empty (*Lichinga-SJM plan*, section "Placement shape"). Stage 1 feeds all sixteen lanes from the west pins and the capture switch draws their words south, while only the 192 stage-4 registers, the skew port and the phase unit pull east. The placer packs cells up to its target density while the core is used to 48%, so about a third of the lane band is left over, and it ends up where the pull is weakest.
+
+The sample bus does not pay for that shape. Its wire between registers adds up to 306 mm against 300.5 mm for straight runs from pin to pin, 2% more, and its port registers have a clock branch of their own (*Lichinga-SJM plan*, section "Clocks, resets and test"). Spreading the cells over the strip did not help either. Lower placement densities lengthened every net and the clock tree, and a higher one shortened them. The figures below come from trial layouts of the same netlist at the routed stage, before the ECO stage, which the record of run R06 lists.
 
 =======================  ==============  ==============  ==============
 Placement density        0.52            0.60            0.68
