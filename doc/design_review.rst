@@ -165,7 +165,7 @@ The bench runs named below are those of the top-level testbench (workload, regis
      - The row says the value last written since ``rst_n`` was released, else 0.
      - mask_reset run (the first access after each reset alone)
    * - 31
-     - The metal-only ECO stage judged a patch only against its own input. A patch that changed connections and left the routing to the stage, as the plan's section on reusing the stage describes, passed with ``net9814_far`` unrouted and the old wire on ``net9814``, and a fill cell replaced by a buffer passed as "no cell added".
+     - The metal-only ECO stage judged a patch only against its own input. A patch that changed connections and left the routing to the stage, as the plan's section "Functional patch" describes, passed with ``net9814_far`` unrouted and the old wire on ``net9814``, and a fill cell replaced by a buffer passed as "no cell added".
      - high
      - The stage compares the layout with the taped-out start (``ECO_FROZEN_START``), stops on any cell added, moved, resized or removed, fill included, before and after its route, and routes again every net whose connections differ from the start.
      - ``make metal-eco-added-bad`` (a buffer in place of a fill cell stops the stage), the trial (six changed nets found and rerouted by the stage), sign-off frozen of the trial

@@ -13,7 +13,7 @@ MAC lanes     Cells    Buffers  Flip-flops  Area (um2)       Estimated worst sla
 4             61,907   2,116    10,949      1,412,464        -0.22 ns
 ============  =======  =======  ==========  ===============  ====================================
 
-One lane comes nearest the estimate and was chosen. The count by unit and the reasons for the excess are in the plan's Size section. The worst estimated path ran from a lane's ``update_quadrant`` register through the mean select into the 36-bit sum of ``gen_mean[0].value``:
+One lane comes nearest the estimate and was chosen. The count by unit and the reasons for the excess are in *Lichinga-SJM releases*, section "Size of the first synthesis". The worst estimated path ran from a lane's ``update_quadrant`` register through the mean select into the 36-bit sum of ``gen_mean[0].value``:
 
 .. code-block:: text
 

@@ -98,7 +98,7 @@ lines and branches covered      99.6% and 98.5%     99.6% and 98.5%
 mutants caught                  28 of 30, 19 of 20  28 of 30, 20 of 20
 ==============================  ==================  ==================
 
-The power is measured on a longer workload run than in R04: three captures and transforms in 404,515 cycles instead of two in 273,280. The plan's Power section splits it by unit.
+The power is measured on a longer workload run than in R04: three captures and transforms in 404,515 cycles instead of two in 273,280. *Lichinga-SJM releases*, section "Power of release 1.1", splits it by unit.
 
 Mutants
 -------

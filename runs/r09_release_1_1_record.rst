@@ -67,7 +67,7 @@ repair buffers of several units                            0.61        0.63     
 total                            62.3%        74.3%        81.12       71.62       -9.50
 ===============================  ===========  ===========  ==========  ==========  ========
 
-The clock buffers that serve several units rose because the gates now split more of the tree's leaves between units. The power target of 70 mW is missed by 1.6 mW. The plan's section "Power" lists what limits the rest.
+The clock buffers that serve several units rose because the gates now split more of the tree's leaves between units. The power target of 70 mW is missed by 1.6 mW. *Lichinga-SJM releases*, section "What limited the power in release 1.1", lists what limits the rest.
 
 Own checks
 ----------
@@ -80,7 +80,7 @@ Every own check ran after sign-off on the same layout (``make -k`` of the list i
 * four-state reset check on the RTL, the synthesized and the final netlist: pass; a broken ``skew_valid`` fails.
 * views timed in an empty top: pass at both corners; a view without one setup arc fails.
 * lane figures (latency 4 on every lane, no dropped residual, RTL and final netlist) and power by unit (sums within 0.01 mW of sign-off's): pass.
-* clock tree report and cells by stage: written (plan, sections "Clock tree" and "Hold margin").
+* clock tree report and cells by stage: written (*Lichinga-SJM releases*, sections "The clock tree of release 1.1" and "Hold margin in release 1.1").
 * comparison with release 1.0, side by side: pass, every output equal in every cycle of all nine bench runs (404,675 ``clk`` cycles in the workload run, 0 mismatches); a copy with ``scan_out[0]`` tied high fails.
 * proof of the whole design against release 1.0 from reset, with the SRAM read gates open: **failed**, undecided after 905 s of its 1,200 s budget ("no relation between the registers was found"), with and without registers that have no reset chosen after it. Its failure case (the same copy with ``scan_out[0]`` tied high) was found not equal, as it must.
 

@@ -76,4 +76,4 @@ For version 2.1 use commit d5ba2d2, which differs from R39's commit only in runn
 
 ## Documents
 
-`doc/interface.rst` (ports, registers, packets, resets, test), `doc/plan.rst` (floorplans of both outlines, clocking, budgets, power, the releases and the open items), `doc/design_review.rst`, `doc/integration.rst` (views, pins, power and scan of each outline), `doc/make_targets.rst`, `doc/releases.rst` and `runs/README.rst` (the run table and CI's times).
+`doc/interface.rst` (ports, registers, packets, resets, test), `doc/plan.rst` (floorplans of both outlines, clocking, budgets, power, the ECO stage and spares, and the open items), `doc/design_review.rst`, `doc/integration.rst` (views, pins, power and scan of each outline), `doc/make_targets.rst`, `doc/releases.rst` (what each release changed) and `runs/README.rst` (the run table and CI's times).
