@@ -612,7 +612,7 @@ Kind         Cell                        Count  Area (um2)  For
 total                                    18     257.6
 ===========  ==========================  =====  ==========  =================================================
 
-Against the 13-cell group that this plan gave before release 1.3, the second ``mux2`` and the ``aoi21`` stand for the patch's multiplexers and and-or terms, the clock gate for its copy register, and the tie cells grew to four so that no tie cell drives more than the kit's fanout limit of 8. One of the two inverters went.
+Against the 13-cell group that the plan gave before release 1.3, the second ``mux2`` and the ``aoi21`` stand for the patch's multiplexers and and-or terms, the clock gate for its copy register, and the tie cells grew to four so that no tie cell drives more than the kit's fanout limit of 8. One of the two inverters went.
 
 The groups stand on a grid of 209 sites by 26 rows (100.32 x 98.28 um), 15 columns by 20 rows, centred on the core. Each group is a block of two rows, 35.52 um wide, centred on its point. A point whose block would stand on an SRAM or its halo, on a placement blockage (the channel mouths and the gap behind SRAM rows 2 and 3), or off the rows moves to the nearest clear place within half a pitch, in steps of 8 sites and whole rows. One that then meets a fixed cell, such as a port register, moves along its rows by up to 40 um. Of the 300 points, 250 keep their place. Of the other 50, 16 move into the gaps between the SRAM rows, 8 to just above the top SRAM row, 2 off a halo by 4 um, and 24 inside the SRAMs are dropped. The grid thus covers the port-register columns, the control corner and the gaps between the SRAM rows, and no group stands in a keep-out.
 
