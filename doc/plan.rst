@@ -135,7 +135,7 @@ Setup is closed at the slow corner (1.08 V, 125 C) and hold at the slow and fast
 
 Each reset asserts asynchronously in its own domain and is released through ``sjm_reset_sync``. In the other domain its assertion and release act as a synchronous clear, because an asynchronous clear would strike registers that feed live logic of the running domain, such as the decoder strobes into the register file. The pointers cross through three stages and the clear through two, so a clear reaches a FIFO half before the other half's cleared pointer does, and no stale word is read. The pass-through registers have no reset, so samples keep flowing while the monitor is in reset (*Lichinga-SJM interface*, section "Resets").
 
-Every flip-flop is a scan flip-flop. Sixteen chains are stitched by location after the first global placement, chains 0 to 14 on ``clk`` and chain 15 on ``cfg_clk``, so no chain mixes clocks or needs a lock-up latch, and none ends on the first stage of a synchronizer. With ``test_mode`` high the reset synchronizers pass the reset pins, and ``scan_en`` drives the test enable of every clock gate. In shift both clocks run at 25 MHz. The chains hold 9,907 flip-flops, 637 or 638 on each chain of ``clk`` and 342 on chain 15, and ``make scan-shift`` and ``make scan-shift-final`` shift every chain of the placed and the final netlist.
+Every flip-flop is a scan flip-flop. Sixteen chains are stitched by location after the first global placement, chains 0 to 14 on ``clk`` and chain 15 on ``cfg_clk``, so no chain mixes clocks or needs a lock-up latch, and none ends on the first stage of a synchronizer. With ``test_mode`` high the reset synchronizers pass the reset pins, and ``scan_en`` drives the test enable of every clock gate. In shift both clocks run at 25 MHz. The chains hold 9,907 flip-flops (on the standard outline 637 or 638 on each chain of ``clk`` and 342 on chain 15), and ``make scan-shift`` and ``make scan-shift-final`` shift every chain of the placed and the final netlist.
 
 The registers of ``sample_in`` and ``sample_out`` stand in one column along each edge, 2 mm long. A buffer at the middle of each column, 20 um inside it, takes ``clk`` from the port and drives only the column's registers, and the tree builder balances that branch against the rest of the tree. ``make check-port-clocks`` holds the registers of each port group within 2% of the period (0.143 ns, or 0.125 ns at 160 MHz), and they are clocked within 0.013 ns (compact: 0.010 ns).
 
@@ -278,7 +278,7 @@ The hold uncertainty of 50 ps covers jitter and clock skew at sign-off, and the 
 Clock tree
 ----------
 
-Each clock gate is moved to the middle of its registers, and the tree builder clusters the sinks under each gate by eight, the kit's fanout limit, over up to 120 um, with sg13g2_buf_4 to sg13g2_buf_16 and a repeater every 800 um on the trunk. Every leaf is an sg13g2_buf_4 (``cts_leaf_buffer``), because leaves sized by load mix cells whose delays differ by about 0.066 ns. Each level of the spectrum engine's branch takes one cell (``cts_uniform_gates``), which keeps that branch within the project's bound of 0.05 ns (``make gated-clock-skew``). The builder's skew bound stays at 0.15 ns, since 0.05 ns cost 0.17 ns of setup in the fit lanes.
+Each clock gate is moved to the middle of its registers, and the tree builder clusters the sinks under each gate by eight, the kit's fanout limit, over up to 120 um, with sg13g2_buf_4 to sg13g2_buf_16 and a repeater every 800 um on the trunk. Every leaf is an sg13g2_buf_4 (``cts_leaf_buffer``), because leaves sized by load mix cells whose delays differ by about 0.066 ns. Each level of the spectrum engine's branch takes one cell (``cts_uniform_gates``), which keeps that branch within the project's bound of 0.05 ns (``make gated-clock-skew``). The builder's skew bound stays at 0.15 ns, since 0.05 ns left no skew for the fit lanes' paths and cost 0.17 ns of setup.
 
 After the tree is built, the leaf buffer of each SRAM's clock pin is fed from the net two levels nearer the root (``sram_clock_advance_levels``), stopping below a clock gate, the root or a net that already drives 8 loads. The SRAM keeps its own leaf and the read registers theirs. The SRAM clocks then lead their read registers by 0.46 to 0.50 ns, or 0.22 to 0.27 ns for spectrum banks 1 to 3, which moved one level. This buys read setup with write setup and read hold. ``make sram-paths`` reports both sides at both corners in both modes. At 6.25 ns the worst read keeps +0.403 ns by sign-off and the write side +1.797 ns of setup.
 
