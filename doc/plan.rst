@@ -141,11 +141,6 @@ The registers of ``sample_in`` and ``sample_out`` stand in one column along each
 
 Clock gates are sg13g2_slgcp_1 cells behind ``sjm_clock_gate``, 189 on ``clk`` (run R21) and 8 on ``cfg_clk``. They gate the four means of every lane (64 gates), the phase unit and the spectrum engine while idle, the capture words, the register file, the load-enable registers of the bridge, control, the engine, the switch and the lanes, the SRAM read data and the engine's copy of the alarm mask. Each takes ``scan_en`` as its test enable and opens while ``rst_n`` is low, and synthesis infers none. The MASKED_OVER flag (STATUS bit 6) runs on the free clock, since the alarm's gated clock would miss the masked compares.
 
-Memory self-test
-----------------
-
-.. self-test section: to be filled
-
 Floorplan
 ---------
 
@@ -362,6 +357,11 @@ No tool computes a functional patch. You make it by hand as follows.
 6. Prove the patched netlist equal to the new synthesis, its sign-off netlist, run the bench on it, and after a new flip-flop run the scan shift again and time the leaf's arrival.
 
 The ECO stage then finds the changed nets by their signature, reroutes them incrementally and reports both modes at both corners before and after. Its normal setting takes out and replaces the fill, repairs with repair_design and repair_timing, and adds diodes. The ECO has its own sign-off configuration with the block's limits and its own targets, and for a metal-only change its ``[frozen]`` table names the taped-out database and keeps the base layers, pins and outline, so that sign-off proves that no cell was added, moved, removed or resized.
+
+Memory self-test
+----------------
+
+.. self-test section: to be filled
 
 Open items
 ----------
