@@ -184,7 +184,7 @@ power of the two instances of a converter      none                 140.4 mW    
 static drop, worst rail                        3% (36 mV)           0.066%, 0.80 mV     0.076%, 0.91 mV
 =============================================  ===================  ==================  ==================
 
-Both figures come from the same workload run, 404,515 cycles of ``clk``, at each grade's period; the energy of the run is the same at both (203 uJ), so the power scales with the clock. By unit, the fit lanes draw 40.2 and 45.9 mW at the two grades, the ingress and port registers 11.1 and 12.7 mW and the spectrum engine 10.0 and 11.4 mW (``make power-by-unit``; *Lichinga-SJM plan*, section "Speed grade: 160 MHz"). Release 1.5 drew 71.2 mW at 140 MHz, release 1.3 and 1.4 70.6 mW an instance on the same run, release 1.2 71.7 mW, release 1.1 71.6 mW and release 1.0 81.1 mW (162.2 mW for two). The spare cells of release 1.3 draw leakage alone, since their inputs are tied and their clocks never run. The figure rises and falls with the activity: each instance draws it while both clocks run and transforms follow each other in continuous mode, as in the workload run, and less while the monitor idles, since the clock gates then stop the spectrum engine and the control and bridge registers.
+Both figures come from the same workload run, 404,515 cycles of ``clk``, at each grade's period; the energy of the run is the same at both (203 uJ), so the power scales with the clock. By unit, the fit lanes draw 40.2 and 45.9 mW at the two grades, the ingress and port registers 11.1 and 12.7 mW and the spectrum engine 10.0 and 11.4 mW (``make power-by-unit``; *Lichinga-SJM plan*, section "Power"). Release 1.5 drew 71.2 mW at 140 MHz, release 1.3 and 1.4 70.6 mW an instance on the same run, release 1.2 71.7 mW, release 1.1 71.6 mW and release 1.0 81.1 mW (162.2 mW for two). The spare cells of release 1.3 draw leakage alone, since their inputs are tied and their clocks never run. The figure rises and falls with the activity: each instance draws it while both clocks run and transforms follow each other in continuous mode, as in the workload run, and less while the monitor idles, since the clock gates then stop the spectrum engine and the control and bridge registers.
 
 The block therefore uses 0.076% of the 3% drop at 160 MHz, and leaves the rest to your grid and pads. Current density in the block's grid was not judged.
 
