@@ -41,6 +41,33 @@ proc remove_unread {net} {
   }
 }
 
+# A flop has a reset when its RESET_B comes from more than a tie cell
+# The walk passes buffers and inverters, which the repair put behind the ties.
+proc has_reset {flop} {
+  set net [[$flop findITerm RESET_B] getNet]
+  for {set steps 0} {$steps < 50} {incr steps} {
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[$net getBTermCount] > 0} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match *tie* [$master getName]]} {
+      return 0
+    }
+    if {![regexp {_(buf|inv)_\d+$} [$master getName]]} {
+      return 1
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  error "The reset of [$flop getName] passes more than 50 buffers"
+}
+
 proc output_net {flop name} {
   set q [$flop findITerm Q]
   if {[$q getNet] eq "NULL"} {
@@ -106,6 +133,20 @@ dict for {clock chain_count} $scan_clocks {
       set tail [lindex $order $index]
       set order [concat [lreplace $order $index $index] [list $tail]]
       puts "Moved [$tail getName] to the end of a $clock chain"
+    }
+
+    # End the chain on a flop with a reset, so that scan_out is known after reset
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+      set flop [lindex $order $index]
+      if {[has_reset $flop] && ![first_stage $flop $clock]} break
+    }
+    if {$index < 0} {
+      error "No flop of a $clock chain has a reset"
+    }
+    if {$index < [llength $order] - 1} {
+      set tail [lindex $order $index]
+      set order [concat [lreplace $order $index $index] [list $tail]]
+      puts "Moved [$tail getName] to the end of a $clock chain, for its reset"
     }
     lappend chains [list $clock $order]
   }
