@@ -229,11 +229,11 @@ Every flip-flop is a scan flip-flop on one of sixteen chains, stitched by locati
 =========  ============  ==============  ====================================
 Chains     Clock         Flip-flops      Ports
 =========  ============  ==============  ====================================
-0 to 14    ``clk``       637 or 638      ``scan_in[n]``, ``scan_out[n]``
+0 to 14    ``clk``       641 or 642      ``scan_in[n]``, ``scan_out[n]``
 15         ``cfg_clk``   342             ``scan_in[15]``, ``scan_out[15]``
 =========  ============  ==============  ====================================
 
-The chains of release 2.0 hold 9,907 flip-flops in all, stitched anew from its layout, so a flip-flop's chain and place differ from those of release 1.5: chains 0, 3, 6, 9 and 12 hold 637 flip-flops, the other ten on ``clk`` 638, and the MASKED_OVER flag is on chain 10. ``views/lichinga_sjm_scan_chains.txt`` lists the flip-flops of each chain in shift order, and ``make scan-shift-final`` shifts a pattern through all sixteen chains of the final netlist. The 276 spare flip-flops stand on no chain (section "Spare cells").
+The chains of release 3.0 hold 9,964 flip-flops in all, the memory self-test's 57 among them, stitched anew from the layout of each outline, so a flip-flop's chain and place differ from those of earlier releases: chains 0, 1, 3, 5, 7, 9, 11 and 13 hold 641 flip-flops and the other seven on ``clk`` 642. Every chain ends on a flip-flop with a reset, so ``scan_out`` is known once the reset is asserted. ``views/lichinga_sjm_scan_chains.txt`` lists the flip-flops of each chain in shift order, and ``make scan-shift-final`` shifts a pattern through all sixteen chains of the final netlist. The 276 spare flip-flops stand on no chain (section "Spare cells").
 
 Spare cells
 ~~~~~~~~~~~
@@ -248,6 +248,36 @@ Each instance has a request stream ``cfg_in`` and a response stream ``cfg_out``,
 Release 1.2 added one register, ALARM_MASK at 0x000F, which release 1.1 read as 0 and whose writes it ignored. While it stays 0, the block answers and raises the alarm exactly as release 1.1 does. Release 1.3 answers exactly as release 1.2 does. Release 1.4 adds STATUS bit 6, which earlier releases read as 0, and release 1.5 answers exactly as release 1.4 does. While every transform takes a mask of 0, it stays 0 and the block answers exactly as release 1.3 does; a firmware that masks a phase can read bit 6 to learn that the phase crossed the threshold anyway, and clears it with the alarm clear command.
 
 After a reset of either domain the block drops request words until the next marked header, so a request that the reset cut short is never decoded. A response cut short by a reset is never completed. You recognize it by a marked header that arrives before its last data word, and you drop it. The header format, the address map and the outcome of each reset are given in *Lichinga-SJM interface*, sections "Packets", "Address map" and "Resets".
+
+Memory self-test
+----------------
+
+From release 3.0 the block tests its eight SRAM macros on command (*Lichinga-SJM interface*, section "Memory self-test"). The test uses the macros' own test ports at the core clock and needs no test port of the chip, so the same packets serve the chip's firmware and a production tester that reaches the configuration streams.
+
+Run it with the block idle: after the clear pass that follows a core reset, with CONTROL.CONTINUOUS at 0 and no capture or transform pending (STATUS bits 0 to 4 at 0, and no capture command sent since the last transform ended). Send these packets on ``cfg_in``:
+
+=====  ==========================  ==============================================================
+Step   Words (first word marked)   Effect
+=====  ==========================  ==============================================================
+1      0x20000003                  read STATUS; repeat until bits 0 to 4 and 7 are 0
+2      0x10000002, 0x00000008      write COMMAND bit 3: start the self-test
+3      0x20000016                  read SELF_TEST; repeat until bit 1 (DONE) or bit 2 (REFUSED) is 1
+=====  ==========================  ==============================================================
+
+The response to each read is its header followed by one data word. If the first SELF_TEST read after the start returns REFUSED (bit 2), the block was not idle and nothing was tested: DONE and the fail bits then belong to an earlier test. Otherwise the test takes 5,127 cycles of ``clk`` from the write: 36.62 us at 140 MHz and 32.04 us at 160 MHz, plus the packet latency of the bridge. The result is in the same word:
+
+=========  =====================================================================
+Bits       Result
+=========  =====================================================================
+3 (PASS)   1: every macro passed
+15:8       bit 8+m is 1 when macro m failed: capture banks 0 to 3 for m = 0 to 3, spectrum banks 0 to 3 for m = 4 to 7
+=========  =====================================================================
+
+A production test screens the block with PASS. For a failure analysis, the fail bits name the bank, and the bank's instance is ``u_capture.gen_bank[m].u_capture_bank.u_macro`` or ``u_spectrum.gen_bank[m-4].u_spectrum_bank.u_macro`` in the views.
+
+After a passing test every word of every bank is 0: the capture window reads 0 until the next capture, and every average of the spectrum window is 0, as after a clear pass. Start captures as usual afterwards. After a failed test the banks that failed hold unknown words; send an averaging restart (COMMAND bit 1) before you rely on a transform, and treat the block as defective. During the test the pass-through, the skew port and ``alarm`` work as usual, capture and restart commands are ignored, and window reads wait until the end. A core reset during the test stops it and leaves the capture window undefined until the next capture.
+
+The test detects stuck-at, transition and address-decoder faults and coupling between words, and the plan lists what it does not detect (*Lichinga-SJM plan*, section "Memory self-test"). While it runs, the eight macros draw about 33 mW at 140 MHz and 38 mW at 160 MHz on top of the lanes, with the figures of your instance's layout in the release's run record.
 
 Sustained-run figures
 ---------------------

@@ -335,7 +335,7 @@ Each reset must be held low for at least 80 ns (four ``cfg_clk`` cycles) while b
 Test
 ----
 
-With ``test_mode`` high the reset synchronizers pass the reset pins straight through. With ``scan_en`` high every flip-flop shifts along its chain and every clock gate is open. In scan shift both clocks run at 25 MHz. Release 1.2 inserted the 16 ALARM_MASK flip-flops into chain 12 and their 16 per-transform copies into chain 6, both on ``clk``, so those chains were 16 flip-flops longer than in release 1.1. From release 1.3 the chains are stitched anew from the layout: the 15 chains on ``clk`` hold 637 or 638 flip-flops and chain 15 on ``cfg_clk`` 342, 9,906 in all. The chain that holds a given flip-flop, and its place in it, follow the layout of each release. Release 1.4 puts the MASKED_OVER flip-flop into chain 5 on ``clk``, which grows from 637 to 638 flip-flops, 9,907 in all. Release 1.5 stitches the chains anew from its layout, with the flag on chain 6: the 15 chains on ``clk`` hold 637 or 638 flip-flops and chain 15 on ``cfg_clk`` 342, 9,907 in all. Release 2.0 adds no flip-flop and stitches the chains anew from its own layout, with the flag on chain 10: chains 0, 3, 6, 9 and 12 on ``clk`` hold 637 flip-flops, the other ten on ``clk`` 638, and chain 15 on ``cfg_clk`` 342, 9,907 in all. Release 2.1 keeps that layout as its standard outline and stitches the chains of its compact outline from that outline's layout, with the same lengths and the flag on chain 6. The chain list of each release and outline is among its views (``views/`` and ``views/compact/``).
+With ``test_mode`` high the reset synchronizers pass the reset pins straight through. With ``scan_en`` high every flip-flop shifts along its chain and every clock gate is open. In scan shift both clocks run at 25 MHz. Release 1.2 inserted the 16 ALARM_MASK flip-flops into chain 12 and their 16 per-transform copies into chain 6, both on ``clk``, so those chains were 16 flip-flops longer than in release 1.1. From release 1.3 the chains are stitched anew from the layout: the 15 chains on ``clk`` hold 637 or 638 flip-flops and chain 15 on ``cfg_clk`` 342, 9,906 in all. The chain that holds a given flip-flop, and its place in it, follow the layout of each release. Release 1.4 puts the MASKED_OVER flip-flop into chain 5 on ``clk``, which grows from 637 to 638 flip-flops, 9,907 in all. Release 1.5 stitches the chains anew from its layout, with the flag on chain 6: the 15 chains on ``clk`` hold 637 or 638 flip-flops and chain 15 on ``cfg_clk`` 342, 9,907 in all. Release 2.0 adds no flip-flop and stitches the chains anew from its own layout, with the flag on chain 10: chains 0, 3, 6, 9 and 12 on ``clk`` hold 637 flip-flops, the other ten on ``clk`` 638, and chain 15 on ``cfg_clk`` 342, 9,907 in all. Release 2.1 keeps that layout as its standard outline and stitches the chains of its compact outline from that outline's layout, with the same lengths and the flag on chain 6. Release 3.0 adds the memory self-test's 57 flip-flops and stitches the chains of both outlines anew from their layouts: chains 0, 1, 3, 5, 7, 9, 11 and 13 on ``clk`` hold 641 flip-flops, the other seven on ``clk`` 642, and chain 15 on ``cfg_clk`` 342, 9,964 in all, with the flag on chain 9 of the standard outline and chain 8 of the compact one. The chain list of each release and outline is among its views (``views/`` and ``views/compact/``).
 
 Spare cells
 -----------
