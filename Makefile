@@ -223,8 +223,27 @@ place: $(PNR_DIR)/2_place.odb
 $(PNR_DIR)/2_place.v: $(PNR_DIR)/2_place.odb
 	$(call export_netlist,$<,$@)
 
+# Each outline's proof has a folder of its own, place or place_compact.
 equivalence-place: $(PNR_DIR)/2_place.v
-	$(call prove_equal,place,$<,$(SYNTH_DIR)/stages,scan_out)
+	$(call prove_equal,place$(OUTLINE_SUFFIX),$<,$(SYNTH_DIR)/stages,scan_out)
+
+# The proof must fail on a copy of the placed netlist whose output registers of sample
+# bits 4 and 5 take each other's data
+EQ_BAD_DIR := $(LAYOUT_BUILD)/equivalence_bad
+EQ_BAD_JOB := place$(OUTLINE_SUFFIX)_bad
+.PHONY: equivalence-place-bad
+equivalence-place-bad: $(PNR_DIR)/2_place.v tests/ci/swap_register_inputs.py
+	@rm -rf $(EQ_BAD_DIR) && mkdir -p $(EQ_BAD_DIR)
+	python3 tests/ci/swap_register_inputs.py $< $(EQ_BAD_DIR)/2_place.v \
+	  'u_ingress.sample_out[4]$$_DFF_P_' 'u_ingress.sample_out[5]$$_DFF_P_'
+	@status=0; \
+	$(call prove_equal,$(EQ_BAD_JOB),$(EQ_BAD_DIR)/2_place.v,$(SYNTH_DIR)/stages,scan_out) > $(EQ_BAD_DIR)/proof.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  tail -n 20 $(EQ_BAD_DIR)/proof.log; \
+	  echo "$@: the proof ended with exit $$status on the swapped inputs, where only 1, a difference, will do"; exit 1; \
+	fi
+	grep 'sample_out\[[45]\]' $(EQ_DIR)/$(EQ_BAD_JOB)/points.txt
+	@echo "$@: the proof of $(OUTLINE) failed on the swapped inputs of sample_out[4] and [5], as it must"
 
 # Setup slack of the SRAM read paths and the distance of each read register from its pin, placed
 sram-read-paths: $(PNR_DIR)/2_place.odb scripts/sram_read_paths.tcl flow/sram_reads.tcl

@@ -8,7 +8,8 @@
 # short checks of the RTL two, and the layout lane four for synthesis, placement and
 # equivalence and two for the rest, so CI takes at most 15 cores. The layout lane
 # synthesizes once and places each outline before the checks that read it, so no
-# two runs build the same file.
+# two runs build the same file. Both outlines' placed netlists are proved equal to
+# the RTL, each with its failure case.
 CI_DIR := $(BUILD)/ci
 CI_TIMES := $(BUILD)/ci_times.txt
 CI_THREADS ?= 2
@@ -29,7 +30,8 @@ CI_LANE_1 := signoff
 CI_LANE_2 := signoff-160 unit-benches bench-periods masked-over mutant-resets gate-activity grade-config lint
 CI_LANE_3 := reset-proofs
 CI_LANE_4 := reset-proofs-bad
-CI_LANE_5 := synthesis place place-compact equivalence floorplan floorplan-compact spares spares-compact scan-xcheck
+CI_LANE_5 := synthesis place place-compact equivalence equivalence-compact floorplan floorplan-compact spares spares-compact \
+  scan-xcheck
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
 ci_make = $(MAKE) --no-print-directory -k -j 1
@@ -40,8 +42,9 @@ CI_STEP_reset-proofs-bad := $(ci_make) mutant-reset-proofs-bad mutant-invariant-
 CI_STEP_unit-benches := $(ci_make) unit-benches THREADS=$(CI_THREADS) RESET_PROOF_JOBS=$(CI_PROOF_JOBS)
 CI_STEP_synthesis := $(ci_make) $(SYNTH_NETLIST) THREADS=$(CI_LAYOUT_THREADS)
 CI_STEP_place := $(ci_make) place $(PNR_DIR)/2_place.v OUTLINE=standard THREADS=$(CI_LAYOUT_THREADS)
-CI_STEP_place-compact := $(ci_make) place OUTLINE=compact THREADS=$(CI_LAYOUT_THREADS)
-CI_STEP_equivalence := $(ci_make) equivalence-place OUTLINE=standard THREADS=$(CI_LAYOUT_THREADS)
+CI_STEP_place-compact := $(ci_make) place $(BUILD)/compact/pnr/2_place.v OUTLINE=compact THREADS=$(CI_LAYOUT_THREADS)
+CI_STEP_equivalence := $(ci_make) equivalence-place equivalence-place-bad OUTLINE=standard THREADS=$(CI_LAYOUT_THREADS)
+CI_STEP_equivalence-compact := $(ci_make) equivalence-place equivalence-place-bad OUTLINE=compact THREADS=$(CI_LAYOUT_THREADS)
 CI_STEP_floorplan := $(ci_make) ci-early check-floorplan check-floorplan-bad check-floorplan-order-bad \
   check-floorplan-spare-bad check-floorplan-read-edge-bad OUTLINE=standard
 CI_STEP_floorplan-compact := $(ci_make) ci-early check-floorplan check-floorplan-keepout-pins-bad \
@@ -60,7 +63,7 @@ CI_STEP_lint := $(ci_make) lint mac-lanes-refused
 # A lane goes on after a failed step, but not to the steps that need its result.
 ci-place ci-place-compact: ci-synthesis
 ci-equivalence ci-floorplan ci-spares ci-scan-xcheck: ci-place
-ci-floorplan-compact ci-spares-compact: ci-place-compact
+ci-equivalence-compact ci-floorplan-compact ci-spares-compact: ci-place-compact
 $(foreach lane,$(CI_LANES),$(eval ci-lane-$(lane): $(addprefix ci-,$(CI_LANE_$(lane)))))
 
 .PHONY: ci ci-early $(addprefix ci-,$(CI_STEPS)) $(addprefix ci-lane-,$(CI_LANES))
@@ -77,12 +80,12 @@ ci:
 	  done; \
 	  for lane in $$lanes; do wait $$lane || status=1; done; \
 	  end=$$(date +%s); \
-	  { printf '%-18s %-8s  %-8s  %7s  %s\n' step start end seconds result; \
+	  { printf '%-20s %-8s  %-8s  %7s  %s\n' step start end seconds result; \
 	    { for step in $(CI_STEPS); do \
 	        test -s $(CI_DIR)/$$step.time && cat $(CI_DIR)/$$step.time \
-	          || printf '%d %-18s %-8s  %-8s  %7s  %s\n' $$end $$step - - - "not run"; \
+	          || printf '%d %-20s %-8s  %-8s  %7s  %s\n' $$end $$step - - - "not run"; \
 	      done; } | sort -n -s -k1,1 | cut -d' ' -f2-; \
-	    printf '%-18s %-8s  %-8s  %7d  %s\n' total $$(date -u -d @$$begin +%T) $$(date -u -d @$$end +%T) \
+	    printf '%-20s %-8s  %-8s  %7d  %s\n' total $$(date -u -d @$$begin +%T) $$(date -u -d @$$end +%T) \
 	      $$(( end - begin )) $$([ $$status -eq 0 ] && echo passed || echo failed); \
 	  } > $(CI_TIMES); \
 	  cat $(CI_TIMES); \
@@ -94,7 +97,7 @@ $(addprefix ci-,$(CI_STEPS)): ci-%:
 	  echo "ci: $* started at $$(date -u +%T)"; \
 	  $(CI_STEP_$*) > $(CI_DIR)/$*.log 2>&1 || status=$$?; \
 	  end=$$(date +%s); result=passed; [ $$status -eq 0 ] || result=failed; \
-	  printf '%d %-18s %-8s  %-8s  %7d  %s\n' $$begin $* $$(date -u -d @$$begin +%T) $$(date -u -d @$$end +%T) \
+	  printf '%d %-20s %-8s  %-8s  %7d  %s\n' $$begin $* $$(date -u -d @$$begin +%T) $$(date -u -d @$$end +%T) \
 	    $$(( end - begin )) $$result > $(CI_DIR)/$*.time; \
 	  echo "ci: $* $$result after $$(( end - begin )) s, log $(CI_DIR)/$*.log"; \
 	  if [ $$status -ne 0 ]; then tail -n 30 $(CI_DIR)/$*.log | sed 's/^/  /'; fi; \
