@@ -657,6 +657,17 @@ power-by-unit: $(PNR_DIR)/6_final.def
 	python3 scripts/power_by_unit.py $(SIGNOFF_OUT)/power/instances.tsv $< | tee $(LAYOUT_BUILD)/power_by_unit.txt
 	python3 scripts/power_by_unit.py $(SIGNOFF_OUT)_160/power/instances.tsv $< | tee $(LAYOUT_BUILD)/power_by_unit_160.txt
 
+# Power of the compact outline against the standard one, by unit and kind, at each grade,
+# from both outlines' last sign-off runs
+.PHONY: power-compare
+power-compare: scripts/power_compare.py scripts/power_by_unit.py
+	for grade in "" _160; do \
+	  python3 scripts/power_compare.py --run standard $(BUILD)/signoff/$(TOP)$$grade $(BUILD)/pnr/6_final.def \
+	    --run compact $(BUILD)/signoff/$(TOP)_compact$$grade $(BUILD)/compact/pnr/6_final.def \
+	    > $(BUILD)/power_compare$$grade.txt; \
+	  sed -n '/^Change by unit/,$$p' $(BUILD)/power_compare$$grade.txt; \
+	done
+
 # Feed points of the IR-drop analysis, which follow the routed supply straps, one file an outline
 POWER_SOURCES := signoff/power_sources$(OUTLINE_SUFFIX).toml
 power-sources: $(PNR_DIR)/6_final.def
