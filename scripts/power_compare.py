@@ -220,7 +220,7 @@ def analyse(name, run_dir, def_file, lefs):
         for layer, length in lengths[net].items():
             layers[layer] += length
     return {"table": table, "figures": figures, "layers": layers, "levels": levels,
-            "coupling_pf": sum(coupling.values())}
+            "wire_pf": sum(capacitance.values()), "coupling_pf": sum(coupling.values())}
 
 
 def main():
@@ -247,12 +247,16 @@ def main():
     print(f"Sign-off power in mW at the typical corner: {names[0]} against {names[1]}")
     print(f"{'Figure':<36}{names[0]:>12}{names[1]:>12}{'change':>12}")
     for key in ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
-                "sequential_power_mw", "combinational_power_mw", "macro_power_mw",
-                "wire_capacitance_typ_1p20V_25C_pf", "wire_length_um"):
-        values = [run["figures"][key] for run in runs]
+                "sequential_power_mw", "combinational_power_mw", "macro_power_mw"):
+        values = [run["figures"].get(key) for run in runs]
+        if None in values:
+            raise SystemExit(f"power_compare: FAIL: a sign-off report has no figure {key}")
         print(f"{key:<36}{values[0]:>12.3f}{values[1]:>12.3f}{values[1] - values[0]:>+12.3f}")
-    values = [run["coupling_pf"] for run in runs]
-    print(f"{'coupling capacitance, typical, pF':<36}{values[0]:>12.3f}{values[1]:>12.3f}{values[1] - values[0]:>+12.3f}")
+    for label, key in (("wire capacitance, typical, pF", "wire_pf"), ("coupling capacitance, typical, pF", "coupling_pf")):
+        values = [run[key] for run in runs]
+        print(f"{label:<36}{values[0]:>12.3f}{values[1]:>12.3f}{values[1] - values[0]:>+12.3f}")
+    values = [sum(run["layers"].values()) for run in runs]
+    print(f"{'routed length, um':<36}{values[0]:>12.0f}{values[1]:>12.0f}{values[1] - values[0]:>+12.0f}")
     print("Routed length by layer in um:")
     for layer in sorted(set(runs[0]["layers"]) | set(runs[1]["layers"])):
         values = [run["layers"].get(layer, 0.0) for run in runs]
