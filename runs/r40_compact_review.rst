@@ -1,7 +1,7 @@
 R40: review of the compact outline of release 2.1
 =================================================
 
-Release 2.1 left three points open on the compact outline. Its placed netlist had no equivalence proof in CI, the 160 MHz grade's timing target had not been run on its routed layout, and its extra 0.5 mW had no measured cause. Both layouts are release 2.1's: the layout stages rebuilt them from commit 19fe4c5 (``make final THREADS=4``, each outline), and both final DEFs equal R39's byte for byte (SHA-256 22458d18... standard, 9b7c5b0f... compact). The power figures are read from R39's own sign-off runs (commit a8f5491).
+Release 2.1 left three points open on the compact outline. Its placed netlist had no equivalence proof in CI, the 160 MHz grade's timing target had not been run on its routed layout, and its extra 0.5 mW had no measured cause. Both layouts are release 2.1's: the layout stages rebuilt them from commit 19fe4c5 (``make final THREADS=4``, each outline), and both final DEFs equal R39's byte for byte (SHA-256 22458d18... standard, 9b7c5b0f... compact). The power figures come from R39's sign-off runs (commit a8f5491), and those at 140 MHz were repeated on this build.
 
 Equivalence of the placed netlist in CI
 ---------------------------------------
@@ -46,7 +46,7 @@ The skews are those of ``sample_in``, ``sample_out``, the skew port and ``alarm`
 Power of the compact outline
 ----------------------------
 
-The compact outline draws 70.729 mW at 140 MHz against 70.200 mW (+0.529 mW) and 80.746 mW at 160 MHz against 80.134 mW (+0.612 mW), on the same netlist and workload. ``make power-compare`` (``scripts/power_compare.py``, commit 65934cc) splits each sign-off power run of R39 by unit and by kind of cell, with the wire capacitance of the nets that each cell drives, its coupling part, taken from the sign-off SPEF of the typical corner, and its routed length from the final DEF. Its rows add up to the sign-off power within 0.01 mW, and it stops when the DEF is not that of the power run (seen with the compact DEF given for the standard run). Repair and clock buffers that serve several units are counted apart as shared. The figures below are at 140 MHz. At 160 MHz every change is 14 to 16% larger, as the clock is, and the capacitances are the same.
+The compact outline draws 70.729 mW at 140 MHz against 70.200 mW (+0.529 mW) and 80.746 mW at 160 MHz against 80.134 mW (+0.612 mW), on the same netlist and workload. ``make power-compare`` (``scripts/power_compare.py``, commit 65934cc) splits each sign-off power run of R39 by unit and by kind of cell, with the wire capacitance of the nets that each cell drives, its coupling part, taken from the sign-off SPEF of the typical corner, and its routed length from the final DEF. Its rows add up to the sign-off power within 0.01 mW, and it stops when the DEF is not that of the power run (seen with the compact DEF given for the standard run). The sign-off command's power check was also run again at 140 MHz on this build's copies of both layouts (``signoff run signoff/lichinga_sjm.toml --only power -j 4 --out build/so_power_lichinga_sjm``, and the same for the compact configuration), in 5 minutes 50 seconds and 4 minutes 33 seconds. It gave 70.2 and 70.729 mW again, and the script's tables from those runs equal the ones from R39's line for line. Repair and clock buffers that serve several units are counted apart as shared. The figures below are at 140 MHz. At 160 MHz every change is 14 to 16% larger, as the clock is, and the capacitances are the same.
 
 .. code-block:: text
 
@@ -54,9 +54,9 @@ The compact outline draws 70.729 mW at 140 MHz against 70.200 mW (+0.529 mW) and
    power_mw                                  70.200      70.729      +0.529
    internal_power_mw                         49.821      49.850      +0.029
    switching_power_mw                        20.364      20.864      +0.501
-   wire_capacitance_typ_1p20V_25C_pf        467.638     476.060      +8.421
-   wire_length_um                       3307554.160 3273205.790  -34348.370
+   wire capacitance, typical, pF            467.638     476.060      +8.421
    coupling capacitance, typical, pF        126.324     134.686      +8.362
+   routed length, um                        3307554     3273206      -34348
 
 Nearly all of the difference is switching power, and it follows the wire capacitance, which rises by 8.4 pF (1.8%) although the wire is 34 mm (1%) shorter. The capacitance to ground is the same on both layouts (341.31 and 341.37 pF), so the whole rise is coupling between neighbouring wires: 126.3 pF against 134.7 pF (+6.6%). The registers are not the cause. Every flip-flop, clock gate and gated share is the same, and the internal power of the flip-flops' clock pins is 24.14 and 24.15 mW (``scripts/power_by_unit.py`` on both runs, 21.5 and 21.6 fJ a clock edge). The SRAMs draw 0.292 mW on both.
 
@@ -96,4 +96,4 @@ No change follows from this record. The coupling would fall with more room betwe
 What was not run
 ----------------
 
-The power figures were not measured on a new sign-off run: they come from R39's runs, whose layouts these are. ``make power-compare`` reads only both outlines' last sign-off runs, so it has no failure case of its own in CI or in the own checks, and it was run by hand. The 160 MHz timing was run on release 2.1's layouts only.
+The 160 MHz power figures come from R39's runs alone. ``make power-compare`` reads only both outlines' last sign-off runs, so it has no failure case of its own in CI or in the own checks, and it was run by hand. The 160 MHz timing was run on release 2.1's layouts only.
