@@ -46,7 +46,7 @@ The skews are those of ``sample_in``, ``sample_out``, the skew port and ``alarm`
 Power of the compact outline
 ----------------------------
 
-The compact outline draws 70.729 mW at 140 MHz against 70.200 mW (+0.529 mW) and 80.746 mW at 160 MHz against 80.134 mW (+0.612 mW), on the same netlist and workload. ``make power-compare`` (``scripts/power_compare.py``, commit 65934cc) splits each sign-off power run of R39 by unit and by kind of cell, with the wire capacitance of the nets that each cell drives, its coupling part, taken from the sign-off SPEF of the typical corner, and its routed length from the final DEF. Its rows add up to the sign-off power within 0.01 mW, and it stops when the DEF is not that of the power run (seen with the compact DEF given for the standard run). The sign-off command's power check was also run again at 140 MHz on this build's copies of both layouts (``signoff run signoff/lichinga_sjm.toml --only power -j 4 --out build/so_power_lichinga_sjm``, and the same for the compact configuration), in 5 minutes 50 seconds and 4 minutes 33 seconds. It gave 70.2 and 70.729 mW again, and the script's tables from those runs equal the ones from R39's line for line. Repair and clock buffers that serve several units are counted apart as shared. The figures below are at 140 MHz. At 160 MHz every change is 14 to 16% larger, as the clock is, and the capacitances are the same.
+The compact outline draws 70.729 mW at 140 MHz against 70.200 mW (+0.529 mW) and 80.746 mW at 160 MHz against 80.134 mW (+0.612 mW), on the same netlist and workload. ``make power-compare`` (``scripts/power_compare.py``, commit 1aafa05) splits each sign-off power run of R39 by unit and by kind of cell, with the wire capacitance of the nets that each cell drives, its coupling part, taken from the sign-off SPEF of the typical corner, and its routed length from the final DEF. Its rows add up to the sign-off power within 0.01 mW, and it stops when the DEF is not that of the power run (seen with the compact DEF given for the standard run). The sign-off command's power check was also run again at 140 MHz on this build's copies of both layouts (``signoff run signoff/lichinga_sjm.toml --only power -j 4 --out build/so_power_lichinga_sjm``, and the same for the compact configuration), in 5 minutes 50 seconds and 4 minutes 33 seconds. It gave 70.2 and 70.729 mW again, and the script's tables from those runs equal the ones from R39's line for line. Repair and clock buffers that serve several units are counted apart as shared. The figures below are at 140 MHz. At 160 MHz every change is 14 to 16% larger, as the clock is, and the capacitances are the same.
 
 .. code-block:: text
 
