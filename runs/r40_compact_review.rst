@@ -18,7 +18,7 @@ CI proved the standard outline's placed netlist equal to the RTL and placed the 
    differs u_ingress.sample_out[5]$_DFF_P_:data
    differs at an output sample_out[4]
 
-The compact outline's proof takes 10 s and its failure case 41 s, most of it spent naming the registers without a partner (the spare flops among them). CI on a fresh clone of commit 65934cc with an empty home folder (``env -i HOME=$(mktemp -d) PATH=$PATH bash .ci/run``) took 7 minutes 49 seconds and passed, with two layout runs beside it on the same cores. The proof steps lengthen the layout lane from about 400 s to 450 s, which still ends before the longest lane, the proofs of the mutant survivors' failure cases (468 s). Each step's time is in ``runs/README.rst``. From an empty environment ``.ci/run`` would not have found the kit, the flow platform and the Python of the machine, which the build reads from ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``. From commit d56bc22 it takes the machine's places when none is set, and stops at once when one is missing (seen with ``PDK_ROOT=/nonexistent`` and with ``PYTHON_EXE=/no/python``).
+The compact outline's proof takes 10 s and its failure case 41 s, most of it spent naming the registers without a partner (the spare flops among them). CI on a fresh clone of commit 65934cc with an empty home folder (``env -i HOME=$(mktemp -d) PATH=$PATH bash .ci/run``) took 7 minutes 49 seconds and passed, with two layout runs beside it on the same cores. The proof steps lengthen the layout lane from 404 s (22d502b, alone on the machine) to 450 s, which still ends before the longest lane, the proofs of the mutant survivors' failure cases (468 s). Each step's time is in ``runs/README.rst``. From an empty environment ``.ci/run`` would not have found the kit, the flow platform and the Python of the machine, which the build reads from ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``. From commit d56bc22 it takes the machine's places when none is set, and stops at once when one is missing (seen with ``PDK_ROOT=/nonexistent`` and with ``PYTHON_EXE=/no/python``).
 
 160 MHz grade timing on both routed layouts
 -------------------------------------------
