@@ -129,8 +129,13 @@ def analyse(name, run_dir, def_file, lefs):
     power = read_power(os.path.join(run_dir, "power", "instances.tsv"))
     rates = read_activity(os.path.join(run_dir, "activity", "activity.tcl"))
     capacitance, coupling = read_spef(os.path.join(run_dir, "parasitics", "typ_1p20V_25C.spef"))
-    with open(os.path.join(run_dir, "report.json")) as handle:
-        figures = json.load(handle)["figures"]
+    report = os.path.join(run_dir, "report.json")
+    if not os.path.isfile(report):
+        raise InputError(f"sign-off report not found: {report}")
+    with open(report) as handle:
+        figures = json.load(handle).get("figures", {})
+    if not isinstance(figures.get("power_mw"), (int, float)):
+        raise InputError(f"{report}: no figure power_mw")
     cells = read_lef(lefs)
     components, nets = read_def(def_file, cells)
     lengths = read_lengths(def_file)
