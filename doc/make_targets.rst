@@ -47,14 +47,14 @@ The test command that CI runs is ``make ci`` (README, section "Using the reposit
      - the supply feed points of the IR-drop analysis (``signoff/power_sources.toml``, ``signoff/power_sources_compact.toml``) checked against the final DEF's straps
    * - ``make bench``, ``make gate-activity``
      - every run of the testbench on the RTL, and the clock-gate activity bench
-   * - ``make equivalence``, ``make equivalence-place``
-     - equivalence of the synthesized and placed netlists with the RTL
+   * - ``make equivalence``, ``make equivalence-place``, ``make equivalence-place-bad``
+     - equivalence of the synthesized and placed netlists with the RTL, for the outline given; the bad case must find a difference in a copy of the placed netlist whose ``sample_out[4]`` and ``[5]`` registers take each other's data
    * - ``make release-compare``
      - the RTL against release 1.5's, taken from commit 453923a by git, every bench run at three periods side by side (``tests/release_compare/README.rst``)
    * - ``make clock-tree-report``, ``make gated-clock-skew``, ``make stage-cells``
      - the clock trees of the final layout, the spread of each gated branch, and the cells that each layout stage added
-   * - ``make lane-figures``, ``make power-by-unit``
-     - the latency of every lane and the power by unit, from the outline's last sign-off runs
+   * - ``make lane-figures``, ``make power-by-unit``, ``make power-compare``
+     - the latency of every lane and the power by unit, from the outline's last sign-off runs; the compact outline's power against the standard one's by unit and kind, from both outlines' last sign-off runs
    * - ``make readme-picture``, ``make spare-picture``
      - the README's picture of both outlines side by side at one scale, and the spare groups
    * - ``make mutant-resets``, ``make mutant-proofs``, ``make mutant-reset-proofs``
