@@ -614,6 +614,30 @@ sram-paths: $(PNR_DIR)/6_final.def scripts/sram_paths.tcl
 	  sed -n '3,22p' $(SRAM_PATHS_DIR)/$$mode.txt; \
 	done
 
+# Global-route congestion at the SRAM pin edges: usage over the free tracks by layer along each
+# pin edge, in its channel and at the channel's mouth, and over the die, with the self-test bus's
+# pins, routes and sequencer, and a congestion map. The free tracks are those of the clock-tree
+# database that the route stage started from, with one short net routed alone. Any database of
+# either kind may be given, such as another release's.
+CONGESTION_DB ?= $(PNR_DIR)/4_groute.odb
+CONGESTION_FREE_DB ?= $(PNR_DIR)/3_cts.odb
+CONGESTION_DIR ?= $(LAYOUT_BUILD)/macro_edge_congestion
+CONGESTION_TITLE ?= $(OUTLINE) outline, $(notdir $(CONGESTION_DB))
+.PHONY: macro-edge-congestion
+macro-edge-congestion: scripts/macro_edge_congestion.tcl scripts/macro_edge_congestion.py flow/settings.tcl flow/sram_reads.tcl
+	@rm -rf $(CONGESTION_DIR) && mkdir -p $(CONGESTION_DIR)
+	PNR_DIR=$(PNR_DIR) CONGESTION_DB=$(CONGESTION_DB) CONGESTION_DUMP=$(CONGESTION_DIR)/routed.txt \
+	  $(call layout,scripts/macro_edge_congestion.tcl,$(CONGESTION_DIR)/routed.log) > /dev/null \
+	  || { tail -3 $(CONGESTION_DIR)/routed.log; exit 1; }
+	@grep '^macro_edge_congestion:' $(CONGESTION_DIR)/routed.log
+	PNR_DIR=$(PNR_DIR) CONGESTION_DB=$(CONGESTION_FREE_DB) CONGESTION_DUMP=$(CONGESTION_DIR)/free.txt CONGESTION_FREE=1 \
+	  $(call layout,scripts/macro_edge_congestion.tcl,$(CONGESTION_DIR)/free.log) > /dev/null \
+	  || { tail -3 $(CONGESTION_DIR)/free.log; exit 1; }
+	@grep '^macro_edge_congestion:' $(CONGESTION_DIR)/free.log
+	PYTHONDONTWRITEBYTECODE=1 python3 scripts/macro_edge_congestion.py $(CONGESTION_DIR)/routed.txt $(CONGESTION_DIR)/free.txt \
+	  --report $(CONGESTION_DIR)/report.txt --map $(CONGESTION_DIR)/map.png \
+	  --title '$(CONGESTION_TITLE)' --title 'global route, usage over free tracks in percent'
+
 # Clock trees of the final layout: buffers, levels, fanout, insertion delay and wire
 .PHONY: clock-tree-report stage-cells
 clock-tree-report: $(PNR_DIR)/6_final.def scripts/clock_tree_report.tcl

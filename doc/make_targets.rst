@@ -23,6 +23,8 @@ The test command that CI runs is ``make ci`` (README, section "Using the reposit
      - the same report by path class from the placed, clock-tree or globally routed database (``GRADE_STAGE=place``, ``cts`` or ``groute``), to judge a change before detailed routing
    * - ``make sram-paths``, ``make sram-read-paths``
      - the SRAMs' clock arrivals and worst read and write paths of the final layout in both modes at 6.25 ns, and the read registers' distances and slack at placement
+   * - ``make macro-edge-congestion``
+     - the global router's usage over the free tracks by layer along each SRAM pin edge, in each channel and at its mouth, and over the die, with the ``A_BIST`` pins, the test bus's global-route length, the sequencer's place and a congestion map (``build/macro_edge_congestion/``), from ``pnr/4_groute.odb`` and the free tracks of ``pnr/3_cts.odb``; ``CONGESTION_DB`` and ``CONGESTION_FREE_DB`` take another layout's databases, and a database that is missing, damaged or without a global route stops it
    * - ``make grade-config-check``
      - the four configurations against each other: equal but for grade and outline
    * - ``make check-floorplan``, ``make check-floorplan-final``
