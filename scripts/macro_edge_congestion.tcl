@@ -270,7 +270,8 @@ set cells 0
 foreach inst [$block getInsts] {
   if {![regexp $sequencer_pattern [$inst getName]]} continue
   set box [$inst getBBox]
-  set flop [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+  set master [$inst getMaster]
+  set flop [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL"}]
   puts $out "sequencer_cell [$inst getName] [microns [expr {([$box xMin] + [$box xMax]) / 2}]]\
     [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $flop"
   incr cells
