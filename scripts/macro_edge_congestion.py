@@ -243,6 +243,13 @@ def report(routed, free_path, grid, groups, out):
         rows.append((name, tracks, usage, percent(mean), percent(peak), over))
     lines += ["Whole die: free tracks and usage summed over gcell edges, usage over free tracks in percent", ""]
     lines += table(("Layer", "Free tracks", "Usage", "Mean %", "Max %", "Edges over"), rows) + [""]
+    for name in names:
+        over = (grid.usage[name] > grid.tracks[name]) & grid.valid[name]
+        for row, column in np.argwhere(over):
+            lines.append(f"Over capacity: {name} at gcell ({grid.x[column]:.1f}, {grid.y[row]:.1f}) um, "
+                         f"{grid.usage[name][row, column]} used of {grid.tracks[name][row, column]} free")
+    if die["all"][4]:
+        lines.append("")
 
     # Pin edges, channels and mouths
     rows = []
