@@ -630,7 +630,8 @@ macro-edge-congestion: scripts/macro_edge_congestion.tcl scripts/macro_edge_cong
 	  $(call layout,scripts/macro_edge_congestion.tcl,$(CONGESTION_DIR)/routed.log) > /dev/null \
 	  || { tail -3 $(CONGESTION_DIR)/routed.log; exit 1; }
 	@grep '^macro_edge_congestion:' $(CONGESTION_DIR)/routed.log
-	PNR_DIR=$(PNR_DIR) CONGESTION_DB=$(CONGESTION_FREE_DB) CONGESTION_DUMP=$(CONGESTION_DIR)/free.txt CONGESTION_FREE=1 \
+	PNR_DIR=$(PNR_DIR) CONGESTION_DB=$(CONGESTION_FREE_DB) CONGESTION_DUMP=$(CONGESTION_DIR)/free.txt \
+	  CONGESTION_FREE=1 CONGESTION_GRID=$(CONGESTION_DIR)/routed.txt \
 	  $(call layout,scripts/macro_edge_congestion.tcl,$(CONGESTION_DIR)/free.log) > /dev/null \
 	  || { tail -3 $(CONGESTION_DIR)/free.log; exit 1; }
 	@grep '^macro_edge_congestion:' $(CONGESTION_DIR)/free.log

@@ -38,14 +38,27 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# Route one short net alone for the free capacity
+# Route one net alone for the free capacity
 # The grid then holds only the tracks that blockages, supply straps and the
 # layer adjustments take. A database routed before would keep its routes in
-# the grid, so only one without a global route is accepted here.
+# the grid, so only one without a global route is accepted here. The net's
+# pins must share one gcell of the routed database's grid, so that its route
+# takes no gcell edge.
 set grid [$block getGCellGrid]
 if {$free_run} {
   if {$grid ne "NULL"} {
     error "$database holds a global route already, so its grid cannot give the free capacity"
+  }
+  set routed_grid [open $::env(CONGESTION_GRID)]
+  while {[gets $routed_grid line] >= 0} {
+    if {[regexp {^grid_([xy]) (.*)$} $line match axis values]} {
+      set origin($axis) [expr {round([lindex $values 0] * $dbu)}]
+      set pitch($axis) [expr {round(([lindex $values 1] - [lindex $values 0]) * $dbu)}]
+    }
+  }
+  close $routed_grid
+  if {![info exists pitch(x)] || ![info exists pitch(y)]} {
+    error "$::env(CONGESTION_GRID) gives no gcell grid"
   }
   set short_net ""
   set shortest ""
@@ -58,15 +71,20 @@ if {$free_run} {
       lappend xs [$box xMin] [$box xMax]
       lappend ys [$box yMin] [$box yMax]
     }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    if {($x0 - $origin(x)) / $pitch(x) != ($x1 - $origin(x)) / $pitch(x)} continue
+    if {($y0 - $origin(y)) / $pitch(y) != ($y1 - $origin(y)) / $pitch(y)} continue
+    set span [expr {$x1 - $x0 + $y1 - $y0}]
     if {$shortest eq "" || $span < $shortest} {
       set short_net [$net getName]
       set shortest $span
     }
   }
   if {$short_net eq ""} {
-    error "$database has no signal net between cells to route alone"
+    error "$database has no signal net within one gcell to route alone"
   }
   puts "macro_edge_congestion: routing $short_net alone, its pins [microns $shortest] um apart"
   set_routing_layers -signal $signal_layers -clock $clock_layers
