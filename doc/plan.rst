@@ -370,15 +370,15 @@ Units and nets
 
 The sequencer drives one test bus of 17 registered nets to the eight SRAM wrappers: enable, write, read, 8 address bits, two data bits (the value of the even and of the odd data bits), the check strobe and the two expected bits of a read two cycles earlier, and a clear pulse. There is no register stage at the macros. In each wrapper:
 
-* ``A_BIST_EN``, ``A_BIST_WEN``, ``A_BIST_REN`` and ``A_BIST_ADDR`` take the bus nets directly, ``A_BIST_MEN`` is the OR of write and read, and ``A_BIST_DIN[i]`` takes the even or the odd data bit, so the 32 data pins hang on two nets;
+* ``A_BIST_EN``, ``A_BIST_WEN``, ``A_BIST_REN`` and ``A_BIST_ADDR`` take the bus nets directly, ``A_BIST_MEN`` is the OR of write and read (synthesis shares one gate among the eight macros), and ``A_BIST_DIN[i]`` takes the even or the odd data bit, so the 32 data pins hang on two nets;
 * ``A_BIST_BM`` is tied high, as ``A_BM`` is, so every test write writes all 32 bits;
 * ``A_BIST_CLK`` is on the same net as ``A_CLK``: the tree stage moves it to the leaf net of ``A_CLK`` before it advances the SRAM clocks (section "Clock tree"), so the advance moves both pins and the macro's read data leave at the same time in both modes;
 * the read registers at ``A_DOUT`` take the test's read words too: their gate enable gains the bus read net, the only change on a functional path;
 * the compare sits at the macro: 32 XORs of the read registers against the expected bits and an OR tree set a sticky fail flip-flop, behind a clock gate of its own that opens on the check strobe, the clear pulse and in reset. Eight fail nets return to the sequencer, which copies them into SELF_TEST at the end.
 
-The read registers keep their regions along the pin edges. The compare, the fail flip-flop and its gate are placed freely beside them, and the sequencer is placed freely, at the centre of gravity of its pins between the two macro columns.
+The read registers keep their regions along the pin edges. The compare, the fail flip-flop and its gate are placed freely beside them. The sequencer has no region either, and on both outlines the placer puts it in channel B beside the east macro column (run record R41).
 
-The bus crosses up to about 770 um on the standard outline and 700 um on the compact one in one cycle, beyond the register stage every 500 um of section "Timing budgets". The exception is taken because the bus is registered at the sequencer and captured at the macro pins with no logic between, so the cycle holds the wire, its buffers and the macro's setup with about 3 ns to spare at 6.25 ns (estimate: clock-to-output 0.4 ns, 770 um of buffered wire 1.2 ns, the SRAM clock advance of up to 0.5 ns and setup 0.2 ns). The layouts give the figure as the self-test path class. A second stage would add 17 flip-flops at each macro beside the read-register regions, for no timing need.
+The bus reaches pin edges up to 1,449 um (standard outline) and 1,301 um (compact) of Manhattan distance from the sequencer in one cycle, and its longest net is 1.8 mm of route with its repeaters, far beyond the register stage every 500 um of section "Timing budgets". The exception is taken because the bus is registered at the sequencer and captured at the macro pins with no logic between, so the cycle holds only the wire, its repeaters and the macro's setup, which the self-test class of the timing report gives for each layout (run record R41). A second stage would add 17 flip-flops at each macro beside the read-register regions, for no timing need.
 
 Algorithm and fault classes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
