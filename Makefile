@@ -81,9 +81,11 @@ lint:
 	@echo "lint: clean"
 
 # Bench, one run for each entry of design.json's plusargs
+# The macro probes of the self-test runs are compiled in, so that the guard
+# cycles at every macro are checked in every run.
 $(BENCH_DIR)/files.f: design.json
 	@mkdir -p $(dir $@)
-	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) > $@
+	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) tests/self_test/sjm_macro_probe.sv > $@
 
 bench: $(BENCH_DIR)/files.f
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt

@@ -59,9 +59,9 @@
       "+test=registers +then=decode",
       "+test=packets +then=capture_order",
       "+test=core_reset",
-      "+test=cfg_reset",
+      "+test=cfg_reset +then=self_test",
       "+test=skew +then=fit_ties",
-      "+test=extremes",
+      "+test=extremes +then=self_test_meet",
       "+test=band",
       "+test=mask",
       "+test=mask_reset",

@@ -31,6 +31,7 @@ module sjm_tb;
   localparam logic [15:0] SAMPLE_COUNT = 16'h0013;
   localparam logic [15:0] CAPTURE_COUNT = 16'h0014;
   localparam logic [15:0] TRANSFORM_COUNT = 16'h0015;
+  localparam logic [15:0] SELF_TEST = 16'h0016;
   localparam logic [15:0] CAPTURE_WINDOW = 16'h1000;
   localparam logic [15:0] SPECTRUM_WINDOW = 16'h2000;
 
@@ -41,6 +42,7 @@ module sjm_tb;
   localparam int RESTART_HELD = 4;
   localparam int ALARM = 5;
   localparam int MASKED_OVER = 6;
+  localparam int SELF_TEST_BUSY = 7;
 
   // Ports
   logic clk = 1'b0;
@@ -164,7 +166,8 @@ module sjm_tb;
     #1;
     limit = (test_name == "workload") ? 4.5e6 : (test_name == "hold") ? 3.5e6 : (test_name == "band") ? 5.0e6
           : (test_name == "mask") ? 3.0e6 : (test_name == "mask_reset") ? 0.6e6
-          : (test_name == "masked_over") ? 2.5e6 : 0.4e6;
+          : (test_name == "masked_over") ? 2.5e6 : (test_name == "self_test") ? 2.5e6
+          : (test_name == "self_test_faults") ? 0.8e6 : (test_name == "self_test_meet") ? 3.0e6 : 0.4e6;
     #(limit + follow_up_allowance());
     fail($sformatf("watchdog expired after %0t", $time));
     finish_bench();
@@ -1321,7 +1324,7 @@ module sjm_tb;
     read_register(TRANSFORM_COUNT, value);
     if (value !== 32'(TRANSFORMS)) fail($sformatf("TRANSFORM_COUNT %0d at the end", value));
     read_register(STATUS, value);
-    if (value[4:0] !== 5'd0) fail($sformatf("STATUS %h when idle", value));
+    if ({value[SELF_TEST_BUSY], value[4:0]} !== 6'd0) fail($sformatf("STATUS %h when idle", value));
     check_alarm_registers("workload");
     if (residuals_compared != TRANSFORMS * 2 * WINDOW_WORDS) fail($sformatf("%0d residuals compared", residuals_compared));
     if (dropped_residuals != 0) fail($sformatf("%0d residuals dropped", dropped_residuals));
@@ -1505,9 +1508,9 @@ module sjm_tb;
                                    BAND_LO, BAND_HI, THRESHOLD_LO, THRESHOLD_HI, FIT_SHIFT};
     logic [31:0] masks [11] = '{32'h1, 32'hF, 32'hFFFF, 32'hFFFF, 32'h1F, 32'hF, 32'h3F, 32'h3F, 32'hFFFF_FFFF,
                                 32'h3F, 32'hF};
-    logic [15:0] read_only [8] = '{CAPABILITY, STATUS, ALARM_PHASES, CAPTURE_TIME, TRANSFORM_START,
-                                   TRANSFORM_END, CAPTURE_COUNT, TRANSFORM_COUNT};
-    logic [15:0] unmapped [12] = '{16'h000F, 16'h0016, 16'h001F, 16'h0020, 16'h0100, 16'h0FFF, 16'h1400,
+    logic [15:0] read_only [9] = '{CAPABILITY, STATUS, ALARM_PHASES, CAPTURE_TIME, TRANSFORM_START,
+                                   TRANSFORM_END, CAPTURE_COUNT, TRANSFORM_COUNT, SELF_TEST};
+    logic [15:0] unmapped [12] = '{16'h000F, 16'h0017, 16'h001F, 16'h0020, 16'h0100, 16'h0FFF, 16'h1400,
                                    16'h1FFF, 16'h2400, 16'h3000, 16'h8000, 16'hFFFF};
     logic [31:0] patterns [3] = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
 
@@ -2492,7 +2495,8 @@ module sjm_tb;
     logic [1:0] allowed = flag_allowed(from, to + 1);
     status_words++;
     if (allowed != 2'b11) status_words_exact++;
-    if (value[31:7] !== '0) fail($sformatf("%s: STATUS %h has unused bits set", label, value));
+    if (value[31:8] !== '0) fail($sformatf("%s: STATUS %h has unused bits set", label, value));
+    if (value[SELF_TEST_BUSY] !== 1'b0 && !self_test_may_run(from, to)) fail($sformatf("%s in cycles %0d to %0d: STATUS %h, SELF_TEST_BUSY set with no self-test running", label, from, to, value));
     if (!(value[MASKED_OVER] === 1'b1 && allowed[1]) && !(value[MASKED_OVER] === 1'b0 && allowed[0])) begin
       fail($sformatf("%s in cycles %0d to %0d: STATUS %h, MASKED_OVER must be %s", label, from, to, value,
                      (allowed == 2'b01) ? "0" : (allowed == 2'b10) ? "1" : "0 or 1"));
@@ -3116,6 +3120,8 @@ module sjm_tb;
     if (name == "decode") return 0.4e6;
     if (name == "fit_ties") return 0.5e6;
     if (name == "capture_order") return 1.8e6;
+    if (name == "self_test") return 2.5e6;
+    if (name == "self_test_meet") return 3.0e6;
     return 0.0;
   endfunction
 
@@ -3124,7 +3130,7 @@ module sjm_tb;
     wait (run_done);
     if (follow_up.len() == 0) begin
       follow_up_done = 1'b1;
-    end else if (!(follow_up inside {"decode", "fit_ties", "capture_order"})) begin
+    end else if (!(follow_up inside {"decode", "fit_ties", "capture_order", "self_test", "self_test_meet"})) begin
       fail($sformatf("unknown follow-up run %s", follow_up));
       follow_up_done = 1'b1;
     end else begin
@@ -3524,7 +3530,7 @@ module sjm_tb;
       lane_latency_checks[p] = 0;
     end
     if (!(test_name inside {"workload", "hold", "registers", "packets", "core_reset", "cfg_reset", "skew", "extremes", "band",
-                           "mask", "mask_reset", "masked_over"})) begin
+                           "mask", "mask_reset", "masked_over", "self_test", "self_test_faults", "self_test_meet"})) begin
       fail($sformatf("unknown test %s", test_name));
       run_done = 1'b1;
     end
@@ -3641,6 +3647,717 @@ module sjm_tb;
     if (test_name == "masked_over") begin
       run_masked_over();
       run_done = 1'b1;
+    end
+  end
+
+  // Memory self-test
+  // The runs below see the block at its ports alone. The macro probes of
+  // tests/self_test, where they are compiled in, also check the guard cycles
+  // at each macro, check that no functional access reaches a macro while the
+  // test runs, and put faults into the macros' models.
+
+  localparam int SELF_TEST_CYCLES = 5127;
+  localparam int MACROS = 8;
+  localparam int TEST_RUNNING = 0;
+  localparam int TEST_DONE = 1;
+  localparam int TEST_REFUSED = 2;
+  localparam int TEST_PASS = 3;
+  localparam logic [31:0] TEST_RUNS = 32'h0000_0001;
+  localparam logic [31:0] TEST_REFUSED_ONLY = 32'h0000_0004;
+  localparam logic [31:0] TEST_PASSED = 32'h0000_000A;
+  localparam logic [31:0] TEST_PASSED_REFUSED = 32'h0000_000E;
+  localparam int NEVER = 1 << 30;
+
+  localparam int FAULT_NONE = 0;
+  localparam int FAULT_STUCK_0 = 1;
+  localparam int FAULT_STUCK_1 = 2;
+  localparam int FAULT_RISE = 3;
+  localparam int FAULT_FALL = 4;
+  localparam int FAULT_ALIAS = 5;
+  localparam int FAULT_READ_STUCK_1 = 6;
+
+  // Written by the macro probes
+  bit macro_probed [MACROS];
+  int enable_rises [MACROS];
+  int enable_rise_cycle [MACROS];
+  int enable_fall_cycle [MACROS];
+  int test_window_first = NEVER;
+  int test_window_last = -1;
+  int fault_kind = FAULT_NONE;
+  int fault_macro = -1;
+  int fault_address = 0;
+  int fault_partner = 0;
+  int fault_bit = 0;
+  int fault_hits = 0;
+
+  // Cycles in which STATUS bit 7 may read 1
+  int busy_from [$];
+  int busy_to [$];
+
+  function automatic bit self_test_may_run(int from, int to);
+    foreach (busy_from[i]) if (busy_from[i] <= to && busy_to[i] >= from) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void test_may_start(int from);
+    busy_from.push_back(from);
+    busy_to.push_back(NEVER);
+  endfunction
+
+  function automatic void test_has_ended(int by);
+    foreach (busy_to[i]) if (busy_to[i] == NEVER) busy_to[i] = by;
+  endfunction
+
+  function automatic bit probes_present();
+    foreach (macro_probed[m]) if (!macro_probed[m]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string test_word(logic [31:0] value);
+    return $sformatf("%h (RUNNING %b, DONE %b, REFUSED %b, PASS %b, FAIL %b)", value, value[TEST_RUNNING],
+                     value[TEST_DONE], value[TEST_REFUSED], value[TEST_PASS], value[15:8]);
+  endfunction
+
+  // Read SELF_TEST, with the cycles between which the read took the register
+  task automatic read_test(output logic [31:0] value, output int from, output int to);
+    ReadTicket ticket;
+    send_read(SELF_TEST, 1, ticket);
+    wait_ticket(ticket);
+    value = (!ticket.lost && ticket.data.size() == 1) ? ticket.data[0] : 32'hx;
+    from = ticket.request_cycle;
+    to = ticket.done_cycle;
+  endtask
+
+  task automatic expect_test(string label, logic [31:0] expected);
+    logic [31:0] value;
+    int from;
+    int to;
+    read_test(value, from, to);
+    if (value !== expected) fail($sformatf("%s: SELF_TEST %s, expected %s", label, test_word(value), test_word(expected)));
+  endtask
+
+  task automatic wait_clear_done();
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      read_register(STATUS, status);
+      polls++;
+    end while (status[CLEAR_BUSY] !== 1'b0 && polls < 100);
+    if (status[CLEAR_BUSY] !== 1'b0) fail("the clear pass did not end");
+  endtask
+
+  // Start a test with a write timed to take COMMAND in a given cycle
+  task automatic start_test_at(int taken, logic [31:0] command);
+    test_may_start(taken + 1);
+    write_at(COMMAND, command, taken);
+    if (taken != test_window_last + 1) test_window_first = taken + 1;
+    test_window_last = taken + SELF_TEST_CYCLES - 1;
+    note($sformatf("self-test start %h written to take COMMAND in cycle %0d", command, taken));
+  endtask
+
+  // Two timed writes in one burst, for cycles closer than two packets sent apart
+  // The words between the two packets are single-word reads of SAMPLE_COUNT, and
+  // the cfg_clk cycle after the first write is stretched to place the second.
+  task automatic send_pair_at(logic [15:0] address, logic [31:0] value, int applied,
+                              logic [15:0] second_address, logic [31:0] second_value, int second_applied);
+    realtime first_time;
+    realtime second_time;
+    real gap;
+    real stretch;
+    real delay;
+    int fillers;
+    int edges;
+    RequestWord word;
+    RequestWord first_word;
+    RequestWord second_word;
+    ReadTicket ticket;
+    while (request_queue.size() != 0 || cfg_in_valid) @(posedge cfg_clk);
+    @(posedge cfg_clk);
+    #1;
+    first_time = cycle_start(applied - write_offset) + write_aim;
+    second_time = cycle_start(second_applied - write_offset) + write_aim;
+    gap = second_time - first_time - 2.0 * CFG_PERIOD;
+    if (gap < 0.0) begin
+      fail($sformatf("test setup: writes in cycles %0d and %0d are too close", applied, second_applied));
+      gap = 0.0;
+    end
+    fillers = int'($floor(gap / CFG_PERIOD));
+    stretch = gap - CFG_PERIOD * real'(fillers);
+    edges = int'($floor((first_time - cfg_rise_time) / CFG_PERIOD));
+    delay = first_time - cfg_rise_time - CFG_PERIOD * real'(edges);
+    if (edges < 3) fail($sformatf("test setup: write for cycle %0d planned too close", applied));
+
+    // Queue the burst two edges ahead of the first data word's edge
+    repeat (edges - 3) @(posedge cfg_clk);
+    #1;
+    push_word(1'b1, {4'h1, 12'd0, address}, null, word);
+    push_word(1'b0, value, null, first_word);
+    repeat (fillers) send_read(SAMPLE_COUNT, 1, ticket);
+    push_word(1'b1, {4'h1, 12'd0, second_address}, null, word);
+    push_word(1'b0, second_value, null, second_word);
+    repeat (2) @(posedge cfg_clk);
+    #1;
+    cfg_delay_ns = delay;
+    do begin
+      @(posedge cfg_clk);
+      #1;
+    end while (!first_word.moved);
+    cfg_delay_ns = stretch;
+    wait_moved(second_word);
+    if (first_word.moved_time < first_time - 0.002 || first_word.moved_time > first_time + 0.002
+        || second_word.moved_time < second_time - 0.002 || second_word.moved_time > second_time + 0.002) begin
+      fail($sformatf("test setup: writes moved at %0.3f and %0.3f ns, planned %0.3f and %0.3f ns", first_word.moved_time,
+                     second_word.moved_time, first_time, second_time));
+    end
+  endtask
+
+  // Poll SELF_TEST until DONE reads 1, and bound the first cycle in which it does
+  // Each poll is a burst of packets that read SAMPLE_COUNT to SELF_TEST, so the
+  // SELF_TEST word of one packet was taken between its own count and the next
+  // packet's count.
+  task automatic wait_test_done(string label, int from_cycle, output logic [31:0] value, output int low, output int high);
+    ReadTicket burst [6];
+    int polls = 0;
+    low = 0;
+    high = NEVER;
+    value = 'x;
+    while (cycle < from_cycle) @(posedge clk);
+    while (polls < 400 && high == NEVER) begin
+      foreach (burst[i]) send_read(SAMPLE_COUNT, 4, burst[i]);
+      foreach (burst[i]) wait_ticket(burst[i]);
+      polls++;
+      foreach (burst[i]) begin
+        if (burst[i].lost || burst[i].data.size() != 4) begin
+          fail($sformatf("%s: SELF_TEST poll lost", label));
+          return;
+        end
+      end
+      foreach (burst[i]) begin
+        value = burst[i].data[3];
+        if (value[TEST_DONE] !== 1'b1) begin
+          low = int'(burst[i].data[0]) + 1;
+          if (value[TEST_RUNNING] !== 1'b1 || value[15:8] !== '0) fail($sformatf("%s: SELF_TEST %s before DONE", label, test_word(value)));
+        end else if (i + 1 < 6) begin
+          high = int'(burst[i + 1].data[0]);
+          break;
+        end
+      end
+      if (high == NEVER && value[TEST_DONE] !== 1'b1 && polls % 4 == 0) wait_cycles(200);
+    end
+    test_has_ended(high);
+    if (value[TEST_DONE] !== 1'b1) fail($sformatf("%s: DONE not seen after %0d polls", label, polls));
+    if (value[TEST_RUNNING] !== 1'b0) fail($sformatf("%s: SELF_TEST %s with DONE", label, test_word(value)));
+  endtask
+
+  // DONE first reads 1 in cycle taken + 5,127
+  function automatic void check_test_time(string label, int taken, int low, int high);
+    if (taken + SELF_TEST_CYCLES < low || taken + SELF_TEST_CYCLES > high) begin
+      fail($sformatf("%s: taken in cycle %0d, DONE first read 1 in cycles %0d to %0d, so the test took %0d to %0d cycles, not %0d",
+                     label, taken, low, high, low - taken, high - taken, SELF_TEST_CYCLES));
+    end
+    if (low > taken) begin
+      note($sformatf("%s: taken in cycle %0d, DONE first read 1 in cycles %0d to %0d: %0d to %0d cycles (%0d stated)",
+                     label, taken, low, high, low - taken, high - taken, SELF_TEST_CYCLES));
+    end else begin
+      note($sformatf("%s: taken in cycle %0d, DONE read 1 by cycle %0d", label, taken, high));
+    end
+  endfunction
+
+  // Take the probes' view of a test taken in a known cycle
+  // The macros must hold their test port only while the test runs, all in step.
+  function automatic void check_probe_window(string label, int taken, int rises_before [MACROS]);
+    if (!probes_present()) begin
+      note($sformatf("%s: no macro probes compiled in, so the guard, the macros' view and the functional accesses were not checked", label));
+      return;
+    end
+    for (int m = 0; m < MACROS; m++) begin
+      if (enable_rises[m] != rises_before[m] + 1) fail($sformatf("%s: A_BIST_EN of macro %0d rose %0d times", label, m, enable_rises[m] - rises_before[m]));
+      if (enable_rise_cycle[m] != enable_rise_cycle[0] || enable_fall_cycle[m] != enable_fall_cycle[0]) begin
+        fail($sformatf("%s: macro %0d held its test port from cycle %0d to %0d, macro 0 from %0d to %0d", label, m,
+                       enable_rise_cycle[m], enable_fall_cycle[m], enable_rise_cycle[0], enable_fall_cycle[0]));
+      end
+    end
+    if (enable_rise_cycle[0] <= taken || enable_fall_cycle[0] >= taken + SELF_TEST_CYCLES) begin
+      fail($sformatf("%s: A_BIST_EN high from cycle %0d to %0d, outside the test's cycles %0d to %0d", label,
+                     enable_rise_cycle[0], enable_fall_cycle[0] - 1, taken + 1, taken + SELF_TEST_CYCLES - 1));
+    end
+    note($sformatf("%s: every macro sampled A_BIST_EN high from the end of cycle t+%0d to the end of cycle t+%0d, t = %0d",
+                   label, enable_rise_cycle[0] - taken, enable_fall_cycle[0] - 1 - taken, taken));
+  endfunction
+
+  // STATUS and SELF_TEST while a test taken in a known cycle runs
+  task automatic watch_test(string label, int taken, int stop_cycle, logic [31:0] expected);
+    ReadTicket status;
+    logic [31:0] value;
+    int from;
+    int to;
+    while (cycle + 100 < stop_cycle) begin
+      send_read(STATUS, 1, status);
+      wait_ticket(status);
+      if (!status.lost && status.request_cycle > taken && status.done_cycle < taken + SELF_TEST_CYCLES) begin
+        value = status.data[0];
+        if (value[SELF_TEST_BUSY] !== 1'b1 || value[4:0] !== '0) begin
+          fail($sformatf("%s: STATUS %h in cycles %0d to %0d, expected SELF_TEST_BUSY alone", label, value,
+                         status.request_cycle, status.done_cycle));
+        end
+      end
+      read_test(value, from, to);
+      if (from > taken && to < taken + SELF_TEST_CYCLES && value !== expected) begin
+        fail($sformatf("%s: SELF_TEST %s in cycles %0d to %0d, expected %s", label, test_word(value), from, to, test_word(expected)));
+      end
+      if (cycle + 900 < stop_cycle) wait_cycles(900);
+      else break;
+    end
+  endtask
+
+  // Every word of both windows reads 0
+  task automatic expect_banks_zero(string label);
+    logic [31:0] data[$];
+    int wrong = 0;
+    read_block(CAPTURE_WINDOW, WINDOW_WORDS, data);
+    foreach (data[i]) begin
+      if (data[i] !== 0) begin
+        wrong++;
+        if (wrong <= 4) fail($sformatf("%s: capture word %0d reads %h", label, i, data[i]));
+      end
+    end
+    read_block(SPECTRUM_WINDOW, WINDOW_WORDS, data);
+    foreach (data[i]) begin
+      if (data[i] !== 0) begin
+        wrong++;
+        if (wrong <= 8) fail($sformatf("%s: average %0d reads %h", label, i, data[i]));
+      end
+    end
+    note($sformatf("%s: %0d of 2048 window words not 0", label, wrong));
+  endtask
+
+  // CAPTURE_TIME to TRANSFORM_COUNT and ALARM_PHASES, SAMPLE_COUNT left out
+  task automatic read_kept(output logic [31:0] kept[$]);
+    logic [31:0] value;
+    read_block(CAPTURE_TIME, 6, kept);
+    read_register(ALARM_PHASES, value);
+    kept.push_back(value);
+    if (kept.size() == 7) kept[SAMPLE_COUNT - CAPTURE_TIME] = '0;
+  endtask
+
+  task automatic run_self_test();
+    int start;
+    int cycles;
+    int taken;
+    int low;
+    int high;
+    int rises [MACROS];
+    logic [31:0] value;
+    logic [31:0] kept_before[$];
+    logic [31:0] kept_after[$];
+
+    start_follow_up();
+    skew_checks_on = 1'b0;
+    for (int p = 0; p < PHASES; p++) phase_offset[p] = small_skew();
+    set_pilot(1500.0, 0.0, 3, 0);
+    expect_test("after reset", '0);
+    measure_write_timing();
+
+    // Fill the capture banks first, so that the test's zeros show there
+    // The transform that follows the capture is cut short by rst_n, which
+    // leaves the banks as they are. The meet run reads the averages of a
+    // transform after a test.
+    set_register(COMMAND, 1, 0);
+    wait_count(CAPTURE_COUNT, 1, "capture");
+    check_capture("capture before the test", start);
+    pulse_core_reset_long(0);
+    wait (core_live);
+    wait_clear_done();
+    read_kept(kept_before);
+
+    // Start the test in a known cycle and watch it run
+    rises = enable_rises;
+    take_reference();
+    taken = cycle + 80;
+    start_test_at(taken, 8);
+    watch_test("test", taken, taken + SELF_TEST_CYCLES - 900, TEST_RUNS);
+    wait_test_done("test", taken + SELF_TEST_CYCLES - 60, value, low, high);
+    check_test_time("test", taken, low, high);
+    if (value !== TEST_PASSED) fail($sformatf("test on fault-free macros: SELF_TEST %s", test_word(value)));
+    check_probe_window("test", taken, rises);
+
+    // Registers and banks after the test
+    read_kept(kept_after);
+    if (!words_equal(kept_after, kept_before)) fail($sformatf("registers %p after the test, %p before", kept_after, kept_before));
+    read_register(STATUS, value);
+    if ({value[SELF_TEST_BUSY], value[4:0]} !== 6'd0) fail($sformatf("STATUS %h after the test", value));
+    expect_banks_zero("after the test");
+
+    // Capture, transform and window reads after the test, averaging from 0
+    clear_spectrum_model();
+    set_register(COMMAND, 1, 0);
+    wait_count(CAPTURE_COUNT, 1, "capture");
+    check_capture("capture after the test", start);
+    model_transform();
+    wait_count(TRANSFORM_COUNT, 1, "transform");
+    check_transform_time("transform after the test", cycles);
+    check_spectrum("averages after the test", 1'b0);
+    check_alarm_registers("after the test");
+    expect_test("after the capture and transform", TEST_PASSED);
+  endtask
+
+  // One test a fault, each of which must fail its macro alone
+  task automatic run_self_test_faults();
+    int kinds [11] = '{FAULT_STUCK_0, FAULT_STUCK_0, FAULT_STUCK_1, FAULT_STUCK_1, FAULT_RISE, FAULT_RISE,
+                       FAULT_FALL, FAULT_FALL, FAULT_ALIAS, FAULT_ALIAS, FAULT_READ_STUCK_1};
+    int macros [11] = '{0, 7, 2, 5, 1, 6, 3, 4, 1, 7, 6};
+    int addresses [11] = '{8'h00, 8'hA5, 8'h5A, 8'hFF, 8'h80, 8'h01, 8'h37, 8'hC0, 8'h10, 8'hC3, 8'h00};
+    int partners [11] = '{0, 0, 0, 0, 0, 0, 0, 0, 8'h90, 8'h42, 0};
+    int bits [11] = '{0, 7, 16, 31, 12, 1, 11, 20, 0, 0, 5};
+    string names [7] = '{"none", "stuck-at-0", "stuck-at-1", "up transition", "down transition",
+                         "two addresses on one word", "read path stuck-at-1"};
+    logic [31:0] value;
+    int low;
+    int high;
+
+    start_follow_up();
+    skew_checks_on = 1'b0;
+    if (!probes_present()) fail("the macro probes of tests/self_test are not compiled in, so no fault can be put into a macro");
+    wait_clear_done();
+    for (int i = 0; i < 11; i++) begin
+      string label = $sformatf("%s fault in macro %0d", names[kinds[i]], macros[i]);
+      fault_kind = kinds[i];
+      fault_macro = macros[i];
+      fault_address = addresses[i];
+      fault_partner = partners[i];
+      fault_bit = bits[i];
+      fault_hits = 0;
+      test_may_start(cycle);
+      write_register(COMMAND, 8);
+      wait_test_done(label, cycle + SELF_TEST_CYCLES - 200, value, low, high);
+      if (value !== (32'h2 | (32'h100 << macros[i]))) begin
+        fail($sformatf("%s: SELF_TEST %s, expected DONE and FAIL bit %0d alone", label, test_word(value), 8 + macros[i]));
+      end
+      if (fault_hits == 0) fail($sformatf("test setup: the %s never acted", label));
+      note($sformatf("%s, %s: SELF_TEST %s, %0d changes made by the fault", label,
+                     (kinds[i] == FAULT_ALIAS) ? $sformatf("addresses %02h and %02h", addresses[i], partners[i])
+                     : (kinds[i] == FAULT_READ_STUCK_1) ? $sformatf("output bit %0d", bits[i])
+                     : $sformatf("address %02h bit %0d", addresses[i], bits[i]), test_word(value), fault_hits));
+      fault_kind = FAULT_NONE;
+    end
+
+    // Without a fault every macro passes again
+    test_may_start(cycle);
+    write_register(COMMAND, 8);
+    wait_test_done("test without a fault", cycle + SELF_TEST_CYCLES - 200, value, low, high);
+    if (value !== TEST_PASSED) fail($sformatf("test without a fault: SELF_TEST %s", test_word(value)));
+  endtask
+
+  // Requests that meet the self-test
+
+  // A capture command, then a start a number of cycles later, which must be refused
+  task automatic start_after_command(int later);
+    logic [31:0] status;
+    int command_cycle;
+    pulse_core_reset_long(0);
+    wait (core_live);
+    test_has_ended(cycle);
+    wait_clear_done();
+    take_reference();
+    command_cycle = cycle + 60;
+    send_pair_at(COMMAND, 1, command_cycle, COMMAND, 8, command_cycle + later);
+    expect_test($sformatf("start %0d cycles after a capture command", later), TEST_REFUSED_ONLY);
+    read_register(STATUS, status);
+    if (status[CAPTURE_BUSY] !== 1'b1 || status[SELF_TEST_BUSY] !== 1'b0) begin
+      fail($sformatf("start %0d cycles after a capture command: STATUS %h", later, status));
+    end
+  endtask
+
+  // Send starts back to back until a cycle, each of which must be refused
+  task automatic refuse_starts(string label, int stop_cycle, logic [31:0] expected, output int sent);
+    logic [31:0] value;
+    int from;
+    int to;
+    sent = 0;
+    while (cycle < stop_cycle) begin
+      write_register(COMMAND, 8);
+      sent++;
+      if (sent % 512 == 0) begin
+        read_test(value, from, to);
+        if (value !== expected) fail($sformatf("%s: SELF_TEST %s in cycles %0d to %0d", label, test_word(value), from, to));
+      end
+    end
+    read_test(value, from, to);
+    if (value !== expected) fail($sformatf("%s: SELF_TEST %s after %0d starts", label, test_word(value), sent));
+    note($sformatf("%s: %0d starts refused up to cycle %0d", label, sent, cycle));
+  endtask
+
+  task automatic run_self_test_meet();
+    int start;
+    int cycles;
+    int sent;
+    int taken;
+    int low;
+    int high;
+    int first_start;
+    int latency;
+    int predicted_end;
+    int shortest;
+    int rises [MACROS];
+    int later [9];
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] kept[$];
+    logic [31:0] data[$];
+    ReadTicket capture_read;
+    ReadTicket spectrum_read;
+    ReadTicket lost_read;
+    ReadTicket tickets [2];
+
+    start_follow_up();
+    skew_checks_on = 1'b0;
+    for (int p = 0; p < PHASES; p++) phase_offset[p] = small_skew() * 3.0;
+    set_pilot(1500.0, 0.0, 3, 0);
+
+    // A start in the clear pass after reset
+    write_register(COMMAND, 8);
+    expect_status(CLEAR_BUSY, 1'b1, "CLEAR_BUSY just after a start sent as the core left reset");
+    expect_test("start in the clear pass after reset", TEST_REFUSED_ONLY);
+    wait_clear_done();
+    check_spectrum("averages after a start refused in the clear pass", 1'b0);
+
+    // A start in one word with a restart runs the clear pass and is refused
+    pulse_core_reset_long(0);
+    wait (core_live);
+    wait_clear_done();
+    write_register(COMMAND, 32'hA);
+    expect_status(CLEAR_BUSY, 1'b1, "CLEAR_BUSY after a restart and start in one word");
+    expect_test("start in one word with a restart", TEST_REFUSED_ONLY);
+    wait_clear_done();
+
+    // Starts a few cycles after a capture command, each aborted by rst_n
+    measure_write_timing();
+    shortest = int'($ceil(2.0 * CFG_PERIOD / period_ns));
+    later = '{shortest, shortest + 1, shortest + 2, shortest + 3, shortest + 5, shortest + 8, shortest + 12, shortest + 18, 40};
+    foreach (later[i]) start_after_command(later[i]);
+
+    // A start in one word after a CONTINUOUS write
+    pulse_core_reset_long(0);
+    wait (core_live);
+    wait_clear_done();
+    data = '{32'd1, 32'd8};
+    write_block(CONTROL, data);
+    expect_test("start in the word after CONTINUOUS was set", TEST_REFUSED_ONLY);
+    expect_status(CAPTURE_BUSY, 1'b1, "CAPTURE_BUSY after CONTINUOUS was set");
+    pulse_core_reset_long(0);
+    wait (core_live);
+    wait_clear_done();
+    note("starts refused in the clear pass, with a restart, after a capture command and with CONTINUOUS set");
+
+    // Test A, with requests during it, and test C in the first cycle after it
+    rises = enable_rises;
+    take_reference();
+    taken = cycle + 80;
+    start_test_at(taken, 8);
+    while (cycle < taken + 200) @(posedge clk);
+    expect_test("during test A", TEST_RUNS);
+    write_register(COMMAND, 1);
+    write_register(COMMAND, 2);
+    expect_status(RESTART_HELD, 1'b0, "RESTART_HELD after a restart during test A");
+    expect_status(CAPTURE_HELD, 1'b0, "CAPTURE_HELD after a capture command during test A");
+    set_register(SKEW_SCALE, 5000, 5000);
+    write_register(COMMAND, 8);
+    expect_test("second start during test A", TEST_RUNS | TEST_REFUSED_ONLY);
+    watch_test("test A", taken, taken + SELF_TEST_CYCLES - 900, TEST_RUNS | TEST_REFUSED_ONLY);
+    start_test_at(taken + SELF_TEST_CYCLES, 8);
+    taken = taken + SELF_TEST_CYCLES;
+    while (cycle < taken + 300) @(posedge clk);
+    expect_test("test C, started in the first cycle after test A", TEST_RUNS);
+
+    // A start in the last cycle of test C is refused
+    write_at(COMMAND, 8, taken + SELF_TEST_CYCLES - 1);
+    note($sformatf("start written to take COMMAND in cycle %0d, the last of test C", taken + SELF_TEST_CYCLES - 1));
+    wait_test_done("test C", taken + SELF_TEST_CYCLES - 60, value, low, high);
+    check_test_time("test C", taken, low, high);
+    if (value !== TEST_PASSED_REFUSED) fail($sformatf("test C, with a start in its last cycle: SELF_TEST %s", test_word(value)));
+    if (probes_present() && enable_rises[0] != rises[0] + 2) fail($sformatf("A_BIST_EN rose %0d times for tests A and C", enable_rises[0] - rises[0]));
+    read_register(STATUS, status);
+    if (status[CLEAR_BUSY] !== 1'b0 || status[CAPTURE_BUSY] !== 1'b0) fail($sformatf("STATUS %h after test C", status));
+    wait_cycles(600);
+    read_register(CAPTURE_COUNT, value);
+    if (value !== 0) fail($sformatf("CAPTURE_COUNT %0d after a capture command during test A", value));
+    read_register(SKEW_SCALE, value);
+    if (value !== 5000) fail($sformatf("SKEW_SCALE %0d after a write during test A", value));
+
+    // Test E: window reads during the test wait for its end and return 0
+    test_may_start(cycle);
+    write_register(COMMAND, 8);
+    wait_cycles(4500);
+    send_read(CAPTURE_WINDOW + 16'd100, 8, capture_read);
+    send_read(SPECTRUM_WINDOW + 16'd900, 8, spectrum_read);
+    wait_test_done("test E", cycle + 200, value, low, high);
+    if (value !== TEST_PASSED) fail($sformatf("test E: SELF_TEST %s", test_word(value)));
+    tickets[0] = capture_read;
+    tickets[1] = spectrum_read;
+    foreach (tickets[i]) begin
+      if (tickets[i].lost || tickets[i].data.size() != 8) begin
+        fail($sformatf("window read %h during test E: %0d words", tickets[i].header, tickets[i].data.size()));
+        continue;
+      end
+      if (tickets[i].data_cycles[0] < tickets[i].request_cycle + 600) begin
+        fail($sformatf("window read %h sent in cycle %0d of test E answered in cycle %0d", tickets[i].header,
+                       tickets[i].request_cycle, tickets[i].data_cycles[0]));
+      end
+      foreach (tickets[i].data[j]) begin
+        if (tickets[i].data[j] !== 0) fail($sformatf("window read %h during test E: word %0d reads %h", tickets[i].header, j, tickets[i].data[j]));
+      end
+    end
+    note("tests A, C and E: requests during the test and a start in the first cycle after it checked");
+
+    // A start in one word with a capture command, then starts through the capture and its transform
+    set_transform(8, 3, 1, 63, '0);
+    alarm_rule = 2;
+    write_register(COMMAND, 32'h9);
+    expect_test("start in one word with a capture command", TEST_PASSED_REFUSED);
+    refuse_starts("starts during capture 1", cycle + 300, TEST_PASSED_REFUSED, sent);
+    wait_count(CAPTURE_COUNT, 1, "capture");
+    check_capture("capture 1, behind refused starts", start);
+    first_start = start;
+    model_transform();
+    refuse_starts("starts during transform 1", first_start + 255 + 131072 / mac_lanes - 20, TEST_PASSED_REFUSED, sent);
+    wait_count(TRANSFORM_COUNT, 1, "transform");
+    check_transform_time("transform 1", cycles);
+    latency = transform_first - first_start;
+    check_spectrum("averages of transform 1", 1'b0);
+    check_alarm_registers("transform 1 over a threshold of 0");
+    alarm_rule = 1;
+
+    // Test B: alarm clear, configuration reset, register writes and CONTINUOUS during the test
+    read_kept(kept);
+    take_reference();
+    taken = cycle + 80;
+    start_test_at(taken, 8);
+    while (cycle < taken + 200) @(posedge clk);
+    alarm_rule = 2;
+    set_register(COMMAND, 4, 0);
+    model_alarm_phases = '0;
+    alarm_rule = 0;
+    check_alarm_registers("alarm clear during test B");
+    set_register(BAND_HI, 40, 40);
+    model_band_hi = 6'd40;
+    send_read(SPECTRUM_WINDOW, 16, lost_read);
+    repeat (10) @(posedge cfg_clk);
+    assert_cfg_reset();
+    repeat (5) @(posedge cfg_clk);
+    release_cfg_reset();
+    if (!lost_read.lost || lost_read.done) fail("a spectrum read waiting in test B was answered across cfg_rst_n");
+    expect_test("test B after cfg_rst_n", TEST_RUNS);
+    expect_status(SELF_TEST_BUSY, 1'b1, "SELF_TEST_BUSY after cfg_rst_n in test B");
+    kept[6] = '0;
+    begin
+      logic [31:0] now[$];
+      read_kept(now);
+      if (!words_equal(now, kept)) fail($sformatf("registers %p during test B, %p before it", now, kept));
+    end
+    set_register(CONTROL, 1, 1);
+    alarm_rule = 2;
+    while (cycle < taken + 4500) @(posedge clk);
+    send_read(SPECTRUM_WINDOW, WINDOW_WORDS, spectrum_read);
+    send_read(CAPTURE_WINDOW + 16'd512, 64, capture_read);
+    wait_test_done("test B", cycle + 200, value, low, high);
+    if (value !== TEST_PASSED) fail($sformatf("test B: SELF_TEST %s", test_word(value)));
+    wait_ticket(spectrum_read);
+    wait_count(CAPTURE_COUNT, 2, "capture");
+    check_capture("capture 2, CONTINUOUS set during test B", start);
+    if (start < taken + SELF_TEST_CYCLES || start > taken + SELF_TEST_CYCLES + 40) begin
+      fail($sformatf("capture 2 started at sample %0d, test B ended with cycle %0d", start, taken + SELF_TEST_CYCLES - 1));
+    end
+    note($sformatf("capture 2 starts %0d cycles after the first cycle after test B", start - taken - SELF_TEST_CYCLES));
+    wait_ticket(capture_read);
+    check_window_read("capture read during test B with CONTINUOUS set", capture_read, 1'b0, 1'b0);
+    if (capture_read.data_cycles.size() != 0 && capture_read.data_cycles[0] < start + 255) begin
+      fail($sformatf("capture read during test B answered in cycle %0d, before capture 2 ended", capture_read.data_cycles[0]));
+    end
+    clear_spectrum_model();
+    model_transform();
+    alarm_rule = 2;
+
+    // The averages of transform 1 read 0 after test B, or the new value where
+    // transform 2 has already written them
+    if (!spectrum_read.lost && spectrum_read.data_cycles.size() != 0 && spectrum_read.data_cycles[0] < taken + SELF_TEST_CYCLES) begin
+      fail($sformatf("spectrum read during test B answered in cycle %0d, before the end", spectrum_read.data_cycles[0]));
+    end
+    check_window_read("spectrum read during test B, after the averages of transform 1", spectrum_read, 1'b1, 1'b1);
+
+    // Starts through transform 2, then one in its last cycle and one taken after it
+    set_register(CONTROL, 0, 0);
+    predicted_end = start + latency + cycles - 1;
+    refuse_starts("starts during transform 2", predicted_end - 150, TEST_PASSED_REFUSED, sent);
+    take_reference();
+    rises = enable_rises;
+    test_may_start(predicted_end + shortest + 1);
+    send_pair_at(COMMAND, 8, predicted_end, COMMAND, 32'hC, predicted_end + shortest);
+    expect_test("start in the last cycle of transform 2, then a start with an alarm clear", TEST_RUNS);
+    wait_count(TRANSFORM_COUNT, 2, "transform");
+    check_transform_time("transform 2", cycles);
+    if (transform_last != predicted_end) fail($sformatf("test setup: transform 2 ended in cycle %0d, predicted %0d", transform_last, predicted_end));
+    model_alarm_phases = '0;
+    alarm_rule = 0;
+    check_alarm_registers("start with an alarm clear after transform 2");
+
+    // rst_n in test D
+    taken = predicted_end + shortest;
+    test_window_first = taken + 1;
+    test_window_last = taken + SELF_TEST_CYCLES - 1;
+    while (cycle < taken + 1500) @(posedge clk);
+    expect_test("test D before rst_n", TEST_RUNS);
+    pulse_core_reset_long(0);
+    test_has_ended(cycle);
+    test_window_last = -1;
+    wait (core_live);
+    expect_status(CLEAR_BUSY, 1'b1, "CLEAR_BUSY after rst_n in test D");
+    expect_test("after rst_n in test D", '0);
+    clear_spectrum_model();
+    check_spectrum("averages after rst_n in test D", 1'b0);
+    wait_cycles(200);
+    set_register(COMMAND, 1, 0);
+    wait_count(CAPTURE_COUNT, 1, "capture");
+    check_capture("capture after rst_n in test D", start);
+    if (probes_present() && enable_rises[0] != rises[0] + 1) fail($sformatf("A_BIST_EN rose %0d times for test D", enable_rises[0] - rises[0]));
+  endtask
+
+  initial begin
+    wait (run_started);
+    if (test_name == "self_test") begin
+      run_self_test();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (follow_up_started);
+    if (follow_up == "self_test") begin
+      run_self_test();
+      follow_up_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "self_test_faults") begin
+      run_self_test_faults();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "self_test_meet") begin
+      run_self_test_meet();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (follow_up_started);
+    if (follow_up == "self_test_meet") begin
+      run_self_test_meet();
+      follow_up_done = 1'b1;
     end
   end
 
