@@ -797,6 +797,9 @@ include tests/metal_stage/metal_stage.mk
 # The masked_over run of the bench and its failure cases
 include tests/masked_over/masked_over.mk
 
+# The memory self-test runs of the bench with the macro probes, and their failure cases
+include tests/self_test/self_test.mk
+
 # The 160 MHz grade's files and timing
 include tests/grade/grade.mk
 
