@@ -26,10 +26,10 @@ CI_GRADE_CHECKS ?= lock,design,bench
 # Lanes, each a list of steps in order
 CI_LANES := 1 2 3 4 5
 CI_LANE_1 := signoff
-CI_LANE_2 := signoff-160 unit-benches bench-periods masked-over mutant-resets gate-activity grade-config lint
+CI_LANE_2 := signoff-160 unit-benches bench-periods masked-over self-test mutant-resets gate-activity grade-config lint
 CI_LANE_3 := reset-proofs
 CI_LANE_4 := reset-proofs-bad
-CI_LANE_5 := synthesis place place-compact equivalence floorplan floorplan-compact spares spares-compact scan-xcheck
+CI_LANE_5 := synthesis self-test-netlist place place-compact equivalence floorplan floorplan-compact spares spares-compact scan-xcheck
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
 ci_make = $(MAKE) --no-print-directory -k -j 1
@@ -51,6 +51,8 @@ CI_STEP_spares-compact := $(ci_make) check-spares check-spares-bad SPARE_DEF=$(B
 CI_STEP_scan-xcheck := $(ci_make) scan-shift scan-shift-broken xcheck xcheck-broken OUTLINE=standard THREADS=$(CI_THREADS)
 CI_STEP_bench-periods := $(ci_make) bench-periods bench-hold-bad THREADS=$(CI_THREADS)
 CI_STEP_masked-over := $(ci_make) masked-over masked-over-bad THREADS=$(CI_THREADS)
+CI_STEP_self-test := $(ci_make) bench-self-test bench-self-test-bad THREADS=$(CI_THREADS)
+CI_STEP_self-test-netlist := $(ci_make) bench-self-test-netlist THREADS=$(CI_THREADS)
 CI_STEP_mutant-resets := $(ci_make) mutant-resets THREADS=$(CI_THREADS)
 CI_STEP_gate-activity := $(ci_make) gate-activity gate-activity-bad THREADS=$(CI_THREADS)
 CI_STEP_grade-config := $(ci_make) grade-config-check grade-config-check-bad OUTLINE=standard
@@ -58,7 +60,7 @@ CI_STEP_lint := $(ci_make) lint mac-lanes-refused
 
 # Steps that read the layout of an earlier step in their lane
 # A lane goes on after a failed step, but not to the steps that need its result.
-ci-place ci-place-compact: ci-synthesis
+ci-place ci-place-compact ci-self-test-netlist: ci-synthesis
 ci-equivalence ci-floorplan ci-spares ci-scan-xcheck: ci-place
 ci-floorplan-compact ci-spares-compact: ci-place-compact
 $(foreach lane,$(CI_LANES),$(eval ci-lane-$(lane): $(addprefix ci-,$(CI_LANE_$(lane)))))

@@ -104,7 +104,7 @@ bench-self-test-armed-bad:
 	$(call self_test_broken,start_when_armed,self_test_meet,start [0-9]* cycles after a capture command: SELF_TEST,a start taken while a capture is armed)
 
 bench-self-test-reads-bad:
-	$(call self_test_broken,reads_not_held,self_test_meet,window read .* during test E answered in cycle,window reads served during the test)
+	$(call self_test_broken,reads_not_held,self_test_meet,window read .* of test E answered in cycle,window reads served during the test)
 
 bench-self-test-capture-bad:
 	$(call self_test_broken,capture_held,self_test_meet,CAPTURE_COUNT 1 after a capture command during test A,a capture command during the test held)
