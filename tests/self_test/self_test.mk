@@ -11,7 +11,7 @@ SELF_TEST_SECONDS ?= 300
 
 .PHONY: bench-self-test bench-self-test-bad bench-self-test-guard-bad bench-self-test-compare-bad \
   bench-self-test-transform-bad bench-self-test-armed-bad bench-self-test-reads-bad bench-self-test-capture-bad \
-  bench-self-test-netlist
+  bench-self-test-status-bad bench-self-test-time-bad bench-self-test-netlist
 
 # Write the file list of the bench with the probes on the RTL under a folder:
 # $(call self_test_files,DIR,RTL_ROOT)
@@ -109,5 +109,12 @@ bench-self-test-reads-bad:
 bench-self-test-capture-bad:
 	$(call self_test_broken,capture_held,self_test_meet,CAPTURE_COUNT 1 after a capture command during test A,a capture command during the test held)
 
+bench-self-test-status-bad:
+	$(call self_test_broken,busy_bit_inverted,self_test,STATUS [0-9a-f]*. SELF_TEST_BUSY set with no self-test running,STATUS bit 7 inverted)
+
+bench-self-test-time-bad:
+	$(call self_test_broken,done_early,self_test_meet,test C. with a start in its last cycle: SELF_TEST,a test one cycle short)
+
 bench-self-test-bad: bench-self-test-guard-bad bench-self-test-compare-bad bench-self-test-transform-bad \
-  bench-self-test-armed-bad bench-self-test-reads-bad bench-self-test-capture-bad
+  bench-self-test-armed-bad bench-self-test-reads-bad bench-self-test-capture-bad bench-self-test-status-bad \
+  bench-self-test-time-bad
