@@ -167,7 +167,7 @@ module sjm_tb;
     limit = (test_name == "workload") ? 4.5e6 : (test_name == "hold") ? 3.5e6 : (test_name == "band") ? 5.0e6
           : (test_name == "mask") ? 3.0e6 : (test_name == "mask_reset") ? 0.6e6
           : (test_name == "masked_over") ? 2.5e6 : (test_name == "self_test") ? 2.5e6
-          : (test_name == "self_test_faults") ? 0.8e6 : (test_name == "self_test_meet") ? 3.0e6 : 0.4e6;
+          : (test_name == "self_test_faults") ? 1.0e6 : (test_name == "self_test_meet") ? 3.0e6 : 0.4e6;
     #(limit + follow_up_allowance());
     fail($sformatf("watchdog expired after %0t", $time));
     finish_bench();
@@ -3675,6 +3675,11 @@ module sjm_tb;
   localparam int FAULT_FALL = 4;
   localparam int FAULT_ALIAS = 5;
   localparam int FAULT_READ_STUCK_1 = 6;
+  localparam int FAULT_NO_WORD = 7;
+  localparam int FAULT_SEVERAL_WORDS = 8;
+  localparam int FAULT_COUPLING_INVERSION = 9;
+  localparam int FAULT_COUPLING_IDEMPOTENT = 10;
+  localparam int FAULT_COUPLING_STATE = 11;
 
   // Written by the macro probes
   bit macro_probed [MACROS];
@@ -3688,6 +3693,7 @@ module sjm_tb;
   int fault_address = 0;
   int fault_partner = 0;
   int fault_bit = 0;
+  int fault_partner_bit = 0;
   int fault_hits = 0;
 
   // Cycles in which STATUS bit 7 may read 1
@@ -4002,15 +4008,21 @@ module sjm_tb;
   endtask
 
   // One test a fault, each of which must fail its macro alone
+  localparam int FAULTS = 16;
+
   task automatic run_self_test_faults();
-    int kinds [11] = '{FAULT_STUCK_0, FAULT_STUCK_0, FAULT_STUCK_1, FAULT_STUCK_1, FAULT_RISE, FAULT_RISE,
-                       FAULT_FALL, FAULT_FALL, FAULT_ALIAS, FAULT_ALIAS, FAULT_READ_STUCK_1};
-    int macros [11] = '{0, 7, 2, 5, 1, 6, 3, 4, 1, 7, 6};
-    int addresses [11] = '{8'h00, 8'hA5, 8'h5A, 8'hFF, 8'h80, 8'h01, 8'h37, 8'hC0, 8'h10, 8'hC3, 8'h00};
-    int partners [11] = '{0, 0, 0, 0, 0, 0, 0, 0, 8'h90, 8'h42, 0};
-    int bits [11] = '{0, 7, 16, 31, 12, 1, 11, 20, 0, 0, 5};
-    string names [7] = '{"none", "stuck-at-0", "stuck-at-1", "up transition", "down transition",
-                         "two addresses on one word", "read path stuck-at-1"};
+    int kinds [FAULTS] = '{FAULT_STUCK_0, FAULT_STUCK_0, FAULT_STUCK_1, FAULT_STUCK_1, FAULT_RISE, FAULT_RISE,
+                           FAULT_FALL, FAULT_FALL, FAULT_ALIAS, FAULT_ALIAS, FAULT_READ_STUCK_1, FAULT_NO_WORD,
+                           FAULT_SEVERAL_WORDS, FAULT_COUPLING_INVERSION, FAULT_COUPLING_IDEMPOTENT, FAULT_COUPLING_STATE};
+    int macros [FAULTS] = '{0, 7, 2, 5, 1, 6, 3, 4, 1, 7, 6, 2, 5, 0, 4, 3};
+    int addresses [FAULTS] = '{8'h00, 8'hA5, 8'h5A, 8'hFF, 8'h80, 8'h01, 8'h37, 8'hC0, 8'h10, 8'hC3, 8'h00, 8'h7F,
+                               8'h20, 8'h11, 8'hE0, 8'h05};
+    int partners [FAULTS] = '{0, 0, 0, 0, 0, 0, 0, 0, 8'h90, 8'h42, 0, 0, 8'hA0, 8'h12, 8'h1F, 8'hF5};
+    int bits [FAULTS] = '{0, 7, 16, 31, 12, 1, 11, 20, 0, 0, 5, 0, 0, 3, 8, 30};
+    int partner_bits [FAULTS] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 4, 8, 29};
+    string names [12] = '{"none", "stuck-at-0", "stuck-at-1", "up transition", "down transition",
+                          "two addresses on one word", "read path stuck-at-1", "address on no word",
+                          "address on two words", "inversion coupling", "idempotent coupling", "state coupling"};
     logic [31:0] value;
     int low;
     int high;
@@ -4019,13 +4031,14 @@ module sjm_tb;
     skew_checks_on = 1'b0;
     if (!probes_present()) fail("the macro probes of tests/self_test are not compiled in, so no fault can be put into a macro");
     wait_clear_done();
-    for (int i = 0; i < 11; i++) begin
+    for (int i = 0; i < FAULTS; i++) begin
       string label = $sformatf("%s fault in macro %0d", names[kinds[i]], macros[i]);
       fault_kind = kinds[i];
       fault_macro = macros[i];
       fault_address = addresses[i];
       fault_partner = partners[i];
       fault_bit = bits[i];
+      fault_partner_bit = partner_bits[i];
       fault_hits = 0;
       test_may_start(cycle);
       write_register(COMMAND, 8);
@@ -4035,7 +4048,9 @@ module sjm_tb;
       end
       if (fault_hits == 0) fail($sformatf("test setup: the %s never acted", label));
       note($sformatf("%s, %s: SELF_TEST %s, %0d changes made by the fault", label,
-                     (kinds[i] == FAULT_ALIAS) ? $sformatf("addresses %02h and %02h", addresses[i], partners[i])
+                     (kinds[i] == FAULT_ALIAS || kinds[i] == FAULT_SEVERAL_WORDS) ? $sformatf("addresses %02h and %02h", addresses[i], partners[i])
+                     : (kinds[i] >= FAULT_COUPLING_INVERSION) ? $sformatf("bit %0d of %02h on bit %0d of %02h", bits[i], addresses[i], partner_bits[i], partners[i])
+                     : (kinds[i] == FAULT_NO_WORD) ? $sformatf("address %02h", addresses[i])
                      : (kinds[i] == FAULT_READ_STUCK_1) ? $sformatf("output bit %0d", bits[i])
                      : $sformatf("address %02h bit %0d", addresses[i], bits[i]), test_word(value), fault_hits));
       fault_kind = FAULT_NONE;

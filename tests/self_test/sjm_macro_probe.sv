@@ -120,17 +120,21 @@ module sjm_macro_probe (
   endfunction
 
   // Put the bench's fault into this macro's model
-  // A cell fault acts between edges on the stored word, so the next read or
-  // write sees it; the read fault holds one bit of the output register.
+  // A cell fault acts between edges on the stored words, so the next read or
+  // write sees it; the read fault holds one bit of the output register. A
+  // coupling fault's aggressor is bit fault_bit of word fault_address, and its
+  // victim bit fault_partner_bit of word fault_partner.
   task automatic inject_fault();
     int kind = (sjm_tb.fault_macro == macro) ? sjm_tb.fault_kind : 0;
     int address = sjm_tb.fault_address;
     int partner = sjm_tb.fault_partner;
     int bit_index = sjm_tb.fault_bit;
+    int partner_bit = sjm_tb.fault_partner_bit;
     if (kind != active_kind) begin
       shadow_bit = i_SRAM_1P_behavioral_bm_bist.memory[address][bit_index];
       shadow_word = i_SRAM_1P_behavioral_bm_bist.memory[address];
       shadow_partner = i_SRAM_1P_behavioral_bm_bist.memory[partner];
+      if (kind == sjm_tb.FAULT_NO_WORD) i_SRAM_1P_behavioral_bm_bist.memory[address] = 32'h0F0F_0F0F;
       active_kind = kind;
     end
     case (kind)
@@ -159,6 +163,39 @@ module sjm_macro_probe (
         end
         shadow_word = i_SRAM_1P_behavioral_bm_bist.memory[address];
         shadow_partner = i_SRAM_1P_behavioral_bm_bist.memory[partner];
+      end
+      sjm_tb.FAULT_NO_WORD: begin
+        if (i_SRAM_1P_behavioral_bm_bist.memory[address] !== 32'h0F0F_0F0F) begin
+          i_SRAM_1P_behavioral_bm_bist.memory[address] = 32'h0F0F_0F0F;
+          sjm_tb.fault_hits++;
+        end
+      end
+      sjm_tb.FAULT_SEVERAL_WORDS: begin
+        if (i_SRAM_1P_behavioral_bm_bist.memory[address] !== shadow_word) begin
+          i_SRAM_1P_behavioral_bm_bist.memory[partner] = i_SRAM_1P_behavioral_bm_bist.memory[address];
+          sjm_tb.fault_hits++;
+        end
+        shadow_word = i_SRAM_1P_behavioral_bm_bist.memory[address];
+      end
+      sjm_tb.FAULT_COUPLING_INVERSION, sjm_tb.FAULT_COUPLING_IDEMPOTENT: begin
+        logic aggressor = i_SRAM_1P_behavioral_bm_bist.memory[address][bit_index];
+        if (kind == sjm_tb.FAULT_COUPLING_INVERSION && shadow_bit === 1'b0 && aggressor === 1'b1) begin
+          i_SRAM_1P_behavioral_bm_bist.memory[partner][partner_bit] = !i_SRAM_1P_behavioral_bm_bist.memory[partner][partner_bit];
+          sjm_tb.fault_hits++;
+        end
+        if (kind == sjm_tb.FAULT_COUPLING_IDEMPOTENT && shadow_bit === 1'b1 && aggressor === 1'b0
+            && i_SRAM_1P_behavioral_bm_bist.memory[partner][partner_bit] !== 1'b1) begin
+          i_SRAM_1P_behavioral_bm_bist.memory[partner][partner_bit] = 1'b1;
+          sjm_tb.fault_hits++;
+        end
+        shadow_bit = aggressor;
+      end
+      sjm_tb.FAULT_COUPLING_STATE: begin
+        if (i_SRAM_1P_behavioral_bm_bist.memory[address][bit_index] === 1'b1
+            && i_SRAM_1P_behavioral_bm_bist.memory[partner][partner_bit] !== 1'b0) begin
+          i_SRAM_1P_behavioral_bm_bist.memory[partner][partner_bit] = 1'b0;
+          sjm_tb.fault_hits++;
+        end
       end
       sjm_tb.FAULT_READ_STUCK_1: begin
         if (i_SRAM_1P_behavioral_bm_bist.dr_r[bit_index] !== 1'b1) begin
