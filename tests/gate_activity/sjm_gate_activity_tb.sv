@@ -9,12 +9,14 @@ module sjm_gate_activity_tb;
   localparam logic [15:0] THRESHOLD_LO = 16'h000C;
   localparam logic [15:0] ALARM_PHASES = 16'h000E;
   localparam logic [15:0] CAPTURE_TIME = 16'h0010;
+  localparam logic [15:0] SELF_TEST = 16'h0016;
   localparam logic [15:0] CAPTURE_WINDOW = 16'h1000;
   localparam logic [15:0] SPECTRUM_WINDOW = 16'h2000;
 
   localparam logic [31:0] CAPTURE = 32'd1;
   localparam logic [31:0] RESTART = 32'd2;
   localparam logic [31:0] ALARM_CLEAR = 32'd4;
+  localparam logic [31:0] SELF_TEST_START = 32'd8;
 
   localparam int SKEW_COPY = 511;
   localparam int SKEW_PERIOD = 512;
@@ -23,7 +25,14 @@ module sjm_gate_activity_tb;
   localparam int WINDOW_LAST = 255;
   localparam int LAST_WRITE = 263;
   localparam int CLEAR_CYCLES = 256;
+  localparam int TEST_CYCLES = 5127;
+  localparam int TEST_READS = 2560;
   localparam int PRINT_LIMIT = 8;
+
+  // Allow the sequencer's gate a few openings beyond the test's 5,127 cycles,
+  // because the interface fixes the test's length but not the cycles in which
+  // the gate must be open.
+  localparam int TEST_ROOM = TEST_CYCLES + 3;
 
   // Ports and design
   logic clk = 1'b0;
@@ -174,17 +183,17 @@ module sjm_gate_activity_tb;
   typedef enum int {
     MEAN, PAIR, FLAG, EARLY, LATE, LANE_WORD, SNAPSHOT, SCHEDULE, SWITCH_WORD, ROUND,
     ENGINE, CLEAR, MASK, GROUP, ALARM_BITS, SPECTRUM_READ, CAPTURE_READ, SPECTRUM_BANK_READ,
-    DECODE, WINDOW, REGISTER, RECORD, REQUEST_WORD, RESPONSE_WORD
+    DECODE, WINDOW, REGISTER, RECORD, REQUEST_WORD, RESPONSE_WORD, SEQUENCER, CAPTURE_FAIL, SPECTRUM_FAIL
   } kind_t;
 
-  localparam int KINDS = 24;
-  localparam int GATES = 197;
+  localparam int KINDS = 27;
+  localparam int GATES = 206;
   localparam int KIND_FIRST [KINDS] = '{
     0, 64, 80, 96, 112, 128, 144, 160, 161, 162, 163, 164, 165, 166, 167, 168, 169, 173, 177, 178, 179, 180,
-    181, 189
+    181, 189, 197, 198, 202
   };
   localparam int KIND_COUNT [KINDS] = '{
-    64, 16, 16, 16, 16, 16, 16, 1, 1, 1, 1, 1, 1, 1, 1, 1, 4, 4, 1, 1, 1, 1, 8, 8
+    64, 16, 16, 16, 16, 16, 16, 1, 1, 1, 1, 1, 1, 1, 1, 1, 4, 4, 1, 1, 1, 1, 8, 8, 1, 4, 4
   };
   localparam string KIND_PATH [KINDS] = '{
     "gen_lane[*].u_fit_lane.gen_mean[*].u_mean_gate", "gen_lane[*].u_fit_lane.u_pair_gate",
@@ -196,7 +205,9 @@ module sjm_gate_activity_tb;
     "u_spectrum.u_read_clock_gate", "u_capture.gen_bank[*].u_capture_bank.u_read_gate",
     "u_spectrum.gen_bank[*].u_spectrum_bank.u_read_gate", "u_control.u_decode_clock_gate",
     "u_control.u_window_clock_gate", "u_control.u_register_clock_gate", "u_control.u_record_clock_gate",
-    "u_cfg_bridge.u_request_fifo.gen_word[*].u_word_gate", "u_cfg_bridge.u_response_fifo.gen_word[*].u_word_gate"
+    "u_cfg_bridge.u_request_fifo.gen_word[*].u_word_gate", "u_cfg_bridge.u_response_fifo.gen_word[*].u_word_gate",
+    "u_self_test.u_test_clock_gate", "u_capture.gen_bank[*].u_capture_bank.u_fail_gate",
+    "u_spectrum.gen_bank[*].u_spectrum_bank.u_fail_gate"
   };
 
   function automatic int kind_of(int gate);
@@ -220,7 +231,7 @@ module sjm_gate_activity_tb;
     if (kind == REQUEST_WORD || kind == RESPONSE_WORD) begin
       return $sformatf("%s, word %0d", KIND_PATH[kind], index);
     end
-    if (kind == CAPTURE_READ || kind == SPECTRUM_BANK_READ) begin
+    if (kind == CAPTURE_READ || kind == SPECTRUM_BANK_READ || kind == CAPTURE_FAIL || kind == SPECTRUM_FAIL) begin
       return $sformatf("%s, bank %0d", KIND_PATH[kind], index);
     end
     return $sformatf("%s, lane %0d", KIND_PATH[kind], index);
@@ -494,6 +505,16 @@ module sjm_gate_activity_tb;
   int cut_transform_first = -1;
   int cut_transform_last = -1;
 
+  // Keep the self-test's bounds in ticks
+  // The test lies between the first tick of its start burst and the last tick
+  // of the poll that first reads DONE. It certainly holds the banks from the
+  // last tick of the start burst to the first tick of the last poll that reads
+  // RUNNING, since both reads take SELF_TEST inside their bursts.
+  int test_first = -1;
+  int test_last = -1;
+  int hold_first = -1;
+  int hold_last = -1;
+
   // Read the records after a capture or a transform and keep their ticks
   task automatic read_records(int captures, int transforms, output logic [31:0] data [$]);
     read_words(CAPTURE_TIME, 6, data);
@@ -545,11 +566,25 @@ module sjm_gate_activity_tb;
     rule_used.push_back(0);
   endfunction
 
+  // List the gates whose registers the self-test holds
+  function automatic bit held_by_test(int gate);
+    case (kind_of(gate))
+      SCHEDULE, SWITCH_WORD, ENGINE, CLEAR, MASK, GROUP, SPECTRUM_READ, WINDOW, RECORD: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
   function automatic void judge(int gate, string outside, string crowded);
+    int held_openings = 0;
     for (int i = 0; i < open_ticks[gate].size(); i++) begin
       int at = open_ticks[gate][i];
       bit held = 1'b0;
       bit placed = 1'b0;
+      if (held_by_test(gate) && at >= hold_first && at <= hold_last) begin
+        gate_fault(gate, at, "the self-test holds its registers");
+        held_openings++;
+        continue;
+      end
       foreach (rule[j]) begin
         if (at >= rule[j].first && at <= rule[j].last) begin
           held = 1'b1;
@@ -565,6 +600,10 @@ module sjm_gate_activity_tb;
       end else if (!placed) begin
         gate_fault(gate, at, crowded);
       end
+    end
+    if (held_openings > 0) begin
+      $display("gate-activity: %s opened %0d times while the self-test held its registers", gate_name(gate),
+               held_openings);
     end
   endfunction
 
@@ -738,14 +777,26 @@ module sjm_gate_activity_tb;
       clear_rule();
       allow_bursts(CAPTURE_READ, b);
       allow_transforms(0, 0, engine_reads);
+      allow(test_first, test_last, TEST_READS);
       judge(169 + b, "no transform runs and no capture window read of the bank is in flight",
             "more openings than reads of the bank");
 
       clear_rule();
       allow_bursts(SPECTRUM_BANK_READ, b);
       allow_transforms(0, 0, 256);
+      allow(test_first, test_last, TEST_READS);
       judge(173 + b, "no transform runs and no spectrum window read of the bank is in flight",
             "more openings than reads of the bank");
+    end
+
+    clear_rule();
+    allow(test_first, test_last, TEST_ROOM);
+    judge(197, "outside the self-test", "more openings than the self-test has cycles");
+
+    for (int gate = 198; gate < 206; gate++) begin
+      clear_rule();
+      allow(test_first, test_last, TEST_READS + 1);
+      judge(gate, "outside the self-test", "more openings than one clear and the self-test's reads");
     end
 
     clear_rule();
@@ -818,7 +869,10 @@ module sjm_gate_activity_tb;
   initial begin
     logic [31:0] value;
     logic [31:0] data [$];
+    logic [31:0] status;
     int capture_tick;
+    int polls;
+    bit commands_sent;
 
     #0.1;
     rst_n = 1'b0;
@@ -845,13 +899,62 @@ module sjm_gate_activity_tb;
     end
     $display("gate-activity: %0d MAC lanes, band threshold 0", mac_lanes);
 
+    // Start the self-test in an idle block
+    start_burst("self-test start");
+    write_word(COMMAND, SELF_TEST_START);
+    read_word(SELF_TEST, value);
+    finish_burst();
+    test_first = bursts[$].first;
+    hold_first = bursts[$].last;
+    if (value[2] || !(value[0] || value[1])) begin
+      fail($sformatf("self-test start not taken in an idle block, SELF_TEST %04h", value[15:0]));
+    end
+    $display("gate-activity: self-test started between cycles %0d and %0d", test_first - base_tick, hold_first - base_tick);
+
+    // Poll until DONE, with one burst of commands in the test
+    polls = 0;
+    commands_sent = 1'b0;
+    while (!value[1] && value[0] && polls < 1000) begin
+      hold_last = bursts[$].first;
+      if (!commands_sent && tick > test_first + 2000) begin
+        start_burst("commands in the self-test");
+        write_word(COMMAND, CAPTURE | RESTART | ALARM_CLEAR);
+        read_word(STATUS, status);
+        read_word(SELF_TEST, value);
+        finish_burst();
+        commands_sent = 1'b1;
+        if (status[7] != 1'b1 || status[4:0] != 5'd0) begin
+          fail($sformatf("STATUS reads %08b after a capture and a restart in the self-test", status[7:0]));
+        end
+        $display("gate-activity: capture, restart and alarm clear sent in the self-test, STATUS %08b", status[7:0]);
+      end else begin
+        start_burst("self-test poll");
+        read_word(SELF_TEST, value);
+        finish_burst();
+      end
+      polls++;
+    end
+    test_last = bursts[$].last;
+
+    // Check the result and the test's length against the bursts
+    if (!value[1] || value[3] != 1'b1 || value[15:8] != 8'd0 || value[2]) begin
+      fail($sformatf("self-test ended without PASS, SELF_TEST %04h after %0d polls", value[15:0], polls));
+    end
+    if (test_last < test_first + TEST_CYCLES) begin
+      fail($sformatf("DONE read within %0d cycles of the start burst", test_last - test_first));
+    end
+    if (hold_last >= hold_first + TEST_CYCLES) begin
+      fail($sformatf("RUNNING read %0d cycles after the start burst", hold_last - hold_first));
+    end
+    $display("gate-activity: self-test passed, DONE read by cycle %0d after %0d polls", test_last - base_tick, polls);
+
     // Start the first capture
-    wait_cycle(700);
+    wait_cycle(cycle() + 100);
     start_burst("capture command");
     write_word(COMMAND, CAPTURE);
     read_word(STATUS, value);
     finish_burst();
-    wait_cycle(1300);
+    wait_cycle(cycle() + 600);
     start_burst("first capture's records");
     read_records(1, 0, data);
     finish_burst();
