@@ -63,7 +63,10 @@ if [ -n "$stages" ]; then
 fi
 
 # Hold the scan inputs, and start from the resets where they are given
-held=$(printf '%s: 0, ' ${HELD_INPUTS:-scan_en})
+# Quote each name, since a held bit of a bus holds brackets.
+set -f
+held=$(printf "'%s': 0, " ${HELD_INPUTS:-scan_en})
+set +f
 mode="mode: replace"
 if [ -n "${RESET_INPUTS:-}" ]; then
   resets=$(printf '%s: 0, ' $RESET_INPUTS)

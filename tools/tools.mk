@@ -47,13 +47,13 @@ synthesize_unit = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC= SYNTH_PARAMS="$(3)" S
   MAC_LANES=$(MAC_LANES) KIT_REF=$(KIT_REF) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
   gatesyn tools/synth.tcl > $(5) 2>&1
 
-# Equivalence of one module's netlist with a module of the RTL, with scan_en and any further inputs held at 0,
-# from its resets where they are given:
-# $(call prove_equal_unit,JOB,NETLIST,STAGES,MODULE,REF_TOP,REF_ROOT,REF_FILES,PARAMETERS,CLOCKS,RESETS,HELD)
+# Equivalence of one module's netlist with a module of the RTL, with scan_en and any further inputs or input bits
+# held at 0, from its resets where they are given, and with outputs that only the netlist has left out:
+# $(call prove_equal_unit,JOB,NETLIST,STAGES,MODULE,REF_TOP,REF_ROOT,REF_FILES,PARAMETERS,CLOCKS,RESETS,HELD,REMOVED)
 prove_equal_unit = TOP=$(4) REF_TOP=$(5) REF_ROOT=$(6) RTL_FILES="$(7)" PARAMS="$(8)" CLOCKS="$(9)" \
   RESET_INPUTS="$(10)" HELD_INPUTS="scan_en $(11)" UNSET_REGISTERS=chosen_after_reset SLOW_LIB=$(SLOW_LIB) \
   SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) THREADS=$(THREADS) EQ_DIR=$(EQ_DIR) BUDGET_SECONDS=$(RELEASE_UNIT_SECONDS) \
-  tools/eqcheck.sh $(1) $(2) $(3) > $(EQ_DIR)/$(1).log 2>&1
+  tools/eqcheck.sh $(1) $(2) $(3) "$(12)" > $(EQ_DIR)/$(1).log 2>&1
 
 # Detailed-route options of a metal-only change
 # The router's own antenna cure may add diodes and decap fill, so it is held to metal bridges.
