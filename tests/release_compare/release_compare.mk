@@ -1,25 +1,46 @@
-# Comparison of release 2.0 with release 1.5
-# Release 1.5 is the RTL, model and testbench of commit 453923a, taken from git into the build
-# folder at every run, so the working tree keeps no copy. Release 2.0 is rtl/, and the testbench
-# is this checkout's, with every run that design.json lists at every period of BENCH_PERIODS.
-RELEASE_VERSION := 2.0
-BASE_VERSION := 1.5
-RELEASE_BASE_COMMIT := 453923a
+# Comparison of release 3.0 with release 2.1
+# Release 2.1 is the RTL, model and testbench of commit 19fe4c5, taken from git into the build
+# folder at every run, so the working tree keeps no copy. Release 3.0 is rtl/. Release 2.1's
+# testbench runs both, with every run that its design.json lists, because this checkout's
+# testbench starts the self-test.
+RELEASE_VERSION := 3.0
+BASE_VERSION := 2.1
+RELEASE_BASE_COMMIT := 19fe4c5
 RELEASE_COMPARE := tests/release_compare/release_compare.py
 RELEASE_DIR := $(BUILD)/release_compare
 RELEASE_BASE := $(RELEASE_DIR)/base
-RELEASE_RUNS = $(shell python3 $(RELEASE_COMPARE) runs)
-RELEASE_PERIODS = $(BENCH_PERIODS)
+RELEASE_RUNS = $(shell python3 $(RELEASE_COMPARE) runs --design $(RELEASE_BASE)/design.json)
 RELEASE_JOBS ?= 4
+
+# Periods: the release's two grades first, then any other period of BENCH_PERIODS
+RELEASE_GRADE_PERIODS := 7.142 6.25
+RELEASE_PERIODS = $(RELEASE_GRADE_PERIODS) $(filter-out $(RELEASE_GRADE_PERIODS),$(BENCH_PERIODS))
+
+# Cell models of release 2.1's testbench, the kit's beside them
+RELEASE_CELL_MODELS = $(patsubst tb/%,$(RELEASE_BASE)/tb/%,$(CELL_MODELS))
+
+# Registers new in release 3.0, whose read data alone may differ: SELF_TEST and STATUS bit 7
+RELEASE_ALLOWED_READS := --allow-read SELF_TEST:0016 --allow-read STATUS:0003:7
 
 release_sides = --base $(RELEASE_BASE) --base-design design.json --version $(RELEASE_VERSION) \
   --base-version $(BASE_VERSION)
 release_base_files = $(shell python3 $(RELEASE_COMPARE) files $(release_sides))
 
+# Release 2.1 as the proofs take it, with the SRAM's test clock and bit mask tied as in release 3.0
+# The proofs compare each macro at its pins, and the macro reads its test pins only while A_BIST_EN
+# is 1 (the kit's behavioural model selects each of them by it). A_BIST_EN and the other test pins
+# are compared as they are, and the bench runs use the ties as written.
+RELEASE_PROOF_BASE := $(RELEASE_DIR)/base_proof
+RELEASE_PROOF_TIES := \
+  --edit rtl/sjm_sram_256x32.sv ".A_BIST_CLK  (1'b0)," ".A_BIST_CLK  (clk)," \
+  --edit rtl/sjm_sram_256x32.sv ".A_BIST_BM   (32'd0)" ".A_BIST_BM   ({32{1'b1}})"
+proof_sides = --base $(RELEASE_PROOF_BASE) --base-design design.json --version $(RELEASE_VERSION) \
+  --base-version $(BASE_VERSION)
+
 .PHONY: release-base release-compare release-compare-sim release-compare-units release-compare-sim-bad \
   release-compare-units-bad release-broken
 
-# Take release 1.5 from git
+# Take release 2.1 from git
 release-base:
 	@command -v git > /dev/null || { echo "release-base: git is not installed, so release $(BASE_VERSION) cannot be taken"; exit 1; }
 	@git rev-parse --verify '$(RELEASE_BASE_COMMIT)^{commit}' > /dev/null \
@@ -28,13 +49,17 @@ release-base:
 	mkdir -p $(RELEASE_BASE)
 	git archive $(RELEASE_BASE_COMMIT) rtl model tb design.json | tar -x -C $(RELEASE_BASE)
 	@echo "release-base: release $(BASE_VERSION) from commit $(RELEASE_BASE_COMMIT) in $(RELEASE_BASE)"
+	rm -rf $(RELEASE_PROOF_BASE)
+	python3 $(RELEASE_COMPARE) broken $(RELEASE_PROOF_BASE) --root $(RELEASE_BASE) \
+	  --files $$(python3 $(RELEASE_COMPARE) files $(release_sides)) $(RELEASE_PROOF_TIES)
+	cp $(RELEASE_BASE)/design.json $(RELEASE_PROOF_BASE)/
 
 # Bench runs, one for each run of design.json at each period
 RELEASE_SIM_LOGS = $(or $(foreach period,$(RELEASE_PERIODS),$(addprefix $(RELEASE_DIR)/sim/$(period)/,$(addsuffix .log,$(RELEASE_RUNS)))),\
   $(error release-compare: design.json lists no bench run, or no period is given))
 
 # Units proved, those whose text differs as the comparison of texts lists them in changed.txt
-# With at most seven units to prove, two proofs a unit and four jobs, a budget of 300 s a proof
+# With at most eight units to prove, two proofs a unit and four jobs, a budget of 300 s a proof
 # keeps the whole comparison within about 20 minutes.
 RELEASE_UNIT_OUT := $(RELEASE_DIR)/units
 RELEASE_UNIT_SECONDS ?= 300
@@ -44,14 +69,19 @@ listed_status = $$(sed 's|.*|$(1)/&.status|' $(1)/changed.txt)
 # Clocks, resets and parameters of each unit, as the top connects and sets them
 # A unit that differs and has no entry here fails to run, since a guessed clock, reset or
 # parameter could prove a circuit that the top does not build.
-RELEASE_PROOF_UNITS := lichinga_sjm sjm_fit_lane sjm_capture sjm_phase sjm_spectrum sjm_control sjm_cfg_bridge
+RELEASE_PROOF_UNITS := lichinga_sjm sjm_sram_256x32 sjm_fit_lane sjm_capture sjm_phase sjm_spectrum sjm_control \
+  sjm_cfg_bridge
 unit_clocks = $(UNIT_CLOCKS_$(1))
 unit_resets = $(UNIT_RESETS_$(1))
 unit_parameters = $(UNIT_PARAMETERS_$(1))
+unit_held = $(UNIT_HELD_$(1))
 
 UNIT_CLOCKS_lichinga_sjm := clk cfg_clk
 UNIT_RESETS_lichinga_sjm := rst_n cfg_rst_n
 UNIT_PARAMETERS_lichinga_sjm := MAC_LANES=$(MAC_LANES)
+
+UNIT_CLOCKS_sjm_sram_256x32 := clk
+UNIT_RESETS_sjm_sram_256x32 := rst_n
 
 UNIT_CLOCKS_sjm_fit_lane := clk
 UNIT_RESETS_sjm_fit_lane := rst_n
@@ -73,29 +103,39 @@ UNIT_PARAMETERS_sjm_control := MAC_LANES=$(MAC_LANES)
 UNIT_CLOCKS_sjm_cfg_bridge := cfg_clk clk
 UNIT_RESETS_sjm_cfg_bridge := cfg_rst_n core_rst_n
 
+# Request bit held at 0 in every word, besides scan_en and the inputs new in release 3.0
+# A COMMAND write with bit 3 set starts the self-test or sets REFUSED. The equivalence tool holds
+# an input for the whole proof and takes no assumption on a sequence, so bit 3 is held in every
+# request word, headers and other registers' data included. The bench runs stand for the rest.
+UNIT_HELD_sjm_control := req_data[3]
+UNIT_HELD_lichinga_sjm := cfg_in_data[3]
+
 # Modules proved inside the unit that holds them
 # The CORDIC has no reset of its own. The ingress and the MAC lane have no scan_en, which the
 # proof holds at 0, and the equivalence tool refuses a held input that the unit lacks. The
-# wrappers serve several units, so a change in them is proved in the whole design.
+# synchronizers and clock gate serve several units, so a change in them is proved in the whole
+# design. The self-test sequencer has no twin in release 2.1, so it is proved as part of the top.
 release_enclosing := --inside sjm_cordic=sjm_phase --inside sjm_mac_lane=sjm_spectrum \
   --inside sjm_ingress=lichinga_sjm --inside sjm_sync=sjm_cfg_bridge --inside sjm_async_fifo=sjm_cfg_bridge \
-  --inside sjm_reset_sync=lichinga_sjm --inside sjm_clock_gate=lichinga_sjm --inside sjm_sram_256x32=lichinga_sjm
+  --inside sjm_reset_sync=lichinga_sjm --inside sjm_clock_gate=lichinga_sjm --inside sjm_self_test=lichinga_sjm
 
-# Compare the texts of the RTL under a folder with release 1.5: $(call release_texts,ROOT,OUT_DIR)
+# Compare the texts of the RTL under a folder with release 2.1: $(call release_texts,ROOT,OUT_DIR)
 release_texts = python3 $(RELEASE_COMPARE) changed $(release_sides) $(release_enclosing) --new $(1) \
   --out $(2)/changed.txt
 
 define release_sim_wrapper
-	python3 $(RELEASE_COMPARE) wrapper $(release_sides) --out $(RELEASE_DIR)/sim $(CELL_MODELS)
+	python3 $(RELEASE_COMPARE) wrapper $(release_sides) $(RELEASE_ALLOWED_READS) --out $(RELEASE_DIR)/sim \
+	  $(RELEASE_CELL_MODELS)
 endef
 
 # Summary of the units, with the bench runs of the same target where it made them: $(call release_unit_summary,BENCH)
-release_unit_summary = python3 $(RELEASE_COMPARE) unit-summary $(RELEASE_UNIT_OUT) \
+release_narrowed = $(foreach unit,$(RELEASE_PROOF_UNITS),$(if $(UNIT_HELD_$(unit)),--narrowed '$(unit)=$(UNIT_HELD_$(unit))'))
+release_unit_summary = python3 $(RELEASE_COMPARE) unit-summary $(RELEASE_UNIT_OUT) $(release_narrowed) \
   --version $(RELEASE_VERSION) --base-version $(BASE_VERSION) $(1) | tee $(RELEASE_UNIT_OUT)/summary.txt
 release_bench = --bench $(RELEASE_DIR)/sim --runs $(RELEASE_RUNS) --periods $(RELEASE_PERIODS)
 release_sim_summary = python3 $(RELEASE_COMPARE) summary $(RELEASE_DIR)/sim --runs $(RELEASE_RUNS) \
   --periods $(RELEASE_PERIODS) --version $(RELEASE_VERSION) --base-version $(BASE_VERSION) \
-  | tee $(RELEASE_DIR)/sim/summary.txt
+  $(RELEASE_ALLOWED_READS) | tee $(RELEASE_DIR)/sim/summary.txt
 
 # Proofs and bench runs share one pool of jobs, one thread each
 # The bench runs are judged first, since the summary of the units names them for any proof
@@ -132,7 +172,7 @@ release-compare-units: release-base
 	  echo "release-compare-units: $$(( $$(date +%s) - begin )) s"; \
 	  exit $$status
 
-# Bench runs on the wrapper, which runs release 2.0 beside release 1.5 and compares every output
+# Bench runs on the wrapper, which runs release 3.0 beside release 2.1 and compares every output
 # A log lies at FOLDER/PERIOD/RUN.log, and the wrapper's file list at FOLDER/files.f.
 release_log_period = $(notdir $(patsubst %/,%,$(dir $(1))))
 release_log_list = $(dir $(patsubst %/,%,$(dir $(1))))files.f
@@ -140,7 +180,7 @@ release_log_list = $(dir $(patsubst %/,%,$(dir $(1))))files.f
 $(RELEASE_DIR)/%.log: FORCE
 	@mkdir -p $(dir $@)
 	@echo "release-compare: run $(notdir $*) at $(call release_log_period,$@) ns in $(dir $@)"
-	@plusargs=$$(python3 $(RELEASE_COMPARE) plusargs $(notdir $*)); \
+	@plusargs=$$(python3 $(RELEASE_COMPARE) plusargs $(notdir $*) --design $(RELEASE_BASE)/design.json); \
 	  status=0; begin=$$(date +%s); \
 	  $(call simulate,$(call release_log_list,$@),$(BENCH_TOP),$$plusargs +period_ns=$(call release_log_period,$@),$@.out) \
 	  > /dev/null || status=$$?; \
@@ -149,9 +189,10 @@ $(RELEASE_DIR)/%.log: FORCE
 	  echo "release-compare: run $(notdir $*) at $(call release_log_period,$@) ns ended, $$(grep -m1 '^RELEASE COMPARE [PF]' $@ || echo 'no comparison summary')"
 
 # Proof of one unit
-# The unit of release 2.0 is synthesized alone and proved equal to its own RTL. Its netlist is
-# then proved from its resets equal to a renamed copy of release 1.5's module. A status file
-# under a broken copy's folder takes that copy's RTL.
+# The unit of release 3.0 is synthesized alone and proved equal to its own RTL. Its netlist is
+# then proved from its resets equal to a renamed copy of release 2.1's module, with the inputs
+# new in release 3.0 held at 0 and its new outputs left out. A status file under a broken copy's
+# folder takes that copy's RTL.
 unit_root = $(if $(filter broken_%,$(firstword $(subst /, ,$(1)))),$(RELEASE_DIR)/$(firstword $(subst /, ,$(1))),.)
 
 $(RELEASE_DIR)/%.status: EQ_DIR = $(RELEASE_DIR)/$*
@@ -167,7 +208,8 @@ $(RELEASE_DIR)/%.status: FORCE
 	  echo "entries 1 0" >> $@.new; \
 	fi
 	@if [ ! -s $@.new ]; then \
-	  python3 $(RELEASE_COMPARE) unit-wrapper $(UNIT) $(release_sides) --new $(UNIT_RTL) --out $(EQ_DIR)/base_$(UNIT).sv; \
+	  python3 $(RELEASE_COMPARE) unit-wrapper $(UNIT) $(proof_sides) --new $(UNIT_RTL) --out $(EQ_DIR)/base_$(UNIT).sv \
+	    --held $(EQ_DIR)/held.txt --removed $(EQ_DIR)/removed.txt || echo "wrapper 1 0" >> $@.new; \
 	fi
 
 # Synthesize the unit alone
@@ -189,27 +231,31 @@ $(RELEASE_DIR)/%.status: FORCE
 	    echo "rtl $$status $$(( $$(date +%s) - begin ))" >> $@.new; \
 	  fi
 
-# Prove the netlist equal to release 1.5's module from reset
+# Prove the netlist equal to release 2.1's module from reset
 	@begin=$$(date +%s); status=0; \
 	  if grep -q '^synthesis 0 ' $@.new; then \
-	    echo "release-compare-units: $(UNIT) netlist against release $(BASE_VERSION) from reset"; \
-	    $(call prove_equal_unit,base,$(EQ_DIR)/synth/$(UNIT).v,$(EQ_DIR)/synth/stages,$(UNIT),base_$(UNIT),$(RELEASE_BASE),$(release_base_files) $(abspath $(EQ_DIR))/base_$(UNIT).sv,$(call unit_parameters,$(UNIT)),$(call unit_clocks,$(UNIT)),$(call unit_resets,$(UNIT)),) \
+	    held=$$(echo $$(xargs < $(EQ_DIR)/held.txt) $(call unit_held,$(UNIT))); removed="$$(xargs < $(EQ_DIR)/removed.txt)"; \
+	    echo "release-compare-units: $(UNIT) netlist against release $(BASE_VERSION) from reset, held at 0: scan_en $$held"; \
+	    echo "$$held" | xargs -n1 > $(EQ_DIR)/held_all.txt; \
+	    $(call prove_equal_unit,base,$(EQ_DIR)/synth/$(UNIT).v,$(EQ_DIR)/synth/stages,$(UNIT),base_$(UNIT),$(RELEASE_PROOF_BASE),$(release_base_files) $(abspath $(EQ_DIR))/base_$(UNIT).sv,$(call unit_parameters,$(UNIT)),$(call unit_clocks,$(UNIT)),$(call unit_resets,$(UNIT)),$$held,$$removed) \
 	      || status=$$?; \
 	    echo "base $$status $$(( $$(date +%s) - begin ))" >> $@.new; \
 	  fi
 	@mv $@.new $@
 	@echo "release-compare-units: $(UNIT) done, $$(tr '\n' ' ' < $@)"
 
-# Broken copies of release 2.0
-# Each copy is rtl/ with the edits of its EDITS, every find text found exactly once in its file.
-# The edits stay out of the fit lane, which release 2.0 may still change. The bench runs side by
-# side must find the first eight, and the proofs the first six. The proofs cannot see the next
-# two, whose difference shows only after a whole transform, deeper than the proof of the engine
-# reaches. The last copy changes a comment alone, so the comparison of texts must name its unit
-# and the proof must then pass.
-RELEASE_BROKEN_COPIES := top control alarm_late spectrum status_bit register unmasked masked_alarm
-RELEASE_PROOF_COPIES := top control alarm_late spectrum status_bit register
+# Broken copies of release 3.0
+# Each copy is rtl/ with the edits of its EDITS, every find text found exactly once in rtl/.
+# The edits stay out of the fit lane, which a faster grade may still change. The bench runs side
+# by side must find the first nine, and the proofs the first seven. The proofs cannot see the
+# next two, whose difference shows only after a whole transform, deeper than the proof of the
+# engine reaches. The comment copy changes a comment alone, so the comparison of texts must name
+# its unit and the proof must then pass. The status_busy copy sets the allowed bit, so the bench
+# runs must name it as allowed and count no mismatch.
+RELEASE_BROKEN_COPIES := top control alarm_late spectrum status_bit register test_enable unmasked masked_alarm
+RELEASE_PROOF_COPIES := top control alarm_late spectrum status_bit register test_enable
 RELEASE_TEXT_COPIES := comment
+RELEASE_ALLOWED_COPIES := status_busy
 
 # The top drives scan_out[0] high, which the testbench never looks at
 RELEASE_BROKEN_top_UNIT := lichinga_sjm
@@ -219,7 +265,8 @@ RELEASE_BROKEN_top_EXPECT := scan_out is
 
 # STATUS bit 6 reads the complement of the flag
 RELEASE_BROKEN_control_UNIT := sjm_control
-RELEASE_BROKEN_control_EDITS := --edit rtl/sjm_control.sv "{masked_over, alarm_out," "{~masked_over, alarm_out,"
+RELEASE_BROKEN_control_EDITS := --edit rtl/sjm_control.sv "masked_over, alarm_out, restart_held" \
+  "~masked_over, alarm_out, restart_held"
 RELEASE_BROKEN_control_RUN := test-registers,then-decode
 RELEASE_BROKEN_control_EXPECT := bits 00000040 differ, in the data word at address 0003
 
@@ -240,7 +287,8 @@ RELEASE_BROKEN_spectrum_EXPECT := alarm is
 
 # STATUS bit 5 reads the flag as well as the alarm
 RELEASE_BROKEN_status_bit_UNIT := sjm_control
-RELEASE_BROKEN_status_bit_EDITS := --edit rtl/sjm_control.sv "{masked_over, alarm_out," "{masked_over, alarm_out | masked_over,"
+RELEASE_BROKEN_status_bit_EDITS := --edit rtl/sjm_control.sv "masked_over, alarm_out, restart_held" \
+  "masked_over, alarm_out | masked_over, restart_held"
 RELEASE_BROKEN_status_bit_RUN := test-mask
 RELEASE_BROKEN_status_bit_EXPECT := bits 00000020 differ, in the data word at address 0003
 
@@ -250,6 +298,13 @@ RELEASE_BROKEN_register_EDITS := --edit rtl/sjm_control.sv "16'h000E: register_d
   "16'h000E: register_data[16:0] = {masked_over, alarm_phases};"
 RELEASE_BROKEN_register_RUN := test-mask
 RELEASE_BROKEN_register_EXPECT := bits 00010000 differ, in the data word at address 000e
+
+# The SRAM's test enable is high whenever the reset is not, so no functional access reaches a macro
+RELEASE_BROKEN_test_enable_UNIT := sjm_sram_256x32
+RELEASE_BROKEN_test_enable_EDITS := --edit rtl/sjm_sram_256x32.sv ".A_BIST_EN   (bist_enable)," \
+  ".A_BIST_EN   (bist_enable | rst_n),"
+RELEASE_BROKEN_test_enable_RUN := test-registers,then-decode
+RELEASE_BROKEN_test_enable_EXPECT := differ, in the data word at address 1000
 
 # The flag loses its mask term, so an unmasked phase over the threshold sets it
 RELEASE_BROKEN_unmasked_UNIT := sjm_spectrum
@@ -270,6 +325,10 @@ RELEASE_BROKEN_comment_UNIT := sjm_control
 RELEASE_BROKEN_comment_EDITS := --edit rtl/sjm_control.sv "// Register the signals that arrive from across the die" \
   "// Register the signals that come from across the die"
 
+# STATUS bit 7 reads 1, as if the self-test ran
+RELEASE_BROKEN_status_busy_EDITS := --edit rtl/sjm_control.sv "{self_test_hold, masked_over," "{1'b1, masked_over,"
+RELEASE_BROKEN_status_busy_RUN := test-registers,then-decode
+
 broken_root = $(RELEASE_DIR)/broken_$(1)
 broken_units = $(call broken_root,$(1))/units
 
@@ -280,7 +339,7 @@ define broken_copy
 endef
 
 release-broken: release-base
-	$(foreach copy,$(RELEASE_BROKEN_COPIES) $(RELEASE_TEXT_COPIES),$(call broken_copy,$(copy)))
+	$(foreach copy,$(RELEASE_BROKEN_COPIES) $(RELEASE_TEXT_COPIES) $(RELEASE_ALLOWED_COPIES),$(call broken_copy,$(copy)))
 
 # The comparison must fail on each broken copy at every period and name the difference
 define sim_bad_period
@@ -294,7 +353,7 @@ endef
 define sim_bad_check
 	@if python3 $(RELEASE_COMPARE) summary $(RELEASE_DIR)/sim_bad_$(1) --runs $(RELEASE_BROKEN_$(1)_RUN) \
 	    --periods $(RELEASE_PERIODS) --version $(RELEASE_VERSION) --base-version $(BASE_VERSION) \
-	    > $(RELEASE_DIR)/sim_bad_$(1)/summary.txt; then \
+	    $(RELEASE_ALLOWED_READS) > $(RELEASE_DIR)/sim_bad_$(1)/summary.txt; then \
 	  cat $(RELEASE_DIR)/sim_bad_$(1)/summary.txt; \
 	  echo "release-compare-sim-bad: the comparison passed on the broken copy $(1)"; exit 1; \
 	fi
@@ -303,29 +362,53 @@ define sim_bad_check
 
 endef
 
+# The comparison must name the allowed difference of the status_busy copy and count no mismatch
+define sim_allowed_period
+	@grep -m1 -E '^RELEASE COMPARE ALLOWED STATUS bit 7: [0-9]+ words read, [1-9][0-9]* set in release $(RELEASE_VERSION), [1-9][0-9]* edges differ$$' \
+	  $(RELEASE_DIR)/sim_bad_$(1)/$(2)/$(RELEASE_BROKEN_$(1)_RUN).log \
+	  || { echo "release-compare-sim-bad: the copy $(1) at $(2) ns shows no allowed difference in STATUS bit 7"; exit 1; }
+	@grep -m1 -E '^RELEASE COMPARE PASS: .*, mismatches 0$$' $(RELEASE_DIR)/sim_bad_$(1)/$(2)/$(RELEASE_BROKEN_$(1)_RUN).log \
+	  || { echo "release-compare-sim-bad: the copy $(1) at $(2) ns counts a mismatch beside the allowed difference"; exit 1; }
+
+endef
+
+define sim_allowed_check
+	$(foreach period,$(RELEASE_PERIODS),$(call sim_allowed_period,$(1),$(period)))
+	@echo "release-compare-sim-bad: the comparison named STATUS bit 7 of the copy $(1) as the allowed difference at $(RELEASE_PERIODS) ns and counted no mismatch, as it must"
+
+endef
+
 define sim_bad_wrapper
-	python3 $(RELEASE_COMPARE) wrapper $(release_sides) --new $(call broken_root,$(1)) --note "a broken copy of " \
-	  --out $(RELEASE_DIR)/sim_bad_$(1) $(CELL_MODELS)
+	python3 $(RELEASE_COMPARE) wrapper $(release_sides) $(RELEASE_ALLOWED_READS) --new $(call broken_root,$(1)) \
+	  --note "a broken copy of " --out $(RELEASE_DIR)/sim_bad_$(1) $(RELEASE_CELL_MODELS)
 
 endef
 
 release-compare-sim-bad: release-broken
-	rm -rf $(foreach copy,$(RELEASE_BROKEN_COPIES),$(RELEASE_DIR)/sim_bad_$(copy))
-	$(foreach copy,$(RELEASE_BROKEN_COPIES),$(call sim_bad_wrapper,$(copy)))
+	rm -rf $(foreach copy,$(RELEASE_BROKEN_COPIES) $(RELEASE_ALLOWED_COPIES),$(RELEASE_DIR)/sim_bad_$(copy))
+	$(foreach copy,$(RELEASE_BROKEN_COPIES) $(RELEASE_ALLOWED_COPIES),$(call sim_bad_wrapper,$(copy)))
 	$(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) THREADS=1 \
-	  $(foreach copy,$(RELEASE_BROKEN_COPIES),$(foreach period,$(RELEASE_PERIODS),$(RELEASE_DIR)/sim_bad_$(copy)/$(period)/$(RELEASE_BROKEN_$(copy)_RUN).log))
+	  $(foreach copy,$(RELEASE_BROKEN_COPIES) $(RELEASE_ALLOWED_COPIES),$(foreach period,$(RELEASE_PERIODS),$(RELEASE_DIR)/sim_bad_$(copy)/$(period)/$(RELEASE_BROKEN_$(copy)_RUN).log))
 	$(foreach copy,$(RELEASE_BROKEN_COPIES),$(call sim_bad_check,$(copy)))
+	$(foreach copy,$(RELEASE_ALLOWED_COPIES),$(call sim_allowed_check,$(copy)))
 
 # The comparison of texts must name the changed unit of each copy besides the units in which
-# release 2.0 itself differs, and no other
+# release 3.0 itself differs, and no other. Every unit that a copy breaks differs in release 3.0
+# already, so the edited file must also count other lines changed than in rtl/ itself.
 RELEASE_OWN_UNITS := $(RELEASE_DIR)/release_units
 
 define units_bad_texts
-	$(call release_texts,$(call broken_root,$(1)),$(call broken_units,$(1)))
+	@mkdir -p $(call broken_units,$(1))
+	$(call release_texts,$(call broken_root,$(1)),$(call broken_units,$(1))) | tee $(call broken_units,$(1))/texts.txt
 	@test "$$(sort -u $(call broken_units,$(1))/changed.txt)" = "$$({ cat $(RELEASE_OWN_UNITS)/changed.txt; echo $(RELEASE_BROKEN_$(1)_UNIT); } | sort -u)" \
 	  || { echo "release-compare-units-bad: the comparison of texts did not name $(RELEASE_BROKEN_$(1)_UNIT) in the broken copy $(1), or named another unit than release $(RELEASE_VERSION) changes"; exit 1; }
-	@own=$$(xargs < $(RELEASE_OWN_UNITS)/changed.txt); \
-	  echo "release-compare-units-bad: the comparison of texts named $(RELEASE_BROKEN_$(1)_UNIT) in the broken copy $(1), as it must, besides release $(RELEASE_VERSION)'s own units ($${own:-none})"
+	@file=$(word 2,$(RELEASE_BROKEN_$(1)_EDITS)); \
+	  own=$$(grep -E "^  $$file " $(RELEASE_OWN_UNITS)/texts.txt || true); \
+	  copy=$$(grep -E "^  $$file " $(call broken_units,$(1))/texts.txt || true); \
+	  if [ -z "$$copy" ] || [ "$$copy" = "$$own" ]; then \
+	    echo "release-compare-units-bad: the comparison of texts gives $$file alike in the broken copy $(1) and in rtl/"; exit 1; \
+	  fi; \
+	  echo "release-compare-units-bad: the comparison of texts named $(RELEASE_BROKEN_$(1)_UNIT) in the broken copy $(1), as it must, with $$file at '$${copy##* differs, }' against '$${own##* differs, }' in rtl/ itself"
 
 endef
 
@@ -352,9 +435,10 @@ define units_text_check
 
 endef
 
-# Only the unit that each copy breaks is proved; the units of release 2.0 are proved by release-compare.
+# Only the unit that each copy breaks is proved, and release-compare proves the units of release 3.0
 release-compare-units-bad: release-broken
-	$(call release_texts,.,$(RELEASE_OWN_UNITS))
+	@mkdir -p $(RELEASE_OWN_UNITS)
+	$(call release_texts,.,$(RELEASE_OWN_UNITS)) | tee $(RELEASE_OWN_UNITS)/texts.txt
 	$(foreach copy,$(RELEASE_PROOF_COPIES) $(RELEASE_TEXT_COPIES),$(call units_bad_texts,$(copy)))
 	$(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) THREADS=1 \
 	  $(foreach copy,$(RELEASE_PROOF_COPIES) $(RELEASE_TEXT_COPIES),$(call broken_units,$(copy))/$(RELEASE_BROKEN_$(copy)_UNIT).status)

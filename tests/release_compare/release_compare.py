@@ -2,6 +2,7 @@
 # Release comparison
 import argparse
 import difflib
+import hashlib
 import json
 import pathlib
 import re
@@ -13,6 +14,8 @@ PARAMETER_LINE = re.compile(r"^\s*parameter\s+(\w+\s+)?(\w+)\s*=\s*([^,]+?)\s*,?
 MODULE_LINE = re.compile(r"^\s*module\s+(\w+)", re.M)
 SUMMARY_LINE = re.compile(r"^RELEASE COMPARE (PASS|FAIL): clk cycles (\d+), cfg_clk cycles (\d+), mismatches (\d+)$", re.M)
 STATUS_LINE = re.compile(r"^RELEASE COMPARE STATUS WORDS: (\d+) read, (\d+) with bit 6 set$", re.M)
+ALLOWED_LINE = re.compile(r"^RELEASE COMPARE ALLOWED (.+?): (\d+) words read, (\d+) set in release \S+, (\d+) edges differ$",
+                          re.M)
 RESULT_LINE = re.compile(r"^simulator exit (\d+)$", re.M)
 SECONDS_LINE = re.compile(r"^simulator seconds (\d+)$", re.M)
 
@@ -62,15 +65,32 @@ def changed(arguments):
           f"in {arguments.base}, file by file")
     if top != base_top:
         sys.exit(f"release-compare: the top is {top} in release {version} and {base_top} in release {base_version}")
-    if names != base_names:
-        added = [name for name in names if name not in base_names]
-        gone = [name for name in base_names if name not in names]
+    added = [name for name in names if name not in base_names]
+    gone = [name for name in base_names if name not in names]
+    if gone or [name for name in names if name in base_names] != base_names:
         sys.exit(f"release-compare: the file lists differ (added {', '.join(added) or 'none'}, gone "
                  f"{', '.join(gone) or 'none'}{', same files in another order' if not added and not gone else ''}), "
                  f"so no proof unit by unit can pair the modules")
 
+    # Allow a file that is new in the release and holds only new modules
+    base_modules_all = {module for name in base_names
+                        for module in MODULE_LINE.findall((pathlib.Path(arguments.base) / name).read_text())}
+    new_modules = []
+    for name in added:
+        modules = MODULE_LINE.findall((pathlib.Path(arguments.new) / name).read_text())
+        old_modules = [module for module in modules if module in base_modules_all]
+        if not modules or old_modules:
+            sys.exit(f"release-compare: {name} is new in release {version} and holds "
+                     f"{' '.join(old_modules) + ' of release ' + base_version if old_modules else 'no module'}, "
+                     f"so no proof unit by unit can pair the modules")
+        new_modules += modules
+
     differing = []
     for name in names:
+        if name in added:
+            modules = MODULE_LINE.findall((pathlib.Path(arguments.new) / name).read_text())
+            print(f"  {name:28s} {' '.join(modules):18s} new in release {version}")
+            continue
         text = (pathlib.Path(arguments.new) / name).read_text()
         base_text = (pathlib.Path(arguments.base) / name).read_text()
         modules, base_modules = MODULE_LINE.findall(text), MODULE_LINE.findall(base_text)
@@ -83,19 +103,27 @@ def changed(arguments):
         lines, base_lines = text.splitlines(keepends=True), base_text.splitlines(keepends=True)
         diff = [line for line in difflib.unified_diff(base_lines, lines, n=0)
                 if line[:1] in "+-" and not line.startswith(("+++", "---"))]
-        print(f"  {name:28s} {' '.join(modules):18s} differs, {len(diff)} lines changed")
+        digest = hashlib.sha256(text.encode()).hexdigest()[:12]
+        print(f"  {name:28s} {' '.join(modules):18s} differs, {len(diff)} lines changed, text {digest}")
         differing += modules
 
-    # Name any difference of the testbench, which runs both designs alike and is not judged here
+    # Name any difference of this checkout's testbench, which is not judged, since the base release's runs both
+    base_bench = load_design(pathlib.Path(arguments.base) / arguments.base_design)["bench"]["files"]
     for name in load_design("design.json")["bench"]["files"]:
         base_file = pathlib.Path(arguments.base) / name
         state = "same" if base_file.exists() and base_file.read_text() == pathlib.Path(name).read_text() else "differs"
         print(f"  {name:28s} {'testbench':18s} {state}, not judged")
+    print(f"release-compare: the testbench of release {base_version} ({' '.join(base_bench)}) runs both designs")
 
-    # Prove a module that cannot be proved alone inside the unit that holds it
+    # Prove a module that cannot be proved alone inside the unit that holds it, and a new module inside the top
     units = []
-    for module in differing:
-        unit = inside.get(module, module)
+    for module in differing + new_modules:
+        unit = inside.get(module, top if module in new_modules else module)
+        if module in new_modules:
+            print(f"release-compare: {module} is new in release {version} and is proved as part of {unit}")
+            if unit not in units:
+                units.append(unit)
+            continue
         if unit != module:
             print(f"release-compare: {module} is proved inside {unit}")
         if unit not in units:
@@ -157,7 +185,32 @@ def port_bits(width, name):
     return abs(int(bounds.group(1)) - int(bounds.group(2))) + 1
 
 
-def wrapper_text(top, parameters, ports, version, base_version):
+def allowed_reads(entries):
+    # Read NAME:ADDRESS or NAME:ADDRESS:BIT, a register whose read data may differ, whole or in one bit
+    reads = []
+    for entry in entries:
+        fields = entry.split(":")
+        if len(fields) not in (2, 3) or not all(re.fullmatch(r"[0-9a-fA-F]{1,4}", field) for field in fields[1:2]):
+            sys.exit(f"release-compare: cannot read the allowed read '{entry}', NAME:ADDRESS[:BIT]")
+        bit = int(fields[2]) if len(fields) == 3 else None
+        label = fields[0] + (f" bit {bit}" if bit is not None else "")
+        reads.append((label, int(fields[1], 16), bit))
+    return reads
+
+
+def port_bit_names(width, name):
+    # Name each bit of a port, which the equivalence tool holds one by one
+    bounds = re.fullmatch(r"\[\s*(\d+)\s*:\s*(\d+)\s*\]", re.sub(r"^signed\b\s*", "", width))
+    if not width:
+        return [name]
+    if not bounds:
+        sys.exit(f"release-compare: cannot read the width {width} of {name}")
+    high, low = int(bounds.group(1)), int(bounds.group(2))
+    step = -1 if high >= low else 1
+    return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+
+
+def wrapper_text(top, parameters, ports, version, base_version, allowed):
     outputs = [(width, name) for direction, width, name in ports if direction == "output"]
     new_prefix, base_prefix = prefix_of(version), prefix_of(base_version)
     lines = [f"// Generated by {GENERATOR}: release {version} beside release {base_version}, compared at every output",
@@ -225,6 +278,26 @@ def wrapper_text(top, parameters, ports, version, base_version):
               "  int status_words = 0;",
               "  int status_words_set = 0;", ""]
 
+    # Reads of registers new in the release, whose difference is named and counted, not judged
+    count = max(len(allowed), 1)
+    lines += [f"  int allowed_words [{count}] = '{{default: 0}};",
+              f"  int allowed_set [{count}] = '{{default: 0}};",
+              f"  int allowed_edges [{count}] = '{{default: 0}};", ""]
+
+    def allowed_mask(bit):
+        return f"{total}'({'32' + chr(39) + 'hFFFFFFFF' if bit is None else '1'}) << {data_low + (bit or 0)}"
+
+    lines += ["  // Take a difference confined to the read data of an allowed register",
+              f"  function automatic bit allowed_read(logic [{total - 1}:0] differ, logic [{total - 1}:0] value, bit open,",
+              "                                     logic [15:0] address);",
+              f"    if (value[{valid_bit}] !== 1'b1 || value[{first_bit}] === 1'b1 || !open) return 1'b0;"]
+    for index, (label, address, bit) in enumerate(allowed):
+        lines += [f"    if (address == 16'h{address:04X} && (differ & ~({allowed_mask(bit)})) == 0) begin",
+                  f"      allowed_edges[{index}]++;",
+                  "      return 1'b1;",
+                  "    end"]
+    lines += ["    return 1'b0;", "  endfunction", ""]
+
     lines += ["  // Count a mismatch and report the first ten",
               "  function automatic bit report_mismatch();",
               "    mismatches++;",
@@ -248,6 +321,7 @@ def wrapper_text(top, parameters, ports, version, base_version):
               "    if (new_value === base_value) return;",
               f"    for (int i = 0; i < {total}; i++) differ[i] = new_value[i] !== base_value[i];",
               "    word = word_kind(base_value, open, address);",
+              "    if (allowed_read(differ, base_value, open, address)) return;",
               "    if (!report_mismatch()) return;"]
     for width, name in outputs:
         start, bits = offsets[name]
@@ -282,8 +356,14 @@ def wrapper_text(top, parameters, ports, version, base_version):
               f"      if ({status_word}) begin",
               "        status_words++;",
               f"        if (base_value[{data_low + MASKED_OVER_BIT}] === 1'b1) status_words_set++;",
-              "      end",
-              "    end",
+              "      end"]
+    for index, (label, address, bit) in enumerate(allowed):
+        lines += [f"      if (transfer && base_value[{first_bit}] !== 1'b1 && cfg_sample.response_open"
+                  f" && cfg_sample.response_address == 16'h{address:04X}) begin",
+                  f"        allowed_words[{index}]++;",
+                  f"        if ((cfg_sample.new_outputs & ({allowed_mask(bit)})) != 0) allowed_set[{index}]++;",
+                  "      end"]
+    lines += ["    end",
               "",
               "    // Follow the response packets: a read header opens one, each data word steps its address",
               "    if (transfer) begin",
@@ -302,15 +382,18 @@ def wrapper_text(top, parameters, ports, version, base_version):
     lines += ["  final begin",
               "    $display(\"RELEASE COMPARE %s: clk cycles %0d, cfg_clk cycles %0d, mismatches %0d\",",
               "             mismatches == 0 ? \"PASS\" : \"FAIL\", core_cycles, cfg_cycles, mismatches);",
-              "    $display(\"RELEASE COMPARE STATUS WORDS: %0d read, %0d with bit 6 set\", status_words, status_words_set);",
-              "    if (mismatches != 0) $error(\"release compare: %0d mismatching edges\", mismatches);",
+              "    $display(\"RELEASE COMPARE STATUS WORDS: %0d read, %0d with bit 6 set\", status_words, status_words_set);"]
+    for index, (label, address, bit) in enumerate(allowed):
+        lines.append(f"    $display(\"RELEASE COMPARE ALLOWED {label}: %0d words read, %0d set in release {version}, "
+                     f"%0d edges differ\", allowed_words[{index}], allowed_set[{index}], allowed_edges[{index}]);")
+    lines += ["    if (mismatches != 0) $error(\"release compare: %0d mismatching edges\", mismatches);",
               "  end", "",
               "endmodule"]
     return "\n".join(lines) + "\n"
 
 
 def wrapper(arguments):
-    design = load_design("design.json")
+    base_bench = load_design(pathlib.Path(arguments.base) / arguments.base_design)["bench"]
     top, names = design_files("design.json")
     _, base_names = base_design(arguments)
     parameters, ports = top_interface(pathlib.Path(arguments.new) / f"rtl/{top}.sv", top)
@@ -331,35 +414,40 @@ def wrapper(arguments):
     base_written = rename_copy(arguments.base, base_names, base_prefix, out / base_prefix.rstrip("_"),
                                f"release {arguments.base_version} ")
     wrapper_path = out / f"{top}_compare.sv"
-    wrapper_path.write_text(wrapper_text(top, parameters, ports, arguments.version, arguments.base_version))
+    allowed = allowed_reads(arguments.allow_read)
+    wrapper_path.write_text(wrapper_text(top, parameters, ports, arguments.version, arguments.base_version, allowed))
 
-    # List the models, both designs, the wrapper and the testbench
+    # List the models, both designs, the wrapper and the base release's testbench
     file_list = ["+define+FUNCTIONAL", *arguments.models, *new_written, *base_written, str(wrapper_path),
-                 *design["bench"]["files"]]
+                 *(str(pathlib.Path(arguments.base) / name) for name in base_bench["files"])]
     (out / "files.f").write_text("\n".join(file_list) + "\n")
     outputs = sum(1 for direction, _, _ in ports if direction == "output")
     print(f"release-compare: wrapper {wrapper_path} runs {arguments.note}release {arguments.version} beside release "
-          f"{arguments.base_version} and compares {outputs} outputs")
+          f"{arguments.base_version} under release {arguments.base_version}'s testbench and compares {outputs} outputs"
+          + (f", the read data of {word_list([label for label, _, _ in allowed])} allowed to differ" if allowed else ""))
 
 
 def broken(arguments):
-    # Copy the RTL with texts replaced, each found exactly once
-    out = pathlib.Path(arguments.out)
+    # Copy the RTL with texts replaced, each found exactly once in all of it
+    out, root = pathlib.Path(arguments.out), pathlib.Path(arguments.root)
     for name in arguments.files:
         target = out / name
         target.parent.mkdir(parents=True, exist_ok=True)
-        target.write_text(pathlib.Path(name).read_text())
+        target.write_text((root / name).read_text())
     for name, find, replace in arguments.edit:
         changed_file = out / name
         text = changed_file.read_text()
-        if text.count(find) != 1:
-            sys.exit(f"release-compare: '{find}' is not found exactly once in {changed_file}")
+        found = sum((root / other).read_text().count(find) for other in arguments.files)
+        if text.count(find) != 1 or found != 1:
+            sys.exit(f"release-compare: '{find}' is not found exactly once in the RTL, in {name} "
+                     f"({found} times in all)")
         changed_file.write_text(text.replace(find, replace))
         print(f"release-compare: {changed_file} has '{replace}' in place of '{find}'")
 
 
 def unit_wrapper(arguments):
     # Copy the base release's module renamed, with any input that the new release added left open
+    # The added inputs are held at 0 in the proof, and the added outputs are left out of it.
     unit = arguments.unit
     base_version = arguments.base_version
     _, new_ports = top_interface(pathlib.Path(arguments.new) / f"rtl/{unit}.sv", unit)
@@ -370,12 +458,13 @@ def unit_wrapper(arguments):
     for name in base_by_name:
         if name not in new_names:
             sys.exit(f"release-compare: port {name} of release {base_version}'s {unit} is gone")
-    open_inputs = []
+    open_inputs, new_outputs = [], []
     for direction, width, name in new_ports:
         if name not in base_by_name:
-            if direction != "input":
-                sys.exit(f"release-compare: the new output {name} of {unit} has no twin in release {base_version}")
-            open_inputs.append((width, name))
+            if direction == "input":
+                open_inputs.append((width, name))
+            else:
+                new_outputs.append(name)
         elif base_by_name[name] != (direction, width.replace(" ", "")):
             sys.exit(f"release-compare: port {name} of {unit} changed its direction or width")
 
@@ -391,8 +480,16 @@ def unit_wrapper(arguments):
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text(f"// Generated by {GENERATOR} from release {base_version}'s {unit}, renamed, with the ports of "
                    f"release {arguments.version}\n" + text)
-    note = f", {' '.join(name for _, name in open_inputs)} left open" if open_inputs else ""
-    print(f"release-compare: {out} is release {base_version}'s {unit} with {len(new_ports)} ports{note}")
+    pathlib.Path(arguments.held).write_text("".join(f"{bit}\n" for width, name in open_inputs
+                                                    for bit in port_bit_names(width, name)))
+    pathlib.Path(arguments.removed).write_text("".join(f"{name}\n" for name in new_outputs))
+    print(f"release-compare: {out} is release {base_version}'s {unit} with its {len(base_ports)} ports")
+    if open_inputs:
+        print(f"release-compare: {unit} inputs new in release {arguments.version}, taken and left open by release "
+              f"{base_version}'s copy and held at 0 in the proof: {' '.join(name for _, name in open_inputs)}")
+    if new_outputs:
+        print(f"release-compare: {unit} outputs new in release {arguments.version}, left out of the proof: "
+              f"{' '.join(new_outputs)}")
 
 
 def unit_summary(arguments):
@@ -412,7 +509,7 @@ def unit_summary(arguments):
     verdicts = {"proved": [], "not equal": [], "undecided": [], "failed to run": []}
     notes = []
     proofs = ("rtl", "base")
-    line = "%-14s %-13s %-15s %-18s %-13s"
+    line = "%-16s %-13s %-15s %-18s %-13s"
     print(line % ("unit", "synthesis", "vs its RTL", f"vs {base_version}", "verdict"))
     for unit in units:
         status_file = pathlib.Path(arguments.dir) / f"{unit}.status"
@@ -429,6 +526,9 @@ def unit_summary(arguments):
         if steps.get("entries", (0, 0))[0] != 0:
             verdict = "failed to run"
             notes.append(f"{unit}: no clocks, resets and parameters are given for it, so it was not proved")
+        elif steps.get("wrapper", (0, 0))[0] != 0:
+            verdict = "failed to run"
+            notes.append(f"{unit}: release {base_version}'s module could not be paired with it, so it was not proved")
         elif any(statuses[step] == 1 for step in proofs):
             verdict = "not equal"
         elif statuses["synthesis"] != 0 or any(statuses[step] not in (0, 2) for step in proofs):
@@ -446,18 +546,27 @@ def unit_summary(arguments):
     for note in notes:
         print(note)
 
+    def bench_note(count):
+        if arguments.bench and arguments.runs and arguments.periods:
+            rows = bench_results(arguments.bench, arguments.runs, arguments.periods)
+            passed = sum(row[-2] for row in rows)
+            return (f"Only the bench runs side by side stand for {'it' if count == 1 else 'them'}: "
+                    f"{passed} of {len(rows)} pass, {len(arguments.runs)} runs at {word_list(arguments.periods)} ns "
+                    f"({arguments.bench}/summary.txt).")
+        return "No bench run side by side was made with this proof."
+
+    # Name the request bits held in every word, which leave out more than the release's rule does
+    narrowed = dict(entry.split("=", 1) for entry in arguments.narrowed)
+    for unit in units:
+        if unit in narrowed:
+            print(f"{unit}: the proof holds {narrowed[unit]} at 0 in every word, since the checker holds an input for "
+                  f"the whole proof and takes no assumption on a sequence. It leaves out every request word with that "
+                  f"bit set, not only the COMMAND writes that start the self-test. {bench_note(1)}")
+
     # Name the bench runs that stand for a proof that did not decide
     undecided = verdicts["undecided"]
     if undecided:
-        print(f"Undecided within the proof's budget: {word_list(undecided)}.", end=" ")
-        if arguments.bench and arguments.runs and arguments.periods:
-            rows = bench_results(arguments.bench, arguments.runs, arguments.periods)
-            passed = sum(row[-1] for row in rows)
-            print(f"Only the bench runs side by side stand for {'it' if len(undecided) == 1 else 'them'}: "
-                  f"{passed} of {len(rows)} pass, {len(arguments.runs)} runs at {word_list(arguments.periods)} ns "
-                  f"({arguments.bench}/summary.txt).")
-        else:
-            print("No bench run side by side was made with this proof.")
+        print(f"Undecided within the proof's budget: {word_list(undecided)}. {bench_note(len(undecided))}")
 
     failed = verdicts["not equal"] + verdicts["failed to run"] + verdicts["undecided"]
     proved = len(verdicts["proved"])
@@ -471,18 +580,18 @@ def unit_summary(arguments):
 
 
 def runs(arguments):
-    print(" ".join(run_name(plusargs) for plusargs in load_design("design.json")["bench"]["plusargs"]))
+    print(" ".join(run_name(plusargs) for plusargs in load_design(arguments.design)["bench"]["plusargs"]))
 
 
 def plusargs(arguments):
-    for entry in load_design("design.json")["bench"]["plusargs"]:
+    for entry in load_design(arguments.design)["bench"]["plusargs"]:
         if run_name(entry) == arguments.name:
             print(entry)
             return
     sys.exit(f"release-compare: no bench run named {arguments.name}")
 
 
-def bench_results(folder, runs, periods):
+def bench_results(folder, runs, periods, allowed=()):
     # Read every run's log at every period; a missing or unread log is a failed run
     rows = []
     for name in runs:
@@ -491,34 +600,50 @@ def bench_results(folder, runs, periods):
             text = log.read_text(errors="replace") if log.exists() else ""
             compared = SUMMARY_LINE.findall(text)
             status_words = STATUS_LINE.findall(text)
+            allowed_found = {label: counts for label, *counts in ALLOWED_LINE.findall(text)}
             result = RESULT_LINE.findall(text)
             seconds = SECONDS_LINE.findall(text)
             bench = "PASS" if re.search(r"^BENCH PASS$", text, re.M) and "BENCH FAIL" not in text else "FAIL"
-            if not compared or not status_words or not result:
-                rows.append((name, period, bench, seconds[-1] if seconds else "-", "-", "-", "-", "-",
-                             "FAIL (no summary)", False))
+            if not compared or not status_words or not result or any(label not in allowed_found for label in allowed):
+                rows.append((name, period, bench, seconds[-1] if seconds else "-", "-", "-", "-", "-", "-",
+                             "FAIL (no summary)", False, {}))
                 continue
             verdict, core_cycles, cfg_cycles, mismatches = compared[-1]
             words, words_set = status_words[-1]
+            counts = {label: tuple(int(count) for count in allowed_found[label]) for label in allowed}
             good = (verdict == "PASS" and bench == "PASS" and result[-1] == "0" and int(mismatches) == 0
                     and int(core_cycles) > 0 and int(cfg_cycles) > 0)
+            reads = " ".join(f"{words_read}/{edges}".rjust(len(label)) for label, (words_read, _, edges) in counts.items())
             rows.append((name, period, bench, seconds[-1] if seconds else "-", core_cycles, cfg_cycles, mismatches,
-                         f"{words} ({words_set})", "pass" if good else "FAIL", good))
+                         f"{words} ({words_set})", reads or "-", "pass" if good else "FAIL", good, counts))
     return rows
 
 
 def summary(arguments):
     # Judge every run at every period, and fail on one that is missing or unread
-    rows = bench_results(arguments.dir, arguments.runs, arguments.periods)
-    failed = sum(not row[-1] for row in rows)
-    line = "%-32s %7s %-6s %8s %11s %14s %11s %16s  %s"
+    allowed = [label for label, _, _ in allowed_reads(arguments.allow_read)]
+    rows = bench_results(arguments.dir, arguments.runs, arguments.periods, allowed)
+    failed = sum(not row[-2] for row in rows)
+    line = "%-32s %7s %-6s %8s %11s %14s %11s %15s %" + str(max(len(" ".join(allowed)), 1)) + "s  %s"
     print(line % ("run", "period", "bench", "seconds", "clk cycles", "cfg_clk cycles", "mismatches", "STATUS (bit 6)",
-                  "result"))
+                  " ".join(allowed) or "-", "result"))
     for row in rows:
-        print(line % row[:-1])
+        print(line % row[:-2])
+    allowed_edges = sum(counts[2] for row in rows for counts in row[-1].values())
+    if allowed:
+        # Name the one allowed difference: the reads of the new registers
+        print(f"Under {word_list(allowed)}: words read / edges at which they differ from release "
+              f"{arguments.base_version}.")
+        for index, label in enumerate(allowed):
+            words = sum(row[-1][label][0] for row in rows if row[-1])
+            set_words = sum(row[-1][label][1] for row in rows if row[-1])
+            edges = sum(row[-1][label][2] for row in rows if row[-1])
+            print(f"RELEASE COMPARE ALLOWED {label}: {words} words read, {set_words} set in release {arguments.version}, "
+                  f"{edges} edges differ from release {arguments.base_version}, over all runs")
     print(f"RELEASE COMPARE {'FAIL' if failed else 'PASS'}: {len(rows) - failed} of {len(rows)} runs of release "
           f"{arguments.version} ({len(arguments.runs)} runs at {word_list(arguments.periods)} ns) equal to release "
-          f"{arguments.base_version} at every output in every cycle")
+          f"{arguments.base_version} at every output in every cycle"
+          + (f", the read data of {word_list(allowed)} allowed to differ (at {allowed_edges} edges)" if allowed else ""))
     sys.exit(1 if failed else 0)
 
 
@@ -542,15 +667,19 @@ if __name__ == "__main__":
     command.set_defaults(action=changed)
     command = commands.add_parser("wrapper", parents=[sides])
     command.add_argument("--note", default="")
+    command.add_argument("--allow-read", action="append", default=[], metavar="NAME:ADDRESS[:BIT]")
     command.add_argument("--out", required=True)
     command.add_argument("models", nargs="*")
     command.set_defaults(action=wrapper)
     command = commands.add_parser("unit-wrapper", parents=[sides])
     command.add_argument("unit")
     command.add_argument("--out", required=True)
+    command.add_argument("--held", required=True)
+    command.add_argument("--removed", required=True)
     command.set_defaults(action=unit_wrapper)
     command = commands.add_parser("broken")
     command.add_argument("out")
+    command.add_argument("--root", default=".")
     command.add_argument("--files", nargs="+", required=True)
     command.add_argument("--edit", nargs=3, action="append", required=True, metavar=("FILE", "FIND", "REPLACE"))
     command.set_defaults(action=broken)
@@ -560,13 +689,16 @@ if __name__ == "__main__":
     command.add_argument("--bench", default="")
     command.add_argument("--runs", nargs="+", default=[])
     command.add_argument("--periods", nargs="+", default=[])
+    command.add_argument("--narrowed", action="append", default=[], metavar="UNIT=INPUT")
     command.add_argument("--version", required=True)
     command.add_argument("--base-version", required=True)
     command.set_defaults(action=unit_summary)
     command = commands.add_parser("runs")
+    command.add_argument("--design", default="design.json")
     command.set_defaults(action=runs)
     command = commands.add_parser("plusargs")
     command.add_argument("name")
+    command.add_argument("--design", default="design.json")
     command.set_defaults(action=plusargs)
     command = commands.add_parser("summary")
     command.add_argument("dir")
@@ -574,6 +706,7 @@ if __name__ == "__main__":
     command.add_argument("--periods", nargs="+", required=True)
     command.add_argument("--version", required=True)
     command.add_argument("--base-version", required=True)
+    command.add_argument("--allow-read", action="append", default=[], metavar="NAME:ADDRESS[:BIT]")
     command.set_defaults(action=summary)
     arguments = parser.parse_args()
     arguments.action(arguments)
