@@ -81,9 +81,11 @@ lint:
 	@echo "lint: clean"
 
 # Bench, one run for each entry of design.json's plusargs
+# The macro probes of the self-test runs are compiled in, so that the guard
+# cycles at every macro are checked in every run.
 $(BENCH_DIR)/files.f: design.json
 	@mkdir -p $(dir $@)
-	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) > $@
+	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) tests/self_test/sjm_macro_probe.sv > $@
 
 bench: $(BENCH_DIR)/files.f
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
@@ -223,8 +225,27 @@ place: $(PNR_DIR)/2_place.odb
 $(PNR_DIR)/2_place.v: $(PNR_DIR)/2_place.odb
 	$(call export_netlist,$<,$@)
 
+# Each outline's proof has a folder of its own, place or place_compact.
 equivalence-place: $(PNR_DIR)/2_place.v
-	$(call prove_equal,place,$<,$(SYNTH_DIR)/stages,scan_out)
+	$(call prove_equal,place$(OUTLINE_SUFFIX),$<,$(SYNTH_DIR)/stages,scan_out)
+
+# The proof must fail on a copy of the placed netlist whose output registers of sample
+# bits 4 and 5 take each other's data
+EQ_BAD_DIR := $(LAYOUT_BUILD)/equivalence_bad
+EQ_BAD_JOB := place$(OUTLINE_SUFFIX)_bad
+.PHONY: equivalence-place-bad
+equivalence-place-bad: $(PNR_DIR)/2_place.v tests/ci/swap_register_inputs.py
+	@rm -rf $(EQ_BAD_DIR) && mkdir -p $(EQ_BAD_DIR)
+	python3 tests/ci/swap_register_inputs.py $< $(EQ_BAD_DIR)/2_place.v \
+	  'u_ingress.sample_out[4]$$_DFF_P_' 'u_ingress.sample_out[5]$$_DFF_P_'
+	@status=0; \
+	$(call prove_equal,$(EQ_BAD_JOB),$(EQ_BAD_DIR)/2_place.v,$(SYNTH_DIR)/stages,scan_out) > $(EQ_BAD_DIR)/proof.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  tail -n 20 $(EQ_BAD_DIR)/proof.log; \
+	  echo "$@: the proof ended with exit $$status on the swapped inputs, where only 1, a difference, will do"; exit 1; \
+	fi
+	grep 'sample_out\[[45]\]' $(EQ_DIR)/$(EQ_BAD_JOB)/points.txt
+	@echo "$@: the proof of $(OUTLINE) failed on the swapped inputs of sample_out[4] and [5], as it must"
 
 # Setup slack of the SRAM read paths and the distance of each read register from its pin, placed
 sram-read-paths: $(PNR_DIR)/2_place.odb scripts/sram_read_paths.tcl flow/sram_reads.tcl
@@ -614,6 +635,31 @@ sram-paths: $(PNR_DIR)/6_final.def scripts/sram_paths.tcl
 	  sed -n '3,22p' $(SRAM_PATHS_DIR)/$$mode.txt; \
 	done
 
+# Global-route congestion at the SRAM pin edges: usage over the free tracks by layer along each
+# pin edge, in its channel and at the channel's mouth, and over the die, with the self-test bus's
+# pins, routes and sequencer, and a congestion map. The free tracks are those of the clock-tree
+# database that the route stage started from, with one short net routed alone. Any database of
+# either kind may be given, such as another release's.
+CONGESTION_DB ?= $(PNR_DIR)/4_groute.odb
+CONGESTION_FREE_DB ?= $(PNR_DIR)/3_cts.odb
+CONGESTION_DIR ?= $(LAYOUT_BUILD)/macro_edge_congestion
+CONGESTION_TITLE ?= $(OUTLINE) outline, $(notdir $(CONGESTION_DB))
+.PHONY: macro-edge-congestion
+macro-edge-congestion: scripts/macro_edge_congestion.tcl scripts/macro_edge_congestion.py flow/settings.tcl flow/sram_reads.tcl
+	@rm -rf $(CONGESTION_DIR) && mkdir -p $(CONGESTION_DIR)
+	PNR_DIR=$(PNR_DIR) CONGESTION_DB=$(CONGESTION_DB) CONGESTION_DUMP=$(CONGESTION_DIR)/routed.txt \
+	  $(call layout,scripts/macro_edge_congestion.tcl,$(CONGESTION_DIR)/routed.log) > /dev/null \
+	  || { tail -3 $(CONGESTION_DIR)/routed.log; exit 1; }
+	@grep '^macro_edge_congestion:' $(CONGESTION_DIR)/routed.log
+	PNR_DIR=$(PNR_DIR) CONGESTION_DB=$(CONGESTION_FREE_DB) CONGESTION_DUMP=$(CONGESTION_DIR)/free.txt \
+	  CONGESTION_FREE=1 CONGESTION_GRID=$(CONGESTION_DIR)/routed.txt \
+	  $(call layout,scripts/macro_edge_congestion.tcl,$(CONGESTION_DIR)/free.log) > /dev/null \
+	  || { tail -3 $(CONGESTION_DIR)/free.log; exit 1; }
+	@grep '^macro_edge_congestion:' $(CONGESTION_DIR)/free.log
+	PYTHONDONTWRITEBYTECODE=1 python3 scripts/macro_edge_congestion.py $(CONGESTION_DIR)/routed.txt $(CONGESTION_DIR)/free.txt \
+	  --report $(CONGESTION_DIR)/report.txt --map $(CONGESTION_DIR)/map.png \
+	  --title '$(CONGESTION_TITLE)' --title 'global route, usage over free tracks in percent'
+
 # Clock trees of the final layout: buffers, levels, fanout, insertion delay and wire
 .PHONY: clock-tree-report stage-cells
 clock-tree-report: $(PNR_DIR)/6_final.def scripts/clock_tree_report.tcl
@@ -637,6 +683,17 @@ lane-figures:
 power-by-unit: $(PNR_DIR)/6_final.def
 	python3 scripts/power_by_unit.py $(SIGNOFF_OUT)/power/instances.tsv $< | tee $(LAYOUT_BUILD)/power_by_unit.txt
 	python3 scripts/power_by_unit.py $(SIGNOFF_OUT)_160/power/instances.tsv $< | tee $(LAYOUT_BUILD)/power_by_unit_160.txt
+
+# Power of the compact outline against the standard one, by unit and kind, at each grade,
+# from both outlines' last sign-off runs
+.PHONY: power-compare
+power-compare: scripts/power_compare.py scripts/power_by_unit.py
+	for grade in "" _160; do \
+	  python3 scripts/power_compare.py --run standard $(BUILD)/signoff/$(TOP)$$grade $(BUILD)/pnr/6_final.def \
+	    --run compact $(BUILD)/signoff/$(TOP)_compact$$grade $(BUILD)/compact/pnr/6_final.def \
+	    > $(BUILD)/power_compare$$grade.txt; \
+	  sed -n '/^Change by unit/,$$p' $(BUILD)/power_compare$$grade.txt; \
+	done
 
 # Feed points of the IR-drop analysis, which follow the routed supply straps, one file an outline
 POWER_SOURCES := signoff/power_sources$(OUTLINE_SUFFIX).toml
@@ -794,6 +851,9 @@ include tests/metal_stage/metal_stage.mk
 
 # The masked_over run of the bench and its failure cases
 include tests/masked_over/masked_over.mk
+
+# The memory self-test runs of the bench with the macro probes, and their failure cases
+include tests/self_test/self_test.mk
 
 # The 160 MHz grade's files and timing
 include tests/grade/grade.mk
