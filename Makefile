@@ -191,7 +191,7 @@ synth: $(SYNTH_NETLIST)
 equivalence: $(SYNTH_NETLIST)
 	$(call prove_equal,synth,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,)
 
-# Comparison of release 1.5 with release 1.4
+# Comparison of release 3.0 with release 2.1
 include tests/release_compare/release_compare.mk
 
 # Layout stages, each a script of flow/ run by the layout tool
@@ -525,7 +525,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad chec
   $(if $(filter compact,$(OUTLINE)),check-floorplan-keepout-pins-bad pin-order-bad)
 
 # Checks of the RTL and bench beside the layout: the masked-over flag's failure cases, the
-# bench at three clock ratios and the hold run's failure cases, the mutant survivors' cases and proofs, the comparison with release 1.5 and the 160 MHz grade's files
+# bench at three clock ratios and the hold run's failure cases, the mutant survivors' cases and proofs, the comparison with release 2.1 and the 160 MHz grade's files
 RELEASE_CHECKS := masked-over masked-over-bad bench-periods bench-hold-bad mutant-resets mutant-reset-proofs mutant-reset-proofs-bad mutant-invariant-proof-bad unit-benches release-compare release-compare-sim-bad release-compare-units-bad \
   grade-config-check grade-config-check-bad grade-classes-bad
 

@@ -38,7 +38,7 @@ proof_sides = --base $(RELEASE_PROOF_BASE) --base-design design.json --version $
   --base-version $(BASE_VERSION)
 
 .PHONY: release-base release-compare release-compare-sim release-compare-units release-compare-sim-bad \
-  release-compare-units-bad release-broken
+  release-compare-units-bad release-broken release-compare-top-trials
 
 # Take release 2.1 from git
 release-base:
@@ -444,3 +444,50 @@ release-compare-units-bad: release-broken
 	  $(foreach copy,$(RELEASE_PROOF_COPIES) $(RELEASE_TEXT_COPIES),$(call broken_units,$(copy))/$(RELEASE_BROKEN_$(copy)_UNIT).status)
 	$(foreach copy,$(RELEASE_PROOF_COPIES),$(call units_bad_check,$(copy)))
 	$(foreach copy,$(RELEASE_TEXT_COPIES),$(call units_text_check,$(copy)))
+
+# Trials of the top's proof, each on a copy of rtl/ with the self-test's state held at its reset
+# value in part. They show which part keeps the proof of the top from deciding: REFUSED, set from
+# a COMMAND word that has crossed the bridge, whose storage has no reset, or the sequencer itself.
+# The verdicts are reported, not judged, but a trial that ends in a difference or fails to run
+# fails the target.
+RELEASE_TRIAL_COPIES := idle_all refused_live sequencer_in
+RELEASE_TRIAL_SECONDS ?= 400
+
+# Start and REFUSED of control held at 0
+release_trial_start := --edit rtl/sjm_control.sv "self_test_start <= self_test_accept;" "self_test_start <= 1'b0;"
+release_trial_refused := --edit rtl/sjm_control.sv "end else if (command_write & word[3]) begin" "end else if (1'b0) begin"
+
+# The sequencer replaced by a stand-in that drives 0 on every output
+RELEASE_IDLE_STAND_IN := module sjm_self_test_idle (input logic clk, input logic rst_n, input logic scan_en, \
+  input logic start, output logic bist_enable, output logic bist_write, output logic bist_read, \
+  output logic [7:0] bist_address, output logic [1:0] bist_data, output logic bist_check, \
+  output logic [1:0] bist_expect, output logic bist_clear, input logic [7:0] bist_fail, output logic busy, \
+  output logic done, output logic [7:0] fail); assign {bist_enable, bist_write, bist_read, bist_address, \
+  bist_data, bist_check, bist_expect, bist_clear, busy, done, fail} = '0; endmodule
+release_trial_stand_in := --edit rtl/lichinga_sjm.sv "  sjm_self_test u_self_test (" "  sjm_self_test_idle u_self_test (" \
+  --edit rtl/sjm_self_test.sv "module sjm_self_test (" "$(RELEASE_IDLE_STAND_IN) module sjm_self_test ("
+
+RELEASE_TRIAL_idle_all_EDITS := $(release_trial_start) $(release_trial_refused) $(release_trial_stand_in)
+RELEASE_TRIAL_refused_live_EDITS := $(release_trial_start) $(release_trial_stand_in)
+RELEASE_TRIAL_sequencer_in_EDITS := $(release_trial_start) $(release_trial_refused)
+
+define trial_copy
+	rm -rf $(call broken_root,trial_$(1))
+	python3 $(RELEASE_COMPARE) broken $(call broken_root,trial_$(1)) --files $(RTL_FILES) $(RELEASE_TRIAL_$(1)_EDITS)
+
+endef
+
+define trial_verdict
+	@python3 $(RELEASE_COMPARE) unit-summary $(call broken_units,trial_$(1)) --only lichinga_sjm \
+	  --version $(RELEASE_VERSION) --base-version $(BASE_VERSION) > $(call broken_units,trial_$(1))/summary.txt || true
+	@echo "release-compare-top-trials: $(1): $$(grep '^lichinga_sjm ' $(call broken_units,trial_$(1))/summary.txt)"
+	@grep -qE '^base (0|2) ' $(call broken_units,trial_$(1))/lichinga_sjm.status && grep -q '^rtl 0 ' $(call broken_units,trial_$(1))/lichinga_sjm.status \
+	  || { echo "release-compare-top-trials: the trial $(1) ended in a difference or did not run"; exit 1; }
+
+endef
+
+release-compare-top-trials: release-base
+	$(foreach copy,$(RELEASE_TRIAL_COPIES),$(call trial_copy,$(copy)))
+	$(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) THREADS=1 RELEASE_UNIT_SECONDS=$(RELEASE_TRIAL_SECONDS) \
+	  $(foreach copy,$(RELEASE_TRIAL_COPIES),$(call broken_units,trial_$(copy))/lichinga_sjm.status)
+	$(foreach copy,$(RELEASE_TRIAL_COPIES),$(call trial_verdict,$(copy)))

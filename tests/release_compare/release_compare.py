@@ -546,11 +546,11 @@ def unit_summary(arguments):
     for note in notes:
         print(note)
 
-    def bench_note(count):
+    def bench_note(subject):
         if arguments.bench and arguments.runs and arguments.periods:
             rows = bench_results(arguments.bench, arguments.runs, arguments.periods)
             passed = sum(row[-2] for row in rows)
-            return (f"Only the bench runs side by side stand for {'it' if count == 1 else 'them'}: "
+            return (f"Only the bench runs side by side stand for {subject}: "
                     f"{passed} of {len(rows)} pass, {len(arguments.runs)} runs at {word_list(arguments.periods)} ns "
                     f"({arguments.bench}/summary.txt).")
         return "No bench run side by side was made with this proof."
@@ -561,12 +561,13 @@ def unit_summary(arguments):
         if unit in narrowed:
             print(f"{unit}: the proof holds {narrowed[unit]} at 0 in every word, since the checker holds an input for "
                   f"the whole proof and takes no assumption on a sequence. It leaves out every request word with that "
-                  f"bit set, not only the COMMAND writes that start the self-test. {bench_note(1)}")
+                  f"bit set, not only the COMMAND writes that start the self-test. {bench_note('those words')}")
 
     # Name the bench runs that stand for a proof that did not decide
     undecided = verdicts["undecided"]
     if undecided:
-        print(f"Undecided within the proof's budget: {word_list(undecided)}. {bench_note(len(undecided))}")
+        print(f"Undecided within the proof's budget: {word_list(undecided)}. "
+              f"{bench_note('it' if len(undecided) == 1 else 'them')}")
 
     failed = verdicts["not equal"] + verdicts["failed to run"] + verdicts["undecided"]
     proved = len(verdicts["proved"])
