@@ -54,7 +54,7 @@ release-base:
 	  --files $$(python3 $(RELEASE_COMPARE) files $(release_sides)) $(RELEASE_PROOF_TIES)
 	cp $(RELEASE_BASE)/design.json $(RELEASE_PROOF_BASE)/
 
-# Bench runs, one for each run of design.json at each period
+# Bench runs, one for each run of release 2.1's design.json at each period
 RELEASE_SIM_LOGS = $(or $(foreach period,$(RELEASE_PERIODS),$(addprefix $(RELEASE_DIR)/sim/$(period)/,$(addsuffix .log,$(RELEASE_RUNS)))),\
   $(error release-compare: design.json lists no bench run, or no period is given))
 
