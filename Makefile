@@ -139,8 +139,9 @@ bench-periods: $(BENCH_DIR)/files.f
 
 # The hold run must fail on a broken copy of the RTL at every period
 # In clear_skips_words the clear pass after a restart leaves two averages, one read after its
-# update and one before it. In transform_time_late every average is written one group before
-# the cycle that TRANSFORM_END gives for it.
+# update and one before it. In transform_time_late TRANSFORM_START and TRANSFORM_END read 128
+# cycles late, and in transform_start_early TRANSFORM_START reads 40 cycles early, so in both
+# the start lies outside the cycles in which STATUS showed TRANSFORM_BUSY rise.
 BENCH_HOLD_BAD_DIR := $(BUILD)/bench_hold_bad
 
 # Run the hold run on a broken copy at every period and require each message:
@@ -169,7 +170,8 @@ endef
 .PHONY: bench-hold-bad
 bench-hold-bad:
 	$(call hold_broken,clear_skips_words,'phase 0 bin 0: .*read after its update' 'phase 2 bin 21: .*read before its update')
-	$(call hold_broken,transform_time_late,'phase 0 bin [0-9]*: .*read before its update')
+	$(call hold_broken,transform_time_late,'TRANSFORM_START [0-9]* outside cycles [0-9]* to [0-9]*, in which STATUS')
+	$(call hold_broken,transform_start_early,'TRANSFORM_START [0-9]* outside cycles [0-9]* to [0-9]*, in which STATUS')
 
 # Synthesis
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v

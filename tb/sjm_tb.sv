@@ -910,7 +910,6 @@ module sjm_tb;
   logic [31:0] captured [WINDOW_WORDS];
   int dropped_residuals = 0;
   int capture_span = 256;
-  int spectrum_new_seen = 0;
   int mac_lanes = 2;
   int transform_first = 0;
   int transform_last = 0;
@@ -1047,16 +1046,12 @@ module sjm_tb;
     logic [31:0] data[$];
     int wrong = 0;
     int old_seen = 0;
-    spectrum_new_seen = 0;
     read_block(SPECTRUM_WINDOW, WINDOW_WORDS, data);
     for (int p = 0; p < PHASES; p++) begin
       for (int k = 0; k < BINS; k++) begin
         int offset = spectrum_offset(p, k);
         logic [31:0] seen = (offset < data.size()) ? data[offset] : 32'hx;
-        if (seen === model_average[p][k]) begin
-          if (seen !== previous_average[p][k]) spectrum_new_seen++;
-          continue;
-        end
+        if (seen === model_average[p][k]) continue;
         if (either && seen === previous_average[p][k]) begin
           old_seen++;
           continue;
@@ -1072,80 +1067,130 @@ module sjm_tb;
     note($sformatf("%s: %0d of 1024 averages wrong, %0d still before their update", label, wrong, old_seen));
   endtask
 
-  // Spectrum read that meets the first updates after a clear pass
-  // The held capture's transform starts as the clear pass ends and writes a
-  // group of MAC_LANES bins every 128 cycles in window order, so the words that
-  // a read then sees updated depend on the clock ratio. The read is sent just
-  // after a group's write, predicted from the last transform, and judged when
-  // the transform has ended, from the write cycles that its TRANSFORM_END gives.
-  // A word whose group was written before its request must hold the model's new
+  // Spectrum reads that meet a transform's updates
+  // A transform writes group g of its averages (MAC_LANES bins in window order)
+  // in the MAC_LANES cycles that end in cycle TRANSFORM_END - 128 * (groups - 1 - g).
+  // Its length is 131,072 / MAC_LANES cycles plus a fill of 0 to 64, so group g
+  // ends its writes between start + 127 + 128 * g and 64 cycles later, where the
+  // start is known within the cycles of two STATUS reads. A read is planned from
+  // these windows and judged once TRANSFORM_END gives the write cycles exactly.
+  // A word whose group was written before its request must hold the new
   // average, and one whose group was written after its response word arrived
-  // must hold the cleared 0. A word between the two cannot be judged and fails.
-  // The first packet starts far enough ahead of the engine for its first word
-  // to arrive before that group is written, and stays ahead. The groups already
-  // written follow in a second packet, and any groups skipped between in a third.
-  ReadTicket after_clear_reads[$];
-  int after_clear_offsets[$];
-  int after_clear_predicted = 0;
+  // the old one. A word between the two cannot be judged and fails.
+  class SpectrumReads;
+    string label;
+    int start_earliest;
+    int start_latest;
+    ReadTicket tickets[$];
+    int offsets[$];
+  endclass
 
-  task automatic read_spectrum_after_clear(int first_capture_start);
+  // Read STATUS back to back from the given cycle until TRANSFORM_BUSY is high
+  // after a read that found it low. The transform's first cycle follows the
+  // request of that read and comes before the response of the next.
+  task automatic bound_transform_start(int from, string what, output int earliest, output int latest);
+    ReadTicket ticket;
+    int low_request = -1;
+    int polls = 0;
+    while (cycle < from) @(posedge clk);
+    earliest = cycle;
+    latest = cycle;
+    forever begin
+      send_read(STATUS, 1, ticket);
+      wait_ticket(ticket);
+      polls++;
+      if (ticket.lost || ticket.data.size() != 1) begin
+        fail($sformatf("%s: STATUS read lost while waiting for TRANSFORM_BUSY", what));
+        return;
+      end
+      if (ticket.data[0][TRANSFORM_BUSY] === 1'b0) begin
+        low_request = ticket.request_cycle;
+      end else if (low_request >= 0) begin
+        break;
+      end
+      if (cycle > from + 140000) begin
+        fail($sformatf("%s: TRANSFORM_BUSY did not rise in cycles %0d to %0d", what, from, cycle));
+        return;
+      end
+    end
+    earliest = low_request + 1;
+    latest = ticket.done_cycle;
+    note($sformatf("%s starts in cycles %0d to %0d, after %0d STATUS reads", what, earliest, latest, polls));
+  endtask
+
+  function automatic int group_end_earliest(SpectrumReads reads, int group);
+    return reads.start_earliest + 127 + 128 * group;
+  endfunction
+
+  function automatic int group_end_latest(SpectrumReads reads, int group);
+    return reads.start_latest + 127 + 64 + 128 * group;
+  endfunction
+
+  // Read the spectrum window in three parts: the groups ahead of the engine,
+  // from the first that a word sent now surely reaches before it is written,
+  // the groups surely written, and the groups skipped between them once they
+  // are surely written. The plan allows 2 cycles of cfg_clk for the request
+  // and 16 for the word. A word that still meets its write fails the run as
+  // a test setup fault, and is never judged either way.
+  task automatic read_spectrum_during(SpectrumReads reads);
     int groups = WINDOW_WORDS / mac_lanes;
-    int group_write = transform_last - transform_first - 128 * (groups - 1);
-    int held_start = ((transform_last >> 2) + 1) << 2;
     int ratio = int'($ceil(CFG_PERIOD / period_ns));
-    int send_cycle;
-    int written;
+    int send_cycle = cycle + 1;
+    int written = 0;
     int skipped = 0;
     ReadTicket ticket;
 
-    // Predict the held capture's transform from the last one, which waited for its capture alone
-    after_clear_predicted = held_start + transform_first - first_capture_start;
-
-    // Send a few cycles after the next group write
-    written = 1;
-    send_cycle = after_clear_predicted + group_write + 8;
-    while (send_cycle <= cycle) begin
-      written++;
-      send_cycle += 128;
-    end
-
-    // Skip groups while the first response word could arrive after their write,
-    // allowing 2 cycles of cfg_clk for the request and 16 for the word
-    while (128 * (skipped + 1) - mac_lanes - 8 <= 18 * ratio + 16) skipped++;
+    // Count the groups written for sure, and those the first word may meet
+    while (written < groups && group_end_latest(reads, written) < send_cycle) written++;
+    while (written + skipped < groups
+           && group_end_earliest(reads, written + skipped) - (mac_lanes - 1) <= send_cycle + 18 * ratio + 16) skipped++;
     if ((written + skipped) * mac_lanes >= WINDOW_WORDS) begin
-      fail("test setup: the transform after the clear pass ends before the spectrum read");
+      fail($sformatf("%s: test setup: the transform ends before the spectrum read", reads.label));
       return;
     end
-    note($sformatf("spectrum read after the clear pass in cycle %0d, after group %0d of a transform predicted from cycle %0d",
-                   send_cycle, written - 1, after_clear_predicted));
-    after_clear_reads.delete();
-    after_clear_offsets.delete();
-    while (cycle < send_cycle) @(posedge clk);
+    note($sformatf("%s: spectrum read in cycle %0d, %0d groups written, %0d skipped", reads.label, send_cycle, written,
+                   skipped));
 
-    // Read ahead of the engine, then the groups already written
-    send_read(SPECTRUM_WINDOW + 16'((written + skipped) * mac_lanes), WINDOW_WORDS - (written + skipped) * mac_lanes, ticket);
-    after_clear_reads.push_back(ticket);
-    after_clear_offsets.push_back((written + skipped) * mac_lanes);
-    send_read(SPECTRUM_WINDOW, written * mac_lanes, ticket);
-    after_clear_reads.push_back(ticket);
-    after_clear_offsets.push_back(0);
-    foreach (after_clear_reads[i]) wait_ticket(after_clear_reads[i]);
+    // Read ahead of the engine in packets of 48 words. Each packet waits 0 to 7
+    // cycles of cfg_clk after the last response, and its cfg_clk edge is moved
+    // by 0.37 of a core cycle, so that the packets start at every phase of the
+    // engine's 128-cycle bank schedule at any clock ratio. A read granted in a
+    // cycle in which the engine uses its bank is then seen at every period.
+    for (int offset = (written + skipped) * mac_lanes; offset < WINDOW_WORDS; offset += 48) begin
+      int count = (WINDOW_WORDS - offset < 48) ? WINDOW_WORDS - offset : 48;
+      repeat (reads.tickets.size() % 8) @(posedge cfg_clk);
+      cfg_delay_ns = 0.37 * period_ns;
+      send_read(SPECTRUM_WINDOW + 16'(offset), count, ticket);
+      reads.tickets.push_back(ticket);
+      reads.offsets.push_back(offset);
+      wait_ticket(ticket);
+    end
+
+    // Read the groups already written
+    if (written > 0) begin
+      send_read(SPECTRUM_WINDOW, written * mac_lanes, ticket);
+      reads.tickets.push_back(ticket);
+      reads.offsets.push_back(0);
+      wait_ticket(ticket);
+    end
 
     // Read the skipped groups after their writes
     if (skipped > 0) begin
-      while (cycle <= send_cycle + 128 * skipped) @(posedge clk);
+      while (cycle <= group_end_latest(reads, written + skipped - 1)) @(posedge clk);
       send_read(SPECTRUM_WINDOW + 16'(written * mac_lanes), skipped * mac_lanes, ticket);
-      after_clear_reads.push_back(ticket);
-      after_clear_offsets.push_back(written * mac_lanes);
+      reads.tickets.push_back(ticket);
+      reads.offsets.push_back(written * mac_lanes);
       wait_ticket(ticket);
     end
-    foreach (after_clear_reads[i]) begin
-      if (after_clear_reads[i].lost) fail("spectrum read after the clear pass lost");
+    foreach (reads.tickets[i]) begin
+      if (reads.tickets[i].lost) fail($sformatf("%s: spectrum read lost", reads.label));
     end
   endtask
 
-  // Judge that read against the transform that has since ended
-  task automatic judge_spectrum_after_clear(string label);
+  // Judge the reads against the transform that has since ended
+  // The write cycles come from its TRANSFORM_END, and changed counts the words
+  // read after their update whose new average differs from the old one.
+  task automatic judge_spectrum_reads(SpectrumReads reads, int first, int last, output int changed);
     int groups = WINDOW_WORDS / mac_lanes;
     int wrong = 0;
     int judged = 0;
@@ -1153,13 +1198,18 @@ module sjm_tb;
     int before_update = 0;
     int after_slack = 1 << 30;
     int before_slack = 1 << 30;
-    foreach (after_clear_reads[i]) begin
-      ReadTicket ticket = after_clear_reads[i];
+    changed = 0;
+    if (first < reads.start_earliest || first > reads.start_latest) begin
+      fail($sformatf("%s: TRANSFORM_START %0d outside cycles %0d to %0d, in which STATUS showed TRANSFORM_BUSY rise",
+                     reads.label, first, reads.start_earliest, reads.start_latest));
+    end
+    foreach (reads.tickets[i]) begin
+      ReadTicket ticket = reads.tickets[i];
       for (int index = 0; index < ticket.length; index++) begin
-        int offset = after_clear_offsets[i] + index;
+        int offset = reads.offsets[i] + index;
         int phase = offset / BINS;
         int bin = offset % BINS;
-        int last_write = transform_last - 128 * (groups - 1 - offset / mac_lanes);
+        int last_write = last - 128 * (groups - 1 - offset / mac_lanes);
         int first_write = last_write - (mac_lanes - 1);
         logic [31:0] seen;
         power_t expected;
@@ -1167,7 +1217,7 @@ module sjm_tb;
         judged++;
         if (index >= ticket.data.size()) begin
           wrong++;
-          fail($sformatf("%s: phase %0d bin %0d not returned", label, phase, bin));
+          fail($sformatf("%s: phase %0d bin %0d not returned", reads.label, phase, bin));
           continue;
         end
         seen = ticket.data[index];
@@ -1177,6 +1227,7 @@ module sjm_tb;
           expected = model_average[phase][bin];
           state = "read after its update";
           after_update++;
+          if (expected !== previous_average[phase][bin]) changed++;
           if (ticket.request_cycle - last_write < after_slack) after_slack = ticket.request_cycle - last_write;
         end else if (first_write >= ticket.data_cycles[index]) begin
           expected = previous_average[phase][bin];
@@ -1186,25 +1237,33 @@ module sjm_tb;
         end else begin
           wrong++;
           fail($sformatf("%s: test setup: phase %0d bin %0d read between cycles %0d and %0d, written in cycle %0d",
-                         label, phase, bin, ticket.request_cycle, ticket.data_cycles[index], last_write));
+                         reads.label, phase, bin, ticket.request_cycle, ticket.data_cycles[index], last_write));
           continue;
         end
         if (seen !== expected) begin
           wrong++;
           if (wrong <= 8) begin
-            fail($sformatf("%s: phase %0d bin %0d: seen %0d, model %0d (%s)", label, phase, bin, seen, expected, state));
+            fail($sformatf("%s: phase %0d bin %0d: seen %0d, model %0d (%s)", reads.label, phase, bin, seen, expected, state));
           end
         end
       end
     end
-    if (wrong > 8) fail($sformatf("%s: %0d averages wrong in all", label, wrong));
-    if (judged != WINDOW_WORDS) fail($sformatf("%s: %0d averages read", label, judged));
-    if (after_update == 0 || before_update == 0) fail($sformatf("%s: test setup: the read did not meet the updates", label));
-    note($sformatf("%s: %0d of 1024 averages wrong, %0d read after their update and %0d before it", label, wrong,
+    if (wrong > 8) fail($sformatf("%s: %0d averages wrong in all", reads.label, wrong));
+    if (judged != WINDOW_WORDS) fail($sformatf("%s: %0d averages read", reads.label, judged));
+    if (after_update == 0 || before_update == 0) fail($sformatf("%s: test setup: the read did not meet the updates", reads.label));
+    note($sformatf("%s: %0d of 1024 averages wrong, %0d read after their update and %0d before it", reads.label, wrong,
                    after_update, before_update));
-    note($sformatf("%s: transform from cycle %0d (predicted %0d), writes at least %0d cycles before a request and %0d after a response word",
-                   label, transform_first, after_clear_predicted, after_slack, before_slack));
+    note($sformatf("%s: transform from cycle %0d (bounded to %0d to %0d), writes at least %0d cycles before a request and %0d after a response word",
+                   reads.label, first, reads.start_earliest, reads.start_latest, after_slack, before_slack));
   endtask
+
+  function automatic SpectrumReads spectrum_reads(string label, int start_earliest, int start_latest);
+    SpectrumReads reads = new();
+    reads.label = label;
+    reads.start_earliest = start_earliest;
+    reads.start_latest = start_latest;
+    return reads;
+  endfunction
 
   task automatic check_transform_time(string label, output int cycles);
     logic [31:0] start;
@@ -1271,6 +1330,12 @@ module sjm_tb;
     int residuals_compared = 0;
     logic [31:0] value;
     int earlier;
+    int start_earliest;
+    int start_latest;
+    int next_earliest;
+    int next_latest;
+    int changed;
+    SpectrumReads during;
 
     start_bench();
     read_capability();
@@ -1281,6 +1346,7 @@ module sjm_tb;
     // Run captures and transforms back to back in continuous mode
     earlier = cycle;
     set_register(CONTROL, 1, 1);
+    bound_transform_start(cycle, "transform 1", start_earliest, start_latest);
     for (int n = 1; n <= TRANSFORMS; n++) begin
       wait_count(CAPTURE_COUNT, n, "capture");
       check_capture($sformatf("capture %0d", n), start);
@@ -1295,7 +1361,8 @@ module sjm_tb;
       expect_status(TRANSFORM_BUSY, 1'b1, "TRANSFORM_BUSY");
       if (n > 1) begin
         expect_status(CAPTURE_HELD, 1'b0, $sformatf("CAPTURE_HELD after capture %0d started", n));
-        check_spectrum($sformatf("averages during transform %0d", n), 1'b1);
+        during = spectrum_reads($sformatf("averages during transform %0d", n), start_earliest, start_latest);
+        read_spectrum_during(during);
       end
 
       // Capture commands arrive during every transform but the last, during
@@ -1308,10 +1375,24 @@ module sjm_tb;
       end else begin
         set_register(CONTROL, 0, 0);
       end
+
+      // Bound the next transform's start from the earliest end of this one
+      if (n < TRANSFORMS) begin
+        bound_transform_start(start_earliest + 131072 / mac_lanes - 1, $sformatf("transform %0d", n + 1), next_earliest,
+                              next_latest);
+      end
       wait_count(TRANSFORM_COUNT, n, "transform");
       check_transform_time($sformatf("transform %0d", n), cycles[n - 1]);
       read_register(TRANSFORM_START, value);
       if (int'(value) < start + 255) fail($sformatf("TRANSFORM_START %0d before capture %0d ended", value, n));
+      if (n > 1) begin
+        judge_spectrum_reads(during, transform_first, transform_last, changed);
+      end else if (transform_first < start_earliest || transform_first > start_latest) begin
+        fail($sformatf("transform 1: TRANSFORM_START %0d outside cycles %0d to %0d, in which STATUS showed TRANSFORM_BUSY rise",
+                       transform_first, start_earliest, start_latest));
+      end
+      start_earliest = next_earliest;
+      start_latest = next_latest;
       if (cycles[n - 1] != cycles[0]) fail($sformatf("transforms took %0d and %0d cycles", cycles[0], cycles[n - 1]));
       if (cycles[n - 1] > longest) longest = cycles[n - 1];
     end
@@ -1342,11 +1423,18 @@ module sjm_tb;
 
   task automatic run_hold();
     int start;
-    int first_capture_start;
     int cycles_first;
     int cycles_second;
+    int first_earliest;
+    int first_latest;
+    int held_earliest;
+    int held_latest;
+    int changed;
     logic [31:0] value;
     logic [31:0] data[$];
+    SpectrumReads during;
+    SpectrumReads restart_held;
+    SpectrumReads after_clear;
 
     start_bench();
     read_capability();
@@ -1359,9 +1447,9 @@ module sjm_tb;
     model_threshold = 38'h10_0000_0000;
     wait_cycles(800);
     set_register(COMMAND, 1, 0);
+    bound_transform_start(cycle, "first transform", first_earliest, first_latest);
     wait_count(CAPTURE_COUNT, 1, "capture");
     check_capture("first capture", start);
-    first_capture_start = start;
     model_transform();
     if (model_alarm_phases != 0) fail("test setup: the quiet input would raise the alarm");
 
@@ -1377,7 +1465,8 @@ module sjm_tb;
         break;
       end
     end
-    check_spectrum("averages during the first transform", 1'b1);
+    during = spectrum_reads("averages during the first transform", first_earliest, first_latest);
+    read_spectrum_during(during);
     set_register(THRESHOLD_LO, 1000, 1000);
     set_register(THRESHOLD_HI, 0, 0);
 
@@ -1386,17 +1475,24 @@ module sjm_tb;
     set_register(COMMAND, 2, 0);
     expect_status(RESTART_HELD, 1'b1, "RESTART_HELD");
     set_register(COMMAND, 1, 0);
-    check_spectrum("averages after the held restart", 1'b1);
-    if (spectrum_new_seen == 0) fail("no updated average readable while the restart was held");
+    restart_held = spectrum_reads("averages after the held restart", first_earliest, first_latest);
+    read_spectrum_during(restart_held);
+
+    // The clear pass and the held capture follow the transform, and the held
+    // capture's transform starts after both
+    bound_transform_start(first_earliest + 131072 / mac_lanes - 1, "held capture's transform", held_earliest, held_latest);
     wait_count(TRANSFORM_COUNT, 1, "transform");
     check_transform_time("first transform", cycles_first);
+    judge_spectrum_reads(during, transform_first, transform_last, changed);
+    judge_spectrum_reads(restart_held, transform_first, transform_last, changed);
+    if (changed == 0) fail("test setup: no changed average was read after its update while the restart was held");
     check_alarm_registers("quiet input");
     alarm_rule = 2;
 
-    // The clear pass and the held capture follow the transform, whose first
-    // updates the spectrum read meets
+    // Meet the held transform's first updates after the clear pass
     clear_spectrum_model();
-    read_spectrum_after_clear(first_capture_start);
+    after_clear = spectrum_reads("averages after the clear pass", held_earliest, held_latest);
+    read_spectrum_during(after_clear);
     model_threshold = 38'd1000;
     wait_count(CAPTURE_COUNT, 2, "capture");
     check_capture("held capture", start);
@@ -1408,7 +1504,7 @@ module sjm_tb;
     wait_count(TRANSFORM_COUNT, 2, "transform");
     check_transform_time("second transform", cycles_second);
     if (cycles_second != cycles_first) fail($sformatf("transforms took %0d and %0d cycles", cycles_first, cycles_second));
-    judge_spectrum_after_clear("averages after the clear pass");
+    judge_spectrum_reads(after_clear, transform_first, transform_last, changed);
     check_spectrum("averages after the restart", 1'b0);
     alarm_rule = 1;
     check_alarm_registers("low threshold");
