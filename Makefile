@@ -170,8 +170,8 @@ endef
 .PHONY: bench-hold-bad
 bench-hold-bad:
 	$(call hold_broken,clear_skips_words,'phase 0 bin 0: .*read after its update' 'phase 2 bin 21: .*read before its update')
-	$(call hold_broken,transform_time_late,'TRANSFORM_START [0-9]* outside cycles [0-9]* to [0-9]*, in which STATUS')
-	$(call hold_broken,transform_start_early,'TRANSFORM_START [0-9]* outside cycles [0-9]* to [0-9]*, in which STATUS')
+	$(call hold_broken,transform_time_late,'TRANSFORM_START [0-9]* outside cycles [0-9]* to [0-9]*. in which STATUS showed')
+	$(call hold_broken,transform_start_early,'TRANSFORM_START [0-9]* outside cycles [0-9]* to [0-9]*. in which STATUS showed')
 
 # Synthesis
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
