@@ -65,7 +65,14 @@ MUTANT_MESSAGE_capture_count_no_reset := capture before reset: phase 0 frame 0 h
 $(addprefix mutant-,$(MUTANT_CAUGHT)): mutant-%:
 	$(call mutant_broken,$*,$(MUTANT_RUN_$*),$(MUTANT_MESSAGE_$*))
 
-mutant-resets: $(addprefix mutant-,$(MUTANT_CAUGHT))
+# A spectrum read granted while the engine uses the bank (mutant 104 of the 160 MHz grade's
+# control draw) must fail the workload run at the core clock of both grades
+.PHONY: mutant-read_grant_busy
+mutant-read_grant_busy:
+	$(call mutant_broken,read_grant_busy,+test=workload +period_ns=7.142,averages during transform [0-9]*: phase [0-9]* bin)
+	$(call mutant_broken,read_grant_busy,+test=workload +period_ns=6.25,averages during transform [0-9]*: phase [0-9]* bin)
+
+mutant-resets: $(addprefix mutant-,$(MUTANT_CAUGHT)) mutant-read_grant_busy
 	@echo "mutant-resets: every copy that the ports show failed its run"
 
 # Copies that no port shows, each with the unit that proves it
