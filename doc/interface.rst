@@ -100,6 +100,8 @@ The engine has MAC_LANES lanes (1, 2 or 4). One phase takes 64 / MAC_LANES group
 
 The average of bin k of phase p is read at offset ``p * 64 + k`` of the spectrum window.
 
+Every transform writes its new averages in groups of MAC_LANES bins, numbered from 0 over all phases in window order. Group g is written in the MAC_LANES cycles that end in cycle ``TRANSFORM_END - 128 * (1024 / MAC_LANES - 1 - g)``. A spectrum read served before the write of a bin returns its old average, and one served after it returns the new average.
+
 Clear pass
 ~~~~~~~~~~
 
