@@ -523,7 +523,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad chec
   pin-order power-sources lane-figures power-by-unit clock-tree-report sram-paths stage-cells \
   check-spares check-spares-bad \
   check-floorplan-spare-bad check-floorplan-clocked-spare-bad utilization gate-activity gate-activity-bad extra-drc \
-  xcheck-flag-bad gated-clock-skew gated-clock-skew-bad \
+  xcheck-flag-bad xcheck-scan-bad gated-clock-skew gated-clock-skew-bad \
   $(if $(filter compact,$(OUTLINE)),check-floorplan-keepout-pins-bad pin-order-bad)
 
 # Checks of the RTL and bench beside the layout: the masked-over flag's failure cases, the
@@ -762,8 +762,8 @@ xcheck-netlist: $(XCHECK_NETLIST)
 	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/netlist.log
 
 # Scan shift and the reset check on the final netlist of the views
-# scan_out carries the last flip-flop of each stitched chain, so the reset
-# check reports it there without judging it.
+# scan_out carries the last flip-flop of each stitched chain, and must be known
+# after reset in functional mode as on the RTL, where it is 0.
 FINAL_NETLIST := $(VIEW_DIR)/$(TOP).v
 
 .PHONY: scan-shift-final xcheck-final
@@ -775,7 +775,7 @@ xcheck-final: $(FINAL_NETLIST)
 	@mkdir -p $(XCHECK_DIR)
 	@printf '%s\n' +define+FUNCTIONAL $(NETLIST_MODELS) $(FINAL_NETLIST) tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/final.f
 	@echo "xcheck-final: $(FINAL_NETLIST)"
-	$(call simulate_netlist,$(XCHECK_DIR)/final.f,xcheck_tb,+scan_stitched,$(XCHECK_DIR)/final.log)
+	$(call simulate_netlist,$(XCHECK_DIR)/final.f,xcheck_tb,,$(XCHECK_DIR)/final.log)
 	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/final.log
 
 # The same check must fail on a copy of the RTL whose skew_valid has no reset
@@ -805,11 +805,27 @@ xcheck-flag-bad: $(FINAL_NETLIST)
 	  $(FINAL_NETLIST) $(XCHECK_FLAG_BAD_DIR)/netlist.v
 	@printf '%s\n' +define+FUNCTIONAL $(NETLIST_MODELS) $(XCHECK_FLAG_BAD_DIR)/netlist.v tests/xcheck/xcheck_tb.sv \
 	  > $(XCHECK_FLAG_BAD_DIR)/files.f
-	@if $(call simulate_netlist,$(XCHECK_FLAG_BAD_DIR)/files.f,xcheck_tb,+scan_stitched,$(XCHECK_FLAG_BAD_DIR)/xcheck.log); then \
+	@if $(call simulate_netlist,$(XCHECK_FLAG_BAD_DIR)/files.f,xcheck_tb,,$(XCHECK_FLAG_BAD_DIR)/xcheck.log); then \
 	  echo "xcheck-flag-bad: the check passed without the flag's reset"; exit 1; fi
 	@grep -q '^xcheck: register 0x0003 reads ' $(XCHECK_FLAG_BAD_DIR)/xcheck.log
 	@grep -q 'register reads FAIL' $(XCHECK_FLAG_BAD_DIR)/xcheck.log
 	@echo "xcheck-flag-bad: the check failed on STATUS with the flag's reset taken off, as it must"
+
+# The same check must fail on the final netlist with scan_out[0] taken from a capture
+# write data flip-flop, which has no reset, as if it ended chain 0
+XCHECK_SCAN_BAD_DIR := $(XCHECK_DIR)/scan_bad
+XCHECK_SCAN_BAD_FLOP := u_capture.write_data[0]$$_DFF_P_
+.PHONY: xcheck-scan-bad
+xcheck-scan-bad: $(FINAL_NETLIST)
+	@rm -rf $(XCHECK_SCAN_BAD_DIR) && mkdir -p $(XCHECK_SCAN_BAD_DIR)
+	python3 tests/xcheck/scan_out_bad.py $(FINAL_NETLIST) 0 '$(XCHECK_SCAN_BAD_FLOP)' $(XCHECK_SCAN_BAD_DIR)/netlist.v
+	@printf '%s\n' +define+FUNCTIONAL $(NETLIST_MODELS) $(XCHECK_SCAN_BAD_DIR)/netlist.v tests/xcheck/xcheck_tb.sv \
+	  > $(XCHECK_SCAN_BAD_DIR)/files.f
+	@if $(call simulate_netlist,$(XCHECK_SCAN_BAD_DIR)/files.f,xcheck_tb,,$(XCHECK_SCAN_BAD_DIR)/xcheck.log); then \
+	  echo "xcheck-scan-bad: the check passed with scan_out[0] on a flip-flop without a reset"; exit 1; fi
+	@grep -q '^xcheck: scan_out\[0\] unknown after reset' $(XCHECK_SCAN_BAD_DIR)/xcheck.log
+	@grep -q '^xcheck: scan_out FAIL' $(XCHECK_SCAN_BAD_DIR)/xcheck.log
+	@echo "xcheck-scan-bad: the check failed on scan_out[0] from a flip-flop without a reset, as it must"
 
 # The kit's extra DRC rules, which the sign-off command leaves out of a block of this size
 # A copy of the outline's sign-off configuration asks for them, and only the DRC check

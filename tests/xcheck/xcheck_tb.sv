@@ -76,11 +76,9 @@ module xcheck_tb;
   realtime first_unknown [OUTPUT_COUNT];
   int clk_checks = 0;
   int cfg_checks = 0;
-  logic [15:0] scan_unknown_chains = '0;
 
-  // Report scan_out without judging it on a netlist whose chains are stitched,
-  // where each bit is the last flip-flop of its chain and may have no reset
-  bit scan_stitched = $test$plusargs("scan_stitched");
+  // Bits of scan_out that were ever unknown, one a chain in a stitched netlist
+  logic [15:0] scan_unknown_chains = '0;
 
   function automatic void check_output(int index, logic [15:0] value);
     if ($isunknown(value)) begin
@@ -100,12 +98,9 @@ module xcheck_tb;
       check_output(0, 16'(skew_valid));
       check_output(1, 16'(skew_phase));
       check_output(2, 16'(alarm));
-      if (scan_stitched) begin
-        for (int chain = 0; chain < 16; chain++) begin
-          if ($isunknown(scan_out[chain])) scan_unknown_chains[chain] = 1'b1;
-        end
-      end else begin
-        check_output(6, scan_out);
+      check_output(6, scan_out);
+      for (int chain = 0; chain < 16; chain++) begin
+        if ($isunknown(scan_out[chain])) scan_unknown_chains[chain] = 1'b1;
       end
       clk_checks++;
     end
@@ -209,10 +204,12 @@ module xcheck_tb;
 
     failures = read_failures;
     for (int index = 0; index < OUTPUT_COUNT; index++) begin
-      if (scan_stitched && index == 6) begin
-        $display("xcheck: scan_out not judged on stitched chains, unknown in %0d of 16 chains (mask %h)",
-          $countones(scan_unknown_chains), scan_unknown_chains);
-      end else if (unknown_count[index] == 0) begin
+      if (index == 6) begin
+        for (int chain = 0; chain < 16; chain++) begin
+          if (scan_unknown_chains[chain]) $display("xcheck: scan_out[%0d] unknown after reset", chain);
+        end
+      end
+      if (unknown_count[index] == 0) begin
         $display("xcheck: %s known in every cycle, nonzero in %0d", OUTPUT_NAMES[index], high_count[index]);
       end else begin
         $display("xcheck: %s FAIL, unknown in %0d cycles from %0t", OUTPUT_NAMES[index], unknown_count[index], first_unknown[index]);
@@ -223,7 +220,7 @@ module xcheck_tb;
       $error("XCHECK FAIL: %0d of %0d checks failed: control outputs unknown after reset, or register reads", failures, OUTPUT_COUNT + 1);
     end else begin
       $display("XCHECK PASS: %0d control outputs known over %0d core and %0d configuration cycles, and %0d registers read known",
-        scan_stitched ? OUTPUT_COUNT - 1 : OUTPUT_COUNT, clk_checks, cfg_checks, REGISTER_COUNT);
+        OUTPUT_COUNT, clk_checks, cfg_checks, REGISTER_COUNT);
     end
     $finish;
   end
