@@ -1041,21 +1041,16 @@ module sjm_tb;
     note($sformatf("%s: capture from sample %0d, %0d of 2048 residuals wrong", label, start, wrong));
   endtask
 
-  // Compare the spectrum window; during a transform a bin may hold its old value
-  task automatic check_spectrum(string label, bit either);
+  // Compare the spectrum window with the model
+  task automatic check_spectrum(string label);
     logic [31:0] data[$];
     int wrong = 0;
-    int old_seen = 0;
     read_block(SPECTRUM_WINDOW, WINDOW_WORDS, data);
     for (int p = 0; p < PHASES; p++) begin
       for (int k = 0; k < BINS; k++) begin
         int offset = spectrum_offset(p, k);
         logic [31:0] seen = (offset < data.size()) ? data[offset] : 32'hx;
         if (seen === model_average[p][k]) continue;
-        if (either && seen === previous_average[p][k]) begin
-          old_seen++;
-          continue;
-        end
         wrong++;
         if (wrong <= 8) begin
           fail($sformatf("%s: phase %0d bin %0d: seen %0d, model %0d (before %0d)", label, p, k, seen,
@@ -1064,7 +1059,7 @@ module sjm_tb;
       end
     end
     if (wrong > 8) fail($sformatf("%s: %0d averages wrong in all", label, wrong));
-    note($sformatf("%s: %0d of 1024 averages wrong, %0d still before their update", label, wrong, old_seen));
+    note($sformatf("%s: %0d of 1024 averages wrong", label, wrong));
   endtask
 
   // Spectrum reads that meet a transform's updates
@@ -1257,6 +1252,51 @@ module sjm_tb;
                    reads.label, first, reads.start_earliest, reads.start_latest, after_slack, before_slack));
   endtask
 
+  // Judge a spectrum read made during a transform whose last write lies in
+  // cycles end_earliest to end_latest. A word must hold the new average when its
+  // group was written before the request, and the old one when it was written
+  // after the word arrived. Only a word whose write falls between the two may
+  // hold either, since the ports do not show the cycle in which it was served.
+  task automatic judge_window_during(string label, ReadTicket ticket, int end_earliest, int end_latest);
+    int groups = WINDOW_WORDS / mac_lanes;
+    int offset = int'(ticket.header[15:0] & 16'h03FF);
+    int wrong = 0;
+    int after_update = 0;
+    int before_update = 0;
+    int undecided = 0;
+    if (ticket.lost || ticket.data.size() != ticket.length) begin
+      fail($sformatf("%s: %0d of %0d words", label, ticket.data.size(), ticket.length));
+      return;
+    end
+    foreach (ticket.data[i]) begin
+      int word = (offset + i) % WINDOW_WORDS;
+      int phase = word / BINS;
+      int bin = word % BINS;
+      int last_write = end_latest - 128 * (groups - 1 - word / mac_lanes);
+      int first_write = end_earliest - 128 * (groups - 1 - word / mac_lanes) - (mac_lanes - 1);
+      bit good;
+      if (last_write < ticket.request_cycle) begin
+        good = ticket.data[i] === model_average[phase][bin];
+        after_update++;
+      end else if (first_write >= ticket.data_cycles[i]) begin
+        good = ticket.data[i] === previous_average[phase][bin];
+        before_update++;
+      end else begin
+        good = ticket.data[i] === model_average[phase][bin] || ticket.data[i] === previous_average[phase][bin];
+        undecided++;
+      end
+      if (!good) begin
+        wrong++;
+        if (wrong <= 4) begin
+          fail($sformatf("%s: phase %0d bin %0d reads %0d, model %0d after its update and %0d before it", label, phase, bin,
+                         ticket.data[i], model_average[phase][bin], previous_average[phase][bin]));
+        end
+      end
+    end
+    note($sformatf("%s: %0d words, %0d wrong; %0d read after their update, %0d before it and %0d while it was written",
+                   label, ticket.length, wrong, after_update, before_update, undecided));
+  endtask
+
   function automatic SpectrumReads spectrum_reads(string label, int start_earliest, int start_latest);
     SpectrumReads reads = new();
     reads.label = label;
@@ -1396,7 +1436,7 @@ module sjm_tb;
       if (cycles[n - 1] != cycles[0]) fail($sformatf("transforms took %0d and %0d cycles", cycles[0], cycles[n - 1]));
       if (cycles[n - 1] > longest) longest = cycles[n - 1];
     end
-    check_spectrum($sformatf("averages after transform %0d", TRANSFORMS), 1'b0);
+    check_spectrum($sformatf("averages after transform %0d", TRANSFORMS));
 
     // Nothing more starts once CONTINUOUS is cleared, and no command stays held
     wait_cycles(600);
@@ -1505,7 +1545,7 @@ module sjm_tb;
     check_transform_time("second transform", cycles_second);
     if (cycles_second != cycles_first) fail($sformatf("transforms took %0d and %0d cycles", cycles_first, cycles_second));
     judge_spectrum_reads(after_clear, transform_first, transform_last, changed);
-    check_spectrum("averages after the restart", 1'b0);
+    check_spectrum("averages after the restart");
     alarm_rule = 1;
     check_alarm_registers("low threshold");
     read_register(CAPTURE_COUNT, value);
@@ -1523,7 +1563,7 @@ module sjm_tb;
     // Lose a spectrum read to cfg_rst_n while it waits for a clear pass,
     // at several distances from the clear pass's end
     for (int attempt = 0; attempt < 6; attempt++) lost_read_during_clear(attempt);
-    check_spectrum("averages after the restarts", 1'b0);
+    check_spectrum("averages after the restarts");
   endtask
 
   // Lose a spectrum read that waits for the clear pass to cfg_rst_n, then read
@@ -1549,7 +1589,7 @@ module sjm_tb;
     send_read(CAPTURE_WINDOW + 16'(128 * attempt), 128, ticket);
     request_cycle = cycle;
     wait_ticket(ticket);
-    check_window_read($sformatf("capture read after a read lost in the clear pass, attempt %0d", attempt), ticket, 1'b0, 1'b0);
+    check_window_read($sformatf("capture read after a read lost in the clear pass, attempt %0d", attempt), ticket, 1'b0);
     note($sformatf("attempt %0d: capture read sent in cycle %0d, done in cycle %0d", attempt, request_cycle, ticket.done_cycle));
   endtask
 
@@ -1885,7 +1925,7 @@ module sjm_tb;
 
     // Fits, rounds, spectrum and captures start again from zero
     clear_spectrum_model();
-    check_spectrum("averages after reset", 1'b0);
+    check_spectrum("averages after reset");
     while (cycle < 1400) @(posedge clk);
     set_register(COMMAND, 1, 0);
     wait_count(CAPTURE_COUNT, 1, "capture");
@@ -2107,9 +2147,8 @@ module sjm_tb;
     model_threshold = threshold;
   endtask
 
-  // Compare a window response word for word with the words at its addresses.
-  // During a transform a spectrum word may still hold its old average.
-  task automatic check_window_read(string label, ReadTicket ticket, bit spectrum, bit either);
+  // Compare a window response word for word with the words at its addresses
+  task automatic check_window_read(string label, ReadTicket ticket, bit spectrum);
     int offset = int'(ticket.header[15:0] & 16'h03FF);
     int wrong = 0;
     if (ticket.lost || ticket.data.size() != ticket.length) begin
@@ -2120,8 +2159,7 @@ module sjm_tb;
       int word = (offset + i) % WINDOW_WORDS;
       bit good;
       if (spectrum) begin
-        good = ticket.data[i] === model_average[word / BINS][word % BINS]
-            || (either && ticket.data[i] === previous_average[word / BINS][word % BINS]);
+        good = ticket.data[i] === model_average[word / BINS][word % BINS];
       end else begin
         good = ticket.data[i] === captured[word];
       end
@@ -2165,7 +2203,7 @@ module sjm_tb;
     out_ready_mode = 1;
     foreach (tickets[i]) send_read(CAPTURE_WINDOW + capture_offsets[i], capture_counts[i], tickets[i]);
     foreach (tickets[i]) wait_ticket(tickets[i]);
-    foreach (tickets[i]) check_window_read($sformatf("capture read %0d during the transform", i), tickets[i], 1'b0, 1'b0);
+    foreach (tickets[i]) check_window_read($sformatf("capture read %0d during the transform", i), tickets[i], 1'b0);
 
     // Hold the response stream during a long capture read, then take it at random
     out_ready_mode = 2;
@@ -2174,12 +2212,12 @@ module sjm_tb;
     out_ready_mode = 1;
     wait_ticket(tickets[0]);
     out_ready_mode = 0;
-    check_window_read("capture read under back-pressure during the transform", tickets[0], 1'b0, 1'b0);
+    check_window_read("capture read under back-pressure during the transform", tickets[0], 1'b0);
     expect_status(TRANSFORM_BUSY, 1'b1, "TRANSFORM_BUSY after the window reads");
 
     wait_count(TRANSFORM_COUNT, 1, "transform");
     check_transform_time("first transform", cycles);
-    check_spectrum("averages at POWER_SHIFT 12 and AVG_SHIFT 1", 1'b0);
+    check_spectrum("averages at POWER_SHIFT 12 and AVG_SHIFT 1");
     check_alarm_registers("maximum threshold");
 
     // Hold the response stream during a long spectrum read, then take it at random
@@ -2189,7 +2227,7 @@ module sjm_tb;
     out_ready_mode = 1;
     wait_ticket(tickets[0]);
     out_ready_mode = 0;
-    check_window_read("spectrum read under back-pressure", tickets[0], 1'b1, 1'b0);
+    check_window_read("spectrum read under back-pressure", tickets[0], 1'b1);
 
     // Hold a capture read in the same way with the engine idle
     out_ready_mode = 2;
@@ -2198,7 +2236,7 @@ module sjm_tb;
     out_ready_mode = 1;
     wait_ticket(tickets[0]);
     out_ready_mode = 0;
-    check_window_read("capture read under back-pressure", tickets[0], 1'b0, 1'b0);
+    check_window_read("capture read under back-pressure", tickets[0], 1'b0);
 
     // Check that the fits have settled on the muted input
     if (!means_quiet()) fail("test setup: the fit means have not settled on the muted input");
@@ -2226,12 +2264,14 @@ module sjm_tb;
     out_ready_mode = 1;
     foreach (tickets[i]) send_read(SPECTRUM_WINDOW + spectrum_offsets[i], spectrum_counts[i], tickets[i]);
     foreach (tickets[i]) wait_ticket(tickets[i]);
-    foreach (tickets[i]) check_window_read($sformatf("spectrum read %0d during the transform", i), tickets[i], 1'b1, 1'b1);
     out_ready_mode = 0;
 
     wait_count(TRANSFORM_COUNT, 2, "transform");
     check_transform_time("second transform", cycles);
-    check_spectrum("averages of the quiet capture at AVG_SHIFT 2", 1'b0);
+    foreach (tickets[i]) begin
+      judge_window_during($sformatf("spectrum read %0d during the transform", i), tickets[i], transform_last, transform_last);
+    end
+    check_spectrum("averages of the quiet capture at AVG_SHIFT 2");
     check_alarm_registers("threshold one below a band power");
     alarm_rule = 1;
 
@@ -2256,7 +2296,7 @@ module sjm_tb;
     if (seen_set == 0 || seen_set >= PHASES / 2 + 1) fail("test setup: the threshold does not split the phases");
     wait_count(TRANSFORM_COUNT, 3, "transform");
     check_transform_time("third transform", cycles);
-    check_spectrum("averages of the quiet capture at AVG_SHIFT 5", 1'b0);
+    check_spectrum("averages of the quiet capture at AVG_SHIFT 5");
     check_alarm_registers("threshold equal to a band power");
     alarm_rule = 1;
   endtask
@@ -2443,7 +2483,7 @@ module sjm_tb;
     ReadTicket ticket;
     send_read(SPECTRUM_WINDOW + 16'(first_phase * BINS), (PHASES - first_phase) * BINS, ticket);
     wait_ticket(ticket);
-    check_window_read(label, ticket, 1'b1, 1'b0);
+    check_window_read(label, ticket, 1'b1);
   endtask
 
   // Find a mask with the bits in ones set and those in zeros clear, under which
@@ -2616,6 +2656,7 @@ module sjm_tb;
     int third_start;
     int rise;
     int zero_rise;
+    ReadTicket during;
     int fall;
     int seen_falls;
     int window;
@@ -2761,7 +2802,7 @@ module sjm_tb;
     model_transform();
     flag_anchor(alarm_cycle(second_start, 0));
     if (model_raised != (raising & ~second_mask)) fail($sformatf("test setup: transform 2 raises %h", model_raised));
-    check_spectrum("averages during transform 2", 1'b1);
+    read_during_transform(during);
 
     // Transform 3 settings: every phase above the threshold
     predict_quiet_bands(4'd2, 6'd0, 6'd63, bands);
@@ -2774,6 +2815,7 @@ module sjm_tb;
     write_at(ALARM_MASK, {16'hFFFF, early_mask}, third_start - 1);
     wait_transform_end(third_start - 500, 2, second_start, second_end);
     if (second_start != next_transform_start(first_start)) fail("transform 2 did not start in the cycle expected");
+    judge_window_during("averages during transform 2", during, second_end, second_end);
     rise = alarm_cycle(second_start, lowest_bit(model_raised));
     check_alarm_edges("transform 2", fall + 1, cycle, cycle_list(rise, -1), "");
     expect_alarm_phases("after transform 2", model_raised);
@@ -2789,8 +2831,15 @@ module sjm_tb;
     rise = alarm_cycle(third_start, 1);
     check_alarm_edges("transform 3 up to phase 1", fall + 1, rise, cycle_list(rise, -1), "");
     expect_alarm_phases("transform 3 after phase 1", 16'h0002);
-    check_spectrum("averages during transform 3", 1'b1);
+    read_during_transform(during);
+    judge_window_during("averages during transform 3", during, third_start + 131072 / mac_lanes - 1,
+                        third_start + 131072 / mac_lanes + 63);
     set_register(CONTROL, 0, 0);
+  endtask
+
+  task automatic read_during_transform(output ReadTicket ticket);
+    send_read(SPECTRUM_WINDOW, WINDOW_WORDS, ticket);
+    wait_ticket(ticket);
   endtask
 
   task automatic check_mask_read(string label, ReadTicket ticket, logic [15:0] expected);
@@ -3528,7 +3577,7 @@ module sjm_tb;
     wait_ticket(ticket);
     read_register(CAPTURE_TIME, value);
     model_capture(int'(value));
-    check_window_read($sformatf("capture read behind a capture command, attempt %0d", attempt), ticket, 1'b0, 1'b0);
+    check_window_read($sformatf("capture read behind a capture command, attempt %0d", attempt), ticket, 1'b0);
   endtask
 
   task automatic run_capture_order();
@@ -3577,7 +3626,7 @@ module sjm_tb;
     check_transform_time("transform after the clear pass", cycles);
     read_register(TRANSFORM_START, value);
     if (int'(value) < restart_sent + 256) fail($sformatf("TRANSFORM_START %0d, restart sent in cycle %0d", value, restart_sent));
-    check_spectrum("averages of the transform after a restart, with settings written during it", 1'b0);
+    check_spectrum("averages of the transform after a restart, with settings written during it");
     check_alarm_registers("settings written during the transform");
     note($sformatf("restart in cycles %0d to %0d of a capture from %0d, clear pass seen in %0d of %0d STATUS reads",
                    restart_sent, restart_moved, start, clear_seen, polls));
@@ -4098,7 +4147,7 @@ module sjm_tb;
     model_transform();
     wait_count(TRANSFORM_COUNT, 1, "transform");
     check_transform_time("transform after the test", cycles);
-    check_spectrum("averages after the test", 1'b0);
+    check_spectrum("averages after the test");
     check_alarm_registers("after the test");
     expect_test("after the capture and transform", TEST_PASSED);
   endtask
@@ -4230,7 +4279,7 @@ module sjm_tb;
     expect_status(CLEAR_BUSY, 1'b1, "CLEAR_BUSY just after a start sent as the core left reset");
     expect_test("start in the clear pass after reset", TEST_REFUSED_ONLY);
     wait_clear_done();
-    check_spectrum("averages after a start refused in the clear pass", 1'b0);
+    check_spectrum("averages after a start refused in the clear pass");
 
     // A start in one word with a restart runs the clear pass and is refused
     pulse_core_reset_long(0);
@@ -4334,7 +4383,7 @@ module sjm_tb;
     wait_count(TRANSFORM_COUNT, 1, "transform");
     check_transform_time("transform 1", cycles);
     latency = transform_first - first_start;
-    check_spectrum("averages of transform 1", 1'b0);
+    check_spectrum("averages of transform 1");
     check_alarm_registers("transform 1 over a threshold of 0");
     alarm_rule = 1;
 
@@ -4380,7 +4429,7 @@ module sjm_tb;
     end
     note($sformatf("capture 2 starts %0d cycles after the first cycle after test B", start - taken - SELF_TEST_CYCLES));
     wait_ticket(capture_read);
-    check_window_read("capture read during test B with CONTINUOUS set", capture_read, 1'b0, 1'b0);
+    check_window_read("capture read during test B with CONTINUOUS set", capture_read, 1'b0);
     if (capture_read.data_cycles.size() != 0 && capture_read.data_cycles[0] < start + 255) begin
       fail($sformatf("capture read during test B answered in cycle %0d, before capture 2 ended", capture_read.data_cycles[0]));
     end
@@ -4389,11 +4438,10 @@ module sjm_tb;
     alarm_rule = 2;
 
     // The averages of transform 1 read 0 after test B, or the new value where
-    // transform 2 has already written them
+    // transform 2 has already written them, judged once transform 2 has ended
     if (!spectrum_read.lost && spectrum_read.data_cycles.size() != 0 && spectrum_read.data_cycles[0] < taken + SELF_TEST_CYCLES) begin
       fail($sformatf("spectrum read during test B answered in cycle %0d, before the end", spectrum_read.data_cycles[0]));
     end
-    check_window_read("spectrum read during test B, after the averages of transform 1", spectrum_read, 1'b1, 1'b1);
 
     // Starts through transform 2, then one in its last cycle and one taken after it
     set_register(CONTROL, 0, 0);
@@ -4407,6 +4455,7 @@ module sjm_tb;
     wait_count(TRANSFORM_COUNT, 2, "transform");
     check_transform_time("transform 2", cycles);
     if (transform_last != predicted_end) fail($sformatf("test setup: transform 2 ended in cycle %0d, predicted %0d", transform_last, predicted_end));
+    judge_window_during("spectrum read during test B, after the averages of transform 1", spectrum_read, transform_last, transform_last);
     model_alarm_phases = '0;
     alarm_rule = 0;
     check_alarm_registers("start with an alarm clear after transform 2");
@@ -4424,7 +4473,7 @@ module sjm_tb;
     expect_status(CLEAR_BUSY, 1'b1, "CLEAR_BUSY after rst_n in test D");
     expect_test("after rst_n in test D", '0);
     clear_spectrum_model();
-    check_spectrum("averages after rst_n in test D", 1'b0);
+    check_spectrum("averages after rst_n in test D");
     wait_cycles(200);
     set_register(COMMAND, 1, 0);
     wait_count(CAPTURE_COUNT, 1, "capture");
