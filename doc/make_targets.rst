@@ -30,7 +30,7 @@ The test command that CI runs is ``make ci`` (README, section "Using the reposit
    * - ``make check-floorplan``, ``make check-floorplan-final``
      - the floorplan and scan targets of the placed and final layouts (utilization, keep-outs, SRAM read registers, pin sides and order, chains, layers), with failure cases ``check-floorplan-bad``, ``-order-bad``, ``-read-edge-bad``, ``-inverted-bad``, ``-spare-bad``, ``-clocked-spare-bad`` and, for the compact outline, ``-keepout-pins-bad``
    * - ``make bench-periods``, ``make bench-hold-bad``
-     - every bench run at 7.142, 6.25 and 5.714 ns, and the hold run on two broken copies at each
+     - every bench run at 7.142, 6.25 and 5.714 ns, and the hold run on three broken copies at each
    * - ``make masked-over``, ``make masked-over-bad``
      - the masked_over bench run and its six failure cases
    * - ``make metal-eco``, ``make metal-eco-bad``, ``make metal-eco-added-bad``
@@ -60,6 +60,6 @@ The test command that CI runs is ``make ci`` (README, section "Using the reposit
    * - ``make readme-picture``, ``make spare-picture``
      - the README's picture of both outlines side by side at one scale, and the spare groups
    * - ``make mutant-resets``, ``make mutant-proofs``, ``make mutant-reset-proofs``
-     - the broken copies of the mutant draws' survivors: each one that a port shows must fail its bench run; the equivalence tool's proofs from reset of those that no port shows; and the open synthesis tool's proofs from reset of the two that the equivalence tool left undecided, with their failure cases (``make mutant-reset-proofs-bad``); ``tests/mutants/README.rst``
+     - the broken copies of the mutant draws' survivors: each one that a port shows must fail its bench run, mutant 104's at 7.142 and 6.25 ns; the equivalence tool's proofs from reset of those that no port shows; and the open synthesis tool's proofs from reset of the two that the equivalence tool left undecided, with their failure cases (``make mutant-reset-proofs-bad``); ``tests/mutants/README.rst``
    * - ``make unit-benches``
      - the MAC lane, capture switch, timestamp and spectrum read benches on the RTL and on their broken copies, and the phase unit's proofs from reset with their failure cases (``tests/units/README.rst``)

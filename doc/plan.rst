@@ -135,7 +135,7 @@ Setup is closed at the slow corner (1.08 V, 125 C) and hold at the slow and fast
 
 Each reset asserts asynchronously in its own domain and is released through ``sjm_reset_sync``. In the other domain its assertion and release act as a synchronous clear, because an asynchronous clear would strike registers that feed live logic of the running domain, such as the decoder strobes into the register file. The pointers cross through three stages and the clear through two, so a clear reaches a FIFO half before the other half's cleared pointer does, and no stale word is read. The pass-through registers have no reset, so samples keep flowing while the monitor is in reset (*Lichinga-SJM interface*, section "Resets").
 
-Every flip-flop is a scan flip-flop. Sixteen chains are stitched by location after the first global placement, chains 0 to 14 on ``clk`` and chain 15 on ``cfg_clk``, so no chain mixes clocks or needs a lock-up latch, and none ends on the first stage of a synchronizer. With ``test_mode`` high the reset synchronizers pass the reset pins, and ``scan_en`` drives the test enable of every clock gate. In shift both clocks run at 25 MHz. The chains hold 9,907 flip-flops (on the standard outline 637 or 638 on each chain of ``clk`` and 342 on chain 15), and ``make scan-shift`` and ``make scan-shift-final`` shift every chain of the placed and the final netlist.
+Every flip-flop is a scan flip-flop. Sixteen chains are stitched by location after the first global placement, chains 0 to 14 on ``clk`` and chain 15 on ``cfg_clk``, so no chain mixes clocks or needs a lock-up latch, and none ends on the first stage of a synchronizer or on a flip-flop without a reset. ``scan_out`` follows a chain's last flip-flop in functional mode, so it is known after reset, which ``make xcheck-final`` checks on the final netlist (failure case ``make xcheck-scan-bad``). With ``test_mode`` high the reset synchronizers pass the reset pins, and ``scan_en`` drives the test enable of every clock gate. In shift both clocks run at 25 MHz. The chains hold 9,907 flip-flops (on the standard outline 637 or 638 on each chain of ``clk`` and 342 on chain 15), and ``make scan-shift`` and ``make scan-shift-final`` shift every chain of the placed and the final netlist.
 
 The registers of ``sample_in`` and ``sample_out`` stand in one column along each edge, 2 mm long. A buffer at the middle of each column, 20 um inside it, takes ``clk`` from the port and drives only the column's registers, and the tree builder balances that branch against the rest of the tree. ``make check-port-clocks`` holds the registers of each port group within 2% of the period (0.143 ns, or 0.125 ns at 160 MHz), and they are clocked within 0.013 ns (compact: 0.010 ns).
 
@@ -463,19 +463,13 @@ Spare cells
   The spares serve no function until a patch uses them, and cannot take a change of release 1.2's size. No patch has used a spare clock gate, and no failure case makes an antenna that jumpers would mend.
 
 Mutant survivors
-  The default draw catches 28 of 30 (27 at the release bar), and in control 20 of 20 at 140 MHz and 19 of 20 at 160 MHz, where only the engine's unit bench catches mutant 104. The two survivors, lost resets of ``imag_product`` and ``ctl_spec_rd_req``, reach no port and are proved equal from reset (``make mutant-reset-proofs``). Mutants of other draws in the capture grant and MAC saturation fall only to unit benches, and the schedule gate's enable held open (``tb/pending``) only to the clock-gate activity bench.
-
-Bench checks
-  The hold run predicts the held transform's start from a latency that the interface does not state, and three checks of averages accept the value before or after its update.
+  The default draw catches 28 of 30 (27 at the release bar). In control the record runs up to R39 caught 20 of 20 at 140 MHz and 19 of 20 at 160 MHz, where the bench at 6.25 ns missed mutant 104, a spectrum-bank read granted while the engine uses the bank. The bench's spectrum reads during a transform now start at every phase of the engine's bank schedule, so the mutants check catches that mutant at both grades (mutant 108 of release 3.0's draw), and ``make mutant-read_grant_busy`` holds the workload run to the catch at 7.142 and 6.25 ns. The two survivors, lost resets of ``imag_product`` and ``ctl_spec_rd_req``, reach no port and are proved equal from reset (``make mutant-reset-proofs``). Mutants of other draws in the capture grant and MAC saturation fall only to unit benches, and the schedule gate's enable held open (``tb/pending``) only to the clock-gate activity bench.
 
 MASKED_OVER timing
   STATUS bit 6 can read 1 a cycle before bit 5 would for an unmasked phase (*Lichinga-SJM interface*, section "Address map").
 
 Cell library revision
   The kit's revision 0.1.4 reads about 0.2 ns less setup slack than the revision 0.1.3 that sign-off reads (section "Cell library and correlation").
-
-``scan_out`` after reset
-  In functional mode ``scan_out`` of the chains that end on flip-flops without a reset stays unknown after reset in simulation.
 
 RTL freeze
 ----------

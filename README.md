@@ -45,11 +45,9 @@ Nothing fails against the locked limits. Each point below is detailed in the pla
 - Hold at the fast corner is thin on the standard outline, +0.038 ns on the SRAM write side.
 - On the standard outline 16 SRAM read registers stand 23 to 34 um from their pins, behind a keep-out.
 - The spare cells serve no function until a patch uses them, and a large patch cannot be made in metal.
-- Mutant 104 survives the bench at 6.25 ns (a unit bench catches it), and two unit-bench catches are not proved unreachable.
-- Four checks of the locked bench accept an average before or after its update.
+- Two mutants that only unit benches catch are not proved unreachable from the ports.
 - MASKED_OVER can read 1 a cycle before the alarm bit would.
 - The cells are timed with library revision 0.1.3; revision 0.1.4 reads about 0.2 ns less setup slack.
-- `scan_out` of some chains is unknown after reset in functional mode.
 
 ## Using the repository
 
