@@ -910,7 +910,6 @@ module sjm_tb;
   logic [31:0] captured [WINDOW_WORDS];
   int dropped_residuals = 0;
   int capture_span = 256;
-  int spectrum_new_seen = 0;
   int mac_lanes = 2;
   int transform_first = 0;
   int transform_last = 0;
@@ -1042,25 +1041,16 @@ module sjm_tb;
     note($sformatf("%s: capture from sample %0d, %0d of 2048 residuals wrong", label, start, wrong));
   endtask
 
-  // Compare the spectrum window; during a transform a bin may hold its old value
-  task automatic check_spectrum(string label, bit either);
+  // Compare the spectrum window with the model
+  task automatic check_spectrum(string label);
     logic [31:0] data[$];
     int wrong = 0;
-    int old_seen = 0;
-    spectrum_new_seen = 0;
     read_block(SPECTRUM_WINDOW, WINDOW_WORDS, data);
     for (int p = 0; p < PHASES; p++) begin
       for (int k = 0; k < BINS; k++) begin
         int offset = spectrum_offset(p, k);
         logic [31:0] seen = (offset < data.size()) ? data[offset] : 32'hx;
-        if (seen === model_average[p][k]) begin
-          if (seen !== previous_average[p][k]) spectrum_new_seen++;
-          continue;
-        end
-        if (either && seen === previous_average[p][k]) begin
-          old_seen++;
-          continue;
-        end
+        if (seen === model_average[p][k]) continue;
         wrong++;
         if (wrong <= 8) begin
           fail($sformatf("%s: phase %0d bin %0d: seen %0d, model %0d (before %0d)", label, p, k, seen,
@@ -1069,83 +1059,133 @@ module sjm_tb;
       end
     end
     if (wrong > 8) fail($sformatf("%s: %0d averages wrong in all", label, wrong));
-    note($sformatf("%s: %0d of 1024 averages wrong, %0d still before their update", label, wrong, old_seen));
+    note($sformatf("%s: %0d of 1024 averages wrong", label, wrong));
   endtask
 
-  // Spectrum read that meets the first updates after a clear pass
-  // The held capture's transform starts as the clear pass ends and writes a
-  // group of MAC_LANES bins every 128 cycles in window order, so the words that
-  // a read then sees updated depend on the clock ratio. The read is sent just
-  // after a group's write, predicted from the last transform, and judged when
-  // the transform has ended, from the write cycles that its TRANSFORM_END gives.
-  // A word whose group was written before its request must hold the model's new
+  // Spectrum reads that meet a transform's updates
+  // A transform writes group g of its averages (MAC_LANES bins in window order)
+  // in the MAC_LANES cycles that end in cycle TRANSFORM_END - 128 * (groups - 1 - g).
+  // Its length is 131,072 / MAC_LANES cycles plus a fill of 0 to 64, so group g
+  // ends its writes between start + 127 + 128 * g and 64 cycles later, where the
+  // start is known within the cycles of two STATUS reads. A read is planned from
+  // these windows and judged once TRANSFORM_END gives the write cycles exactly.
+  // A word whose group was written before its request must hold the new
   // average, and one whose group was written after its response word arrived
-  // must hold the cleared 0. A word between the two cannot be judged and fails.
-  // The first packet starts far enough ahead of the engine for its first word
-  // to arrive before that group is written, and stays ahead. The groups already
-  // written follow in a second packet, and any groups skipped between in a third.
-  ReadTicket after_clear_reads[$];
-  int after_clear_offsets[$];
-  int after_clear_predicted = 0;
+  // the old one. A word between the two cannot be judged and fails.
+  class SpectrumReads;
+    string label;
+    int start_earliest;
+    int start_latest;
+    ReadTicket tickets[$];
+    int offsets[$];
+  endclass
 
-  task automatic read_spectrum_after_clear(int first_capture_start);
+  // Read STATUS back to back from the given cycle until TRANSFORM_BUSY is high
+  // after a read that found it low. The transform's first cycle follows the
+  // request of that read and comes before the response of the next.
+  task automatic bound_transform_start(int from, string what, output int earliest, output int latest);
+    ReadTicket ticket;
+    int low_request = -1;
+    int polls = 0;
+    while (cycle < from) @(posedge clk);
+    earliest = cycle;
+    latest = cycle;
+    forever begin
+      send_read(STATUS, 1, ticket);
+      wait_ticket(ticket);
+      polls++;
+      if (ticket.lost || ticket.data.size() != 1) begin
+        fail($sformatf("%s: STATUS read lost while waiting for TRANSFORM_BUSY", what));
+        return;
+      end
+      if (ticket.data[0][TRANSFORM_BUSY] === 1'b0) begin
+        low_request = ticket.request_cycle;
+      end else if (low_request >= 0) begin
+        break;
+      end
+      if (cycle > from + 140000) begin
+        fail($sformatf("%s: TRANSFORM_BUSY did not rise in cycles %0d to %0d", what, from, cycle));
+        return;
+      end
+    end
+    earliest = low_request + 1;
+    latest = ticket.done_cycle;
+    note($sformatf("%s starts in cycles %0d to %0d, after %0d STATUS reads", what, earliest, latest, polls));
+  endtask
+
+  function automatic int group_end_earliest(SpectrumReads reads, int group);
+    return reads.start_earliest + 127 + 128 * group;
+  endfunction
+
+  function automatic int group_end_latest(SpectrumReads reads, int group);
+    return reads.start_latest + 127 + 64 + 128 * group;
+  endfunction
+
+  // Read the spectrum window in three parts: the groups ahead of the engine,
+  // from the first that a word sent now surely reaches before it is written,
+  // the groups surely written, and the groups skipped between them once they
+  // are surely written. The plan allows 2 cycles of cfg_clk for the request
+  // and 16 for the word. A word that still meets its write fails the run as
+  // a test setup fault, and is never judged either way.
+  task automatic read_spectrum_during(SpectrumReads reads);
     int groups = WINDOW_WORDS / mac_lanes;
-    int group_write = transform_last - transform_first - 128 * (groups - 1);
-    int held_start = ((transform_last >> 2) + 1) << 2;
     int ratio = int'($ceil(CFG_PERIOD / period_ns));
-    int send_cycle;
-    int written;
+    int send_cycle = cycle + 1;
+    int written = 0;
     int skipped = 0;
     ReadTicket ticket;
 
-    // Predict the held capture's transform from the last one, which waited for its capture alone
-    after_clear_predicted = held_start + transform_first - first_capture_start;
-
-    // Send a few cycles after the next group write
-    written = 1;
-    send_cycle = after_clear_predicted + group_write + 8;
-    while (send_cycle <= cycle) begin
-      written++;
-      send_cycle += 128;
-    end
-
-    // Skip groups while the first response word could arrive after their write,
-    // allowing 2 cycles of cfg_clk for the request and 16 for the word
-    while (128 * (skipped + 1) - mac_lanes - 8 <= 18 * ratio + 16) skipped++;
+    // Count the groups written for sure, and those the first word may meet
+    while (written < groups && group_end_latest(reads, written) < send_cycle) written++;
+    while (written + skipped < groups
+           && group_end_earliest(reads, written + skipped) - (mac_lanes - 1) <= send_cycle + 18 * ratio + 16) skipped++;
     if ((written + skipped) * mac_lanes >= WINDOW_WORDS) begin
-      fail("test setup: the transform after the clear pass ends before the spectrum read");
+      fail($sformatf("%s: test setup: the transform ends before the spectrum read", reads.label));
       return;
     end
-    note($sformatf("spectrum read after the clear pass in cycle %0d, after group %0d of a transform predicted from cycle %0d",
-                   send_cycle, written - 1, after_clear_predicted));
-    after_clear_reads.delete();
-    after_clear_offsets.delete();
-    while (cycle < send_cycle) @(posedge clk);
+    note($sformatf("%s: spectrum read in cycle %0d, %0d groups written, %0d skipped", reads.label, send_cycle, written,
+                   skipped));
 
-    // Read ahead of the engine, then the groups already written
-    send_read(SPECTRUM_WINDOW + 16'((written + skipped) * mac_lanes), WINDOW_WORDS - (written + skipped) * mac_lanes, ticket);
-    after_clear_reads.push_back(ticket);
-    after_clear_offsets.push_back((written + skipped) * mac_lanes);
-    send_read(SPECTRUM_WINDOW, written * mac_lanes, ticket);
-    after_clear_reads.push_back(ticket);
-    after_clear_offsets.push_back(0);
-    foreach (after_clear_reads[i]) wait_ticket(after_clear_reads[i]);
+    // Read ahead of the engine in packets of 48 words. Each packet waits 0 to 7
+    // cycles of cfg_clk after the last response, and its cfg_clk edge is moved
+    // by 0.37 of a core cycle, so that the packets start at every phase of the
+    // engine's 128-cycle bank schedule at any clock ratio. A read granted in a
+    // cycle in which the engine uses its bank is then seen at every period.
+    for (int offset = (written + skipped) * mac_lanes; offset < WINDOW_WORDS; offset += 48) begin
+      int count = (WINDOW_WORDS - offset < 48) ? WINDOW_WORDS - offset : 48;
+      repeat (reads.tickets.size() % 8) @(posedge cfg_clk);
+      cfg_delay_ns = 0.37 * period_ns;
+      send_read(SPECTRUM_WINDOW + 16'(offset), count, ticket);
+      reads.tickets.push_back(ticket);
+      reads.offsets.push_back(offset);
+      wait_ticket(ticket);
+    end
+
+    // Read the groups already written
+    if (written > 0) begin
+      send_read(SPECTRUM_WINDOW, written * mac_lanes, ticket);
+      reads.tickets.push_back(ticket);
+      reads.offsets.push_back(0);
+      wait_ticket(ticket);
+    end
 
     // Read the skipped groups after their writes
     if (skipped > 0) begin
-      while (cycle <= send_cycle + 128 * skipped) @(posedge clk);
+      while (cycle <= group_end_latest(reads, written + skipped - 1)) @(posedge clk);
       send_read(SPECTRUM_WINDOW + 16'(written * mac_lanes), skipped * mac_lanes, ticket);
-      after_clear_reads.push_back(ticket);
-      after_clear_offsets.push_back(written * mac_lanes);
+      reads.tickets.push_back(ticket);
+      reads.offsets.push_back(written * mac_lanes);
       wait_ticket(ticket);
     end
-    foreach (after_clear_reads[i]) begin
-      if (after_clear_reads[i].lost) fail("spectrum read after the clear pass lost");
+    foreach (reads.tickets[i]) begin
+      if (reads.tickets[i].lost) fail($sformatf("%s: spectrum read lost", reads.label));
     end
   endtask
 
-  // Judge that read against the transform that has since ended
-  task automatic judge_spectrum_after_clear(string label);
+  // Judge the reads against the transform that has since ended
+  // The write cycles come from its TRANSFORM_END, and changed counts the words
+  // read after their update whose new average differs from the old one.
+  task automatic judge_spectrum_reads(SpectrumReads reads, int first, int last, output int changed);
     int groups = WINDOW_WORDS / mac_lanes;
     int wrong = 0;
     int judged = 0;
@@ -1153,13 +1193,18 @@ module sjm_tb;
     int before_update = 0;
     int after_slack = 1 << 30;
     int before_slack = 1 << 30;
-    foreach (after_clear_reads[i]) begin
-      ReadTicket ticket = after_clear_reads[i];
+    changed = 0;
+    if (first < reads.start_earliest || first > reads.start_latest) begin
+      fail($sformatf("%s: TRANSFORM_START %0d outside cycles %0d to %0d, in which STATUS showed TRANSFORM_BUSY rise",
+                     reads.label, first, reads.start_earliest, reads.start_latest));
+    end
+    foreach (reads.tickets[i]) begin
+      ReadTicket ticket = reads.tickets[i];
       for (int index = 0; index < ticket.length; index++) begin
-        int offset = after_clear_offsets[i] + index;
+        int offset = reads.offsets[i] + index;
         int phase = offset / BINS;
         int bin = offset % BINS;
-        int last_write = transform_last - 128 * (groups - 1 - offset / mac_lanes);
+        int last_write = last - 128 * (groups - 1 - offset / mac_lanes);
         int first_write = last_write - (mac_lanes - 1);
         logic [31:0] seen;
         power_t expected;
@@ -1167,7 +1212,7 @@ module sjm_tb;
         judged++;
         if (index >= ticket.data.size()) begin
           wrong++;
-          fail($sformatf("%s: phase %0d bin %0d not returned", label, phase, bin));
+          fail($sformatf("%s: phase %0d bin %0d not returned", reads.label, phase, bin));
           continue;
         end
         seen = ticket.data[index];
@@ -1177,6 +1222,7 @@ module sjm_tb;
           expected = model_average[phase][bin];
           state = "read after its update";
           after_update++;
+          if (expected !== previous_average[phase][bin]) changed++;
           if (ticket.request_cycle - last_write < after_slack) after_slack = ticket.request_cycle - last_write;
         end else if (first_write >= ticket.data_cycles[index]) begin
           expected = previous_average[phase][bin];
@@ -1186,25 +1232,78 @@ module sjm_tb;
         end else begin
           wrong++;
           fail($sformatf("%s: test setup: phase %0d bin %0d read between cycles %0d and %0d, written in cycle %0d",
-                         label, phase, bin, ticket.request_cycle, ticket.data_cycles[index], last_write));
+                         reads.label, phase, bin, ticket.request_cycle, ticket.data_cycles[index], last_write));
           continue;
         end
         if (seen !== expected) begin
           wrong++;
           if (wrong <= 8) begin
-            fail($sformatf("%s: phase %0d bin %0d: seen %0d, model %0d (%s)", label, phase, bin, seen, expected, state));
+            fail($sformatf("%s: phase %0d bin %0d: seen %0d, model %0d (%s)", reads.label, phase, bin, seen, expected, state));
           end
         end
       end
     end
-    if (wrong > 8) fail($sformatf("%s: %0d averages wrong in all", label, wrong));
-    if (judged != WINDOW_WORDS) fail($sformatf("%s: %0d averages read", label, judged));
-    if (after_update == 0 || before_update == 0) fail($sformatf("%s: test setup: the read did not meet the updates", label));
-    note($sformatf("%s: %0d of 1024 averages wrong, %0d read after their update and %0d before it", label, wrong,
+    if (wrong > 8) fail($sformatf("%s: %0d averages wrong in all", reads.label, wrong));
+    if (judged != WINDOW_WORDS) fail($sformatf("%s: %0d averages read", reads.label, judged));
+    if (after_update == 0 || before_update == 0) fail($sformatf("%s: test setup: the read did not meet the updates", reads.label));
+    note($sformatf("%s: %0d of 1024 averages wrong, %0d read after their update and %0d before it", reads.label, wrong,
                    after_update, before_update));
-    note($sformatf("%s: transform from cycle %0d (predicted %0d), writes at least %0d cycles before a request and %0d after a response word",
-                   label, transform_first, after_clear_predicted, after_slack, before_slack));
+    note($sformatf("%s: transform from cycle %0d (bounded to %0d to %0d), writes at least %0d cycles before a request and %0d after a response word",
+                   reads.label, first, reads.start_earliest, reads.start_latest, after_slack, before_slack));
   endtask
+
+  // Judge a spectrum read made during a transform whose last write lies in
+  // cycles end_earliest to end_latest. A word must hold the new average when its
+  // group was written before the request, and the old one when it was written
+  // after the word arrived. Only a word whose write falls between the two may
+  // hold either, since the ports do not show the cycle in which it was served.
+  task automatic judge_window_during(string label, ReadTicket ticket, int end_earliest, int end_latest);
+    int groups = WINDOW_WORDS / mac_lanes;
+    int offset = int'(ticket.header[15:0] & 16'h03FF);
+    int wrong = 0;
+    int after_update = 0;
+    int before_update = 0;
+    int undecided = 0;
+    if (ticket.lost || ticket.data.size() != ticket.length) begin
+      fail($sformatf("%s: %0d of %0d words", label, ticket.data.size(), ticket.length));
+      return;
+    end
+    foreach (ticket.data[i]) begin
+      int word = (offset + i) % WINDOW_WORDS;
+      int phase = word / BINS;
+      int bin = word % BINS;
+      int last_write = end_latest - 128 * (groups - 1 - word / mac_lanes);
+      int first_write = end_earliest - 128 * (groups - 1 - word / mac_lanes) - (mac_lanes - 1);
+      bit good;
+      if (last_write < ticket.request_cycle) begin
+        good = ticket.data[i] === model_average[phase][bin];
+        after_update++;
+      end else if (first_write >= ticket.data_cycles[i]) begin
+        good = ticket.data[i] === previous_average[phase][bin];
+        before_update++;
+      end else begin
+        good = ticket.data[i] === model_average[phase][bin] || ticket.data[i] === previous_average[phase][bin];
+        undecided++;
+      end
+      if (!good) begin
+        wrong++;
+        if (wrong <= 4) begin
+          fail($sformatf("%s: phase %0d bin %0d reads %0d, model %0d after its update and %0d before it", label, phase, bin,
+                         ticket.data[i], model_average[phase][bin], previous_average[phase][bin]));
+        end
+      end
+    end
+    note($sformatf("%s: %0d words, %0d wrong; %0d read after their update, %0d before it and %0d while it was written",
+                   label, ticket.length, wrong, after_update, before_update, undecided));
+  endtask
+
+  function automatic SpectrumReads spectrum_reads(string label, int start_earliest, int start_latest);
+    SpectrumReads reads = new();
+    reads.label = label;
+    reads.start_earliest = start_earliest;
+    reads.start_latest = start_latest;
+    return reads;
+  endfunction
 
   task automatic check_transform_time(string label, output int cycles);
     logic [31:0] start;
@@ -1271,6 +1370,12 @@ module sjm_tb;
     int residuals_compared = 0;
     logic [31:0] value;
     int earlier;
+    int start_earliest;
+    int start_latest;
+    int next_earliest;
+    int next_latest;
+    int changed;
+    SpectrumReads during;
 
     start_bench();
     read_capability();
@@ -1281,6 +1386,7 @@ module sjm_tb;
     // Run captures and transforms back to back in continuous mode
     earlier = cycle;
     set_register(CONTROL, 1, 1);
+    bound_transform_start(cycle, "transform 1", start_earliest, start_latest);
     for (int n = 1; n <= TRANSFORMS; n++) begin
       wait_count(CAPTURE_COUNT, n, "capture");
       check_capture($sformatf("capture %0d", n), start);
@@ -1295,7 +1401,8 @@ module sjm_tb;
       expect_status(TRANSFORM_BUSY, 1'b1, "TRANSFORM_BUSY");
       if (n > 1) begin
         expect_status(CAPTURE_HELD, 1'b0, $sformatf("CAPTURE_HELD after capture %0d started", n));
-        check_spectrum($sformatf("averages during transform %0d", n), 1'b1);
+        during = spectrum_reads($sformatf("averages during transform %0d", n), start_earliest, start_latest);
+        read_spectrum_during(during);
       end
 
       // Capture commands arrive during every transform but the last, during
@@ -1308,14 +1415,28 @@ module sjm_tb;
       end else begin
         set_register(CONTROL, 0, 0);
       end
+
+      // Bound the next transform's start from the earliest end of this one
+      if (n < TRANSFORMS) begin
+        bound_transform_start(start_earliest + 131072 / mac_lanes - 1, $sformatf("transform %0d", n + 1), next_earliest,
+                              next_latest);
+      end
       wait_count(TRANSFORM_COUNT, n, "transform");
       check_transform_time($sformatf("transform %0d", n), cycles[n - 1]);
       read_register(TRANSFORM_START, value);
       if (int'(value) < start + 255) fail($sformatf("TRANSFORM_START %0d before capture %0d ended", value, n));
+      if (n > 1) begin
+        judge_spectrum_reads(during, transform_first, transform_last, changed);
+      end else if (transform_first < start_earliest || transform_first > start_latest) begin
+        fail($sformatf("transform 1: TRANSFORM_START %0d outside cycles %0d to %0d, in which STATUS showed TRANSFORM_BUSY rise",
+                       transform_first, start_earliest, start_latest));
+      end
+      start_earliest = next_earliest;
+      start_latest = next_latest;
       if (cycles[n - 1] != cycles[0]) fail($sformatf("transforms took %0d and %0d cycles", cycles[0], cycles[n - 1]));
       if (cycles[n - 1] > longest) longest = cycles[n - 1];
     end
-    check_spectrum($sformatf("averages after transform %0d", TRANSFORMS), 1'b0);
+    check_spectrum($sformatf("averages after transform %0d", TRANSFORMS));
 
     // Nothing more starts once CONTINUOUS is cleared, and no command stays held
     wait_cycles(600);
@@ -1342,11 +1463,18 @@ module sjm_tb;
 
   task automatic run_hold();
     int start;
-    int first_capture_start;
     int cycles_first;
     int cycles_second;
+    int first_earliest;
+    int first_latest;
+    int held_earliest;
+    int held_latest;
+    int changed;
     logic [31:0] value;
     logic [31:0] data[$];
+    SpectrumReads during;
+    SpectrumReads restart_held;
+    SpectrumReads after_clear;
 
     start_bench();
     read_capability();
@@ -1359,9 +1487,9 @@ module sjm_tb;
     model_threshold = 38'h10_0000_0000;
     wait_cycles(800);
     set_register(COMMAND, 1, 0);
+    bound_transform_start(cycle, "first transform", first_earliest, first_latest);
     wait_count(CAPTURE_COUNT, 1, "capture");
     check_capture("first capture", start);
-    first_capture_start = start;
     model_transform();
     if (model_alarm_phases != 0) fail("test setup: the quiet input would raise the alarm");
 
@@ -1377,7 +1505,8 @@ module sjm_tb;
         break;
       end
     end
-    check_spectrum("averages during the first transform", 1'b1);
+    during = spectrum_reads("averages during the first transform", first_earliest, first_latest);
+    read_spectrum_during(during);
     set_register(THRESHOLD_LO, 1000, 1000);
     set_register(THRESHOLD_HI, 0, 0);
 
@@ -1386,17 +1515,24 @@ module sjm_tb;
     set_register(COMMAND, 2, 0);
     expect_status(RESTART_HELD, 1'b1, "RESTART_HELD");
     set_register(COMMAND, 1, 0);
-    check_spectrum("averages after the held restart", 1'b1);
-    if (spectrum_new_seen == 0) fail("no updated average readable while the restart was held");
+    restart_held = spectrum_reads("averages after the held restart", first_earliest, first_latest);
+    read_spectrum_during(restart_held);
+
+    // The clear pass and the held capture follow the transform, and the held
+    // capture's transform starts after both
+    bound_transform_start(first_earliest + 131072 / mac_lanes - 1, "held capture's transform", held_earliest, held_latest);
     wait_count(TRANSFORM_COUNT, 1, "transform");
     check_transform_time("first transform", cycles_first);
+    judge_spectrum_reads(during, transform_first, transform_last, changed);
+    judge_spectrum_reads(restart_held, transform_first, transform_last, changed);
+    if (changed == 0) fail("test setup: no changed average was read after its update while the restart was held");
     check_alarm_registers("quiet input");
     alarm_rule = 2;
 
-    // The clear pass and the held capture follow the transform, whose first
-    // updates the spectrum read meets
+    // Meet the held transform's first updates after the clear pass
     clear_spectrum_model();
-    read_spectrum_after_clear(first_capture_start);
+    after_clear = spectrum_reads("averages after the clear pass", held_earliest, held_latest);
+    read_spectrum_during(after_clear);
     model_threshold = 38'd1000;
     wait_count(CAPTURE_COUNT, 2, "capture");
     check_capture("held capture", start);
@@ -1408,8 +1544,8 @@ module sjm_tb;
     wait_count(TRANSFORM_COUNT, 2, "transform");
     check_transform_time("second transform", cycles_second);
     if (cycles_second != cycles_first) fail($sformatf("transforms took %0d and %0d cycles", cycles_first, cycles_second));
-    judge_spectrum_after_clear("averages after the clear pass");
-    check_spectrum("averages after the restart", 1'b0);
+    judge_spectrum_reads(after_clear, transform_first, transform_last, changed);
+    check_spectrum("averages after the restart");
     alarm_rule = 1;
     check_alarm_registers("low threshold");
     read_register(CAPTURE_COUNT, value);
@@ -1427,7 +1563,7 @@ module sjm_tb;
     // Lose a spectrum read to cfg_rst_n while it waits for a clear pass,
     // at several distances from the clear pass's end
     for (int attempt = 0; attempt < 6; attempt++) lost_read_during_clear(attempt);
-    check_spectrum("averages after the restarts", 1'b0);
+    check_spectrum("averages after the restarts");
   endtask
 
   // Lose a spectrum read that waits for the clear pass to cfg_rst_n, then read
@@ -1453,7 +1589,7 @@ module sjm_tb;
     send_read(CAPTURE_WINDOW + 16'(128 * attempt), 128, ticket);
     request_cycle = cycle;
     wait_ticket(ticket);
-    check_window_read($sformatf("capture read after a read lost in the clear pass, attempt %0d", attempt), ticket, 1'b0, 1'b0);
+    check_window_read($sformatf("capture read after a read lost in the clear pass, attempt %0d", attempt), ticket, 1'b0);
     note($sformatf("attempt %0d: capture read sent in cycle %0d, done in cycle %0d", attempt, request_cycle, ticket.done_cycle));
   endtask
 
@@ -1789,7 +1925,7 @@ module sjm_tb;
 
     // Fits, rounds, spectrum and captures start again from zero
     clear_spectrum_model();
-    check_spectrum("averages after reset", 1'b0);
+    check_spectrum("averages after reset");
     while (cycle < 1400) @(posedge clk);
     set_register(COMMAND, 1, 0);
     wait_count(CAPTURE_COUNT, 1, "capture");
@@ -2011,9 +2147,8 @@ module sjm_tb;
     model_threshold = threshold;
   endtask
 
-  // Compare a window response word for word with the words at its addresses.
-  // During a transform a spectrum word may still hold its old average.
-  task automatic check_window_read(string label, ReadTicket ticket, bit spectrum, bit either);
+  // Compare a window response word for word with the words at its addresses
+  task automatic check_window_read(string label, ReadTicket ticket, bit spectrum);
     int offset = int'(ticket.header[15:0] & 16'h03FF);
     int wrong = 0;
     if (ticket.lost || ticket.data.size() != ticket.length) begin
@@ -2024,8 +2159,7 @@ module sjm_tb;
       int word = (offset + i) % WINDOW_WORDS;
       bit good;
       if (spectrum) begin
-        good = ticket.data[i] === model_average[word / BINS][word % BINS]
-            || (either && ticket.data[i] === previous_average[word / BINS][word % BINS]);
+        good = ticket.data[i] === model_average[word / BINS][word % BINS];
       end else begin
         good = ticket.data[i] === captured[word];
       end
@@ -2069,7 +2203,7 @@ module sjm_tb;
     out_ready_mode = 1;
     foreach (tickets[i]) send_read(CAPTURE_WINDOW + capture_offsets[i], capture_counts[i], tickets[i]);
     foreach (tickets[i]) wait_ticket(tickets[i]);
-    foreach (tickets[i]) check_window_read($sformatf("capture read %0d during the transform", i), tickets[i], 1'b0, 1'b0);
+    foreach (tickets[i]) check_window_read($sformatf("capture read %0d during the transform", i), tickets[i], 1'b0);
 
     // Hold the response stream during a long capture read, then take it at random
     out_ready_mode = 2;
@@ -2078,12 +2212,12 @@ module sjm_tb;
     out_ready_mode = 1;
     wait_ticket(tickets[0]);
     out_ready_mode = 0;
-    check_window_read("capture read under back-pressure during the transform", tickets[0], 1'b0, 1'b0);
+    check_window_read("capture read under back-pressure during the transform", tickets[0], 1'b0);
     expect_status(TRANSFORM_BUSY, 1'b1, "TRANSFORM_BUSY after the window reads");
 
     wait_count(TRANSFORM_COUNT, 1, "transform");
     check_transform_time("first transform", cycles);
-    check_spectrum("averages at POWER_SHIFT 12 and AVG_SHIFT 1", 1'b0);
+    check_spectrum("averages at POWER_SHIFT 12 and AVG_SHIFT 1");
     check_alarm_registers("maximum threshold");
 
     // Hold the response stream during a long spectrum read, then take it at random
@@ -2093,7 +2227,7 @@ module sjm_tb;
     out_ready_mode = 1;
     wait_ticket(tickets[0]);
     out_ready_mode = 0;
-    check_window_read("spectrum read under back-pressure", tickets[0], 1'b1, 1'b0);
+    check_window_read("spectrum read under back-pressure", tickets[0], 1'b1);
 
     // Hold a capture read in the same way with the engine idle
     out_ready_mode = 2;
@@ -2102,7 +2236,7 @@ module sjm_tb;
     out_ready_mode = 1;
     wait_ticket(tickets[0]);
     out_ready_mode = 0;
-    check_window_read("capture read under back-pressure", tickets[0], 1'b0, 1'b0);
+    check_window_read("capture read under back-pressure", tickets[0], 1'b0);
 
     // Check that the fits have settled on the muted input
     if (!means_quiet()) fail("test setup: the fit means have not settled on the muted input");
@@ -2130,12 +2264,14 @@ module sjm_tb;
     out_ready_mode = 1;
     foreach (tickets[i]) send_read(SPECTRUM_WINDOW + spectrum_offsets[i], spectrum_counts[i], tickets[i]);
     foreach (tickets[i]) wait_ticket(tickets[i]);
-    foreach (tickets[i]) check_window_read($sformatf("spectrum read %0d during the transform", i), tickets[i], 1'b1, 1'b1);
     out_ready_mode = 0;
 
     wait_count(TRANSFORM_COUNT, 2, "transform");
     check_transform_time("second transform", cycles);
-    check_spectrum("averages of the quiet capture at AVG_SHIFT 2", 1'b0);
+    foreach (tickets[i]) begin
+      judge_window_during($sformatf("spectrum read %0d during the transform", i), tickets[i], transform_last, transform_last);
+    end
+    check_spectrum("averages of the quiet capture at AVG_SHIFT 2");
     check_alarm_registers("threshold one below a band power");
     alarm_rule = 1;
 
@@ -2160,7 +2296,7 @@ module sjm_tb;
     if (seen_set == 0 || seen_set >= PHASES / 2 + 1) fail("test setup: the threshold does not split the phases");
     wait_count(TRANSFORM_COUNT, 3, "transform");
     check_transform_time("third transform", cycles);
-    check_spectrum("averages of the quiet capture at AVG_SHIFT 5", 1'b0);
+    check_spectrum("averages of the quiet capture at AVG_SHIFT 5");
     check_alarm_registers("threshold equal to a band power");
     alarm_rule = 1;
   endtask
@@ -2347,7 +2483,7 @@ module sjm_tb;
     ReadTicket ticket;
     send_read(SPECTRUM_WINDOW + 16'(first_phase * BINS), (PHASES - first_phase) * BINS, ticket);
     wait_ticket(ticket);
-    check_window_read(label, ticket, 1'b1, 1'b0);
+    check_window_read(label, ticket, 1'b1);
   endtask
 
   // Find a mask with the bits in ones set and those in zeros clear, under which
@@ -2520,6 +2656,7 @@ module sjm_tb;
     int third_start;
     int rise;
     int zero_rise;
+    ReadTicket during;
     int fall;
     int seen_falls;
     int window;
@@ -2665,7 +2802,7 @@ module sjm_tb;
     model_transform();
     flag_anchor(alarm_cycle(second_start, 0));
     if (model_raised != (raising & ~second_mask)) fail($sformatf("test setup: transform 2 raises %h", model_raised));
-    check_spectrum("averages during transform 2", 1'b1);
+    read_during_transform(during);
 
     // Transform 3 settings: every phase above the threshold
     predict_quiet_bands(4'd2, 6'd0, 6'd63, bands);
@@ -2678,6 +2815,7 @@ module sjm_tb;
     write_at(ALARM_MASK, {16'hFFFF, early_mask}, third_start - 1);
     wait_transform_end(third_start - 500, 2, second_start, second_end);
     if (second_start != next_transform_start(first_start)) fail("transform 2 did not start in the cycle expected");
+    judge_window_during("averages during transform 2", during, second_end, second_end);
     rise = alarm_cycle(second_start, lowest_bit(model_raised));
     check_alarm_edges("transform 2", fall + 1, cycle, cycle_list(rise, -1), "");
     expect_alarm_phases("after transform 2", model_raised);
@@ -2693,8 +2831,15 @@ module sjm_tb;
     rise = alarm_cycle(third_start, 1);
     check_alarm_edges("transform 3 up to phase 1", fall + 1, rise, cycle_list(rise, -1), "");
     expect_alarm_phases("transform 3 after phase 1", 16'h0002);
-    check_spectrum("averages during transform 3", 1'b1);
+    read_during_transform(during);
+    judge_window_during("averages during transform 3", during, third_start + 131072 / mac_lanes - 1,
+                        third_start + 131072 / mac_lanes + 63);
     set_register(CONTROL, 0, 0);
+  endtask
+
+  task automatic read_during_transform(output ReadTicket ticket);
+    send_read(SPECTRUM_WINDOW, WINDOW_WORDS, ticket);
+    wait_ticket(ticket);
   endtask
 
   task automatic check_mask_read(string label, ReadTicket ticket, logic [15:0] expected);
@@ -3432,7 +3577,7 @@ module sjm_tb;
     wait_ticket(ticket);
     read_register(CAPTURE_TIME, value);
     model_capture(int'(value));
-    check_window_read($sformatf("capture read behind a capture command, attempt %0d", attempt), ticket, 1'b0, 1'b0);
+    check_window_read($sformatf("capture read behind a capture command, attempt %0d", attempt), ticket, 1'b0);
   endtask
 
   task automatic run_capture_order();
@@ -3481,7 +3626,7 @@ module sjm_tb;
     check_transform_time("transform after the clear pass", cycles);
     read_register(TRANSFORM_START, value);
     if (int'(value) < restart_sent + 256) fail($sformatf("TRANSFORM_START %0d, restart sent in cycle %0d", value, restart_sent));
-    check_spectrum("averages of the transform after a restart, with settings written during it", 1'b0);
+    check_spectrum("averages of the transform after a restart, with settings written during it");
     check_alarm_registers("settings written during the transform");
     note($sformatf("restart in cycles %0d to %0d of a capture from %0d, clear pass seen in %0d of %0d STATUS reads",
                    restart_sent, restart_moved, start, clear_seen, polls));
@@ -4002,7 +4147,7 @@ module sjm_tb;
     model_transform();
     wait_count(TRANSFORM_COUNT, 1, "transform");
     check_transform_time("transform after the test", cycles);
-    check_spectrum("averages after the test", 1'b0);
+    check_spectrum("averages after the test");
     check_alarm_registers("after the test");
     expect_test("after the capture and transform", TEST_PASSED);
   endtask
@@ -4134,7 +4279,7 @@ module sjm_tb;
     expect_status(CLEAR_BUSY, 1'b1, "CLEAR_BUSY just after a start sent as the core left reset");
     expect_test("start in the clear pass after reset", TEST_REFUSED_ONLY);
     wait_clear_done();
-    check_spectrum("averages after a start refused in the clear pass", 1'b0);
+    check_spectrum("averages after a start refused in the clear pass");
 
     // A start in one word with a restart runs the clear pass and is refused
     pulse_core_reset_long(0);
@@ -4238,7 +4383,7 @@ module sjm_tb;
     wait_count(TRANSFORM_COUNT, 1, "transform");
     check_transform_time("transform 1", cycles);
     latency = transform_first - first_start;
-    check_spectrum("averages of transform 1", 1'b0);
+    check_spectrum("averages of transform 1");
     check_alarm_registers("transform 1 over a threshold of 0");
     alarm_rule = 1;
 
@@ -4284,7 +4429,7 @@ module sjm_tb;
     end
     note($sformatf("capture 2 starts %0d cycles after the first cycle after test B", start - taken - SELF_TEST_CYCLES));
     wait_ticket(capture_read);
-    check_window_read("capture read during test B with CONTINUOUS set", capture_read, 1'b0, 1'b0);
+    check_window_read("capture read during test B with CONTINUOUS set", capture_read, 1'b0);
     if (capture_read.data_cycles.size() != 0 && capture_read.data_cycles[0] < start + 255) begin
       fail($sformatf("capture read during test B answered in cycle %0d, before capture 2 ended", capture_read.data_cycles[0]));
     end
@@ -4293,11 +4438,10 @@ module sjm_tb;
     alarm_rule = 2;
 
     // The averages of transform 1 read 0 after test B, or the new value where
-    // transform 2 has already written them
+    // transform 2 has already written them, judged once transform 2 has ended
     if (!spectrum_read.lost && spectrum_read.data_cycles.size() != 0 && spectrum_read.data_cycles[0] < taken + SELF_TEST_CYCLES) begin
       fail($sformatf("spectrum read during test B answered in cycle %0d, before the end", spectrum_read.data_cycles[0]));
     end
-    check_window_read("spectrum read during test B, after the averages of transform 1", spectrum_read, 1'b1, 1'b1);
 
     // Starts through transform 2, then one in its last cycle and one taken after it
     set_register(CONTROL, 0, 0);
@@ -4311,6 +4455,7 @@ module sjm_tb;
     wait_count(TRANSFORM_COUNT, 2, "transform");
     check_transform_time("transform 2", cycles);
     if (transform_last != predicted_end) fail($sformatf("test setup: transform 2 ended in cycle %0d, predicted %0d", transform_last, predicted_end));
+    judge_window_during("spectrum read during test B, after the averages of transform 1", spectrum_read, transform_last, transform_last);
     model_alarm_phases = '0;
     alarm_rule = 0;
     check_alarm_registers("start with an alarm clear after transform 2");
@@ -4328,7 +4473,7 @@ module sjm_tb;
     expect_status(CLEAR_BUSY, 1'b1, "CLEAR_BUSY after rst_n in test D");
     expect_test("after rst_n in test D", '0);
     clear_spectrum_model();
-    check_spectrum("averages after rst_n in test D", 1'b0);
+    check_spectrum("averages after rst_n in test D");
     wait_cycles(200);
     set_register(COMMAND, 1, 0);
     wait_count(CAPTURE_COUNT, 1, "capture");
