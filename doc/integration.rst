@@ -3,7 +3,7 @@ Lichinga-SJM integration notes
 
 Lichinga-SJM is delivered as a hard macro for the dual-channel digitizer. Your die carries two instances, one for each converter core. Each instance sits between the sub-converter registers of its core on the west and the skew corrector on the east, takes that core's 192-bit sample bus and returns it four cycles later, and is configured over its own packet streams. Its ports and registers are specified in *Lichinga-SJM interface*, and its floorplan and budgets in *Lichinga-SJM plan*.
 
-These notes describe release 2.1, which delivers the macro of release 2.0 on two outlines. The standard outline is release 2.0's die of 1,565.76 x 2,037.42 um with its layout unchanged, byte for byte. The compact outline is a die of 1,420.32 x 1,848.42 um, 82.3% of the area, for a die that holds the two instances in less room. Both carry the same RTL, netlist, pins and pin order, layers and port budgets, and both are signed off at two speed grades: ``clk`` at 140 MHz (7.142 ns), the specification's clock, and at 160 MHz (6.25 ns), the core clock of a 2.56 GS/s converter, where every crossing and asynchronous input is bounded at 6.0 ns instead of 7.0 ns. The function is that of release 1.5 (the per-phase alarm mask and STATUS bit 6, MASKED_OVER, *Lichinga-SJM interface*, section "Address map"). Each outline needs a full mask set. Standard-outline figures come from run R34 (commit c14ff35), compact-outline figures from run R37 (commit 388897f), unless another run is named; their records are kept with the repository's run records (*Lichinga-SJM plan*, sections "Speed grade: 160 MHz" and "Compact outline").
+These notes describe release 3.0, which adds a memory self-test of the eight SRAM macros (section "Memory self-test") to the macro of release 2.1 and is laid out again on both of its outlines. The standard outline is a die of 1,565.76 x 2,037.42 um and the compact outline a die of 1,420.32 x 1,848.42 um, 82.3% of the area, for a die that holds the two instances in less room. Both carry the same RTL, pins and pin order, layers and port budgets as release 2.1, and both are signed off at two speed grades: ``clk`` at 140 MHz (7.142 ns), the specification's clock, and at 160 MHz (6.25 ns), the core clock of a 2.56 GS/s converter, where every crossing and asynchronous input is bounded at 6.0 ns instead of 7.0 ns. Each outline needs a full mask set. Figures of release 3.0 come from run R41 and its release run R42 (*Lichinga-SJM plan*, sections "Speed grade: 160 MHz", "Compact outline" and "Memory self-test"); figures that name run R34 or R37 are release 2.1's, kept where release 3.0 was not measured again.
 
 Outlines
 --------
@@ -324,7 +324,8 @@ What was not checked
 * The views' timing in the empty top covers one path in and one path out. The shift views, the SPEF and the netlist were built but not loaded in a top.
 * Power was measured on the workload run without cell delays, so glitches are not counted.
 * The scan chains were shifted in simulation. No ATPG patterns were generated and no fault coverage is claimed.
-* In functional mode ``scan_out`` carries the last flip-flop of each chain. Chains that end on flip-flops without a reset keep their ``scan_out`` unknown after reset in simulation. Use ``scan_out`` only in test.
+* In functional mode ``scan_out`` carries the last flip-flop of each chain. From release 3.0 every chain ends on a flip-flop with a reset, so ``scan_out`` is known after reset, which the reset check of the final netlists judges. It still changes with that flip-flop, so use ``scan_out`` only in test.
+* The memory self-test was run on the behavioural model of the macro, with faults put into that model. The macro's own test port was not checked against a simulation of the macro's transistors, and the test's power rests on the macro's typical power view (``make self-test-power``).
 * Sign-off, the flow and the views time the cells with the flow platform's copy of the cell library (revision 0.1.3). The kit's revision 0.1.4 reads about 0.2 ns less setup slack on the worst paths (section "Liberty views").
 * A chip that carries release 1.1 or 1.2 has no spare cells. Release 1.3 is a new base spin, and a chip takes it with a full mask set. Release 1.4 keeps every base layer of release 1.3 and changes Metal2 to Metal5 and Via1 to Via4 (run R18's layer comparison). Release 1.5 is a new base spin again, with a full mask set.
 * The spare groups allow a small change in metal alone (section "Spare cells"). Release 1.4 was such a change, signed off on the database; none has been made on silicon.
