@@ -44,7 +44,16 @@ module sjm_capture_tb;
     .ctl_cap_rd_addr  (ctl_cap_rd_addr),
     .ctl_cap_rd_gnt   (ctl_cap_rd_gnt),
     .ctl_cap_rd_valid (ctl_cap_rd_valid),
-    .cap_rd_data      (cap_rd_data)
+    .cap_rd_data      (cap_rd_data),
+    .bist_enable      (1'b0),
+    .bist_write       (1'b0),
+    .bist_read        (1'b0),
+    .bist_address     (8'd0),
+    .bist_data        (2'd0),
+    .bist_check       (1'b0),
+    .bist_expect      (2'd0),
+    .bist_clear       (1'b0),
+    .bist_fail        ()
   );
 
   always #3.571 clk = ~clk;

@@ -69,7 +69,16 @@ module sjm_spectrum_read_tb;
     .transform_done    (transform_done),
     .alarm             (alarm),
     .alarm_phases      (alarm_phases),
-    .masked_over       (masked_over)
+    .masked_over       (masked_over),
+    .bist_enable      (1'b0),
+    .bist_write       (1'b0),
+    .bist_read        (1'b0),
+    .bist_address     (8'd0),
+    .bist_data        (2'd0),
+    .bist_check       (1'b0),
+    .bist_expect      (2'd0),
+    .bist_clear       (1'b0),
+    .bist_fail        ()
   );
 
   always #3.125 clk = ~clk;

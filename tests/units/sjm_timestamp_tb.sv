@@ -105,7 +105,16 @@ module sjm_timestamp_tb;
     .ctl_cap_rd_addr  (ctl_cap_rd_addr),
     .ctl_cap_rd_gnt   (ctl_cap_rd_gnt),
     .ctl_cap_rd_valid (ctl_cap_rd_valid),
-    .cap_rd_data      (cap_rd_data)
+    .cap_rd_data      (cap_rd_data),
+    .bist_enable      (1'b0),
+    .bist_write       (1'b0),
+    .bist_read        (1'b0),
+    .bist_address     (8'd0),
+    .bist_data        (2'd0),
+    .bist_check       (1'b0),
+    .bist_expect      (2'd0),
+    .bist_clear       (1'b0),
+    .bist_fail        ()
   );
 
   sjm_spectrum #(
@@ -138,7 +147,16 @@ module sjm_timestamp_tb;
     .transform_done    (transform_done),
     .alarm             (engine_alarm),
     .alarm_phases      (alarm_phases),
-    .masked_over       (masked_over)
+    .masked_over       (masked_over),
+    .bist_enable      (1'b0),
+    .bist_write       (1'b0),
+    .bist_read        (1'b0),
+    .bist_address     (8'd0),
+    .bist_data        (2'd0),
+    .bist_check       (1'b0),
+    .bist_expect      (2'd0),
+    .bist_clear       (1'b0),
+    .bist_fail        ()
   );
 
   sjm_control #(
@@ -188,7 +206,11 @@ module sjm_timestamp_tb;
     .alarm             (engine_alarm),
     .alarm_phases      (alarm_phases),
     .masked_over       (masked_over),
-    .alarm_out         (alarm)
+    .alarm_out         (alarm),
+    .self_test_start   (),
+    .self_test_busy    (1'b0),
+    .self_test_done    (1'b0),
+    .self_test_fail    (8'd0)
   );
 
   always #3.571 clk = ~clk;
