@@ -21,21 +21,21 @@ lichinga_sjm,bench_latency_max_cycles,4
 lichinga_sjm,bench_latency_min_cycles,4
 lichinga_sjm,bench_mac_lanes,1
 lichinga_sjm,bench_transform_cycles,131083
-lichinga_sjm,cell_area_um2,1.17483e+06
+lichinga_sjm,cell_area_um2,1.18509e+06
 lichinga_sjm,core_area_um2,3.03877e+06
 lichinga_sjm,die_area_um2,3.19011e+06
-lichinga_sjm,excepted_endpoints,850
+lichinga_sjm,excepted_endpoints,858
 lichinga_sjm,exceptions,15
-lichinga_sjm,hold_slack_ns,0.03784
+lichinga_sjm,hold_slack_ns,0.028302
 lichinga_sjm,latency_spread_cycles,0
 lichinga_sjm,max_delays_ns,7
 lichinga_sjm,period_ns,7.142
-lichinga_sjm,power_mw,70.2003
-lichinga_sjm,setup_slack_ns,1.28173
-lichinga_sjm,synth_cells,50122
-lichinga_sjm,timed_endpoints,45594
+lichinga_sjm,power_mw,70.0761
+lichinga_sjm,setup_slack_ns,1.11453
+lichinga_sjm,synth_cells,50926
+lichinga_sjm,timed_endpoints,46585
 lichinga_sjm,transform_lane_cycles,131083
-lichinga_sjm,wire_length_um,3.30755e+06
+lichinga_sjm,wire_length_um,3.42445e+06
 lichinga_sjm_160,bench_capture_cycles,256
 lichinga_sjm_160,bench_dropped_residuals,0
 lichinga_sjm_160,bench_latency_lane_0_cycles,4
@@ -58,21 +58,21 @@ lichinga_sjm_160,bench_latency_max_cycles,4
 lichinga_sjm_160,bench_latency_min_cycles,4
 lichinga_sjm_160,bench_mac_lanes,1
 lichinga_sjm_160,bench_transform_cycles,131083
-lichinga_sjm_160,cell_area_um2,1.17483e+06
+lichinga_sjm_160,cell_area_um2,1.18509e+06
 lichinga_sjm_160,core_area_um2,3.03877e+06
 lichinga_sjm_160,die_area_um2,3.19011e+06
-lichinga_sjm_160,excepted_endpoints,850
+lichinga_sjm_160,excepted_endpoints,858
 lichinga_sjm_160,exceptions,15
-lichinga_sjm_160,hold_slack_ns,0.03784
+lichinga_sjm_160,hold_slack_ns,0.028302
 lichinga_sjm_160,latency_spread_cycles,0
 lichinga_sjm_160,max_delays_ns,6
 lichinga_sjm_160,period_ns,6.25
-lichinga_sjm_160,power_mw,80.1339
-lichinga_sjm_160,setup_slack_ns,0.389726
-lichinga_sjm_160,synth_cells,50122
-lichinga_sjm_160,timed_endpoints,45594
+lichinga_sjm_160,power_mw,79.9978
+lichinga_sjm_160,setup_slack_ns,0.222528
+lichinga_sjm_160,synth_cells,50926
+lichinga_sjm_160,timed_endpoints,46585
 lichinga_sjm_160,transform_lane_cycles,131083
-lichinga_sjm_160,wire_length_um,3.30755e+06
+lichinga_sjm_160,wire_length_um,3.42445e+06
 lichinga_sjm_compact,bench_capture_cycles,256
 lichinga_sjm_compact,bench_dropped_residuals,0
 lichinga_sjm_compact,bench_latency_lane_0_cycles,4
@@ -95,21 +95,21 @@ lichinga_sjm_compact,bench_latency_max_cycles,4
 lichinga_sjm_compact,bench_latency_min_cycles,4
 lichinga_sjm_compact,bench_mac_lanes,1
 lichinga_sjm_compact,bench_transform_cycles,131083
-lichinga_sjm_compact,cell_area_um2,1.16007e+06
+lichinga_sjm_compact,cell_area_um2,1.1747e+06
 lichinga_sjm_compact,core_area_um2,2.48822e+06
 lichinga_sjm_compact,die_area_um2,2.62535e+06
-lichinga_sjm_compact,excepted_endpoints,850
+lichinga_sjm_compact,excepted_endpoints,858
 lichinga_sjm_compact,exceptions,15
-lichinga_sjm_compact,hold_slack_ns,0.055261
+lichinga_sjm_compact,hold_slack_ns,0.062411
 lichinga_sjm_compact,latency_spread_cycles,0
 lichinga_sjm_compact,max_delays_ns,7
 lichinga_sjm_compact,period_ns,7.142
-lichinga_sjm_compact,power_mw,70.7294
-lichinga_sjm_compact,setup_slack_ns,1.24036
-lichinga_sjm_compact,synth_cells,50122
-lichinga_sjm_compact,timed_endpoints,45594
+lichinga_sjm_compact,power_mw,71.0399
+lichinga_sjm_compact,setup_slack_ns,1.14923
+lichinga_sjm_compact,synth_cells,50926
+lichinga_sjm_compact,timed_endpoints,46585
 lichinga_sjm_compact,transform_lane_cycles,131083
-lichinga_sjm_compact,wire_length_um,3.27321e+06
+lichinga_sjm_compact,wire_length_um,3.33669e+06
 lichinga_sjm_compact_160,bench_capture_cycles,256
 lichinga_sjm_compact_160,bench_dropped_residuals,0
 lichinga_sjm_compact_160,bench_latency_lane_0_cycles,4
@@ -132,18 +132,18 @@ lichinga_sjm_compact_160,bench_latency_max_cycles,4
 lichinga_sjm_compact_160,bench_latency_min_cycles,4
 lichinga_sjm_compact_160,bench_mac_lanes,1
 lichinga_sjm_compact_160,bench_transform_cycles,131083
-lichinga_sjm_compact_160,cell_area_um2,1.16007e+06
+lichinga_sjm_compact_160,cell_area_um2,1.1747e+06
 lichinga_sjm_compact_160,core_area_um2,2.48822e+06
 lichinga_sjm_compact_160,die_area_um2,2.62535e+06
-lichinga_sjm_compact_160,excepted_endpoints,850
+lichinga_sjm_compact_160,excepted_endpoints,858
 lichinga_sjm_compact_160,exceptions,15
-lichinga_sjm_compact_160,hold_slack_ns,0.055261
+lichinga_sjm_compact_160,hold_slack_ns,0.062411
 lichinga_sjm_compact_160,latency_spread_cycles,0
 lichinga_sjm_compact_160,max_delays_ns,6
 lichinga_sjm_compact_160,period_ns,6.25
-lichinga_sjm_compact_160,power_mw,80.7456
-lichinga_sjm_compact_160,setup_slack_ns,0.34836
-lichinga_sjm_compact_160,synth_cells,50122
-lichinga_sjm_compact_160,timed_endpoints,45594
+lichinga_sjm_compact_160,power_mw,81.0979
+lichinga_sjm_compact_160,setup_slack_ns,0.257226
+lichinga_sjm_compact_160,synth_cells,50926
+lichinga_sjm_compact_160,timed_endpoints,46585
 lichinga_sjm_compact_160,transform_lane_cycles,131083
-lichinga_sjm_compact_160,wire_length_um,3.27321e+06
+lichinga_sjm_compact_160,wire_length_um,3.33669e+06
