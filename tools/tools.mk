@@ -32,6 +32,11 @@ simulate = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps --threads $(THREADS)
 # Netlist simulation with the kit's cell models, zero delay: $(call simulate_netlist,FILE_LIST,TOP,PLUSARGS,LOG)
 simulate_netlist = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threads $(THREADS) --seed 1 $(3) 2>&1 | tee $(4)
 
+# The same, writing the switching activity of the instance SCOPE as SAIF from time FROM_PS to the end of the run:
+# $(call simulate_netlist_activity,FILE_LIST,TOP,PLUSARGS,LOG,SAIF,SCOPE,FROM_PS)
+simulate_netlist_activity = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threads $(THREADS) --seed 1 \
+  --activity $(5) --activity-scope $(6) --activity-from $(7) $(3) 2>&1 | tee $(4)
+
 # Equivalence: $(call prove_equal,JOB,NETLIST,STAGES,REMOVED_OUTPUTS)
 prove_equal = TOP=$(TOP) MAC_LANES=$(MAC_LANES) RTL_FILES="$(RTL_FILES)" SLOW_LIB=$(SLOW_LIB) \
   SRAM_SLOW_LIB=$(SRAM_SLOW_LIB) THREADS=$(THREADS) EQ_DIR=$(EQ_DIR) \
