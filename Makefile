@@ -804,5 +804,8 @@ include tests/mutants/mutants.mk
 # Unit benches and proofs of the survivors that the locked bench cannot reach
 include tests/units/units.mk
 
+# Power and static drop while the memory self-test runs
+include tests/self_test_power/self_test_power.mk
+
 # Checks of every landing, side by side
 include tests/ci/ci.mk

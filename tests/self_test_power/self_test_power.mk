@@ -1,0 +1,108 @@
+# Power and static drop of the routed layouts while the memory self-test runs
+# Without OUTLINE both outlines run side by side, each at both grades on its one
+# layout. Each run simulates the final netlist twice: the first run checks the
+# test and finds the rise of A_BIST_EN, and the second writes the activity from
+# then until its fall.
+SELF_TEST_POWER_DIR := $(LAYOUT_BUILD)/self_test_power
+SELF_TEST_POWER_BENCH := tests/self_test_power/sjm_sram_operations.sv tests/self_test_power/sjm_self_test_power_tb.sv
+SELF_TEST_POWER_TOP := sjm_self_test_power_tb
+SELF_TEST_POWER_GRADES := 140 160
+SELF_TEST_POWER_SCRIPTS := tests/self_test_power/macro_energy.py tests/self_test_power/self_test_power.tcl \
+  tests/self_test_power/static_drop.tcl tests/self_test_power/summary.py
+SRAM_TYPICAL_LIB := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+self_test_period = $(if $(filter 160,$(1)),6.25,7.142)
+self_test_config = $(TOP)$(OUTLINE_SUFFIX)$(if $(filter 160,$(1)),_160)
+
+.PHONY: self-test-power self-test-power-outline self-test-power-bad self-test-power-report-bad
+
+ifeq ($(OUTLINE_GIVEN),)
+self-test-power: $(SYNTH_NETLIST)
+	$(MAKE) -j 2 --output-sync=line --no-print-directory self-test-power-standard self-test-power-compact
+	python3 tests/self_test_power/summary.py table $(foreach grade,$(SELF_TEST_POWER_GRADES), \
+	  $(BUILD)/self_test_power/$(grade)/result.json $(BUILD)/compact/self_test_power/$(grade)/result.json) \
+	  | tee $(BUILD)/self_test_power.txt
+
+.PHONY: self-test-power-standard self-test-power-compact
+self-test-power-standard self-test-power-compact:
+	$(MAKE) --no-print-directory self-test-power-outline OUTLINE=$(subst self-test-power-,,$@)
+else
+self-test-power: self-test-power-outline
+endif
+
+# Run one grade of the outline: $(call self_test_power_grade,GRADE)
+define self_test_power_grade
+	@rm -rf $(SELF_TEST_POWER_DIR)/$(1)
+	@mkdir -p $(SELF_TEST_POWER_DIR)/$(1)/power $(SELF_TEST_POWER_DIR)/$(1)/drop
+	@printf '%s\n' +define+FUNCTIONAL $(NETLIST_MODELS) $(FINAL_NETLIST) $(SELF_TEST_POWER_BENCH) > $(SELF_TEST_POWER_DIR)/$(1)/files.f
+	@echo "self-test-power: $(OUTLINE) outline at $(call self_test_period,$(1)) ns, test run"
+	$(call simulate_netlist,$(SELF_TEST_POWER_DIR)/$(1)/files.f,$(SELF_TEST_POWER_TOP),+period_ns=$(call self_test_period,$(1)),$(SELF_TEST_POWER_DIR)/$(1)/test.log) \
+	  | grep -v '^OPERATIONS\|^STATES'
+	@grep -q '^BENCH PASS' $(SELF_TEST_POWER_DIR)/$(1)/test.log
+	@echo "self-test-power: $(OUTLINE) outline at $(call self_test_period,$(1)) ns, activity run"
+	from=$$(awk '$$1 == "WINDOW" { print $$3 }' $(SELF_TEST_POWER_DIR)/$(1)/test.log); \
+	test -n "$$from"; \
+	$(call simulate_netlist_activity,$(SELF_TEST_POWER_DIR)/$(1)/files.f,$(SELF_TEST_POWER_TOP),+period_ns=$(call self_test_period,$(1)) +activity_from_ps=$$from,$(SELF_TEST_POWER_DIR)/$(1)/activity.log,$(SELF_TEST_POWER_DIR)/$(1)/activity.saif,$(SELF_TEST_POWER_TOP).dut,$$from) \
+	  | grep '^WINDOW\|^BENCH\|^FAIL'
+	@grep -q '^BENCH PASS' $(SELF_TEST_POWER_DIR)/$(1)/activity.log
+	cmp <(grep '^WINDOW\|^OPERATIONS\|^STATES' $(SELF_TEST_POWER_DIR)/$(1)/test.log | sort) \
+	  <(grep '^WINDOW\|^OPERATIONS\|^STATES' $(SELF_TEST_POWER_DIR)/$(1)/activity.log | sort)
+	python3 tests/self_test_power/macro_energy.py $(SELF_TEST_POWER_DIR)/$(1)/activity.log $(SRAM_TYPICAL_LIB) \
+	  $(SELF_TEST_POWER_DIR)/$(1)/macros.tsv --period-ns $(call self_test_period,$(1))
+	@echo "self-test-power: $(OUTLINE) outline at $(call self_test_period,$(1)) ns, power"
+	PNR_DIR=$(PNR_DIR) POWER_DIR=$(SELF_TEST_POWER_DIR)/$(1)/power POWER_DEF=$(PNR_DIR)/6_final.def \
+	  POWER_SPEF=$(VIEW_DIR)/$(TOP)_typ.spef POWER_SAIF=$(SELF_TEST_POWER_DIR)/$(1)/activity.saif \
+	  POWER_SCOPE=$(SELF_TEST_POWER_TOP)/dut MACRO_TABLE=$(SELF_TEST_POWER_DIR)/$(1)/macros.tsv SDC_FILE=$(SDC) \
+	  SJM_MODE=func SJM_GRADE=$(1) openroad -threads $(THREADS) -no_splash -exit tests/self_test_power/self_test_power.tcl \
+	  > $(SELF_TEST_POWER_DIR)/$(1)/power/power.log 2>&1 || { tail -n 5 $(SELF_TEST_POWER_DIR)/$(1)/power/power.log; exit 1; }
+	@grep '^self-test-power: ' $(SELF_TEST_POWER_DIR)/$(1)/power/power.log | grep -v ' corrected by '
+	@echo "self-test-power: $(OUTLINE) outline at $(call self_test_period,$(1)) ns, static drop"
+	PNR_DIR=$(PNR_DIR) DROP_DIR=$(SELF_TEST_POWER_DIR)/$(1)/drop DROP_DEF=$(PNR_DIR)/6_final.def \
+	  DROP_POWERS=$(SELF_TEST_POWER_DIR)/$(1)/power/instances.tsv FEED_POINTS=$(POWER_SOURCES) \
+	  openroad -threads $(THREADS) -no_splash -exit tests/self_test_power/static_drop.tcl \
+	  > $(SELF_TEST_POWER_DIR)/$(1)/drop/drop.log 2>&1 || { tail -n 5 $(SELF_TEST_POWER_DIR)/$(1)/drop/drop.log; exit 1; }
+	python3 tests/self_test_power/summary.py judge $(SELF_TEST_POWER_DIR)/$(1) --config $(call self_test_config,$(1)) \
+	  --period-ns $(call self_test_period,$(1)) --signoff-report $(BUILD)/signoff/$(call self_test_config,$(1))/report.json \
+	  --def-file $(PNR_DIR)/6_final.def
+	python3 scripts/power_by_unit.py $(SELF_TEST_POWER_DIR)/$(1)/power/instances.tsv $(PNR_DIR)/6_final.def \
+	  --report $(SELF_TEST_POWER_DIR)/$(1)/figures.json --activity $(SELF_TEST_POWER_DIR)/$(1)/power/activity.tcl \
+	  > $(SELF_TEST_POWER_DIR)/$(1)/power_by_unit.txt || { tail -n 5 $(SELF_TEST_POWER_DIR)/$(1)/power_by_unit.txt; exit 1; }
+endef
+
+self-test-power-outline: $(FINAL_NETLIST) $(VIEW_DIR)/$(TOP)_typ.spef $(PNR_DIR)/6_final.def $(POWER_SOURCES) \
+    $(SELF_TEST_POWER_BENCH) $(SELF_TEST_POWER_SCRIPTS) scripts/power_by_unit.py
+	$(call self_test_power_grade,140)
+	$(call self_test_power_grade,160)
+
+# A stimulus that never starts the test must fail the rule of 5,120 operations a macro
+SELF_TEST_POWER_BAD_DIR := $(SELF_TEST_POWER_DIR)/never_started
+self-test-power-bad: $(FINAL_NETLIST) $(SELF_TEST_POWER_BENCH) tests/self_test_power/macro_energy.py
+	@rm -rf $(SELF_TEST_POWER_BAD_DIR)
+	@mkdir -p $(SELF_TEST_POWER_BAD_DIR)
+	@printf '%s\n' +define+FUNCTIONAL $(NETLIST_MODELS) $(FINAL_NETLIST) $(SELF_TEST_POWER_BENCH) > $(SELF_TEST_POWER_BAD_DIR)/files.f
+	@if $(call simulate_netlist,$(SELF_TEST_POWER_BAD_DIR)/files.f,$(SELF_TEST_POWER_TOP),+period_ns=7.142 +never_start,$(SELF_TEST_POWER_BAD_DIR)/test.log) \
+	    > /dev/null; then \
+	  echo "$@: the bench passed a run that never started the test"; exit 1; \
+	fi
+	@grep -q '^BENCH FAIL' $(SELF_TEST_POWER_BAD_DIR)/test.log
+	@if python3 tests/self_test_power/macro_energy.py $(SELF_TEST_POWER_BAD_DIR)/test.log $(SRAM_TYPICAL_LIB) \
+	    $(SELF_TEST_POWER_BAD_DIR)/macros.tsv --period-ns 7.142 > $(SELF_TEST_POWER_BAD_DIR)/macro_energy.log; then \
+	  echo "$@: the operation count passed a run that never started the test"; exit 1; \
+	fi
+	@test $$(grep -c '^macro_energy: FAIL operations: .* made 0 operations .* 5120 expected' $(SELF_TEST_POWER_BAD_DIR)/macro_energy.log) -eq 8
+	@echo "$@: the bench and the operation count failed a run that never started the test, as they must"
+
+# A static drop log without the report of VSS must fail the summary
+self-test-power-report-bad: tests/self_test_power/summary.py
+	@test -s $(SELF_TEST_POWER_DIR)/140/result.json || { echo "$@: run make self-test-power first"; exit 1; }
+	@rm -rf $(SELF_TEST_POWER_DIR)/report_bad
+	@mkdir -p $(SELF_TEST_POWER_DIR)/report_bad/power $(SELF_TEST_POWER_DIR)/report_bad/drop
+	cp $(SELF_TEST_POWER_DIR)/140/macros.tsv $(SELF_TEST_POWER_DIR)/report_bad/
+	cp $(SELF_TEST_POWER_DIR)/140/power/power.rpt $(SELF_TEST_POWER_DIR)/report_bad/power/
+	sed '/^Net *: VSS/,$$d' $(SELF_TEST_POWER_DIR)/140/drop/drop.log > $(SELF_TEST_POWER_DIR)/report_bad/drop/drop.log
+	@if python3 tests/self_test_power/summary.py judge $(SELF_TEST_POWER_DIR)/report_bad --config $(call self_test_config,140) \
+	    --period-ns 7.142 --signoff-report $(BUILD)/signoff/$(call self_test_config,140)/report.json \
+	    --def-file $(PNR_DIR)/6_final.def > $(SELF_TEST_POWER_DIR)/report_bad/summary.log; then \
+	  echo "$@: the summary passed a log without the report of VSS"; exit 1; \
+	fi
+	@grep -q 'FAIL .* has no IR report of VSS' $(SELF_TEST_POWER_DIR)/report_bad/summary.log
+	@echo "$@: the summary failed a static drop log without the report of VSS, as it must"
