@@ -55,6 +55,8 @@ The test command that CI runs is ``make ci`` (README, section "Using the reposit
      - the clock trees of the final layout, the spread of each gated branch, and the cells that each layout stage added
    * - ``make lane-figures``, ``make power-by-unit``
      - the latency of every lane and the power by unit, from the outline's last sign-off runs
+   * - ``make self-test-power``
+     - the power and static drop of both outlines' final layouts at 7.142 and 6.25 ns while the memory self-test runs, beside the workload's sign-off figures, with failure cases ``self-test-power-bad`` and ``-report-bad`` and the drop method against a sign-off run, ``self-test-power-correlation`` (``tests/self_test_power/README.rst``)
    * - ``make readme-picture``, ``make spare-picture``
      - the README's picture of both outlines side by side at one scale, and the spare groups
    * - ``make mutant-resets``, ``make mutant-proofs``, ``make mutant-reset-proofs``
