@@ -91,21 +91,31 @@ self-test-power-bad: $(FINAL_NETLIST) $(SELF_TEST_POWER_BENCH) tests/self_test_p
 	@test $$(grep -c '^macro_energy: FAIL operations: .* made 0 operations .* 5120 expected' $(SELF_TEST_POWER_BAD_DIR)/macro_energy.log) -eq 8
 	@echo "$@: the bench and the operation count failed a run that never started the test, as they must"
 
-# A static drop log without the report of VSS must fail the summary
+# The summary must fail a drop log without the report of VSS, a drop over the limit and
+# activity on too few pins, each made from a copy of the standard outline's 140 MHz results
+SELF_TEST_REPORT_BAD_DIR := $(SELF_TEST_POWER_DIR)/report_bad
+self_test_report_bad_summary = python3 tests/self_test_power/summary.py judge $(SELF_TEST_REPORT_BAD_DIR)/$(1) \
+  --config $(call self_test_config,140) --period-ns 7.142 --signoff-report $(BUILD)/signoff/$(call self_test_config,140)/report.json \
+  --def-file $(PNR_DIR)/6_final.def > $(SELF_TEST_REPORT_BAD_DIR)/$(1)/summary.log
+
+# Copy the results and break one file: $(call self_test_report_bad_case,CASE,FILE,SED_SCRIPT,MESSAGE)
+define self_test_report_bad_case
+	@mkdir -p $(SELF_TEST_REPORT_BAD_DIR)/$(1)/power $(SELF_TEST_REPORT_BAD_DIR)/$(1)/drop
+	@cp $(SELF_TEST_POWER_DIR)/140/macros.tsv $(SELF_TEST_REPORT_BAD_DIR)/$(1)/
+	@cp $(SELF_TEST_POWER_DIR)/140/power/power.rpt $(SELF_TEST_POWER_DIR)/140/power/annotation.rpt $(SELF_TEST_REPORT_BAD_DIR)/$(1)/power/
+	@cp $(SELF_TEST_POWER_DIR)/140/drop/drop.log $(SELF_TEST_REPORT_BAD_DIR)/$(1)/drop/
+	sed -i '$(3)' $(SELF_TEST_REPORT_BAD_DIR)/$(1)/$(2)
+	@if $(call self_test_report_bad_summary,$(1)); then echo "$@: the summary passed $(1)"; exit 1; fi
+	@grep -q '$(4)' $(SELF_TEST_REPORT_BAD_DIR)/$(1)/summary.log
+	@echo "$@: the summary failed $(1), as it must"
+endef
+
 self-test-power-report-bad: tests/self_test_power/summary.py
 	@test -s $(SELF_TEST_POWER_DIR)/140/result.json || { echo "$@: run make self-test-power first"; exit 1; }
-	@rm -rf $(SELF_TEST_POWER_DIR)/report_bad
-	@mkdir -p $(SELF_TEST_POWER_DIR)/report_bad/power $(SELF_TEST_POWER_DIR)/report_bad/drop
-	cp $(SELF_TEST_POWER_DIR)/140/macros.tsv $(SELF_TEST_POWER_DIR)/report_bad/
-	cp $(SELF_TEST_POWER_DIR)/140/power/power.rpt $(SELF_TEST_POWER_DIR)/report_bad/power/
-	sed '/^Net *: VSS/,$$d' $(SELF_TEST_POWER_DIR)/140/drop/drop.log > $(SELF_TEST_POWER_DIR)/report_bad/drop/drop.log
-	@if python3 tests/self_test_power/summary.py judge $(SELF_TEST_POWER_DIR)/report_bad --config $(call self_test_config,140) \
-	    --period-ns 7.142 --signoff-report $(BUILD)/signoff/$(call self_test_config,140)/report.json \
-	    --def-file $(PNR_DIR)/6_final.def > $(SELF_TEST_POWER_DIR)/report_bad/summary.log; then \
-	  echo "$@: the summary passed a log without the report of VSS"; exit 1; \
-	fi
-	@grep -q 'FAIL .* has no IR report of VSS' $(SELF_TEST_POWER_DIR)/report_bad/summary.log
-	@echo "$@: the summary failed a static drop log without the report of VSS, as it must"
+	@rm -rf $(SELF_TEST_REPORT_BAD_DIR)
+	$(call self_test_report_bad_case,no_vss,drop/drop.log,/^Net *: VSS/Q,FAIL .* has no IR report of VSS)
+	$(call self_test_report_bad_case,drop_over,drop/drop.log,s/^Worstcase IR drop: .*/Worstcase IR drop: 4.00e-02 V/,VDD drops 40.00 mV (3.333%). FAIL over 3.0%)
+	$(call self_test_report_bad_case,few_pins,power/annotation.rpt,s/^unannotated .*/unannotated 100000/,activity on .* FAIL under 95.0%)
 
 # The static drop of this method at the sign-off run's own instance powers, beside its ir figure
 # The run's folder and its layout may be given, such as those of an earlier release.

@@ -79,6 +79,7 @@ foreach net [get_nets *] {
 close $rates
 puts "self-test-power: activity of $nets_found nets annotated"
 report_activity_annotation > $out_dir/annotation.rpt
+report_activity_annotation -report_unannotated > $out_dir/unannotated.rpt
 
 # Report the power as the timing tool finds it
 report_power -digits 6 > $out_dir/power.rpt

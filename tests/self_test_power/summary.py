@@ -12,6 +12,8 @@ import sys
 SUPPLY_MV = 1200.0
 # The specification's static IR drop limit, per rail
 DROP_LIMIT_PCT = 3.0
+# Share of pins with activity that the sign-off power check asks of its workload
+ANNOTATED_PCT = 95.0
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
 NETS = ["VDD", "VSS"]
 
@@ -54,6 +56,21 @@ def read_corrections(path):
     return {row[0]: {"counted_mw": float(row[1]) * 1e3, "correction_mw": float(row[3]) * 1e3} for row in rows[1:]}
 
 
+def read_annotation(path):
+    # Share of the pins that the test's activity annotated, in %
+    if not os.path.isfile(path):
+        raise ReportError(f"no annotation report {path}")
+    counts = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 2 and words[1].isdigit():
+                counts[words[0]] = int(words[1])
+    if "unannotated" not in counts or len(counts) < 2:
+        raise ReportError(f"{path} has no counts of annotated and unannotated pins")
+    return 100.0 * (sum(counts.values()) - counts["unannotated"]) / sum(counts.values())
+
+
 def read_drop(path):
     # Worst drop of each net's IR report, in mV
     if not os.path.isfile(path):
@@ -91,6 +108,7 @@ def workload_figures(config, report, def_file):
 
 
 def judge(args):
+    annotated = read_annotation(os.path.join(args.dir, "power", "annotation.rpt"))
     groups = read_groups(os.path.join(args.dir, "power", "power.rpt"))
     macros = read_corrections(os.path.join(args.dir, "macros.tsv"))
     drops = read_drop(os.path.join(args.dir, "drop", "drop.log"))
@@ -104,6 +122,7 @@ def judge(args):
         "timing_tool_power_mw": groups["Total"],
         "timing_tool_macro_power_mw": groups["Macro"],
         "macro_clock_pins_counted_mw": sum(macro["counted_mw"] for macro in macros.values()),
+        "annotated_pins_pct": annotated,
     }
     for net in NETS:
         figures[f"drop_{net}_mv"] = drops[net]
@@ -118,7 +137,9 @@ def judge(args):
     print(f"self-test-power: {args.config} at {args.period_ns} ns: {figures['power_mw']:.2f} mW "
           f"({figures['macro_power_mw']:.2f} mW in the macros), workload {workload['power_mw']:.2f} mW "
           f"from {workload['source']}")
-    failed = False
+    failed = annotated < ANNOTATED_PCT
+    print(f"self-test-power: {args.config} activity on {annotated:.1f}% of the pins, "
+          f"{'at least' if not failed else 'FAIL under'} {ANNOTATED_PCT}%")
     for net in NETS:
         verdict = "within" if figures[f"drop_{net}_pct"] <= DROP_LIMIT_PCT else "FAIL over"
         failed |= verdict != "within"
