@@ -117,27 +117,20 @@ self-test-power-report-bad: tests/self_test_power/summary.py
 	$(call self_test_report_bad_case,drop_over,drop/drop.log,s/^Worstcase IR drop: .*/Worstcase IR drop: 4.00e-02 V/,VDD drops 40.00 mV (3.333%). FAIL over 3.0%)
 	$(call self_test_report_bad_case,few_pins,power/annotation.rpt,s/^unannotated .*/unannotated 100000/,activity on .* FAIL under 95.0%)
 
-# The static drop of this method at the sign-off run's own instance powers, beside its ir figure
+# The static drop of this method at a sign-off run's own instance powers, beside the run's own
 # The run's folder and its layout may be given, such as those of an earlier release.
 CORRELATION_RUN ?= $(SIGNOFF_OUT)
 CORRELATION_DEF ?= $(PNR_DIR)/6_final.def
 CORRELATION_DIR := $(SELF_TEST_POWER_DIR)/correlation/$(notdir $(CORRELATION_RUN))
 .PHONY: self-test-power-correlation
-self-test-power-correlation: tests/self_test_power/static_drop.tcl
-	@test -s $(CORRELATION_RUN)/report.json && test -s $(CORRELATION_RUN)/power/instances.tsv || \
-	  { echo "$@: no sign-off report with instance powers in $(CORRELATION_RUN)"; exit 1; }
+self-test-power-correlation: tests/self_test_power/static_drop.tcl tests/self_test_power/summary.py
+	@test -s $(CORRELATION_RUN)/power/instances.tsv || \
+	  { echo "$@: no instance powers of a sign-off run in $(CORRELATION_RUN)"; exit 1; }
 	@rm -rf $(CORRELATION_DIR)
 	@mkdir -p $(CORRELATION_DIR)
 	PNR_DIR=$(PNR_DIR) DROP_DIR=$(CORRELATION_DIR) DROP_DEF=$(CORRELATION_DEF) \
 	  DROP_POWERS=$(CORRELATION_RUN)/power/instances.tsv FEED_POINTS=$(POWER_SOURCES) \
 	  openroad -threads $(THREADS) -no_splash -exit tests/self_test_power/static_drop.tcl \
 	  > $(CORRELATION_DIR)/drop.log 2>&1 || { tail -n 5 $(CORRELATION_DIR)/drop.log; exit 1; }
-	python3 -c 'import json, re, sys; report = json.load(open(sys.argv[1])); \
-	  text = open(sys.argv[2]).read(); \
-	  drops = dict(re.findall(r"Net\s+:\s+(\S+)[^#]*?Worstcase IR drop:\s+(\S+)", text)); \
-	  assert set(drops) == {"VDD", "VSS"}, "no IR report of both nets in " + sys.argv[2]; \
-	  worst = max(float(value) * 1e3 for value in drops.values()); \
-	  signoff = report["checks"]["ir"]["figures"]["ir_drop_mv"]["value"]; \
-	  print("self-test-power: %s: this method %.3f mV (VDD %.3f, VSS %.3f), sign-off %.3f mV, ratio %.2f" % (sys.argv[1], \
-	    worst, float(drops["VDD"]) * 1e3, float(drops["VSS"]) * 1e3, signoff, worst / signoff))' \
-	  $(CORRELATION_RUN)/report.json $(CORRELATION_DIR)/drop.log | tee $(CORRELATION_DIR)/correlation.txt
+	python3 tests/self_test_power/summary.py correlate $(CORRELATION_RUN) $(CORRELATION_DIR)/drop.log \
+	  | tee $(CORRELATION_DIR)/correlation.txt

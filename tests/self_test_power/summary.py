@@ -72,6 +72,14 @@ def read_annotation(path):
 
 
 def read_drop(path):
+    drops = read_drop_any(path)
+    missing = [net for net in NETS if net not in drops]
+    if missing:
+        raise ReportError(f"{path} has no IR report of {', '.join(missing)}")
+    return drops
+
+
+def read_drop_any(path):
     # Worst drop of each net's IR report, in mV
     if not os.path.isfile(path):
         raise ReportError(f"no static drop log {path}")
@@ -86,9 +94,6 @@ def read_drop(path):
             if match and net:
                 drops[net] = float(match.group(1)) * 1e3
                 net = None
-    missing = [net for net in NETS if net not in drops]
-    if missing:
-        raise ReportError(f"{path} has no IR report of {', '.join(missing)}")
     return drops
 
 
@@ -170,6 +175,23 @@ def table(args):
     return 0
 
 
+def correlate(args):
+    # This method's drop beside the sign-off run's, rail by rail
+    ours = read_drop(args.drop_log)
+    theirs = {net: read_drop_net(os.path.join(args.run, "ir", f"{net}.log"), net) for net in NETS}
+    for net in NETS:
+        print(f"self-test-power: {net}: this method {ours[net]:.3f} mV, sign-off {theirs[net]:.3f} mV "
+              f"in {args.run}, ratio {ours[net] / theirs[net]:.2f}")
+    return 0
+
+
+def read_drop_net(path, net):
+    drops = read_drop_any(path)
+    if net not in drops:
+        raise ReportError(f"{path} has no IR report of {net}")
+    return drops[net]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Power and static drop of the self-test runs")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -181,9 +203,12 @@ def main():
     one.add_argument("--def-file", required=True, help="final DEF of the layout")
     every = commands.add_parser("table", help="table of every configuration")
     every.add_argument("results", nargs="+", help="result.json of each configuration")
+    pair = commands.add_parser("correlate", help="this method's drop beside a sign-off run's")
+    pair.add_argument("run", help="folder of the sign-off run")
+    pair.add_argument("drop_log", help="log of this method at the run's instance powers")
     args = parser.parse_args()
     try:
-        sys.exit(judge(args) if args.command == "judge" else table(args))
+        sys.exit({"judge": judge, "table": table, "correlate": correlate}[args.command](args))
     except ReportError as error:
         print(f"self-test-power: FAIL {error}")
         sys.exit(1)
