@@ -448,13 +448,13 @@ Compact outline's starting utilization
   56.6% at the floorplan and 58.9% with its spares, against the requirements' 46%, which no smaller die can meet (section "Compact outline").
 
 Clock latency
-  1.576 ns on the standard outline and 1.559 ns on the compact one, above release 1.4's 1.451 ns. The one leaf cell costs about 0.05 to 0.1 ns, and the SRAM clock advance loads nets near the root (section "Clock tree").
+  1.789 ns on the standard outline and 1.535 ns on the compact one in release 3.0 (run R41), against 1.576 and 1.559 ns in release 2.1 and release 1.4's 1.451 ns. On the standard outline the tree builder made 10 levels where release 2.1 had 8, for 1% more sinks, and every path class lost up to 0.33 ns at 6.25 ns; why it chose them was not traced. The one leaf cell costs about 0.05 to 0.1 ns, and the SRAM clock advance loads nets near the root (section "Clock tree").
 
 Power
-  70.2 and 70.7 mW at 140 MHz on the two outlines, over the 70 mW aimed at (section "Power").
+  70.08 and 71.04 mW at 140 MHz on the two outlines with the self-test idle (R41), over the 70 mW aimed at (section "Power"). While the self-test runs, the block draws 99.5 to 114.5 mW for 37 us or less (section "Memory self-test").
 
 Hold at the fast corner
-  +0.038 ns on the standard outline's SRAM write side, which sign-off passes and the ECO stage's margin leaves alone.
+  +0.028 ns on the standard outline's SRAM write side in release 3.0 (+0.038 ns in release 2.1), which sign-off passes and the ECO stage's margin leaves alone.
 
 Read registers behind the keep-outs
   16 read registers of the standard outline stand 23 to 34 um from their pins (section "SRAM read registers").
@@ -467,6 +467,9 @@ Mutant survivors
 
 MASKED_OVER timing
   STATUS bit 6 can read 1 a cycle before bit 5 would for an unmasked phase (*Lichinga-SJM interface*, section "Address map").
+
+Memory self-test
+  The test does not detect coupling between two bits of equal parity in one word, retention, read-disturb or linked faults, and does not reach the macros' functional port (section "Memory self-test"). Its fault runs need probes in the macro model, so they run in CI (``make bench-self-test``) and not in sign-off's bench. The proof of the top against release 2.1 in ``make release-compare`` does not decide, so that target fails: the bench runs side by side, with no difference in 36 runs, stand for the top (``tests/release_compare/README.rst``).
 
 Cell library revision
   The kit's revision 0.1.4 reads about 0.2 ns less setup slack than the revision 0.1.3 that sign-off reads (section "Cell library and correlation").

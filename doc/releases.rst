@@ -1,7 +1,14 @@
 Lichinga-SJM releases
 =====================
 
-Lichinga-SJM was first released as release 1.0, whose RTL was frozen at commit 9f4384c, and release 2.1 delivers the macro on two outlines. Releases 1.1, 1.3, 1.5, 2.0 and 2.1 were laid out again from the RTL. Releases 1.2 and 1.4 were changes on a frozen layout, the first a functional ECO and the second a metal-only change. The block as it stands is described in *Lichinga-SJM plan*. Every figure below names the run that made it, and the record of each run gives the commit it was made from.
+Lichinga-SJM was first released as release 1.0, whose RTL was frozen at commit 9f4384c, release 2.1 delivered the macro on two outlines, and release 3.0 adds a memory self-test. Releases 1.1, 1.3, 1.5, 2.0, 2.1 and 3.0 were laid out again from the RTL. Releases 1.2 and 1.4 were changes on a frozen layout, the first a functional ECO and the second a metal-only change. The block as it stands is described in *Lichinga-SJM plan*. Every figure below names the run that made it, and the record of each run gives the commit it was made from.
+
+Release 3.0: the memory self-test
+---------------------------------
+
+Release 3.0 adds a memory self-test of the eight SRAM macros through their own test ports (*Lichinga-SJM interface* and *Lichinga-SJM plan*, sections "Memory self-test"), and lays both outlines of release 2.1 out again from the RTL, with the pins, pin order, layers, grades and limits of release 2.1. Its specification was read against the requirements before any RTL, and the twelve faults found are rows 71 to 82 of the design review. The RTL adds the unit ``sjm_self_test`` and a compare and fail flip-flop at each macro, 57 flip-flops and 804 cells, and changes the SRAM wrapper, the capture switch, the spectrum engine and control only by the test's ports, its hold of the banks and its registers. With the test never started, every output equals release 2.1's in every cycle of release 2.1's bench at three periods (``make release-compare``).
+
+The flow gains two steps: the tree stage puts each macro's ``A_BIST_CLK`` on the leaf net of its ``A_CLK``, so that the SRAM clock advance moves both, and the scan stitch ends every chain on a flip-flop with a reset, so that ``scan_out`` is known after reset. The layouts and their record are run R41, and the release run from a clean clone is R42. The testbench, no longer locked, gains the self-test's runs and closes the four weaknesses found in the review of release 2.1: the checks of an average during a transform take the one value that the group write schedule gives, the hold run bounds each transform's start by STATUS reads, control mutant 104 is caught by the bench at both grades, and the reset check judges ``scan_out``. CI proves the compact outline's placed netlist equal to the RTL as well (run R40, which also traces the compact outline's extra 0.5 mW of release 2.1 to coupling in its denser lane band). The plan was rewritten for the block as it stands, and the accounts of releases 1.0 to 2.1 moved here.
 
 Release 2.1: the compact outline
 --------------------------------
