@@ -73,34 +73,38 @@ own run on 630cfd5 (release 2.1)            416 s (6 minutes 56 seconds), beside
 own run on 22d502b (release 2.1)            8 minutes 12 seconds for ``.ci/run`` (491 s in ``make ci``), alone on the machine
 own run on 65934cc (R40)                    7 minutes 49 seconds for ``.ci/run`` (468 s in ``make ci``), with the compact
                                             outline's proof, beside two layout runs on the same cores
+own run on bb39b0b (release 3.0)            15 minutes 12 seconds for ``.ci/run`` (912 s in ``make ci``), with the self-test's
+                                            steps, beside the first 15 minutes of the release run R42 on the same cores
 ==========================================  ==========================================================================
 
-CI runs its steps in five lanes at pinned thread counts (``tests/ci/ci.mk``) and leaves the time of each step in ``build/ci_times.txt``. Those of the own run on 65934cc, which holds every file of the landing that CI reads, on a fresh clone with an empty home folder (``env -i HOME=$(mktemp -d) PATH=$PATH bash .ci/run``):
+CI runs its steps in five lanes at pinned thread counts (``tests/ci/ci.mk``) and leaves the time of each step in ``build/ci_times.txt``. Those of the own run on bb39b0b, release 3.0, on a fresh clone with an empty home folder (``env -i HOME=$(mktemp -d) PATH=$PATH bash .ci/run``), while the release run R42 laid out both outlines and began the standard outline's sign-off on the same cores. The sign-off command's CI checks (signoff, 882 s) set the time; the same step took 383 s in the own run on 65934cc, with the machine shared with two layout runs:
 
 .. code-block:: text
 
    step                 start     end       seconds  result
-   signoff              15:04:17  15:10:40      383  passed
-   signoff-160          15:04:17  15:06:36      139  passed
-   reset-proofs         15:04:17  15:10:02      345  passed
-   reset-proofs-bad     15:04:17  15:12:05      468  passed
-   synthesis            15:04:17  15:04:27       10  passed
-   place                15:04:27  15:05:12       45  passed
-   place-compact        15:05:12  15:05:45       33  passed
-   equivalence          15:05:45  15:06:48       63  passed
-   unit-benches         15:06:36  15:09:05      149  passed
-   equivalence-compact  15:06:48  15:07:52       64  passed
-   floorplan            15:07:52  15:09:38      106  passed
-   bench-periods        15:09:05  15:09:35       30  passed
-   masked-over          15:09:35  15:09:40        5  passed
-   floorplan-compact    15:09:38  15:11:16       98  passed
-   mutant-resets        15:09:40  15:09:46        6  passed
-   gate-activity        15:09:46  15:09:50        4  passed
-   grade-config         15:09:50  15:09:51        1  passed
-   lint                 15:09:51  15:09:52        1  passed
-   spares               15:11:16  15:11:30       14  passed
-   spares-compact       15:11:30  15:11:42       12  passed
-   scan-xcheck          15:11:42  15:11:47        5  passed
-   total                15:04:17  15:12:05      468  passed
+   signoff              17:35:28  17:50:10      882  passed
+   signoff-160          17:35:28  17:43:51      503  passed
+   reset-proofs         17:35:28  17:44:38      550  passed
+   reset-proofs-bad     17:35:28  17:48:15      767  passed
+   synthesis            17:35:28  17:35:41       13  passed
+   self-test-netlist    17:35:41  17:35:47        6  passed
+   place                17:35:47  17:36:43       56  passed
+   place-compact        17:36:43  17:37:41       58  passed
+   equivalence          17:37:41  17:38:57       76  passed
+   equivalence-compact  17:38:57  17:40:32       95  passed
+   floorplan            17:40:32  17:44:40      248  passed
+   unit-benches         17:43:51  17:47:57      246  passed
+   floorplan-compact    17:44:40  17:48:29      229  passed
+   bench-periods        17:47:57  17:49:32       95  passed
+   spares               17:48:29  17:48:57       28  passed
+   spares-compact       17:48:57  17:49:24       27  passed
+   scan-xcheck          17:49:24  17:49:29        5  passed
+   masked-over          17:49:32  17:49:40        8  passed
+   self-test            17:49:40  17:50:12       32  passed
+   mutant-resets        17:50:12  17:50:26       14  passed
+   gate-activity        17:50:26  17:50:35        9  passed
+   grade-config         17:50:35  17:50:37        2  passed
+   lint                 17:50:37  17:50:39        2  passed
+   total                17:35:27  17:50:39      912  passed
 
-The steps ``equivalence`` and ``equivalence-compact`` each prove one outline's placed netlist and run its failure case, a copy with two registers' inputs swapped. On 630cfd5, before the compact outline's proof, ``equivalence`` took 11 s and the layout lane ended 95 s before the longest lane; here the layout lane ends 18 s before it.
+The steps ``equivalence`` and ``equivalence-compact`` each prove one outline's placed netlist and run its failure case, a copy with two registers' inputs swapped. The self-test's own steps are ``self-test`` (its fault runs and failure cases, 32 s) and ``self-test-netlist`` (the fault run on the synthesized netlist, 6 s). The step times of the own run on 65934cc (R40) are in its record.

@@ -18,7 +18,7 @@ CI proved the standard outline's placed netlist equal to the RTL and placed the 
    differs u_ingress.sample_out[5]$_DFF_P_:data
    differs at an output sample_out[4]
 
-The compact outline's proof takes 10 s and its failure case 41 s, most of it spent naming the registers without a partner (the spare flops among them). CI on a fresh clone of commit 65934cc with an empty home folder (``env -i HOME=$(mktemp -d) PATH=$PATH bash .ci/run``) took 7 minutes 49 seconds and passed, with two layout runs beside it on the same cores. The proof steps lengthen the layout lane from 404 s (22d502b, alone on the machine) to 450 s, which still ends before the longest lane, the proofs of the mutant survivors' failure cases (468 s). Each step's time is in ``runs/README.rst``. From an empty environment ``.ci/run`` would not have found the kit, the flow platform and the Python of the machine, which the build reads from ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``. From commit d56bc22 it takes the machine's places when none is set, and stops at once when one is missing (seen with ``PDK_ROOT=/nonexistent`` and with ``PYTHON_EXE=/no/python``).
+The compact outline's proof takes 10 s and its failure case 41 s, most of it spent naming the registers without a partner (the spare flops among them). CI on a fresh clone of commit 65934cc with an empty home folder (``env -i HOME=$(mktemp -d) PATH=$PATH bash .ci/run``) took 7 minutes 49 seconds and passed, with two layout runs beside it on the same cores. The proof steps lengthen the layout lane from 404 s (22d502b, alone on the machine) to 450 s, which still ends before the longest lane, the proofs of the mutant survivors' failure cases (468 s). Each step's time, from ``build/ci_times.txt`` of that run, is given at the end of this record. From an empty environment ``.ci/run`` would not have found the kit, the flow platform and the Python of the machine, which the build reads from ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``. From commit d56bc22 it takes the machine's places when none is set, and stops at once when one is missing (seen with ``PDK_ROOT=/nonexistent`` and with ``PYTHON_EXE=/no/python``).
 
 160 MHz grade timing on both routed layouts
 -------------------------------------------
@@ -97,3 +97,32 @@ What was not run
 ----------------
 
 The 160 MHz power figures come from R39's runs alone. ``make power-compare`` reads only both outlines' last sign-off runs, so it has no failure case of its own in CI or in the own checks, and it was run by hand. The 160 MHz timing was run on release 2.1's layouts only.
+
+CI's steps on 65934cc
+---------------------
+
+.. code-block:: text
+
+   step                 start     end       seconds  result
+   signoff              15:04:17  15:10:40      383  passed
+   signoff-160          15:04:17  15:06:36      139  passed
+   reset-proofs         15:04:17  15:10:02      345  passed
+   reset-proofs-bad     15:04:17  15:12:05      468  passed
+   synthesis            15:04:17  15:04:27       10  passed
+   place                15:04:27  15:05:12       45  passed
+   place-compact        15:05:12  15:05:45       33  passed
+   equivalence          15:05:45  15:06:48       63  passed
+   unit-benches         15:06:36  15:09:05      149  passed
+   equivalence-compact  15:06:48  15:07:52       64  passed
+   floorplan            15:07:52  15:09:38      106  passed
+   bench-periods        15:09:05  15:09:35       30  passed
+   masked-over          15:09:35  15:09:40        5  passed
+   floorplan-compact    15:09:38  15:11:16       98  passed
+   mutant-resets        15:09:40  15:09:46        6  passed
+   gate-activity        15:09:46  15:09:50        4  passed
+   grade-config         15:09:50  15:09:51        1  passed
+   lint                 15:09:51  15:09:52        1  passed
+   spares               15:11:16  15:11:30       14  passed
+   spares-compact       15:11:30  15:11:42       12  passed
+   scan-xcheck          15:11:42  15:11:47        5  passed
+   total                15:04:17  15:12:05      468  passed
