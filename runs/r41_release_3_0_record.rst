@@ -39,7 +39,7 @@ clock tree levels                10 (8)                              9 (8)
 insertion delay, slow corner     1.377 to 1.975 ns (1.076 to 1.685)  1.159 to 1.658 ns (1.084 to 1.693)
 latency, skew (sign-off)         1.789, 0.279 ns (1.576, 0.158)      1.535, 0.181 ns (1.559, 0.192)
 port skew (sign-off)             0.150 ns (0.072)                    0.081 ns (0.068)
-port-register skew, 0.125 limit  0.015 ns max (0.013)                not measured in R41
+port-register skew, 0.125 limit  0.015 ns max (0.013)                0.014 ns max (0.010)
 spare groups                     276 (276)                           228 (228)
 scan chains                      9,964 flip-flops (9,907)            9,964 flip-flops (9,907)
 ===============================  ==================================  ==================================
@@ -75,9 +75,11 @@ control and bridge                   +0.745      +0.833      +0.088
 
 The layout's clock tree is the change that matches: the tree builder made 10 levels on the standard outline where release 2.1 had 8, for 65 more sinks (9,638 against 9,573: the test's flip-flops, gates and the macros' test clock pins), and the latest arrival grew from 1.685 to 1.975 ns. The compact outline went from 8 to 9 levels, but with a level of only 8 buffers at its leaves, its latest arrival fell from 1.693 to 1.658 ns, and it lost less (its worst class at 6.25 ns is +0.257 ns against +0.348 ns). Why the builder chose two more levels was not traced, and no setting of the tree stage was changed to force fewer.
 
+``make grade-timing`` ran on both outlines' final layouts (timing checks of the 160 MHz configuration with their own folder, the class report at 6.25 ns and the port-register clocks at 2% of 6.25 ns): all eight timing checks passed on each, with the setup and class figures above, and the port registers' skew is at most 0.015 ns on the standard outline and 0.014 ns on the compact one, against 0.125 ns.
+
 What was not done
 -----------------
 
 * The compact outline's record holds the figure checks alone; its whole sign-off and own checks run in R42.
-* The port-register skew of the compact outline and the other own checks were not run in R41.
+* The own checks were not run in R41; they run in R42.
 * The cause of the standard outline's deeper clock tree was not traced.
