@@ -370,61 +370,61 @@ The bench runs named below are those of the top-level testbench (workload, regis
      - The first draft let a start through while the block was not idle. A capture command is armed two cycles before STATUS bit 0 rises, and a written capture waits for its transform with the engine's start pending, so a start in those cycles met a capture write or a transform's first reads.
      - high
      - Control decides idle on its own state: no capture command waiting, no capture armed, running or waiting for its transform, no transform or clear pass, no restart written in the previous cycle or held, CONTINUOUS 0. The interface lists the conditions. A transform starts only from a written capture, which the rule excludes.
-     - self_test_meet run: a start in each cycle from a capture command's write to its transform's end is refused, and the bench asserts that no bank access, transform or clear pass starts while the test runs
+     - self_test_meet run: a start in each cycle from a capture command's write to its transform's end is refused, and the bench asserts that no bank access, transform or clear pass starts while the test runs. Result, release 3.0: the meet run's starts from a capture command to its transform's end are refused, and a start 6 (7.142 ns) or 7 (6.25 ns) cycles after a capture command is refused; ``make bench-self-test-bad`` sees the run fail on copies that take a start while a capture is armed or during a transform.
    * - 72
      - A register stage of about 21 flip-flops at each macro (the first draft's port stage) does not fit the read-register regions: at 47.9% and 43.5% filled they would reach 94% and 85% against the fill limit of 0.70.
      - high
      - No register stage at the macros: the sequencer's registered bus drives the ``A_BIST_*`` pins, and only one fail flip-flop, its gate and the compare stand at each macro, placed outside the regions.
-     - the floorplan stage's region report of both outlines, which fails over the fill limit
+     - the floorplan stage's region report of both outlines, which fails over the fill limit. Result, release 3.0 (R41): the read-register regions hold only the read registers, as in release 2.1, and the floorplan stage passed on both outlines.
    * - 73
      - Hold into the ``A_BIST_*`` pins at the fast corner was taken as safe from the advance, but the write data pins needed a delay cell for +0.034 ns in release 2.1.
      - medium
      - The plan budgets up to two delay cells a driven pin, about 120 in all, at the 0.1 ns hold margin.
-     - hold at the fast corner in sign-off's timing check of all four configurations, and the cell count of the layouts
+     - hold at the fast corner in sign-off's timing check of all four configurations, and the cell count of the layouts. Result, release 3.0 (R41): hold at the fast corner +0.028 ns (standard) and +0.062 ns (compact); the self-test class +0.113 and +0.119 ns, with no delay cell beyond the flow's margin.
    * - 74
      - The plan held captures and restarts during the test while the interface ignored them, and a restart held until the end would run a clear pass over a bank the test had just failed.
      - medium
      - Both documents ignore capture and restart commands during the test. After a failed spectrum bank the interface tells the user to send a restart.
-     - self_test_meet run: a capture and a restart command during the test change nothing, and a capture after it runs as usual
+     - self_test_meet run: a capture and a restart command during the test change nothing, and a capture after it runs as usual. Result, release 3.0: the meet run passes, and ``make bench-self-test-bad`` sees it fail on a copy that holds a capture command during the test (CAPTURE_COUNT 1).
    * - 75
      - With CONTINUOUS set during the test, a capture window read that waited for the end still waited for the capture that then starts, and returned new capture data, not the test's 0.
      - low
      - A row of "Requests that meet" gives that outcome.
-     - self_test_meet run, a capture window read with CONTINUOUS set during the test
+     - self_test_meet run, a capture window read with CONTINUOUS set during the test. Result, release 3.0: the meet run passes.
    * - 76
      - The guard cycles around a change of ``A_BIST_EN`` had no check: the macro model switches its inputs at once, so a schedule with no guard passes every bench run.
      - medium
      - An assertion at every macro fails on any operation at the edge before or after a change of ``A_BIST_EN``; ``A_BIST_EN`` is also timed by the macro's setup and hold checks.
-     - self_test run with the assertion on, and ``make bench-self-test-guard-bad``, which must see it fail on a copy of the RTL with the lead cycles removed
+     - self_test run with the assertion on, and ``make bench-self-test-guard-bad``, which must see it fail on a copy of the RTL with the lead cycles removed. Result, release 3.0: the guard holds at every macro in every run of ``make bench`` and ``make bench-periods``, and fails at macro 0 on the copy without lead cycles.
    * - 77
      - "A block whose test is never started behaves as release 2.1" was false: a COMMAND word of 0x9 with CONTINUOUS set sets REFUSED, and the chains are longer in scan shift.
      - low
      - Restated for a block that is sent no COMMAND word with bit 3 set, with ``scan_out`` outside scan shift; the chain lengths follow the layout.
-     - ``make release-compare``
+     - ``make release-compare``. Result, release 3.0: 36 runs side by side with no difference; the proof of the top does not decide (``tests/release_compare/README.rst``).
    * - 78
      - The test's clock gates were opened by the start and the run alone, so in simulation the reset values of the gated registers did not load when the reset had no falling edge.
      - low
      - Every gate of the test also opens in reset, as the others do.
-     - the four-state check of the bench and sign-off's gatesim check
+     - the four-state check of the bench and sign-off's gatesim check. Result, release 3.0: sign-off's gatesim check passed on all four configurations, and the reset check of the final netlists passed on both outlines.
    * - 79
      - The power of the test was taken from the datasheet's typical 37.7 uW/MHz; the March mix of writes and reads averages 29.7 pJ an operation, and the sign-off IR check sees the workload alone.
      - low
      - The plan gives 33.3 and 38.1 mW for the macros and about 96 and 109 mW for the block, and ``make self-test-power`` gives the power and static drop of the layouts with the test's activity.
-     - ``make self-test-power`` on both outlines, in the release's run record
+     - ``make self-test-power`` on both outlines, in the release's run record. Result, release 3.0 (R41): 99.5 to 114.5 mW and a VDD drop of 0.45 to 0.51% while the test runs (``tests/self_test_power/README.rst``).
    * - 80
      - The test bus crosses about 770 um in one cycle, against the register stage every 500 um of section "Timing budgets".
      - low
      - The exception is stated with its reason and its estimated margin.
-     - the self-test path class in the timing report of each layout
+     - the self-test path class in the timing report of each layout. Result, release 3.0 (R41): the bus reaches pin edges up to 1,449 um away; the self-test class meets setup at 6.25 ns by +1.004 ns (standard) and +1.481 ns (compact).
    * - 81
      - The fault coverage rested on neighbouring cells and pins: the datasheet's mirrored bit order puts bits 11 and 12 or 15 and 16 of a word side by side, and ``A_BIST_DIN[i]`` and ``A_BIST_DIN[i+1]`` are 11.2 um apart.
      - low
      - The claims are restated without a premise on neighbours, and coupling between two bits of equal parity in one word is listed as not detected.
-     - the self_test_faults runs, one per claimed class
+     - the self_test_faults runs, one per claimed class. Result, release 3.0: sixteen faults, each failing its own macro alone, in ``make bench-self-test``.
    * - 82
      - After a refused start, a read of DONE returned the stale pass of an earlier test.
      - medium
      - A refused start keeps DONE and the fail bits, and the interface tells the reader to read REFUSED before trusting DONE; a read in a later packet than the start sees RUNNING or REFUSED.
-     - self_test_meet run, a start refused after a passing test
+     - self_test_meet run, a start refused after a passing test. Result, release 3.0: the meet run passes.
 
 Timing and layout findings are also covered by every placed and routed run and by sign-off's timing, ir and crossings checks. Work that changes the architecture later is reviewed in the same way and adds its rows here.

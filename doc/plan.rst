@@ -457,7 +457,10 @@ Hold at the fast corner
   +0.028 ns on the standard outline's SRAM write side in release 3.0 (+0.038 ns in release 2.1), which sign-off passes and the ECO stage's margin leaves alone.
 
 Read registers behind the keep-outs
-  16 read registers of the standard outline stand 23 to 34 um from their pins (section "SRAM read registers").
+  24 read registers of the standard outline stand behind a keep-out, up to 33.8 um from their pins, in release 3.0 (16 in release 2.1); the compact outline has none (section "SRAM read registers").
+
+Spectrum engine's gated branch
+  On the compact outline of release 3.0 the branch spreads 0.0689 ns without derate, over the own bound of 0.05 ns that ``make gated-clock-skew`` checks (0.0297 ns on the standard outline). Sign-off's clocks and slack checks pass; the cause was not traced (run R42).
 
 Spare cells
   The spares serve no function until a patch uses them, and cannot take a change of release 1.2's size. No patch has used a spare clock gate, and no failure case makes an antenna that jumpers would mend.

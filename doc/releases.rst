@@ -10,6 +10,8 @@ Release 3.0 adds a memory self-test of the eight SRAM macros through their own t
 
 The flow gains two steps: the tree stage puts each macro's ``A_BIST_CLK`` on the leaf net of its ``A_CLK``, so that the SRAM clock advance moves both, and the scan stitch ends every chain on a flip-flop with a reset, so that ``scan_out`` is known after reset. The layouts and their record are run R41, and the release run from a clean clone is R42. The testbench, no longer locked, gains the self-test's runs and closes the four weaknesses found in the review of release 2.1: the checks of an average during a transform take the one value that the group write schedule gives, the hold run bounds each transform's start by STATUS reads, control mutant 104 is caught by the bench at both grades, and the reset check judges ``scan_out``. CI proves the compact outline's placed netlist equal to the RTL as well (run R40, which also traces the compact outline's extra 0.5 mW of release 2.1 to coupling in its denser lane band). The plan was rewritten for the block as it stands, and the accounts of releases 1.0 to 2.1 moved here.
 
+Release 3.0 is rebuilt from commit bb39b0b with ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone (run R42, 105 minutes): SIGNOFF PASS for all four configurations, with two own checks open, the top's undecided proof in ``make release-compare`` and the compact outline's gated engine branch (0.0689 ns against the own bound of 0.05 ns). Release 2.1 is rebuilt the same way from commit d5ba2d2 (run R39).
+
 Release 2.1: the compact outline
 --------------------------------
 

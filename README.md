@@ -2,50 +2,52 @@
 
 Lichinga-SJM is the sampling-clock skew and jitter monitor of a 16-way time-interleaved ADC. It passes sixteen 12-bit samples a cycle from its west edge to its east edge, four cycles later and unchanged, fits the injected pilot tone in each phase, reports each phase's static skew on the skew port, and keeps averaged jitter spectra of the timing residuals with a band-power alarm that a per-phase mask can hold off. It is one flat macro on IHP SG13G2 with eight 256x32 SRAMs, configured over two 32-bit packet streams on a 50 MHz clock, and signed off at 140 MHz, the specification's core clock, and at 160 MHz.
 
-**Version 2.1** keeps version 2.0's RTL, pins, layers, grades and limits and delivers the macro on two outlines: the standard die of 1,565.76 x 2,037.42 um, whose layout is version 2.0's byte for byte, and a compact die of 1,420.32 x 1,848.42 um (82.3% of the area) for the next die of the product family.
+**Version 3.0** adds a memory self-test of the eight SRAMs through their own test ports, started and read over the packet streams (COMMAND bit 3, SELF_TEST at 0x0016), and lays the macro out again on both outlines of version 2.1: the standard die of 1,565.76 x 2,037.42 um and the compact die of 1,420.32 x 1,848.42 um (82.3% of the area). Pins, pin order, layers, grades and limits are those of version 2.1. The test takes 5,127 cycles, 36.6 us at 140 MHz and 32.0 us at 160 MHz, and names each failing bank (`doc/integration.rst`, section "Memory self-test").
 
 <img src="doc/images/layout.png" width="480" alt="Routed layouts of both outlines at one scale: standard (left) and compact (right), the SRAM columns at the south, the lane band above">
 
-Both routed layouts at one scale (`make readme-picture`): standard (R34) left, compact (R37) right.
+Both routed layouts of version 3.0 at one scale (`make readme-picture`, run R41): standard left, compact right.
 
-**Status: signed off on both outlines at both grades.** Release 2.0's record run R34 signs off the standard outline, and run R37 (commit 388897f, `make signoff OUTLINE=compact SIGNOFF_FLAGS=--record`) gave SIGNOFF PASS for `signoff/lichinga_sjm_compact.toml` (30 checks) and `signoff/lichinga_sjm_compact_160.toml` (29). The release run R39 rebuilt both outlines from a clean checkout of commit a8f5491 with an empty build folder (`make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`): SIGNOFF PASS at the release bars for all four configurations, each record check 39 of 39, both final DEFs byte for byte those of R34 and R37, and every own check of both outlines with the kit's extra DRC rules on both GDS (0 markers). It ended at 08:56:38 UTC on 2026-12-24, before this commit; two failure cases of the compact outline that it left out ran after it in the same clone (`runs/r39_release_2_1.rst`). `tb/pending` lists one mutant, which fails no check.
+**Status: signed off on both outlines at both grades, with two own checks failing.** The release run R42 rebuilt version 3.0 from a clean clone of commit bb39b0b with an empty build folder (`make signoff THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release`, 105 minutes, ended 19:20:35 UTC on 2026-12-24): SIGNOFF PASS at the release bars for all four configurations of `signoff/`, each record check 39 of 39 against run R41's record, both final DEFs byte for byte those of R41, and the kit's extra DRC rules on both GDS with 0 markers. Two of the project's own checks failed and stay open: `make release-compare`, whose proof of the top against version 2.1 does not decide, and `make gated-clock-skew` on the compact outline (0.0689 ns against the own bound of 0.05 ns). Every other own check passed (`runs/r42_release_3_0.rst`). `tb/pending` lists one mutant, which fails no check.
 
 ## Targets and results
 
-Standard-outline figures come from run R34 (commit c14ff35), compact-outline figures from run R37 (commit 388897f). Earlier versions are in `doc/releases.rst` and the run records in `runs/`.
+Figures come from run R41 (layouts of commit 7c536f6, recorded at 6f6600b), with version 2.1's in parentheses where they changed (R34 standard, R37 compact). Earlier versions are in `doc/releases.rst` and the run records in `runs/`.
 
 | Target | Specification | Standard, 140 MHz | Standard, 160 MHz | Compact, 140 MHz | Compact, 160 MHz |
 |---|---|---|---|---|---|
-| Setup, slow corner, func / shift | >= 0 | +1.282 / +3.098 ns | +0.390 / +2.098 ns | +1.240 / +3.138 ns | +0.348 / +2.138 ns |
-| Hold, fast corner | >= 0 | +0.038 ns | +0.038 ns | +0.055 ns | +0.055 ns |
-| Port budgets; port skew | met | met; 0.072 ns | met | met; 0.068 ns | met |
-| Port-register skew | <= 2% of the period | 0.013 ns | 0.013 ns | 0.010 ns | 0.010 ns |
+| Setup, slow corner, func / shift | >= 0 | +1.114 / +3.151 ns | +0.223 / +2.151 ns | +1.149 / +2.922 ns | +0.257 / +1.922 ns |
+| Setup of the self-test's paths | >= 0 | +1.896 ns | +1.004 ns | +2.373 ns | +1.481 ns |
+| Hold, fast corner | >= 0 | +0.028 ns (+0.038) | the same | +0.062 ns (+0.055) | the same |
+| Port-register skew | <= 2% of the period | 0.015 ns | the same | 0.014 ns | the same |
+| Engine's gated branch | none (own bound 0.05 ns) | 0.030 ns | the same | 0.069 ns, over | the same |
 | Latency, dropped residuals, capture, transform | 4 cycles, 0, 256, 131,600 | 4, 0, 256, 131,083 | the same | the same | the same |
 | Die area | locked per outline | 3,190,111 um2 | the same | 2,625,348 um2 | the same |
-| Starting utilization | 46% | 46.3% | the same | 56.6%, 58.9% with spares | the same |
-| Static IR drop | <= 3% | 0.066% | 0.076% | 0.091% | 0.103% |
-| Power, typical corner, workload | 70 mW aimed at | 70.2 mW | 80.1 mW | 70.7 mW | 80.7 mW |
-| Cells synthesized / placed | estimate 31,000 | 50,122 / 64,340 | the same | 50,122 / 63,432 | the same |
-| Clock tree of `clk` | none | 1,987 buffers, 1.576 ns, skew 0.158 ns | the same | 2,025 buffers, 1.559 ns, skew 0.192 ns | the same |
-| Engine's gated branch | none (own bound 0.05 ns) | 0.050 ns | the same | 0.041 ns | the same |
-| SRAM read registers | plan: within 20 um of `A_DOUT` | 240 of 256 (16 within 34 um) | the same | 256 of 256 (17.4 um) | the same |
-| Coverage, lines / branches | >= 90% | 99.65 / 97.29% | the same | the same | the same |
-| Mutants, all / control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28, 19 | 28, 20 | 28, 19 |
+| Utilization at sign-off | 46% at the start | 52.0% | the same | 63.1% | the same |
+| Power, workload, test idle | 70 mW aimed at | 70.08 mW (70.20) | 80.00 mW (80.10) | 71.04 mW (70.73) | 81.10 mW (80.75) |
+| Power, self-test running | none | 99.5 mW | 113.5 mW | 100.4 mW | 114.5 mW |
+| Static IR drop, workload / self-test | <= 3% | 0.056% / 0.45% | 0.064% / 0.51% | 0.065% / 0.45% | 0.075% / 0.51% |
+| Cells synthesized / placed | estimate 31,000 | 50,926 / 65,483 | the same | 50,926 / 64,222 | the same |
+| Clock tree of `clk` | none | 1,996 buffers, 10 levels, 1.789 ns | the same | 2,314 buffers, 9 levels, 1.535 ns | the same |
+| Coverage, lines / branches, own bench | >= 90% | 99.5 / 97.1% | the same | the same | the same |
+| Mutants, all / control | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | the same | the same | the same |
+| Memory self-test | every bank, both grades | 5,127 cycles; 16 fault runs each fail their bank alone | the same | the same | the same |
 | DRC, LVS, antennas, router, extra DRC | none | none | the same GDS | none | the same GDS |
-| Spares; reach | plan: groups on 100 um | 276; 127 um | the same | 228; 118 um | the same |
-| Views, scan chains, pin order | rebuilt equal; 16 chains; fixed | equal; 9,907 flops; `doc/pin_order.csv` | the same | equal; 9,907 flops; same order | the same |
+| Spares; scan chains | plan: groups on 100 um; 16 chains | 276; 9,964 flops | the same | 228; 9,964 flops | the same |
 
 ## What is open
 
 Nothing fails against the locked limits. Each point below is detailed in the plan (`doc/plan.rst`), section "Open items", unless another section is named.
 
 - The compact outline starts at 58.9% utilization with its spares, against the requirements' 46% ("Compact outline").
-- The clock latency is 1.576 ns on the standard outline and 1.559 ns on the compact one, above release 1.4's 1.451 ns.
-- Power is 70.2 and 70.7 mW at 140 MHz, over the 70 mW aimed at; the requirements set none at 160 MHz.
-- Hold at the fast corner is thin on the standard outline, +0.038 ns on the SRAM write side.
-- On the standard outline 16 SRAM read registers stand 23 to 34 um from their pins, behind a keep-out.
+- The clock latency is 1.789 ns on the standard outline, where the tree builder made 10 levels (8 in version 2.1), and 1.535 ns on the compact one.
+- Power with the self-test idle is 70.08 and 71.04 mW at 140 MHz, over the 70 mW aimed at; the requirements set none at 160 MHz.
+- Hold at the fast corner is thin on the standard outline, +0.028 ns on the SRAM write side.
+- On the standard outline 24 SRAM read registers stand behind a keep-out, up to 33.8 um from their pins.
+- On the compact outline the spectrum engine's gated branch spreads 0.0689 ns, over the own bound of 0.05 ns (`make gated-clock-skew`); sign-off's clock checks pass.
 - The spare cells serve no function until a patch uses them, and a large patch cannot be made in metal.
-- Two mutants that only unit benches catch are not proved unreachable from the ports.
+- The self-test misses coupling between equal-parity bits of a word and does not reach the macros' functional port; its fault runs run in CI, not in sign-off's bench ("Memory self-test").
+- `make release-compare` fails: the top's proof against version 2.1 does not decide, and 36 bench runs side by side with no difference stand for it (`tests/release_compare/README.rst`).
 - MASKED_OVER can read 1 a cycle before the alarm bit would.
 - The cells are timed with library revision 0.1.3; revision 0.1.4 reads about 0.2 ns less setup slack.
 
@@ -55,7 +57,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks, places both outlines, and runs the early checks, the project's own checks with their failure cases and the proofs, side by side (`build/ci_times.txt` gives each step's time). `make signoff` lays out both outlines to GDS and runs the four configurations of `signoff/` one at a time, with every own check and the kit's extra DRC rules; `make signoff OUTLINE=compact` runs the compact outline alone. Every target is listed in `doc/make_targets.rst`.
+It runs the sign-off command's lock, design, bench, coverage and mutants checks, places both outlines, proves both placed netlists equal to the RTL, and runs the early checks, the self-test's fault runs, the project's own checks with their failure cases and the proofs, side by side (`build/ci_times.txt` gives each step's time). `make signoff` lays out both outlines to GDS and runs the four configurations of `signoff/` one at a time, with every own check and the kit's extra DRC rules; `make signoff OUTLINE=compact` runs the compact outline alone. Every target is listed in `doc/make_targets.rst`.
 
 ## Rebuilding a release
 
@@ -64,7 +66,7 @@ Rebuild a release from its commit in a fresh clone with an empty `build/` folder
     git clone REPOSITORY lichinga_sjm && cd lichinga_sjm && git checkout COMMIT
     make signoff SIGNOFF_FLAGS=--release
 
-For version 2.1 use commit d5ba2d2, which differs from R39's commit only in running those two failure cases; the release flag compares each configuration with `runs/signoff.csv` (R34, R37), and the run took 109 minutes at 4 layout threads and 8 sign-off jobs (R39). Versions 1.0 to 2.0, their commits and what else each needs are listed in `doc/releases.rst`.
+For version 3.0 use commit bb39b0b (R42); the release flag compares each configuration with `runs/signoff.csv` (R41), and the run took 105 minutes at 4 layout threads and 10 sign-off jobs. Versions 1.0 to 2.1, their commits and what else each needs are listed in `doc/releases.rst`.
 
 ## What it needs
 
@@ -74,4 +76,4 @@ For version 2.1 use commit d5ba2d2, which differs from R39's commit only in runn
 
 ## Documents
 
-`doc/interface.rst` (ports, registers, packets, resets, test), `doc/plan.rst` (floorplans of both outlines, clocking, budgets, power, the ECO stage and spares, and the open items), `doc/design_review.rst`, `doc/integration.rst` (views, pins, power and scan of each outline), `doc/make_targets.rst`, `doc/releases.rst` (what each release changed) and `runs/README.rst` (the run table and CI's times).
+`doc/interface.rst` (ports, registers, packets, the memory self-test, resets, test), `doc/plan.rst` (floorplans of both outlines, clocking, budgets, power, the ECO stage and spares, the memory self-test and the open items), `doc/design_review.rst`, `doc/integration.rst` (views, pins, power, scan and the self-test's procedure), `doc/make_targets.rst`, `doc/releases.rst` (what each release changed) and `runs/README.rst` (the run table and CI's times).
