@@ -47,12 +47,16 @@ The test command that CI runs is ``make ci`` (README, section "Using the reposit
      - the pin order file (``doc/pin_order.csv``, ``doc/pin_order_compact.csv``) checked against the final DEF, and for the compact outline its order against the standard outline's but for positions, with its failure case
    * - ``make power-sources``
      - the supply feed points of the IR-drop analysis (``signoff/power_sources.toml``, ``signoff/power_sources_compact.toml``) checked against the final DEF's straps
-   * - ``make bench``, ``make gate-activity``
-     - every run of the testbench on the RTL, and the clock-gate activity bench
+   * - ``make bench``, ``make gate-activity``, ``make gate-activity-bad``
+     - every run of the testbench on the RTL, and the clock-gate activity bench with its two failure cases (the schedule gate held open, the self-test's gate open after the test)
+   * - ``make bench-self-test``, ``make bench-self-test-bad``, ``make bench-self-test-guard-bad``, ``make bench-self-test-netlist``
+     - the memory self-test's runs with the macro probes (the guard assertion and the sixteen fault runs) at 7.142 and 6.25 ns, their eight failure cases, and the fault run on the synthesized netlist (``tests/self_test/README.rst``)
+   * - ``make xcheck-final``, ``make xcheck-scan-bad``
+     - the reset check of the final netlist, with ``scan_out`` judged after reset, and its failure case with ``scan_out[0]`` taken from a flip-flop without a reset
    * - ``make equivalence``, ``make equivalence-place``, ``make equivalence-place-bad``
      - equivalence of the synthesized and placed netlists with the RTL, for the outline given; the bad case must find a difference in a copy of the placed netlist whose ``sample_out[4]`` and ``[5]`` registers take each other's data
    * - ``make release-compare``
-     - the RTL against release 2.1's, taken from commit 19fe4c5 by git: every run of release 2.1's testbench at three periods side by side, and the proofs of the changed units with the self-test held idle (``tests/release_compare/README.rst``)
+     - the RTL against release 2.1's, taken from commit 19fe4c5 by git: every run of release 2.1's testbench at three periods side by side, and the proofs of the changed units with the self-test held idle (``tests/release_compare/README.rst``); ``make release-compare-top-trials`` proves the top on three trial copies that locate why its proof does not decide
    * - ``make clock-tree-report``, ``make gated-clock-skew``, ``make stage-cells``
      - the clock trees of the final layout, the spread of each gated branch, and the cells that each layout stage added
    * - ``make lane-figures``, ``make power-by-unit``, ``make power-compare``
@@ -62,6 +66,6 @@ The test command that CI runs is ``make ci`` (README, section "Using the reposit
    * - ``make readme-picture``, ``make spare-picture``
      - the README's picture of both outlines side by side at one scale, and the spare groups
    * - ``make mutant-resets``, ``make mutant-proofs``, ``make mutant-reset-proofs``
-     - the broken copies of the mutant draws' survivors: each one that a port shows must fail its bench run, mutant 104's at 7.142 and 6.25 ns; the equivalence tool's proofs from reset of those that no port shows; and the open synthesis tool's proofs from reset of the two that the equivalence tool left undecided, with their failure cases (``make mutant-reset-proofs-bad``); ``tests/mutants/README.rst``
+     - the broken copies of the mutant draws' survivors: each one that a port shows must fail its bench run, mutant 104's at 7.142 and 6.25 ns (``make mutant-read_grant_busy``); the equivalence tool's proofs from reset of those that no port shows; and the open synthesis tool's proofs from reset of the two that the equivalence tool left undecided, with their failure cases (``make mutant-reset-proofs-bad``); ``tests/mutants/README.rst``
    * - ``make unit-benches``
      - the MAC lane, capture switch, timestamp and spectrum read benches on the RTL and on their broken copies, and the phase unit's proofs from reset with their failure cases (``tests/units/README.rst``)
