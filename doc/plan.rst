@@ -448,7 +448,7 @@ Compact outline's starting utilization
   56.6% at the floorplan and 58.9% with its spares, against the requirements' 46%, which no smaller die can meet (section "Compact outline").
 
 Clock latency
-  1.789 ns on the standard outline and 1.535 ns on the compact one in release 3.0 (run R41), against 1.576 and 1.559 ns in release 2.1 and release 1.4's 1.451 ns. On the standard outline the tree builder made 10 levels where release 2.1 had 8, for 1% more sinks, and every path class lost up to 0.33 ns at 6.25 ns; why it chose them was not traced. The one leaf cell costs about 0.05 to 0.1 ns, and the SRAM clock advance loads nets near the root (section "Clock tree").
+  1.789 ns on the standard outline and 1.535 ns on the compact one in release 3.0 (run R41), against 1.576 and 1.559 ns in release 2.1 and release 1.4's 1.451 ns. On the standard outline the tree builder made 10 levels where release 2.1 had 8, for 1% more sinks, and most path classes lost slack at 6.25 ns, up to 0.33 ns; why it chose them was not traced. The one leaf cell costs about 0.05 to 0.1 ns, and the SRAM clock advance loads nets near the root (section "Clock tree").
 
 Power
   70.08 and 71.04 mW at 140 MHz on the two outlines with the self-test idle (R41), over the 70 mW aimed at (section "Power"). While the self-test runs, the block draws 99.5 to 114.5 mW for 37 us or less (section "Memory self-test").
