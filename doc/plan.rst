@@ -273,7 +273,7 @@ The hold uncertainty of 50 ps covers jitter and clock skew at sign-off, and the 
 Clock tree
 ----------
 
-Each clock gate is moved to the middle of its registers, and the tree builder clusters the sinks under each gate by eight, the kit's fanout limit, over up to 120 um, with sg13g2_buf_4 to sg13g2_buf_16 and a repeater every 800 um on the trunk. Every leaf is an sg13g2_buf_4 (``cts_leaf_buffer``), because leaves sized by load mix cells whose delays differ by about 0.066 ns. Each level of the spectrum engine's branch takes one cell (``cts_uniform_gates``), which keeps that branch within the project's bound of 0.05 ns (``make gated-clock-skew``). The builder's skew bound stays at 0.15 ns, since 0.05 ns left no skew for the fit lanes' paths and cost 0.17 ns of setup.
+Each clock gate is moved to the middle of its registers, and the tree builder clusters the sinks under each gate by eight, the kit's fanout limit, over up to 120 um, with sg13g2_buf_4 to sg13g2_buf_16 and a repeater every 800 um on the trunk. Every leaf is an sg13g2_buf_4 (``cts_leaf_buffer``), because leaves sized by load mix cells whose delays differ by about 0.066 ns. Where the whole tree leaves the spectrum engine's branch spreading more than 0.03 ns at the tree stage, the builder builds that branch again alone within 0.02 ns (``cts_rebuilt_gates``), which keeps it within the project's bound of 0.05 ns after routing (``make gated-clock-skew``). The compact outline's branch is built again and the standard outline's kept. The builder's skew bound stays at 0.15 ns, since 0.05 ns left no skew for the fit lanes' paths and cost 0.17 ns of setup.
 
 After the tree is built, the leaf buffer of each SRAM's clock pin is fed from the net two levels nearer the root (``sram_clock_advance_levels``), stopping below a clock gate, the root or a net that already drives 8 loads. The SRAM keeps its own leaf and the read registers theirs. The SRAM clocks then lead their read registers by 0.46 to 0.50 ns, or 0.22 to 0.27 ns for spectrum banks 1 to 3, which moved one level. This buys read setup with write setup and read hold. ``make sram-paths`` reports both sides at both corners in both modes. At 6.25 ns the worst read keeps +0.403 ns by sign-off and the write side +1.797 ns of setup.
 

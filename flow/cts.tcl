@@ -83,57 +83,62 @@ clock_tree_synthesis \
   -distance_between_buffers $cts_buffer_distance \
   -max_skew $cts_max_skew
 
-# Give each level of the named gated branches one cell, the largest that the
-# builder chose at that level
-foreach gate_name $cts_uniform_gates {
-  set gate [$block findInst $gate_name]
-  if {$gate eq "NULL"} {
-    error "No clock gate $gate_name"
-  }
+# Registers behind a clock gate, through the tree's buffers
+proc gated_registers {gate} {
+  set registers {}
   set nets [list [[$gate findITerm GCLK] getNet]]
-  set level 0
   while {[llength $nets]} {
-    incr level
-    set buffers {}
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] ni $cts_buffers} continue
-        set output [[$inst findITerm X] getNet]
-        set drives_buffer 0
-        foreach load [$output getITerms] {
-          if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] in $cts_buffers} {
-            set drives_buffer 1
-          }
-        }
-        if {$drives_buffer} {
-          lappend buffers $inst
-          lappend next $output
+        set load [$iterm getInst]
+        if {[[$load getMaster] getName] in $::cts_buffers} {
+          lappend next [[$load findITerm X] getNet]
+        } else {
+          lappend registers [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
         }
       }
-    }
-    set largest ""
-    foreach cell $cts_buffers {
-      foreach inst $buffers {
-        if {[[$inst getMaster] getName] eq $cell} {
-          set largest $cell
-        }
-      }
-    }
-    set swapped 0
-    foreach inst $buffers {
-      if {[[$inst getMaster] getName] ne $largest} {
-        $inst swapMaster [[ord::get_db] findMaster $largest]
-        incr swapped
-      }
-    }
-    if {[llength $buffers]} {
-      puts "Branch of $gate_name, level $level: [llength $buffers] buffers, all $largest ($swapped swapped)"
     }
     set nets $next
   }
+  return $registers
+}
+
+proc gated_spread {gate} {
+  set arrivals [lsort -real [lmap pin [gated_registers $gate] {get_property $pin arrival_max_rise}]]
+  return [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+}
+
+# Build a named gated branch again, alone, where the whole tree left it too wide
+# The builder balances the whole tree of clk within its own bound, so a large
+# gated branch can keep sub-branches of unequal loads and wire. A second build
+# on the gate's output net takes only that branch's registers and leaves the
+# rest of the tree as it stands. A branch within the rebuild spread keeps the
+# builder's first tree.
+estimate_parasitics -placement
+foreach gate_name $cts_rebuilt_gates {
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    error "No clock gate $gate_name"
+  }
+  set spread [gated_spread $gate]
+  if {$spread <= $cts_branch_rebuild_spread} {
+    puts [format "Branch of %s spreads %.4f ns, kept" $gate_name $spread]
+    continue
+  }
+  puts [format "Branch of %s spreads %.4f ns, built again within %.3f ns" $gate_name $spread $cts_branch_max_skew]
+  clock_tree_synthesis \
+    -clk_nets [[[$gate findITerm GCLK] getNet] getName] \
+    -buf_list $cts_buffers \
+    -root_buf $cts_root_buffer \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -sink_clustering_buffer $cts_leaf_buffer \
+    -distance_between_buffers $cts_buffer_distance \
+    -max_skew $cts_branch_max_skew
+  estimate_parasitics -placement
+  puts [format "Branch of %s now spreads %.4f ns" $gate_name [gated_spread $gate]]
 }
 
 # Advance each SRAM's clock: feed its leaf from the net the given levels up

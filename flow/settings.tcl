@@ -213,12 +213,16 @@ set clock_gate_cell sg13g2_slgcp_1
 set sram_clock_advance_levels 2
 set sram_master_pattern RM_IHPSG13_1P_*
 
-# Gated branches whose every level is built of one cell, the largest that the
-# builder chose there. On the placement at 6.25 ns the builder gave the spectrum
-# engine's branch one sg13g2_buf_8 beside three sg13g2_buf_16 at its second
-# level, and the branch spread 0.057 ns without derate, its 21 leaves behind the
-# smaller cell the latest; with the one cell swapped it spreads 0.033 ns.
-set cts_uniform_gates {u_spectrum.u_engine_clock_gate.u_cell}
+# Gated branches built again alone, after the whole tree, within their own
+# skew bound. The spectrum engine's branch must spread no more than 0.05 ns
+# after routing. Within the whole tree's bound it spread 0.050 ns at the tree
+# stage on the compact outline, and 0.071 ns once each of its levels had been
+# given one cell. Built alone within 0.02 ns it spreads 0.011 ns there. Routing
+# added up to 0.013 ns to the branch's spread at the tree stage (0.016 to
+# 0.030 ns on the standard outline), so a branch within 0.03 ns keeps its tree.
+set cts_rebuilt_gates {u_spectrum.u_engine_clock_gate.u_cell}
+set cts_branch_rebuild_spread 0.03
+set cts_branch_max_skew 0.02
 
 # Port register columns
 # Each column of port registers gets a branch of its own, from a buffer at
