@@ -73,7 +73,7 @@ Capture
 
 A capture stores 64 frames (256 samples) of every phase, 128 residuals per phase. It starts at a frame boundary, at sample S (S mod 4 = 0), and its window holds samples S to S+255. Frame f of the window holds samples S+4f to S+4f+3.
 
-A capture starts on a capture command or, in continuous mode, after each transform. The start S is the first frame boundary at which the capture is allowed after its request. A capture is not allowed while a transform runs. A capture command that arrives while a transform runs is held, STATUS.CAPTURE_HELD is set, and the capture starts at the first frame boundary after the transform ends. In continuous mode that is also where the next continuous capture starts, so the held command and the continuous capture are one and the same capture. A capture command during a capture, or a second command while one is held, is ignored.
+A capture starts on a capture command or, in continuous mode, after each transform. Control arms a capture 17 cycles before S. S is the first frame boundary that is at least 18 cycles after the cycle in which the request takes its register (COMMAND, or CONTROL for CONTINUOUS), at least 18 cycles after the last cycle of a running self-test, and after the end (TRANSFORM_END) of the transform of every earlier capture. A capture command taken while a transform runs, or while a written capture waits for its transform, is held (STATUS.CAPTURE_HELD, section "Address map"). In continuous mode the held command and the next continuous capture are one and the same capture. A capture counts as running from its arming cycle S - 17 until its last word is written. A capture command during a capture, or a second command while one is held, is ignored.
 
 The word of frame f of phase p is read at offset ``p * 64 + f`` of the capture window. Its contents are undefined until the first capture after ``rst_n`` has completed. All 64 words of every phase are written in every capture, so no residual is dropped.
 
@@ -117,7 +117,7 @@ Macro m of SELF_TEST's fail bits is capture bank m for m = 0 to 3, the bank that
 Start. A COMMAND write with bit 3 set starts the test only if the block is idle in the cycle in which the write takes the register. The block is idle when all of these hold in that cycle:
 
 * CONTINUOUS is 0, and bits 0 and 1 of the same word are 0;
-* no capture command waits to be armed, and no capture is armed, runs, waits for its transform or is being transformed; a capture command counts from the cycle after its write takes COMMAND, while STATUS bit 0 rises only some cycles later, when the capture starts;
+* no capture command waits to be armed, and no capture is armed, runs, waits for its transform or is being transformed; a capture command counts from the cycle after its write takes COMMAND, while STATUS bit 0 rises only in cycle S - 14;
 * no transform or clear pass runs, no averaging restart is held, and no averaging restart written in the previous cycle waits to act.
 
 Otherwise the start is refused: SELF_TEST.REFUSED is set, DONE and the fail bits keep the result of the last test, and nothing else changes. An alarm clear (bit 2) in the same word acts as usual in both cases. After a core reset the clear pass must end (STATUS bit 3 low) before a start is taken. A SELF_TEST read sent in a later packet than the start's write sees the outcome of that write: RUNNING or REFUSED is 1 (or DONE, if the test has already ended). Read REFUSED before you trust DONE: after a refused start DONE may still describe an earlier test.
@@ -219,8 +219,10 @@ Unused bits and other addresses read 0, and writes to them and to read-only regi
 ===  ===============  ======================================================
 Bit  STATUS field     Set while
 ===  ===============  ======================================================
-0    CAPTURE_BUSY     a capture is armed (from 16 cycles before S), in its window, or writing its last words
-1    CAPTURE_HELD     a capture command waits for a transform to end
+0    CAPTURE_BUSY     a capture is armed (from cycle S - 14), in its window, or writing its last words
+1    CAPTURE_HELD     a capture command waits for a transform to end, from the cycle after the command takes COMMAND
+                      to cycle TRANSFORM_END - 17 of that transform (0 from TRANSFORM_END - 16). A command taken in
+                      TRANSFORM_END - 17 or later never sets it
 2    TRANSFORM_BUSY   a transform runs
 3    CLEAR_BUSY       the clear pass runs
 4    RESTART_HELD     an averaging restart waits for a transform to end
@@ -239,7 +241,8 @@ Requests that meet
 ====================================================  =================================================================
 Case                                                  Outcome
 ====================================================  =================================================================
-capture command during a transform                    held (CAPTURE_HELD), starts at the first frame boundary after the transform ends
+capture command during a transform                    held, and starts at S as section "Capture" gives it; CAPTURE_HELD as
+                                                      section "Address map" gives it
 capture command during a capture                      ignored
 restart command during a transform                    held (RESTART_HELD), the clear pass runs when the transform ends
 restart command during a capture                      the clear pass runs at once, and the capture's transform waits for it
@@ -267,7 +270,7 @@ alarm clear in the cycle of a masked phase's compare  the clear acts on ``alarm`
 alarm clear in the cycle of an unmasked phase's set   ``alarm`` stays set, ALARM_PHASES holds only the setting phase's bit, and the earlier bits are cleared
 read of ALARM_MASK                                    bits 15:0 return the value last written since ``rst_n`` was released, else 0; bits 31:16 read 0
 CONTINUOUS cleared during a capture                   that capture and its transform complete, and no further capture starts
-CONTINUOUS set while idle                             a capture starts at the next allowed frame boundary
+CONTINUOUS set while idle                             a capture starts at S as section "Capture" gives it
 alarm set and alarm clear in one cycle                the alarm stays set
 masked phase over the threshold, and alarm clear in   MASKED_OVER stays set, as the alarm does in a set and clear
   the cycle of its compare                              of one cycle; ``alarm`` and ALARM_PHASES are cleared
@@ -290,8 +293,8 @@ capture command during the self-test                  ignored, not held; no capt
 averaging restart during the self-test                ignored; no clear pass runs, and STATUS.RESTART_HELD stays 0. A bank that
                                                       passed holds 0 in every average after the test
 alarm clear during the self-test                      acts as usual on ``alarm``, ALARM_PHASES and MASKED_OVER
-CONTINUOUS set during the self-test                   the first capture starts at the first frame boundary at which a capture is
-                                                      allowed after the test ends
+CONTINUOUS set during the self-test                   the first capture starts at S as section "Capture" gives it, at least 18
+                                                      cycles after the test's last cycle
 capture window read during the self-test              waits until the test ends and is then served as in an idle block: it returns
                                                       the word that the test left (0 in a macro that passed), unless CONTINUOUS is
                                                       1, in which case it waits on for the capture that starts after the test and
@@ -306,13 +309,13 @@ register read during the self-test                    served as usual; SELF_TEST
                                                       writes 0 to every average, as after any core reset
 ``cfg_rst_n`` low during the self-test                the test runs on and ends as usual; SELF_TEST is kept, and a read in
                                                       progress is lost with no response, as after any configuration reset
-command, register write or window read taken in       acts as in an idle block: a capture starts at the next allowed frame
-  the first cycle after the self-test ends            boundary, a window read is served, a start is taken and begins a new test
+command, register write or window read taken in       acts as in an idle block: a capture starts at S as section "Capture" gives
+  the first cycle after the self-test ends            it, a window read is served, a start is taken and begins a new test
 SELF_TEST read in the cycle in which the test         returns RUNNING 1 and DONE 0 if the read takes the register in the test's
   ends                                                last cycle, RUNNING 0 and DONE 1 from the next cycle
 ====================================================  =================================================================
 
-In continuous mode a capture starts at the first frame boundary after each transform ends, and a transform follows each capture.
+In continuous mode a capture follows each transform, at the S that section "Capture" gives, and a transform follows each capture.
 
 Resets
 ------

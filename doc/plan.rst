@@ -89,7 +89,7 @@ f+1         it waits in the lane's word register, then moves to the band-to-swit
 f+2         the switch writes it in slot s into bank b at address ``s * 64 + f``
 ==========  ====================================================================
 
-No residual is lost. Every lane finishes exactly one word a frame, and the four banks offer sixteen write slots a frame, one for each lane. Each register on the way is loaded once a frame and holds its word for the whole frame in which the next stage takes it, so a word is never overwritten before it is written, whatever its slot. The banks write in 256 consecutive cycles, while no transform runs and control reads of the window wait. The two-frame offset, the same for every lane, leaves room for the register stage that the long path from the lane band needs. The quadrant pair and the four crossing signs are taken from I and Q of sample S-8 and held for the window, so control arms the capture 16 cycles ahead of S.
+No residual is lost. Every lane finishes exactly one word a frame, and the four banks offer sixteen write slots a frame, one for each lane. Each register on the way is loaded once a frame and holds its word for the whole frame in which the next stage takes it, so a word is never overwritten before it is written, whatever its slot. The banks write in 256 consecutive cycles, while no transform runs and control reads of the window wait. The two-frame offset, the same for every lane, leaves room for the register stage that the long path from the lane band needs. The quadrant pair and the four crossing signs are taken from I and Q of sample S-8 and held for the window, so control arms the capture in cycle S - 17 and the switch starts its schedule 16 cycles ahead of S.
 
 Transform
 ~~~~~~~~~
