@@ -73,7 +73,7 @@ Capture
 
 A capture stores 64 frames (256 samples) of every phase, 128 residuals per phase. It starts at a frame boundary, at sample S (S mod 4 = 0), and its window holds samples S to S+255. Frame f of the window holds samples S+4f to S+4f+3.
 
-A capture starts on a capture command or, in continuous mode, after each transform. Control arms a capture 17 cycles before S. S is the first frame boundary that is at least 18 cycles after the cycle in which the request takes its register (COMMAND, or CONTROL for CONTINUOUS), at least 18 cycles after the last cycle of a running self-test, and after the end (TRANSFORM_END) of the transform of every earlier capture. A capture command taken while a transform runs, or while a written capture waits for its transform, is held (STATUS.CAPTURE_HELD, section "Address map"). In continuous mode the held command and the next continuous capture are one and the same capture. A capture counts as running from its arming cycle S - 17 until its last word is written. A capture command during a capture, or a second command while one is held, is ignored.
+A capture starts on a capture command or, in continuous mode, after each transform. Control arms a capture 17 cycles before S. S is the first frame boundary that is at least 18 cycles after the cycle in which the request takes its register (COMMAND, or CONTROL for CONTINUOUS), at least 18 cycles after the last cycle of a running self-test, and after the end (TRANSFORM_END) of the transform of every earlier capture. A capture command taken while a transform runs, or while a written capture waits for its transform, is held (STATUS.CAPTURE_HELD, section "Address map"). In continuous mode the held command and the next continuous capture are one and the same capture. A capture counts as running from its arming cycle S - 17 until CAPTURE_COUNT is incremented. A capture command during a capture, or a second command while one is held, is ignored.
 
 The word of frame f of phase p is read at offset ``p * 64 + f`` of the capture window. Its contents are undefined until the first capture after ``rst_n`` has completed. All 64 words of every phase are written in every capture, so no residual is dropped.
 
@@ -105,7 +105,7 @@ Every transform writes its new averages in groups of MAC_LANES bins, numbered fr
 Clear pass
 ~~~~~~~~~~
 
-The spectrum banks are unknown at power-up. When the core leaves reset, and on an averaging restart command, a clear pass writes 0 to all 1,024 averages in 256 cycles. No transform starts and no spectrum read is served until it ends. A restart command that arrives while a transform runs is held, STATUS.RESTART_HELD is set, and the clear pass starts when the transform ends, before any later transform. Until the clear pass starts, spectrum reads return the old averages. A capture that is allowed meanwhile runs as usual, and its transform starts after the clear pass.
+The spectrum banks are unknown at power-up. When the core leaves reset, and on an averaging restart command, a clear pass writes 0 to all 1,024 averages in 256 cycles. No transform starts and no spectrum read is served until it ends. A restart command that arrives while a transform runs is held, STATUS.RESTART_HELD is set, and the clear pass starts when the transform ends, before any later transform. A second restart while one is held is ignored, so one clear pass runs. Until the clear pass starts, spectrum reads return the old averages. A capture that is allowed meanwhile runs as usual, and its transform starts after the clear pass.
 
 Memory self-test
 ----------------
@@ -243,6 +243,9 @@ Case                                                  Outcome
 ====================================================  =================================================================
 capture command during a transform                    held, and starts at S as section "Capture" gives it; CAPTURE_HELD as
                                                       section "Address map" gives it
+capture command while a written capture waits for     held, and starts at S as section "Capture" gives it, after that transform
+  its transform (a restart during the capture made    ends; CAPTURE_HELD as section "Address map" gives it
+  the transform wait for the clear pass)
 capture command during a capture                      ignored
 restart command during a transform                    held (RESTART_HELD), the clear pass runs when the transform ends
 restart command during a capture                      the clear pass runs at once, and the capture's transform waits for it
@@ -269,7 +272,8 @@ alarm clear in the cycle of a masked phase's compare  the clear acts on ``alarm`
                                                       cleared; a phase over the threshold sets MASKED_OVER, which that clear leaves set
 alarm clear in the cycle of an unmasked phase's set   ``alarm`` stays set, ALARM_PHASES holds only the setting phase's bit, and the earlier bits are cleared
 read of ALARM_MASK                                    bits 15:0 return the value last written since ``rst_n`` was released, else 0; bits 31:16 read 0
-CONTINUOUS cleared during a capture                   that capture and its transform complete, and no further capture starts
+CONTINUOUS cleared during a capture, which runs       that capture and its transform complete, and no further capture starts.
+  from its arming cycle S - 17                        A clear that takes CONTROL before the arming cycle lets no further capture start
 CONTINUOUS set while idle                             a capture starts at S as section "Capture" gives it
 alarm set and alarm clear in one cycle                the alarm stays set
 masked phase over the threshold, and alarm clear in   MASKED_OVER stays set, as the alarm does in a set and clear
