@@ -167,7 +167,7 @@ PILOT_INDEX and SKEW_SCALE are taken at the copy and hold for that round. The re
 Packets
 -------
 
-Requests arrive on ``cfg_in`` and responses leave on ``cfg_out``. A word moves when valid and ready are both high at a rising edge of ``cfg_clk``. While ``cfg_out_valid`` is low, ``cfg_out_data`` and ``cfg_out_first`` are 0. The first word of every packet is a header with ``first`` high. Every other word has ``first`` low.
+Requests arrive on ``cfg_in`` and responses leave on ``cfg_out``. A word moves when valid and ready are both high at a rising edge of ``cfg_clk``. The block takes only words that move, so you may change or withdraw a request word before it moves. It holds ``cfg_out_valid``, ``cfg_out_data`` and ``cfg_out_first`` steady until its word moves, unless a reset drops them (section "Resets"). While ``cfg_out_valid`` is low, ``cfg_out_data`` and ``cfg_out_first`` are 0. The first word of every packet is a header with ``first`` high. Every other word has ``first`` low.
 
 =========  ========  =====================================================
 Bits       Field     Meaning
@@ -179,7 +179,7 @@ Bits       Field     Meaning
 
 A write packet carries length+1 data words after its header, written to consecutive addresses. It gets no response. A read packet is the header alone. Its response is a header equal to the request's header, with ``cfg_out_first`` high, followed by length+1 data words read from consecutive addresses. Addresses wrap at 16 bits.
 
-Responses leave in the order of the read requests. While a response is being sent, the next request packet waits, with ``cfg_in_ready`` low once the request FIFO is full. A header with ``first`` high ends a write packet in progress: the words already written stay written, and the new header is decoded. A word with ``first`` low where a header is expected is dropped. A packet with another opcode is dropped up to the next header.
+The decoder puts a read's response words into the response FIFO and decodes the next request as soon as they are in, waiting only while that FIFO is full. The FIFO holds eight words besides the one on ``cfg_out``, so a response of up to nine words fits whole. A write or command sent behind such a read acts at once even while ``cfg_out_ready`` holds the response back, and a capture command sent that way starts its capture while the response still waits. Responses keep the order of the reads, and a read's words are taken before any later request acts. A header with ``first`` high ends a write packet in progress: the words already written stay written, and the new header is decoded. A word with ``first`` low where a header is expected is dropped. A packet with another opcode is dropped up to the next header.
 
 Address map
 -----------
