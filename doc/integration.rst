@@ -305,14 +305,18 @@ Lane  Latency on RTL (cycles)  Latency on the final netlist (cycles)
 15    4                        4
 ====  =======================  =====================================
 
-==================================================  =======================================  ==========  ===============
-Figure                                              Limit                                    RTL         Final netlist
-==================================================  =======================================  ==========  ===============
-pass-through latency, every phase                   4 cycles, the same on all 16             4           4
-dropped residuals over three back-to-back captures  0                                        0           0
-capture window                                      256 cycles                               256         256
-transform, from first read to last average          131,600 / MAC_LANES cycles               131,083     131,083
-==================================================  =======================================  ==========  ===============
+========================================================  ==========================================  ===================  ===================
+Figure                                                    Limit                                       RTL                  Final netlist
+========================================================  ==========================================  ===================  ===================
+pass-through latency, every phase                         4 cycles, the same on all 16                4                    4
+dropped residuals over three back-to-back captures        0                                           0                    0
+capture window                                            256 cycles                                  256                  256
+transform with MAC_LANES = 1, first read to last average  0.47 ms with two lanes (cycles times        131,083 cycles,      131,083 cycles,
+                                                          MAC_LANES at most 131,600)                  0.94 ms at 140 MHz,  0.94 ms at 140 MHz,
+                                                                                                      0.82 ms at 160 MHz   0.82 ms at 160 MHz
+========================================================  ==========================================  ===================  ===================
+
+The requirements plan two lanes, and the block is delivered with one, so its spectra and alarm are updated at half the planned rate. *Lichinga-SJM interface*, section "Spectrum engine", gives the block's bound on a transform.
 
 A capture command that arrives during a continuous-mode transform is served by the next continuous capture and does not start a capture of its own, as *Lichinga-SJM interface*, section "Capture", states. The workload run checks that case.
 

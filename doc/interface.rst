@@ -96,7 +96,7 @@ ALARM_MASK (from release 1.2) holds one bit per phase. Each transform takes the 
 
 POWER_SHIFT, AVG_SHIFT, BAND_LO, BAND_HI, BAND_THRESHOLD and ALARM_MASK are taken when a transform starts and hold for the whole transform. A transform takes the values that the registers hold in its first cycle, the cycle that TRANSFORM_START records and the first in which STATUS.TRANSFORM_BUSY is high. A write that changes a register at the clock edge that ends that cycle, or later, applies from the next transform, and one that changed it at an earlier edge applies to this transform. The interface gives no fixed latency from a word on ``cfg_in`` to the register write, so a test at the ports that writes close to a transform's start must accept either outcome.
 
-The engine has MAC_LANES lanes (1, 2 or 4). One phase takes 64 / MAC_LANES groups of 128 cycles, one bin per lane in each group, and a transform takes 131,072 / MAC_LANES cycles plus at most 64 cycles of fill and drain. TRANSFORM_START holds the cycle of the transform's first read and TRANSFORM_END the cycle of its last averaged bin write, so a transform takes ``TRANSFORM_END - TRANSFORM_START + 1`` cycles. TRANSFORM_COUNT is incremented at its end.
+The engine has MAC_LANES lanes (1, 2 or 4). One phase takes 64 / MAC_LANES groups of 128 cycles, one bin per lane in each group, and a transform takes 131,072 / MAC_LANES cycles plus at most 64 cycles of fill and drain. TRANSFORM_START holds the cycle of the transform's first read and TRANSFORM_END the cycle of its last averaged bin write, so a transform takes ``TRANSFORM_END - TRANSFORM_START + 1`` cycles. The block is delivered with one lane, and its transform takes 131,083 cycles. TRANSFORM_COUNT is incremented at its end.
 
 The average of bin k of phase p is read at offset ``p * 64 + k`` of the spectrum window.
 

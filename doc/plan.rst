@@ -291,7 +291,7 @@ Buffers and levels are ``make clock-tree-report``'s, and latency and skew the si
 Size
 ----
 
-The first synthesis, at 7.142 ns, counted 49,867 cells with one MAC lane, 53,830 with two and 61,907 with four. ``MAC_LANES`` is 1, the count nearest the 31,000-cell estimate, and a transform takes 131,083 cycles, 0.94 ms, against the bound of 131,600. The netlist signed off today is synthesized at 6.25 ns and holds 50,122 cells and 9,907 flip-flops, within the specification's ceiling of 62,000. No function was cut for the excess over the estimate, which comes mostly from the fit lanes' 36-bit means and barrel shifters (*Lichinga-SJM releases*, section "Size of the first synthesis").
+The first synthesis, at 7.142 ns, counted 49,867 cells with one MAC lane, 53,830 with two and 61,907 with four. ``MAC_LANES`` is 1, the count nearest the 31,000-cell estimate, and a transform takes 131,083 cycles (0.94 ms at 140 MHz, 0.82 ms at 160 MHz), within the bound of *Lichinga-SJM interface*, section "Spectrum engine". The requirements' 0.47 ms is planned with two lanes, so with one the spectra and the alarm are updated at half the planned rate. The netlist signed off today is synthesized at 6.25 ns and holds 50,122 cells and 9,907 flip-flops, within the specification's ceiling of 62,000. No function was cut for the excess over the estimate, which comes mostly from the fit lanes' 36-bit means and barrel shifters (*Lichinga-SJM releases*, section "Size of the first synthesis").
 
 Power
 -----

@@ -21,7 +21,8 @@ Figures come from run R41 (layouts of commit 7c536f6, recorded at 6f6600b), with
 | Hold, fast corner | >= 0 | +0.028 ns (+0.038) | the same | +0.062 ns (+0.055) | the same |
 | Port-register skew | <= 2% of the period | 0.015 ns | the same | 0.014 ns | the same |
 | Engine's gated branch | none (own bound 0.05 ns) | 0.030 ns | the same | 0.069 ns, over | the same |
-| Latency, dropped residuals, capture, transform | 4 cycles, 0, 256, 131,600 | 4, 0, 256, 131,083 | the same | the same | the same |
+| Latency, dropped residuals, capture | 4 cycles, 0, 256 | 4, 0, 256 | the same | the same | the same |
+| Transform, `MAC_LANES` = 1 | 0.47 ms with two lanes (cycles x `MAC_LANES` <= 131,600) | 131,083 cycles, 0.94 ms | 131,083 cycles, 0.82 ms | 131,083 cycles, 0.94 ms | 131,083 cycles, 0.82 ms |
 | Die area | locked per outline | 3,190,111 um2 | the same | 2,625,348 um2 | the same |
 | Utilization at sign-off | 46% at the start | 52.0% | the same | 63.1% | the same |
 | Power, workload, test idle | 70 mW aimed at | 70.08 mW (70.20) | 80.00 mW (80.10) | 71.04 mW (70.73) | 81.10 mW (80.75) |
