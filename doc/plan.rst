@@ -135,11 +135,11 @@ Setup is closed at the slow corner (1.08 V, 125 C) and hold at the slow and fast
 
 Each reset asserts asynchronously in its own domain and is released through ``sjm_reset_sync``. In the other domain its assertion and release act as a synchronous clear, because an asynchronous clear would strike registers that feed live logic of the running domain, such as the decoder strobes into the register file. The pointers cross through three stages and the clear through two, so a clear reaches a FIFO half before the other half's cleared pointer does, and no stale word is read. The pass-through registers have no reset, so samples keep flowing while the monitor is in reset (*Lichinga-SJM interface*, section "Resets").
 
-Every flip-flop is a scan flip-flop. Sixteen chains are stitched by location after the first global placement, chains 0 to 14 on ``clk`` and chain 15 on ``cfg_clk``, so no chain mixes clocks or needs a lock-up latch, and none ends on the first stage of a synchronizer or on a flip-flop without a reset. ``scan_out`` follows a chain's last flip-flop in functional mode, so it is known after reset, which ``make xcheck-final`` checks on the final netlist (failure case ``make xcheck-scan-bad``). With ``test_mode`` high the reset synchronizers pass the reset pins, and ``scan_en`` drives the test enable of every clock gate. In shift both clocks run at 25 MHz. The chains hold 9,907 flip-flops (on the standard outline 637 or 638 on each chain of ``clk`` and 342 on chain 15), and ``make scan-shift`` and ``make scan-shift-final`` shift every chain of the placed and the final netlist.
+Every flip-flop is a scan flip-flop. Sixteen chains are stitched by location after the first global placement, chains 0 to 14 on ``clk`` and chain 15 on ``cfg_clk``, so no chain mixes clocks or needs a lock-up latch, and none ends on the first stage of a synchronizer or on a flip-flop without a reset. ``scan_out`` follows a chain's last flip-flop in functional mode, so it is known after reset, which ``make xcheck-final`` checks on the final netlist (failure case ``make xcheck-scan-bad``). With ``test_mode`` high the reset synchronizers pass the reset pins, and ``scan_en`` drives the test enable of every clock gate. In shift both clocks run at 25 MHz. In release 3.0 the chains hold 9,964 flip-flops, 641 or 642 on each chain of ``clk`` and 342 on chain 15 on both outlines (run R41), and ``make scan-shift`` and ``make scan-shift-final`` shift every chain of the placed and the final netlist.
 
 The registers of ``sample_in`` and ``sample_out`` stand in one column along each edge, 2 mm long. A buffer at the middle of each column, 20 um inside it, takes ``clk`` from the port and drives only the column's registers, and the tree builder balances that branch against the rest of the tree. ``make check-port-clocks`` holds the registers of each port group within 2% of the period (0.143 ns, or 0.125 ns at 160 MHz), and they are clocked within 0.013 ns (compact: 0.010 ns).
 
-Clock gates are sg13g2_slgcp_1 cells behind ``sjm_clock_gate``, 189 on ``clk`` (run R21) and 8 on ``cfg_clk``. They gate the four means of every lane (64 gates), the phase unit and the spectrum engine while idle, the capture words, the register file, the load-enable registers of the bridge, control, the engine, the switch and the lanes, the SRAM read data and the engine's copy of the alarm mask. Each takes ``scan_en`` as its test enable and opens while ``rst_n`` is low, and synthesis infers none. The MASKED_OVER flag (STATUS bit 6) runs on the free clock, since the alarm's gated clock would miss the masked compares.
+Clock gates are sg13g2_slgcp_1 cells behind ``sjm_clock_gate``, 206 in release 3.0 (run R41), 198 on ``clk`` and 8 on ``cfg_clk``. They gate the four means of every lane (64 gates), the phase unit and the spectrum engine while idle, the capture words, the register file, the load-enable registers of the bridge, control, the engine, the switch and the lanes, the SRAM read data, the engine's copy of the alarm mask and the memory self-test. Each takes ``scan_en`` as its test enable and opens while ``rst_n`` is low, and synthesis infers none. The MASKED_OVER flag (STATUS bit 6) runs on the free clock, since the alarm's gated clock would miss the masked compares.
 
 Floorplan
 ---------
@@ -232,7 +232,7 @@ The block is signed off at 140 MHz (``clk`` at 7.142 ns), the specification's cl
 
 The constraints take the grade as ``SJM_GRADE`` (140 or 160), which sets the functional core period and the crossing bound alone, and ``make grade-config-check`` holds the two configurations equal but for the grade. ``make grade-timing`` sorts every endpoint into a path class (``scripts/path_classes.py``). CI runs the testbench at 6.25 ns, and ``make bench-periods`` at 7.142, 6.25 and 5.714 ns.
 
-At 6.25 ns the standard outline keeps +0.390 ns of setup, in the MAC lane's first multiply stage (``u_spectrum.sample[8]`` to ``real_high[22]``), and +0.038 ns of hold at the fast corner on the SRAM write side, and at 7.142 ns +1.282 ns and +0.038 ns. The shift mode keeps +2.098 ns at its 6.0 ns crossing bound.
+In release 3.0 (run R41) the standard outline keeps +0.223 ns of setup at 6.25 ns, in the fit lanes' I/Q paths, and +0.028 ns of hold at the fast corner on the SRAM write side, and at 7.142 ns +1.114 ns and +0.028 ns. The shift mode keeps +2.151 ns at its 6.0 ns crossing bound.
 
 Timing budgets
 --------------
@@ -273,25 +273,25 @@ The hold uncertainty of 50 ps covers jitter and clock skew at sign-off, and the 
 Clock tree
 ----------
 
-Each clock gate is moved to the middle of its registers, and the tree builder clusters the sinks under each gate by eight, the kit's fanout limit, over up to 120 um, with sg13g2_buf_4 to sg13g2_buf_16 and a repeater every 800 um on the trunk. Every leaf is an sg13g2_buf_4 (``cts_leaf_buffer``), because leaves sized by load mix cells whose delays differ by about 0.066 ns. Each level of the spectrum engine's branch takes one cell (``cts_uniform_gates``), which keeps that branch within the project's bound of 0.05 ns (``make gated-clock-skew``). The builder's skew bound stays at 0.15 ns, since 0.05 ns left no skew for the fit lanes' paths and cost 0.17 ns of setup.
+Each clock gate is moved to the middle of its registers, and the tree builder clusters the sinks under each gate by eight, the kit's fanout limit, over up to 120 um, with sg13g2_buf_4 to sg13g2_buf_16 and a repeater every 800 um on the trunk. Every leaf is an sg13g2_buf_4 (``cts_leaf_buffer``), because leaves sized by load mix cells whose delays differ by about 0.066 ns. Each level of the spectrum engine's branch takes one cell (``cts_uniform_gates``), to keep that branch within the project's bound of 0.05 ns (``make gated-clock-skew``), which the compact outline misses (section "Open items"). The builder's skew bound stays at 0.15 ns, since 0.05 ns left no skew for the fit lanes' paths and cost 0.17 ns of setup.
 
 After the tree is built, the leaf buffer of each SRAM's clock pin is fed from the net two levels nearer the root (``sram_clock_advance_levels``), stopping below a clock gate, the root or a net that already drives 8 loads. The SRAM keeps its own leaf and the read registers theirs. The SRAM clocks then lead their read registers by 0.46 to 0.50 ns, or 0.22 to 0.27 ns for spectrum banks 1 to 3, which moved one level. This buys read setup with write setup and read hold. ``make sram-paths`` reports both sides at both corners in both modes. At 6.25 ns the worst read keeps +0.403 ns by sign-off and the write side +1.797 ns of setup.
 
 =========================================  =====================  =====================
 Tree of ``clk``, slow corner               Standard               Compact
 =========================================  =====================  =====================
-buffers, levels                            1,987, 7 to 8          2,025, 8
-latency, skew (sign-off)                   1.576 ns, 0.158 ns     1.559 ns, 0.192 ns
-engine's gated branch, no derate           0.050 ns               0.041 ns
+buffers, levels                            1,996, 10              2,314, 9
+latency, skew (sign-off)                   1.789 ns, 0.279 ns     1.535 ns, 0.181 ns
+engine's gated branch, no derate           0.030 ns               0.069 ns
 clock network power, 140 / 160 MHz         12.98 / 14.80 mW       13.22 / 15.08 mW
 =========================================  =====================  =====================
 
-Buffers and levels are ``make clock-tree-report``'s, and latency and skew the sign-off clock check's.
+The figures are release 3.0's, from run R41 and, for the gated branch, its release run R42. The clock network power is release 2.1's (runs R34 and R37). Buffers and levels are ``make clock-tree-report``'s, and latency and skew the sign-off clock check's.
 
 Size
 ----
 
-The first synthesis, at 7.142 ns, counted 49,867 cells with one MAC lane, 53,830 with two and 61,907 with four. ``MAC_LANES`` is 1, the count nearest the 31,000-cell estimate, and a transform takes 131,083 cycles (0.94 ms at 140 MHz, 0.82 ms at 160 MHz), within the bound of *Lichinga-SJM interface*, section "Spectrum engine". The requirements' 0.47 ms is planned with two lanes, so with one the spectra and the alarm are updated at half the planned rate. The netlist signed off today is synthesized at 6.25 ns and holds 50,122 cells and 9,907 flip-flops, within the specification's ceiling of 62,000. No function was cut for the excess over the estimate, which comes mostly from the fit lanes' 36-bit means and barrel shifters (*Lichinga-SJM releases*, section "Size of the first synthesis").
+The first synthesis, at 7.142 ns, counted 49,867 cells with one MAC lane, 53,830 with two and 61,907 with four. ``MAC_LANES`` is 1, the count nearest the 31,000-cell estimate, and a transform takes 131,083 cycles (0.94 ms at 140 MHz, 0.82 ms at 160 MHz), within the bound of *Lichinga-SJM interface*, section "Spectrum engine". The requirements' 0.47 ms is planned with two lanes, so with one the spectra and the alarm are updated at half the planned rate. The netlist of release 3.0 is synthesized at 6.25 ns and holds 50,926 cells and 9,964 flip-flops (run R41), within the specification's ceiling of 62,000. No function was cut for the excess over the estimate, which comes mostly from the fit lanes' 36-bit means and barrel shifters (*Lichinga-SJM releases*, section "Size of the first synthesis").
 
 Power
 -----

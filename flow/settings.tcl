@@ -58,7 +58,7 @@ if {![dict exists $outline_dies $outline]} {
 set die_size [dict get $outline_dies $outline]
 
 # The compact die starts at 56.6% at the floorplan, by the same count, and at
-# 58.8% with its 212 spare groups, which the placement adds.
+# 58.9% with its 228 spare groups, which the placement adds.
 if {$outline eq "compact"} {
   set start_utilization 56.6
 }
