@@ -39,20 +39,20 @@ Choose the outline that your floorplan has room for. The two differ in their abs
      - 20 VDD (67.96 to 1,504.36 um), 21 VSS (30.16 to 1,542.16 um)
      - 18 VDD (67.96 to 1,353.16 um), 19 VSS (30.16 to 1,390.96 um)
    * - power at 140 / 160 MHz, one instance
-     - 70.2 / 80.1 mW
-     - 70.7 / 80.7 mW
+     - 70.08 / 80.00 mW
+     - 71.04 / 81.10 mW
    * - static drop at 160 MHz, worst rail
-     - 0.076% (0.91 mV)
-     - 0.103% (1.24 mV)
+     - 0.064%
+     - 0.075%
    * - worst setup, func, at 140 / 160 MHz
-     - +1.282 / +0.390 ns
-     - +1.240 / +0.348 ns
+     - +1.114 / +0.223 ns
+     - +1.149 / +0.257 ns
    * - worst hold, fast corner
-     - +0.038 ns
-     - +0.055 ns
+     - +0.028 ns
+     - +0.062 ns
    * - scan chains on ``clk`` / ``cfg_clk``
-     - 637 or 638 / 342, MASKED_OVER on chain 10
-     - 637 or 638 / 342, MASKED_OVER on chain 6
+     - 641 or 642 / 342, MASKED_OVER on chain 9
+     - 641 or 642 / 342, MASKED_OVER on chain 8
    * - spare groups
      - 276 (4,968 cells)
      - 228 (4,104 cells)
@@ -113,14 +113,14 @@ In the functional views ``scan_en`` and ``test_mode`` have no arc, because the v
 The views' parasitics come from the same open extractor and nominal rules as sign-off's, scaled to the maximum and minimum RC corners by 1.12 and 0.88, as sign-off scales its own, and the views time the cells with the Liberty that sign-off reads (the flow platform's copy, revision 0.1.3). The views therefore describe the timing that was signed off. The kit's newer revision 0.1.4 of the cell library reads about 0.2 ns less setup slack on the block's worst paths, and you should allow for that if your chip is timed with it.
 
 =================================  =================  ================
-Worst slack of the block            view session       sign-off (R34)
+Worst slack of the block            view session       sign-off (R41)
 =================================  =================  ================
-setup, functional, slow corner      +1.28 ns           +1.282 ns
-hold, functional, fast corner       +0.04 ns           +0.038 ns
-setup, shift, slow corner           +3.10 ns           +3.098 ns
+setup, functional, slow corner      +1.11 ns           +1.114 ns
+hold, functional, fast corner       +0.03 ns           +0.028 ns
+setup, shift, slow corner           +3.15 ns           +3.151 ns
 =================================  =================  ================
 
-The view sessions read the 140 MHz grade's constraints. With the 160 MHz grade's, sign-off gives +0.390 ns of functional setup and +2.098 ns in shift on the same layout, with the same hold; use ``lichinga_sjm_func_160.sdc`` with the same Liberty views for a chip at 160 MHz.
+The view sessions read the 140 MHz grade's constraints. With the 160 MHz grade's, sign-off gives +0.223 ns of functional setup and +2.151 ns in shift on the same layout, with the same hold; use ``lichinga_sjm_func_160.sdc`` with the same Liberty views for a chip at 160 MHz.
 
 Timing in an empty top
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -176,24 +176,24 @@ The block's supply pins are its upright TopMetal1 straps, VDD and VSS alternatin
 The block's IR-drop analysis assumes a chip grid of horizontal TopMetal2 straps, VDD and VSS each every 100 um, that crosses the block's TopMetal1 straps and joins them with vias at every crossing of the same net. Those crossings are the feed points of the analysis, at the block's nominal supply. Your grid must feed the block at least as densely. The drop from your pads to those crossings adds to the block's own, and the two together must stay within the 3% of the specification.
 
 =============================================  ===================  ==================  ==================
-Figure                                         Limit                140 MHz (R34)       160 MHz (R34)
+Figure                                         Limit                140 MHz (R41)       160 MHz (R41)
 =============================================  ===================  ==================  ==================
-power of one instance, typical corner,         none                 70.2 mW             80.1 mW
+power of one instance, typical corner,         none                 70.08 mW            80.00 mW
 workload run at the grade's clock
-power of the two instances of a converter      none                 140.4 mW            160.3 mW
-static drop, worst rail                        3% (36 mV)           0.066%, 0.80 mV     0.076%, 0.91 mV
+power of the two instances of a converter      none                 140.16 mW           160.00 mW
+static drop, worst rail                        3% (36 mV)           0.056%              0.064%
 =============================================  ===================  ==================  ==================
 
-Both figures come from the same workload run, 404,515 cycles of ``clk``, at each grade's period; the energy of the run is the same at both (203 uJ), so the power scales with the clock. By unit, the fit lanes draw 40.2 and 45.9 mW at the two grades, the ingress and port registers 11.1 and 12.7 mW and the spectrum engine 10.0 and 11.4 mW (``make power-by-unit``; *Lichinga-SJM plan*, section "Power"). Release 1.5 drew 71.2 mW at 140 MHz, release 1.3 and 1.4 70.6 mW an instance on the same run, release 1.2 71.7 mW, release 1.1 71.6 mW and release 1.0 81.1 mW (162.2 mW for two). The spare cells of release 1.3 draw leakage alone, since their inputs are tied and their clocks never run. The figure rises and falls with the activity: each instance draws it while both clocks run and transforms follow each other in continuous mode, as in the workload run, and less while the monitor idles, since the clock gates then stop the spectrum engine and the control and bridge registers.
+Both figures come from the same workload run at each grade's period. The run takes the same energy at both grades, so the power scales with the clock. By unit, release 2.1 drew 40.2 and 45.9 mW in the fit lanes at the two grades, 11.1 and 12.7 mW in the ingress and port registers and 10.0 and 11.4 mW in the spectrum engine (run R34, ``make power-by-unit``; *Lichinga-SJM plan*, section "Power"). Release 2.0 and 2.1 drew 70.2 mW at 140 MHz, release 1.5 71.2 mW, release 1.3 and 1.4 70.6 mW an instance on the same run, release 1.2 71.7 mW, release 1.1 71.6 mW and release 1.0 81.1 mW (162.2 mW for two). The spare cells of release 1.3 draw leakage alone, since their inputs are tied and their clocks never run. The figure rises and falls with the activity: each instance draws it while both clocks run and transforms follow each other in continuous mode, as in the workload run, and less while the monitor idles, since the clock gates then stop the spectrum engine and the control and bridge registers.
 
-The block therefore uses 0.076% of the 3% drop at 160 MHz, and leaves the rest to your grid and pads. Current density in the block's grid was not judged.
+The block therefore uses 0.064% of the 3% drop at 160 MHz, and leaves the rest to your grid and pads. Current density in the block's grid was not judged.
 
 Clocks and resets
 -----------------
 
 Provide these to each instance.
 
-* ``clk``, the clock of the converter core, 140 MHz or, in the 160 MHz grade, 160 MHz, the same clock that launches ``sample_in`` at the sub-converter registers and captures ``sample_out`` at the corrector. The port registers of ``sample_in`` and ``sample_out`` stand in one column along each edge, and each column has a clock branch of its own, so all 192 registers of a column are clocked together (within 0.007 ns on ``sample_in`` and 0.008 ns on ``sample_out`` in R34, at a mean insertion delay of 1.524 and 1.526 ns at the slow corner). The port budgets count from the mean clock arrival at those registers, so your tree must reach them and the abutting registers at the same time within your own skew budget.
+* ``clk``, the clock of the converter core, 140 MHz or, in the 160 MHz grade, 160 MHz, the same clock that launches ``sample_in`` at the sub-converter registers and captures ``sample_out`` at the corrector. The port registers of ``sample_in`` and ``sample_out`` stand in one column along each edge, and each column has a clock branch of its own, so all 192 registers of a column are clocked together (within 0.005 ns on ``sample_in`` and 0.008 ns on ``sample_out``, at a mean insertion delay of 1.737 and 1.708 ns at the slow corner, by the sign-off timing check in run R41). The port budgets count from the mean clock arrival at those registers, so your tree must reach them and the abutting registers at the same time within your own skew budget.
 * ``cfg_clk``, 50 MHz, with no relation to ``clk``. The two instances may share it.
 * ``rst_n`` and ``cfg_rst_n``, low active and asserted asynchronously. Either may be asserted alone. Hold each low for at least four ``cfg_clk`` cycles (80 ns) while both clocks run, so that the other domain sees it. After ``rst_n`` rises, spectrum reads wait for the clear pass of 256 cycles.
 * ``scan_en`` and ``test_mode`` at 0 in functional operation.
