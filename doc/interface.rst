@@ -273,7 +273,7 @@ alarm clear in the cycle of a masked phase's compare  the clear acts on ``alarm`
 alarm clear in the cycle of an unmasked phase's set   ``alarm`` stays set, ALARM_PHASES holds only the setting phase's bit, and the earlier bits are cleared
 read of ALARM_MASK                                    bits 15:0 return the value last written since ``rst_n`` was released, else 0; bits 31:16 read 0
 CONTINUOUS cleared during a capture, which runs       that capture and its transform complete, and no further capture starts.
-  from its arming cycle S - 17                        A clear that takes CONTROL before the arming cycle lets no further capture start
+  from its arming cycle S - 17                        A clear that takes CONTROL before a capture's arming cycle keeps that capture from starting
 CONTINUOUS set while idle                             a capture starts at S as section "Capture" gives it
 alarm set and alarm clear in one cycle                the alarm stays set
 masked phase over the threshold, and alarm clear in   MASKED_OVER stays set, as the alarm does in a set and clear
@@ -297,8 +297,7 @@ capture command during the self-test                  ignored, not held; no capt
 averaging restart during the self-test                ignored; no clear pass runs, and STATUS.RESTART_HELD stays 0. A bank that
                                                       passed holds 0 in every average after the test
 alarm clear during the self-test                      acts as usual on ``alarm``, ALARM_PHASES and MASKED_OVER
-CONTINUOUS set during the self-test                   the first capture starts at S as section "Capture" gives it, at least 18
-                                                      cycles after the test's last cycle
+CONTINUOUS set during the self-test                   the first capture starts at S as section "Capture" gives it
 capture window read during the self-test              waits until the test ends and is then served as in an idle block: it returns
                                                       the word that the test left (0 in a macro that passed), unless CONTINUOUS is
                                                       1, in which case it waits on for the capture that starts after the test and
