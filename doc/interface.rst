@@ -73,7 +73,7 @@ Capture
 
 A capture stores 64 frames (256 samples) of every phase, 128 residuals per phase. It starts at a frame boundary, at sample S (S mod 4 = 0), and its window holds samples S to S+255. Frame f of the window holds samples S+4f to S+4f+3.
 
-A capture starts on a capture command or, in continuous mode, after each transform. The start S is the first frame boundary at which the capture is allowed after its request. A capture is not allowed while a transform runs. A capture command that arrives while a transform runs is held, STATUS.CAPTURE_HELD is set, and the capture starts at the first frame boundary after the transform ends. In continuous mode that is also where the next continuous capture starts, so the held command and the continuous capture are one and the same capture. A capture command during a capture, or a second command while one is held, is ignored.
+A capture starts on a capture command or, in continuous mode, after each transform. Control arms a capture 17 cycles before S. S is the first frame boundary that is at least 18 cycles after the cycle in which the request takes its register (COMMAND, or CONTROL for CONTINUOUS), at least 18 cycles after the last cycle of a running self-test, and after the end (TRANSFORM_END) of the transform of every earlier capture. A capture command taken while a transform runs, or while a written capture waits for its transform, is held (STATUS.CAPTURE_HELD, section "Address map"). In continuous mode the held command and the next continuous capture are one and the same capture. A capture counts as running from its arming cycle S - 17 until CAPTURE_COUNT is incremented. A capture command during a capture, or a second command while one is held, is ignored.
 
 The word of frame f of phase p is read at offset ``p * 64 + f`` of the capture window. Its contents are undefined until the first capture after ``rst_n`` has completed. All 64 words of every phase are written in every capture, so no residual is dropped.
 
@@ -96,7 +96,7 @@ ALARM_MASK (from release 1.2) holds one bit per phase. Each transform takes the 
 
 POWER_SHIFT, AVG_SHIFT, BAND_LO, BAND_HI, BAND_THRESHOLD and ALARM_MASK are taken when a transform starts and hold for the whole transform. A transform takes the values that the registers hold in its first cycle, the cycle that TRANSFORM_START records and the first in which STATUS.TRANSFORM_BUSY is high. A write that changes a register at the clock edge that ends that cycle, or later, applies from the next transform, and one that changed it at an earlier edge applies to this transform. The interface gives no fixed latency from a word on ``cfg_in`` to the register write, so a test at the ports that writes close to a transform's start must accept either outcome.
 
-The engine has MAC_LANES lanes (1, 2 or 4). One phase takes 64 / MAC_LANES groups of 128 cycles, one bin per lane in each group, and a transform takes 131,072 / MAC_LANES cycles plus at most 64 cycles of fill and drain. TRANSFORM_START holds the cycle of the transform's first read and TRANSFORM_END the cycle of its last averaged bin write, so a transform takes ``TRANSFORM_END - TRANSFORM_START + 1`` cycles. TRANSFORM_COUNT is incremented at its end.
+The engine has MAC_LANES lanes (1, 2 or 4). One phase takes 64 / MAC_LANES groups of 128 cycles, one bin per lane in each group, and a transform takes 131,072 / MAC_LANES cycles plus at most 64 cycles of fill and drain. TRANSFORM_START holds the cycle of the transform's first read and TRANSFORM_END the cycle of its last averaged bin write, so a transform takes ``TRANSFORM_END - TRANSFORM_START + 1`` cycles. The block is delivered with one lane, and its transform takes 131,083 cycles. TRANSFORM_COUNT is incremented at its end.
 
 The average of bin k of phase p is read at offset ``p * 64 + k`` of the spectrum window.
 
@@ -105,7 +105,7 @@ Every transform writes its new averages in groups of MAC_LANES bins, numbered fr
 Clear pass
 ~~~~~~~~~~
 
-The spectrum banks are unknown at power-up. When the core leaves reset, and on an averaging restart command, a clear pass writes 0 to all 1,024 averages in 256 cycles. No transform starts and no spectrum read is served until it ends. A restart command that arrives while a transform runs is held, STATUS.RESTART_HELD is set, and the clear pass starts when the transform ends, before any later transform. Until the clear pass starts, spectrum reads return the old averages. A capture that is allowed meanwhile runs as usual, and its transform starts after the clear pass.
+The spectrum banks are unknown at power-up. When the core leaves reset, and on an averaging restart command, a clear pass writes 0 to all 1,024 averages in 256 cycles. No transform starts and no spectrum read is served until it ends. A restart command that arrives while a transform runs is held, STATUS.RESTART_HELD is set, and the clear pass starts when the transform ends, before any later transform. A second restart while one is held is ignored, so one clear pass runs. Until the clear pass starts, spectrum reads return the old averages. A capture that is allowed meanwhile runs as usual, and its transform starts after the clear pass.
 
 Memory self-test
 ----------------
@@ -117,7 +117,7 @@ Macro m of SELF_TEST's fail bits is capture bank m for m = 0 to 3, the bank that
 Start. A COMMAND write with bit 3 set starts the test only if the block is idle in the cycle in which the write takes the register. The block is idle when all of these hold in that cycle:
 
 * CONTINUOUS is 0, and bits 0 and 1 of the same word are 0;
-* no capture command waits to be armed, and no capture is armed, runs, waits for its transform or is being transformed; a capture command counts from the cycle after its write takes COMMAND, while STATUS bit 0 rises only some cycles later, when the capture starts;
+* no capture command waits to be armed, and no capture is armed, runs, waits for its transform or is being transformed; a capture command counts from the cycle after its write takes COMMAND, while STATUS bit 0 rises only in cycle S - 14;
 * no transform or clear pass runs, no averaging restart is held, and no averaging restart written in the previous cycle waits to act.
 
 Otherwise the start is refused: SELF_TEST.REFUSED is set, DONE and the fail bits keep the result of the last test, and nothing else changes. An alarm clear (bit 2) in the same word acts as usual in both cases. After a core reset the clear pass must end (STATUS bit 3 low) before a start is taken. A SELF_TEST read sent in a later packet than the start's write sees the outcome of that write: RUNNING or REFUSED is 1 (or DONE, if the test has already ended). Read REFUSED before you trust DONE: after a refused start DONE may still describe an earlier test.
@@ -167,7 +167,7 @@ PILOT_INDEX and SKEW_SCALE are taken at the copy and hold for that round. The re
 Packets
 -------
 
-Requests arrive on ``cfg_in`` and responses leave on ``cfg_out``. A word moves when valid and ready are both high at a rising edge of ``cfg_clk``. While ``cfg_out_valid`` is low, ``cfg_out_data`` and ``cfg_out_first`` are 0. The first word of every packet is a header with ``first`` high. Every other word has ``first`` low.
+Requests arrive on ``cfg_in`` and responses leave on ``cfg_out``. A word moves when valid and ready are both high at a rising edge of ``cfg_clk``. The block takes only words that move, so you may change or withdraw a request word before it moves. It holds ``cfg_out_valid``, ``cfg_out_data`` and ``cfg_out_first`` steady until its word moves, unless a reset drops them (section "Resets"). While ``cfg_out_valid`` is low, ``cfg_out_data`` and ``cfg_out_first`` are 0. The first word of every packet is a header with ``first`` high. Every other word has ``first`` low.
 
 =========  ========  =====================================================
 Bits       Field     Meaning
@@ -179,7 +179,7 @@ Bits       Field     Meaning
 
 A write packet carries length+1 data words after its header, written to consecutive addresses. It gets no response. A read packet is the header alone. Its response is a header equal to the request's header, with ``cfg_out_first`` high, followed by length+1 data words read from consecutive addresses. Addresses wrap at 16 bits.
 
-Responses leave in the order of the read requests. While a response is being sent, the next request packet waits, with ``cfg_in_ready`` low once the request FIFO is full. A header with ``first`` high ends a write packet in progress: the words already written stay written, and the new header is decoded. A word with ``first`` low where a header is expected is dropped. A packet with another opcode is dropped up to the next header.
+The decoder puts a read's response words into the response FIFO and decodes the next request as soon as they are in, waiting only while that FIFO is full. The FIFO holds eight words besides the one on ``cfg_out``, so a response of up to nine words fits whole. A write or command sent behind such a read acts at once even while ``cfg_out_ready`` holds the response back, and a capture command sent that way starts its capture while the response still waits. Responses keep the order of the reads, and a read's words are taken before any later request acts. A header with ``first`` high ends a write packet in progress: the words already written stay written, and the new header is decoded. A word with ``first`` low where a header is expected is dropped. A packet with another opcode is dropped up to the next header.
 
 Address map
 -----------
@@ -219,8 +219,10 @@ Unused bits and other addresses read 0, and writes to them and to read-only regi
 ===  ===============  ======================================================
 Bit  STATUS field     Set while
 ===  ===============  ======================================================
-0    CAPTURE_BUSY     a capture is armed (from 16 cycles before S), in its window, or writing its last words
-1    CAPTURE_HELD     a capture command waits for a transform to end
+0    CAPTURE_BUSY     a capture is armed (from cycle S - 14), in its window, or writing its last words
+1    CAPTURE_HELD     a capture command waits for a transform to end, from the cycle after the command takes COMMAND
+                      to cycle TRANSFORM_END - 17 of that transform (0 from TRANSFORM_END - 16). A command taken in
+                      TRANSFORM_END - 17 or later never sets it
 2    TRANSFORM_BUSY   a transform runs
 3    CLEAR_BUSY       the clear pass runs
 4    RESTART_HELD     an averaging restart waits for a transform to end
@@ -239,7 +241,11 @@ Requests that meet
 ====================================================  =================================================================
 Case                                                  Outcome
 ====================================================  =================================================================
-capture command during a transform                    held (CAPTURE_HELD), starts at the first frame boundary after the transform ends
+capture command during a transform                    held, and starts at S as section "Capture" gives it; CAPTURE_HELD as
+                                                      section "Address map" gives it
+capture command while a written capture waits for     held, and starts at S as section "Capture" gives it, after that transform
+  its transform (a restart during the capture made    ends; CAPTURE_HELD as section "Address map" gives it
+  the transform wait for the clear pass)
 capture command during a capture                      ignored
 restart command during a transform                    held (RESTART_HELD), the clear pass runs when the transform ends
 restart command during a capture                      the clear pass runs at once, and the capture's transform waits for it
@@ -266,8 +272,9 @@ alarm clear in the cycle of a masked phase's compare  the clear acts on ``alarm`
                                                       cleared; a phase over the threshold sets MASKED_OVER, which that clear leaves set
 alarm clear in the cycle of an unmasked phase's set   ``alarm`` stays set, ALARM_PHASES holds only the setting phase's bit, and the earlier bits are cleared
 read of ALARM_MASK                                    bits 15:0 return the value last written since ``rst_n`` was released, else 0; bits 31:16 read 0
-CONTINUOUS cleared during a capture                   that capture and its transform complete, and no further capture starts
-CONTINUOUS set while idle                             a capture starts at the next allowed frame boundary
+CONTINUOUS cleared during a capture, which runs       that capture and its transform complete, and no further capture starts.
+  from its arming cycle S - 17                        A clear that takes CONTROL before a capture's arming cycle keeps that capture from starting
+CONTINUOUS set while idle                             a capture starts at S as section "Capture" gives it
 alarm set and alarm clear in one cycle                the alarm stays set
 masked phase over the threshold, and alarm clear in   MASKED_OVER stays set, as the alarm does in a set and clear
   the cycle of its compare                              of one cycle; ``alarm`` and ALARM_PHASES are cleared
@@ -290,8 +297,7 @@ capture command during the self-test                  ignored, not held; no capt
 averaging restart during the self-test                ignored; no clear pass runs, and STATUS.RESTART_HELD stays 0. A bank that
                                                       passed holds 0 in every average after the test
 alarm clear during the self-test                      acts as usual on ``alarm``, ALARM_PHASES and MASKED_OVER
-CONTINUOUS set during the self-test                   the first capture starts at the first frame boundary at which a capture is
-                                                      allowed after the test ends
+CONTINUOUS set during the self-test                   the first capture starts at S as section "Capture" gives it
 capture window read during the self-test              waits until the test ends and is then served as in an idle block: it returns
                                                       the word that the test left (0 in a macro that passed), unless CONTINUOUS is
                                                       1, in which case it waits on for the capture that starts after the test and
@@ -306,13 +312,13 @@ register read during the self-test                    served as usual; SELF_TEST
                                                       writes 0 to every average, as after any core reset
 ``cfg_rst_n`` low during the self-test                the test runs on and ends as usual; SELF_TEST is kept, and a read in
                                                       progress is lost with no response, as after any configuration reset
-command, register write or window read taken in       acts as in an idle block: a capture starts at the next allowed frame
-  the first cycle after the self-test ends            boundary, a window read is served, a start is taken and begins a new test
+command, register write or window read taken in       acts as in an idle block: a capture starts at S as section "Capture" gives
+  the first cycle after the self-test ends            it, a window read is served, a start is taken and begins a new test
 SELF_TEST read in the cycle in which the test         returns RUNNING 1 and DONE 0 if the read takes the register in the test's
   ends                                                last cycle, RUNNING 0 and DONE 1 from the next cycle
 ====================================================  =================================================================
 
-In continuous mode a capture starts at the first frame boundary after each transform ends, and a transform follows each capture.
+In continuous mode a capture follows each transform, at the S that section "Capture" gives, and a transform follows each capture.
 
 Resets
 ------
