@@ -528,7 +528,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad chec
 
 # Checks of the RTL and bench beside the layout: the masked-over flag's failure cases, the
 # bench at three clock ratios and the hold run's failure cases, the mutant survivors' cases and proofs, the comparison with release 2.1 and the 160 MHz grade's files
-RELEASE_CHECKS := masked-over masked-over-bad bench-periods bench-hold-bad mutant-resets mutant-reset-proofs mutant-reset-proofs-bad mutant-invariant-proof-bad unit-benches release-compare release-compare-sim-bad release-compare-units-bad \
+RELEASE_CHECKS := masked-over masked-over-bad bench-periods bench-hold-bad mutant-resets mutant-reset-proofs mutant-reset-proofs-bad mutant-invariant-proof-bad unit-benches release-compare release-compare-sim-bad release-compare-units-bad release-compare-top-bad \
   grade-config-check grade-config-check-bad grade-classes-bad
 
 # The layout is built and signed off, then the own checks run one after the other

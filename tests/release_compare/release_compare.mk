@@ -38,7 +38,7 @@ proof_sides = --base $(RELEASE_PROOF_BASE) --base-design design.json --version $
   --base-version $(BASE_VERSION)
 
 .PHONY: release-base release-compare release-compare-sim release-compare-units release-compare-sim-bad \
-  release-compare-units-bad release-broken release-compare-top-trials
+  release-compare-units-bad release-broken release-compare-top-bad
 
 # Take release 2.1 from git
 release-base:
@@ -109,6 +109,30 @@ UNIT_RESETS_sjm_cfg_bridge := cfg_rst_n core_rst_n
 # request word, headers and other registers' data included. The bench runs stand for the rest.
 UNIT_HELD_sjm_control := req_data[3]
 UNIT_HELD_lichinga_sjm := cfg_in_data[3]
+
+# The top is proved in two parts. The open synthesis tool first proves on the top's own RTL
+# that the self-test stays idle from reset while bit 3 of every request word is 0
+# (self_test_idle.sh): start and REFUSED stay 0 and the sequencer drives 0 on every output.
+# The equivalence tool then proves a copy, in which those are held at 0, equal to release 2.1.
+# The copy drives the same constants that the first part proves, so the two together prove
+# the top itself. The first part holds scan_en and test_mode at 0 and the reset pins to the
+# interface's rule, so the whole claim is made under those conditions.
+RELEASE_IDLE_SECONDS ?= 900
+release_idle_start := --edit rtl/sjm_control.sv "self_test_start <= self_test_accept;" "self_test_start <= 1'b0;"
+release_idle_refused := --edit rtl/sjm_control.sv "end else if (command_write & word[3]) begin" "end else if (1'b0) begin"
+RELEASE_IDLE_STAND_IN := module sjm_self_test_idle (input logic clk, input logic rst_n, input logic scan_en, \
+  input logic start, output logic bist_enable, output logic bist_write, output logic bist_read, \
+  output logic [7:0] bist_address, output logic [1:0] bist_data, output logic bist_check, \
+  output logic [1:0] bist_expect, output logic bist_clear, input logic [7:0] bist_fail, output logic busy, \
+  output logic done, output logic [7:0] fail); assign {bist_enable, bist_write, bist_read, bist_address, \
+  bist_data, bist_check, bist_expect, bist_clear, busy, done, fail} = '0; endmodule
+release_idle_stand_in := --edit rtl/lichinga_sjm.sv "  sjm_self_test u_self_test (" "  sjm_self_test_idle u_self_test (" \
+  --edit rtl/sjm_self_test.sv "module sjm_self_test (" "$(RELEASE_IDLE_STAND_IN) module sjm_self_test ("
+UNIT_IDLE_lichinga_sjm := $(release_idle_start) $(release_idle_refused) $(release_idle_stand_in)
+
+# Idle self-test proof on a tree of RTL: $(call release_idle_proof,ROOT,OUT_DIR)
+release_idle_proof = MAC_LANES=$(MAC_LANES) RTL_FILES="$(RTL_FILES)" \
+  tests/release_compare/self_test_idle.sh $(1) $(2) $(RELEASE_IDLE_SECONDS)
 
 # Modules proved inside the unit that holds them
 # The CORDIC has no reset of its own. The ingress and the MAC lane have no scan_en, which the
@@ -191,13 +215,16 @@ $(RELEASE_DIR)/%.log: FORCE
 # Proof of one unit
 # The unit of release 3.0 is synthesized alone and proved equal to its own RTL. Its netlist is
 # then proved from its resets equal to a renamed copy of release 2.1's module, with the inputs
-# new in release 3.0 held at 0 and its new outputs left out. A status file under a broken copy's
-# folder takes that copy's RTL.
+# new in release 3.0 held at 0 and its new outputs left out. A unit with UNIT_IDLE edits, the
+# top, is first proved to keep the self-test idle, and its copy with those edits is then
+# synthesized and proved in its place. A status file under a broken copy's folder takes that
+# copy's RTL.
 unit_root = $(if $(filter broken_%,$(firstword $(subst /, ,$(1)))),$(RELEASE_DIR)/$(firstword $(subst /, ,$(1))),.)
 
 $(RELEASE_DIR)/%.status: EQ_DIR = $(RELEASE_DIR)/$*
 $(RELEASE_DIR)/%.status: UNIT = $(notdir $*)
 $(RELEASE_DIR)/%.status: UNIT_RTL = $(call unit_root,$*)
+$(RELEASE_DIR)/%.status: PROOF_RTL = $(if $(UNIT_IDLE_$(UNIT)),$(EQ_DIR)/idle_rtl,$(UNIT_RTL))
 $(RELEASE_DIR)/%.status: FORCE
 	@rm -rf $(EQ_DIR) $@ $@.new
 	@mkdir -p $(EQ_DIR)
@@ -212,11 +239,22 @@ $(RELEASE_DIR)/%.status: FORCE
 	    --held $(EQ_DIR)/held.txt --removed $(EQ_DIR)/removed.txt || echo "wrapper 1 0" >> $@.new; \
 	fi
 
-# Synthesize the unit alone
-	@if [ ! -s $@.new ]; then \
-	  echo "release-compare-units: $(UNIT) synthesis from $(UNIT_RTL)"; \
+# Prove the self-test idle in the unit's own RTL, and copy the RTL with it held idle
+	@if [ ! -s $@.new ] && $(if $(UNIT_IDLE_$(UNIT)),true,false); then \
+	  echo "release-compare-units: $(UNIT) self-test idle from reset in $(UNIT_RTL), with the open synthesis tool"; \
 	  begin=$$(date +%s); status=0; \
-	  $(call synthesize_unit,$(UNIT),$(EQ_DIR)/synth,$(call unit_parameters,$(UNIT)),$(addprefix $(UNIT_RTL)/,$(RTL_FILES)),$(EQ_DIR)/synth.log) \
+	  $(call release_idle_proof,$(UNIT_RTL),$(EQ_DIR)/idle) > $(EQ_DIR)/idle.log 2>&1 || status=$$?; \
+	  echo "idle $$status $$(( $$(date +%s) - begin ))" >> $@.new; \
+	  grep -E '^self-test-idle: (PASS|FAIL|UNDECIDED)' $(EQ_DIR)/idle.log || echo "release-compare-units: $(UNIT) self-test idle proof exit $$status"; \
+	  python3 $(RELEASE_COMPARE) broken $(PROOF_RTL) --root $(UNIT_RTL) --files $(RTL_FILES) $(UNIT_IDLE_$(UNIT)) \
+	    > $(EQ_DIR)/idle_rtl.log || echo "copy 1 0" >> $@.new; \
+	fi
+
+# Synthesize the unit alone
+	@if ! grep -qE '^(entries|wrapper|copy) ' $@.new 2> /dev/null; then \
+	  echo "release-compare-units: $(UNIT) synthesis from $(PROOF_RTL)"; \
+	  begin=$$(date +%s); status=0; \
+	  $(call synthesize_unit,$(UNIT),$(EQ_DIR)/synth,$(call unit_parameters,$(UNIT)),$(addprefix $(PROOF_RTL)/,$(RTL_FILES)),$(EQ_DIR)/synth.log) \
 	    || status=$$?; \
 	  test -s $(EQ_DIR)/synth/$(UNIT).v || status=5; \
 	  echo "synthesis $$status $$(( $$(date +%s) - begin ))" >> $@.new; \
@@ -226,7 +264,7 @@ $(RELEASE_DIR)/%.status: FORCE
 	@begin=$$(date +%s); status=0; \
 	  if grep -q '^synthesis 0 ' $@.new; then \
 	    echo "release-compare-units: $(UNIT) netlist against its RTL"; \
-	    $(call prove_equal_unit,rtl,$(EQ_DIR)/synth/$(UNIT).v,$(EQ_DIR)/synth/stages,$(UNIT),$(UNIT),$(UNIT_RTL),$(RTL_FILES),$(call unit_parameters,$(UNIT)),$(call unit_clocks,$(UNIT)),) \
+	    $(call prove_equal_unit,rtl,$(EQ_DIR)/synth/$(UNIT).v,$(EQ_DIR)/synth/stages,$(UNIT),$(UNIT),$(PROOF_RTL),$(RTL_FILES),$(call unit_parameters,$(UNIT)),$(call unit_clocks,$(UNIT)),) \
 	      || status=$$?; \
 	    echo "rtl $$status $$(( $$(date +%s) - begin ))" >> $@.new; \
 	  fi
@@ -445,49 +483,31 @@ release-compare-units-bad: release-broken
 	$(foreach copy,$(RELEASE_PROOF_COPIES),$(call units_bad_check,$(copy)))
 	$(foreach copy,$(RELEASE_TEXT_COPIES),$(call units_text_check,$(copy)))
 
-# Trials of the top's proof, each on a copy of rtl/ with the self-test's state held at its reset
-# value in part. They show which part keeps the proof of the top from deciding: REFUSED, set from
-# a COMMAND word that has crossed the bridge, whose storage has no reset, or the sequencer itself.
-# The verdicts are reported, not judged, but a trial that ends in a difference or fails to run
-# fails the target.
-RELEASE_TRIAL_COPIES := idle_all refused_live sequencer_in
-RELEASE_TRIAL_SECONDS ?= 400
+# The idle proof of the top must fail on each copy that lets the self-test start while bit 3 of
+# every request word is 0: a COMMAND write with bit 2 (alarm clear) starts the test, or the
+# request FIFO offers the word after the oldest, so that a slot that no write has reached since
+# power-up can be read
+RELEASE_IDLE_COPIES := start_on_clear fifo_ahead
+RELEASE_BROKEN_start_on_clear_EDITS := --edit rtl/sjm_control.sv "command_write & word[3] & ~word[0]" \
+  "command_write & word[2] & ~word[0]"
+RELEASE_BROKEN_fifo_ahead_EDITS := --edit rtl/sjm_async_fifo.sv "storage[read_binary[ADDRESS_BITS-1:0]];" \
+  "storage[read_binary[ADDRESS_BITS-1:0] + 1'b1];"
 
-# Start and REFUSED of control held at 0
-release_trial_start := --edit rtl/sjm_control.sv "self_test_start <= self_test_accept;" "self_test_start <= 1'b0;"
-release_trial_refused := --edit rtl/sjm_control.sv "end else if (command_write & word[3]) begin" "end else if (1'b0) begin"
+$(RELEASE_DIR)/broken_%/idle.log: FORCE
+	@echo "release-compare-top-bad: self-test idle proof of the broken copy $*"
+	@status=0; $(call release_idle_proof,$(RELEASE_DIR)/broken_$*,$(RELEASE_DIR)/broken_$*/idle) > $@.out 2>&1 || status=$$?; \
+	  { cat $@.out; echo "exit $$status"; } > $@; rm -f $@.out; \
+	  echo "release-compare-top-bad: $* ended, $$(grep -m1 -E '^self-test-idle: (PASS|FAIL|UNDECIDED)' $@ || echo 'no verdict'), exit $$status"
 
-# The sequencer replaced by a stand-in that drives 0 on every output
-RELEASE_IDLE_STAND_IN := module sjm_self_test_idle (input logic clk, input logic rst_n, input logic scan_en, \
-  input logic start, output logic bist_enable, output logic bist_write, output logic bist_read, \
-  output logic [7:0] bist_address, output logic [1:0] bist_data, output logic bist_check, \
-  output logic [1:0] bist_expect, output logic bist_clear, input logic [7:0] bist_fail, output logic busy, \
-  output logic done, output logic [7:0] fail); assign {bist_enable, bist_write, bist_read, bist_address, \
-  bist_data, bist_check, bist_expect, bist_clear, busy, done, fail} = '0; endmodule
-release_trial_stand_in := --edit rtl/lichinga_sjm.sv "  sjm_self_test u_self_test (" "  sjm_self_test_idle u_self_test (" \
-  --edit rtl/sjm_self_test.sv "module sjm_self_test (" "$(RELEASE_IDLE_STAND_IN) module sjm_self_test ("
-
-RELEASE_TRIAL_idle_all_EDITS := $(release_trial_start) $(release_trial_refused) $(release_trial_stand_in)
-RELEASE_TRIAL_refused_live_EDITS := $(release_trial_start) $(release_trial_stand_in)
-RELEASE_TRIAL_sequencer_in_EDITS := $(release_trial_start) $(release_trial_refused)
-
-define trial_copy
-	rm -rf $(call broken_root,trial_$(1))
-	python3 $(RELEASE_COMPARE) broken $(call broken_root,trial_$(1)) --files $(RTL_FILES) $(RELEASE_TRIAL_$(1)_EDITS)
+define idle_bad_check
+	@grep -q '^self-test-idle: FAIL' $(RELEASE_DIR)/broken_$(1)/idle.log && grep -qx 'exit 1' $(RELEASE_DIR)/broken_$(1)/idle.log \
+	  || { tail -n 5 $(RELEASE_DIR)/broken_$(1)/idle.log; echo "release-compare-top-bad: the idle proof did not fail on the broken copy $(1)"; exit 1; }
+	@echo "release-compare-top-bad: the self-test leaves its idle values in the broken copy $(1), as it must: $$(grep -m1 'failed assertion' $(RELEASE_DIR)/broken_$(1)/idle.log | sed 's/.*\/\(sjm_self_test_idle_check.sv\)/the assertion at \1/')"
 
 endef
 
-define trial_verdict
-	@python3 $(RELEASE_COMPARE) unit-summary $(call broken_units,trial_$(1)) --only lichinga_sjm \
-	  --version $(RELEASE_VERSION) --base-version $(BASE_VERSION) > $(call broken_units,trial_$(1))/summary.txt || true
-	@echo "release-compare-top-trials: $(1): $$(grep '^lichinga_sjm ' $(call broken_units,trial_$(1))/summary.txt)"
-	@grep -qE '^base (0|2) ' $(call broken_units,trial_$(1))/lichinga_sjm.status && grep -q '^rtl 0 ' $(call broken_units,trial_$(1))/lichinga_sjm.status \
-	  || { echo "release-compare-top-trials: the trial $(1) ended in a difference or did not run"; exit 1; }
-
-endef
-
-release-compare-top-trials: release-base
-	$(foreach copy,$(RELEASE_TRIAL_COPIES),$(call trial_copy,$(copy)))
-	$(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) THREADS=1 RELEASE_UNIT_SECONDS=$(RELEASE_TRIAL_SECONDS) \
-	  $(foreach copy,$(RELEASE_TRIAL_COPIES),$(call broken_units,trial_$(copy))/lichinga_sjm.status)
-	$(foreach copy,$(RELEASE_TRIAL_COPIES),$(call trial_verdict,$(copy)))
+release-compare-top-bad:
+	$(foreach copy,$(RELEASE_IDLE_COPIES),$(call broken_copy,$(copy)))
+	$(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) THREADS=1 \
+	  $(foreach copy,$(RELEASE_IDLE_COPIES),$(RELEASE_DIR)/broken_$(copy)/idle.log)
+	$(foreach copy,$(RELEASE_IDLE_COPIES),$(call idle_bad_check,$(copy)))

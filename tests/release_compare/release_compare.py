@@ -506,11 +506,11 @@ def unit_summary(arguments):
     if not units:
         print("RELEASE UNITS PASS: no unit differs; no proof was needed")
         return
-    verdicts = {"proved": [], "not equal": [], "undecided": [], "failed to run": []}
+    verdicts = {"proved": [], "not idle": [], "not equal": [], "undecided": [], "failed to run": []}
     notes = []
-    proofs = ("rtl", "base")
-    line = "%-16s %-13s %-15s %-18s %-13s"
-    print(line % ("unit", "synthesis", "vs its RTL", f"vs {base_version}", "verdict"))
+    proofs = ("idle", "rtl", "base")
+    line = "%-16s %-15s %-13s %-15s %-18s %-13s"
+    print(line % ("unit", "self-test idle", "synthesis", "vs its RTL", f"vs {base_version}", "verdict"))
     for unit in units:
         status_file = pathlib.Path(arguments.dir) / f"{unit}.status"
         steps = {}
@@ -523,12 +523,24 @@ def unit_summary(arguments):
         else:
             notes.append(f"{unit}: no status file, so its proof did not run to the end")
         statuses = {step: steps.get(step, (None, 0))[0] for step in ("synthesis",) + proofs}
+        # Only a unit that holds the self-test's sequencer has the idle proof
+        if statuses["idle"] is None:
+            statuses["idle"] = 0
+        else:
+            notes.append(f"{unit}: the proof has two parts, that the self-test stays idle from reset in the unit's "
+                         f"own RTL (self-test idle), and that a copy with the self-test held idle is equal to release "
+                         f"{base_version} (vs {base_version})")
         if steps.get("entries", (0, 0))[0] != 0:
             verdict = "failed to run"
             notes.append(f"{unit}: no clocks, resets and parameters are given for it, so it was not proved")
         elif steps.get("wrapper", (0, 0))[0] != 0:
             verdict = "failed to run"
             notes.append(f"{unit}: release {base_version}'s module could not be paired with it, so it was not proved")
+        elif steps.get("copy", (0, 0))[0] != 0:
+            verdict = "failed to run"
+            notes.append(f"{unit}: the copy with the self-test held idle could not be written, so it was not proved")
+        elif statuses["idle"] == 1:
+            verdict = "not idle"
         elif any(statuses[step] == 1 for step in proofs):
             verdict = "not equal"
         elif statuses["synthesis"] != 0 or any(statuses[step] not in (0, 2) for step in proofs):
@@ -539,7 +551,7 @@ def unit_summary(arguments):
             verdict = "proved"
         verdicts[verdict].append(unit)
         cells = []
-        for step in ("synthesis",) + proofs:
+        for step in ("idle", "synthesis", "rtl", "base"):
             status, seconds = steps.get(step, (None, 0))
             cells.append("-" if status is None else f"exit {status}, {seconds} s")
         print(line % (unit, *cells, verdict))
