@@ -400,7 +400,7 @@ The bench runs named below are those of the top-level testbench (workload, regis
      - "A block whose test is never started behaves as release 2.1" was false: a COMMAND word of 0x9 with CONTINUOUS set sets REFUSED, and the chains are longer in scan shift.
      - low
      - Restated for a block that is sent no COMMAND word with bit 3 set, with ``scan_out`` outside scan shift; the chain lengths follow the layout.
-     - ``make release-compare``. Result, release 3.0: 36 runs side by side with no difference; the proof of the top does not decide (``tests/release_compare/README.rst``).
+     - ``make release-compare``. Result, release 3.0: 36 runs side by side with no difference, and the top and the four other changed units proved equal to release 2.1 from reset with bit 3 of every request word at 0, the top after a proof that its self-test stays idle (``tests/release_compare/README.rst``).
    * - 78
      - The test's clock gates were opened by the start and the run alone, so in simulation the reset values of the gated registers did not load when the reset had no falling edge.
      - low
