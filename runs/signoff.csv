@@ -95,21 +95,21 @@ lichinga_sjm_compact,bench_latency_max_cycles,4
 lichinga_sjm_compact,bench_latency_min_cycles,4
 lichinga_sjm_compact,bench_mac_lanes,1
 lichinga_sjm_compact,bench_transform_cycles,131083
-lichinga_sjm_compact,cell_area_um2,1.1747e+06
+lichinga_sjm_compact,cell_area_um2,1.17535e+06
 lichinga_sjm_compact,core_area_um2,2.48822e+06
 lichinga_sjm_compact,die_area_um2,2.62535e+06
 lichinga_sjm_compact,excepted_endpoints,858
 lichinga_sjm_compact,exceptions,15
-lichinga_sjm_compact,hold_slack_ns,0.062411
+lichinga_sjm_compact,hold_slack_ns,0.032786
 lichinga_sjm_compact,latency_spread_cycles,0
 lichinga_sjm_compact,max_delays_ns,7
 lichinga_sjm_compact,period_ns,7.142
-lichinga_sjm_compact,power_mw,71.0399
-lichinga_sjm_compact,setup_slack_ns,1.14923
+lichinga_sjm_compact,power_mw,71.2551
+lichinga_sjm_compact,setup_slack_ns,1.1361
 lichinga_sjm_compact,synth_cells,50926
 lichinga_sjm_compact,timed_endpoints,46585
 lichinga_sjm_compact,transform_lane_cycles,131083
-lichinga_sjm_compact,wire_length_um,3.33669e+06
+lichinga_sjm_compact,wire_length_um,3.33897e+06
 lichinga_sjm_compact_160,bench_capture_cycles,256
 lichinga_sjm_compact_160,bench_dropped_residuals,0
 lichinga_sjm_compact_160,bench_latency_lane_0_cycles,4
@@ -132,18 +132,18 @@ lichinga_sjm_compact_160,bench_latency_max_cycles,4
 lichinga_sjm_compact_160,bench_latency_min_cycles,4
 lichinga_sjm_compact_160,bench_mac_lanes,1
 lichinga_sjm_compact_160,bench_transform_cycles,131083
-lichinga_sjm_compact_160,cell_area_um2,1.1747e+06
+lichinga_sjm_compact_160,cell_area_um2,1.17535e+06
 lichinga_sjm_compact_160,core_area_um2,2.48822e+06
 lichinga_sjm_compact_160,die_area_um2,2.62535e+06
 lichinga_sjm_compact_160,excepted_endpoints,858
 lichinga_sjm_compact_160,exceptions,15
-lichinga_sjm_compact_160,hold_slack_ns,0.062411
+lichinga_sjm_compact_160,hold_slack_ns,0.032786
 lichinga_sjm_compact_160,latency_spread_cycles,0
 lichinga_sjm_compact_160,max_delays_ns,6
 lichinga_sjm_compact_160,period_ns,6.25
-lichinga_sjm_compact_160,power_mw,81.0979
-lichinga_sjm_compact_160,setup_slack_ns,0.257226
+lichinga_sjm_compact_160,power_mw,81.3822
+lichinga_sjm_compact_160,setup_slack_ns,0.244098
 lichinga_sjm_compact_160,synth_cells,50926
 lichinga_sjm_compact_160,timed_endpoints,46585
 lichinga_sjm_compact_160,transform_lane_cycles,131083
-lichinga_sjm_compact_160,wire_length_um,3.33669e+06
+lichinga_sjm_compact_160,wire_length_um,3.33897e+06
