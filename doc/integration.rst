@@ -3,7 +3,7 @@ Lichinga-SJM integration notes
 
 Lichinga-SJM is delivered as a hard macro for the dual-channel digitizer. Your die carries two instances, one for each converter core. Each instance sits between the sub-converter registers of its core on the west and the skew corrector on the east, takes that core's 192-bit sample bus and returns it four cycles later, and is configured over its own packet streams. Its ports and registers are specified in *Lichinga-SJM interface*, and its floorplan and budgets in *Lichinga-SJM plan*.
 
-These notes describe release 3.0, which adds a memory self-test of the eight SRAM macros (section "Memory self-test") to the macro of release 2.1 and is laid out again on both of its outlines. The standard outline is a die of 1,565.76 x 2,037.42 um and the compact outline a die of 1,420.32 x 1,848.42 um, 82.3% of the area, for a die that holds the two instances in less room. Both carry the same RTL, pins and pin order, layers and port budgets as release 2.1, and both are signed off at two speed grades: ``clk`` at 140 MHz (7.142 ns), the specification's clock, and at 160 MHz (6.25 ns), the core clock of a 2.56 GS/s converter, where every crossing and asynchronous input is bounded at 6.0 ns instead of 7.0 ns. Each outline needs a full mask set. Figures of release 3.0 come from run R41 and its release run R42 (*Lichinga-SJM plan*, sections "Speed grade: 160 MHz", "Compact outline" and "Memory self-test"); figures that name run R34 or R37 are release 2.1's, kept where release 3.0 was not measured again.
+These notes describe release 3.1. Release 3.0 added a memory self-test of the eight SRAM macros (section "Memory self-test") to the macro of release 2.1 and laid it out again on both of its outlines, and release 3.1 lays out the compact outline once more, with its spectrum engine's clock branch balanced, from the same RTL and pins. The standard outline is a die of 1,565.76 x 2,037.42 um and the compact outline a die of 1,420.32 x 1,848.42 um, 82.3% of the area, for a die that holds the two instances in less room. Both carry the same RTL, pins and pin order, layers and port budgets as release 2.1, and both are signed off at two speed grades: ``clk`` at 140 MHz (7.142 ns), the specification's clock, and at 160 MHz (6.25 ns), the core clock of a 2.56 GS/s converter, where every crossing and asynchronous input is bounded at 6.0 ns instead of 7.0 ns. Each outline needs a full mask set. The standard outline's figures come from run R41 and its release run R42, and the compact outline's from run R44 (*Lichinga-SJM plan*, sections "Speed grade: 160 MHz", "Compact outline" and "Memory self-test"); figures that name run R34 or R37 are release 2.1's, kept where release 3.0 was not measured again.
 
 Outlines
 --------
@@ -40,16 +40,16 @@ Choose the outline that your floorplan has room for. The two differ in their abs
      - 18 VDD (67.96 to 1,353.16 um), 19 VSS (30.16 to 1,390.96 um)
    * - power at 140 / 160 MHz, one instance
      - 70.08 / 80.00 mW
-     - 71.04 / 81.10 mW
+     - 71.26 / 81.38 mW
    * - static drop at 160 MHz, worst rail
      - 0.064%
-     - 0.075%
+     - 0.099%
    * - worst setup, func, at 140 / 160 MHz
      - +1.114 / +0.223 ns
-     - +1.149 / +0.257 ns
+     - +1.136 / +0.244 ns
    * - worst hold, fast corner
      - +0.028 ns
-     - +0.062 ns
+     - +0.033 ns
    * - scan chains on ``clk`` / ``cfg_clk``
      - 641 or 642 / 342, MASKED_OVER on chain 9
      - 641 or 642 / 342, MASKED_OVER on chain 8

@@ -280,13 +280,13 @@ After the tree is built, the leaf buffer of each SRAM's clock pin is fed from th
 =========================================  =====================  =====================
 Tree of ``clk``, slow corner               Standard               Compact
 =========================================  =====================  =====================
-buffers, levels                            1,996, 10              2,314, 9
-latency, skew (sign-off)                   1.789 ns, 0.279 ns     1.535 ns, 0.181 ns
-engine's gated branch, no derate           0.030 ns               0.069 ns
-clock network power, 140 / 160 MHz         12.98 / 14.80 mW       13.22 / 15.08 mW
+buffers, levels                            1,996, 10              2,308, 9
+latency, skew (sign-off)                   1.789 ns, 0.279 ns     1.528 ns, 0.171 ns
+engine's gated branch, no derate           0.030 ns               0.020 ns
+clock network power, 140 / 160 MHz         12.98 / 14.80 mW       13.65 / 15.58 mW
 =========================================  =====================  =====================
 
-The figures are release 3.0's, from run R41 and, for the gated branch, its release run R42. The clock network power is release 2.1's (runs R34 and R37). Buffers and levels are ``make clock-tree-report``'s, and latency and skew the sign-off clock check's.
+The standard outline's figures come from run R41 and, for the gated branch, from R42, except its clock network power, which is release 2.1's (run R34). The compact outline's come from run R44, the layout of release 3.1. Buffers and levels are ``make clock-tree-report``'s, and latency and skew the sign-off clock check's.
 
 Size
 ----
@@ -436,7 +436,7 @@ Checks
 ~~~~~~
 
 * The block's bench runs a test on fault-free macros at 7.142 and 6.25 ns, checks that every macro passes, the test time and the banks' contents after it, and then a capture, a transform and window reads against the model; and one fault run a fault class a macro (stuck-at-0 and stuck-at-1 bit, up and down transition, two addresses decoded to one word), each failing that macro alone. The faults are put into the macro's simulation model from the bench, by its hierarchical path.
-* ``make release-compare`` runs release 2.1's bench on release 2.1 and on this RTL side by side with the test never started, and proves each changed unit equal to release 2.1 from reset with the test held idle.
+* ``make release-compare`` runs release 2.1's bench on release 2.1 and on this RTL side by side with the test never started, and proves each changed unit equal to release 2.1 from reset with the test held idle, the top after a proof that its self-test stays idle from reset under the interface's reset rule.
 * Timing reports the test's paths as a class of their own; the layouts are judged at global route at the macro edges before detailed routing.
 
 Open items
@@ -448,19 +448,16 @@ Compact outline's starting utilization
   56.6% at the floorplan and 58.9% with its spares, against the requirements' 46%, which no smaller die can meet (section "Compact outline").
 
 Clock latency
-  1.789 ns on the standard outline and 1.535 ns on the compact one in release 3.0 (run R41), against 1.576 and 1.559 ns in release 2.1 and release 1.4's 1.451 ns. On the standard outline the tree builder made 10 levels where release 2.1 had 8, for 1% more sinks, and most path classes lost slack at 6.25 ns, up to 0.33 ns; why it chose them was not traced. The one leaf cell costs about 0.05 to 0.1 ns, and the SRAM clock advance loads nets near the root (section "Clock tree").
+  1.789 ns on the standard outline (run R41) and 1.528 ns on the compact one (run R44), against 1.576 and 1.559 ns in release 2.1 and release 1.4's 1.451 ns. On the standard outline the tree builder made 10 levels where release 2.1 had 8, for 1% more sinks, and most path classes lost slack at 6.25 ns, up to 0.33 ns; why it chose them was not traced. The one leaf cell costs about 0.05 to 0.1 ns, and the SRAM clock advance loads nets near the root (section "Clock tree").
 
 Power
-  70.08 and 71.04 mW at 140 MHz on the two outlines with the self-test idle (R41), over the 70 mW aimed at (section "Power"). While the self-test runs, the block draws 99.5 to 114.5 mW for 37 us or less (section "Memory self-test").
+  70.08 mW (R41) and 71.26 mW (R44) at 140 MHz on the two outlines with the self-test idle, over the 70 mW aimed at (section "Power"). While the self-test runs, the block draws 99.5 to 114.5 mW for 37 us or less (section "Memory self-test").
 
 Hold at the fast corner
-  +0.028 ns on the standard outline's SRAM write side in release 3.0 (+0.038 ns in release 2.1), which sign-off passes and the ECO stage's margin leaves alone.
+  +0.028 ns on the standard outline's SRAM write side (R41, +0.038 ns in release 2.1) and +0.033 ns on the compact outline's, from the spectrum engine's write data into spectrum banks 0 and 2 (R44), which sign-off passes and the ECO stage's margin leaves alone.
 
 Read registers behind the keep-outs
   24 read registers of the standard outline stand behind a keep-out, up to 33.8 um from their pins, in release 3.0 (16 in release 2.1); the compact outline has none (section "SRAM read registers").
-
-Spectrum engine's gated branch
-  On the compact outline of release 3.0 the branch spreads 0.0689 ns without derate, over the own bound of 0.05 ns that ``make gated-clock-skew`` checks (0.0297 ns on the standard outline). Sign-off's clocks and slack checks pass; the cause was not traced (run R42).
 
 Spare cells
   The spares serve no function until a patch uses them, and cannot take a change of release 1.2's size. No patch has used a spare clock gate, and no failure case makes an antenna that jumpers would mend.
@@ -472,7 +469,10 @@ MASKED_OVER timing
   STATUS bit 6 can read 1 a cycle before bit 5 would for an unmasked phase (*Lichinga-SJM interface*, section "Address map").
 
 Memory self-test
-  The test does not detect coupling between two bits of equal parity in one word, retention, read-disturb or linked faults, and does not reach the macros' functional port (section "Memory self-test"). Its fault runs need probes in the macro model, so they run in CI (``make bench-self-test``) and not in sign-off's bench. The proof of the top against release 2.1 in ``make release-compare`` does not decide, so that target fails: the bench runs side by side, with no difference in 36 runs, stand for the top (``tests/release_compare/README.rst``).
+  The test does not detect coupling between two bits of equal parity in one word, retention, read-disturb or linked faults, and does not reach the macros' functional port (section "Memory self-test"). Its fault runs need probes in the macro model, so they run in CI (``make bench-self-test``) and not in sign-off's bench. The proof of the top against release 2.1 in ``make release-compare`` holds in functional mode, with bit 3 of every request word at 0 and each reset held as *Lichinga-SJM interface*, section "Resets", requires (``tests/release_compare/README.rst``).
+
+Configuration reset shorter than the rule
+  A ``cfg_rst_n`` pulse too short for the core domain to see puts the request FIFO's pointers out of step, and the core can then read request words that no write has reached since power-up. The proof of the top's idle self-test fails that way when the resets after the first are left free. The interface's rule of 80 ns, four cycles of ``cfg_clk`` with both clocks running, excludes it, and the block does not detect a shorter pulse.
 
 Cell library revision
   The kit's revision 0.1.4 reads about 0.2 ns less setup slack than the revision 0.1.3 that sign-off reads (section "Cell library and correlation").
