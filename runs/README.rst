@@ -48,9 +48,11 @@ R39    a8f5491   release, clean tree   +0.348 ns   0           +0.055 ns   0 (5 
 R40    1aafa05   grade timing, power   +0.348 ns   0           +0.055 ns   n/a (R39's layouts)  n/a        1,555,977     ``r40_compact_review.rst``
 R41    6f6600b   GDS, record           +0.223 ns   0           +0.028 ns   0 (2 edges tight)    0          1,580,996     ``r41_release_3_0_record.rst``
 R42    bb39b0b   release, clean tree   +0.223 ns   0           +0.028 ns   0 (2 edges tight)    0          1,580,996     ``r42_release_3_0.rst``
+R43    6a707ff   tree-stage trials     n/a         n/a         n/a         n/a                  n/a        n/a           ``r43_engine_branch_trials.rst``
+R44    a56d611   GDS, record           +0.244 ns   0           +0.033 ns   0 (5 edges tight)    0          1,571,262     ``r44_release_3_1_record.rst``
 =====  ========  ====================  ==========  ==========  ==========  ===================  =========  ============  ====================================
 
-  R01's slack is the synthesis tool's estimate of the layout. R02's setup figure is the layout tool's and its hold figure the sign-off command's, at a scan port that had no buffer. The slack of R03 to R20 is the sign-off command's (R08: its last trial), with extracted parasitics at every corner. Area is the layout tool's design area after the clock tree, for R05 after the ECO, and from R06 on the sign-off command's cell area with the SRAMs. The DRC column of R10 counts the markers of the kit's extra rules. R12 to R14 are runs of the ECO configuration on the patched release 1.1 layout, whose global route is incremental, so no overflow figure applies; R12's layout was superseded for its clock skew. R15 is release 1.3, laid out again with spare cells, and its record also holds the metal-only trial and the kit's extra DRC rules on its layout. R16, the first release run of 1.3, stopped in one failure case of an own check and in a race of two targets in one build folder, and R17 repeated it. R18 is release 1.4, the metal-only ECO on the rebuilt release 1.3 layout, recorded with release 1.3 beside it; its row gives release 1.4, whose area and overflow are release 1.3's, since no cell moved and the route is incremental. R19, the first release run of 1.4, stopped at the ECO's sign-off, whose patched sources a clean build folder lacked; its row gives release 1.3. R20 repeated it from commit 62eaf46. R21 is release 1.5, laid out again from the RTL with MASKED_OVER in it; its DRC column is also the kit's extra rules (0 markers). R22 times R21's layout at the 160 MHz grade (``clk`` 6.25 ns, crossings 6.0 ns) with the sign-off command's timing checks alone; its slack is that grade's, which is not signed off. R23, the first release run of 1.5, stopped in the printing step of one own check (a broken pipe under ``pipefail``), with the layout and sign-off of R21; R24 repeated it from commit eaeb49c, and its DRC column is also the kit's extra rules on its GDS (0 markers). R25 is no layout: it holds draws 6, 18 and 25 of the mutants check and the proofs from reset of the survivors that no port shows. R26 repeated the release run from commit 17a2c59, with those proofs among its own checks. R27 to R33 lay release 1.5's RTL out at the 160 MHz grade and judge each change of the flow; their slack is the 160 MHz grade's (``clk`` 6.25 ns), from the sign-off command's timing checks alone, except R29, whose figures are the ECO stage's own before it stopped, and R32, which rebuilt release 1.5 and gives R22's figures again. R30 and R31 are trials of the tree stage on R28's flow, R33 a trial of the read-register regions on R27's. R34 is release 2.0, signed off at both grades on one layout; its row gives the 160 MHz grade's setup (+1.282 ns at 140 MHz), and its DRC column is also the kit's extra rules on its GDS. R35 rebuilt it from a clean checkout of commit ae31a85 at the release bars of both grades. R36 holds the compact outline's first two layouts; its row gives the second, from the ECO stage's own timing at 6.25 ns. R37 is the compact outline of release 2.1, signed off at both grades; its row gives the 160 MHz grade (+1.240 ns at 140 MHz). R38, the first release run of 2.1, was stopped during its layouts, after five minutes, since its own checks left the compact outline's gated-branch report and flag reset check out; R39 repeated it from commit a8f5491 and rebuilt both outlines and all four configurations, its row giving the compact outline (the standard outline's figures are R34's). R40 times R39's two layouts at 160 MHz with the grade's timing target, adds the compact outline's placed netlist to CI's proofs, and traces the compact outline's extra power to more coupling and more clock buffers in its denser lane band; its row gives the compact outline. "Tight" edges are gcell edges over their adjusted capacity with free tracks left, which detailed routing cleared. The DRC column counts the router's violations, and the sign-off command's KLayout deck agreed where it ran. R41 is release 3.0, laid out again on both outlines with the memory self-test and recorded; its row gives the standard outline at the 160 MHz grade (+1.114 ns at 140 MHz), and its record gives the compact outline (+0.257 ns at 160 MHz, 4 edges tight) and the congestion at the SRAM pin edges (``r41_macro_edges.rst``). R42 rebuilt release 3.0 from a clean clone of commit bb39b0b: SIGNOFF PASS for all four configurations at the release bars with both final DEFs those of R41, and two own checks failed (the proof of the top against release 2.1, undecided, and the compact outline's gated engine branch, 0.0689 ns against the own bound of 0.05 ns).
+  R01's slack is the synthesis tool's estimate of the layout. R02's setup figure is the layout tool's and its hold figure the sign-off command's, at a scan port that had no buffer. The slack of R03 to R20 is the sign-off command's (R08: its last trial), with extracted parasitics at every corner. Area is the layout tool's design area after the clock tree, for R05 after the ECO, and from R06 on the sign-off command's cell area with the SRAMs. The DRC column of R10 counts the markers of the kit's extra rules. R12 to R14 are runs of the ECO configuration on the patched release 1.1 layout, whose global route is incremental, so no overflow figure applies; R12's layout was superseded for its clock skew. R15 is release 1.3, laid out again with spare cells, and its record also holds the metal-only trial and the kit's extra DRC rules on its layout. R16, the first release run of 1.3, stopped in one failure case of an own check and in a race of two targets in one build folder, and R17 repeated it. R18 is release 1.4, the metal-only ECO on the rebuilt release 1.3 layout, recorded with release 1.3 beside it; its row gives release 1.4, whose area and overflow are release 1.3's, since no cell moved and the route is incremental. R19, the first release run of 1.4, stopped at the ECO's sign-off, whose patched sources a clean build folder lacked; its row gives release 1.3. R20 repeated it from commit 62eaf46. R21 is release 1.5, laid out again from the RTL with MASKED_OVER in it; its DRC column is also the kit's extra rules (0 markers). R22 times R21's layout at the 160 MHz grade (``clk`` 6.25 ns, crossings 6.0 ns) with the sign-off command's timing checks alone; its slack is that grade's, which is not signed off. R23, the first release run of 1.5, stopped in the printing step of one own check (a broken pipe under ``pipefail``), with the layout and sign-off of R21; R24 repeated it from commit eaeb49c, and its DRC column is also the kit's extra rules on its GDS (0 markers). R25 is no layout: it holds draws 6, 18 and 25 of the mutants check and the proofs from reset of the survivors that no port shows. R26 repeated the release run from commit 17a2c59, with those proofs among its own checks. R27 to R33 lay release 1.5's RTL out at the 160 MHz grade and judge each change of the flow; their slack is the 160 MHz grade's (``clk`` 6.25 ns), from the sign-off command's timing checks alone, except R29, whose figures are the ECO stage's own before it stopped, and R32, which rebuilt release 1.5 and gives R22's figures again. R30 and R31 are trials of the tree stage on R28's flow, R33 a trial of the read-register regions on R27's. R34 is release 2.0, signed off at both grades on one layout; its row gives the 160 MHz grade's setup (+1.282 ns at 140 MHz), and its DRC column is also the kit's extra rules on its GDS. R35 rebuilt it from a clean checkout of commit ae31a85 at the release bars of both grades. R36 holds the compact outline's first two layouts; its row gives the second, from the ECO stage's own timing at 6.25 ns. R37 is the compact outline of release 2.1, signed off at both grades; its row gives the 160 MHz grade (+1.240 ns at 140 MHz). R38, the first release run of 2.1, was stopped during its layouts, after five minutes, since its own checks left the compact outline's gated-branch report and flag reset check out; R39 repeated it from commit a8f5491 and rebuilt both outlines and all four configurations, its row giving the compact outline (the standard outline's figures are R34's). R40 times R39's two layouts at 160 MHz with the grade's timing target, adds the compact outline's placed netlist to CI's proofs, and traces the compact outline's extra power to more coupling and more clock buffers in its denser lane band; its row gives the compact outline. "Tight" edges are gcell edges over their adjusted capacity with free tracks left, which detailed routing cleared. The DRC column counts the router's violations, and the sign-off command's KLayout deck agreed where it ran. R41 is release 3.0, laid out again on both outlines with the memory self-test and recorded; its row gives the standard outline at the 160 MHz grade (+1.114 ns at 140 MHz), and its record gives the compact outline (+0.257 ns at 160 MHz, 4 edges tight) and the congestion at the SRAM pin edges (``r41_macro_edges.rst``). R42 rebuilt release 3.0 from a clean clone of commit bb39b0b: SIGNOFF PASS for all four configurations at the release bars with both final DEFs those of R41, and two own checks failed (the proof of the top against release 2.1, undecided, and the compact outline's gated engine branch, 0.0689 ns against the own bound of 0.05 ns). R43 began as a rebuild of release 3.0 from commit 6a707ff, whose layouts equalled R41's, and was stopped before any sign-off figure; it then traced the compact outline's engine branch to the tree stage and judged four ways of narrowing it on R41's compact placement, with the tree stage's own timing. R44 is release 3.1's compact outline, laid out again with that branch built a second time and recorded at both grades; its row gives the 160 MHz grade (+1.136 ns at 140 MHz), and its DRC column is also the kit's extra rules on its GDS (0 markers).
 
 CI at each landing
 ------------------
@@ -76,36 +78,39 @@ own run on 65934cc (R40)                    7 minutes 49 seconds for ``.ci/run``
                                             outline's proof, beside two layout runs on the same cores
 own run on bb39b0b (release 3.0)            15 minutes 12 seconds for ``.ci/run`` (912 s in ``make ci``), with the self-test's
                                             steps, beside the first 15 minutes of the release run R42 on the same cores
+landing of release 3.0 (6a707ff)            451 s
+own run on 8534c8c (release 3.1)            768 s in ``make ci``, beside the first 13 minutes of the release run R45 on
+                                            the same cores
 ==========================================  ==========================================================================
 
-CI runs its steps in five lanes at pinned thread counts (``tests/ci/ci.mk``) and leaves the time of each step in ``build/ci_times.txt``. Those of the own run on bb39b0b, release 3.0, on a fresh clone with an empty home folder (``env -i HOME=$(mktemp -d) PATH=$PATH bash .ci/run``), while the release run R42 laid out both outlines and began the standard outline's sign-off on the same cores. The sign-off command's CI checks (signoff, 882 s) set the time; the same step took 383 s in the own run on 65934cc, with the machine shared with two layout runs:
+CI runs its steps in five lanes at pinned thread counts (``tests/ci/ci.mk``) and leaves the time of each step in ``build/ci_times.txt``. Those of the own run on 8534c8c, release 3.1, on a fresh clone with an empty home folder (``env -i HOME=$(mktemp -d) PATH=$PATH bash .ci/run``), while the release run R45 laid out both outlines and began the standard outline's sign-off on the same cores. The sign-off command's CI checks (signoff, 688 s) set the time, as in the run on bb39b0b for release 3.0 (882 s, 912 s in all):
 
 .. code-block:: text
 
    step                 start     end       seconds  result
-   signoff              17:35:28  17:50:10      882  passed
-   signoff-160          17:35:28  17:43:51      503  passed
-   reset-proofs         17:35:28  17:44:38      550  passed
-   reset-proofs-bad     17:35:28  17:48:15      767  passed
-   synthesis            17:35:28  17:35:41       13  passed
-   self-test-netlist    17:35:41  17:35:47        6  passed
-   place                17:35:47  17:36:43       56  passed
-   place-compact        17:36:43  17:37:41       58  passed
-   equivalence          17:37:41  17:38:57       76  passed
-   equivalence-compact  17:38:57  17:40:32       95  passed
-   floorplan            17:40:32  17:44:40      248  passed
-   unit-benches         17:43:51  17:47:57      246  passed
-   floorplan-compact    17:44:40  17:48:29      229  passed
-   bench-periods        17:47:57  17:49:32       95  passed
-   spares               17:48:29  17:48:57       28  passed
-   spares-compact       17:48:57  17:49:24       27  passed
-   scan-xcheck          17:49:24  17:49:29        5  passed
-   masked-over          17:49:32  17:49:40        8  passed
-   self-test            17:49:40  17:50:12       32  passed
-   mutant-resets        17:50:12  17:50:26       14  passed
-   gate-activity        17:50:26  17:50:35        9  passed
-   grade-config         17:50:35  17:50:37        2  passed
-   lint                 17:50:37  17:50:39        2  passed
-   total                17:35:27  17:50:39      912  passed
+   signoff              05:22:22  05:33:50      688  passed
+   signoff-160          05:22:22  05:30:05      463  passed
+   reset-proofs         05:22:22  05:30:50      508  passed
+   reset-proofs-bad     05:22:22  05:34:25      723  passed
+   synthesis            05:22:22  05:22:33       11  passed
+   self-test-netlist    05:22:33  05:22:38        5  passed
+   place                05:22:38  05:23:32       54  passed
+   place-compact        05:23:32  05:24:22       50  passed
+   equivalence          05:24:22  05:25:50       88  passed
+   equivalence-compact  05:25:50  05:27:21       91  passed
+   floorplan            05:27:21  05:30:17      176  passed
+   unit-benches         05:30:05  05:33:43      218  passed
+   floorplan-compact    05:30:17  05:33:16      179  passed
+   spares               05:33:16  05:33:35       19  passed
+   spares-compact       05:33:35  05:33:51       16  passed
+   bench-periods        05:33:43  05:34:31       48  passed
+   scan-xcheck          05:33:51  05:33:55        4  passed
+   masked-over          05:34:31  05:34:37        6  passed
+   self-test            05:34:37  05:34:51       14  passed
+   mutant-resets        05:34:51  05:35:01       10  passed
+   gate-activity        05:35:01  05:35:06        5  passed
+   grade-config         05:35:06  05:35:08        2  passed
+   lint                 05:35:08  05:35:10        2  passed
+   total                05:22:22  05:35:10      768  passed
 
-The steps ``equivalence`` and ``equivalence-compact`` each prove one outline's placed netlist and run its failure case, a copy with two registers' inputs swapped. The self-test's own steps are ``self-test`` (its fault runs and failure cases, 32 s) and ``self-test-netlist`` (the fault run on the synthesized netlist, 6 s). The step times of the own run on 65934cc (R40) are in its record.
+The steps ``equivalence`` and ``equivalence-compact`` each prove one outline's placed netlist and run its failure case, a copy with two registers' inputs swapped. The self-test's own steps are ``self-test`` (its fault runs and failure cases, 14 s) and ``self-test-netlist`` (the fault run on the synthesized netlist, 5 s). The step times of the own run on 65934cc (R40) are in its record.
