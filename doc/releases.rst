@@ -1,7 +1,27 @@
 Lichinga-SJM releases
 =====================
 
-Lichinga-SJM was first released as release 1.0, whose RTL was frozen at commit 9f4384c, release 2.1 delivered the macro on two outlines, and release 3.0 adds a memory self-test. Releases 1.1, 1.3, 1.5, 2.0, 2.1 and 3.0 were laid out again from the RTL. Releases 1.2 and 1.4 were changes on a frozen layout, the first a functional ECO and the second a metal-only change. The block as it stands is described in *Lichinga-SJM plan*. Every figure below names the run that made it, and the record of each run gives the commit it was made from.
+Lichinga-SJM was first released as release 1.0, whose RTL was frozen at commit 9f4384c, release 2.1 delivered the macro on two outlines, release 3.0 added a memory self-test, and release 3.1 balances the compact outline's spectrum engine clock branch. Releases 1.1, 1.3, 1.5, 2.0, 2.1 and 3.0 were laid out again from the RTL, and release 3.1 lays out the compact outline again. Releases 1.2 and 1.4 were changes on a frozen layout, the first a functional ECO and the second a metal-only change. The block as it stands is described in *Lichinga-SJM plan*. Every figure below names the run that made it, and the record of each run gives the commit it was made from.
+
+Release 3.1: the compact outline's engine branch and the top's proof
+--------------------------------------------------------------------
+
+Release 3.1 keeps release 3.0's RTL, netlist, pins, views of the standard outline and the standard outline's layout, byte for byte, and lays the compact outline out again. Release 3.0 left two of the project's own checks failing, the compact outline's spread of the spectrum engine's gated clock branch and the proof of the top against release 2.1, and release 3.1 meets both.
+
+The engine's branch spread 0.0689 ns without derate on release 3.0's compact layout, against the project's bound of 0.05 ns. The spread was already there at the tree stage (0.0709 ns). There the builder's own tree spread 0.0496 ns, and the step that gave each level of the branch one cell, the largest that the builder chose there, widened it by upsizing the buffers of the lightest sub-branches (run R43). The tree stage now builds the branch again on the gate's output net alone, within 0.02 ns, where the whole tree leaves it over 0.03 ns (``cts_rebuilt_gates``), and drops the one-cell step. The compact outline's branch is built again and spreads 0.0203 ns after routing; the standard outline's spreads 0.017 ns at the tree stage and keeps its tree, so its final DEF stays that of R41.
+
+=============================  ==================  ==================
+Compact outline                Release 3.0 (R41)   Release 3.1 (R44)
+=============================  ==================  ==================
+engine's gated branch          0.0689 ns           0.0203 ns
+setup, func, 140 / 160 MHz     +1.149 / +0.257 ns  +1.136 / +0.244 ns
+hold, fast corner              +0.062 ns           +0.033 ns
+power, 140 / 160 MHz           71.04 / 81.10 mW    71.26 / 81.38 mW
+tree of ``clk``                2,314 buffers,      2,308 buffers,
+                               9 levels, 1.535 ns  9 levels, 1.528 ns
+=============================  ==================  ==================
+
+The top's proof against release 2.1 in ``make release-compare`` now decides, in two parts (``tests/release_compare/README.rst``, section "Proof of the top"). The open synthesis tool proves on release 3.0's RTL that from reset, with bit 3 of every request word at 0 and each reset held as the interface requires, the self-test's start and REFUSED stay 0 and the sequencer drives 0 on every output. The equivalence tool then proves a copy with exactly those values held equal to release 2.1. ``make release-compare-top-bad`` shows the first part failing on two broken copies, and replaces the three trials of release 3.0. The first part also shows that a configuration reset too short for the core domain to see can let the core read request words that were never written, which the interface's rule of 80 ns excludes.
 
 Release 3.0: the memory self-test
 ---------------------------------
