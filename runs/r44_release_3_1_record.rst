@@ -39,4 +39,13 @@ The tree of ``clk`` has 2,308 buffers in 9 levels (R41: 2,314), a latency of 1.5
 
 The worst setup path at 6.25 ns is a fit lane's I/Q path, 0.013 ns below R41's worst. Hold at the fast corner fell to +0.033 ns, from the spectrum engine's write data registers into spectrum banks 0 and 2, the two banks whose clock the SRAM clock advance moved up one level alone, as in R41. It stays above the ECO stage's hold margin of 0.02 ns, so that stage left it alone. Why these paths lost 0.029 ns was not traced. The workload draws 0.22 mW more at 140 MHz than on R41's layout; the tree builder gives the rebuilt branch 14.5 mm of clock wire, and how much of the increase that branch makes was not measured. The static drop stays under 0.1% of the 3% allowed.
 
-Unchecked here: the self-test's power and drop on this layout, and the port-register skew at the 160 MHz grade, which the release run does not make. Both are given beside the release run R45 in ``r45_release_3_1.rst``.
+After the record, ``make self-test-power OUTLINE=compact THREADS=2`` and ``make grade-timing OUTLINE=compact THREADS=2 SIGNOFF_JOBS=4`` ran at commit 8534c8c on the same layout, which that build folder laid out again byte for byte (final DEF 8cfc4def...). While the self-test runs, the block draws 100.51 mW at 140 MHz and 114.60 mW at 160 MHz (R41: 100.43 and 114.51 mW), and VDD drops 0.445% and 0.509%. All eight timing checks of the 160 MHz configuration passed, and the port registers' skew is at most 0.014 ns against 0.125 ns:
+
+.. code-block:: text
+
+   self-test-power: lichinga_sjm_compact at 7.142 ns: 100.51 mW (35.68 mW in the macros), workload 71.26 mW
+   self-test-power: lichinga_sjm_compact_160 at 6.25 ns: 114.60 mW (40.77 mW in the macros), workload 81.38 mW
+   PASS sample_in  192 registers, insertion delay 1.480 ns mean, 1.476 to 1.482 ns, skew 0.006 ns (limit 0.125)
+   PASS sample_out 192 registers, insertion delay 1.468 ns mean, 1.466 to 1.470 ns, skew 0.003 ns (limit 0.125)
+   PASS skew        21 registers, insertion delay 1.549 ns mean, 1.538 to 1.552 ns, skew 0.014 ns (limit 0.125)
+   PORT CLOCKS PASS
