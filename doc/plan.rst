@@ -442,7 +442,7 @@ Checks
 Open items
 ----------
 
-Nothing fails against the locked limits. These points stay open, and the README lists each in a line.
+Nothing fails against the locked limits or the project's own checks (release run R45). These points stay open, and the README lists each in a line.
 
 Compact outline's starting utilization
   56.6% at the floorplan and 58.9% with its spares, against the requirements' 46%, which no smaller die can meet (section "Compact outline").

@@ -23,6 +23,8 @@ tree of ``clk``                2,314 buffers,      2,308 buffers,
 
 The top's proof against release 2.1 in ``make release-compare`` now decides, in two parts (``tests/release_compare/README.rst``, section "Proof of the top"). The open synthesis tool proves on release 3.0's RTL that from reset, with bit 3 of every request word at 0 and each reset held as the interface requires, the self-test's start and REFUSED stay 0 and the sequencer drives 0 on every output. The equivalence tool then proves a copy with exactly those values held equal to release 2.1. ``make release-compare-top-bad`` shows the first part failing on two broken copies, and replaces the three trials of release 3.0. The first part also shows that a configuration reset too short for the core domain to see can let the core read request words that were never written, which the interface's rule of 80 ns excludes.
 
+Release 3.1 is rebuilt from commit 8534c8c with ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone (run R45, 102 minutes): SIGNOFF PASS for all four configurations, each record check 39 of 39 against R41's record for the standard outline and R44's for the compact one, and every own check passed, ``make release-compare`` and ``make gated-clock-skew`` among them.
+
 Release 3.0: the memory self-test
 ---------------------------------
 
