@@ -82,6 +82,7 @@ own run on bb39b0b (release 3.0)            15 minutes 12 seconds for ``.ci/run`
 landing of release 3.0 (6a707ff)            451 s
 own run on 8534c8c (release 3.1)            768 s in ``make ci``, beside the first 13 minutes of the release run R45 on
                                             the same cores
+own run on 1b01a73 (release 3.1)            8 minutes 3 seconds for ``.ci/run`` (482 s in ``make ci``), alone on the machine
 ==========================================  ==========================================================================
 
 CI runs its steps in five lanes at pinned thread counts (``tests/ci/ci.mk``) and leaves the time of each step in ``build/ci_times.txt``. Those of the own run on 8534c8c, release 3.1, on a fresh clone with an empty home folder (``env -i HOME=$(mktemp -d) PATH=$PATH bash .ci/run``), while the release run R45 laid out both outlines and began the standard outline's sign-off on the same cores. The sign-off command's CI checks (signoff, 688 s) set the time, as in the run on bb39b0b for release 3.0 (882 s, 912 s in all):
