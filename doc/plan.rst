@@ -3,7 +3,7 @@ Lichinga-SJM plan
 
 Lichinga-SJM watches the sampling clocks of one converter core of the 16-way interleaved ADC. Every cycle of the 140 MHz core clock it takes sixteen 12-bit samples, one per phase, on its west edge and passes them on unchanged four cycles later on its east edge, where the skew corrector takes them. A pilot tone at (n + 1/4) times the 140 MS/s sub-converter rate is injected ahead of the track-and-holds, so each phase sees the pilot advance by a quarter period from one sample to the next. Each phase fits that pilot. The fit gives the phase's static skew, which leaves on the skew port, and a timing residual at the pilot's zero crossings, from which the block keeps averaged jitter spectra and raises an alarm.
 
-The block is one flat macro on IHP SG13G2 with eight 256x32 single-port SRAMs, laid out on two outlines and signed off at 140 and 160 MHz. *Lichinga-SJM interface* specifies its ports and registers, and *Lichinga-SJM releases* tells how each release came about. Figures come from run R34 (commit c14ff35) for the standard outline and run R37 (commit 388897f) for the compact one, unless another run is named.
+The block is one flat macro on IHP SG13G2 with eight 256x32 single-port SRAMs, laid out on two outlines and signed off at 140 and 160 MHz. *Lichinga-SJM interface* specifies its ports and registers, and *Lichinga-SJM releases* tells how each release came about. Figures come from run R41 for the standard outline and run R44 for the compact one. A figure read from the reports of the release run R45, which rebuilt both layouts byte for byte, or from any other run names that run.
 
 Data flow and units
 -------------------
@@ -135,16 +135,16 @@ Setup is closed at the slow corner (1.08 V, 125 C) and hold at the slow and fast
 
 Each reset asserts asynchronously in its own domain and is released through ``sjm_reset_sync``. In the other domain its assertion and release act as a synchronous clear, because an asynchronous clear would strike registers that feed live logic of the running domain, such as the decoder strobes into the register file. The pointers cross through three stages and the clear through two, so a clear reaches a FIFO half before the other half's cleared pointer does, and no stale word is read. The pass-through registers have no reset, so samples keep flowing while the monitor is in reset (*Lichinga-SJM interface*, section "Resets").
 
-Every flip-flop is a scan flip-flop. Sixteen chains are stitched by location after the first global placement, chains 0 to 14 on ``clk`` and chain 15 on ``cfg_clk``, so no chain mixes clocks or needs a lock-up latch, and none ends on the first stage of a synchronizer or on a flip-flop without a reset. ``scan_out`` follows a chain's last flip-flop in functional mode, so it is known after reset, which ``make xcheck-final`` checks on the final netlist (failure case ``make xcheck-scan-bad``). With ``test_mode`` high the reset synchronizers pass the reset pins, and ``scan_en`` drives the test enable of every clock gate. In shift both clocks run at 25 MHz. In release 3.0 the chains hold 9,964 flip-flops, 641 or 642 on each chain of ``clk`` and 342 on chain 15 on both outlines (run R41), and ``make scan-shift`` and ``make scan-shift-final`` shift every chain of the placed and the final netlist.
+Every flip-flop is a scan flip-flop. Sixteen chains are stitched by location after the first global placement, chains 0 to 14 on ``clk`` and chain 15 on ``cfg_clk``, so no chain mixes clocks or needs a lock-up latch, and none ends on the first stage of a synchronizer or on a flip-flop without a reset. ``scan_out`` follows a chain's last flip-flop in functional mode, so it is known after reset, which ``make xcheck-final`` checks on the final netlist (failure case ``make xcheck-scan-bad``). With ``test_mode`` high the reset synchronizers pass the reset pins, and ``scan_en`` drives the test enable of every clock gate. In shift both clocks run at 25 MHz. The chains hold 9,964 flip-flops, 641 or 642 on each chain of ``clk`` and 342 on chain 15 on both outlines (run R41), and ``make scan-shift`` and ``make scan-shift-final`` shift every chain of the placed and the final netlist.
 
-The registers of ``sample_in`` and ``sample_out`` stand in one column along each edge, 2 mm long. A buffer at the middle of each column, 20 um inside it, takes ``clk`` from the port and drives only the column's registers, and the tree builder balances that branch against the rest of the tree. ``make check-port-clocks`` holds the registers of each port group within 2% of the period (0.143 ns, or 0.125 ns at 160 MHz), and they are clocked within 0.013 ns (compact: 0.010 ns).
+The registers of ``sample_in`` and ``sample_out`` stand in one column along each edge, 2 mm long. A buffer at the middle of each column, 20 um inside it, takes ``clk`` from the port and drives only the column's registers, and the tree builder balances that branch against the rest of the tree. ``make check-port-clocks`` holds the registers of each port group within 2% of the period (0.143 ns, or 0.125 ns at 160 MHz), and they are clocked within 0.015 ns on the standard outline (run R41) and 0.014 ns on the compact one (run R44).
 
-Clock gates are sg13g2_slgcp_1 cells behind ``sjm_clock_gate``, 206 in release 3.0 (run R41), 198 on ``clk`` and 8 on ``cfg_clk``. They gate the four means of every lane (64 gates), the phase unit and the spectrum engine while idle, the capture words, the register file, the load-enable registers of the bridge, control, the engine, the switch and the lanes, the SRAM read data, the engine's copy of the alarm mask and the memory self-test. Each takes ``scan_en`` as its test enable and opens while ``rst_n`` is low, and synthesis infers none. The MASKED_OVER flag (STATUS bit 6) runs on the free clock, since the alarm's gated clock would miss the masked compares.
+Clock gates are sg13g2_slgcp_1 cells behind ``sjm_clock_gate``, 206 in all (run R41), 198 on ``clk`` and 8 on ``cfg_clk``. They gate the four means of every lane (64 gates), the phase unit and the spectrum engine while idle, the capture words, the register file, the load-enable registers of the bridge, control, the engine, the switch and the lanes, the SRAM read data, the engine's copy of the alarm mask and the memory self-test. Each takes ``scan_en`` as its test enable and opens while ``rst_n`` is low, and synthesis infers none. The MASKED_OVER flag (STATUS bit 6) runs on the free clock, since the alarm's gated clock would miss the masked compares.
 
 Floorplan
 ---------
 
-The outline was derived from the synthesized area and fixed at RTL freeze. That netlist holds 1,004,740 um2 of cells, with every flip-flop counted as its scan twin, and the eight macros of 416.64 x 118.78 um add 395,908 um2. At the starting utilization of 46% the core needs (1,004,740 + 395,908) / 0.46 = 3,044,888 um2. With a die 1.3 times as tall as it is wide and 20 um between core and die, ``(W - 40) (1.3 W - 40) = 3,044,888 um2`` gives a width of about 1,566 um. Snapped to whole sites (0.48 um) and rows (3.78 um), the die is 1,565.76 x 2,037.42 um and the core 1,525.44 x 1,992.06 um, 46.1% used at the floorplan (46.3% with the netlist synthesized at 6.25 ns).
+The outline was derived from the synthesized area and fixed at RTL freeze. That netlist holds 1,004,740 um2 of cells, with every flip-flop counted as its scan twin, and the eight macros of 416.64 x 118.78 um add 395,908 um2. At the starting utilization of 46% the core needs (1,004,740 + 395,908) / 0.46 = 3,044,888 um2. With a die 1.3 times as tall as it is wide and 20 um between core and die, ``(W - 40) (1.3 W - 40) = 3,044,888 um2`` gives a width of about 1,566 um. Snapped to whole sites (0.48 um) and rows (3.78 um), the die is 1,565.76 x 2,037.42 um and the core 1,525.44 x 1,992.06 um, 46.1% used at the floorplan with that netlist. The netlist of release 3.1, synthesized at 6.25 ns, holds 1,022,149 um2 and fills 46.7% of the core at the floorplan (floorplan check, run R45).
 
 Two columns of macros take 416.64 um each, and with 20 um gaps on their inner sides the center column is 652.2 um wide. From the south, four rows of macros take 4 x 118.78 um, two channels of 81.6 um and one gap of 21.1 um, rounded up to whole rows, 659.3 um in all, and a 40 um gap separates them from the lane band. The north strip was grown from a planned 100 um until the control logic filled no more than 45% of it, which gave 143.6 um, and the lane band takes the remaining 1,145.3 um, 71.6 um a phase. Coordinates are in um from the die's lower-left corner.
 
@@ -167,17 +167,17 @@ North strip             20.2 to 1,545.6      1,871.1 to 2,014.7   control, bridg
 
 The regions seed the first global placement only, because as fences they pushed repair buffers into the macro channels and failed legalization where timing-driven placement had grown a region. The port registers of the samples, the skew port and the alarm are placed in their pins' rows, 6 um inside the core. The macros keep R0 or MX orientation, so their signal pins all face the channel and their upright Metal4 supply pins stay crossed by the Metal5 straps. Cells are kept out of the 20 um gaps beside the macros and the last 40 um of each channel at its mouth onto the center column, so that they do not crowd the wires into the channel.
 
-Each lane slice carries its own 12 sample bits from west to east through the four stages, so the 192-bit bus never crosses itself. Stages 1 and 4 sit at the pins. Stages 2 and 3 are tied only to each other and to the fixed ends, so any place on the line between the pins costs the same wire, and the placer leaves them side by side about 1,200 um from the west edge. Placed from that seed, every unit stays in its region, and each fit lane in its slice. Its I and Q run east in the slice to the phase unit, and its words run to the middle of the band, where each group of four lanes joins and runs south on Metal2 and Metal4 to the capture switch.
+Each lane slice carries its own 12 sample bits from west to east through the four stages, so the 192-bit bus never crosses itself. Stages 1 and 4 sit at the pins. Stages 2 and 3 are tied only to each other and to the fixed ends, so any place on the line between the pins costs the same wire, and the placer leaves most of them about 1,200 to 1,300 um from the west edge (medians of both stages on both outlines, run R45), with a tenth of each stage spread further west. Placed from that seed, every unit stays in its region, and each fit lane in its slice. Its I and Q run east in the slice to the phase unit, and its words run to the middle of the band, where each group of four lanes joins and runs south on Metal2 and Metal4 to the capture switch.
 
 Placement shape
 ~~~~~~~~~~~~~~~
 
-The cells gather in the west and middle of the lane band, and a strip of about 300 um along the east edge stays almost empty, because only the stage-4 registers, the skew port and the phase unit pull east. The placer packs cells up to its target density of 0.68, which gave shorter nets and a smaller clock tree than lower densities (*Lichinga-SJM releases*, section "Placement density"). The sample bus does not pay for the shape, since its wire adds up to 306 mm against 300.5 mm for straight runs from pin to pin.
+The cells gather in the west and middle of the lane band, and on the standard outline a strip along the east edge stays almost empty, because only the stage-4 registers, the skew port and the phase unit pull east. The placer packs cells up to its target density of 0.68, which gave shorter nets and a smaller clock tree than lower densities (*Lichinga-SJM releases*, section "Placement density"). The sample bus does not pay for the shape, since its wire added up to 306 mm against 300.5 mm for straight runs from pin to pin on the standard outline (run R06, release 1.0's layout, not measured since).
 
 SRAM read registers
 ~~~~~~~~~~~~~~~~~~~
 
-Each bank's 32 read registers are placed in a region along the SRAM's pin edge, three free rows deep, which ``flow/sram_reads.tcl`` takes from the placed pin shapes and checks against the macro's orientation (the top edge of the mirrored banks of rows 1 and 3, the bottom edge of the others). Blocked rows and a mouth's keep-out are cut out, and after the timing-driven placement each register goes to the nearest free place to its pin. In the standard outline the mouths' keep-outs cover 24 ``A_DOUT`` pins (bits 29 to 31 of the west banks, 0 to 2 of the east). 240 of the 256 registers stand within 20 um of their pin, and 16 registers of covered pins 23 to 34 um away. The floorplan check fails a register on the wrong edge of its bank or beyond 20 um, or beyond the way out of the keep-out for a covered pin, and ``make check-floorplan-read-edge-bad`` shows it failing.
+Each bank's 32 read registers are placed in a region along the SRAM's pin edge, three free rows deep, which ``flow/sram_reads.tcl`` takes from the placed pin shapes and checks against the macro's orientation (the top edge of the mirrored banks of rows 1 and 3, the bottom edge of the others). Blocked rows and a mouth's keep-out are cut out, and after the timing-driven placement each register goes to the nearest free place to its pin. In the standard outline the mouths' keep-outs cover 24 ``A_DOUT`` pins (bits 29 to 31 of the west banks, 0 to 2 of the east). 240 of the 256 registers stand within 20 um of their pin, and 16 registers of covered pins 23.7 to 33.8 um away (run record R45). The floorplan check fails a register on the wrong edge of its bank or beyond 20 um, or beyond the way out of the keep-out for a covered pin, and ``make check-floorplan-read-edge-bad`` shows it failing.
 
 Pins
 ~~~~
@@ -212,18 +212,18 @@ Layers and power grid
 
 Signals are routed on Metal1 to Metal5, and over the macros, which block Metal1 to Metal4, on Metal5 alone. The grid uses Metal1 rails, upright TopMetal1 straps 4 um wide at a 75.6 um pitch from 10 um inside the core (20 for VDD and 21 for VSS), which are the supply pins, and Metal5 straps 15 um apart over the macros, so that at least two VDD straps cross the 38.8 um band of VDD! pins in both R0 and MX and others the VDDARRAY! pins. The rails reach TopMetal1 through via stacks. Metal5 straps over the standard cells were left out, because they run parallel to the rails and blocked those stacks (the grid generator stopped with PDN-0179 at every offset tried). TopMetal2 stays empty for the chip.
 
-The static drop is limited to 3% per rail, 36 mV at 1.2 V. The limit is shared with the chip's grid, whose drop adds to the block's, so the block's figure is given against it and the rest is left to the chip. The analysis feeds the grid only where an assumed chip TopMetal2 grid, 100 um apart, crosses the TopMetal1 straps (*Lichinga-SJM integration notes*, section "Power"). The drop is 0.066% at 140 MHz and 0.076% at 160 MHz (compact: 0.091% and 0.103%).
+The static drop is limited to 3% per rail, 36 mV at 1.2 V. The limit is shared with the chip's grid, whose drop adds to the block's, so the block's figure is given against it and the rest is left to the chip. The analysis feeds the grid only where an assumed chip TopMetal2 grid, 100 um apart, crosses the TopMetal1 straps (*Lichinga-SJM integration notes*, section "Power"). The drop is 0.056% at 140 MHz and 0.064% at 160 MHz on the standard outline (run R41), and 0.087% and 0.099% on the compact one (run R44).
 
 Compact outline
 ---------------
 
-The compact outline serves the next die of the product family, which holds its two instances in less area. It keeps the RTL, netlist, pins and their order, layers, grades and limits, and changes only the die to 1,420.32 x 1,848.42 um (2,959 sites by 489 rows), 2,625,348 um2 or 82.3% of the standard die. The make variable ``OUTLINE`` picks it (``standard`` is the default). Every region, pin, strap, SRAM place, spare point and keep-out is derived from the die, and the layout settings hold one switch, the channel mouths' keep-out rule, which the standard outline keeps so that it rebuilds release 2.0's layout byte for byte. Each outline has its own build folder, views, pin order file (``doc/pin_order_compact.csv``), feed points and sign-off configurations (``signoff/lichinga_sjm_compact.toml``, ``signoff/lichinga_sjm_compact_160.toml``).
+The compact outline serves the next die of the product family, which holds its two instances in less area. It keeps the RTL, netlist, pins and their order, layers, grades and limits, and changes only the die to 1,420.32 x 1,848.42 um (2,959 sites by 489 rows), 2,625,348 um2 or 82.3% of the standard die. The make variable ``OUTLINE`` picks it (``standard`` is the default). Every region, pin, strap, SRAM place, spare point and keep-out is derived from the die, and the layout settings hold one switch, the channel mouths' keep-out rule: the standard outline keeps the keep-out that spans each channel and covers 24 read pins, and the compact outline clears the read-register rows. Each outline has its own build folder, views, pin order file (``doc/pin_order_compact.csv``), feed points and sign-off configurations (``signoff/lichinga_sjm_compact.toml``, ``signoff/lichinga_sjm_compact_160.toml``).
 
-The core is 1,380.00 x 1,803.06 um, and (1,011,711 + 395,908) / 2,488,223 = 56.6% of it is used at the floorplan, 58.9% with the spare groups. Note that this departs from the requirements' 46%, which no smaller die can meet, so the compact die is set by its own locked limits. The west macro column, the macro rows, the channels and the north strip's height are kept. The east macro column moves to x = 983.5 to 1,400.2 um, the center column spans x = 456.8 to 963.5 um with the engine up to y = 627.5 um, and the lane band and phase unit end at x = 1,220.2 and 1,400.2 um and at y = 1,682.1 um, under a north strip up to 1,825.7 um.
+The core is 1,380.00 x 1,803.06 um, and release 3.1's netlist fills (1,022,149 + 395,908) / 2,488,223 = 57.0% of it at the floorplan and 59.4% with the 228 spare groups (floorplan check, run R45). The floorplan check holds the start within one point of 56.6%, the figure of the netlist that the die was sized with. Note that this departs from the requirements' 46%, which no smaller die can meet, so the compact die is set by its own locked limits. The west macro column, the macro rows, the channels and the north strip's height are kept. The east macro column moves to x = 983.5 to 1,400.2 um, the center column spans x = 456.8 to 963.5 um with the engine up to y = 627.5 um, and the lane band and phase unit end at x = 1,220.2 and 1,400.2 um and at y = 1,682.1 um, under a north strip up to 1,825.7 um.
 
-The lane slices are filled to 57.2 to 61.0% at the floorplan, so the band's global-route usage is judged before detailed routing. The mouths' keep-out blocks only the rows between the third free row level above the lower bank and the third below the upper one (channel A: 158.8 to 204.1 um, channel B: 499.0 to 544.3 um). Each read-register region then spans all 32 pins, and the floorplan check holds every read register within 20 um of its pin, measured to the center of its ``D`` pin, and fails a keep-out that covers an ``A_DOUT`` pin. The sample pins stand 4.98 um apart, the grid has 18 TopMetal1 straps for VDD and 19 for VSS, and 228 spare groups are placed.
+The lane slices were filled to 57.2 to 61.0% at the floorplan of the first compact layouts (run R36), so the band's global-route usage is judged before detailed routing. The mouths' keep-out blocks only the rows between the third free row level above the lower bank and the third below the upper one (channel A: 158.8 to 204.1 um, channel B: 499.0 to 544.3 um). Each read-register region then spans all 32 pins, and the floorplan check holds every read register within 20 um of its pin, measured to the center of its ``D`` pin, and fails a keep-out that covers an ``A_DOUT`` pin. The sample pins stand 4.98 um apart, the grid has 18 TopMetal1 straps for VDD and 19 for VSS, and 228 spare groups are placed.
 
-Setup at 6.25 ns is +0.348 ns, on an SRAM read of spectrum bank 3, whose clock advance stopped at one level, and hold at the fast corner +0.055 ns. The standard cells fill 55.4% of the core outside the SRAMs, the global routes use 24 to 34% of each layer, and every read register stands within 17.4 um of its pin. R37's record compares both outlines by path class and by unit.
+Setup is +0.244 ns at 6.25 ns, on a fit lane's I/Q path, and +1.136 ns at 7.142 ns, and the shift mode keeps +2.296 ns at its 6.0 ns crossing bound. Hold at the fast corner is +0.033 ns, from the spectrum engine's write data into spectrum banks 0 and 2 (run R44). The standard cells, spares included, fill 56.2% of the core outside the SRAMs, the global routes use 24 to 34% of each layer, and every read register stands within 17.4 um of its pin (run R45). R44's record gives the outline's figures, and R45's the path classes of both outlines at 6.25 ns.
 
 Speed grade: 160 MHz
 --------------------
@@ -232,7 +232,7 @@ The block is signed off at 140 MHz (``clk`` at 7.142 ns), the specification's cl
 
 The constraints take the grade as ``SJM_GRADE`` (140 or 160), which sets the functional core period and the crossing bound alone, and ``make grade-config-check`` holds the two configurations equal but for the grade. ``make grade-timing`` sorts every endpoint into a path class (``scripts/path_classes.py``). CI runs the testbench at 6.25 ns, and ``make bench-periods`` at 7.142, 6.25 and 5.714 ns.
 
-In release 3.0 (run R41) the standard outline keeps +0.223 ns of setup at 6.25 ns, in the fit lanes' I/Q paths, and +0.028 ns of hold at the fast corner on the SRAM write side, and at 7.142 ns +1.114 ns and +0.028 ns. The shift mode keeps +2.151 ns at its 6.0 ns crossing bound.
+The standard outline keeps +0.223 ns of setup at 6.25 ns, in the fit lanes' I/Q paths, and +1.114 ns at 7.142 ns, and the shift mode +2.151 ns at its 6.0 ns crossing bound. Its hold at the fast corner is +0.028 ns, on the SRAM write side (run R41). The compact outline's figures are in section "Compact outline", and *Lichinga-SJM integration notes*, section "Outlines", gives both side by side.
 
 Timing budgets
 --------------
@@ -261,9 +261,9 @@ The sample stages are not bound by the 500 um rule, and their hop of about 1.2 m
 Cell library and correlation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every stage times the cells with the flow platform's copy of the slow and fast Liberty, which the sign-off command reads, and the SRAM with the kit's Liberty. The platform's copy is revision 0.1.3 (June 2025) of what the kit carries as revision 0.1.4 (November 2025). Both have the same 84 cells, their delay and slew tables agree within 0.3% and 0.7% and their setup and hold tables within 2.8 ps, and their internal power differs by up to 30%. The kit's revision gives each input capacitance a range of 6 to 25%, whose top the timer takes on late paths, so it reads about 0.2 ns less setup slack.
+Every stage times the cells with the flow platform's copy of the slow and fast Liberty, which the sign-off command reads, and the SRAM with the kit's Liberty. The platform's copy is revision 0.1.3 (June 2025) of what the kit carries as revision 0.1.4 (November 2025). Both have the same 84 cells, their delay and slew tables agree within 0.3% and 0.7% and their setup and hold tables within 2.8 ps, and their internal power differs by up to 30%. The kit's revision gives each input capacitance a range of 6 to 25%, whose top the timer takes on late paths, so it read about 0.2 ns less setup slack on release 1.1's layout (*Lichinga-SJM releases*, section "Cell library and correlation in release 1.1"), which was not measured again on later layouts.
 
-The ECO stage and the views extract with OpenROAD's extractor (``flow/extract.tcl``), the kit's rules and the LEF's via resistances, as sign-off does, and the estimates price vias at the LEF's 20 ohm a cut (4 ohm on TopVia1). The layout tool's own extractor read one layout's setup 0.09 ns worse. The ECO stage agrees with sign-off within 1 ps but for the setup of ``alarm`` at the fast corner, 0.053 ns low, because it picks the output budget's reference register by the slow corner's arrivals.
+The ECO stage and the views extract with OpenROAD's extractor (``flow/extract.tcl``), the kit's rules and the LEF's via resistances, as sign-off does, and the estimates price vias at the LEF's 20 ohm a cut (4 ohm on TopVia1). The layout tool's own extractor read one layout's setup 0.09 ns worse in release 1.1. The ECO stage agrees with sign-off within 1 ps but for the setup of ``alarm`` at the fast corner, 0.055 ns low on the standard outline and 0.048 ns low on the compact one (run R45, at 6.25 ns), because it picks the output budget's reference register by the slow corner's arrivals.
 
 Hold margin
 ~~~~~~~~~~~
@@ -273,9 +273,20 @@ The hold uncertainty of 50 ps covers jitter and clock skew at sign-off, and the 
 Clock tree
 ----------
 
-Each clock gate is moved to the middle of its registers, and the tree builder clusters the sinks under each gate by eight, the kit's fanout limit, over up to 120 um, with sg13g2_buf_4 to sg13g2_buf_16 and a repeater every 800 um on the trunk. Every leaf is an sg13g2_buf_4 (``cts_leaf_buffer``), because leaves sized by load mix cells whose delays differ by about 0.066 ns. Where the whole tree leaves the spectrum engine's branch spreading more than 0.03 ns at the tree stage, the builder builds that branch again alone within 0.02 ns (``cts_rebuilt_gates``), which keeps it within the project's bound of 0.05 ns after routing (``make gated-clock-skew``). The compact outline's branch is built again and the standard outline's kept. The builder's skew bound stays at 0.15 ns, since 0.05 ns left no skew for the fit lanes' paths and cost 0.17 ns of setup.
+Each clock gate is moved to the middle of its registers, and the tree builder clusters the sinks under each gate by eight, the kit's fanout limit, over up to 120 um, with sg13g2_buf_4 to sg13g2_buf_16 and a repeater every 800 um on the trunk. Every leaf is an sg13g2_buf_4 (``cts_leaf_buffer``), because leaves sized by load mixed cells whose delays differ by about 0.066 ns in release 1.5's tree. Where the whole tree leaves the spectrum engine's branch spreading more than 0.03 ns at the tree stage, the builder builds that branch again alone within 0.02 ns (``cts_rebuilt_gates``), which keeps it within the project's bound of 0.05 ns after routing (``make gated-clock-skew``). The compact outline's branch is built again and the standard outline's kept. The builder's skew bound stays at 0.15 ns, since 0.05 ns left no skew for the fit lanes' paths and cost 0.17 ns of setup in release 1.5's trial (*Lichinga-SJM releases*, section "The spectrum engine's gated clock").
 
-After the tree is built, the leaf buffer of each SRAM's clock pin is fed from the net two levels nearer the root (``sram_clock_advance_levels``), stopping below a clock gate, the root or a net that already drives 8 loads. The SRAM keeps its own leaf and the read registers theirs. The SRAM clocks then lead their read registers by 0.46 to 0.50 ns, or 0.22 to 0.27 ns for spectrum banks 1 to 3, which moved one level. This buys read setup with write setup and read hold. ``make sram-paths`` reports both sides at both corners in both modes. At 6.25 ns the worst read keeps +0.403 ns by sign-off and the write side +1.797 ns of setup.
+After the tree is built, the leaf buffer of each SRAM's clock pin is fed from the net two levels nearer the root (``sram_clock_advance_levels``), stopping below a clock gate, the root or a net that already drives 8 loads. The SRAM keeps its own leaf and the read registers theirs. This buys read setup with write setup and read hold. ``make sram-paths`` reports both sides at both corners in both modes, and the table gives its clock lead at the slow corner and sign-off's SRAM path classes at 6.25 ns (run R45).
+
+=========================================  ================================  ================================
+SRAM clocks, slow corner                   Standard                          Compact
+=========================================  ================================  ================================
+moved two levels, lead on read registers   seven SRAMs, 0.388 to 0.536 ns    five SRAMs, 0.388 to 0.400 ns
+moved one level, lead on read registers    spectrum bank 2, 0.155 ns         capture bank 2, spectrum banks
+                                                                             0 and 2, 0.168 to 0.201 ns
+SRAM read class, setup at 6.25 ns          +0.300 ns                         +0.396 ns
+SRAM write class, setup at 6.25 ns         +1.277 ns                         +1.435 ns
+SRAM write class, hold at the fast corner  +0.028 ns                         +0.033 ns
+=========================================  ================================  ================================
 
 =========================================  =====================  =====================
 Tree of ``clk``, slow corner               Standard               Compact
@@ -283,39 +294,55 @@ Tree of ``clk``, slow corner               Standard               Compact
 buffers, levels                            1,996, 10              2,308, 9
 latency, skew (sign-off)                   1.789 ns, 0.279 ns     1.528 ns, 0.171 ns
 engine's gated branch, no derate           0.030 ns               0.020 ns
-clock network power, 140 / 160 MHz         12.98 / 14.80 mW       13.65 / 15.58 mW
 =========================================  =====================  =====================
 
-The standard outline's figures come from run R41 and, for the gated branch, from R42, except its clock network power, which is release 2.1's (run R34). The compact outline's come from run R44, the layout of release 3.1. Buffers and levels are ``make clock-tree-report``'s, and latency and skew the sign-off clock check's.
+The standard outline's figures come from run R41 and its gated branch from R45 on the same layout, and the compact outline's from run R44. The clock network's power is given in section "Power". Buffers and levels are ``make clock-tree-report``'s, and latency and skew the sign-off clock check's.
 
 Size
 ----
 
-The first synthesis, at 7.142 ns, counted 49,867 cells with one MAC lane, 53,830 with two and 61,907 with four. ``MAC_LANES`` is 1, the count nearest the 31,000-cell estimate, and a transform takes 131,083 cycles (0.94 ms at 140 MHz, 0.82 ms at 160 MHz), within the bound of *Lichinga-SJM interface*, section "Spectrum engine". The requirements' 0.47 ms is planned with two lanes, so with one the spectra and the alarm are updated at half the planned rate. The netlist of release 3.0 is synthesized at 6.25 ns and holds 50,926 cells and 9,964 flip-flops (run R41), within the specification's ceiling of 62,000. No function was cut for the excess over the estimate, which comes mostly from the fit lanes' 36-bit means and barrel shifters (*Lichinga-SJM releases*, section "Size of the first synthesis").
+The first synthesis, at 7.142 ns, counted 49,867 cells with one MAC lane, 53,830 with two and 61,907 with four. ``MAC_LANES`` is 1, the count nearest the 31,000-cell estimate, and a transform takes 131,083 cycles (0.94 ms at 140 MHz, 0.82 ms at 160 MHz, testbench and gate-level runs of R45), within the bound of *Lichinga-SJM interface*, section "Spectrum engine". The requirements' 0.47 ms is planned with two lanes, so with one the spectra and the alarm are updated at half the planned rate. The netlist is synthesized at 6.25 ns and holds 50,926 cells and 9,964 flip-flops (run R41), within the specification's ceiling of 62,000. No function was cut for the excess over the estimate, which comes mostly from the fit lanes' 36-bit means and barrel shifters (*Lichinga-SJM releases*, section "Size of the first synthesis").
 
 Power
 -----
 
-At the typical corner (1.20 V, 25 C) the block draws 70.2 mW at 140 MHz and 80.1 mW at 160 MHz on the testbench's workload run (compact: 70.7 and 80.7 mW), by the sign-off power check on the final layout and netlist. The run lasts 404,515 cycles of ``clk`` with three captures and transforms back to back and takes 203 uJ at both grades. Glitches are not counted, and the SRAM power rests on the macro's typical view. ``make power-by-unit`` splits it by unit, charging each clock buffer to the unit that it clocks, and fails if its sums differ from sign-off's by more than 0.01 mW.
+At the typical corner (1.20 V, 25 C) the block draws 70.08 mW at 140 MHz and 80.00 mW at 160 MHz on the testbench's workload run on the standard outline (run R41), and 71.26 and 81.38 mW on the compact one (run R44), by the sign-off power check on the final layout and netlist. The run lasts 404,486 cycles of ``clk`` at 140 MHz and 404,490 at 160 MHz with three captures and transforms back to back, and takes 202 uJ on the standard outline and 206 uJ on the compact one at both grades (run R45). Glitches are not counted, and the SRAM power rests on the macro's typical view. ``make power-by-unit`` splits it by unit, charging each clock buffer to the unit that it clocks, and fails if its sums differ from sign-off's by more than 0.01 mW.
 
-===============================  ==========  ==========
-Unit (mW)                        140 MHz     160 MHz
-===============================  ==========  ==========
-fit lanes                        40.17       45.90
-ingress and port registers       11.13       12.72
-spectrum engine and MAC lane     10.02       11.41
-phase unit                       3.14        3.58
-capture switch                   0.62        0.71
-configuration bridge             0.65        0.69
-control                          0.44        0.51
-top and reset synchronizers      0.20        0.24
-SRAMs                            0.29        0.33
-total                            70.20       80.13
-===============================  ==========  ==========
+The tables below come from the release run R45 on the same layouts. Its workload reads 0.02 mW less on the standard outline than R41's record, since the testbench's reads during a transform changed after that record. A clock buffer or repair cell that serves several units stays in a row of its own.
 
-At 160 MHz the sign-off groups read 14.8 mW of clock network, 47.5 mW sequential, 17.5 mW combinational, 0.33 mW of SRAMs and 0.016 mW of leakage. The requirements set no power figure, and the project aims at 70 mW at 140 MHz.
+===============================  ==========  ==========  ==========  ==========
+Unit (mW)                        Standard,   Standard,   Compact,    Compact,
+                                 140 MHz     160 MHz     140 MHz     160 MHz
+===============================  ==========  ==========  ==========  ==========
+fit lanes                        40.23       45.97       41.47       47.39
+ingress and port registers       10.81       12.36       10.53       12.04
+spectrum engine and MAC lane     9.98        11.39       10.31       11.77
+phase unit                       3.17        3.63        3.15        3.60
+capture switch                   0.64        0.74        0.66        0.76
+configuration bridge             0.57        0.62        0.59        0.64
+control                          0.51        0.58        0.47        0.54
+memory self-test, idle           0.01        0.01        0.01        0.01
+top and reset synchronizers      0.17        0.20        0.19        0.22
+SRAMs                            0.29        0.33        0.29        0.33
+clock tree of several units      3.17        3.62        2.77        3.16
+repair cells of several units    0.50        0.57        0.82        0.93
+total                            70.06       80.02       71.26       81.38
+===============================  ==========  ==========  ==========  ==========
 
-A clock gate draws about 11 fJ on each clock edge, against 21.6 fJ for each flip-flop that it stops, so a group of N flip-flops closed in a share s of the cycles pays when N s exceeds 0.5, and every group has N s of 2 or more. The rest is work done on every sample. The fit lanes' wide difference and update registers and the 768 pass-through flip-flops load on every cycle, and the engine runs in most cycles. The largest candidate left is ``difference_shift``, 64 flip-flops that copy the static ``fit_shift`` on every cycle (0.44 mW in run R09).
+===============================  ==========  ==========  ==========  ==========
+Sign-off group (mW)              Standard,   Standard,   Compact,    Compact,
+                                 140 MHz     160 MHz     140 MHz     160 MHz
+===============================  ==========  ==========  ==========  ==========
+clock network                    13.16       15.02       13.65       15.58
+sequential                       41.60       47.51       41.70       47.63
+combinational                    15.01       17.16       15.61       17.84
+SRAMs                            0.29        0.33        0.29        0.33
+of which leakage                 0.016       0.016       0.016       0.016
+===============================  ==========  ==========  ==========  ==========
+
+The requirements set no power figure, and the project aims at 70 mW at 140 MHz.
+
+A clock gate draws about 11 fJ on each clock edge (release 1.1's figure), against 21.6 fJ for each flip-flop that it stops (``make power-by-unit``, run R45), so a group of N flip-flops closed in a share s of the cycles pays when N s exceeds 0.5, and every group has N s of 2 or more. The rest is work done on every sample. The fit lanes' wide difference and update registers and the 768 pass-through flip-flops load on every cycle, and the engine runs in most cycles. The largest candidate left is ``difference_shift``, 64 flip-flops that copy the static ``fit_shift`` on every cycle (0.42 mW on the standard outline and 0.41 mW on the compact one at 140 MHz, run R45).
 
 Engineering changes
 -------------------
@@ -325,14 +352,14 @@ Every build runs an ECO stage between routing and the final database (``make eco
 Metal-only changes after tape-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A change after tape-out of the base layers, those up to the contacts (Activ, GatPoly, the implants, NWell and Cont), may redraw only Metal1 to Metal5 and Via1 to Via4, and only the spare-cell groups can become its logic. The fill cells (``sg13g2_fill_1`` to ``_8``, 1.38 mm2 in release 1.3) carry rails, ties and dummy active and poly, but no poly crosses active. The kit has no gate-array cells, decap cells (poly-gate capacitors) are left out of the fill because they break rule M1.b beside routed wires, and the tie cells and antenna diodes are all wired. The cells' own Metal1, the rails, TopMetal1 and the chip's TopMetal2 stay. The stage cannot keep further layers, because the router moves neighbouring wires to make room (571 unchanged nets, 51 of them clock nets, on Metal2 to Metal5 in the ECO proof of run R05), unless those nets were frozen as special wires and the frozen check listed the layers. That proof also lifted fast-corner hold from 0.054 to 0.150 ns with 2,718 buffers, which no spare grid can supply.
+A change after tape-out of the base layers, those up to the contacts (Activ, GatPoly, the implants, NWell and Cont), may redraw only Metal1 to Metal5 and Via1 to Via4, and only the spare-cell groups can become its logic. The fill cells (``sg13g2_fill_1`` to ``_8``, 1.38 mm2 on the standard outline and 0.84 mm2 on the compact one, run R45) carry rails, ties and dummy active and poly, but no poly crosses active. The kit has no gate-array cells, decap cells (poly-gate capacitors) are left out of the fill because they break rule M1.b beside routed wires, and the tie cells and antenna diodes are all wired. The cells' own Metal1, the rails, TopMetal1 and the chip's TopMetal2 stay. The stage cannot keep further layers, because the router moves neighbouring wires to make room (571 unchanged nets, 51 of them clock nets, on Metal2 to Metal5 in the ECO proof of run R05), unless those nets were frozen as special wires and the frozen check listed the layers. That proof also lifted fast-corner hold from 0.054 to 0.150 ns with 2,718 buffers, which no spare grid can supply.
 
 Spare-cell groups
 ~~~~~~~~~~~~~~~~~
 
-Each spare group holds 18 cells in 257.6 um2: a scan flip-flop (``sg13g2_sdfrbpq_1``), a clock gate with test enable, two each of ``nand2``, ``nor2`` and ``mux2``, an ``a21oi``, an ``inv_2``, a ``buf_4``, a delay cell, an ``xor2``, and four ``tielo`` and one ``tiehi`` cell, so that no tie cell drives more than 8 inputs. The groups, two rows high and 35.52 um wide, stand on a grid of 209 sites by 26 rows (100.32 x 98.28 um) centred on the core, with as many points as pitches span the core. A point that falls on an SRAM or its halo, a placement blockage (the channel mouths, the gap behind SRAM rows 2 and 3, the read-register regions) or off the rows moves to the nearest clear place within half a pitch, and by up to 40 um more off a fixed cell, and a point inside an SRAM is dropped. The standard outline holds 276 groups (4,968 cells, 71,110 um2, 2.3% of the core).
+Each spare group holds 18 cells in 257.6 um2: a scan flip-flop (``sg13g2_sdfrbpq_1``), a clock gate with test enable, two each of ``nand2``, ``nor2`` and ``mux2``, an ``a21oi``, an ``inv_2``, a ``buf_4``, a delay cell, an ``xor2``, and four ``tielo`` and one ``tiehi`` cell, so that no tie cell drives more than 8 inputs. The groups, two rows high and 35.52 um wide, stand on a grid of 209 sites by 26 rows (100.32 x 98.28 um) centred on the core, with as many points as pitches span the core. A point that falls on an SRAM or its halo, a placement blockage (the channel mouths, the gap behind SRAM rows 2 and 3, the read-register regions) or off the rows moves to the nearest clear place within half a pitch, and by up to 40 um more off a fixed cell, and a point inside an SRAM is dropped. The standard outline holds 276 groups (4,968 cells, 71,110 um2, 2.3% of the core) and the compact one 228 (4,104 cells, 58,743 um2, 2.4%).
 
-``flow/spare_cells.tcl`` places them after the first global placement and the scan stitch, as FIRM, ``dont_touch`` cells named ``spare_cCC_rRR_KIND_N`` by grid column and row, and lists them in ``spares.txt``. Every input is tied through a tie cell of its own group and every other output is left open. The flip-flop's ``CLK`` is tied low and ``RESET_B`` high, so it is no sink of the tree and stays off the chains. The spares serve no function until a patch uses them, a deliberate exception to the requirements. Equivalence finds no compare point in them, LVS finds them with their ties, power sees leakage alone, and the floorplan check counts idle spare flip-flops apart and fails one on a chain, or a clocked one on none or two (``make check-floorplan-spare-bad``, ``make check-floorplan-clocked-spare-bad``). ``make check-spares`` recomputes the grid from the final DEF and fails a missing, incomplete or displaced group (beyond 41 um), a tie net with more than 8 loads, or an unused spare with an open or foreign input or a connected output (``make check-spares-bad``). It gives the reach of each kind, from any standard cell to the nearest unused spare along x and y, which is 127 um on the standard outline and 118 um on the compact one.
+``flow/spare_cells.tcl`` places them after the first global placement and the scan stitch, as FIRM, ``dont_touch`` cells named ``spare_cCC_rRR_KIND_N`` by grid column and row, and lists them in ``spares.txt``. Every input is tied through a tie cell of its own group and every other output is left open. The flip-flop's ``CLK`` is tied low and ``RESET_B`` high, so it is no sink of the tree and stays off the chains. The spares serve no function until a patch uses them, a deliberate exception to the requirements. Equivalence finds no compare point in them, LVS finds them with their ties, power sees leakage alone, and the floorplan check counts idle spare flip-flops apart and fails one on a chain, or a clocked one on none or two (``make check-floorplan-spare-bad``, ``make check-floorplan-clocked-spare-bad``). ``make check-spares`` recomputes the grid from the final DEF and fails a missing, incomplete or displaced group (beyond 41 um), a tie net with more than 8 loads, or an unused spare with an open or foreign input or a connected output (``make check-spares-bad``). It gives the reach of each kind, from any standard cell to the nearest unused spare along x and y, at most 124.5 um on the standard outline and 118.2 um on the compact one (run R45).
 
 What the grid can supply
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -376,9 +403,9 @@ The sequencer drives one test bus of 17 registered nets to the eight SRAM wrappe
 * the read registers at ``A_DOUT`` take the test's read words too: their gate enable gains the bus read net, the only change on a functional path;
 * the compare sits at the macro: 32 XORs of the read registers against the expected bits and an OR tree set a sticky fail flip-flop, behind a clock gate of its own that opens on the check strobe, the clear pulse and in reset. Eight fail nets return to the sequencer, which copies them into SELF_TEST at the end.
 
-The read registers keep their regions along the pin edges. The compare, the fail flip-flop and its gate are placed freely beside them. The sequencer has no region either, and on both outlines the placer puts it in channel B beside the east macro column (run record R41).
+The read registers keep their regions along the pin edges. The compare, the fail flip-flop and its gate are placed freely beside them. The sequencer has no region either, and on both outlines the placer puts it in channel B beside the east macro column (run record R45).
 
-The bus reaches pin edges up to 1,449 um (standard outline) and 1,301 um (compact) of Manhattan distance from the sequencer in one cycle, and its longest net is 1.8 mm of route with its repeaters, far beyond the register stage every 500 um of section "Timing budgets". The exception is taken because the bus is registered at the sequencer and captured at the macro pins with no logic between, so the cycle holds only the wire, its repeaters and the macro's setup, which the self-test class of the timing report gives for each layout (run record R41). A second stage would add 17 flip-flops at each macro beside the read-register regions, for no timing need.
+The bus reaches pin edges up to 1,449 um (standard outline) and 1,302 um (compact) of Manhattan distance from the sequencer in one cycle, and its longest net is 1.81 mm (standard) and 1.65 mm (compact) of global route with its repeaters (run record R45), far beyond the register stage every 500 um of section "Timing budgets". The exception is taken because the bus is registered at the sequencer and captured at the macro pins with no logic between, so the cycle holds only the wire, its repeaters and the macro's setup, which the self-test class of the timing report gives: at 6.25 ns +1.004 ns on the standard outline (run R41) and +1.312 ns on the compact one (run R44). A second stage would add 17 flip-flops at each macro beside the read-register regions, for no timing need.
 
 Algorithm and fault classes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -418,7 +445,7 @@ The test takes 5,127 cycles from the cycle in which the start is taken to the fi
 Clocking and timing
 ~~~~~~~~~~~~~~~~~~~
 
-The sequencer and the fail flip-flops run on ``clk`` behind clock gates, as every other unit does; the gates open while a test runs and in reset, so an idle test costs leakage and the gates' clock pins alone. A test read has the same advanced launch as a functional read and the same one-cycle path from ``A_DOUT`` (5.19 ns at the slow corner) into the read registers, which closes by the advance of 0.22 to 0.50 ns; a test read at 6.25 ns therefore has the slack of the SRAM read class. The test adds register-to-register paths: the bus into the ``A_BIST_*`` pins, captured by the advanced clock so that setup loses the advance and hold gains it; the check strobe and expected bits into the fail flip-flops; the compare from the read registers (32 XORs and an OR tree along the 416 um pin edge); and the fail nets into the sequencer. None of them has a multicycle or false-path exception.
+The sequencer and the fail flip-flops run on ``clk`` behind clock gates, as every other unit does; the gates open while a test runs and in reset, so an idle test costs leakage and the gates' clock pins alone. A test read has the same advanced launch as a functional read and the same one-cycle path from ``A_DOUT`` into the read registers, which closes by the SRAM clock advance (section "Clock tree"); a test read at 6.25 ns therefore has the slack of the SRAM read class. The test adds register-to-register paths: the bus into the ``A_BIST_*`` pins, captured by the advanced clock so that setup loses the advance and hold gains it; the check strobe and expected bits into the fail flip-flops; the compare from the read registers (32 XORs and an OR tree along the 416 um pin edge); and the fail nets into the sequencer. None of them has a multicycle or false-path exception.
 
 Hold at the fast corner into the ``A_BIST_*`` pins is the sequencer's clock-to-output and wire against the advanced clock plus the pin's hold. Where a bus net takes a short branch to a macro whose clock is advanced least, hold repair may add delay cells: the budget is up to two a driven pin, about 15 a macro and 120 in all, at the flow's 0.1 ns hold margin, as on the write data pins (section "Timing budgets").
 
@@ -430,7 +457,7 @@ Every flip-flop of the test has an asynchronous reset from the core reset and is
 Cost
 ~~~~
 
-Estimate before synthesis: 65 flip-flops (47 in the sequencer, 2 in control, one fail flip-flop at each macro), nine clock gates and about 500 logic cells, under 1% of the standard cells' area; the layouts' figures are in the run record. Idle, the test draws the leakage of its cells, the clock pins of its gates and the switching of the XOR trees on functional reads, under 0.1 mW. While it runs, all eight macros make one operation a cycle: 29.7 pJ an operation is 33.3 mW at 140 MHz and 38.1 mW at 160 MHz for the macros alone, and the block draws about 96 and 109 mW, since the lanes and the pass-through go on while the engine and captures stop. The sign-off power and IR checks use the workload's activity, with the test idle; ``make self-test-power`` gives the power and the static drop of the routed layout with the test's activity, and the run record gives its figures.
+Estimate before synthesis: 57 flip-flops (47 in the sequencer, 2 in control, one fail flip-flop at each macro, as the layouts have, run R41), nine clock gates and about 500 logic cells, under 1% of the standard cells' area; the layouts' figures are in the run record. Idle, the test draws the leakage of its cells, the clock pins of its gates and the switching of the XOR trees on functional reads, under 0.1 mW. While it runs, all eight macros make one operation a cycle: 29.7 pJ an operation is 33.3 mW at 140 MHz and 38.1 mW at 160 MHz for the macros alone, and the block about 96 and 109 mW, since the lanes and the pass-through go on while the engine and captures stop. The measured figures of both layouts are in section "Open items", under "Power". The sign-off power and IR checks use the workload's activity, with the test idle; ``make self-test-power`` gives the power and the static drop of the routed layout with the test's activity, and the run record gives its figures.
 
 Checks
 ~~~~~~
@@ -445,25 +472,25 @@ Open items
 Nothing fails against the locked limits or the project's own checks (release run R45). These points stay open, and the README lists each in a line.
 
 Compact outline's starting utilization
-  56.6% at the floorplan and 58.9% with its spares, against the requirements' 46%, which no smaller die can meet (section "Compact outline").
+  57.0% at the floorplan and 59.4% with its spares (run R45), against the requirements' 46%, which no smaller die can meet (section "Compact outline").
 
 Clock latency
-  1.789 ns on the standard outline (run R41) and 1.528 ns on the compact one (run R44), against 1.576 and 1.559 ns in release 2.1 and release 1.4's 1.451 ns. On the standard outline the tree builder made 10 levels where release 2.1 had 8, for 1% more sinks, and most path classes lost slack at 6.25 ns, up to 0.33 ns; why it chose them was not traced. The one leaf cell costs about 0.05 to 0.1 ns, and the SRAM clock advance loads nets near the root (section "Clock tree").
+  1.789 ns on the standard outline (run R41) and 1.528 ns on the compact one (run R44). On the standard outline the tree builder made 10 levels, two more than in release 2.1 for 1% more sinks, and most path classes lost slack at 6.25 ns against release 2.1, up to 0.33 ns (run record R41); why it chose them was not traced. The one leaf cell cost about 0.05 to 0.1 ns on release 2.0's placement (*Lichinga-SJM releases*, section "The clock tree of release 2.0"), and the SRAM clock advance loads nets near the root (section "Clock tree").
 
 Power
-  70.08 mW (R41) and 71.26 mW (R44) at 140 MHz on the two outlines with the self-test idle, over the 70 mW aimed at (section "Power"). While the self-test runs, the block draws 99.5 to 114.5 mW for 37 us or less (section "Memory self-test").
+  70.08 mW (R41) and 71.26 mW (R44) at 140 MHz on the two outlines with the self-test idle, over the 70 mW aimed at (section "Power"). While the self-test runs, the block draws 99.53 and 113.49 mW at 140 and 160 MHz on the standard outline (run R41) and 100.51 and 114.60 mW on the compact one (run R44), for 37 us or less (section "Memory self-test").
 
 Hold at the fast corner
-  +0.028 ns on the standard outline's SRAM write side (R41, +0.038 ns in release 2.1) and +0.033 ns on the compact outline's, from the spectrum engine's write data into spectrum banks 0 and 2 (R44), which sign-off passes and the ECO stage's margin leaves alone.
+  +0.028 ns on the standard outline's SRAM write side (R41) and +0.033 ns on the compact outline's, from the spectrum engine's write data into spectrum banks 0 and 2 (R44), which sign-off passes and the ECO stage's margin leaves alone.
 
 Read registers behind the keep-outs
-  24 read registers of the standard outline stand behind a keep-out, up to 33.8 um from their pins, in release 3.0 (16 in release 2.1); the compact outline has none (section "SRAM read registers").
+  On the standard outline the keep-outs cover 24 ``A_DOUT`` pins, and 16 of their read registers stand 23.7 to 33.8 um from their pins (run record R45); the compact outline's keep-outs cover none (section "SRAM read registers").
 
 Spare cells
   The spares serve no function until a patch uses them, and cannot take a change of release 1.2's size. No patch has used a spare clock gate, and no failure case makes an antenna that jumpers would mend.
 
 Mutant survivors
-  The default draw catches 28 of 30 (27 at the release bar). In control the record runs up to R39 caught 20 of 20 at 140 MHz and 19 of 20 at 160 MHz, where the bench at 6.25 ns missed mutant 104, a spectrum-bank read granted while the engine uses the bank. The bench's spectrum reads during a transform now start at every phase of the engine's bank schedule, so the mutants check catches that mutant at both grades (mutant 108 of release 3.0's draw), and ``make mutant-read_grant_busy`` holds the workload run to the catch at 7.142 and 6.25 ns. The two survivors, lost resets of ``imag_product`` and ``ctl_spec_rd_req``, reach no port and are proved equal from reset (``make mutant-reset-proofs``). Mutants of other draws in the capture grant and MAC saturation fall only to unit benches, and the schedule gate's enable held open (``tb/pending``) only to the clock-gate activity bench.
+  The default draw catches 28 of 30 and the control draw 20 of 20 in all four configurations of the release run R45. Control's mutant 108, a spectrum-bank read granted while the engine uses the bank, is caught at both grades because the bench's spectrum reads during a transform start at every phase of the engine's bank schedule, and ``make mutant-read_grant_busy`` holds the workload run to that catch at 7.142 and 6.25 ns. The two survivors, lost resets of ``imag_product`` and ``ctl_spec_rd_req``, reach no port and are proved equal from reset (``make mutant-reset-proofs``). Mutants of other draws in the capture grant and MAC saturation fall only to unit benches, and the schedule gate's enable held open (``tb/pending``) only to the clock-gate activity bench.
 
 MASKED_OVER timing
   STATUS bit 6 can read 1 a cycle before bit 5 would for an unmasked phase (*Lichinga-SJM interface*, section "Address map").
@@ -475,7 +502,7 @@ Configuration reset shorter than the rule
   A ``cfg_rst_n`` pulse too short for the core domain to see puts the request FIFO's pointers out of step, and the core can then read request words that no write has reached since power-up. The proof of the top's idle self-test fails that way when the resets after the first are left free. The interface's rule of 80 ns, four cycles of ``cfg_clk`` with both clocks running, excludes it, and the block does not detect a shorter pulse.
 
 Cell library revision
-  The kit's revision 0.1.4 reads about 0.2 ns less setup slack than the revision 0.1.3 that sign-off reads (section "Cell library and correlation").
+  The kit's revision 0.1.4 read about 0.2 ns less setup slack than the revision 0.1.3 that sign-off reads on release 1.1's layout, and was not tried on later layouts (section "Cell library and correlation").
 
 RTL freeze
 ----------
