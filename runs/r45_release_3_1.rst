@@ -42,12 +42,13 @@ The run took 102 minutes. Only documents changed after commit 8534c8c.
 Figures read from the run for the documents
 -------------------------------------------
 
-After the run, the plan and the integration notes took the figures below from this run's build folder, in the clone of commit 8534c8c, where both final DEFs are R41's and R44's. Most come from the reports of the own checks and of the sign-off command, as named. Four were read with further commands in the same folder on 2026-12-25, which changed no layout:
+After the run, the plan and the integration notes took the figures below from this run's build folder, in the clone of commit 8534c8c, where both final DEFs are R41's and R44's. Most come from the reports of the own checks and of the sign-off command, as named. The others were read with further commands in the same folder on 2026-12-25, which changed no layout:
 
 * ``make macro-edge-congestion`` and ``make macro-edge-congestion OUTLINE=compact``, at 4 threads, for the self-test bus on both layouts;
 * ``python3 scripts/path_classes.py build/signoff/CONFIG --period 6.25`` on the two 160 MHz sign-off folders, for the SRAM path classes;
 * a copy of ``scripts/check_floorplan.tcl`` that prints the distance of each read register whose pin a keep-out covers, on ``build/pnr/6_final.def`` (the copy was not kept);
-* a short script over the ``sink`` rows of sign-off's timing table (``timing/func/CORNER/sta.tsv``), for the port columns' clock arrival, given below.
+* a short script over the ``sink`` rows of sign-off's timing table (``timing/func/CORNER/sta.tsv``), for the port columns' clock arrival, described below;
+* short scripts over the final and floorplan DEFs with the cell LEF's sizes, for the pass-through stages' places, the lane band's fill by column and the floorplan's cell area, over sign-off's ``power/instances.tsv`` for one register group, and over the views' file sizes and times.
 
 Slack and class figures are in ns. "Standard" is the layout of R41 and "compact" that of R44.
 
@@ -78,16 +79,26 @@ Self-test bus (``make macro-edge-congestion``):
    Sequencer cells by channel: 0 in channel A west, 0 in channel A east, 0 in channel B west, 177 in channel B east
    Median sequencer position to the middle of each pin edge, x plus y (um): u_spectrum_bank[0] 1302, ...
 
-The pass-through's stages 2 and 3 stand at these x positions, the placed origins of their 192 flip-flops each in the final DEFs:
+The pass-through's stages 2 and 3 stand at these x positions, the placed origins of their 192 flip-flops each in the final DEFs, where 48 flip-flops of a stage stand west of its first quartile:
 
 ======================  ===========  ===========  ===========  ===========
 x (um)                  Standard,    Standard,    Compact,     Compact,
                         stage 2      stage 3      stage 2      stage 3
 ======================  ===========  ===========  ===========  ===========
+first quartile          619          651          1,059        1,110
 median                  1,206        1,317        1,193        1,225
-tenth from the west     539          560          252          257
-tenth from the east     1,424        1,461        1,283        1,324
+third quartile          1,333        1,360        1,215        1,254
 ======================  ===========  ===========  ===========  ===========
+
+On the standard layout the lane band (y = 725.8 to 1,871.1 um) holds standard cells, fill and spares aside, over this share of each 100 um column, by cell origin: 11% at x = 0 to 100 um, 1% at 100 to 200, 35%, 60%, 61%, 56%, 60%, 59%, 54% and 57% from 200 to 1,000, 45% at 1,000 to 1,100, 34% at 1,100 to 1,200, 14% at 1,200 to 1,300, then 22%, 29% and 15% from 1,300 um to the east edge, where the phase unit's column begins at 1,365.6 um.
+
+.. code-block:: text
+
+   PASS scan chains: 16 chains (clk 15 cfg_clk 1), 9964 flops, each once (0 of them spares that a patch clocks), and 276 idle spare flops off the chains   (standard)
+   PASS scan chains: ... and 228 idle spare flops off the chains   (compact)
+   mutants: all 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent); control 100 % (at least 70), 20 of 20 caught   (each of the four)
+
+The default draw's two survivors, the same in all four configurations, are mutant 26 (``u_capture.capture_step[3]`` stuck at 1 in the schedule gate's enable, the row of ``tb/pending``) and mutant 29 (the MAC lane's ``imag_product`` never reset), and mutant 21 is the one proved equivalent (``build/signoff/CONFIG/mutants/mutants.csv``).
 
 Clocks and SRAM paths
 ~~~~~~~~~~~~~~~~~~~~~
