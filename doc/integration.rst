@@ -291,7 +291,7 @@ A production test screens the block with PASS. For a failure analysis, the fail 
 
 After a passing test every word of every bank is 0: the capture window reads 0 until the next capture, and every average of the spectrum window is 0, as after a clear pass. Start captures as usual afterwards. After a failed test the banks that failed hold unknown words; send an averaging restart (COMMAND bit 1) before you rely on a transform, and treat the block as defective. During the test the pass-through, the skew port and ``alarm`` work as usual, capture and restart commands are ignored, and window reads wait until the end. A core reset during the test stops it and leaves the capture window undefined until the next capture.
 
-The test detects stuck-at, transition and address-decoder faults and coupling between words, and the plan lists what it does not detect (*Lichinga-SJM plan*, section "Memory self-test"). While it runs, the block draws 99.53 and 113.49 mW at 140 and 160 MHz on the standard outline (run R41) and 100.51 and 114.60 mW on the compact one (run R44), of which the eight macros draw 35.68 and 40.77 mW on the compact outline.
+The test detects stuck-at, transition and address-decoder faults and coupling between words, and the plan lists what it does not detect (*Lichinga-SJM plan*, section "Memory self-test"). While it runs, the block draws 99.53 and 113.49 mW at 140 and 160 MHz on the standard outline (run R41) and 100.51 and 114.60 mW on the compact one (run R44).
 
 Sustained-run figures
 ---------------------

@@ -135,7 +135,7 @@ Setup is closed at the slow corner (1.08 V, 125 C) and hold at the slow and fast
 
 Each reset asserts asynchronously in its own domain and is released through ``sjm_reset_sync``. In the other domain its assertion and release act as a synchronous clear, because an asynchronous clear would strike registers that feed live logic of the running domain, such as the decoder strobes into the register file. The pointers cross through three stages and the clear through two, so a clear reaches a FIFO half before the other half's cleared pointer does, and no stale word is read. The pass-through registers have no reset, so samples keep flowing while the monitor is in reset (*Lichinga-SJM interface*, section "Resets").
 
-Every flip-flop is a scan flip-flop. Sixteen chains are stitched by location after the first global placement, chains 0 to 14 on ``clk`` and chain 15 on ``cfg_clk``, so no chain mixes clocks or needs a lock-up latch, and none ends on the first stage of a synchronizer or on a flip-flop without a reset. ``scan_out`` follows a chain's last flip-flop in functional mode, so it is known after reset, which ``make xcheck-final`` checks on the final netlist (failure case ``make xcheck-scan-bad``). With ``test_mode`` high the reset synchronizers pass the reset pins, and ``scan_en`` drives the test enable of every clock gate. In shift both clocks run at 25 MHz. The chains hold 9,964 flip-flops, 641 or 642 on each chain of ``clk`` and 342 on chain 15 on both outlines (run R41), and ``make scan-shift`` and ``make scan-shift-final`` shift every chain of the placed and the final netlist.
+Every flip-flop is a scan flip-flop. Sixteen chains are stitched by location after the first global placement, chains 0 to 14 on ``clk`` and chain 15 on ``cfg_clk``, so no chain mixes clocks or needs a lock-up latch, and none ends on the first stage of a synchronizer or on a flip-flop without a reset. ``scan_out`` follows a chain's last flip-flop in functional mode, so it is known after reset, which ``make xcheck-final`` checks on the final netlist (failure case ``make xcheck-scan-bad``). With ``test_mode`` high the reset synchronizers pass the reset pins, and ``scan_en`` drives the test enable of every clock gate. In shift both clocks run at 25 MHz. The chains hold 9,964 flip-flops, 641 or 642 on each chain of ``clk`` and 342 on chain 15 on both outlines (run R45), and ``make scan-shift`` and ``make scan-shift-final`` shift every chain of the placed and the final netlist.
 
 The registers of ``sample_in`` and ``sample_out`` stand in one column along each edge, 2 mm long. A buffer at the middle of each column, 20 um inside it, takes ``clk`` from the port and drives only the column's registers, and the tree builder balances that branch against the rest of the tree. ``make check-port-clocks`` holds the registers of each port group within 2% of the period (0.143 ns, or 0.125 ns at 160 MHz), and they are clocked within 0.015 ns on the standard outline (run R41) and 0.014 ns on the compact one (run R44).
 
@@ -167,12 +167,12 @@ North strip             20.2 to 1,545.6      1,871.1 to 2,014.7   control, bridg
 
 The regions seed the first global placement only, because as fences they pushed repair buffers into the macro channels and failed legalization where timing-driven placement had grown a region. The port registers of the samples, the skew port and the alarm are placed in their pins' rows, 6 um inside the core. The macros keep R0 or MX orientation, so their signal pins all face the channel and their upright Metal4 supply pins stay crossed by the Metal5 straps. Cells are kept out of the 20 um gaps beside the macros and the last 40 um of each channel at its mouth onto the center column, so that they do not crowd the wires into the channel.
 
-Each lane slice carries its own 12 sample bits from west to east through the four stages, so the 192-bit bus never crosses itself. Stages 1 and 4 sit at the pins. Stages 2 and 3 are tied only to each other and to the fixed ends, so any place on the line between the pins costs the same wire, and the placer leaves most of them about 1,200 to 1,300 um from the west edge (medians of both stages on both outlines, run R45), with a tenth of each stage spread further west. Placed from that seed, every unit stays in its region, and each fit lane in its slice. Its I and Q run east in the slice to the phase unit, and its words run to the middle of the band, where each group of four lanes joins and runs south on Metal2 and Metal4 to the capture switch.
+Each lane slice carries its own 12 sample bits from west to east through the four stages, so the 192-bit bus never crosses itself. Stages 1 and 4 sit at the pins. Stages 2 and 3 are tied only to each other and to the fixed ends, so any place on the line between the pins costs the same wire, and the placer spreads them along it. The median of each stage lies 1,190 to 1,320 um from the west edge on both outlines, and on the standard outline a quarter of each stage stands west of 660 um (run record R45). Placed from that seed, every unit stays in its region, and each fit lane in its slice. Its I and Q run east in the slice to the phase unit, and its words run to the middle of the band, where each group of four lanes joins and runs south on Metal2 and Metal4 to the capture switch.
 
 Placement shape
 ~~~~~~~~~~~~~~~
 
-The cells gather in the west and middle of the lane band, and on the standard outline a strip along the east edge stays almost empty, because only the stage-4 registers, the skew port and the phase unit pull east. The placer packs cells up to its target density of 0.68, which gave shorter nets and a smaller clock tree than lower densities (*Lichinga-SJM releases*, section "Placement density"). The sample bus does not pay for the shape, since its wire added up to 306 mm against 300.5 mm for straight runs from pin to pin on the standard outline (run R06, release 1.0's layout, not measured since).
+On the standard outline the lane band's cells fill 35 to 61% of each 100 um column from x = 200 to 1,100 um, but 14% of the column from 1,200 to 1,300 um beside the phase unit, because only the stage-4 registers, the skew port and the phase unit pull east, and 1% of the column from 100 to 200 um (run record R45). The placer packs cells up to its target density of 0.68, which gave shorter nets and a smaller clock tree than lower densities (*Lichinga-SJM releases*, section "Placement density"). The sample bus does not pay for the shape, since its wire added up to 306 mm against 300.5 mm for straight runs from pin to pin on the standard outline (run R06, release 1.0's layout, not measured since).
 
 SRAM read registers
 ~~~~~~~~~~~~~~~~~~~
@@ -182,7 +182,7 @@ Each bank's 32 read registers are placed in a region along the SRAM's pin edge, 
 Pins
 ~~~~
 
-Signal pins are on Metal3 on the west and east edges and on Metal4 on the north edge, and the south edge has none. ``make pin-order`` fails when ``doc/pin_order.csv`` (``scripts/pin_order.py``) differs from the final layout. Positions are pin centers from the south or west end, where the order starts at 1, and bits stand in ascending order.
+Signal pins are on Metal3 on the west and east edges and on Metal4 on the north edge, and the south edge has none. ``make pin-order`` fails when ``doc/pin_order.csv`` (``scripts/pin_order.py``) differs from the final layout. Positions are the standard outline's pin centers from the south or west end, where the order starts at 1, and bits stand in ascending order. The compact outline keeps the order at the positions of ``doc/pin_order_compact.csv`` (section "Compact outline").
 
 =====  ==========  ==============================================  ====================
 Edge   Order       Pins                                            Position (um)
@@ -205,12 +205,12 @@ North  104 to 106  ``cfg_out_first``, ``cfg_out_valid``,           941.28 to 950
 North  107         ``alarm``                                       974.88
 =====  ==========  ==============================================  ====================
 
-The sample pins stand 5.88 or 6.30 um apart, so the 12 pins of each phase face its slice (phase 0 at 728.70 to 794.22 um, phase 15 at 1,802.64 to 1,868.16 um), and every ``sample_out`` bit is level with the ``sample_in`` bit of the same number. The skew pins stand 4.2 um apart and the north pins 4.8 um, with the packet group above the control and bridge. The floorplan check fails when phase 0 of a sample bus is not at the south end, when a bit is out of order or missing, and when the side edges differ in order or height.
+On the standard outline the sample pins stand 5.88 or 6.30 um apart, so the 12 pins of each phase face its slice (phase 0 at 728.70 to 794.22 um, phase 15 at 1,802.64 to 1,868.16 um), and every ``sample_out`` bit is level with the ``sample_in`` bit of the same number. The skew pins stand 4.2 um apart and the north pins 4.8 um, with the packet group above the control and bridge. The floorplan check fails when phase 0 of a sample bus is not at the south end, when a bit is out of order or missing, and when the side edges differ in order or height.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
-Signals are routed on Metal1 to Metal5, and over the macros, which block Metal1 to Metal4, on Metal5 alone. The grid uses Metal1 rails, upright TopMetal1 straps 4 um wide at a 75.6 um pitch from 10 um inside the core (20 for VDD and 21 for VSS), which are the supply pins, and Metal5 straps 15 um apart over the macros, so that at least two VDD straps cross the 38.8 um band of VDD! pins in both R0 and MX and others the VDDARRAY! pins. The rails reach TopMetal1 through via stacks. Metal5 straps over the standard cells were left out, because they run parallel to the rails and blocked those stacks (the grid generator stopped with PDN-0179 at every offset tried). TopMetal2 stays empty for the chip.
+Signals are routed on Metal1 to Metal5, and over the macros, which block Metal1 to Metal4, on Metal5 alone. The grid uses Metal1 rails, upright TopMetal1 straps 4 um wide at a 75.6 um pitch from 10 um inside the core (20 for VDD and 21 for VSS on the standard outline), which are the supply pins, and Metal5 straps 15 um apart over the macros, so that at least two VDD straps cross the 38.8 um band of VDD! pins in both R0 and MX and others the VDDARRAY! pins. The rails reach TopMetal1 through via stacks. Metal5 straps over the standard cells were left out, because they run parallel to the rails and blocked those stacks (the grid generator stopped with PDN-0179 at every offset tried). TopMetal2 stays empty for the chip.
 
 The static drop is limited to 3% per rail, 36 mV at 1.2 V. The limit is shared with the chip's grid, whose drop adds to the block's, so the block's figure is given against it and the rest is left to the chip. The analysis feeds the grid only where an assumed chip TopMetal2 grid, 100 um apart, crosses the TopMetal1 straps (*Lichinga-SJM integration notes*, section "Power"). The drop is 0.056% at 140 MHz and 0.064% at 160 MHz on the standard outline (run R41), and 0.087% and 0.099% on the compact one (run R44).
 
@@ -219,7 +219,7 @@ Compact outline
 
 The compact outline serves the next die of the product family, which holds its two instances in less area. It keeps the RTL, netlist, pins and their order, layers, grades and limits, and changes only the die to 1,420.32 x 1,848.42 um (2,959 sites by 489 rows), 2,625,348 um2 or 82.3% of the standard die. The make variable ``OUTLINE`` picks it (``standard`` is the default). Every region, pin, strap, SRAM place, spare point and keep-out is derived from the die, and the layout settings hold one switch, the channel mouths' keep-out rule: the standard outline keeps the keep-out that spans each channel and covers 24 read pins, and the compact outline clears the read-register rows. Each outline has its own build folder, views, pin order file (``doc/pin_order_compact.csv``), feed points and sign-off configurations (``signoff/lichinga_sjm_compact.toml``, ``signoff/lichinga_sjm_compact_160.toml``).
 
-The core is 1,380.00 x 1,803.06 um, and release 3.1's netlist fills (1,022,149 + 395,908) / 2,488,223 = 57.0% of it at the floorplan and 59.4% with the 228 spare groups (floorplan check, run R45). The floorplan check holds the start within one point of 56.6%, the figure of the netlist that the die was sized with. Note that this departs from the requirements' 46%, which no smaller die can meet, so the compact die is set by its own locked limits. The west macro column, the macro rows, the channels and the north strip's height are kept. The east macro column moves to x = 983.5 to 1,400.2 um, the center column spans x = 456.8 to 963.5 um with the engine up to y = 627.5 um, and the lane band and phase unit end at x = 1,220.2 and 1,400.2 um and at y = 1,682.1 um, under a north strip up to 1,825.7 um.
+The core is 1,380.00 x 1,803.06 um, and release 3.1's netlist fills (1,022,149 + 395,908) / 2,488,223 = 57.0% of it at the floorplan (floorplan check, run R45), and 59.4% with the 228 spare groups. The floorplan check holds the start within one point of 56.6%, the figure of the netlist that the die was sized with. Note that this departs from the requirements' 46%, which no smaller die can meet, so the compact die is set by its own locked limits. The west macro column, the macro rows, the channels and the north strip's height are kept. The east macro column moves to x = 983.5 to 1,400.2 um, the center column spans x = 456.8 to 963.5 um with the engine up to y = 627.5 um, and the lane band and phase unit end at x = 1,220.2 and 1,400.2 um and at y = 1,682.1 um, under a north strip up to 1,825.7 um.
 
 The lane slices were filled to 57.2 to 61.0% at the floorplan of the first compact layouts (run R36), so the band's global-route usage is judged before detailed routing. The mouths' keep-out blocks only the rows between the third free row level above the lower bank and the third below the upper one (channel A: 158.8 to 204.1 um, channel B: 499.0 to 544.3 um). Each read-register region then spans all 32 pins, and the floorplan check holds every read register within 20 um of its pin, measured to the center of its ``D`` pin, and fails a keep-out that covers an ``A_DOUT`` pin. The sample pins stand 4.98 um apart, the grid has 18 TopMetal1 straps for VDD and 19 for VSS, and 228 spare groups are placed.
 
@@ -268,7 +268,7 @@ The ECO stage and the views extract with OpenROAD's extractor (``flow/extract.tc
 Hold margin
 ~~~~~~~~~~~
 
-The hold uncertainty of 50 ps covers jitter and clock skew at sign-off, and the flow leaves it alone. Its own margin covers the change from the wires that a repair sees to the extracted ones. Hold is repaired after the clock tree and on the global routes with 0.1 ns, and on extracted wires the worst fast-corner hold falls by up to 0.08 ns, at the SRAM write pins (+0.020 ns in run R09). The ECO stage reads what sign-off reads, so its margin of 0.02 ns covers only the change that its own reroute makes, and it repairs the endpoints below it and nothing else.
+The hold uncertainty of 50 ps covers jitter and clock skew at sign-off, and the flow leaves it alone. Its own margin covers the change from the wires that a repair sees to the extracted ones. Hold is repaired after the clock tree and on the global routes with 0.1 ns, and on extracted wires the worst fast-corner hold comes out lower, at +0.028 ns on the standard outline and +0.033 ns on the compact one, at SRAM write pins (runs R41 and R44). The ECO stage reads what sign-off reads, so its margin of 0.02 ns covers only the change that its own reroute makes, and it repairs the endpoints below it and nothing else.
 
 Clock tree
 ----------
@@ -308,7 +308,7 @@ Power
 
 At the typical corner (1.20 V, 25 C) the block draws 70.08 mW at 140 MHz and 80.00 mW at 160 MHz on the testbench's workload run on the standard outline (run R41), and 71.26 and 81.38 mW on the compact one (run R44), by the sign-off power check on the final layout and netlist. The run lasts 404,486 cycles of ``clk`` at 140 MHz and 404,490 at 160 MHz with three captures and transforms back to back, and takes 202 uJ on the standard outline and 206 uJ on the compact one at both grades (run R45). Glitches are not counted, and the SRAM power rests on the macro's typical view. ``make power-by-unit`` splits it by unit, charging each clock buffer to the unit that it clocks, and fails if its sums differ from sign-off's by more than 0.01 mW.
 
-The tables below come from the release run R45 on the same layouts. Its workload reads 0.02 mW less on the standard outline than R41's record, since the testbench's reads during a transform changed after that record. A clock buffer or repair cell that serves several units stays in a row of its own.
+The tables below come from the release run R45 on the same layouts, whose standard totals lie within 0.02 mW of R41's record. A clock buffer or repair cell that serves several units stays in a row of its own.
 
 ===============================  ==========  ==========  ==========  ==========
 Unit (mW)                        Standard,   Standard,   Compact,    Compact,
@@ -337,7 +337,7 @@ clock network                    13.16       15.02       13.65       15.58
 sequential                       41.60       47.51       41.70       47.63
 combinational                    15.01       17.16       15.61       17.84
 SRAMs                            0.29        0.33        0.29        0.33
-of which leakage                 0.016       0.016       0.016       0.016
+leakage, in the groups above     0.016       0.016       0.016       0.016
 ===============================  ==========  ==========  ==========  ==========
 
 The requirements set no power figure, and the project aims at 70 mW at 140 MHz.
@@ -457,7 +457,7 @@ Every flip-flop of the test has an asynchronous reset from the core reset and is
 Cost
 ~~~~
 
-Estimate before synthesis: 57 flip-flops (47 in the sequencer, 2 in control, one fail flip-flop at each macro, as the layouts have, run R41), nine clock gates and about 500 logic cells, under 1% of the standard cells' area; the layouts' figures are in the run record. Idle, the test draws the leakage of its cells, the clock pins of its gates and the switching of the XOR trees on functional reads, under 0.1 mW. While it runs, all eight macros make one operation a cycle: 29.7 pJ an operation is 33.3 mW at 140 MHz and 38.1 mW at 160 MHz for the macros alone, and the block about 96 and 109 mW, since the lanes and the pass-through go on while the engine and captures stop. The measured figures of both layouts are in section "Open items", under "Power". The sign-off power and IR checks use the workload's activity, with the test idle; ``make self-test-power`` gives the power and the static drop of the routed layout with the test's activity, and the run record gives its figures.
+Estimate before synthesis: 57 flip-flops (47 in the sequencer, 2 in control, one fail flip-flop at each macro), nine clock gates and about 500 logic cells, under 1% of the standard cells' area. Synthesis gave the 57 flip-flops and 804 cells in all (run R41). Idle, the test draws the leakage of its cells, the clock pins of its gates and the switching of the XOR trees on functional reads, under 0.1 mW. While it runs, all eight macros make one operation a cycle: 29.7 pJ an operation is 33.3 mW at 140 MHz and 38.1 mW at 160 MHz for the macros alone, and the block about 96 and 109 mW, since the lanes and the pass-through go on while the engine and captures stop. The measured figures of both layouts are in section "Open items", under "Power". The sign-off power and IR checks use the workload's activity, with the test idle; ``make self-test-power`` gives the power and the static drop of the routed layout with the test's activity, and the run record gives its figures.
 
 Checks
 ~~~~~~
@@ -490,7 +490,7 @@ Spare cells
   The spares serve no function until a patch uses them, and cannot take a change of release 1.2's size. No patch has used a spare clock gate, and no failure case makes an antenna that jumpers would mend.
 
 Mutant survivors
-  The default draw catches 28 of 30 and the control draw 20 of 20 in all four configurations of the release run R45. Control's mutant 108, a spectrum-bank read granted while the engine uses the bank, is caught at both grades because the bench's spectrum reads during a transform start at every phase of the engine's bank schedule, and ``make mutant-read_grant_busy`` holds the workload run to that catch at 7.142 and 6.25 ns. The two survivors, lost resets of ``imag_product`` and ``ctl_spec_rd_req``, reach no port and are proved equal from reset (``make mutant-reset-proofs``). Mutants of other draws in the capture grant and MAC saturation fall only to unit benches, and the schedule gate's enable held open (``tb/pending``) only to the clock-gate activity bench.
+  The default draw catches 28 of 30 and the control draw 20 of 20 in all four configurations of the release run R45, and one mutant of the default draw is proved equivalent. The default draw's two survivors are the MAC lane's ``imag_product`` never reset, which reaches no port and is proved equal from reset (``make mutant-reset-proofs``), and the schedule gate's enable held open (``capture_step[3]`` stuck at 1, the row of ``tb/pending``), which only the clock-gate activity bench catches, a bench that the release bar leaves out. Control's mutant 108, a spectrum-bank read granted while the engine uses the bank, is caught at both grades because the bench's spectrum reads during a transform start at every phase of the engine's bank schedule, and ``make mutant-read_grant_busy`` holds the workload run to that catch at 7.142 and 6.25 ns. Mutants of other draws in the capture grant and MAC saturation fall only to unit benches.
 
 MASKED_OVER timing
   STATUS bit 6 can read 1 a cycle before bit 5 would for an unmasked phase (*Lichinga-SJM interface*, section "Address map").

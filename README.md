@@ -40,11 +40,11 @@ The standard outline's figures come from run R41 (layout of commit 7c536f6, reco
 
 Nothing fails against the locked limits or the project's own checks. Each point below is detailed in the plan (`doc/plan.rst`), section "Open items", unless another section is named.
 
-- The compact outline starts at 59.4% utilization with its spares, against the requirements' 46% ("Compact outline").
+- The compact outline starts at 59.4% utilization with its spares (R45), against the requirements' 46% ("Compact outline").
 - The clock latency is 1.789 ns on the standard outline, where the tree builder made 10 levels (8 in version 2.1), and 1.528 ns on the compact one.
 - Power with the self-test idle is 70.08 and 71.26 mW at 140 MHz, over the 70 mW aimed at; the requirements set none at 160 MHz.
 - Hold at the fast corner is thin, +0.028 ns on the standard outline's SRAM write side and +0.033 ns on the compact outline's.
-- On the standard outline the keep-outs cover 24 SRAM read pins, and 16 read registers stand 23.7 to 33.8 um from their pins.
+- On the standard outline the keep-outs cover 24 SRAM read pins, and 16 read registers stand 23.7 to 33.8 um from their pins (R45).
 - The spare cells serve no function until a patch uses them, and a large patch cannot be made in metal.
 - The self-test misses coupling between equal-parity bits of a word and does not reach the macros' functional port; its fault runs run in CI, not in sign-off's bench ("Memory self-test").
 - The top's proof against version 2.1 holds in functional mode with bit 3 of every request word at 0 and each reset held as the interface requires. A configuration reset too short for the core domain to see can let the core read request words never written since power-up, which the interface's 80 ns rule excludes (`tests/release_compare/README.rst`).
