@@ -263,7 +263,7 @@ Cell library and correlation
 
 Every stage times the cells with the flow platform's copy of the slow and fast Liberty, which the sign-off command reads, and the SRAM with the kit's Liberty. The platform's copy is revision 0.1.3 (June 2025) of what the kit carries as revision 0.1.4 (November 2025). Both have the same 84 cells, their delay and slew tables agree within 0.3% and 0.7% and their setup and hold tables within 2.8 ps, and their internal power differs by up to 30%. The kit's revision gives each input capacitance a range of 6 to 25%, whose top the timer takes on late paths, so it read about 0.2 ns less setup slack on release 1.1's layout (*Lichinga-SJM releases*, section "Cell library and correlation in release 1.1"), which was not measured again on later layouts.
 
-The ECO stage and the views extract with OpenROAD's extractor (``flow/extract.tcl``), the kit's rules and the LEF's via resistances, as sign-off does, and the estimates price vias at the LEF's 20 ohm a cut (4 ohm on TopVia1). The layout tool's own extractor read one layout's setup 0.09 ns worse in release 1.1. The ECO stage agrees with sign-off within 1 ps but for the setup of ``alarm`` at the fast corner, 0.055 ns low on the standard outline and 0.048 ns low on the compact one (run R45, at 6.25 ns), because it picks the output budget's reference register by the slow corner's arrivals.
+The ECO stage and the views extract with OpenROAD's extractor (``flow/extract.tcl``), the kit's rules and the LEF's via resistances, as sign-off does, and the estimates price vias at the LEF's 20 ohm a cut (4 ohm on TopVia1). The layout tool's own extractor read one layout's setup 0.09 ns worse in release 1.1 (run R08). The ECO stage agrees with sign-off within 1 ps but for the setup of ``alarm`` at the fast corner, 0.055 ns low on the standard outline and 0.048 ns low on the compact one (run R45, at 6.25 ns), because it picks the output budget's reference register by the slow corner's arrivals.
 
 Hold margin
 ~~~~~~~~~~~
