@@ -114,6 +114,7 @@ module sjm_control #(
   logic        capture_waiting;
   logic        arm_now;
   logic        capture_block;
+  logic        capture_shown;
   logic [31:0] capture_start;
   logic [31:0] capture_time;
   logic [15:0] capture_count;
@@ -391,6 +392,11 @@ module sjm_control #(
     end
   end
 
+  // STATUS bit 0 shows a capture from its arm until its transform starts: the
+  // capture unit's busy flag, then the cycle in which the capture is counted,
+  // then the wait for the engine, which a clear pass can lengthen
+  assign capture_shown = capture_busy_q | capture_done_q | (capture_waiting & ~transform_busy);
+
   // Start the self-test only when no capture, transform or clear pass runs or waits
   assign self_test_idle = ~continuous & ~capture_request & ~capture_armed & ~capture_waiting & ~transform_busy & ~clear_busy & ~restart_held & ~restart & ~self_test_hold;
   assign self_test_accept = command_write & word[3] & ~word[0] & ~word[1] & self_test_idle;
@@ -454,7 +460,7 @@ module sjm_control #(
     case (address)
       16'h0000: register_data[2:0] = 3'(MAC_LANES);
       16'h0001: register_data[0] = continuous;
-      16'h0003: register_data[7:0] = {self_test_hold, masked_over, alarm_out, restart_held, clear_busy, transform_busy, capture_request & capture_waiting, capture_busy_q};
+      16'h0003: register_data[7:0] = {self_test_hold, masked_over, alarm_out, restart_held, clear_busy, transform_busy, capture_request & capture_waiting, capture_shown};
       16'h0004: register_data[3:0] = fit_shift;
       16'h0005: register_data[3:0] = pilot_index;
       16'h0006: register_data[15:0] = skew_scale;
