@@ -82,10 +82,12 @@ lint:
 
 # Bench, one run for each entry of design.json's plusargs
 # The macro probes of the self-test runs are compiled in, so that the guard
-# cycles at every macro are checked in every run.
-$(BENCH_DIR)/files.f: design.json
+# cycles at every macro are checked in every run, and so is the STATUS probe
+# that the busy_edges run reads in every cycle.
+$(BENCH_DIR)/files.f: design.json tests/self_test/sjm_macro_probe.sv tests/bench/sjm_status_probe.sv
 	@mkdir -p $(dir $@)
-	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) tests/self_test/sjm_macro_probe.sv > $@
+	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) tests/self_test/sjm_macro_probe.sv \
+	  tests/bench/sjm_status_probe.sv > $@
 
 bench: $(BENCH_DIR)/files.f
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
@@ -172,6 +174,33 @@ bench-hold-bad:
 	$(call hold_broken,clear_skips_words,'phase 0 bin 0: .*read after its update' 'phase 2 bin 21: .*read before its update')
 	$(call hold_broken,transform_time_late,'TRANSFORM_START [0-9]* outside cycles [0-9]* to [0-9]*. in which STATUS showed')
 	$(call hold_broken,transform_start_early,'TRANSFORM_START [0-9]* outside cycles [0-9]* to [0-9]*. in which STATUS showed')
+
+# The busy_edges run must fail on a copy of the RTL whose STATUS bit 0 reads the
+# capture unit's busy flag alone, at every period, in both of its cycle-by-cycle
+# parts, with the STATUS probe compiled in as make bench does
+BENCH_BUSY_BAD_DIR := $(BUILD)/bench_busy_edges_bad
+BUSY_BAD_FAULT := status_bit0_count_cycle
+
+.PHONY: bench-busy-edges-bad
+bench-busy-edges-bad:
+	@rm -rf $(BENCH_BUSY_BAD_DIR)
+	@mkdir -p $(BENCH_BUSY_BAD_DIR)
+	cp --parents $(RTL_FILES) $(BENCH_BUSY_BAD_DIR)/
+	patch -p1 --batch -d $(BENCH_BUSY_BAD_DIR) < tests/bench/$(BUSY_BAD_FAULT).patch
+	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(addprefix $(BENCH_BUSY_BAD_DIR)/,$(RTL_FILES)) $(BENCH_FILES) \
+	  tests/self_test/sjm_macro_probe.sv tests/bench/sjm_status_probe.sv > $(BENCH_BUSY_BAD_DIR)/files.f
+	@for period in $(BENCH_PERIODS); do \
+	  log=$(BENCH_BUSY_BAD_DIR)/busy_edges_$$period.log; \
+	  if $(call simulate,$(BENCH_BUSY_BAD_DIR)/files.f,$(BENCH_TOP),+test=mask_reset +then=busy_edges +period_ns=$$period,$$log) > /dev/null; then \
+	    echo "$@: the busy_edges run passed with $(BUSY_BAD_FAULT) at $$period ns"; exit 1; \
+	  fi; \
+	  grep -q '^BENCH FAIL' $$log || { echo "$@: no BENCH FAIL at $$period ns, see $$log"; exit 1; }; \
+	  for part in 'cycles of a capture in an idle block' 'cycles of a capture that waits for a clear pass'; do \
+	    grep -m 1 "MISMATCH $$part: cycle [0-9]* (TRANSFORM_START - 1): STATUS 00000000, bits 0 to 4 all 0" $$log \
+	      || { echo "$@: no '$$part' miss in TRANSFORM_START - 1 at $$period ns, see $$log"; exit 1; }; \
+	  done; \
+	  echo "$@: the busy_edges run failed with $(BUSY_BAD_FAULT) at $$period ns, as it must"; \
+	done
 
 # Synthesis
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -528,7 +557,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-floorplan-order-bad chec
 
 # Checks of the RTL and bench beside the layout: the masked-over flag's failure cases, the
 # bench at three clock ratios and the hold run's failure cases, the mutant survivors' cases and proofs, the comparison with release 2.1 and the 160 MHz grade's files
-RELEASE_CHECKS := masked-over masked-over-bad bench-periods bench-hold-bad mutant-resets mutant-reset-proofs mutant-reset-proofs-bad mutant-invariant-proof-bad unit-benches release-compare release-compare-sim-bad release-compare-units-bad release-compare-top-bad \
+RELEASE_CHECKS := masked-over masked-over-bad bench-periods bench-hold-bad bench-busy-edges-bad mutant-resets mutant-reset-proofs mutant-reset-proofs-bad mutant-invariant-proof-bad unit-benches release-compare release-compare-sim-bad release-compare-units-bad release-compare-top-bad \
   grade-config-check grade-config-check-bad grade-classes-bad
 
 # The layout is built and signed off, then the own checks run one after the other

@@ -64,7 +64,7 @@
       "+test=extremes +then=self_test_meet",
       "+test=band",
       "+test=mask",
-      "+test=mask_reset",
+      "+test=mask_reset +then=busy_edges",
       "+test=masked_over"
     ]
   },

@@ -29,8 +29,8 @@ The test command that CI runs is ``make ci`` (README, section "Using the reposit
      - the four configurations against each other: equal but for grade and outline
    * - ``make check-floorplan``, ``make check-floorplan-final``
      - the floorplan and scan targets of the placed and final layouts (utilization, keep-outs, SRAM read registers, pin sides and order, chains, layers), with failure cases ``check-floorplan-bad``, ``-order-bad``, ``-read-edge-bad``, ``-inverted-bad``, ``-spare-bad``, ``-clocked-spare-bad`` and, for the compact outline, ``-keepout-pins-bad``
-   * - ``make bench-periods``, ``make bench-hold-bad``
-     - every bench run at 7.142, 6.25 and 5.714 ns, and the hold run on three broken copies at each
+   * - ``make bench-periods``, ``make bench-hold-bad``, ``make bench-busy-edges-bad``
+     - every bench run at 7.142, 6.25 and 5.714 ns, the hold run on three broken copies at each, and the busy_edges run at each on a copy whose STATUS bit 0 falls in the cycle in which a capture is counted (``tests/bench/README.rst``)
    * - ``make masked-over``, ``make masked-over-bad``
      - the masked_over bench run and its six failure cases
    * - ``make metal-eco``, ``make metal-eco-bad``, ``make metal-eco-added-bad``
@@ -48,7 +48,7 @@ The test command that CI runs is ``make ci`` (README, section "Using the reposit
    * - ``make power-sources``
      - the supply feed points of the IR-drop analysis (``signoff/power_sources.toml``, ``signoff/power_sources_compact.toml``) checked against the final DEF's straps
    * - ``make bench``, ``make gate-activity``, ``make gate-activity-bad``
-     - every run of the testbench on the RTL, and the clock-gate activity bench with its two failure cases (the schedule gate held open, the self-test's gate open after the test)
+     - every run of the testbench on the RTL, with the STATUS probe that the busy_edges run reads in every cycle (``tests/bench/README.rst``), and the clock-gate activity bench with its two failure cases (the schedule gate held open, the self-test's gate open after the test)
    * - ``make bench-self-test``, ``make bench-self-test-bad``, ``make bench-self-test-guard-bad``, ``make bench-self-test-netlist``
      - the memory self-test's runs with the macro probes (the guard assertion and the sixteen fault runs) at 7.142 and 6.25 ns, their eight failure cases, and the fault run on the synthesized netlist (``tests/self_test/README.rst``)
    * - ``make xcheck-final``, ``make xcheck-scan-bad``

@@ -3267,6 +3267,7 @@ module sjm_tb;
     if (name == "capture_order") return 1.8e6;
     if (name == "self_test") return 2.5e6;
     if (name == "self_test_meet") return 3.0e6;
+    if (name == "busy_edges") return 4.5e6;
     return 0.0;
   endfunction
 
@@ -3275,7 +3276,7 @@ module sjm_tb;
     wait (run_done);
     if (follow_up.len() == 0) begin
       follow_up_done = 1'b1;
-    end else if (!(follow_up inside {"decode", "fit_ties", "capture_order", "self_test", "self_test_meet"})) begin
+    end else if (!(follow_up inside {"decode", "fit_ties", "capture_order", "self_test", "self_test_meet", "busy_edges"})) begin
       fail($sformatf("unknown follow-up run %s", follow_up));
       follow_up_done = 1'b1;
     end else begin
@@ -4517,6 +4518,393 @@ module sjm_tb;
     wait (follow_up_started);
     if (follow_up == "self_test_meet") begin
       run_self_test_meet();
+      follow_up_done = 1'b1;
+    end
+  end
+
+  // STATUS across a capture's end and a clear pass's end
+  // STATUS bits 0 to 4 must show a capture in every cycle from its arm (S - 14)
+  // until its transform ends: CAPTURE_BUSY up to the cycle before
+  // TRANSFORM_START, then TRANSFORM_BUSY. The busy_edges run follows two
+  // captures cycle by cycle through the probe of tests/bench, one in an idle
+  // block and one whose transform waits for the clear pass of a restart taken
+  // in its window, then reads STATUS back to back at the ports through two more.
+  // The sign-off command's bench has no probe, and the run then judges the
+  // port reads alone.
+
+  // Written by the STATUS probe
+  bit status_probed = 1'b0;
+  bit status_recording = 1'b0;
+  int status_last_cycle = -1;
+  logic [7:0] status_last_word = '0;
+  logic [7:0] status_by_cycle [int];
+  int status_taken_cycles [$];
+  logic [31:0] status_taken_words [$];
+
+  // Keep the word that control presents for STATUS in the current cycle
+  function automatic void status_presented(logic [31:0] word);
+    if (!status_recording || !core_live) return;
+    if (word[31:8] !== '0) fail($sformatf("cycle %0d: STATUS %h presented with unused bits set", cycle, word));
+    status_by_cycle[cycle] = word[7:0];
+    status_last_cycle = cycle;
+    status_last_word = word[7:0];
+  endfunction
+
+  // Keep the cycle and word of each STATUS read that the decoder takes
+  function automatic void status_taken(logic [31:0] word);
+    if (!status_recording || !core_live) return;
+    status_taken_cycles.push_back(cycle);
+    status_taken_words.push_back(word);
+  endfunction
+
+  // Name a cycle by its distance from S, TRANSFORM_START or TRANSFORM_END
+  function automatic string busy_place(int number, int start, int first, int last);
+    if (number < start) return $sformatf("S - %0d", start - number);
+    if (number == start) return "S";
+    if (number < first && number - start < first - number) return $sformatf("S + %0d", number - start);
+    if (number < first) return $sformatf("TRANSFORM_START - %0d", first - number);
+    if (number == first) return "TRANSFORM_START";
+    if (number < last && number - first <= last - number) return $sformatf("TRANSFORM_START + %0d", number - first);
+    if (number < last) return $sformatf("TRANSFORM_END - %0d", last - number);
+    if (number == last) return "TRANSFORM_END";
+    return $sformatf("TRANSFORM_END + %0d", number - last);
+  endfunction
+
+  function automatic string busy_span(int from, int to, int start, int first, int last);
+    if (from == to) return $sformatf("cycle %0d (%s)", from, busy_place(from, start, first, last));
+    return $sformatf("cycles %0d to %0d (%s to %s)", from, to, busy_place(from, start, first, last),
+                     busy_place(to, start, first, last));
+  endfunction
+
+  // Faults of the cycle-by-cycle judgment, each kept as a run of cycles with one word
+  localparam int BUSY_FAULTS = 8;
+  int busy_fault_from [BUSY_FAULTS];
+  int busy_fault_to [BUSY_FAULTS];
+  logic [7:0] busy_fault_word [BUSY_FAULTS];
+  string busy_fault_text [BUSY_FAULTS];
+
+  function automatic void busy_fault_flush(string label, int kind, int start, int first, int last);
+    if (busy_fault_from[kind] < 0) return;
+    fail($sformatf("%s: %s: STATUS %h, %s", label, busy_span(busy_fault_from[kind], busy_fault_to[kind], start, first, last),
+                   {24'd0, busy_fault_word[kind]}, busy_fault_text[kind]));
+    busy_fault_from[kind] = -1;
+  endfunction
+
+  // Join a fault to the run of the same fault and word that ends in the cycle before
+  function automatic void busy_fault_at(string label, int kind, int number, logic [7:0] word, int start, int first, int last);
+    if (busy_fault_from[kind] >= 0 && busy_fault_to[kind] == number - 1 && busy_fault_word[kind] === word) begin
+      busy_fault_to[kind] = number;
+      return;
+    end
+    busy_fault_flush(label, kind, start, first, last);
+    busy_fault_from[kind] = number;
+    busy_fault_to[kind] = number;
+    busy_fault_word[kind] = word;
+  endfunction
+
+  // Follow STATUS cycle by cycle from a capture command until the block is idle after the transform
+  // The command's data word leaves the decoder's address at 0x0003, and no
+  // request follows it but the restart, so the probe sees every cycle but
+  // those in which the decoder takes the restart. The restart is written 30
+  // cycles after CAPTURE_BUSY rises, so that it lands in the capture's window.
+  task automatic follow_status(string label, bit restart);
+    int begin_cycle;
+    int rise = -1;
+    int idle = -1;
+    bit transform_seen = 1'b0;
+    bit restart_sent = 1'b0;
+    status_by_cycle.delete();
+    status_last_cycle = -1;
+    status_recording = 1'b1;
+    begin_cycle = cycle;
+    write_register(COMMAND, 1);
+    while (idle < 0 || cycle < idle + 8) begin
+      @(posedge clk);
+      if (status_last_cycle >= begin_cycle) begin
+        if (rise < 0 && status_last_word[CAPTURE_BUSY] === 1'b1) rise = status_last_cycle;
+        if (status_last_word[TRANSFORM_BUSY] === 1'b1) transform_seen = 1'b1;
+        if (transform_seen && idle < 0 && status_last_word[4:0] === 5'd0) idle = status_last_cycle;
+      end
+      if (restart && !restart_sent && rise >= 0 && cycle >= rise + 30) begin
+        write_register(COMMAND, 2);
+        restart_sent = 1'b1;
+      end
+      if (cycle > begin_cycle + 140000) begin
+        fail($sformatf("%s: the block was not idle again by cycle %0d", label, cycle));
+        break;
+      end
+    end
+    status_recording = 1'b0;
+    note($sformatf("%s: CAPTURE_BUSY seen rising in cycle %0d, the block idle from cycle %0d", label, rise, idle));
+  endtask
+
+  // Read S, TRANSFORM_START and TRANSFORM_END of the capture just followed, and both counts
+  task automatic read_busy_times(string label, int number, output int start, output int first, output int last);
+    logic [31:0] value;
+    int cycles;
+    read_register(CAPTURE_TIME, value);
+    start = int'(value);
+    check_transform_time(label, cycles);
+    first = transform_first;
+    last = transform_last;
+    read_register(CAPTURE_COUNT, value);
+    if (value !== 32'(number)) fail($sformatf("%s: CAPTURE_COUNT %0d, expected %0d", label, value, number));
+    read_register(TRANSFORM_COUNT, value);
+    if (value !== 32'(number)) fail($sformatf("%s: TRANSFORM_COUNT %0d, expected %0d", label, value, number));
+    if (start % 4 != 0 || first < start + 256) fail($sformatf("%s: CAPTURE_TIME %0d, TRANSFORM_START %0d", label, start, first));
+  endtask
+
+  // Judge STATUS in every cycle from S - 15 to TRANSFORM_END
+  // Only the cycles in which the decoder takes the restart may go unseen. They
+  // must form one run inside the capture's window, and the restart takes
+  // COMMAND in the last of them.
+  function automatic void judge_status_cycles(string label, bit restart, int start, int first, int last,
+                                              output int taken, output int clear_first, output int clear_last);
+    int arm = start - 14;
+    int seen = 0;
+    int gap_from [$];
+    int gap_to [$];
+    taken = -1;
+    clear_first = -1;
+    clear_last = -1;
+    busy_fault_text[0] = $sformatf("bits 0 to 4 all 0 between S - 14 (cycle %0d) and TRANSFORM_END (cycle %0d)", arm, last);
+    busy_fault_text[1] = $sformatf("CAPTURE_BUSY must be 1 from S - 14 (cycle %0d) to TRANSFORM_START - 1 (cycle %0d)", arm,
+                                   first - 1);
+    busy_fault_text[2] = $sformatf("CAPTURE_BUSY must be 0 before S - 14 (cycle %0d) and from TRANSFORM_START (cycle %0d) while the transform runs",
+                                   arm, first);
+    busy_fault_text[3] = $sformatf("TRANSFORM_BUSY must be 1 from TRANSFORM_START (cycle %0d) to TRANSFORM_END (cycle %0d)", first,
+                                   last);
+    busy_fault_text[4] = $sformatf("TRANSFORM_BUSY must be 0 before TRANSFORM_START (cycle %0d)", first);
+    busy_fault_text[5] = "TRANSFORM_BUSY and CLEAR_BUSY both set";
+    busy_fault_text[6] = "CAPTURE_HELD and RESTART_HELD must be 0, since no command waits for a transform";
+    busy_fault_text[7] = "CLEAR_BUSY set with no restart written";
+    foreach (busy_fault_from[k]) busy_fault_from[k] = -1;
+
+    for (int number = arm - 1; number <= last; number++) begin
+      logic [7:0] word;
+
+      // Note the cycles that the probe did not see
+      if (!status_by_cycle.exists(number)) begin
+        if (gap_to.size() != 0 && gap_to[$] == number - 1) begin
+          gap_to[$] = number;
+        end else begin
+          gap_from.push_back(number);
+          gap_to.push_back(number);
+        end
+        continue;
+      end
+      word = status_by_cycle[number];
+      seen++;
+
+      // Check each bit against the cycle
+      if (number >= arm && word[4:0] === 5'd0) busy_fault_at(label, 0, number, word, start, first, last);
+      if (number >= arm && number < first && word[CAPTURE_BUSY] !== 1'b1) busy_fault_at(label, 1, number, word, start, first, last);
+      if ((number < arm || number >= first) && word[CAPTURE_BUSY] !== 1'b0) busy_fault_at(label, 2, number, word, start, first, last);
+      if (number >= first && word[TRANSFORM_BUSY] !== 1'b1) busy_fault_at(label, 3, number, word, start, first, last);
+      if (number < first && word[TRANSFORM_BUSY] !== 1'b0) busy_fault_at(label, 4, number, word, start, first, last);
+      if (word[TRANSFORM_BUSY] === 1'b1 && word[CLEAR_BUSY] === 1'b1) busy_fault_at(label, 5, number, word, start, first, last);
+      if (word[CAPTURE_HELD] !== 1'b0 || word[RESTART_HELD] !== 1'b0) busy_fault_at(label, 6, number, word, start, first, last);
+      if (word[CLEAR_BUSY] === 1'b1) begin
+        if (!restart) busy_fault_at(label, 7, number, word, start, first, last);
+        if (clear_first < 0) clear_first = number;
+        clear_last = number;
+      end
+    end
+    foreach (busy_fault_from[k]) busy_fault_flush(label, k, start, first, last);
+
+    // Allow one run of unseen cycles for the restart alone
+    if (restart && gap_from.size() == 1 && gap_from[0] >= start + 10 && gap_to[0] <= start + 250
+        && gap_to[0] - gap_from[0] < 8) begin
+      taken = gap_to[0];
+    end else begin
+      foreach (gap_from[i]) begin
+        fail($sformatf("%s: %s not seen by the probe", label, busy_span(gap_from[i], gap_to[i], start, first, last)));
+      end
+      if (restart) fail($sformatf("test setup: %s: no single run of unseen cycles for the restart", label));
+    end
+    note($sformatf("%s: S %0d, TRANSFORM_START %0d, TRANSFORM_END %0d; %0d cycles from S - 15 seen, %0d not seen",
+                   label, start, first, last, seen, last - arm + 2 - seen));
+  endfunction
+
+  // Read STATUS back to back at the ports from a capture command until the block is idle after the transform
+  // The restart follows the first read after the one that returned CAPTURE_BUSY, 24 cycles on.
+  task automatic read_status_through(string label, bit restart, output ReadTicket tickets[$], output int restart_moved);
+    ReadTicket ticket;
+    int begin_cycle;
+    int rise_seen = -1;
+    bit transform_seen = 1'b0;
+    tickets.delete();
+    restart_moved = -1;
+    status_by_cycle.delete();
+    status_taken_cycles.delete();
+    status_taken_words.delete();
+    status_recording = 1'b1;
+    begin_cycle = cycle;
+    write_register(COMMAND, 1);
+    forever begin
+      send_read(STATUS, 1, ticket);
+      wait_ticket(ticket);
+      if (ticket.lost || ticket.data.size() != 1) begin
+        fail($sformatf("%s: STATUS read lost", label));
+        break;
+      end
+      tickets.push_back(ticket);
+      if (rise_seen < 0 && ticket.data[0][CAPTURE_BUSY] === 1'b1) rise_seen = ticket.done_cycle;
+      if (ticket.data[0][TRANSFORM_BUSY] === 1'b1) transform_seen = 1'b1;
+      if (transform_seen && ticket.data[0][4:0] === 5'd0) break;
+      if (restart && restart_moved < 0 && rise_seen >= 0 && cycle >= rise_seen + 24) begin
+        write_register(COMMAND, 2);
+        restart_moved = cycle;
+      end
+      if (cycle > begin_cycle + 140000) begin
+        fail($sformatf("%s: the block was not idle again by cycle %0d", label, cycle));
+        break;
+      end
+    end
+    status_recording = 1'b0;
+  endtask
+
+  // Judge STATUS reads at the ports
+  // A read takes the register in some cycle from its request to its response,
+  // which the ports do not show, so a read is judged only where every cycle
+  // of that span calls for the same value.
+  function automatic void judge_status_reads(string label, ReadTicket tickets[$], int start, int first, int last);
+    int arm = start - 14;
+    int early = 0;
+    int inside_capture = 0;
+    int inside_transform = 0;
+    int across_edge = 0;
+    int late = 0;
+    foreach (tickets[i]) begin
+      logic [31:0] value = tickets[i].data[0];
+      int from = tickets[i].request_cycle;
+      int to = tickets[i].done_cycle;
+      string span = $sformatf("read in cycles %0d to %0d (%s to %s)", from, to, busy_place(from, start, first, last),
+                              busy_place(to, start, first, last));
+      if (from >= arm && to <= last && value[4:0] === 5'd0) begin
+        fail($sformatf("%s: %s: STATUS %h, bits 0 to 4 all 0 between S - 14 (cycle %0d) and TRANSFORM_END (cycle %0d)", label,
+                       span, value, arm, last));
+      end
+      if (to < arm) begin
+        early++;
+        if (value[CAPTURE_BUSY] !== 1'b0) fail($sformatf("%s: %s: STATUS %h, CAPTURE_BUSY before S - 14 (cycle %0d)", label, span,
+                                                         value, arm));
+      end else if (from >= arm && to < first) begin
+        inside_capture++;
+        if (value[CAPTURE_BUSY] !== 1'b1) begin
+          fail($sformatf("%s: %s: STATUS %h, CAPTURE_BUSY must be 1 from S - 14 (cycle %0d) to TRANSFORM_START - 1 (cycle %0d)",
+                         label, span, value, arm, first - 1));
+        end
+      end else if (from >= first && to <= last) begin
+        inside_transform++;
+        if (value[CAPTURE_BUSY] !== 1'b0 || value[TRANSFORM_BUSY] !== 1'b1) begin
+          fail($sformatf("%s: %s: STATUS %h, CAPTURE_BUSY must be 0 and TRANSFORM_BUSY 1 from TRANSFORM_START (cycle %0d) to TRANSFORM_END (cycle %0d)",
+                         label, span, value, first, last));
+        end
+      end else if (from > last) begin
+        late++;
+      end else begin
+        across_edge++;
+      end
+    end
+    if (inside_capture == 0 || inside_transform == 0) fail($sformatf("test setup: %s: %0d reads inside the capture and %0d inside the transform", label, inside_capture, inside_transform));
+    note($sformatf("%s: S %0d, TRANSFORM_START %0d, TRANSFORM_END %0d; %0d STATUS reads, %0d before S - 14, %0d from it to TRANSFORM_START - 1, %0d in the transform, %0d across an edge, %0d after",
+                   label, start, first, last, tickets.size(), early, inside_capture, inside_transform, across_edge, late));
+  endfunction
+
+  // Match every read with the cycle in which the probe saw the decoder take it
+  // Each must be taken between its request and its response and return the
+  // word that the probe saw in that cycle, which is what the cycle-by-cycle
+  // judgment relies on.
+  function automatic void match_status_takes(string label, ReadTicket tickets[$]);
+    int wrong = 0;
+    if (status_taken_cycles.size() != tickets.size()) begin
+      fail($sformatf("%s: the probe saw %0d STATUS reads taken, the ports %0d", label, status_taken_cycles.size(), tickets.size()));
+    end
+    foreach (tickets[i]) begin
+      if (i >= status_taken_cycles.size()) break;
+      if (status_taken_cycles[i] < tickets[i].request_cycle || status_taken_cycles[i] > tickets[i].done_cycle
+          || status_taken_words[i] !== tickets[i].data[0]) begin
+        wrong++;
+        if (wrong <= 4) begin
+          fail($sformatf("%s: read in cycles %0d to %0d returned STATUS %h, the probe saw %h taken in cycle %0d", label,
+                         tickets[i].request_cycle, tickets[i].done_cycle, tickets[i].data[0], status_taken_words[i],
+                         status_taken_cycles[i]));
+        end
+      end
+    end
+    note($sformatf("%s: %0d reads matched with the probe, %0d differ", label, tickets.size(), wrong));
+  endfunction
+
+  task automatic run_busy_edges();
+    int start;
+    int first;
+    int last;
+    int taken;
+    int clear_first;
+    int clear_last;
+    int idle_wait = -1;
+    int restart_moved;
+    int captures = 0;
+    string label;
+    ReadTicket tickets[$];
+
+    start_follow_up();
+    for (int p = 0; p < PHASES; p++) phase_offset[p] = small_skew() * 3.0;
+    set_pilot(1500.0, 0.0, 3, 0);
+    wait_clear_done();
+
+    // Follow two captures cycle by cycle
+    if (status_probed) begin
+      label = "cycles of a capture in an idle block";
+      follow_status(label, 1'b0);
+      captures++;
+      read_busy_times(label, captures, start, first, last);
+      judge_status_cycles(label, 1'b0, start, first, last, taken, clear_first, clear_last);
+      idle_wait = first - start;
+
+      label = "cycles of a capture that waits for a clear pass";
+      follow_status(label, 1'b1);
+      captures++;
+      read_busy_times(label, captures, start, first, last);
+      judge_status_cycles(label, 1'b1, start, first, last, taken, clear_first, clear_last);
+      if (taken < 0 || clear_first <= taken || clear_first > taken + 8 || first - start <= idle_wait) begin
+        fail($sformatf("test setup: %s: restart in cycle %0d, clear pass in cycles %0d to %0d, transform %0d cycles after S (%0d in an idle block)",
+                       label, taken, clear_first, clear_last, first - start, idle_wait));
+      end
+      note($sformatf("%s: restart taken in cycle %0d (S + %0d), clear pass in cycles %0d to %0d, transform from S + %0d, in an idle block from S + %0d",
+                     label, taken, taken - start, clear_first, clear_last, first - start, idle_wait));
+    end else begin
+      note("the STATUS probe of tests/bench is not compiled in, so STATUS is judged at the ports alone");
+    end
+
+    // Read STATUS back to back through two more
+    label = "reads across a capture in an idle block";
+    read_status_through(label, 1'b0, tickets, restart_moved);
+    captures++;
+    read_busy_times(label, captures, start, first, last);
+    judge_status_reads(label, tickets, start, first, last);
+    if (status_probed) match_status_takes(label, tickets);
+    if (idle_wait < 0) idle_wait = first - start;
+
+    label = "reads across a capture that waits for a clear pass";
+    read_status_through(label, 1'b1, tickets, restart_moved);
+    captures++;
+    read_busy_times(label, captures, start, first, last);
+    judge_status_reads(label, tickets, start, first, last);
+    if (status_probed) match_status_takes(label, tickets);
+    if (restart_moved < start + 8 || restart_moved > start + 240 || first - start <= idle_wait) begin
+      fail($sformatf("test setup: %s: restart moved in cycle %0d, transform %0d cycles after S (%0d in an idle block)", label,
+                     restart_moved, first - start, idle_wait));
+    end
+    note($sformatf("%s: restart moved in cycle %0d (S + %0d), transform from S + %0d", label, restart_moved,
+                   restart_moved - start, first - start));
+  endtask
+
+  initial begin
+    wait (follow_up_started);
+    if (follow_up == "busy_edges") begin
+      run_busy_edges();
       follow_up_done = 1'b1;
     end
   end

@@ -52,7 +52,7 @@ CI_STEP_floorplan-compact := $(ci_make) ci-early check-floorplan check-floorplan
 CI_STEP_spares := $(ci_make) check-spares check-spares-bad SPARE_DEF=$(PNR_DIR)/2_place.def OUTLINE=standard
 CI_STEP_spares-compact := $(ci_make) check-spares check-spares-bad SPARE_DEF=$(BUILD)/compact/pnr/2_place.def OUTLINE=compact
 CI_STEP_scan-xcheck := $(ci_make) scan-shift scan-shift-broken xcheck xcheck-broken OUTLINE=standard THREADS=$(CI_THREADS)
-CI_STEP_bench-periods := $(ci_make) bench-periods bench-hold-bad THREADS=$(CI_THREADS)
+CI_STEP_bench-periods := $(ci_make) bench-periods bench-hold-bad bench-busy-edges-bad THREADS=$(CI_THREADS)
 CI_STEP_masked-over := $(ci_make) masked-over masked-over-bad THREADS=$(CI_THREADS)
 CI_STEP_self-test := $(ci_make) bench-self-test bench-self-test-bad THREADS=$(CI_THREADS)
 CI_STEP_self-test-netlist := $(ci_make) bench-self-test-netlist THREADS=$(CI_THREADS)
