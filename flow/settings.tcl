@@ -57,10 +57,10 @@ if {![dict exists $outline_dies $outline]} {
 }
 set die_size [dict get $outline_dies $outline]
 
-# The compact die starts at 56.6% at the floorplan, by the same count, and at
-# 58.9% with its 228 spare groups, which the placement adds.
+# The compact die starts at 57.0% at the floorplan, by the same count, and at
+# 59.4% with its 228 spare groups, which the placement adds.
 if {$outline eq "compact"} {
-  set start_utilization 56.6
+  set start_utilization 57.0
 }
 
 # SRAM field
