@@ -1,9 +1,9 @@
-# Comparison of release 3.0 with release 2.1
+# Comparison of release 3.2 with release 2.1
 # Release 2.1 is the RTL, model and testbench of commit 19fe4c5, taken from git into the build
-# folder at every run, so the working tree keeps no copy. Release 3.0 is rtl/. Release 2.1's
+# folder at every run, so the working tree keeps no copy. Release 3.2 is rtl/. Release 2.1's
 # testbench runs both, with every run that its design.json lists, because this checkout's
 # testbench starts the self-test.
-RELEASE_VERSION := 3.0
+RELEASE_VERSION := 3.2
 BASE_VERSION := 2.1
 RELEASE_BASE_COMMIT := 19fe4c5
 RELEASE_COMPARE := tests/release_compare/release_compare.py
@@ -20,7 +20,9 @@ RELEASE_PERIODS = $(RELEASE_GRADE_PERIODS) $(filter-out $(RELEASE_GRADE_PERIODS)
 RELEASE_CELL_MODELS = $(patsubst tb/%,$(RELEASE_BASE)/tb/%,$(CELL_MODELS))
 
 # Registers new in release 3.0, whose read data alone may differ: SELF_TEST and STATUS bit 7
-RELEASE_ALLOWED_READS := --allow-read SELF_TEST:0016 --allow-read STATUS:0003:7
+# STATUS bit 0 now shows a capture until its transform starts, so it may read 1 where release 2.1
+# reads it 0, but only while TRANSFORM_BUSY (bit 2) of release 2.1 is 0 and every other bit is equal.
+RELEASE_ALLOWED_READS := --allow-read SELF_TEST:0016 --allow-read STATUS:0003:7 --allow-set STATUS:0003:0:2
 
 release_sides = --base $(RELEASE_BASE) --base-design design.json --version $(RELEASE_VERSION) \
   --base-version $(BASE_VERSION)
@@ -34,6 +36,19 @@ RELEASE_PROOF_BASE := $(RELEASE_DIR)/base_proof
 RELEASE_PROOF_TIES := \
   --edit rtl/sjm_sram_256x32.sv ".A_BIST_CLK  (1'b0)," ".A_BIST_CLK  (clk)," \
   --edit rtl/sjm_sram_256x32.sv ".A_BIST_BM   (32'd0)" ".A_BIST_BM   ({32{1'b1}})"
+
+# Release 2.1 as the proofs take it, with STATUS bit 0 read as in rtl/
+# Bit 0 now shows a capture until its transform starts. The term reads four signals that
+# release 2.1's control already has, so no register and no other read data change.
+RELEASE_STATUS_FIND := transform_busy, capture_request & capture_waiting, capture_busy_q};
+RELEASE_STATUS_REPLACE := transform_busy, capture_request & capture_waiting, capture_busy_q | capture_done_q | (capture_waiting & ~transform_busy)};
+RELEASE_PROOF_STATUS := --edit rtl/sjm_control.sv "$(RELEASE_STATUS_FIND)" "$(RELEASE_STATUS_REPLACE)"
+RELEASE_PROOF_EDITS = $(RELEASE_PROOF_TIES) $(RELEASE_PROOF_STATUS)
+
+# Copy release 2.1 under a folder with the proofs' edits, each find text found exactly once:
+# $(call release_proof_copy,ROOT,OUT_DIR)
+release_proof_copy = python3 $(RELEASE_COMPARE) broken $(2) --root $(1) \
+  --files $$(python3 $(RELEASE_COMPARE) files $(release_sides)) $(RELEASE_PROOF_EDITS)
 proof_sides = --base $(RELEASE_PROOF_BASE) --base-design design.json --version $(RELEASE_VERSION) \
   --base-version $(BASE_VERSION)
 
@@ -50,8 +65,7 @@ release-base:
 	git archive $(RELEASE_BASE_COMMIT) rtl model tb design.json | tar -x -C $(RELEASE_BASE)
 	@echo "release-base: release $(BASE_VERSION) from commit $(RELEASE_BASE_COMMIT) in $(RELEASE_BASE)"
 	rm -rf $(RELEASE_PROOF_BASE)
-	python3 $(RELEASE_COMPARE) broken $(RELEASE_PROOF_BASE) --root $(RELEASE_BASE) \
-	  --files $$(python3 $(RELEASE_COMPARE) files $(release_sides)) $(RELEASE_PROOF_TIES)
+	$(call release_proof_copy,$(RELEASE_BASE),$(RELEASE_PROOF_BASE))
 	cp $(RELEASE_BASE)/design.json $(RELEASE_PROOF_BASE)/
 
 # Bench runs, one for each run of release 2.1's design.json at each period
@@ -155,7 +169,7 @@ endef
 # Summary of the units, with the bench runs of the same target where it made them: $(call release_unit_summary,BENCH)
 release_narrowed = $(foreach unit,$(RELEASE_PROOF_UNITS),$(if $(UNIT_HELD_$(unit)),--narrowed '$(unit)=$(UNIT_HELD_$(unit))'))
 release_unit_summary = python3 $(RELEASE_COMPARE) unit-summary $(RELEASE_UNIT_OUT) $(release_narrowed) \
-  --version $(RELEASE_VERSION) --base-version $(BASE_VERSION) $(1) | tee $(RELEASE_UNIT_OUT)/summary.txt
+  $(RELEASE_PROOF_EDITS) --version $(RELEASE_VERSION) --base-version $(BASE_VERSION) $(1) | tee $(RELEASE_UNIT_OUT)/summary.txt
 release_bench = --bench $(RELEASE_DIR)/sim --runs $(RELEASE_RUNS) --periods $(RELEASE_PERIODS)
 release_sim_summary = python3 $(RELEASE_COMPARE) summary $(RELEASE_DIR)/sim --runs $(RELEASE_RUNS) \
   --periods $(RELEASE_PERIODS) --version $(RELEASE_VERSION) --base-version $(BASE_VERSION) \
@@ -196,7 +210,7 @@ release-compare-units: release-base
 	  echo "release-compare-units: $$(( $$(date +%s) - begin )) s"; \
 	  exit $$status
 
-# Bench runs on the wrapper, which runs release 3.0 beside release 2.1 and compares every output
+# Bench runs on the wrapper, which runs release 3.2 beside release 2.1 and compares every output
 # A log lies at FOLDER/PERIOD/RUN.log, and the wrapper's file list at FOLDER/files.f.
 release_log_period = $(notdir $(patsubst %/,%,$(dir $(1))))
 release_log_list = $(dir $(patsubst %/,%,$(dir $(1))))files.f
@@ -213,7 +227,7 @@ $(RELEASE_DIR)/%.log: FORCE
 	  echo "release-compare: run $(notdir $*) at $(call release_log_period,$@) ns ended, $$(grep -m1 '^RELEASE COMPARE [PF]' $@ || echo 'no comparison summary')"
 
 # Proof of one unit
-# The unit of release 3.0 is synthesized alone and proved equal to its own RTL. Its netlist is
+# The unit of release 3.2 is synthesized alone and proved equal to its own RTL. Its netlist is
 # then proved from its resets equal to a renamed copy of release 2.1's module, with the inputs
 # new in release 3.0 held at 0 and its new outputs left out. A unit with UNIT_IDLE edits, the
 # top, is first proved to keep the self-test idle, and its copy with those edits is then
@@ -282,16 +296,17 @@ $(RELEASE_DIR)/%.status: FORCE
 	@mv $@.new $@
 	@echo "release-compare-units: $(UNIT) done, $$(tr '\n' ' ' < $@)"
 
-# Broken copies of release 3.0
+# Broken copies of release 3.2
 # Each copy is rtl/ with the edits of its EDITS, every find text found exactly once in rtl/.
 # The edits stay out of the fit lane, which a faster grade may still change. The bench runs side
-# by side must find the first nine, and the proofs the first seven. The proofs cannot see the
+# by side must find the first ten, and the proofs the first eight. The proofs cannot see the
 # next two, whose difference shows only after a whole transform, deeper than the proof of the
 # engine reaches. The comment copy changes a comment alone, so the comparison of texts must name
 # its unit and the proof must then pass. The status_busy copy sets the allowed bit, so the bench
 # runs must name it as allowed and count no mismatch.
-RELEASE_BROKEN_COPIES := top control alarm_late spectrum status_bit register test_enable unmasked masked_alarm
-RELEASE_PROOF_COPIES := top control alarm_late spectrum status_bit register test_enable
+RELEASE_BROKEN_COPIES := top control alarm_late spectrum status_bit register test_enable shown_in_transform \
+  unmasked masked_alarm
+RELEASE_PROOF_COPIES := top control alarm_late spectrum status_bit register test_enable shown_in_transform
 RELEASE_TEXT_COPIES := comment
 RELEASE_ALLOWED_COPIES := status_busy
 
@@ -343,6 +358,13 @@ RELEASE_BROKEN_test_enable_EDITS := --edit rtl/sjm_sram_256x32.sv ".A_BIST_EN   
   ".A_BIST_EN   (bist_enable | rst_n),"
 RELEASE_BROKEN_test_enable_RUN := test-registers,then-decode
 RELEASE_BROKEN_test_enable_EXPECT := differ, in the data word at address 1000
+
+# STATUS bit 0 loses the transform term, so it stays 1 into a transform until the transform's end warning
+RELEASE_BROKEN_shown_in_transform_UNIT := sjm_control
+RELEASE_BROKEN_shown_in_transform_EDITS := --edit rtl/sjm_control.sv "capture_done_q | (capture_waiting & ~transform_busy);" \
+  "capture_done_q | capture_waiting;"
+RELEASE_BROKEN_shown_in_transform_RUN := test-registers,then-decode
+RELEASE_BROKEN_shown_in_transform_EXPECT := bits 00000001 differ, in the data word at address 0003
 
 # The flag loses its mask term, so an unmasked phase over the threshold sets it
 RELEASE_BROKEN_unmasked_UNIT := sjm_spectrum
@@ -402,7 +424,7 @@ endef
 
 # The comparison must name the allowed difference of the status_busy copy and count no mismatch
 define sim_allowed_period
-	@grep -m1 -E '^RELEASE COMPARE ALLOWED STATUS bit 7: [0-9]+ words read, [1-9][0-9]* set in release $(RELEASE_VERSION), [1-9][0-9]* edges differ$$' \
+	@grep -m1 -E '^RELEASE COMPARE ALLOWED STATUS bit 7: [0-9]+ words read, [1-9][0-9]* set in release $(RELEASE_VERSION), [1-9][0-9]* words differ, [1-9][0-9]* edges differ$$' \
 	  $(RELEASE_DIR)/sim_bad_$(1)/$(2)/$(RELEASE_BROKEN_$(1)_RUN).log \
 	  || { echo "release-compare-sim-bad: the copy $(1) at $(2) ns shows no allowed difference in STATUS bit 7"; exit 1; }
 	@grep -m1 -E '^RELEASE COMPARE PASS: .*, mismatches 0$$' $(RELEASE_DIR)/sim_bad_$(1)/$(2)/$(RELEASE_BROKEN_$(1)_RUN).log \
@@ -431,7 +453,7 @@ release-compare-sim-bad: release-broken
 	$(foreach copy,$(RELEASE_ALLOWED_COPIES),$(call sim_allowed_check,$(copy)))
 
 # The comparison of texts must name the changed unit of each copy besides the units in which
-# release 3.0 itself differs, and no other. Every unit that a copy breaks differs in release 3.0
+# release 3.2 itself differs, and no other. Every unit that a copy breaks differs in release 3.2
 # already, so the edited file must also count other lines changed than in rtl/ itself.
 RELEASE_OWN_UNITS := $(RELEASE_DIR)/release_units
 
@@ -452,7 +474,7 @@ endef
 
 # The proof of each broken unit must end in a difference, not merely fail to decide
 define units_bad_check
-	@if python3 $(RELEASE_COMPARE) unit-summary $(call broken_units,$(1)) --only $(RELEASE_BROKEN_$(1)_UNIT) \
+	@if python3 $(RELEASE_COMPARE) unit-summary $(call broken_units,$(1)) --only $(RELEASE_BROKEN_$(1)_UNIT) $(RELEASE_PROOF_EDITS) \
 	    --version $(RELEASE_VERSION) --base-version $(BASE_VERSION) > $(call broken_units,$(1))/summary.txt; then \
 	  cat $(call broken_units,$(1))/summary.txt; \
 	  echo "release-compare-units-bad: the proof passed on the broken copy $(1)"; exit 1; \
@@ -466,15 +488,41 @@ endef
 
 # A unit whose comment alone changed must be proved equal
 define units_text_check
-	@python3 $(RELEASE_COMPARE) unit-summary $(call broken_units,$(1)) --only $(RELEASE_BROKEN_$(1)_UNIT) \
+	@python3 $(RELEASE_COMPARE) unit-summary $(call broken_units,$(1)) --only $(RELEASE_BROKEN_$(1)_UNIT) $(RELEASE_PROOF_EDITS) \
 	  --version $(RELEASE_VERSION) --base-version $(BASE_VERSION) | tee $(call broken_units,$(1))/summary.txt \
 	  || { echo "release-compare-units-bad: the proof failed on the copy $(1), whose comment alone changed"; exit 1; }
 	@echo "release-compare-units-bad: $(RELEASE_BROKEN_$(1)_UNIT) of the copy $(1) is proved equal to release $(BASE_VERSION), as it must"
 
 endef
 
-# Only the unit that each copy breaks is proved, and release-compare proves the units of release 3.0
+# The copy of release 2.1 for the proofs must stop when the find text of STATUS bit 0 is missing
+# or found twice, so that no proof runs against a release 2.1 without the edit or with two
+RELEASE_BASE_COPIES := status_missing status_twice
+RELEASE_BASE_status_missing_EDITS := --edit rtl/sjm_control.sv "$(RELEASE_STATUS_FIND)" \
+  "$(subst capture_busy_q,capture_busy_q ,$(RELEASE_STATUS_FIND))"
+RELEASE_BASE_status_missing_EXPECT := is not found exactly once in the RTL, in rtl/sjm_control.sv (0 times in all)
+RELEASE_BASE_status_twice_EDITS := --edit rtl/sjm_control.sv "16'h0004: register_data[3:0] = fit_shift;" \
+  "16'h0004: register_data[3:0] = fit_shift; // $(RELEASE_STATUS_FIND)"
+RELEASE_BASE_status_twice_EXPECT := is not found exactly once in the RTL, in rtl/sjm_control.sv (2 times in all)
+
+define proof_copy_bad
+	rm -rf $(RELEASE_DIR)/broken_base_$(1) $(RELEASE_DIR)/broken_base_$(1)_proof
+	python3 $(RELEASE_COMPARE) broken $(RELEASE_DIR)/broken_base_$(1) --root $(RELEASE_BASE) \
+	  --files $$(python3 $(RELEASE_COMPARE) files $(release_sides)) $(RELEASE_BASE_$(1)_EDITS)
+	@if $(call release_proof_copy,$(RELEASE_DIR)/broken_base_$(1),$(RELEASE_DIR)/broken_base_$(1)_proof) \
+	    > $(RELEASE_DIR)/broken_base_$(1)/proof_copy.log 2>&1; then \
+	  cat $(RELEASE_DIR)/broken_base_$(1)/proof_copy.log; \
+	  echo "release-compare-units-bad: the proofs' copy of release $(BASE_VERSION) was written from the broken copy $(1)"; exit 1; \
+	fi
+	@grep -F '$(RELEASE_BASE_$(1)_EXPECT)' $(RELEASE_DIR)/broken_base_$(1)/proof_copy.log \
+	  || { cat $(RELEASE_DIR)/broken_base_$(1)/proof_copy.log; echo "release-compare-units-bad: the proofs' copy of the broken copy $(1) stopped on another error"; exit 1; }
+	@echo "release-compare-units-bad: the proofs' copy of release $(BASE_VERSION) stopped on the broken copy $(1), as it must"
+
+endef
+
+# Only the unit that each copy breaks is proved, and release-compare proves the units of release 3.2
 release-compare-units-bad: release-broken
+	$(foreach copy,$(RELEASE_BASE_COPIES),$(call proof_copy_bad,$(copy)))
 	@mkdir -p $(RELEASE_OWN_UNITS)
 	$(call release_texts,.,$(RELEASE_OWN_UNITS)) | tee $(RELEASE_OWN_UNITS)/texts.txt
 	$(foreach copy,$(RELEASE_PROOF_COPIES) $(RELEASE_TEXT_COPIES),$(call units_bad_texts,$(copy)))

@@ -14,8 +14,8 @@ PARAMETER_LINE = re.compile(r"^\s*parameter\s+(\w+\s+)?(\w+)\s*=\s*([^,]+?)\s*,?
 MODULE_LINE = re.compile(r"^\s*module\s+(\w+)", re.M)
 SUMMARY_LINE = re.compile(r"^RELEASE COMPARE (PASS|FAIL): clk cycles (\d+), cfg_clk cycles (\d+), mismatches (\d+)$", re.M)
 STATUS_LINE = re.compile(r"^RELEASE COMPARE STATUS WORDS: (\d+) read, (\d+) with bit 6 set$", re.M)
-ALLOWED_LINE = re.compile(r"^RELEASE COMPARE ALLOWED (.+?): (\d+) words read, (\d+) set in release \S+, (\d+) edges differ$",
-                          re.M)
+ALLOWED_LINE = re.compile(r"^RELEASE COMPARE ALLOWED (.+?): (\d+) words read, (\d+) set in release \S+, (\d+) words differ, "
+                          r"(\d+) edges differ$", re.M)
 RESULT_LINE = re.compile(r"^simulator exit (\d+)$", re.M)
 SECONDS_LINE = re.compile(r"^simulator seconds (\d+)$", re.M)
 
@@ -185,7 +185,7 @@ def port_bits(width, name):
     return abs(int(bounds.group(1)) - int(bounds.group(2))) + 1
 
 
-def allowed_reads(entries):
+def allowed_reads(entries, set_entries=()):
     # Read NAME:ADDRESS or NAME:ADDRESS:BIT, a register whose read data may differ, whole or in one bit
     reads = []
     for entry in entries:
@@ -194,8 +194,29 @@ def allowed_reads(entries):
             sys.exit(f"release-compare: cannot read the allowed read '{entry}', NAME:ADDRESS[:BIT]")
         bit = int(fields[2]) if len(fields) == 3 else None
         label = fields[0] + (f" bit {bit}" if bit is not None else "")
-        reads.append((label, int(fields[1], 16), bit))
+        reads.append((label, int(fields[1], 16), bit, None))
+
+    # Read NAME:ADDRESS:BIT:CLEAR_BIT, a bit that may read 1 where the base release reads it 0 with CLEAR_BIT at 0
+    for entry in set_entries:
+        fields = entry.split(":")
+        if (len(fields) != 4 or not re.fullmatch(r"[0-9a-fA-F]{1,4}", fields[1])
+                or not all(re.fullmatch(r"[0-9]|[12][0-9]|3[01]", field) for field in fields[2:]) or fields[2] == fields[3]):
+            sys.exit(f"release-compare: cannot read the allowed bit '{entry}', NAME:ADDRESS:BIT:CLEAR_BIT with two "
+                     f"different bits of 0 to 31")
+        reads.append((f"{fields[0]} bit {int(fields[2])}", int(fields[1], 16), int(fields[2]), int(fields[3])))
+    labels = [label for label, _, _, _ in reads]
+    if len(set(labels)) != len(labels):
+        sys.exit(f"release-compare: an allowed read is given twice ({', '.join(labels)})")
     return reads
+
+
+def allowance_text(allowed, base_version):
+    # Word the allowed differences for the reports
+    whole = [label for label, _, _, clear_bit in allowed if clear_bit is None]
+    parts = [f"the read data of {word_list(whole)} allowed to differ"] if whole else []
+    parts += [f"{label} allowed to read 1 where release {base_version} reads it 0 with bit {clear_bit} at 0 and every "
+              f"other bit equal" for label, _, _, clear_bit in allowed if clear_bit is not None]
+    return ", ".join(parts)
 
 
 def port_bit_names(width, name):
@@ -282,21 +303,33 @@ def wrapper_text(top, parameters, ports, version, base_version, allowed):
     count = max(len(allowed), 1)
     lines += [f"  int allowed_words [{count}] = '{{default: 0}};",
               f"  int allowed_set [{count}] = '{{default: 0}};",
+              f"  int allowed_differ [{count}] = '{{default: 0}};",
               f"  int allowed_edges [{count}] = '{{default: 0}};", ""]
 
     def allowed_mask(bit):
         return f"{total}'({'32' + chr(39) + 'hFFFFFFFF' if bit is None else '1'}) << {data_low + (bit or 0)}"
 
-    lines += ["  // Take a difference confined to the read data of an allowed register",
-              f"  function automatic bit allowed_read(logic [{total - 1}:0] differ, logic [{total - 1}:0] value, bit open,",
-              "                                     logic [15:0] address);",
-              f"    if (value[{valid_bit}] !== 1'b1 || value[{first_bit}] === 1'b1 || !open) return 1'b0;"]
-    for index, (label, address, bit) in enumerate(allowed):
-        lines += [f"    if (address == 16'h{address:04X} && (differ & ~({allowed_mask(bit)})) == 0) begin",
-                  f"      allowed_edges[{index}]++;",
-                  "      return 1'b1;",
-                  "    end"]
-    lines += ["    return 1'b0;", "  endfunction", ""]
+    lines += ["  // Mark every output bit that differs in four states",
+              f"  function automatic logic [{total - 1}:0] difference(logic [{total - 1}:0] new_value, "
+              f"logic [{total - 1}:0] base_value);",
+              f"    logic [{total - 1}:0] differ;",
+              f"    for (int i = 0; i < {total}; i++) differ[i] = new_value[i] !== base_value[i];",
+              "    return differ;",
+              "  endfunction", ""]
+
+    # A bit with a clear bit may only read 1 where the base release reads 0, with every other output bit equal
+    lines += ["  // Find the allowed read that covers a difference of the read data, or -1",
+              f"  function automatic int allowed_read(logic [{total - 1}:0] differ, logic [{total - 1}:0] new_value,",
+              f"                                      logic [{total - 1}:0] value, bit open, logic [15:0] address);",
+              f"    if (value[{valid_bit}] !== 1'b1 || value[{first_bit}] === 1'b1 || !open) return -1;"]
+    for index, (label, address, bit, clear_bit) in enumerate(allowed):
+        if clear_bit is None:
+            lines.append(f"    if (address == 16'h{address:04X} && (differ & ~({allowed_mask(bit)})) == 0) return {index};")
+        else:
+            lines += [f"    if (address == 16'h{address:04X} && differ == ({allowed_mask(bit)})"
+                      f" && new_value[{data_low + bit}] === 1'b1",
+                      f"        && value[{data_low + bit}] === 1'b0 && value[{data_low + clear_bit}] === 1'b0) return {index};"]
+    lines += ["    return -1;", "  endfunction", ""]
 
     lines += ["  // Count a mismatch and report the first ten",
               "  function automatic bit report_mismatch();",
@@ -318,10 +351,15 @@ def wrapper_text(top, parameters, ports, version, base_version, allowed):
               f"                                  logic [{total - 1}:0] base_value, bit open, logic [15:0] address);",
               f"    logic [{total - 1}:0] differ;",
               "    string word;",
+              "    int allowed;",
               "    if (new_value === base_value) return;",
-              f"    for (int i = 0; i < {total}; i++) differ[i] = new_value[i] !== base_value[i];",
+              "    differ = difference(new_value, base_value);",
               "    word = word_kind(base_value, open, address);",
-              "    if (allowed_read(differ, base_value, open, address)) return;",
+              "    allowed = allowed_read(differ, new_value, base_value, open, address);",
+              "    if (allowed >= 0) begin",
+              "      allowed_edges[allowed]++;",
+              "      return;",
+              "    end",
               "    if (!report_mismatch()) return;"]
     for width, name in outputs:
         start, bits = offsets[name]
@@ -357,11 +395,14 @@ def wrapper_text(top, parameters, ports, version, base_version, allowed):
               "        status_words++;",
               f"        if (base_value[{data_low + MASKED_OVER_BIT}] === 1'b1) status_words_set++;",
               "      end"]
-    for index, (label, address, bit) in enumerate(allowed):
+    for index, (label, address, bit, clear_bit) in enumerate(allowed):
         lines += [f"      if (transfer && base_value[{first_bit}] !== 1'b1 && cfg_sample.response_open"
                   f" && cfg_sample.response_address == 16'h{address:04X}) begin",
                   f"        allowed_words[{index}]++;",
                   f"        if ((cfg_sample.new_outputs & ({allowed_mask(bit)})) != 0) allowed_set[{index}]++;",
+                  f"        if (cfg_sample.new_outputs !== base_value && allowed_read(difference(cfg_sample.new_outputs, "
+                  f"base_value),",
+                  f"            cfg_sample.new_outputs, base_value, 1'b1, 16'h{address:04X}) == {index}) allowed_differ[{index}]++;",
                   "      end"]
     lines += ["    end",
               "",
@@ -383,9 +424,10 @@ def wrapper_text(top, parameters, ports, version, base_version, allowed):
               "    $display(\"RELEASE COMPARE %s: clk cycles %0d, cfg_clk cycles %0d, mismatches %0d\",",
               "             mismatches == 0 ? \"PASS\" : \"FAIL\", core_cycles, cfg_cycles, mismatches);",
               "    $display(\"RELEASE COMPARE STATUS WORDS: %0d read, %0d with bit 6 set\", status_words, status_words_set);"]
-    for index, (label, address, bit) in enumerate(allowed):
+    for index, (label, address, bit, clear_bit) in enumerate(allowed):
         lines.append(f"    $display(\"RELEASE COMPARE ALLOWED {label}: %0d words read, %0d set in release {version}, "
-                     f"%0d edges differ\", allowed_words[{index}], allowed_set[{index}], allowed_edges[{index}]);")
+                     f"%0d words differ, %0d edges differ\", allowed_words[{index}], allowed_set[{index}], "
+                     f"allowed_differ[{index}], allowed_edges[{index}]);")
     lines += ["    if (mismatches != 0) $error(\"release compare: %0d mismatching edges\", mismatches);",
               "  end", "",
               "endmodule"]
@@ -414,7 +456,7 @@ def wrapper(arguments):
     base_written = rename_copy(arguments.base, base_names, base_prefix, out / base_prefix.rstrip("_"),
                                f"release {arguments.base_version} ")
     wrapper_path = out / f"{top}_compare.sv"
-    allowed = allowed_reads(arguments.allow_read)
+    allowed = allowed_reads(arguments.allow_read, arguments.allow_set)
     wrapper_path.write_text(wrapper_text(top, parameters, ports, arguments.version, arguments.base_version, allowed))
 
     # List the models, both designs, the wrapper and the base release's testbench
@@ -424,7 +466,7 @@ def wrapper(arguments):
     outputs = sum(1 for direction, _, _ in ports if direction == "output")
     print(f"release-compare: wrapper {wrapper_path} runs {arguments.note}release {arguments.version} beside release "
           f"{arguments.base_version} under release {arguments.base_version}'s testbench and compares {outputs} outputs"
-          + (f", the read data of {word_list([label for label, _, _ in allowed])} allowed to differ" if allowed else ""))
+          + (f", {allowance_text(allowed, arguments.base_version)}" if allowed else ""))
 
 
 def broken(arguments):
@@ -567,6 +609,10 @@ def unit_summary(arguments):
                     f"({arguments.bench}/summary.txt).")
         return "No bench run side by side was made with this proof."
 
+    # Name every edit of the base release's text that the proofs read
+    for name, find, replace in arguments.edit:
+        print(f"The proofs read release {base_version} with {name} edited, '{replace}' in place of '{find}'.")
+
     # Name the request bits held in every word, which leave out more than the release's rule does
     narrowed = dict(entry.split("=", 1) for entry in arguments.narrowed)
     for unit in units:
@@ -626,7 +672,8 @@ def bench_results(folder, runs, periods, allowed=()):
             counts = {label: tuple(int(count) for count in allowed_found[label]) for label in allowed}
             good = (verdict == "PASS" and bench == "PASS" and result[-1] == "0" and int(mismatches) == 0
                     and int(core_cycles) > 0 and int(cfg_cycles) > 0)
-            reads = " ".join(f"{words_read}/{edges}".rjust(len(label)) for label, (words_read, _, edges) in counts.items())
+            reads = " ".join(f"{words_read}/{differ}/{edges}".rjust(len(label))
+                             for label, (words_read, _, differ, edges) in counts.items())
             rows.append((name, period, bench, seconds[-1] if seconds else "-", core_cycles, cfg_cycles, mismatches,
                          f"{words} ({words_set})", reads or "-", "pass" if good else "FAIL", good, counts))
     return rows
@@ -634,7 +681,8 @@ def bench_results(folder, runs, periods, allowed=()):
 
 def summary(arguments):
     # Judge every run at every period, and fail on one that is missing or unread
-    allowed = [label for label, _, _ in allowed_reads(arguments.allow_read)]
+    allowances = allowed_reads(arguments.allow_read, arguments.allow_set)
+    allowed = [label for label, _, _, _ in allowances]
     rows = bench_results(arguments.dir, arguments.runs, arguments.periods, allowed)
     failed = sum(not row[-2] for row in rows)
     line = "%-32s %7s %-6s %8s %11s %14s %11s %15s %" + str(max(len(" ".join(allowed)), 1)) + "s  %s"
@@ -642,21 +690,22 @@ def summary(arguments):
                   " ".join(allowed) or "-", "result"))
     for row in rows:
         print(line % row[:-2])
-    allowed_edges = sum(counts[2] for row in rows for counts in row[-1].values())
+    allowed_edges = sum(counts[3] for row in rows for counts in row[-1].values())
     if allowed:
-        # Name the one allowed difference: the reads of the new registers
-        print(f"Under {word_list(allowed)}: words read / edges at which they differ from release "
-              f"{arguments.base_version}.")
+        # Name the allowed differences: the reads of the new registers and the bits that may read 1 earlier
+        print(f"Under {word_list(allowed)}: words read / words that differ from release {arguments.base_version} as "
+              f"allowed / edges at which they differ.")
         for index, label in enumerate(allowed):
             words = sum(row[-1][label][0] for row in rows if row[-1])
             set_words = sum(row[-1][label][1] for row in rows if row[-1])
-            edges = sum(row[-1][label][2] for row in rows if row[-1])
+            differ = sum(row[-1][label][2] for row in rows if row[-1])
+            edges = sum(row[-1][label][3] for row in rows if row[-1])
             print(f"RELEASE COMPARE ALLOWED {label}: {words} words read, {set_words} set in release {arguments.version}, "
-                  f"{edges} edges differ from release {arguments.base_version}, over all runs")
+                  f"{differ} words differ, {edges} edges differ from release {arguments.base_version}, over all runs")
     print(f"RELEASE COMPARE {'FAIL' if failed else 'PASS'}: {len(rows) - failed} of {len(rows)} runs of release "
           f"{arguments.version} ({len(arguments.runs)} runs at {word_list(arguments.periods)} ns) equal to release "
           f"{arguments.base_version} at every output in every cycle"
-          + (f", the read data of {word_list(allowed)} allowed to differ (at {allowed_edges} edges)" if allowed else ""))
+          + (f", {allowance_text(allowances, arguments.base_version)} (at {allowed_edges} edges)" if allowed else ""))
     sys.exit(1 if failed else 0)
 
 
@@ -681,6 +730,7 @@ if __name__ == "__main__":
     command = commands.add_parser("wrapper", parents=[sides])
     command.add_argument("--note", default="")
     command.add_argument("--allow-read", action="append", default=[], metavar="NAME:ADDRESS[:BIT]")
+    command.add_argument("--allow-set", action="append", default=[], metavar="NAME:ADDRESS:BIT:CLEAR_BIT")
     command.add_argument("--out", required=True)
     command.add_argument("models", nargs="*")
     command.set_defaults(action=wrapper)
@@ -703,6 +753,7 @@ if __name__ == "__main__":
     command.add_argument("--runs", nargs="+", default=[])
     command.add_argument("--periods", nargs="+", default=[])
     command.add_argument("--narrowed", action="append", default=[], metavar="UNIT=INPUT")
+    command.add_argument("--edit", nargs=3, action="append", default=[], metavar=("FILE", "FIND", "REPLACE"))
     command.add_argument("--version", required=True)
     command.add_argument("--base-version", required=True)
     command.set_defaults(action=unit_summary)
@@ -720,6 +771,7 @@ if __name__ == "__main__":
     command.add_argument("--version", required=True)
     command.add_argument("--base-version", required=True)
     command.add_argument("--allow-read", action="append", default=[], metavar="NAME:ADDRESS[:BIT]")
+    command.add_argument("--allow-set", action="append", default=[], metavar="NAME:ADDRESS:BIT:CLEAR_BIT")
     command.set_defaults(action=summary)
     arguments = parser.parse_args()
     arguments.action(arguments)
