@@ -3,7 +3,7 @@ Lichinga-SJM plan
 
 Lichinga-SJM watches the sampling clocks of one converter core of the 16-way interleaved ADC. Every cycle of the 140 MHz core clock it takes sixteen 12-bit samples, one per phase, on its west edge and passes them on unchanged four cycles later on its east edge, where the skew corrector takes them. A pilot tone at (n + 1/4) times the 140 MS/s sub-converter rate is injected ahead of the track-and-holds, so each phase sees the pilot advance by a quarter period from one sample to the next. Each phase fits that pilot. The fit gives the phase's static skew, which leaves on the skew port, and a timing residual at the pilot's zero crossings, from which the block keeps averaged jitter spectra and raises an alarm.
 
-The block is one flat macro on IHP SG13G2 with eight 256x32 single-port SRAMs, laid out on two outlines and signed off at 140 and 160 MHz. *Lichinga-SJM interface* specifies its ports and registers, and *Lichinga-SJM releases* tells how each release came about. Figures come from run R41 for the standard outline and run R44 for the compact one. A figure read from the reports of the release run R45, which rebuilt both layouts byte for byte, or from any other run names that run.
+The block is one flat macro on IHP SG13G2 with eight 256x32 single-port SRAMs, laid out on two outlines and signed off at 140 and 160 MHz. *Lichinga-SJM interface* specifies its ports and registers, and *Lichinga-SJM releases* tells how each release came about. Figures come from run R46, which laid out both outlines of release 3.2 from the RTL and signed them off, and a figure of any other run names that run.
 
 Data flow and units
 -------------------
@@ -135,16 +135,16 @@ Setup is closed at the slow corner (1.08 V, 125 C) and hold at the slow and fast
 
 Each reset asserts asynchronously in its own domain and is released through ``sjm_reset_sync``. In the other domain its assertion and release act as a synchronous clear, because an asynchronous clear would strike registers that feed live logic of the running domain, such as the decoder strobes into the register file. The pointers cross through three stages and the clear through two, so a clear reaches a FIFO half before the other half's cleared pointer does, and no stale word is read. The pass-through registers have no reset, so samples keep flowing while the monitor is in reset (*Lichinga-SJM interface*, section "Resets").
 
-Every flip-flop is a scan flip-flop. Sixteen chains are stitched by location after the first global placement, chains 0 to 14 on ``clk`` and chain 15 on ``cfg_clk``, so no chain mixes clocks or needs a lock-up latch, and none ends on the first stage of a synchronizer or on a flip-flop without a reset. ``scan_out`` follows a chain's last flip-flop in functional mode, so it is known after reset, which ``make xcheck-final`` checks on the final netlist (failure case ``make xcheck-scan-bad``). With ``test_mode`` high the reset synchronizers pass the reset pins, and ``scan_en`` drives the test enable of every clock gate. In shift both clocks run at 25 MHz. The chains hold 9,964 flip-flops, 641 or 642 on each chain of ``clk`` and 342 on chain 15 on both outlines (run R45), and ``make scan-shift`` and ``make scan-shift-final`` shift every chain of the placed and the final netlist.
+Every flip-flop is a scan flip-flop. Sixteen chains are stitched by location after the first global placement, chains 0 to 14 on ``clk`` and chain 15 on ``cfg_clk``, so no chain mixes clocks or needs a lock-up latch, and none ends on the first stage of a synchronizer or on a flip-flop without a reset. ``scan_out`` follows a chain's last flip-flop in functional mode, so it is known after reset, which ``make xcheck-final`` checks on the final netlist (failure case ``make xcheck-scan-bad``). With ``test_mode`` high the reset synchronizers pass the reset pins, and ``scan_en`` drives the test enable of every clock gate. In shift both clocks run at 25 MHz. The chains hold 9,964 flip-flops, 641 or 642 on each chain of ``clk`` and 342 on chain 15 on both outlines (run R46), and ``make scan-shift`` and ``make scan-shift-final`` shift every chain of the placed and the final netlist.
 
-The registers of ``sample_in`` and ``sample_out`` stand in one column along each edge, 2 mm long. A buffer at the middle of each column, 20 um inside it, takes ``clk`` from the port and drives only the column's registers, and the tree builder balances that branch against the rest of the tree. ``make check-port-clocks`` holds the registers of each port group within 2% of the period (0.143 ns, or 0.125 ns at 160 MHz), and they are clocked within 0.015 ns on the standard outline (run R41) and 0.014 ns on the compact one (run R44).
+The registers of ``sample_in`` and ``sample_out`` stand in one column along each edge, 2 mm long. A buffer at the middle of each column, 20 um inside it, takes ``clk`` from the port and drives only the column's registers, and the tree builder balances that branch against the rest of the tree. ``make check-port-clocks`` holds the registers of each port group within 2% of the period (0.143 ns, or 0.125 ns at 160 MHz), and they are clocked within 0.008 ns on the standard outline and 0.010 ns on the compact one (run R46).
 
-Clock gates are sg13g2_slgcp_1 cells behind ``sjm_clock_gate``, 206 in all (run R41), 198 on ``clk`` and 8 on ``cfg_clk``. They gate the four means of every lane (64 gates), the phase unit and the spectrum engine while idle, the capture words, the register file, the load-enable registers of the bridge, control, the engine, the switch and the lanes, the SRAM read data, the engine's copy of the alarm mask and the memory self-test. Each takes ``scan_en`` as its test enable and opens while ``rst_n`` is low, and synthesis infers none. The MASKED_OVER flag (STATUS bit 6) runs on the free clock, since the alarm's gated clock would miss the masked compares.
+Clock gates are sg13g2_slgcp_1 cells behind ``sjm_clock_gate``, 206 in all (run R46), 198 on ``clk`` and 8 on ``cfg_clk``. They gate the four means of every lane (64 gates), the phase unit and the spectrum engine while idle, the capture words, the register file, the load-enable registers of the bridge, control, the engine, the switch and the lanes, the SRAM read data, the engine's copy of the alarm mask and the memory self-test. Each takes ``scan_en`` as its test enable and opens while ``rst_n`` is low, and synthesis infers none. The MASKED_OVER flag (STATUS bit 6) runs on the free clock, since the alarm's gated clock would miss the masked compares.
 
 Floorplan
 ---------
 
-The outline was derived from the synthesized area and fixed at RTL freeze. That netlist holds 1,004,740 um2 of cells, with every flip-flop counted as its scan twin, and the eight macros of 416.64 x 118.78 um add 395,908 um2. At the starting utilization of 46% the core needs (1,004,740 + 395,908) / 0.46 = 3,044,888 um2. With a die 1.3 times as tall as it is wide and 20 um between core and die, ``(W - 40) (1.3 W - 40) = 3,044,888 um2`` gives a width of about 1,566 um. Snapped to whole sites (0.48 um) and rows (3.78 um), the die is 1,565.76 x 2,037.42 um and the core 1,525.44 x 1,992.06 um, 46.1% used at the floorplan with that netlist. The netlist of release 3.1, synthesized at 6.25 ns, holds 1,022,149 um2 and fills 46.7% of the core at the floorplan (floorplan check, run R45).
+The outline was derived from the synthesized area and fixed at RTL freeze. That netlist holds 1,004,740 um2 of cells, with every flip-flop counted as its scan twin, and the eight macros of 416.64 x 118.78 um add 395,908 um2. At the starting utilization of 46% the core needs (1,004,740 + 395,908) / 0.46 = 3,044,888 um2. With a die 1.3 times as tall as it is wide and 20 um between core and die, ``(W - 40) (1.3 W - 40) = 3,044,888 um2`` gives a width of about 1,566 um. Snapped to whole sites (0.48 um) and rows (3.78 um), the die is 1,565.76 x 2,037.42 um and the core 1,525.44 x 1,992.06 um, 46.1% used at the floorplan with that netlist. The netlist of release 3.2, synthesized at 6.25 ns, holds 1,022,523 um2 and fills 46.7% of the core at the floorplan (floorplan check, run R46).
 
 Two columns of macros take 416.64 um each, and with 20 um gaps on their inner sides the center column is 652.2 um wide. From the south, four rows of macros take 4 x 118.78 um, two channels of 81.6 um and one gap of 21.1 um, rounded up to whole rows, 659.3 um in all, and a 40 um gap separates them from the lane band. The north strip was grown from a planned 100 um until the control logic filled no more than 45% of it, which gave 143.6 um, and the lane band takes the remaining 1,145.3 um, 71.6 um a phase. Coordinates are in um from the die's lower-left corner.
 
@@ -167,17 +167,17 @@ North strip             20.2 to 1,545.6      1,871.1 to 2,014.7   control, bridg
 
 The regions seed the first global placement only, because as fences they pushed repair buffers into the macro channels and failed legalization where timing-driven placement had grown a region. The port registers of the samples, the skew port and the alarm are placed in their pins' rows, 6 um inside the core. The macros keep R0 or MX orientation, so their signal pins all face the channel and their upright Metal4 supply pins stay crossed by the Metal5 straps. Cells are kept out of the 20 um gaps beside the macros and the last 40 um of each channel at its mouth onto the center column, so that they do not crowd the wires into the channel.
 
-Each lane slice carries its own 12 sample bits from west to east through the four stages, so the 192-bit bus never crosses itself. Stages 1 and 4 sit at the pins. Stages 2 and 3 are tied only to each other and to the fixed ends, so any place on the line between the pins costs the same wire, and the placer spreads them along it. The median of each stage lies 1,190 to 1,320 um from the west edge on both outlines, and on the standard outline a quarter of each stage stands west of 660 um (run record R45). Placed from that seed, every unit stays in its region, and each fit lane in its slice. Its I and Q run east in the slice to the phase unit, and its words run to the middle of the band, where each group of four lanes joins and runs south on Metal2 and Metal4 to the capture switch.
+Each lane slice carries its own 12 sample bits from west to east through the four stages, so the 192-bit bus never crosses itself. Stages 1 and 4 sit at the pins. Stages 2 and 3 are tied only to each other and to the fixed ends, so any place on the line between the pins costs the same wire, and the placer spreads them along it. The median of each stage lies 1,130 to 1,310 um from the west edge on both outlines, and a quarter of each stage stands west of 570 um (run record R46). Placed from that seed, every unit stays in its region, and each fit lane in its slice. Its I and Q run east in the slice to the phase unit, and its words run to the middle of the band, where each group of four lanes joins and runs south on Metal2 and Metal4 to the capture switch.
 
 Placement shape
 ~~~~~~~~~~~~~~~
 
-On the standard outline the lane band's cells fill 35 to 61% of each 100 um column from x = 200 to 1,100 um, but 14% of the column from 1,200 to 1,300 um beside the phase unit, because only the stage-4 registers, the skew port and the phase unit pull east, and 1% of the column from 100 to 200 um (run record R45). The placer packs cells up to its target density of 0.68, which gave shorter nets and a smaller clock tree than lower densities (*Lichinga-SJM releases*, section "Placement density"). The sample bus does not pay for the shape, since its wire added up to 306 mm against 300.5 mm for straight runs from pin to pin on the standard outline (run R06, release 1.0's layout, not measured since).
+On the standard outline the lane band's cells fill 27 to 62% of each 100 um column from x = 200 to 1,100 um, but 16% of the column from 1,200 to 1,300 um beside the phase unit, because only the stage-4 registers, the skew port and the phase unit pull east, and under 1% of the column from 100 to 200 um (run record R46). The placer packs cells up to its target density of 0.68, which gave shorter nets and a smaller clock tree than lower densities (*Lichinga-SJM releases*, section "Placement density"). The sample bus does not pay for the shape, since its wire added up to 306 mm against 300.5 mm for straight runs from pin to pin on the standard outline (run R06, release 1.0's layout, not measured since).
 
 SRAM read registers
 ~~~~~~~~~~~~~~~~~~~
 
-Each bank's 32 read registers are placed in a region along the SRAM's pin edge, three free rows deep, which ``flow/sram_reads.tcl`` takes from the placed pin shapes and checks against the macro's orientation (the top edge of the mirrored banks of rows 1 and 3, the bottom edge of the others). Blocked rows and a mouth's keep-out are cut out, and after the timing-driven placement each register goes to the nearest free place to its pin. In the standard outline the mouths' keep-outs cover 24 ``A_DOUT`` pins (bits 29 to 31 of the west banks, 0 to 2 of the east). 240 of the 256 registers stand within 20 um of their pin, and 16 registers of covered pins 23.7 to 33.8 um away (run record R45). The floorplan check fails a register on the wrong edge of its bank or beyond 20 um, or beyond the way out of the keep-out for a covered pin, and ``make check-floorplan-read-edge-bad`` shows it failing.
+Each bank's 32 read registers are placed in a region along the SRAM's pin edge, three free rows deep, which ``flow/sram_reads.tcl`` takes from the placed pin shapes and checks against the macro's orientation (the top edge of the mirrored banks of rows 1 and 3, the bottom edge of the others). Blocked rows and a mouth's keep-out are cut out, and after the timing-driven placement each register goes to the nearest free place to its pin. In the standard outline the mouths' keep-outs cover 24 ``A_DOUT`` pins (bits 29 to 31 of the west banks, 0 to 2 of the east). 240 of the 256 registers stand within 20 um of their pin, and 16 registers of covered pins 23.7 to 33.8 um away (run record R46). The floorplan check fails a register on the wrong edge of its bank or beyond 20 um, or beyond the way out of the keep-out for a covered pin, and ``make check-floorplan-read-edge-bad`` shows it failing.
 
 Pins
 ~~~~
@@ -212,18 +212,18 @@ Layers and power grid
 
 Signals are routed on Metal1 to Metal5, and over the macros, which block Metal1 to Metal4, on Metal5 alone. The grid uses Metal1 rails, upright TopMetal1 straps 4 um wide at a 75.6 um pitch from 10 um inside the core (20 for VDD and 21 for VSS on the standard outline), which are the supply pins, and Metal5 straps 15 um apart over the macros, so that at least two VDD straps cross the 38.8 um band of VDD! pins in both R0 and MX and others the VDDARRAY! pins. The rails reach TopMetal1 through via stacks. Metal5 straps over the standard cells were left out, because they run parallel to the rails and blocked those stacks (the grid generator stopped with PDN-0179 at every offset tried). TopMetal2 stays empty for the chip.
 
-The static drop is limited to 3% per rail, 36 mV at 1.2 V. The limit is shared with the chip's grid, whose drop adds to the block's, so the block's figure is given against it and the rest is left to the chip. The analysis feeds the grid only where an assumed chip TopMetal2 grid, 100 um apart, crosses the TopMetal1 straps (*Lichinga-SJM integration notes*, section "Power"). The drop is 0.056% at 140 MHz and 0.064% at 160 MHz on the standard outline (run R41), and 0.087% and 0.099% on the compact one (run R44).
+The static drop is limited to 3% per rail, 36 mV at 1.2 V. The limit is shared with the chip's grid, whose drop adds to the block's, so the block's figure is given against it and the rest is left to the chip. The analysis feeds the grid only where an assumed chip TopMetal2 grid, 100 um apart, crosses the TopMetal1 straps (*Lichinga-SJM integration notes*, section "Power"). The drop is 0.058% at 140 MHz and 0.066% at 160 MHz on the standard outline, and 0.094% and 0.107% on the compact one (run R46).
 
 Compact outline
 ---------------
 
 The compact outline serves the next die of the product family, which holds its two instances in less area. It keeps the RTL, netlist, pins and their order, layers, grades and limits, and changes only the die to 1,420.32 x 1,848.42 um (2,959 sites by 489 rows), 2,625,348 um2 or 82.3% of the standard die. The make variable ``OUTLINE`` picks it (``standard`` is the default). Every region, pin, strap, SRAM place, spare point and keep-out is derived from the die, and the layout settings hold one switch, the channel mouths' keep-out rule: the standard outline keeps the keep-out that spans each channel and covers 24 read pins, and the compact outline clears the read-register rows. Each outline has its own build folder, views, pin order file (``doc/pin_order_compact.csv``), feed points and sign-off configurations (``signoff/lichinga_sjm_compact.toml``, ``signoff/lichinga_sjm_compact_160.toml``).
 
-The core is 1,380.00 x 1,803.06 um, and release 3.1's netlist fills (1,022,149 + 395,908) / 2,488,223 = 57.0% of it at the floorplan (floorplan check, run R45), and 59.4% with the 228 spare groups. The floorplan check holds the start within one point of 56.6%, the figure of the netlist that the die was sized with. Note that this departs from the requirements' 46%, which no smaller die can meet, so the compact die is set by its own locked limits. The west macro column, the macro rows, the channels and the north strip's height are kept. The east macro column moves to x = 983.5 to 1,400.2 um, the center column spans x = 456.8 to 963.5 um with the engine up to y = 627.5 um, and the lane band and phase unit end at x = 1,220.2 and 1,400.2 um and at y = 1,682.1 um, under a north strip up to 1,825.7 um.
+The core is 1,380.00 x 1,803.06 um, and release 3.2's netlist fills (1,022,523 + 395,908) / 2,488,223 = 57.0% of it at the floorplan (floorplan check, run R46), and 59.4% with the 228 spare groups. The floorplan check holds the start within one point of its planned 57.0%. Note that this departs from the requirements' 46%, which no smaller die can meet, so the compact die is set by its own locked limits. The west macro column, the macro rows, the channels and the north strip's height are kept. The east macro column moves to x = 983.5 to 1,400.2 um, the center column spans x = 456.8 to 963.5 um with the engine up to y = 627.5 um, and the lane band and phase unit end at x = 1,220.2 and 1,400.2 um and at y = 1,682.1 um, under a north strip up to 1,825.7 um.
 
 The lane slices were filled to 57.2 to 61.0% at the floorplan of the first compact layouts (run R36), so the band's global-route usage is judged before detailed routing. The mouths' keep-out blocks only the rows between the third free row level above the lower bank and the third below the upper one (channel A: 158.8 to 204.1 um, channel B: 499.0 to 544.3 um). Each read-register region then spans all 32 pins, and the floorplan check holds every read register within 20 um of its pin, measured to the center of its ``D`` pin, and fails a keep-out that covers an ``A_DOUT`` pin. The sample pins stand 4.98 um apart, the grid has 18 TopMetal1 straps for VDD and 19 for VSS, and 228 spare groups are placed.
 
-Setup is +0.244 ns at 6.25 ns, on a fit lane's I/Q path, and +1.136 ns at 7.142 ns, and the shift mode keeps +2.296 ns at its 6.0 ns crossing bound. Hold at the fast corner is +0.033 ns, from the spectrum engine's write data into spectrum banks 0 and 2 (run R44). The standard cells, spares included, fill 56.2% of the core outside the SRAMs, the global routes use 24 to 34% of each layer, and every read register stands within 17.4 um of its pin (run R45). R44's record gives the outline's figures, and R45's the path classes of both outlines at 6.25 ns.
+Setup is +0.293 ns at 6.25 ns, on a fit lane's I/Q path, and +1.185 ns at 7.142 ns, and the shift mode keeps +1.887 ns at its 6.0 ns crossing bound. Hold at the fast corner is +0.028 ns, from the spectrum engine's write data into spectrum bank 3. The standard cells, spares included, fill 55.9% of the core outside the SRAMs, the global routes use 24 to 34% of each layer, and every read register stands within 17.4 um of its pin. R46's record gives these figures and the path classes of both outlines at 6.25 ns.
 
 Speed grade: 160 MHz
 --------------------
@@ -232,7 +232,7 @@ The block is signed off at 140 MHz (``clk`` at 7.142 ns), the specification's cl
 
 The constraints take the grade as ``SJM_GRADE`` (140 or 160), which sets the functional core period and the crossing bound alone, and ``make grade-config-check`` holds the two configurations equal but for the grade. ``make grade-timing`` sorts every endpoint into a path class (``scripts/path_classes.py``). CI runs the testbench at 6.25 ns, and ``make bench-periods`` at 7.142, 6.25 and 5.714 ns.
 
-The standard outline keeps +0.223 ns of setup at 6.25 ns, in the fit lanes' I/Q paths, and +1.114 ns at 7.142 ns, and the shift mode +2.151 ns at its 6.0 ns crossing bound. Its hold at the fast corner is +0.028 ns, on the SRAM write side (run R41). The compact outline's figures are in section "Compact outline", and *Lichinga-SJM integration notes*, section "Outlines", gives both side by side.
+The standard outline keeps +0.347 ns of setup at 6.25 ns, in the fit lanes' difference paths, and +1.239 ns at 7.142 ns, and the shift mode +2.235 ns at its 6.0 ns crossing bound. Its hold at the fast corner is +0.057 ns, on the SRAM write side (run R46). The compact outline's figures are in section "Compact outline", and *Lichinga-SJM integration notes*, section "Outlines", gives both side by side.
 
 Timing budgets
 --------------
@@ -263,86 +263,87 @@ Cell library and correlation
 
 Every stage times the cells with the flow platform's copy of the slow and fast Liberty, which the sign-off command reads, and the SRAM with the kit's Liberty. The platform's copy is revision 0.1.3 (June 2025) of what the kit carries as revision 0.1.4 (November 2025). Both have the same 84 cells, their delay and slew tables agree within 0.3% and 0.7% and their setup and hold tables within 2.8 ps, and their internal power differs by up to 30%. The kit's revision gives each input capacitance a range of 6 to 25%, whose top the timer takes on late paths, so it read about 0.2 ns less setup slack on release 1.1's layout (*Lichinga-SJM releases*, section "Cell library and correlation in release 1.1"), which was not measured again on later layouts.
 
-The ECO stage and the views extract with OpenROAD's extractor (``flow/extract.tcl``), the kit's rules and the LEF's via resistances, as sign-off does, and the estimates price vias at the LEF's 20 ohm a cut (4 ohm on TopVia1). The layout tool's own extractor read one layout's setup 0.09 ns worse in release 1.1 (run R08). The ECO stage agrees with sign-off within 1 ps but for the setup of ``alarm`` at the fast corner, 0.055 ns low on the standard outline and 0.048 ns low on the compact one (run R45, at 6.25 ns), because it picks the output budget's reference register by the slow corner's arrivals.
+The ECO stage and the views extract with OpenROAD's extractor (``flow/extract.tcl``), the kit's rules and the LEF's via resistances, as sign-off does, and the estimates price vias at the LEF's 20 ohm a cut (4 ohm on TopVia1). The layout tool's own extractor read one layout's setup 0.09 ns worse in release 1.1 (run R08). The ECO stage agrees with sign-off within 1 ps but for the setup of ``alarm`` at the fast corner, 0.051 ns low on the standard outline and 0.050 ns low on the compact one (run R46, at 6.25 ns), because it picks the output budget's reference register by the slow corner's arrivals.
 
 Hold margin
 ~~~~~~~~~~~
 
-The hold uncertainty of 50 ps covers jitter and clock skew at sign-off, and the flow leaves it alone. Its own margin covers the change from the wires that a repair sees to the extracted ones. Hold is repaired after the clock tree and on the global routes with 0.1 ns, and on extracted wires the worst fast-corner hold comes out lower, at +0.028 ns on the standard outline and +0.033 ns on the compact one, at SRAM write pins (runs R41 and R44). The ECO stage reads what sign-off reads, so its margin of 0.02 ns covers only the change that its own reroute makes, and it repairs the endpoints below it and nothing else.
+The hold uncertainty of 50 ps covers jitter and clock skew at sign-off, and the flow leaves it alone. Its own margin covers the change from the wires that a repair sees to the extracted ones. Hold is repaired after the clock tree and on the global routes with 0.1 ns, and on extracted wires the worst fast-corner hold comes out lower, at +0.057 ns on the standard outline and +0.028 ns on the compact one, at SRAM write pins (run R46). The ECO stage reads what sign-off reads, so its margin of 0.02 ns covers only the change that its own reroute makes, and it repairs the endpoints below it and nothing else.
 
 Clock tree
 ----------
 
-Each clock gate is moved to the middle of its registers, and the tree builder clusters the sinks under each gate by eight, the kit's fanout limit, over up to 120 um, with sg13g2_buf_4 to sg13g2_buf_16 and a repeater every 800 um on the trunk. Every leaf is an sg13g2_buf_4 (``cts_leaf_buffer``), because leaves sized by load mixed cells whose delays differ by about 0.066 ns in release 1.5's tree. Where the whole tree leaves the spectrum engine's branch spreading more than 0.03 ns at the tree stage, the builder builds that branch again alone within 0.02 ns (``cts_rebuilt_gates``), which keeps it within the project's bound of 0.05 ns after routing (``make gated-clock-skew``). The compact outline's branch is built again and the standard outline's kept. The builder's skew bound stays at 0.15 ns, since 0.05 ns left no skew for the fit lanes' paths and cost 0.17 ns of setup in release 1.5's trial (*Lichinga-SJM releases*, section "The spectrum engine's gated clock").
+Each clock gate is moved to the middle of its registers, and the tree builder clusters the sinks under each gate by eight, the kit's fanout limit, over up to 120 um, with sg13g2_buf_4 to sg13g2_buf_16 and a repeater every 800 um on the trunk. Every leaf is an sg13g2_buf_4 (``cts_leaf_buffer``), because leaves sized by load mixed cells whose delays differ by about 0.066 ns in release 1.5's tree. Where the whole tree leaves the spectrum engine's branch spreading more than 0.03 ns at the tree stage, the builder builds that branch again alone within 0.02 ns (``cts_rebuilt_gates``), which keeps it within the project's bound of 0.05 ns after routing (``make gated-clock-skew``). Both outlines' branches spread 0.050 ns at the tree stage and are built again, the standard outline's to 0.010 ns and the compact outline's to 0.028 ns, over the 0.02 ns asked. Both stay within the bound after routing (run R46). The builder's skew bound stays at 0.15 ns, since 0.05 ns left no skew for the fit lanes' paths and cost 0.17 ns of setup in release 1.5's trial (*Lichinga-SJM releases*, section "The spectrum engine's gated clock").
 
-After the tree is built, the leaf buffer of each SRAM's clock pin is fed from the net two levels nearer the root (``sram_clock_advance_levels``), stopping below a clock gate, the root or a net that already drives 8 loads. The SRAM keeps its own leaf and the read registers theirs. This buys read setup with write setup and read hold. ``make sram-paths`` reports both sides at both corners in both modes, and the table gives its clock lead at the slow corner and sign-off's SRAM path classes at 6.25 ns (run R45).
+After the tree is built, the leaf buffer of each SRAM's clock pin is fed from the net two levels nearer the root (``sram_clock_advance_levels``), stopping below a clock gate, the root or a net that already drives 8 loads. The SRAM keeps its own leaf and the read registers theirs. This buys read setup with write setup and read hold. ``make sram-paths`` reports both sides at both corners in both modes, and the table gives its clock lead at the slow corner and sign-off's SRAM path classes at 6.25 ns (run R46).
 
 =========================================  ================================  ================================
 SRAM clocks, slow corner                   Standard                          Compact
 =========================================  ================================  ================================
-moved two levels, lead on read registers   seven SRAMs, 0.388 to 0.536 ns    five SRAMs, 0.388 to 0.400 ns
-moved one level, lead on read registers    spectrum bank 2, 0.155 ns         capture bank 2, spectrum banks
-                                                                             0 and 2, 0.168 to 0.201 ns
-SRAM read class, setup at 6.25 ns          +0.300 ns                         +0.396 ns
-SRAM write class, setup at 6.25 ns         +1.277 ns                         +1.435 ns
-SRAM write class, hold at the fast corner  +0.028 ns                         +0.033 ns
+moved two levels, lead on read registers   all eight SRAMs, 0.338 to         four SRAMs, 0.327 to 0.473 ns
+                                           0.392 ns
+moved one level, lead on read registers    none                              capture bank 2, spectrum banks
+                                                                             0, 2 and 3, 0.177 to 0.262 ns
+SRAM read class, setup at 6.25 ns          +0.551 ns                         +0.402 ns
+SRAM write class, setup at 6.25 ns         +1.492 ns                         +1.428 ns
+SRAM write class, hold at the fast corner  +0.057 ns                         +0.028 ns
 =========================================  ================================  ================================
 
 =========================================  =====================  =====================
 Tree of ``clk``, slow corner               Standard               Compact
 =========================================  =====================  =====================
-buffers, levels                            1,996, 10              2,308, 9
-latency, skew (sign-off)                   1.789 ns, 0.279 ns     1.528 ns, 0.171 ns
-engine's gated branch, no derate           0.030 ns               0.020 ns
+buffers, levels                            2,185, 9               2,016, 9
+latency, skew (sign-off)                   1.581 ns, 0.264 ns     1.560 ns, 0.219 ns
+engine's gated branch, no derate           0.030 ns               0.029 ns
 =========================================  =====================  =====================
 
-The standard outline's figures come from run R41 and its gated branch from R45 on the same layout, and the compact outline's from run R44. The clock network's power is given in section "Power". Buffers and levels are ``make clock-tree-report``'s, and latency and skew the sign-off clock check's.
+The figures come from run R46. The clock network's power is given in section "Power". Buffers and levels are ``make clock-tree-report``'s, and latency and skew the sign-off clock check's.
 
 Size
 ----
 
-The first synthesis, at 7.142 ns, counted 49,867 cells with one MAC lane, 53,830 with two and 61,907 with four. ``MAC_LANES`` is 1, the count nearest the 31,000-cell estimate, and a transform takes 131,083 cycles (0.94 ms at 140 MHz, 0.82 ms at 160 MHz, testbench and gate-level runs of R45), within the bound of *Lichinga-SJM interface*, section "Spectrum engine". The requirements' 0.47 ms is planned with two lanes, so with one the spectra and the alarm are updated at half the planned rate. The netlist is synthesized at 6.25 ns and holds 50,926 cells and 9,964 flip-flops (run R41), within the specification's ceiling of 62,000. No function was cut for the excess over the estimate, which comes mostly from the fit lanes' 36-bit means and barrel shifters (*Lichinga-SJM releases*, section "Size of the first synthesis").
+The first synthesis, at 7.142 ns, counted 49,867 cells with one MAC lane, 53,830 with two and 61,907 with four. ``MAC_LANES`` is 1, the count nearest the 31,000-cell estimate, and a transform takes 131,083 cycles (0.94 ms at 140 MHz, 0.82 ms at 160 MHz, testbench and gate-level runs of R46), within the bound of *Lichinga-SJM interface*, section "Spectrum engine". The requirements' 0.47 ms is planned with two lanes, so with one the spectra and the alarm are updated at half the planned rate. The netlist is synthesized at 6.25 ns and holds 50,973 cells and 9,964 flip-flops (run R46), within the specification's ceiling of 62,000. No function was cut for the excess over the estimate, which comes mostly from the fit lanes' 36-bit means and barrel shifters (*Lichinga-SJM releases*, section "Size of the first synthesis").
 
 Power
 -----
 
-At the typical corner (1.20 V, 25 C) the block draws 70.08 mW at 140 MHz and 80.00 mW at 160 MHz on the testbench's workload run on the standard outline (run R41), and 71.26 and 81.38 mW on the compact one (run R44), by the sign-off power check on the final layout and netlist. The run lasts 404,486 cycles of ``clk`` at 140 MHz and 404,490 at 160 MHz with three captures and transforms back to back, and takes 202 uJ on the standard outline and 206 uJ on the compact one at both grades (run R45). Glitches are not counted, and the SRAM power rests on the macro's typical view. ``make power-by-unit`` splits it by unit, charging each clock buffer to the unit that it clocks, and fails if its sums differ from sign-off's by more than 0.01 mW.
+At the typical corner (1.20 V, 25 C) the block draws 70.59 mW at 140 MHz and 80.62 mW at 160 MHz on the testbench's workload run on the standard outline, and 70.64 and 80.67 mW on the compact one (run R46), by the sign-off power check on the final layout and netlist. The run lasts 404,486 cycles of ``clk`` at 140 MHz and 404,490 at 160 MHz with three captures and transforms back to back, and takes 204 uJ on both outlines at both grades. Glitches are not counted, and the SRAM power rests on the macro's typical view. ``make power-by-unit`` splits it by unit, charging each clock buffer to the unit that it clocks, and fails if its sums differ from sign-off's by more than 0.01 mW.
 
-The tables below come from the release run R45 on the same layouts, whose standard totals lie within 0.02 mW of R41's record. A clock buffer or repair cell that serves several units stays in a row of its own.
+The tables below come from run R46 (``make power-by-unit``). A clock buffer or repair cell that serves several units stays in a row of its own.
 
 ===============================  ==========  ==========  ==========  ==========
 Unit (mW)                        Standard,   Standard,   Compact,    Compact,
                                  140 MHz     160 MHz     140 MHz     160 MHz
 ===============================  ==========  ==========  ==========  ==========
-fit lanes                        40.23       45.97       41.47       47.39
-ingress and port registers       10.81       12.36       10.53       12.04
-spectrum engine and MAC lane     9.98        11.39       10.31       11.77
-phase unit                       3.17        3.63        3.15        3.60
-capture switch                   0.64        0.74        0.66        0.76
-configuration bridge             0.57        0.62        0.59        0.64
-control                          0.51        0.58        0.47        0.54
+fit lanes                        40.25       45.99       40.78       46.60
+ingress and port registers       10.99       12.55       10.74       12.28
+spectrum engine and MAC lane     10.40       11.88       10.25       11.70
+phase unit                       3.20        3.66        3.15        3.60
+capture switch                   0.68        0.78        0.64        0.73
+configuration bridge             0.57        0.62        0.58        0.63
+control                          0.46        0.52        0.43        0.50
 memory self-test, idle           0.01        0.01        0.01        0.01
-top and reset synchronizers      0.17        0.20        0.19        0.22
+top and reset synchronizers      0.19        0.22        0.12        0.14
 SRAMs                            0.29        0.33        0.29        0.33
-clock tree of several units      3.17        3.62        2.77        3.16
-repair cells of several units    0.50        0.57        0.82        0.93
-total                            70.06       80.02       71.26       81.38
+clock tree of several units      3.21        3.66        3.17        3.61
+repair cells of several units    0.35        0.40        0.48        0.55
+total                            70.59       80.62       70.64       80.67
 ===============================  ==========  ==========  ==========  ==========
 
 ===============================  ==========  ==========  ==========  ==========
 Sign-off group (mW)              Standard,   Standard,   Compact,    Compact,
                                  140 MHz     160 MHz     140 MHz     160 MHz
 ===============================  ==========  ==========  ==========  ==========
-clock network                    13.16       15.02       13.65       15.58
-sequential                       41.60       47.51       41.70       47.63
-combinational                    15.01       17.16       15.61       17.84
+clock network                    13.40       15.30       13.32       15.20
+sequential                       41.69       47.63       41.72       47.66
+combinational                    15.20       17.37       15.30       17.48
 SRAMs                            0.29        0.33        0.29        0.33
-leakage, in the groups above     0.016       0.016       0.016       0.016
+leakage, in the groups above     0.016       0.016       0.015       0.015
 ===============================  ==========  ==========  ==========  ==========
 
 The requirements set no power figure, and the project aims at 70 mW at 140 MHz.
 
-A clock gate draws about 11 fJ on each clock edge (release 1.1's figure), against 21.6 fJ for each flip-flop that it stops (``make power-by-unit``, run R45), so a group of N flip-flops closed in a share s of the cycles pays when N s exceeds 0.5, and every group has N s of 2 or more. The rest is work done on every sample. The fit lanes' wide difference and update registers and the 768 pass-through flip-flops load on every cycle, and the engine runs in most cycles. The largest candidate left is ``difference_shift``, 64 flip-flops that copy the static ``fit_shift`` on every cycle (0.42 mW on the standard outline and 0.41 mW on the compact one at 140 MHz, run R45).
+A clock gate draws about 11 fJ on each clock edge (release 1.1's figure), against 21.6 fJ for each flip-flop that it stops (``make power-by-unit``, run R46), so a group of N flip-flops closed in a share s of the cycles pays when N s exceeds 0.5, and every group has N s of 2 or more. The rest is work done on every sample. The fit lanes' wide difference and update registers and the 768 pass-through flip-flops load on every cycle, and the engine runs in most cycles. The largest candidate left is ``difference_shift``, 64 flip-flops that copy the static ``fit_shift`` on every cycle (0.42 mW on the standard outline and 0.44 mW on the compact one at 140 MHz, run R46).
 
 Engineering changes
 -------------------
@@ -352,14 +353,14 @@ Every build runs an ECO stage between routing and the final database (``make eco
 Metal-only changes after tape-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A change after tape-out of the base layers, those up to the contacts (Activ, GatPoly, the implants, NWell and Cont), may redraw only Metal1 to Metal5 and Via1 to Via4, and only the spare-cell groups can become its logic. The fill cells (``sg13g2_fill_1`` to ``_8``, 1.38 mm2 on the standard outline and 0.84 mm2 on the compact one, run R45) carry rails, ties and dummy active and poly, but no poly crosses active. The kit has no gate-array cells, decap cells (poly-gate capacitors) are left out of the fill because they break rule M1.b beside routed wires, and the tie cells and antenna diodes are all wired. The cells' own Metal1, the rails, TopMetal1 and the chip's TopMetal2 stay. The stage cannot keep further layers, because the router moves neighbouring wires to make room (571 unchanged nets, 51 of them clock nets, on Metal2 to Metal5 in the ECO proof of run R05), unless those nets were frozen as special wires and the frozen check listed the layers. That proof also lifted fast-corner hold from 0.054 to 0.150 ns with 2,718 buffers, which no spare grid can supply.
+A change after tape-out of the base layers, those up to the contacts (Activ, GatPoly, the implants, NWell and Cont), may redraw only Metal1 to Metal5 and Via1 to Via4, and only the spare-cell groups can become its logic. The fill cells (``sg13g2_fill_1`` to ``_8``, 1.37 mm2 on the standard outline and 0.84 mm2 on the compact one, run R46) carry rails, ties and dummy active and poly, but no poly crosses active. The kit has no gate-array cells, decap cells (poly-gate capacitors) are left out of the fill because they break rule M1.b beside routed wires, and the tie cells and antenna diodes are all wired. The cells' own Metal1, the rails, TopMetal1 and the chip's TopMetal2 stay. The stage cannot keep further layers, because the router moves neighbouring wires to make room (571 unchanged nets, 51 of them clock nets, on Metal2 to Metal5 in the ECO proof of run R05), unless those nets were frozen as special wires and the frozen check listed the layers. That proof also lifted fast-corner hold from 0.054 to 0.150 ns with 2,718 buffers, which no spare grid can supply.
 
 Spare-cell groups
 ~~~~~~~~~~~~~~~~~
 
 Each spare group holds 18 cells in 257.6 um2: a scan flip-flop (``sg13g2_sdfrbpq_1``), a clock gate with test enable, two each of ``nand2``, ``nor2`` and ``mux2``, an ``a21oi``, an ``inv_2``, a ``buf_4``, a delay cell, an ``xor2``, and four ``tielo`` and one ``tiehi`` cell, so that no tie cell drives more than 8 inputs. The groups, two rows high and 35.52 um wide, stand on a grid of 209 sites by 26 rows (100.32 x 98.28 um) centred on the core, with as many points as pitches span the core. A point that falls on an SRAM or its halo, a placement blockage (the channel mouths, the gap behind SRAM rows 2 and 3, the read-register regions) or off the rows moves to the nearest clear place within half a pitch, and by up to 40 um more off a fixed cell, and a point inside an SRAM is dropped. The standard outline holds 276 groups (4,968 cells, 71,110 um2, 2.3% of the core) and the compact one 228 (4,104 cells, 58,743 um2, 2.4%).
 
-``flow/spare_cells.tcl`` places them after the first global placement and the scan stitch, as FIRM, ``dont_touch`` cells named ``spare_cCC_rRR_KIND_N`` by grid column and row, and lists them in ``spares.txt``. Every input is tied through a tie cell of its own group and every other output is left open. The flip-flop's ``CLK`` is tied low and ``RESET_B`` high, so it is no sink of the tree and stays off the chains. The spares serve no function until a patch uses them, a deliberate exception to the requirements. Equivalence finds no compare point in them, LVS finds them with their ties, power sees leakage alone, and the floorplan check counts idle spare flip-flops apart and fails one on a chain, or a clocked one on none or two (``make check-floorplan-spare-bad``, ``make check-floorplan-clocked-spare-bad``). ``make check-spares`` recomputes the grid from the final DEF and fails a missing, incomplete or displaced group (beyond 41 um), a tie net with more than 8 loads, or an unused spare with an open or foreign input or a connected output (``make check-spares-bad``). It gives the reach of each kind, from any standard cell to the nearest unused spare along x and y, at most 124.5 um on the standard outline and 118.2 um on the compact one (run R45).
+``flow/spare_cells.tcl`` places them after the first global placement and the scan stitch, as FIRM, ``dont_touch`` cells named ``spare_cCC_rRR_KIND_N`` by grid column and row, and lists them in ``spares.txt``. Every input is tied through a tie cell of its own group and every other output is left open. The flip-flop's ``CLK`` is tied low and ``RESET_B`` high, so it is no sink of the tree and stays off the chains. The spares serve no function until a patch uses them, a deliberate exception to the requirements. Equivalence finds no compare point in them, LVS finds them with their ties, power sees leakage alone, and the floorplan check counts idle spare flip-flops apart and fails one on a chain, or a clocked one on none or two (``make check-floorplan-spare-bad``, ``make check-floorplan-clocked-spare-bad``). ``make check-spares`` recomputes the grid from the final DEF and fails a missing, incomplete or displaced group (beyond 41 um), a tie net with more than 8 loads, or an unused spare with an open or foreign input or a connected output (``make check-spares-bad``). It gives the reach of each kind, from any standard cell to the nearest unused spare along x and y, at most 125.5 um on the standard outline and 117.7 um on the compact one (run R46).
 
 What the grid can supply
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -403,9 +404,9 @@ The sequencer drives one test bus of 17 registered nets to the eight SRAM wrappe
 * the read registers at ``A_DOUT`` take the test's read words too: their gate enable gains the bus read net, the only change on a functional path;
 * the compare sits at the macro: 32 XORs of the read registers against the expected bits and an OR tree set a sticky fail flip-flop, behind a clock gate of its own that opens on the check strobe, the clear pulse and in reset. Eight fail nets return to the sequencer, which copies them into SELF_TEST at the end.
 
-The read registers keep their regions along the pin edges. The compare, the fail flip-flop and its gate are placed freely beside them. The sequencer has no region either, and on both outlines the placer puts it in channel B beside the east macro column (run record R45).
+The read registers keep their regions along the pin edges. The compare, the fail flip-flop and its gate are placed freely beside them. The sequencer has no region either, and on both outlines the placer puts it in channel B beside the west macro column (run record R46).
 
-The bus reaches pin edges up to 1,449 um (standard outline) and 1,302 um (compact) of Manhattan distance from the sequencer in one cycle, and its longest net is 1.81 mm (standard) and 1.65 mm (compact) of global route with its repeaters (run record R45), far beyond the register stage every 500 um of section "Timing budgets". The exception is taken because the bus is registered at the sequencer and captured at the macro pins with no logic between, so the cycle holds only the wire, its repeaters and the macro's setup, which the self-test class of the timing report gives: at 6.25 ns +1.004 ns on the standard outline (run R41) and +1.312 ns on the compact one (run R44). A second stage would add 17 flip-flops at each macro beside the read-register regions, for no timing need.
+The bus reaches pin edges up to 1,406 um (standard outline) and 1,372 um (compact) of Manhattan distance from the sequencer in one cycle, and its longest net is 1.62 mm (standard) and 1.78 mm (compact) of global route with its repeaters (run record R46), far beyond the register stage every 500 um of section "Timing budgets". The exception is taken because the bus is registered at the sequencer and captured at the macro pins with no logic between, so the cycle holds only the wire, its repeaters and the macro's setup, which the self-test class of the timing report gives: at 6.25 ns +1.244 ns on the standard outline and +1.185 ns on the compact one (run R46). A second stage would add 17 flip-flops at each macro beside the read-register regions, for no timing need.
 
 Algorithm and fault classes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -457,7 +458,7 @@ Every flip-flop of the test has an asynchronous reset from the core reset and is
 Cost
 ~~~~
 
-Estimate before synthesis: 57 flip-flops (47 in the sequencer, 2 in control, one fail flip-flop at each macro), nine clock gates and about 500 logic cells, under 1% of the standard cells' area. Synthesis gave the 57 flip-flops and 804 cells in all (run R41). Idle, the test draws the leakage of its cells, the clock pins of its gates and the switching of the XOR trees on functional reads, under 0.1 mW. While it runs, all eight macros make one operation a cycle: 29.7 pJ an operation is 33.3 mW at 140 MHz and 38.1 mW at 160 MHz for the macros alone, and the block about 96 and 109 mW, since the lanes and the pass-through go on while the engine and captures stop. The measured figures of both layouts are in section "Open items", under "Power". The sign-off power and IR checks use the workload's activity, with the test idle; ``make self-test-power`` gives the power and the static drop of the routed layout with the test's activity, and the run record gives its figures.
+Estimate before synthesis: 57 flip-flops (47 in the sequencer, 2 in control, one fail flip-flop at each macro), nine clock gates and about 500 logic cells, under 1% of the standard cells' area. Synthesis gave the 57 flip-flops and 804 cells in all in release 3.0 (run R41), counted as the growth over release 2.1's netlist. That count was not repeated on release 3.2's netlist, whose growth also holds the change of STATUS bit 0. Idle, the test draws the leakage of its cells, the clock pins of its gates and the switching of the XOR trees on functional reads, under 0.1 mW. While it runs, all eight macros make one operation a cycle: 29.7 pJ an operation is 33.3 mW at 140 MHz and 38.1 mW at 160 MHz for the macros alone, and the block about 96 and 109 mW, since the lanes and the pass-through go on while the engine and captures stop. The measured figures of both layouts are in section "Open items", under "Power". The sign-off power and IR checks use the workload's activity, with the test idle; ``make self-test-power`` gives the power and the static drop of the routed layout with the test's activity, and the run record gives its figures.
 
 Checks
 ~~~~~~
@@ -469,28 +470,28 @@ Checks
 Open items
 ----------
 
-Nothing fails against the locked limits or the project's own checks (release run R45). These points stay open, and the README lists each in a line.
+Nothing fails against the locked limits or the project's own checks (run R46). These points stay open, and the README lists each in a line.
 
 Compact outline's starting utilization
-  57.0% at the floorplan and 59.4% with its spares (run R45), against the requirements' 46%, which no smaller die can meet (section "Compact outline").
+  57.0% at the floorplan and 59.4% with its spares (run R46), against the requirements' 46%, which no smaller die can meet (section "Compact outline").
 
 Clock latency
-  1.789 ns on the standard outline (run R41) and 1.528 ns on the compact one (run R44). On the standard outline the tree builder made 10 levels, two more than in release 2.1 for 1% more sinks, and most path classes lost slack at 6.25 ns against release 2.1, up to 0.33 ns (run record R41); why it chose them was not traced. The one leaf cell cost about 0.05 to 0.1 ns on release 2.0's placement (*Lichinga-SJM releases*, section "The clock tree of release 2.0"), and the SRAM clock advance loads nets near the root (section "Clock tree").
+  1.581 ns on the standard outline and 1.560 ns on the compact one, where the tree builder made 9 levels on both (run R46). The one leaf cell cost about 0.05 to 0.1 ns on release 2.0's placement (*Lichinga-SJM releases*, section "The clock tree of release 2.0"), and the SRAM clock advance loads nets near the root (section "Clock tree").
 
 Power
-  70.08 mW (R41) and 71.26 mW (R44) at 140 MHz on the two outlines with the self-test idle, over the 70 mW aimed at (section "Power"). While the self-test runs, the block draws 99.53 and 113.49 mW at 140 and 160 MHz on the standard outline (run R41) and 100.51 and 114.60 mW on the compact one (run R44), for 37 us or less (section "Memory self-test").
+  70.59 mW and 70.64 mW at 140 MHz on the two outlines with the self-test idle (run R46), over the 70 mW aimed at (section "Power"). While the self-test runs, the block draws 99.81 and 113.81 mW at 140 and 160 MHz on the standard outline and 100.01 and 114.03 mW on the compact one (``make self-test-power`` on R46's layouts), for 37 us or less (section "Memory self-test").
 
 Hold at the fast corner
-  +0.028 ns on the standard outline's SRAM write side (R41) and +0.033 ns on the compact outline's, from the spectrum engine's write data into spectrum banks 0 and 2 (R44), which sign-off passes and the ECO stage's margin leaves alone.
+  +0.057 ns on the standard outline's SRAM write side, from the spectrum engine's bank address into spectrum bank 3, and +0.028 ns on the compact outline's, from the spectrum engine's write data into spectrum bank 3 (run R46), which sign-off passes and the ECO stage's margin leaves alone.
 
 Read registers behind the keep-outs
-  On the standard outline the keep-outs cover 24 ``A_DOUT`` pins, and 16 of their read registers stand 23.7 to 33.8 um from their pins (run record R45); the compact outline's keep-outs cover none (section "SRAM read registers").
+  On the standard outline the keep-outs cover 24 ``A_DOUT`` pins, and 16 of their read registers stand 23.7 to 33.8 um from their pins (run record R46); the compact outline's keep-outs cover none (section "SRAM read registers").
 
 Spare cells
   The spares serve no function until a patch uses them, and cannot take a change of release 1.2's size. No patch has used a spare clock gate, and no failure case makes an antenna that jumpers would mend.
 
 Mutant survivors
-  The default draw catches 28 of 30 and the control draw 20 of 20 in all four configurations of the release run R45, and one mutant of the default draw is proved equivalent. The default draw's two survivors are the MAC lane's ``imag_product`` never reset, which reaches no port and is proved equal from reset (``make mutant-reset-proofs``), and the schedule gate's enable held open (``capture_step[3]`` stuck at 1, the row of ``tb/pending``), which only the clock-gate activity bench catches, a bench that the release bar leaves out. Control's mutant 108, a spectrum-bank read granted while the engine uses the bank, is caught at both grades because the bench's spectrum reads during a transform start at every phase of the engine's bank schedule, and ``make mutant-read_grant_busy`` holds the workload run to that catch at 7.142 and 6.25 ns. Mutants of other draws in the capture grant and MAC saturation fall only to unit benches.
+  In all four configurations of run R46 the default draw catches 28 of 30 by the block's own bench, which binds at a release, and 29 of 30 with the clock-gate activity bench, which a record run adds. The control draw catches 20 of 20, and one mutant of the default draw is proved equivalent. The default draw's two survivors at the release bar are the MAC lane's ``imag_product`` never reset, which reaches no port and is proved equal from reset (``make mutant-reset-proofs``), and the schedule gate's enable held open (``capture_step[3]`` stuck at 1, the row of ``tb/pending``), which only the clock-gate activity bench catches, a bench that the release bar leaves out. Control's mutant 108, a spectrum-bank read granted while the engine uses the bank, is caught at both grades because the bench's spectrum reads during a transform start at every phase of the engine's bank schedule, and ``make mutant-read_grant_busy`` holds the workload run to that catch at 7.142 and 6.25 ns. Mutants of other draws in the capture grant and MAC saturation fall only to unit benches.
 
 MASKED_OVER timing
   STATUS bit 6 can read 1 a cycle before bit 5 would for an unmasked phase (*Lichinga-SJM interface*, section "Address map").
