@@ -184,7 +184,7 @@ Figure                                         Limit         Standard,     Stand
 power of one instance, typical corner,         none          70.59 mW      80.62 mW      70.64 mW      80.67 mW
 workload run at the grade's clock
 power of the two instances of a converter      none          141.18 mW     161.24 mW     141.28 mW     161.34 mW
-static drop, worst rail                        3% (36 mV)    0.058%        0.066%        0.094%        0.107%
+static drop, worst rail                        3% (36 mV)    0.057%        0.066%        0.093%        0.107%
 =============================================  ============  ============  ============  ============  ============
 
 The figures come from run R46.
@@ -259,7 +259,7 @@ Configuration packets
 
 Each instance has a request stream ``cfg_in`` and a response stream ``cfg_out``, each 32 bits wide with valid and ready on ``cfg_clk``. Every packet begins with a header word, which is marked by the stream's ``first`` bit. A write packet carries its data words after the header and gets no response. A read packet is a header alone, and its response repeats the header and then carries the data words. Responses come back in the order of the requests.
 
-Release 1.2 added one register, ALARM_MASK at 0x000F, which release 1.1 read as 0 and whose writes it ignored. While it stays 0, the block answers and raises the alarm exactly as release 1.1 does. Release 1.3 answers exactly as release 1.2 does. Release 1.4 adds STATUS bit 6, which earlier releases read as 0, and release 1.5 answers exactly as release 1.4 does. While every transform takes a mask of 0, it stays 0 and the block answers exactly as release 1.3 does; a firmware that masks a phase can read bit 6 to learn that the phase crossed the threshold anyway, and clears it with the alarm clear command.
+Release 1.2 added one register, ALARM_MASK at 0x000F, which release 1.1 read as 0 and whose writes it ignored. While it stays 0, the block answers and raises the alarm exactly as release 1.1 does. Release 1.3 answers exactly as release 1.2 does. Release 1.4 adds STATUS bit 6, which earlier releases read as 0, and release 1.5 answers exactly as release 1.4 does. While every transform takes a mask of 0, it stays 0 and the block answers exactly as release 1.3 does; a firmware that masks a phase can read bit 6 to learn that the phase crossed the threshold anyway, and clears it with the alarm clear command. These statements hold for release 3.0 and later while no COMMAND word with bit 3 set is sent (section "Memory self-test"), and for release 3.2 but for STATUS bit 0, which stays 1 from a capture's count until its transform starts (*Lichinga-SJM interface*, section "Address map").
 
 After a reset of either domain the block drops request words until the next marked header, so a request that the reset cut short is never decoded. A response cut short by a reset is never completed. You recognize it by a marked header that arrives before its last data word, and you drop it. The header format, the address map and the outcome of each reset are given in *Lichinga-SJM interface*, sections "Packets", "Address map" and "Resets".
 

@@ -92,7 +92,7 @@ Then ``re' = sat16(re >>> POWER_SHIFT)``, ``im' = sat16(im >>> POWER_SHIFT)`` an
 
 The band power of a phase is the sum of its new averages of bins BAND_LO to BAND_HI, taken as 38 bits. When ``BAND_LO > BAND_HI`` the sum is 0. When the band power of any phase exceeds the 38-bit BAND_THRESHOLD, ``alarm`` and the phase's bit in ALARM_PHASES are set. Both stay set until an alarm clear command. A set and a clear in the same cycle leave the alarm set.
 
-ALARM_MASK (from release 1.2) holds one bit per phase. Each transform takes the mask when it starts, as it takes the band and the threshold. While bit p of the mask that the running transform took is set, phase p never sets ``alarm`` or its bit in ALARM_PHASES, whatever its band power. Its spectrum, averages and band power are computed as before, and the other phases raise the alarm as usual. Setting a mask bit clears nothing: an ``alarm`` or ALARM_PHASES bit that is already set stays set until an alarm clear command. While every transform since ``rst_n`` was released has taken a mask of 0, every output but ``scan_out`` behaves as in release 1.1 in every cycle, and so does ``scan_out`` outside scan shift, but for the data of STATUS bit 0 from release 3.2 (section "Address map", below the STATUS table). In scan shift the chains that hold the mask's 32 flip-flops are 16 flip-flops longer (section "Test").
+ALARM_MASK (from release 1.2) holds one bit per phase. Each transform takes the mask when it starts, as it takes the band and the threshold. While bit p of the mask that the running transform took is set, phase p never sets ``alarm`` or its bit in ALARM_PHASES, whatever its band power. Its spectrum, averages and band power are computed as before, and the other phases raise the alarm as usual. Setting a mask bit clears nothing: an ``alarm`` or ALARM_PHASES bit that is already set stays set until an alarm clear command. While every transform since ``rst_n`` was released has taken a mask of 0, every output but ``scan_out`` behaves as in release 1.1 in every cycle, and so does ``scan_out`` outside scan shift, but for the data of STATUS bit 0 from release 3.2 (section "Address map", below the STATUS table) and while no COMMAND word with bit 3 set is sent (section "Memory self-test"). In scan shift the chains that hold the mask's 32 flip-flops are 16 flip-flops longer (section "Test").
 
 POWER_SHIFT, AVG_SHIFT, BAND_LO, BAND_HI, BAND_THRESHOLD and ALARM_MASK are taken when a transform starts and hold for the whole transform. A transform takes the values that the registers hold in its first cycle, the cycle that TRANSFORM_START records and the first in which STATUS.TRANSFORM_BUSY is high. A write that changes a register at the clock edge that ends that cycle, or later, applies from the next transform, and one that changed it at an earlier edge applies to this transform. The interface gives no fixed latency from a word on ``cfg_in`` to the register write, so a test at the ports that writes close to a transform's start must accept either outcome.
 
@@ -233,9 +233,9 @@ Bit  STATUS field     Set while
 7    SELF_TEST_BUSY   the memory self-test runs (release 3.0; reads 0 in 1.0 to 2.1)
 ===  ===============  ======================================================
 
-So from cycle S - 14 of a capture until the end of its transform, bits 0 to 4 are never all 0. In releases 1.0 to 3.1 bit 0 fell in the cycle in which CAPTURE_COUNT was incremented, the cycle before TRANSFORM_START: a STATUS read in that cycle, or in the cycle between the end of a clear pass and the start of a transform that waited for it, returned bits 0 to 4 all 0, and one during that wait showed CLEAR_BUSY alone. From release 3.2 bit 0 reads 1 in those cycles, and this is the one change of release 3.2 at the ports.
+So from cycle S - 14 of a capture until the end of its transform, bits 0 to 4 are never all 0. In releases 1.0 to 3.1 bit 0 fell in the cycle in which CAPTURE_COUNT was incremented, the cycle before TRANSFORM_START: in an idle block a STATUS read in that cycle, or in the cycle between the end of a clear pass and the start of a transform that waited for it, returned bits 0 to 4 all 0, and one during that wait showed CLEAR_BUSY alone. From release 3.2 bit 0 reads 1 in those cycles, and this is the one change of release 3.2 at the ports.
 
-MASKED_OVER (from release 1.4) tells that a phase's band power crossed the threshold while ALARM_MASK kept it from raising the alarm. It is set at the end of the cycle of a transform's compare that would have set ``alarm`` and that phase's ALARM_PHASES bit had the phase not been masked: the compare of a phase's band power with BAND_THRESHOLD, over the threshold, with the phase's bit set in the mask that the transform took at its start. A phase that is not masked never sets it. It stays set until an alarm clear command (COMMAND bit 2) or ``rst_n``, and is kept through ``cfg_rst_n``, as ``alarm`` is. An alarm clear in the cycle of a setting compare leaves it set. It drives nothing but the read data of STATUS bit 6: not ``alarm``, not ALARM_PHASES and no port. While every transform since ``rst_n`` was released has taken a mask of 0, the flag stays 0, and every output but ``scan_out`` behaves as in release 1.3 in every cycle but for the data of STATUS bit 0 from release 3.2 (above), as ``scan_out`` does outside scan shift; in scan shift the flag is one more flip-flop of a chain (section "Test"). A flag set under a mask stays set after ALARM_MASK is written back to 0, and reads 1, until an alarm clear. Once a transform has taken a mask, only the read data of STATUS bit 6 can differ from release 1.3. From release 1.5 the flag is a register of the RTL; its behaviour at the ports is that of release 1.4 in every cycle.
+MASKED_OVER (from release 1.4) tells that a phase's band power crossed the threshold while ALARM_MASK kept it from raising the alarm. It is set at the end of the cycle of a transform's compare that would have set ``alarm`` and that phase's ALARM_PHASES bit had the phase not been masked: the compare of a phase's band power with BAND_THRESHOLD, over the threshold, with the phase's bit set in the mask that the transform took at its start. A phase that is not masked never sets it. It stays set until an alarm clear command (COMMAND bit 2) or ``rst_n``, and is kept through ``cfg_rst_n``, as ``alarm`` is. An alarm clear in the cycle of a setting compare leaves it set. It drives nothing but the read data of STATUS bit 6: not ``alarm``, not ALARM_PHASES and no port. While every transform since ``rst_n`` was released has taken a mask of 0, the flag stays 0, and every output but ``scan_out`` behaves as in release 1.3 in every cycle, as ``scan_out`` does outside scan shift, but for the data of STATUS bit 0 from release 3.2 (above) and while no COMMAND word with bit 3 set is sent (section "Memory self-test"); in scan shift the flag is one more flip-flop of a chain (section "Test"). A flag set under a mask stays set after ALARM_MASK is written back to 0, and reads 1, until an alarm clear. Once a transform has taken a mask, only the read data of STATUS bit 6 can differ from release 1.3. From release 1.5 the flag is a register of the RTL; its behaviour at the ports is that of release 1.4 in every cycle.
 
 A STATUS read returns the flag as it stands in the cycle in which the read takes the register, whereas bit 5 is a copy of ``alarm`` registered one cycle later. A read taken in the cycle of the setting compare returns bit 6 as it stood before that compare, 0 unless an earlier compare set it and no alarm clear followed; one taken in any later cycle returns 1. Since the interface gives no fixed latency from a request to the cycle in which the read takes the register, a test at the ports that reads STATUS close to a compare must accept either value.
 

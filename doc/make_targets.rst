@@ -56,7 +56,7 @@ The test command that CI runs is ``make ci`` (README, section "Using the reposit
    * - ``make equivalence``, ``make equivalence-place``, ``make equivalence-place-bad``
      - equivalence of the synthesized and placed netlists with the RTL, for the outline given; the bad case must find a difference in a copy of the placed netlist whose ``sample_out[4]`` and ``[5]`` registers take each other's data
    * - ``make release-compare``
-     - the RTL against release 2.1's, taken from commit 19fe4c5 by git: every run of release 2.1's testbench at three periods side by side, and the proofs of the changed units with the self-test held idle, the top's with a proof that the self-test stays idle (``tests/release_compare/README.rst``); ``make release-compare-top-bad`` must see that proof fail on two broken copies that let the self-test start without bit 3
+     - the RTL against release 2.1's, taken from commit 19fe4c5 by git: every run of release 2.1's testbench at three periods side by side, and the proofs of the changed units with the self-test held idle, the top's with a proof that the self-test stays idle, each against release 2.1 with STATUS bit 0 given release 3.2's term, the one difference allowed (``tests/release_compare/README.rst``); ``make release-compare-top-bad`` must see that proof fail on two broken copies that let the self-test start without bit 3
    * - ``make clock-tree-report``, ``make gated-clock-skew``, ``make stage-cells``
      - the clock trees of the final layout, the spread of each gated branch, and the cells that each layout stage added
    * - ``make lane-figures``, ``make power-by-unit``, ``make power-compare``

@@ -212,7 +212,7 @@ Layers and power grid
 
 Signals are routed on Metal1 to Metal5, and over the macros, which block Metal1 to Metal4, on Metal5 alone. The grid uses Metal1 rails, upright TopMetal1 straps 4 um wide at a 75.6 um pitch from 10 um inside the core (20 for VDD and 21 for VSS on the standard outline), which are the supply pins, and Metal5 straps 15 um apart over the macros, so that at least two VDD straps cross the 38.8 um band of VDD! pins in both R0 and MX and others the VDDARRAY! pins. The rails reach TopMetal1 through via stacks. Metal5 straps over the standard cells were left out, because they run parallel to the rails and blocked those stacks (the grid generator stopped with PDN-0179 at every offset tried). TopMetal2 stays empty for the chip.
 
-The static drop is limited to 3% per rail, 36 mV at 1.2 V. The limit is shared with the chip's grid, whose drop adds to the block's, so the block's figure is given against it and the rest is left to the chip. The analysis feeds the grid only where an assumed chip TopMetal2 grid, 100 um apart, crosses the TopMetal1 straps (*Lichinga-SJM integration notes*, section "Power"). The drop is 0.058% at 140 MHz and 0.066% at 160 MHz on the standard outline, and 0.094% and 0.107% on the compact one (run R46).
+The static drop is limited to 3% per rail, 36 mV at 1.2 V. The limit is shared with the chip's grid, whose drop adds to the block's, so the block's figure is given against it and the rest is left to the chip. The analysis feeds the grid only where an assumed chip TopMetal2 grid, 100 um apart, crosses the TopMetal1 straps (*Lichinga-SJM integration notes*, section "Power"). The drop is 0.057% at 140 MHz and 0.066% at 160 MHz on the standard outline, and 0.093% and 0.107% on the compact one (run R46).
 
 Compact outline
 ---------------
@@ -261,7 +261,7 @@ The sample stages are not bound by the 500 um rule, and their hop of about 1.2 m
 Cell library and correlation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every stage times the cells with the flow platform's copy of the slow and fast Liberty, which the sign-off command reads, and the SRAM with the kit's Liberty. The platform's copy is revision 0.1.3 (June 2025) of what the kit carries as revision 0.1.4 (November 2025). Both have the same 84 cells, their delay and slew tables agree within 0.3% and 0.7% and their setup and hold tables within 2.8 ps, and their internal power differs by up to 30%. The kit's revision gives each input capacitance a range of 6 to 25%, whose top the timer takes on late paths, so it read about 0.2 ns less setup slack on release 1.1's layout (*Lichinga-SJM releases*, section "Cell library and correlation in release 1.1"), which was not measured again on later layouts.
+Every stage times the cells with the flow platform's copy of the slow and fast Liberty, which the sign-off command reads, and the SRAM with the kit's Liberty. The platform's copy is revision 0.1.3 (June 2025) of what the kit carries as revision 0.1.4 (November 2025). Both have the same 84 cells, their delay and slew tables agree within 0.3% and 0.7% and their setup and hold tables within 2.8 ps, and their internal power differs by up to 30%. The kit's revision gives each input capacitance a range of 6 to 25%, whose top the timer takes on late paths, so it read 0.230 ns less setup slack on release 1.0's worst setup path (*Lichinga-SJM releases*, section "Cell library and correlation in release 1.1"), which was not measured again on later layouts.
 
 The ECO stage and the views extract with OpenROAD's extractor (``flow/extract.tcl``), the kit's rules and the LEF's via resistances, as sign-off does, and the estimates price vias at the LEF's 20 ohm a cut (4 ohm on TopVia1). The layout tool's own extractor read one layout's setup 0.09 ns worse in release 1.1 (run R08). The ECO stage agrees with sign-off within 1 ps but for the setup of ``alarm`` at the fast corner, 0.051 ns low on the standard outline and 0.050 ns low on the compact one (run R46, at 6.25 ns), because it picks the output budget's reference register by the slow corner's arrivals.
 
@@ -464,7 +464,7 @@ Checks
 ~~~~~~
 
 * The block's bench runs a test on fault-free macros at 7.142 and 6.25 ns, checks that every macro passes, the test time and the banks' contents after it, and then a capture, a transform and window reads against the model; and one fault run a fault class a macro (stuck-at-0 and stuck-at-1 bit, up and down transition, two addresses decoded to one word), each failing that macro alone. The faults are put into the macro's simulation model from the bench, by its hierarchical path.
-* ``make release-compare`` runs release 2.1's bench on release 2.1 and on this RTL side by side with the test never started, and proves each changed unit equal to release 2.1 from reset with the test held idle, the top after a proof that its self-test stays idle from reset under the interface's reset rule.
+* ``make release-compare`` runs release 2.1's bench on release 2.1 and on this RTL side by side with the test never started, and proves each changed unit equal to release 2.1 from reset with the test held idle, the top after a proof that its self-test stays idle from reset under the interface's reset rule. From release 3.2 the proofs read release 2.1 with its STATUS bit 0 given release 3.2's term, and the bench runs side by side allow bit 0 to read 1 where release 2.1 reads 0 outside a transform, the one difference of release 3.2 at the ports.
 * Timing reports the test's paths as a class of their own; the layouts are judged at global route at the macro edges before detailed routing.
 
 Open items
@@ -502,8 +502,11 @@ Memory self-test
 Configuration reset shorter than the rule
   A ``cfg_rst_n`` pulse too short for the core domain to see puts the request FIFO's pointers out of step, and the core can then read request words that no write has reached since power-up. The proof of the top's idle self-test fails that way when the resets after the first are left free. The interface's rule of 80 ns, four cycles of ``cfg_clk`` with both clocks running, excludes it, and the block does not detect a shorter pulse.
 
+STATUS bit 0 in the bench runs
+  The busy_edges run reads STATUS in every cycle only through a probe that ``make bench`` compiles in. The sign-off command's bench may not reach inside the design, so there, and in its mutant and gate-level runs, the run judges its STATUS reads at the ports alone, which catch a fault of one cycle only when a read falls in that cycle. In the case of a clear pass the probe does not see the 3 or 4 cycles in which the decoder takes the restart write. In the bench runs side by side with release 2.1, bit 0 may read 1 wherever release 2.1 shows neither bit 0 nor a transform, and no run reads STATUS in the cycle before a transform starts; only the proofs hold bit 0 to its exact term.
+
 Cell library revision
-  The kit's revision 0.1.4 read about 0.2 ns less setup slack than the revision 0.1.3 that sign-off reads on release 1.1's layout, and was not tried on later layouts (section "Cell library and correlation").
+  The kit's revision 0.1.4 read 0.230 ns less setup slack than the revision 0.1.3 that sign-off reads, on release 1.0's worst ECO path (*Lichinga-SJM releases*, section "Cell library and correlation in release 1.1"), and was not tried on later layouts (section "Cell library and correlation").
 
 RTL freeze
 ----------

@@ -14,7 +14,7 @@ hold, fast corner              +0.057 (+0.028)           +0.057 (+0.028)        
 self-test class, setup         +2.136 (+1.896)           +1.244 (+1.004)           +2.077 (+2.204)           +1.185 (+1.312)
 power, workload (mW)           70.59 (70.08)             80.62 (80.00)             70.64 (71.26)             80.67 (81.38)
 power, self-test (mW)          99.81 (99.53)             113.81 (113.49)           100.01 (100.51)           114.03 (114.60)
-IR drop, workload              0.058% (0.056%)           0.066% (0.064%)           0.094% (0.087%)           0.107% (0.099%)
+IR drop, workload              0.057% (0.056%)           0.066% (0.064%)           0.093% (0.087%)           0.107% (0.099%)
 utilization, placed cells      52.2%, 65,604             the same                  62.9%, 63,870             the same
 =============================  ========================  ========================  ========================  ========================
 
@@ -257,7 +257,7 @@ sign-off macro group              0.292       0.334       0.292       0.334
 sign-off leakage, in the above    0.0158      0.0158      0.0155      0.0155
 ================================  ==========  ==========  ==========  ==========
 
-The lane band's share of the total is 57.0% on the standard layout and 57.7% on the compact one, the ingress's 15.6% and 15.2%, and the spectrum engine's 14.7% and 14.5%. The table prices a flip-flop's clock edge at 21.6 fJ. The 64 ``difference_shift`` flip-flops of the fit lanes draw 0.422 mW on the standard layout and 0.437 mW on the compact one at 140 MHz, their ``total_w`` summed from sign-off's ``power/instances.tsv``. The workload takes 203.93 uJ (standard) and 204.06 uJ (compact) at 140 MHz by sign-off's ``workload_energy_nj``, and 203.82 and 203.95 uJ at 160 MHz. The static drop is 0.690 and 0.789 mV on the standard layout (0.0575% and 0.0658% of 1.2 V) and 1.122 and 1.282 mV on the compact one (0.0935% and 0.1068%), by sign-off's ``ir_drop_mv``, which the documents give as 0.058%, 0.066%, 0.094% and 0.107%.
+The lane band's share of the total is 57.0% on the standard layout and 57.7% on the compact one, the ingress's 15.6% and 15.2%, and the spectrum engine's 14.7% and 14.5%. The table prices a flip-flop's clock edge at 21.6 fJ. The 64 ``difference_shift`` flip-flops of the fit lanes draw 0.422 mW on the standard layout and 0.437 mW on the compact one at 140 MHz, their ``total_w`` summed from sign-off's ``power/instances.tsv``. The workload takes 203.93 uJ (standard) and 204.06 uJ (compact) at 140 MHz by sign-off's ``workload_energy_nj``, and 203.82 and 203.95 uJ at 160 MHz. The static drop is 0.690 and 0.789 mV on the standard layout (0.0575% and 0.0658% of 1.2 V) and 1.122 and 1.282 mV on the compact one (0.0935% and 0.1068%), by sign-off's ``ir_drop_mv``, and sign-off's ``ir_drop_pct`` reads 0.0574999, 0.0657499, 0.0934999 and 0.1068333, which the documents give as 0.057%, 0.066%, 0.093% and 0.107%, as the run's own outputs round them.
 
 The compact outline now draws 0.05 mW more than the standard one at 140 MHz, where release 3.1's drew 1.2 mW more (71.26 against 70.06 mW), and the standard outline draws 0.53 mW more than in release 3.1.
 
