@@ -1,7 +1,31 @@
 Lichinga-SJM releases
 =====================
 
-Lichinga-SJM was first released as release 1.0, whose RTL was frozen at commit 9f4384c, release 2.1 delivered the macro on two outlines, release 3.0 added a memory self-test, and release 3.1 balances the compact outline's spectrum engine clock branch. Releases 1.1, 1.3, 1.5, 2.0, 2.1 and 3.0 were laid out again from the RTL, and release 3.1 lays out the compact outline again. Releases 1.2 and 1.4 were changes on a frozen layout, the first a functional ECO and the second a metal-only change. The block as it stands is described in *Lichinga-SJM plan*. Every figure below names the run that made it, and the record of each run gives the commit it was made from.
+Lichinga-SJM was first released as release 1.0, whose RTL was frozen at commit 9f4384c, release 2.1 delivered the macro on two outlines, release 3.0 added a memory self-test, release 3.1 balances the compact outline's spectrum engine clock branch, and release 3.2 keeps STATUS bit 0 set until a capture's transform starts. Releases 1.1, 1.3, 1.5, 2.0, 2.1, 3.0 and 3.2 were laid out again from the RTL, and release 3.1 lays out the compact outline again. Releases 1.2 and 1.4 were changes on a frozen layout, the first a functional ECO and the second a metal-only change. The block as it stands is described in *Lichinga-SJM plan*. Every figure below names the run that made it, and the record of each run gives the commit it was made from.
+
+Release 3.2: STATUS bit 0 until the transform starts
+----------------------------------------------------
+
+Release 3.2 changes one term of the RTL. STATUS bit 0 (CAPTURE_BUSY) read the capture unit's busy flag alone, which falls in the cycle in which control counts the capture, the cycle before TRANSFORM_START, while TRANSFORM_BUSY rises only in TRANSFORM_START. A STATUS read in that cycle returned bits 0 to 4 all 0 in an idle block, and when the transform waited for a clear pass, STATUS showed CLEAR_BUSY alone until the pass ended and 0 in the cycle after it, so a host that polls STATUS for idle could take the block as idle just before a transform. Bit 0 now also reads the cycle in which the capture is counted and control's wait for its transform while no transform runs, so it stays 1 until TRANSFORM_START (*Lichinga-SJM interface*, section "Address map", the STATUS table and the paragraph below it). Every other STATUS edge and every other output is unchanged; the sentences that promise the behaviour of releases 1.1, 1.3 and 2.1 name this one difference.
+
+The testbench gains the busy_edges run, which reads STATUS in every cycle across a capture's end in an idle block and across the end of a clear pass that a written capture's transform waits for (``tests/bench/README.rst``). It failed on release 3.1's RTL (commit 6b469c9) at every period and passes on release 3.2's (commit 2e06cb7 and later), and ``make bench-busy-edges-bad`` keeps the failure as a standing case. ``make release-compare`` proves control and the top equal to release 2.1 with this one term of release 2.1's STATUS line replaced by release 3.2's, and allows bit 0 to differ in the bench runs side by side only where release 3.2 reads 1 and release 2.1 reads 0 outside a transform (``tests/release_compare/README.rst``).
+
+Both outlines were laid out again from the RTL with the flow of release 3.1; the only change to the layout settings is the comment and the floorplan check's planned start of the compact die, 57.0% (release 3.1's netlist, as release 3.2's). No ECO or metal patch was needed: the ECO stage found nothing to fix on either layout. The layouts and their record are run R46, and the release run from a clean clone is R47.
+
+=============================  ====================  ====================  ====================  ====================
+Release 3.2 (R46), 3.1         Standard, 140 MHz     Standard, 160 MHz     Compact, 140 MHz      Compact, 160 MHz
+=============================  ====================  ====================  ====================  ====================
+setup, func                    +1.239 (+1.114)       +0.347 (+0.223)       +1.185 (+1.136)       +0.293 (+0.244)
+hold, fast corner              +0.057 (+0.028)       the same              +0.028 (+0.033)       the same
+power, workload (mW)           70.59 (70.08)         80.62 (80.00)         70.64 (71.26)         80.67 (81.38)
+tree of ``clk``                2,185 buffers, 9      the same              2,016 buffers, 9      the same
+                               levels, 1.581 ns                            levels, 1.560 ns
+engine's gated branch          0.030 ns              the same              0.029 ns              the same
+=============================  ====================  ====================  ====================  ====================
+
+Release 3.1's figures (R41 for the standard outline, R44 for the compact one) stand in parentheses. The new layouts differ from release 3.1's throughout, as any layout from a new netlist does: the standard outline's tree came out with 9 levels where release 3.1's had 10, and the compact outline's worst hold is a single write-data path into spectrum bank 3 (run record R46).
+
+Release 3.2 is rebuilt from commit 2ee1c9f with ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone (run R47, 107 minutes): SIGNOFF PASS for all four configurations, each record check 39 of 39 against R46's record, both final DEFs those of R46, and every own check passed, ``make release-compare`` and ``make bench-busy-edges-bad`` among them. The kit's extra DRC rules found 0 markers on both GDS.
 
 Release 3.1: the compact outline's engine branch and the top's proof
 --------------------------------------------------------------------
@@ -1198,4 +1222,4 @@ release did not report the figure.
 Rebuilding a release
 --------------------
 
-Each release is rebuilt from its commit in a fresh clone with an empty ``build/`` folder, with ``make signoff SIGNOFF_FLAGS=--release`` (README, section "Rebuilding a release"). For version 2.1 the README gives the commit. For version 2.0 use commit ae31a85; ``make signoff`` signs off both grades on one layout, and ``make extra-drc`` adds the kit's extra DRC rules. For version 1.5 use commit 17a2c59, and run ``make extra-drc`` and ``make grade-timing`` after it for the kit's extra DRC rules and the 160 MHz grade's measurement. For version 1.4 use commit 62eaf46; ``make signoff`` there rebuilds version 1.3 from its locked files, checks its final DEF against R15's, makes version 1.4's patch on it and signs off both, and ``make eco-extra-drc`` adds the kit's extra DRC rules on version 1.4's GDS. Use commit 1a21d89 for version 1.3 alone, and also run ``make metal-trial-signoff SIGNOFF_FLAGS=--release`` and ``make extra-drc`` there; 21a7cb9 for version 1.2, 17348c1 for version 1.1 and d8d30ec for version 1.0. At version 1.2's commit, ``make signoff`` rebuilds version 1.1 from its frozen files, checks it against R09's layout, applies the ECO and signs off both. The release flag has the sign-off command compare the rebuilt figures with the ``runs/signoff.csv`` of that commit, so each release is judged against its own record (R34 for version 2.0, both grades; R21 for version 1.5, R18 for version 1.4, R15 for version 1.3, R13 for version 1.2, R09 for version 1.1, R06 for version 1.0). Versions 1.5 and 2.0 need the clone's history for ``make release-compare``, which takes the version before from git. Version 1.0 times its cells with the kit's Liberty and extracts with the layout tool's own extractor, as it did when it was released. All need the same installed tools, whose versions ``tools/README.rst`` lists. At 4 layout threads and 8 sign-off jobs, the release run of version 2.0 with its own checks took 71 minutes (run R35) and ``make extra-drc`` 38 more (R34, beside other runs), the release run of version 1.5 41 minutes (run R26), the recorded run of version 1.4 47 minutes (run R18), a rebuild of version 1.3 alone 21 minutes and its trial 16 more (run R17), and one of version 1.2 46 minutes (run R14).
+Each release is rebuilt from its commit in a fresh clone with an empty ``build/`` folder, with ``make signoff SIGNOFF_FLAGS=--release`` (README, section "Rebuilding a release"). For version 3.2 the README gives the commit. For version 3.1 use commit 8534c8c (rebuilt as run R45), for version 3.0 commit bb39b0b (run R42) and for version 2.1 commit d5ba2d2 (section "Release 2.1: the compact outline"). For version 2.0 use commit ae31a85; ``make signoff`` signs off both grades on one layout, and ``make extra-drc`` adds the kit's extra DRC rules. For version 1.5 use commit 17a2c59, and run ``make extra-drc`` and ``make grade-timing`` after it for the kit's extra DRC rules and the 160 MHz grade's measurement. For version 1.4 use commit 62eaf46; ``make signoff`` there rebuilds version 1.3 from its locked files, checks its final DEF against R15's, makes version 1.4's patch on it and signs off both, and ``make eco-extra-drc`` adds the kit's extra DRC rules on version 1.4's GDS. Use commit 1a21d89 for version 1.3 alone, and also run ``make metal-trial-signoff SIGNOFF_FLAGS=--release`` and ``make extra-drc`` there; 21a7cb9 for version 1.2, 17348c1 for version 1.1 and d8d30ec for version 1.0. At version 1.2's commit, ``make signoff`` rebuilds version 1.1 from its frozen files, checks it against R09's layout, applies the ECO and signs off both. The release flag has the sign-off command compare the rebuilt figures with the ``runs/signoff.csv`` of that commit, so each release is judged against its own record (R34 for version 2.0, both grades; R21 for version 1.5, R18 for version 1.4, R15 for version 1.3, R13 for version 1.2, R09 for version 1.1, R06 for version 1.0). Versions 1.5 and 2.0 need the clone's history for ``make release-compare``, which takes the version before from git. Version 1.0 times its cells with the kit's Liberty and extracts with the layout tool's own extractor, as it did when it was released. All need the same installed tools, whose versions ``tools/README.rst`` lists. At 4 layout threads and 8 sign-off jobs, the release run of version 2.0 with its own checks took 71 minutes (run R35) and ``make extra-drc`` 38 more (R34, beside other runs), the release run of version 1.5 41 minutes (run R26), the recorded run of version 1.4 47 minutes (run R18), a rebuild of version 1.3 alone 21 minutes and its trial 16 more (run R17), and one of version 1.2 46 minutes (run R14).

@@ -51,9 +51,11 @@ R42    bb39b0b   release, clean tree   +0.223 ns   0           +0.028 ns   0 (2 
 R43    6a707ff   tree-stage trials     n/a         n/a         n/a         n/a                  n/a        n/a           ``r43_engine_branch_trials.rst``
 R44    a56d611   GDS, record           +0.244 ns   0           +0.033 ns   0 (5 edges tight)    0          1,571,262     ``r44_release_3_1_record.rst``
 R45    8534c8c   release, clean tree   +0.223 ns   0           +0.028 ns   0 (2 edges tight)    0          1,580,996     ``r45_release_3_1.rst``
+R46    da9996f   GDS, record           +0.347 ns   0           +0.057 ns   0 (1 edge tight)     0          1,584,962     ``r46_release_3_2_record.rst``
+R47    2ee1c9f   release, clean tree   +0.347 ns   0           +0.057 ns   0 (1 edge tight)     0          1,584,962     ``r47_release_3_2.rst``
 =====  ========  ====================  ==========  ==========  ==========  ===================  =========  ============  ====================================
 
-  R01's slack is the synthesis tool's estimate of the layout. R02's setup figure is the layout tool's and its hold figure the sign-off command's, at a scan port that had no buffer. The slack of R03 to R20 is the sign-off command's (R08: its last trial), with extracted parasitics at every corner. Area is the layout tool's design area after the clock tree, for R05 after the ECO, and from R06 on the sign-off command's cell area with the SRAMs. The DRC column of R10 counts the markers of the kit's extra rules. R12 to R14 are runs of the ECO configuration on the patched release 1.1 layout, whose global route is incremental, so no overflow figure applies; R12's layout was superseded for its clock skew. R15 is release 1.3, laid out again with spare cells, and its record also holds the metal-only trial and the kit's extra DRC rules on its layout. R16, the first release run of 1.3, stopped in one failure case of an own check and in a race of two targets in one build folder, and R17 repeated it. R18 is release 1.4, the metal-only ECO on the rebuilt release 1.3 layout, recorded with release 1.3 beside it; its row gives release 1.4, whose area and overflow are release 1.3's, since no cell moved and the route is incremental. R19, the first release run of 1.4, stopped at the ECO's sign-off, whose patched sources a clean build folder lacked; its row gives release 1.3. R20 repeated it from commit 62eaf46. R21 is release 1.5, laid out again from the RTL with MASKED_OVER in it; its DRC column is also the kit's extra rules (0 markers). R22 times R21's layout at the 160 MHz grade (``clk`` 6.25 ns, crossings 6.0 ns) with the sign-off command's timing checks alone; its slack is that grade's, which is not signed off. R23, the first release run of 1.5, stopped in the printing step of one own check (a broken pipe under ``pipefail``), with the layout and sign-off of R21; R24 repeated it from commit eaeb49c, and its DRC column is also the kit's extra rules on its GDS (0 markers). R25 is no layout: it holds draws 6, 18 and 25 of the mutants check and the proofs from reset of the survivors that no port shows. R26 repeated the release run from commit 17a2c59, with those proofs among its own checks. R27 to R33 lay release 1.5's RTL out at the 160 MHz grade and judge each change of the flow; their slack is the 160 MHz grade's (``clk`` 6.25 ns), from the sign-off command's timing checks alone, except R29, whose figures are the ECO stage's own before it stopped, and R32, which rebuilt release 1.5 and gives R22's figures again. R30 and R31 are trials of the tree stage on R28's flow, R33 a trial of the read-register regions on R27's. R34 is release 2.0, signed off at both grades on one layout; its row gives the 160 MHz grade's setup (+1.282 ns at 140 MHz), and its DRC column is also the kit's extra rules on its GDS. R35 rebuilt it from a clean checkout of commit ae31a85 at the release bars of both grades. R36 holds the compact outline's first two layouts; its row gives the second, from the ECO stage's own timing at 6.25 ns. R37 is the compact outline of release 2.1, signed off at both grades; its row gives the 160 MHz grade (+1.240 ns at 140 MHz). R38, the first release run of 2.1, was stopped during its layouts, after five minutes, since its own checks left the compact outline's gated-branch report and flag reset check out; R39 repeated it from commit a8f5491 and rebuilt both outlines and all four configurations, its row giving the compact outline (the standard outline's figures are R34's). R40 times R39's two layouts at 160 MHz with the grade's timing target, adds the compact outline's placed netlist to CI's proofs, and traces the compact outline's extra power to more coupling and more clock buffers in its denser lane band; its row gives the compact outline. "Tight" edges are gcell edges over their adjusted capacity with free tracks left, which detailed routing cleared. The DRC column counts the router's violations, and the sign-off command's KLayout deck agreed where it ran. R41 is release 3.0, laid out again on both outlines with the memory self-test and recorded; its row gives the standard outline at the 160 MHz grade (+1.114 ns at 140 MHz), and its record gives the compact outline (+0.257 ns at 160 MHz, 4 edges tight) and the congestion at the SRAM pin edges (``r41_macro_edges.rst``). R42 rebuilt release 3.0 from a clean clone of commit bb39b0b: SIGNOFF PASS for all four configurations at the release bars with both final DEFs those of R41, and two own checks failed (the proof of the top against release 2.1, undecided, and the compact outline's gated engine branch, 0.0689 ns against the own bound of 0.05 ns). R43 began as a rebuild of release 3.0 from commit 6a707ff, whose layouts equalled R41's, and was stopped before any sign-off figure; it then traced the compact outline's engine branch to the tree stage and judged four ways of narrowing it on R41's compact placement, with the tree stage's own timing. R44 is release 3.1's compact outline, laid out again with that branch built a second time and recorded at both grades; its row gives the 160 MHz grade (+1.136 ns at 140 MHz), and its DRC column is also the kit's extra rules on its GDS (0 markers). R45 rebuilt release 3.1 from a clean clone of commit 8534c8c: SIGNOFF PASS for all four configurations at the release bars, with the final DEFs of R41 (standard) and R44 (compact), and every own check passed; its row gives the standard outline at the 160 MHz grade, and the compact outline's figures are R44's.
+  R01's slack is the synthesis tool's estimate of the layout. R02's setup figure is the layout tool's and its hold figure the sign-off command's, at a scan port that had no buffer. The slack of R03 to R20 is the sign-off command's (R08: its last trial), with extracted parasitics at every corner. Area is the layout tool's design area after the clock tree, for R05 after the ECO, and from R06 on the sign-off command's cell area with the SRAMs. The DRC column of R10 counts the markers of the kit's extra rules. R12 to R14 are runs of the ECO configuration on the patched release 1.1 layout, whose global route is incremental, so no overflow figure applies; R12's layout was superseded for its clock skew. R15 is release 1.3, laid out again with spare cells, and its record also holds the metal-only trial and the kit's extra DRC rules on its layout. R16, the first release run of 1.3, stopped in one failure case of an own check and in a race of two targets in one build folder, and R17 repeated it. R18 is release 1.4, the metal-only ECO on the rebuilt release 1.3 layout, recorded with release 1.3 beside it; its row gives release 1.4, whose area and overflow are release 1.3's, since no cell moved and the route is incremental. R19, the first release run of 1.4, stopped at the ECO's sign-off, whose patched sources a clean build folder lacked; its row gives release 1.3. R20 repeated it from commit 62eaf46. R21 is release 1.5, laid out again from the RTL with MASKED_OVER in it; its DRC column is also the kit's extra rules (0 markers). R22 times R21's layout at the 160 MHz grade (``clk`` 6.25 ns, crossings 6.0 ns) with the sign-off command's timing checks alone; its slack is that grade's, which is not signed off. R23, the first release run of 1.5, stopped in the printing step of one own check (a broken pipe under ``pipefail``), with the layout and sign-off of R21; R24 repeated it from commit eaeb49c, and its DRC column is also the kit's extra rules on its GDS (0 markers). R25 is no layout: it holds draws 6, 18 and 25 of the mutants check and the proofs from reset of the survivors that no port shows. R26 repeated the release run from commit 17a2c59, with those proofs among its own checks. R27 to R33 lay release 1.5's RTL out at the 160 MHz grade and judge each change of the flow; their slack is the 160 MHz grade's (``clk`` 6.25 ns), from the sign-off command's timing checks alone, except R29, whose figures are the ECO stage's own before it stopped, and R32, which rebuilt release 1.5 and gives R22's figures again. R30 and R31 are trials of the tree stage on R28's flow, R33 a trial of the read-register regions on R27's. R34 is release 2.0, signed off at both grades on one layout; its row gives the 160 MHz grade's setup (+1.282 ns at 140 MHz), and its DRC column is also the kit's extra rules on its GDS. R35 rebuilt it from a clean checkout of commit ae31a85 at the release bars of both grades. R36 holds the compact outline's first two layouts; its row gives the second, from the ECO stage's own timing at 6.25 ns. R37 is the compact outline of release 2.1, signed off at both grades; its row gives the 160 MHz grade (+1.240 ns at 140 MHz). R38, the first release run of 2.1, was stopped during its layouts, after five minutes, since its own checks left the compact outline's gated-branch report and flag reset check out; R39 repeated it from commit a8f5491 and rebuilt both outlines and all four configurations, its row giving the compact outline (the standard outline's figures are R34's). R40 times R39's two layouts at 160 MHz with the grade's timing target, adds the compact outline's placed netlist to CI's proofs, and traces the compact outline's extra power to more coupling and more clock buffers in its denser lane band; its row gives the compact outline. "Tight" edges are gcell edges over their adjusted capacity with free tracks left, which detailed routing cleared. The DRC column counts the router's violations, and the sign-off command's KLayout deck agreed where it ran. R41 is release 3.0, laid out again on both outlines with the memory self-test and recorded; its row gives the standard outline at the 160 MHz grade (+1.114 ns at 140 MHz), and its record gives the compact outline (+0.257 ns at 160 MHz, 4 edges tight) and the congestion at the SRAM pin edges (``r41_macro_edges.rst``). R42 rebuilt release 3.0 from a clean clone of commit bb39b0b: SIGNOFF PASS for all four configurations at the release bars with both final DEFs those of R41, and two own checks failed (the proof of the top against release 2.1, undecided, and the compact outline's gated engine branch, 0.0689 ns against the own bound of 0.05 ns). R43 began as a rebuild of release 3.0 from commit 6a707ff, whose layouts equalled R41's, and was stopped before any sign-off figure; it then traced the compact outline's engine branch to the tree stage and judged four ways of narrowing it on R41's compact placement, with the tree stage's own timing. R44 is release 3.1's compact outline, laid out again with that branch built a second time and recorded at both grades; its row gives the 160 MHz grade (+1.136 ns at 140 MHz), and its DRC column is also the kit's extra rules on its GDS (0 markers). R45 rebuilt release 3.1 from a clean clone of commit 8534c8c: SIGNOFF PASS for all four configurations at the release bars, with the final DEFs of R41 (standard) and R44 (compact), and every own check passed; its row gives the standard outline at the 160 MHz grade, and the compact outline's figures are R44's. R46 is release 3.2, laid out again on both outlines from the RTL with the change of STATUS bit 0 and recorded at both grades from a clean clone; its row gives the standard outline at the 160 MHz grade (+1.239 ns at 140 MHz), its record gives the compact outline (+0.293 ns at 160 MHz, hold +0.028 ns, 2 edges tight after the congestion repair), and its DRC column is also the kit's extra rules on both GDS (0 markers). R47 rebuilt release 3.2 from a clean clone of commit 2ee1c9f: SIGNOFF PASS for all four configurations at the release bars, with the final DEFs of R46, and every own check passed; its row gives the standard outline at the 160 MHz grade, and the compact outline's figures are R46's.
 
 CI at each landing
 ------------------
@@ -83,6 +85,10 @@ landing of release 3.0 (6a707ff)            451 s
 own run on 8534c8c (release 3.1)            768 s in ``make ci``, beside the first 13 minutes of the release run R45 on
                                             the same cores
 own run on 1b01a73 (release 3.1)            8 minutes 3 seconds for ``.ci/run`` (482 s in ``make ci``), alone on the machine
+landing of 3.1's documents (6b469c9)        688 s
+own run on 617e101 (release 3.2)            658 s in ``make ci``, with the busy_edges failure case, alone on the machine
+own run on e0041a3 (release 3.2)            698 s in ``make ci``, beside the standard outline's sign-off in the release run
+                                            R47 on the same cores
 ==========================================  ==========================================================================
 
 CI runs its steps in five lanes at pinned thread counts (``tests/ci/ci.mk``) and leaves the time of each step in ``build/ci_times.txt``. Those of the own run on 8534c8c, release 3.1, on a fresh clone with an empty home folder (``env -i HOME=$(mktemp -d) PATH=$PATH bash .ci/run``), while the release run R45 laid out both outlines and began the standard outline's sign-off on the same cores. The sign-off command's CI checks (signoff, 688 s) set the time, as in the run on bb39b0b for release 3.0 (882 s, 912 s in all):
