@@ -89,6 +89,7 @@ landing of 3.1's documents (6b469c9)        688 s
 own run on 617e101 (release 3.2)            658 s in ``make ci``, with the busy_edges failure case, alone on the machine
 own run on e0041a3 (release 3.2)            698 s in ``make ci``, beside the standard outline's sign-off in the release run
                                             R47 on the same cores
+own run on 455d143 (release 3.2)            528 s in ``make ci``, alone on the machine
 ==========================================  ==========================================================================
 
 CI runs its steps in five lanes at pinned thread counts (``tests/ci/ci.mk``) and leaves the time of each step in ``build/ci_times.txt``. Those of the own run on 8534c8c, release 3.1, on a fresh clone with an empty home folder (``env -i HOME=$(mktemp -d) PATH=$PATH bash .ci/run``), while the release run R45 laid out both outlines and began the standard outline's sign-off on the same cores. The sign-off command's CI checks (signoff, 688 s) set the time, as in the run on bb39b0b for release 3.0 (882 s, 912 s in all):
